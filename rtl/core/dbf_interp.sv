@@ -44,14 +44,449 @@ module dbf_interp #(
   output logic        mismatch
 );
 
-  assign fifo_pop    = 1'b0;
-  assign coef_ready  = 1'b1;
-  assign out_valid   = 1'b0;
-  assign out_i       = '0;
-  assign out_q       = '0;
-  assign out_running = 1'b0;
-  assign out_first   = 1'b0;
-  assign underflow   = 1'b0;
-  assign mismatch    = 1'b0;
+  localparam int GROUP     = TAPS / 3;
+  localparam int WORDS     = (GROUP + 1) / 2;
+  localparam int ACC_WIDTH = 40;
+  localparam int PRODUCT_WIDTH = 34;
+
+  if (TAPS % 3 != 0 || GROUP > 8) begin : g_taps_check
+    $error("dbf_interp: TAPS must be a multiple of 3 and at most 24");
+  end
+
+  logic step, decide;
+  assign step   = (sample_phase == 2'd0);
+  assign decide = (sample_phase == 2'd1);
+
+  // Settings staged at the frame start
+  logic       frame_pending;
+  logic       stage_start, stage_enable, stage_bank;
+  logic [6:0] stage_l, stage_phi0, stage_ph;
+  logic [7:0] stage_m;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_pending <= 1'b0;
+      stage_start   <= 1'b0;
+      stage_enable  <= 1'b0;
+      stage_bank    <= 1'b0;
+      stage_l       <= '0;
+      stage_m       <= 8'd128;
+      stage_phi0    <= '0;
+      stage_ph      <= '0;
+    end else if (frame_start) begin
+      frame_pending <= 1'b1;
+      stage_start   <= start;
+      stage_enable  <= enable;
+      stage_bank    <= bank;
+      stage_l       <= ratio_l;
+      stage_m       <= (ratio_m == 8'd0) ? 8'd128 : ratio_m;
+      stage_phi0    <= phi0;
+      stage_ph      <= start_phase;
+    end else if (step) begin
+      frame_pending <= 1'b0;
+    end
+  end
+
+  // Derived constants, two register stages behind the staged settings. They
+  // settle before the step that applies them because that step comes three
+  // cycles after frame_start.
+  logic        [8:0]  three_l, three_m;
+  logic        [10:0] ten_l;
+  logic signed [7:0]  start_offset;
+  logic        [8:0]  derived_thresh, derived_step, derived_base;
+  logic        [10:0] derived_ten_l;
+  logic               derived_carry;
+
+  always_ff @(posedge core_clk) begin
+    three_l      <= {2'b00, stage_l} + {1'b0, stage_l, 1'b0};
+    three_m      <= {1'b0, stage_m} + {stage_m, 1'b0};
+    ten_l        <= {1'b0, stage_l, 3'b000} + {3'b000, stage_l, 1'b0};
+    start_offset <= $signed({1'b0, stage_phi0}) - $signed({1'b0, stage_ph});
+
+    derived_step   <= three_l;
+    derived_thresh <= three_m - three_l;
+    derived_ten_l  <= ten_l;
+    derived_carry  <= !start_offset[7];
+    derived_base   <= 9'(start_offset) + 9'({start_offset, 1'b0})
+                      + (start_offset[7] ? three_m : 9'd0);
+  end
+
+  // Active settings and phase accumulator. The accumulator holds 3p, the
+  // coefficient word address of cycle 0, so the carry needs one compare and
+  // two adds in parallel.
+  logic       apply;
+  logic       active_enable, active_bank;
+  logic [8:0] active_thresh, active_step;
+  logic [7:0] active_m;
+  logic [10:0] active_ten_l;
+  logic [8:0] base, base_next;
+  logic       carry, carry_next;
+  logic       restart;
+  logic [8:0] coef_read_addr;
+
+  assign apply = step && frame_pending;
+
+  always_comb begin
+    if (apply && stage_start) begin
+      base_next  = derived_base;
+      carry_next = derived_carry;
+    end else if (base >= active_thresh) begin
+      base_next  = base - active_thresh;
+      carry_next = 1'b1;
+    end else begin
+      base_next  = base + active_step;
+      carry_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      active_enable  <= 1'b0;
+      active_bank    <= 1'b0;
+      active_thresh  <= 9'd384;
+      active_step    <= '0;
+      active_m       <= 8'd128;
+      active_ten_l   <= '0;
+      base           <= '0;
+      carry          <= 1'b0;
+      restart        <= 1'b0;
+      coef_read_addr <= '0;
+    end else begin
+      if (apply) begin
+        active_enable <= stage_enable;
+        active_bank   <= stage_bank;
+        active_thresh <= derived_thresh;
+        active_step   <= derived_step;
+        active_m      <= stage_m;
+        active_ten_l  <= derived_ten_l;
+      end
+      if (step) begin
+        base           <= base_next;
+        carry          <= carry_next;
+        restart        <= apply && stage_start;
+        coef_read_addr <= base_next;
+      end else begin
+        coef_read_addr <= coef_read_addr + 9'd1;
+      end
+    end
+  end
+
+  // Block tracker for the next sample to enter. It follows the sender count
+  // rule, so the FIFO tags can be checked and a resync can find its block.
+  logic [10:0] next_time, next_time_sum;
+  logic [2:0]  next_block;
+  logic        next_first;
+
+  assign next_time_sum = next_time + 11'(active_m);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      next_time  <= '0;
+      next_block <= '0;
+      next_first <= 1'b1;
+    end else if (apply && stage_start) begin
+      next_time  <= 11'(stage_ph);
+      next_block <= '0;
+      next_first <= 1'b1;
+    end else if (decide && carry) begin
+      if (next_time_sum >= active_ten_l) begin
+        next_time  <= next_time_sum - active_ten_l;
+        next_block <= next_block + 3'd1;
+        next_first <= 1'b1;
+      end else begin
+        next_time  <= next_time_sum;
+        next_first <= 1'b0;
+      end
+    end
+  end
+
+  // Input decision, once per sample period
+  logic        head_start;
+  logic [2:0]  head_block, head_ahead;
+  logic        head_match, head_stale;
+  logic        flush_pending, clear, waiting, waiting_next, searching;
+  logic        take, drop, lost, wrong;
+
+  assign head_start = fifo_data[35];
+  assign head_block = fifo_data[34:32];
+  assign head_ahead = head_block - next_block;
+  assign head_match = fifo_valid && head_start && head_ahead == 3'd0 && next_first;
+  assign head_stale = fifo_valid && (!head_start || head_ahead[2]
+                                     || (head_ahead == 3'd0 && !next_first));
+
+  assign clear     = restart || flush_pending || !active_enable;
+  assign searching = waiting || clear;
+
+  always_comb begin
+    take = 1'b0;
+    drop = 1'b0;
+    lost = 1'b0;
+    wrong = 1'b0;
+    if (active_enable) begin
+      if (searching) begin
+        take = carry && head_match;
+        drop = !take && head_stale;
+      end else if (carry) begin
+        lost  = !fifo_valid;
+        wrong = fifo_valid && (head_start != next_first
+                               || (next_first && head_ahead != 3'd0));
+        take  = !lost && !wrong;
+      end
+    end
+    waiting_next = searching ? !take : (lost || wrong);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      flush_pending <= 1'b0;
+      waiting       <= 1'b1;
+      fifo_pop      <= 1'b0;
+      underflow     <= 1'b0;
+      mismatch      <= 1'b0;
+    end else begin
+      fifo_pop  <= decide && (take || drop);
+      underflow <= decide && lost;
+      mismatch  <= decide && wrong;
+      if (decide) begin
+        flush_pending <= flush;
+        waiting       <= waiting_next;
+      end else if (flush) begin
+        flush_pending <= 1'b1;
+      end
+    end
+  end
+
+  // Delay line, x[0] newest
+  logic signed [15:0] line_i [TAPS];
+  logic signed [15:0] line_q [TAPS];
+  logic signed [15:0] new_i, new_q;
+
+  assign new_i = take ? fifo_data[31:16] : 16'sd0;
+  assign new_q = take ? fifo_data[15:0]  : 16'sd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      for (int k = 0; k < TAPS; k++) begin
+        line_i[k] <= '0;
+        line_q[k] <= '0;
+      end
+    end else if (decide) begin
+      if (carry) begin
+        line_i[0] <= new_i;
+        line_q[0] <= new_q;
+        for (int k = 1; k < TAPS; k++) begin
+          line_i[k] <= clear ? 16'sd0 : line_i[k-1];
+          line_q[k] <= clear ? 16'sd0 : line_q[k-1];
+        end
+      end else if (clear) begin
+        for (int k = 0; k < TAPS; k++) begin
+          line_i[k] <= '0;
+          line_q[k] <= '0;
+        end
+      end
+    end
+  end
+
+  // Stream flags, carried along with the sample period
+  logic [3:0] first_pipe, running_pipe;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      first_pipe   <= '0;
+      running_pipe <= '0;
+    end else if (decide) begin
+      first_pipe   <= {first_pipe[2:0], searching && take};
+      running_pipe <= {running_pipe[2:0], active_enable && !waiting_next};
+    end
+  end
+
+  // Coefficient load. The word address is n / GROUP and the position within
+  // the word group is n mod GROUP, found by a short restoring division.
+  logic [11:0] load_rem;
+  logic [8:0]  load_word;
+  logic [3:0]  load_count;
+  logic        load_busy, load_write, load_bank;
+  logic [17:0] load_data;
+  logic [12:0] load_trial;
+
+  assign load_trial = {1'b0, load_rem} - 13'(GROUP << load_count);
+  assign coef_ready = !load_busy && !load_write;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      load_busy  <= 1'b0;
+      load_write <= 1'b0;
+      load_count <= '0;
+      load_rem   <= '0;
+      load_word  <= '0;
+      load_bank  <= 1'b0;
+      load_data  <= '0;
+    end else if (coef_we && coef_ready) begin
+      load_busy  <= 1'b1;
+      load_count <= 4'd8;
+      load_rem   <= coef_addr;
+      load_word  <= '0;
+      load_bank  <= coef_bank;
+      load_data  <= coef_data;
+    end else if (load_busy) begin
+      if (!load_trial[12]) begin
+        load_rem <= load_trial[11:0];
+        load_word[load_count] <= 1'b1;
+      end
+      if (load_count == 4'd0) begin
+        load_busy  <= 1'b0;
+        load_write <= 1'b1;
+      end
+      load_count <= load_count - 4'd1;
+    end else begin
+      load_write <= 1'b0;
+    end
+  end
+
+  // Coefficient banks, one set of EBRs per bank, two coefficients per word
+  logic [35:0] bank_word [2][WORDS];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      logic [35:0] memory [512];
+      logic [35:0] read_word;
+      logic        write_low, write_high;
+
+      assign write_low  = load_write && load_bank == 1'(b) && load_rem[2:0] == 3'(2 * w);
+      assign write_high = load_write && load_bank == 1'(b) && load_rem[2:0] == 3'(2 * w + 1);
+
+      always_ff @(posedge core_clk) begin
+        if (write_low)
+          memory[load_word][17:0] <= load_data;
+        if (write_high)
+          memory[load_word][35:18] <= load_data;
+        read_word <= memory[coef_read_addr];
+      end
+
+      assign bank_word[b][w] = read_word;
+    end
+  end
+
+  // Operands for cycle c of a sample: taps x[c*GROUP + j]. Cycle 0 operands
+  // are loaded at sample phase 2, once the new sample is in the line.
+  logic               operand_bank;
+  logic signed [17:0] coef_operand [GROUP];
+  logic signed [15:0] tap_i [GROUP];
+  logic signed [15:0] tap_q [GROUP];
+
+  always_ff @(posedge core_clk) begin
+    if (decide)
+      operand_bank <= active_bank;
+
+    for (int j = 0; j < GROUP; j++) begin
+      coef_operand[j] <= bank_word[operand_bank][j / 2][18 * (j % 2) +: 18];
+      case (sample_phase)
+        2'd2: begin
+          tap_i[j] <= line_i[j];
+          tap_q[j] <= line_q[j];
+        end
+        2'd0: begin
+          tap_i[j] <= line_i[GROUP + j];
+          tap_q[j] <= line_q[GROUP + j];
+        end
+        default: begin
+          tap_i[j] <= line_i[2 * GROUP + j];
+          tap_q[j] <= line_q[2 * GROUP + j];
+        end
+      endcase
+    end
+  end
+
+  // Products
+  logic signed [PRODUCT_WIDTH-1:0] product_i [GROUP];
+  logic signed [PRODUCT_WIDTH-1:0] product_q [GROUP];
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < GROUP; j++) begin
+      product_i[j] <= coef_operand[j] * tap_i[j];
+      product_q[j] <= coef_operand[j] * tap_q[j];
+    end
+  end
+
+  // Adder tree, padded to eight terms
+  logic signed [ACC_WIDTH-1:0] term_i [8], term_q [8];
+  logic signed [ACC_WIDTH-1:0] level1_i [4], level1_q [4];
+  logic signed [ACC_WIDTH-1:0] level2_i [2], level2_q [2];
+  logic signed [ACC_WIDTH-1:0] level3_i, level3_q;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      term_i[n] = '0;
+      term_q[n] = '0;
+    end
+    for (int n = 0; n < GROUP; n++) begin
+      term_i[n] = ACC_WIDTH'(product_i[n]);
+      term_q[n] = ACC_WIDTH'(product_q[n]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      level1_i[n] <= term_i[2 * n] + term_i[2 * n + 1];
+      level1_q[n] <= term_q[2 * n] + term_q[2 * n + 1];
+    end
+    for (int n = 0; n < 2; n++) begin
+      level2_i[n] <= level1_i[2 * n] + level1_i[2 * n + 1];
+      level2_q[n] <= level1_q[2 * n] + level1_q[2 * n + 1];
+    end
+    level3_i <= level2_i[0] + level2_i[1];
+    level3_q <= level2_q[0] + level2_q[1];
+  end
+
+  // Accumulate three cycles, rounding constant in the first
+  localparam logic signed [ACC_WIDTH-1:0] HALF = ACC_WIDTH'(1) <<< 15;
+
+  logic signed [ACC_WIDTH-1:0] sum_i, sum_q;
+
+  always_ff @(posedge core_clk) begin
+    if (sample_phase == 2'd1) begin
+      sum_i <= HALF + level3_i;
+      sum_q <= HALF + level3_q;
+    end else begin
+      sum_i <= sum_i + level3_i;
+      sum_q <= sum_q + level3_q;
+    end
+  end
+
+  // Round, saturate and align to sample phase 0
+  function automatic logic signed [15:0] saturate(input logic signed [ACC_WIDTH-17:0] value);
+    if (value > 32767)
+      return 16'sh7fff;
+    else if (value < -32768)
+      return 16'sh8000;
+    else
+      return value[15:0];
+  endfunction
+
+  logic signed [15:0] rounded_i, rounded_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      rounded_i   <= '0;
+      rounded_q   <= '0;
+      out_valid   <= 1'b0;
+      out_i       <= '0;
+      out_q       <= '0;
+      out_first   <= 1'b0;
+      out_running <= 1'b0;
+    end else begin
+      if (sample_phase == 2'd1) begin
+        rounded_i <= saturate(sum_i[ACC_WIDTH-1:16]);
+        rounded_q <= saturate(sum_q[ACC_WIDTH-1:16]);
+      end
+      out_valid <= (sample_phase == 2'd2);
+      if (sample_phase == 2'd2) begin
+        out_i       <= rounded_i;
+        out_q       <= rounded_q;
+        out_first   <= first_pipe[3];
+        out_running <= running_pipe[3];
+      end
+    end
+  end
 
 endmodule
