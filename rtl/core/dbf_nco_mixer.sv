@@ -25,11 +25,205 @@ module dbf_nco_mixer #(
   output logic [16:0]          nco_sin
 );
 
-  assign out_valid = 1'b0;
-  assign out_i     = '0;
-  assign out_q     = '0;
-  assign out_tag   = '0;
-  assign nco_cos   = '0;
-  assign nco_sin   = '0;
+  localparam int DELAY = 4;
+
+  logic phase0, phase1, phase2;
+  assign phase0 = (sample_phase == 2'd0);
+  assign phase1 = (sample_phase == 2'd1);
+  assign phase2 = (sample_phase == 2'd2);
+
+  // Phase accumulator. The word in freq at phase 0 moves the phase of the
+  // next sample, never this one.
+  logic [31:0] phase;
+  logic [1:0]  quadrant;
+  logic [9:0]  angle;
+  logic signed [11:0] fraction;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      phase <= '0;
+    else if (phase0)
+      phase <= phase + freq;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase0) begin
+      quadrant <= phase[31:30];
+      angle    <= phase[29:20];
+      fraction <= {~phase[19], phase[18:8]};
+    end
+  end
+
+  // Table reads: sine at phase 0, cosine at phase 1
+  logic [9:0]  table_address;
+  logic [15:0] table_data;
+
+  assign table_address = phase0 ? phase[29:20] : ~angle;
+
+  dbf_nco_table u_table (
+    .core_clk (core_clk),
+    .address  (table_address),
+    .data     (table_data)
+  );
+
+  // Angle step scaled by pi/2, about 3.14 * fraction
+  logic signed [13:0] step;
+  logic        [15:0] sine0, cosine0;
+  logic        [1:0]  quadrant_held;
+
+  always_ff @(posedge core_clk) begin
+    if (phase1) begin
+      step  <= 14'(fraction) + (14'(fraction) <<< 1) + 14'(fraction >>> 3)
+               + 14'(fraction >>> 6);
+      sine0 <= table_data;
+    end
+    if (phase2) begin
+      cosine0       <= table_data;
+      quadrant_held <= quadrant;
+    end
+  end
+
+  // Shared multipliers. Phase 0 multiplies the correction of the newest
+  // sample, phases 1 and 2 the mixer products of the sample two periods older.
+  logic signed [17:0] operand_a_x, operand_a_y, operand_b_x, operand_b_y;
+  logic signed [35:0] product_a, product_b;
+
+  logic signed [16:0] mix_cos, mix_sin;
+  logic signed [15:0] held_i [3];
+  logic signed [15:0] held_q [3];
+
+  always_ff @(posedge core_clk) begin
+    if (phase0) begin
+      held_i[0] <= in_i;
+      held_q[0] <= in_q;
+      held_i[1] <= held_i[0];
+      held_q[1] <= held_q[0];
+      held_i[2] <= held_i[1];
+      held_q[2] <= held_q[1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    case (sample_phase)
+      2'd2: begin
+        operand_a_x <= $signed({2'b00, table_data});
+        operand_a_y <= 18'(step);
+        operand_b_x <= $signed({2'b00, sine0});
+        operand_b_y <= 18'(step);
+      end
+      2'd0: begin
+        operand_a_x <= 18'(mix_cos);
+        operand_a_y <= 18'(held_i[1]) + 18'(held_q[1]);
+        operand_b_x <= 18'(held_i[1]);
+        operand_b_y <= 18'(mix_sin) - 18'(mix_cos);
+      end
+      default: begin
+        operand_a_x <= 18'(held_q[2]);
+        operand_a_y <= 18'(mix_cos) + 18'(mix_sin);
+      end
+    endcase
+
+    product_a <= operand_a_x * operand_a_y;
+    product_b <= operand_b_x * operand_b_y;
+  end
+
+  // Correction, clamp and quadrant map
+  function automatic logic [15:0] clamp(input logic signed [19:0] value);
+    if (value < 0)
+      return 16'd0;
+    else if (value > 65535)
+      return 16'hffff;
+    else
+      return value[15:0];
+  endfunction
+
+  logic signed [19:0] sine_fine, cosine_fine;
+  logic        [15:0] sine_clamped, cosine_clamped;
+  logic        [1:0]  quadrant_fine;
+
+  assign sine_fine   = 20'($signed({1'b0, sine0}))
+                       + 20'((product_a + 36'sd4194304) >>> 23);
+  assign cosine_fine = 20'($signed({1'b0, cosine0}))
+                       - 20'((product_b + 36'sd4194304) >>> 23);
+
+  always_ff @(posedge core_clk) begin
+    if (phase1) begin
+      sine_clamped   <= clamp(sine_fine);
+      cosine_clamped <= clamp(cosine_fine);
+      quadrant_fine  <= quadrant_held;
+    end
+  end
+
+  logic signed [16:0] sine_positive, cosine_positive;
+  assign sine_positive   = $signed({1'b0, sine_clamped});
+  assign cosine_positive = $signed({1'b0, cosine_clamped});
+
+  always_ff @(posedge core_clk) begin
+    if (phase2) begin
+      case (quadrant_fine)
+        2'd0: begin mix_cos <= cosine_positive;  mix_sin <= sine_positive;    end
+        2'd1: begin mix_cos <= -sine_positive;   mix_sin <= cosine_positive;  end
+        2'd2: begin mix_cos <= -cosine_positive; mix_sin <= -sine_positive;   end
+        default: begin mix_cos <= sine_positive; mix_sin <= -cosine_positive; end
+      endcase
+    end
+  end
+
+  // Mixer sums, rounding constant folded into k1
+  logic signed [36:0] k1_half, k2_held;
+  logic signed [20:0] sum_real, sum_imag;
+  logic signed [16:0] cos_held, sin_held;
+
+  always_ff @(posedge core_clk) begin
+    if (phase2) begin
+      k1_half  <= 37'(product_a) + 37'sd32768;
+      k2_held  <= 37'(product_b);
+      cos_held <= mix_cos;
+      sin_held <= mix_sin;
+    end
+    if (phase0) begin
+      sum_real <= 21'((k1_half - 37'(product_a)) >>> 16);
+      sum_imag <= 21'((k1_half + k2_held) >>> 16);
+    end
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
+    if (value > 32767)
+      return 16'sh7fff;
+    else if (value < -32768)
+      return 16'sh8000;
+    else
+      return value[15:0];
+  endfunction
+
+  // Output at phase 0, DELAY periods after the input
+  logic [DELAY-1:0]     valid_pipe;
+  logic [TAG_WIDTH-1:0] tag_pipe [DELAY];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      valid_pipe <= '0;
+      out_valid  <= 1'b0;
+    end else begin
+      if (phase0)
+        valid_pipe <= {valid_pipe[DELAY-2:0], in_valid};
+      out_valid <= phase2 && valid_pipe[DELAY-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase0) begin
+      tag_pipe[0] <= in_tag;
+      for (int n = 1; n < DELAY; n++)
+        tag_pipe[n] <= tag_pipe[n-1];
+    end
+    if (phase2) begin
+      out_tag <= tag_pipe[DELAY-1];
+      out_i   <= saturate(sum_real);
+      out_q   <= saturate(sum_imag);
+      nco_cos <= cos_held;
+      nco_sin <= sin_held;
+    end
+  end
 
 endmodule
