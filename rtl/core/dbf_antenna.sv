@@ -1,0 +1,112 @@
+// Antenna stage: round and clip the beam sum, apply the gain, gate the output.
+// The one multiplier takes I and Q on consecutive cycles of the sample. The
+// gate is the live flag that travels with the data, the antenna enable and the
+// link mute. A mute shuts the gate at once and holds it until a sample that is
+// not live has reached the output, so nothing left in the pipeline from before
+// the mute gets through.
+module dbf_antenna #(
+  parameter int SUM_WIDTH = 40
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic                        sum_valid,
+  input  logic signed [SUM_WIDTH-1:0] sum_re,
+  input  logic signed [SUM_WIDTH-1:0] sum_im,
+  input  logic                        sum_live,
+
+  input  logic signed [17:0]          gain,
+  input  logic                        enable,
+  input  logic                        mute,
+
+  output logic                        out_valid,
+  output logic [31:0]                 out_sample,
+  output logic                        out_open
+);
+
+  function automatic logic signed [17:0] clip18(input logic signed [SUM_WIDTH-17:0] value);
+    if (value > 131071)       return 18'sd131071;
+    else if (value < -131072) return -18'sd131072;
+    else                      return 18'(value);
+  endfunction
+
+  function automatic logic signed [15:0] clip16(input logic signed [21:0] value);
+    if (value > 32767)       return 16'sd32767;
+    else if (value < -32768) return -16'sd32768;
+    else                     return 16'(value);
+  endfunction
+
+  function automatic logic signed [SUM_WIDTH-17:0] round16(input logic signed [SUM_WIDTH-1:0] value);
+    return (SUM_WIDTH-16)'((value + SUM_WIDTH'(32768)) >>> 16);
+  endfunction
+
+  // Round to 16 fractional bits and clip to 18
+  logic signed [SUM_WIDTH-17:0] round_re, round_im;
+  logic signed [17:0]           clip_re, clip_im;
+  logic [5:0]                   step;
+  logic [5:0]                   live_shift;
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      round_re <= round16(sum_re);
+      round_im <= round16(sum_im);
+    end
+    if (step[0]) begin
+      clip_re <= clip18(round_re);
+      clip_im <= clip18(round_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step       <= '0;
+      live_shift <= '0;
+    end else begin
+      step       <= {step[4:0], sum_valid};
+      live_shift <= {live_shift[4:0], sum_live};
+    end
+  end
+
+  // Gain, one multiplier for both parts
+  logic signed [17:0] multiplier_in;
+  logic signed [17:0] gain_reg;
+  logic signed [35:0] product;
+  logic signed [21:0] scaled;
+  logic signed [15:0] out_re;
+
+  always_ff @(posedge clk) begin
+    gain_reg      <= gain;
+    multiplier_in <= step[1] ? clip_re : clip_im;
+    product       <= multiplier_in * gain_reg;
+    scaled        <= 22'((product + 36'sd8192) >>> 14);
+    if (step[4]) out_re <= clip16(scaled);
+  end
+
+  // Gate
+  logic mute_hold;
+  logic gate;
+
+  assign gate = live_shift[5] && enable && !mute && !mute_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mute_hold  <= 1'b0;
+      out_valid  <= 1'b0;
+      out_sample <= '0;
+      out_open   <= 1'b0;
+    end else begin
+      if (mute) mute_hold <= 1'b1;
+      else if (step[5] && !live_shift[5]) mute_hold <= 1'b0;
+
+      out_valid <= step[5];
+      if (mute) begin
+        out_sample <= '0;
+        out_open   <= 1'b0;
+      end else if (step[5]) begin
+        out_sample <= gate ? {out_re, clip16(scaled)} : 32'd0;
+        out_open   <= gate;
+      end
+    end
+  end
+
+endmodule
