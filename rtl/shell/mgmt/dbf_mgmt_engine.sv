@@ -1,0 +1,131 @@
+// Request engine and register bus master
+//
+// The engine takes one request at a time from the receive slots and walks its
+// burst word by word, sending each access to the shell registers or through the
+// bridge to the core. The first word that does not answer OK ends the burst and
+// its index goes into the reply status. Read data is collected in the reply RAM,
+// and the slot is handed back only after the reply frame has left.
+module dbf_mgmt_engine
+  import dbf_mgmt_pkg::*;
+  import dbf_pkg::REG_OK, dbf_pkg::REG_BADADDR;
+(
+  input  logic        mgmt_clk,
+  input  logic        mgmt_rst,
+
+  input  logic        request_ready,
+  input  request_t    request,
+  input  logic        request_slot,
+  output logic        request_done,
+
+  output logic [8:0]  slot_address,
+  input  logic [31:0] slot_data,
+
+  output logic        reply_write,
+  output logic [7:0]  reply_address,
+  output logic [31:0] reply_data,
+
+  output logic        bus_write,
+  output logic [19:0] bus_address,
+  output logic [31:0] bus_wdata,
+  output logic        shell_start,
+  input  logic        shell_done,
+  input  logic [31:0] shell_rdata,
+  input  logic [1:0]  shell_status,
+  output logic        core_start,
+  input  logic        core_done,
+  input  logic [31:0] core_rdata,
+  input  logic [1:0]  core_status,
+
+  output logic        reply_valid,
+  output request_t    reply,
+  output logic [31:0] reply_status,
+  output logic [8:0]  reply_words,
+  input  logic        reply_sent
+);
+
+  typedef enum logic [2:0] {IDLE, FETCH, ISSUE, WAIT, REPLY} state_t;
+
+  state_t      state;
+  logic [8:0]  index;
+  logic [31:0] address;
+  logic        to_core;
+  logic        done;
+  logic [31:0] rdata;
+  logic [1:0]  status;
+
+  assign slot_address = {request_slot, index[7:0]};
+
+  assign bus_write   = reply.write;
+  assign bus_address = address[19:0];
+  assign bus_wdata   = slot_data;
+  assign shell_start = state == ISSUE && address[31:12] == '0;
+  assign core_start  = state == ISSUE && address[31:12] != '0 && address[31:20] == '0;
+
+  assign done   = to_core ? core_done : shell_done;
+  assign rdata  = to_core ? core_rdata : shell_rdata;
+  assign status = to_core ? core_status : shell_status;
+
+  assign reply_write   = state == WAIT && done && status == REG_OK && !reply.write;
+  assign reply_address = index[7:0];
+  assign reply_data    = rdata;
+  assign reply_valid   = state == REPLY;
+  assign request_done  = state == REPLY && reply_sent;
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      state        <= IDLE;
+      index        <= '0;
+      address      <= '0;
+      to_core      <= 1'b0;
+      reply        <= '0;
+      reply_status <= '0;
+      reply_words  <= '0;
+    end else begin
+      case (state)
+        IDLE:
+          if (request_ready) begin
+            state   <= FETCH;
+            reply   <= request;
+            index   <= '0;
+            address <= request.address;
+          end
+
+        // Slot RAM read for the write data
+        FETCH: state <= ISSUE;
+
+        ISSUE: begin
+          to_core <= address[31:12] != '0;
+          if (address[31:20] != '0) begin
+            state        <= REPLY;
+            reply_status <= {7'd0, index, 14'd0, REG_BADADDR};
+            reply_words  <= index;
+          end else begin
+            state <= WAIT;
+          end
+        end
+
+        WAIT:
+          if (done) begin
+            if (status != REG_OK) begin
+              state        <= REPLY;
+              reply_status <= {7'd0, index, 14'd0, status};
+              reply_words  <= index;
+            end else if (index + 1'b1 == reply.count) begin
+              state        <= REPLY;
+              reply_status <= '0;
+              reply_words  <= reply.count;
+            end else begin
+              state   <= FETCH;
+              index   <= index + 1'b1;
+              address <= address + 1'b1;
+            end
+          end
+
+        REPLY:
+          if (reply_sent) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule

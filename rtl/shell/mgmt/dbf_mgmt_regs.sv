@@ -1,0 +1,140 @@
+// Shell registers and event counters
+//
+// The five shell event counters are counted first in link_clk as four-bit Gray
+// counts that never reset, and the mgmt_clk side adds the difference it sees.
+// Neither side ever sees a count jump backwards, so either reset alone can come
+// and go without adding phantom events.
+module dbf_mgmt_regs
+  import dbf_mgmt_pkg::*;
+  import dbf_pkg::*;
+(
+  input  logic        mgmt_clk,
+  input  logic        mgmt_rst,
+
+  input  logic        bus_start,
+  input  logic        bus_write,
+  input  logic [11:0] bus_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        bus_done,
+  output logic [31:0] bus_rdata,
+  output logic [1:0]  bus_status,
+
+  input  logic [7:0]  status_async,
+
+  input  logic        link_clk,
+  input  logic        link_rst,
+  input  logic [4:0]  link_events,
+
+  input  logic        reply_sent,
+  output logic [3:0]  soft_reset_pulse,
+  output logic        tx_enable_request
+);
+
+  localparam int EVENTS = 5;
+
+  localparam logic [11:0] ADDRESS_ID          = 12'h000;
+  localparam logic [11:0] ADDRESS_SHELL_BUILD = 12'h001;
+  localparam logic [11:0] ADDRESS_CONTROL     = 12'h002;
+  localparam logic [11:0] ADDRESS_STATUS      = 12'h003;
+  localparam logic [11:0] ADDRESS_COUNTERS    = 12'h010;
+
+  // Event counts in link_clk
+  // No reset here on purpose, the power-up value is enough and events are ignored during link_rst.
+  /* verilator lint_off PROCASSINIT */
+  logic [EVENTS-1:0][3:0] link_count = '0;
+  logic [EVENTS-1:0][3:0] link_gray  = '0;
+
+  always_ff @(posedge link_clk)
+    for (int e = 0; e < EVENTS; e++)
+      if (link_events[e] && !link_rst) begin
+        link_count[e] <= link_count[e] + 1'b1;
+        link_gray[e]  <= (link_count[e] + 1'b1) ^ ((link_count[e] + 1'b1) >> 1);
+      end
+
+  // Counts into mgmt_clk
+  logic [EVENTS-1:0][3:0]  gray_meta = '0;
+  logic [EVENTS-1:0][3:0]  gray_sync = '0;
+  logic [EVENTS-1:0][3:0]  seen = '0;
+  logic [EVENTS-1:0][3:0]  binary, delta;
+  logic [EVENTS-1:0][31:0] counter;
+
+  always_comb
+    for (int e = 0; e < EVENTS; e++) begin
+      binary[e] = gray_sync[e] ^ (gray_sync[e] >> 1) ^ (gray_sync[e] >> 2) ^ (gray_sync[e] >> 3);
+      delta[e]  = binary[e] - seen[e];
+    end
+
+  always_ff @(posedge mgmt_clk) begin
+    gray_meta <= link_gray;
+    gray_sync <= gray_meta;
+    seen      <= binary;
+  end
+
+  // Status levels
+  logic [7:0] status_meta = '0;
+  logic [7:0] status_sync = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge mgmt_clk) begin
+    status_meta <= status_async;
+    status_sync <= status_meta;
+  end
+
+  // Register access
+  logic clear_counter;
+  logic reset_after_reply;
+
+  assign clear_counter = bus_start && bus_write &&
+                         bus_address >= ADDRESS_COUNTERS && bus_address < ADDRESS_COUNTERS + 12'(EVENTS);
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      counter           <= '0;
+      bus_done          <= 1'b0;
+      bus_rdata         <= '0;
+      bus_status        <= REG_OK;
+      soft_reset_pulse  <= '0;
+      tx_enable_request <= 1'b1;
+      reset_after_reply <= 1'b0;
+    end else begin
+      bus_done         <= bus_start;
+      bus_rdata        <= '0;
+      bus_status       <= REG_OK;
+      soft_reset_pulse <= '0;
+
+      for (int e = 0; e < EVENTS; e++)
+        if (clear_counter && bus_address[2:0] == 3'(e)) counter[e] <= '0;
+        else                                            counter[e] <= counter[e] + 32'(delta[e]);
+
+      if (bus_start)
+        case (bus_address)
+          ADDRESS_ID:          if (bus_write) bus_status <= REG_BADADDR; else bus_rdata <= SHELL_ID;
+          ADDRESS_SHELL_BUILD: if (bus_write) bus_status <= REG_BADADDR;
+                               else bus_rdata <= {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)};
+          ADDRESS_CONTROL:
+            if (bus_write) begin
+              soft_reset_pulse[2:0] <= bus_wdata[2:0];
+              reset_after_reply     <= reset_after_reply || bus_wdata[3];
+              tx_enable_request     <= bus_wdata[8];
+            end else begin
+              bus_rdata <= {23'd0, tx_enable_request, 8'd0};
+            end
+          ADDRESS_STATUS:      if (bus_write) bus_status <= REG_BADADDR; else bus_rdata <= {24'd0, status_sync};
+          default:
+            if (bus_address >= ADDRESS_COUNTERS && bus_address < ADDRESS_COUNTERS + 12'(EVENTS)) begin
+              if (!bus_write) bus_rdata <= counter[bus_address[2:0]];
+            end else begin
+              bus_status <= REG_BADADDR;
+            end
+        endcase
+
+      // Management reset waits for the reply, otherwise the host would never see it acknowledged
+      if (reply_sent && reset_after_reply) begin
+        soft_reset_pulse[3] <= 1'b1;
+        reset_after_reply   <= 1'b0;
+      end
+    end
+
+endmodule

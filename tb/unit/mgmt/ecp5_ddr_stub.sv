@@ -1,0 +1,37 @@
+// Behavioural stand-ins for the ECP5 IDDRX1F and ODDRX1F cells
+module IDDRX1F #(parameter string GSR = "ENABLED") (
+  input  logic D,
+  input  logic SCLK,
+  input  logic RST,
+  output logic Q0,
+  output logic Q1
+);
+  logic rise, fall;
+
+  always_ff @(posedge SCLK) rise <= D;
+  always_ff @(negedge SCLK) fall <= D;
+
+  // Both halves of a cycle appear together on the next rising edge
+  always_ff @(posedge SCLK)
+    if (RST) {Q1, Q0} <= 2'b00;
+    else     {Q1, Q0} <= {fall, rise};
+endmodule
+
+module ODDRX1F #(parameter string GSR = "ENABLED") (
+  input  logic SCLK,
+  input  logic RST,
+  input  logic D0,
+  input  logic D1,
+  output logic Q
+);
+  logic first, second, second_late;
+
+  always_ff @(posedge SCLK) begin
+    first  <= RST ? 1'b0 : D0;
+    second <= RST ? 1'b0 : D1;
+  end
+
+  always_ff @(negedge SCLK) second_late <= second;
+
+  assign Q = SCLK ? first : second_late;
+endmodule
