@@ -1,0 +1,20 @@
+`timescale 1ns / 1ps
+// Primary clock buffer with glitch-free enable
+/* verilator lint_off PROCASSINIT */
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  // Enable is taken while the clock is low so that a change never cuts a pulse
+  reg enable = 1'b1;
+
+  always @(CLKI or CE)
+    if (!CLKI)
+      enable <= (CE !== 1'b0);
+
+  assign CLKO = CLKI & enable;
+
+endmodule
+/* verilator lint_on PROCASSINIT */
