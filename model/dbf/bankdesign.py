@@ -11,7 +11,7 @@ PASS_EDGE = 0.40
 TAPS = {"A": 18, "B": 21}
 LIMIT_DB = {"A": 70.0, "B": 80.0}
 RIPPLE_LIMIT_DB = 0.1
-GRID = 128
+GRID = 160
 
 PASS_PIECES = (0.0, 0.2, 0.3, 0.35, 0.38, 0.40)
 STOP_PIECES = (-0.40, -0.37, -0.33, -0.2, 0.0, 0.2, 0.33, 0.37, 0.40)
@@ -49,7 +49,7 @@ def image_figures(h, M, grid=GRID):
 
 
 def _targets(M, limit_db, margin_db, slope):
-    pass_error = 10 ** (0.045 / 20) - 1
+    pass_error = 10 ** (0.04 / 20) - 1
     first = 10 ** (-(limit_db + margin_db) / 20)
     return [pass_error if k == 0 else first / k ** slope for _, _, k in _pieces(M)]
 
