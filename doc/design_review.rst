@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work. Each
+finding below was shown with a concrete failing case. The first nine came from
+the review of the architecture and the last five from the second review. A test
+marked planned does not exist yet and is listed under the name it will have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A needs six complex 18-bit weights per output sample per antenna, 72
+       bits per core cycle. One EBR reads 36 bits, so three beams were weighted
+       with stale data. B fails the same way at 48 bits.
+     - high
+     - Two EBRs per antenna, each with half of the beams for both sets and the
+       set as the top address bit. Both are read every cycle.
+     - planned: ``a_full_load`` with six distinct weights per antenna
+   * - 2
+     - With a floor count rule, sample 123 of a beam at 25/124 is sent
+       0.661 us after its nominal time against 0.333 us allowed, and the filter
+       delay is K/2 input samples, not (K - 1)/2. The worst case reached
+       4.84 us against a 4.5 us constant, so the FIFO ran dry every 24 blocks.
+     - high
+     - Ceiling count rule, so every sample travels in the block that holds its
+       time. Integer delay D from the odd-length prototype and Lambda = 132
+       output samples with an arrival allowance of 12.
+     - planned: ``a_m128`` and a 1/10 case with the underflow counter at zero,
+       and a record of pin-to-pin latency at the lowest rate of each variant
+   * - 3
+     - A ±0.375 Fin design basis misses LTE and NR 20 MHz at 23.04 MS/s
+       (±0.391 and ±0.398 Fin). Their band-edge images fell in the transition
+       band and B reached only 56.9 and 49.3 dB. LTE 5 MHz at 5.76 MS/s
+       reached 49.8 dB in A.
+     - high
+     - Design basis ±0.40 Fin with at most 0.1 dB ripple, one stage of 18 (A)
+       or 21 (B) taps per phase, three-multiplier complex products to stay
+       within 156 multipliers, and 3.84 MS/s as B's lowest rate.
+     - ``python3 model/tools/image_report.py``, band-edge tones of LTE and NR
+       carriers
+   * - 4
+     - Four good syncs in blocks 6, 7, 0 and 1 declare lock after the only
+       frame marker. Waiting for the next one adds 2.33 us, and output resumed
+       6.83 us after relock against 5.33 us.
+     - high
+     - Every block sync with its header block index gives the frame phase, and
+       the core frame timer runs through the outage.
+     - planned: ``b_relock`` at each of the eight block positions
+   * - 5
+     - The asynchronous core reset release starts the sample counter on any of
+       three core edges, and the link CLKDIVF starts on either edge. With the
+       link phase near a period edge the latency differed by one output sample
+       between power-ups.
+     - high
+     - The sampled 30 MHz PLL output starts the sample counter and times the
+       DAC CLKDIVF release. The link CLKDIVF is slipped to a fixed bit offset.
+     - planned: ``a_powerup`` in each counter and divider state with the link
+       phase 2 ns from a period edge
+   * - 6
+     - A commit takes effect about 1.7 frames after its boundary. Weight
+       writes for the next set in that window hit a set that is live or about
+       to be. An in-band commit during a management bank load puts a partial
+       bank on air.
+     - high
+     - Ordered queue for in-band writes, complete flag per bank set last by
+       the host, refusal of commits that name an incomplete bank, and busy
+       answers for writes to a bank in use.
+     - bank protocol model (``model/murphi/run.sh``), planned: ``a_bank_load`` and
+       ``a_back_to_back``
+   * - 7
+     - A 10 us glitch of the DAC reference holds the core in reset, the
+       configuration returns to reset values, and the beams come back with
+       wrong weights and zero offsets.
+     - medium
+     - Configuration is reset only at power-on and by the management reset.
+       Transmit enable returns only after the frame timer has realigned and a
+       gate has reopened.
+     - planned: ``a_ref_loss`` with a register write in the first cycle after
+       the reset
+   * - 8
+     - With flushed histories the first output of the new block is at half
+       amplitude, and opening the gate there is a hard step that spreads
+       energy out of band.
+     - medium
+     - The gate reopens when the first new sample enters the filters, so the
+       output ramps up band-limited.
+     - planned: ``a_link_error`` and ``b_relock``, no sample above a quarter of
+       full scale at the reopening
+   * - 9
+     - The shell needs 70 EBRs (48 capture, 6 link, 8 DAC, 8 management) and
+       row 82 holds 52, so 18 landed in rows given to the core and the shell
+       placement differed between images.
+     - medium
+     - Fixed shell pockets of 8 EBRs at the right end of row 22, 8 at the
+       right end of row 70 and 6 at the left end of row 70, kept out of both
+       core regions.
+     - shell placement match of the two images, and a floorplan check for core
+       cells in the pockets
+   * - 10
+     - After relock an A carrier needs more than two frames for full output,
+       because the filters restart from zero history at a complete block after
+       lock (note 1).
+     - high, held
+     - Payload is taken from the first good block with the gate shut until
+       that data reaches it, and lock is declared on the ninth good block.
+       Full output follows within 4.47 us of lock.
+     - planned: ``b_relock`` and ``a_link_error``
+   * - 11
+     - A retune for the frame after a pending commit overwrites the shadow
+       set that is still waiting to switch (note 2).
+     - high, held
+     - One ordered queue for weight writes, retunes and commits, held while a
+       commit is armed. A commit may name only the next frame or the one after,
+       and one that cannot be met is refused as late. 64 entries hold the
+       worst case of 57.
+     - bank protocol model (``model/murphi/run.sh``), planned: ``a_back_to_back``
+   * - 12
+     - The image budget counted one image, but at M = 125 all 124 images fold
+       into the output band and their powers add (note 3).
+     - high, held
+     - The criterion covers the summed power of all folded images for a carrier
+       filling ±0.40 Fin as well as the worst tone. The banks use a stopband
+       that falls with frequency.
+     - ``python3 model/tools/image_report.py``
+   * - 13
+     - After a core reset the receiver knows neither a beam's start frame nor
+       its fractional position, so it cannot rebuild the sample grid. After
+       relock the same holds if the grid is flushed with the histories.
+     - medium, held
+     - The frame message in block 0 of every frame carries each beam's frame
+       phase. The per-beam grid keeps running through link loss, and after a
+       core reset the beam restarts at its next frame from the message.
+     - planned: ``a_core_reset`` in mid-traffic
+   * - 14
+     - The 30 MHz output and ``core_clk`` come from one VCO with aligned
+       rising edges, so sampling the 30 MHz rising edge on ``core_clk`` is a
+       coin toss and the grid starts on either of two cycles (note 4).
+     - high, held
+     - PLL feedback from the 30 MHz output, counter start on the sampled
+       high-to-low change with about 5.5 ns either side, and that route's
+       delay bounded in the timing constraints.
+     - planned: ``a_powerup``, and the routed-delay check of the flow
+
+Notes
+-----
+
+1. Under the first plan a 3 MS/s carrier waited one block for a complete block
+   after lock, then the latency, then half the filter: 0.33 + 4.4 + 3.0 =
+   7.73 us against two frames (5.33 us). At 10 MS/s it was
+   0.33 + 4.4 + 0.9 = 5.63 us, so every A rate failed. With the fix, full
+   output follows lock by at most Lambda + K/(2 Fin) + 2 output samples minus
+   9 blocks. That is 4.47 us for A at 3 MS/s, 2.37 us for A at 10 MS/s,
+   4.20 us for B at 3.84 MS/s and 1.90 us for B at 24 MS/s. The derivation is
+   in the Beamformer specification, section Resume and relock.
+
+2. The longest wait runs from a commit in block 0 of frame Fa naming Fa + 2 to
+   the end of its switch, 282 output samples later. In that time 28 blocks
+   bring 56 messages, so the queue holds at most 57 entries with the commit.
+   We also found that the second of two commits for consecutive frames cannot
+   be met with two sets, because the first switch is complete only about 1.65
+   frames after its boundary. Such a commit is now refused as late, and the
+   sender must space commits two frames apart.
+
+3. At M = 125 and a flat stopband at the single-tone figure of the first
+   design (87.7 dB), 124 images would sum to 87.7 - 10 log10(124) = 66.8 dB
+   below the carrier, which fails B's 80 dB. The results per ratio are given
+   by the image report.
+
+4. The falling edge of the 30 MHz output lies at 16.7 ns, midway between the
+   ``core_clk`` edges at 11.1 and 22.2 ns, which leaves about 5.5 ns either
+   side for the route and clock skew.

@@ -1,0 +1,9 @@
+kearsarge-dbf documents
+=======================
+
+The documents of the beamformer, in the order a new colleague would read them:
+
+* Beamformer specification, the design and its budgets.
+* Beamformer interface, what the ports and registers show, for verification.
+* Design review, the faults found in the plan and how each is covered.
+* Pin and bank plan, the pins and I/O standards with the reasons for them.

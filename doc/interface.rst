@@ -1,0 +1,531 @@
+Beamformer interface
+====================
+
+This document describes what the top level ``dbf_top`` shows at its pins: the
+ports, the DAC lanes, the management protocol, the registers, and the outcome
+whenever two requests meet on one address or resource. The link format and the
+behaviour behind these ports are given in the Beamformer specification.
+
+Ports
+-----
+
+LVDS ports are declared single-ended in the RTL under their ``_p`` name. The
+constraint file places them on the true pin of a pair with ``IO_TYPE=LVDS``,
+and the tools use the complement pin listed in the table. The banks marked
+2.5 V are the only ones the board powers at that voltage. The 3.3 V of banks 0
+and 1 is assumed.
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - Port
+     - Pin (complement)
+     - Bank
+     - I/O standard
+     - Direction
+     - Clock
+   * - ``link_clk_p``
+     - H3 (J3), PCLKT6_1
+     - 6, 2.5 V
+     - LVDS, 100 ohm termination
+     - in
+     - itself, 240 MHz DDR
+   * - ``link_data_p[0]`` to ``[7]``
+     - K2 (J1), L2 (M1), N1 (N2), P4 (P5), R4 (T5), V4 (U5), W4 (V6),
+       T3 (U3)
+     - 6, 2.5 V
+     - LVDS, 100 ohm termination
+     - in
+     - ``link_clk_p``
+   * - ``dac_data_p[0]`` to ``[11]``
+     - H24 (J24), K25 (J26), L25 (M26), N26 (N25), P23 (P22), R23 (T22),
+       V23 (U22), W23 (V21), T24 (U24), P25 (P26), V26 (U25), V24 (W26)
+     - 3, 2.5 V
+     - LVDS
+     - out
+     - ``dac_eclk``, 240 MHz DDR
+   * - ``dac_data_p[12]`` to ``[15]``
+     - K22 (J23), J21 (K21), F22 (F23), F25 (F26)
+     - 2, 2.5 V
+     - LVDS
+     - out
+     - ``dac_eclk``, 240 MHz DDR
+   * - ``dac_fclk_p``
+     - K23 (L23)
+     - 2, 2.5 V
+     - LVDS
+     - out
+     - ``dac_eclk``, 240 MHz DDR
+   * - ``dac_ref_clk``
+     - A24, URC_GPLL1T_IN
+     - 1
+     - LVCMOS33
+     - in
+     - itself, 30 MHz
+   * - ``sup_clk``
+     - A2, ULC_GPLL1T_IN
+     - 0
+     - LVCMOS33
+     - in
+     - itself, 25 MHz
+   * - ``rgmii_rxc``
+     - D13, PCLKT1_0
+     - 1
+     - LVCMOS33
+     - in
+     - itself, 125 MHz
+   * - ``rgmii_rx_ctl``, ``rgmii_rxd[0]`` to ``[3]``
+     - C13, C14, B13, B14, A14
+     - 1
+     - LVCMOS33
+     - in
+     - ``rgmii_rxc``, DDR
+   * - ``rgmii_txc``
+     - D16
+     - 1
+     - LVCMOS33, fast slew, 8 mA
+     - out
+     - ``mgmt_clk``, forwarded
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[0]`` to ``[3]``
+     - E16, B16, C16, A16, A17
+     - 1
+     - LVCMOS33, fast slew, 8 mA
+     - out
+     - ``mgmt_clk``, DDR
+   * - ``phy_mdc``, ``phy_reset_n``
+     - A10, C10
+     - 0
+     - LVCMOS33
+     - out
+     - ``mgmt_clk``
+   * - ``phy_mdio``
+     - A11
+     - 0
+     - LVCMOS33, pull-up
+     - inout
+     - ``mgmt_clk``
+   * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``
+     - B4, A4, C5, E6
+     - 0
+     - LVCMOS33
+     - out
+     - ``sup_clk``
+   * - ``spi_miso``
+     - D5
+     - 0
+     - LVCMOS33, pull-up
+     - in
+     - ``sup_clk``
+   * - ``dac_reset_n``
+     - D6
+     - 0
+     - LVCMOS33
+     - out
+     - ``sup_clk``
+   * - ``dac_tx_enable``
+     - C6
+     - 0
+     - LVCMOS33, pull-down
+     - out
+     - ``sup_clk``
+
+The link lanes carry the format of the Beamformer specification, section Link
+format, at 480 Mb/s with the forwarded clock centred in the bit. The receiver
+trains on live traffic and must accept any lane-to-lane skew up to 16 bit
+times.
+
+In this release the SPI and MDIO pins stay idle after reset: ``spi_sclk`` and
+``spi_mosi`` low, both chip selects high, ``phy_mdc`` low and ``phy_mdio``
+released to its pull-up. ``phy_reset_n`` is low during the power-on reset and
+high after it. ``dac_reset_n`` is low until the DAC domain first leaves reset.
+The conditions for ``dac_tx_enable`` are given in the Beamformer
+specification, section Resets. No control output may be unknown after reset.
+
+DAC lanes
+---------
+
+Each antenna uses two lanes, ``dac_data_p[2a]`` for I and ``dac_data_p[2a+1]``
+for Q. A lane sends one 16-bit sample per output period (33.33 ns), most
+significant bit first, at 480 Mb/s. Each ``dac_clk`` cycle sends four bits, and
+ODDRX2F input ``D0`` goes out first. The frame-clock lane ``dac_fclk_p`` is 1
+for the first 8 bits of every sample and 0 for the last 8, so it marks the
+sample boundaries with the same skew as the data. All 17 lanes are driven from
+one edge clock.
+
+While a gate is shut the lanes carry zero samples and the frame clock keeps
+running. While the DAC domain is in reset the lanes, the frame clock included,
+are held low. As an example, antenna 2 with ``I = 16'h8001`` sends
+``1000 0000 0000 0001`` on ``dac_data_p[4]`` while ``dac_fclk_p`` sends
+``1111 1111 0000 0000``.
+
+Management protocol
+-------------------
+
+The management port is Ethernet II over RGMII at 1000BASE-T (125 MHz DDR).
+The unit answers on the addresses below, which are fixed in this release.
+
+.. list-table:: Unit addresses
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - MAC address
+     - ``02:4B:44:42:46:01``
+   * - IPv4 address
+     - 192.168.10.2
+   * - UDP port
+     - 5005, for requests and replies
+
+Frames with a bad FCS, a foreign destination MAC, a bad IPv4 header checksum, a
+foreign IP address or another UDP port are dropped without a reply. ARP
+requests for the unit's IPv4 address, sent to the unit or to broadcast, are
+answered. The UDP checksum is sent as zero and ignored on receive. A reply
+goes to the source MAC, IP address and UDP port of its request.
+
+Requests
+~~~~~~~~
+
+The UDP payload is big-endian.
+
+.. list-table:: Request payload
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - Operation, 1 for read and 2 for write
+   * - 1
+     - Sequence number, returned unchanged
+   * - 2, 3
+     - Word count n, 1 to 256
+   * - 4 to 7
+     - Start word address, incremented after each word
+   * - 8 to 8 + 4n - 1
+     - Write data, for writes only
+
+.. list-table:: Reply payload
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - Operation with bit 7 set (``0x81`` or ``0x82``)
+   * - 1
+     - Sequence number
+   * - 2, 3
+     - Word count n
+   * - 4 to 7
+     - Start word address
+   * - 8 to 11
+     - Status word. Bits ``[1:0]`` hold the status and bits ``[31:16]`` the
+       index of the first word that failed (0 when the status is 0).
+   * - 12 to 12 + 4n - 1
+     - Read data, for reads only. Words from the failing one on read as 0.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - Every word was done.
+   * - 1
+     - Busy
+     - The target could not take the word. The core is in reset, or the
+       coefficient bank is active or pending a switch.
+   * - 2
+     - Bad address
+     - No register at that address, a write to a read-only register, or a read
+       of a write-only one. Addresses above ``0xFFFFF`` answer this too.
+   * - 3
+     - Refused
+     - Reserved. No present register answers it.
+
+The words of a burst are done in order. The first word that does not answer OK
+ends the burst. Words before it have been done, and it and the words after it
+have not. A write reply is sent once the last word has been accepted.
+
+The unit handles one request at a time and keeps one more waiting. A request
+that arrives while two are held is dropped without a reply, so a host should
+wait for each reply. A request with an unknown operation, a count of 0 or above
+256, or fewer data bytes than its count needs is dropped without a reply.
+
+Registers
+---------
+
+Registers are 32 bits wide on 20-bit word addresses. Addresses below
+``0x01000`` are served by the shell in ``mgmt_clk``. Addresses from ``0x01000``
+up go to the core through a request and acknowledge crossing into ``core_clk``.
+Counters count events since they were last written, and any write clears
+them. An event in the same cycle as the clearing write may be lost. Fields not
+listed read as 0 and are ignored on write.
+
+.. list-table:: Shell registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x00000``
+     - ``ID``
+     - RO
+     - ``0x44424631``
+     - ASCII ``DBF1``
+   * - ``0x00001``
+     - ``SHELL_BUILD``
+     - RO
+     - ``0x00000106``
+     - ``[7:0]`` beams of the shell (6), ``[15:8]`` format version (1)
+   * - ``0x00002``
+     - ``CONTROL``
+     - RW
+     - ``0x00000100``
+     - ``[0]`` link reset, ``[1]`` core reset, ``[2]`` DAC reset, ``[3]``
+       management reset, each started by writing 1 and read as 0. ``[8]``
+       transmit enable request.
+   * - ``0x00003``
+     - ``STATUS``
+     - RO
+     - live
+     - ``[0]`` link locked, ``[1]`` core PLL locked, ``[2]`` management PLL
+       locked, ``[3]`` DAC reference present, ``[4]`` link clock present,
+       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open
+   * - ``0x00010``
+     - ``BAD_BLOCKS``
+     - RO, clear on write
+     - 0
+     - bad blocks
+   * - ``0x00011``
+     - ``CRC_ERRORS``
+     - RO, clear on write
+     - 0
+     - blocks with a CRC error
+   * - ``0x00012``
+     - ``LOCK_LOSSES``
+     - RO, clear on write
+     - 0
+     - losses of lock
+   * - ``0x00013``
+     - ``UNKNOWN_MESSAGES``
+     - RO, clear on write
+     - 0
+     - messages of a reserved type
+   * - ``0x00014``
+     - ``FIFO_OVERFLOWS``
+     - RO, clear on write
+     - 0
+     - beam or message FIFO overflows
+
+``0x00020`` is kept for the capture control and answers bad address until the
+capture unit exists.
+
+.. list-table:: Core registers (b is the beam, a the antenna, s the bank)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x01001``
+     - ``CORE_BUILD``
+     - RO
+     - A ``0x00120641``, B ``0x00150442``
+     - ``[7:0]`` variant (``0x41`` or ``0x42``), ``[15:8]`` beams, ``[23:16]``
+       taps per phase
+   * - ``0x01008 + a``
+     - ``GAIN[a]``
+     - RW
+     - ``0x00004000``
+     - ``[17:0]`` gain, 18-bit signed, 1.0 = ``0x4000``, read back
+       sign-extended
+   * - ``0x01010 + a``
+     - ``ANTENNA[a]``
+     - RW
+     - ``0x00000001``
+     - ``[0]`` enable
+   * - ``0x01040``
+     - ``REFUSED_COMMITS``
+     - RO, clear on write
+     - 0
+     - refused commits
+   * - ``0x01041``
+     - ``QUEUE_OVERFLOWS``
+     - RO, clear on write
+     - 0
+     - messages dropped at a full queue
+   * - ``0x01042``
+     - ``FIFO_UNDERFLOWS``
+     - RO, clear on write
+     - 0
+     - carries that found the beam FIFO empty
+   * - ``0x01043``
+     - ``COUNT_MISMATCHES``
+     - RO, clear on write
+     - 0
+     - samples whose block did not match the beam grid
+   * - ``0x01044``
+     - ``PHASE_MISMATCHES``
+     - RO, clear on write
+     - 0
+     - frame messages or block markers that disagreed with the core grid
+   * - ``0x01045``
+     - ``BUSY_ANSWERS``
+     - RO, clear on write
+     - 0
+     - coefficient writes answered busy by the core
+   * - ``0x01080 + b``
+     - ``BANK_COMPLETE[b]``
+     - RW
+     - 0
+     - ``[0]`` bank 0 complete, ``[1]`` bank 1 complete
+   * - ``0x010C0 + 4b``
+     - ``BEAM_RATIO[b]``
+     - RO
+     - 0
+     - active ``[14:8]`` L and ``[7:0]`` M (0 stands for 128)
+   * - ``0x010C1 + 4b``
+     - ``BEAM_WORD[b]``
+     - RO
+     - 0
+     - active NCO frequency word
+   * - ``0x010C2 + 4b``
+     - ``BEAM_STATE[b]``
+     - RO
+     - 0
+     - ``[0]`` active filter bank, ``[1]`` enable
+   * - ``0x010C3 + 4b``
+     - ``BEAM_PENDING[b]``
+     - RO
+     - 0
+     - ``[0]`` switch pending, ``[1]`` bank 0 busy, ``[2]`` bank 1 busy
+   * - ``0x01100 + 16a + 2b``
+     - ``WEIGHT_I[a][b]``
+     - RO
+     - 0
+     - active weight I, sign-extended
+   * - ``0x01101 + 16a + 2b``
+     - ``WEIGHT_Q[a][b]``
+     - RO
+     - 0
+     - active weight Q, sign-extended
+   * - ``0x10000 + 0x2000b + 0x1000s + n``
+     - ``COEF[b][s][n]``
+     - WO
+     - none
+     - ``[17:0]`` coefficient ``n = pK + k`` (phase p, tap k), 18-bit signed.
+       Addresses with ``n >= 128K`` answer bad address.
+
+In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
+``0x01020`` is kept for the TDD control and ``0x20000`` up for the capture
+data. Both answer bad address until those units exist. Gain and antenna enable
+act from the next output sample. They are not switched at a frame boundary.
+
+Bank protocol at the ports
+--------------------------
+
+The in-band messages and the management port share the coefficient banks, the
+complete flags and the weight and beam sets. The rules are those of the
+Beamformer specification, section Bank protocol. The table gives the outcome
+of every case in which two requests meet.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Coefficient write to the active bank of a beam
+     - Busy. Nothing is written and the complete flag is unchanged.
+   * - Coefficient write to a bank that an armed commit is switching to
+     - Busy, until the switch is complete. The burst stops at that word.
+   * - Coefficient write to the other bank while a commit naming it waits in
+       the queue, not yet armed
+     - Accepted, and the bank's complete flag is cleared. The commit is
+       refused when it reaches the head unless the host has set the flag
+       again by then.
+   * - ``BANK_COMPLETE`` write and a commit reaching the head in the same
+       period
+     - Order free. The flag is sampled once, when the commit is armed.
+       Clearing the flag of an armed commit's bank does not stop the switch.
+   * - Commit naming a bank whose complete flag is clear
+     - Refused and counted in ``REFUSED_COMMITS``. The shadow set is kept and
+       the queue moves on.
+   * - In-band weight write or retune while a commit is armed
+     - Waits in the queue and is applied to the shadow set after the switch,
+       which then starts as a copy of the new active set. It takes effect with
+       the next accepted commit.
+   * - Two weight writes to the same antenna and beam, or two retunes of the
+       same beam, before a commit
+     - The later one wins.
+   * - Two commits in a row
+     - The second is handled after the first switch is complete. It is
+       accepted if it names a frame at least two after the first. Naming the
+       same frame or the next one makes it late, so it is refused and counted.
+   * - Commit naming a frame other than the next one or the one after the
+       frame that carried it
+     - Refused and counted.
+   * - Message arriving at a full queue (64 entries)
+     - Dropped and counted in ``QUEUE_OVERFLOWS``. This cannot happen while
+       commits follow the rules above.
+   * - Retune that changes L, M or enable
+     - The beam restarts at Fc with phase 0. A retune that only changes the
+       bank or the NCO word keeps the filter history and the NCO phase.
+   * - Register read of ``WEIGHT_*`` or ``BEAM_*`` during a switch
+     - Order free. The read returns the old or the new active value.
+   * - Core reset while a commit is armed or messages are queued
+     - The queue is emptied and the armed commit is dropped without being
+       counted. The shadow set is kept.
+   * - Management reset during a bank load
+     - The request in flight gets no reply. ``cfg_rst`` clears every complete
+       flag and returns the core configuration to reset values, so every beam
+       is disabled. Written coefficients stay in the banks. The host must load
+       the bank again and set its flag.
+   * - Management request while another is being handled
+     - Kept and handled next if the second slot is free, otherwise dropped.
+
+Resets at the ports
+-------------------
+
+The effect of each domain reset is given in the Beamformer specification,
+section Resets. At the ports a verification test sees the following.
+
+.. list-table:: Port behaviour around each reset
+   :header-rows: 1
+
+   * - Reset
+     - During the reset
+     - First access after it ends
+   * - Link
+     - Link data is ignored. Gates shut within 30 output samples. Registers
+       answer normally and ``STATUS[0]`` is 0.
+     - The first blocks are used for training. The payload of the first good
+       block whose marker agrees with the frame timer is used.
+   * - Core
+     - Core registers answer busy. Gates shut and ``dac_tx_enable`` is low.
+       Shell registers answer normally.
+     - The first core access in the first ``core_clk`` cycle after the reset
+       is served, and it sees the kept configuration.
+   * - DAC
+     - DAC lanes are low and ``dac_tx_enable`` is low. Registers answer
+       normally.
+     - Lanes resume with the same latency. The first sample is zero until a
+       gate is open.
+   * - Management
+     - Frames are not received and no reply is sent. Core registers are also
+       busy, because ``cfg_rst`` is asserted with it.
+     - The first request received after the reset is answered, and it sees
+       reset values in the shell and core registers.
+   * - Power-on
+     - Every domain is in reset. No control output is unknown.
+     - As after a management reset, with every beam disabled until a commit.
+
+A write that sets ``CONTROL[3]`` is answered before the management reset
+starts, so the host sees its reply. A write that sets ``CONTROL[0]``,
+``[1]`` or ``[2]`` is answered normally, and the reset follows within a few
+``sup_clk`` cycles. A core access in flight when ``core_rst`` or ``cfg_rst``
+is asserted is answered busy, and the host must repeat it because it may or
+may not have been done.

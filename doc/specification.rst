@@ -1,0 +1,952 @@
+Beamformer specification
+========================
+
+The beamformer is the digital front end of a downlink radio unit. The baseband
+unit sends one complex stream per beam over an eight-lane LVDS link, each
+stream at its own carrier's sample rate. We bring every beam to the 30 MS/s
+antenna rate with a rational polyphase interpolator, mix it to its carrier
+offset with an NCO, and spread it over eight antennas with complex weights.
+Each antenna sum then passes a gain, a clip and a gate and leaves for the DAC
+on two LVDS lanes. The design fits one LFE5U-85F, speed grade 7, in the
+CABGA554 package.
+
+One SystemVerilog source builds two images. The top-level parameter
+``VARIANT`` selects between them (0 for A, 1 for B).
+
+.. list-table:: Variants
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - Beams
+     - 6
+     - 4
+   * - Beam sample rate
+     - 3.0 to 10 MS/s
+     - 3.84 to 24 MS/s
+   * - Image and alias rejection
+     - 70 dB
+     - 80 dB
+   * - Taps per phase K
+     - 18
+     - 21
+   * - Interpolator multipliers per beam
+     - 12
+     - 14
+
+The lower rate of B is set by its longer filter, whose delay must fit the
+latency constant (see `Latency`_).
+
+The design is split into a shell and a core. The shell contains the link
+receiver, the DAC interface, the management port, the calibration capture and
+the supervision logic. It is always built for six beams and is placed at the
+same sites in both images. The core contains the interpolators, NCOs,
+weighting and antenna stages and is the only part that changes between the
+variants. The ports, the management protocol and the registers are given in
+the Beamformer interface document.
+
+Link format
+-----------
+
+Lanes and slots
+~~~~~~~~~~~~~~~
+
+The link has eight data lanes at 480 Mb/s and a forwarded 240 MHz DDR clock.
+The receiver gears the lanes down to ``link_clk`` at 120 MHz. Every
+``link_clk`` cycle carries four bits on each lane, and the 32 bits together
+form one slot ``W[31:0]``. Lane ``l`` carries ``W[4l+3:4l]``, most significant
+bit first on the wire. A sample slot holds ``{I[15:0], Q[15:0]}`` in two's
+complement, with I in the upper half. The link therefore moves 120 M slots per
+second.
+
+Blocks and frames
+~~~~~~~~~~~~~~~~~
+
+A block is 40 slots (333.33 ns). A frame is 8 blocks. Because 30 MS/s and
+120 MHz share the DAC reference, these periods line up with the output grid as
+follows.
+
+.. list-table:: Link periods
+   :header-rows: 1
+
+   * - Period
+     - Time
+     - Output samples
+     - ``core_clk`` cycles
+     - ``link_clk`` cycles
+   * - Slot
+     - 8.333 ns
+     - 1/4
+     - 3/4
+     - 1
+   * - Block
+     - 333.33 ns
+     - 10
+     - 30
+     - 40
+   * - Frame
+     - 2.6667 us
+     - 80
+     - 240
+     - 320
+
+.. list-table:: Slots of a block
+   :header-rows: 1
+
+   * - Slot
+     - Content
+   * - 0, 1
+     - Sync. Blocks 1 to 7 send ``32'hCCCCCCCC`` then ``32'hAAAAAAAA``, which is
+       ``1100 1010`` on each lane. Block 0 sends ``32'h33333333`` then
+       ``32'h55555555`` (``0011 0101`` on each lane).
+   * - 2
+     - Header. ``[31:29]`` block index, ``[28:24]`` frame number bits 4 to 0,
+       ``[23:0]`` sample count of beam ``b`` in ``[4b+3:4b]`` (0 to 8).
+   * - 3, 4
+     - Message 0, slot 3 holding bits 63 to 32 and slot 4 bits 31 to 0.
+   * - 5, 6
+     - Message 1, same layout.
+   * - 7 to 38
+     - Payload. Beam 0 samples first, then beam 1 and so on. Unused slots are
+       zero.
+   * - 39
+     - CRC over slots 2 to 38.
+
+The CRC is CRC-32/MPEG-2 (polynomial ``0x04C11DB7``, initial value
+``0xFFFFFFFF``, no reflection, no final inversion), fed with each slot most
+significant bit first. Its check value for the ASCII bytes ``123456789`` is
+``0x0376E6E7``.
+
+The boundary of frame F is the first bit of slot 0 of block 0 of frame F at the
+link pins. Latency and switch times are counted from it.
+
+Messages
+~~~~~~~~
+
+Each block carries two 64-bit messages, so a frame has 16. Message 0 of block 0
+is always the frame message, which leaves 15 per frame for the others. Bits
+``[63:60]`` give the type. Fields not listed are sent as zero and ignored.
+
+.. list-table:: Message types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields
+   * - 0
+     - Idle
+     - All zero.
+   * - 1
+     - Frame
+     - ``[59:44]`` frame number (16 bits). ``[41:0]`` frame phase of beam
+       ``b`` in ``[7b+6:7b]``.
+   * - 2
+     - Weight
+     - ``[58:56]`` beam, ``[54:52]`` antenna, ``[33:17]`` weight I,
+       ``[16:0]`` weight Q, both 17-bit signed.
+   * - 3
+     - Retune
+     - ``[58:56]`` beam, ``[55]`` enable, ``[54:48]`` L (1 to 127),
+       ``[47:40]`` M (2 to 128, where 0 stands for 128), ``[32]`` filter bank,
+       ``[31:0]`` NCO frequency word.
+   * - 4
+     - Commit
+     - ``[47:32]`` frame number Fc at which the shadow set becomes active.
+   * - 5 to 15
+     - Reserved
+     - Counted as unknown and otherwise ignored.
+
+Weight and retune messages write the shadow set. A commit makes the shadow
+set active at frame Fc (see `Bank protocol`_). Messages that name a beam the
+variant does not have (beams 4 and 5 in B) are ignored by the core. Messages of
+a block whose CRC fails are dropped together with its payload.
+
+Sender count rule and frame phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beam runs at Fin = 30 MS/s times L/M. We number its input samples from its
+start frame F0, and sample ``i`` has the nominal time ``i*M/L`` output samples
+after the start of F0. The sender puts each sample into the block whose
+10-sample window contains its nominal time. The cumulative count at the end of
+block ``n`` (counted from the start of F0) is therefore
+
+.. math::
+
+   C(n) = \left\lceil \frac{10\,(n+1)\,L}{M} \right\rceil
+        = \lceil (n+1) \cdot F_{in} \cdot 333.33\,\mathrm{ns} \rceil
+
+and no block holds more than ``ceil(10L/M)`` samples of one beam, which is 8
+at 24 MS/s. As an example, a beam at 13/128 (3.046875 MS/s) sends 2 samples in
+its first block (nominal times 0 and 9.85) and then 1 per block until the
+count catches up again, with cumulative counts 2, 3, 4, 5 and so on.
+
+The receiver cannot see the fractional position of the beam grid from the
+counts alone, so the frame message carries it. The frame phase of beam ``b``
+in frame F is
+
+.. math::
+
+   ph_F = i_F\,M - 80\,(F - F_0)\,L, \qquad
+   i_F = \left\lceil \frac{80\,(F - F_0)\,L}{M} \right\rceil
+
+where ``i_F`` is the first sample sent in frame F and ``0 <= ph_F < M``. It is
+the position of that sample after the frame start in upsampled units of
+1/(L times 30 MHz). For the 13/128 beam, frame F0 + 1 starts with sample 9 and
+``ph = 9*128 - 1040 = 112``, which is 8.6 output samples into the frame. A
+retune that changes L or M restarts the beam with F0 set to the commit's frame,
+where the phase is 0. A disabled beam sends phase 0.
+
+Link load
+~~~~~~~~~
+
+Variant B at full load runs four beams at 24 MS/s, which is L/M = 4/5. Each
+beam then needs ``10 * 4/5 = 8`` samples in every block, with no rounding, and
+the four beams fill 32 payload slots of 40. That is 96 M of the 120 M slots per
+second, or 80% of the link. The remaining 8 slots per block hold the two sync
+slots, the header, four message slots and the CRC, so the framing fits in the
+20% that is left. Variant A at full load sends six beams at 10 MS/s with at most
+``ceil(10/3) = 4`` samples per beam per block, which is 24 payload slots at
+most and 20 on average.
+
+Lock and recovery
+-----------------
+
+Lock
+~~~~
+
+The receiver trains each lane on live traffic. It sweeps the lane's DELAYF for
+the eye, slips the link CLKDIVF (ALIGNWD) until the word boundary sits at a
+fixed bit offset, and aligns the lanes with a small FIFO per lane. After that
+it checks every block. A block is good when all of the following hold:
+
+* the sync slots match the pattern for its block index,
+* the header block index is the expected one (the previous plus one, modulo 8),
+* every beam count is at most 8 and their sum is at most 32,
+* the CRC is right.
+
+Lock is declared on the ninth consecutive good block. A block's payload and
+messages are released to the core only after its CRC has passed, because the
+beam FIFO write pointer is committed at the end of the block.
+
+Mute
+~~~~
+
+A bad block (wrong or missing sync, wrong header, CRC error) or a stopped link
+clock shuts every antenna gate at once and flushes the beam FIFOs and filter
+histories. Lock drops after two consecutive bad blocks. The core frame timer,
+the per-beam grids and the NCOs keep running through the outage.
+
+The outputs must be zero within 30 output samples (1 us), counted from the
+first bit of the bad block at the link pins, or from the last link clock edge
+when the clock stops. The budget is:
+
+.. list-table:: Mute budget
+   :header-rows: 1
+
+   * - Part
+     - Output samples
+   * - Detection inside the block (a CRC error is only known at slot 39)
+     - 10
+   * - Receive pipeline to the error flag, up to 8 ``link_clk`` cycles
+     - 2
+   * - Crossing of ``link_bad`` into ``core_clk``
+     - 1
+   * - Gate to the DAC pins
+     - at most 17
+   * - Limit
+     - 30
+
+A stopped clock is seen by a monitor in ``core_clk`` and must raise
+``link_bad`` within 4 output samples, which is well inside the same budget.
+
+Resume and relock
+~~~~~~~~~~~~~~~~~
+
+After an outage, payload is taken again from the first good block (G1 below),
+provided its block marker agrees with the running core frame timer. The gate
+stays shut until that data reaches it. The interpolator flags its first output
+that contains a new sample, the flag travels with the sample, and an antenna
+gate reopens on the first flagged sample of any beam. The filter then ramps up
+through its own taps, so the output never steps from zero to full amplitude.
+No sample may exceed a quarter of full scale when the gate reopens.
+
+Relock is the end of the ninth good block (G9), 9 blocks or 3.0 us after the
+start of G1. The customer asks for full, aligned output within two frames
+(5.33 us) of relock. Full output means that all K samples in the delay line
+came after the outage. The first sample of G1 lies less than one input period
+after the start of G1, the K-th new sample lies K - 1 periods after it, and the
+filter delay is just under K/2 input periods. Rounding to the output grid adds
+at most two output samples. The first full output sample therefore leaves the
+DAC pins no later than
+
+.. math::
+
+   T_{full} \le \Lambda + \frac{K}{2 F_{in}} + 2\,T_{out} - 9\,T_{block}
+
+after relock, where Lambda is the latency constant (4.40 us), T_out is 33.3 ns
+and T_block is 333.3 ns.
+
+.. list-table:: Time from relock to full output
+   :header-rows: 1
+
+   * - Case
+     - K/(2 Fin)
+     - T_full bound
+   * - A at 3 MS/s
+     - 3.000 us
+     - 4.4 + 3.000 + 0.067 - 3.0 = 4.47 us
+   * - A at 10 MS/s
+     - 0.900 us
+     - 4.4 + 0.900 + 0.067 - 3.0 = 2.37 us
+   * - B at 3.84 MS/s
+     - 2.734 us
+     - 4.4 + 2.734 + 0.067 - 3.0 = 4.20 us
+   * - B at 24 MS/s
+     - 0.438 us
+     - 4.4 + 0.438 + 0.067 - 3.0 = 1.90 us
+
+All four are under the 4.73 us that we allow, and under 5.33 us. Measured from
+the link pins to the DAC pins the receive path adds at most 0.3 us, which still
+leaves the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at
+low rates the gate can reopen before lock is declared, because the first good
+block's data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
+
+If G1's marker disagrees with the running timer, its data is not used and a
+frame-phase mismatch is counted. Once lock is declared again the timer
+realigns to the link and every beam restarts at its next frame from the frame
+message, as after a core reset.
+
+Restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset loses the frame timer and every beam grid. When the reset ends,
+the timer aligns on the first good block marker while the link is locked. The
+header's block index and frame bits give the frame position at any block, so
+alignment does not wait for block 0, and the full 16-bit frame number follows
+from the next frame message. Each beam then restarts at the first of its own
+interpolator frames for which a frame message has supplied ``ph``, using the
+start rule of `Interpolator`_. Weights, beam settings and banks are kept (see
+`Resets`_).
+
+Datapath
+--------
+
+The core produces one output sample every three ``core_clk`` cycles, so each
+multiplier is shared three ways. Every complex product (mixer, weights and the
+later trim) uses the three-multiplier form below, because the pre-added terms
+of a 17-bit operand still fit the 18-bit multiplier.
+
+.. math::
+
+   k_1 = c\,(a + b), \quad k_2 = a\,(d - c), \quad k_3 = b\,(c + d), \quad
+   \mathrm{re} = k_1 - k_3, \quad \mathrm{im} = k_1 + k_2
+
+for ``x = a + jb`` and ``w = c + jd``. Rounding and saturation are defined as
+
+* ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)``, that is add half and shift right
+  arithmetically,
+* ``sat(x, w)`` clamps to ``[-2^(w-1), 2^(w-1) - 1]``, and ``sat16`` is
+  ``sat(x, 16)``.
+
+.. list-table:: Number formats per stage
+   :header-rows: 1
+
+   * - Stage
+     - Input
+     - Coefficient
+     - Internal
+     - Output
+   * - Interpolator
+     - 16-bit I and Q
+     - 18-bit signed, Q2.16
+     - sum of K products at full width
+     - ``sat16(rnd(y, 16))``
+   * - NCO
+     - 32-bit phase
+     - table of 1024 x 18 bits
+     - corrected sine and cosine clamped to 0 to 65535
+     - 17-bit signed cos and sin
+   * - Mixer
+     - 16-bit sample, 17-bit NCO value
+     - none
+     - three products
+     - ``sat16(rnd(z, 16))`` per part
+   * - Weighting
+     - 16-bit mixed sample
+     - 17-bit signed weight, 1.0 near 65535
+     - sum over beams, at least 38 bits
+     - S at full width
+   * - Antenna stage
+     - S
+     - 18-bit signed gain, 1.0 = 16384
+     - ``S1 = sat(rnd(S, 16), 18)``
+     - ``sat16(rnd(S1 * gain, 14))``, then the gate
+
+Interpolator
+~~~~~~~~~~~~
+
+Each beam has one interpolator stage from Fin to 30 MS/s. The ratio Fin/30 MS/s
+is L/M with M at most 128, which covers every rate that is a multiple of
+1.92 MS/s (M = 125) and simple ratios such as 4/5. A mod-M phase accumulator
+``p`` adds L once per output sample. When the sum reaches M, we subtract M and
+shift one new input sample into the delay line (``x[0]`` is the newest). The
+output is then
+
+.. math::
+
+   y = \sum_{k=0}^{K-1} c[p][k]\,x[k], \qquad out = \mathrm{sat16}(\mathrm{rnd}(y, 16))
+
+An empty history reads as zeros. The accumulator value addresses the
+coefficient set directly, so a bank holds exactly M phases and there is no
+phase quantization. For example, at 13/128 the accumulator steps by 13 and
+carries on average every 9.85 output samples, and ``p`` picks one of 128
+coefficient sets. The carry has to pick the next input sample and the next
+phase within one 90 MHz cycle, which is one of the hard timing paths.
+
+The prototype filter ``h`` has length N = KM when KM is odd and N = KM - 1
+otherwise (then ``h[KM-1] = 0``). It is symmetric, so it delays by (N - 1)/2
+upsampled units. The bank holds ``c[p][k] = round(M * h[p + kM] * 2^16)``. We
+define
+
+.. math::
+
+   \phi_0 = \tfrac{N-1}{2} \;\mathrm{mod}\; L, \qquad
+   D = \frac{(N-1)/2 - \phi_0}{L}
+
+so that D is an integer number of output samples. Output ``m`` of a beam's
+frame sits at upsampled position ``u = mL + phi0`` from the frame start and
+carries signal time ``m - D``. At output ``m`` the newest sample ``x[0]`` is
+the latest one whose position is at most ``u``, and ``p`` is ``u`` minus that
+position, which keeps ``0 <= p < M``.
+
+.. list-table:: Filter delay for the test ratios
+   :header-rows: 1
+
+   * - Variant
+     - L/M
+     - Fin (MS/s)
+     - N
+     - phi0
+     - D
+   * - A
+     - 1/10
+     - 3.0
+     - 179
+     - 0
+     - 89
+   * - A
+     - 13/128
+     - 3.046875
+     - 2303
+     - 7
+     - 88
+   * - A
+     - 1/3
+     - 10.0
+     - 53
+     - 0
+     - 26
+   * - B
+     - 16/125
+     - 3.84
+     - 2625
+     - 0
+     - 82
+   * - B
+     - 96/125
+     - 23.04
+     - 2625
+     - 64
+     - 13
+   * - B
+     - 4/5
+     - 24.0
+     - 105
+     - 0
+     - 13
+
+Start rule. A stream that starts at frame F with its first sample at phase
+``ph`` clears the delay line and sets ``p = (phi0 - ph) mod M`` at ``m = 0``.
+If ``ph <= phi0`` the first sample is shifted in at ``m = 0`` before the sum.
+Otherwise it enters at the first carry, and the slot before it holds zero.
+From ``m = 1`` on the carry rule applies. A beam start by commit uses ``ph = 0``.
+
+Outage rule. The accumulator keeps running through a link outage and a mute.
+The delay line is cleared at the mute and zeros are shifted in at each carry
+until the carry that needs the first sample of the first good block. From then
+on FIFO data is shifted in again. The core knows which block that sample
+belongs to from its running grid, since block ``n`` of a frame covers upsampled
+positions ``[10nL, 10(n+1)L)``.
+
+Each sample in the beam FIFO carries a block-start flag and its block index.
+If the FIFO is empty when a carry needs a sample, an underflow is counted. If
+a sample's block does not match the grid, a count mismatch is counted. In both
+cases the beam restarts at its next frame from the frame message, as after a
+core reset.
+
+Variant A computes 2 x 18 = 36 products per output sample on 12 multipliers,
+and B computes 42 on 14. Each cycle needs ``ceil(K/3)`` distinct coefficients
+(6 or 7), which three or four EBRs in 512 x 36 mode deliver, two coefficients
+to a word. The two filter banks of a beam sit in separate EBRs, so one can be
+written while the other is read.
+
+Image rejection
+~~~~~~~~~~~~~~~
+
+The banks are designed by the host for the occupied band of +-0.40 Fin with at
+most 0.1 dB of passband ripple. That band covers LTE 20 MHz and NR 20 MHz at
+23.04 MS/s (+-0.391 and +-0.398 Fin) and LTE 5 MHz at 5.76 MS/s. Only the image
+bands ``k * Fin +- 0.40 Fin`` (k = 1 to M - 1, in the upsampled domain) are
+stopbands. After the decimation by L, all M - 1 images fold into the 30 MS/s
+output band, which at M = 125 means 124 of them. Their powers add, so the
+designer uses a stopband that falls with frequency. A bank passes when both
+of these hold after 18-bit quantization, through the bit-exact interpolator:
+
+* the worst single image or alias tone, for tones across +-0.40 Fin, is at
+  least 70 dB (A) or 80 dB (B) below the tone,
+* the summed power of every image and alias folded into the output band, for a
+  carrier filling +-0.40 Fin, is at least 70 dB (A) or 80 dB (B) below the
+  carrier power.
+
+The figures per ratio come from ``python3 model/tools/image_report.py``. They
+are entered in the Design review document, row on summed images, once that
+report has been run.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+Each beam has a 32-bit phase accumulator P at 30 MS/s with frequency word f.
+Sample n uses ``P_n``, and ``P_(n+1) = P_n + f`` modulo 2^32. Taken as signed,
+f gives an offset of ``f / 2^32 * 30 MHz``. The sine table holds a quarter wave
+in one EBR (1024 x 18):
+
+.. math::
+
+   T[i] = \mathrm{round}\left(65535 \sin\left(\frac{\pi}{2}\cdot\frac{i + 0.5}{1024}\right)\right)
+
+The phase is split into ``q = P[31:30]``, ``a = P[29:20]`` and
+``d = P[19:8] - 2048`` (signed 12 bits). We form
+``dpi = 3d + (d >>> 3) + (d >>> 6)``, which is ``d`` times 3.1406, with
+arithmetic shifts. With ``s0 = T[a]`` and ``c0 = T[1023 - a]`` the first-order
+correction gives ``sq = s0 + rnd(c0 * dpi, 23)`` and
+``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant maps
+``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq, -cq)``
+for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc for
+every frequency word. The model measures it with
+``python3 model/tools/nco_report.py``.
+
+A retune changes only the frequency word and never resets the accumulator, so
+the carrier phase stays continuous. The mixer forms ``x * (cos + j sin)`` with
+three products, and the Taylor correction needs two more, so the five share
+two multipliers over the three cycles.
+
+Weighting and antenna stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mixed beam samples are broadcast to eight antenna units through pipeline
+registers. Antenna ``a`` forms ``S = sum_b w(a, b) * z_b`` over the beams at
+full width. Variant A needs 18 products per sample on six multipliers and B
+needs 12 on four. Each antenna reads two complex weights per cycle (72 bits)
+from two EBRs in 512 x 36 mode, each holding half of the beams for both sets
+with the set as the top address bit.
+
+The antenna stage rounds and saturates S, applies the gain and clips to 16
+bits as in the table above, using one multiplier. The gate then forces zero
+while the link is muted or the antenna is disabled (``ANTENNA[a]`` bit 0). All
+eight gates switch on the same output sample. TDD blanking will be added to the
+same gate later. The later release adds a complex trim per antenna. Gain and
+trim then form one complex coefficient, computed when either register is
+written, and its three products still fit the antenna's multiplier.
+
+Latency
+-------
+
+The link-to-DAC latency is one constant, Lambda = 132 output samples (4.40 us),
+for both variants and every ratio. It runs from the output sample period in
+which the core registers the boundary of frame F (the block marker with block
+index 0) to the output sample period in which the sample carrying signal time
+0 of frame F starts at the DAC pins. The receive path in front of the
+registration adds a fixed number of ``link_clk`` cycles and less than one
+output sample of arrival phase.
+
+Measured pin to pin, from the boundary of frame F at the link pins to the first
+bit of that sample at the DAC pins (the MSB of the I and Q lanes and the first
+bit of the frame-clock high half), the latency must lie in
+[4400 ns, 4700 ns]. With the link phase held, every measurement must fall in
+the same output sample period, across power-ups, resets, relocks, retunes and
+both variants.
+
+Each beam's interpolator runs output ``m`` of its frame F at core output slot
+
+.. math::
+
+   s = r_F + m - D + \Lambda - P
+
+where ``r_F`` is the registration slot of frame F and P is the fixed pipeline,
+in output samples, from the interpolator output to the DAC pins. The sample
+with signal time 0 (``m = D``) therefore leaves the interpolator at
+``r_F + Lambda - P`` for every beam, whatever its ratio. The offset
+``Lambda - P - D`` is all that changes from bank to bank. A beam at 1/10 starts
+its frame 43 - P slots after the registration and a beam at 4/5 starts it
+119 - P slots after.
+
+The offset must leave time for the needed sample to arrive. The sample needed
+at output ``m`` has a position below ``m + 1``, so it travels in a block that
+ends at most 10 output samples after the slot of ``m`` in frame time. The
+registration can happen up to one output sample after the marker arrives, and
+the block commit and FIFO crossing may add one more relative to the marker
+path. So every beam needs
+
+.. math::
+
+   \Lambda - P - D \ge 12
+
+.. list-table:: Latency budget for the slowest beam (A at 1/10, D = 89)
+   :header-rows: 1
+
+   * - Part
+     - Output samples
+     - Time
+   * - Arrival of the needed sample (block window, registration phase, commit)
+     - 12
+     - 0.40 us
+   * - Filter delay D
+     - 89
+     - 2.97 us
+   * - Pipeline P, interpolator output to DAC pins (budget)
+     - 20
+     - 0.67 us
+   * - Spare
+     - 11
+     - 0.37 us
+   * - Lambda
+     - 132
+     - 4.40 us
+
+B's slowest beam (3.84 MS/s, D = 82) has 7 more samples of spare. P is fixed in
+the RTL as a named constant of the core and may not exceed 31. Adding the
+receive path of at most 0.3 us gives 4.70 us pin to pin, under the 5 us limit.
+
+Beam FIFO depth. A sample waits in its beam FIFO from the end of its block to
+its carry. That wait is at most ``Lambda - P - D + 2`` output samples, which is
+the longest for the fastest beam (D = 13 at 24 MS/s) and at most 120 output
+samples with P of at least 1. Blocks that end within that window hold at most
+``(120/10 + 1) * 8 = 104`` samples of one beam, against 512 entries per FIFO.
+
+Bank protocol
+-------------
+
+Active and shadow sets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core holds two sets of everything that is switched at a frame boundary.
+The active set is on air and the shadow set is being prepared. A set contains
+the weights ``w(a, b)`` and, per beam, the enable, L, M, filter bank select
+and NCO frequency word. The filter coefficients live in two banks per beam,
+bank 0 and bank 1, which are loaded over the management port. The bank select
+of a beam names the one it uses.
+
+Switch semantics
+~~~~~~~~~~~~~~~~
+
+When a commit takes effect at frame Fc, each stage switches at its own point of
+frame Fc:
+
+* The NCO word and the weights change on the output sample that carries signal
+  time 0 of frame Fc. That sample's NCO phase is the old phase plus the old
+  word, and later samples add the new word, so there is no phase step.
+* A new filter bank with the same L/M switches at interpolator output
+  ``m = 0`` of frame Fc, and the history is kept.
+* A change of L, M or enable restarts the beam. The history is cleared and a
+  new stream starts at frame Fc with phase 0, so the sender must restart the
+  beam's count rule there. The interpolator leaves the old stream at output 0
+  of the new stream's frame Fc.
+
+The switch is complete when the last stage, the weighting, has taken the new
+set. This happens no later than ``Lambda`` output samples after the boundary of
+Fc is registered. At completion the new active set is copied into the shadow
+set, so a later partial write changes only what it names.
+
+The queue
+~~~~~~~~~
+
+Weight writes, retunes and commits enter one queue in arrival order. Idle and
+frame messages do not enter it. The head is handled as follows.
+
+* A weight write or retune is applied to the shadow set.
+* A commit is checked. If it passes it is armed, and the queue holds until the
+  switch is complete. If it fails it is refused, counted in the refused-commit
+  counter, and the queue moves on.
+
+A commit is refused when any of these hold:
+
+* Fc is neither the next frame nor the one after the frame that carried it,
+* it reaches the head after output sample 8 of frame Fc on the core frame
+  timer (late),
+* an enabled beam of the shadow set selects a filter bank whose complete flag
+  is clear.
+
+The late rule keeps every stage ahead of its switch point, because the
+earliest stage switches at least 12 output samples after the registration (see
+`Latency`_). Note that a commit carried in block 7 of frame Fc - 1 reaches the
+core at about the same time as the boundary of Fc, and the 8-sample allowance
+covers that race.
+
+A refused commit leaves the shadow set as it is, and the writes behind it keep
+filling it for the next commit. Because the queue holds until the previous
+switch is complete, which is about 1.65 frames after its boundary, a second
+commit naming the same frame or the next one is always late and refused. Two
+commits two or more frames apart are both taken. The sender must therefore
+space commits at least two frames apart.
+
+Queue depth. The longest hold starts with a commit in message 1 of block 0 of
+frame Fa that names Fa + 2. It reaches the core at the end of block 0, 10 output
+samples after the boundary of Fa, and its switch completes no later than
+``160 + 132 = 292`` samples after that boundary. The queue must absorb every
+message that arrives in those 282 samples, which is the messages of 28 blocks.
+Counting every message slot, frame messages included, the queue holds at most
+``1 + 2 * 28 = 57`` entries, and the 64-entry queue leaves 7 spare. Because 15
+of the 16 messages per frame can enter, the true figure is 54. A message that
+finds the queue full is dropped and counted as a queue overflow.
+
+Filter banks loaded over management
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank of each beam has a complete flag (``BANK_COMPLETE``). The host writes
+all coefficients of a bank and sets its flag last. Any accepted coefficient
+write to a bank clears its flag. A bank is busy while it is the active bank of
+its beam, and also while an armed commit is switching its beam to it. A
+coefficient write to a busy bank is answered busy, counted, and changes
+nothing. The complete flag is checked when the commit is armed, so a later
+write to the flag does not affect an armed commit. The outcome of every case in
+which two requests meet is listed in the Beamformer interface document,
+section Bank protocol at the ports.
+
+The protocol was model-checked at message level with the bank protocol model
+(``model/murphi/run.sh``), at two message slots per frame and a switch delay of two
+frames. It found no lost or reordered set and no switch to an incomplete or
+changed bank, and it overflows with one entry less than the depth formula
+gives. The model switches every stage at one instant, so the late rule above
+is stricter than the model's.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``link_eclk``
+     - 240 MHz
+     - forwarded link clock on the PCLK pair of bank 6, through ECLKSYNCB
+   * - ``link_clk``
+     - 120 MHz
+     - CLKDIVF /2 of ``link_eclk``
+   * - ``core_clk``
+     - 90 MHz
+     - EHXPLLL on the 30 MHz DAC reference, VCO 720 MHz, CLKOP /8
+   * - ``dac_eclk``
+     - 240 MHz
+     - same PLL, CLKOS /3, ECLKSYNCB, bridged to banks 2 and 3
+   * - ``dac_clk``
+     - 120 MHz
+     - CLKDIVF /2 of ``dac_eclk``
+   * - ``phase30``
+     - 30 MHz
+     - same PLL, CLKOS2 /24, also the PLL feedback
+   * - ``mgmt_clk``
+     - 125 MHz
+     - second EHXPLLL on ``sup_clk``
+   * - ``rgmii_rx_clk``
+     - 125 MHz
+     - PHY receive clock, used only by the capture cells and an elastic buffer
+   * - ``sup_clk``
+     - 25 MHz
+     - free-running oscillator, no PLL
+
+One output sample period is 3 ``core_clk`` cycles or 4 ``dac_clk`` cycles
+(33.33 ns). The link clock is locked in frequency to the DAC reference but its
+phase is unknown, so every link-to-core crossing is asynchronous. Every other
+crossing is listed with its synchronizer in the timing constraints.
+
+Start-up phase
+~~~~~~~~~~~~~~
+
+The latency must be the same on every power-up, so the output-sample grid and
+both CLKDIVF phases must come up the same way every time.
+
+1. The core PLL takes its feedback from the 30 MHz output, so ``phase30`` is
+   aligned to the reference pin.
+2. ``phase30`` is sampled on ``core_clk``. Its rising edge coincides with a
+   ``core_clk`` edge, so we use the sampled high-to-low change instead. The
+   falling edge lies midway between two ``core_clk`` edges, about 5.5 ns from
+   each. The output-sample counter ``sample_phase`` (0, 1, 2) starts with
+   phase 0 on the core cycle that follows the sampled falling edge.
+3. The DAC CLKDIVF is released at a fixed ``sample_phase``, which fixes which
+   ``dac_eclk`` edge starts ``dac_clk``.
+4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
+5. The frame-boundary marker crosses into ``core_clk`` through a
+   phase-checked synchronizer, which samples on the opposite edge when the
+   marker lands near the capturing edge.
+
+The route from the ``phase30`` output to its sampling register, less the
+``core_clk`` insertion delay at that register, must stay within 3 ns either
+way, which leaves 2.5 ns of the 5.5 ns for setup, hold and PLL output skew.
+This delay is bounded in the timing constraints and read back from the routed
+design.
+
+Resets
+~~~~~~
+
+Every domain has its own reset, released synchronously to its clock by the
+supervisor in ``sup_clk``. No port accepts a transfer while the logic behind it
+is in reset. Data arriving on a port in reset is dropped, and the register bus
+answers core accesses busy while ``core_rst`` or ``cfg_rst`` is asserted,
+without passing them to the core. The soft resets of the ``CONTROL`` register
+are held for 64 ``sup_clk`` cycles (2.56 us).
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Cause
+     - Effect
+   * - Link
+     - ``CONTROL[0]``, link clock lost
+     - Training, alignment, lock and deframer restart and lock drops. To the
+       core this is a link outage, so the gates shut within 30 samples while
+       the frame timer, grids and NCOs run on. The beam and message FIFOs are
+       flushed. After the reset the lanes retrain and the output resumes as
+       in `Resume and relock`_.
+   * - Core
+     - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
+     - Histories, accumulators, NCO phases, frame timer, queue and any armed
+       commit are cleared, and the gates shut. Weights, beam settings, gains,
+       enables, complete flags, coefficient banks and core counters are kept.
+       ``dac_tx_enable`` drops. After the reset the core restarts as in
+       `Restart after a core reset`_.
+   * - DAC
+     - ``CONTROL[2]``, DAC reference lost
+     - The core-to-DAC crossing and the serializers stop and the lanes are
+       held low, and ``dac_tx_enable`` drops. The DAC CLKDIVF is released
+       again at the fixed ``sample_phase``, so the latency is unchanged.
+   * - Management
+     - ``CONTROL[3]``, management PLL lost
+     - The MAC, the request engine, the shell registers and the shell counters
+       return to their reset values, and a request in flight is dropped. The
+       supervisor also asserts ``cfg_rst``, so the core configuration (weights,
+       beam settings, gains, enables, complete flags and core counters)
+       returns to its reset values and every beam is disabled.
+   * - Supervision
+     - power-on only
+     - Its registers start from their initial values after configuration, and
+       it then sequences every other domain as at power-on.
+
+``dac_tx_enable`` is high only while ``CONTROL[8]`` is set, both references and
+PLLs are present, neither the core nor the DAC domain is in reset, the frame
+timer is aligned and a gate has reopened. After a loss of the DAC reference it
+therefore returns only after the timer has realigned and the gate has opened.
+
+At power-on the supervisor holds every domain in reset, waits for both PLLs to
+lock, and releases the management domain and ``cfg_rst``, then the core, then
+the DAC domain at its fixed ``sample_phase``, then the link.
+
+Floorplan and resources
+-----------------------
+
+The LFE5U-85F has three DSP rows (y = 10, 34 and 58, 52 multipliers each) and
+four EBR rows (y = 22, 46, 70 and 82, 52 EBRs each), for 156 multipliers and
+208 EBRs. The shell is synthesized once with the core as a black box, so its
+cells have the same names in both images. Its placement is made once with
+region constraints, kept as a generated constraint file, and applied to both
+images before placement. A check compares the routed shell cells of the two
+images cell by cell.
+
+The shell regions hug their banks and step around the DSP rows, because A
+needs 140 of the 156 multipliers and the core must keep nearly every DSP site.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - EBR sites
+     - DSP sites
+   * - Link receiver
+     - lower left, by bank 6
+     - 6, left end of row 70
+     - none
+   * - DAC interface
+     - right edge, by banks 2 and 3
+     - 8, right end of row 70
+     - none
+   * - Management port
+     - top, by banks 0 and 1
+     - 8, right end of row 22
+     - none
+   * - Calibration capture
+     - along EBR row 82
+     - 52 (48 used)
+     - none
+   * - Core
+     - middle of the die
+     - 134, rows 22, 46 and 70 outside the pockets
+     - all 156
+
+The core uses 58 of its 134 EBR sites in A and 52 in B.
+
+.. list-table:: Resources per variant
+   :header-rows: 1
+
+   * - Unit
+     - Count A / B
+     - Multipliers A / B
+     - EBR A / B
+   * - Link receiver, deskew, deframer, six beam FIFOs
+     - 1 / 1
+     - 0 / 0
+     - 6 / 6
+   * - Interpolator
+     - 6 / 4
+     - 72 / 56
+     - 36 / 32
+   * - NCO and mixer
+     - 6 / 4
+     - 12 / 8
+     - 6 / 4
+   * - Weighting and summation
+     - 8 / 8
+     - 48 / 32
+     - 16 / 16
+   * - Antenna gain, clip, gate
+     - 8 / 8
+     - 8 / 8
+     - 0 / 0
+   * - Calibration capture
+     - 1 / 1
+     - 0 / 0
+     - 48 / 48
+   * - DAC output interface
+     - 1 / 1
+     - 0 / 0
+     - 8 / 8
+   * - Management port and register bus
+     - 1 / 1
+     - 0 / 0
+     - 8 / 8
+   * - Total, of 156 multipliers and 208 EBRs
+     -
+     - 140 / 104
+     - 128 / 122
+
+Variant A uses 90% of the multipliers, before and after the trim release. The
+interpolators need more than a first estimate because of the +-0.40 Fin band.
+Moving the NCO correction into LUTs would bring A down to 134. The LUT and
+flip-flop counts of each image are taken from ``make synth VARIANT=A`` and
+``make synth VARIANT=B`` and recorded with the place-and-route runs.
