@@ -170,8 +170,11 @@ Notes
 
 3. At M = 125 and a flat stopband at the single-tone figure of the first
    design (87.7 dB), 124 images would sum to 87.7 - 10 log10(124) = 66.8 dB
-   below the carrier, which fails B's 80 dB. The results per ratio are given
-   by the image report.
+   below the carrier, which fails B's 80 dB. With the falling stopband every
+   ratio of the test list passes both parts of the criterion. The lowest
+   summed figures are 74.6 dB in A and 86.0 dB in B, and the tightest single
+   tone is A at 1/3 with 70.9 dB. The table is in the Beamformer
+   specification, section Image rejection.
 
 4. The falling edge of the 30 MHz output lies at 16.7 ns, midway between the
    ``core_clk`` edges at 11.1 and 22.2 ns, which leaves about 5.5 ns either

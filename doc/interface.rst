@@ -137,7 +137,8 @@ times.
 In this release the SPI and MDIO pins stay idle after reset: ``spi_sclk`` and
 ``spi_mosi`` low, both chip selects high, ``phy_mdc`` low and ``phy_mdio``
 released to its pull-up. ``phy_reset_n`` is low during the power-on reset and
-high after it. ``dac_reset_n`` is low until the DAC domain first leaves reset.
+a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
+reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer
 specification, section Resets. No control output may be unknown after reset.
 
@@ -505,8 +506,9 @@ section Resets. At the ports a verification test sees the following.
      - The first blocks are used for training. The payload of the first good
        block whose marker agrees with the frame timer is used.
    * - Core
-     - Core registers answer busy. Gates shut and ``dac_tx_enable`` is low.
-       Shell registers answer normally.
+     - Core registers answer busy. The DAC domain is reset with the core, so
+       the DAC lanes and ``dac_tx_enable`` are low. Shell registers answer
+       normally.
      - The first core access in the first ``core_clk`` cycle after the reset
        is served, and it sees the kept configuration.
    * - DAC

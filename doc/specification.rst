@@ -3,7 +3,7 @@ Beamformer specification
 
 The beamformer is the digital front end of a downlink radio unit. The baseband
 unit sends one complex stream per beam over an eight-lane LVDS link, each
-stream at its own carrier's sample rate. We bring every beam to the 30 MS/s
+stream at its own carrier's sample rate. We bring each beam to the 30 MS/s
 antenna rate with a rational polyphase interpolator, mix it to its carrier
 offset with an NCO, and spread it over eight antennas with complex weights.
 Each antenna sum then passes a gain, a clip and a gate and leaves for the DAC
@@ -53,7 +53,7 @@ Lanes and slots
 ~~~~~~~~~~~~~~~
 
 The link has eight data lanes at 480 Mb/s and a forwarded 240 MHz DDR clock.
-The receiver gears the lanes down to ``link_clk`` at 120 MHz. Every
+The receiver gears the lanes down to ``link_clk`` at 120 MHz. Each
 ``link_clk`` cycle carries four bits on each lane, and the 32 bits together
 form one slot ``W[31:0]``. Lane ``l`` carries ``W[4l+3:4l]``, most significant
 bit first on the wire. A sample slot holds ``{I[15:0], Q[15:0]}`` in two's
@@ -201,7 +201,7 @@ Link load
 ~~~~~~~~~
 
 Variant B at full load runs four beams at 24 MS/s, which is L/M = 4/5. Each
-beam then needs ``10 * 4/5 = 8`` samples in every block, with no rounding, and
+beam then needs ``10 * 4/5 = 8`` samples in each block, with no rounding, and
 the four beams fill 32 payload slots of 40. That is 96 M of the 120 M slots per
 second, or 80% of the link. The remaining 8 slots per block hold the two sync
 slots, the header, four message slots and the CRC, so the framing fits in the
@@ -218,11 +218,11 @@ Lock
 The receiver trains each lane on live traffic. It sweeps the lane's DELAYF for
 the eye, slips the link CLKDIVF (ALIGNWD) until the word boundary sits at a
 fixed bit offset, and aligns the lanes with a small FIFO per lane. After that
-it checks every block. A block is good when all of the following hold:
+it checks each block. A block is good when all of the following hold:
 
 * the sync slots match the pattern for its block index,
 * the header block index is the expected one (the previous plus one, modulo 8),
-* every beam count is at most 8 and their sum is at most 32,
+* no beam count exceeds 8 and the counts sum to at most 32,
 * the CRC is right.
 
 Lock is declared on the ninth consecutive good block. A block's payload and
@@ -233,7 +233,7 @@ Mute
 ~~~~
 
 A bad block (wrong or missing sync, wrong header, CRC error) or a stopped link
-clock shuts every antenna gate at once and flushes the beam FIFOs and filter
+clock shuts all antenna gates at once and flushes the beam FIFOs and filter
 histories. Lock drops after two consecutive bad blocks. The core frame timer,
 the per-beam grids and the NCOs keep running through the outage.
 
@@ -268,24 +268,24 @@ provided its block marker agrees with the running core frame timer. The gate
 stays shut until that data reaches it. The interpolator flags its first output
 that contains a new sample, the flag travels with the sample, and an antenna
 gate reopens on the first flagged sample of any beam. The filter then ramps up
-through its own taps, so the output never steps from zero to full amplitude.
+through its taps, so the output does not step from zero to full amplitude.
 No sample may exceed a quarter of full scale when the gate reopens.
 
 Relock is the end of the ninth good block (G9), 9 blocks or 3.0 us after the
-start of G1. The customer asks for full, aligned output within two frames
+start of G1. The requirement is full, aligned output within two frames
 (5.33 us) of relock. Full output means that all K samples in the delay line
 came after the outage. The first sample of G1 lies less than one input period
 after the start of G1, the K-th new sample lies K - 1 periods after it, and the
 filter delay is just under K/2 input periods. Rounding to the output grid adds
-at most two output samples. The first full output sample therefore leaves the
-DAC pins no later than
+at most two output samples. Counting from relock as the core sees it, the
+first full output sample therefore leaves the DAC pins no later than
 
 .. math::
 
    T_{full} \le \Lambda + \frac{K}{2 F_{in}} + 2\,T_{out} - 9\,T_{block}
 
-after relock, where Lambda is the latency constant (4.40 us), T_out is 33.3 ns
-and T_block is 333.3 ns.
+where Lambda is the latency constant (4.40 us), T_out is 33.3 ns and T_block
+is 333.3 ns.
 
 .. list-table:: Time from relock to full output
    :header-rows: 1
@@ -306,7 +306,7 @@ and T_block is 333.3 ns.
      - 0.438 us
      - 4.4 + 0.438 + 0.067 - 3.0 = 1.90 us
 
-All four are under the 4.73 us that we allow, and under 5.33 us. Measured from
+All four are under 4.73 us and so within two frames. Measured from
 the link pins to the DAC pins the receive path adds at most 0.3 us, which still
 leaves the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at
 low rates the gate can reopen before lock is declared, because the first good
@@ -314,17 +314,17 @@ block's data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
 
 If G1's marker disagrees with the running timer, its data is not used and a
 frame-phase mismatch is counted. Once lock is declared again the timer
-realigns to the link and every beam restarts at its next frame from the frame
+realigns to the link and each beam restarts at its next frame from the frame
 message, as after a core reset.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset loses the frame timer and every beam grid. When the reset ends,
+A core reset loses the frame timer and all beam grids. When the reset ends,
 the timer aligns on the first good block marker while the link is locked. The
 header's block index and frame bits give the frame position at any block, so
 alignment does not wait for block 0, and the full 16-bit frame number follows
-from the next frame message. Each beam then restarts at the first of its own
+from the next frame message. Each beam then restarts at the first of its
 interpolator frames for which a frame message has supplied ``ph``, using the
 start rule of `Interpolator`_. Weights, beam settings and banks are kept (see
 `Resets`_).
@@ -333,8 +333,8 @@ Datapath
 --------
 
 The core produces one output sample every three ``core_clk`` cycles, so each
-multiplier is shared three ways. Every complex product (mixer, weights and the
-later trim) uses the three-multiplier form below, because the pre-added terms
+multiplier is shared three ways. All complex products (mixer, weights and the
+later trim) use the three-multiplier form below, because the pre-added terms
 of a 17-bit operand still fit the 18-bit multiplier.
 
 .. math::
@@ -387,7 +387,7 @@ Interpolator
 ~~~~~~~~~~~~
 
 Each beam has one interpolator stage from Fin to 30 MS/s. The ratio Fin/30 MS/s
-is L/M with M at most 128, which covers every rate that is a multiple of
+is L/M with M at most 128, which covers all rates that are multiples of
 1.92 MS/s (M = 125) and simple ratios such as 4/5. A mod-M phase accumulator
 ``p`` adds L once per output sample. When the sum reaches M, we subtract M and
 shift one new input sample into the delay line (``x[0]`` is the newest). The
@@ -505,13 +505,117 @@ of these hold after 18-bit quantization, through the bit-exact interpolator:
 
 * the worst single image or alias tone, for tones across +-0.40 Fin, is at
   least 70 dB (A) or 80 dB (B) below the tone,
-* the summed power of every image and alias folded into the output band, for a
+* the summed power of all images and aliases folded into the output band, for a
   carrier filling +-0.40 Fin, is at least 70 dB (A) or 80 dB (B) below the
   carrier power.
 
-The figures per ratio come from ``python3 model/tools/image_report.py``. They
-are entered in the Design review document, row on summed images, once that
-report has been run.
+The model checks each ratio of the test list with
+``python3 model/tools/image_report.py``. Its results for the committed bank
+designer are below. The summed figure is given twice, once from tones across
+the band averaged as for a flat carrier and once from the exact spectrum of the
+quantized bank. All ratios pass, and the tightest is A at 1/3, whose
+worst tone is 0.9 dB inside the limit.
+
+.. list-table:: Image and alias rejection through the bit-exact interpolator
+   :header-rows: 1
+
+   * - Variant
+     - L/M
+     - Fin (MS/s)
+     - Worst tone (dB)
+     - Summed over tones (dB)
+     - Summed from the spectrum (dB)
+     - Ripple (dB)
+   * - A
+     - 1/10
+     - 3.0
+     - 71.3
+     - 74.7
+     - 76.1
+     - 0.070
+   * - A
+     - 13/128
+     - 3.046875
+     - 71.5
+     - 74.6
+     - 75.7
+     - 0.068
+   * - A
+     - 16/125
+     - 3.84
+     - 71.8
+     - 74.7
+     - 75.7
+     - 0.067
+   * - A
+     - 24/125
+     - 5.76
+     - 72.2
+     - 74.8
+     - 75.7
+     - 0.066
+   * - A
+     - 32/125
+     - 7.68
+     - 71.8
+     - 74.7
+     - 75.7
+     - 0.067
+   * - A
+     - 1/3
+     - 10.0
+     - 70.9
+     - 75.4
+     - 77.4
+     - 0.070
+   * - B
+     - 16/125
+     - 3.84
+     - 83.4
+     - 86.0
+     - 87.7
+     - 0.056
+   * - B
+     - 32/125
+     - 7.68
+     - 83.4
+     - 86.0
+     - 87.7
+     - 0.055
+   * - B
+     - 64/125
+     - 15.36
+     - 83.9
+     - 86.1
+     - 87.7
+     - 0.055
+   * - B
+     - 2/3
+     - 20.0
+     - 83.7
+     - 88.5
+     - 90.1
+     - 0.055
+   * - B
+     - 96/125
+     - 23.04
+     - 83.7
+     - 86.1
+     - 87.7
+     - 0.055
+   * - B
+     - 4/5
+     - 24.0
+     - 82.9
+     - 86.3
+     - 88.9
+     - 0.056
+
+The same report checks the band-edge tones of LTE and NR carriers from 3 to
+20 MHz, and all of them pass in both variants.
+
+.. image:: figures/image_rejection_a.png
+   :alt: Variant A prototype responses with the image bands shaded
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -533,10 +637,10 @@ correction gives ``sq = s0 + rnd(c0 * dpi, 23)`` and
 ``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant maps
 ``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq, -cq)``
 for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc for
-every frequency word. The model measures it with
+any frequency word. The model measures it with
 ``python3 model/tools/nco_report.py``.
 
-A retune changes only the frequency word and never resets the accumulator, so
+A retune changes only the NCO frequency word and does not reset the accumulator, so
 the carrier phase stays continuous. The mixer forms ``x * (cos + j sin)`` with
 three products, and the Taylor correction needs two more, so the five share
 two multipliers over the three cycles.
@@ -563,7 +667,7 @@ Latency
 -------
 
 The link-to-DAC latency is one constant, Lambda = 132 output samples (4.40 us),
-for both variants and every ratio. It runs from the output sample period in
+for both variants and all ratios. It runs from the output sample period in
 which the core registers the boundary of frame F (the block marker with block
 index 0) to the output sample period in which the sample carrying signal time
 0 of frame F starts at the DAC pins. The receive path in front of the
@@ -573,7 +677,7 @@ output sample of arrival phase.
 Measured pin to pin, from the boundary of frame F at the link pins to the first
 bit of that sample at the DAC pins (the MSB of the I and Q lanes and the first
 bit of the frame-clock high half), the latency must lie in
-[4400 ns, 4700 ns]. With the link phase held, every measurement must fall in
+[4400 ns, 4700 ns]. With the link phase held, all measurements must fall in
 the same output sample period, across power-ups, resets, relocks, retunes and
 both variants.
 
@@ -586,7 +690,7 @@ Each beam's interpolator runs output ``m`` of its frame F at core output slot
 where ``r_F`` is the registration slot of frame F and P is the fixed pipeline,
 in output samples, from the interpolator output to the DAC pins. The sample
 with signal time 0 (``m = D``) therefore leaves the interpolator at
-``r_F + Lambda - P`` for every beam, whatever its ratio. The offset
+``r_F + Lambda - P`` for each beam, whatever its ratio. The offset
 ``Lambda - P - D`` is all that changes from bank to bank. A beam at 1/10 starts
 its frame 43 - P slots after the registration and a beam at 4/5 starts it
 119 - P slots after.
@@ -596,7 +700,7 @@ at output ``m`` has a position below ``m + 1``, so it travels in a block that
 ends at most 10 output samples after the slot of ``m`` in frame time. The
 registration can happen up to one output sample after the marker arrives, and
 the block commit and FIFO crossing may add one more relative to the marker
-path. So every beam needs
+path. So each beam needs
 
 .. math::
 
@@ -650,7 +754,7 @@ of a beam names the one it uses.
 Switch semantics
 ~~~~~~~~~~~~~~~~
 
-When a commit takes effect at frame Fc, each stage switches at its own point of
+When a commit takes effect at frame Fc, the stages switch at different points of
 frame Fc:
 
 * The NCO word and the weights change on the output sample that carries signal
@@ -687,7 +791,7 @@ A commit is refused when any of these hold:
 * an enabled beam of the shadow set selects a filter bank whose complete flag
   is clear.
 
-The late rule keeps every stage ahead of its switch point, because the
+The late rule keeps each stage ahead of its switch point, because the
 earliest stage switches at least 12 output samples after the registration (see
 `Latency`_). Note that a commit carried in block 7 of frame Fc - 1 reaches the
 core at about the same time as the boundary of Fc, and the 8-sample allowance
@@ -703,9 +807,9 @@ space commits at least two frames apart.
 Queue depth. The longest hold starts with a commit in message 1 of block 0 of
 frame Fa that names Fa + 2. It reaches the core at the end of block 0, 10 output
 samples after the boundary of Fa, and its switch completes no later than
-``160 + 132 = 292`` samples after that boundary. The queue must absorb every
-message that arrives in those 282 samples, which is the messages of 28 blocks.
-Counting every message slot, frame messages included, the queue holds at most
+``160 + 132 = 292`` samples after that boundary. The queue must absorb all
+messages that arrive in those 282 samples, which is the messages of 28 blocks.
+Counting all message slots, frame messages included, the queue holds at most
 ``1 + 2 * 28 = 57`` entries, and the 64-entry queue leaves 7 spare. Because 15
 of the 16 messages per frame can enter, the true figure is 54. A message that
 finds the queue full is dropped and counted as a queue overflow.
@@ -719,7 +823,7 @@ write to a bank clears its flag. A bank is busy while it is the active bank of
 its beam, and also while an armed commit is switching its beam to it. A
 coefficient write to a busy bank is answered busy, counted, and changes
 nothing. The complete flag is checked when the commit is armed, so a later
-write to the flag does not affect an armed commit. The outcome of every case in
+write to the flag does not affect an armed commit. The outcome of each case in
 which two requests meet is listed in the Beamformer interface document,
 section Bank protocol at the ports.
 
@@ -727,7 +831,7 @@ The protocol was model-checked at message level with the bank protocol model
 (``model/murphi/run.sh``), at two message slots per frame and a switch delay of two
 frames. It found no lost or reordered set and no switch to an incomplete or
 changed bank, and it overflows with one entry less than the depth formula
-gives. The model switches every stage at one instant, so the late rule above
+gives. The model switches all stages at one instant, so the late rule above
 is stricter than the model's.
 
 Clocks and resets
@@ -772,14 +876,14 @@ Clocks
 
 One output sample period is 3 ``core_clk`` cycles or 4 ``dac_clk`` cycles
 (33.33 ns). The link clock is locked in frequency to the DAC reference but its
-phase is unknown, so every link-to-core crossing is asynchronous. Every other
+phase is unknown, so all link-to-core crossings are asynchronous. Each other
 crossing is listed with its synchronizer in the timing constraints.
 
 Start-up phase
 ~~~~~~~~~~~~~~
 
-The latency must be the same on every power-up, so the output-sample grid and
-both CLKDIVF phases must come up the same way every time.
+The latency must be the same after each power-up, so the output-sample grid and
+both CLKDIVF phases must come up the same way each time.
 
 1. The core PLL takes its feedback from the 30 MHz output, so ``phase30`` is
    aligned to the reference pin.
@@ -804,7 +908,7 @@ design.
 Resets
 ~~~~~~
 
-Every domain has its own reset, released synchronously to its clock by the
+Each clock domain has a separate reset, released synchronously to its clock by the
 supervisor in ``sup_clk``. No port accepts a transfer while the logic behind it
 is in reset. Data arriving on a port in reset is dropped, and the register bus
 answers core accesses busy while ``core_rst`` or ``cfg_rst`` is asserted,
@@ -829,33 +933,38 @@ are held for 64 ``sup_clk`` cycles (2.56 us).
      - Histories, accumulators, NCO phases, frame timer, queue and any armed
        commit are cleared, and the gates shut. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
-       ``dac_tx_enable`` drops. After the reset the core restarts as in
-       `Restart after a core reset`_.
+       The DAC domain is reset with it and ``dac_tx_enable`` drops. After the
+       reset the core restarts as in `Restart after a core reset`_.
    * - DAC
      - ``CONTROL[2]``, DAC reference lost
-     - The core-to-DAC crossing and the serializers stop and the lanes are
-       held low, and ``dac_tx_enable`` drops. The DAC CLKDIVF is released
-       again at the fixed ``sample_phase``, so the latency is unchanged.
+     - The core-to-DAC crossing and the serializers stop, the lanes are held
+       low, and ``dac_reset_n`` and ``dac_tx_enable`` drop. The DAC CLKDIVF is
+       released again at the fixed ``sample_phase``, so the latency is
+       unchanged.
    * - Management
      - ``CONTROL[3]``, management PLL lost
      - The MAC, the request engine, the shell registers and the shell counters
-       return to their reset values, and a request in flight is dropped. The
-       supervisor also asserts ``cfg_rst``, so the core configuration (weights,
-       beam settings, gains, enables, complete flags and core counters)
-       returns to its reset values and every beam is disabled.
+       return to their reset values, and a request in flight is dropped. For
+       ``CONTROL[3]`` the supervisor also pulses ``phy_reset_n`` and asserts
+       ``cfg_rst`` and ``core_rst``, so the core restarts as at power-on with
+       its configuration (weights, beam settings, gains, enables, complete
+       flags and core counters) at reset values and all beams disabled. A loss
+       of the management PLL resets the management domain alone.
    * - Supervision
      - power-on only
      - Its registers start from their initial values after configuration, and
-       it then sequences every other domain as at power-on.
+       it then sequences all other domains as at power-on.
 
 ``dac_tx_enable`` is high only while ``CONTROL[8]`` is set, both references and
 PLLs are present, neither the core nor the DAC domain is in reset, the frame
 timer is aligned and a gate has reopened. After a loss of the DAC reference it
 therefore returns only after the timer has realigned and the gate has opened.
 
-At power-on the supervisor holds every domain in reset, waits for both PLLs to
-lock, and releases the management domain and ``cfg_rst``, then the core, then
-the DAC domain at its fixed ``sample_phase``, then the link.
+At power-on all domains are held in reset. The supervisor releases each one
+once its clock is running and stable. The management domain and ``cfg_rst``
+follow the management PLL lock, the core and DAC domains follow the core PLL
+lock with the reference present, and the link follows the link clock. The DAC
+CLKDIVF then starts at its fixed ``sample_phase`` as described above.
 
 Floorplan and resources
 -----------------------
@@ -869,7 +978,7 @@ images before placement. A check compares the routed shell cells of the two
 images cell by cell.
 
 The shell regions hug their banks and step around the DSP rows, because A
-needs 140 of the 156 multipliers and the core must keep nearly every DSP site.
+needs 140 of the 156 multipliers and the core must keep nearly all DSP sites.
 
 .. list-table:: Regions
    :header-rows: 1
