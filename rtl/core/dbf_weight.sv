@@ -34,7 +34,8 @@ module dbf_weight #(
 );
 
   localparam int HALF      = (BEAMS + 1) / 2;
-  localparam int LEVELS    = $clog2(BEAMS);
+  // Three tree levels for both variants, so the pipeline is the same length
+  localparam int LEVELS    = 3;
 
   function automatic int count_at(input int level);
     int count;
@@ -43,25 +44,21 @@ module dbf_weight #(
     return count;
   endfunction
 
-  function automatic logic signed [17:0] weight_real(input logic [33:0] weight);
-    return 18'(signed'(weight[33:17]));
-  endfunction
-
-  function automatic logic signed [17:0] weight_imag(input logic [33:0] weight);
-    return 18'(signed'(weight[16:0]));
+  function automatic logic signed [17:0] widen(input logic [16:0] value);
+    return 18'(signed'(value));
   endfunction
 
   // Weight memories. Reads and writes never meet on one address (copies and
   // writes go to the other bank), so the read-first bypass is left out to keep
   // the EBR output path short.
-  (* ram_style = "block", no_rw_check *) logic [35:0] memory_low  [0:511];
-  (* ram_style = "block", no_rw_check *) logic [35:0] memory_high [0:511];
+  (* ram_style = "block", no_rw_check *) logic [33:0] memory_low  [0:511];
+  (* ram_style = "block", no_rw_check *) logic [33:0] memory_high [0:511];
 
   logic       bank_held;
   logic       bank_now;
   logic [1:0] read_index;
   logic       read_active;
-  logic [35:0] read_low, read_high;
+  logic [33:0] read_low, read_high;
   logic [33:0] read_low_reg, read_high_reg;
   logic [1:0] index_d1, index_d2;
   logic       active_d1, active_d2;
@@ -91,7 +88,7 @@ module dbf_weight #(
   // the read of the same address.
   logic        write_low, write_high;
   logic [8:0]  write_address;
-  logic [35:0] write_data_low, write_data_high;
+  logic [33:0] write_data_low, write_data_high;
   logic        external_high;
   logic [1:0]  external_index;
 
@@ -103,14 +100,14 @@ module dbf_weight #(
       write_low       = 1'b1;
       write_high      = 1'b1;
       write_address   = {~bank_held, 6'd0, index_d2};
-      write_data_low  = {2'b00, read_low_reg};
-      write_data_high = {2'b00, read_high_reg};
+      write_data_low  = read_low_reg;
+      write_data_high = read_high_reg;
     end else begin
       write_low       = write_enable && !external_high;
       write_high      = write_enable && external_high;
       write_address   = {write_bank, 6'd0, external_index};
-      write_data_low  = {2'b00, write_weight};
-      write_data_high = {2'b00, write_weight};
+      write_data_low  = write_weight;
+      write_data_high = write_weight;
     end
   end
 
@@ -122,8 +119,8 @@ module dbf_weight #(
   end
 
   always_ff @(posedge clk) begin
-    read_low_reg  <= read_low[33:0];
-    read_high_reg <= read_high[33:0];
+    read_low_reg  <= read_low;
+    read_high_reg <= read_high;
     index_d1      <= read_index;
     index_d2      <= index_d1;
     active_d1     <= read_active;
@@ -138,14 +135,18 @@ module dbf_weight #(
 
   always_ff @(posedge clk) begin
     if (active_d2) begin
-      staged[index_d2] <= read_low_reg;
+      staged[int'(index_d2)] <= read_low_reg;
       if (int'(index_d2) + HALF < BEAMS) staged[int'(index_d2) + HALF] <= read_high_reg;
     end
     if (operand_phase == 2'd2)
       for (int b = 0; b < BEAMS; b++) working[b] <= staged[b];
   end
 
-  always_ff @(posedge clk) readback_weight <= working[readback_beam];
+  always_ff @(posedge clk) begin
+    readback_weight <= '0;
+    for (int b = 0; b < BEAMS; b++)
+      if (int'(readback_beam) == b) readback_weight <= working[b];
+  end
 
   // Multiplier operands
   logic [BEAMS-1:0][16:0] operand_reg;
@@ -159,9 +160,9 @@ module dbf_weight #(
     if (operand_phase == 2'd0) live_reg <= operand_live;
     for (int b = 0; b < BEAMS; b++) begin
       case (operand_phase)
-        2'd0:    weight_operand[b] <= weight_real(working[b]);
-        2'd1:    weight_operand[b] <= weight_imag(working[b]) - weight_real(working[b]);
-        default: weight_operand[b] <= weight_imag(working[b]) + weight_real(working[b]);
+        2'd0:    weight_operand[b] <= widen(working[b][33:17]);
+        2'd1:    weight_operand[b] <= widen(working[b][16:0]) - widen(working[b][33:17]);
+        default: weight_operand[b] <= widen(working[b][16:0]) + widen(working[b][33:17]);
       endcase
     end
   end

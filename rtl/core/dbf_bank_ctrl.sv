@@ -1,0 +1,280 @@
+// In-band message queue and bank switching.
+// Weight writes, retunes and commits wait in one queue in arrival order. At the
+// head, writes and retunes go to the shadow set, and a commit arms the switch
+// at its frame. The queue then holds until the weights have switched and the
+// new shadow bank holds a copy of the new active one. Frame messages bypass the
+// queue and feed the frame number and the beam phases.
+module dbf_bank_ctrl #(
+  parameter int BEAMS          = 6,
+  parameter int NCO_OFFSET     = 120,
+  parameter int WEIGHT_OFFSET  = 122,
+  parameter int QUEUE_DEPTH    = 64
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   cfg_rst,
+  input  logic [1:0]             sample_phase,
+  input  logic [6:0]             slot,
+  input  logic [15:0]            frame,
+  input  logic                   numbered,
+
+  input  logic                   msg_valid,
+  input  logic [63:0]            msg_data,
+  input  logic [4:0]             msg_frame_lsb,
+  output logic                   msg_ready,
+
+  output logic                   frame_message,
+  output logic [15:0]            frame_message_number,
+  output logic [41:0]            frame_message_phases,
+
+  input  logic [BEAMS-1:0]       beam_busy,
+  input  logic [BEAMS-1:0]       beam_pending,
+  input  logic [BEAMS-1:0]       shadow_enable,
+  input  logic [BEAMS-1:0]       shadow_bank,
+  input  logic [BEAMS-1:0]       shadow_valid,
+  input  logic [BEAMS-1:0][7:0]  earliest_offset,
+  input  logic [BEAMS-1:0][1:0]  bank_complete,
+
+  output logic [BEAMS-1:0]       retune_write,
+  output logic                   retune_enable,
+  output logic [6:0]             retune_l,
+  output logic [7:0]             retune_m,
+  output logic                   retune_bank,
+  output logic [31:0]            retune_freq,
+
+  output logic                   arm,
+  output logic [15:0]            arm_frame,
+  output logic                   nco_switch,
+  output logic                   commit_pending,
+
+  output logic [7:0]             weight_write,
+  output logic [2:0]             weight_beam,
+  output logic                   weight_shadow,
+  output logic [33:0]            weight_value,
+  output logic                   weight_bank,
+  output logic                   copy_request,
+
+  output logic                   refused,
+  output logic                   overflow
+);
+
+  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int SETTLE_CYCLES = 12;
+
+  logic [7:0] retune_write_all;
+  assign retune_write = retune_write_all[BEAMS-1:0];
+
+  assign msg_ready = !rst;
+
+  // Message types
+  logic [3:0] message_type;
+  logic       queued_type;
+
+  assign message_type = msg_data[63:60];
+  assign queued_type  = message_type == dbf_pkg::MSG_WEIGHT
+                        || message_type == dbf_pkg::MSG_RETUNE
+                        || message_type == dbf_pkg::MSG_COMMIT;
+
+  // Commit window, judged against the frame that carried the commit
+  logic [15:0] carrier_frame, commit_gap;
+  logic        window_ok;
+
+  assign carrier_frame = frame - 16'(5'(frame[4:0] - msg_frame_lsb));
+  assign commit_gap    = msg_data[47:32] - carrier_frame;
+  assign window_ok     = numbered && (commit_gap == 16'd1 || commit_gap == 16'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_message <= 1'b0;
+    end else begin
+      frame_message <= msg_valid && message_type == dbf_pkg::MSG_FRAME;
+      if (msg_valid && message_type == dbf_pkg::MSG_FRAME) begin
+        frame_message_number <= msg_data[59:44];
+        frame_message_phases <= msg_data[41:0];
+      end
+    end
+  end
+
+  // Queue
+  logic [64:0]              queue [0:QUEUE_DEPTH-1];
+  logic [POINTER_WIDTH:0]   write_pointer, read_pointer;
+  logic                     queue_full, queue_empty, push, pop;
+  logic [64:0]              head;
+
+  assign queue_full  = (write_pointer - read_pointer) == (POINTER_WIDTH+1)'(QUEUE_DEPTH);
+  assign queue_empty = write_pointer == read_pointer;
+  assign push        = msg_valid && queued_type && !queue_full && !rst;
+  assign head        = queue[read_pointer[POINTER_WIDTH-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (push) queue[write_pointer[POINTER_WIDTH-1:0]] <= {window_ok, msg_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      overflow      <= 1'b0;
+    end else begin
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (pop)  read_pointer  <= read_pointer + 1'b1;
+      overflow <= msg_valid && queued_type && queue_full;
+    end
+  end
+
+  // Head fields
+  logic [3:0]  head_type;
+  logic [2:0]  head_beam, head_antenna;
+  logic [15:0] head_frame;
+  logic        head_window;
+
+  assign head_type    = head[63:60];
+  assign head_beam    = head[58:56];
+  assign head_antenna = head[54:52];
+  assign head_frame   = head[47:32];
+  assign head_window  = head[64];
+
+  logic unused_head;
+  assign unused_head = ^{head[59], retune_write_all[7:BEAMS]};
+
+  // Commit checks: every enabled beam has a valid ratio and a complete bank,
+  // and no beam has reached its switch point for the named frame yet
+  logic       banks_ready;
+  logic [7:0] earliest;
+  logic [15:0] head_gap;
+  logic        in_time;
+
+  always_comb begin
+    logic [1:0] complete;
+    banks_ready = 1'b1;
+    earliest    = 8'hff;
+    for (int b = 0; b < BEAMS; b++) begin
+      complete = bank_complete[b];
+      if (!shadow_valid[b]) banks_ready = 1'b0;
+      if (shadow_enable[b] && !complete[shadow_bank[b]]) banks_ready = 1'b0;
+      if (earliest_offset[b] < earliest) earliest = earliest_offset[b];
+    end
+  end
+
+  assign head_gap = frame - head_frame;
+
+  always_comb begin
+    if (head_gap[15])
+      in_time = 1'b1;
+    else if (head_gap == 16'd0)
+      in_time = 8'(slot) + 8'd1 < earliest;
+    else if (head_gap == 16'd1)
+      in_time = 8'(slot) + 8'd81 < earliest;
+    else
+      in_time = 1'b0;
+  end
+
+  // Switch points, one sample ahead
+  logic [6:0]  slot_ahead;
+  logic [15:0] frame_ahead, switch_gap;
+  logic [7:0]  relative;
+  logic [15:0] switch_frame;
+
+  assign slot_ahead  = (slot == 7'd79) ? 7'd0 : slot + 7'd1;
+  assign frame_ahead = (slot == 7'd79) ? frame + 16'd1 : frame;
+  assign switch_gap  = frame_ahead - switch_frame;
+
+  always_comb begin
+    case (switch_gap)
+      16'd0:   relative = {1'b0, slot_ahead};
+      16'd1:   relative = 8'(slot_ahead) + 8'd80;
+      16'd2:   relative = 8'(slot_ahead) + 8'd160;
+      default: relative = 8'hff;
+    endcase
+  end
+
+  // Head state machine
+  typedef enum logic [1:0] {IDLE, ARMED, SETTLE} state_t;
+  state_t     state;
+  logic [3:0] settle_count;
+
+  assign commit_pending = (state != IDLE);
+
+  always_comb begin
+    pop = 1'b0;
+    if (state == IDLE && !queue_empty && beam_busy == '0) pop = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rst) weight_bank <= 1'b0;
+    else if (state == ARMED && sample_phase == 2'd2 && relative == 8'(WEIGHT_OFFSET))
+      weight_bank <= ~weight_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      settle_count  <= '0;
+      switch_frame  <= '0;
+      arm           <= 1'b0;
+      arm_frame     <= '0;
+      nco_switch    <= 1'b0;
+      copy_request  <= 1'b0;
+      refused       <= 1'b0;
+      retune_write_all <= '0;
+      weight_write     <= '0;
+    end else begin
+      arm          <= 1'b0;
+      nco_switch   <= 1'b0;
+      copy_request <= 1'b0;
+      refused      <= 1'b0;
+      retune_write_all <= '0;
+      weight_write     <= '0;
+
+      case (state)
+        IDLE: begin
+          if (pop) begin
+            case (head_type)
+              dbf_pkg::MSG_WEIGHT: begin
+                if (int'(head_beam) < BEAMS) weight_write[head_antenna] <= 1'b1;
+                weight_beam   <= head_beam;
+                weight_shadow <= ~weight_bank;
+                weight_value  <= head[33:0];
+              end
+              dbf_pkg::MSG_RETUNE: begin
+                if (int'(head_beam) < BEAMS) retune_write_all[head_beam] <= 1'b1;
+                retune_enable <= head[55];
+                retune_l      <= head[54:48];
+                retune_m      <= head[47:40];
+                retune_bank   <= head[32];
+                retune_freq   <= head[31:0];
+              end
+              default: begin
+                if (head_window && banks_ready && in_time) begin
+                  arm          <= 1'b1;
+                  arm_frame    <= head_frame;
+                  switch_frame <= head_frame;
+                  state        <= ARMED;
+                end else begin
+                  refused <= 1'b1;
+                end
+              end
+            endcase
+          end
+        end
+
+        ARMED: begin
+          if (sample_phase == 2'd2 && relative == 8'(NCO_OFFSET)) nco_switch <= 1'b1;
+          if (sample_phase == 2'd2 && relative == 8'(WEIGHT_OFFSET)) begin
+            copy_request <= 1'b1;
+            settle_count <= 4'(SETTLE_CYCLES);
+            state        <= SETTLE;
+          end
+        end
+
+        default: begin
+          if (settle_count != 4'd0)
+            settle_count <= settle_count - 4'd1;
+          else if (beam_pending == '0)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,290 @@
+// Settings and frame sequencer of one beam.
+// A retune writes the shadow settings, and a short divider then finds the
+// start phase phi0 and the filter delay D of the new ratio. The sequencer
+// starts the interpolator frame F at START_BASE - D samples after slot 0 of F,
+// so every ratio reaches the antennas with the same latency. An armed commit
+// swaps the shadow settings in at the start of its frame, restarting the
+// stream when the ratio or enable changes.
+module dbf_beam_ctrl #(
+  parameter int TAPS        = 18,
+  parameter int START_BASE  = 115,
+  parameter int DELAY_LIMIT = 112
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        cfg_rst,
+  input  logic [1:0]  sample_phase,
+  input  logic [6:0]  slot,
+  input  logic [15:0] frame,
+
+  input  logic        retune_write,
+  input  logic        retune_enable,
+  input  logic [6:0]  retune_l,
+  input  logic [7:0]  retune_m,
+  input  logic        retune_bank,
+  input  logic [31:0] retune_freq,
+  output logic        busy,
+
+  input  logic        arm,
+  input  logic [15:0] arm_frame,
+  input  logic        nco_switch,
+  output logic        pending,
+  output logic        switched,
+
+  input  logic        frame_message,
+  input  logic [15:0] frame_message_number,
+  input  logic [6:0]  frame_message_phase,
+  input  logic        restart_request,
+
+  output logic        shadow_enable,
+  output logic        shadow_bank,
+  output logic        shadow_valid,
+  output logic [7:0]  earliest_offset,
+
+  output logic        active_enable,
+  output logic [6:0]  active_l,
+  output logic [7:0]  active_m,
+  output logic        active_bank,
+  output logic [31:0] active_freq,
+  output logic        waiting,
+
+  output logic        frame_start,
+  output logic        start,
+  output logic [6:0]  start_phase,
+  output logic        interp_enable,
+  output logic [6:0]  interp_l,
+  output logic [7:0]  interp_m,
+  output logic [6:0]  interp_phi0,
+  output logic        interp_bank
+);
+
+  localparam int FRAME_SLOTS  = 80;
+  localparam int RESET_M      = 4;
+  localparam int RESET_DELAY  = (TAPS * RESET_M - 1) / 2;
+
+  function automatic logic [7:0] offset_of(input logic [10:0] delay);
+    if (int'(delay) >= START_BASE) return 8'd1;
+    return 8'(START_BASE - int'(delay));
+  endfunction
+
+  localparam logic [7:0] RESET_OFFSET = offset_of(11'(RESET_DELAY));
+
+  // Shadow settings
+  logic [6:0]  shadow_l;
+  logic [7:0]  shadow_m;
+  logic [31:0] shadow_freq;
+  logic [6:0]  shadow_phi0;
+  logic [7:0]  shadow_offset;
+
+  // Active settings
+  logic [6:0]  active_phi0;
+  logic [7:0]  active_offset;
+
+  // Divider for phi0 and D
+  logic [11:0] dividend;
+  logic [10:0] quotient;
+  logic [3:0]  count;
+  logic [18:0] divisor_shifted;
+  logic        fits;
+  logic [7:0]  m_value;
+  logic [11:0] taps_times_m;
+
+  assign m_value      = (retune_m == 8'd0) ? 8'd128 : retune_m;
+  assign taps_times_m = 12'(TAPS) * 12'(m_value);
+  assign divisor_shifted = {12'd0, shadow_l} << count;
+  assign fits            = {7'd0, dividend} >= divisor_shifted;
+
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      shadow_enable <= 1'b0;
+      shadow_l      <= 7'd1;
+      shadow_m      <= 8'(RESET_M);
+      shadow_bank   <= 1'b0;
+      shadow_freq   <= '0;
+      shadow_phi0   <= '0;
+      shadow_offset <= RESET_OFFSET;
+      shadow_valid  <= 1'b1;
+      busy          <= 1'b0;
+      count         <= '0;
+      dividend      <= '0;
+      quotient      <= 11'(RESET_DELAY);
+    end else if (retune_write) begin
+      shadow_enable <= retune_enable;
+      shadow_l      <= retune_l;
+      shadow_m      <= m_value;
+      shadow_bank   <= retune_bank;
+      shadow_freq   <= retune_freq;
+      dividend      <= (taps_times_m - 12'd1) >> 1;
+      quotient      <= '0;
+      count         <= 4'd10;
+      busy          <= 1'b1;
+    end else if (busy) begin
+      if (fits) begin
+        dividend        <= dividend - divisor_shifted[11:0];
+        quotient[count] <= 1'b1;
+      end
+      if (count == 4'd0) begin
+        busy <= 1'b0;
+      end else begin
+        count <= count - 4'd1;
+      end
+    end else begin
+      shadow_phi0   <= dividend[6:0];
+      shadow_offset <= offset_of(quotient);
+      shadow_valid  <= !shadow_enable
+                       || (shadow_l != 7'd0 && {1'b0, shadow_l} < shadow_m
+                           && int'(quotient) <= DELAY_LIMIT);
+    end
+  end
+
+  // Look one sample ahead, so that frame_start lands on sample phase 0
+  logic [15:0] switch_frame;
+  logic        freq_pending;
+  logic        restart_pending;
+  logic [15:0] message_frame;
+  logic [6:0]  message_phase;
+  logic        message_seen;
+
+  logic [6:0]  slot_ahead;
+  logic [15:0] frame_ahead;
+  logic [15:0] frame_gap;
+  logic [7:0]  relative;
+
+  assign slot_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+  assign frame_ahead = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
+  assign frame_gap   = frame_ahead - switch_frame;
+
+  always_comb begin
+    case (frame_gap)
+      16'd0:   relative = {1'b0, slot_ahead};
+      16'd1:   relative = 8'(slot_ahead) + 8'd80;
+      16'd2:   relative = 8'(slot_ahead) + 8'd160;
+      default: relative = 8'hff;
+    endcase
+  end
+
+  logic        active_hit, switch_hit, held_back;
+  logic [6:0]  active_slot;
+  logic [15:0] active_frame_number;
+  logic        changes_stream;
+
+  assign active_slot         = (active_offset >= 8'(FRAME_SLOTS)) ? 7'(active_offset - 8'(FRAME_SLOTS))
+                                                                 : active_offset[6:0];
+  assign active_frame_number = frame_ahead - ((active_offset >= 8'(FRAME_SLOTS)) ? 16'd1 : 16'd0);
+  assign switch_hit          = pending && relative == shadow_offset;
+  assign active_hit          = slot_ahead == active_slot;
+  assign held_back           = pending && active_frame_number == switch_frame;
+  assign changes_stream      = shadow_enable != active_enable || shadow_l != active_l
+                               || shadow_m != active_m;
+
+  assign earliest_offset = (active_offset < shadow_offset) ? active_offset : shadow_offset;
+  assign waiting         = restart_pending;
+
+  // Frame message phases, kept for restarts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_seen <= 1'b0;
+    end else if (frame_message) begin
+      message_seen  <= 1'b1;
+      message_frame <= frame_message_number;
+      message_phase <= frame_message_phase;
+    end
+  end
+
+  // Active settings are kept through a core reset
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      active_enable <= 1'b0;
+      active_l      <= 7'd1;
+      active_m      <= 8'(RESET_M);
+      active_bank   <= 1'b0;
+      active_freq   <= '0;
+      active_phi0   <= '0;
+      active_offset <= RESET_OFFSET;
+    end else begin
+      if (sample_phase == 2'd2 && switch_hit) begin
+        active_enable <= shadow_enable;
+        active_l      <= shadow_l;
+        active_m      <= shadow_m;
+        active_bank   <= shadow_bank;
+        active_phi0   <= shadow_phi0;
+        active_offset <= shadow_offset;
+      end
+      if (nco_switch && freq_pending) active_freq <= shadow_freq;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending         <= 1'b0;
+      freq_pending    <= 1'b0;
+      switch_frame    <= '0;
+      restart_pending <= 1'b1;
+      switched        <= 1'b0;
+      frame_start     <= 1'b0;
+      start           <= 1'b0;
+      start_phase     <= '0;
+      interp_enable   <= 1'b0;
+      interp_l        <= 7'd1;
+      interp_m        <= 8'(RESET_M);
+      interp_phi0     <= '0;
+      interp_bank     <= 1'b0;
+    end else begin
+      switched    <= 1'b0;
+      frame_start <= 1'b0;
+      start       <= 1'b0;
+
+      if (arm) begin
+        pending      <= 1'b1;
+        freq_pending <= 1'b1;
+        switch_frame <= arm_frame;
+      end
+      if (nco_switch) freq_pending <= 1'b0;
+      if (restart_request) restart_pending <= 1'b1;
+
+      if (sample_phase == 2'd2) begin
+        if (switch_hit) begin
+          frame_start   <= 1'b1;
+          pending       <= 1'b0;
+          switched      <= 1'b1;
+          interp_l      <= shadow_l;
+          interp_m      <= shadow_m;
+          interp_phi0   <= shadow_phi0;
+          interp_bank   <= shadow_bank;
+          if (changes_stream) begin
+            interp_enable   <= shadow_enable;
+            start           <= 1'b1;
+            start_phase     <= '0;
+            restart_pending <= 1'b0;
+          end else if (restart_pending) begin
+            interp_enable   <= shadow_enable && message_seen && message_frame == switch_frame;
+            start           <= 1'b1;
+            start_phase     <= message_phase;
+            restart_pending <= shadow_enable && !(message_seen && message_frame == switch_frame);
+          end else begin
+            interp_enable <= shadow_enable;
+          end
+        end else if (active_hit) begin
+          frame_start <= 1'b1;
+          interp_l    <= active_l;
+          interp_m    <= active_m;
+          interp_phi0 <= active_phi0;
+          interp_bank <= active_bank;
+          if (held_back) begin
+            interp_enable <= 1'b0;
+          end else if (restart_pending) begin
+            interp_enable   <= active_enable && message_seen && message_frame == active_frame_number;
+            start           <= 1'b1;
+            start_phase     <= message_phase;
+            restart_pending <= active_enable
+                               && !(message_seen && message_frame == active_frame_number);
+          end else begin
+            interp_enable <= active_enable;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,442 @@
+// Beamformer core: interpolators, NCOs, weighting and antenna stages.
+// Everything is timed from the core frame timer. Each beam's interpolator frame
+// starts at a per-beam offset so that its filter delay and the fixed pipeline P
+// add up to the latency constant, so all beams reach the weighting units with
+// the same signal time. The mixed beam samples are broadcast to the eight
+// antenna units as a three-cycle operand stream (a+b, a, b).
+module dbf_core #(
+  parameter int VARIANT = 0
+) (
+  input  logic              core_clk,
+  input  logic              core_rst,
+  input  logic              cfg_rst,
+  input  logic [1:0]        sample_phase,
+
+  input  logic              blk_mark,
+  input  logic [2:0]        blk_index,
+  input  logic [4:0]        blk_frame_lsb,
+  input  logic              link_bad,
+  input  logic              link_locked,
+
+  input  logic [5:0]        fifo_valid,
+  input  logic [5:0][35:0]  fifo_data,
+  output logic [5:0]        fifo_pop,
+
+  input  logic              msg_valid,
+  input  logic [63:0]       msg_data,
+  input  logic [2:0]        msg_block,
+  input  logic [4:0]        msg_frame_lsb,
+  output logic              msg_ready,
+
+  input  logic              reg_req,
+  input  logic              reg_we,
+  input  logic [19:0]       reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ack,
+  output logic [31:0]       reg_rdata,
+  output logic [1:0]        reg_status,
+
+  output logic              out_valid,
+  output logic [7:0][31:0]  out_data,
+  output logic              out_frame_start,
+  output logic [15:0]       out_frame_num,
+  output logic              out_aligned,
+  output logic              out_gate_open
+);
+
+  localparam int BEAMS    = dbf_pkg::beams_of(VARIANT);
+  localparam int TAPS     = dbf_pkg::taps_of(VARIANT);
+  localparam int ANTENNAS = dbf_pkg::ANTENNAS;
+
+  // Pipeline in output samples. The interpolator shows output m = 0 five
+  // samples after its frame_start, the mixer adds four, and the broadcast,
+  // weighting and antenna stage five more up to out_valid. The shell's DAC
+  // crossing and serializer are taken as three until measured.
+  localparam int INTERP_LEAD    = 5;
+  localparam int MIXER_SAMPLES  = 4;
+  localparam int WEIGHT_SAMPLES = 5;
+  localparam int SHELL_SAMPLES  = 3;
+  localparam int READ_LEAD      = 2;
+  localparam int PIPE_SAMPLES   = MIXER_SAMPLES + WEIGHT_SAMPLES + SHELL_SAMPLES;
+  localparam int LATENCY        = dbf_pkg::LATENCY_SAMPLES;
+
+  // Offsets from slot 0 of frame Fc
+  localparam int START_BASE     = LATENCY - PIPE_SAMPLES - INTERP_LEAD;
+  localparam int DELAY_LIMIT    = LATENCY - PIPE_SAMPLES - 8;
+  localparam int NCO_OFFSET     = LATENCY - PIPE_SAMPLES;
+  localparam int WEIGHT_OFFSET  = NCO_OFFSET + MIXER_SAMPLES - READ_LEAD;
+  localparam int OUTPUT_OFFSET  = LATENCY - SHELL_SAMPLES;
+
+  logic unused_inputs;
+  assign unused_inputs = ^msg_block;
+
+  // Link events
+  logic link_bad_reg;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) link_bad_reg <= 1'b0;
+    else          link_bad_reg <= link_bad;
+  end
+
+  // Frame timer
+  logic [6:0]  slot;
+  logic [15:0] frame;
+  logic        aligned, numbered, realign, phase_mismatch;
+  logic        frame_message;
+  logic [15:0] frame_message_number;
+  logic [41:0] frame_message_phases;
+
+  dbf_frame_timer u_timer (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .sample_phase         (sample_phase),
+    .blk_mark             (blk_mark),
+    .blk_index            (blk_index),
+    .blk_frame_lsb        (blk_frame_lsb),
+    .link_locked          (link_locked),
+    .frame_message        (frame_message),
+    .frame_message_number (frame_message_number),
+    .slot                 (slot),
+    .frame                (frame),
+    .aligned              (aligned),
+    .numbered             (numbered),
+    .realign              (realign),
+    .mismatch             (phase_mismatch)
+  );
+
+  // A realigned timer restarts every stream and shuts the gates like a bad block
+  logic flush;
+  assign flush = link_bad_reg || realign;
+
+  // Queue and bank switching
+  logic [BEAMS-1:0]       beam_busy, beam_pending, beam_switched, beam_waiting;
+  logic [BEAMS-1:0]       shadow_enable, shadow_bank, shadow_valid;
+  logic [BEAMS-1:0][7:0]  earliest_offset;
+  logic [BEAMS-1:0][1:0]  bank_complete;
+  logic [BEAMS-1:0]       retune_write;
+  logic                   retune_enable, retune_bank;
+  logic [6:0]             retune_l;
+  logic [7:0]             retune_m;
+  logic [31:0]            retune_freq;
+  logic                   arm, nco_switch, commit_pending;
+  logic [15:0]            arm_frame;
+  logic [7:0]             weight_write;
+  logic [2:0]             weight_beam;
+  logic                   weight_shadow, weight_bank, copy_request;
+  logic [33:0]            weight_value;
+  logic                   event_refused, event_overflow;
+
+  dbf_bank_ctrl #(
+    .BEAMS         (BEAMS),
+    .NCO_OFFSET    (NCO_OFFSET),
+    .WEIGHT_OFFSET (WEIGHT_OFFSET)
+  ) u_bank (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .cfg_rst              (cfg_rst),
+    .sample_phase         (sample_phase),
+    .slot                 (slot),
+    .frame                (frame),
+    .numbered             (numbered),
+    .msg_valid            (msg_valid),
+    .msg_data             (msg_data),
+    .msg_frame_lsb        (msg_frame_lsb),
+    .msg_ready            (msg_ready),
+    .frame_message        (frame_message),
+    .frame_message_number (frame_message_number),
+    .frame_message_phases (frame_message_phases),
+    .beam_busy            (beam_busy),
+    .beam_pending         (beam_pending),
+    .shadow_enable        (shadow_enable),
+    .shadow_bank          (shadow_bank),
+    .shadow_valid         (shadow_valid),
+    .earliest_offset      (earliest_offset),
+    .bank_complete        (bank_complete),
+    .retune_write         (retune_write),
+    .retune_enable        (retune_enable),
+    .retune_l             (retune_l),
+    .retune_m             (retune_m),
+    .retune_bank          (retune_bank),
+    .retune_freq          (retune_freq),
+    .arm                  (arm),
+    .arm_frame            (arm_frame),
+    .nco_switch           (nco_switch),
+    .commit_pending       (commit_pending),
+    .weight_write         (weight_write),
+    .weight_beam          (weight_beam),
+    .weight_shadow        (weight_shadow),
+    .weight_value         (weight_value),
+    .weight_bank          (weight_bank),
+    .copy_request         (copy_request),
+    .refused              (event_refused),
+    .overflow             (event_overflow)
+  );
+
+  // Beams
+  logic [BEAMS-1:0][6:0]  active_l;
+  logic [BEAMS-1:0][7:0]  active_m;
+  logic [BEAMS-1:0][31:0] active_freq;
+  logic [BEAMS-1:0]       active_bank, active_enable;
+  logic [BEAMS-1:0]       coef_write, coef_ready;
+  logic                   coef_bank;
+  logic [11:0]            coef_address;
+  logic [17:0]            coef_data;
+  logic [BEAMS-1:0]       event_underflow, event_mismatch;
+  logic [BEAMS-1:0][15:0] mixed_i, mixed_q;
+  logic [BEAMS-1:0]       mixed_live;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    logic        frame_start, start, interp_enable, interp_bank;
+    logic [6:0]  start_phase, interp_l, interp_phi0;
+    logic [7:0]  interp_m;
+    logic        interp_valid, interp_running, interp_first;
+    logic [15:0] interp_i, interp_q;
+    logic        mixer_valid;
+    logic [16:0] nco_cos, nco_sin;
+
+    dbf_beam_ctrl #(
+      .TAPS        (TAPS),
+      .START_BASE  (START_BASE),
+      .DELAY_LIMIT (DELAY_LIMIT)
+    ) u_ctrl (
+      .clk                  (core_clk),
+      .rst                  (core_rst),
+      .cfg_rst              (cfg_rst),
+      .sample_phase         (sample_phase),
+      .slot                 (slot),
+      .frame                (frame),
+      .retune_write         (retune_write[b]),
+      .retune_enable        (retune_enable),
+      .retune_l             (retune_l),
+      .retune_m             (retune_m),
+      .retune_bank          (retune_bank),
+      .retune_freq          (retune_freq),
+      .busy                 (beam_busy[b]),
+      .arm                  (arm),
+      .arm_frame            (arm_frame),
+      .nco_switch           (nco_switch),
+      .pending              (beam_pending[b]),
+      .switched             (beam_switched[b]),
+      .frame_message        (frame_message),
+      .frame_message_number (frame_message_number),
+      .frame_message_phase  (frame_message_phases[7*b +: 7]),
+      .restart_request      (realign),
+      .shadow_enable        (shadow_enable[b]),
+      .shadow_bank          (shadow_bank[b]),
+      .shadow_valid         (shadow_valid[b]),
+      .earliest_offset      (earliest_offset[b]),
+      .active_enable        (active_enable[b]),
+      .active_l             (active_l[b]),
+      .active_m             (active_m[b]),
+      .active_bank          (active_bank[b]),
+      .active_freq          (active_freq[b]),
+      .waiting              (beam_waiting[b]),
+      .frame_start          (frame_start),
+      .start                (start),
+      .start_phase          (start_phase),
+      .interp_enable        (interp_enable),
+      .interp_l             (interp_l),
+      .interp_m             (interp_m),
+      .interp_phi0          (interp_phi0),
+      .interp_bank          (interp_bank)
+    );
+
+    dbf_interp #(.TAPS(TAPS)) u_interp (
+      .core_clk     (core_clk),
+      .core_rst     (core_rst),
+      .sample_phase (sample_phase),
+      .frame_start  (frame_start),
+      .start        (start),
+      .start_phase  (start_phase),
+      .enable       (interp_enable),
+      .ratio_l      (interp_l),
+      .ratio_m      (interp_m),
+      .phi0         (interp_phi0),
+      .bank         (interp_bank),
+      .flush        (flush),
+      .fifo_valid   (fifo_valid[b]),
+      .fifo_data    (fifo_data[b]),
+      .fifo_pop     (fifo_pop[b]),
+      .coef_we      (coef_write[b]),
+      .coef_bank    (coef_bank),
+      .coef_addr    (coef_address),
+      .coef_data    (coef_data),
+      .coef_ready   (coef_ready[b]),
+      .out_valid    (interp_valid),
+      .out_i        (interp_i),
+      .out_q        (interp_q),
+      .out_running  (interp_running),
+      .out_first    (interp_first),
+      .underflow    (event_underflow[b]),
+      .mismatch     (event_mismatch[b])
+    );
+
+    dbf_nco_mixer #(.TAG_WIDTH(1)) u_mixer (
+      .core_clk     (core_clk),
+      .core_rst     (core_rst),
+      .sample_phase (sample_phase),
+      .freq         (active_freq[b]),
+      .in_valid     (interp_valid),
+      .in_i         (interp_i),
+      .in_q         (interp_q),
+      .in_tag       (interp_running),
+      .out_valid    (mixer_valid),
+      .out_i        (mixed_i[b]),
+      .out_q        (mixed_q[b]),
+      .out_tag      (mixed_live[b]),
+      .nco_cos      (nco_cos),
+      .nco_sin      (nco_sin)
+    );
+
+    logic unused_beam;
+    assign unused_beam = ^{interp_first, mixer_valid, nco_cos, nco_sin, beam_switched[b]};
+  end
+
+  // Beam FIFOs that the variant does not use are drained
+  for (genvar b = BEAMS; b < 6; b++) begin : g_spare
+    assign fifo_pop[b] = fifo_valid[b];
+    logic unused_spare;
+    assign unused_spare = ^{fifo_data[b], frame_message_phases[7*b +: 7]};
+  end
+
+  // Operand stream for the antenna units. The mixer output holds a sample for
+  // the whole period, so each phase picks its own operand of it.
+  logic [BEAMS-1:0][16:0] operand_source;
+  logic [1:0]             phase_source;
+  logic                   live_source, bank_source, copy_source;
+
+  always_ff @(posedge core_clk) begin
+    phase_source <= sample_phase;
+    bank_source  <= weight_bank;
+    copy_source  <= copy_request;
+    if (sample_phase == 2'd0) live_source <= |mixed_live;
+    for (int b = 0; b < BEAMS; b++) begin
+      case (sample_phase)
+        2'd0:    operand_source[b] <= 17'(signed'(mixed_i[b])) + 17'(signed'(mixed_q[b]));
+        2'd1:    operand_source[b] <= 17'(signed'(mixed_i[b]));
+        default: operand_source[b] <= 17'(signed'(mixed_q[b]));
+      endcase
+    end
+  end
+
+  // Broadcast copies, one per pair of antennas. They are kept apart so that
+  // synthesis does not merge them back into one wide fan-out.
+  localparam int COPIES = ANTENNAS / 2;
+
+  (* keep *) logic [COPIES-1:0][BEAMS-1:0][16:0] operand_copy;
+  (* keep *) logic [COPIES-1:0][1:0]             phase_copy;
+  (* keep *) logic [COPIES-1:0]                  live_copy, bank_copy, copy_copy;
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      operand_copy[c] <= operand_source;
+      phase_copy[c]   <= phase_source;
+      live_copy[c]    <= live_source;
+      bank_copy[c]    <= bank_source;
+      copy_copy[c]    <= copy_source;
+    end
+  end
+
+  // Antenna units
+  logic [ANTENNAS-1:0][17:0] gain;
+  logic [ANTENNAS-1:0]       antenna_enable;
+  logic [2:0]                readback_beam;
+  logic [ANTENNAS-1:0][33:0] readback_weight;
+  logic [ANTENNAS-1:0]       antenna_valid, antenna_open;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+    logic                sum_valid, sum_live;
+    logic signed [39:0]  sum_re, sum_im;
+
+    dbf_weight #(.BEAMS(BEAMS)) u_weight (
+      .clk             (core_clk),
+      .rst             (core_rst),
+      .operand_phase   (phase_copy[a / 2]),
+      .beam_operand    (operand_copy[a / 2]),
+      .operand_live    (live_copy[a / 2]),
+      .read_bank       (bank_copy[a / 2]),
+      .copy_request    (copy_copy[a / 2]),
+      .write_enable    (weight_write[a]),
+      .write_beam      (weight_beam),
+      .write_bank      (weight_shadow),
+      .write_weight    (weight_value),
+      .readback_beam   (readback_beam),
+      .readback_weight (readback_weight[a]),
+      .sum_valid       (sum_valid),
+      .sum_re          (sum_re),
+      .sum_im          (sum_im),
+      .sum_live        (sum_live)
+    );
+
+    dbf_antenna u_antenna (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .sum_valid  (sum_valid),
+      .sum_re     (sum_re),
+      .sum_im     (sum_im),
+      .sum_live   (sum_live),
+      .gain       (gain[a]),
+      .enable     (antenna_enable[a]),
+      .mute       (flush),
+      .out_valid  (antenna_valid[a]),
+      .out_sample (out_data[a]),
+      .out_open   (antenna_open[a])
+    );
+  end
+
+  // Outputs
+  localparam logic [6:0]  OUTPUT_SLOT   = 7'(OUTPUT_OFFSET % 80);
+  localparam logic [15:0] OUTPUT_FRAMES = 16'(OUTPUT_OFFSET / 80);
+
+  assign out_valid       = antenna_valid[0];
+  assign out_frame_start = antenna_valid[0] && slot == OUTPUT_SLOT;
+  assign out_frame_num   = frame - OUTPUT_FRAMES;
+  assign out_aligned     = aligned;
+  assign out_gate_open   = |antenna_open;
+
+  logic unused_status;
+  assign unused_status = ^{antenna_valid[ANTENNAS-1:1], commit_pending};
+
+  // Registers
+  dbf_core_regs #(
+    .VARIANT (VARIANT),
+    .BEAMS   (BEAMS),
+    .TAPS    (TAPS)
+  ) u_regs (
+    .clk                  (core_clk),
+    .cfg_rst              (cfg_rst),
+    .reg_req              (reg_req),
+    .reg_we               (reg_we),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .reg_status           (reg_status),
+    .gain                 (gain),
+    .antenna_enable       (antenna_enable),
+    .bank_complete        (bank_complete),
+    .event_refused        (event_refused),
+    .event_overflow       (event_overflow),
+    .event_underflow      (event_underflow),
+    .event_mismatch       (event_mismatch),
+    .event_phase_mismatch (phase_mismatch),
+    .active_l             (active_l),
+    .active_m             (active_m),
+    .active_freq          (active_freq),
+    .active_bank          (active_bank),
+    .active_enable        (active_enable),
+    .beam_pending         (beam_pending),
+    .beam_waiting         (beam_waiting),
+    .shadow_valid         (shadow_valid),
+    .shadow_enable        (shadow_enable),
+    .shadow_bank          (shadow_bank),
+    .readback_beam        (readback_beam),
+    .readback_weight      (readback_weight),
+    .coef_write           (coef_write),
+    .coef_bank            (coef_bank),
+    .coef_address         (coef_address),
+    .coef_data            (coef_data),
+    .coef_ready           (coef_ready)
+  );
+
+endmodule
