@@ -244,6 +244,12 @@ The UDP payload is big-endian.
      - Refused
      - Reserved. No present register answers it.
 
+As an example, a read of ``ID`` with sequence number 7 sends the payload
+``01 07 00 01 00 00 00 00`` and gets back
+``81 07 00 01 00 00 00 00 00 00 00 00 44 42 46 31``. A write of 0 to
+``GAIN[3]`` that meets a core in reset gets back
+``82 xx 00 01 00 00 10 0B 00 00 00 01``, status 1 at word 0.
+
 The words of a burst are done in order. The first word that does not answer OK
 ends the burst. Words before it have been done, and it and the words after it
 have not. A write reply is sent once the last word has been accepted.
@@ -440,7 +446,9 @@ of every case in which two requests meet.
    * - Case
      - Outcome
    * - Coefficient write to the active bank of a beam
-     - Busy. Nothing is written and the complete flag is unchanged.
+     - Busy. Nothing is written and the complete flag is unchanged. A bank
+       that a commit switches away from stays busy until the switch is
+       complete.
    * - Coefficient write to a bank that an armed commit is switching to
      - Busy, until the switch is complete. The burst stops at that word.
    * - Coefficient write to the other bank while a commit naming it waits in

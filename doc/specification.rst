@@ -494,19 +494,19 @@ written while the other is read.
 Image rejection
 ~~~~~~~~~~~~~~~
 
-The banks are designed by the host for the occupied band of +-0.40 Fin with at
+The banks are designed by the host for the occupied band of ±0.40 Fin with at
 most 0.1 dB of passband ripple. That band covers LTE 20 MHz and NR 20 MHz at
-23.04 MS/s (+-0.391 and +-0.398 Fin) and LTE 5 MHz at 5.76 MS/s. Only the image
-bands ``k * Fin +- 0.40 Fin`` (k = 1 to M - 1, in the upsampled domain) are
+23.04 MS/s (±0.391 and ±0.398 Fin) and LTE 5 MHz at 5.76 MS/s. Only the image
+bands ``k * Fin ± 0.40 Fin`` (k = 1 to M - 1, in the upsampled domain) are
 stopbands. After the decimation by L, all M - 1 images fold into the 30 MS/s
 output band, which at M = 125 means 124 of them. Their powers add, so the
 designer uses a stopband that falls with frequency. A bank passes when both
 of these hold after 18-bit quantization, through the bit-exact interpolator:
 
-* the worst single image or alias tone, for tones across +-0.40 Fin, is at
+* the worst single image or alias tone, for tones across ±0.40 Fin, is at
   least 70 dB (A) or 80 dB (B) below the tone,
 * the summed power of all images and aliases folded into the output band, for a
-  carrier filling +-0.40 Fin, is at least 70 dB (A) or 80 dB (B) below the
+  carrier filling ±0.40 Fin, is at least 70 dB (A) or 80 dB (B) below the
   carrier power.
 
 The model checks each ratio of the test list with
@@ -616,6 +616,9 @@ The same report checks the band-edge tones of LTE and NR carriers from 3 to
 
 .. image:: figures/image_rejection_a.png
    :alt: Variant A prototype responses with the image bands shaded
+
+.. image:: figures/image_rejection_b.png
+   :alt: Variant B prototype responses with the image bands shaded
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -1055,7 +1058,7 @@ The core uses 58 of its 134 EBR sites in A and 52 in B.
      - 128 / 122
 
 Variant A uses 90% of the multipliers, before and after the trim release. The
-interpolators need more than a first estimate because of the +-0.40 Fin band.
+interpolators need more than a first estimate because of the ±0.40 Fin band.
 Moving the NCO correction into LUTs would bring A down to 134. The LUT and
 flip-flop counts of each image are taken from ``make synth VARIANT=A`` and
 ``make synth VARIANT=B`` and recorded with the place-and-route runs.
