@@ -247,8 +247,8 @@ The UDP payload is big-endian.
 As an example, a read of ``ID`` with sequence number 7 sends the payload
 ``01 07 00 01 00 00 00 00`` and gets back
 ``81 07 00 01 00 00 00 00 00 00 00 00 44 42 46 31``. A write of 0 to
-``GAIN[3]`` that meets a core in reset gets back
-``82 xx 00 01 00 00 10 0B 00 00 00 01``, status 1 at word 0.
+``GAIN[3]`` with sequence number 8 that meets a core in reset gets back
+``82 08 00 01 00 00 10 0B 00 00 00 01``, status 1 at word 0.
 
 The words of a burst are done in order. The first word that does not answer OK
 ends the burst. Words before it have been done, and it and the words after it
