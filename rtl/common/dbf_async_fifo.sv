@@ -1,0 +1,107 @@
+// Dual-clock FIFO with gray pointers, a speculative write side and a first-word fall-through read side.
+// Writes advance a private pointer. The reader only sees them once write_commit publishes that
+// pointer, and write_discard drops everything written since the last commit. The read side can
+// flush to the published pointer, and it does the same while in reset, so a reset of either side
+// followed by a flush leaves the FIFO empty.
+module dbf_async_fifo #(
+  parameter int WIDTH     = 36,
+  parameter int ADDR_BITS = 9
+) (
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             write_commit,
+  input  logic             write_discard,
+  output logic             write_full,
+
+  input  logic             read_clk,
+  input  logic             read_rst,
+  input  logic             read_flush,
+  input  logic             read_pop,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] result;
+    result[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // Write side
+  logic [ADDR_BITS:0] write_pointer;
+  logic [ADDR_BITS:0] commit_pointer;
+  logic [ADDR_BITS:0] commit_gray;
+  logic [ADDR_BITS:0] read_gray_at_write;
+  logic [ADDR_BITS:0] read_pointer_at_write;
+
+  logic [ADDR_BITS:0] read_pointer;
+  logic [ADDR_BITS:0] read_gray;
+  logic [ADDR_BITS:0] commit_gray_at_read;
+  logic [ADDR_BITS:0] commit_pointer_at_read;
+  logic               fetch;
+
+  dbf_sync_bits #(.WIDTH(ADDR_BITS + 1), .STAGES(2)) read_pointer_sync (
+    .clk(write_clk), .async_in(read_gray), .sync_out(read_gray_at_write)
+  );
+
+  assign read_pointer_at_write = from_gray(read_gray_at_write);
+  assign write_full = (write_pointer - read_pointer_at_write) >= (ADDR_BITS + 1)'(DEPTH);
+
+  always_ff @(posedge write_clk)
+    if (write_enable && !write_full) memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      commit_gray    <= '0;
+    end else begin
+      if (write_discard)                     write_pointer <= commit_pointer;
+      else if (write_enable && !write_full)  write_pointer <= write_pointer + 1'b1;
+      if (write_commit) begin
+        commit_pointer <= write_pointer;
+        commit_gray    <= to_gray(write_pointer);
+      end
+    end
+  end
+
+  // Read side
+
+  dbf_sync_bits #(.WIDTH(ADDR_BITS + 1), .STAGES(2)) commit_pointer_sync (
+    .clk(read_clk), .async_in(commit_gray), .sync_out(commit_gray_at_read)
+  );
+
+  assign commit_pointer_at_read = from_gray(commit_gray_at_read);
+  assign fetch = !read_rst && !read_flush && (read_pointer != commit_pointer_at_read)
+                 && (!read_valid || read_pop);
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst || read_flush) begin
+      read_pointer <= commit_pointer_at_read;
+      read_gray    <= commit_gray_at_read;
+      read_valid   <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray    <= to_gray(read_pointer + 1'b1);
+      end
+      if (fetch)         read_valid <= 1'b1;
+      else if (read_pop) read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk)
+    if (fetch) read_data <= memory[read_pointer[ADDR_BITS-1:0]];
+
+endmodule

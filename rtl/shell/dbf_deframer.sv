@@ -1,0 +1,318 @@
+// Block and frame sync, checks and payload routing for the aligned link slots.
+// The framer hunts for a sync pair, then flywheels on the 40-slot block and checks the sync
+// kind, header block index, beam counts and CRC of every block. Payload and messages are
+// written speculatively and committed at the CRC slot, or discarded if the block is bad.
+// Lock needs nine good blocks in a row and is lost after two bad ones. Every bad block seen
+// while locked gives a one-cycle bad pulse at the slot where it is found.
+module dbf_deframer #(
+  parameter int BEAMS          = 6,
+  parameter int LOCK_BLOCKS    = 9,
+  parameter int UNLOCK_BLOCKS  = 2,
+  parameter int RETRAIN_BLOCKS = 64
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  enable,
+  input  logic [31:0]           word,
+
+  output logic [BEAMS-1:0]      beam_write,
+  output logic [35:0]           beam_data,
+  output logic [BEAMS-1:0]      beam_commit,
+  output logic [BEAMS-1:0]      beam_discard,
+  input  logic [BEAMS-1:0]      beam_full,
+
+  output logic                  msg_write,
+  output logic [71:0]           msg_data,
+  output logic                  msg_commit,
+  output logic                  msg_discard,
+  input  logic                  msg_full,
+
+  output logic                  mark,
+  output logic [2:0]            mark_index,
+  output logic [4:0]            mark_frame_lsb,
+  output logic                  bad,
+  output logic                  locked,
+  output logic                  retrain,
+  output logic [4:0]            events
+);
+
+  localparam logic [31:0] SYNC0_BLOCK0 = 32'h33333333;
+  localparam logic [31:0] SYNC1_BLOCK0 = 32'h55555555;
+  localparam logic [31:0] SYNC0_OTHER  = 32'hCCCCCCCC;
+  localparam logic [31:0] SYNC1_OTHER  = 32'hAAAAAAAA;
+  localparam int BLOCK_SLOTS   = 40;
+  localparam int HEADER_SLOT   = 2;
+  localparam int PAYLOAD_FIRST = 7;
+  localparam int CRC_SLOT      = 39;
+  localparam int MAX_COUNT     = 8;
+  localparam int PAYLOAD_SLOTS = 32;
+  localparam int IDLE_LIMIT    = RETRAIN_BLOCKS * BLOCK_SLOTS;
+
+  localparam int EVENT_BAD_BLOCK = 0;
+  localparam int EVENT_CRC       = 1;
+  localparam int EVENT_LOCK_LOSS = 2;
+  localparam int EVENT_UNKNOWN   = 3;
+  localparam int EVENT_OVERFLOW  = 4;
+
+  logic [31:0] previous_word;
+  logic        pair_block0;
+  logic        pair_other;
+
+  logic        in_sync;
+  logic [5:0]  slot;
+  logic        expect_valid;
+  logic [2:0]  expect_index;
+  logic [4:0]  expect_frame;
+  logic [3:0]  good_run;
+  logic [1:0]  bad_run;
+  logic        block_bad;
+  logic        sync_bad;
+  logic        this_block0;
+  logic        accepting;
+  logic [2:0]  header_index;
+  logic [4:0]  header_frame;
+  logic [31:0] message_high;
+  logic [1:0]  message_unknown;
+  logic        unknown_pending;
+  logic [BEAMS-1:0] overflowed;
+  logic        msg_overflowed;
+  logic [$clog2(IDLE_LIMIT + 1)-1:0] idle_count;
+
+  logic [5:0]  beam_end   [BEAMS];
+  logic [5:0]  beam_begin [BEAMS];
+  logic [5:0]  running_sum [BEAMS + 1];
+  logic        counts_ok;
+
+  logic        crc_start;
+  logic        crc_enable;
+  logic [31:0] crc_value;
+  logic        crc_ok;
+
+  logic [5:0]  payload_index;
+  logic        payload_slot;
+  logic [BEAMS-1:0] payload_beam;
+  logic        payload_first;
+
+  logic        detect_bad;
+  logic        block_end;
+  logic        block_good;
+
+  always_ff @(posedge clk) previous_word <= word;
+
+  assign pair_block0 = (previous_word == SYNC0_BLOCK0) && (word == SYNC1_BLOCK0);
+  assign pair_other  = (previous_word == SYNC0_OTHER)  && (word == SYNC1_OTHER);
+
+  // Header checks
+  always_comb begin
+    running_sum[0] = '0;
+    counts_ok = 1'b1;
+    for (int b = 0; b < BEAMS; b++) begin
+      running_sum[b+1] = running_sum[b] + 6'(word[4*b +: 4]);
+      if (word[4*b +: 4] > 4'(MAX_COUNT)) counts_ok = 1'b0;
+    end
+    if (running_sum[BEAMS] > 6'(PAYLOAD_SLOTS)) counts_ok = 1'b0;
+  end
+
+  // Block CRC over the header, messages and payload
+  assign crc_start  = in_sync && slot == 6'(HEADER_SLOT);
+  assign crc_enable = in_sync && slot >= 6'(HEADER_SLOT) && slot < 6'(CRC_SLOT);
+  assign crc_ok     = crc_value == word;
+
+  dbf_crc32 #(.DATA_WIDTH(32)) block_crc (
+    .clk(clk), .start(crc_start), .enable(crc_enable), .data(word), .crc(crc_value)
+  );
+
+  // Bad block detection at the sync, header and CRC slots
+  always_comb begin
+    detect_bad = 1'b0;
+    if (in_sync && !block_bad) begin
+      if (slot == 6'd1)
+        detect_bad = expect_valid ? ((expect_index == 3'd0) ? !pair_block0 : !pair_other)
+                                  : !(pair_block0 || pair_other);
+      else if (slot == 6'(HEADER_SLOT))
+        detect_bad = !counts_ok || ((word[31:29] == 3'd0) != this_block0)
+                     || (expect_valid && word[31:29] != expect_index);
+      else if (slot == 6'(CRC_SLOT))
+        detect_bad = !crc_ok;
+    end
+  end
+
+  assign block_end  = in_sync && slot == 6'(CRC_SLOT);
+  assign block_good = block_end && !block_bad && !detect_bad;
+
+  // Payload routing
+  assign payload_index = slot - 6'(PAYLOAD_FIRST);
+  assign payload_slot  = in_sync && accepting && !block_bad && !detect_bad
+                         && slot >= 6'(PAYLOAD_FIRST) && slot < 6'(CRC_SLOT);
+
+  always_comb begin
+    payload_first = 1'b0;
+    for (int b = 0; b < BEAMS; b++) begin
+      payload_beam[b] = payload_slot && payload_index >= beam_begin[b] && payload_index < beam_end[b];
+      if (payload_beam[b] && payload_index == beam_begin[b]) payload_first = 1'b1;
+    end
+  end
+
+  assign beam_write = payload_beam;
+  assign beam_data  = {payload_first, header_index, word};
+
+  // Messages
+  always_comb begin
+    msg_write = 1'b0;
+    if (in_sync && accepting && !block_bad && !detect_bad && (slot == 6'd4 || slot == 6'd6))
+      msg_write = message_high[31:28] != 4'd0 && message_high[31:28] <= 4'd4;
+  end
+
+  assign msg_data = {message_high, word, header_index, header_frame};
+
+  // FIFO commit or discard at block end
+  always_comb begin
+    msg_commit   = block_good && !msg_overflowed;
+    msg_discard  = block_end && !(block_good && !msg_overflowed);
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_commit[b]  = block_good && !overflowed[b];
+      beam_discard[b] = block_end && !beam_commit[b];
+    end
+  end
+
+  // Framing state
+  always_ff @(posedge clk) begin
+    mark    <= 1'b0;
+    bad     <= 1'b0;
+    retrain <= 1'b0;
+    events  <= '0;
+
+    if (rst || !enable) begin
+      in_sync         <= 1'b0;
+      slot            <= '0;
+      expect_valid    <= 1'b0;
+      expect_index    <= '0;
+      expect_frame    <= '0;
+      good_run        <= '0;
+      bad_run         <= '0;
+      block_bad       <= 1'b0;
+      sync_bad        <= 1'b0;
+      this_block0     <= 1'b0;
+      accepting       <= 1'b0;
+      locked          <= 1'b0;
+      header_index    <= '0;
+      header_frame    <= '0;
+      message_high    <= '0;
+      message_unknown <= '0;
+      unknown_pending <= 1'b0;
+      overflowed      <= '0;
+      msg_overflowed  <= 1'b0;
+      idle_count      <= '0;
+      mark_index      <= '0;
+      mark_frame_lsb  <= '0;
+      for (int b = 0; b < BEAMS; b++) begin
+        beam_begin[b] <= '0;
+        beam_end[b]   <= '0;
+      end
+    end else begin
+      if (unknown_pending) events[EVENT_UNKNOWN] <= 1'b1;
+      unknown_pending <= 1'b0;
+
+      // Long stretches without a good block ask for new lane training
+      if (block_good) begin
+        idle_count <= '0;
+      end else if (idle_count == $bits(idle_count)'(IDLE_LIMIT)) begin
+        idle_count <= '0;
+        retrain    <= 1'b1;
+      end else begin
+        idle_count <= idle_count + 1'b1;
+      end
+
+      if (!in_sync) begin
+        // Hunt for a sync pair; the next slot is the header
+        if (pair_block0 || pair_other) begin
+          in_sync     <= 1'b1;
+          slot        <= 6'(HEADER_SLOT);
+          this_block0 <= pair_block0;
+          block_bad   <= 1'b0;
+          sync_bad    <= 1'b0;
+          message_unknown <= '0;
+          overflowed      <= '0;
+          msg_overflowed  <= 1'b0;
+        end
+      end else begin
+        slot <= (slot == 6'(BLOCK_SLOTS - 1)) ? '0 : slot + 1'b1;
+
+        if (detect_bad) begin
+          block_bad <= 1'b1;
+          if (slot == 6'd1) sync_bad <= 1'b1;
+          if (locked) bad <= 1'b1;
+        end
+
+        case (slot)
+          6'd0: begin
+            block_bad       <= 1'b0;
+            sync_bad        <= 1'b0;
+            message_unknown <= '0;
+            overflowed      <= '0;
+            msg_overflowed  <= 1'b0;
+          end
+
+          6'd1: begin
+            this_block0 <= pair_block0;
+            if (expect_valid && !detect_bad) begin
+              mark           <= 1'b1;
+              mark_index     <= expect_index;
+              mark_frame_lsb <= expect_frame;
+            end
+          end
+
+          6'(HEADER_SLOT): begin
+            header_index <= word[31:29];
+            header_frame <= word[28:24];
+            accepting    <= locked || good_run == 4'(LOCK_BLOCKS - 1);
+            for (int b = 0; b < BEAMS; b++) begin
+              beam_begin[b] <= running_sum[b];
+              beam_end[b]   <= running_sum[b+1];
+            end
+          end
+
+          6'd3, 6'd5: message_high <= word;
+
+          6'd4, 6'd6: begin
+            if (message_high[31:28] > 4'd4) message_unknown[slot == 6'd6] <= 1'b1;
+            if (msg_write && msg_full) msg_overflowed <= 1'b1;
+          end
+
+          default: ;
+        endcase
+
+        for (int b = 0; b < BEAMS; b++)
+          if (beam_write[b] && beam_full[b]) overflowed[b] <= 1'b1;
+
+        if (block_end) begin
+          if (block_good) begin
+            bad_run      <= '0;
+            good_run     <= (good_run == 4'(LOCK_BLOCKS)) ? good_run : good_run + 1'b1;
+            if (good_run >= 4'(LOCK_BLOCKS - 1)) locked <= 1'b1;
+            expect_valid <= 1'b1;
+            expect_index <= header_index + 1'b1;
+            expect_frame <= header_frame + 5'(header_index == 3'd7);
+            if (message_unknown[0]) events[EVENT_UNKNOWN] <= 1'b1;
+            unknown_pending <= message_unknown[1];
+            if (overflowed != '0 || msg_overflowed) events[EVENT_OVERFLOW] <= 1'b1;
+          end else begin
+            events[EVENT_BAD_BLOCK] <= 1'b1;
+            if (!sync_bad && !block_bad && !crc_ok) events[EVENT_CRC] <= 1'b1;
+            good_run     <= '0;
+            bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
+            expect_index <= expect_index + 1'b1;
+            expect_frame <= expect_frame + 5'(expect_index == 3'd7);
+            if (bad_run == 2'(UNLOCK_BLOCKS - 1) || (!locked && sync_bad)) begin
+              in_sync      <= 1'b0;
+              expect_valid <= 1'b0;
+              if (locked) events[EVENT_LOCK_LOSS] <= 1'b1;
+              locked       <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

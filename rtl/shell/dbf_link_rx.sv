@@ -1,0 +1,220 @@
+// Link receiver: lane capture and training, deskew, deframing, and the beam and message FIFOs into
+// core_clk. The FIFOs publish a block only after its CRC slot, so the core never sees data from a
+// bad block. A bad block or a stopped link clock flushes the beam FIFOs from the core side.
+module dbf_link_rx #(
+  parameter int LANES        = 8,
+  parameter int BEAMS        = 6,
+  parameter int SWEEP_POINTS = 32,
+  parameter int POINT_TAPS   = 4,
+  parameter int DWELL_CYCLES = 160
+) (
+  input  logic                   link_eclk,
+  input  logic                   link_clk,
+  input  logic                   link_rst,
+  input  logic [LANES-1:0]       link_data_pad,
+  output logic                   word_slip,
+
+  input  logic                   core_clk,
+  input  logic                   core_rst,
+  output logic                   blk_mark,
+  output logic [2:0]             blk_index,
+  output logic [4:0]             blk_frame_lsb,
+  output logic                   link_bad,
+  output logic                   link_locked,
+  output logic [BEAMS-1:0]       fifo_valid,
+  output logic [BEAMS-1:0][35:0] fifo_data,
+  input  logic [BEAMS-1:0]       fifo_pop,
+  output logic                   msg_valid,
+  output logic [63:0]            msg_data,
+  output logic [2:0]             msg_block,
+  output logic [4:0]             msg_frame_lsb,
+  input  logic                   msg_ready,
+
+  output logic [4:0]             link_events
+);
+
+  // Lane capture and bit alignment
+  logic [LANES-1:0]      delay_load_n;
+  logic [LANES-1:0]      delay_move;
+  logic                  delay_direction;
+  logic [LANES-1:0][3:0] nibble;
+  logic [LANES-1:0][3:0] aligned;
+  logic [LANES-1:0]      found;
+  // Only lane 0's offset decides the word slip
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LANES-1:0][1:0] offset;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [LANES-1:0]      sync_pulse;
+  logic                  align_restart;
+  logic                  align_freeze;
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    dbf_lane_capture capture (
+      .pad(link_data_pad[l]),
+      .eclk(link_eclk),
+      .sclk(link_clk),
+      .rst(link_rst),
+      .delay_load_n(delay_load_n[l]),
+      .delay_move(delay_move[l]),
+      .delay_direction(delay_direction),
+      .nibble(nibble[l])
+    );
+
+    dbf_lane_align align (
+      .clk(link_clk),
+      .rst(link_rst),
+      .restart(align_restart),
+      .freeze(align_freeze),
+      .nibble(nibble[l]),
+      .aligned(aligned[l]),
+      .found(found[l]),
+      .offset(offset[l]),
+      .sync_pulse(sync_pulse[l])
+    );
+  end
+
+  // Training and deskew
+  logic        deskew_start;
+  logic        deskew_done;
+  logic        deskew_error;
+  logic        retrain;
+  logic        link_trained;
+  logic        link_locked_link;
+  logic [31:0] word;
+
+  dbf_link_train #(
+    .LANES(LANES),
+    .SWEEP_POINTS(SWEEP_POINTS),
+    .POINT_TAPS(POINT_TAPS),
+    .DWELL_CYCLES(DWELL_CYCLES)
+  ) train (
+    .clk(link_clk),
+    .rst(link_rst),
+    .retrain(retrain),
+    .delay_load_n(delay_load_n),
+    .delay_move(delay_move),
+    .delay_direction(delay_direction),
+    .word_slip(word_slip),
+    .align_restart(align_restart),
+    .align_freeze(align_freeze),
+    .align_found(found),
+    .lane0_late(offset[0][1]),
+    .deskew_start(deskew_start),
+    .deskew_done(deskew_done),
+    .deskew_error(deskew_error),
+    .trained(link_trained)
+  );
+
+  dbf_lane_deskew #(.LANES(LANES), .MAX_SKEW(8)) deskew (
+    .clk(link_clk),
+    .rst(link_rst),
+    .start(deskew_start),
+    .aligned(aligned),
+    .sync_pulse(sync_pulse),
+    .done(deskew_done),
+    .error(deskew_error),
+    .word(word)
+  );
+
+  // Deframer
+  logic [BEAMS-1:0] beam_write;
+  logic [35:0]      beam_data;
+  logic [BEAMS-1:0] beam_commit;
+  logic [BEAMS-1:0] beam_discard;
+  logic [BEAMS-1:0] beam_full;
+  logic             msg_write;
+  logic [71:0]      msg_word;
+  logic             msg_commit;
+  logic             msg_discard;
+  logic             msg_full;
+  logic             mark;
+  logic [2:0]       mark_index;
+  logic [4:0]       mark_frame_lsb;
+  logic             bad;
+
+  dbf_deframer #(.BEAMS(BEAMS)) deframer (
+    .clk(link_clk),
+    .rst(link_rst),
+    .enable(link_trained),
+    .word(word),
+    .beam_write(beam_write),
+    .beam_data(beam_data),
+    .beam_commit(beam_commit),
+    .beam_discard(beam_discard),
+    .beam_full(beam_full),
+    .msg_write(msg_write),
+    .msg_data(msg_word),
+    .msg_commit(msg_commit),
+    .msg_discard(msg_discard),
+    .msg_full(msg_full),
+    .mark(mark),
+    .mark_index(mark_index),
+    .mark_frame_lsb(mark_frame_lsb),
+    .bad(bad),
+    .locked(link_locked_link),
+    .retrain(retrain),
+    .events(link_events)
+  );
+
+  // Marker and status crossing
+  logic link_in_reset;
+
+  dbf_mark_sync mark_sync (
+    .link_clk(link_clk),
+    .link_rst(link_rst),
+    .link_mark(mark),
+    .link_index(mark_index),
+    .link_frame_lsb(mark_frame_lsb),
+    .link_bad(bad),
+    .link_locked(link_locked_link),
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .blk_mark(blk_mark),
+    .blk_index(blk_index),
+    .blk_frame_lsb(blk_frame_lsb),
+    .link_bad_core(link_bad),
+    .link_locked_core(link_locked),
+    .link_in_reset(link_in_reset)
+  );
+
+  // Beam FIFOs, 512 x 36 each
+  for (genvar b = 0; b < BEAMS; b++) begin : beam
+    dbf_async_fifo #(.WIDTH(36), .ADDR_BITS(9)) fifo (
+      .write_clk(link_clk),
+      .write_rst(link_rst),
+      .write_enable(beam_write[b]),
+      .write_data(beam_data),
+      .write_commit(beam_commit[b]),
+      .write_discard(beam_discard[b]),
+      .write_full(beam_full[b]),
+      .read_clk(core_clk),
+      .read_rst(core_rst),
+      .read_flush(link_bad || link_in_reset),
+      .read_pop(fifo_pop[b] && fifo_valid[b]),
+      .read_valid(fifo_valid[b]),
+      .read_data(fifo_data[b])
+    );
+  end
+
+  // Message FIFO
+  logic [71:0] msg_entry;
+
+  dbf_async_fifo #(.WIDTH(72), .ADDR_BITS(4)) message_fifo (
+    .write_clk(link_clk),
+    .write_rst(link_rst),
+    .write_enable(msg_write),
+    .write_data(msg_word),
+    .write_commit(msg_commit),
+    .write_discard(msg_discard),
+    .write_full(msg_full),
+    .read_clk(core_clk),
+    .read_rst(core_rst),
+    .read_flush(link_in_reset),
+    .read_pop(msg_valid && msg_ready),
+    .read_valid(msg_valid),
+    .read_data(msg_entry)
+  );
+
+  assign {msg_data, msg_block, msg_frame_lsb} = msg_entry;
+
+endmodule

@@ -1,0 +1,219 @@
+// Training of the eight link lanes on live traffic.
+// All DELAYF taps are stepped together through the sweep, and each lane scores a point good when
+// its aligner finds the sync slots within the dwell time. Each lane then goes to the middle of its
+// longest good run. If lane 0 ends up with its word boundary two or three bits late, the link
+// CLKDIVF is slipped by one edge-clock cycle, so the boundary sits at a fixed bit offset on every
+// power-up, and the lanes are searched again, frozen and deskewed.
+module dbf_link_train #(
+  parameter int LANES        = 8,
+  parameter int SWEEP_POINTS = 32,
+  parameter int POINT_TAPS   = 4,
+  parameter int DWELL_CYCLES = 160
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             retrain,
+
+  output logic [LANES-1:0] delay_load_n,
+  output logic [LANES-1:0] delay_move,
+  output logic             delay_direction,
+  output logic             word_slip,
+
+  output logic             align_restart,
+  output logic             align_freeze,
+  input  logic [LANES-1:0] align_found,
+  input  logic             lane0_late,
+
+  output logic             deskew_start,
+  input  logic             deskew_done,
+  input  logic             deskew_error,
+
+  output logic             trained
+);
+
+  localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);
+  localparam int TAP_BITS   = $clog2(SWEEP_POINTS * POINT_TAPS + 1);
+  localparam int WAIT_BITS  = $clog2(DWELL_CYCLES + 1) + 1;
+
+  typedef enum logic [3:0] {
+    LOAD, DWELL, SCORE, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
+  } state_t;
+
+  state_t                state;
+  logic [WAIT_BITS-1:0]  wait_count;
+  logic [POINT_BITS-1:0] point;
+  logic [TAP_BITS-1:0]   step_count;
+  logic                  move_phase;
+  logic                  slipped;
+
+  logic [POINT_BITS-1:0] run_start  [LANES];
+  logic [POINT_BITS-1:0] run_length [LANES];
+  logic [POINT_BITS-1:0] best_start [LANES];
+  logic [POINT_BITS-1:0] best_length[LANES];
+  logic [TAP_BITS-1:0]   target     [LANES];
+  logic [LANES-1:0]      lane_usable;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      target[l] = TAP_BITS'((32'(best_start[l]) + 32'(best_length[l] >> 1)) * POINT_TAPS);
+      lane_usable[l] = best_length[l] != 0;
+    end
+  end
+
+  assign delay_direction = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst || retrain) begin
+      state         <= LOAD;
+      wait_count    <= '0;
+      point         <= '0;
+      step_count    <= '0;
+      move_phase    <= 1'b0;
+      slipped       <= 1'b0;
+      delay_load_n  <= '0;
+      delay_move    <= '0;
+      word_slip     <= 1'b0;
+      align_restart <= 1'b1;
+      align_freeze  <= 1'b0;
+      deskew_start  <= 1'b0;
+      trained       <= 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        run_start[l]   <= '0;
+        run_length[l]  <= '0;
+        best_start[l]  <= '0;
+        best_length[l] <= '0;
+      end
+    end else begin
+      align_restart <= 1'b0;
+      deskew_start  <= 1'b0;
+      word_slip     <= 1'b0;
+      delay_move    <= '0;
+
+      case (state)
+        // Taps back to zero
+        LOAD: begin
+          delay_load_n <= '0;
+          wait_count   <= wait_count + 1'b1;
+          if (wait_count == 3) begin
+            delay_load_n  <= '1;
+            wait_count    <= '0;
+            align_restart <= 1'b1;
+            state         <= DWELL;
+          end
+        end
+
+        DWELL: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == WAIT_BITS'(DWELL_CYCLES)) state <= SCORE;
+        end
+
+        // Longest good run per lane
+        SCORE: begin
+          for (int l = 0; l < LANES; l++) begin
+            if (align_found[l]) begin
+              if (run_length[l] == 0) run_start[l] <= point;
+              run_length[l] <= run_length[l] + 1'b1;
+              if (run_length[l] + 1'b1 > best_length[l]) begin
+                best_length[l] <= run_length[l] + 1'b1;
+                best_start[l]  <= (run_length[l] == 0) ? point : run_start[l];
+              end
+            end else begin
+              run_length[l] <= '0;
+            end
+          end
+          wait_count <= '0;
+          step_count <= '0;
+          if (point == POINT_BITS'(SWEEP_POINTS - 1)) begin
+            state <= CENTER_LOAD;
+          end else begin
+            point <= point + 1'b1;
+            state <= STEP;
+          end
+        end
+
+        // DELAYF moves on the rising edge of MOVE, so steps are two cycles apart
+        STEP: begin
+          move_phase <= ~move_phase;
+          if (!move_phase) begin
+            delay_move <= '1;
+            step_count <= step_count + 1'b1;
+          end else if (step_count == TAP_BITS'(POINT_TAPS)) begin
+            align_restart <= 1'b1;
+            wait_count    <= '0;
+            state         <= DWELL;
+          end
+        end
+
+        CENTER_LOAD: begin
+          delay_load_n <= '0;
+          wait_count   <= wait_count + 1'b1;
+          step_count   <= '0;
+          move_phase   <= 1'b0;
+          if (wait_count == 3) begin
+            delay_load_n <= '1;
+            wait_count   <= '0;
+            if (lane_usable == '1) state <= CENTER_STEP;
+            else                   state <= LOAD;
+          end
+        end
+
+        CENTER_STEP: begin
+          move_phase <= ~move_phase;
+          if (!move_phase) begin
+            for (int l = 0; l < LANES; l++) delay_move[l] <= step_count < target[l];
+            step_count <= step_count + 1'b1;
+          end else if (step_count == TAP_BITS'(SWEEP_POINTS * POINT_TAPS)) begin
+            align_restart <= 1'b1;
+            wait_count    <= '0;
+            state         <= HUNT;
+          end
+        end
+
+        // Search at the final taps, then fix the word boundary of lane 0
+        HUNT: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == WAIT_BITS'(DWELL_CYCLES)) begin
+            wait_count <= '0;
+            if (align_found != '1) begin
+              state <= LOAD;
+            end else if (lane0_late && !slipped) begin
+              word_slip <= 1'b1;
+              slipped   <= 1'b1;
+              state     <= SLIP;
+            end else begin
+              align_freeze <= 1'b1;
+              deskew_start <= 1'b1;
+              state        <= DESKEW;
+            end
+          end
+        end
+
+        SLIP: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 15) begin
+            wait_count    <= '0;
+            align_restart <= 1'b1;
+            state         <= HUNT;
+          end
+        end
+
+        DESKEW: begin
+          if (deskew_error) begin
+            align_freeze  <= 1'b0;
+            align_restart <= 1'b1;
+            wait_count    <= '0;
+            state         <= HUNT;
+          end else if (deskew_done) begin
+            trained <= 1'b1;
+            state   <= READY;
+          end
+        end
+
+        READY: ;
+
+        default: state <= LOAD;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Shell: link receiver, DAC interface, management port, clocking and supervision.
+// It is built for six beams whatever the variant, and every signal to the core is a plain port in
+// core_clk, so one shell netlist serves both images.
+module dbf_shell (
+  // Link
+  input  logic                link_clk_p,
+  input  logic [7:0]          link_data_p,
+
+  // DAC
+  output logic [15:0]         dac_data_p,
+  output logic                dac_fclk_p,
+  output logic                dac_reset_n,
+  output logic                dac_tx_enable,
+
+  // Reference and supervision clocks
+  input  logic                dac_ref_clk,
+  input  logic                sup_clk,
+
+  // Management port
+  input  logic                rgmii_rxc,
+  input  logic                rgmii_rx_ctl,
+  input  logic [3:0]          rgmii_rxd,
+  output logic                rgmii_txc,
+  output logic                rgmii_tx_ctl,
+  output logic [3:0]          rgmii_txd,
+  output logic                phy_reset_n,
+
+  // Core side, all in core_clk
+  output logic                core_clk,
+  output logic                core_rst,
+  output logic                cfg_rst,
+  output logic [1:0]          sample_phase,
+  output logic                blk_mark,
+  output logic [2:0]          blk_index,
+  output logic [4:0]          blk_frame_lsb,
+  output logic                link_bad,
+  output logic                link_locked,
+  output logic [5:0]          fifo_valid,
+  output logic [5:0][35:0]    fifo_data,
+  input  logic [5:0]          fifo_pop,
+  output logic                msg_valid,
+  output logic [63:0]         msg_data,
+  output logic [2:0]          msg_block,
+  output logic [4:0]          msg_frame_lsb,
+  input  logic                msg_ready,
+  output logic                reg_req,
+  output logic                reg_we,
+  output logic [19:0]         reg_addr,
+  output logic [31:0]         reg_wdata,
+  input  logic                reg_ack,
+  input  logic [31:0]         reg_rdata,
+  input  logic [1:0]          reg_status,
+  input  logic                out_valid,
+  input  logic [7:0][31:0]    out_data,
+  // Frame start and number stay on the boundary for the calibration capture
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                out_frame_start,
+  input  logic [15:0]         out_frame_num,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                out_aligned,
+  input  logic                out_gate_open
+);
+
+  localparam int SHELL_BEAMS = 6;
+
+  // Clocks
+  logic phase30;
+  logic dac_eclk;
+  logic dac_clk;
+  logic mgmt_clk;
+  logic link_eclk;
+  logic link_clk;
+  logic core_pll_locked;
+  logic mgmt_pll_locked;
+  logic core_pll_rst;
+  logic mgmt_pll_rst;
+  logic link_divider_rst;
+  logic link_word_slip;
+  logic dac_divider_rst;
+  logic dac_eclk_stop;
+
+  dbf_clocks clocks (
+    .dac_ref_clk(dac_ref_clk),
+    .sup_clk(sup_clk),
+    .link_clk_pad(link_clk_p),
+    .core_pll_rst(core_pll_rst),
+    .mgmt_pll_rst(mgmt_pll_rst),
+    .link_divider_rst(link_divider_rst),
+    .link_word_slip(link_word_slip),
+    .dac_divider_rst(dac_divider_rst),
+    .dac_eclk_stop(dac_eclk_stop),
+    .core_clk(core_clk),
+    .phase30(phase30),
+    .dac_eclk(dac_eclk),
+    .dac_clk(dac_clk),
+    .mgmt_clk(mgmt_clk),
+    .link_eclk(link_eclk),
+    .link_clk(link_clk),
+    .core_pll_locked(core_pll_locked),
+    .mgmt_pll_locked(mgmt_pll_locked)
+  );
+
+  dbf_sample_phase sample_grid (
+    .core_clk(core_clk),
+    .phase30(phase30),
+    .sample_phase(sample_phase)
+  );
+
+  // Supervision and resets
+  logic [3:0] soft_reset_pulse;
+  logic       tx_enable_request;
+  logic       dac_running;
+  logic       link_rst_request;
+  logic       core_rst_request;
+  logic       cfg_rst_request;
+  logic       dac_rst_request;
+  logic       mgmt_rst_request;
+  logic       dac_ref_present;
+  logic       link_clock_present;
+  logic       link_rst;
+  logic       mgmt_rst;
+  logic       dac_rst_core;
+
+  dbf_supervisor supervisor (
+    .sup_clk(sup_clk),
+    .dac_ref_clk(dac_ref_clk),
+    .link_clk(link_clk),
+    .core_pll_locked(core_pll_locked),
+    .mgmt_pll_locked(mgmt_pll_locked),
+    .mgmt_clk(mgmt_clk),
+    .soft_reset_pulse(soft_reset_pulse),
+    .tx_enable_request(tx_enable_request),
+    .out_aligned(out_aligned),
+    .out_gate_open(out_gate_open),
+    .dac_running(dac_running),
+    .core_pll_rst(core_pll_rst),
+    .mgmt_pll_rst(mgmt_pll_rst),
+    .link_divider_rst(link_divider_rst),
+    .link_rst_request(link_rst_request),
+    .core_rst_request(core_rst_request),
+    .cfg_rst_request(cfg_rst_request),
+    .dac_rst_request(dac_rst_request),
+    .mgmt_rst_request(mgmt_rst_request),
+    .dac_ref_present(dac_ref_present),
+    .link_clock_present(link_clock_present),
+    .dac_tx_enable(dac_tx_enable),
+    .dac_reset_n(dac_reset_n),
+    .phy_reset_n(phy_reset_n)
+  );
+
+  dbf_reset_sync link_reset (.clk(link_clk), .async_rst(link_rst_request), .sync_rst(link_rst));
+  dbf_reset_sync core_reset (.clk(core_clk), .async_rst(core_rst_request), .sync_rst(core_rst));
+  dbf_reset_sync cfg_reset  (.clk(core_clk), .async_rst(cfg_rst_request),  .sync_rst(cfg_rst));
+  dbf_reset_sync dac_reset  (.clk(core_clk), .async_rst(dac_rst_request),  .sync_rst(dac_rst_core));
+  dbf_reset_sync mgmt_reset (.clk(mgmt_clk), .async_rst(mgmt_rst_request), .sync_rst(mgmt_rst));
+
+  // Link receiver
+  logic [4:0] link_events;
+
+  dbf_link_rx #(.BEAMS(SHELL_BEAMS)) link_rx (
+    .link_eclk(link_eclk),
+    .link_clk(link_clk),
+    .link_rst(link_rst),
+    .link_data_pad(link_data_p),
+    .word_slip(link_word_slip),
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .blk_mark(blk_mark),
+    .blk_index(blk_index),
+    .blk_frame_lsb(blk_frame_lsb),
+    .link_bad(link_bad),
+    .link_locked(link_locked),
+    .fifo_valid(fifo_valid),
+    .fifo_data(fifo_data),
+    .fifo_pop(fifo_pop),
+    .msg_valid(msg_valid),
+    .msg_data(msg_data),
+    .msg_block(msg_block),
+    .msg_frame_lsb(msg_frame_lsb),
+    .msg_ready(msg_ready),
+    .link_events(link_events)
+  );
+
+  // DAC interface
+  dbf_dac_tx dac_tx (
+    .core_clk(core_clk),
+    .core_rst(core_rst || dac_rst_core),
+    .sample_phase(sample_phase),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .divider_rst(dac_divider_rst),
+    .eclk_stop(dac_eclk_stop),
+    .running(dac_running),
+    .dac_eclk(dac_eclk),
+    .dac_clk(dac_clk),
+    .dac_data_pad(dac_data_p),
+    .dac_fclk_pad(dac_fclk_p)
+  );
+
+  // Management port
+  logic [7:0] status_async;
+
+  assign status_async = {
+    out_gate_open,
+    out_aligned,
+    dac_tx_enable,
+    link_clock_present,
+    dac_ref_present,
+    mgmt_pll_locked,
+    core_pll_locked,
+    link_locked
+  };
+
+  dbf_mgmt mgmt (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .rgmii_rxc(rgmii_rxc),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_rxd(rgmii_rxd),
+    .rgmii_txc(rgmii_txc),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd(rgmii_txd),
+    .core_clk(core_clk),
+    .core_busy(core_rst || cfg_rst),
+    .core_reg_req(reg_req),
+    .core_reg_we(reg_we),
+    .core_reg_addr(reg_addr),
+    .core_reg_wdata(reg_wdata),
+    .core_reg_ack(reg_ack),
+    .core_reg_rdata(reg_rdata),
+    .core_reg_status(reg_status),
+    .status_async(status_async),
+    .link_clk(link_clk),
+    .link_rst(link_rst),
+    .link_events(link_events),
+    .soft_reset_pulse(soft_reset_pulse),
+    .tx_enable_request(tx_enable_request)
+  );
+
+endmodule

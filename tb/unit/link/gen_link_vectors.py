@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Link vectors for the CRC and deframer unit testbenches, built with the bit-exact model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+from dbf import link  # noqa: E402
+
+FRAMES = 6
+LOCK_BLOCKS = 9
+UNLOCK_BLOCKS = 2
+
+# Error plan: block number, slot, xor mask
+ERRORS = [
+    (12, 39, 0x00000001),   # CRC slot while locked, lock kept
+    (20, 1, 0x00F00000),    # sync, first of two bad blocks
+    (21, 0, 0x0000000F),    # sync, lock lost here
+    (35, 20, 0x80000000),   # payload, CRC error
+]
+
+
+def streams(rng):
+    beams = []
+    for L, M in ((1, 3), (4, 25), (4, 5)):
+        samples = rng.integers(-32768, 32768, size=(4000, 2))
+        values = samples[:, 0] + 1j * samples[:, 1]
+        beams.append([link.Stream(0, L, M, values)])
+    return beams
+
+
+def messages():
+    return {
+        1: [link.msg_weight(1, 3, 1000, -2000), link.msg_retune(2, 1, 4, 5, 1, 0x12345678),
+            (9 << 60) | 0x1234, link.msg_commit(3)],
+        3: [link.msg_weight(0, 7, -65536, 65535), (15 << 60)],
+        4: [link.msg_commit(6)],
+    }
+
+
+def reference(words):
+    """Lock rules of the receiver, applied to the model's block checks."""
+    blocks = link.deframe(words)
+    locked = False
+    good_run = 0
+    bad_run = 0
+    accepted = []
+    counts = {"bad": 0, "crc": 0, "loss": 0, "unknown": 0, "bad_pulses": 0}
+    lock_blocks = []
+    for block in blocks:
+        if block.good:
+            take = locked or good_run == LOCK_BLOCKS - 1
+            good_run = min(good_run + 1, LOCK_BLOCKS)
+            bad_run = 0
+            if good_run >= LOCK_BLOCKS and not locked:
+                locked = True
+                lock_blocks.append(block.position)
+            if take:
+                accepted.append(block)
+            for message in block.messages:
+                if (message >> 60) > 4:
+                    counts["unknown"] += 1
+        else:
+            counts["bad"] += 1
+            if block.faults == ["crc"]:
+                counts["crc"] += 1
+            if locked:
+                counts["bad_pulses"] += 1
+            good_run = 0
+            bad_run += 1
+            if bad_run == UNLOCK_BLOCKS and locked:
+                counts["loss"] += 1
+                locked = False
+    return accepted, counts, lock_blocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", help="output folder")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    rng = np.random.default_rng(7)
+    words, _ = link.build_link(FRAMES, streams(rng), messages())
+    words = [int(w) for w in words]
+    for block, slot, mask in ERRORS:
+        words[block * link.BLOCK_SLOTS + slot] ^= mask
+
+    accepted, counts, lock_blocks = reference(words)
+
+    with open(os.path.join(args.out, "link_words.hex"), "w") as out:
+        for word in words:
+            out.write("%08x\n" % word)
+
+    beam_lines = []
+    message_lines = []
+    for block in accepted:
+        base = block.position * link.BLOCK_SLOTS
+        payload = words[base + link.PAYLOAD_FIRST:base + link.PAYLOAD_FIRST + link.PAYLOAD_SLOTS]
+        at = 0
+        for beam, count in enumerate(block.counts):
+            for k in range(count):
+                entry = ((1 if k == 0 else 0) << 35) | (block.index << 32) | payload[at + k]
+                beam_lines.append("%x %09x\n" % (beam, entry))
+            at += count
+        for message in block.messages:
+            if 1 <= message >> 60 <= 4:
+                fields = (message << 8) | (block.index << 5) | block.frame_lsb
+                message_lines.append("%018x\n" % fields)
+
+    with open(os.path.join(args.out, "beam_expect.hex"), "w") as out:
+        out.writelines(beam_lines)
+    with open(os.path.join(args.out, "message_expect.hex"), "w") as out:
+        out.writelines(message_lines)
+    with open(os.path.join(args.out, "lock_expect.txt"), "w") as out:
+        out.write(" ".join(str(n) for n in lock_blocks) + "\n")
+    with open(os.path.join(args.out, "count_expect.txt"), "w") as out:
+        out.write("%d %d %d %d %d %d %d\n" % (counts["bad"], counts["crc"], counts["loss"], counts["unknown"],
+                                           counts["bad_pulses"], len(beam_lines), len(message_lines)))
+
+    # CRC vectors: the check string, then random words with the model's block CRC
+    with open(os.path.join(args.out, "crc_vectors.hex"), "w") as out:
+        for _ in range(16):
+            data = [int(x) for x in rng.integers(0, 1 << 32, size=37, dtype=np.uint64)]
+            for word in data:
+                out.write("%08x\n" % word)
+            out.write("%08x\n" % link.crc_slots(data))
+    print("%d words, %d accepted blocks, lock at blocks %s, counts %s"
+          % (len(words), len(accepted), lock_blocks, counts))
+
+
+if __name__ == "__main__":
+    main()
