@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Link unit testbenches (CRC, deframer, link receiver) in Icarus and Verilator
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${1:-$root/build/shell/unit}
+mkdir -p "$out"
+
+for tool in python3 iverilog vvp verilator; do
+  command -v "$tool" > /dev/null || { echo "missing tool: $tool"; exit 1; }
+done
+
+python3 "$root/tb/unit/link/gen_link_vectors.py" "$out"
+
+common="$root/rtl/common"
+shell="$root/rtl/shell"
+declare -A sources=(
+  [tb_crc32]="$common/dbf_crc32.sv"
+  [tb_deframer]="$common/dbf_crc32.sv $shell/dbf_deframer.sv"
+)
+
+failed=0
+for bench in "${!sources[@]}"; do
+  # Icarus
+  iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv"
+  if vvp -n "$out/$bench.vvp" +vectors="$out" | tee "$out/$bench.icarus.log" | grep -q "^PASS"; then
+    echo "icarus    $bench passed"
+  else
+    echo "icarus    $bench FAILED"; failed=1
+  fi
+
+  # Verilator
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_$bench" \
+    --top-module "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv" > "$out/$bench.build.log" 2>&1 \
+    || { echo "verilator $bench did not build"; failed=1; continue; }
+  if "$out/obj_$bench/V$bench" +vectors="$out" | tee "$out/$bench.verilator.log" | grep -q "^PASS"; then
+    echo "verilator $bench passed"
+  else
+    echo "verilator $bench FAILED"; failed=1
+  fi
+done
+
+exit $failed
