@@ -37,5 +37,10 @@ depth=$(sed -n 's/^ *QUEUE_DEPTH *: *\([0-9]*\);.*/\1/p' "$here/bank_messages.m"
 sed "s/^\( *QUEUE_DEPTH *: *\)$depth;/\1$((depth - 1));/" "$here/bank_messages.m" > "$out/bank_messages_short.m"
 check bank_messages_short "$out/bank_messages_short.m" fail "queue overflow" || failed=$((failed + 1))
 
-echo "$((2 - failed)) passed, $failed failed"
+check bank_pipeline "$here/bank_pipeline.m" pass || failed=$((failed + 1))
+
+sed "s/^\( *RACE_GUARD *: *\)true;/\1false;/" "$here/bank_pipeline.m" > "$out/bank_pipeline_unguarded.m"
+check bank_pipeline_unguarded "$out/bank_pipeline_unguarded.m" fail "pending bank written before its switch" || failed=$((failed + 1))
+
+echo "$((4 - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]
