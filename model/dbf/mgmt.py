@@ -1,0 +1,108 @@
+"""Management frames: UDP register requests to the unit and the replies it sends."""
+
+import struct
+import zlib
+
+UNIT_MAC = bytes.fromhex("024B44424601")
+UNIT_IP = bytes([192, 168, 10, 2])
+UNIT_PORT = 5005
+HOST_MAC = bytes.fromhex("020000000010")
+HOST_IP = bytes([192, 168, 10, 1])
+HOST_PORT = 40000
+PREAMBLE = bytes([0x55] * 7 + [0xD5])
+MAX_WORDS = 256
+OP_READ, OP_WRITE = 1, 2
+MIN_FRAME = 60
+BYTE_NS = 8
+GAP_BYTES = 12
+WORD_NS = 120
+
+GAIN = 0x01008
+ANTENNA = 0x01010
+BANK_COMPLETE = 0x01080
+CORE_BUILD = 0x01001
+
+
+def coef_address(beam, bank, index=0):
+    """Word address of coefficient `index` (p*K + k) of a beam's bank."""
+    return 0x10000 + 0x2000 * beam + 0x1000 * bank + index
+
+
+def ipv4_checksum(header):
+    """Ones' complement sum of 16-bit words."""
+    total = sum(struct.unpack("!%dH" % (len(header) // 2), header))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def ethernet_frame(destination, source, ip_source, ip_destination, port_source, port_destination,
+                   payload, identification=0):
+    """Complete frame from preamble to FCS around a UDP payload."""
+    udp = struct.pack("!HHHH", port_source, port_destination, 8 + len(payload), 0) + payload
+    header = struct.pack("!BBHHHBBH4s4s", 0x45, 0, 20 + len(udp), identification, 0x4000, 64, 17, 0,
+                         ip_source, ip_destination)
+    header = header[:10] + struct.pack("!H", ipv4_checksum(header)) + header[12:]
+    body = destination + source + b"\x08\x00" + header + udp
+    body += bytes(max(0, MIN_FRAME - len(body)))
+    return PREAMBLE + body + struct.pack("<I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+def request(op, sequence, address, words=(), count=None, identification=0):
+    """Request frame from the host: op 1 read of `count` words, op 2 write of `words`."""
+    count = len(words) if count is None else count
+    if not 1 <= count <= MAX_WORDS:
+        raise ValueError("request of %d words" % count)
+    payload = struct.pack("!BBHI", op, sequence & 0xFF, count, address)
+    payload += b"".join(struct.pack("!I", w & 0xFFFFFFFF) for w in words)
+    return ethernet_frame(UNIT_MAC, HOST_MAC, HOST_IP, UNIT_IP, HOST_PORT, UNIT_PORT, payload, identification)
+
+
+def reply(op, sequence, address, count, status=0, words=(), identification=0):
+    """Reply frame the unit sends back for a request."""
+    payload = struct.pack("!BBHII", 0x80 | op, sequence & 0xFF, count, address, status)
+    payload += b"".join(struct.pack("!I", w & 0xFFFFFFFF) for w in words)
+    return ethernet_frame(HOST_MAC, UNIT_MAC, UNIT_IP, HOST_IP, UNIT_PORT, HOST_PORT, payload, identification)
+
+
+def wire_ns(frame):
+    """Time a frame holds the wire, gap included."""
+    return (len(frame) + GAP_BYTES) * BYTE_NS
+
+
+class Host:
+    """Sequence of requests with their expected replies and earliest send times."""
+
+    def __init__(self):
+        self.requests, self.replies = [], []
+        self.sequence = 0
+        self.time_ns = 0.0
+
+    def _add(self, op, address, words=(), count=None, reply_words=(), status=0):
+        frame = request(op, self.sequence, address, words, count, self.sequence)
+        count = len(words) if count is None else count
+        answer = reply(op, self.sequence, address, count, status, reply_words, len(self.replies))
+        self.requests.append((int(self.time_ns), frame))
+        self.replies.append(answer)
+        self.time_ns += wire_ns(frame) + count * WORD_NS + wire_ns(answer) + 1000
+        self.sequence += 1
+
+    def write(self, address, words):
+        """Write words from address, in bursts of at most 256."""
+        words = list(words)
+        for start in range(0, len(words), MAX_WORDS):
+            self._add(OP_WRITE, address + start, words[start:start + MAX_WORDS])
+
+    def read(self, address, values):
+        """Read len(values) words and expect the given values."""
+        self._add(OP_READ, address, count=len(values), reply_words=values)
+
+    def load_bank(self, beam, bank, coefficients):
+        """Coefficient words in address order, then the complete flag."""
+        self.write(coef_address(beam, bank), [int(c) & 0x3FFFF for c in coefficients])
+
+    def tx_lines(self):
+        return ["%d %s" % (time, frame.hex()) for time, frame in self.requests]
+
+    def rx_lines(self):
+        return ["0 %s" % frame.hex() for frame in self.replies]
