@@ -68,15 +68,8 @@ module dbf_mgmt_rx
 
   request_t incoming;
 
-  always_comb begin
-    incoming.write   = opcode == 8'd2;
-    incoming.tag     = sequence_number;
-    incoming.count   = count_field[8:0];
-    incoming.address = start_address;
-    incoming.mac     = source_mac;
-    incoming.ip      = source_ip;
-    incoming.port    = source_port;
-  end
+  assign incoming = {opcode == 8'd2, sequence_number, count_field[8:0], start_address,
+                     source_mac, source_ip, source_port};
 
   assign request_ready = slot_full[serve_slot];
   assign request       = slots[serve_slot];

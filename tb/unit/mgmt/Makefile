@@ -1,0 +1,57 @@
+# Management port unit checks
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/mgmt
+
+MGMT  := dbf_mgmt_pkg dbf_mgmt_rx_fifo dbf_mgmt_rx dbf_mgmt_ram dbf_mgmt_engine dbf_mgmt_regs \
+         dbf_mgmt_bridge dbf_mgmt_tx dbf_mgmt_logic
+LOGIC := $(ROOT)/rtl/dbf_pkg.sv $(patsubst %,$(ROOT)/rtl/shell/mgmt/%.sv,$(MGMT))
+RTL   := $(LOGIC) $(ROOT)/rtl/shell/mgmt/dbf_rgmii_io.sv $(ROOT)/rtl/shell/mgmt/dbf_mgmt.sv
+TB    := ecp5_ddr_stub.sv tb_mgmt.sv
+
+OOC_FREQ := 166
+SEED     := 1
+
+.PHONY: all lint icarus verilator corrupt synth ooc
+
+all: lint icarus verilator corrupt synth
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/script.hex: frames.py | $(BUILD)
+	python3 frames.py $@
+
+lint:
+	verilator --lint-only -Wall --top-module dbf_mgmt lint.vlt ecp5_ddr_stub.sv $(RTL)
+
+# Two runs, the receive clock 500 ppm slow and then 500 ppm fast against mgmt_clk
+icarus: $(BUILD)/script.hex
+	iverilog -g2012 -o $(BUILD)/tb.vvp -s tb_mgmt $(TB) $(RTL)
+	vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/script.hex > $(BUILD)/icarus_slow.log
+	vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/script.hex +rx_half_ps=3999 +mgmt_half_ps=4001 > $(BUILD)/icarus_fast.log
+	grep -h '^PASS' $(BUILD)/icarus_slow.log $(BUILD)/icarus_fast.log | grep -c PASS | grep -qx 2
+
+verilator: $(BUILD)/script.hex
+	verilator --binary --timing -j 2 -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module tb_mgmt \
+	  -Mdir $(BUILD)/verilator $(TB) $(RTL) > $(BUILD)/verilator_build.log
+	$(BUILD)/verilator/Vtb_mgmt +script=$(BUILD)/script.hex > $(BUILD)/verilator.log
+	grep -q '^PASS' $(BUILD)/verilator.log
+
+# The testbench must fail on a reply that differs in one byte
+corrupt: | $(BUILD)
+	python3 frames.py --corrupt $(BUILD)/corrupt.hex
+	iverilog -g2012 -o $(BUILD)/tb.vvp -s tb_mgmt $(TB) $(RTL)
+	! vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/corrupt.hex > $(BUILD)/corrupt.log
+	grep -q 'differs at byte 27' $(BUILD)/corrupt.log
+
+synth: | $(BUILD)
+	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $(RTL) --top dbf_mgmt; \
+	  synth_ecp5 -top dbf_mgmt -json $(BUILD)/dbf_mgmt.json"
+
+# Out of context without the DDR cells, which nextpnr only accepts next to real pads
+ooc: | $(BUILD)
+	yosys -q -l $(BUILD)/ooc_synth.log -p "read_slang $(LOGIC) --top dbf_mgmt_logic; \
+	  synth_ecp5 -top dbf_mgmt_logic -json $(BUILD)/dbf_mgmt_logic.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(OOC_FREQ) --seed $(SEED) \
+	  --threads 2 --json $(BUILD)/dbf_mgmt_logic.json --log $(BUILD)/ooc_pnr.log
