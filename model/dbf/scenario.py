@@ -75,6 +75,8 @@ def place_messages(messages, last_frame, target, table=None):
     messages = list(messages) + [msg_commit(target)]
     frames = -(-len(messages) // FRAME_MESSAGES)
     first = last_frame - frames + 1
+    if first < 0:
+        raise ValueError("%d messages need frames %d to %d" % (len(messages), first, last_frame))
     for index, frame in enumerate(range(first, last_frame + 1)):
         table.setdefault(frame, []).extend(messages[index * FRAME_MESSAGES:(index + 1) * FRAME_MESSAGES])
     return table, first
