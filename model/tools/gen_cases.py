@@ -84,13 +84,11 @@ class Case:
             "case = %s" % self.name,
             "variant = %s" % self.variant,
             "frames = %d" % scenario_.frames,
-            "expect_samples = %d" % samples,
             "link_ppm = 0",
             "link_phase_ns = %.2f" % self.link_phase_ns,
             "lane_skew_ui = %s" % " ".join("%.2f" % v for v in self.lane_skew),
             "mgmt_deadline_frame = %d" % deadline_frame,
-            "latency_min_ns = %.1f" % (LAMBDA * 1000.0 / 30.0),
-            "latency_max_ns = %.1f" % (LAMBDA * 1000.0 / 30.0 + 300.0),
+            "latency_window_ns = %.1f %.1f" % (LAMBDA * 1000.0 / 30.0, LAMBDA * 1000.0 / 30.0 + 300.0),
             "notes = %s Messages are sent from frame %d on. Slots between link_stop and link_start "
             "are not driven. Expect lines cover signal time 0 to %d, %d of them nonzero and exact." % (
                 self.notes, FIRST_MESSAGE_FRAME, samples - 1, exact),
