@@ -1,13 +1,23 @@
 #!/usr/bin/env bash
 # Build and run the top-level testbench and the primitive model check
+#
+#   run_tb.sh models
+#   run_tb.sh [--icarus | --gate] [--seed N] CASE_DIR... [-- +plusarg...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
-mode=${1:-}
+jobs=${TB_JOBS:-2}
 
 need() {
   command -v "$1" >/dev/null || { echo "run_tb: $1 not found" >&2; exit 2; }
+}
+
+# Packages first, then every RTL source
+rtl_files() {
+  echo "$root/rtl/dbf_pkg.sv"
+  find "$root/rtl" -name '*_pkg.sv' ! -path "$root/rtl/dbf_pkg.sv" | sort
+  find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort
 }
 
 models() {
@@ -23,7 +33,93 @@ models() {
   vvp -n "$build/models/icarus.vvp"
 }
 
-case "$mode" in
-  models) models ;;
-  *) echo "usage: run_tb.sh models" >&2; exit 2 ;;
-esac
+# Gate-level netlist of one variant, written by yosys after synth_ecp5
+netlist() {
+  local variant=$1 out=$2
+  need yosys
+  if [ -n "${TB_NETLIST:-}" ]; then
+    cp "$TB_NETLIST" "$out"
+    return
+  fi
+  rtl_files >"$out.files"
+  yosys -q -l "$out.log" -p "read_slang --top dbf_top -G VARIANT=$variant \
+      -v $(yosys-config --datdir)/ecp5/cells_bb.v -f $out.files; \
+      synth_ecp5 -top dbf_top; write_verilog -noattr $out" >/dev/null
+}
+
+# One binary per variant and simulator
+build_binary() {
+  local variant=$1 simulator=$2
+  local dir="$build/$simulator-$variant" number=0
+  [ "$variant" = B ] && number=1
+  mkdir -p "$dir"
+  case "$simulator" in
+    verilator)
+      need verilator
+      rtl_files >"$dir/files"
+      verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        --top-module dbf_tb -GVARIANT=$number -Mdir "$dir/obj" -y "$root/sim/ecp5" \
+        -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
+        || { tail -40 "$dir/build.log" >&2; echo "run_tb: Verilator build failed" >&2; exit 1; }
+      echo "$dir/obj/Vdbf_tb" ;;
+    icarus)
+      need iverilog
+      rtl_files >"$dir/files"
+      iverilog -g2012 -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number -y "$root/sim/ecp5" -Y .v \
+        -f "$dir/files" "$root/tb/dbf_tb.sv" >"$dir/build.log" 2>&1 \
+        || { tail -40 "$dir/build.log" >&2; echo "run_tb: Icarus build failed" >&2; exit 1; }
+      echo "vvp -n $dir/tb.vvp" ;;
+    gate)
+      need iverilog
+      [ -f "$dir/dbf_top.v" ] || netlist "$number" "$dir/dbf_top.v"
+      iverilog -g2012 -DGATE -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
+        -y "$root/sim/ecp5" -Y .v "$(yosys-config --datdir)/ecp5/cells_sim.v" \
+        "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" >"$dir/build.log" 2>&1 \
+        || { tail -40 "$dir/build.log" >&2; echo "run_tb: gate-level build failed" >&2; exit 1; }
+      echo "vvp -n $dir/tb.vvp" ;;
+  esac
+}
+
+[ "${1:-}" = models ] && { models; exit; }
+
+simulator=verilator
+seed=1
+cases=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --icarus) simulator=icarus ;;
+    --gate) simulator=gate ;;
+    --seed) seed=$2; shift ;;
+    --) shift; break ;;
+    -*) echo "run_tb: unknown option $1" >&2; exit 2 ;;
+    *) cases+=("$1") ;;
+  esac
+  shift
+done
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate] [--seed N] CASE_DIR..." >&2; exit 2; }
+
+passed=0
+failed=0
+declare -A binary
+for case_dir in "${cases[@]}"; do
+  name=$(basename "$case_dir")
+  variant=$(sed -n 's/^[[:space:]]*variant[[:space:]]*=[[:space:]]*\([AB01]\).*/\1/p' "$case_dir/case.txt" 2>/dev/null | head -1)
+  case "$variant" in 0) variant=A ;; 1) variant=B ;; esac
+  if [ -z "$variant" ]; then
+    echo "case $name: FAIL (no case.txt or no variant in it)"
+    failed=$((failed + 1))
+    continue
+  fi
+  [ -n "${binary[$variant]:-}" ] || binary[$variant]=$(build_binary "$variant" "$simulator")
+  mkdir -p "$build/log"
+  log="$build/log/$simulator-$name.log"
+  if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "$@" >"$log" 2>&1 \
+     && grep -q "^case $name: PASS" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -E "^(case|check) " "$log" || tail -5 "$log"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1373 @@
+`timescale 1ns / 1ps
+// Top-level testbench of dbf_top, driven by the case files in tests/cases
+module dbf_tb;
+
+  parameter int VARIANT = 0;
+
+  localparam real T_REF = 1000.0 / 30.0;
+  localparam real T_SAMPLE = T_REF;
+  localparam real T_BIT = T_REF / 16.0;
+  localparam real T_BLOCK = 10.0 * T_SAMPLE;
+  localparam real T_FRAME = 80.0 * T_SAMPLE;
+  localparam real T_ORIGIN = 450.0 * T_REF;
+  localparam int  SLOTS_PER_FRAME = 320;
+  localparam int  BITS_PER_SLOT = 4;
+  localparam int  FULL_SCALE_QUARTER = 8192;
+  localparam logic [31:0] SHELL_ID = 32'h44424631;
+
+  // Check tally
+  int checks_passed = 0;
+  int checks_failed = 0;
+  int shown = 0;
+
+  task automatic check(input bit ok, input string name, input string detail);
+    if (ok) checks_passed++;
+    else checks_failed++;
+    $display("check %-24s %s  %s", name, ok ? "PASS" : "FAIL", detail);
+  endtask
+
+  task automatic note_failure(input string text);
+    if (shown < 40) $display("  %0.3f ns: %s", $realtime, text);
+    shown++;
+  endtask
+
+  // Pins
+  logic        link_clk_p = 1'b0;
+  logic [7:0]  link_data_p = 8'h00;
+  wire  [15:0] dac_data_p;
+  wire         dac_fclk_p;
+  logic        dac_ref_clk = 1'b0;
+  logic        sup_clk = 1'b0;
+  logic        rgmii_rxc = 1'b0;
+  logic        rgmii_rx_ctl = 1'b0;
+  logic [3:0]  rgmii_rxd = 4'h0;
+  wire         rgmii_txc;
+  wire         rgmii_tx_ctl;
+  wire  [3:0]  rgmii_txd;
+  wire         phy_mdc;
+  wire         phy_reset_n;
+  tri1         phy_mdio;
+  wire         spi_sclk;
+  wire         spi_mosi;
+  wire         dac_spi_cs_n;
+  wire         clk_spi_cs_n;
+  wire         dac_reset_n;
+  wire         dac_tx_enable;
+
+`ifdef GATE
+  dbf_top dut (
+`else
+  dbf_top #(.VARIANT(VARIANT)) dut (
+`endif
+    .link_clk_p, .link_data_p, .dac_data_p, .dac_fclk_p, .dac_ref_clk, .sup_clk,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .phy_mdc, .phy_reset_n, .phy_mdio, .spi_sclk, .spi_mosi, .dac_spi_cs_n,
+    .clk_spi_cs_n, .spi_miso(1'b0), .dac_reset_n, .dac_tx_enable
+  );
+
+  // Case settings
+  string case_dir;
+  string case_name;
+  int    case_variant = -1;
+  int    case_frames = 0;
+  real   link_ppm = 0.0;
+  real   link_phase_ns = 0.0;
+  real   lane_skew_ui[8];
+  int    mgmt_deadline_frame = -1;
+  real   latency_low = 132.0 * T_SAMPLE;
+  real   latency_high = 132.0 * T_SAMPLE + 300.0;
+  int    seed = 1;
+  bit    files_ok = 1'b1;
+
+  // Case data
+  logic [31:0] link_words[$];
+  logic [7:0]  frame_pool[$];
+  int          frame_start[$];
+  int          frame_length[$];
+  real         request_time[$];
+  int          request_frame[$];
+  int          reply_frame[$];
+  byte         expect_flag[$];
+  logic [255:0] expect_value[$];
+  real         event_time[$];
+  string       event_kind[$];
+  int          event_arg0[$];
+  logic [31:0] event_arg1[$];
+  real         event_ppm[$];
+
+  // Case file reading
+  function automatic int hex_digit(input byte c);
+    if (c >= "0" && c <= "9") return c - "0";
+    if (c >= "a" && c <= "f") return c - "a" + 10;
+    if (c >= "A" && c <= "F") return c - "A" + 10;
+    return -1;
+  endfunction
+
+  function automatic string trimmed(input string text);
+    int first;
+    int last;
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t")) first++;
+    while (last >= first && (text[last] == " " || text[last] == "\t" ||
+                             text[last] == "\n" || text[last] == "\r")) last--;
+    if (last < first) return "";
+    return text.substr(first, last);
+  endfunction
+
+  task automatic read_settings;
+    int    file;
+    string line;
+    string key;
+    string value;
+    int    equals;
+    int    count;
+    int    position;
+    file = $fopen({case_dir, "/case.txt"}, "r");
+    if (file == 0) begin
+      check(0, "case files", {"missing ", case_dir, "/case.txt"});
+      files_ok = 0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line = trimmed(line);
+      if (line.len() == 0 || line[0] == "#") continue;
+      equals = -1;
+      for (position = 0; position < line.len(); position++)
+        if (line[position] == "=" && equals < 0) equals = position;
+      if (equals < 1) begin
+        check(0, "case files", {"bad line in case.txt: ", line});
+        files_ok = 0;
+        continue;
+      end
+      key = trimmed(line.substr(0, equals - 1));
+      value = "";
+      if (equals + 1 < line.len()) value = trimmed(line.substr(equals + 1, line.len() - 1));
+      if (key == "variant") begin
+        if (value == "A" || value == "0") case_variant = 0;
+        else if (value == "B" || value == "1") case_variant = 1;
+      end else if (key == "frames") count = $sscanf(value, "%d", case_frames);
+      else if (key == "link_ppm") count = $sscanf(value, "%f", link_ppm);
+      else if (key == "link_phase_ns") count = $sscanf(value, "%f", link_phase_ns);
+      else if (key == "lane_skew_ui") begin
+        count = $sscanf(value, "%f %f %f %f %f %f %f %f", lane_skew_ui[0], lane_skew_ui[1],
+                        lane_skew_ui[2], lane_skew_ui[3], lane_skew_ui[4], lane_skew_ui[5],
+                        lane_skew_ui[6], lane_skew_ui[7]);
+        if (count != 8) begin
+          check(0, "case files", {"lane_skew_ui needs eight values: ", value});
+          files_ok = 0;
+        end
+      end else if (key == "mgmt_deadline_frame") count = $sscanf(value, "%d", mgmt_deadline_frame);
+      else if (key == "latency_window_ns") begin
+        count = $sscanf(value, "%f %f", latency_low, latency_high);
+        if (count != 2) begin
+          check(0, "case files", {"latency_window_ns needs two values: ", value});
+          files_ok = 0;
+        end
+      end
+    end
+    $fclose(file);
+    if (case_variant < 0) begin
+      check(0, "case files", "case.txt names no variant");
+      files_ok = 0;
+    end
+  endtask
+
+  task automatic read_link;
+    int    file;
+    string line;
+    logic [31:0] word;
+    file = $fopen({case_dir, "/link.hex"}, "r");
+    if (file == 0) begin
+      check(0, "case files", {"missing ", case_dir, "/link.hex"});
+      files_ok = 0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line = trimmed(line);
+      if (line.len() == 0) continue;
+      if ($sscanf(line, "%h", word) != 1) begin
+        check(0, "case files", {"bad line in link.hex: ", line});
+        files_ok = 0;
+        break;
+      end
+      link_words.push_back(word);
+    end
+    $fclose(file);
+    if (link_words.size() == 0 || link_words.size() % SLOTS_PER_FRAME != 0) begin
+      check(0, "case files", $sformatf("link.hex holds %0d slots, not whole frames", link_words.size()));
+      files_ok = 0;
+    end
+  endtask
+
+  // One frame per line, a time in ns and then hex bytes with or without spaces
+  task automatic read_frames(input string name, input bit requests);
+    int    file;
+    string line;
+    int    position;
+    int    high;
+    int    digit;
+    int    space;
+    real   stamp;
+    file = $fopen({case_dir, "/", name}, "r");
+    if (file == 0) begin
+      check(0, "case files", {"missing ", case_dir, "/", name});
+      files_ok = 0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line = trimmed(line);
+      if (line.len() == 0 || line[0] == "#") continue;
+      space = 0;
+      while (space < line.len() && line[space] != " ") space++;
+      if (space >= line.len() || $sscanf(line.substr(0, space - 1), "%f", stamp) != 1) begin
+        check(0, "case files", {"bad line in ", name, ": ", line});
+        files_ok = 0;
+        break;
+      end
+      frame_start.push_back(frame_pool.size());
+      high = -1;
+      for (position = space; position < line.len(); position++) begin
+        if (line[position] == " ") continue;
+        digit = hex_digit(line[position]);
+        if (digit < 0) begin
+          check(0, "case files", {"bad hex in ", name, ": ", line});
+          files_ok = 0;
+          break;
+        end
+        if (high < 0) high = digit;
+        else begin
+          frame_pool.push_back(8'(high * 16 + digit));
+          high = -1;
+        end
+      end
+      frame_length.push_back(frame_pool.size() - frame_start[frame_start.size() - 1]);
+      if (requests) begin
+        request_time.push_back(T_ORIGIN + link_phase_ns + stamp);
+        request_frame.push_back(frame_start.size() - 1);
+      end else
+        reply_frame.push_back(frame_start.size() - 1);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic read_expect;
+    int    file;
+    string line;
+    int    position;
+    int    digit;
+    int    digits;
+    logic [255:0] value;
+    byte   flag;
+    file = $fopen({case_dir, "/expect.hex"}, "r");
+    if (file == 0) begin
+      check(0, "case files", {"missing ", case_dir, "/expect.hex"});
+      files_ok = 0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line = trimmed(line);
+      if (line.len() == 0) continue;
+      flag = line[0];
+      value = '0;
+      digits = 0;
+      for (position = 1; position < line.len(); position++) begin
+        if (line[position] == " ") continue;
+        digit = hex_digit(line[position]);
+        if (digit < 0) break;
+        value = {value[251:0], 4'(digit)};
+        digits++;
+      end
+      if (!(flag == "E" || flag == "Z" || flag == "X" || flag == "R") || digits != 64) begin
+        check(0, "case files", {"bad line in expect.hex: ", line});
+        files_ok = 0;
+        break;
+      end
+      expect_flag.push_back(flag);
+      expect_value.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic read_events;
+    int    file;
+    string line;
+    string kind;
+    string argument;
+    real   stamp;
+    int    count;
+    int    slot;
+    logic [31:0] mask;
+    real   ppm;
+    file = $fopen({case_dir, "/events.txt"}, "r");
+    if (file == 0) begin
+      check(0, "case files", {"missing ", case_dir, "/events.txt"});
+      files_ok = 0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line = trimmed(line);
+      if (line.len() == 0 || line[0] == "#") continue;
+      count = $sscanf(line, "%f %s", stamp, kind);
+      slot = 0;
+      mask = 0;
+      ppm = 0.0;
+      argument = "";
+      if (count == 2 && kind == "link_error") begin
+        if ($sscanf(line, "%f %s %d %h", stamp, kind, slot, mask) != 4) count = 0;
+      end else if (count == 2 && kind == "drift") begin
+        if ($sscanf(line, "%f %s %f", stamp, kind, ppm) != 3) count = 0;
+      end else if (count == 2 && kind == "reset") begin
+        if ($sscanf(line, "%f %s %s", stamp, kind, argument) != 3) count = 0;
+        else if (argument == "link") slot = 0;
+        else if (argument == "core") slot = 1;
+        else if (argument == "dac") slot = 2;
+        else if (argument == "mgmt") slot = 3;
+        else count = 0;
+      end else if (count == 2 && kind != "link_stop" && kind != "link_start" &&
+                   kind != "core_ref_stop" && kind != "core_ref_start")
+        count = 0;
+      if (count == 0) begin
+        check(0, "case files", {"bad line in events.txt: ", line});
+        files_ok = 0;
+        continue;
+      end
+      event_time.push_back(T_ORIGIN + link_phase_ns + stamp);
+      event_kind.push_back(kind);
+      event_arg0.push_back(slot);
+      event_arg1.push_back(mask);
+      event_ppm.push_back(ppm);
+    end
+    $fclose(file);
+  endtask
+
+  // Clocks from the board
+  bit ref_running = 1'b1;
+  real phy_ppm;
+  real sup_ppm;
+
+  initial begin : reference_clock
+    real edge_time;
+    edge_time = T_REF / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      dac_ref_clk = ref_running ? !dac_ref_clk : 1'b0;
+      edge_time = edge_time + T_REF / 2.0;
+    end
+  end
+
+  initial begin : supervision_clock
+    real edge_time;
+    real half;
+    #0.001;
+    half = 20.0 * (1.0 - sup_ppm * 1.0e-6);
+    edge_time = 3.7;
+    forever begin
+      #(edge_time - $realtime);
+      sup_clk = !sup_clk;
+      edge_time = edge_time + half;
+    end
+  end
+
+  initial begin : phy_clock
+    real edge_time;
+    real half;
+    #0.001;
+    half = 4.0 * (1.0 - phy_ppm * 1.0e-6);
+    edge_time = 1.3;
+    forever begin
+      #(edge_time - $realtime);
+      rgmii_rxc = !rgmii_rxc;
+      edge_time = edge_time + half;
+    end
+  end
+
+  // Link timebase: bit n (n = 0 is the first bit of frame 0) starts at
+  // segment_time + (n - segment_bit) * segment_period at the pins
+  longint segment_bit = 0;
+  real    segment_time = T_ORIGIN;
+  real    segment_period = T_BIT;
+  bit     link_running = 1'b1;
+  longint link_first_bit;
+  longint link_last_bit;
+  int     error_slot[$];
+  logic [31:0] error_mask[$];
+
+  function automatic real bit_time(input longint n);
+    return segment_time + real'(n - segment_bit) * segment_period;
+  endfunction
+
+  function automatic longint bit_at(input real when);
+    return segment_bit + longint'($ceil((when - segment_time) / segment_period));
+  endfunction
+
+  task automatic set_drift(input real ppm);
+    longint n;
+    n = bit_at($realtime);
+    segment_time = bit_time(n);
+    segment_bit = n;
+    segment_period = T_BIT / (1.0 + ppm * 1.0e-6);
+  endtask
+
+  function automatic logic [31:0] slot_word(input longint slot);
+    logic [31:0] word;
+    int index;
+    if (slot < 0 || slot >= link_words.size()) return 32'h0;
+    index = slot;
+    word = link_words[index];
+    for (int i = 0; i < error_slot.size(); i++)
+      if (error_slot[i] == slot) word = word ^ error_mask[i];
+    return word;
+  endfunction
+
+  // Lane l carries word bits 4l+3 down to 4l, the most significant first
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    initial begin : drive
+      longint n;
+      real    when;
+      logic [31:0] word;
+      wait (link_first_bit != 0 || link_last_bit != 0);
+      n = link_first_bit;
+      while (n <= link_last_bit) begin
+        when = bit_time(n) + lane_skew_ui[lane] * T_BIT;
+        if (when > $realtime) #(when - $realtime);
+        if (!link_running) link_data_p[lane] = 1'b0;
+        else begin
+          word = slot_word(n < 0 ? -1 : n / BITS_PER_SLOT);
+          link_data_p[lane] = word[4 * lane + 3 - int'(n % BITS_PER_SLOT)];
+        end
+        n++;
+      end
+      link_data_p[lane] = 1'b0;
+    end
+  end
+
+  // Forwarded clock, edges in the middle of the unskewed bits
+  real frame_boundary[$];
+
+  initial begin : link_clock
+    longint n;
+    real    when;
+    wait (link_first_bit != 0 || link_last_bit != 0);
+    n = link_first_bit;
+    while (n <= link_last_bit) begin
+      when = bit_time(n);
+      if (when > $realtime) #(when - $realtime);
+      if (n >= 0 && n % (SLOTS_PER_FRAME * BITS_PER_SLOT) == 0)
+        frame_boundary.push_back(link_running ? $realtime : -1.0);
+      #(T_BIT / 2.0);
+      link_clk_p = link_running ? !link_clk_p : 1'b0;
+      n++;
+    end
+    link_clk_p = 1'b0;
+  end
+
+  // DAC receiver: each rise of the frame-clock lane starts a sample of 16 bits
+  real          dac_time[$];
+  logic [255:0] dac_value[$];
+  bit           dac_unknown[$];
+  int           framing_errors = 0;
+  int           framing_checked = 0;
+
+  initial begin : dac_receiver
+    real          start;
+    logic [255:0] value;
+    logic [15:0]  lane_word[16];
+    logic [15:0]  frame_word;
+    bit           unknown;
+    forever begin
+      @(posedge dac_fclk_p);
+      start = $realtime;
+      unknown = 0;
+      for (int k = 0; k < 16; k++) begin
+        #(start + (k + 0.5) * T_BIT - $realtime);
+        for (int l = 0; l < 16; l++) lane_word[l][15 - k] = dac_data_p[l];
+        frame_word[15 - k] = dac_fclk_p;
+        if ($isunknown(dac_data_p) || $isunknown(dac_fclk_p)) unknown = 1;
+      end
+      for (int a = 0; a < 8; a++)
+        value[255 - 32 * a -: 32] = {lane_word[2 * a], lane_word[2 * a + 1]};
+      if (start >= unknown_from) begin
+        framing_checked++;
+        if (frame_word !== 16'hFF00) begin
+          framing_errors++;
+          if (framing_errors <= 5) note_failure($sformatf("frame-clock lane %h", frame_word));
+        end
+      end
+      dac_time.push_back(start);
+      dac_value.push_back(value);
+      dac_unknown.push_back(unknown);
+    end
+  end
+
+  // Four-state check of the control outputs after reset
+  real  unknown_from;
+  int   unknown_seen = 0;
+  logic [40:0] control_outputs;
+
+  assign control_outputs = {dac_tx_enable, dac_reset_n, spi_sclk, spi_mosi, dac_spi_cs_n,
+                            clk_spi_cs_n, phy_mdc, phy_reset_n, phy_mdio, rgmii_txc,
+                            rgmii_tx_ctl, rgmii_txd, dac_data_p, dac_fclk_p, 8'h00};
+
+  always @(control_outputs or unknown_from)
+    if ($realtime >= unknown_from && $isunknown(control_outputs)) begin
+      if (unknown_seen < 5) note_failure($sformatf("unknown control output %b", control_outputs));
+      unknown_seen++;
+    end
+
+  initial begin : unknown_sampler
+    #0.001;
+    #(unknown_from - $realtime);
+    forever begin
+      if ($isunknown(control_outputs)) begin
+        if (unknown_seen < 5) note_failure($sformatf("unknown control output %b", control_outputs));
+        unknown_seen++;
+      end
+      #100;
+    end
+  end
+
+  // Ethernet helpers
+  logic [7:0] unit_mac[6] = '{8'h02, 8'h4B, 8'h44, 8'h42, 8'h46, 8'h01};
+  logic [7:0] unit_ip[4] = '{8'd192, 8'd168, 8'd10, 8'd2};
+  logic [7:0] host_mac[6] = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10};
+  logic [7:0] host_ip[4] = '{8'd192, 8'd168, 8'd10, 8'd1};
+  logic [15:0] host_port = 16'd41000;
+  logic [7:0] built[$];
+
+  function automatic logic [31:0] ethernet_crc(input int start, input int length);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = start; i < start + length; i++) begin
+      crc = crc ^ {24'h0, frame_pool[i]};
+      for (int b = 0; b < 8; b++)
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // Appends the frame in built[] with preamble and FCS to the pool
+  function automatic int pool_built;
+    int start;
+    int body;
+    logic [31:0] crc;
+    start = frame_pool.size();
+    for (int i = 0; i < 7; i++) frame_pool.push_back(8'h55);
+    frame_pool.push_back(8'hD5);
+    body = frame_pool.size();
+    for (int i = 0; i < built.size(); i++) frame_pool.push_back(built[i]);
+    while (frame_pool.size() - body < 60) frame_pool.push_back(8'h00);
+    crc = ethernet_crc(body, frame_pool.size() - body);
+    for (int i = 0; i < 4; i++) frame_pool.push_back(crc[8 * i +: 8]);
+    frame_start.push_back(start);
+    frame_length.push_back(frame_pool.size() - start);
+    return frame_start.size() - 1;
+  endfunction
+
+  function automatic int register_request(input logic [7:0] op, input logic [7:0] sequence_number,
+                                          input logic [19:0] address, input int count,
+                                          input logic [31:0] data);
+    int udp_length;
+    logic [31:0] sum;
+    logic [15:0] checksum;
+    built.delete();
+    for (int i = 0; i < 6; i++) built.push_back(unit_mac[i]);
+    for (int i = 0; i < 6; i++) built.push_back(host_mac[i]);
+    built.push_back(8'h08);
+    built.push_back(8'h00);
+    udp_length = 8 + 8 + ((op == 8'd2) ? 4 * count : 0);
+    built.push_back(8'h45);
+    built.push_back(8'h00);
+    built.push_back(8'((20 + udp_length) >> 8));
+    built.push_back(8'(20 + udp_length));
+    built.push_back(8'h00);
+    built.push_back(sequence_number);
+    built.push_back(8'h40);
+    built.push_back(8'h00);
+    built.push_back(8'd64);
+    built.push_back(8'd17);
+    built.push_back(8'h00);
+    built.push_back(8'h00);
+    for (int i = 0; i < 4; i++) built.push_back(host_ip[i]);
+    for (int i = 0; i < 4; i++) built.push_back(unit_ip[i]);
+    sum = 0;
+    for (int i = 0; i < 10; i++) sum = sum + {16'h0, built[14 + 2 * i], built[15 + 2 * i]};
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    checksum = ~sum[15:0];
+    built[24] = checksum[15:8];
+    built[25] = checksum[7:0];
+    built.push_back(host_port[15:8]);
+    built.push_back(host_port[7:0]);
+    built.push_back(8'h13);
+    built.push_back(8'h8D);
+    built.push_back(8'(udp_length >> 8));
+    built.push_back(8'(udp_length));
+    built.push_back(8'h00);
+    built.push_back(8'h00);
+    built.push_back(op);
+    built.push_back(sequence_number);
+    built.push_back(8'(count >> 8));
+    built.push_back(8'(count));
+    built.push_back(8'h00);
+    built.push_back({4'h0, address[19:16]});
+    built.push_back(address[15:8]);
+    built.push_back(address[7:0]);
+    if (op == 8'd2)
+      for (int i = 0; i < 4; i++) built.push_back(data[31 - 8 * i -: 8]);
+    return pool_built();
+  endfunction
+
+  function automatic int arp_reply;
+    built.delete();
+    for (int i = 0; i < 6; i++) built.push_back(unit_mac[i]);
+    for (int i = 0; i < 6; i++) built.push_back(host_mac[i]);
+    built.push_back(8'h08);
+    built.push_back(8'h06);
+    built.push_back(8'h00);
+    built.push_back(8'h01);
+    built.push_back(8'h08);
+    built.push_back(8'h00);
+    built.push_back(8'h06);
+    built.push_back(8'h04);
+    built.push_back(8'h00);
+    built.push_back(8'h02);
+    for (int i = 0; i < 6; i++) built.push_back(host_mac[i]);
+    for (int i = 0; i < 4; i++) built.push_back(host_ip[i]);
+    for (int i = 0; i < 6; i++) built.push_back(unit_mac[i]);
+    for (int i = 0; i < 4; i++) built.push_back(unit_ip[i]);
+    return pool_built();
+  endfunction
+
+  function automatic logic [7:0] pool_byte(input int frame, input int offset);
+    if (offset >= frame_length[frame]) return 8'h00;
+    return frame_pool[frame_start[frame] + offset];
+  endfunction
+
+  // Offsets below count the preamble and SFD
+  function automatic bit fcs_good(input int frame);
+    logic [31:0] crc;
+    int length;
+    length = frame_length[frame];
+    if (length < 8 + 64) return 0;
+    crc = ethernet_crc(frame_start[frame] + 8, length - 12);
+    return crc == {pool_byte(frame, length - 1), pool_byte(frame, length - 2),
+                   pool_byte(frame, length - 3), pool_byte(frame, length - 4)};
+  endfunction
+
+  function automatic bit is_arp_request_from_unit(input int frame);
+    return pool_byte(frame, 20) == 8'h08 && pool_byte(frame, 21) == 8'h06 &&
+           pool_byte(frame, 28) == 8'h00 && pool_byte(frame, 29) == 8'h01;
+  endfunction
+
+  function automatic bit wants_reply(input int frame);
+    bit to_unit;
+    if (!fcs_good(frame)) return 0;
+    to_unit = 1;
+    for (int i = 0; i < 6; i++)
+      if (pool_byte(frame, 8 + i) != unit_mac[i] && pool_byte(frame, 8 + i) != 8'hFF) to_unit = 0;
+    if (!to_unit) return 0;
+    if (pool_byte(frame, 20) == 8'h08 && pool_byte(frame, 21) == 8'h06) begin
+      for (int i = 0; i < 4; i++)
+        if (pool_byte(frame, 46 + i) != unit_ip[i]) return 0;
+      return pool_byte(frame, 29) == 8'h01;
+    end
+    if (pool_byte(frame, 20) != 8'h08 || pool_byte(frame, 21) != 8'h00) return 0;
+    for (int i = 0; i < 4; i++)
+      if (pool_byte(frame, 38 + i) != unit_ip[i]) return 0;
+    return pool_byte(frame, 31) == 8'd17 && pool_byte(frame, 44) == 8'h13 &&
+           pool_byte(frame, 45) == 8'h8D;
+  endfunction
+
+  // RGMII receive side of the unit
+  task automatic send_frame(input int frame);
+    logic [7:0] data;
+    for (int i = 0; i < frame_length[frame]; i++) begin
+      data = frame_pool[frame_start[frame] + i];
+      @(negedge rgmii_rxc);
+      #(1.0);
+      rgmii_rxd = data[3:0];
+      rgmii_rx_ctl = 1'b1;
+      @(posedge rgmii_rxc);
+      #(1.0);
+      rgmii_rxd = data[7:4];
+    end
+    @(negedge rgmii_rxc);
+    #(1.0);
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'h0;
+    repeat (12) @(negedge rgmii_rxc);
+  endtask
+
+  // RGMII transmit side, sampled 1 ns after each clock edge
+  int captured[$];
+  int capture_errors = 0;
+
+  initial begin : capture
+    logic [3:0] low;
+    logic [7:0] bytes[$];
+    forever begin
+      @(posedge rgmii_txc);
+      #(1.0);
+      low = rgmii_txd;
+      if (rgmii_tx_ctl === 1'b1) begin
+        @(negedge rgmii_txc);
+        #(1.0);
+        if (rgmii_tx_ctl !== 1'b1) capture_errors++;
+        bytes.push_back({rgmii_txd, low});
+      end else if (bytes.size() > 0) begin
+        frame_start.push_back(frame_pool.size());
+        for (int i = 0; i < bytes.size(); i++) frame_pool.push_back(bytes[i]);
+        frame_length.push_back(bytes.size());
+        captured.push_back(frame_start.size() - 1);
+        bytes.delete();
+      end
+    end
+  end
+
+  // Management host
+  bit   awaiting = 0;
+  int   replies_seen = 0;
+  int   reply_mismatches = 0;
+  int   replies_missing = 0;
+  int   replies_extra = 0;
+  real  last_reply_time = 0.0;
+  int   probe_failures = 0;
+  int   probes_sent = 0;
+  int   resets_done = 0;
+  logic [7:0] probe_sequence = 8'h80;
+
+  // Waits for the next unit frame that is not an ARP request, answering those
+  task automatic await_reply(input real limit, output int frame);
+    int taken;
+    frame = -1;
+    while (frame < 0 && $realtime < limit) begin
+      while (captured.size() == 0 && $realtime < limit) #(8.0);
+      if (captured.size() > 0) begin
+        taken = captured.pop_front();
+        if (is_arp_request_from_unit(taken)) send_frame(arp_reply());
+        else frame = taken;
+      end
+    end
+  endtask
+
+  // Once the testbench has sent its own requests, the unit's IPv4
+  // identification runs ahead of the case, so that field and the two
+  // checksums that cover it are checked for validity instead of equality
+  int own_requests = 0;
+
+  function automatic bit ip_header_good(input int frame);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 0; i < 10; i++) sum = sum + {16'h0, pool_byte(frame, 22 + 2 * i), pool_byte(frame, 23 + 2 * i)};
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    return sum[15:0] == 16'hFFFF;
+  endfunction
+
+  function automatic bit same_frame(input int got, input int wanted);
+    bit loose;
+    int offset;
+    loose = own_requests > 0 && pool_byte(wanted, 20) == 8'h08 && pool_byte(wanted, 21) == 8'h00;
+    if (frame_length[got] != frame_length[wanted]) return 0;
+    for (int i = 0; i < frame_length[got]; i++) begin
+      offset = i;
+      if (loose && (offset == 26 || offset == 27 || offset == 32 || offset == 33 ||
+                    offset >= frame_length[got] - 4)) continue;
+      if (frame_pool[frame_start[got] + i] !== frame_pool[frame_start[wanted] + i]) return 0;
+    end
+    return !loose || (fcs_good(got) && ip_header_good(got));
+  endfunction
+
+  function automatic string frame_text(input int frame);
+    string text;
+    text = "";
+    for (int i = 0; i < frame_length[frame] && i < 80; i++)
+      text = {text, $sformatf("%02x", frame_pool[frame_start[frame] + i])};
+    return text;
+  endfunction
+
+  // Reply fields after preamble, Ethernet, IPv4 and UDP headers
+  function automatic logic [31:0] reply_word(input int frame, input int offset);
+    return {pool_byte(frame, 50 + offset), pool_byte(frame, 51 + offset),
+            pool_byte(frame, 52 + offset), pool_byte(frame, 53 + offset)};
+  endfunction
+
+  task automatic read_probe(input logic [19:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input bit busy_allowed, input bit silence_allowed,
+                            output bit answered_ok);
+    int request;
+    int reply;
+    logic [31:0] status;
+    probe_sequence++;
+    request = register_request(8'd1, probe_sequence, address, 1, 32'h0);
+    own_requests++;
+    send_frame(request);
+    probes_sent++;
+    await_reply($realtime + (silence_allowed ? 5000.0 : 50000.0), reply);
+    answered_ok = 0;
+    if (reply < 0 && silence_allowed) return;
+    if (reply < 0) begin
+      probe_failures++;
+      note_failure($sformatf("no reply to the read of %05x", address));
+      return;
+    end
+    status = reply_word(reply, 8);
+    if (pool_byte(reply, 50) != 8'h81 || pool_byte(reply, 51) != probe_sequence) begin
+      probe_failures++;
+      note_failure($sformatf("wrong reply to the read of %05x: %s", address, frame_text(reply)));
+    end else if (status == 32'h0) begin
+      if ((reply_word(reply, 12) & mask) != (expected & mask)) begin
+        probe_failures++;
+        note_failure($sformatf("read of %05x gave %08x", address, reply_word(reply, 12)));
+      end else answered_ok = 1;
+    end else if (!(busy_allowed && status == 32'h1)) begin
+      probe_failures++;
+      note_failure($sformatf("read of %05x answered status %08x", address, status));
+    end
+  endtask
+
+  // A soft reset is a write to CONTROL, then reads back to back until the
+  // core answers again, so the first access after the reset end is covered
+  task automatic soft_reset(input int domain);
+    int request;
+    int reply;
+    bit ok;
+    bit core_ok;
+    real limit;
+    logic [31:0] build;
+    probe_sequence++;
+    request = register_request(8'd2, probe_sequence, 20'h00002, 1, 32'h100 | (32'h1 << domain));
+    own_requests++;
+    send_frame(request);
+    await_reply($realtime + 20000.0, reply);
+    if (reply < 0 && domain != 3) begin
+      probe_failures++;
+      note_failure($sformatf("no reply to the reset write of domain %0d", domain));
+    end
+    build = {8'h0, 8'(taps_of()), 8'(beams_of()), (VARIANT == 0) ? 8'h41 : 8'h42};
+    limit = $realtime + 8000.0;
+    core_ok = 0;
+    while ($realtime < limit || !core_ok) begin
+      read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, domain == 3 && $realtime < limit, ok);
+      read_probe(20'h01001, build, 32'h00FFFFFF, domain == 1 || domain == 3,
+                 domain == 3 && $realtime < limit, core_ok);
+      if ($realtime > limit + 20000.0) begin
+        probe_failures++;
+        note_failure("core registers still busy 20 us after the reset");
+        break;
+      end
+    end
+    resets_done++;
+  endtask
+
+  function automatic int beams_of;
+    return VARIANT == 1 ? 4 : 6;
+  endfunction
+
+  function automatic int taps_of;
+    return VARIANT == 1 ? 21 : 18;
+  endfunction
+
+  int reset_queue[$];
+  real reset_queue_time[$];
+
+  initial begin : host
+    int  next_request;
+    int  reply;
+    int  expected_index;
+    bit  want;
+    real stamp;
+    wait (files_ok !== 1'bx && link_last_bit != 0);
+    next_request = 0;
+    expected_index = 0;
+    forever begin
+      // Case requests and soft resets are served in time order
+      if (next_request >= request_time.size() && reset_queue.size() == 0) begin
+        #1000;
+        continue;
+      end
+      if (reset_queue.size() > 0 &&
+          (next_request >= request_time.size() || reset_queue_time[0] <= request_time[next_request])) begin
+        stamp = reset_queue_time[0];
+        if (stamp > $realtime) #(stamp - $realtime);
+        void'(reset_queue_time.pop_front());
+        soft_reset(reset_queue.pop_front());
+        continue;
+      end
+      stamp = request_time[next_request];
+      if (stamp > $realtime) #(stamp - $realtime);
+      want = wants_reply(request_frame[next_request]);
+      send_frame(request_frame[next_request]);
+      next_request++;
+      awaiting = want;
+      await_reply($realtime + (want ? 100000.0 : 3000.0), reply);
+      awaiting = 0;
+      if (reply < 0 && want) begin
+        replies_missing++;
+        note_failure($sformatf("no reply to request %0d", next_request - 1));
+      end else if (reply >= 0) begin
+        if (expected_index >= reply_frame.size()) begin
+          replies_extra++;
+          note_failure($sformatf("unexpected frame %s", frame_text(reply)));
+        end else begin
+          if (!same_frame(reply, reply_frame[expected_index])) begin
+            reply_mismatches++;
+            note_failure($sformatf("reply %0d differs\n    got    %s\n    wanted %s", expected_index,
+                                   frame_text(reply), frame_text(reply_frame[expected_index])));
+          end
+          expected_index++;
+          replies_seen++;
+          last_reply_time = $realtime;
+        end
+      end
+    end
+  end
+
+  // Transmit enable must fall after each reference stop
+  real enable_low_after[$];
+
+  initial begin : enable_watch
+    real limit;
+    forever begin
+      @(negedge ref_running);
+      limit = $realtime + 10000.0;
+      while (dac_tx_enable === 1'b1 && $realtime < limit) #10;
+      enable_low_after.push_back(dac_tx_enable === 1'b1 ? -1.0 : $realtime);
+    end
+  end
+
+  // Event player
+  real reference_stop_time[$];
+  real reference_start_time[$];
+  real link_stop_time[$];
+  real link_start_time[$];
+  real link_reset_time[$];
+  real core_reset_time[$];
+
+  initial begin : events
+    wait (link_last_bit != 0);
+    for (int i = 0; i < event_time.size(); i++) begin
+      if (event_time[i] > $realtime) #(event_time[i] - $realtime);
+      case (event_kind[i])
+        "link_stop":      begin link_running = 0; link_stop_time.push_back($realtime); end
+        "link_start":     begin link_running = 1; link_start_time.push_back($realtime); end
+        "core_ref_stop":  begin ref_running = 0; reference_stop_time.push_back($realtime); end
+        "core_ref_start": begin ref_running = 1; reference_start_time.push_back($realtime); end
+        "drift":          set_drift(event_ppm[i]);
+        "reset": begin
+          reset_queue.push_back(event_arg0[i]);
+          reset_queue_time.push_back($realtime);
+          if (event_arg0[i] == 0) link_reset_time.push_back($realtime);
+          if (event_arg0[i] == 1) core_reset_time.push_back($realtime);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+`ifndef GATE
+  // Lock as the shell declares it, used as the relock time after a link restart
+  real lock_rise_time[$];
+
+  always @(posedge dut.link_locked) lock_rise_time.push_back($realtime);
+`endif
+
+  // Analysis after the run
+  int  frame_anchor[$];
+  real frame_latency[$];
+  int  dac_to_expect[$];
+
+  function automatic bit sample_matches(input byte flag, input logic [255:0] expected,
+                                        input logic [255:0] got);
+    logic signed [15:0] part;
+    case (flag)
+      "E": return got === expected;
+      "Z": return got === '0;
+      "R": begin
+        if ($isunknown(got)) return 0;
+        for (int i = 0; i < 16; i++) begin
+          part = got[16 * i +: 16];
+          if (part > FULL_SCALE_QUARTER || part < -FULL_SCALE_QUARTER) return 0;
+        end
+        return 1;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // DAC sample that starts within half a sample of the given time, or -1
+  function automatic int dac_near(input real when);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = dac_time.size() - 1;
+    if (high < 0) return -1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (dac_time[middle] < when - T_SAMPLE / 2.0) low = middle + 1;
+      else high = middle;
+    end
+    if (dac_time[low] >= when - T_SAMPLE / 2.0 && dac_time[low] < when + T_SAMPLE / 2.0) return low;
+    return -1;
+  endfunction
+
+  // Mismatches of frame f if its sample 0 were the DAC sample at anchor
+  int informative;
+
+  function automatic int frame_mismatches(input int frame, input int anchor);
+    int n;
+    int sample;
+    informative = 0;
+    frame_mismatches = 0;
+    for (int m = 0; m < 80; m++) begin
+      n = 80 * frame + m;
+      if (n >= expect_flag.size() || expect_flag[n] == "X") continue;
+      sample = dac_near(dac_time[anchor] + m * T_SAMPLE);
+      if (expect_flag[n] == "E" && expect_value[n] != '0) informative++;
+      if (sample < 0 || !sample_matches(expect_flag[n], expect_value[n], dac_value[sample]))
+        frame_mismatches++;
+    end
+  endfunction
+
+  task automatic analyse;
+    int    frames_compared;
+    int    best;
+    int    best_errors;
+    int    errors;
+    int    candidate;
+    int    mismatches;
+    int    compared;
+    int    n;
+    int    sample;
+    real   previous_latency;
+    real   lowest;
+    real   highest;
+    real   start_time;
+    int    latency_count;
+    int    outside;
+    string text;
+
+    frames_compared = case_frames - 2;
+    if (frames_compared > expect_flag.size() / 80) frames_compared = expect_flag.size() / 80;
+    check(expect_flag.size() >= 80 * (case_frames - 2), "expect length",
+          $sformatf("%0d samples for %0d compared frames", expect_flag.size(), case_frames - 2));
+
+    // Alignment of every frame by content, searched well beyond the window
+    previous_latency = (latency_low + latency_high) / 2.0;
+    latency_count = 0;
+    outside = 0;
+    lowest = 1.0e9;
+    highest = -1.0e9;
+    for (int f = 0; f < frames_compared; f++) begin
+      best = -1;
+      best_errors = 1 << 30;
+      if (f < frame_boundary.size() && frame_boundary[f] >= 0.0) start_time = frame_boundary[f];
+      else start_time = (f == 0) ? T_ORIGIN + link_phase_ns : -1.0;
+      for (int k = -20; k < 30; k++) begin
+        if (start_time < 0.0) break;
+        candidate = dac_near(start_time + latency_low + k * T_SAMPLE);
+        if (candidate < 0) continue;
+        errors = frame_mismatches(f, candidate);
+        if (informative > 0 && errors < best_errors) begin
+          best = candidate;
+          best_errors = errors;
+        end
+      end
+      if (best >= 0 && best_errors == 0) begin
+        frame_anchor.push_back(best);
+        frame_latency.push_back(dac_time[best] - start_time);
+        previous_latency = dac_time[best] - start_time;
+        latency_count++;
+        if (previous_latency < lowest) lowest = previous_latency;
+        if (previous_latency > highest) highest = previous_latency;
+        if (previous_latency < latency_low || previous_latency > latency_high) outside++;
+      end else begin
+        // No content to align on, or no match: take the last latency seen
+        if (start_time < 0.0)
+          start_time = (f > 0 && frame_anchor[f - 1] >= 0)
+                     ? dac_time[frame_anchor[f - 1]] + 80 * T_SAMPLE - previous_latency : -1.0;
+        frame_anchor.push_back(start_time < 0.0 ? -1 : dac_near(start_time + previous_latency));
+        frame_latency.push_back(-1.0);
+      end
+    end
+    text = "no frame could be aligned on its content";
+    if (latency_count > 0)
+      text = $sformatf("%0d frames measured, %0.1f to %0.1f ns, limits %0.1f to %0.1f ns",
+                       latency_count, lowest, highest, latency_low, latency_high);
+    check(latency_count > 0 && outside == 0, "latency window", text);
+    check(latency_count > 0 && highest - lowest <= T_SAMPLE, "latency equal",
+          $sformatf("spread %0.1f ns over %0d frames", highest - lowest, latency_count));
+
+    // Sample comparison by flag
+    for (int i = 0; i < dac_time.size(); i++) dac_to_expect.push_back(-1);
+    mismatches = 0;
+    compared = 0;
+    for (int f = 0; f < frames_compared; f++) begin
+      for (int m = 0; m < 80; m++) begin
+        n = 80 * f + m;
+        if (expect_flag[n] == "X") continue;
+        compared++;
+        sample = (frame_anchor[f] < 0) ? -1 : dac_near(dac_time[frame_anchor[f]] + m * T_SAMPLE);
+        if (sample >= 0) dac_to_expect[sample] = n;
+        if (sample < 0 || !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
+          mismatches++;
+          text = "nothing";
+          if (sample >= 0) text = $sformatf("%h", dac_value[sample]);
+          if (mismatches <= 10)
+            note_failure($sformatf("sample %0d flag %c wanted %h got %s", n, expect_flag[n],
+                                   expect_value[n], text));
+        end
+      end
+    end
+    check(compared > 0 && mismatches == 0, "samples",
+          $sformatf("%0d compared, %0d mismatches", compared, mismatches));
+  endtask
+
+  // Zero on every lane through a window, -1 if the DAC sent too few samples
+  function automatic int zeros_through(input real from, input real to);
+    int count;
+    count = 0;
+    for (int i = 0; i < dac_time.size(); i++)
+      if (dac_time[i] >= from && dac_time[i] < to) begin
+        if (dac_value[i] !== '0) return 0;
+        count++;
+      end
+    return (count >= int'((to - from) / T_SAMPLE) - 2) ? 1 : -1;
+  endfunction
+
+  // Full output from a time on: matches with nonzero exact samples among them
+  function automatic int resumed_by(input real from, input real to);
+    int good;
+    int n;
+    good = 0;
+    for (int i = 0; i < dac_time.size(); i++) begin
+      if (dac_time[i] < from || dac_time[i] >= to) continue;
+      n = dac_to_expect[i];
+      if (n < 0) continue;
+      if (!sample_matches(expect_flag[n], expect_value[n], dac_value[i])) return 0;
+      if (expect_flag[n] == "E" && expect_value[n] != '0) good++;
+    end
+    return good > 0 ? 1 : -1;
+  endfunction
+
+  function automatic string quiet_note(input int result);
+    string text;
+    text = "";
+    if (result < 0) text = ", DAC not running";
+    return text;
+  endfunction
+
+  function automatic string judge_note(input int result);
+    string text;
+    text = "";
+    if (result < 0) text = ", no exact nonzero sample to judge by";
+    return text;
+  endfunction
+
+  task automatic recovery_checks;
+    real bad_block;
+    real relock;
+    real end_time;
+    int  result;
+    int  slot;
+    end_time = dac_time.size() > 0 ? dac_time[dac_time.size() - 1] : 0.0;
+
+    // Link errors: mute from the first bit of the bad block, relock after nine good blocks
+    for (int i = 0; i < event_kind.size(); i++) begin
+      if (event_kind[i] != "link_error") continue;
+      slot = event_arg0[i];
+      bad_block = bit_time(longint'(slot / 40) * 40 * BITS_PER_SLOT);
+      result = zeros_through(bad_block + 30 * T_SAMPLE, bad_block + 60 * T_SAMPLE);
+      check(result == 1, "mute", $sformatf("link error in slot %0d%s", slot,
+            quiet_note(result)));
+      relock = bit_time((longint'(slot / 40) + 10) * 40 * BITS_PER_SLOT);
+      if (relock + 3.0 * T_FRAME > end_time) begin
+        check(0, "resume", $sformatf("link error in slot %0d: run ends before relock plus three frames", slot));
+        continue;
+      end
+      result = resumed_by(relock + 2.0 * T_FRAME, relock + 3.0 * T_FRAME);
+      check(result == 1, "resume", $sformatf("link error in slot %0d, relock at %0.1f ns%s", slot, relock,
+            judge_note(result)));
+    end
+
+    // Link clock stops: mute from the last clock edge, resume after the shell relocks
+    for (int i = 0; i < link_stop_time.size(); i++) begin
+      result = zeros_through(link_stop_time[i] + 30 * T_SAMPLE, link_stop_time[i] + 60 * T_SAMPLE);
+      check(result == 1, "mute", $sformatf("link clock stopped at %0.1f ns%s", link_stop_time[i],
+            quiet_note(result)));
+    end
+    for (int i = 0; i < link_start_time.size() + link_reset_time.size(); i++) begin
+      relock = -1.0;
+`ifndef GATE
+      foreach (lock_rise_time[j])
+        if (relock < 0.0 && lock_rise_time[j] > (i < link_start_time.size() ? link_start_time[i]
+                                                  : link_reset_time[i - link_start_time.size()]))
+          relock = lock_rise_time[j];
+`endif
+      if (relock < 0.0 || relock + 3.0 * T_FRAME > end_time) begin
+        check(0, "resume", "link restart: no relock seen early enough to judge the resume");
+        continue;
+      end
+      result = resumed_by(relock + 2.0 * T_FRAME, relock + 3.0 * T_FRAME);
+      check(result == 1, "resume", $sformatf("link restart, relock at %0.1f ns%s", relock,
+            judge_note(result)));
+    end
+
+    // Reference loss drops the transmit enable
+    for (int i = 0; i < reference_stop_time.size(); i++)
+      check(enable_low_after[i] >= 0.0 && enable_low_after[i] - reference_stop_time[i] < 2000.0,
+            "transmit enable", $sformatf("reference stopped at %0.1f ns, enable low %0.1f ns later",
+            reference_stop_time[i], enable_low_after[i] - reference_stop_time[i]));
+  endtask
+
+  // No step from zero to above a quarter of full scale when a gate reopens
+  task automatic gate_checks;
+    int zero_run[8];
+    int steps;
+    int reopened;
+    logic signed [15:0] in_phase;
+    logic signed [15:0] quadrature;
+    logic [255:0] value;
+    steps = 0;
+    reopened = 0;
+    for (int a = 0; a < 8; a++) zero_run[a] = 0;
+    for (int i = 0; i < dac_time.size(); i++) begin
+      value = dac_value[i];
+      for (int a = 0; a < 8; a++) begin
+        in_phase = value[255 - 32 * a -: 16];
+        quadrature = value[239 - 32 * a -: 16];
+        if (in_phase == 0 && quadrature == 0) zero_run[a]++;
+        else begin
+          if (zero_run[a] >= 8) begin
+            reopened++;
+            if (in_phase > FULL_SCALE_QUARTER || in_phase < -FULL_SCALE_QUARTER ||
+                quadrature > FULL_SCALE_QUARTER || quadrature < -FULL_SCALE_QUARTER) begin
+              steps++;
+              note_failure($sformatf("antenna %0d steps to %0d %0d at %0.1f ns", a, in_phase,
+                                     quadrature, dac_time[i]));
+            end
+          end
+          zero_run[a] = 0;
+        end
+      end
+    end
+    check(steps == 0, "gate reopening", $sformatf("%0d reopenings, %0d steps", reopened, steps));
+  endtask
+
+  // Run
+  real stop_time;
+
+  initial begin : main
+    real timeout_us;
+    string vcd;
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      check(0, "case files", "no +case=<directory>");
+      $display("case none: FAIL");
+      $display("%0d passed, %0d failed", checks_passed, checks_failed);
+      $fatal(1, "no case given");
+    end
+    case_name = case_dir;
+    for (int i = 0; i < case_dir.len(); i++)
+      if (case_dir[i] == "/" && i + 1 < case_dir.len()) case_name = case_dir.substr(i + 1, case_dir.len() - 1);
+    void'($value$plusargs("seed=%d", seed));
+    for (int l = 0; l < 8; l++) lane_skew_ui[l] = 0.0;
+    phy_ppm = real'($urandom(seed) % 201) - 100.0;
+    sup_ppm = real'($urandom % 101) - 50.0;
+    unknown_from = 13000.0;
+    void'($value$plusargs("unknown_from_ns=%f", unknown_from));
+    if ($value$plusargs("vcd=%s", vcd)) begin
+      $dumpfile(vcd);
+      $dumpvars(0, dbf_tb);
+    end
+
+    read_settings();
+    void'($value$plusargs("frames=%d", case_frames));
+    void'($value$plusargs("link_phase_ns=%f", link_phase_ns));
+    read_link();
+    read_frames("mgmt_tx.hex", 1);
+    read_frames("mgmt_rx.hex", 0);
+    read_expect();
+    read_events();
+    if (files_ok && case_frames * SLOTS_PER_FRAME > link_words.size()) begin
+      check(0, "case files", $sformatf("%0d frames asked, link.hex holds %0d",
+                                       case_frames, link_words.size() / SLOTS_PER_FRAME));
+      files_ok = 0;
+    end
+    if (files_ok && case_frames == 0) case_frames = link_words.size() / SLOTS_PER_FRAME;
+    if (files_ok && case_variant != VARIANT) begin
+      check(0, "variant", $sformatf("case is for variant %s, this build is %s",
+                                    case_variant ? "B" : "A", VARIANT ? "B" : "A"));
+      files_ok = 0;
+    end
+    if (!files_ok) begin
+      $display("case %s: FAIL (case files)", case_name);
+      $display("%0d passed, %0d failed", checks_passed, checks_failed);
+      $fatal(1, "case files unusable");
+    end
+
+    // Host addresses follow the first request of the case
+    if (request_frame.size() > 0 && frame_length[request_frame[0]] > 42) begin
+      for (int i = 0; i < 6; i++) host_mac[i] = pool_byte(request_frame[0], 14 + i);
+      if (pool_byte(request_frame[0], 20) == 8'h08 && pool_byte(request_frame[0], 21) == 8'h00) begin
+        for (int i = 0; i < 4; i++) host_ip[i] = pool_byte(request_frame[0], 34 + i);
+        host_port = {pool_byte(request_frame[0], 42), pool_byte(request_frame[0], 43)};
+      end
+    end
+
+    segment_time = T_ORIGIN + link_phase_ns;
+    segment_period = T_BIT / (1.0 + link_ppm * 1.0e-6);
+    link_first_bit = -longint'($floor((segment_time - 20.0) / (2.0 * T_BIT))) * 2;
+    for (int i = 0; i < event_kind.size(); i++)
+      if (event_kind[i] == "link_error") begin
+        error_slot.push_back(event_arg0[i]);
+        error_mask.push_back(event_arg1[i]);
+      end
+    link_last_bit = longint'(case_frames) * SLOTS_PER_FRAME * BITS_PER_SLOT - 1;
+    stop_time = bit_time(link_last_bit) + 1000.0;
+    timeout_us = 0.0;
+    if ($value$plusargs("timeout_us=%f", timeout_us) && timeout_us * 1000.0 < stop_time) begin
+      check(0, "run length", $sformatf("case needs %0.1f us, timeout is %0.1f us", stop_time / 1000.0, timeout_us));
+      stop_time = timeout_us * 1000.0;
+    end
+    $display("case %s: variant %s, %0d frames, link phase %0.2f ns, %0.1f ppm, PHY %0.0f ppm, seed %0d",
+             case_name, VARIANT ? "B" : "A", case_frames, link_phase_ns, link_ppm, phy_ppm, seed);
+
+    #(stop_time - $realtime);
+
+    // Checks at the end of the run
+    check(framing_checked > 0 && framing_errors == 0, "frame-clock lane",
+          $sformatf("%0d samples after reset, %0d bad", framing_checked, framing_errors));
+    check(unknown_seen == 0, "known outputs", $sformatf("%0d unknown values after %0.0f ns",
+                                                        unknown_seen, unknown_from));
+    analyse();
+    recovery_checks();
+    gate_checks();
+    if (awaiting) begin
+      replies_missing++;
+      note_failure("run ended while a reply was awaited");
+    end
+    check(reply_mismatches == 0 && replies_missing == 0 && replies_extra == 0 && capture_errors == 0,
+          "management replies", $sformatf("%0d of %0d replies, %0d differ, %0d missing, %0d extra",
+                                          replies_seen, reply_frame.size(), reply_mismatches,
+                                          replies_missing, replies_extra));
+    check(replies_seen == reply_frame.size(), "management complete",
+          $sformatf("%0d of %0d expected replies arrived", replies_seen, reply_frame.size()));
+    if (mgmt_deadline_frame >= 0 && reply_frame.size() > 0)
+      check(replies_seen == reply_frame.size() && last_reply_time <= bit_time(
+              longint'(mgmt_deadline_frame) * SLOTS_PER_FRAME * BITS_PER_SLOT),
+            "management deadline", $sformatf("last reply at %0.1f ns, deadline frame %0d",
+                                             last_reply_time, mgmt_deadline_frame));
+    if (reset_queue_time.size() + resets_done > 0)
+      check(probe_failures == 0 && reset_queue.size() == 0, "soft resets",
+            $sformatf("%0d done, %0d probes, %0d failures", resets_done, probes_sent, probe_failures));
+
+    $display("case %s: %s (%0d checks passed, %0d failed)", case_name,
+             checks_failed == 0 ? "PASS" : "FAIL", checks_passed, checks_failed);
+    $display("%0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed != 0) $fatal(1, "case failed");
+    $finish;
+  end
+
+endmodule
