@@ -1,0 +1,220 @@
+# kearsarge-dbf build, checks and release runs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules --no-print-directory
+
+include flow/settings.mk
+
+VARIANT ?= A
+SEED ?= $(PNR_SEED)
+UNIT ?=
+FREQ ?= $(OOC_FREQ)
+
+VARIANT_NUMBER_A := 0
+VARIANT_NUMBER_B := 1
+VARIANT_NUMBER = $(or $(VARIANT_NUMBER_$(VARIANT)),$(error VARIANT must be A or B, not '$(VARIANT)'))
+
+BUILD := build/flow
+RTL := $(shell cat flow/files.f)
+CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+TOOLS = $(shell yosys -V; nextpnr-ecp5 -V 2>&1; ecppack --help 2>&1 | head -1)
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so
+# make's date comparison follows content and a kept build/ is reused only when valid.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE all help lint lint-files pins pins-test model-test tb-short synth pnr bit pack \
+	ooc ci release
+
+all: synth
+
+help:
+	@echo "make lint | pins | pins-test | model-test | tb-short | ci | release"
+	@echo "make synth|pack|pnr|bit VARIANT=A|B [SEED=n]"
+	@echo "make ooc UNIT=<module> [FREQ=<MHz>]"
+
+# Lint
+lint: lint-files $(BUILD)/lint/verilator_A.ok $(BUILD)/lint/verilator_B.ok \
+	$(BUILD)/lint/icarus_A.ok $(BUILD)/lint/icarus_B.ok \
+	$(BUILD)/lint/slang_A.ok $(BUILD)/lint/slang_B.ok
+
+lint-files:
+	@missing=$$(comm -23 <(find rtl -name '*.sv' | sort) <(sort flow/files.f)); \
+	if [ -n "$$missing" ]; then echo "not in flow/files.f:" $$missing; exit 1; fi
+
+$(BUILD)/lint/inputs.sha: FORCE
+	$(call stamp,flow/files.f $(RTL) $(wildcard sim/ecp5/*.v),$(TOOLS))
+
+$(BUILD)/lint/verilator_%.ok: $(BUILD)/lint/inputs.sha
+	verilator --lint-only -Wall --top-module dbf_top -GVARIANT=$(VARIANT_NUMBER_$*) \
+		-y sim/ecp5 -f flow/files.f
+	touch $@
+
+$(BUILD)/lint/icarus_%.ok: $(BUILD)/lint/inputs.sha
+	iverilog -g2012 -o $(BUILD)/lint/icarus_$*.vvp -s dbf_top -P dbf_top.VARIANT=$(VARIANT_NUMBER_$*) \
+		-y sim/ecp5 -Y .v -c flow/files.f
+	touch $@
+
+$(BUILD)/lint/slang_%.ok: $(BUILD)/lint/inputs.sha
+	yosys -q -l $(BUILD)/lint/slang_$*.log -p "read_slang --top dbf_top \
+		-G VARIANT=$(VARIANT_NUMBER_$*) -v $(CELLS_BB) -f flow/files.f"
+	touch $@
+
+# Pins
+PORTS := $(BUILD)/ports.json
+
+$(BUILD)/ports.sha: FORCE
+	$(call stamp,flow/files.f $(RTL),$(TOOLS))
+
+$(PORTS): $(BUILD)/ports.sha
+	yosys -q -l $(BUILD)/ports.log -p "read_slang --top dbf_top --blackboxed-module dbf_core \
+		-v $(CELLS_BB) -f flow/files.f; write_json $@.tmp"
+	mv $@.tmp $@
+
+pins: $(PORTS)
+	python3 flow/tools/check_pins.py --lpf flow/constraints/dbf.lpf --ports $(PORTS) \
+		--table $(BUILD)/pins.csv
+
+pins-test: $(PORTS)
+	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
+		--basetemp=$(BUILD)/pins_test flow/tools/test_check_pins.py
+
+# Model and testbench
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+TB_SHORT_CASES := $(sort $(wildcard tests/cases/*))
+
+tb-short:
+	tb/run_tb.sh models
+	tb/run_tb.sh $(TB_SHORT_CASES)
+
+# Synthesis: one shell netlist with the core as a black box, one core netlist per variant
+SHELL_JSON := $(BUILD)/shell/shell.json
+IMAGE_DIR = $(BUILD)/$(VARIANT)
+IMAGE = $(IMAGE_DIR)/image.json
+
+$(BUILD)/shell/inputs.sha: FORCE
+	$(call stamp,flow/files.f $(RTL) flow/synth_shell.tcl,$(SYNTH_OPTIONS) $(TOOLS))
+
+$(SHELL_JSON): $(BUILD)/shell/inputs.sha
+	BUILD_DIR=$(@D) FILE_LIST=flow/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+		yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
+
+$(BUILD)/%/core.sha: FORCE
+	$(call stamp,flow/files.f $(RTL) flow/synth_core.tcl,$* $(SYNTH_OPTIONS) $(TOOLS))
+
+$(BUILD)/%/core.json: $(BUILD)/%/core.sha
+	BUILD_DIR=$(@D) FILE_LIST=flow/files.f SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+		VARIANT_NUMBER=$(VARIANT_NUMBER_$*) yosys -q -l $(@D)/synth.log -c flow/synth_core.tcl
+
+$(BUILD)/%/image.sha: $(SHELL_JSON) $(BUILD)/%/core.json FORCE
+	$(call stamp,$(SHELL_JSON) $(BUILD)/$*/core.json flow/join.tcl,$(TOOLS))
+
+$(BUILD)/%/image.json: $(BUILD)/%/image.sha
+	BUILD_DIR=$(@D) SHELL_JSON=$(SHELL_JSON) yosys -q -l $(@D)/join.log -c flow/join.tcl
+
+synth: $(IMAGE)
+	@cat $(IMAGE_DIR)/image_stat.txt | sed -n '/cells$$/,/^$$/p'
+
+# Pack only, as a quick fit check for CI
+$(BUILD)/%/pack.sha: $(BUILD)/%/image.json FORCE
+	$(call stamp,$(BUILD)/$*/image.json flow/constraints/dbf.lpf,$(PNR_DEVICE) $(TOOLS))
+
+$(BUILD)/%/pack.log: $(BUILD)/%/pack.sha
+	nextpnr-ecp5 $(PNR_DEVICE) --json $(BUILD)/$*/image.json --lpf flow/constraints/dbf.lpf \
+		--pack-only -q -l $@.tmp
+	python3 flow/tools/pnr_report.py --pack-only --log $@.tmp
+	mv $@.tmp $@
+
+pack: $(BUILD)/$(VARIANT)/pack.log
+
+# Place and route
+RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
+
+$(BUILD)/%/routed.sha: FORCE
+	$(call stamp,$(BUILD)/$(VARIANT)/image.json flow/constraints/dbf.lpf flow/settings.mk,$(TOOLS))
+
+$(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
+	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(SEED) \
+		--json $(IMAGE) --lpf flow/constraints/dbf.lpf --textcfg $@.tmp \
+		--write $(RUN_DIR)/routed.json --report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q \
+		|| { python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log \
+			--report $(RUN_DIR)/report.json > $(RUN_DIR)/excerpt.md || true; exit 1; }
+	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
+		> $(RUN_DIR)/excerpt.md
+	mv $@.tmp $@
+
+pnr: $(IMAGE)
+	$(MAKE) $(RUN_DIR)/routed.config VARIANT=$(VARIANT) SEED=$(SEED)
+	@cat $(RUN_DIR)/excerpt.md
+
+$(BUILD)/%/image.bit: $(BUILD)/%/seed$(PNR_SEED)/routed.config
+	ecppack --compress --input $< --bit $@.tmp
+	mv $@.tmp $@
+
+bit: $(IMAGE)
+	$(MAKE) $(BUILD)/$(VARIANT)/seed$(PNR_SEED)/routed.config VARIANT=$(VARIANT) SEED=$(PNR_SEED)
+	$(MAKE) $(BUILD)/$(VARIANT)/image.bit VARIANT=$(VARIANT)
+
+# Out-of-context timing of one unit
+OOC_DIR = $(BUILD)/ooc/$(UNIT)
+
+ooc:
+	@[ -n "$(UNIT)" ] || { echo "make ooc needs UNIT=<module>"; exit 1; }
+	mkdir -p $(OOC_DIR)
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --top $(UNIT) -v $(CELLS_BB) -f flow/files.f; \
+		synth_ecp5 -top $(UNIT) $(SYNTH_OPTIONS); write_json $(OOC_DIR)/unit.json"
+	nextpnr-ecp5 $(PNR_DEVICE) --out-of-context --freq $(FREQ) --seed $(PNR_SEED) \
+		--threads $(PNR_THREADS) --json $(OOC_DIR)/unit.json --report $(OOC_DIR)/report.json \
+		-l $(OOC_DIR)/pnr.log -q
+	python3 flow/tools/pnr_report.py --log $(OOC_DIR)/pnr.log --report $(OOC_DIR)/report.json
+
+# Everything CI runs, in order, with one tally
+CI_STEPS := lint pins pins-test model-test tb-short synth-A synth-B pack-A pack-B
+
+synth-% pack-%:
+	$(MAKE) $(firstword $(subst -, ,$@)) VARIANT=$*
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full-size runs, outside CI
+RELEASE_STEPS := $(foreach variant,A B,$(foreach seed,$(RELEASE_SEEDS),pnr-$(variant)-$(seed))) \
+	bit-A bit-B tb-long coverage gate-smoke four-state shell-match
+
+pnr-%:
+	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+
+bit-%:
+	$(MAKE) bit VARIANT=$*
+
+tb-long coverage gate-smoke four-state shell-match:
+	@echo "$@: no recipe yet, so this release step fails"; exit 1
+
+release:
+	@passed=0; failed=0; failures=""; \
+	for step in $(RELEASE_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
