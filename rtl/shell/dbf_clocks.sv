@@ -119,12 +119,14 @@ module dbf_clocks (
     .CDIVX(link_clk)
   );
 
-  // DAC edge clock, bridged so that one clock serves the lanes of banks 2 and 3
+  // DAC edge clock, bridged so that one clock serves the lanes of banks 2 and 3.
+  // Both bridge inputs take the PLL output because a constant cannot be routed on the edge
+  // clock network.
   logic dac_eclk_bridged;
 
   ECLKBRIDGECS dac_bridge (
     .CLK0(dac_eclk_pll),
-    .CLK1(1'b0),
+    .CLK1(dac_eclk_pll),
     .SEL(1'b0),
     .ECSOUT(dac_eclk_bridged)
   );

@@ -1,9 +1,9 @@
 // Block and frame sync, checks and payload routing for the aligned link slots.
 // The framer hunts for a sync pair, then flywheels on the 40-slot block and checks the sync
 // kind, header block index, beam counts and CRC of every block. Payload and messages are
-// written speculatively and committed at the CRC slot, or discarded if the block is bad.
-// Lock needs nine good blocks in a row and is lost after two bad ones. Every bad block seen
-// while locked gives a one-cycle bad pulse at the slot where it is found.
+// written speculatively and committed or discarded in slot 0 of the next block, once the CRC
+// result has been registered. Lock needs nine good blocks in a row and is lost after two bad
+// ones. Every bad block seen while locked gives a one-cycle bad pulse when it is found.
 module dbf_deframer #(
   parameter int BEAMS          = 6,
   parameter int LOCK_BLOCKS    = 9,
@@ -48,6 +48,12 @@ module dbf_deframer #(
   localparam int PAYLOAD_SLOTS = 32;
   localparam int IDLE_LIMIT    = RETRAIN_BLOCKS * BLOCK_SLOTS;
 
+  // The checks are registered before they are used, so each one is acted on a fixed number
+  // of slots after the slot it looks at.
+  localparam logic [5:0] SYNC_VERDICT   = 6'd2;
+  localparam logic [5:0] HEADER_VERDICT = 6'd4;
+  localparam logic [5:0] BLOCK_VERDICT  = 6'd0;
+
   localparam int EVENT_BAD_BLOCK = 0;
   localparam int EVENT_CRC       = 1;
   localparam int EVENT_LOCK_LOSS = 2;
@@ -55,8 +61,8 @@ module dbf_deframer #(
   localparam int EVENT_OVERFLOW  = 4;
 
   logic [31:0] previous_word;
-  logic        pair_block0;
-  logic        pair_other;
+  logic        pair_block0, pair_other;
+  logic        pair_block0_seen, pair_other_seen;
 
   logic        in_sync;
   logic [5:0]  slot;
@@ -71,22 +77,25 @@ module dbf_deframer #(
   logic        accepting;
   logic [2:0]  header_index;
   logic [4:0]  header_frame;
+  logic [3:0]  header_count [BEAMS];
+  logic        counts_ok;
+  logic        index_ok;
   logic [31:0] message_high;
   logic [1:0]  message_unknown;
   logic        unknown_pending;
   logic [BEAMS-1:0] overflowed;
   logic        msg_overflowed;
+  logic        crc_match;
   logic [$clog2(IDLE_LIMIT + 1)-1:0] idle_count;
 
   logic [5:0]  beam_end   [BEAMS];
   logic [5:0]  beam_begin [BEAMS];
   logic [5:0]  running_sum [BEAMS + 1];
-  logic        counts_ok;
+  logic        counts_in_range;
 
   logic        crc_start;
   logic        crc_enable;
   logic [31:0] crc_value;
-  logic        crc_ok;
 
   logic [5:0]  payload_index;
   logic        payload_slot;
@@ -94,55 +103,56 @@ module dbf_deframer #(
   logic        payload_first;
 
   logic        detect_bad;
-  logic        block_end;
+  logic        verdict;
   logic        block_good;
 
-  always_ff @(posedge clk) previous_word <= word;
+  // Sync pairs
+  always_ff @(posedge clk) begin
+    previous_word    <= word;
+    pair_block0_seen <= pair_block0;
+    pair_other_seen  <= pair_other;
+  end
 
   assign pair_block0 = (previous_word == SYNC0_BLOCK0) && (word == SYNC1_BLOCK0);
   assign pair_other  = (previous_word == SYNC0_OTHER)  && (word == SYNC1_OTHER);
 
-  // Header checks
+  // Beam counts from the registered header
   always_comb begin
     running_sum[0] = '0;
-    counts_ok = 1'b1;
+    counts_in_range = 1'b1;
     for (int b = 0; b < BEAMS; b++) begin
-      running_sum[b+1] = running_sum[b] + 6'(word[4*b +: 4]);
-      if (word[4*b +: 4] > 4'(MAX_COUNT)) counts_ok = 1'b0;
+      running_sum[b+1] = running_sum[b] + 6'(header_count[b]);
+      if (header_count[b] > 4'(MAX_COUNT)) counts_in_range = 1'b0;
     end
-    if (running_sum[BEAMS] > 6'(PAYLOAD_SLOTS)) counts_ok = 1'b0;
   end
 
   // Block CRC over the header, messages and payload
   assign crc_start  = in_sync && slot == 6'(HEADER_SLOT);
   assign crc_enable = in_sync && slot >= 6'(HEADER_SLOT) && slot < 6'(CRC_SLOT);
-  assign crc_ok     = crc_value == word;
 
   dbf_crc32 #(.DATA_WIDTH(32)) block_crc (
     .clk(clk), .start(crc_start), .enable(crc_enable), .data(word), .crc(crc_value)
   );
 
-  // Bad block detection at the sync, header and CRC slots
+  // Bad sync or header found in the current block
   always_comb begin
     detect_bad = 1'b0;
     if (in_sync && !block_bad) begin
-      if (slot == 6'd1)
-        detect_bad = expect_valid ? ((expect_index == 3'd0) ? !pair_block0 : !pair_other)
-                                  : !(pair_block0 || pair_other);
-      else if (slot == 6'(HEADER_SLOT))
-        detect_bad = !counts_ok || ((word[31:29] == 3'd0) != this_block0)
-                     || (expect_valid && word[31:29] != expect_index);
-      else if (slot == 6'(CRC_SLOT))
-        detect_bad = !crc_ok;
+      if (slot == SYNC_VERDICT)
+        detect_bad = expect_valid ? ((expect_index == 3'd0) ? !pair_block0_seen : !pair_other_seen)
+                                  : !(pair_block0_seen || pair_other_seen);
+      else if (slot == HEADER_VERDICT)
+        detect_bad = !counts_ok || !index_ok;
     end
   end
 
-  assign block_end  = in_sync && slot == 6'(CRC_SLOT);
-  assign block_good = block_end && !block_bad && !detect_bad;
+  // Verdict on the previous block in slot 0
+  assign verdict    = in_sync && slot == BLOCK_VERDICT;
+  assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
   assign payload_index = slot - 6'(PAYLOAD_FIRST);
-  assign payload_slot  = in_sync && accepting && !block_bad && !detect_bad
+  assign payload_slot  = in_sync && accepting && !block_bad
                          && slot >= 6'(PAYLOAD_FIRST) && slot < 6'(CRC_SLOT);
 
   always_comb begin
@@ -156,22 +166,22 @@ module dbf_deframer #(
   assign beam_write = payload_beam;
   assign beam_data  = {payload_first, header_index, word};
 
-  // Messages
+  // Messages of known types, idle ones are dropped
   always_comb begin
     msg_write = 1'b0;
-    if (in_sync && accepting && !block_bad && !detect_bad && (slot == 6'd4 || slot == 6'd6))
+    if (in_sync && accepting && !block_bad && (slot == 6'd4 || slot == 6'd6))
       msg_write = message_high[31:28] != 4'd0 && message_high[31:28] <= 4'd4;
   end
 
   assign msg_data = {message_high, word, header_index, header_frame};
 
-  // FIFO commit or discard at block end
+  // FIFO commit or discard
   always_comb begin
-    msg_commit   = block_good && !msg_overflowed;
-    msg_discard  = block_end && !(block_good && !msg_overflowed);
+    msg_commit  = block_good && !msg_overflowed;
+    msg_discard = verdict && !msg_commit;
     for (int b = 0; b < BEAMS; b++) begin
       beam_commit[b]  = block_good && !overflowed[b];
-      beam_discard[b] = block_end && !beam_commit[b];
+      beam_discard[b] = verdict && !beam_commit[b];
     end
   end
 
@@ -197,6 +207,9 @@ module dbf_deframer #(
       locked          <= 1'b0;
       header_index    <= '0;
       header_frame    <= '0;
+      counts_ok       <= 1'b0;
+      index_ok        <= 1'b0;
+      crc_match       <= 1'b0;
       message_high    <= '0;
       message_unknown <= '0;
       unknown_pending <= 1'b0;
@@ -206,8 +219,9 @@ module dbf_deframer #(
       mark_index      <= '0;
       mark_frame_lsb  <= '0;
       for (int b = 0; b < BEAMS; b++) begin
-        beam_begin[b] <= '0;
-        beam_end[b]   <= '0;
+        header_count[b] <= '0;
+        beam_begin[b]   <= '0;
+        beam_end[b]     <= '0;
       end
     end else begin
       if (unknown_pending) events[EVENT_UNKNOWN] <= 1'b1;
@@ -226,11 +240,11 @@ module dbf_deframer #(
       if (!in_sync) begin
         // Hunt for a sync pair; the next slot is the header
         if (pair_block0 || pair_other) begin
-          in_sync     <= 1'b1;
-          slot        <= 6'(HEADER_SLOT);
-          this_block0 <= pair_block0;
-          block_bad   <= 1'b0;
-          sync_bad    <= 1'b0;
+          in_sync         <= 1'b1;
+          slot            <= 6'(HEADER_SLOT);
+          this_block0     <= pair_block0;
+          block_bad       <= 1'b0;
+          sync_bad        <= 1'b0;
           message_unknown <= '0;
           overflowed      <= '0;
           msg_overflowed  <= 1'b0;
@@ -240,44 +254,44 @@ module dbf_deframer #(
 
         if (detect_bad) begin
           block_bad <= 1'b1;
-          if (slot == 6'd1) sync_bad <= 1'b1;
+          if (slot == SYNC_VERDICT) sync_bad <= 1'b1;
           if (locked) bad <= 1'b1;
         end
 
         case (slot)
-          6'd0: begin
-            block_bad       <= 1'b0;
-            sync_bad        <= 1'b0;
-            message_unknown <= '0;
-            overflowed      <= '0;
-            msg_overflowed  <= 1'b0;
-          end
+          6'd1: this_block0 <= pair_block0;
 
-          6'd1: begin
-            this_block0 <= pair_block0;
-            if (expect_valid && !detect_bad) begin
+          6'(HEADER_SLOT): begin
+            header_index <= word[31:29];
+            header_frame <= word[28:24];
+            for (int b = 0; b < BEAMS; b++) header_count[b] <= word[4*b +: 4];
+            accepting    <= locked || good_run == 4'(LOCK_BLOCKS - 1);
+            if (!detect_bad && expect_valid) begin
               mark           <= 1'b1;
               mark_index     <= expect_index;
               mark_frame_lsb <= expect_frame;
             end
           end
 
-          6'(HEADER_SLOT): begin
-            header_index <= word[31:29];
-            header_frame <= word[28:24];
-            accepting    <= locked || good_run == 4'(LOCK_BLOCKS - 1);
+          6'd3: begin
+            message_high <= word;
+            counts_ok    <= counts_in_range && running_sum[BEAMS] <= 6'(PAYLOAD_SLOTS);
+            index_ok     <= ((header_index == 3'd0) == this_block0)
+                            && (!expect_valid || header_index == expect_index);
             for (int b = 0; b < BEAMS; b++) begin
               beam_begin[b] <= running_sum[b];
               beam_end[b]   <= running_sum[b+1];
             end
           end
 
-          6'd3, 6'd5: message_high <= word;
+          6'd5: message_high <= word;
 
           6'd4, 6'd6: begin
             if (message_high[31:28] > 4'd4) message_unknown[slot == 6'd6] <= 1'b1;
             if (msg_write && msg_full) msg_overflowed <= 1'b1;
           end
+
+          6'(CRC_SLOT): crc_match <= crc_value == word;
 
           default: ;
         endcase
@@ -285,7 +299,14 @@ module dbf_deframer #(
         for (int b = 0; b < BEAMS; b++)
           if (beam_write[b] && beam_full[b]) overflowed[b] <= 1'b1;
 
-        if (block_end) begin
+        // Verdict on the block that has just ended; its flags are cleared for the next one
+        if (verdict) begin
+          block_bad       <= 1'b0;
+          sync_bad        <= 1'b0;
+          message_unknown <= '0;
+          overflowed      <= '0;
+          msg_overflowed  <= 1'b0;
+
           if (block_good) begin
             bad_run      <= '0;
             good_run     <= (good_run == 4'(LOCK_BLOCKS)) ? good_run : good_run + 1'b1;
@@ -298,7 +319,10 @@ module dbf_deframer #(
             if (overflowed != '0 || msg_overflowed) events[EVENT_OVERFLOW] <= 1'b1;
           end else begin
             events[EVENT_BAD_BLOCK] <= 1'b1;
-            if (!sync_bad && !block_bad && !crc_ok) events[EVENT_CRC] <= 1'b1;
+            if (!block_bad) begin
+              events[EVENT_CRC] <= 1'b1;
+              if (locked) bad <= 1'b1;
+            end
             good_run     <= '0;
             bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
             expect_index <= expect_index + 1'b1;

@@ -1,5 +1,5 @@
-// Link receiver: lane capture and training, deskew, deframing, and the beam and message FIFOs into
-// core_clk. The FIFOs publish a block only after its CRC slot, so the core never sees data from a
+// Link receiver behind the lane deserializers: training, deskew, deframing, and the beam and
+// message FIFOs into core_clk. The FIFOs publish a block only after its CRC slot, so the core never sees data from a
 // bad block. A bad block or a stopped link clock flushes the beam FIFOs from the core side.
 module dbf_link_rx #(
   parameter int LANES        = 8,
@@ -8,10 +8,12 @@ module dbf_link_rx #(
   parameter int POINT_TAPS   = 4,
   parameter int DWELL_CYCLES = 160
 ) (
-  input  logic                   link_eclk,
   input  logic                   link_clk,
   input  logic                   link_rst,
-  input  logic [LANES-1:0]       link_data_pad,
+  input  logic [LANES-1:0][3:0]  nibble,
+  output logic [LANES-1:0]       delay_load_n,
+  output logic [LANES-1:0]       delay_move,
+  output logic                   delay_direction,
   output logic                   word_slip,
 
   input  logic                   core_clk,
@@ -33,11 +35,7 @@ module dbf_link_rx #(
   output logic [4:0]             link_events
 );
 
-  // Lane capture and bit alignment
-  logic [LANES-1:0]      delay_load_n;
-  logic [LANES-1:0]      delay_move;
-  logic                  delay_direction;
-  logic [LANES-1:0][3:0] nibble;
+  // Bit alignment
   logic [LANES-1:0][3:0] aligned;
   logic [LANES-1:0]      found;
   // Only lane 0's offset decides the word slip
@@ -49,17 +47,6 @@ module dbf_link_rx #(
   logic                  align_freeze;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
-    dbf_lane_capture capture (
-      .pad(link_data_pad[l]),
-      .eclk(link_eclk),
-      .sclk(link_clk),
-      .rst(link_rst),
-      .delay_load_n(delay_load_n[l]),
-      .delay_move(delay_move[l]),
-      .delay_direction(delay_direction),
-      .nibble(nibble[l])
-    );
-
     dbf_lane_align align (
       .clk(link_clk),
       .rst(link_rst),

@@ -154,14 +154,35 @@ module dbf_shell (
   dbf_reset_sync dac_reset  (.clk(core_clk), .async_rst(dac_rst_request),  .sync_rst(dac_rst_core));
   dbf_reset_sync mgmt_reset (.clk(mgmt_clk), .async_rst(mgmt_rst_request), .sync_rst(mgmt_rst));
 
+  // Link lanes
+  logic [7:0][3:0] link_nibble;
+  logic [7:0]      delay_load_n;
+  logic [7:0]      delay_move;
+  logic            delay_direction;
+
+  for (genvar l = 0; l < 8; l++) begin : link_lane
+    dbf_lane_capture capture (
+      .pad(link_data_p[l]),
+      .eclk(link_eclk),
+      .sclk(link_clk),
+      .rst(link_rst),
+      .delay_load_n(delay_load_n[l]),
+      .delay_move(delay_move[l]),
+      .delay_direction(delay_direction),
+      .nibble(link_nibble[l])
+    );
+  end
+
   // Link receiver
   logic [4:0] link_events;
 
   dbf_link_rx #(.BEAMS(SHELL_BEAMS)) link_rx (
-    .link_eclk(link_eclk),
     .link_clk(link_clk),
     .link_rst(link_rst),
-    .link_data_pad(link_data_p),
+    .nibble(link_nibble),
+    .delay_load_n(delay_load_n),
+    .delay_move(delay_move),
+    .delay_direction(delay_direction),
     .word_slip(link_word_slip),
     .core_clk(core_clk),
     .core_rst(core_rst),

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 from dbf import link  # noqa: E402
 
 FRAMES = 6
+CLEAN_FRAMES = 20
 LOCK_BLOCKS = 9
 UNLOCK_BLOCKS = 2
 
@@ -27,7 +28,7 @@ ERRORS = [
 def streams(rng):
     beams = []
     for L, M in ((1, 3), (4, 25), (4, 5)):
-        samples = rng.integers(-32768, 32768, size=(4000, 2))
+        samples = rng.integers(-32768, 32768, size=(8000, 2))
         values = samples[:, 0] + 1j * samples[:, 1]
         beams.append([link.Stream(0, L, M, values)])
     return beams
@@ -121,6 +122,22 @@ def main():
     with open(os.path.join(args.out, "count_expect.txt"), "w") as out:
         out.write("%d %d %d %d %d %d %d\n" % (counts["bad"], counts["crc"], counts["loss"], counts["unknown"],
                                            counts["bad_pulses"], len(beam_lines), len(message_lines)))
+
+    # Clean stream for the receiver test, with every beam entry in link order
+    clean, _ = link.build_link(CLEAN_FRAMES, streams(rng), messages())
+    clean = [int(w) for w in clean]
+    with open(os.path.join(args.out, "link_clean.hex"), "w") as out:
+        for word in clean:
+            out.write("%08x\n" % word)
+    with open(os.path.join(args.out, "beam_sequence.hex"), "w") as out:
+        for block in link.deframe(clean):
+            base = block.position * link.BLOCK_SLOTS
+            at = base + link.PAYLOAD_FIRST
+            for beam, count in enumerate(block.counts):
+                for k in range(count):
+                    entry = ((1 if k == 0 else 0) << 35) | (block.index << 32) | clean[at + k]
+                    out.write("%x %09x\n" % (beam, entry))
+                at += count
 
     # CRC vectors: the check string, then random words with the model's block CRC
     with open(os.path.join(args.out, "crc_vectors.hex"), "w") as out:

@@ -17,17 +17,30 @@ shell="$root/rtl/shell"
 declare -A sources=(
   [tb_crc32]="$common/dbf_crc32.sv"
   [tb_deframer]="$common/dbf_crc32.sv $shell/dbf_deframer.sv"
+  [tb_link_rx]="$(ls $common/*.sv $shell/dbf_lane_*.sv $shell/dbf_link_*.sv) $shell/dbf_deframer.sv \
+                $shell/dbf_mark_sync.sv $(ls $root/sim/ecp5/*.v)"
+)
+
+# Receiver runs at two clock offsets, the second with the lane skews reversed
+declare -A arguments=(
+  [tb_crc32]="-"
+  [tb_deframer]="-"
+  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse"
 )
 
 failed=0
 for bench in "${!sources[@]}"; do
   # Icarus
   iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv"
-  if vvp -n "$out/$bench.vvp" +vectors="$out" | tee "$out/$bench.icarus.log" | grep -q "^PASS"; then
-    echo "icarus    $bench passed"
-  else
-    echo "icarus    $bench FAILED"; failed=1
-  fi
+  IFS='|' read -ra runs <<< "${arguments[$bench]}"
+  for run in "${runs[@]}"; do
+    [ "$run" = "-" ] && run=""
+    if vvp -n "$out/$bench.vvp" +vectors="$out" $run | tee "$out/$bench.icarus.log" | grep -q "^PASS"; then
+      echo "icarus    $bench $run passed"
+    else
+      echo "icarus    $bench $run FAILED"; failed=1
+    fi
+  done
 
   # Verilator
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_$bench" \

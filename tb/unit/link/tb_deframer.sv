@@ -193,17 +193,17 @@ module tb_deframer;
       if ($test$plusargs("trace")) $display("bad pulse at word %0d", position);
     end
 
-    // Markers come one cycle after slot 1 of their block
+    // Markers come two cycles after slot 1 of their block
     if (mark) begin
-      if (position % 40 != 2) fail($sformatf("marker at slot %0d", position % 40));
+      if (position % 40 != 3) fail($sformatf("marker at slot %0d", position % 40));
       if (mark_index != 3'((position / 40) % 8)) fail($sformatf("marker index %0d", mark_index));
       if (mark_frame_lsb != 5'(position / 320)) fail($sformatf("marker frame %0d", mark_frame_lsb));
     end
 
-    // Lock rises one cycle after the CRC slot of the ninth good block
+    // Lock rises two cycles after the CRC slot of the ninth good block
     if (locked && !locked_last) begin
-      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 40)
-        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 40));
+      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 41)
+        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 41));
       lock_rises++;
     end
     locked_last = locked;

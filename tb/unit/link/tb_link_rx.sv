@@ -1,0 +1,197 @@
+// Link receiver from the pins: skewed lanes, lane training, word slip, deskew, lock and beam FIFOs
+`timescale 1ns / 1ps
+module tb_link_rx;
+
+  localparam int  LANES = 8;
+  localparam int  BEAMS = 6;
+  localparam int  WORDS = 6400;
+  localparam int  SEQUENCE = 4096;
+  localparam real UI = 1000.0 / 480.0;
+  localparam real CORE_PERIOD = 1000.0 / 90.0;
+
+  // Lane skews in bit times and the clock-to-data offset
+  int  skew [LANES] = '{0, 3, 7, 1, 11, 5, 9, 2};
+  real clock_offset = 0.3;
+
+  logic             link_clk_pad = 1'b0;
+  logic [LANES-1:0] link_data_pad = '0;
+  logic             core_clk = 1'b0;
+  logic             core_rst = 1'b1;
+  logic             link_rst_request = 1'b1;
+
+  logic link_eclk, link_clk, link_rst, word_slip;
+
+  ECLKSYNCB eclk_sync (.ECLKI(link_clk_pad), .STOP(1'b0), .ECLKO(link_eclk));
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(link_eclk), .RST(1'b0), .ALIGNWD(word_slip), .CDIVX(link_clk));
+  dbf_reset_sync link_reset (.clk(link_clk), .async_rst(link_rst_request), .sync_rst(link_rst));
+
+  logic                   blk_mark, link_bad, link_locked, msg_valid;
+  logic [2:0]             blk_index, msg_block;
+  logic [4:0]             blk_frame_lsb, msg_frame_lsb;
+  logic [BEAMS-1:0]       fifo_valid;
+  logic [BEAMS-1:0][35:0] fifo_data;
+  logic [63:0]            msg_data;
+  logic [4:0]             link_events;
+
+  logic [LANES-1:0][3:0] nibble;
+  logic [LANES-1:0]      delay_load_n, delay_move;
+  logic                  delay_direction;
+
+  for (genvar l = 0; l < LANES; l++) begin : capture
+    dbf_lane_capture lane_capture (
+      .pad(link_data_pad[l]), .eclk(link_eclk), .sclk(link_clk), .rst(link_rst),
+      .delay_load_n(delay_load_n[l]), .delay_move(delay_move[l]), .delay_direction(delay_direction),
+      .nibble(nibble[l])
+    );
+  end
+
+  dbf_link_rx #(.SWEEP_POINTS(8), .POINT_TAPS(16), .DWELL_CYCLES(130)) dut (
+    .link_clk(link_clk), .link_rst(link_rst), .nibble(nibble),
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
+    .word_slip(word_slip),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .blk_mark(blk_mark), .blk_index(blk_index), .blk_frame_lsb(blk_frame_lsb),
+    .link_bad(link_bad), .link_locked(link_locked),
+    .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_valid),
+    .msg_valid(msg_valid), .msg_data(msg_data), .msg_block(msg_block),
+    .msg_frame_lsb(msg_frame_lsb), .msg_ready(1'b1), .link_events(link_events)
+  );
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  // Sender
+  logic [31:0] words [WORDS];
+  logic        sending = 1'b0;
+  real         start_time;
+
+  initial begin
+    string vectors;
+    if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors= folder given");
+    if ($value$plusargs("offset=%f", clock_offset)) $display("clock offset %0.2f ns", clock_offset);
+    if ($test$plusargs("reverse")) for (int l = 0; l < LANES; l++) skew[l] = 11 - skew[l];
+    $readmemh({vectors, "/link_clean.hex"}, words);
+    if ($isunknown(words[WORDS-1])) $fatal(1, "link_clean.hex is missing or short");
+  end
+
+  // Forwarded clock, one edge per bit
+  initial begin
+    #(100.0 + clock_offset);
+    forever #(UI) link_clk_pad = ~link_clk_pad;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    initial begin
+      wait (sending);
+      #(skew[l] * UI);
+      for (int w = 0; w < WORDS; w++)
+        for (int b = 3; b >= 0; b--) begin
+          link_data_pad[l] = words[w][4*l + b];
+          #(UI);
+        end
+    end
+  end
+
+  // Expected beam entries in link order
+  logic [35:0] sequence_entry [BEAMS][SEQUENCE];
+  int          sequence_count [BEAMS];
+  int          next_entry [BEAMS];
+  int          popped [BEAMS];
+  int          errors = 0;
+  int          slips = 0;
+  int          marks = 0;
+  int          bad_pulses = 0;
+  int          messages = 0;
+  real         lock_time = 0.0;
+
+  initial begin
+    string vectors;
+    int fd, beam;
+    logic [35:0] entry;
+    void'($value$plusargs("vectors=%s", vectors));
+    for (int b = 0; b < BEAMS; b++) begin
+      sequence_count[b] = 0;
+      next_entry[b] = -1;
+      popped[b] = 0;
+    end
+    fd = $fopen({vectors, "/beam_sequence.hex"}, "r");
+    if (fd == 0) $fatal(1, "beam_sequence.hex missing");
+    while ($fscanf(fd, "%h %h\n", beam, entry) == 2) begin
+      sequence_entry[beam][sequence_count[beam]] = entry;
+      sequence_count[beam]++;
+    end
+    $fclose(fd);
+  end
+
+  // The first popped entry of a beam must start a block; from there every entry follows in order
+  logic [35:0] popped_data [BEAMS];
+
+  for (genvar b = 0; b < BEAMS; b++) begin : unpack
+    assign popped_data[b] = fifo_data[b];
+  end
+
+  always @(posedge core_clk) if (!core_rst) begin
+    for (int b = 0; b < BEAMS; b++) if (fifo_valid[b]) begin
+      if (next_entry[b] < 0) begin
+        for (int k = 0; k < sequence_count[b] && next_entry[b] < 0; k++)
+          if (sequence_entry[b][k] === popped_data[b] && popped_data[b][35]) next_entry[b] = k;
+        if (next_entry[b] < 0) begin
+          errors++;
+          $display("FAIL beam %0d: first entry %09x not found", b, popped_data[b]);
+          next_entry[b] = sequence_count[b];
+        end
+      end
+      if (next_entry[b] < sequence_count[b]) begin
+        if (popped_data[b] !== sequence_entry[b][next_entry[b]]) begin
+          errors++;
+          if (errors < 10) $display("FAIL beam %0d entry %0d: %09x, expected %09x", b, next_entry[b],
+                                    popped_data[b], sequence_entry[b][next_entry[b]]);
+        end
+        next_entry[b]++;
+      end
+      popped[b]++;
+    end
+    if (blk_mark) marks++;
+    if (link_bad) bad_pulses++;
+    if (msg_valid) messages++;
+    if (link_locked && lock_time == 0.0) lock_time = $realtime;
+  end
+
+  always @(posedge word_slip) slips++;
+
+  // Training trace
+  always @(posedge link_clk) if ($test$plusargs("trace")) begin
+    if (dut.align_restart) $display("%0.1f ns restart, state %0d, found %b", $realtime, dut.train.state, dut.found);
+    if (dut.deskew_done && !dut.link_trained) $display("%0.1f ns deskew done", $realtime);
+    if (dut.deskew_error) $display("%0.1f ns deskew error", $realtime);
+  end
+
+  initial begin
+    #50;
+    link_rst_request = 1'b0;
+    #30;
+    core_rst = 1'b0;
+    #100;
+    sending = 1'b1;
+    start_time = $realtime;
+    #(WORDS * 4 * UI - 200);
+
+    $display("lock at %0.1f us, %0d slips, %0d markers, %0d bad pulses, %0d messages, popped %0d %0d %0d",
+             (lock_time - start_time) / 1000.0, slips, marks, bad_pulses, messages, popped[0], popped[1], popped[2]);
+    if (lock_time == 0.0) begin
+      errors++;
+      $display("FAIL no lock");
+    end
+    if (bad_pulses != 0) begin
+      errors++;
+      $display("FAIL %0d bad pulses on a clean link", bad_pulses);
+    end
+    for (int b = 0; b < 3; b++) if (popped[b] < 100) begin
+      errors++;
+      $display("FAIL beam %0d: only %0d entries", b, popped[b]);
+    end
+    if (errors != 0) $fatal(1, "tb_link_rx: %0d errors", errors);
+    $display("PASS tb_link_rx");
+    $finish;
+  end
+
+endmodule
