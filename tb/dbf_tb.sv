@@ -978,22 +978,33 @@ module dbf_tb;
   real frame_latency[$];
   int  dac_to_expect[$];
 
-  function automatic bit sample_matches(input byte flag, input logic [255:0] expected,
+  // Antennas, of eight, whose {I, Q} breaks the flag of the expected sample
+  function automatic int wrong_antennas(input byte flag, input logic [255:0] expected,
                                         input logic [255:0] got);
     logic signed [15:0] part;
-    case (flag)
-      "E": return got === expected;
-      "Z": return got === '0;
-      "R": begin
-        if ($isunknown(got)) return 0;
-        for (int i = 0; i < 16; i++) begin
-          part = got[16 * i +: 16];
-          if (part > FULL_SCALE_QUARTER || part < -FULL_SCALE_QUARTER) return 0;
+    int wrong;
+    wrong = 0;
+    for (int a = 0; a < 8; a++)
+      case (flag)
+        "E": if (got[255 - 32 * a -: 32] !== expected[255 - 32 * a -: 32]) wrong++;
+        "Z": if (got[255 - 32 * a -: 32] !== 32'h0) wrong++;
+        "R": begin
+          part = got[255 - 32 * a -: 16];
+          if ($isunknown(got[255 - 32 * a -: 32]) || part > FULL_SCALE_QUARTER || part < -FULL_SCALE_QUARTER)
+            wrong++;
+          else begin
+            part = got[239 - 32 * a -: 16];
+            if (part > FULL_SCALE_QUARTER || part < -FULL_SCALE_QUARTER) wrong++;
+          end
         end
-        return 1;
-      end
-      default: return 1;
-    endcase
+        default: ;
+      endcase
+    return wrong;
+  endfunction
+
+  function automatic bit sample_matches(input byte flag, input logic [255:0] expected,
+                                        input logic [255:0] got);
+    return wrong_antennas(flag, expected, got) == 0;
   endfunction
 
   // DAC sample that starts within half a sample of the given time, or -1
@@ -1026,8 +1037,8 @@ module dbf_tb;
       if (n >= expect_flag.size() || expect_flag[n] == "X") continue;
       sample = dac_near(dac_time[anchor] + m * T_SAMPLE);
       if (expect_flag[n] == "E" && expect_value[n] != '0) informative++;
-      if (sample < 0 || !sample_matches(expect_flag[n], expect_value[n], dac_value[sample]))
-        frame_mismatches++;
+      if (sample < 0) frame_mismatches += 8;
+      else frame_mismatches += wrong_antennas(expect_flag[n], expect_value[n], dac_value[sample]);
     end
   endfunction
 
@@ -1047,6 +1058,7 @@ module dbf_tb;
     real   start_time;
     int    latency_count;
     int    outside;
+    int    reported_frames;
     string text;
 
     frames_compared = case_frames - 2;
@@ -1057,6 +1069,7 @@ module dbf_tb;
     // Alignment of every frame by content, searched well beyond the window
     previous_latency = (latency_low + latency_high) / 2.0;
     latency_count = 0;
+    reported_frames = 0;
     outside = 0;
     lowest = 1.0e9;
     highest = -1.0e9;
@@ -1075,6 +1088,11 @@ module dbf_tb;
           best_errors = errors;
         end
       end
+      if (best >= 0 && best_errors > 0 && reported_frames < 4) begin
+        reported_frames++;
+        note_failure($sformatf("frame %0d aligns best at %0.1f ns with %0d of 640 antenna samples wrong", f,
+                               dac_time[best] - start_time, best_errors));
+      end
       if (best >= 0 && best_errors == 0) begin
         frame_anchor.push_back(best);
         frame_latency.push_back(dac_time[best] - start_time);
@@ -1083,8 +1101,11 @@ module dbf_tb;
         if (previous_latency < lowest) lowest = previous_latency;
         if (previous_latency > highest) highest = previous_latency;
         if (previous_latency < latency_low || previous_latency > latency_high) outside++;
+      end else if (best >= 0) begin
+        frame_anchor.push_back(best);
+        frame_latency.push_back(-1.0);
       end else begin
-        // No content to align on, or no match: take the last latency seen
+        // No content to align on: take the last latency seen
         if (start_time < 0.0)
           start_time = (f > 0 && frame_anchor[f - 1] >= 0)
                      ? dac_time[frame_anchor[f - 1]] + 80 * T_SAMPLE - previous_latency : -1.0;
