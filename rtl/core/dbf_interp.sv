@@ -217,6 +217,18 @@ module dbf_interp #(
   assign clear     = restart || flush_pending || !active_enable;
   assign searching = waiting || clear;
 
+  // Stale words are also dropped at sample phase 2, so a restart can discard
+  // the old stream's last word before its first decision.
+  logic       restart_pending, early_first, early_drop;
+  logic [2:0] early_ahead;
+
+  assign restart_pending = frame_pending && stage_start && stage_enable;
+  assign early_first     = restart_pending || next_first;
+  assign early_ahead     = head_block - (restart_pending ? 3'd0 : next_block);
+  assign early_drop      = sample_phase == 2'd2 && !fifo_pop && fifo_valid
+                           && (restart_pending || (active_enable && (waiting || flush_pending)))
+                           && (!head_start || early_ahead[2] || (early_ahead == 3'd0 && !early_first));
+
   always_comb begin
     take = 1'b0;
     drop = 1'b0;
@@ -244,7 +256,7 @@ module dbf_interp #(
       underflow     <= 1'b0;
       mismatch      <= 1'b0;
     end else begin
-      fifo_pop  <= decide && (take || drop);
+      fifo_pop  <= (decide && (take || drop)) || early_drop;
       underflow <= decide && lost;
       mismatch  <= decide && wrong;
       if (decide) begin

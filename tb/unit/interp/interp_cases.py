@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+"""Write interpolator test cases for tb_interp.sv from the model.
+
+Every case <name> has these files:
+  <name>.cfg: K outputs underflows mismatches (decimal, one line)
+  <name>_frames.txt: start ph bank enable L M phi0 per beam frame (decimal)
+  <name>_bank0.hex, <name>_bank1.hex: coefficient[17:0] in address order p*K + k
+  <name>_in.hex: {block_start, block_index[2:0], I, Q}[35:0] (hex) and the output before
+      whose decision it enters the FIFO, or -1 if it never does (decimal)
+  <name>_events.txt: "flush <m>" asserts flush in the step cycle of output m
+  <name>_out.hex: expected {I, Q}[31:0] for outputs m = 0, 1, ...
+  <name>_first.txt: outputs that must carry out_first
+"""
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from dbf.arith import to_unsigned  # noqa: E402
+from dbf.bankdesign import design_bank  # noqa: E402
+from dbf.interp import FRAME_SAMPLES, grid, interpolate, phi0  # noqa: E402
+
+FRAMES = 8
+OUTPUTS = FRAMES * FRAME_SAMPLES
+
+
+class Stream:
+    """One beam stream started at output `origin` with its first sample at ph."""
+
+    def __init__(self, L, M, K, ph, x, origin=0):
+        self.L, self.M, self.K, self.ph, self.x, self.origin = L, M, K, ph, x, origin
+        times = ph + M * np.arange(len(x))
+        self.block = times // (10 * L)
+        self.first = np.concatenate(([True], self.block[1:] != self.block[:-1]))
+
+    def words(self):
+        result = []
+        for i, v in enumerate(self.x):
+            tag = (int(self.first[i]) << 3) | int(self.block[i] % 8)
+            iq = (to_unsigned(int(v.real), 16) << 16) | to_unsigned(int(v.imag), 16)
+            result.append((tag << 32) | iq)
+        return result
+
+    def need(self, index):
+        """Output (absolute) whose carry shifts sample `index` in."""
+        newest, _ = grid(OUTPUTS, self.L, self.M, self.K, self.ph)
+        return self.origin + int(np.argmax(newest >= index))
+
+    def block_start(self, block):
+        return int(np.argmax(self.block >= block))
+
+
+def signal(rng, count, frequencies):
+    t = np.arange(count)
+    tone = sum(a * np.exp(2j * np.pi * f * t) for a, f in frequencies)
+    noise = rng.normal(0, 0.05, count) + 1j * rng.normal(0, 0.05, count)
+    x = np.round((tone + noise) * 32767)
+    return np.clip(x.real, -32768, 32767) + 1j * np.clip(x.imag, -32768, 32767)
+
+
+def inputs_for(L, M, K, outputs, extra=4):
+    return int(outputs * L / M) + K + extra
+
+
+def write_case(out, name, K, frames, banks, words, events, expected, first, underflows=0, mismatches=0):
+    base = out / name
+    (out / (name + ".cfg")).write_text("%d %d %d %d\n" % (K, len(expected), underflows, mismatches))
+    (out / (name + "_frames.txt")).write_text("".join("%d %d %d %d %d %d %d\n" % f for f in frames))
+    for index in range(2):
+        bank = banks[min(index, len(banks) - 1)]
+        (out / (name + "_bank%d.hex" % index)).write_text(
+            "".join("%05x\n" % to_unsigned(c, 18) for c in np.asarray(bank).reshape(-1)))
+    (out / (name + "_in.hex")).write_text("".join("%09x %d\n" % w for w in words))
+    (out / (name + "_events.txt")).write_text("".join("%s %d\n" % e for e in events))
+    (out / (name + "_out.hex")).write_text("".join(
+        "%04x%04x\n" % (to_unsigned(i, 16), to_unsigned(q, 16)) for i, q in expected))
+    (out / (name + "_first.txt")).write_text("".join("%d\n" % m for m in first))
+    print("case %s: %d outputs" % (base.name, len(expected)))
+
+
+def frame_rows(count, L, M, K, ph, bank=0, starts=(0,), overrides=None):
+    rows = []
+    for f in range(count):
+        row = (int(f in starts), ph if f in starts else 0, bank, 1, L, M, phi0(K, M, L))
+        if overrides and f in overrides:
+            row = overrides[f]
+        rows.append(row)
+    return rows
+
+
+def plain(out, name, L, M, K, ph, rng):
+    """A stream started at frame 0, every sample in the FIFO from the start."""
+    bank = design_bank(K, M)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.45, 0.37), (0.3, -0.11)])
+    yi, yq = interpolate(x, L, M, bank, OUTPUTS, ph)
+    stream = Stream(L, M, K, ph, x)
+    words = [(w, 0) for w in stream.words()]
+    write_case(out, name, K, frame_rows(FRAMES, L, M, K, ph), [bank], words, [],
+               list(zip(yi, yq)), [stream.need(0)])
+
+
+def gap(out, name, L, M, K, ph, rng, kind):
+    """Samples of two blocks go missing: lost in a flush, a FIFO underflow or a lost block."""
+    bank = design_bank(K, M)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.5, 0.21), (0.2, -0.3)])
+    stream = Stream(L, M, K, ph, x)
+    words = stream.words()
+    gap_block = 17
+    resume = stream.block_start(gap_block + 2)
+    masked = x.copy()
+
+    if kind == "flush":
+        flush_at = stream.need(stream.block_start(gap_block)) - 3
+        newest, _ = grid(OUTPUTS, L, M, K, ph)
+        masked[:resume] = 0
+        release = []
+        for i in range(len(words)):
+            if i <= newest[flush_at - 1]:
+                release.append(0)
+            elif i < resume:
+                release.append(-1)
+            else:
+                release.append(flush_at)
+        events = [("flush", flush_at)]
+        yi, yq = interpolate(x, L, M, bank, OUTPUTS, ph)
+        zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
+        expected = list(zip(yi[:flush_at], yq[:flush_at])) + list(zip(zi[flush_at:], zq[flush_at:]))
+        counts = (0, 0)
+    else:
+        start = stream.block_start(gap_block) + (2 if kind == "underflow" else 0)
+        masked[start:resume] = 0
+        later = stream.need(start) + 1 if kind == "underflow" else 0
+        if stream.need(resume) <= later + 1:
+            sys.exit("case %s: resume comes too soon after the gap" % name)
+        release = [0 if i < start else (-1 if i < resume else later) for i in range(len(words))]
+        events = []
+        zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
+        expected = list(zip(zi, zq))
+        counts = (1, 0) if kind == "underflow" else (0, 1)
+
+    write_case(out, name, K, frame_rows(FRAMES, L, M, K, ph), [bank],
+               list(zip(words, release)), events, expected,
+               [stream.need(0), stream.need(resume)], *counts)
+
+
+def bank_switch(out, name, L, M, K, ph, rng):
+    """The filter bank changes at frame 3 with the history kept."""
+    bank = design_bank(K, M)
+    other = np.clip(bank[:, ::-1] // 2 + rng.integers(-300, 300, bank.shape), -131072, 131071)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.6, 0.05), (0.35, -0.33)])
+    select = (np.arange(OUTPUTS) >= 3 * FRAME_SAMPLES).astype(np.int64)
+    yi, yq = interpolate(x, L, M, np.stack([bank, other]), OUTPUTS, ph, select)
+    stream = Stream(L, M, K, ph, x)
+    rows = frame_rows(FRAMES, L, M, K, ph)
+    rows = [r[:2] + (int(f >= 3),) + r[3:] for f, r in enumerate(rows)]
+    write_case(out, name, K, rows, [bank, other], [(w, 0) for w in stream.words()], [],
+               list(zip(yi, yq)), [stream.need(0)])
+
+
+def restart(out, name, K, first, second, rng):
+    """A new ratio at frame 4 restarts the beam from an empty history."""
+    (L1, M1, ph1), (L2, M2, ph2) = first, second
+    split = 4 * FRAME_SAMPLES
+    bank1, bank2 = design_bank(K, M1), design_bank(K, M2)
+    x1 = signal(rng, inputs_for(L1, M1, K, split, 0), [(0.5, 0.13)])
+    x2 = signal(rng, inputs_for(L2, M2, K, OUTPUTS - split), [(0.5, -0.27)])
+
+    # The sender stops the old stream at the frame boundary, so its last word
+    # can still sit unread in the FIFO when the new stream starts.
+    sent = int(np.sum(ph1 + M1 * np.arange(len(x1)) < split * L1))
+    x1 = x1[:sent]
+    s1 = Stream(L1, M1, K, ph1, x1)
+    s2 = Stream(L2, M2, K, ph2, x2, origin=split)
+    yi, yq = interpolate(x1, L1, M1, bank1, split, ph1)
+    zi, zq = interpolate(x2, L2, M2, bank2, OUTPUTS - split, ph2)
+    rows = [(int(f == 0), ph1, 0, 1, L1, M1, phi0(K, M1, L1)) if f < 4 else
+            (int(f == 4), ph2, 1, 1, L2, M2, phi0(K, M2, L2)) for f in range(FRAMES)]
+    words = [(w, 0) for w in s1.words()] + [(w, 0) for w in s2.words()]
+    write_case(out, name, K, rows, [bank1, bank2], words, [],
+               list(zip(yi, yq)) + list(zip(zi, zq)), [s1.need(0), s2.need(0)])
+
+
+def from_model(out, vectors, name):
+    """Convert a case of model/tools/unit_vectors.py."""
+    settings = {}
+    for line in (vectors / ("interp_%s.txt" % name)).read_text().splitlines():
+        key, value = line.split("=")
+        settings[key.strip()] = int(value)
+    L, M, K, ph = settings["L"], settings["M"], settings["K"], settings["ph"]
+    bank = [int(v, 16) for v in (vectors / ("interp_%s_bank.hex" % name)).read_text().split()]
+    bank = np.array([v - (1 << 18) if v >> 17 else v for v in bank]).reshape(M, K)
+    iq = [int(v, 16) for v in (vectors / ("interp_%s_in.hex" % name)).read_text().split()]
+    x = np.array([complex(((v >> 16) ^ 0x8000) - 0x8000, ((v & 0xFFFF) ^ 0x8000) - 0x8000) for v in iq])
+    expected = [int(v, 16) for v in (vectors / ("interp_%s_out.hex" % name)).read_text().split()]
+    expected = [(((v >> 16) ^ 0x8000) - 0x8000, ((v & 0xFFFF) ^ 0x8000) - 0x8000) for v in expected]
+    stream = Stream(L, M, K, ph, x)
+    frames = -(-len(expected) // FRAME_SAMPLES)
+    write_case(out, "model_" + name, K, frame_rows(frames, L, M, K, ph), [bank],
+               [(w, 0) for w in stream.words()], [], expected, [stream.need(0)])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--vectors", type=pathlib.Path, required=True)
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(31)
+
+    names = sorted(p.name[len("interp_"):-len(".txt")] for p in args.vectors.glob("interp_*.txt"))
+    if not names:
+        sys.exit("no interpolator vectors in %s" % args.vectors)
+    for name in names:
+        from_model(args.out, args.vectors, name)
+
+    plain(args.out, "a_24_125_late", 24, 125, 18, 77, rng)
+    gap(args.out, "a_flush", 16, 125, 18, 5, rng, "flush")
+    gap(args.out, "a_underflow", 1, 3, 18, 1, rng, "underflow")
+    gap(args.out, "b_lost_block", 2, 3, 21, 0, rng, "lost")
+    bank_switch(args.out, "b_bank_switch", 4, 5, 21, 2, rng)
+    restart(args.out, "a_restart", 18, (13, 128, 60), (24, 125, 5), rng)
+    restart(args.out, "b_restart", 21, (96, 125, 75), (64, 125, 10), rng)
+
+
+if __name__ == "__main__":
+    main()

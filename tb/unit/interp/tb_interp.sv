@@ -1,0 +1,283 @@
+// Unit testbench of dbf_interp against cases written from the model
+`timescale 1ns / 1ps
+
+module tb_interp #(
+  parameter int TAPS = 18
+);
+
+  localparam int MAX_WORDS   = 8192;
+  localparam int MAX_OUTPUTS = 4096;
+  localparam int MAX_FRAMES  = 64;
+  localparam int MAX_COEFS   = 128 * TAPS;
+  localparam int FRAME       = 80;
+
+  // Output m leaves at sample phase 0 of period m + LATENCY, counted from
+  // the period whose first cycle carries frame_start.
+  localparam int LATENCY = 5;
+
+  logic        core_clk = 1'b0;
+  logic        core_rst = 1'b1;
+  logic [1:0]  sample_phase = 2'd0;
+  logic        frame_start = 1'b0, start = 1'b0, enable = 1'b0, bank = 1'b0, flush = 1'b0;
+  logic [6:0]  start_phase = '0, ratio_l = '0, phi0 = '0;
+  logic [7:0]  ratio_m = '0;
+  logic        fifo_valid;
+  logic [35:0] fifo_data;
+  logic        fifo_pop;
+  logic        coef_we = 1'b0, coef_bank = 1'b0;
+  logic [11:0] coef_addr = '0;
+  logic [17:0] coef_data = '0;
+  logic        coef_ready;
+  logic        out_valid, out_running, out_first, underflow, mismatch;
+  logic [15:0] out_i, out_q;
+
+  dbf_interp #(.TAPS(TAPS)) dut (.*);
+
+  always #5.556 core_clk = ~core_clk;
+
+  always @(posedge core_clk)
+    sample_phase <= (sample_phase == 2'd2) ? 2'd0 : sample_phase + 2'd1;
+
+  // Case files
+  string       base;
+  int          taps, outputs, want_underflows, want_mismatches;
+  int          frames, words, flushes, firsts;
+  int          coefs [2];
+  int          frame_row [MAX_FRAMES][7];
+  logic [17:0] coef [2][MAX_COEFS];
+  logic [35:0] word [MAX_WORDS];
+  int          release_at [MAX_WORDS];
+  int          flush_at [16];
+  logic [31:0] want [MAX_OUTPUTS];
+  logic        want_first [MAX_OUTPUTS];
+
+  function automatic int open_file(input string name);
+    int file;
+    file = $fopen({base, name}, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s%s", base, name);
+    return file;
+  endfunction
+
+  task automatic read_case();
+    int          file, fields, m;
+    int          row [7];
+    logic [35:0] value;
+    string       kind;
+
+    file = open_file(".cfg");
+    if ($fscanf(file, "%d %d %d %d", taps, outputs, want_underflows, want_mismatches) != 4)
+      $fatal(1, "bad %s.cfg", base);
+    $fclose(file);
+    if (taps != TAPS)
+      $fatal(1, "case has K = %0d, testbench TAPS = %0d", taps, TAPS);
+
+    file = open_file("_frames.txt");
+    frames = 0;
+    while (frames < MAX_FRAMES) begin
+      fields = $fscanf(file, "%d %d %d %d %d %d %d\n", row[0], row[1], row[2], row[3], row[4],
+                       row[5], row[6]);
+      if (fields != 7)
+        break;
+      for (int n = 0; n < 7; n++)
+        frame_row[frames][n] = row[n];
+      frames++;
+    end
+    $fclose(file);
+
+    for (int b = 0; b < 2; b++) begin
+      file = b == 0 ? open_file("_bank0.hex") : open_file("_bank1.hex");
+      m = 0;
+      while (m < MAX_COEFS && $fscanf(file, "%h\n", value) == 1) begin
+        coef[b][m] = value[17:0];
+        m++;
+      end
+      coefs[b] = m;
+      $fclose(file);
+    end
+
+    file = open_file("_in.hex");
+    words = 0;
+    while (words < MAX_WORDS && $fscanf(file, "%h %d\n", value, m) == 2) begin
+      word[words] = value;
+      release_at[words++] = m;
+    end
+    $fclose(file);
+
+    file = open_file("_events.txt");
+    flushes = 0;
+    while ($fscanf(file, "%s %d\n", kind, m) == 2) begin
+      if (kind != "flush")
+        $fatal(1, "unknown event %s", kind);
+      flush_at[flushes++] = m;
+    end
+    $fclose(file);
+
+    file = open_file("_out.hex");
+    m = 0;
+    while (m < MAX_OUTPUTS && $fscanf(file, "%h\n", value) == 1)
+      want[m++] = value[31:0];
+    $fclose(file);
+    if (m != outputs)
+      $fatal(1, "%s_out.hex has %0d outputs, expected %0d", base, m, outputs);
+
+    for (int n = 0; n < MAX_OUTPUTS; n++)
+      want_first[n] = 1'b0;
+    file = open_file("_first.txt");
+    firsts = 0;
+    while ($fscanf(file, "%d\n", m) == 1) begin
+      want_first[m] = 1'b1;
+      firsts++;
+    end
+    $fclose(file);
+
+    if (frames * FRAME < outputs || words == 0 || coefs[0] != frame_row[0][5] * TAPS)
+      $fatal(1, "inconsistent case %s", base);
+  endtask
+
+  // FIFO: words enter at the start of the step cycle of their output
+  logic [35:0] queue [MAX_WORDS];
+  int          head, tail, next_word;
+  int          cycle, period;
+  logic        running;
+
+  assign fifo_valid = head != tail;
+  assign fifo_data  = fifo_valid ? queue[head] : 36'hx;
+
+  always @(posedge core_clk) begin
+    if (fifo_pop) begin
+      if (!fifo_valid)
+        $fatal(1, "pop from an empty FIFO");
+      head <= head + 1;
+    end
+  end
+
+  // Period m + 1 holds the step of output m
+  task automatic step_cycle();
+    int m;
+    m = period - 1;
+    flush = 1'b0;
+    for (int n = 0; n < flushes; n++)
+      if (flush_at[n] == m) begin
+        flush = 1'b1;
+        head = tail;
+      end
+    while (next_word < words && release_at[next_word] <= m) begin
+      if (release_at[next_word] >= 0)
+        queue[tail++] = word[next_word];
+      next_word++;
+    end
+  endtask
+
+  // Checker
+  int received, errors, underflows, mismatches, first_count;
+
+  always @(posedge core_clk) begin
+    if (running) begin
+      if (underflow && period <= outputs)
+        underflows++;
+      if (mismatch && period <= outputs)
+        mismatches++;
+      if (out_valid != (sample_phase == 2'd0))
+        $fatal(1, "out_valid at sample phase %0d", sample_phase);
+      if (out_valid && period - LATENCY >= 0 && period - LATENCY < outputs) begin
+        if ({out_i, out_q} != want[period - LATENCY] || out_first != want_first[period - LATENCY]) begin
+          if (errors < 10)
+            $display("output %0d: %04x%04x first %0d, want %08x first %0d", period - LATENCY,
+                     out_i, out_q, out_first, want[period - LATENCY], want_first[period - LATENCY]);
+          errors++;
+        end
+        if (out_first)
+          first_count++;
+        received++;
+      end
+    end
+  end
+
+  task automatic load_coefficients();
+    for (int b = 0; b < 2; b++)
+      for (int n = 0; n < coefs[b]; n++) begin
+        @(negedge core_clk);
+        while (!coef_ready)
+          @(negedge core_clk);
+        coef_we   = 1'b1;
+        coef_bank = 1'(b);
+        coef_addr = 12'(n);
+        coef_data = coef[b][n];
+        @(negedge core_clk);
+        coef_we   = 1'b0;
+        coef_addr = 'x;
+        coef_data = 'x;
+      end
+    @(negedge core_clk);
+    while (!coef_ready)
+      @(negedge core_clk);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", base))
+      $fatal(1, "no +case=<path without suffix>");
+    read_case();
+
+    head = 0;
+    tail = 0;
+    next_word = 0;
+    running = 1'b0;
+    received = 0;
+    errors = 0;
+    underflows = 0;
+    mismatches = 0;
+    first_count = 0;
+
+    repeat (5) @(negedge core_clk);
+    core_rst = 1'b0;
+    load_coefficients();
+
+    // Align to a sample period and run the frames
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (sample_phase != 2'd0);
+    running = 1'b1;
+    cycle = 0;
+    period = 0;
+    while (period < frames * FRAME + LATENCY + 2) begin
+      if (cycle > 0) begin
+        @(posedge core_clk);
+        #1;
+      end
+      if (sample_phase == 2'd0) begin
+        if (cycle > 0)
+          period++;
+        step_cycle();
+        frame_start = period % FRAME == 0 && period / FRAME < frames;
+        if (frame_start) begin
+          start       = frame_row[period / FRAME][0] != 0;
+          start_phase = 7'(frame_row[period / FRAME][1]);
+          bank        = frame_row[period / FRAME][2] != 0;
+          enable      = frame_row[period / FRAME][3] != 0;
+          ratio_l     = 7'(frame_row[period / FRAME][4]);
+          ratio_m     = 8'(frame_row[period / FRAME][5]);
+          phi0        = 7'(frame_row[period / FRAME][6]);
+        end else begin
+          start = 1'b0;
+        end
+      end else begin
+        frame_start = 1'b0;
+        flush = 1'b0;
+      end
+      cycle++;
+    end
+
+    if (received != outputs)
+      $fatal(1, "FAIL: %0d of %0d outputs checked", received, outputs);
+    if (underflows != want_underflows || mismatches != want_mismatches || first_count != firsts)
+      $fatal(1, "FAIL: %0d underflows, %0d mismatches, %0d first flags, want %0d, %0d, %0d",
+             underflows, mismatches, first_count, want_underflows, want_mismatches, firsts);
+    if (errors != 0)
+      $fatal(1, "FAIL: %0d of %0d outputs differ", errors, outputs);
+    $display("PASS: %s, %0d outputs match the model", base, outputs);
+    $finish;
+  end
+
+endmodule
