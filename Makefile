@@ -12,6 +12,7 @@ VARIANT ?= A
 SEED ?= $(PNR_SEED)
 UNIT ?=
 FREQ ?= $(OOC_FREQ)
+PARAMS ?=
 
 VARIANT_NUMBER_A := 0
 VARIANT_NUMBER_B := 1
@@ -39,7 +40,7 @@ all: synth
 help:
 	@echo "make lint | pins | pins-test | model-test | tb-short | ci | release"
 	@echo "make synth|pack|pnr|bit VARIANT=A|B [SEED=n]"
-	@echo "make ooc UNIT=<module> [FREQ=<MHz>]"
+	@echo "make ooc UNIT=<module> [FREQ=<MHz>] [PARAMS=\"-G NAME=value\"]"
 
 # Lint
 lint: lint-files $(BUILD)/lint/verilator_A.ok $(BUILD)/lint/verilator_B.ok \
@@ -54,7 +55,7 @@ $(BUILD)/lint/inputs.sha: FORCE
 	$(call stamp,flow/files.f $(RTL) $(wildcard sim/ecp5/*.v),$(TOOLS))
 
 $(BUILD)/lint/verilator_%.ok: $(BUILD)/lint/inputs.sha
-	verilator --lint-only -Wall --top-module dbf_top -GVARIANT=$(VARIANT_NUMBER_$*) \
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dbf_top -GVARIANT=$(VARIANT_NUMBER_$*) \
 		-y sim/ecp5 -f flow/files.f
 	touch $@
 
@@ -140,17 +141,19 @@ pack: $(BUILD)/$(VARIANT)/pack.log
 # Place and route
 RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
-$(BUILD)/%/routed.sha: FORCE
-	$(call stamp,$(BUILD)/$(VARIANT)/image.json flow/constraints/dbf.lpf flow/settings.mk,$(TOOLS))
+$(RUN_DIR)/routed.sha: FORCE
+	$(call stamp,$(IMAGE) flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
+	start=$$(date +%s); status=0; \
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(SEED) \
 		--json $(IMAGE) --lpf flow/constraints/dbf.lpf --textcfg $@.tmp \
-		--write $(RUN_DIR)/routed.json --report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q \
-		|| { python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log \
-			--report $(RUN_DIR)/report.json > $(RUN_DIR)/excerpt.md || true; exit 1; }
+		--write $(RUN_DIR)/routed.json --report $(RUN_DIR)/report.json \
+		-l $(RUN_DIR)/pnr.log -q || status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
-		> $(RUN_DIR)/excerpt.md
+		--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
+	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
 pnr: $(IMAGE)
@@ -171,12 +174,15 @@ OOC_DIR = $(BUILD)/ooc/$(UNIT)
 ooc:
 	@[ -n "$(UNIT)" ] || { echo "make ooc needs UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_DIR)
-	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --top $(UNIT) -v $(CELLS_BB) -f flow/files.f; \
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --top $(UNIT) $(PARAMS) -v $(CELLS_BB) -f flow/files.f; \
 		synth_ecp5 -top $(UNIT) $(SYNTH_OPTIONS); write_json $(OOC_DIR)/unit.json"
+	status=0; \
 	nextpnr-ecp5 $(PNR_DEVICE) --out-of-context --freq $(FREQ) --seed $(PNR_SEED) \
 		--threads $(PNR_THREADS) --json $(OOC_DIR)/unit.json --report $(OOC_DIR)/report.json \
-		-l $(OOC_DIR)/pnr.log -q
-	python3 flow/tools/pnr_report.py --log $(OOC_DIR)/pnr.log --report $(OOC_DIR)/report.json
+		-l $(OOC_DIR)/pnr.log -q || status=$$?; \
+	python3 flow/tools/pnr_report.py --log $(OOC_DIR)/pnr.log --report $(OOC_DIR)/report.json \
+		|| status=1; \
+	exit $$status
 
 # Everything CI runs, in order, with one tally
 CI_STEPS := lint pins pins-test model-test tb-short synth-A synth-B pack-A pack-B
