@@ -22,7 +22,7 @@ marked planned does not exist yet and is listed under the name it will have.
      - high
      - Two EBRs per antenna, each with half of the beams for both sets and the
        set as the top address bit. Both are read every cycle.
-     - planned: ``a_full_load`` with six distinct weights per antenna
+     - ``a_full_load`` with six distinct weights per antenna
    * - 2
      - With a floor count rule, sample 123 of a beam at 25/124 is sent
        0.661 us after its nominal time against 0.333 us allowed, and the filter
@@ -32,8 +32,8 @@ marked planned does not exist yet and is listed under the name it will have.
      - Ceiling count rule, so every sample travels in the block that holds its
        time. Integer delay D from the odd-length prototype and Lambda = 132
        output samples with an arrival allowance of 12.
-     - planned: ``a_m128`` and a 1/10 case with the underflow counter at zero,
-       and a record of pin-to-pin latency at the lowest rate of each variant
+     - ``a_m128`` with the underflow counter at zero, planned: a 1/10 case and
+       a record of pin-to-pin latency at the lowest rate of each variant
    * - 3
      - A ±0.375 Fin design basis misses LTE and NR 20 MHz at 23.04 MS/s
        (±0.391 and ±0.398 Fin). Their band-edge images fell in the transition
@@ -52,7 +52,7 @@ marked planned does not exist yet and is listed under the name it will have.
      - high
      - Every block sync with its header block index gives the frame phase, and
        the core frame timer runs through the outage.
-     - planned: ``b_relock`` at each of the eight block positions
+     - ``b_relock``, planned: relock at each of the eight block positions
    * - 5
      - The asynchronous core reset release starts the sample counter on any of
        three core edges, and the link CLKDIVF starts on either edge. With the
@@ -70,9 +70,11 @@ marked planned does not exist yet and is listed under the name it will have.
        bank on air.
      - high
      - Ordered queue for in-band writes, complete flag per bank set last by
-       the host, refusal of commits that name an incomplete bank, and busy
-       answers for writes to a bank in use.
-     - bank protocol model (``model/murphi/run.sh``), planned: ``a_bank_load`` and
+       the host and cleared when a write is accepted, refusal of commits that
+       name an incomplete bank, and busy answers for writes to a bank in use
+       from the cycle a commit for it reaches the head.
+     - both bank protocol models (``model/murphi/run.sh``), planned:
+       ``a_bank_load`` with a write in the cycle a commit reaches the head, and
        ``a_back_to_back``
    * - 7
      - A 10 us glitch of the DAC reference holds the core in reset, the
@@ -91,8 +93,8 @@ marked planned does not exist yet and is listed under the name it will have.
      - medium
      - The gate reopens when the first new sample enters the filters, so the
        output ramps up band-limited.
-     - planned: ``a_link_error`` and ``b_relock``, no sample above a quarter of
-       full scale at the reopening
+     - ``a_link_error`` and ``b_relock``, no sample above a quarter of full
+       scale at the reopening
    * - 9
      - The shell needs 70 EBRs (48 capture, 6 link, 8 DAC, 8 management) and
        row 82 holds 52, so 18 landed in rows given to the core and the shell
@@ -111,15 +113,15 @@ marked planned does not exist yet and is listed under the name it will have.
      - Payload is taken from the first good block with the gate shut until
        that data reaches it, and lock is declared on the ninth good block.
        Full output follows within 4.47 us of lock.
-     - planned: ``b_relock`` and ``a_link_error``
+     - ``b_relock`` and ``a_link_error``
    * - 11
      - A retune for the frame after a pending commit overwrites the shadow
        set that is still waiting to switch (note 2).
      - high, held
      - One ordered queue for weight writes, retunes and commits, held while a
        commit is armed. A commit may name only the next frame or the one after,
-       and one that cannot be met is refused as late. 64 entries hold the
-       worst case of 57.
+       and one that reaches the head too late for the first stage to switch
+       is refused. 64 entries hold the worst case of 57.
      - bank protocol model (``model/murphi/run.sh``), planned: ``a_back_to_back``
    * - 12
      - The image budget counted one image, but at M = 125 all 124 images fold
@@ -163,10 +165,11 @@ Notes
 2. The longest wait runs from a commit in block 0 of frame Fa naming Fa + 2 to
    the end of its switch, 282 output samples later. In that time 28 blocks
    bring 56 messages, so the queue holds at most 57 entries with the commit.
-   We also found that the second of two commits for consecutive frames cannot
-   be met with two sets, because the first switch is complete only about 1.65
-   frames after its boundary. Such a commit is now refused as late, and the
-   sender must space commits two frames apart.
+   The hold also means that a second commit for the frame right after a
+   pending one often cannot be met with two sets, because the first switch is
+   complete only 126 output samples (1.6 frames) after its boundary. With a
+   slow beam (D of 68 or more) such a commit is always refused as late, so the
+   sender should space commits two frames apart.
 
 3. At M = 125 and a flat stopband at the single-tone figure of the first
    design (87.7 dB), 124 images would sum to 87.7 - 10 log10(124) = 66.8 dB

@@ -238,11 +238,11 @@ The UDP payload is big-endian.
        coefficient bank is active or pending a switch.
    * - 2
      - Bad address
-     - No register at that address, a write to a read-only register, or a read
-       of a write-only one. Addresses above ``0xFFFFF`` answer this too.
+     - No register at that address, or a write to a read-only shell register.
+       Addresses above ``0xFFFFF`` answer this too.
    * - 3
      - Refused
-     - Reserved. No present register answers it.
+     - A write to a read-only core register, or a read of a coefficient.
 
 As an example, a read of ``ID`` with sequence number 7 sends the payload
 ``01 07 00 01 00 00 00 00`` and gets back
@@ -393,8 +393,8 @@ capture unit exists.
    * - ``0x010C0 + 4b``
      - ``BEAM_RATIO[b]``
      - RO
-     - 0
-     - active ``[14:8]`` L and ``[7:0]`` M (0 stands for 128)
+     - ``0x00000104``
+     - active ``[14:8]`` L and ``[7:0]`` M (128 reads as ``0x80``)
    * - ``0x010C1 + 4b``
      - ``BEAM_WORD[b]``
      - RO
@@ -408,8 +408,9 @@ capture unit exists.
    * - ``0x010C3 + 4b``
      - ``BEAM_PENDING[b]``
      - RO
-     - 0
-     - ``[0]`` switch pending, ``[1]`` bank 0 busy, ``[2]`` bank 1 busy
+     - live
+     - ``[0]`` switch pending, ``[1]`` waiting for a restart from a frame
+       message, ``[2]`` shadow settings invalid
    * - ``0x01100 + 16a + 2b``
      - ``WEIGHT_I[a][b]``
      - RO
@@ -425,7 +426,8 @@ capture unit exists.
      - WO
      - none
      - ``[17:0]`` coefficient ``n = pK + k`` (phase p, tap k), 18-bit signed.
-       Addresses with ``n >= 128K`` answer bad address.
+       Only ``n`` below 128K is meaningful. Larger values are not checked and
+       may overwrite other coefficients of the same bank.
 
 In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
 ``0x01020`` is kept for the TDD control and ``0x20000`` up for the capture
@@ -445,17 +447,24 @@ of every case in which two requests meet.
 
    * - Case
      - Outcome
-   * - Coefficient write to the active bank of a beam
+   * - Coefficient write to the active bank of an enabled beam
      - Busy. Nothing is written and the complete flag is unchanged. A bank
        that a commit switches away from stays busy until the switch is
-       complete.
-   * - Coefficient write to a bank that an armed commit is switching to
-     - Busy, until the switch is complete. The burst stops at that word.
-   * - Coefficient write to the other bank while a commit naming it waits in
-       the queue, not yet armed
-     - Accepted, and the bank's complete flag is cleared. The commit is
-       refused when it reaches the head unless the host has set the flag
-       again by then.
+       complete. The active bank of a disabled beam can be written.
+   * - Coefficient write to a bank that a commit selects, from the cycle the
+       commit reaches the head
+     - Busy, until the switch is complete or the commit is refused. The burst
+       stops at that word.
+   * - Coefficient write to a bank while a commit that selects it waits in the
+       queue behind other entries
+     - Accepted, and the bank's complete flag is cleared in the cycle of
+       acceptance. The commit is refused when it reaches the head unless the
+       host has set the flag again by then.
+   * - Coefficient write and a commit for the same bank reaching the core in
+       the same cycle
+     - The commit is checked first. If the flag was set the commit is armed
+       and the write is busy. If not, the commit is refused and the write is
+       accepted.
    * - ``BANK_COMPLETE`` write and a commit reaching the head in the same
        period
      - Order free. The flag is sampled once, when the commit is armed.
@@ -471,11 +480,15 @@ of every case in which two requests meet.
        same beam, before a commit
      - The later one wins.
    * - Two commits in a row
-     - The second is handled after the first switch is complete. It is
-       accepted if it names a frame at least two after the first. Naming the
-       same frame or the next one makes it late, so it is refused and counted.
+     - The second is checked after the first switch is complete. Naming the
+       same frame, it is refused as late. Naming the next frame, it is refused
+       whenever a beam has D of 68 or more, and otherwise the outcome depends
+       on the entries between them, so a test must accept either. Naming the
+       frame after that, it is accepted when at most one full set is queued
+       between them. A refused commit is counted in ``REFUSED_COMMITS``.
    * - Commit naming a frame other than the next one or the one after the
-       frame that carried it
+       frame that carried it, or arriving before the core knows the frame
+       number, or with invalid shadow settings
      - Refused and counted.
    * - Message arriving at a full queue (64 entries)
      - Dropped and counted in ``QUEUE_OVERFLOWS``. This cannot happen while

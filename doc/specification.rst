@@ -479,11 +479,13 @@ on FIFO data is shifted in again. The core knows which block that sample
 belongs to from its running grid, since block ``n`` of a frame covers upsampled
 positions ``[10nL, 10(n+1)L)``.
 
-Each sample in the beam FIFO carries a block-start flag and its block index.
-If the FIFO is empty when a carry needs a sample, an underflow is counted. If
-a sample's block does not match the grid, a count mismatch is counted. In both
-cases the beam restarts at its next frame from the frame message, as after a
-core reset.
+Each sample in the beam FIFO carries a block-start flag and its block index,
+and the interpolator tracks which block its next sample must come from. If the
+FIFO is empty when a carry needs a sample, an underflow is counted. If the
+sample at the head does not match the expected block, a count mismatch is
+counted. In both cases the interpolator shifts zeros, drops stale samples, and
+takes data again from the first sample of a later block that matches its grid,
+as after an outage.
 
 Variant A computes 2 x 18 = 36 products per output sample on 12 multipliers,
 and B computes 42 on 14. Each cycle needs ``ceil(K/3)`` distinct coefficients
@@ -640,8 +642,11 @@ correction gives ``sq = s0 + rnd(c0 * dpi, 23)`` and
 ``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant maps
 ``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq, -cq)``
 for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc for
-any frequency word. The model measures it with
-``python3 model/tools/nco_report.py``.
+any frequency word. The model's NCO report (``python3 model/tools/nco_report.py``)
+measures twelve words, among them fs/3, a word one step below fs/2 and one
+table step, and finds 107.7 dB at worst (fs/3). The same report shows a retune
+at a frame boundary in which the boundary sample keeps the old phase step and
+the next one takes the new step.
 
 A retune changes only the NCO frequency word and does not reset the accumulator, so
 the carrier phase stays continuous. The mixer forms ``x * (cos + j sin)`` with
@@ -684,19 +689,38 @@ bit of the frame-clock high half), the latency must lie in
 the same output sample period, across power-ups, resets, relocks, retunes and
 both variants.
 
-Each beam's interpolator runs output ``m`` of its frame F at core output slot
+Each beam's interpolator takes the input for output ``m`` of its frame F
+(the carry decision) in core output slot
 
 .. math::
 
    s = r_F + m - D + \Lambda - P
 
 where ``r_F`` is the registration slot of frame F and P is the fixed pipeline,
-in output samples, from the interpolator output to the DAC pins. The sample
-with signal time 0 (``m = D``) therefore leaves the interpolator at
-``r_F + Lambda - P`` for each beam, whatever its ratio. The offset
-``Lambda - P - D`` is all that changes from bank to bank. A beam at 1/10 starts
-its frame 43 - P slots after the registration and a beam at 4/5 starts it
-119 - P slots after.
+in output samples, from that decision to the DAC pins. The sample with signal
+time 0 (``m = D``) therefore starts through the pipeline at ``r_F + Lambda - P``
+for each beam, whatever its ratio. The offset ``Lambda - P - D`` is all that
+changes from bank to bank.
+
+.. list-table:: Pipeline P
+   :header-rows: 1
+
+   * - Stage
+     - Output samples
+   * - Interpolator, carry to output
+     - 5
+   * - NCO and mixer
+     - 4
+   * - Broadcast, weighting and antenna stage
+     - 5
+   * - DAC crossing and serializer
+     - 3
+   * - P
+     - 17
+
+The shell part is taken as 3 until the pin-level test has measured it. With
+P = 17 a beam at 1/10 starts its frame 26 slots after the registration and a
+beam at 4/5 starts it 102 slots after.
 
 The offset must leave time for the needed sample to arrive. The sample needed
 at output ``m`` has a position below ``m + 1``, so it travels in a block that
@@ -721,25 +745,26 @@ path. So each beam needs
    * - Filter delay D
      - 89
      - 2.97 us
-   * - Pipeline P, interpolator output to DAC pins (budget)
-     - 20
-     - 0.67 us
+   * - Pipeline P
+     - 17
+     - 0.57 us
    * - Spare
-     - 11
-     - 0.37 us
+     - 14
+     - 0.47 us
    * - Lambda
      - 132
      - 4.40 us
 
-B's slowest beam (3.84 MS/s, D = 82) has 7 more samples of spare. P is fixed in
-the RTL as a named constant of the core and may not exceed 31. Adding the
-receive path of at most 0.3 us gives 4.70 us pin to pin, under the 5 us limit.
+B's slowest beam (3.84 MS/s, D = 82) has 7 more samples of spare. The same
+rule limits any bank to D of at most 103, and a retune whose D is larger
+leaves its beam's shadow settings invalid. Adding the receive path of at most
+0.3 us gives 4.70 us pin to pin, under the 5 us limit.
 
 Beam FIFO depth. A sample waits in its beam FIFO from the end of its block to
 its carry. That wait is at most ``Lambda - P - D + 2`` output samples, which is
-the longest for the fastest beam (D = 13 at 24 MS/s) and at most 120 output
-samples with P of at least 1. Blocks that end within that window hold at most
-``(120/10 + 1) * 8 = 104`` samples of one beam, against 512 entries per FIFO.
+the longest for the fastest beam (D = 13 at 24 MS/s), at 104 output samples.
+At most 11 blocks end within that window, which is ``11 * 8 = 88`` samples of
+one beam against 512 entries per FIFO.
 
 Bank protocol
 -------------
@@ -771,8 +796,9 @@ frame Fc:
   of the new stream's frame Fc.
 
 The switch is complete when the last stage, the weighting, has taken the new
-set. This happens no later than ``Lambda`` output samples after the boundary of
-Fc is registered. At completion the new active set is copied into the shadow
+set. The weights change 122 output samples after the registration of Fc, and
+the core waits four more samples before it calls the switch complete, so this
+happens at 126, always within ``Lambda``. At completion the new active set is copied into the shadow
 set, so a later partial write changes only what it names.
 
 The queue
@@ -786,26 +812,46 @@ frame messages do not enter it. The head is handled as follows.
   switch is complete. If it fails it is refused, counted in the refused-commit
   counter, and the queue moves on.
 
+A weight write takes one core cycle at the head. A retune holds the head for
+about four output samples while the core works out ``phi0`` and D for the new
+ratio. Messages arrive at most two per block, so the queue always drains faster
+than it fills once no commit is armed.
+
 A commit is refused when any of these hold:
 
 * Fc is neither the next frame nor the one after the frame that carried it,
-* it reaches the head after output sample 8 of frame Fc on the core frame
-  timer (late),
+  or the core does not yet know the 16-bit frame number (after a core reset,
+  until the first frame message),
 * an enabled beam of the shadow set selects a filter bank whose complete flag
-  is clear.
+  is clear,
+* a beam's shadow settings are invalid, which means an enabled beam with
+  L = 0, L not below M, or D above 103,
+* it is late.
 
-The late rule keeps each stage ahead of its switch point, because the
-earliest stage switches at least 12 output samples after the registration (see
-`Latency`_). Note that a commit carried in block 7 of frame Fc - 1 reaches the
-core at about the same time as the boundary of Fc, and the 8-sample allowance
-covers that race.
+The late rule keeps every stage ahead of its switch point. The first stage to
+switch is the interpolator with the largest D, whose frame starts at offset
+``O = Lambda - P - D = 115 - D`` output samples after the registration of
+Fc. A commit is late when it reaches the head once the core frame timer has
+reached sample ``O_min - 1`` counted from the start of frame Fc, where
+``O_min`` is the smallest O over the active and the shadow settings of all
+beams of the variant. With D at most 103 this leaves at least 11 samples, so a
+commit carried in block 7 of frame Fc - 1, which reaches the core at about the
+time the boundary of Fc is registered, is still in time.
 
 A refused commit leaves the shadow set as it is, and the writes behind it keep
-filling it for the next commit. Because the queue holds until the previous
-switch is complete, which is about 1.65 frames after its boundary, a second
-commit naming the same frame or the next one is always late and refused. Two
-commits two or more frames apart are both taken. The sender must therefore
-space commits at least two frames apart.
+filling it for the next commit. The queue holds until the previous switch is
+complete, 126 output samples after its boundary, so a second commit reaches
+the head about 46 samples into the following frame. It is later by four
+samples for each retune and by one cycle for each weight write queued between
+the two commits. For two commits in a row this gives:
+
+* a second commit naming the same frame is always late and refused,
+* one naming the next frame is refused whenever any beam has D of 68 or more,
+  and otherwise depends on what is queued between them,
+* one naming the frame after that is accepted when at most one full set (six
+  retunes and 48 weight writes) is queued between them.
+
+The sender should therefore space commits at least two frames apart.
 
 Queue depth. The longest hold starts with a commit in message 1 of block 0 of
 frame Fa that names Fa + 2. It reaches the core at the end of block 0, 10 output
@@ -821,21 +867,30 @@ Filter banks loaded over management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank of each beam has a complete flag (``BANK_COMPLETE``). The host writes
-all coefficients of a bank and sets its flag last. Any accepted coefficient
-write to a bank clears its flag. A bank is busy while it is the active bank of
-its beam, and also while an armed commit is switching its beam to it. A
-coefficient write to a busy bank is answered busy, counted, and changes
-nothing. The complete flag is checked when the commit is armed, so a later
-write to the flag does not affect an armed commit. The outcome of each case in
-which two requests meet is listed in the Beamformer interface document,
-section Bank protocol at the ports.
+all coefficients of a bank and sets its flag last. A coefficient write clears
+the flag of its bank in the cycle it is accepted, before the coefficient is
+stored. A write is answered busy, counted, and changes nothing while its bank
+is the active bank of an enabled beam. It is also answered busy from the cycle
+in which a commit whose shadow set selects that bank for an enabled beam
+reaches the head, until that switch is complete. The complete flag is checked
+when the commit reaches the head, so a later write to the flag does not affect
+an armed commit. The outcome of each case in which two requests meet is listed
+in the Beamformer interface document, section Bank protocol at the ports.
 
-The protocol was model-checked at message level with the bank protocol model
-(``model/murphi/run.sh``), at two message slots per frame and a switch delay of two
-frames. It found no lost or reordered set and no switch to an incomplete or
-changed bank, and it overflows with one entry less than the depth formula
-gives. The model switches all stages at one instant, so the late rule above
-is stricter than the model's.
+We model-checked the protocol with two small models, run by
+``model/murphi/run.sh``. The message model has the sender, the queue, the
+host and the switch at two message slots per frame and a switch delay of two
+frames. It finds no lost or reordered set and no switch to an incomplete or
+changed bank, and with one queue entry less than the depth formula gives it
+overflows, so the formula is tight. The pipeline model follows one beam with
+two banks cycle by cycle through the commit check, the arm pulse, the pending
+flag and a management write. It showed that a write accepted in the cycle a
+commit passes its check, or while the arm pulse is on its way, lands in the
+bank that is about to go live. That is why the busy window above starts when
+the commit reaches the head and why the flag is cleared on acceptance. The
+models switch all stages at one instant, so their late rule is simpler than
+the one above, and they leave out the frame message and beam restarts. The
+testbench covers those.
 
 Clocks and resets
 -----------------
