@@ -2,7 +2,8 @@
 // Writes advance a private pointer. The reader only sees them once write_commit publishes that
 // pointer, and write_discard drops everything written since the last commit. The read side can
 // flush to the published pointer, and it does the same while in reset, so a reset of either side
-// followed by a flush leaves the FIFO empty.
+// followed by a flush leaves the FIFO empty. Both synchronized pointers are converted from gray
+// code one cycle after they are synchronized, which only makes full and empty a little late.
 module dbf_async_fifo #(
   parameter int WIDTH     = 36,
   parameter int ADDR_BITS = 9
@@ -48,6 +49,7 @@ module dbf_async_fifo #(
   logic [ADDR_BITS:0] read_pointer;
   logic [ADDR_BITS:0] read_gray;
   logic [ADDR_BITS:0] commit_gray_at_read;
+  logic [ADDR_BITS:0] commit_gray_converted;
   logic [ADDR_BITS:0] commit_pointer_at_read;
   logic               fetch;
 
@@ -55,7 +57,7 @@ module dbf_async_fifo #(
     .clk(write_clk), .async_in(read_gray), .sync_out(read_gray_at_write)
   );
 
-  assign read_pointer_at_write = from_gray(read_gray_at_write);
+  always_ff @(posedge write_clk) read_pointer_at_write <= from_gray(read_gray_at_write);
   assign write_full = (write_pointer - read_pointer_at_write) >= (ADDR_BITS + 1)'(DEPTH);
 
   always_ff @(posedge write_clk)
@@ -82,14 +84,18 @@ module dbf_async_fifo #(
     .clk(read_clk), .async_in(commit_gray), .sync_out(commit_gray_at_read)
   );
 
-  assign commit_pointer_at_read = from_gray(commit_gray_at_read);
-  assign fetch = !read_rst && !read_flush && (read_pointer != commit_pointer_at_read)
+  always_ff @(posedge read_clk) begin
+    commit_gray_converted  <= commit_gray_at_read;
+    commit_pointer_at_read <= from_gray(commit_gray_at_read);
+  end
+
+  assign fetch = !read_rst && !read_flush && (read_gray != commit_gray_converted)
                  && (!read_valid || read_pop);
 
   always_ff @(posedge read_clk) begin
     if (read_rst || read_flush) begin
       read_pointer <= commit_pointer_at_read;
-      read_gray    <= commit_gray_at_read;
+      read_gray    <= commit_gray_converted;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin

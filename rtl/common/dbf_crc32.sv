@@ -3,7 +3,7 @@ module dbf_crc32 #(
   parameter int DATA_WIDTH = 32
 ) (
   input  logic                  clk,
-  input  logic                  start,
+  input  logic                  load,
   input  logic                  enable,
   input  logic [DATA_WIDTH-1:0] data,
   output logic [31:0]           crc
@@ -23,10 +23,10 @@ module dbf_crc32 #(
     return next;
   endfunction
 
-  // start loads the initial value; start with enable folds the word into it
+  // load comes the cycle before the first word, which keeps the XOR tree free of a mux
   always_ff @(posedge clk) begin
-    if (enable) crc <= crc_step(start ? INIT : crc, data);
-    else if (start) crc <= INIT;
+    if (load)        crc <= INIT;
+    else if (enable) crc <= crc_step(crc, data);
   end
 
 endmodule

@@ -70,7 +70,10 @@ module dbf_dac_tx #(
     if (running && out_valid) ring[write_slot] <= out_data;
 
   // DAC side, released a fixed number of dac_clk edges after the divider starts
+  // The serializers take this reset on their asynchronous reset pins
+  // verilator lint_off SYNCASYNCNET
   logic                   dac_rst;
+  // verilator lint_on SYNCASYNCNET
   logic [1:0]             dac_phase;
   logic [SLOT_BITS-1:0]   read_slot;
   logic [32*ANTENNAS-1:0] current;

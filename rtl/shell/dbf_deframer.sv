@@ -93,8 +93,11 @@ module dbf_deframer #(
   logic [5:0]  running_sum [BEAMS + 1];
   logic        counts_in_range;
 
-  logic        crc_start;
+  logic [5:0]  next_slot;
+  logic        crc_load;
   logic        crc_enable;
+  logic        crc_slot;
+  logic        payload_range;
   logic [31:0] crc_value;
 
   logic [5:0]  payload_index;
@@ -126,12 +129,25 @@ module dbf_deframer #(
     end
   end
 
-  // Block CRC over the header, messages and payload
-  assign crc_start  = in_sync && slot == 6'(HEADER_SLOT);
-  assign crc_enable = in_sync && slot >= 6'(HEADER_SLOT) && slot < 6'(CRC_SLOT);
+  // Slot decodes for the wide paths, registered from the next slot number
+  always_comb begin
+    if (in_sync)                         next_slot = (slot == 6'(BLOCK_SLOTS - 1)) ? '0 : slot + 1'b1;
+    else if (pair_block0 || pair_other)  next_slot = 6'(HEADER_SLOT);
+    else                                 next_slot = slot;
+  end
 
+  always_ff @(posedge clk) begin
+    crc_load      <= next_slot == 6'(HEADER_SLOT - 1);
+    crc_enable    <= next_slot >= 6'(HEADER_SLOT) && next_slot < 6'(CRC_SLOT);
+    crc_slot      <= next_slot == 6'(CRC_SLOT);
+    payload_range <= next_slot >= 6'(PAYLOAD_FIRST) && next_slot < 6'(CRC_SLOT);
+    payload_index <= next_slot - 6'(PAYLOAD_FIRST);
+  end
+
+  // Block CRC over the header, messages and payload. The hunt enters at the header slot,
+  // so the load is forced there as well.
   dbf_crc32 #(.DATA_WIDTH(32)) block_crc (
-    .clk(clk), .start(crc_start), .enable(crc_enable), .data(word), .crc(crc_value)
+    .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable), .data(word), .crc(crc_value)
   );
 
   // Bad sync or header found in the current block
@@ -151,9 +167,7 @@ module dbf_deframer #(
   assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
-  assign payload_index = slot - 6'(PAYLOAD_FIRST);
-  assign payload_slot  = in_sync && accepting && !block_bad
-                         && slot >= 6'(PAYLOAD_FIRST) && slot < 6'(CRC_SLOT);
+  assign payload_slot = in_sync && accepting && !block_bad && payload_range;
 
   always_comb begin
     payload_first = 1'b0;
@@ -250,7 +264,7 @@ module dbf_deframer #(
           msg_overflowed  <= 1'b0;
         end
       end else begin
-        slot <= (slot == 6'(BLOCK_SLOTS - 1)) ? '0 : slot + 1'b1;
+        slot <= next_slot;
 
         if (detect_bad) begin
           block_bad <= 1'b1;
@@ -291,10 +305,10 @@ module dbf_deframer #(
             if (msg_write && msg_full) msg_overflowed <= 1'b1;
           end
 
-          6'(CRC_SLOT): crc_match <= crc_value == word;
-
           default: ;
         endcase
+
+        if (crc_slot) crc_match <= crc_value == word;
 
         for (int b = 0; b < BEAMS; b++)
           if (beam_write[b] && beam_full[b]) overflowed[b] <= 1'b1;

@@ -35,12 +35,6 @@ module dbf_lane_deskew #(
     end
   end
 
-  always_comb begin
-    latest = '0;
-    for (int l = 0; l < LANES; l++)
-      if (arrival[l] > latest) latest = arrival[l];
-  end
-
   // Arrival measurement
   always_ff @(posedge clk) begin
     error <= 1'b0;
@@ -50,6 +44,7 @@ module dbf_lane_deskew #(
       done        <= 1'b0;
       arrived     <= '0;
       elapsed     <= '0;
+      latest      <= '0;
       for (int l = 0; l < LANES; l++) begin
         arrival[l] <= '0;
         delay[l]   <= '0;
@@ -64,10 +59,12 @@ module dbf_lane_deskew #(
       if (window_open || sync_pulse != '0) begin
         window_open <= 1'b1;
         elapsed     <= elapsed + 1'b1;
+        // Arrivals only grow, so the last one seen is the latest
         for (int l = 0; l < LANES; l++) begin
           if (sync_pulse[l] && !arrived[l]) begin
             arrived[l] <= 1'b1;
             arrival[l] <= elapsed[SKEW_BITS-1:0];
+            latest     <= elapsed[SKEW_BITS-1:0];
           end
         end
       end

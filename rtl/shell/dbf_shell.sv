@@ -110,16 +110,21 @@ module dbf_shell (
   logic [3:0] soft_reset_pulse;
   logic       tx_enable_request;
   logic       dac_running;
-  logic       link_rst_request;
-  logic       core_rst_request;
   logic       cfg_rst_request;
   logic       dac_rst_request;
   logic       mgmt_rst_request;
   logic       dac_ref_present;
   logic       link_clock_present;
-  logic       link_rst;
   logic       mgmt_rst;
   logic       dac_rst_core;
+
+  // The supervisor reads its own core reset request, and the lane deserializers take the
+  // link reset on their asynchronous reset pins
+  // verilator lint_off SYNCASYNCNET
+  logic       core_rst_request;
+  logic       link_rst_request;
+  logic       link_rst;
+  // verilator lint_on SYNCASYNCNET
 
   dbf_supervisor supervisor (
     .sup_clk(sup_clk),
