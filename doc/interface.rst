@@ -379,7 +379,8 @@ capture unit exists.
      - ``PHASE_MISMATCHES``
      - RO, clear on write
      - 0
-     - frame messages or block markers that disagreed with the core grid
+     - block markers off the core frame timer by more than one output sample
+       while locked
    * - ``0x01045``
      - ``BUSY_ANSWERS``
      - RO, clear on write

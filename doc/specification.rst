@@ -159,7 +159,8 @@ is always the frame message, which leaves 15 per frame for the others. Bits
 
 Weight and retune messages write the shadow set. A commit makes the shadow
 set active at frame Fc (see `Bank protocol`_). Messages that name a beam the
-variant does not have (beams 4 and 5 in B) are ignored by the core. Messages of
+variant does not have (6 and 7, and also 4 and 5 in B) are ignored by the
+core. Messages of
 a block whose CRC fails are dropped together with its payload.
 
 Sender count rule and frame phase
@@ -178,8 +179,8 @@ block ``n`` (counted from the start of F0) is therefore
 
 and no block holds more than ``ceil(10L/M)`` samples of one beam, which is 8
 at 24 MS/s. As an example, a beam at 13/128 (3.046875 MS/s) sends 2 samples in
-its first block (nominal times 0 and 9.85) and then 1 per block until the
-count catches up again, with cumulative counts 2, 3, 4, 5 and so on.
+its first block (nominal times 0 and 9.85) and then mostly 1 per block, with
+cumulative counts 2, 3, 4, 5 and so on.
 
 The receiver cannot see the fractional position of the beam grid from the
 counts alone, so the frame message carries it. The frame phase of beam ``b``
@@ -263,8 +264,7 @@ A stopped clock is seen by a monitor in ``core_clk`` and must raise
 Resume and relock
 ~~~~~~~~~~~~~~~~~
 
-After an outage, payload is taken again from the first good block (G1 below),
-provided its block marker agrees with the running core frame timer. The gate
+After an outage, payload is taken again from the first good block (G1 below). The gate
 stays shut until that data reaches it. The interpolator flags its first output
 that contains a new sample, the flag travels with the sample, and an antenna
 gate reopens on the first flagged sample of any beam. The filter then ramps up
@@ -312,10 +312,10 @@ leaves the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at
 low rates the gate can reopen before lock is declared, because the first good
 block's data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
 
-If G1's marker disagrees with the running timer, its data is not used and a
+If G1's marker is off the running timer by more than one output sample, a
 frame-phase mismatch is counted. Once lock is declared again the timer
-realigns to the link and each beam restarts at its next frame from the frame
-message, as after a core reset.
+realigns to the link, the gates shut, and each beam restarts at its next frame
+from the frame message, as after a core reset.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
