@@ -1013,10 +1013,12 @@ are held for 64 ``sup_clk`` cycles (2.56 us).
      - Its registers start from their initial values after configuration, and
        it then sequences all other domains as at power-on.
 
-``dac_tx_enable`` is high only while ``CONTROL[8]`` is set, both references and
-PLLs are present, neither the core nor the DAC domain is in reset, the frame
-timer is aligned and a gate has reopened. After a loss of the DAC reference it
-therefore returns only after the timer has realigned and the gate has opened.
+``dac_tx_enable`` rises once ``CONTROL[8]`` is set, the DAC interface is
+running, neither the core nor the DAC domain is in reset, and the core reports
+its frame timer aligned with a gate open. After a core reset the core must
+first be seen unaligned, so the enable waits for the realignment that follows.
+It falls as soon as one of the first three conditions goes away. A link outage
+alone does not drop it, and the DAC then receives zeros.
 
 At power-on all domains are held in reset. The supervisor releases each one
 once its clock is running and stable. The management domain and ``cfg_rst``
