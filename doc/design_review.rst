@@ -122,7 +122,8 @@ marked planned does not exist yet and is listed under the name it will have.
        commit is armed. A commit may name only the next frame or the one after,
        and one that reaches the head too late for the first stage to switch
        is refused. 64 entries hold the worst case of 57.
-     - bank protocol model (``model/murphi/run.sh``), planned: ``a_back_to_back``
+     - bank protocol models (``model/murphi/run.sh``), planned:
+       ``a_back_to_back``
    * - 12
      - The image budget counted one image, but at M = 125 all 124 images fold
        into the output band and their powers add (note 3).

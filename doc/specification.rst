@@ -264,12 +264,12 @@ A stopped clock is seen by a monitor in ``core_clk`` and must raise
 Resume and relock
 ~~~~~~~~~~~~~~~~~
 
-After an outage, payload is taken again from the first good block (G1 below). The gate
-stays shut until that data reaches it. The interpolator flags its first output
-that contains a new sample, the flag travels with the sample, and an antenna
-gate reopens on the first flagged sample of any beam. The filter then ramps up
-through its taps, so the output does not step from zero to full amplitude.
-No sample may exceed a quarter of full scale when the gate reopens.
+After an outage, payload is taken again from the first good block (G1 below).
+The gate stays shut until that data reaches it. The interpolator flags its
+first output that contains a new sample, the flag travels with the sample, and
+an antenna gate reopens on the first flagged sample of any beam. The filter
+then ramps up through its taps, so the output does not step from zero to full
+amplitude. No sample may exceed a quarter of full scale when the gate reopens.
 
 Relock is the end of the ninth good block (G9), 9 blocks or 3.0 us after the
 start of G1. The requirement is full, aligned output within two frames
@@ -469,8 +469,8 @@ position, which keeps ``0 <= p < M``.
 Start rule. A stream that starts at frame F with its first sample at phase
 ``ph`` clears the delay line and sets ``p = (phi0 - ph) mod M`` at ``m = 0``.
 If ``ph <= phi0`` the first sample is shifted in at ``m = 0`` before the sum.
-Otherwise it enters at the first carry, and the slot before it holds zero.
-From ``m = 1`` on the carry rule applies. A beam start by commit uses ``ph = 0``.
+Otherwise it enters at the first carry, and the slot before it holds zero. From
+``m = 1`` on the carry rule applies. A beam start by commit uses ``ph = 0``.
 
 Outage rule. The accumulator keeps running through a link outage and a mute.
 The delay line is cleared at the mute and zeros are shifted in at each carry
@@ -634,24 +634,23 @@ in one EBR (1024 x 18):
 
    T[i] = \mathrm{round}\left(65535 \sin\left(\frac{\pi}{2}\cdot\frac{i + 0.5}{1024}\right)\right)
 
-The phase is split into ``q = P[31:30]``, ``a = P[29:20]`` and
-``d = P[19:8] - 2048`` (signed 12 bits). We form
-``dpi = 3d + (d >>> 3) + (d >>> 6)``, which is ``d`` times 3.1406, with
-arithmetic shifts. With ``s0 = T[a]`` and ``c0 = T[1023 - a]`` the first-order
-correction gives ``sq = s0 + rnd(c0 * dpi, 23)`` and
-``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant maps
-``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq, -cq)``
-for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc for
-any frequency word. The model's NCO report (``python3 model/tools/nco_report.py``)
-measures twelve words, among them fs/3, a word one step below fs/2 and one
-table step, and finds 107.7 dB at worst (fs/3). The same report shows a retune
-at a frame boundary in which the boundary sample keeps the old phase step and
-the next one takes the new step.
+The phase is split into ``q = P[31:30]``, ``a = P[29:20]`` and ``d = P[19:8] -
+2048`` (signed 12 bits). We form ``dpi = 3d + (d >>> 3) + (d >>> 6)``, which is
+``d`` times 3.1406, with arithmetic shifts. With ``s0 = T[a]`` and ``c0 =
+T[1023 - a]`` the first-order correction gives ``sq = s0 + rnd(c0 * dpi, 23)``
+and ``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant
+maps ``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq,
+-cq)`` for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc
+for any frequency word. The model's NCO report (``python3
+model/tools/nco_report.py``) measures twelve words, among them fs/3, a word one
+step below fs/2 and one table step, and finds 107.7 dB at worst (fs/3). The
+same report shows a retune at a frame boundary in which the boundary sample
+keeps the old phase step and the next one takes the new step.
 
-A retune changes only the NCO frequency word and does not reset the accumulator, so
-the carrier phase stays continuous. The mixer forms ``x * (cos + j sin)`` with
-three products, and the Taylor correction needs two more, so the five share
-two multipliers over the three cycles.
+A retune changes only the NCO frequency word and does not reset the
+accumulator, so the carrier phase stays continuous. The mixer forms ``x * (cos
++ j sin)`` with three products, and the Taylor correction needs two more, so
+the five share two multipliers over the three cycles.
 
 Weighting and antenna stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -782,8 +781,8 @@ of a beam names the one it uses.
 Switch semantics
 ~~~~~~~~~~~~~~~~
 
-When a commit takes effect at frame Fc, the stages switch at different points of
-frame Fc:
+When a commit takes effect at frame Fc, the stages switch at different points
+of frame Fc:
 
 * The NCO word and the weights change on the output sample that carries signal
   time 0 of frame Fc. That sample's NCO phase is the old phase plus the old
@@ -798,8 +797,8 @@ frame Fc:
 The switch is complete when the last stage, the weighting, has taken the new
 set. The weights change 122 output samples after the registration of Fc, and
 the core waits four more samples before it calls the switch complete, so this
-happens at 126, always within ``Lambda``. At completion the new active set is copied into the shadow
-set, so a later partial write changes only what it names.
+happens at 126, within Lambda. At completion the new active set is copied into
+the shadow set, so a later partial write changes only what it names.
 
 The queue
 ~~~~~~~~~
@@ -966,12 +965,12 @@ design.
 Resets
 ~~~~~~
 
-Each clock domain has a separate reset, released synchronously to its clock by the
-supervisor in ``sup_clk``. No port accepts a transfer while the logic behind it
-is in reset. Data arriving on a port in reset is dropped, and the register bus
-answers core accesses busy while ``core_rst`` or ``cfg_rst`` is asserted,
-without passing them to the core. The soft resets of the ``CONTROL`` register
-are held for 64 ``sup_clk`` cycles (2.56 us).
+Each clock domain has a separate reset, released synchronously to its clock by
+the supervisor in ``sup_clk``. No port accepts a transfer while the logic
+behind it is in reset. Data arriving on a port in reset is dropped, and the
+register bus answers core accesses busy while ``core_rst`` or ``cfg_rst`` is
+asserted, without passing them to the core. The soft resets of the ``CONTROL``
+register are held for 64 ``sup_clk`` cycles (2.56 us).
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
