@@ -306,11 +306,11 @@ is 333.3 ns.
      - 0.438 us
      - 4.4 + 0.438 + 0.067 - 3.0 = 1.90 us
 
-All four are under 4.73 us and so within two frames. Measured from
-the link pins to the DAC pins the receive path adds at most 0.3 us, which still
-leaves the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at
-low rates the gate can reopen before lock is declared, because the first good
-block's data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
+All four are under 4.73 us and so within two frames. Measured from the link
+pins to the DAC pins the receive path adds at most 0.3 us, which still leaves
+the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at low rates
+the gate can reopen before lock is declared, because the first good block's
+data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
 
 If G1's marker is off the running timer by more than one output sample, a
 frame-phase mismatch is counted. Once lock is declared again the timer
@@ -932,7 +932,9 @@ Clocks
      - free-running oscillator, no PLL
 
 One output sample period is 3 ``core_clk`` cycles or 4 ``dac_clk`` cycles
-(33.33 ns). The link clock is locked in frequency to the DAC reference but its
+(33.33 ns). Because ``core_clk`` runs at three times the sample rate, the
+boundary between the core and the DAC interface carries ``sample_phase`` along
+with the samples, so the DAC side knows which core cycle starts each period. The link clock is locked in frequency to the DAC reference but its
 phase is unknown, so all link-to-core crossings are asynchronous. Each other
 crossing is listed with its synchronizer in the timing constraints.
 
