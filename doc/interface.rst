@@ -293,7 +293,8 @@ listed read as 0 and are ignored on write.
      - ``0x00000100``
      - ``[0]`` link reset, ``[1]`` core reset, ``[2]`` DAC reset, ``[3]``
        management reset, each started by writing 1 and read as 0. ``[8]``
-       transmit enable request.
+       transmit enable request, which every write sets or clears, so a core
+       reset with transmit kept enabled is written as ``0x102``.
    * - ``0x00003``
      - ``STATUS``
      - RO
