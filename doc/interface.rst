@@ -468,7 +468,7 @@ of every case in which two requests meet.
        and the write is busy. If not, the commit is refused and the write is
        accepted.
    * - ``BANK_COMPLETE`` write and a commit reaching the head in the same
-       period
+       cycle
      - Order free. The flag is sampled once, when the commit is armed.
        Clearing the flag of an armed commit's bank does not stop the switch.
    * - Commit naming a bank whose complete flag is clear
@@ -481,6 +481,12 @@ of every case in which two requests meet.
    * - Two weight writes to the same antenna and beam, or two retunes of the
        same beam, before a commit
      - The later one wins.
+   * - Weight write or retune and a commit in the same block
+     - Message 0 enters the queue before message 1, so a write in message 0
+       belongs to the set that a commit in message 1 switches, and a write in
+       message 1 waits for the next commit.
+   * - Weight write or retune naming a beam the variant does not have
+     - Ignored and not counted.
    * - Two commits in a row
      - The second is checked after the first switch is complete. Naming the
        same frame, it is refused as late. Naming the next frame, it is refused
