@@ -157,7 +157,7 @@ Notes
 1. Under the first plan a 3 MS/s carrier waited one block for a complete block
    after lock, then the latency, then half the filter: 0.33 + 4.4 + 3.0 =
    7.73 us against two frames (5.33 us). At 10 MS/s it was
-   0.33 + 4.4 + 0.9 = 5.63 us, so every A rate failed. With the fix, full
+   0.33 + 4.4 + 0.9 = 5.63 us, so all A rates failed. With the fix, full
    output follows lock by at most Lambda + K/(2 Fin) + 2 output samples minus
    9 blocks. That is 4.47 us for A at 3 MS/s, 2.37 us for A at 10 MS/s,
    4.20 us for B at 3.84 MS/s and 1.90 us for B at 24 MS/s. The derivation is
@@ -174,7 +174,7 @@ Notes
 
 3. At M = 125 and a flat stopband at the single-tone figure of the first
    design (87.7 dB), 124 images would sum to 87.7 - 10 log10(124) = 66.8 dB
-   below the carrier, which fails B's 80 dB. With the falling stopband every
+   below the carrier, which fails B's 80 dB. With the falling stopband each
    ratio of the test list passes both parts of the criterion. The lowest
    summed figures are 74.6 dB in A and 86.0 dB in B, and the tightest single
    tone is A at 1/3 with 70.9 dB. The table is in the Beamformer

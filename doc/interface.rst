@@ -231,7 +231,7 @@ The UDP payload is big-endian.
      - Meaning
    * - 0
      - OK
-     - Every word was done.
+     - All words were done.
    * - 1
      - Busy
      - The target could not take the word. The core is in reset, or the
@@ -442,7 +442,7 @@ Bank protocol at the ports
 The in-band messages and the management port share the coefficient banks, the
 complete flags and the weight and beam sets. The rules are those of the
 Beamformer specification, section Bank protocol. The table gives the outcome
-of every case in which two requests meet.
+of each case in which two requests meet.
 
 .. list-table:: Meeting requests
    :header-rows: 1
@@ -510,9 +510,9 @@ of every case in which two requests meet.
      - The queue is emptied and the armed commit is dropped without being
        counted. The shadow set is kept.
    * - Management reset during a bank load
-     - The request in flight gets no reply. ``cfg_rst`` clears every complete
-       flag and returns the core configuration to reset values, so every beam
-       is disabled. Written coefficients stay in the banks. The host must load
+     - The request in flight gets no reply. ``cfg_rst`` clears all complete
+       flags and returns the core configuration to reset values, so all beams
+       are disabled. Written coefficients stay in the banks. The host must load
        the bank again and set its flag.
    * - Management request while another is being handled
      - Kept and handled next if the second slot is free, otherwise dropped.
@@ -551,8 +551,8 @@ section Resets. At the ports a verification test sees the following.
      - The first request received after the reset is answered, and it sees
        reset values in the shell and core registers.
    * - Power-on
-     - Every domain is in reset. No control output is unknown.
-     - As after a management reset, with every beam disabled until a commit.
+     - All domains are in reset. No control output is unknown.
+     - As after a management reset, with all beams disabled until a commit.
 
 A write that sets ``CONTROL[3]`` is answered before the management reset
 starts, so the host sees its reply. A write that sets ``CONTROL[0]``,
