@@ -1,0 +1,103 @@
+# Bit-exact model
+
+The package `dbf` is the reference for the RTL. It follows the arithmetic of the
+Beamformer specification down to the last bit, so the testbenches compare the
+RTL with it sample by sample. It also designs the interpolator banks and
+produces the image-rejection, NCO and beam-pattern reports. Put `model/` on
+`sys.path` and import `dbf`. It needs numpy and scipy, and the reports need
+matplotlib for their pictures.
+
+## Package
+
+| Module | Contents |
+|---|---|
+| `arith` | `rnd` and `sat` as used by every stage |
+| `nco` | quarter-wave table, Taylor correction, quadrant map, mixer |
+| `cmul` | three-multiplier complex product |
+| `interp` | prototype length, `phi0`, delay D, bank quantization, frame grid, the interpolator (vectorised and stepwise) |
+| `bankdesign` | prototype and bank design, image figures of a bank |
+| `images` | single-tone measurement through the bit-exact interpolator |
+| `link` | CRC-32/MPEG-2, messages, slot, block and frame builder, deframer |
+| `mgmt` | Ethernet, IPv4 and UDP frames of the management protocol, host request sequence |
+| `top` | the whole chain of one variant from link slots to antenna samples and DAC lanes |
+| `scenario` | tone streams, steering weights and configuration messages for test scenarios |
+
+## Tools
+
+| Command | Output |
+|---|---|
+| `python3 model/tools/design_bank.py 13/128 --variant A --out bank.hex` | one bank in load order and its figures; exits 1 if it misses the limits |
+| `python3 model/tools/unit_vectors.py` | unit-test vectors in `build/vectors/` |
+| `python3 model/tools/image_report.py` | `runs/model/image_rejection.txt`, `doc/figures/image_rejection_*.png` |
+| `python3 model/tools/nco_report.py` | `runs/model/nco.txt`, `doc/figures/nco.png` |
+| `python3 model/tools/beam_report.py` | `runs/model/beam_pattern.txt`, `doc/figures/beam_pattern_*.png` |
+| `python3 model/tools/gen_cases.py [case...]` | `tests/cases/<case>/` for the top-level testbench |
+
+Every report ends with an overall verdict and exits 1 when any line fails. The
+bank designer takes about ten seconds for M near 128 and caches nothing on
+disk. BLAS threads can be limited with `OMP_NUM_THREADS=2`.
+
+## Bank design
+
+A bank depends only on M and K, not on L. The prototype is a weighted
+least-squares design with the passband at ±0.40 Fin and a stopband around
+every image (k · Fin ± 0.40 Fin), with the gaps between images left free. The
+band weights are then refined in a few rounds so that the peak error in every
+piece of band meets a target. The passband target is ±0.04 dB, and the target
+of image k is the limit plus 6 dB, divided by k. The falling target keeps
+the sum over all images close to the first one. At M = 125 there are 124
+images, and a flat stopband at the same level would sum to 21 dB more. The
+coefficients are then rounded to 18 bits, and every figure is taken from the
+rounded bank.
+
+A single tone at the band edge is the hardest case, because its first image
+sits at 0.6 Fin, right at the start of the stopband. The grids therefore
+contain ±0.40 Fin exactly. Results for the test list of each variant are in
+`runs/model/image_rejection.txt`. The worst single image is 74.4 dB for A and
+84.2 dB for B, and the summed images are at 73.7 dB and 84.6 dB. With the
+same method, K = 17 misses the ripple limit for A.
+
+## Test cases
+
+Each case in `tests/cases/` is written by `gen_cases.py` with fixed seeds, so
+running it again gives the same files. The host requests read the identity
+registers, load the banks in bursts of at most 256 words, set the complete
+flags, and write and read back the gains. The replies are the frames that the
+unit sends. Their IPv4 identification counts the replies from zero, with DF
+set and a TTL of 64. The management time is estimated at 120 ns per register
+word plus the wire time of request and reply and 1 µs per request. The commit
+is carried in the first frame after that estimate (`mgmt_deadline_frame`).
+
+The model takes no message before frame 26, to leave the receiver time to
+train and lock after power-up. The NCO accumulators start at zero with a zero
+word, so a beam's phase at sample n is the sum of the words of all samples
+before n.
+
+The flags in `expect.hex` follow the mute and restart rules. After a bad block
+the samples whose DAC time may fall on either side of the mute are X. From
+the mute, 30 samples after the block start, to the gate reopening the
+expected value is zero (Z). The gate reopens on the first output that holds
+a sample of the next good block, in the beam where that happens first. The
+five samples around that point must stay under a quarter of full scale (R),
+and from there on every sample is exact, computed with zero history. After a
+link stop, the block with which the payload resumes depends on the training
+time, so the samples are X until the history of every beam is filled from a
+point 200 blocks after the restart.
+
+| Case | Variant | What it covers |
+|---|---|---|
+| `a_full_load` | A | six beams at 10 MS/s, six distinct weights per antenna |
+| `a_m128` | A | six beams at 13/128, the largest M near the lowest rate, with long bank loads |
+| `b_full_load` | B | four beams at 24 MS/s, all 32 payload slots of every block |
+| `a_retune` | A | six ratios, then a retune of every NCO with a bank switch and new weights |
+| `a_link_error` | A | a CRC error in traffic, mute, restart with lock kept |
+| `b_relock` | B | the link stops for two frames, mute, retraining and recovery |
+
+The case `a_m128` is long (853 frames, about 2.3 ms) because six banks of
+2304 coefficients must be loaded before the beams can start.
+
+## Unit-test vectors
+
+`unit_vectors.py` writes files for the unit testbenches. Their formats are
+listed at the top of the script. They are build products and are not
+committed.
