@@ -26,10 +26,10 @@ module dbf_tb;
     $display("check %-24s %s  %s", name, ok ? "PASS" : "FAIL", detail);
   endtask
 
-  task automatic note_failure(input string text);
-    if (shown < 40) $display("  %0.3f ns: %s", $realtime, text);
+  function automatic void note_failure(input string text);
+    if (shown < 200) $display("  %0.3f ns: %s", $realtime, text);
     shown++;
-  endtask
+  endfunction
 
   // Pins
   logic        link_clk_p = 1'b0;
@@ -970,8 +970,24 @@ module dbf_tb;
   // Lock as the shell declares it, used as the relock time after a link restart
   real lock_rise_time[$];
 
+  real link_bad_time[$];
+
   always @(posedge dut.link_locked) lock_rise_time.push_back($realtime);
+  always @(posedge dut.core_clk) if (dut.link_bad) link_bad_time.push_back($realtime);
 `endif
+
+  // First bad-block flag inside the core after a time, for the failure notes
+  function automatic string flagged_after(input real from);
+    string text;
+    text = "";
+`ifndef GATE
+    foreach (link_bad_time[i])
+      if (text == "" && link_bad_time[i] >= from)
+        text = $sformatf(", core saw link_bad %0.1f ns later", link_bad_time[i] - from);
+    if (text == "") text = ", core never saw link_bad";
+`endif
+    return text;
+  endfunction
 
   // Analysis after the run
   int  frame_anchor[$];
@@ -1152,10 +1168,26 @@ module dbf_tb;
     count = 0;
     for (int i = 0; i < dac_time.size(); i++)
       if (dac_time[i] >= from && dac_time[i] < to) begin
-        if (dac_value[i] !== '0) return 0;
+        if (dac_value[i] !== '0) begin
+          note_failure($sformatf("sample at %0.1f ns is %h, not muted", dac_time[i], dac_value[i]));
+          return 0;
+        end
         count++;
       end
     return (count >= int'((to - from) / T_SAMPLE) - 2) ? 1 : -1;
+  endfunction
+
+  // Output samples from a time to the start of a run of 30 zero samples
+  function automatic real mute_delay(input real from);
+    int run;
+    run = 0;
+    for (int i = 0; i < dac_time.size(); i++) begin
+      if (dac_time[i] < from) continue;
+      if (dac_value[i] === '0) run++;
+      else run = 0;
+      if (run == 30) return (dac_time[i - 29] - from) / T_SAMPLE;
+    end
+    return -1.0;
   endfunction
 
   // Full output from a time on: matches with nonzero exact samples among them
@@ -1201,8 +1233,8 @@ module dbf_tb;
       slot = event_arg0[i];
       bad_block = bit_time(longint'(slot / 40) * 40 * BITS_PER_SLOT);
       result = zeros_through(bad_block + 30 * T_SAMPLE, bad_block + 60 * T_SAMPLE);
-      check(result == 1, "mute", $sformatf("link error in slot %0d%s", slot,
-            quiet_note(result)));
+      check(result == 1, "mute", $sformatf("link error in slot %0d, muted after %0.1f samples%s%s", slot,
+            mute_delay(bad_block), quiet_note(result), flagged_after(bad_block)));
       relock = bit_time((longint'(slot / 40) + 10) * 40 * BITS_PER_SLOT);
       if (relock + 3.0 * T_FRAME > end_time) begin
         check(0, "resume", $sformatf("link error in slot %0d: run ends before relock plus three frames", slot));
@@ -1216,8 +1248,8 @@ module dbf_tb;
     // Link clock stops: mute from the last clock edge, resume after the shell relocks
     for (int i = 0; i < link_stop_time.size(); i++) begin
       result = zeros_through(link_stop_time[i] + 30 * T_SAMPLE, link_stop_time[i] + 60 * T_SAMPLE);
-      check(result == 1, "mute", $sformatf("link clock stopped at %0.1f ns%s", link_stop_time[i],
-            quiet_note(result)));
+      check(result == 1, "mute", $sformatf("link clock stopped at %0.1f ns, muted after %0.1f samples%s",
+            link_stop_time[i], mute_delay(link_stop_time[i]), quiet_note(result)));
     end
     for (int i = 0; i < link_start_time.size() + link_reset_time.size(); i++) begin
       relock = -1.0;
@@ -1362,6 +1394,11 @@ module dbf_tb;
           $sformatf("%0d samples after reset, %0d bad", framing_checked, framing_errors));
     check(unknown_seen == 0, "known outputs", $sformatf("%0d unknown values after %0.0f ns",
                                                         unknown_seen, unknown_from));
+`ifndef GATE
+    $display("info link lock rose %0d times, first at %0.1f ns; core saw %0d bad blocks",
+             lock_rise_time.size(), lock_rise_time.size() > 0 ? lock_rise_time[0] : -1.0,
+             link_bad_time.size());
+`endif
     analyse();
     recovery_checks();
     gate_checks();
