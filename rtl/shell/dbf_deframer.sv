@@ -51,7 +51,7 @@ module dbf_deframer #(
   // The checks are registered before they are used, so each one is acted on a fixed number
   // of slots after the slot it looks at.
   localparam logic [5:0] SYNC_VERDICT   = 6'd2;
-  localparam logic [5:0] HEADER_VERDICT = 6'd4;
+  localparam logic [5:0] HEADER_VERDICT = 6'd6;
   localparam logic [5:0] BLOCK_VERDICT  = 6'd0;
 
   localparam int EVENT_BAD_BLOCK = 0;
@@ -90,7 +90,11 @@ module dbf_deframer #(
 
   logic [5:0]  beam_end   [BEAMS];
   logic [5:0]  beam_begin [BEAMS];
-  logic [5:0]  running_sum [BEAMS + 1];
+  localparam int PAIRS = (BEAMS + 1) / 2;
+
+  logic [5:0]  pair_sum    [PAIRS];
+  logic [5:0]  pair_prefix [PAIRS + 1];
+  logic [5:0]  end_next    [BEAMS];
   logic        counts_in_range;
 
   logic [5:0]  next_slot;
@@ -119,14 +123,12 @@ module dbf_deframer #(
   assign pair_block0 = (previous_word == SYNC0_BLOCK0) && (word == SYNC1_BLOCK0);
   assign pair_other  = (previous_word == SYNC0_OTHER)  && (word == SYNC1_OTHER);
 
-  // Beam counts from the registered header
+  // Beam ranges from the registered header, summed in pairs first to keep the adders short
   always_comb begin
-    running_sum[0] = '0;
-    counts_in_range = 1'b1;
-    for (int b = 0; b < BEAMS; b++) begin
-      running_sum[b+1] = running_sum[b] + 6'(header_count[b]);
-      if (header_count[b] > 4'(MAX_COUNT)) counts_in_range = 1'b0;
-    end
+    pair_prefix[0] = '0;
+    for (int k = 0; k < PAIRS; k++) pair_prefix[k+1] = pair_prefix[k] + pair_sum[k];
+    for (int b = 0; b < BEAMS; b++)
+      end_next[b] = pair_prefix[b / 2] + ((b % 2 == 1) ? pair_sum[b / 2] : 6'(header_count[b]));
   end
 
   // Slot decodes for the wide paths, registered from the next slot number
@@ -222,6 +224,7 @@ module dbf_deframer #(
       header_index    <= '0;
       header_frame    <= '0;
       counts_ok       <= 1'b0;
+      counts_in_range <= 1'b0;
       index_ok        <= 1'b0;
       crc_match       <= 1'b0;
       message_high    <= '0;
@@ -237,6 +240,7 @@ module dbf_deframer #(
         beam_begin[b]   <= '0;
         beam_end[b]     <= '0;
       end
+      for (int k = 0; k < PAIRS; k++) pair_sum[k] <= '0;
     end else begin
       if (unknown_pending) events[EVENT_UNKNOWN] <= 1'b1;
       unknown_pending <= 1'b0;
@@ -289,20 +293,28 @@ module dbf_deframer #(
 
           6'd3: begin
             message_high <= word;
-            counts_ok    <= counts_in_range && running_sum[BEAMS] <= 6'(PAYLOAD_SLOTS);
             index_ok     <= ((header_index == 3'd0) == this_block0)
                             && (!expect_valid || header_index == expect_index);
-            for (int b = 0; b < BEAMS; b++) begin
-              beam_begin[b] <= running_sum[b];
-              beam_end[b]   <= running_sum[b+1];
-            end
+            counts_in_range <= 1'b1;
+            for (int b = 0; b < BEAMS; b++)
+              if (header_count[b] > 4'(MAX_COUNT)) counts_in_range <= 1'b0;
+            for (int k = 0; k < PAIRS; k++)
+              pair_sum[k] <= 6'(header_count[2*k]) + ((2*k + 1 < BEAMS) ? 6'(header_count[2*k+1]) : 6'd0);
           end
 
-          6'd5: message_high <= word;
+          6'd5: begin
+            message_high <= word;
+            counts_ok    <= counts_in_range && beam_end[BEAMS-1] <= 6'(PAYLOAD_SLOTS);
+          end
 
           6'd4, 6'd6: begin
             if (message_high[31:28] > 4'd4) message_unknown[slot == 6'd6] <= 1'b1;
             if (msg_write && msg_full) msg_overflowed <= 1'b1;
+            if (slot == 6'd4) begin
+              beam_begin[0] <= '0;
+              for (int b = 1; b < BEAMS; b++) beam_begin[b] <= end_next[b-1];
+              for (int b = 0; b < BEAMS; b++) beam_end[b] <= end_next[b];
+            end
           end
 
           default: ;

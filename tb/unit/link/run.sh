@@ -21,6 +21,12 @@ declare -A sources=(
                 $shell/dbf_mark_sync.sv $(ls $root/sim/ecp5/*.v)"
 )
 
+# Under Verilator the DELAYF model loses bits once its delay grows, so the receiver is built
+# there with a two-point sweep of one tap; Icarus runs the full sweep.
+declare -A verilator_options=(
+  [tb_link_rx]="-GSWEEP_POINTS=2 -GPOINT_TAPS=1"
+)
+
 # Receiver runs at two clock offsets, the second with the lane skews reversed
 declare -A arguments=(
   [tb_crc32]="-"
@@ -44,7 +50,7 @@ for bench in "${!sources[@]}"; do
 
   # Verilator
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_$bench" \
-    --top-module "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv" > "$out/$bench.build.log" 2>&1 \
+    ${verilator_options[$bench]:-} --top-module "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv" > "$out/$bench.build.log" 2>&1 \
     || { echo "verilator $bench did not build"; failed=1; continue; }
   if "$out/obj_$bench/V$bench" +vectors="$out" | tee "$out/$bench.verilator.log" | grep -q "^PASS"; then
     echo "verilator $bench passed"

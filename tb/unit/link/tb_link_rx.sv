@@ -1,6 +1,9 @@
 // Link receiver from the pins: skewed lanes, lane training, word slip, deskew, lock and beam FIFOs
 `timescale 1ns / 1ps
-module tb_link_rx;
+module tb_link_rx #(
+  parameter int SWEEP_POINTS = 8,
+  parameter int POINT_TAPS   = 16
+);
 
   localparam int  LANES = 8;
   localparam int  BEAMS = 6;
@@ -45,7 +48,7 @@ module tb_link_rx;
     );
   end
 
-  dbf_link_rx #(.SWEEP_POINTS(8), .POINT_TAPS(16), .DWELL_CYCLES(130)) dut (
+  dbf_link_rx #(.SWEEP_POINTS(SWEEP_POINTS), .POINT_TAPS(POINT_TAPS), .DWELL_CYCLES(130)) dut (
     .link_clk(link_clk), .link_rst(link_rst), .nibble(nibble),
     .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
     .word_slip(word_slip),
