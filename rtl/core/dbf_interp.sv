@@ -200,32 +200,35 @@ module dbf_interp #(
     end
   end
 
-  // Input decision, once per sample period
-  logic        head_start;
+  // Input decision, once per sample period. A word whose pop is still in
+  // flight is not looked at again.
+  logic        head_valid, head_start;
   logic [2:0]  head_block, head_ahead;
   logic        head_match, head_stale;
   logic        flush_pending, clear, waiting, waiting_next, searching;
   logic        take, drop, lost, wrong;
 
+  assign head_valid = fifo_valid && !fifo_pop;
   assign head_start = fifo_data[35];
   assign head_block = fifo_data[34:32];
   assign head_ahead = head_block - next_block;
-  assign head_match = fifo_valid && head_start && head_ahead == 3'd0 && next_first;
-  assign head_stale = fifo_valid && (!head_start || head_ahead[2]
+  assign head_match = head_valid && head_start && head_ahead == 3'd0 && next_first;
+  assign head_stale = head_valid && (!head_start || head_ahead[2]
                                      || (head_ahead == 3'd0 && !next_first));
 
   assign clear     = restart || flush_pending || !active_enable;
   assign searching = waiting || clear;
 
   // Stale words are also dropped at sample phase 2, so a restart can discard
-  // the old stream's last word before its first decision.
+  // the old stream's last word before its first decision. While flush is held
+  // every word is dropped, which lets the core empty the FIFO of old frames.
   logic       restart_pending, early_first, early_drop;
   logic [2:0] early_ahead;
 
   assign restart_pending = frame_pending && stage_start && stage_enable;
   assign early_first     = restart_pending || next_first;
   assign early_ahead     = head_block - (restart_pending ? 3'd0 : next_block);
-  assign early_drop      = sample_phase == 2'd2 && !fifo_pop && fifo_valid
+  assign early_drop      = sample_phase == 2'd2 && head_valid
                            && (restart_pending || (active_enable && (waiting || flush_pending)))
                            && (!head_start || early_ahead[2] || (early_ahead == 3'd0 && !early_first));
 
@@ -239,8 +242,8 @@ module dbf_interp #(
         take = carry && head_match;
         drop = !take && head_stale;
       end else if (carry) begin
-        lost  = !fifo_valid;
-        wrong = fifo_valid && (head_start != next_first
+        lost  = !head_valid;
+        wrong = head_valid && (head_start != next_first
                                || (next_first && head_ahead != 3'd0));
         take  = !lost && !wrong;
       end
@@ -256,7 +259,7 @@ module dbf_interp #(
       underflow     <= 1'b0;
       mismatch      <= 1'b0;
     end else begin
-      fifo_pop  <= (decide && (take || drop)) || early_drop;
+      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && head_valid);
       underflow <= decide && lost;
       mismatch  <= decide && wrong;
       if (decide) begin
@@ -268,13 +271,26 @@ module dbf_interp #(
     end
   end
 
-  // Delay line, x[0] newest
+  // Delay line, x[0] newest. The decision is registered and the line moves
+  // one cycle later, at sample phase 2.
   logic signed [15:0] line_i [TAPS];
   logic signed [15:0] line_q [TAPS];
   logic signed [15:0] new_i, new_q;
+  logic               shift, shift_clear;
 
-  assign new_i = take ? fifo_data[31:16] : 16'sd0;
-  assign new_q = take ? fifo_data[15:0]  : 16'sd0;
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      shift       <= 1'b0;
+      shift_clear <= 1'b0;
+      new_i       <= '0;
+      new_q       <= '0;
+    end else if (decide) begin
+      shift       <= carry;
+      shift_clear <= clear;
+      new_i       <= take ? fifo_data[31:16] : 16'sd0;
+      new_q       <= take ? fifo_data[15:0]  : 16'sd0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -282,15 +298,15 @@ module dbf_interp #(
         line_i[k] <= '0;
         line_q[k] <= '0;
       end
-    end else if (decide) begin
-      if (carry) begin
+    end else if (sample_phase == 2'd2) begin
+      if (shift) begin
         line_i[0] <= new_i;
         line_q[0] <= new_q;
         for (int k = 1; k < TAPS; k++) begin
-          line_i[k] <= clear ? 16'sd0 : line_i[k-1];
-          line_q[k] <= clear ? 16'sd0 : line_q[k-1];
+          line_i[k] <= shift_clear ? 16'sd0 : line_i[k-1];
+          line_q[k] <= shift_clear ? 16'sd0 : line_q[k-1];
         end
-      end else if (clear) begin
+      end else if (shift_clear) begin
         for (int k = 0; k < TAPS; k++) begin
           line_i[k] <= '0;
           line_q[k] <= '0;
@@ -379,25 +395,30 @@ module dbf_interp #(
     end
   end
 
-  // Operands for cycle c of a sample: taps x[c*GROUP + j]. Cycle 0 operands
-  // are loaded at sample phase 2, once the new sample is in the line.
+  // Operands for cycle c of a sample: taps x[c*GROUP + j]. The EBR output
+  // is registered before the bank select because its clock-to-out alone
+  // takes most of a 120 MHz cycle.
+  logic [35:0]        coef_word [2][WORDS];
   logic               operand_bank;
   logic signed [17:0] coef_operand [GROUP];
   logic signed [15:0] tap_i [GROUP];
   logic signed [15:0] tap_q [GROUP];
 
   always_ff @(posedge core_clk) begin
-    if (decide)
+    for (int b = 0; b < 2; b++)
+      for (int w = 0; w < WORDS; w++)
+        coef_word[b][w] <= bank_word[b][w];
+    if (sample_phase == 2'd2)
       operand_bank <= active_bank;
 
     for (int j = 0; j < GROUP; j++) begin
-      coef_operand[j] <= bank_word[operand_bank][j / 2][18 * (j % 2) +: 18];
+      coef_operand[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
       case (sample_phase)
-        2'd2: begin
+        2'd0: begin
           tap_i[j] <= line_i[j];
           tap_q[j] <= line_q[j];
         end
-        2'd0: begin
+        2'd1: begin
           tap_i[j] <= line_i[GROUP + j];
           tap_q[j] <= line_q[GROUP + j];
         end
@@ -456,7 +477,7 @@ module dbf_interp #(
   logic signed [ACC_WIDTH-1:0] sum_i, sum_q;
 
   always_ff @(posedge core_clk) begin
-    if (sample_phase == 2'd1) begin
+    if (sample_phase == 2'd2) begin
       sum_i <= HALF + level3_i;
       sum_q <= HALF + level3_q;
     end else begin
@@ -465,7 +486,7 @@ module dbf_interp #(
     end
   end
 
-  // Round, saturate and align to sample phase 0
+  // Round and saturate
   function automatic logic signed [15:0] saturate(input logic signed [ACC_WIDTH-17:0] value);
     if (value > 32767)
       return 16'sh7fff;
@@ -475,26 +496,18 @@ module dbf_interp #(
       return value[15:0];
   endfunction
 
-  logic signed [15:0] rounded_i, rounded_q;
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      rounded_i   <= '0;
-      rounded_q   <= '0;
       out_valid   <= 1'b0;
       out_i       <= '0;
       out_q       <= '0;
       out_first   <= 1'b0;
       out_running <= 1'b0;
     end else begin
-      if (sample_phase == 2'd1) begin
-        rounded_i <= saturate(sum_i[ACC_WIDTH-1:16]);
-        rounded_q <= saturate(sum_q[ACC_WIDTH-1:16]);
-      end
       out_valid <= (sample_phase == 2'd2);
       if (sample_phase == 2'd2) begin
-        out_i       <= rounded_i;
-        out_q       <= rounded_q;
+        out_i       <= saturate(sum_i[ACC_WIDTH-1:16]);
+        out_q       <= saturate(sum_q[ACC_WIDTH-1:16]);
         out_first   <= first_pipe[3];
         out_running <= running_pipe[3];
       end

@@ -204,21 +204,24 @@ module dbf_nco_mixer #(
     if (core_rst) begin
       valid_pipe <= '0;
       out_valid  <= 1'b0;
+      out_tag    <= '0;
+      for (int n = 0; n < DELAY; n++)
+        tag_pipe[n] <= '0;
     end else begin
-      if (phase0)
-        valid_pipe <= {valid_pipe[DELAY-2:0], in_valid};
+      if (phase0) begin
+        valid_pipe  <= {valid_pipe[DELAY-2:0], in_valid};
+        tag_pipe[0] <= in_tag;
+        for (int n = 1; n < DELAY; n++)
+          tag_pipe[n] <= tag_pipe[n-1];
+      end
       out_valid <= phase2 && valid_pipe[DELAY-1];
+      if (phase2)
+        out_tag <= tag_pipe[DELAY-1];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (phase0) begin
-      tag_pipe[0] <= in_tag;
-      for (int n = 1; n < DELAY; n++)
-        tag_pipe[n] <= tag_pipe[n-1];
-    end
     if (phase2) begin
-      out_tag <= tag_pipe[DELAY-1];
       out_i   <= saturate(sum_real);
       out_q   <= saturate(sum_imag);
       nco_cos <= cos_held;

@@ -7,7 +7,7 @@ Every case <name> has these files:
   <name>_bank0.hex, <name>_bank1.hex: coefficient[17:0] in address order p*K + k
   <name>_in.hex: {block_start, block_index[2:0], I, Q}[35:0] (hex) and the output before
       whose decision it enters the FIFO, or -1 if it never does (decimal)
-  <name>_events.txt: "flush <m>" asserts flush in the step cycle of output m
+  <name>_events.txt: "flush <m1> <m2>" holds flush through the periods of outputs m1 to m2
   <name>_out.hex: expected {I, Q}[31:0] for outputs m = 0, 1, ...
   <name>_first.txt: outputs that must carry out_first
 """
@@ -75,7 +75,7 @@ def write_case(out, name, K, frames, banks, words, events, expected, first, unde
         (out / (name + "_bank%d.hex" % index)).write_text(
             "".join("%05x\n" % to_unsigned(c, 18) for c in np.asarray(bank).reshape(-1)))
     (out / (name + "_in.hex")).write_text("".join("%09x %d\n" % w for w in words))
-    (out / (name + "_events.txt")).write_text("".join("%s %d\n" % e for e in events))
+    (out / (name + "_events.txt")).write_text("".join("%s %d %d\n" % e for e in events))
     (out / (name + "_out.hex")).write_text("".join(
         "%04x%04x\n" % (to_unsigned(i, 16), to_unsigned(q, 16)) for i, q in expected))
     (out / (name + "_first.txt")).write_text("".join("%d\n" % m for m in first))
@@ -114,18 +114,15 @@ def gap(out, name, L, M, K, ph, rng, kind):
     masked = x.copy()
 
     if kind == "flush":
+        # Words of the lost blocks are still in the FIFO and must be dropped
+        # while flush is held.
         flush_at = stream.need(stream.block_start(gap_block)) - 3
-        newest, _ = grid(OUTPUTS, L, M, K, ph)
+        flush_end = flush_at + 12
+        if stream.need(resume) <= flush_end + 1:
+            sys.exit("case %s: resume comes too soon after the flush" % name)
         masked[:resume] = 0
-        release = []
-        for i in range(len(words)):
-            if i <= newest[flush_at - 1]:
-                release.append(0)
-            elif i < resume:
-                release.append(-1)
-            else:
-                release.append(flush_at)
-        events = [("flush", flush_at)]
+        release = [0 if i < resume else flush_end + 1 for i in range(len(words))]
+        events = [("flush", flush_at, flush_end)]
         yi, yq = interpolate(x, L, M, bank, OUTPUTS, ph)
         zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
         expected = list(zip(yi[:flush_at], yq[:flush_at])) + list(zip(zi[flush_at:], zq[flush_at:]))

@@ -47,7 +47,7 @@ module tb_interp #(
   logic [17:0] coef [2][MAX_COEFS];
   logic [35:0] word [MAX_WORDS];
   int          release_at [MAX_WORDS];
-  int          flush_at [16];
+  int          flush_from [16], flush_to [16];
   logic [31:0] want [MAX_OUTPUTS];
   logic        want_first [MAX_OUTPUTS];
 
@@ -106,10 +106,12 @@ module tb_interp #(
 
     file = open_file("_events.txt");
     flushes = 0;
-    while ($fscanf(file, "%s %d\n", kind, m) == 2) begin
+    while ($fscanf(file, "%s %d %d\n", kind, m, fields) == 3) begin
       if (kind != "flush")
         $fatal(1, "unknown event %s", kind);
-      flush_at[flushes++] = m;
+      flush_from[flushes] = m;
+      flush_to[flushes] = fields;
+      flushes++;
     end
     $fclose(file);
 
@@ -152,16 +154,14 @@ module tb_interp #(
     end
   end
 
-  // Period m + 1 holds the step of output m
+  // Period m + 1 holds the step of output m. Flush is held for whole periods.
   task automatic step_cycle();
     int m;
     m = period - 1;
     flush = 1'b0;
     for (int n = 0; n < flushes; n++)
-      if (flush_at[n] == m) begin
+      if (m >= flush_from[n] && m <= flush_to[n])
         flush = 1'b1;
-        head = tail;
-      end
     while (next_word < words && release_at[next_word] <= m) begin
       if (release_at[next_word] >= 0)
         queue[tail++] = word[next_word];
@@ -173,6 +173,9 @@ module tb_interp #(
   int received, errors, underflows, mismatches, first_count;
 
   always @(posedge core_clk) begin
+    if (!core_rst && ^{fifo_pop, coef_ready, out_valid, out_running, out_first,
+                       underflow, mismatch} === 1'bx)
+      $fatal(1, "unknown control output after reset");
     if (running) begin
       if (underflow && period <= outputs)
         underflows++;
@@ -264,7 +267,6 @@ module tb_interp #(
         end
       end else begin
         frame_start = 1'b0;
-        flush = 1'b0;
       end
       cycle++;
     end

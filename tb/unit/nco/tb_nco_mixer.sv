@@ -58,6 +58,8 @@ module tb_nco_mixer;
   int sent, received, errors;
 
   always @(posedge core_clk) begin
+    if (!core_rst && ^{out_valid, out_tag} === 1'bx)
+      $fatal(1, "unknown control output after reset: valid %b tag %b", out_valid, out_tag);
     if (out_valid) begin
       if (out_tag != received[3:0] || nco_cos != want_cos[received] || nco_sin != want_sin[received]
           || {out_i, out_q} != want_out[received]) begin
