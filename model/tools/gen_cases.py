@@ -23,6 +23,7 @@ FRAME_NS = FRAME_SAMPLES * 1000.0 / 30.0
 FIRST_MESSAGE_FRAME = 26
 TRUSTED_BLOCK = FIRST_MESSAGE_FRAME * FRAME_BLOCKS
 TAIL_FRAMES = 2
+MGMT_MARGIN = 1.1
 CORE_BUILD = {"A": 0x00120641, "B": 0x00150442}
 GAINS = [0x4000, 0x3A00, 0x4400, 0x4000, 0x3000, 0x4000, 0x4800, 0x3C00]
 
@@ -50,8 +51,8 @@ def host_setup(variant, banks):
 
 
 def deadline(host):
-    """First frame whose boundary comes after the estimated end of the management traffic."""
-    return max(FIRST_MESSAGE_FRAME, math.ceil(host.time_ns / FRAME_NS) + 1)
+    """First frame whose boundary comes after the estimated end of the management traffic, with margin."""
+    return max(FIRST_MESSAGE_FRAME, math.ceil(MGMT_MARGIN * host.time_ns / FRAME_NS) + 1)
 
 
 class Case:
@@ -121,7 +122,7 @@ def steady_case(name, variant, ratios, offsets, angles, notes, seed, active_fram
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
     start = carry + 2
     frames = start + active_frames + TAIL_FRAMES
-    options = {"trusted_block": TRUSTED_BLOCK}
+    options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
     if faults:
         frames = faults(case, start, options) + TAIL_FRAMES
     scenario_ = scenario(variant, frames, beams, start, messages, banks, **options)
@@ -170,7 +171,8 @@ def retune_case(seed):
     changed += [msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word) for b, beam in enumerate(retuned)]
     place_messages(changed, start + 3, start + 5, messages)
     frames = start + 5 + 4 + TAIL_FRAMES
-    scenario_ = scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK)
+    scenario_ = scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                         gains=list(GAINS))
     return case, scenario_, host, carry
 
 

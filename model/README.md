@@ -64,9 +64,11 @@ running it again gives the same files. The host requests read the identity
 registers, load the banks in bursts of at most 256 words, set the complete
 flags, and write and read back the gains. The replies are the frames that the
 unit sends. Their IPv4 identification counts the replies from zero, with DF
-set and a TTL of 64. The management time is estimated at 120 ns per register
-word plus the wire time of request and reply and 1 µs per request. The commit
-is carried in the first frame after that estimate (`mgmt_deadline_frame`).
+set and a TTL of 64. The management time is estimated at 150 ns per register
+word plus the wire time of request and reply and 1 µs per request. The RTL
+took 2.68 ms for the loads of `a_m128` against an estimate of 2.67 ms, so the
+commit is carried in the first frame after the estimate plus 10 %
+(`mgmt_deadline_frame`).
 
 The model takes no message before frame 26, to leave the receiver time to
 train and lock after power-up. The NCO accumulators start at zero with a zero
@@ -93,7 +95,7 @@ point 200 blocks after the restart.
 | `a_link_error` | A | a CRC error in traffic, mute, restart with lock kept |
 | `b_relock` | B | the link stops for two frames, mute, retraining and recovery |
 
-The case `a_m128` is long (853 frames, about 2.3 ms) because six banks of
+The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
 
 ## Unit-test vectors
