@@ -137,14 +137,16 @@ module dbf_nco_mixer #(
       return value[15:0];
   endfunction
 
+  // rnd(x, 23) taken from bit 22 up, to keep the carry chain short
+  logic signed [14:0] sine_step, cosine_step;
   logic signed [19:0] sine_fine, cosine_fine;
   logic        [15:0] sine_clamped, cosine_clamped;
   logic        [1:0]  quadrant_fine;
 
-  assign sine_fine   = 20'($signed({1'b0, sine0}))
-                       + 20'((product_a + 36'sd4194304) >>> 23);
-  assign cosine_fine = 20'($signed({1'b0, cosine0}))
-                       - 20'((product_b + 36'sd4194304) >>> 23);
+  assign sine_step   = (15'($signed(product_a[35:22])) + 15'sd1) >>> 1;
+  assign cosine_step = (15'($signed(product_b[35:22])) + 15'sd1) >>> 1;
+  assign sine_fine   = 20'($signed({1'b0, sine0})) + 20'(sine_step);
+  assign cosine_fine = 20'($signed({1'b0, cosine0})) - 20'(cosine_step);
 
   always_ff @(posedge core_clk) begin
     if (phase1) begin
