@@ -34,10 +34,10 @@ module dbf_nco_mixer #(
 
   // Phase accumulator. The word in freq at phase 0 moves the phase of the
   // next sample, never this one.
-  logic [31:0] phase;
-  logic [1:0]  quadrant;
-  logic [9:0]  angle;
+  logic [31:0]        phase;
+  logic [1:0]         quadrant;
   logic signed [11:0] fraction;
+  logic signed [13:0] step;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -46,45 +46,41 @@ module dbf_nco_mixer #(
       phase <= phase + freq;
   end
 
+  // Angle step scaled by pi/2, about 3.14 * fraction
+  assign fraction = {~phase[19], phase[18:8]};
+
   always_ff @(posedge core_clk) begin
     if (phase0) begin
       quadrant <= phase[31:30];
-      angle    <= phase[29:20];
-      fraction <= {~phase[19], phase[18:8]};
+      step     <= 14'(fraction) + (14'(fraction) <<< 1) + 14'(fraction >>> 3)
+                  + 14'(fraction >>> 6);
     end
   end
 
-  // Table reads: sine at phase 0, cosine at phase 1
-  logic [9:0]  table_address;
-  logic [15:0] table_data;
-
-  assign table_address = phase0 ? phase[29:20] : ~angle;
+  // Sine and cosine read together on the two ports of the table
+  logic [15:0] table_sine, table_cosine;
+  logic [15:0] sine0, cosine0;
+  logic [1:0]  quadrant_held;
 
   dbf_nco_table u_table (
-    .core_clk (core_clk),
-    .address  (table_address),
-    .data     (table_data)
+    .core_clk       (core_clk),
+    .sine_address   (phase[29:20]),
+    .cosine_address (~phase[29:20]),
+    .sine           (table_sine),
+    .cosine         (table_cosine)
   );
-
-  // Angle step scaled by pi/2, about 3.14 * fraction
-  logic signed [13:0] step;
-  logic        [15:0] sine0, cosine0;
-  logic        [1:0]  quadrant_held;
 
   always_ff @(posedge core_clk) begin
     if (phase1) begin
-      step  <= 14'(fraction) + (14'(fraction) <<< 1) + 14'(fraction >>> 3)
-               + 14'(fraction >>> 6);
-      sine0 <= table_data;
+      sine0   <= table_sine;
+      cosine0 <= table_cosine;
     end
-    if (phase2) begin
-      cosine0       <= table_data;
+    if (phase2)
       quadrant_held <= quadrant;
-    end
   end
 
-  // Shared multipliers. Phase 0 multiplies the correction of the newest
-  // sample, phases 1 and 2 the mixer products of the sample two periods older.
+  // Shared multipliers. Phase 2 multiplies the correction of the newest
+  // sample, phases 1 and 0 the mixer products of the sample two periods older.
   logic signed [17:0] operand_a_x, operand_a_y, operand_b_x, operand_b_y;
   logic signed [35:0] product_a, product_b;
 
@@ -105,10 +101,10 @@ module dbf_nco_mixer #(
 
   always_ff @(posedge core_clk) begin
     case (sample_phase)
-      2'd2: begin
-        operand_a_x <= $signed({2'b00, table_data});
+      2'd1: begin
+        operand_a_x <= $signed({2'b00, table_cosine});
         operand_a_y <= 18'(step);
-        operand_b_x <= $signed({2'b00, sine0});
+        operand_b_x <= $signed({2'b00, table_sine});
         operand_b_y <= 18'(step);
       end
       2'd0: begin
@@ -127,7 +123,8 @@ module dbf_nco_mixer #(
     product_b <= operand_b_x * operand_b_y;
   end
 
-  // Correction, clamp and quadrant map
+  // Correction, clamp and quadrant map. rnd(x, 23) is taken from bit 22 up to
+  // keep the carry chain short.
   function automatic logic [15:0] clamp(input logic signed [19:0] value);
     if (value < 0)
       return 16'd0;
@@ -137,21 +134,18 @@ module dbf_nco_mixer #(
       return value[15:0];
   endfunction
 
-  // rnd(x, 23) taken from bit 22 up, to keep the carry chain short
   logic signed [14:0] sine_step, cosine_step;
-  logic signed [19:0] sine_fine, cosine_fine;
   logic        [15:0] sine_clamped, cosine_clamped;
   logic        [1:0]  quadrant_fine;
 
-  assign sine_step   = (15'($signed(product_a[35:22])) + 15'sd1) >>> 1;
-  assign cosine_step = (15'($signed(product_b[35:22])) + 15'sd1) >>> 1;
-  assign sine_fine   = 20'($signed({1'b0, sine0})) + 20'(sine_step);
-  assign cosine_fine = 20'($signed({1'b0, cosine0})) - 20'(cosine_step);
-
   always_ff @(posedge core_clk) begin
+    if (phase0) begin
+      sine_step   <= (15'($signed(product_a[35:22])) + 15'sd1) >>> 1;
+      cosine_step <= (15'($signed(product_b[35:22])) + 15'sd1) >>> 1;
+    end
     if (phase1) begin
-      sine_clamped   <= clamp(sine_fine);
-      cosine_clamped <= clamp(cosine_fine);
+      sine_clamped   <= clamp(20'($signed({1'b0, sine0})) + 20'(sine_step));
+      cosine_clamped <= clamp(20'($signed({1'b0, cosine0})) - 20'(cosine_step));
       quadrant_fine  <= quadrant_held;
     end
   end
@@ -183,7 +177,7 @@ module dbf_nco_mixer #(
       cos_held <= mix_cos;
       sin_held <= mix_sin;
     end
-    if (phase0) begin
+    if (phase1) begin
       sum_real <= 21'((k1_half - 37'(product_a)) >>> 16);
       sum_imag <= 21'((k1_half + k2_held) >>> 16);
     end

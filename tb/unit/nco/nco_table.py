@@ -19,15 +19,28 @@ def main():
         "// T[i] = round(65535 * sin(pi/2 * (i + 0.5) / 1024))",
         "module dbf_nco_table (",
         "  input  logic        core_clk,",
-        "  input  logic [9:0]  address,",
-        "  output logic [15:0] data",
+        "  input  logic [9:0]  sine_address,",
+        "  input  logic [9:0]  cosine_address,",
+        "  output logic [15:0] sine,",
+        "  output logic [15:0] cosine",
         ");",
         "",
-        "  always_ff @(posedge core_clk)",
-        "    case (address)",
+        "  logic [15:0] quarter_wave [1024];",
+        "",
+        "  initial begin",
     ]
-    lines += [f"      10'd{i}: data <= 16'h{v:04x};" for i, v in enumerate(table())]
-    lines += ["      default: data <= '0;", "    endcase", "", "endmodule", ""]
+    lines += [f"    quarter_wave[{i}] = 16'h{v:04x};" for i, v in enumerate(table())]
+    lines += [
+        "  end",
+        "",
+        "  always_ff @(posedge core_clk) begin",
+        "    sine   <= quarter_wave[sine_address];",
+        "    cosine <= quarter_wave[cosine_address];",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
     target.write_text("\n".join(lines))
 
 
