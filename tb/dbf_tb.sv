@@ -78,6 +78,7 @@ module dbf_tb;
   real   latency_high = 132.0 * T_SAMPLE + 300.0;
   int    seed = 1;
   bit    files_ok = 1'b1;
+  real   unknown_from = 13000.0;
 
   // Case data
   logic [31:0] link_words[$];
@@ -466,7 +467,8 @@ module dbf_tb;
   real          dac_time[$];
   logic [255:0] dac_value[$];
   bit           dac_unknown[$];
-  int           framing_errors = 0;
+  real          framing_error_time[$];
+  real          disturbance_time[$];
   int           framing_checked = 0;
 
   initial begin : dac_receiver
@@ -489,10 +491,7 @@ module dbf_tb;
         value[255 - 32 * a -: 32] = {lane_word[2 * a], lane_word[2 * a + 1]};
       if (start >= unknown_from) begin
         framing_checked++;
-        if (frame_word !== 16'hFF00) begin
-          framing_errors++;
-          if (framing_errors <= 5) note_failure($sformatf("frame-clock lane %h", frame_word));
-        end
+        if (frame_word !== 16'hFF00) framing_error_time.push_back(start);
       end
       dac_time.push_back(start);
       dac_value.push_back(value);
@@ -501,7 +500,6 @@ module dbf_tb;
   end
 
   // Four-state check of the control outputs after reset
-  real  unknown_from;
   int   unknown_seen = 0;
   logic [40:0] control_outputs;
 
@@ -680,6 +678,8 @@ module dbf_tb;
   endfunction
 
   // RGMII receive side of the unit
+  real frame_end_time = 0.0;
+
   task automatic send_frame(input int frame);
     logic [7:0] data;
     for (int i = 0; i < frame_length[frame]; i++) begin
@@ -696,6 +696,7 @@ module dbf_tb;
     #(1.0);
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd = 4'h0;
+    frame_end_time = $realtime;
     repeat (12) @(negedge rgmii_rxc);
   endtask
 
@@ -829,23 +830,100 @@ module dbf_tb;
 
   // A soft reset is a write to CONTROL, then reads back to back until the
   // core answers again, so the first access after the reset end is covered
+  // Reset edges and core accesses, used to aim the first access after a reset
+  real core_reset_rise[$];
+  real core_reset_fall[$];
+  real mgmt_reset_fall[$];
+  real core_access_time[$];
+  real request_latency = -1.0;
+  real core_reset_length = 2590.0;
+  int  first_access_checked = 0;
+  int  first_access_late = 0;
+
+`ifndef GATE
+  always @(posedge dut.core_rst) core_reset_rise.push_back($realtime);
+  always @(negedge dut.core_rst) core_reset_fall.push_back($realtime);
+  always @(negedge dut.shell.mgmt_rst) mgmt_reset_fall.push_back($realtime);
+  always @(posedge dut.core_clk) if (dut.reg_req) core_access_time.push_back($realtime);
+`endif
+
+  function automatic real first_after(input real from, input int which);
+    real found;
+    found = -1.0;
+    if (which == 0) begin
+      foreach (core_access_time[i]) if (found < 0.0 && core_access_time[i] >= from) found = core_access_time[i];
+    end else if (which == 1) begin
+      foreach (core_reset_rise[i]) if (found < 0.0 && core_reset_rise[i] >= from) found = core_reset_rise[i];
+    end else if (which == 2) begin
+      foreach (core_reset_fall[i]) if (found < 0.0 && core_reset_fall[i] >= from) found = core_reset_fall[i];
+    end else
+      foreach (mgmt_reset_fall[i]) if (found < 0.0 && mgmt_reset_fall[i] >= from) found = mgmt_reset_fall[i];
+    return found;
+  endfunction
+
+  // A soft reset is a write to CONTROL, then reads back to back until the
+  // core answers again. The first core read is timed to reach the core in
+  // the cycle after core_rst falls, from the measured request latency and
+  // reset length, and the first request after a management reset is sent as
+  // soon as mgmt_rst falls.
   task automatic soft_reset(input int domain);
     int request;
     int reply;
     bit ok;
     bit core_ok;
     real limit;
+    real start;
+    real rise;
+    real fall;
+    real access;
     logic [31:0] build;
+    rise = -1.0;
+    build = {8'h0, 8'(taps_of()), 8'(beams_of()), (VARIANT == 0) ? 8'h41 : 8'h42};
+
+`ifndef GATE
+    if (domain == 1 && request_latency < 0.0) begin
+      read_probe(20'h01001, build, 32'h00FFFFFF, 1, 0, ok);
+      access = first_after(frame_end_time, 0);
+      if (access > 0.0) request_latency = access - frame_end_time;
+    end
+`endif
+
     probe_sequence++;
     request = register_request(8'd2, probe_sequence, 20'h00002, 1, 32'h100 | (32'h1 << domain));
     own_requests++;
+    start = $realtime;
+    disturbance_time.push_back(start);
     send_frame(request);
     await_reply($realtime + 20000.0, reply);
     if (reply < 0 && domain != 3) begin
       probe_failures++;
       note_failure($sformatf("no reply to the reset write of domain %0d", domain));
     end
-    build = {8'h0, 8'(taps_of()), 8'(beams_of()), (VARIANT == 0) ? 8'h41 : 8'h42};
+
+`ifndef GATE
+    if (domain == 1 && request_latency > 0.0) begin
+      rise = first_after(start, 1);
+      if (rise > 0.0) begin
+        // A one-word read is 72 bytes on the wire, preamble and FCS included
+        start = rise + core_reset_length + 2.0 * 11.1 - request_latency - 8.0 * 72;
+        if (start > $realtime) #(start - $realtime);
+        read_probe(20'h01001, build, 32'h00FFFFFF, 1, 0, ok);
+      end
+    end
+    if (domain == 3) begin
+      fall = first_after(start, 3);
+      limit = $realtime + 10000.0;
+      while (fall < 0.0 && $realtime < limit) begin
+        #(8.0);
+        fall = first_after(start, 3);
+      end
+      read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, 0, ok);
+      first_access_checked++;
+      if (!ok) first_access_late++;
+      $display("info management reset ended at %0.1f ns, first request %s", fall, ok ? "answered" : "lost");
+    end
+`endif
+
     limit = $realtime + 8000.0;
     core_ok = 0;
     while ($realtime < limit || !core_ok) begin
@@ -858,6 +936,18 @@ module dbf_tb;
         break;
       end
     end
+
+`ifndef GATE
+    if (domain == 1 && rise > 0.0) begin
+      fall = first_after(rise, 2);
+      access = first_after(fall, 0);
+      if (fall > 0.0) core_reset_length = fall - rise;
+      first_access_checked++;
+      if (fall < 0.0 || access < 0.0 || access - fall > 4.0 * 11.2) first_access_late++;
+      $display("info core reset %0.1f ns long, first core access %0.1f ns after it ends",
+               fall - rise, access - fall);
+    end
+`endif
     resets_done++;
   endtask
 
@@ -952,8 +1042,10 @@ module dbf_tb;
       case (event_kind[i])
         "link_stop":      begin link_running = 0; link_stop_time.push_back($realtime); end
         "link_start":     begin link_running = 1; link_start_time.push_back($realtime); end
-        "core_ref_stop":  begin ref_running = 0; reference_stop_time.push_back($realtime); end
-        "core_ref_start": begin ref_running = 1; reference_start_time.push_back($realtime); end
+        "core_ref_stop":  begin ref_running = 0; reference_stop_time.push_back($realtime);
+                                disturbance_time.push_back($realtime); end
+        "core_ref_start": begin ref_running = 1; reference_start_time.push_back($realtime);
+                                disturbance_time.push_back($realtime); end
         "drift":          set_drift(event_ppm[i]);
         "reset": begin
           reset_queue.push_back(event_arg0[i]);
@@ -1053,7 +1145,7 @@ module dbf_tb;
       if (n >= expect_flag.size() || expect_flag[n] == "X") continue;
       sample = dac_near(dac_time[anchor] + m * T_SAMPLE);
       if (expect_flag[n] == "E" && expect_value[n] != '0) informative++;
-      if (sample < 0) frame_mismatches += 8;
+      if (sample < 0) frame_mismatches += (expect_flag[n] == "Z") ? 0 : 8;
       else frame_mismatches += wrong_antennas(expect_flag[n], expect_value[n], dac_value[sample]);
     end
   endfunction
@@ -1148,7 +1240,7 @@ module dbf_tb;
         compared++;
         sample = (frame_anchor[f] < 0) ? -1 : dac_near(dac_time[frame_anchor[f]] + m * T_SAMPLE);
         if (sample >= 0) dac_to_expect[sample] = n;
-        if (sample < 0 || !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
+        if (sample < 0 ? expect_flag[n] != "Z" : !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
           mismatches++;
           text = "nothing";
           if (sample >= 0) text = $sformatf("%h", dac_value[sample]);
@@ -1314,6 +1406,8 @@ module dbf_tb;
 
   initial begin : main
     real timeout_us;
+    int  framing_errors;
+    bit  excused;
     string vcd;
     if (!$value$plusargs("case=%s", case_dir)) begin
       check(0, "case files", "no +case=<directory>");
@@ -1389,9 +1483,22 @@ module dbf_tb;
 
     #(stop_time - $realtime);
 
-    // Checks at the end of the run
+    // Checks at the end of the run. A sample cut by a reset or a reference
+    // stop is not a framing error, so the 10 us after each is left out.
+    framing_errors = 0;
+    foreach (framing_error_time[i]) begin
+      excused = 0;
+      foreach (disturbance_time[j])
+        if (framing_error_time[i] >= disturbance_time[j] && framing_error_time[i] < disturbance_time[j] + 10000.0)
+          excused = 1;
+      if (!excused) begin
+        framing_errors++;
+        if (framing_errors <= 5) note_failure($sformatf("frame-clock lane wrong at %0.1f ns", framing_error_time[i]));
+      end
+    end
     check(framing_checked > 0 && framing_errors == 0, "frame-clock lane",
-          $sformatf("%0d samples after reset, %0d bad", framing_checked, framing_errors));
+          $sformatf("%0d samples after reset, %0d bad, %0d cut by resets", framing_checked, framing_errors,
+                    framing_error_time.size() - framing_errors));
     check(unknown_seen == 0, "known outputs", $sformatf("%0d unknown values after %0.0f ns",
                                                         unknown_seen, unknown_from));
 `ifndef GATE
@@ -1420,6 +1527,10 @@ module dbf_tb;
     if (reset_queue_time.size() + resets_done > 0)
       check(probe_failures == 0 && reset_queue.size() == 0, "soft resets",
             $sformatf("%0d done, %0d probes, %0d failures", resets_done, probes_sent, probe_failures));
+    if (first_access_checked > 0)
+      check(first_access_late == 0, "first access after reset",
+            $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,
+                      first_access_late));
 
     $display("case %s: %s (%0d checks passed, %0d failed)", case_name,
              checks_failed == 0 ? "PASS" : "FAIL", checks_passed, checks_failed);

@@ -103,7 +103,9 @@ failed=0
 declare -A binary
 for case_dir in "${cases[@]}"; do
   name=$(basename "$case_dir")
-  variant=$(sed -n 's/^[[:space:]]*variant[[:space:]]*=[[:space:]]*\([AB01]\).*/\1/p' "$case_dir/case.txt" 2>/dev/null | head -1)
+  variant=""
+  [ -f "$case_dir/case.txt" ] &&
+    variant=$(sed -n 's/^[[:space:]]*variant[[:space:]]*=[[:space:]]*\([AB01]\).*/\1/p' "$case_dir/case.txt" | head -1)
   case "$variant" in 0) variant=A ;; 1) variant=B ;; esac
   if [ -z "$variant" ]; then
     echo "case $name: FAIL (no case.txt or no variant in it)"
