@@ -22,7 +22,7 @@ VARIANT_NUMBER = $(or $(VARIANT_NUMBER_$(VARIANT)),$(error VARIANT must be A or 
 BUILD := build/flow
 RTL := $(shell cat flow/files.f)
 CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
-TOOLS = $(shell yosys -V; nextpnr-ecp5 -V 2>&1; ecppack --help 2>&1 | head -1)
+TOOLS = $(shell yosys -V; nextpnr-ecp5 -V 2>&1; ecppack --version 2>&1)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash changes, so
 # make's date comparison follows content and a kept build/ is reused only when valid.
@@ -34,7 +34,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all help lint lint-files pins pins-test model-test tb-short synth pnr bit pack \
-	ooc ci release
+	ooc ci release shell-match
 
 all: synth
 
@@ -139,25 +139,38 @@ $(BUILD)/%/pack.log: $(BUILD)/%/pack.sha
 
 pack: $(BUILD)/$(VARIANT)/pack.log
 
+# Shell placement, made once from image A without routing and locked in both images
+SHELL_PLACEMENT := $(BUILD)/shell/placement.json
+
+$(BUILD)/shell/place.sha: $(BUILD)/A/image.json FORCE
+	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk,$(PNR_SEED) $(TOOLS))
+
+$(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
+	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
+		--json $(BUILD)/A/image.json --lpf flow/constraints/dbf.lpf --no-route \
+		--write $(@D)/placed.json -l $(@D)/place.log -q
+	python3 flow/tools/shell_place.py extract $(@D)/placed.json $@
+
 # Place and route
 RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
-	$(call stamp,$(IMAGE) flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
+	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) flow/lock_shell.py flow/constraints/dbf.lpf \
+		flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
-	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(SEED) \
-		--json $(IMAGE) --lpf flow/constraints/dbf.lpf --textcfg $@.tmp \
-		--write $(RUN_DIR)/routed.json --report $(RUN_DIR)/report.json \
-		-l $(RUN_DIR)/pnr.log -q || status=$$?; \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
+		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
+		--pre-place flow/lock_shell.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
+		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
 		--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
-pnr: $(IMAGE)
+pnr: $(IMAGE) $(SHELL_PLACEMENT)
 	$(MAKE) $(RUN_DIR)/routed.config VARIANT=$(VARIANT) SEED=$(SEED)
 	@cat $(RUN_DIR)/excerpt.md
 
@@ -165,7 +178,7 @@ $(BUILD)/%/image.bit: $(BUILD)/%/seed$(PNR_SEED)/routed.config
 	ecppack --compress --input $< --bit $@.tmp
 	mv $@.tmp $@
 
-bit: $(IMAGE)
+bit: $(IMAGE) $(SHELL_PLACEMENT)
 	$(MAKE) $(BUILD)/$(VARIANT)/seed$(PNR_SEED)/routed.config VARIANT=$(VARIANT) SEED=$(PNR_SEED)
 	$(MAKE) $(BUILD)/$(VARIANT)/image.bit VARIANT=$(VARIANT)
 
@@ -212,7 +225,14 @@ pnr-%:
 bit-%:
 	$(MAKE) bit VARIANT=$*
 
-tb-long coverage gate-smoke four-state shell-match:
+# Both images are routed first, and the comparison runs even if either misses timing
+shell-match:
+	-$(MAKE) pnr VARIANT=A SEED=$(PNR_SEED)
+	-$(MAKE) pnr VARIANT=B SEED=$(PNR_SEED)
+	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(PNR_SEED)/routed.json \
+		$(BUILD)/B/seed$(PNR_SEED)/routed.json
+
+tb-long coverage gate-smoke four-state:
 	@echo "$@: no recipe yet, so this release step fails"; exit 1
 
 release:
