@@ -33,13 +33,13 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE all help lint lint-files pins pins-test model-test tb-short synth pnr bit pack \
+.PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short synth pnr bit pack \
 	ooc ci release shell-match
 
 all: synth
 
 help:
-	@echo "make lint | pins | pins-test | model-test | tb-short | ci | release"
+	@echo "make lint | pins | flow-test | model-test | tb-short | ci | release"
 	@echo "make synth|pack|pnr|bit VARIANT=A|B [SEED=n]"
 	@echo "make ooc UNIT=<module> [FREQ=<MHz>] [PARAMS=\"-G NAME=value\"]"
 
@@ -85,9 +85,9 @@ pins: $(PORTS)
 	python3 flow/tools/check_pins.py --lpf flow/constraints/dbf.lpf --ports $(PORTS) \
 		--table $(BUILD)/pins.csv
 
-pins-test: $(PORTS)
+flow-test: $(PORTS)
 	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
-		--basetemp=$(BUILD)/pins_test flow/tools/test_check_pins.py
+		--basetemp=$(BUILD)/flow_test flow/tools
 
 # Model and testbench
 model-test:
@@ -199,7 +199,7 @@ ooc:
 	exit $$status
 
 # Everything CI runs, in order, with one tally
-CI_STEPS := lint pins pins-test model-test tb-short synth-A synth-B pack-A pack-B
+CI_STEPS := lint pins flow-test model-test tb-short synth-A synth-B pack-A pack-B
 
 synth-% pack-%:
 	$(MAKE) $(firstword $(subst -, ,$@)) VARIANT=$*

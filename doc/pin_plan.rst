@@ -159,6 +159,6 @@ fails unless all of the following hold:
 * the four clock inputs are on the pin functions in the clock table and have a
   ``FREQUENCY`` constraint.
 
-``make pins-test`` runs the checker on broken copies of the LPF (an LVDS output on a B
+``make flow-test`` runs the checker on broken copies of the LPF (an LVDS output on a B
 pin, an unterminated link input, a 3.3 V pin in bank 6 and others) and fails unless
 every copy is rejected.
