@@ -1,7 +1,5 @@
 """Rational polyphase interpolator, bit-exact, with the frame grid it runs on."""
 
-import math
-
 import numpy as np
 
 from .arith import rnd, sat, sat16

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .arith import to_signed, to_unsigned
-from .interp import FRAME_SAMPLES, block_counts, frame_phase
+from .interp import block_counts, frame_phase
 
 BLOCK_SLOTS = 40
 FRAME_BLOCKS = 8

@@ -88,7 +88,7 @@ def bank_for(variant, M, alternative=False):
     return design_bank(TAPS[variant], M, LIMIT_DB[variant] + (3.0 if alternative else 0.0))
 
 
-def scenario(variant, frames, beams, start_frame, messages, banks, **options):
+def build_scenario(variant, frames, beams, start_frame, messages, banks, **options):
     """Scenario with every beam streaming from start_frame to the end of the run."""
     if len(beams) > BEAMS[variant]:
         raise ValueError("variant %s has %d beams" % (variant, BEAMS[variant]))

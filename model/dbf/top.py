@@ -7,7 +7,7 @@ import numpy as np
 from .arith import rnd, sat, sat16
 from .cmul import cmul3
 from .interp import BLOCK_SAMPLES, FRAME_SAMPLES, block_counts, delay, frame_phase, grid, interpolate
-from .link import BLOCK_SLOTS, FRAME_BLOCKS, LINK_BEAMS, build_link, deframe, unpack_message
+from .link import BLOCK_SLOTS, FRAME_BLOCKS, build_link, deframe, unpack_message
 from .nco import mix, nco, phase_words
 
 ANTENNAS = 8
@@ -68,6 +68,7 @@ class Result:
     weights: np.ndarray
     outages: list
     refused: list
+    phase_errors: list
     beam_outputs: np.ndarray
 
 
@@ -168,6 +169,24 @@ def apply_messages(scenario, blocks, usable):
         settings.append(active)
         weights[frame] = active_weights
     return settings, weights, refused
+
+
+def check_frame_phases(blocks, usable, settings):
+    """Frames whose frame message disagrees with the running grid of an enabled beam."""
+    errors = []
+    for block, ok in zip(blocks, usable):
+        if not ok or block.index != 0:
+            continue
+        frame = block.position // FRAME_BLOCKS
+        message = unpack_message(block.messages[0])
+        if message["type"] != "frame" or message["frame"] != frame & 0xFFFF:
+            errors.append((frame, "frame message"))
+            continue
+        for beam in range(len(settings[frame])):
+            for start, stop, L, M in beam_streams(settings, beam):
+                if start <= frame < stop and message["phases"][beam] != frame_phase(frame - start, L, M)[1]:
+                    errors.append((frame, beam))
+    return errors
 
 
 def beam_streams(settings, beam):
@@ -341,6 +360,7 @@ def run(scenario):
     total = scenario.frames * FRAME_SAMPLES
     slots, blocks, usable, outages = receive(scenario)
     settings, weights, refused = apply_messages(scenario, blocks, usable)
+    phase_errors = check_frame_phases(blocks, usable, settings)
 
     beam_out = np.zeros((total, beams, 2), np.int64)
     mixed = np.zeros((total, beams, 2), np.int64)
@@ -352,7 +372,7 @@ def run(scenario):
     output = antenna_stage(weigh(mixed, weights), scenario.gains, scenario.antenna_enable)
     flags = flag_samples(scenario, settings, outages, output, beams)
     output[flags == "Z"] = 0
-    return Result(output, flags, slots, blocks, settings, weights, outages, refused, beam_out)
+    return Result(output, flags, slots, blocks, settings, weights, outages, refused, phase_errors, beam_out)
 
 
 # DAC side

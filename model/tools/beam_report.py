@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from dbf.interp import FRAME_SAMPLES  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
-from dbf.scenario import Beam, bank_for, config_messages, place_messages, scenario, steering_weights  # noqa: E402
+from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights  # noqa: E402
 from dbf.top import ANTENNAS, run  # noqa: E402
 
 ANGLES = {"A": [-40, -15, 0, 20, 45, 30], "B": [-40, -15, 20, 45]}
@@ -60,7 +60,7 @@ def measure(variant):
     weights = steering_weights(angles, taper, scale=0.35)
     messages, _ = place_messages(config_messages(beams, weights), START_FRAME - 2, START_FRAME)
     banks = {(b, 0): bank_for(variant, M) for b in range(len(beams))}
-    result = run(scenario(variant, FRAMES, beams, START_FRAME, messages, banks, trusted_block=0))
+    result = run(build_scenario(variant, FRAMES, beams, START_FRAME, messages, banks, trusted_block=0))
 
     n = np.arange((START_FRAME + 2) * FRAME_SAMPLES, (FRAMES - 2) * FRAME_SAMPLES)
     if not np.all(result.flags[n] == "E"):

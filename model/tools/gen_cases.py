@@ -14,9 +14,9 @@ from dbf import mgmt  # noqa: E402
 from dbf.interp import FRAME_SAMPLES  # noqa: E402
 from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_retune, msg_weight  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
-from dbf.scenario import (Beam, bank_for, config_messages, place_messages, scenario, steering_weights,  # noqa: E402
-                          weight_word)
-from dbf.top import BEAMS, LAMBDA, TAPS, TRAINING_BLOCKS, expect_lines, run  # noqa: E402
+from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
+                          steering_weights, weight_word)
+from dbf.top import LAMBDA, TRAINING_BLOCKS, expect_lines, run  # noqa: E402
 
 GENERATOR = "model/tools/gen_cases.py"
 FRAME_NS = FRAME_SAMPLES * 1000.0 / 30.0
@@ -70,13 +70,14 @@ class Case:
                  for b, ((L, M), f) in enumerate(zip(ratios, offsets_mhz))]
         return beams
 
-    def write(self, root, scenario_, host, deadline_frame):
-        result = run(scenario_)
-        if result.refused:
-            raise SystemExit("%s: commits refused %s" % (self.name, result.refused))
+    def write(self, root, scenario, host, deadline_frame):
+        result = run(scenario)
+        if result.refused or result.phase_errors:
+            raise SystemExit("%s: refused commits %s, frame phase errors %s" % (
+                self.name, result.refused, result.phase_errors))
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
-        samples = (scenario_.frames - TAIL_FRAMES) * FRAME_SAMPLES
+        samples = (scenario.frames - TAIL_FRAMES) * FRAME_SAMPLES
         flags = result.flags[:samples]
         exact = int(np.sum((flags == "E") & result.output[:samples].reshape(samples, -1).any(axis=1)))
 
@@ -84,7 +85,7 @@ class Case:
             "generator = %s" % GENERATOR,
             "case = %s" % self.name,
             "variant = %s" % self.variant,
-            "frames = %d" % scenario_.frames,
+            "frames = %d" % scenario.frames,
             "link_ppm = 0",
             "link_phase_ns = %.2f" % self.link_phase_ns,
             "lane_skew_ui = %s" % " ".join("%.2f" % v for v in self.lane_skew),
@@ -106,7 +107,7 @@ class Case:
             with open(os.path.join(directory, filename), "w") as handle:
                 handle.write("".join(line + "\n" for line in content))
         print("%-12s %s frames %3d  deadline %3d  exact %5d  flags %s" % (
-            self.name, self.variant, scenario_.frames, deadline_frame, exact,
+            self.name, self.variant, scenario.frames, deadline_frame, exact,
             " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRX")))
         return result
 
@@ -125,8 +126,8 @@ def steady_case(name, variant, ratios, offsets, angles, notes, seed, active_fram
     options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
     if faults:
         frames = faults(case, start, options) + TAIL_FRAMES
-    scenario_ = scenario(variant, frames, beams, start, messages, banks, **options)
-    return case, scenario_, host, carry
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, **options)
+    return case, scenario, host, carry
 
 
 def link_error_faults(case, start, options):
@@ -171,9 +172,9 @@ def retune_case(seed):
     changed += [msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word) for b, beam in enumerate(retuned)]
     place_messages(changed, start + 3, start + 5, messages)
     frames = start + 5 + 4 + TAIL_FRAMES
-    scenario_ = scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
                          gains=list(GAINS))
-    return case, scenario_, host, carry
+    return case, scenario, host, carry
 
 
 def build(root, only):
@@ -203,8 +204,8 @@ def build(root, only):
     for name, make in cases.items():
         if only and name not in only:
             continue
-        case, scenario_, host, carry = make()
-        case.write(root, scenario_, host, carry)
+        case, scenario, host, carry = make()
+        case.write(root, scenario, host, carry)
 
 
 def main():
