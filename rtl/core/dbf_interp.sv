@@ -329,7 +329,9 @@ module dbf_interp #(
   end
 
   // Coefficient load. The word address is n / GROUP and the position within
-  // the word group is n mod GROUP, found by a short restoring division.
+  // the word group is n mod GROUP, found by a short restoring division. An
+  // address past the largest bank lands in words 384 to 511, which are never
+  // read.
   logic [11:0] load_rem;
   logic [8:0]  load_word;
   logic [3:0]  load_count;

@@ -212,6 +212,18 @@ module tb_interp #(
         coef_addr = 'x;
         coef_data = 'x;
       end
+    // Writes past the largest bank must leave both banks alone
+    for (int n = 0; n < 2; n++) begin
+      @(negedge core_clk);
+      while (!coef_ready)
+        @(negedge core_clk);
+      coef_we   = 1'b1;
+      coef_bank = 1'(n);
+      coef_addr = n == 0 ? 12'(128 * TAPS) : 12'hfff;
+      coef_data = 18'h1ffff;
+      @(negedge core_clk);
+      coef_we   = 1'b0;
+    end
     @(negedge core_clk);
     while (!coef_ready)
       @(negedge core_clk);
