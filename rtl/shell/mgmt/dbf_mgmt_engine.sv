@@ -43,12 +43,12 @@ module dbf_mgmt_engine
   input  logic        reply_sent
 );
 
-  typedef enum logic [2:0] {IDLE, FETCH, ISSUE, WAIT, REPLY} state_t;
+  typedef enum logic [2:0] {IDLE, FETCH, LATCH, ISSUE, WAIT, REPLY} state_t;
 
   state_t      state;
   logic [8:0]  index;
   logic [31:0] address;
-  logic        to_core;
+  logic        to_core, last_word;
   logic        done;
   logic [31:0] rdata;
   logic [1:0]  status;
@@ -77,6 +77,7 @@ module dbf_mgmt_engine
       index        <= '0;
       address      <= '0;
       to_core      <= 1'b0;
+      last_word    <= 1'b0;
       reply        <= '0;
       reply_status <= '0;
       reply_words  <= '0;
@@ -91,7 +92,12 @@ module dbf_mgmt_engine
           end
 
         // Slot RAM read for the write data
-        FETCH: state <= ISSUE;
+        FETCH: begin
+          state     <= LATCH;
+          last_word <= index + 1'b1 == reply.count;
+        end
+
+        LATCH: state <= ISSUE;
 
         ISSUE: begin
           to_core <= address[31:12] != '0;
@@ -110,7 +116,7 @@ module dbf_mgmt_engine
               state        <= REPLY;
               reply_status <= {7'd0, index, 14'd0, status};
               reply_words  <= index;
-            end else if (index + 1'b1 == reply.count) begin
+            end else if (last_word) begin
               state        <= REPLY;
               reply_status <= '0;
               reply_words  <= reply.count;

@@ -82,13 +82,45 @@ module dbf_mgmt_regs
     status_sync <= status_meta;
   end
 
-  // Register access
-  logic clear_counter;
-  logic reset_after_reply;
+  // Request and address decode, one register stage each
+  logic        access, access_write, decoded;
+  logic [11:0] access_address;
+  logic [3:0]  access_resets;
+  logic        access_tx_enable;
+  logic        select_id, select_build, select_control, select_status, select_counter;
+  logic [2:0]  counter_index;
+  logic        clear_counter, read_only;
+  logic        reset_after_reply;
 
-  assign clear_counter = bus_start && bus_write &&
-                         bus_address >= ADDRESS_COUNTERS && bus_address < ADDRESS_COUNTERS + 12'(EVENTS);
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      access  <= 1'b0;
+      decoded <= 1'b0;
+    end else begin
+      access  <= bus_start;
+      decoded <= access;
+    end
 
+  always_ff @(posedge mgmt_clk) begin
+    if (bus_start) begin
+      access_write     <= bus_write;
+      access_address   <= bus_address;
+      access_resets    <= bus_wdata[3:0];
+      access_tx_enable <= bus_wdata[8];
+    end
+
+    select_id      <= access_address == ADDRESS_ID;
+    select_build   <= access_address == ADDRESS_SHELL_BUILD;
+    select_control <= access_address == ADDRESS_CONTROL;
+    select_status  <= access_address == ADDRESS_STATUS;
+    select_counter <= access_address[11:3] == ADDRESS_COUNTERS[11:3] && access_address[2:0] < 3'(EVENTS);
+    counter_index  <= access_address[2:0];
+  end
+
+  assign clear_counter = decoded && access_write && select_counter;
+  assign read_only     = select_id || select_build || select_status;
+
+  // Registers
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
       counter           <= '0;
@@ -99,36 +131,29 @@ module dbf_mgmt_regs
       tx_enable_request <= 1'b1;
       reset_after_reply <= 1'b0;
     end else begin
-      bus_done         <= bus_start;
-      bus_rdata        <= '0;
-      bus_status       <= REG_OK;
+      bus_done         <= decoded;
       soft_reset_pulse <= '0;
 
       for (int e = 0; e < EVENTS; e++)
-        if (clear_counter && bus_address[2:0] == 3'(e)) counter[e] <= '0;
-        else                                            counter[e] <= counter[e] + 32'(delta[e]);
+        if (clear_counter && counter_index == 3'(e)) counter[e] <= '0;
+        else                                         counter[e] <= counter[e] + 32'(delta[e]);
 
-      if (bus_start)
-        case (bus_address)
-          ADDRESS_ID:          if (bus_write) bus_status <= REG_BADADDR; else bus_rdata <= SHELL_ID;
-          ADDRESS_SHELL_BUILD: if (bus_write) bus_status <= REG_BADADDR;
-                               else bus_rdata <= {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)};
-          ADDRESS_CONTROL:
-            if (bus_write) begin
-              soft_reset_pulse[2:0] <= bus_wdata[2:0];
-              reset_after_reply     <= reset_after_reply || bus_wdata[3];
-              tx_enable_request     <= bus_wdata[8];
-            end else begin
-              bus_rdata <= {23'd0, tx_enable_request, 8'd0};
-            end
-          ADDRESS_STATUS:      if (bus_write) bus_status <= REG_BADADDR; else bus_rdata <= {24'd0, status_sync};
-          default:
-            if (bus_address >= ADDRESS_COUNTERS && bus_address < ADDRESS_COUNTERS + 12'(EVENTS)) begin
-              if (!bus_write) bus_rdata <= counter[bus_address[2:0]];
-            end else begin
-              bus_status <= REG_BADADDR;
-            end
-        endcase
+      if (decoded) begin
+        bus_status <= (access_write && read_only) || !(read_only || select_control || select_counter) ?
+                      REG_BADADDR : REG_OK;
+        bus_rdata  <= access_write    ? '0 :
+                      select_id       ? SHELL_ID :
+                      select_build    ? {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)} :
+                      select_control  ? {23'd0, tx_enable_request, 8'd0} :
+                      select_status   ? {24'd0, status_sync} :
+                      select_counter  ? counter[counter_index] : '0;
+      end
+
+      if (decoded && access_write && select_control) begin
+        soft_reset_pulse[2:0] <= access_resets[2:0];
+        reset_after_reply     <= reset_after_reply || access_resets[3];
+        tx_enable_request     <= access_tx_enable;
+      end
 
       // Management reset waits for the reply, otherwise the host would never see it acknowledged
       if (reply_sent && reset_after_reply) begin

@@ -1,11 +1,10 @@
 // Receive frame parser
 //
-// We check each frame on the fly as its bytes arrive: FCS, addresses, the IPv4
-// header with its checksum, and the UDP request header. Write data goes straight
-// into the free slot of the request RAM, and the request only becomes visible to
-// the engine once the whole frame has passed, so a bad frame leaves no trace.
-// Two slots let one request wait while the engine serves the other. ARP requests
-// for the unit address are held until the transmitter has taken them.
+// We check each frame on the fly, from the FCS and addresses down to the IPv4
+// checksum and the request header. Write data goes straight into the free one of
+// two request slots, which only becomes visible to the engine once the whole frame
+// has passed, so a bad frame leaves no trace. ARP requests for the unit address
+// wait here until the transmitter has taken them.
 module dbf_mgmt_rx
   import dbf_mgmt_pkg::*;
 (
@@ -33,9 +32,44 @@ module dbf_mgmt_rx
   input  logic        request_done
 );
 
-  typedef enum logic [2:0] {HUNT, BODY, DISCARD, CHECK, DECIDE} state_t;
+  typedef enum logic [2:0] {HUNT, BODY, DISCARD, CHECK, VERDICT, DECIDE} state_t;
+
+  // Header fields, each named in the cycle before its last byte arrives
+  typedef enum logic [3:0] {
+    NO_FIELD, DESTINATION, SOURCE, TYPE, HEADER, PROTOCOL, ARP_SENDER_MAC, SOURCE_IP,
+    ARP_SENDER_IP, TARGET_IP, SOURCE_PORT, TARGET_PORT, UDP_LENGTH, ARP_TARGET, REQUEST, ADDRESS
+  } field_t;
+
+  function automatic field_t field_after(input logic [10:0] position);
+    case (position)
+      11'd4:   return DESTINATION;
+      11'd10:  return SOURCE;
+      11'd12:  return TYPE;
+      11'd20:  return HEADER;
+      11'd22:  return PROTOCOL;
+      11'd26:  return ARP_SENDER_MAC;
+      11'd28:  return SOURCE_IP;
+      11'd30:  return ARP_SENDER_IP;
+      11'd32:  return TARGET_IP;
+      11'd34:  return SOURCE_PORT;
+      11'd36:  return TARGET_PORT;
+      11'd38:  return UDP_LENGTH;
+      11'd40:  return ARP_TARGET;
+      11'd44:  return REQUEST;
+      11'd48:  return ADDRESS;
+      default: return NO_FIELD;
+    endcase
+  endfunction
+
+  // IPv4 header words end on the odd positions from 15 to 33
+  function automatic logic checksum_after(input logic [10:0] position);
+    return position[10:5] == '0 && !position[0] && position[4:0] >= 5'd14 ||
+           position == 11'd32;
+  endfunction
 
   state_t      state;
+  field_t      field;
+  logic        checksum_word, oversize;
   logic [10:0] position;
   logic [55:0] recent;
   logic [63:0] window;
@@ -76,23 +110,27 @@ module dbf_mgmt_rx
   assign request_slot  = serve_slot;
 
   // Write data words of the frame
+  // The offset runs 50 behind the position, so before the data it has wrapped to a
+  // large value and fails the range test
   logic [10:0] data_offset;
 
-  assign data_offset = position - 11'd50;
-  // Offsets before the data wrap to large values and fail the range test
   assign ram_write   = take && state == BODY && slot_free && data_offset[1:0] == 2'd3 && !data_offset[10];
   assign ram_address = {fill_slot, data_offset[9:2]};
   assign ram_data    = window[31:0];
 
   // End of frame decisions
   logic [16:0] checksum_fold;
-  logic        arp_accept, request_accept;
+  logic        arp_accept, request_accept, request_commit;
   logic        length_ok, opcode_ok, count_ok;
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
       state          <= HUNT;
       position       <= '0;
+      field          <= NO_FIELD;
+      checksum_word  <= 1'b0;
+      oversize       <= 1'b0;
+      data_offset    <= '0;
       recent         <= '0;
       crc            <= '1;
       to_unit        <= 1'b0;
@@ -122,6 +160,7 @@ module dbf_mgmt_rx
       checksum_fold  <= '0;
       arp_accept     <= 1'b0;
       request_accept <= 1'b0;
+      request_commit <= 1'b0;
       length_ok      <= 1'b0;
       opcode_ok      <= 1'b0;
       count_ok       <= 1'b0;
@@ -146,8 +185,12 @@ module dbf_mgmt_rx
         HUNT:
           if (take && !byte_last) begin
             if (byte_data == 8'hD5) begin
-              state        <= BODY;
-              position     <= '0;
+              state         <= BODY;
+              position      <= '0;
+              field         <= NO_FIELD;
+              checksum_word <= 1'b0;
+              oversize      <= 1'b0;
+              data_offset   <= 11'h7CE;
               crc          <= '1;
               checksum_sum <= '0;
               slot_free    <= !slot_full[fill_slot];
@@ -160,40 +203,44 @@ module dbf_mgmt_rx
           if (take) begin
             recent <= window[55:0];
             crc    <= crc32_byte(crc, byte_data);
-            if (position != 11'h7FF) position <= position + 1'b1;
+            position      <= position + 1'b1;
+            field         <= field_after(position);
+            checksum_word <= checksum_after(position);
+            data_offset   <= data_offset + 1'b1;
+            if (position == 11'd1599) oversize <= 1'b1;
 
-            case (position)
-              11'd5: begin
+            case (field)
+              DESTINATION: begin
                 to_unit      <= window[47:0] == UNIT_MAC;
                 to_broadcast <= window[47:0] == '1;
               end
-              11'd11: source_mac <= window[47:0];
-              11'd13: ethertype  <= window[15:0];
-              11'd21: begin
+              SOURCE: source_mac <= window[47:0];
+              TYPE:   ethertype  <= window[15:0];
+              HEADER: begin
                 arp_fixed_ok <= window == 64'h0001_0800_0604_0001;
                 ip_head_ok   <= window[63:56] == 8'h45 && window[13:0] == '0;
                 ip_length    <= window[47:32];
               end
-              11'd23: ip_protocol_ok <= window[7:0] == 8'd17;
-              11'd27: arp_sender_mac <= window[47:0];
-              11'd29: source_ip      <= window[31:0];
-              11'd31: arp_sender_ip  <= window[31:0];
-              11'd33: ip_target_ok   <= window[31:0] == UNIT_IP;
-              11'd35: source_port    <= window[15:0];
-              11'd37: port_ok        <= window[15:0] == UNIT_PORT;
-              11'd39: udp_length     <= window[15:0];
-              11'd41: arp_target_ok  <= window[31:0] == UNIT_IP;
-              11'd45: begin
+              PROTOCOL:       ip_protocol_ok <= window[7:0] == 8'd17;
+              ARP_SENDER_MAC: arp_sender_mac <= window[47:0];
+              SOURCE_IP:      source_ip      <= window[31:0];
+              ARP_SENDER_IP:  arp_sender_ip  <= window[31:0];
+              TARGET_IP:      ip_target_ok   <= window[31:0] == UNIT_IP;
+              SOURCE_PORT:    source_port    <= window[15:0];
+              TARGET_PORT:    port_ok        <= window[15:0] == UNIT_PORT;
+              UDP_LENGTH:     udp_length     <= window[15:0];
+              ARP_TARGET:     arp_target_ok  <= window[31:0] == UNIT_IP;
+              REQUEST: begin
                 opcode          <= window[31:24];
                 sequence_number <= window[23:16];
                 count_field     <= window[15:0];
               end
-              11'd49: start_address <= window[31:0];
+              ADDRESS: start_address <= window[31:0];
               default: ;
             endcase
 
             // IPv4 header checksum, one 16-bit word per two bytes
-            if (position >= 11'd15 && position <= 11'd33 && position[0])
+            if (checksum_word)
               checksum_sum <= checksum_sum + {4'd0, window[15:0]};
 
             if (byte_last) begin
@@ -208,7 +255,7 @@ module dbf_mgmt_rx
           if (take && byte_last) state <= HUNT;
 
         CHECK: begin
-          state         <= DECIDE;
+          state         <= VERDICT;
           checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
           length_ok     <= udp_length >= 16'd16 &&
                            {1'b0, ip_length} >= {1'b0, udp_length} + 17'd20 &&
@@ -216,11 +263,18 @@ module dbf_mgmt_rx
                            (opcode != 8'd2 || {2'b0, udp_length} >= {count_field, 2'b00} + 18'd16);
           opcode_ok     <= opcode == 8'd1 || opcode == 8'd2;
           count_ok      <= count_field != '0 && count_field <= 16'(MAX_WORDS);
-          arp_accept    <= crc_ok && !frame_error && ethertype == ETHERTYPE_ARP &&
+          arp_accept    <= crc_ok && !frame_error && !oversize && ethertype == ETHERTYPE_ARP &&
                            (to_unit || to_broadcast) && arp_fixed_ok && arp_target_ok &&
                            frame_length >= 12'd46;
-          request_accept <= crc_ok && !frame_error && ethertype == ETHERTYPE_IPV4 && to_unit &&
+          request_accept <= crc_ok && !frame_error && !oversize && ethertype == ETHERTYPE_IPV4 && to_unit &&
                             ip_head_ok && ip_protocol_ok && ip_target_ok && port_ok && slot_free;
+        end
+
+        // The checksum is good when its folded sum is 0xFFFF, or 0x1FFFE before the end carry
+        VERDICT: begin
+          state          <= DECIDE;
+          request_commit <= request_accept && length_ok && opcode_ok && count_ok &&
+                            (checksum_fold == 17'h0FFFF || checksum_fold == 17'h1FFFE);
         end
 
         DECIDE: begin
@@ -230,8 +284,7 @@ module dbf_mgmt_rx
             arp_mac     <= arp_sender_mac;
             arp_ip      <= arp_sender_ip;
           end
-          if (request_accept && length_ok && opcode_ok && count_ok &&
-              checksum_fold[15:0] + {15'd0, checksum_fold[16]} == 16'hFFFF) begin
+          if (request_commit) begin
             slot_full[fill_slot] <= 1'b1;
             fill_slot            <= !fill_slot;
             slots[fill_slot]     <= incoming;

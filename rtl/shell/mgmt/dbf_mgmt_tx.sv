@@ -36,7 +36,7 @@ module dbf_mgmt_tx
   localparam logic [19:0] IP_SUM_BASE = 20'h4500 + 20'h4000 + 20'h4011 +
                                         {4'd0, UNIT_IP[31:16]} + {4'd0, UNIT_IP[15:0]};
 
-  typedef enum logic [2:0] {IDLE, SUM, FOLD, LOAD, PREAMBLE, BODY, CHECKSUM, GAP} state_t;
+  typedef enum logic [3:0] {IDLE, LENGTH, SUM, TOTAL, FOLD, FINISH, LOAD, PREAMBLE, BODY, CHECKSUM, GAP} state_t;
 
   state_t                    state;
   logic                      sending_reply, reading;
@@ -45,27 +45,24 @@ module dbf_mgmt_tx
   logic [3:0]                count;
   logic [31:0]               crc;
   logic [15:0]               ip_identification;
-  logic [19:0]               ip_sum;
+  logic [19:0]               ip_sum, ip_sum_fixed, ip_sum_address;
   logic [16:0]               ip_fold;
-  logic [15:0]               ip_length, ip_checksum;
+  logic [15:0]               ip_length, udp_length, ip_checksum;
 
   // Read data words
-  logic        in_data;
+  logic        in_data, word_live;
   logic [1:0]  word_byte;
-  logic [8:0]  word_index;
+  logic [8:0]  word_index, live_words;
   logic [31:0] word_shift, word_current;
   logic [10:0] data_bytes_left;
   logic [7:0]  body_byte;
 
-  assign reading   = !reply.write;
-  assign ip_length = reading ? 16'd40 + {5'd0, reply.count, 2'b00} : 16'd40;
+  assign reading = !reply.write;
 
   assign ram_address  = word_index[7:0];
   assign word_current = word_byte != 2'd0 ? word_shift :
-                        word_index < reply_words ? ram_data : '0;
+                        word_live ? ram_data : '0;
   assign body_byte    = in_data ? word_current[31:24] : header[HEADER_BYTES*8-1 -: 8];
-
-  assign ip_checksum = ~(ip_fold[15:0] + {15'd0, ip_fold[16]});
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
@@ -78,10 +75,17 @@ module dbf_mgmt_tx
       crc               <= '1;
       ip_identification <= '0;
       ip_sum            <= '0;
+      ip_sum_fixed      <= '0;
+      ip_sum_address    <= '0;
       ip_fold           <= '0;
+      ip_length         <= '0;
+      udp_length        <= '0;
+      ip_checksum       <= '0;
       in_data           <= 1'b0;
       word_byte         <= '0;
       word_index        <= '0;
+      live_words        <= '0;
+      word_live         <= 1'b0;
       word_shift        <= '0;
       data_bytes_left   <= '0;
       arp_taken         <= 1'b0;
@@ -110,32 +114,50 @@ module dbf_mgmt_tx
             header        <= {arp_mac, UNIT_MAC, ETHERTYPE_ARP, 64'h0001_0800_0604_0002,
                               UNIT_MAC, UNIT_IP, arp_mac, arp_ip, 144'd0};
           end else if (reply_valid && !reply_sent) begin
-            state         <= SUM;
+            state         <= LENGTH;
             sending_reply <= 1'b1;
           end
         end
 
-        // IPv4 header checksum over three cycles
+        // Lengths, then the IPv4 header checksum, one adder per cycle
+        LENGTH: begin
+          state           <= SUM;
+          ip_length       <= reading ? 16'd40 + {5'd0, reply.count, 2'b00} : 16'd40;
+          udp_length      <= reading ? 16'd20 + {5'd0, reply.count, 2'b00} : 16'd20;
+          data_bytes_left <= reading ? {reply.count, 2'b00} : '0;
+          live_words      <= reply_words;
+          word_live       <= reply_words != '0;
+          body_last       <= reading && reply.count > 9'd1 ?
+                             11'(REPLY_HEADER_BYTES - 1) + {reply.count, 2'b00} : 11'(HEADER_BYTES - 1);
+        end
+
         SUM: begin
+          state          <= TOTAL;
+          ip_sum_fixed   <= IP_SUM_BASE + {4'd0, ip_length} + {4'd0, ip_identification};
+          ip_sum_address <= {4'd0, reply.ip[31:16]} + {4'd0, reply.ip[15:0]};
+        end
+
+        TOTAL: begin
           state  <= FOLD;
-          ip_sum <= IP_SUM_BASE + {4'd0, ip_length} + {4'd0, ip_identification} +
-                    {4'd0, reply.ip[31:16]} + {4'd0, reply.ip[15:0]};
+          ip_sum <= ip_sum_fixed + ip_sum_address;
         end
 
         FOLD: begin
-          state   <= LOAD;
+          state   <= FINISH;
           ip_fold <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
         end
 
+        FINISH: begin
+          state       <= LOAD;
+          ip_checksum <= ~(ip_fold[15:0] + {15'd0, ip_fold[16]});
+        end
+
         LOAD: begin
-          state           <= PREAMBLE;
-          data_bytes_left <= reading ? {reply.count, 2'b00} : '0;
-          body_last       <= reading && reply.count > 9'd1 ?
-                             11'(REPLY_HEADER_BYTES - 1) + {reply.count, 2'b00} : 11'(HEADER_BYTES - 1);
-          header          <= {reply.mac, UNIT_MAC, ETHERTYPE_IPV4,
+          state  <= PREAMBLE;
+          header <= {reply.mac, UNIT_MAC, ETHERTYPE_IPV4,
                               16'h4500, ip_length, ip_identification, 16'h4000, 16'h4011, ip_checksum,
                               UNIT_IP, reply.ip,
-                              UNIT_PORT, reply.port, ip_length - 16'd20, 16'd0,
+                              UNIT_PORT, reply.port, udp_length, 16'd0,
                               8'h80 | (reading ? 8'd1 : 8'd2), reply.tag, 7'd0, reply.count,
                               reply.address, reply_status, 48'd0};
         end
@@ -157,7 +179,11 @@ module dbf_mgmt_tx
             word_byte       <= word_byte + 1'b1;
             word_shift      <= word_current << 8;
             data_bytes_left <= data_bytes_left - 1'b1;
-            if (word_byte == 2'd0) word_index <= word_index + 1'b1;
+            if (word_byte == 2'd0) begin
+              word_index <= word_index + 1'b1;
+              if (live_words != '0) live_words <= live_words - 1'b1;
+              word_live  <= live_words > 9'd1;
+            end
             if (data_bytes_left == 11'd1) in_data <= 1'b0;
           end else if (body_index == 11'(REPLY_HEADER_BYTES - 1) && data_bytes_left != '0) begin
             in_data <= 1'b1;

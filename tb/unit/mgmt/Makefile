@@ -12,9 +12,9 @@ TB    := ecp5_ddr_stub.sv tb_mgmt.sv
 OOC_FREQ := 166
 SEED     := 1
 
-.PHONY: all lint icarus verilator corrupt synth ooc
+.PHONY: all lint icarus icarus_cells verilator corrupt synth ooc
 
-all: lint icarus verilator corrupt synth
+all: lint icarus icarus_cells verilator corrupt synth
 
 $(BUILD):
 	mkdir -p $@
@@ -24,6 +24,7 @@ $(BUILD)/script.hex: frames.py | $(BUILD)
 
 lint:
 	verilator --lint-only -Wall --top-module dbf_mgmt lint.vlt ecp5_ddr_stub.sv $(RTL)
+	verilator --lint-only -Wall -DDBF_EBR_CELLS --top-module dbf_mgmt lint.vlt ecp5_ddr_stub.sv ecp5_ebr_stub.sv $(RTL)
 
 # Two runs, the receive clock 500 ppm slow and then 500 ppm fast against mgmt_clk
 icarus: $(BUILD)/script.hex
@@ -31,6 +32,12 @@ icarus: $(BUILD)/script.hex
 	vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/script.hex > $(BUILD)/icarus_slow.log
 	vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/script.hex +rx_half_ps=3999 +mgmt_half_ps=4001 > $(BUILD)/icarus_fast.log
 	grep -h '^PASS' $(BUILD)/icarus_slow.log $(BUILD)/icarus_fast.log | grep -c PASS | grep -qx 2
+
+# Block RAM cells as synthesis sees them
+icarus_cells: $(BUILD)/script.hex
+	iverilog -g2012 -DDBF_EBR_CELLS -o $(BUILD)/tb_cells.vvp -s tb_mgmt $(TB) ecp5_ebr_stub.sv $(RTL)
+	vvp -n $(BUILD)/tb_cells.vvp +script=$(BUILD)/script.hex > $(BUILD)/icarus_cells.log
+	grep -q '^PASS' $(BUILD)/icarus_cells.log
 
 verilator: $(BUILD)/script.hex
 	verilator --binary --timing -j 2 -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module tb_mgmt \
@@ -49,9 +56,11 @@ synth: | $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $(RTL) --top dbf_mgmt; \
 	  synth_ecp5 -top dbf_mgmt -json $(BUILD)/dbf_mgmt.json"
 
-# Out of context without the DDR cells, which nextpnr only accepts next to real pads
+# Out of context without the DDR cells, which nextpnr only accepts next to real pads.
+# The block RAMs are placed as cells with their output register, so the stand-in
+# supplies the DP16KD declaration.
 ooc: | $(BUILD)
-	yosys -q -l $(BUILD)/ooc_synth.log -p "read_slang $(LOGIC) --top dbf_mgmt_logic; \
-	  synth_ecp5 -top dbf_mgmt_logic -json $(BUILD)/dbf_mgmt_logic.json"
+	yosys -q -l $(BUILD)/ooc_synth.log -p "read_slang -DDBF_EBR_CELLS ecp5_ebr_stub.sv $(LOGIC) \
+	  --top dbf_mgmt_logic --blackboxed-module DP16KD; synth_ecp5 -top dbf_mgmt_logic -json $(BUILD)/dbf_mgmt_logic.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(OOC_FREQ) --seed $(SEED) \
 	  --threads 2 --json $(BUILD)/dbf_mgmt_logic.json --log $(BUILD)/ooc_pnr.log
