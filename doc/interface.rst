@@ -428,8 +428,8 @@ capture unit exists.
      - WO
      - none
      - ``[17:0]`` coefficient ``n = pK + k`` (phase p, tap k), 18-bit signed.
-       Only ``n`` below 128K is meaningful. Larger values are not checked and
-       may overwrite other coefficients of the same bank.
+       Only ``n`` below 128K is meaningful. Larger values are accepted and
+       land in memory that is never read.
 
 In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
 ``0x01020`` is kept for the TDD control and ``0x20000`` up for the capture
