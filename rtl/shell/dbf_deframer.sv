@@ -52,7 +52,6 @@ module dbf_deframer #(
   // of slots after the slot it looks at.
   localparam logic [5:0] SYNC_VERDICT   = 6'd2;
   localparam logic [5:0] HEADER_VERDICT = 6'd6;
-  localparam logic [5:0] BLOCK_VERDICT  = 6'd0;
 
   localparam int EVENT_BAD_BLOCK = 0;
   localparam int EVENT_CRC       = 1;
@@ -60,7 +59,7 @@ module dbf_deframer #(
   localparam int EVENT_UNKNOWN   = 3;
   localparam int EVENT_OVERFLOW  = 4;
 
-  logic [31:0] previous_word;
+  logic        previous_block0, previous_other;
   logic        pair_block0, pair_other;
   logic        pair_block0_seen, pair_other_seen;
 
@@ -102,6 +101,9 @@ module dbf_deframer #(
   logic        crc_enable;
   logic        crc_slot;
   logic        payload_range;
+  logic        verdict_slot;
+  logic [BEAMS-1:0] beam_hit;
+  logic [BEAMS-1:0] beam_start;
   logic [31:0] crc_value;
 
   logic [5:0]  payload_index;
@@ -115,13 +117,14 @@ module dbf_deframer #(
 
   // Sync pairs
   always_ff @(posedge clk) begin
-    previous_word    <= word;
+    previous_block0  <= word == SYNC0_BLOCK0;
+    previous_other   <= word == SYNC0_OTHER;
     pair_block0_seen <= pair_block0;
     pair_other_seen  <= pair_other;
   end
 
-  assign pair_block0 = (previous_word == SYNC0_BLOCK0) && (word == SYNC1_BLOCK0);
-  assign pair_other  = (previous_word == SYNC0_OTHER)  && (word == SYNC1_OTHER);
+  assign pair_block0 = previous_block0 && (word == SYNC1_BLOCK0);
+  assign pair_other  = previous_other  && (word == SYNC1_OTHER);
 
   // Beam ranges from the registered header, summed in pairs first to keep the adders short
   always_comb begin
@@ -131,7 +134,8 @@ module dbf_deframer #(
       end_next[b] = pair_prefix[b / 2] + ((b % 2 == 1) ? pair_sum[b / 2] : 6'(header_count[b]));
   end
 
-  // Slot decodes for the wide paths, registered from the next slot number
+  // Slot decodes for the wide paths, registered one slot ahead. The hunt enters at the
+  // header slot, so only the sync pair sits in front of the last mux.
   always_comb begin
     if (in_sync)                         next_slot = (slot == 6'(BLOCK_SLOTS - 1)) ? '0 : slot + 1'b1;
     else if (pair_block0 || pair_other)  next_slot = 6'(HEADER_SLOT);
@@ -139,11 +143,26 @@ module dbf_deframer #(
   end
 
   always_ff @(posedge clk) begin
-    crc_load      <= next_slot == 6'(HEADER_SLOT - 1);
-    crc_enable    <= next_slot >= 6'(HEADER_SLOT) && next_slot < 6'(CRC_SLOT);
-    crc_slot      <= next_slot == 6'(CRC_SLOT);
-    payload_range <= next_slot >= 6'(PAYLOAD_FIRST) && next_slot < 6'(CRC_SLOT);
-    payload_index <= next_slot - 6'(PAYLOAD_FIRST);
+    if (in_sync) begin
+      crc_load      <= slot == 6'(HEADER_SLOT - 2);
+      crc_enable    <= slot >= 6'(HEADER_SLOT - 1) && slot < 6'(CRC_SLOT - 1);
+      crc_slot      <= slot == 6'(CRC_SLOT - 1);
+      payload_range <= slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
+      verdict_slot  <= slot == 6'(BLOCK_SLOTS - 1);
+    end else begin
+      crc_load      <= 1'b0;
+      crc_enable    <= pair_block0 || pair_other;
+      crc_slot      <= 1'b0;
+      payload_range <= 1'b0;
+      verdict_slot  <= 1'b0;
+    end
+    payload_index <= slot - 6'(PAYLOAD_FIRST - 1);
+
+    // Beam of the next payload slot
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_hit[b]   <= payload_index + 1'b1 >= beam_begin[b] && payload_index + 1'b1 < beam_end[b];
+      beam_start[b] <= payload_index + 1'b1 == beam_begin[b];
+    end
   end
 
   // Block CRC over the header, messages and payload. The hunt enters at the header slot,
@@ -165,7 +184,7 @@ module dbf_deframer #(
   end
 
   // Verdict on the previous block in slot 0
-  assign verdict    = in_sync && slot == BLOCK_VERDICT;
+  assign verdict    = in_sync && verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
@@ -174,8 +193,8 @@ module dbf_deframer #(
   always_comb begin
     payload_first = 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
-      payload_beam[b] = payload_slot && payload_index >= beam_begin[b] && payload_index < beam_end[b];
-      if (payload_beam[b] && payload_index == beam_begin[b]) payload_first = 1'b1;
+      payload_beam[b] = payload_slot && beam_hit[b];
+      if (payload_beam[b] && beam_start[b]) payload_first = 1'b1;
     end
   end
 

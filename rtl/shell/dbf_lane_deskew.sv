@@ -26,9 +26,11 @@ module dbf_lane_deskew #(
   logic                 measuring;
   logic                 window_open;
   logic [SKEW_BITS-1:0] latest;
+  logic [LANES-1:0]     pulse;
 
-  // Delay lines
+  // Delay lines, with the sync pulses registered alongside
   always_ff @(posedge clk) begin
+    pulse <= sync_pulse;
     for (int l = 0; l < LANES; l++) begin
       history[l][0] <= aligned[l];
       for (int d = 1; d < MAX_SKEW; d++) history[l][d] <= history[l][d-1];
@@ -56,12 +58,12 @@ module dbf_lane_deskew #(
       arrived     <= '0;
       elapsed     <= '0;
     end else if (measuring) begin
-      if (window_open || sync_pulse != '0) begin
+      if (window_open || pulse != '0) begin
         window_open <= 1'b1;
         elapsed     <= elapsed + 1'b1;
         // Arrivals only grow, so the last one seen is the latest
         for (int l = 0; l < LANES; l++) begin
-          if (sync_pulse[l] && !arrived[l]) begin
+          if (pulse[l] && !arrived[l]) begin
             arrived[l] <= 1'b1;
             arrival[l] <= elapsed[SKEW_BITS-1:0];
             latest     <= elapsed[SKEW_BITS-1:0];

@@ -36,7 +36,7 @@ module dbf_link_train #(
   localparam int WAIT_BITS  = $clog2(DWELL_CYCLES + 1) + 1;
 
   typedef enum logic [3:0] {
-    LOAD, DWELL, SCORE, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
+    LOAD, DWELL, SCORE, BEST, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
   } state_t;
 
   state_t                state;
@@ -113,12 +113,18 @@ module dbf_link_train #(
             if (align_found[l]) begin
               if (run_length[l] == 0) run_start[l] <= point;
               run_length[l] <= run_length[l] + 1'b1;
-              if (run_length[l] + 1'b1 > best_length[l]) begin
-                best_length[l] <= run_length[l] + 1'b1;
-                best_start[l]  <= (run_length[l] == 0) ? point : run_start[l];
-              end
             end else begin
               run_length[l] <= '0;
+            end
+          end
+          state <= BEST;
+        end
+
+        BEST: begin
+          for (int l = 0; l < LANES; l++) begin
+            if (run_length[l] > best_length[l]) begin
+              best_length[l] <= run_length[l];
+              best_start[l]  <= run_start[l];
             end
           end
           wait_count <= '0;

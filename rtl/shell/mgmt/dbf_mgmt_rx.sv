@@ -182,22 +182,22 @@ module dbf_mgmt_rx
 
       case (state)
         // Preamble and start of frame delimiter
-        HUNT:
+        // Frame counters are held at their start values for as long as we hunt, which
+        // keeps the delimiter compare out of their enables
+        HUNT: begin
+          position      <= '0;
+          field         <= NO_FIELD;
+          checksum_word <= 1'b0;
+          oversize      <= 1'b0;
+          data_offset   <= 11'h7CE;
+          crc           <= '1;
+          checksum_sum  <= '0;
+          slot_free     <= !slot_full[fill_slot];
           if (take && !byte_last) begin
-            if (byte_data == 8'hD5) begin
-              state         <= BODY;
-              position      <= '0;
-              field         <= NO_FIELD;
-              checksum_word <= 1'b0;
-              oversize      <= 1'b0;
-              data_offset   <= 11'h7CE;
-              crc          <= '1;
-              checksum_sum <= '0;
-              slot_free    <= !slot_full[fill_slot];
-            end else if (byte_data != 8'h55) begin
-              state <= DISCARD;
-            end
+            if (byte_data == 8'hD5)      state <= BODY;
+            else if (byte_data != 8'h55) state <= DISCARD;
           end
+        end
 
         BODY:
           if (take) begin

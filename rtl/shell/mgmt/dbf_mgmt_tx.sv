@@ -36,6 +36,8 @@ module dbf_mgmt_tx
   localparam logic [19:0] IP_SUM_BASE = 20'h4500 + 20'h4000 + 20'h4011 +
                                         {4'd0, UNIT_IP[31:16]} + {4'd0, UNIT_IP[15:0]};
 
+  typedef enum logic [1:0] {QUIET, LEAD, DATA, CHECK} kind_t;
+
   typedef enum logic [3:0] {IDLE, LENGTH, SUM, TOTAL, FOLD, FINISH, LOAD, PREAMBLE, BODY, CHECKSUM, GAP} state_t;
 
   state_t                    state;
@@ -44,6 +46,8 @@ module dbf_mgmt_tx
   logic [10:0]               body_index, body_last;
   logic [3:0]                count;
   logic [31:0]               crc;
+  kind_t                     stage_kind;
+  logic [7:0]                stage_byte;
   logic [15:0]               ip_identification;
   logic [19:0]               ip_sum, ip_sum_fixed, ip_sum_address;
   logic [16:0]               ip_fold;
@@ -72,7 +76,8 @@ module dbf_mgmt_tx
       body_index        <= '0;
       body_last         <= '0;
       count             <= '0;
-      crc               <= '1;
+      stage_kind        <= QUIET;
+      stage_byte        <= '0;
       ip_identification <= '0;
       ip_sum            <= '0;
       ip_sum_fixed      <= '0;
@@ -90,22 +95,18 @@ module dbf_mgmt_tx
       data_bytes_left   <= '0;
       arp_taken         <= 1'b0;
       reply_sent        <= 1'b0;
-      tx_enable         <= 1'b0;
-      tx_byte           <= '0;
     end else begin
       arp_taken  <= 1'b0;
       reply_sent <= 1'b0;
 
       case (state)
         IDLE: begin
-          tx_enable  <= 1'b0;
-          tx_byte    <= '0;
+          stage_kind <= QUIET;
           count      <= '0;
           body_index <= '0;
           word_index <= '0;
           word_byte  <= '0;
           in_data    <= 1'b0;
-          crc        <= '1;
           if (arp_pending) begin
             state         <= PREAMBLE;
             sending_reply <= 1'b0;
@@ -163,15 +164,15 @@ module dbf_mgmt_tx
         end
 
         PREAMBLE: begin
-          tx_enable <= 1'b1;
-          tx_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
+          stage_kind <= LEAD;
+          stage_byte <= count == 4'd7 ? 8'hD5 : 8'h55;
           count     <= count + 1'b1;
           if (count == 4'd7) state <= BODY;
         end
 
         BODY: begin
-          tx_byte    <= body_byte;
-          crc        <= crc32_byte(crc, body_byte);
+          stage_kind <= DATA;
+          stage_byte <= body_byte;
           header     <= header << 8;
           body_index <= body_index + 1'b1;
 
@@ -195,11 +196,9 @@ module dbf_mgmt_tx
           end
         end
 
-        // Frame check sequence, least significant byte first
         CHECKSUM: begin
-          tx_byte <= ~crc[7:0];
-          crc     <= crc >> 8;
-          count   <= count + 1'b1;
+          stage_kind <= CHECK;
+          count      <= count + 1'b1;
           if (count == 4'd3) begin
             state <= GAP;
             count <= '0;
@@ -207,9 +206,8 @@ module dbf_mgmt_tx
         end
 
         GAP: begin
-          tx_enable <= 1'b0;
-          tx_byte   <= '0;
-          count     <= count + 1'b1;
+          stage_kind <= QUIET;
+          count      <= count + 1'b1;
           if (count == 4'(GAP_BYTES - 1)) begin
             state <= IDLE;
             if (sending_reply) begin
@@ -220,6 +218,39 @@ module dbf_mgmt_tx
         end
 
         default: state <= IDLE;
+      endcase
+    end
+
+  // Output stage with the frame check sequence
+  // The CRC runs one cycle behind the state machine so that the byte select and the
+  // CRC update sit in different cycles. The sequence goes out least significant byte first.
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      crc       <= '1;
+      tx_enable <= 1'b0;
+      tx_byte   <= '0;
+    end else begin
+      case (stage_kind)
+        QUIET: begin
+          tx_enable <= 1'b0;
+          tx_byte   <= '0;
+          crc       <= '1;
+        end
+        LEAD: begin
+          tx_enable <= 1'b1;
+          tx_byte   <= stage_byte;
+          crc       <= '1;
+        end
+        DATA: begin
+          tx_enable <= 1'b1;
+          tx_byte   <= stage_byte;
+          crc       <= crc32_byte(crc, stage_byte);
+        end
+        CHECK: begin
+          tx_enable <= 1'b1;
+          tx_byte   <= ~crc[7:0];
+          crc       <= crc >> 8;
+        end
       endcase
     end
 
