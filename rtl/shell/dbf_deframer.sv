@@ -1,8 +1,8 @@
 // Block and frame sync, checks and payload routing for the aligned link slots.
 // The framer hunts for a sync pair, then flywheels on the 40-slot block and checks the sync
 // kind, header block index, beam counts and CRC of every block. Payload and messages are
-// written speculatively and committed or discarded in slot 0 of the next block, once the CRC
-// result has been registered. Lock needs nine good blocks in a row and is lost after two bad
+// written speculatively and committed or discarded in slot 1 of the next block, once the
+// pipelined CRC has been compared. Lock needs nine good blocks in a row and is lost after two bad
 // ones. Every bad block seen while locked gives a one-cycle bad pulse when it is found.
 module dbf_deframer #(
   parameter int BEAMS          = 6,
@@ -85,6 +85,8 @@ module dbf_deframer #(
   logic [BEAMS-1:0] overflowed;
   logic        msg_overflowed;
   logic        crc_match;
+  logic [31:0] crc_data;
+  logic        crc_enable_late;
   logic [$clog2(IDLE_LIMIT + 1)-1:0] idle_count;
 
   logic [5:0]  beam_end   [BEAMS];
@@ -146,9 +148,9 @@ module dbf_deframer #(
     if (in_sync) begin
       crc_load      <= slot == 6'(HEADER_SLOT - 2);
       crc_enable    <= slot >= 6'(HEADER_SLOT - 1) && slot < 6'(CRC_SLOT - 1);
-      crc_slot      <= slot == 6'(CRC_SLOT - 1);
+      crc_slot      <= slot == 6'(CRC_SLOT);
       payload_range <= slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
-      verdict_slot  <= slot == 6'(BLOCK_SLOTS - 1);
+      verdict_slot  <= slot == 6'd0;
     end else begin
       crc_load      <= 1'b0;
       crc_enable    <= pair_block0 || pair_other;
@@ -165,10 +167,16 @@ module dbf_deframer #(
     end
   end
 
-  // Block CRC over the header, messages and payload. The hunt enters at the header slot,
-  // so the load is forced there as well.
+  // Block CRC over the header, messages and payload, one slot behind the word so that the
+  // XOR tree starts from a local register. The hunt enters at the header slot, so the load is
+  // forced while hunting.
+  always_ff @(posedge clk) begin
+    crc_data        <= word;
+    crc_enable_late <= crc_enable;
+  end
+
   dbf_crc32 #(.DATA_WIDTH(32)) block_crc (
-    .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable), .data(word), .crc(crc_value)
+    .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable_late), .data(crc_data), .crc(crc_value)
   );
 
   // Bad sync or header found in the current block
@@ -339,7 +347,7 @@ module dbf_deframer #(
           default: ;
         endcase
 
-        if (crc_slot) crc_match <= crc_value == word;
+        if (crc_slot) crc_match <= crc_value == crc_data;
 
         for (int b = 0; b < BEAMS; b++)
           if (beam_write[b] && beam_full[b]) overflowed[b] <= 1'b1;
@@ -372,8 +380,10 @@ module dbf_deframer #(
             bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
             expect_index <= expect_index + 1'b1;
             expect_frame <= expect_frame + 5'(expect_index == 3'd7);
+            // The verdict comes in slot 1, where the next block's sync pair can already be
+            // seen, so the hunt is entered in the same cycle as it would be when hunting
             if (bad_run == 2'(UNLOCK_BLOCKS - 1) || (!locked && sync_bad)) begin
-              in_sync      <= 1'b0;
+              in_sync      <= pair_block0 || pair_other;
               expect_valid <= 1'b0;
               if (locked) events[EVENT_LOCK_LOSS] <= 1'b1;
               locked       <= 1'b0;

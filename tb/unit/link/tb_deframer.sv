@@ -110,8 +110,11 @@ module tb_deframer;
       word <= words[i];
       position <= i;
     end
-    repeat (3) @(posedge clk);
-    monitor_on = 1'b0;
+    // The last verdict comes two slots after the last word, and the next block's sync check
+    // would fail on the idle input after that
+    repeat (4) @(posedge clk);
+    monitor_on <= 1'b0;
+    @(posedge clk);
 
     // Totals
     for (int b = 0; b < BEAMS; b++)
@@ -200,10 +203,10 @@ module tb_deframer;
       if (mark_frame_lsb != 5'(position / 320)) fail($sformatf("marker frame %0d", mark_frame_lsb));
     end
 
-    // Lock rises two cycles after the CRC slot of the ninth good block
+    // Lock rises three cycles after the CRC slot of the ninth good block
     if (locked && !locked_last) begin
-      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 41)
-        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 41));
+      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 42)
+        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 42));
       lock_rises++;
     end
     locked_last = locked;
