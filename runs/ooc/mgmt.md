@@ -1,0 +1,65 @@
+# Management port out of context
+
+The management port was placed and routed on its own at 166 MHz, a third above its 125 MHz
+clock. The run covers `dbf_mgmt_logic`, which is `dbf_mgmt` without the RGMII DDR cells,
+because nextpnr only accepts IDDRX1F and ODDRX1F next to real pads. The block RAMs are the
+DP16KD cells with the output register (`DBF_EBR_CELLS` defined). Every clock of the block
+got the same 166 MHz constraint, which is stricter than needed for `core_clk` and `link_clk`.
+
+Command `make -C tb/unit/mgmt ooc SEED=<n>`, at commit 7cd524b, with Yosys 0.69 and
+nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --out-of-context --freq 166`).
+
+## Results
+
+| Seed | mgmt_clk | rx_clk | core_clk | link_clk |
+|---|---|---|---|---|
+| 1 | 168.21 MHz | 285.71 MHz | 222.02 MHz | 610.87 MHz |
+| 2 | 167.28 MHz | | | |
+| 3 | 167.28 MHz | | | |
+| 4 | 167.95 MHz | | | |
+
+All four seeds pass at 166 MHz. Seed 1 used 2564 TRELLIS_COMB, 2352 TRELLIS_FF, 3 TRELLIS_RAMW
+and 4 DP16KD.
+
+```
+Info: Max frequency for clock   'rx_clk': 285.71 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'link_clk': 610.87 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'mgmt_clk': 168.21 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'core_clk': 222.02 MHz (PASS at 166.00 MHz)
+Info: Max delay posedge mgmt_clk -> posedge core_clk: 1.34 ns
+Info: Max delay posedge rx_clk   -> posedge mgmt_clk: 1.06 ns
+```
+
+## What failed and how it was fixed
+
+The first netlist reached 95.65 MHz. Its worst path ran from the reply RAM output through
+the transmit byte select and the CRC update into the CRC register. After the RAM output had
+its own register, the limit became the block RAM itself. An inferred DP16KD has no output
+register, and its clock-to-output delay of 5.05 ns leaves under 1 ns for routing at 166 MHz.
+Yosys also added a read-during-write bypass, which `no_rw_check` removed because neither RAM
+ever reads the word being written. Placing the DP16KD cells by hand with `REGMODE_B = OUTREG`
+brings the clock-to-output delay to 0.81 ns.
+
+The remaining paths were control logic with four to six LUT levels and long routes. We added
+a register stage for the shell register decode and for the receive verdict, split the reply
+checksum into one adder per cycle, decoded the receive header fields one byte ahead, held
+the receive counters at their start values while hunting for the delimiter, and moved the
+transmit CRC one cycle behind the byte select. Before the last step seeds 2 and 3 gave
+151.70 and 148.85 MHz, both limited by the transmit CRC.
+
+| Netlist (seed 1) | mgmt_clk | Worst path |
+|---|---|---|
+| First | 95.65 MHz | reply RAM through byte select into the CRC |
+| RAM output registered in the fabric | 141.88 MHz | DP16KD clock to output |
+| DP16KD cells with output register | 152.86 MHz | receive verdict into the slot registers |
+| Decode stages in registers and parser | 162.13 MHz | start delimiter compare into the field decode |
+| Counters held while hunting, transmit CRC one cycle later | 168.21 MHz | receive field decode |
+
+With inferred RAMs (`DBF_EBR_CELLS` not defined) the same RTL reaches 144.34 MHz on seed 1,
+still limited by the DP16KD clock-to-output delay. That leaves about 1 ns of slack at 125 MHz.
+
+## Not checked
+
+Hold times were not reported. The DDR cells and the RGMII pin timing are outside this run.
+The crossing paths (`hold_*` to `core_reg_*` and `answer_*` to `rdata`) are only shown
+unconstrained above. In the chip they need a maximum delay of one destination clock period.
