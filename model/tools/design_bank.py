@@ -20,8 +20,7 @@ def ratio_of(text):
         value = Fraction(L, M)
     else:
         value = Fraction(text) / 30
-    value = value.limit_denominator(128)
-    if not (0 < value < 1) or value.denominator > 128 or value.numerator > 127:
+    if not (0 < value < 1) or value.denominator > 128:
         raise SystemExit("ratio %s is outside 1/128 .. 127/128" % text)
     return value.numerator, value.denominator
 
