@@ -21,7 +21,7 @@ def ratio_of(text):
     else:
         value = Fraction(text) / 30
     if not (0 < value < 1) or value.denominator > 128:
-        raise SystemExit("ratio %s is outside 1/128 .. 127/128" % text)
+        raise SystemExit("ratio %s is not below 1 or needs M above 128" % text)
     return value.numerator, value.denominator
 
 
