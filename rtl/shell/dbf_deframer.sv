@@ -283,16 +283,12 @@ module dbf_deframer #(
       end
 
       if (!in_sync) begin
-        // Hunt for a sync pair; the next slot is the header
+        // Hunt for a sync pair; the next slot is the header. The block flags were cleared by
+        // the verdict that ended sync, or by the reset.
         if (pair_block0 || pair_other) begin
-          in_sync         <= 1'b1;
-          slot            <= 6'(HEADER_SLOT);
-          this_block0     <= pair_block0;
-          block_bad       <= 1'b0;
-          sync_bad        <= 1'b0;
-          message_unknown <= '0;
-          overflowed      <= '0;
-          msg_overflowed  <= 1'b0;
+          in_sync     <= 1'b1;
+          slot        <= 6'(HEADER_SLOT);
+          this_block0 <= pair_block0;
         end
       end else begin
         slot <= next_slot;
