@@ -239,7 +239,9 @@ def beam_output(scenario, settings, blocks, usable, outages, beam):
         newest, _ = grid(outputs, L, M, K)
         outputs = int(np.searchsorted(newest, len(x) - 1, side="right"))
         selects = np.array([settings[start + g // FRAME_SAMPLES][beam].bank for g in range(outputs)])
-        banks = np.stack([scenario.banks.get((beam, s), np.zeros((M, K), np.int64)) for s in (0, 1)])
+        empty = np.zeros((M, K), np.int64)
+        banks = np.stack([b if b.shape == (M, K) else empty
+                          for b in (scenario.banks.get((beam, s), empty) for s in (0, 1))])
 
         # Every outage zeroes the history up to the first sample it resumes with
         threshold = np.zeros(outputs, np.int64)
@@ -350,6 +352,19 @@ def flag_samples(scenario, settings, outages, output, beams):
             small = np.abs(output[window]).reshape(len(window), -1).max(axis=1) <= RAMP_LIMIT
             flags[window[small]] = "R"
             flags[window[~small]] = "X"
+
+    # Restarts of a running beam
+    K = TAPS[scenario.variant]
+    for beam in range(beams):
+        streams = beam_streams(settings, beam)
+        for previous, following in zip(streams, streams[1:] + [None]):
+            stop = previous[1]
+            if stop >= scenario.frames:
+                continue
+            old_delay = delay(K, previous[3], previous[2])
+            new_delay = delay(K, following[3], following[2]) if following and following[0] == stop else 0
+            first = stop * FRAME_SAMPLES - max(old_delay, new_delay) - 1
+            flags[max(first, 0):min(stop * FRAME_SAMPLES - new_delay + 1, total)] = "X"
     flags[(flags == "E") & silent] = "Z"
     return flags
 
