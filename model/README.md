@@ -84,7 +84,9 @@ five samples around that point must stay under a quarter of full scale (R),
 and from there on every sample is exact, computed with zero history. After a
 link stop, the block with which the payload resumes depends on the training
 time, so the samples are X until the history of every beam is filled from a
-point 200 blocks after the restart.
+point 200 blocks after the restart. When a running beam changes L, M or
+enable, the samples between the two streams' first outputs are X, because the
+old stream has no samples beyond its last frame.
 
 | Case | Variant | What it covers |
 |---|---|---|
