@@ -378,6 +378,9 @@ module dbf_interp #(
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar w = 0; w < WORDS; w++) begin : g_word
+      // Writes reach only a bank that is not being used, so a read that meets
+      // a write on the same word is never used and needs no bypass logic.
+      (* no_rw_check *)
       logic [35:0] memory [512];
       logic [35:0] read_word;
       logic        write_low, write_high;
