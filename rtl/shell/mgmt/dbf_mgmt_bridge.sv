@@ -97,18 +97,14 @@ module dbf_mgmt_bridge
       request_sync  <= {request_sync[1:0], request_toggle};
       request_pulse <= 1'b0;
 
+      // core_busy is looked at in the cycle the request is presented, so an access can
+      // land in the first cycle after the core leaves reset
       if (request_sync[2] != request_sync[1]) begin
-        if (core_busy) begin
-          answer_toggle <= !answer_toggle;
-          answer_rdata  <= '0;
-          answer_status <= REG_BUSY;
-        end else begin
-          request_pulse  <= 1'b1;
-          waiting        <= 1'b1;
-          core_reg_we    <= hold_write;
-          core_reg_addr  <= hold_address;
-          core_reg_wdata <= hold_wdata;
-        end
+        request_pulse  <= 1'b1;
+        waiting        <= 1'b1;
+        core_reg_we    <= hold_write;
+        core_reg_addr  <= hold_address;
+        core_reg_wdata <= hold_wdata;
       end else if (waiting) begin
         if (request_pulse ? core_busy : !core_reg_ack && core_busy) begin
           waiting       <= 1'b0;

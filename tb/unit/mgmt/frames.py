@@ -27,7 +27,8 @@ OK, BUSY, BADADDR, REFUSED = 0, 1, 2, 3
 
 # Command codes, shared with tb_mgmt.sv
 SEND, EXPECT, QUIET, CORE_BUSY, RESET, EVENTS, STATUS, SEND_ERROR = 1, 2, 3, 4, 5, 6, 7, 8
-PULSES, TX_ENABLE, RESET_AFTER_REQUESTS, RESET_IN_REPLY, END = 9, 10, 11, 12, 0xFF
+PULSES, TX_ENABLE, RESET_AFTER_REQUESTS, RESET_IN_REPLY = 9, 10, 11, 12
+CORE_BUSY_AFTER_REQUESTS, CORE_RELEASE_AT_REQUEST, LINK_RESET_EVENTS, END = 13, 14, 15, 0xFF
 
 
 def fcs(frame):
@@ -213,6 +214,26 @@ def events_and_resets(s, pattern):
     s.command(CORE_BUSY, 0)
     unit.core_busy = False
     s.read(0x10000, 3)
+
+    # Core reset in the middle of a burst, the third word is never acknowledged
+    s.command(CORE_BUSY_AFTER_REQUESTS, 3)
+    s.send(s.request_frame(1, 0x41, 8, 0x10000))
+    status, words = unit.request(False, 0x10000, 2, [])
+    host = (HOST_MAC, HOST_IP, HOST_PORT)
+    s.expect(s.reply_frame(1, 0x41, 8, 0x10000, (2 << 16) | BUSY, words + [0] * 6, host))
+    s.quiet(3)
+
+    # Accesses in the first core cycle after a core reset
+    s.command(CORE_RELEASE_AT_REQUEST)
+    s.write(0x01020, [0x55AA])
+    s.command(CORE_RELEASE_AT_REQUEST)
+    s.read(0x01020)
+
+    # Events during a link reset are dropped, the one in the first cycle after it counts
+    s.command(LINK_RESET_EVENTS, (1 << 8) | 6)
+    unit.counters[1] += 1
+    s.quiet(1)
+    s.read(0x00011)
 
     # Control pulses and the transmit enable level
     s.write(0x00002, [0x006])

@@ -9,7 +9,8 @@ module tb_mgmt;
 
   localparam int SEND = 1, EXPECT = 2, QUIET = 3, CORE_BUSY = 4, RESET = 5, EVENTS = 6;
   localparam int STATUS = 7, SEND_ERROR = 8, PULSES = 9, TX_ENABLE = 10;
-  localparam int RESET_AFTER_REQUESTS = 11, RESET_IN_REPLY = 12, END = 255;
+  localparam int RESET_AFTER_REQUESTS = 11, RESET_IN_REPLY = 12, CORE_BUSY_AFTER_REQUESTS = 13;
+  localparam int CORE_RELEASE_AT_REQUEST = 14, LINK_RESET_EVENTS = 15, END = 255;
 
   // Clocks, with the receive clock a few hundred ppm off mgmt_clk
   int mgmt_half = 3999;
@@ -137,6 +138,13 @@ module tb_mgmt;
   logic [31:0] answer_data;
   logic [1:0]  answer_status;
   int          random_state = 1;
+  logic        core_busy_command = 1'b0;
+  realtime     core_busy_until = 0;
+  int          busy_after_requests = 0;
+  logic        busy_before = 1'b0;
+  logic        release_armed = 1'b0;
+  logic        release_check = 1'b0;
+  int          first_cycle_accesses = 0;
 
   initial begin
     for (int i = 0; i < 256; i++) core_registers[i] = '0;
@@ -145,9 +153,18 @@ module tb_mgmt;
 
   always @(posedge core_clk) begin
     core_reg_ack <= 1'b0;
+    busy_before  <= core_busy;
     if (core_reg_req) begin
       core_requests++;
       if (core_busy) core_violations++;
+      if (release_check) begin
+        if (busy_before !== 1'b1) begin
+          $display("ERROR: access after the core reset did not land in its first cycle");
+          errors++;
+        end
+        first_cycle_accesses++;
+        release_check = 1'b0;
+      end
       answer_data   = '0;
       answer_status = 2'd0;
       if (core_reg_addr == 20'h01001) begin
@@ -164,6 +181,12 @@ module tb_mgmt;
       end
       random_state = (random_state * 1103515245 + 12345) & 32'h7FFFFFFF;
       ack_delay    = 1 + (random_state >> 16) % 4;
+      // A core reset that starts right after this request, so it is never acknowledged
+      if (busy_after_requests > 0 && core_requests >= busy_after_requests) begin
+        busy_after_requests = 0;
+        ack_delay           = 0;
+        core_busy_until     = $realtime + 2.0e6;
+      end
     end else if (ack_delay > 0) begin
       ack_delay--;
       if (core_busy) begin
@@ -177,8 +200,6 @@ module tb_mgmt;
   end
 
   // Reset supervisor stand-in
-  logic    core_busy_command = 1'b0;
-  realtime core_busy_until = 0;
   int      reset_delay = 0;
   int      reset_hold = 20;
   int      reset_length = 40;
@@ -188,8 +209,15 @@ module tb_mgmt;
 
   initial for (int k = 0; k < 4; k++) pulse_count[k] = 0;
 
-  always @(posedge core_clk)
+  // A released reset ends at the edge where the bridge presents its request
+  always @(posedge core_clk) begin
+    if (release_armed && dut.fabric.bridge.request_sync[2] != dut.fabric.bridge.request_sync[1]) begin
+      release_armed     = 1'b0;
+      release_check     = 1'b1;
+      core_busy_command = 1'b0;
+    end
     core_busy <= core_busy_command || $realtime < core_busy_until;
+  end
 
   always @(posedge mgmt_clk) begin
     for (int k = 0; k < 4; k++)
@@ -346,9 +374,28 @@ module tb_mgmt;
           end
         RESET_AFTER_REQUESTS: reset_after_requests = core_requests + argument;
         RESET_IN_REPLY:       reset_in_reply = argument;
+        CORE_BUSY_AFTER_REQUESTS: busy_after_requests = core_requests + argument;
+        CORE_RELEASE_AT_REQUEST: begin
+          core_busy_command = 1'b1;
+          release_armed     = 1'b1;
+          repeat (4) @(posedge core_clk);
+        end
+        LINK_RESET_EVENTS: begin
+          @(posedge link_clk) begin
+            link_rst                   <= 1'b1;
+            link_events[argument >> 8] <= 1'b1;
+          end
+          repeat ((argument & 255) - 1) @(posedge link_clk);
+          @(posedge link_clk) link_rst <= 1'b0;
+          @(posedge link_clk) link_events[argument >> 8] <= 1'b0;
+        end
         END: begin
           if (core_violations != 0) begin
             $display("ERROR: %0d core requests while core_busy", core_violations);
+            errors++;
+          end
+          if (first_cycle_accesses == 0) begin
+            $display("ERROR: no access landed in the first cycle after a core reset");
             errors++;
           end
           if (errors == 0) $display("PASS: %0d replies checked, %0d core accesses", checked, core_requests);
