@@ -4,7 +4,9 @@
 // written speculatively and committed or discarded in slot 1 of the next block, once the
 // pipelined CRC has been compared. Lock needs nine good blocks in a row and is lost after two bad
 // ones. Every bad block seen while locked gives a one-cycle bad pulse when it is found.
-module dbf_deframer #(
+module dbf_deframer
+  import dbf_pkg::BLOCK_SLOTS, dbf_pkg::MSG_IDLE, dbf_pkg::MSG_COMMIT;
+#(
   parameter int BEAMS          = 6,
   parameter int LOCK_BLOCKS    = 9,
   parameter int UNLOCK_BLOCKS  = 2,
@@ -40,7 +42,6 @@ module dbf_deframer #(
   localparam logic [31:0] SYNC1_BLOCK0 = 32'h55555555;
   localparam logic [31:0] SYNC0_OTHER  = 32'hCCCCCCCC;
   localparam logic [31:0] SYNC1_OTHER  = 32'hAAAAAAAA;
-  localparam int BLOCK_SLOTS   = 40;
   localparam int HEADER_SLOT   = 2;
   localparam int PAYLOAD_FIRST = 7;
   localparam int CRC_SLOT      = 39;
@@ -168,15 +169,15 @@ module dbf_deframer #(
   end
 
   // Block CRC over the header, messages and payload, one slot behind the word so that the
-  // XOR tree starts from a local register. The hunt enters at the header slot, so the load is
-  // forced while hunting.
+  // data term of the XOR tree is registered. The hunt enters at the header slot, so the load
+  // is forced while hunting.
   always_ff @(posedge clk) begin
     crc_data        <= word;
     crc_enable_late <= crc_enable;
   end
 
-  dbf_crc32 #(.DATA_WIDTH(32)) block_crc (
-    .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable_late), .data(crc_data), .crc(crc_value)
+  dbf_crc32 #(.DATA_WIDTH(32), .DATA_REGISTER(1'b1)) block_crc (
+    .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable_late), .data(word), .crc(crc_value)
   );
 
   // Bad sync or header found in the current block
@@ -213,7 +214,7 @@ module dbf_deframer #(
   always_comb begin
     msg_write = 1'b0;
     if (in_sync && accepting && !block_bad && (slot == 6'd4 || slot == 6'd6))
-      msg_write = message_high[31:28] != 4'd0 && message_high[31:28] <= 4'd4;
+      msg_write = message_high[31:28] != MSG_IDLE && message_high[31:28] <= MSG_COMMIT;
   end
 
   assign msg_data = {message_high, word, header_index, header_frame};
@@ -331,7 +332,7 @@ module dbf_deframer #(
           end
 
           6'd4, 6'd6: begin
-            if (message_high[31:28] > 4'd4) message_unknown[slot == 6'd6] <= 1'b1;
+            if (message_high[31:28] > MSG_COMMIT) message_unknown[slot == 6'd6] <= 1'b1;
             if (msg_write && msg_full) msg_overflowed <= 1'b1;
             if (slot == 6'd4) begin
               beam_begin[0] <= '0;

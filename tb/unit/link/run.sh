@@ -16,8 +16,8 @@ common="$root/rtl/common"
 shell="$root/rtl/shell"
 declare -A sources=(
   [tb_crc32]="$common/dbf_crc32.sv"
-  [tb_deframer]="$common/dbf_crc32.sv $shell/dbf_deframer.sv"
-  [tb_link_rx]="$(ls $common/*.sv $shell/dbf_lane_*.sv $shell/dbf_link_*.sv) $shell/dbf_deframer.sv \
+  [tb_deframer]="$root/rtl/dbf_pkg.sv $common/dbf_crc32.sv $shell/dbf_deframer.sv"
+  [tb_link_rx]="$root/rtl/dbf_pkg.sv $(ls $common/*.sv $shell/dbf_lane_*.sv $shell/dbf_link_*.sv) $shell/dbf_deframer.sv \
                 $shell/dbf_mark_sync.sv $(ls $root/sim/ecp5/*.v)"
 )
 

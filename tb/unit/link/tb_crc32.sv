@@ -9,6 +9,8 @@ module tb_crc32;
   logic [31:0] byte_crc;
   logic [31:0] word_data;
   logic [31:0] word_crc;
+  logic [31:0] late_crc;
+  logic        late_enable = 1'b0;
   int          errors = 0;
   string       vectors;
 
@@ -20,6 +22,13 @@ module tb_crc32;
 
   dbf_crc32 #(.DATA_WIDTH(32)) word_engine (
     .clk(clk), .load(load), .enable(enable), .data(word_data), .crc(word_crc)
+  );
+
+  // Same engine with the data term registered, enabled one cycle after each word
+  always @(posedge clk) late_enable <= enable;
+
+  dbf_crc32 #(.DATA_WIDTH(32), .DATA_REGISTER(1'b1)) late_engine (
+    .clk(clk), .load(load), .enable(late_enable), .data(word_data), .crc(late_crc)
   );
 
   logic [31:0] block [38 * 16];
@@ -65,6 +74,11 @@ module tb_crc32;
       enable = 1'b0;
       if (word_crc !== block[38 * v + 37]) begin
         $display("FAIL block %0d: %08x, model %08x", v, word_crc, block[38 * v + 37]);
+        errors++;
+      end
+      @(negedge clk);
+      if (late_crc !== block[38 * v + 37]) begin
+        $display("FAIL registered block %0d: %08x, model %08x", v, late_crc, block[38 * v + 37]);
         errors++;
       end
     end
