@@ -152,8 +152,10 @@ module dbf_interp #(
       restart        <= 1'b0;
       coef_read_addr <= '0;
     end else begin
+      // After a reset or a disable the stream waits for its start, so that
+      // it never runs on a grid it does not know.
       if (apply) begin
-        active_enable <= stage_enable;
+        active_enable <= stage_enable && (stage_start || active_enable);
         active_bank   <= stage_bank;
         active_thresh <= derived_thresh;
         active_step   <= derived_step;
@@ -239,7 +241,7 @@ module dbf_interp #(
     wrong = 1'b0;
     if (active_enable) begin
       if (searching) begin
-        take = carry && head_match;
+        take = carry && head_match && !flush_pending;
         drop = !take && head_stale;
       end else if (carry) begin
         lost  = !head_valid;

@@ -7,7 +7,9 @@ Every case <name> has these files:
   <name>_bank0.hex, <name>_bank1.hex: coefficient[17:0] in address order p*K + k
   <name>_in.hex: {block_start, block_index[2:0], I, Q}[35:0] (hex) and the output before
       whose decision it enters the FIFO, or -1 if it never does (decimal)
-  <name>_events.txt: "flush <m1> <m2>" holds flush through the periods of outputs m1 to m2
+  <name>_events.txt: "flush <m1> <m2>" holds flush through the periods of outputs m1 to m2,
+      "reset <m> <n>" asserts core_rst for n + 1 cycles from the step cycle of output m,
+      "skip <m1> <m2>" leaves outputs m1 to m2 unchecked
   <name>_out.hex: expected {I, Q}[31:0] for outputs m = 0, 1, ...
   <name>_first.txt: outputs that must carry out_first
 """
@@ -22,7 +24,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from dbf.arith import to_unsigned  # noqa: E402
 from dbf.bankdesign import design_bank  # noqa: E402
-from dbf.interp import FRAME_SAMPLES, grid, interpolate, phi0  # noqa: E402
+from dbf.interp import FRAME_SAMPLES, frame_phase, grid, interpolate, phi0  # noqa: E402
 
 FRAMES = 8
 OUTPUTS = FRAMES * FRAME_SAMPLES
@@ -181,6 +183,29 @@ def restart(out, name, K, first, second, rng):
                list(zip(yi, yq)) + list(zip(zi, zq)), [s1.need(0), s2.need(0)])
 
 
+def core_reset(out, name, L, M, K, rng):
+    """A core reset in frame 1. Flush is held until block 0 of frame 3 arrives and
+    the beam restarts at frame 3 from its frame phase."""
+    bank = design_bank(K, M)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.5, 0.17), (0.25, -0.29)])
+    stream = Stream(L, M, K, 0, x)
+    reset_at, restart = 150, 3 * FRAME_SAMPLES
+    flush_end = restart - 12
+    first, ph = frame_phase(3, L, M)
+    words = stream.words()
+    release = [0 if i < first else flush_end + 1 for i in range(len(words))]
+    yi, yq = interpolate(x, L, M, bank, OUTPUTS, 0)
+    zi, zq = interpolate(x[first:], L, M, bank, OUTPUTS - restart, ph)
+    expected = list(zip(yi[:restart], yq[:restart])) + list(zip(zi, zq))
+    rows = frame_rows(FRAMES, L, M, K, 0)
+    rows[3] = (1, ph, 0, 1, L, M, phi0(K, M, L))
+    later = Stream(L, M, K, ph, x[first:], origin=restart)
+    # Outputs still in the pipeline when the reset hits are lost with it
+    events = [("reset", reset_at, 9), ("flush", reset_at, flush_end), ("skip", reset_at - 5, restart - 1)]
+    write_case(out, name, K, rows, [bank], list(zip(words, release)), events, expected,
+               [stream.need(0), later.need(0)])
+
+
 def from_model(out, vectors, name):
     """Convert a case of model/tools/unit_vectors.py."""
     settings = {}
@@ -221,6 +246,7 @@ def main():
     bank_switch(args.out, "b_bank_switch", 4, 5, 21, 2, rng)
     restart(args.out, "a_restart", 18, (13, 128, 60), (24, 125, 5), rng)
     restart(args.out, "b_restart", 21, (96, 125, 75), (64, 125, 10), rng)
+    core_reset(args.out, "a_core_reset", 16, 125, 18, rng)
 
 
 if __name__ == "__main__":

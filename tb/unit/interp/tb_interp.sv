@@ -48,6 +48,7 @@ module tb_interp #(
   logic [35:0] word [MAX_WORDS];
   int          release_at [MAX_WORDS];
   int          flush_from [16], flush_to [16];
+  int          reset_at, reset_cycles, skip_from, skip_to;
   logic [31:0] want [MAX_OUTPUTS];
   logic        want_first [MAX_OUTPUTS];
 
@@ -106,12 +107,23 @@ module tb_interp #(
 
     file = open_file("_events.txt");
     flushes = 0;
+    reset_at = -1;
+    skip_from = -1;
+    skip_to = -1;
     while ($fscanf(file, "%s %d %d\n", kind, m, fields) == 3) begin
-      if (kind != "flush")
+      if (kind == "flush") begin
+        flush_from[flushes] = m;
+        flush_to[flushes] = fields;
+        flushes++;
+      end else if (kind == "reset") begin
+        reset_at = m;
+        reset_cycles = fields;
+      end else if (kind == "skip") begin
+        skip_from = m;
+        skip_to = fields;
+      end else begin
         $fatal(1, "unknown event %s", kind);
-      flush_from[flushes] = m;
-      flush_to[flushes] = fields;
-      flushes++;
+      end
     end
     $fclose(file);
 
@@ -155,9 +167,20 @@ module tb_interp #(
   end
 
   // Period m + 1 holds the step of output m. Flush is held for whole periods.
+  int   reset_left, quiet;
+  logic accepted = 1'b1;
+
+  always @(posedge core_clk)
+    if (coef_we && coef_ready && !core_rst)
+      accepted <= 1'b1;
+
   task automatic step_cycle();
     int m;
     m = period - 1;
+    if (reset_at >= 0 && m == reset_at) begin
+      core_rst   = 1'b1;
+      reset_left = reset_cycles;
+    end
     flush = 1'b0;
     for (int n = 0; n < flushes; n++)
       if (m >= flush_from[n] && m <= flush_to[n])
@@ -172,6 +195,10 @@ module tb_interp #(
   // Checker
   int received, errors, underflows, mismatches, first_count;
 
+  function automatic logic skipped(input int m);
+    return m >= skip_from && m <= skip_to;
+  endfunction
+
   always @(posedge core_clk) begin
     if (!core_rst && ^{fifo_pop, coef_ready, out_valid, out_running, out_first,
                        underflow, mismatch} === 1'bx)
@@ -181,10 +208,11 @@ module tb_interp #(
         underflows++;
       if (mismatch && period <= outputs)
         mismatches++;
-      if (out_valid != (sample_phase == 2'd0))
+      if (quiet == 0 && out_valid != (sample_phase == 2'd0))
         $fatal(1, "out_valid at sample phase %0d", sample_phase);
-      if (out_valid && period - LATENCY >= 0 && period - LATENCY < outputs) begin
-        if ({out_i, out_q} != want[period - LATENCY] || out_first != want_first[period - LATENCY]) begin
+      if (out_valid && period - LATENCY >= 0 && period - LATENCY < outputs
+          && !skipped(period - LATENCY)) begin
+        if ({out_i, out_q} !== want[period - LATENCY] || out_first !== want_first[period - LATENCY]) begin
           if (errors < 10)
             $display("output %0d: %04x%04x first %0d, want %08x first %0d", period - LATENCY,
                      out_i, out_q, out_first, want[period - LATENCY], want_first[period - LATENCY]);
@@ -256,10 +284,29 @@ module tb_interp #(
     running = 1'b1;
     cycle = 0;
     period = 0;
+    quiet = 0;
+    reset_left = 0;
     while (period < frames * FRAME + LATENCY + 2) begin
       if (cycle > 0) begin
         @(posedge core_clk);
         #1;
+      end
+      coef_we = 1'b0;
+      if (core_rst) begin
+        quiet = 3;
+        if (reset_left > 0) begin
+          reset_left--;
+        end else begin
+          // A coefficient write in the first cycle after the reset must be taken
+          core_rst  = 1'b0;
+          coef_we   = 1'b1;
+          coef_bank = 1'b0;
+          coef_addr = '0;
+          coef_data = coef[0][0];
+          accepted  = 1'b0;
+        end
+      end else if (quiet > 0) begin
+        quiet--;
       end
       if (sample_phase == 2'd0) begin
         if (cycle > 0)
@@ -283,13 +330,15 @@ module tb_interp #(
       cycle++;
     end
 
-    if (received != outputs)
+    if (received != outputs - (skip_to - skip_from + (skip_from >= 0 ? 1 : 0)))
       $fatal(1, "FAIL: %0d of %0d outputs checked", received, outputs);
     if (underflows != want_underflows || mismatches != want_mismatches || first_count != firsts)
       $fatal(1, "FAIL: %0d underflows, %0d mismatches, %0d first flags, want %0d, %0d, %0d",
              underflows, mismatches, first_count, want_underflows, want_mismatches, firsts);
     if (errors != 0)
       $fatal(1, "FAIL: %0d of %0d outputs differ", errors, outputs);
+    if (!accepted)
+      $fatal(1, "FAIL: coefficient write after the reset was not taken");
     $display("PASS: %s, %0d outputs match the model", base, outputs);
     $finish;
   end

@@ -61,8 +61,8 @@ module tb_nco_mixer;
     if (!core_rst && ^{out_valid, out_tag} === 1'bx)
       $fatal(1, "unknown control output after reset: valid %b tag %b", out_valid, out_tag);
     if (out_valid) begin
-      if (out_tag != received[3:0] || nco_cos != want_cos[received] || nco_sin != want_sin[received]
-          || {out_i, out_q} != want_out[received]) begin
+      if (out_tag !== received[3:0] || nco_cos !== want_cos[received] || nco_sin !== want_sin[received]
+          || {out_i, out_q} !== want_out[received]) begin
         if (errors < 10)
           $display("sample %0d: tag %0d cos %05x sin %05x out %04x%04x, want tag %0d cos %05x sin %05x out %08x",
                    received, out_tag, nco_cos, nco_sin, out_i, out_q, received[3:0],
