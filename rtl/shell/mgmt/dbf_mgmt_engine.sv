@@ -48,7 +48,7 @@ module dbf_mgmt_engine
   state_t      state;
   logic [8:0]  index;
   logic [31:0] address;
-  logic        to_core, last_word;
+  logic        to_core, in_range, last_word;
   logic        done;
   logic [31:0] rdata;
   logic [1:0]  status;
@@ -58,8 +58,8 @@ module dbf_mgmt_engine
   assign bus_write   = reply.write;
   assign bus_address = address[19:0];
   assign bus_wdata   = slot_data;
-  assign shell_start = state == ISSUE && address[31:12] == '0;
-  assign core_start  = state == ISSUE && address[31:12] != '0 && address[31:20] == '0;
+  assign shell_start = state == ISSUE && in_range && !to_core;
+  assign core_start  = state == ISSUE && in_range && to_core;
 
   assign done   = to_core ? core_done : shell_done;
   assign rdata  = to_core ? core_rdata : shell_rdata;
@@ -77,6 +77,7 @@ module dbf_mgmt_engine
       index        <= '0;
       address      <= '0;
       to_core      <= 1'b0;
+      in_range     <= 1'b0;
       last_word    <= 1'b0;
       reply        <= '0;
       reply_status <= '0;
@@ -91,17 +92,18 @@ module dbf_mgmt_engine
             address <= request.address;
           end
 
-        // Slot RAM read for the write data
+        // Slot RAM read for the write data, with the word decoded meanwhile
         FETCH: begin
           state     <= LATCH;
           last_word <= index + 1'b1 == reply.count;
+          to_core   <= address[31:12] != '0;
+          in_range  <= address[31:20] == '0;
         end
 
         LATCH: state <= ISSUE;
 
         ISSUE: begin
-          to_core <= address[31:12] != '0;
-          if (address[31:20] != '0) begin
+          if (!in_range) begin
             state        <= REPLY;
             reply_status <= {7'd0, index, 14'd0, REG_BADADDR};
             reply_words  <= index;

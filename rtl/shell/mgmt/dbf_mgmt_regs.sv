@@ -89,6 +89,7 @@ module dbf_mgmt_regs
   logic        access_tx_enable;
   logic        select_id, select_build, select_control, select_status, select_counter;
   logic [2:0]  counter_index;
+  logic [31:0] counter_value;
   logic        clear_counter, read_only;
   logic        reset_after_reply;
 
@@ -115,6 +116,7 @@ module dbf_mgmt_regs
     select_status  <= access_address == ADDRESS_STATUS;
     select_counter <= access_address[11:3] == ADDRESS_COUNTERS[11:3] && access_address[2:0] < 3'(EVENTS);
     counter_index  <= access_address[2:0];
+    counter_value  <= access_address[2:0] < 3'(EVENTS) ? counter[access_address[2:0]] : '0;
   end
 
   assign clear_counter = decoded && access_write && select_counter;
@@ -141,12 +143,13 @@ module dbf_mgmt_regs
       if (decoded) begin
         bus_status <= (access_write && read_only) || !(read_only || select_control || select_counter) ?
                       REG_BADADDR : REG_OK;
-        bus_rdata  <= access_write    ? '0 :
-                      select_id       ? SHELL_ID :
-                      select_build    ? {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)} :
-                      select_control  ? {23'd0, tx_enable_request, 8'd0} :
-                      select_status   ? {24'd0, status_sync} :
-                      select_counter  ? counter[counter_index] : '0;
+        // The selects are one-hot, so the read data is a plain OR of the sources
+        bus_rdata  <= access_write ? '0 :
+                      ({32{select_id}} & SHELL_ID) |
+                      ({32{select_build}} & {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)}) |
+                      ({32{select_control}} & {23'd0, tx_enable_request, 8'd0}) |
+                      ({32{select_status}} & {24'd0, status_sync}) |
+                      ({32{select_counter}} & counter_value);
       end
 
       if (decoded && access_write && select_control) begin

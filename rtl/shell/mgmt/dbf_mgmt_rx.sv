@@ -121,7 +121,9 @@ module dbf_mgmt_rx
   // End of frame decisions
   logic [16:0] checksum_fold;
   logic        arp_accept, request_accept, request_commit;
-  logic        length_ok, opcode_ok, count_ok;
+  logic        opcode_ok, count_ok;
+  logic [16:0] ip_needed, frame_needed;
+  logic [17:0] udp_needed;
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
@@ -161,7 +163,9 @@ module dbf_mgmt_rx
       arp_accept     <= 1'b0;
       request_accept <= 1'b0;
       request_commit <= 1'b0;
-      length_ok      <= 1'b0;
+      ip_needed      <= '0;
+      frame_needed   <= '0;
+      udp_needed     <= '0;
       opcode_ok      <= 1'b0;
       count_ok       <= 1'b0;
       slot_free      <= 1'b0;
@@ -257,10 +261,9 @@ module dbf_mgmt_rx
         CHECK: begin
           state         <= VERDICT;
           checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-          length_ok     <= udp_length >= 16'd16 &&
-                           {1'b0, ip_length} >= {1'b0, udp_length} + 17'd20 &&
-                           {5'd0, frame_length} >= {1'b0, ip_length} + 17'd18 &&
-                           (opcode != 8'd2 || {2'b0, udp_length} >= {count_field, 2'b00} + 18'd16);
+          ip_needed     <= {1'b0, udp_length} + 17'd20;
+          frame_needed  <= {1'b0, ip_length} + 17'd18;
+          udp_needed    <= {count_field, 2'b00} + 18'd16;
           opcode_ok     <= opcode == 8'd1 || opcode == 8'd2;
           count_ok      <= count_field != '0 && count_field <= 16'(MAX_WORDS);
           arp_accept    <= crc_ok && !frame_error && !oversize && ethertype == ETHERTYPE_ARP &&
@@ -273,8 +276,11 @@ module dbf_mgmt_rx
         // The checksum is good when its folded sum is 0xFFFF, or 0x1FFFE before the end carry
         VERDICT: begin
           state          <= DECIDE;
-          request_commit <= request_accept && length_ok && opcode_ok && count_ok &&
-                            (checksum_fold == 17'h0FFFF || checksum_fold == 17'h1FFFE);
+          request_commit <= request_accept && opcode_ok && count_ok &&
+                            (checksum_fold == 17'h0FFFF || checksum_fold == 17'h1FFFE) &&
+                            udp_length >= 16'd16 && {1'b0, ip_length} >= ip_needed &&
+                            {5'd0, frame_length} >= frame_needed &&
+                            (opcode != 8'd2 || {2'b0, udp_length} >= udp_needed);
         end
 
         DECIDE: begin

@@ -38,7 +38,9 @@ module dbf_mgmt_tx
 
   typedef enum logic [1:0] {QUIET, LEAD, DATA, CHECK} kind_t;
 
-  typedef enum logic [3:0] {IDLE, LENGTH, SUM, TOTAL, FOLD, FINISH, LOAD, PREAMBLE, BODY, CHECKSUM, GAP} state_t;
+  typedef enum logic [3:0] {
+    IDLE, LENGTH, SUM, TOTAL, FOLD, FINISH, LOAD, PREAMBLE, BODY, CHECKSUM, GAP
+  } state_t;
 
   state_t                    state;
   logic                      sending_reply, reading;
