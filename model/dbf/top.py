@@ -1,5 +1,6 @@
 """Whole-chain model of one variant, from the link slots to the DAC lanes."""
 
+import itertools
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -19,6 +20,12 @@ MUTE_SAMPLES = 30
 TRAINING_BLOCKS = 200
 GAIN_UNITY = 0x4000
 RAMP_LIMIT = 1 << 13
+PIPELINE = 17
+SWITCH_COMPLETE = 126
+MAX_DELAY = 103
+RETUNE_HEAD_SAMPLES = 4
+WEIGHT_HEAD_SAMPLES = 1 / 3
+MESSAGE_ARRIVAL = 1
 
 
 @dataclass(frozen=True)
@@ -26,7 +33,7 @@ class BeamSettings:
     """Switched settings of one beam."""
     enable: int = 0
     L: int = 1
-    M: int = 2
+    M: int = 4
     bank: int = 0
     word: int = 0
 
@@ -44,6 +51,34 @@ class Scenario:
     trusted_block: int = 24
     link_errors: list = field(default_factory=list)
     outages: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    flag_changes: list = field(default_factory=list)
+
+
+@dataclass
+class Reset:
+    """A core reset, or with configuration set a management reset, bounded in link time (output samples)."""
+    start_earliest: float
+    start_latest: float
+    end_earliest: float
+    end_latest: float
+    configuration: bool = False
+
+    def cut(self):
+        """First signal time the reset may remove from the DAC pins."""
+        return int(np.floor(self.start_earliest)) - LAMBDA - PIN_SPREAD - 2
+
+    def settled(self):
+        """Signal time from which the outputs are surely shut by the reset."""
+        return int(np.ceil(self.start_latest)) - LAMBDA + 2
+
+    def restart_frames(self):
+        """Frames at which the beams may restart from their frame message, earliest first."""
+        if self.configuration:
+            return [None]
+        first = int(np.ceil((self.end_earliest - BLOCK_SAMPLES) / FRAME_SAMPLES))
+        last = int(np.ceil((self.end_latest + 2) / FRAME_SAMPLES))
+        return list(range(first, last + 1))
 
 
 @dataclass
@@ -70,6 +105,7 @@ class Result:
     refused: list
     phase_errors: list
     beam_outputs: np.ndarray
+    restarts: list = field(default_factory=list)
 
 
 # Link side
@@ -97,7 +133,8 @@ def find_outages(blocks):
         while index < len(blocks) and not blocks[index].good:
             index += 1
         lock_lost = index - first >= 2
-        latest = index + (TRAINING_BLOCKS if lock_lost else 0)
+        retrain = any("missing" in block.faults for block in blocks[first:index])
+        latest = index + (TRAINING_BLOCKS if retrain else 0)
         outages.append(Outage(first, index - 1, first * BLOCK_SAMPLES, lock_lost, index, latest))
     return outages
 
@@ -118,6 +155,15 @@ def receive(scenario):
     usable[:scenario.trusted_block] = False
     for outage in outages:
         usable[outage.first_bad:outage.resume_latest] = False
+    for reset in scenario.resets:
+        restart = reset.restart_frames()[-1]
+        last = reset.end_latest + 2 * FRAME_SAMPLES if restart is None else (restart + 1) * FRAME_SAMPLES
+        first = int(reset.start_earliest - FRAME_SAMPLES) // BLOCK_SAMPLES
+        blocked = np.zeros(len(blocks), bool)
+        blocked[max(first, 0):int(np.ceil(last / BLOCK_SAMPLES))] = True
+        for block in blocks:
+            if blocked[block.position] and any(m >> 60 not in (0, 1) for m in block.messages):
+                raise ValueError("block %d carries messages too close to a reset" % block.position)
     for block, ok in zip(blocks, usable):
         if not ok and block.good and any(m >> 60 not in (0, 1) for m in block.messages):
             raise ValueError("block %d carries messages in a window the core may not take" % block.position)
@@ -126,48 +172,108 @@ def receive(scenario):
 
 # Settings
 
-def apply_messages(scenario, blocks, usable):
-    """Active beam settings and weights per frame, from the messages the core takes."""
-    beams = BEAMS[scenario.variant]
-    complete = set(scenario.banks)
-    shadow = [BeamSettings() for _ in range(beams)]
-    shadow_weights = np.zeros((ANTENNAS, beams, 2), np.int64)
-    switches, refused = {}, []
-    last_commit = None
+def queue_entries(blocks, usable):
+    """Weight writes, retunes and commits in arrival order, with the link time they reach the core."""
+    entries = []
     for block, ok in zip(blocks, usable):
         if not ok:
             continue
-        frame = block.position // FRAME_BLOCKS
         for value in block.messages:
             message = unpack_message(value)
-            kind = message["type"]
-            if kind == "weight" and message["beam"] < beams:
+            if message["type"] in ("weight", "retune", "commit"):
+                arrival = (block.position + 1) * BLOCK_SAMPLES + MESSAGE_ARRIVAL
+                entries.append((arrival, block.position, message))
+    return entries
+
+
+def complete_banks(scenario, time):
+    """Banks whose complete flag is set at a link time, after host flag writes and management resets."""
+    changes = [(when, beam, bank, bool(flag)) for when, beam, bank, flag in scenario.flag_changes]
+    changes += [(r.start_earliest, None, None, False) for r in scenario.resets if r.configuration]
+    complete = set(scenario.banks)
+    for when, beam, bank, flag in sorted(changes, key=lambda change: change[0]):
+        if when > time:
+            break
+        if beam is None:
+            complete.clear()
+        elif flag:
+            complete.add((beam, bank))
+        else:
+            complete.discard((beam, bank))
+    return complete
+
+
+def valid_settings(settings, K):
+    return not settings.enable or (0 < settings.L < settings.M and delay(K, settings.M, settings.L) <= MAX_DELAY)
+
+
+def earliest_offset(K, *sets):
+    """Smallest interpolator frame offset Lambda - P - D over the given settings."""
+    return min(LAMBDA - PIPELINE - delay(K, s.M, s.L) for settings in sets for s in settings if 0 < s.L < s.M)
+
+
+def apply_messages(scenario, blocks, usable):
+    """Active beam settings and weights per frame, from the queue as the core runs it."""
+    beams, K = BEAMS[scenario.variant], TAPS[scenario.variant]
+    defaults = [BeamSettings() for _ in range(beams)]
+    shadow, shadow_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
+    active = list(defaults)
+    switches, refused = {}, []
+    free = 0.0
+    resets = sorted((r for r in scenario.resets if r.configuration), key=lambda r: r.start_earliest)
+
+    for arrival, position, message in queue_entries(blocks, usable):
+        head = max(arrival, free)
+
+        # Management reset returns both sets to reset values
+        while resets and resets[0].start_earliest <= head:
+            reset = resets.pop(0)
+            shadow, shadow_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
+            active = list(defaults)
+            switches[int(np.ceil(reset.settled() / FRAME_SAMPLES))] = (list(defaults), shadow_weights.copy())
+            head = max(head, reset.end_latest)
+
+        kind = message["type"]
+        if kind == "weight":
+            if message["beam"] < beams:
                 shadow_weights[message["antenna"], message["beam"]] = (message["i"], message["q"])
-            elif kind == "retune" and message["beam"] < beams:
+            free = head + WEIGHT_HEAD_SAMPLES
+            continue
+        if kind == "retune":
+            if message["beam"] < beams:
                 shadow[message["beam"]] = BeamSettings(message["enable"], message["L"], message["M"],
                                                        message["bank"], message["word"])
-            elif kind == "commit":
-                target = message["frame"]
-                reasons = []
-                if target - frame not in (1, 2):
-                    reasons.append("frame")
-                if last_commit is not None and target < last_commit + 2:
-                    reasons.append("late")
-                if any(s.enable and (b, s.bank) not in complete for b, s in enumerate(shadow)):
-                    reasons.append("incomplete bank")
-                if reasons:
-                    refused.append((block.position, target, reasons))
-                    continue
-                switches[target] = (list(shadow), shadow_weights.copy())
-                last_commit = target
+            free = head + RETUNE_HEAD_SAMPLES
+            continue
+
+        frame = position // FRAME_BLOCKS
+        ahead = (message["frame"] - frame) & 0xFFFF
+        target = frame + ahead
+        complete = complete_banks(scenario, head)
+        reasons = []
+        if ahead not in (1, 2):
+            reasons.append("frame")
+        if any(s.enable and (b, s.bank) not in complete for b, s in enumerate(shadow)):
+            reasons.append("incomplete bank")
+        if not all(valid_settings(s, K) for s in shadow):
+            reasons.append("invalid settings")
+        if not reasons and head >= target * FRAME_SAMPLES + earliest_offset(K, active, shadow) - 1:
+            reasons.append("late")
+        free = head
+        if reasons:
+            refused.append((position, message["frame"], reasons))
+            continue
+        switches[target] = (list(shadow), shadow_weights.copy())
+        active = list(shadow)
+        free = target * FRAME_SAMPLES + SWITCH_COMPLETE
 
     settings, weights = [], np.zeros((scenario.frames, ANTENNAS, beams, 2), np.int64)
-    active, active_weights = [BeamSettings() for _ in range(beams)], np.zeros((ANTENNAS, beams, 2), np.int64)
+    current, current_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
     for frame in range(scenario.frames):
         if frame in switches:
-            active, active_weights = switches[frame]
-        settings.append(active)
-        weights[frame] = active_weights
+            current, current_weights = switches[frame]
+        settings.append(current)
+        weights[frame] = current_weights
     return settings, weights, refused
 
 
@@ -224,8 +330,12 @@ def stream_samples(blocks, usable, beam, start, stop, L, M):
     return x, owner
 
 
-def beam_output(scenario, settings, blocks, usable, outages, beam):
-    """Interpolator output of one beam per signal-time sample, 16-bit I and Q."""
+def beam_output(scenario, settings, blocks, usable, outages, beam, restarts=()):
+    """Interpolator output of one beam per signal-time sample, 16-bit I and Q.
+
+    `restarts` pairs each reset with the frame at which the beam restarts from its frame message
+    (None when it does not restart).
+    """
     K = TAPS[scenario.variant]
     total = scenario.frames * FRAME_SAMPLES
     out = np.zeros((total, 2), np.int64)
@@ -250,6 +360,20 @@ def beam_output(scenario, settings, blocks, usable, outages, beam):
             resume = np.searchsorted(owner, outage.resume_latest, side="left")
             hit = n >= outage.mute_from - LAMBDA - PIN_SPREAD - 2
             threshold[hit] = resume
+
+        # A reset shuts the beam, which restarts from zero history at its restart frame
+        shut = np.zeros(outputs, bool)
+        for reset, frame in restarts:
+            if first_n >= reset.cut():
+                continue
+            if frame is None:
+                shut |= n >= reset.cut()
+                continue
+            restart_n = frame * FRAME_SAMPLES - D
+            shut |= (n >= reset.cut()) & (n < restart_n)
+            first_sample, _ = frame_phase(frame - start, L, M)
+            threshold[n >= restart_n] = np.maximum(threshold[n >= restart_n], first_sample)
+
         y = np.zeros((outputs, 2), np.int64)
         for level in np.unique(threshold):
             xs = x.copy()
@@ -257,6 +381,7 @@ def beam_output(scenario, settings, blocks, usable, outages, beam):
             yi, yq = interpolate(xs, L, M, banks, outputs, 0, selects)
             pick = threshold == level
             y[pick, 0], y[pick, 1] = yi[pick], yq[pick]
+        y[shut] = 0
         keep = (n >= 0) & (n < total)
         out[n[keep]] = y[keep]
     return out
@@ -328,6 +453,42 @@ def full_sample(scenario, settings, block, beams):
     return last
 
 
+def restart_open_sample(scenario, settings, frame, beams):
+    """Signal time of the first output that holds a sample of the frame at which the beams restart."""
+    K = TAPS[scenario.variant]
+    first = None
+    for beam in range(beams):
+        for start, stop, L, M in beam_streams(settings, beam):
+            if not start < frame < stop:
+                continue
+            index, _ = frame_phase(frame - start, L, M)
+            newest, _ = grid((stop - start) * FRAME_SAMPLES, L, M, K)
+            g = int(np.searchsorted(newest, index, side="left"))
+            n = start * FRAME_SAMPLES + g - delay(K, M, L)
+            first = n if first is None else min(first, n)
+    return first
+
+
+def flag_resets(scenario, settings, flags, outputs, choices, beams):
+    """Don't care where a reset may cut the output or where its possible restart frames disagree."""
+    total = len(flags)
+    for reset in scenario.resets:
+        flags[max(reset.cut(), 0):max(min(reset.settled(), total), 0)] = "X"
+    differ = np.zeros(total, bool)
+    for output in outputs[1:]:
+        differ |= (output != outputs[0]).reshape(total, -1).any(axis=1)
+    flags[differ] = "X"
+    largest = np.max([np.abs(output).reshape(total, -1).max(axis=1) for output in outputs], axis=0)
+    for choice in choices:
+        for reset, frame in choice:
+            opens = None if frame is None else restart_open_sample(scenario, settings, frame, beams)
+            if opens is None:
+                continue
+            window = np.arange(max(opens - 2, 0), min(opens + 3, total))
+            flags[window] = np.where(largest[window] <= RAMP_LIMIT, "R", "X")
+    return flags
+
+
 def flag_samples(scenario, settings, outages, output, beams):
     """E, Z, R or X per output sample."""
     total = len(output)
@@ -336,7 +497,7 @@ def flag_samples(scenario, settings, outages, output, beams):
     for outage in outages:
         unsure = outage.mute_from - LAMBDA - PIN_SPREAD - 2
         muted = outage.mute_from + MUTE_SAMPLES - LAMBDA + 2
-        if outage.lock_lost:
+        if outage.resume_latest > outage.resume_earliest:
             opens = gate_open_sample(scenario, settings, outage, beams)
             full = full_sample(scenario, settings, outage.resume_latest, beams)
             opens = total if opens is None else opens - 2
@@ -369,25 +530,37 @@ def flag_samples(scenario, settings, outages, output, beams):
     return flags
 
 
+def datapath(scenario, settings, weights, blocks, usable, outages, restarts):
+    """Beam outputs and antenna samples for one choice of restart frames."""
+    beams = BEAMS[scenario.variant]
+    total = scenario.frames * FRAME_SAMPLES
+    beam_out = np.zeros((total, beams, 2), np.int64)
+    mixed = np.zeros((total, beams, 2), np.int64)
+    for beam in range(beams):
+        beam_out[:, beam] = beam_output(scenario, settings, blocks, usable, outages, beam, restarts)
+        cos, sin = nco_values(settings, beam, total)
+        mixed[:, beam, 0], mixed[:, beam, 1] = mix(beam_out[:, beam, 0], beam_out[:, beam, 1], cos, sin)
+    return beam_out, antenna_stage(weigh(mixed, weights), scenario.gains, scenario.antenna_enable)
+
+
 def run(scenario):
     """Run the whole chain and return the antenna outputs with their flags."""
     beams = BEAMS[scenario.variant]
-    total = scenario.frames * FRAME_SAMPLES
     slots, blocks, usable, outages = receive(scenario)
     settings, weights, refused = apply_messages(scenario, blocks, usable)
     phase_errors = check_frame_phases(blocks, usable, settings)
 
-    beam_out = np.zeros((total, beams, 2), np.int64)
-    mixed = np.zeros((total, beams, 2), np.int64)
-    for beam in range(beams):
-        beam_out[:, beam] = beam_output(scenario, settings, blocks, usable, outages, beam)
-        cos, sin = nco_values(settings, beam, total)
-        mixed[:, beam, 0], mixed[:, beam, 1] = mix(beam_out[:, beam, 0], beam_out[:, beam, 1], cos, sin)
-
-    output = antenna_stage(weigh(mixed, weights), scenario.gains, scenario.antenna_enable)
+    # Every combination of possible restart frames, the first one is reported
+    choices = list(itertools.product(*[[(reset, frame) for frame in reset.restart_frames()]
+                                       for reset in scenario.resets]))
+    runs = [datapath(scenario, settings, weights, blocks, usable, outages, choice) for choice in choices]
+    beam_out, output = runs[0]
     flags = flag_samples(scenario, settings, outages, output, beams)
+    if scenario.resets:
+        flags = flag_resets(scenario, settings, flags, [o for _, o in runs], choices, beams)
     output[flags == "Z"] = 0
-    return Result(output, flags, slots, blocks, settings, weights, outages, refused, phase_errors, beam_out)
+    return Result(output, flags, slots, blocks, settings, weights, outages, refused, phase_errors, beam_out,
+                  [[frame for _, frame in choice] for choice in choices])
 
 
 # DAC side
