@@ -103,3 +103,36 @@ def test_largest_sum_is_exact():
     expected = 6 * complex(-32768, -32768) * complex(-65536, 65535)
     assert (int(sums[0, 0, 0]), int(sums[0, 0, 1])) == (int(expected.real), int(expected.imag))
     assert 2 ** 34 < int(sums[0, 0, 0]) < 2 ** 37
+
+
+# Gate around a link error
+@pytest.fixture(scope="module")
+def crc_error_run():
+    from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights
+    from dbf.top import run
+
+    beams = [Beam(1, 3, word=123456789, tones=[(0.1, 0.95, 0.0)])]
+    weights = steering_weights([10.0], scale=0.9)
+    messages, _ = place_messages(config_messages(beams, weights), 26, 28)
+    block = 31 * 8 + 3
+    scenario = build_scenario("A", 35, beams, 28, messages, {(0, 0): bank_for("A", 3)},
+                              trusted_block=26 * 8, link_errors=[(block * 40 + 20, 0x10000)])
+    return run(scenario).output, block
+
+
+def test_gate_shuts_after_a_crc_error(crc_error_run):
+    # Zero at the pins 30 samples after the bad block starts, at the shortest pin latency of 132 samples,
+    # until the next block's first sample enters the filter (signal time 10 (p + 1) - D with D = 26).
+    # Samples that reach the pins before the bad block at the longest latency of 141 are still open.
+    output, block = crc_error_run
+    peak = np.abs(output).reshape(len(output), -1).max(axis=1)
+    assert peak[10 * block - 220:10 * block - 143].min() > 8192
+    assert not peak[10 * block + 30 - 132:10 * block + 10 - 26].any()
+
+
+def test_gate_reopens_with_a_ramp(crc_error_run):
+    output, block = crc_error_run
+    peak = np.abs(output).reshape(len(output), -1).max(axis=1)
+    reopen = 10 * block + 10 - 26
+    assert peak[reopen:reopen + 3].max() <= 32768 // 4
+    assert peak[reopen + 60:reopen + 120].min() > 8192
