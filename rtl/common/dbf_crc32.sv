@@ -24,20 +24,55 @@ module dbf_crc32 #(
     return next;
   endfunction
 
-  // The update is linear, so the data and state terms are formed apart. With DATA_REGISTER
-  // the data term is registered first, and enable must then come one cycle after its word.
+  // The update is linear, so each output bit is the parity of a fixed set of state bits and a
+  // fixed set of data bits. Writing it as masked parities lets synthesis build balanced XOR trees,
+  // which the bit-serial loop above does not give. With DATA_REGISTER the data parities are
+  // registered first, and enable must then come one cycle after its word.
+  function automatic logic [32*32-1:0] state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc_step(32'h1 << j, '0);
+      for (int i = 0; i < 32; i++) masks[32*i + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [32*DATA_WIDTH-1:0] data_masks();
+    logic [32*DATA_WIDTH-1:0] masks;
+    logic [31:0]              column;
+    for (int k = 0; k < DATA_WIDTH; k++) begin
+      column = crc_step(32'h0, DATA_WIDTH'(1) << k);
+      for (int i = 0; i < 32; i++) masks[DATA_WIDTH*i + k] = column[i];
+    end
+    return masks;
+  endfunction
+
+  // Row i of each mask sits at bits [width*i +: width]
+  localparam logic [32*32-1:0]         STATE_MASK = state_masks();
+  localparam logic [32*DATA_WIDTH-1:0] DATA_MASK  = data_masks();
+
   logic [31:0] data_term;
+  logic [31:0] data_parity;
+  logic [31:0] state_term;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      data_parity[i] = ^(data & DATA_MASK[DATA_WIDTH*i +: DATA_WIDTH]);
+      state_term[i]  = ^(crc & STATE_MASK[32*i +: 32]);
+    end
+  end
 
   if (DATA_REGISTER) begin : registered_data
-    always_ff @(posedge clk) data_term <= crc_step(32'h0, data);
+    always_ff @(posedge clk) data_term <= data_parity;
   end else begin : direct_data
-    assign data_term = crc_step(32'h0, data);
+    assign data_term = data_parity;
   end
 
   // load comes the cycle before the first word, which keeps the XOR tree free of a mux
   always_ff @(posedge clk) begin
     if (load)        crc <= INIT;
-    else if (enable) crc <= crc_step(crc, '0) ^ data_term;
+    else if (enable) crc <= state_term ^ data_term;
   end
 
 endmodule

@@ -106,7 +106,6 @@ module dbf_deframer
   logic        payload_range;
   logic        verdict_slot;
   logic [BEAMS-1:0] beam_hit;
-  logic [BEAMS-1:0] beam_start;
   logic [31:0] crc_value;
 
   logic [5:0]  payload_index;
@@ -161,10 +160,11 @@ module dbf_deframer
     end
     payload_index <= slot - 6'(PAYLOAD_FIRST - 1);
 
-    // Beam of the next payload slot
+    // Beam of the next payload slot, and whether it starts that beam's run
+    payload_first <= 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
-      beam_hit[b]   <= payload_index + 1'b1 >= beam_begin[b] && payload_index + 1'b1 < beam_end[b];
-      beam_start[b] <= payload_index + 1'b1 == beam_begin[b];
+      beam_hit[b] <= payload_index + 1'b1 >= beam_begin[b] && payload_index + 1'b1 < beam_end[b];
+      if (payload_index + 1'b1 == beam_begin[b] && beam_begin[b] != beam_end[b]) payload_first <= 1'b1;
     end
   end
 
@@ -200,11 +200,7 @@ module dbf_deframer
   assign payload_slot = in_sync && accepting && !block_bad && payload_range;
 
   always_comb begin
-    payload_first = 1'b0;
-    for (int b = 0; b < BEAMS; b++) begin
-      payload_beam[b] = payload_slot && beam_hit[b];
-      if (payload_beam[b] && beam_start[b]) payload_first = 1'b1;
-    end
+    for (int b = 0; b < BEAMS; b++) payload_beam[b] = payload_slot && beam_hit[b];
   end
 
   assign beam_write = payload_beam;
