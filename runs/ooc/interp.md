@@ -5,7 +5,7 @@ above the 90 MHz `core_clk`, on the LFE5U-85F, speed 7, CABGA554. Both
 interpolator sizes and the NCO mixer pass on seeds 1 and 2, with at least 1.2 ns
 of slack in the interpolator and 0.45 ns in the NCO mixer.
 
-Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. RTL at commit 4f3574e for
+Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. RTL at commit b603cdd for
 the interpolator and 5e00e22 for the NCO mixer.
 
 ## Commands
@@ -33,10 +33,10 @@ python3 flow/tools/pnr_report.py --log pnr.log --report report.json
 
 | Unit | Seed | LUT4 | FF | DP16KD | MULT18X18D | Fmax MHz | Slack ns |
 |---|---:|---:|---:|---:|---:|---:|---:|
-| `dbf_interp`, A (K = 18) | 1 | 1663 | 2327 | 6 | 12 | 147.0 | +1.53 |
-| `dbf_interp`, A (K = 18) | 2 | 1663 | 2327 | 6 | 12 | 146.4 | +1.50 |
-| `dbf_interp`, B (K = 21) | 1 | 1797 | 2655 | 8 | 14 | 142.4 | +1.31 |
-| `dbf_interp`, B (K = 21) | 2 | 1797 | 2655 | 8 | 14 | 140.2 | +1.20 |
+| `dbf_interp`, A (K = 18) | 1 | 1630 | 2327 | 6 | 12 | 146.4 | +1.50 |
+| `dbf_interp`, A (K = 18) | 2 | 1630 | 2327 | 6 | 12 | 144.0 | +1.39 |
+| `dbf_interp`, B (K = 21) | 1 | 1800 | 2655 | 8 | 14 | 139.9 | +1.19 |
+| `dbf_interp`, B (K = 21) | 2 | 1800 | 2655 | 8 | 14 | 143.9 | +1.38 |
 | `dbf_nco_mixer` | 1 | 746 | 640 | 1 | 2 | 128.4 | +0.55 |
 | `dbf_nco_mixer` | 2 | 746 | 640 | 1 | 2 | 126.9 | +0.45 |
 
@@ -49,8 +49,8 @@ mapping memory dbf_interp.g_bank[0].g_word[0].memory via $__PDPW16KD_
 mapping memory dbf_nco_mixer.u_table.quarter_wave via $__DP16KD_
 ```
 
-Per beam, A needs 1663 LUT4 and B 1797 for the interpolator, plus 746 for the
-NCO mixer. Six beams of A come to about 14,500 LUT4 for both units, against the
+Per beam, A needs 1630 LUT4 and B 1800 for the interpolator, plus 746 for the
+NCO mixer. Six beams of A come to about 14,300 LUT4 for both units, against the
 22,200 in the customer's estimate.
 
 ## Interpolator
@@ -95,6 +95,7 @@ Info: Max frequency for clock 'core_clk': 147.01 MHz (PASS at 120.00 MHz)
 | First version | 1870 | 2177 | 125.0 | RAM to bank select to operand, 8.00 ns |
 | RAM word registered | 1862 | 2396 | 145.5 | RAM to bypass LUT to register, 6.87 ns |
 | No read-write bypass | 1663 | 2327 | 147.0 | operand through multiplier, 6.80 ns |
+| Reset and flush guards (final) | 1630 | 2327 | 146.4 | RAM to word register, 6.83 ns |
 
 ## NCO mixer
 
