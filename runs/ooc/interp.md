@@ -2,7 +2,7 @@
 
 We place and route each signal unit of the core on its own at 120 MHz, a third
 above the 90 MHz `core_clk`, on the LFE5U-85F, speed 7, CABGA554. Both
-interpolator sizes and the NCO mixer pass on seeds 1 and 2, with at least 1.2 ns
+interpolator sizes and the NCO mixer pass on seeds 1 and 2, with at least 1.19 ns
 of slack in the interpolator and 0.45 ns in the NCO mixer.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. RTL at commit b603cdd for
