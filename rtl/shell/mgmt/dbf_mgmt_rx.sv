@@ -84,7 +84,7 @@ module dbf_mgmt_rx
   logic        to_unit, to_broadcast;
   logic [47:0] source_mac;
   logic [15:0] ethertype;
-  logic        arp_fixed_ok, arp_target_ok;
+  logic        arp_fixed_ok, arp_target_ok, arp_prefix;
   logic [47:0] arp_sender_mac;
   logic [31:0] arp_sender_ip;
   logic        ip_head_ok, ip_protocol_ok, ip_target_ok, port_ok;
@@ -140,6 +140,7 @@ module dbf_mgmt_rx
       source_mac     <= '0;
       ethertype      <= '0;
       arp_fixed_ok   <= 1'b0;
+      arp_prefix     <= 1'b0;
       arp_target_ok  <= 1'b0;
       arp_sender_mac <= '0;
       arp_sender_ip  <= '0;
@@ -207,6 +208,9 @@ module dbf_mgmt_rx
           if (take) begin
             recent <= window[55:0];
             crc    <= crc32_byte(crc, byte_data);
+
+            // The first seven bytes of the fixed ARP fields, compared one byte early
+            arp_prefix <= window[55:0] == 56'h0001_0800_0604_00;
             position      <= position + 1'b1;
             field         <= field_after(position);
             checksum_word <= checksum_after(position);
@@ -221,7 +225,7 @@ module dbf_mgmt_rx
               SOURCE: source_mac <= window[47:0];
               TYPE:   ethertype  <= window[15:0];
               HEADER: begin
-                arp_fixed_ok <= window == 64'h0001_0800_0604_0001;
+                arp_fixed_ok <= arp_prefix && byte_data == 8'h01;
                 ip_head_ok   <= window[63:56] == 8'h45 && window[13:0] == '0;
                 ip_length    <= window[47:32];
               end
