@@ -5,10 +5,11 @@ included, with the figures that the tools reported. Logs, netlists and bitstream
 `build/` and are never committed, so each record names the command and the commit that
 reproduce it.
 
-Records are grouped by kind of run, one folder each. Place-and-route runs go in `pnr/`.
-A record is named `<date>-<name>-<variant>.md` (for example `2026-12-20-first-a.md`)
-and its placement picture, drawn by `flow/tools/placement_plot.py`, takes the same name
-with `.png`.
+Records are grouped by kind of run, one folder each: `model/` for the reports of the
+bit-exact model, `ooc/` for out-of-context runs of single units and `pnr/` for place and
+route of the two images. A place-and-route record is named `<date>-<name>-<variant>.md`
+(for example `2026-12-20-first-a.md`), and its placement picture, drawn by
+`flow/tools/placement_plot.py`, takes the same name with `.png`.
 
 A record holds:
 
