@@ -95,6 +95,9 @@ module dbf_mgmt_rx
   logic [11:0] frame_length;
   logic        crc_ok, frame_error;
 
+  // The CRC register holds the whole frame, FCS included, once we are past the last byte
+  assign crc_ok = crc == CRC_RESIDUE;
+
   // Request slots
   logic [1:0]     slot_full;
   logic           fill_slot, serve_slot, slot_free;
@@ -158,7 +161,6 @@ module dbf_mgmt_rx
       sequence_number <= '0;
       checksum_sum   <= '0;
       frame_length   <= '0;
-      crc_ok         <= 1'b0;
       frame_error    <= 1'b0;
       checksum_fold  <= '0;
       arp_accept     <= 1'b0;
@@ -254,7 +256,6 @@ module dbf_mgmt_rx
             if (byte_last) begin
               state        <= CHECK;
               frame_length <= {1'b0, position} + 12'd1;
-              crc_ok       <= crc32_byte(crc, byte_data) == CRC_RESIDUE;
               frame_error  <= byte_error;
             end
           end
