@@ -318,15 +318,17 @@ module dbf_interp #(
   end
 
   // Stream flags, carried along with the sample period
-  logic [3:0] first_pipe, running_pipe;
+  logic [3:0] first_pipe, running_pipe, enable_pipe;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       first_pipe   <= '0;
       running_pipe <= '0;
+      enable_pipe  <= '0;
     end else if (decide) begin
       first_pipe   <= {first_pipe[2:0], searching && take};
       running_pipe <= {running_pipe[2:0], active_enable && !waiting_next};
+      enable_pipe  <= {enable_pipe[2:0], active_enable};
     end
   end
 
@@ -512,9 +514,10 @@ module dbf_interp #(
       out_running <= 1'b0;
     end else begin
       out_valid <= (sample_phase == 2'd2);
+      // A disabled beam reads as zero even if its bank was never loaded
       if (sample_phase == 2'd2) begin
-        out_i       <= saturate(sum_i[ACC_WIDTH-1:16]);
-        out_q       <= saturate(sum_q[ACC_WIDTH-1:16]);
+        out_i       <= enable_pipe[3] ? saturate(sum_i[ACC_WIDTH-1:16]) : '0;
+        out_q       <= enable_pipe[3] ? saturate(sum_q[ACC_WIDTH-1:16]) : '0;
         out_first   <= first_pipe[3];
         out_running <= running_pipe[3];
       end

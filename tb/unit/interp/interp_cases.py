@@ -196,12 +196,14 @@ def core_reset(out, name, L, M, K, rng):
     release = [0 if i < first else flush_end + 1 for i in range(len(words))]
     yi, yq = interpolate(x, L, M, bank, OUTPUTS, 0)
     zi, zq = interpolate(x[first:], L, M, bank, OUTPUTS - restart, ph)
-    expected = list(zip(yi[:restart], yq[:restart])) + list(zip(zi, zq))
+    expected = (list(zip(yi[:reset_at], yq[:reset_at])) + [(0, 0)] * (restart - reset_at)
+                + list(zip(zi, zq)))
     rows = frame_rows(FRAMES, L, M, K, 0)
     rows[3] = (1, ph, 0, 1, L, M, phi0(K, M, L))
     later = Stream(L, M, K, ph, x[first:], origin=restart)
-    # Outputs still in the pipeline when the reset hits are lost with it
-    events = [("reset", reset_at, 9), ("flush", reset_at, flush_end), ("skip", reset_at - 5, restart - 1)]
+    # Outputs still in the pipeline when the reset hits are lost with it, and
+    # the beam stays silent until its restart.
+    events = [("reset", reset_at, 9), ("flush", reset_at, flush_end), ("skip", reset_at - 5, reset_at - 1)]
     write_case(out, name, K, rows, [bank], list(zip(words, release)), events, expected,
                [stream.need(0), later.need(0)])
 
