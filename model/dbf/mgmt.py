@@ -17,10 +17,21 @@ BYTE_NS = 8
 GAP_BYTES = 12
 WORD_NS = 150
 
+ID = 0x00000
+CONTROL = 0x00002
+STATUS = 0x00003
+CORE_BUILD = 0x01001
 GAIN = 0x01008
 ANTENNA = 0x01010
+REFUSED_COMMITS = 0x01040
+QUEUE_OVERFLOWS = 0x01041
+BUSY_ANSWERS = 0x01045
 BANK_COMPLETE = 0x01080
-CORE_BUILD = 0x01001
+BEAM_RATIO = 0x010C0
+BEAM_WORD = 0x010C1
+BEAM_STATE = 0x010C2
+WEIGHT = 0x01100
+STATUS_OK, STATUS_BUSY = 0, 1
 
 
 def coef_address(beam, bank, index=0):
@@ -77,29 +88,42 @@ class Host:
         self.requests, self.replies = [], []
         self.sequence = 0
         self.time_ns = 0.0
+        self.held_from = 0.0
 
     def _add(self, op, address, words=(), count=None, reply_words=(), status=0):
+        """Queue one request; returns its estimated start and the time its reply has been received."""
         frame = request(op, self.sequence, address, words, count, self.sequence)
         count = len(words) if count is None else count
         answer = reply(op, self.sequence, address, count, status, reply_words, len(self.replies))
-        self.requests.append((int(self.time_ns), frame))
+        start = self.time_ns
+        self.requests.append((int(start), frame))
         self.replies.append(answer)
         self.time_ns += wire_ns(frame) + count * WORD_NS + wire_ns(answer) + 1000
         self.sequence += 1
+        return start, self.time_ns
 
-    def write(self, address, words):
-        """Write words from address, in bursts of at most 256."""
+    def at(self, time_ns):
+        """Hold the next request until the given time."""
+        self.time_ns = max(self.time_ns, float(time_ns))
+        self.held_from = self.time_ns
+
+    def write(self, address, words, status=STATUS_OK, burst=MAX_WORDS):
+        """Write words from address in bursts; a nonzero status is expected for the first word."""
         words = list(words)
-        for start in range(0, len(words), MAX_WORDS):
-            self._add(OP_WRITE, address + start, words[start:start + MAX_WORDS])
+        for start in range(0, len(words), burst):
+            span = self._add(OP_WRITE, address + start, words[start:start + burst], status=status)
+        return span
 
-    def read(self, address, values):
-        """Read len(values) words and expect the given values."""
-        self._add(OP_READ, address, count=len(values), reply_words=values)
+    def read(self, address, values, status=STATUS_OK):
+        """Read len(values) words and expect the given values, or zeros under a nonzero status."""
+        values = list(values) if status == STATUS_OK else [0] * len(values)
+        return self._add(OP_READ, address, count=len(values), reply_words=values, status=status)
 
-    def load_bank(self, beam, bank, coefficients):
-        """Coefficient words in address order, then the complete flag."""
-        self.write(coef_address(beam, bank), [int(c) & 0x3FFFF for c in coefficients])
+    def load_bank(self, beam, bank, coefficients, burst=MAX_WORDS):
+        """Coefficient words in address order; returns the start and end of each burst."""
+        words = [int(c) & 0x3FFFF for c in coefficients]
+        return [self.write(coef_address(beam, bank, start), words[start:start + burst])
+                for start in range(0, len(words), burst)]
 
     def tx_lines(self):
         return ["%d %s" % (time, frame.hex()) for time, frame in self.requests]

@@ -50,6 +50,7 @@ class Scenario:
     antenna_enable: list = field(default_factory=lambda: [1] * ANTENNAS)
     trusted_block: int = 24
     link_errors: list = field(default_factory=list)
+    sender_errors: list = field(default_factory=list)
     outages: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     flag_changes: list = field(default_factory=list)
@@ -111,15 +112,21 @@ class Result:
 # Link side
 
 def received_slots(scenario):
-    """Sender slots with the scenario's bit errors applied, and a mask of slots not delivered."""
+    """Sender slots, the same with the link's bit errors applied, and a mask of slots not delivered.
+
+    Sender errors are part of what the sender transmits, link errors are injected by the testbench.
+    """
     slots, _ = build_link(scenario.frames, scenario.streams, scenario.messages)
     slots = slots.copy()
-    for slot, mask in scenario.link_errors:
+    for slot, mask in scenario.sender_errors:
         slots[slot] ^= np.uint32(mask)
+    received = slots.copy()
+    for slot, mask in scenario.link_errors:
+        received[slot] ^= np.uint32(mask)
     missing = np.zeros(len(slots), bool)
     for first, last in scenario.outages:
         missing[first:last] = True
-    return slots, missing
+    return slots, received, missing
 
 
 def find_outages(blocks):
@@ -141,8 +148,8 @@ def find_outages(blocks):
 
 def receive(scenario):
     """Deframe the received stream and mark which blocks the core takes payload and messages from."""
-    slots, missing = received_slots(scenario)
-    blocks = deframe(slots)
+    slots, received, missing = received_slots(scenario)
+    blocks = deframe(received)
     for block in blocks:
         start = block.position * BLOCK_SLOTS
         if missing[start:start + BLOCK_SLOTS].any():
@@ -222,16 +229,20 @@ def apply_messages(scenario, blocks, usable):
     free = 0.0
     resets = sorted((r for r in scenario.resets if r.configuration), key=lambda r: r.start_earliest)
 
-    for arrival, position, message in queue_entries(blocks, usable):
-        head = max(arrival, free)
-
-        # Management reset returns both sets to reset values
-        while resets and resets[0].start_earliest <= head:
+    def configuration_resets(until):
+        """Management resets up to a time return both sets to reset values; returns the time they end."""
+        nonlocal shadow, shadow_weights, active
+        end = until
+        while resets and resets[0].start_earliest <= until:
             reset = resets.pop(0)
             shadow, shadow_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
             active = list(defaults)
             switches[int(np.ceil(reset.settled() / FRAME_SAMPLES))] = (list(defaults), shadow_weights.copy())
-            head = max(head, reset.end_latest)
+            end = max(end, reset.end_latest)
+        return end
+
+    for arrival, position, message in queue_entries(blocks, usable):
+        head = configuration_resets(max(arrival, free))
 
         kind = message["type"]
         if kind == "weight":
@@ -266,6 +277,7 @@ def apply_messages(scenario, blocks, usable):
         switches[target] = (list(shadow), shadow_weights.copy())
         active = list(shadow)
         free = target * FRAME_SAMPLES + SWITCH_COMPLETE
+    configuration_resets(np.inf)
 
     settings, weights = [], np.zeros((scenario.frames, ANTENNAS, beams, 2), np.int64)
     current, current_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)

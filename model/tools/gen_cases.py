@@ -11,15 +11,17 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from dbf import mgmt  # noqa: E402
-from dbf.interp import FRAME_SAMPLES  # noqa: E402
-from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_retune, msg_weight  # noqa: E402
+from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES  # noqa: E402
+from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune, msg_weight  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, TRAINING_BLOCKS, expect_lines, run  # noqa: E402
+from dbf.top import LAMBDA, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
 
 GENERATOR = "model/tools/gen_cases.py"
-FRAME_NS = FRAME_SAMPLES * 1000.0 / 30.0
+SAMPLE_NS = 1000.0 / 30.0
+FRAME_NS = FRAME_SAMPLES * SAMPLE_NS
+BLOCK_NS = BLOCK_SAMPLES * SAMPLE_NS
 FIRST_MESSAGE_FRAME = 26
 TRUSTED_BLOCK = FIRST_MESSAGE_FRAME * FRAME_BLOCKS
 TAIL_FRAMES = 2
@@ -55,6 +57,39 @@ def deadline(host):
     return max(FIRST_MESSAGE_FRAME, math.ceil(MGMT_MARGIN * host.time_ns / FRAME_NS) + 1)
 
 
+def late_deadline(host):
+    """Deadline for requests timed late in a case: three times the estimate from the last hold."""
+    return math.ceil((3 * host.time_ns - 2 * host.held_from) / FRAME_NS) + 2
+
+
+def reset_event(case, host, time_ns, domain):
+    """Reset event, with a read just before it so that the testbench host is awake when it falls due."""
+    host.at(time_ns - 3000)
+    host.read(mgmt.ID, [0x44424631])
+    case.events.append((int(time_ns), "reset %s" % domain))
+
+
+def samples(ns):
+    return ns / SAMPLE_NS
+
+
+def ratio_word(L, M):
+    return (L << 8) | (M & 0xFF)
+
+
+def weight_words(weights, antenna, beams):
+    """WEIGHT_I and WEIGHT_Q of one antenna for the first beams, in register order."""
+    words = []
+    for b in range(beams):
+        words += list(weight_word(weights[antenna, b]))
+    return words
+
+
+def in_block(block, messages):
+    """Message list of a frame that puts the given messages into one block, behind idle slots."""
+    return [0] * (2 * block - 1) + list(messages)
+
+
 class Case:
     """One case directory's content."""
 
@@ -70,11 +105,11 @@ class Case:
                  for b, ((L, M), f) in enumerate(zip(ratios, offsets_mhz))]
         return beams
 
-    def write(self, root, scenario, host, deadline_frame):
+    def write(self, root, scenario, host, deadline_frame, refusals=0):
         result = run(scenario)
-        if result.refused or result.phase_errors:
-            raise SystemExit("%s: refused commits %s, frame phase errors %s" % (
-                self.name, result.refused, result.phase_errors))
+        if len(result.refused) != refusals or result.phase_errors:
+            raise SystemExit("%s: refused commits %s (%d expected), frame phase errors %s" % (
+                self.name, result.refused, refusals, result.phase_errors))
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
         samples = (scenario.frames - TAIL_FRAMES) * FRAME_SAMPLES
@@ -106,9 +141,11 @@ class Case:
         for filename, content in lines.items():
             with open(os.path.join(directory, filename), "w") as handle:
                 handle.write("".join(line + "\n" for line in content))
-        print("%-12s %s frames %3d  deadline %3d  exact %5d  flags %s" % (
+        print("%-15s %s frames %3d  deadline %3d  exact %5d  flags %s%s" % (
             self.name, self.variant, scenario.frames, deadline_frame, exact,
-            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRX")))
+            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRX"),
+            "  restart frames %s" % sorted({f for choice in result.restarts for f in choice if f is not None})
+            if scenario.resets else ""))
         return result
 
 
@@ -176,6 +213,254 @@ def retune_case(seed):
                          gains=list(GAINS))
     return case, scenario, host, carry
 
+TAPER = np.hanning(10)[1:9] + 0.3
+
+
+def configured(case, variant, ratios, offsets, angles, extra=()):
+    """Banks loaded, gains written and the first set committed; returns what later steps build on."""
+    beams = case.beams(ratios, offsets)
+    weights = steering_weights(angles, TAPER)
+    banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
+    for b in extra:
+        banks[(b, 1)] = bank_for(variant, beams[b].M, alternative=True)
+    host = host_setup(variant, banks)
+    carry = deadline(host)
+    return beams, weights, banks, host, carry
+
+
+def back_to_back_case(seed):
+    """Two sets committed one frame apart, a commit outside the window and two commits for one frame."""
+    variant = "A"
+    case = Case("a_back_to_back", variant, "Set 1 (48 weights, 6 NCO words) is committed in frame N-1 for N and "
+                "set 2 (8 weights, 3 NCO words) in frame N for N+1 while set 1 waits. Both must switch at "
+                "their own boundary, neither early nor lost. A commit in N+3 names N+6 and is refused. "
+                "Set 3 is committed in N+5 for N+7 and a second commit for N+7 in N+6 is refused as late. "
+                "REFUSED_COMMITS must read 2 and QUEUE_OVERFLOWS 0 at the end.", seed)
+    angles = [-40, -15, 0, 20, 45, -60]
+    beams, weights, banks, host, carry = configured(case, variant, [(1, 3)] * 6, [-10, -6, -2, 2, 6, 10], angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    first = start + 6
+
+    # Set 1 for N, committed in N - 1
+    set1 = [Beam(b.L, b.M, frequency_word(f * 1e6), b.bank, b.tones)
+            for b, f in zip(beams, [-9.1, -5.3, -2.6, 3.1, 6.9, 11.2])]
+    weights1 = steering_weights([a + 7 for a in angles], TAPER)
+    place_messages(config_messages(set1, weights1), first - 1, first, messages)
+
+    # Set 2 for N + 1, committed in N
+    set2 = [Beam(b.L, b.M, b.word, b.bank, b.tones) for b in set1]
+    for b, f in ((0, -8.4), (2, -3.3), (4, 7.7)):
+        set2[b].word = frequency_word(f * 1e6)
+    weights2 = weights1.copy()
+    weights2[:, 2] = steering_weights([-22], TAPER)[:, 0]
+    changed = [msg_weight(2, a, *weight_word(weights2[a, 2])) for a in range(8)]
+    changed += [msg_retune(b, 1, set2[b].L, set2[b].M, set2[b].bank, set2[b].word) for b in (0, 2, 4)]
+    place_messages(changed, first, first + 1, messages)
+
+    # Commit outside the window
+    messages.setdefault(first + 3, []).append(msg_commit(first + 6))
+
+    # Set 3, then a second commit for the same frame
+    weights3 = weights2.copy()
+    weights3[:, 5] = steering_weights([-72], TAPER)[:, 0]
+    place_messages([msg_weight(5, a, *weight_word(weights3[a, 5])) for a in range(8)], first + 5, first + 7,
+                   messages)
+    messages.setdefault(first + 6, []).append(msg_commit(first + 7))
+
+    # Counters and the last set read back
+    host.at((first + 9) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [2])
+    host.read(mgmt.QUEUE_OVERFLOWS, [0])
+    host.read(mgmt.BEAM_WORD, [set2[0].word])
+    host.read(mgmt.WEIGHT, weight_words(weights3, 0, 6))
+    limit = late_deadline(host)
+    frames = max(first + 9, limit) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS))
+    return case, scenario, host, limit, 2
+
+
+def core_reset_case(seed):
+    """Core reset through CONTROL in traffic, beams on fractional ratios restart from the frame message."""
+    variant = "A"
+    case = Case("a_core_reset", variant, "A core reset (CONTROL bit 1) in block 3 of the fourth running frame. "
+                "The testbench times a CORE_BUILD read for the first core cycle after the reset, which must "
+                "answer OK, and accepts BUSY before. After the reset each beam restarts at its next frame "
+                "from the frame message, at 7/25, 2/7 and 1/3 with nonzero frame phases, so a wrong "
+                "fractional position fails the exact samples after the restart. NCO words are zero because "
+                "the NCO phase after a core reset is not defined. The reads at the end must show the kept "
+                "gains, ratios and weights.", seed)
+    ratios = [(7, 25), (2, 7), (1, 3)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [0, 0, 0], [-30, 0, 35])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    event = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
+    reset_event(case, host, event, "core")
+    reset = Reset(samples(event + 500), samples(event + 9000), samples(event + 2900), samples(event + 12500))
+
+    host.at(event + 40000)
+    host.read(mgmt.GAIN, GAINS)
+    for b, (L, M) in enumerate(ratios):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
+    host.read(mgmt.WEIGHT, weight_words(weights, 0, 3))
+    host.read(mgmt.WEIGHT + 16 * 7, weight_words(weights, 7, 3))
+    limit = late_deadline(host)
+    restart = reset.restart_frames()[-1]
+    frames = max(restart + 4, limit) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
+def relock_blocks_case(seed):
+    """Eight losses of lock whose first good block falls on each block index in turn."""
+    variant = "A"
+    period = 35
+    case = Case("a_relock_blocks", variant, "Eight losses of lock, each two bad blocks: a link error in the "
+                "payload of the first and a bad CRC sent in the second. The first good block falls on block "
+                "index 0, 3, 6, 1, 4, 7, 2 and 5, %d blocks apart. Payload is taken from the first good block "
+                "and the output is exact from the gate reopening on, so full output is due well within two "
+                "frames of the ninth good block. The outputs must be zero from 30 samples after the first "
+                "bad block until the reopening." % period, seed)
+    ratios = [(1, 10), (1, 3), (2, 7)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [-6, 0, 5], [-25, 10, 40])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    link_errors, sender_errors = [], []
+    first_bad = (start + 2) * FRAME_BLOCKS + FRAME_BLOCKS - 2
+    for k in range(8):
+        bad = first_bad + k * period
+        slot = bad * BLOCK_SLOTS + 20
+        link_errors.append((slot, 0x00010000))
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+        sender_errors.append(((bad + 1) * BLOCK_SLOTS + BLOCK_SLOTS - 1, 0x00000001))
+    relock = first_bad + 7 * period + 2 + 9
+    frames = -(-relock // FRAME_BLOCKS) + 4 + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), link_errors=link_errors, sender_errors=sender_errors)
+    return case, scenario, host, carry
+
+
+def ref_loss_case(seed):
+    """DAC reference removed for 10 us in traffic; configuration kept, beams restart after realignment."""
+    variant = "A"
+    case = Case("a_ref_loss", variant, "The DAC reference stops for 10 us in block 5 of the fourth running "
+                "frame. The core is held in reset until the PLL relocks and dac_tx_enable must drop. A "
+                "GAIN read in the outage must answer BUSY. After the restart the beams come back with the "
+                "same weights, gains and banks and no host action, and STATUS must read 0xFF with transmit "
+                "enabled again. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
+                "the enabled beams run at zero offset. Still missing here: a register write in the first "
+                "core cycle after the reset ends, which needs a testbench event.", seed)
+    ratios = [(1, 3), (4, 15), (2, 7)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [0, 0, 0], [-35, 5, 30])
+    parked = frequency_word(4.2e6)
+    setup = config_messages(beams, weights) + [msg_retune(3, 0, 1, 4, 0, parked)]
+    messages, _ = place_messages(setup, carry, carry + 2)
+    start = carry + 2
+
+    stop = ((start + 3) * FRAME_BLOCKS + 5) * BLOCK_NS
+    resume = stop + 10000
+    case.events += [(int(stop), "core_ref_stop"), (int(resume), "core_ref_start")]
+    reset = Reset(samples(stop), samples(stop + 1500), samples(resume + 800), samples(resume + 6000))
+
+    host.at(stop + 5000)
+    host.read(mgmt.GAIN, [0], status=mgmt.STATUS_BUSY)
+    host.at(resume + 40000)
+    host.read(mgmt.STATUS, [0xFF])
+    host.read(mgmt.GAIN, GAINS)
+    host.read(mgmt.BANK_COMPLETE, [1, 1, 1])
+    for b, (L, M) in enumerate(ratios):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
+    host.read(mgmt.BEAM_RATIO + 12, [ratio_word(1, 4), parked, 0])
+    host.read(mgmt.WEIGHT, weight_words(weights, 0, 3))
+    limit = late_deadline(host)
+    frames = max(reset.restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
+def bank_load_case(seed):
+    """In-band commit during a bank reload, a write to a pending bank, and a management reset mid-load."""
+    variant = "A"
+    case = Case("a_bank_load", variant, "The host reloads bank 1 of beam 0 (complete flag cleared by the "
+                "first word) while an in-band retune and commit select it, so the commit is refused. After the "
+                "flag is set again a second commit switches beam 0 to bank 1, and a coefficient write to that "
+                "bank while the switch is pending must answer BUSY. REFUSED_COMMITS and BUSY_ANSWERS must read "
+                "1. A management reset then falls between two bursts of a load of bank 1 of beam 1. The "
+                "testbench checks the first request after it, and the reads that follow must show reset "
+                "values with every beam disabled, so the outputs stay zero.", seed)
+    ratios = [(2, 7), (1, 3), (1, 4)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [-4, 1, 6], [-30, 5, 40], extra=[0])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    # Reload of bank 1 of beam 0, flag cleared by the first word and set once the burst is done
+    host.at((start + 2) * FRAME_NS)
+    words = banks[(0, 1)].reshape(-1)
+    [(load_start, _)] = host.load_bank(0, 1, words)
+    cleared = load_start + mgmt.wire_ns(mgmt.request(mgmt.OP_WRITE, 0, 0, [0] * len(words))) + mgmt.WORD_NS
+    flag_start, _ = host.write(mgmt.BANK_COMPLETE, [3])
+    flagged = flag_start + mgmt.wire_ns(mgmt.request(mgmt.OP_WRITE, 0, 0, [0])) + 2 * mgmt.WORD_NS
+    flag_changes = [(samples(cleared), 0, 1, False), (samples(flagged), 0, 1, True)]
+
+    # Retune to bank 1 and commit, arriving halfway through the reload
+    block = int(samples((cleared + flagged) / 2) // BLOCK_SAMPLES) - 1
+    block += block % FRAME_BLOCKS == 0
+    arrival = (block + 1) * BLOCK_NS
+    if not cleared + 3000 < arrival < flagged - 3000:
+        raise SystemExit("a_bank_load: commit at %.0f ns is not well inside the reload (%.0f to %.0f ns)" % (
+            arrival, cleared, flagged))
+    frame, index = divmod(block, FRAME_BLOCKS)
+    retune = msg_retune(0, 1, beams[0].L, beams[0].M, 1, beams[0].word)
+    messages[frame] = in_block(index, [retune, msg_commit(frame + 2)])
+
+    # Second commit once the flag is set, then a write to the bank it is about to switch to
+    second = math.ceil(host.time_ns / FRAME_NS) + 1
+    messages[second] = [msg_commit(second + 2)]
+    host.at((second * FRAME_BLOCKS + 1) * BLOCK_NS + 3000)
+    host.write(mgmt.coef_address(0, 1), [1], status=mgmt.STATUS_BUSY)
+    host.at((second + 4) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [1])
+    host.read(mgmt.BUSY_ANSWERS, [1])
+    host.read(mgmt.BEAM_STATE, [3])
+
+    # Management reset between the second and third burst of a bank load
+    host.at((second + 6) * FRAME_NS)
+    spare = bank_for(variant, beams[1].M, alternative=True).reshape(-1)
+    host.write(mgmt.coef_address(1, 1), [int(c) & 0x3FFFF for c in spare[:32]], burst=16)
+    event = host.time_ns + 3000
+    reset_event(case, host, event, "mgmt")
+    reset = Reset(samples(event + 300), samples(event + 12000), samples(event + 2700), samples(event + 15500),
+                  configuration=True)
+
+    host.at(event + 40000)
+    host.read(mgmt.GAIN, [0x4000] * 8)
+    host.read(mgmt.BANK_COMPLETE, [0, 0, 0])
+    host.read(mgmt.BEAM_RATIO, [ratio_word(1, 4), 0, 0])
+    host.read(mgmt.REFUSED_COMMITS, [0])
+    host.read(mgmt.BUSY_ANSWERS, [0])
+    limit = late_deadline(host)
+    frames = limit + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=[reset], flag_changes=flag_changes)
+    return case, scenario, host, limit, 1
+
+
+def powerup_case(seed):
+    """The traffic of a_full_load with the link phase 2 ns after a reference edge."""
+    made = steady_case(
+        "a_powerup", "A", [(1, 3)] * 6, [-10, -6, -2, 2, 6, 10], [-40, -15, 0, 20, 45, -60],
+        "The traffic of a_full_load with the frame boundary 2 ns after a reference and core clock edge. "
+        "Run it with several seeds, and in each sample counter and divider state once the testbench can "
+        "set them, and compare the pin latency, which must fall in the same output sample every time.", seed)
+    made[0].link_phase_ns = 2.0
+    return made
+
+
 
 def build(root, only):
     cases = {
@@ -200,12 +485,18 @@ def build(root, only):
             "The link stops for two frames in traffic and restarts. The outputs mute and recover "
             "aligned. Samples up to the full-output point are don't care, allowing %d blocks for "
             "training and lock after the restart." % TRAINING_BLOCKS, 16, faults=relock_faults),
+        "a_back_to_back": lambda: back_to_back_case(21),
+        "a_core_reset": lambda: core_reset_case(22),
+        "a_relock_blocks": lambda: relock_blocks_case(23),
+        "a_ref_loss": lambda: ref_loss_case(24),
+        "a_bank_load": lambda: bank_load_case(25),
+        "a_powerup": lambda: powerup_case(11),
     }
     for name, make in cases.items():
         if only and name not in only:
             continue
-        case, scenario, host, carry = make()
-        case.write(root, scenario, host, carry)
+        case, *rest = make()
+        case.write(root, *rest)
 
 
 def main():

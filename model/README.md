@@ -84,9 +84,35 @@ five samples around that point must stay under a quarter of full scale (R),
 and from there on every sample is exact, computed with zero history. After a
 link stop, the block with which the payload resumes depends on the training
 time, so the samples are X until the history of every beam is filled from a
-point 200 blocks after the restart. When a running beam changes L, M or
-enable, the samples between the two streams' first outputs are X, because the
-old stream has no samples beyond its last frame.
+point 200 blocks after the restart. When lock drops on bad blocks while the
+link clock keeps running, the lanes stay trained, so payload resumes at the
+first good block and the samples are exact from there as after a single bad
+block. When a running beam changes L, M or enable, the samples between the two
+streams' first outputs are X, because the old stream has no samples beyond its
+last frame.
+
+`link.hex` holds what the sender transmits. Link errors are listed in
+`events.txt` and applied by the testbench, while a case may also make the
+sender itself send a bad block (a wrong CRC word), which then appears only in
+`link.hex`.
+
+The model runs the message queue as the core does. A weight write holds the
+head for one core cycle and a retune for four output samples, an accepted
+commit holds it until its switch is complete 126 output samples after its
+boundary, and a commit is refused for the reasons of the specification's
+bank protocol, the late rule included. The generator stops when a case is
+refused more or fewer commits than it intends.
+
+A core reset, a loss of the DAC reference and a management reset are given to
+the model as bounds on when the reset starts and ends, taken from the host and
+supervisor timing with a margin. The samples that the start may cut are X.
+After a core reset every beam restarts from zero history at one of the frames
+whose frame message may be the first one after the reset ends. The model runs
+the chain once for each of these frames and marks X wherever the runs differ,
+so a restart on the wrong fractional position still fails the exact samples
+that follow. A management reset returns the configuration to reset values, so
+the beams stay off and the outputs are zero. Messages near a reset are refused
+by the generator because the model cannot place them.
 
 | Case | Variant | What it covers |
 |---|---|---|
@@ -96,6 +122,12 @@ old stream has no samples beyond its last frame.
 | `a_retune` | A | six ratios, then a retune of every NCO with a bank switch and new weights |
 | `a_link_error` | A | a CRC error in traffic, mute, restart with lock kept |
 | `b_relock` | B | the link stops for two frames, mute, retraining and recovery |
+| `a_back_to_back` | A | sets committed one frame apart, a commit outside the window, two commits for one frame |
+| `a_core_reset` | A | a core reset in traffic, restart at 7/25, 2/7 and 1/3, first access after the reset |
+| `a_relock_blocks` | A | eight losses of lock with the first good block on each block index |
+| `a_ref_loss` | A | the DAC reference stops for 10 us, configuration kept, BUSY during the reset |
+| `a_bank_load` | A | a commit during a bank reload, a write to a pending bank, a management reset mid-load |
+| `a_powerup` | A | the traffic of `a_full_load` with the link phase 2 ns after a clock edge |
 
 The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
