@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Frame builder and expected replies for the management port testbench.
-
-Writes a command list for $readmemh: frames to send, frames the unit must send
-back, and the events in between (resets, core busy, link events, status levels).
-"""
+"""Frames and expected replies for the management port testbench."""
 
 import argparse
 import struct

@@ -1,8 +1,4 @@
-// Management port unit testbench
-//
-// Frames go in on the RGMII receive pins and come back on the transmit pins, and
-// every reply is compared byte for byte with the one that frames.py predicted.
-// The testbench also plays the core register slave and the reset supervisor.
+// Management port unit testbench, replies checked byte for byte against frames.py
 `timescale 1ps / 1ps
 
 module tb_mgmt;
