@@ -15,7 +15,7 @@ module dbf_deframer
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  enable,
-  input  logic [31:0]           word,
+  input  logic [31:0]           link_word,
 
   output logic [BEAMS-1:0]      beam_write,
   output logic [35:0]           beam_data,
@@ -60,6 +60,8 @@ module dbf_deframer
   localparam int EVENT_UNKNOWN   = 3;
   localparam int EVENT_OVERFLOW  = 4;
 
+  logic [31:0] word;
+  logic        sync0_block0, sync0_other, sync1_block0, sync1_other;
   logic        previous_block0, previous_other;
   logic        pair_block0, pair_other;
   logic        pair_block0_seen, pair_other_seen;
@@ -108,7 +110,7 @@ module dbf_deframer
   logic [BEAMS-1:0] beam_hit;
   logic [31:0] crc_value;
 
-  logic [5:0]  payload_index;
+  logic [5:0]  next_index;
   logic        payload_slot;
   logic [BEAMS-1:0] payload_beam;
   logic        payload_first;
@@ -118,15 +120,21 @@ module dbf_deframer
   logic        block_good;
 
   // Sync pairs
+  // The slot is registered here with its sync compares, so the hunt sees one LUT of logic
   always_ff @(posedge clk) begin
-    previous_block0  <= word == SYNC0_BLOCK0;
-    previous_other   <= word == SYNC0_OTHER;
+    word             <= link_word;
+    sync0_block0     <= link_word == SYNC0_BLOCK0;
+    sync0_other      <= link_word == SYNC0_OTHER;
+    sync1_block0     <= link_word == SYNC1_BLOCK0;
+    sync1_other      <= link_word == SYNC1_OTHER;
+    previous_block0  <= sync0_block0;
+    previous_other   <= sync0_other;
     pair_block0_seen <= pair_block0;
     pair_other_seen  <= pair_other;
   end
 
-  assign pair_block0 = previous_block0 && (word == SYNC1_BLOCK0);
-  assign pair_other  = previous_other  && (word == SYNC1_OTHER);
+  assign pair_block0 = previous_block0 && sync1_block0;
+  assign pair_other  = previous_other  && sync1_other;
 
   // Beam ranges from the registered header, summed in pairs first to keep the adders short
   always_comb begin
@@ -158,13 +166,13 @@ module dbf_deframer
       payload_range <= 1'b0;
       verdict_slot  <= 1'b0;
     end
-    payload_index <= slot - 6'(PAYLOAD_FIRST - 1);
+    next_index    <= slot - 6'(PAYLOAD_FIRST - 2);
 
     // Beam of the next payload slot, and whether it starts that beam's run
     payload_first <= 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
-      beam_hit[b] <= payload_index + 1'b1 >= beam_begin[b] && payload_index + 1'b1 < beam_end[b];
-      if (payload_index + 1'b1 == beam_begin[b] && beam_begin[b] != beam_end[b]) payload_first <= 1'b1;
+      beam_hit[b] <= next_index >= beam_begin[b] && next_index < beam_end[b];
+      if (next_index == beam_begin[b] && beam_begin[b] != beam_end[b]) payload_first <= 1'b1;
     end
   end
 

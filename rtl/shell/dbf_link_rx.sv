@@ -123,7 +123,7 @@ module dbf_link_rx #(
     .clk(link_clk),
     .rst(link_rst),
     .enable(link_trained),
-    .word(word),
+    .link_word(word),
     .beam_write(beam_write),
     .beam_data(beam_data),
     .beam_commit(beam_commit),

@@ -22,7 +22,7 @@ module tb_deframer;
   always #4.1667 clk = ~clk;
 
   dbf_deframer #(.BEAMS(BEAMS)) dut (
-    .clk(clk), .rst(rst), .enable(1'b1), .word(word),
+    .clk(clk), .rst(rst), .enable(1'b1), .link_word(word),
     .beam_write(beam_write), .beam_data(beam_data), .beam_commit(beam_commit),
     .beam_discard(beam_discard), .beam_full('0),
     .msg_write(msg_write), .msg_data(msg_data), .msg_commit(msg_commit),
@@ -112,7 +112,7 @@ module tb_deframer;
     end
     // The last verdict comes two slots after the last word, and the next block's sync check
     // would fail on the idle input after that
-    repeat (4) @(posedge clk);
+    repeat (5) @(posedge clk);
     monitor_on <= 1'b0;
     @(posedge clk);
 
@@ -196,17 +196,17 @@ module tb_deframer;
       if ($test$plusargs("trace")) $display("bad pulse at word %0d", position);
     end
 
-    // Markers come two cycles after slot 1 of their block
+    // Markers come three cycles after slot 1 of their block
     if (mark) begin
-      if (position % 40 != 3) fail($sformatf("marker at slot %0d", position % 40));
+      if (position % 40 != 4) fail($sformatf("marker at slot %0d", position % 40));
       if (mark_index != 3'((position / 40) % 8)) fail($sformatf("marker index %0d", mark_index));
       if (mark_frame_lsb != 5'(position / 320)) fail($sformatf("marker frame %0d", mark_frame_lsb));
     end
 
-    // Lock rises three cycles after the CRC slot of the ninth good block
+    // Lock rises four cycles after the CRC slot of the ninth good block
     if (locked && !locked_last) begin
-      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 42)
-        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 42));
+      if (lock_rises < 2 && position != 40 * expect_lock[lock_rises] + 43)
+        fail($sformatf("lock at word %0d, expected %0d", position, 40 * expect_lock[lock_rises] + 43));
       lock_rises++;
     end
     locked_last = locked;

@@ -94,6 +94,14 @@ module tb_link_rx #(
     end
   end
 
+  // Frame boundaries at the pins of the lane with no skew
+  real frame_time [WORDS / 320];
+
+  initial begin
+    wait (sending);
+    for (int f = 0; f < WORDS / 320; f++) frame_time[f] = $realtime + f * 320 * 4 * UI;
+  end
+
   // Expected beam entries in link order
   logic [35:0] sequence_entry [BEAMS][SEQUENCE];
   int          sequence_count [BEAMS];
@@ -105,6 +113,7 @@ module tb_link_rx #(
   int          bad_pulses = 0;
   int          messages = 0;
   real         lock_time = 0.0;
+  real         mark_delay, mark_delay_min = 0.0, mark_delay_max = 0.0;
 
   initial begin
     string vectors;
@@ -153,7 +162,14 @@ module tb_link_rx #(
       end
       popped[b]++;
     end
-    if (blk_mark) marks++;
+    if (blk_mark) begin
+      marks++;
+      if (blk_index == 3'd0 && marks > 8 && blk_frame_lsb < WORDS / 320) begin
+        mark_delay = $realtime - frame_time[blk_frame_lsb];
+        if (mark_delay_min == 0.0 || mark_delay < mark_delay_min) mark_delay_min = mark_delay;
+        if (mark_delay > mark_delay_max) mark_delay_max = mark_delay;
+      end
+    end
     if (link_bad) bad_pulses++;
     if (msg_valid) messages++;
     if (link_locked && lock_time == 0.0) lock_time = $realtime;
@@ -180,6 +196,7 @@ module tb_link_rx #(
 
     $display("lock at %0.1f us, %0d slips, %0d markers, %0d bad pulses, %0d messages, popped %0d %0d %0d",
              (lock_time - start_time) / 1000.0, slips, marks, bad_pulses, messages, popped[0], popped[1], popped[2]);
+    $display("frame boundary at the pins to blk_mark: %0.1f to %0.1f ns", mark_delay_min, mark_delay_max);
     if (lock_time == 0.0) begin
       errors++;
       $display("FAIL no lock");
