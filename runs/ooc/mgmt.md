@@ -6,28 +6,29 @@ because nextpnr only accepts IDDRX1F and ODDRX1F next to real pads. The block RA
 DP16KD cells with the output register (`DBF_EBR_CELLS` defined). Every clock of the block
 got the same 166 MHz constraint, which is stricter than needed for `core_clk` and `link_clk`.
 
-Command `make -C tb/unit/mgmt ooc SEED=<n>`, at commit 7cd524b, with Yosys 0.69 and
+Command `make -C tb/unit/mgmt ooc SEED=<n>`, at commit ab17f4b, with Yosys 0.69 and
 nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7 --out-of-context --freq 166`).
 
 ## Results
 
 | Seed | mgmt_clk | rx_clk | core_clk | link_clk |
 |---|---|---|---|---|
-| 1 | 168.21 MHz | 285.71 MHz | 222.02 MHz | 610.87 MHz |
-| 2 | 167.28 MHz | | | |
-| 3 | 167.28 MHz | | | |
-| 4 | 167.95 MHz | | | |
+| 1 | 175.47 MHz | 235.74 MHz | 258.53 MHz | 566.89 MHz |
+| 2 | 177.71 MHz | | | |
+| 3 | 168.63 MHz | | | |
+| 4 | 180.38 MHz | 283.13 MHz | 298.42 MHz | 575.71 MHz |
 
-All four seeds pass at 166 MHz. Seed 1 used 2564 TRELLIS_COMB, 2352 TRELLIS_FF, 3 TRELLIS_RAMW
+All four seeds pass at 166 MHz. Seed 1 used 2494 TRELLIS_COMB, 2434 TRELLIS_FF, 3 TRELLIS_RAMW
 and 4 DP16KD.
 
 ```
-Info: Max frequency for clock   'rx_clk': 285.71 MHz (PASS at 166.00 MHz)
-Info: Max frequency for clock 'link_clk': 610.87 MHz (PASS at 166.00 MHz)
-Info: Max frequency for clock 'mgmt_clk': 168.21 MHz (PASS at 166.00 MHz)
-Info: Max frequency for clock 'core_clk': 222.02 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock   'rx_clk': 235.74 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'link_clk': 566.89 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'mgmt_clk': 175.47 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'core_clk': 258.53 MHz (PASS at 166.00 MHz)
+Info: Max delay posedge core_clk -> posedge mgmt_clk: 1.28 ns
 Info: Max delay posedge mgmt_clk -> posedge core_clk: 1.34 ns
-Info: Max delay posedge rx_clk   -> posedge mgmt_clk: 1.06 ns
+Info: Max delay posedge rx_clk   -> posedge mgmt_clk: 1.12 ns
 ```
 
 ## What failed and how it was fixed
@@ -44,8 +45,10 @@ The remaining paths were control logic with four to six LUT levels and long rout
 a register stage for the shell register decode and for the receive verdict, split the reply
 checksum into one adder per cycle, decoded the receive header fields one byte ahead, held
 the receive counters at their start values while hunting for the delimiter, and moved the
-transmit CRC one cycle behind the byte select. Before the last step seeds 2 and 3 gave
-151.70 and 148.85 MHz, both limited by the transmit CRC.
+transmit CRC one cycle behind the byte select. That met 166 MHz on all four seeds, but a
+later change to the core bridge moved the placement and seed 1 fell to 162.81 MHz. We then
+registered the engine word decode, the parser length sums, the shell counter read and the
+FCS residue check, which gave the figures above.
 
 | Netlist (seed 1) | mgmt_clk | Worst path |
 |---|---|---|
@@ -54,9 +57,11 @@ transmit CRC one cycle behind the byte select. Before the last step seeds 2 and 
 | DP16KD cells with output register | 152.86 MHz | receive verdict into the slot registers |
 | Decode stages in registers and parser | 162.13 MHz | start delimiter compare into the field decode |
 | Counters held while hunting, transmit CRC one cycle later | 168.21 MHz | receive field decode |
+| Word decode, length sums, counter read and FCS check registered | 175.47 MHz | shell event counter update |
 
-With inferred RAMs (`DBF_EBR_CELLS` not defined) the same RTL reaches 144.34 MHz on seed 1,
-still limited by the DP16KD clock-to-output delay. That leaves about 1 ns of slack at 125 MHz.
+With inferred RAMs (`DBF_EBR_CELLS` not defined) the same RTL reaches 152.04 MHz on seed 1,
+and the DP16KD clock-to-output delay leaves less than 1 ns of routing for the RAM output at
+166 MHz. Both variants have more than 1 ns of slack at 125 MHz.
 
 ## Not checked
 
