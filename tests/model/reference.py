@@ -77,7 +77,6 @@ def nco_value(phase):
 
 
 def interpolate(samples, L, M, bank, outputs, ph=0):
-    """Phase accumulator, carry and delay line stepped one output at a time."""
     K = len(bank[0])
     phi0, _ = phi0_and_delay(K, M, L)
     history = [0j] * K

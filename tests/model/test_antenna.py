@@ -121,9 +121,10 @@ def crc_error_run():
 
 
 def test_gate_shuts_after_a_crc_error(crc_error_run):
-    # Zero at the pins 30 samples after the bad block starts, at the shortest pin latency of 132 samples,
-    # until the next block's first sample enters the filter (signal time 10 (p + 1) - D with D = 26).
-    # Samples that reach the pins before the bad block at the longest latency of 141 are still open.
+    # With a pin latency of 132 to 141 samples, signal time 10p - 102 is the first that must be zero
+    # and 10p - 142 the last that leaves before the bad block arrives. The gate stays shut until
+    # the next block's first sample enters the filter at 10 (p + 1) - D, with D = 26. The model
+    # leaves two more samples before the mute as don't care, so the open check ends at 10p - 144.
     output, block = crc_error_run
     peak = np.abs(output).reshape(len(output), -1).max(axis=1)
     assert peak[10 * block - 220:10 * block - 143].min() > 8192

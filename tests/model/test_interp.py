@@ -5,8 +5,8 @@ import numpy as np
 import pytest
 
 import reference
-from dbf.interp import Interpolator, delay, grid, interpolate, interpolate_stepwise, phi0, prototype_length
-from dbf.interp import quantize_bank
+from dbf.interp import (Interpolator, delay, grid, interpolate, interpolate_stepwise, phi0, prototype_length,
+                        quantize_bank)
 
 DELAY_TABLE = [
     ("A", 1, 10, 179, 0, 89),
@@ -201,3 +201,13 @@ def test_impulse_lands_at_delay(designed_bank, variant, L, M):
     assert out_i[D] > 20000 and out_q[D] < -20000
     assert out_i[:D].tolist() == out_i[D + 1:][::-1].tolist()
     assert out_q[:D].tolist() == out_q[D + 1:][::-1].tolist()
+
+
+def test_bank_switch_at_frame_start_keeps_history():
+    L, M, K = 7, 9, 18
+    first, second = random_bank(M, K, 31), random_bank(M, K, 32)
+    x = random_samples(300, 6)
+    select = np.array([0] * 160 + [1] * 80)
+    switched = pairs(interpolate(x, L, M, np.stack([first, second]), 240, bank_select=select))
+    expected = reference.interpolate(x, L, M, first, 240)[:160] + reference.interpolate(x, L, M, second, 240)[160:]
+    assert switched == expected

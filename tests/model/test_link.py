@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from dbf.interp import block_counts, frame_phase
-from dbf.link import Stream, build_frame, build_link, deframe, header_word, parse_block, crc_slots
+from dbf.link import Stream, build_frame, build_link, crc_slots, deframe, header_word, parse_block
 from reference import ceil_div, signed
 
 RATIOS = [(13, 128), (96, 125), (4, 5), (1, 10), (1, 3), (16, 125), (24, 125), (32, 125),
