@@ -111,6 +111,14 @@ module dbf_weight #(
     end
   end
 
+  // The EBRs come up zeroed from the bitstream, and simulation starts the same way
+  initial begin
+    for (int n = 0; n < 512; n++) begin
+      memory_low[n]  = '0;
+      memory_high[n] = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_low)  memory_low[write_address]  <= write_data_low;
     if (write_high) memory_high[write_address] <= write_data_high;
