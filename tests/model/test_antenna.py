@@ -4,7 +4,8 @@ import numpy as np
 import pytest
 
 import reference
-from dbf.top import antenna_stage, weigh
+from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights
+from dbf.top import antenna_stage, run, weigh
 
 
 def stage(sums, gains, enables=None):
@@ -108,16 +109,14 @@ def test_largest_sum_is_exact():
 # Gate around a link error
 @pytest.fixture(scope="module")
 def crc_error_run():
-    from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights
-    from dbf.top import run
-
     beams = [Beam(1, 3, word=123456789, tones=[(0.1, 0.95, 0.0)])]
     weights = steering_weights([10.0], scale=0.9)
     messages, _ = place_messages(config_messages(beams, weights), 26, 28)
     block = 31 * 8 + 3
     scenario = build_scenario("A", 35, beams, 28, messages, {(0, 0): bank_for("A", 3)},
                               trusted_block=26 * 8, link_errors=[(block * 40 + 20, 0x10000)])
-    return run(scenario).output, block
+    result = run(scenario)
+    return result.output, block, result, scenario.streams[0][0].samples
 
 
 def test_gate_shuts_after_a_crc_error(crc_error_run):
@@ -125,15 +124,35 @@ def test_gate_shuts_after_a_crc_error(crc_error_run):
     # and 10p - 142 the last that leaves before the bad block arrives. The gate stays shut until
     # the next block's first sample enters the filter at 10 (p + 1) - D, with D = 26. The model
     # leaves two more samples before the mute as don't care, so the open check ends at 10p - 144.
-    output, block = crc_error_run
+    output, block, _, _ = crc_error_run
     peak = np.abs(output).reshape(len(output), -1).max(axis=1)
     assert peak[10 * block - 220:10 * block - 143].min() > 8192
     assert not peak[10 * block + 30 - 132:10 * block + 10 - 26].any()
 
 
 def test_gate_reopens_with_a_ramp(crc_error_run):
-    output, block = crc_error_run
+    output, block, _, _ = crc_error_run
     peak = np.abs(output).reshape(len(output), -1).max(axis=1)
     reopen = 10 * block + 10 - 26
     assert peak[reopen:reopen + 3].max() <= 32768 // 4
     assert peak[reopen + 60:reopen + 120].min() > 8192
+
+
+def test_filter_restarts_from_zero_history(crc_error_run):
+    # Output m of a stream started at frame 28 carries signal time 80 * 28 + m - D
+    _, block, result, samples = crc_error_run
+    D = 26
+    bank = bank_for("A", 3)
+    resumed = reference.ceil_div(10 * (block + 1 - 28 * 8), 3)
+    cleared = samples.copy()
+    cleared[:resumed] = 0
+    outputs = 80 * 7
+    before = reference.interpolate(samples, 1, 3, bank, outputs)
+    after = reference.interpolate(cleared, 1, 3, bank, outputs)
+    beam = [tuple(v) for v in result.beam_outputs[:, 0].tolist()]
+
+    first = 80 * 28 - D
+    reopen = 10 * block + 10 - D
+    assert beam[first + 30:10 * block - 143] == before[30:10 * block - 143 - first]
+    assert beam[reopen:first + outputs] == after[reopen - first:]
+    assert any(value != (0, 0) for value in after[reopen - first:reopen - first + 3])
