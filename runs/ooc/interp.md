@@ -2,10 +2,10 @@
 
 We place and route each signal unit of the core on its own at 120 MHz, a third
 above the 90 MHz `core_clk`, on the LFE5U-85F, speed 7, CABGA554. Both
-interpolator sizes and the NCO mixer pass on seeds 1 and 2, with at least 1.19 ns
+interpolator sizes and the NCO mixer pass on seeds 1 and 2, with at least 1.42 ns
 of slack in the interpolator and 0.45 ns in the NCO mixer.
 
-Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. RTL at commit b603cdd for
+Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. RTL at commit cfaa6ed for
 the interpolator and 5e00e22 for the NCO mixer.
 
 ## Commands
@@ -33,10 +33,10 @@ python3 flow/tools/pnr_report.py --log pnr.log --report report.json
 
 | Unit | Seed | LUT4 | FF | DP16KD | MULT18X18D | Fmax MHz | Slack ns |
 |---|---:|---:|---:|---:|---:|---:|---:|
-| `dbf_interp`, A (K = 18) | 1 | 1630 | 2327 | 6 | 12 | 146.4 | +1.50 |
-| `dbf_interp`, A (K = 18) | 2 | 1630 | 2327 | 6 | 12 | 144.0 | +1.39 |
-| `dbf_interp`, B (K = 21) | 1 | 1800 | 2655 | 8 | 14 | 139.9 | +1.19 |
-| `dbf_interp`, B (K = 21) | 2 | 1800 | 2655 | 8 | 14 | 143.9 | +1.38 |
+| `dbf_interp`, A (K = 18) | 1 | 1637 | 2331 | 6 | 12 | 150.1 | +1.67 |
+| `dbf_interp`, A (K = 18) | 2 | 1637 | 2331 | 6 | 12 | 147.4 | +1.55 |
+| `dbf_interp`, B (K = 21) | 1 | 1800 | 2659 | 8 | 14 | 144.6 | +1.42 |
+| `dbf_interp`, B (K = 21) | 2 | 1800 | 2659 | 8 | 14 | 145.7 | +1.47 |
 | `dbf_nco_mixer` | 1 | 746 | 640 | 1 | 2 | 128.4 | +0.55 |
 | `dbf_nco_mixer` | 2 | 746 | 640 | 1 | 2 | 126.9 | +0.45 |
 
@@ -49,7 +49,7 @@ mapping memory dbf_interp.g_bank[0].g_word[0].memory via $__PDPW16KD_
 mapping memory dbf_nco_mixer.u_table.quarter_wave via $__DP16KD_
 ```
 
-Per beam, A needs 1630 LUT4 and B 1800 for the interpolator, plus 746 for the
+Per beam, A needs 1637 LUT4 and B 1800 for the interpolator, plus 746 for the
 NCO mixer. Six beams of A come to about 14,300 LUT4 for both units, against the
 22,200 in the customer's estimate.
 
@@ -83,11 +83,11 @@ cycle, never showed up as the worst path. The worst path is now the multiplier
 itself:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source tap_q[0]_TRELLIS_FF_Q_31.Q
-Info:    routing  1.62  2.08 Net tap_q[0][31] (54,4) -> (54,10)
-Info:      logic  3.50  5.58 Source coef_operand[1]_MULT18X18D_A9.P30
-Info:    routing  1.22  6.80 Net coef_operand[1]_MULT18X18D_A9_P9[30] (54,10) -> (54,5)
-Info: Max frequency for clock 'core_clk': 147.01 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source tap_i[0]_TRELLIS_FF_Q_11.Q
+Info:    routing  1.47  1.93 Net tap_i[0][12] (57,15) -> (58,10)
+Info:      logic  3.50  5.43 Source coef_operand[0]_MULT18X18D_A9_1.P31
+Info:    routing  1.23  6.66 Net coef_operand[0]_MULT18X18D_A9_1_P9[31] (58,10) -> (58,12)
+Info: Max frequency for clock 'core_clk': 150.11 MHz (PASS at 120.00 MHz)
 ```
 
 | Variant A, seed 1 | LUT4 | FF | Fmax MHz | Worst path |
@@ -95,7 +95,7 @@ Info: Max frequency for clock 'core_clk': 147.01 MHz (PASS at 120.00 MHz)
 | First version | 1870 | 2177 | 125.0 | RAM to bank select to operand, 8.00 ns |
 | RAM word registered | 1862 | 2396 | 145.5 | RAM to bypass LUT to register, 6.87 ns |
 | No read-write bypass | 1663 | 2327 | 147.0 | operand through multiplier, 6.80 ns |
-| Reset and flush guards (final) | 1630 | 2327 | 146.4 | RAM to word register, 6.83 ns |
+| Reset guards, disabled beam zeroed | 1637 | 2331 | 150.1 | operand through multiplier, 6.66 ns |
 
 ## NCO mixer
 
@@ -120,6 +120,6 @@ latency rather than spending a cycle on a table output register.
 
 These runs are out of context, so the routes between the EBR rows and the DSP
 rows may be longer in the full core. At 90 MHz the margin on the worst paths
-above is about 3.2 ns in the NCO mixer and 4 ns in the interpolator. nextpnr reports only the worst
+above is about 3.2 ns in the NCO mixer and 4.2 ns in the interpolator. nextpnr reports only the worst
 path, so the accumulator carry path has no figure of its own beyond being
 within the worst slack. Seeds 3 and 4 were not run.
