@@ -98,3 +98,19 @@ def test_later_write_wins_and_waits_for_its_commit():
     assert result.weights[29, 2, 0].tolist() == [200, -5]
     assert result.weights[30, 2, 0].tolist() == [300, 7]
     assert np.array_equal(result.weights[31], result.weights[30])
+
+
+# Retune of the NCO word alone
+def test_word_retune_keeps_history_and_switches_after_the_boundary_sample():
+    beams = [Beam(1, 3, word=0x02000000, tones=[(0.1, 0.5, 0.0)])]
+    messages = {27: setup(beams) + [msg_commit(28)]}
+    steady = chain("A", beams, messages)
+    messages[29] = [msg_retune(0, 1, 1, 3, 0, 0xF0000000), msg_commit(31)]
+    retuned = chain("A", beams, messages)
+
+    assert retuned.refused == []
+    assert retuned.settings[31][0].word == 0xF0000000 and retuned.settings[30][0].word == 0x02000000
+    assert np.array_equal(steady.beam_outputs, retuned.beam_outputs)
+    boundary = 80 * 31
+    assert np.array_equal(steady.output[:boundary + 1], retuned.output[:boundary + 1])
+    assert not np.array_equal(steady.output[boundary + 1], retuned.output[boundary + 1])

@@ -239,3 +239,16 @@ def test_header_index_must_follow():
     block = parse_block(block_with_counts([1, 0, 0, 0, 0, 0], index=4), 3)
     assert not block.good
     assert "index" in block.faults
+
+
+def test_ratio_change_restarts_count_and_phase():
+    old = Stream(0, 1, 3, numbered_samples(0, 100), stop_frame=2)
+    new = Stream(2, 13, 128, numbered_samples(1, 100))
+    frames = {number: build_frame(number, [[old, new]]) for number in (1, 2, 3)}
+    counts = {number: [(int(frames[number].slots[40 * block + 2]) & 0xF) for block in range(8)]
+              for number in frames}
+    phases = {number: int(frames[number].slots[4]) & 0x7F for number in frames}
+
+    assert phases == {1: 1, 2: 0, 3: 112}
+    assert counts[2] == [2, 1, 1, 1, 1, 1, 1, 1]
+    assert slot_sample(int(frames[2].slots[7])) == complex(2000, -2000)
