@@ -484,12 +484,6 @@ def restart_open_sample(scenario, settings, frame, beams):
 def flag_resets(scenario, settings, flags, outputs, choices, beams):
     """Don't care where a reset may cut the output or where its possible restart frames disagree."""
     total = len(flags)
-    for reset in scenario.resets:
-        flags[max(reset.cut(), 0):max(min(reset.settled(), total), 0)] = "X"
-    differ = np.zeros(total, bool)
-    for output in outputs[1:]:
-        differ |= (output != outputs[0]).reshape(total, -1).any(axis=1)
-    flags[differ] = "X"
     largest = np.max([np.abs(output).reshape(total, -1).max(axis=1) for output in outputs], axis=0)
     for choice in choices:
         for reset, frame in choice:
@@ -498,6 +492,13 @@ def flag_resets(scenario, settings, flags, outputs, choices, beams):
                 continue
             window = np.arange(max(opens - 2, 0), min(opens + 3, total))
             flags[window] = np.where(largest[window] <= RAMP_LIMIT, "R", "X")
+
+    # The DAC may still be in reset at an early restart, and Z also accepts a missing sample
+    flags[(flags == "R") & (largest == 0)] = "Z"
+    for output in outputs[1:]:
+        flags[(output != outputs[0]).reshape(total, -1).any(axis=1)] = "X"
+    for reset in scenario.resets:
+        flags[max(reset.cut(), 0):max(min(reset.settled(), total), 0)] = "X"
     return flags
 
 

@@ -63,8 +63,12 @@ def late_deadline(host):
 
 
 def reset_event(case, host, time_ns, domain):
-    """Reset event, with a read just before it so that the testbench host is awake when it falls due."""
-    host.at(time_ns - 3000)
+    """Reset event with a read due at the same time.
+
+    The testbench host looks at its reset queue only between requests, so without a request due at
+    the event it would sleep through the event until the next request of the case.
+    """
+    host.at(time_ns)
     host.read(mgmt.ID, [0x44424631])
     case.events.append((int(time_ns), "reset %s" % domain))
 
@@ -284,9 +288,11 @@ def back_to_back_case(seed):
 def core_reset_case(seed):
     """Core reset through CONTROL in traffic, beams on fractional ratios restart from the frame message."""
     variant = "A"
-    case = Case("a_core_reset", variant, "A core reset (CONTROL bit 1) in block 3 of the fourth running frame. "
-                "The testbench times a CORE_BUILD read for the first core cycle after the reset, which must "
-                "answer OK, and accepts BUSY before. After the reset each beam restarts at its next frame "
+    case = Case("a_core_reset", variant, "Core resets (CONTROL bit 1) in block 3 of the fourth running frame "
+                "and halfway through block 3 of a frame about eight later, so that the two resets end in different "
+                "blocks. "
+                "The testbench times a CORE_BUILD read for the first core cycle after each reset, which must "
+                "answer OK, and accepts BUSY before. After a reset each beam restarts at its next frame "
                 "from the frame message, at 7/25, 2/7 and 1/3 with nonzero frame phases, so a wrong "
                 "fractional position fails the exact samples after the restart. NCO words are zero because "
                 "the NCO phase after a core reset is not defined. The reads at the end must show the kept "
@@ -296,21 +302,24 @@ def core_reset_case(seed):
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
     start = carry + 2
 
+    resets = []
     event = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
-    reset_event(case, host, event, "core")
-    reset = Reset(samples(event + 500), samples(event + 9000), samples(event + 2900), samples(event + 12500))
+    for _ in range(2):
+        reset_event(case, host, event, "core")
+        resets.append(Reset(samples(event + 2000), samples(event + 12000), samples(event + 4400),
+                            samples(event + 15500)))
+        event = ((resets[-1].restart_frames()[-1] + 5) * FRAME_BLOCKS + 3.5) * BLOCK_NS
 
-    host.at(event + 40000)
+    host.at(resets[-1].start_earliest * SAMPLE_NS + 40000)
     host.read(mgmt.GAIN, GAINS)
     for b, (L, M) in enumerate(ratios):
         host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
     host.read(mgmt.WEIGHT, weight_words(weights, 0, 3))
     host.read(mgmt.WEIGHT + 16 * 7, weight_words(weights, 7, 3))
     limit = late_deadline(host)
-    restart = reset.restart_frames()[-1]
-    frames = max(restart + 4, limit) + TAIL_FRAMES
+    frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
     scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
-                              gains=list(GAINS), resets=[reset])
+                              gains=list(GAINS), resets=resets)
     return case, scenario, host, limit
 
 
@@ -434,7 +443,7 @@ def bank_load_case(seed):
     host.write(mgmt.coef_address(1, 1), [int(c) & 0x3FFFF for c in spare[:32]], burst=16)
     event = host.time_ns + 3000
     reset_event(case, host, event, "mgmt")
-    reset = Reset(samples(event + 300), samples(event + 12000), samples(event + 2700), samples(event + 15500),
+    reset = Reset(samples(event + 2000), samples(event + 12000), samples(event + 4400), samples(event + 15500),
                   configuration=True)
 
     host.at(event + 40000)
