@@ -83,6 +83,8 @@ module dbf_deframer
   logic        counts_ok;
   logic        index_ok;
   logic [31:0] message_high;
+  logic        message_slot;
+  logic        message_known;
   logic [1:0]  message_unknown;
   logic        unknown_pending;
   logic [BEAMS-1:0] overflowed;
@@ -158,12 +160,14 @@ module dbf_deframer
       crc_enable    <= slot >= 6'(HEADER_SLOT - 1) && slot < 6'(CRC_SLOT - 1);
       crc_slot      <= slot == 6'(CRC_SLOT);
       payload_range <= slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
+      message_slot  <= slot == 6'd3 || slot == 6'd5;
       verdict_slot  <= slot == 6'd0;
     end else begin
       crc_load      <= 1'b0;
       crc_enable    <= pair_block0 || pair_other;
       crc_slot      <= 1'b0;
       payload_range <= 1'b0;
+      message_slot  <= 1'b0;
       verdict_slot  <= 1'b0;
     end
     next_index    <= slot - 6'(PAYLOAD_FIRST - 2);
@@ -217,8 +221,8 @@ module dbf_deframer
   // Messages of known types, idle ones are dropped
   always_comb begin
     msg_write = 1'b0;
-    if (in_sync && accepting && !block_bad && (slot == 6'd4 || slot == 6'd6))
-      msg_write = message_high[31:28] != MSG_IDLE && message_high[31:28] <= MSG_COMMIT;
+    if (in_sync && accepting && !block_bad && message_slot)
+      msg_write = message_known;
   end
 
   assign msg_data = {message_high, word, header_index, header_frame};
@@ -260,6 +264,7 @@ module dbf_deframer
       index_ok        <= 1'b0;
       crc_match       <= 1'b0;
       message_high    <= '0;
+      message_known   <= 1'b0;
       message_unknown <= '0;
       unknown_pending <= 1'b0;
       overflowed      <= '0;
@@ -320,9 +325,10 @@ module dbf_deframer
           end
 
           6'd3: begin
-            message_high <= word;
-            index_ok     <= ((header_index == 3'd0) == this_block0)
-                            && (!expect_valid || header_index == expect_index);
+            message_high    <= word;
+            message_known   <= word[31:28] != MSG_IDLE && word[31:28] <= MSG_COMMIT;
+            index_ok        <= ((header_index == 3'd0) == this_block0)
+                               && (!expect_valid || header_index == expect_index);
             counts_in_range <= 1'b1;
             for (int b = 0; b < BEAMS; b++)
               if (header_count[b] > 4'(MAX_COUNT)) counts_in_range <= 1'b0;
@@ -331,8 +337,9 @@ module dbf_deframer
           end
 
           6'd5: begin
-            message_high <= word;
-            counts_ok    <= counts_in_range && beam_end[BEAMS-1] <= 6'(PAYLOAD_SLOTS);
+            message_high  <= word;
+            message_known <= word[31:28] != MSG_IDLE && word[31:28] <= MSG_COMMIT;
+            counts_ok     <= counts_in_range && beam_end[BEAMS-1] <= 6'(PAYLOAD_SLOTS);
           end
 
           6'd4, 6'd6: begin
