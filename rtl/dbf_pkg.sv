@@ -1,17 +1,12 @@
 // Shared sizes and helpers for shell and core
 package dbf_pkg;
 
-  localparam int VARIANT_A = 0;
   localparam int VARIANT_B = 1;
 
   localparam int ANTENNAS     = 8;
   localparam int SHELL_BEAMS  = 6;
-  localparam int MAX_M        = 128;
   localparam int SAMPLE_CYCLES = 3;
-  localparam int FRAME_SAMPLES = 80;
-  localparam int BLOCK_SAMPLES = 10;
   localparam int BLOCK_SLOTS   = 40;
-  localparam int FRAME_BLOCKS  = 8;
   localparam int LATENCY_SAMPLES = 132;
 
   function automatic int beams_of(input int variant);
