@@ -54,3 +54,83 @@ the window wherever frames could be aligned.
 Not checked: the Icarus and gate-level runs, other seeds, and the relock
 resume time, which the flags of `b_relock` leave open for 200 blocks after
 the link restarts.
+
+## Directed cases
+
+We added six directed cases for the planned tests of the design review and
+ran each once in Verilator (`tb/run_tb.sh tests/cases/<case>`, seed 1)
+against the RTL of the working tree. They build and parse in the testbench,
+and the runs take about 20 s each. With three of the six we also ran local
+copies that are not committed: NCO words set to zero, to separate the known
+NCO switch fault from what the case is about, and for the relock a copy
+without the 1/10 beam and one without link errors.
+
+| Case | Failed checks | Sample mismatches | Replies differing | With zero NCO words |
+|---|---|---|---|---|
+| `a_back_to_back` | latency, samples | 2480 of 6080 | 0 of 20 | 1 mismatch |
+| `a_core_reset` | samples | 2611 of 8159 | 0 of 19 | |
+| `a_relock_blocks` | latency, samples, 8 resume | 2502 of 6136 | 0 of 10 | 2426 mismatches |
+| `a_ref_loss` | samples | 1 of 7797 | 0 of 20 | |
+| `a_bank_load` | latency, samples, replies | 1982 of 7981 | 3 of 25 | 1488 mismatches |
+| `a_powerup` | latency, samples | 320 of 3920 | 0 of 16 | |
+
+The single mismatch in `a_ref_loss` and in the zero-word `a_back_to_back` is
+the anchoring of the last sample before the first frame with content, as in
+the steady cases above. Every case with a nonzero NCO word still fails on the
+NCO switch, so no frame aligns.
+
+`a_back_to_back` is otherwise right. With zero words both sets switched at
+their own boundaries, the commit outside the window and the second commit for
+one frame were refused, and `REFUSED_COMMITS` read 2 and `QUEUE_OVERFLOWS` 0.
+The second set names N+1 from frame N and is accepted only because every
+beam has D = 26. With a beam of D of 68 or more the specification refuses it
+as late, so the case keeps all beams at 1/3.
+
+`a_bank_load` shows that the RTL arms a commit naming a bank under reload.
+The reload was answered `status 0x00520001` (busy at word 82),
+`REFUSED_COMMITS` read 0 against 1 and `BUSY_ANSWERS` 2 against 1, and beam 0
+went to bank 1 two frames early. We believe the RTL is wrong, because the
+specification clears the complete flag when the first coefficient word is
+accepted, so the commit must be refused and the reload accepted. The
+management reset and the reads after it matched.
+
+`a_core_reset` passes the first reset and fails the second. After the first
+the beams come back on their exact fractional grid at 4522 ns. After the
+second, which ends about half a block later in its frame, every frame aligns
+best at 3722 ns, 24 output samples early and outside the 4400 to 4700 ns
+window. The relock case shows the same offset (3719.5 ns after the first
+outage, and in `a_link_error` after its bad block), so we believe the frame
+timer realignment in the RTL is wrong.
+
+`a_relock_blocks` mutes within 17.6 samples after each of the eight
+outages, but after the first one the RTL keeps the gate shut where the model
+ramps up from the first good block, and then runs 24 samples early. The copy
+without link errors matches. The specification takes payload from the first
+good block, and restarts the beams at the next frame only after a frame-phase
+mismatch, so we believe the RTL is wrong on both points.
+
+`a_ref_loss` passes: `dac_tx_enable` fell 200 ns after the reference
+stopped, a `GAIN` read in the outage answered busy, and after the restart
+`STATUS` read `0xFF` with the configuration kept.
+
+## Fixes on the model and testbench side
+
+The model wrote `link.hex` with the link errors already applied, and the
+testbench applied them once more, so `a_link_error` sent a clean block. This
+is why the first record above found the mute missing. `link.hex` now holds
+what the sender transmits. Rerun, `a_link_error` mutes after 17.6 samples but
+its mute check still fails, because with a 1/10 beam the correct output
+reopens 56.6 samples after the bad block, inside the window of 30 to 60
+samples that the testbench requires to be zero. `a_relock_blocks` avoids
+this by sending the second bad block of each outage from the sender, so the
+testbench checks the mute of the first one only.
+
+The testbench host looks at its reset queue only between requests. A reset
+event that falls while the host waits for a later case request is served
+after that request, which moved the first core reset of `a_core_reset` by
+40 us. Each reset event now has an `ID` read due at the same time.
+
+Not checked: Icarus, other seeds, and a register write in the first core
+cycle after a reference loss, which needs a testbench event. The power-up
+case only varies the link phase until the testbench can set the sample
+counter and divider states.
