@@ -68,7 +68,8 @@ set and a TTL of 64. The management time is estimated at 150 ns per register
 word plus the wire time of request and reply and 1 µs per request. The RTL
 took 2.68 ms for the loads of `a_m128` against an estimate of 2.67 ms, so the
 commit is carried in the first frame after the estimate plus 10 %
-(`mgmt_deadline_frame`).
+(`mgmt_deadline_frame`). Requests that a case holds until a later time, such as
+the counter reads at its end, get three times their estimate instead.
 
 The model takes no message before frame 26, to leave the receiver time to
 train and lock after power-up. The NCO accumulators start at zero with a zero
