@@ -330,9 +330,10 @@ def relock_blocks_case(seed):
     case = Case("a_relock_blocks", variant, "Eight losses of lock, each two bad blocks: a link error in the "
                 "payload of the first and a bad CRC sent in the second. The first good block falls on block "
                 "index 0, 3, 6, 1, 4, 7, 2 and 5, %d blocks apart. Payload is taken from the first good block "
-                "and the output is exact from the gate reopening on, so full output is due well within two "
-                "frames of the ninth good block. The outputs must be zero from 30 samples after the first "
-                "bad block until the reopening." % period, seed)
+                "and the output is exact from the gate reopening on. Full output is due 4.1 us after the "
+                "ninth good block reaches the core, within two frames. The testbench counts relock from the "
+                "first bad block, one block early, which only makes its resume window stricter. The outputs "
+                "must be zero from 30 samples after the first bad block until the reopening." % period, seed)
     ratios = [(1, 10), (1, 3), (2, 7)]
     beams, weights, banks, host, carry = configured(case, variant, ratios, [-6, 0, 5], [-25, 10, 40])
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
