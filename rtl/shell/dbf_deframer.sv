@@ -107,13 +107,12 @@ module dbf_deframer
   logic        crc_load;
   logic        crc_enable;
   logic        crc_slot;
-  logic        payload_range;
+  logic        payload_gate;
   logic        verdict_slot;
   logic [BEAMS-1:0] beam_hit;
   logic [31:0] crc_value;
 
   logic [5:0]  next_index;
-  logic        payload_slot;
   logic [BEAMS-1:0] payload_beam;
   logic        payload_first;
 
@@ -159,14 +158,15 @@ module dbf_deframer
       crc_load      <= slot == 6'(HEADER_SLOT - 2);
       crc_enable    <= slot >= 6'(HEADER_SLOT - 1) && slot < 6'(CRC_SLOT - 1);
       crc_slot      <= slot == 6'(CRC_SLOT);
-      payload_range <= slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
+      payload_gate  <= accepting && !block_bad && !detect_bad
+                       && slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
       message_slot  <= slot == 6'd3 || slot == 6'd5;
       verdict_slot  <= slot == 6'd0;
     end else begin
       crc_load      <= 1'b0;
       crc_enable    <= pair_block0 || pair_other;
       crc_slot      <= 1'b0;
-      payload_range <= 1'b0;
+      payload_gate  <= 1'b0;
       message_slot  <= 1'b0;
       verdict_slot  <= 1'b0;
     end
@@ -204,15 +204,13 @@ module dbf_deframer
     end
   end
 
-  // Verdict on the previous block in slot 0
+  // Verdict on the previous block in slot 1
   assign verdict    = in_sync && verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
-  assign payload_slot = in_sync && accepting && !block_bad && payload_range;
-
   always_comb begin
-    for (int b = 0; b < BEAMS; b++) payload_beam[b] = payload_slot && beam_hit[b];
+    for (int b = 0; b < BEAMS; b++) payload_beam[b] = payload_gate && beam_hit[b];
   end
 
   assign beam_write = payload_beam;
