@@ -1,4 +1,4 @@
-// Pulse crossing through a toggle; pulses must be at least three destination cycles apart
+// Pulse crossing through a toggle, for pulses at least three destination cycles apart
 module dbf_sync_pulse (
   input  logic source_clk,
   input  logic source_pulse,

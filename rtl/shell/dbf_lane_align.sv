@@ -1,8 +1,8 @@
 // Bit alignment of one lane against the sync slots.
-// The last three nibbles are searched at all four bit offsets for the 8-bit sync pattern of either
-// kind. A candidate offset is kept when the pattern comes back 40 words later twice in a row, and
-// the lane is then found. While frozen the offset is held and misses are ignored, so payload errors
-// cannot move a trained lane.
+// The last three nibbles are searched at all four bit offsets for either 8-bit sync pattern, and a
+// candidate offset is kept once the pattern comes back 40 words later twice in a row. While frozen
+// the offset is held and misses are ignored, so payload errors cannot move a trained lane. The
+// matches are registered, so the sync pulse comes one cycle after the second sync nibble.
 module dbf_lane_align (
   input  logic       clk,
   input  logic       rst,
@@ -24,6 +24,7 @@ module dbf_lane_align (
   logic [3:0]  old;
   logic [11:0] window;
   logic [3:0]  match;
+  logic [3:0]  match_now;
   logic [5:0]  countdown;
   logic [1:0]  hits;
   logic        hunting;
@@ -38,9 +39,11 @@ module dbf_lane_align (
   // Pattern at each offset
   always_comb begin
     for (int o = 0; o < 4; o++) begin
-      match[o] = (window[11 - o -: 8] == SYNC_OTHER) || (window[11 - o -: 8] == SYNC_BLOCK0);
+      match_now[o] = (window[11 - o -: 8] == SYNC_OTHER) || (window[11 - o -: 8] == SYNC_BLOCK0);
     end
   end
+
+  always_ff @(posedge clk) match <= match_now;
 
   assign aligned = window[7 - offset -: 4];
 

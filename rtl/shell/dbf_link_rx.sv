@@ -1,6 +1,7 @@
 // Link receiver behind the lane deserializers: training, deskew, deframing, and the beam and
-// message FIFOs into core_clk. The FIFOs publish a block only after its CRC slot, so the core never sees data from a
-// bad block. A bad block or a stopped link clock flushes the beam FIFOs from the core side.
+// message FIFOs into core_clk. The FIFOs publish a block only after its CRC has been checked, so
+// the core never sees data from a bad block. A bad block or a stopped link clock flushes the beam
+// FIFOs from the core side.
 module dbf_link_rx #(
   parameter int LANES        = 8,
   parameter int BEAMS        = 6,

@@ -36,7 +36,7 @@ module dbf_link_train #(
   localparam int WAIT_BITS  = $clog2(DWELL_CYCLES + 1) + 1;
 
   typedef enum logic [3:0] {
-    LOAD, DWELL, SCORE, BEST, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
+    LOAD, DWELL, SCORE, COMPARE, BEST, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
   } state_t;
 
   state_t                state;
@@ -52,6 +52,7 @@ module dbf_link_train #(
   logic [POINT_BITS-1:0] best_length[LANES];
   logic [TAP_BITS-1:0]   target     [LANES];
   logic [LANES-1:0]      lane_usable;
+  logic [LANES-1:0]      longer;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -61,6 +62,9 @@ module dbf_link_train #(
   end
 
   assign delay_direction = 1'b0;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) longer[l] <= run_length[l] > best_length[l];
 
   always_ff @(posedge clk) begin
     if (rst || retrain) begin
@@ -117,12 +121,14 @@ module dbf_link_train #(
               run_length[l] <= '0;
             end
           end
-          state <= BEST;
+          state <= COMPARE;
         end
+
+        COMPARE: state <= BEST;
 
         BEST: begin
           for (int l = 0; l < LANES; l++) begin
-            if (run_length[l] > best_length[l]) begin
+            if (longer[l]) begin
               best_length[l] <= run_length[l];
               best_start[l]  <= run_start[l];
             end
