@@ -259,7 +259,8 @@ module dbf_bank_ctrl #(
         end
 
         ARMED: begin
-          if (sample_phase == 2'd2 && relative == 8'(NCO_OFFSET)) nco_switch <= 1'b1;
+          // The NCO reads its word at phase 0, so the strobe leaves at phase 1 of the sample before
+          if (sample_phase == 2'd1 && relative == 8'(NCO_OFFSET)) nco_switch <= 1'b1;
           if (sample_phase == 2'd2 && relative == 8'(WEIGHT_OFFSET)) begin
             copy_request <= 1'b1;
             settle_count <= 4'(SETTLE_CYCLES);

@@ -90,7 +90,12 @@ module dbf_beam_ctrl #(
   logic [11:0] taps_times_m;
 
   assign m_value      = (retune_m == 8'd0) ? 8'd128 : retune_m;
-  assign taps_times_m = 12'(TAPS) * 12'(m_value);
+  // TAPS * M as shifts and adds, so no multiplier is spent on it
+  always_comb begin
+    taps_times_m = '0;
+    for (int k = 0; k < 5; k++)
+      if (TAPS[k]) taps_times_m = taps_times_m + (12'(m_value) << k);
+  end
   assign divisor_shifted = {12'd0, shadow_l} << count;
   assign fits            = {7'd0, dividend} >= divisor_shifted;
 

@@ -28,12 +28,21 @@ module dbf_frame_timer (
   localparam int FRAME_SLOTS = 80;
   localparam int WINDOW      = 32 * FRAME_SLOTS;
 
+  // Constant products as shifts and adds, to keep them out of the multipliers
+  function automatic logic [11:0] times80(input logic [4:0] value);
+    return (12'(value) << 6) + (12'(value) << 4);
+  endfunction
+
+  function automatic logic [6:0] times10(input logic [2:0] value);
+    return (7'(value) << 3) + (7'(value) << 1);
+  endfunction
+
   // Position of the marker and of the timer within a 32-frame window
   logic [11:0] mark_position, timer_position, difference;
   logic        agrees;
 
-  assign mark_position  = 12'(blk_frame_lsb) * 12'd80 + 12'(blk_index) * 12'd10;
-  assign timer_position = 12'(frame[4:0]) * 12'd80 + 12'(slot);
+  assign mark_position  = times80(blk_frame_lsb) + 12'(times10(blk_index));
+  assign timer_position = times80(frame[4:0]) + 12'(slot);
   assign difference     = (timer_position >= mark_position)
                           ? timer_position - mark_position
                           : timer_position + 12'(WINDOW) - mark_position;
@@ -69,7 +78,7 @@ module dbf_frame_timer (
     slot_next  = slot;
     frame_next = frame;
     if (take_mark) begin
-      slot_next  = 7'(blk_index) * 7'd10 + ((sample_phase == 2'd2) ? 7'd1 : 7'd0);
+      slot_next  = times10(blk_index) + ((sample_phase == 2'd2) ? 7'd1 : 7'd0);
       frame_next = {frame[15:5], blk_frame_lsb};
     end else if (sample_phase == 2'd2) begin
       if (slot == 7'(FRAME_SLOTS - 1)) begin

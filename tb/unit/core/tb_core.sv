@@ -235,7 +235,10 @@ module tb_core;
   endfunction
 
   // Output check
-  int frame_seen, position, checked;
+  int   frame_seen, position, checked;
+  logic muted = 1'b0;
+
+  always @(posedge core_clk) if (link_bad) muted <= 1'b1;
 
   always @(negedge core_clk) begin
     if (out_valid === 1'b1) begin
@@ -251,7 +254,7 @@ module tb_core;
             $display("frame %0d sample %0d antenna %0d: got %h before the switch", frame_seen, position, a, out_data[a]);
           end
       end
-      if (frame_seen >= START_FRAME && frame_seen < START_FRAME + FRAMES - 7) begin
+      if (frame_seen >= START_FRAME && frame_seen < START_FRAME + FRAMES - 7 && !muted) begin
         for (int a = 0; a < 8; a++) begin
           if (out_data[a] !== expected_sample(a, (frame_seen - START_FRAME) * 80 + position)) begin
             errors++;
@@ -266,6 +269,26 @@ module tb_core;
     end
   end
 
+  // The NCO of beam 0 adds the old word up to the sample that carries signal
+  // time 0 of the retune frame and the new word from there on
+  localparam logic [31:0] NEW_WORD    = 32'h0100_0000;
+  localparam int          PIPE_SAMPLES = 12;
+  localparam int          NCO_SLOT    = (LATENCY - PIPE_SAMPLES) % 80;
+  localparam int          NCO_FRAMES  = (LATENCY - PIPE_SAMPLES) / 80;
+  logic [31:0] nco_phase [0:2];
+  int          nco_seen;
+
+  always @(negedge core_clk) begin
+    if (sample_phase == 2'd0 && out_aligned === 1'b1 && banks_loaded
+        && dut.frame == 16'(START_FRAME + 5 + NCO_FRAMES)) begin
+      for (int k = 0; k < 3; k++)
+        if (int'(dut.slot) == NCO_SLOT - 1 + k) begin
+          nco_phase[k] = dut.g_beam[0].u_mixer.phase;
+          nco_seen++;
+        end
+    end
+  end
+
   // Watchdog
   initial begin
     #(FRAMES * 2000 * 12 + 2_000_000);
@@ -277,6 +300,7 @@ module tb_core;
     int address;
     errors     = 0;
     checked    = 0;
+    nco_seen   = 0;
     frame_seen = -1;
     position   = 0;
     cfg_rst    = 1'b1;
@@ -329,11 +353,48 @@ module tb_core;
     reg_expect(32'h01100 + 16 * 1 + 2 * (1 % BEAMS), 32'h0000ffff, 2'd0);
     reg_expect(32'h01040, 32'h0, 2'd0);
 
+    // Retune beam 0 to a new frequency only, two frames ahead
+    wait (link_frame == START_FRAME + 3 && link_block == 2);
+    send_message({4'd3, 1'b0, 3'd0, 1'b1, 7'(ratio_l[0]), 8'(ratio_m[0]), 7'd0, 1'b0, NEW_WORD},
+                 link_frame, 2);
+    send_message({4'd4, 12'd0, 16'(START_FRAME + 5), 32'd0}, link_frame, 2);
+
     wait (link_frame == START_FRAME + FRAMES - 5);
     if (!out_aligned || !out_gate_open) begin
       errors++;
       $display("aligned %b gate %b", out_aligned, out_gate_open);
     end
+    if (nco_seen != 3 || nco_phase[1] != nco_phase[0] || nco_phase[2] - nco_phase[1] != NEW_WORD) begin
+      errors++;
+      $display("NCO switch: %0d phases seen, %h %h %h", nco_seen, nco_phase[0], nco_phase[1], nco_phase[2]);
+    end
+    // A commit outside its window is refused and counted
+    send_message({4'd4, 12'd0, 16'(link_frame + 3), 32'd0}, link_frame, link_block);
+    repeat (10) @(negedge core_clk);
+    reg_expect(32'h01040, 32'h1, 2'd0);
+
+    // A bad block shuts every gate at once, and the gates reopen with new data
+    wait (sample_phase == 2'd0);
+    link_bad = 1'b1;
+    @(negedge core_clk);
+    link_bad = 1'b0;
+    repeat (6) begin
+      @(negedge core_clk);
+      if (out_valid === 1'b1 && out_data !== '0) begin
+        errors++;
+        $display("output not muted after a bad block");
+      end
+    end
+    if (out_gate_open !== 1'b0) begin
+      errors++;
+      $display("gate still open after a bad block");
+    end
+    repeat (2 * 240) @(negedge core_clk);
+    if (out_gate_open !== 1'b1) begin
+      errors++;
+      $display("gate not reopened two frames after a bad block");
+    end
+
     if (checked < 80 * (FRAMES - 8)) begin
       errors++;
       $display("only %0d samples checked", checked);

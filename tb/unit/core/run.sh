@@ -1,0 +1,68 @@
+#!/bin/sh
+# Core unit checks: lint, weighting and antenna stage, core smoke test, in Icarus and Verilator
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/core/unit
+mkdir -p "$build"
+cd "$root"
+
+for tool in verilator iverilog vvp yosys; do
+  command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+
+core="rtl/dbf_pkg.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv
+      rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv rtl/core/dbf_frame_timer.sv
+      rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv rtl/core/dbf_core.sv"
+core=$(echo $core)
+unit="rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv"
+failed=0
+
+check() {
+  name=$1
+  log=$2
+  if grep -q "^PASS" "$log" && ! grep -q "FAIL" "$log"; then
+    echo "pass  $name"
+  else
+    echo "FAIL  $name (see $log)"
+    failed=1
+  fi
+}
+
+for variant in 0 1; do
+  verilator --lint-only -Wall tb/unit/core/lint.vlt -GVARIANT=$variant $core --top-module dbf_core \
+    > "$build/lint_$variant.log" 2>&1 && echo "pass  lint variant $variant" \
+    || { echo "FAIL  lint variant $variant (see $build/lint_$variant.log)"; failed=1; }
+
+  yosys -q -p "read_slang -G VARIANT=$variant $core --top dbf_core; hierarchy -top dbf_core" \
+    > "$build/yosys_$variant.log" 2>&1 && echo "pass  yosys read_slang variant $variant" \
+    || { echo "FAIL  yosys read_slang variant $variant (see $build/yosys_$variant.log)"; failed=1; }
+done
+
+for beams in 6 4; do
+  iverilog -g2012 -o "$build/weight_$beams.vvp" -P tb_weight_antenna.BEAMS=$beams $unit \
+    tb/unit/core/tb_weight_antenna.sv
+  vvp -n "$build/weight_$beams.vvp" > "$build/weight_icarus_$beams.log" 2>&1 || true
+  check "weight and antenna, $beams beams, Icarus" "$build/weight_icarus_$beams.log"
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module tb_weight_antenna -GBEAMS=$beams --Mdir "$build/weight_v$beams" -o sim \
+    $unit tb/unit/core/tb_weight_antenna.sv > "$build/weight_build_$beams.log" 2>&1
+  "$build/weight_v$beams/sim" > "$build/weight_verilator_$beams.log" 2>&1 || true
+  check "weight and antenna, $beams beams, Verilator" "$build/weight_verilator_$beams.log"
+done
+
+for variant in 0 1; do
+  iverilog -g2012 -o "$build/core_$variant.vvp" -P tb_core.VARIANT=$variant -s tb_core $core \
+    tb/unit/core/tb_core.sv 2> "$build/core_compile_$variant.log"
+  vvp -n "$build/core_$variant.vvp" > "$build/core_icarus_$variant.log" 2>&1 || true
+  check "core smoke test, variant $variant, Icarus" "$build/core_icarus_$variant.log"
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module tb_core -GVARIANT=$variant --Mdir "$build/core_v$variant" -o sim \
+    $core tb/unit/core/tb_core.sv > "$build/core_build_$variant.log" 2>&1
+  "$build/core_v$variant/sim" > "$build/core_verilator_$variant.log" 2>&1 || true
+  check "core smoke test, variant $variant, Verilator" "$build/core_verilator_$variant.log"
+done
+
+exit $failed
