@@ -6,13 +6,13 @@ on its own, with `link_clk` at 160 MHz and `core_clk` at 120 MHz, a third above 
 120 MHz and 90 MHz. The IDDRX2F and DELAYF cells stay in the shell, because nextpnr only
 packs I/O logic next to a constrained pin.
 
-It now closes on seed 1. The first run reached 74 MHz on `link_clk`, and fourteen rounds
-of fixes on the worst path got it to 162 MHz. The core side passed 120 MHz from the second
-run on.
+It now closes on seeds 1 and 2. The first run reached 74 MHz on `link_clk`, and sixteen
+rounds of fixes on the worst path got it to 161 MHz. The core side passed 120 MHz from the
+second run on.
 
 ## Command
 
-Yosys 0.69 and nextpnr-ecp5 0.11.1, from commit 3b61094.
+Yosys 0.69 and nextpnr-ecp5 0.11.1, from commit d1ca85b.
 
 ```
 yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/dbf_pkg.sv \
@@ -33,19 +33,24 @@ as well.
 
 | Resource | Used |
 |---|---|
-| LUT4 | 2,668 |
-| TRELLIS_FF | 1,995 |
+| LUT4 | 2,653 |
+| TRELLIS_FF | 2,036 |
 | DP16KD | 6 |
+
+| Seed | link_clk (MHz) | core_clk (MHz) |
+|---|---|---|
+| 1 | 161.34 | 167.90 |
+| 2 | 174.40 | 157.63 |
 
 From the seed 1 log:
 
 ```
-Info: Max frequency for clock 'core_clk': 161.50 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock 'link_clk': 161.86 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'core_clk': 167.90 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'link_clk': 161.34 MHz (PASS at 160.00 MHz)
 ```
 
-The worst `link_clk` path, with 0.07 ns to spare, runs from `in_sync` through the payload
-gate to the write-pointer enable of a beam FIFO (four LUTs, 6.18 ns).
+The worst `link_clk` path of seed 1, with 0.05 ns to spare, is the range compare that finds
+the beam of the next payload slot, ending on the block-start flag (6.20 ns).
 
 ## Fixes
 
@@ -69,6 +74,8 @@ three runs held both clocks to 160 MHz.
 | 13 | registered next index | 154.7 | 159.6 | 32-bit sync compare into the hunt |
 | 14 | slot and sync compares registered at the deframer input | 159.4 | 152.9 | message slot decode into the message FIFO |
 | 15 | message slots and types decoded a slot ahead | 161.9 | 161.5 | `in_sync` into the beam FIFO write enable |
+| 16 | payload gate registered | 158.7 | 146.0 | best-run compare of the delay sweep (seed 2: lane sync match) |
+| 17 | sweep compare and lane sync matches registered | 161.3 | 167.9 | next payload beam compare |
 
 The largest single gain came from run 11. The CRC loop written bit by bit leaves Yosys and
 ABC with long XOR chains, while one masked parity per output bit gives balanced trees of
@@ -79,7 +86,8 @@ that case at block 22.
 
 ## Not checked
 
-Only seed 1 of this netlist was run with both clocks at their own targets. Paths between
+Run 15 also passed `make ooc UNIT=dbf_link_rx FREQ=160`, with both clocks at 160 MHz, and
+failed on seed 2 by 0.01 ns, which led to runs 16 and 17. Seeds 3 and 4 were not run. Paths between
 `link_clk` and `core_clk` are not timed by nextpnr. They are the gray pointers of the FIFOs,
 the marker toggle with its fields and the status levels, each of which passes through a
 two-flop synchronizer. The I/O timing of the IDDRX2F capture is set by the DELAYF training
