@@ -1,21 +1,40 @@
 # nextpnr pre-place script: bind every shell cell to its site from the shell placement
 import json
 import os
+import sys
+
+sys.path.insert(0, "flow/tools")
+from shell_place import shell_keys  # noqa: E402
 
 placement = json.load(open(os.environ["SHELL_PLACEMENT"]))
 
+# Plain loops, because the map iterators of the bindings fail inside comprehensions
+connections = {}
+for name, cell in ctx.cells:
+    nets = []
+    for port in cell.ports:
+        if port.second.net is not None:
+            nets.append(port.second.net.name)
+    connections[name] = nets
+
+keys, unnamed = shell_keys(connections)
+if unnamed:
+    raise RuntimeError(f"{unnamed} packer cells have no named net")
+
 # A shell cell missing here means the shell netlist changed since the placement was made
-missing = [name for name in placement if name not in ctx.cells]
-if missing:
-    raise RuntimeError(f"{len(missing)} placed shell cells not in the design, first {missing[0]}")
+missing = sorted(set(placement) - set(keys))
+extra = sorted(set(keys) - set(placement))
+if missing or extra:
+    raise RuntimeError(f"shell differs from its placement: {len(missing)} missing, {len(extra)} new, "
+                       f"first {(missing + extra)[0]}")
 
 bound = 0
-for name, bel in placement.items():
-    cell = ctx.cells[name]
+for key, bel in placement.items():
+    cell = ctx.cells[keys[key]]
     if cell.bel is None:
         ctx.bindBel(bel, cell, STRENGTH_USER)
         bound += 1
     elif str(cell.bel) != bel:
-        raise RuntimeError(f"{name} is already on {cell.bel}, the shell placement has {bel}")
+        raise RuntimeError(f"{keys[key]} is already on {cell.bel}, the shell placement has {bel}")
 
 print(f"lock_shell: {bound} shell cells bound, {len(placement) - bound} already placed")
