@@ -10,6 +10,8 @@ from pathlib import Path
 
 import matplotlib
 
+from shell_place import Failure, read_netlist, shell_keys
+
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 
@@ -24,13 +26,13 @@ GROUPS = [
 ]
 
 
-def group_of(name, cell_type):
+def group_of(cell_type, in_shell):
     if cell_type == "DP16KD":
         return "block RAM"
     if cell_type in ("MULT18X18D", "ALU54B"):
         return "multiplier"
     if cell_type in ("TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        return "core logic" if name.startswith("core.") else "shell logic"
+        return "shell logic" if in_shell else "core logic"
     return "I/O and clocking"
 
 
@@ -41,21 +43,24 @@ def main():
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
-    design = json.loads(Path(args.netlist).read_text())
-    modules = [m for m in design["modules"].values() if not m.get("attributes", {}).get("blackbox")]
-    if len(modules) != 1:
-        print(f"placement_plot: expected one top module, found {len(modules)}", file=sys.stderr)
+    try:
+        connections, bels = read_netlist(args.netlist)
+        keys, _ = shell_keys(connections)
+    except (Failure, OSError, KeyError, ValueError) as error:
+        print(f"placement_plot: {error}", file=sys.stderr)
         return 1
+    shell = set(keys.values())
+    design = json.loads(Path(args.netlist).read_text())
+    cells = next(m for m in design["modules"].values() if not m.get("attributes", {}).get("blackbox"))["cells"]
 
     points = defaultdict(list)
     unplaced = 0
-    for name, cell in modules[0]["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        match = BEL.match(bel or "")
+    for name, cell in cells.items():
+        match = BEL.match(bels[name] or "")
         if not match:
             unplaced += 1
             continue
-        points[group_of(name, cell["type"])].append((int(match.group(1)), int(match.group(2))))
+        points[group_of(cell["type"], name in shell)].append((int(match.group(1)), int(match.group(2))))
     if not points or unplaced:
         print(f"placement_plot: {unplaced} cells without a placement", file=sys.stderr)
         return 1
