@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# DAC interface testbench in Icarus and Verilator
+# DAC interface and supervisor testbenches in Icarus and Verilator
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -10,23 +10,30 @@ for tool in iverilog vvp verilator; do
   command -v "$tool" > /dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
-sources="$(ls $root/rtl/common/*.sv) $root/rtl/shell/dbf_clocks.sv $root/rtl/shell/dbf_sample_phase.sv \
-         $root/rtl/shell/dbf_dac_tx.sv $(ls $root/sim/ecp5/*.v) $root/tb/unit/dac/tb_dac_tx.sv"
+common="$(ls $root/rtl/common/*.sv)"
+models="$(ls $root/sim/ecp5/*.v)"
+declare -A sources=(
+  [tb_dac_tx]="$common $root/rtl/shell/dbf_clocks.sv $root/rtl/shell/dbf_sample_phase.sv \
+               $root/rtl/shell/dbf_dac_tx.sv $models"
+  [tb_supervisor]="$common $root/rtl/shell/dbf_supervisor.sv"
+)
 failed=0
 
-iverilog -g2012 -o "$out/tb_dac_tx.vvp" -s tb_dac_tx $sources
-if vvp -n "$out/tb_dac_tx.vvp" | tee "$out/tb_dac_tx.icarus.log" | grep -q "^PASS"; then
-  echo "icarus    tb_dac_tx passed"
-else
-  echo "icarus    tb_dac_tx FAILED"; failed=1
-fi
+for bench in "${!sources[@]}"; do
+  iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" ${sources[$bench]} "$root/tb/unit/dac/$bench.sv"
+  if vvp -n "$out/$bench.vvp" | tee "$out/$bench.icarus.log" | grep -q "^PASS"; then
+    echo "icarus    $bench passed"
+  else
+    echo "icarus    $bench FAILED"; failed=1
+  fi
 
-if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_tb_dac_tx" \
-     --top-module tb_dac_tx $sources > "$out/tb_dac_tx.build.log" 2>&1 \
-   && "$out/obj_tb_dac_tx/Vtb_dac_tx" | tee "$out/tb_dac_tx.verilator.log" | grep -q "^PASS"; then
-  echo "verilator tb_dac_tx passed"
-else
-  echo "verilator tb_dac_tx FAILED"; failed=1
-fi
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_$bench" \
+       --top-module "$bench" ${sources[$bench]} "$root/tb/unit/dac/$bench.sv" > "$out/$bench.build.log" 2>&1 \
+     && "$out/obj_$bench/V$bench" | tee "$out/$bench.verilator.log" | grep -q "^PASS"; then
+    echo "verilator $bench passed"
+  else
+    echo "verilator $bench FAILED"; failed=1
+  fi
+done
 
 exit $failed
