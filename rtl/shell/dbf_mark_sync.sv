@@ -135,14 +135,19 @@ module dbf_mark_sync (
     end
   end
 
+  // Any fall of the lock as seen here (stopped clock, link reset or lost lock) also counts as bad
+  logic locked_next;
+
+  assign locked_next = locked_sync && !link_stopped && !rst_sync;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       link_bad_core    <= 1'b0;
       link_locked_core <= 1'b0;
       link_in_reset    <= 1'b1;
     end else begin
-      link_bad_core    <= bad_pulse || (link_stopped && link_locked_core);
-      link_locked_core <= locked_sync && !link_stopped && !rst_sync;
+      link_bad_core    <= bad_pulse || (link_locked_core && !locked_next);
+      link_locked_core <= locked_next;
       link_in_reset    <= rst_sync || link_stopped;
     end
   end

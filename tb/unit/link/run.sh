@@ -27,11 +27,12 @@ declare -A verilator_options=(
   [tb_link_rx]="-GSWEEP_POINTS=2 -GPOINT_TAPS=1"
 )
 
-# Receiver runs at two clock offsets, the second with the lane skews reversed
+# Receiver runs at two clock offsets, the second with the lane skews reversed, and one with
+# the link clock stopped and restarted
 declare -A arguments=(
   [tb_crc32]="-"
   [tb_deframer]="-"
-  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse"
+  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse|+stop"
 )
 
 failed=0

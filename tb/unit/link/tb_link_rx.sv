@@ -76,10 +76,30 @@ module tb_link_rx #(
     if ($isunknown(words[WORDS-1])) $fatal(1, "link_clean.hex is missing or short");
   end
 
-  // Forwarded clock, one edge per bit
+  // Forwarded clock, one edge per bit; +stop halts it for 2 us in the middle of the run
+  logic clock_running = 1'b1;
+
   initial begin
     #(100.0 + clock_offset);
-    forever #(UI) link_clk_pad = ~link_clk_pad;
+    forever begin
+      #(UI);
+      if (clock_running) link_clk_pad = ~link_clk_pad;
+    end
+  end
+
+  real stop_time = 0.0;
+  real stop_seen = 0.0;
+
+  initial if ($test$plusargs("stop")) begin
+    wait (sending);
+    #30000;
+    clock_running = 1'b0;
+    stop_time = $realtime;
+    link_rst_request = 1'b1;
+    #2000;
+    clock_running = 1'b1;
+    #200;
+    link_rst_request = 1'b0;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : lane
@@ -113,6 +133,7 @@ module tb_link_rx #(
   int          bad_pulses = 0;
   int          messages = 0;
   real         lock_time = 0.0;
+  real         relock_time = 0.0;
   real         mark_delay, mark_delay_min = 0.0, mark_delay_max = 0.0;
 
   initial begin
@@ -170,9 +191,15 @@ module tb_link_rx #(
         if (mark_delay > mark_delay_max) mark_delay_max = mark_delay;
       end
     end
-    if (link_bad) bad_pulses++;
+    if (link_bad) begin
+      bad_pulses++;
+      if (stop_time > 0.0 && stop_seen == 0.0) stop_seen = $realtime;
+      // The stream restarts after a flush, so each beam looks for a block start again
+      for (int b = 0; b < BEAMS; b++) next_entry[b] = -1;
+    end
     if (msg_valid) messages++;
     if (link_locked && lock_time == 0.0) lock_time = $realtime;
+    if (link_locked && stop_seen > 0.0 && relock_time == 0.0) relock_time = $realtime;
   end
 
   always @(posedge word_slip) slips++;
@@ -201,11 +228,22 @@ module tb_link_rx #(
       errors++;
       $display("FAIL no lock");
     end
-    if (bad_pulses != 0) begin
+    if (stop_time > 0.0) begin
+      $display("link clock stopped at %0.1f ns, link_bad %0.1f ns later, relock at %0.1f us",
+               stop_time, stop_seen - stop_time, (relock_time - start_time) / 1000.0);
+      if (stop_seen == 0.0 || stop_seen - stop_time > 100.0) begin
+        errors++;
+        $display("FAIL stopped clock not reported within 100 ns");
+      end
+      if (relock_time == 0.0) begin
+        errors++;
+        $display("FAIL no relock after the clock returned");
+      end
+    end else if (bad_pulses != 0) begin
       errors++;
       $display("FAIL %0d bad pulses on a clean link", bad_pulses);
     end
-    for (int b = 0; b < 3; b++) if (popped[b] < 100) begin
+    for (int b = 0; b < 3; b++) if (popped[b] < (stop_time > 0.0 ? 50 : 100)) begin
       errors++;
       $display("FAIL beam %0d: only %0d entries", b, popped[b]);
     end
