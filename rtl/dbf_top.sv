@@ -28,9 +28,15 @@ module dbf_top #(
   output logic        dac_tx_enable
 );
 
-  // MDIO and the SPI ports are parked until a controller for them exists
+  // MDIO and the SPI ports are parked until a controller for them exists. MDIO goes through
+  // a disabled tristate driver, because a bare 'z on the port is read as an undriven output.
+  logic mdio_enable;
+  logic mdio_out;
+
+  assign mdio_enable  = 1'b0;
+  assign mdio_out     = 1'b0;
+  assign phy_mdio     = mdio_enable ? mdio_out : 1'bz;
   assign phy_mdc      = 1'b0;
-  assign phy_mdio     = 1'bz;
   assign spi_sclk     = 1'b0;
   assign spi_mosi     = 1'b0;
   assign dac_spi_cs_n = 1'b1;
