@@ -183,7 +183,7 @@ module dbf_core #(
   logic [17:0]            coef_data;
   logic [BEAMS-1:0]       event_underflow, event_mismatch;
   logic [BEAMS-1:0][15:0] mixed_i, mixed_q;
-  logic [BEAMS-1:0]       mixed_live;
+  logic [BEAMS-1:0]       mixed_live, mixed_valid;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     logic        frame_start, start, interp_enable, interp_bank;
@@ -191,7 +191,6 @@ module dbf_core #(
     logic [7:0]  interp_m;
     logic        interp_valid, interp_running, interp_first;
     logic [15:0] interp_i, interp_q;
-    logic        mixer_valid;
     logic [16:0] nco_cos, nco_sin;
 
     dbf_beam_ctrl #(
@@ -280,7 +279,7 @@ module dbf_core #(
       .in_i         (interp_i),
       .in_q         (interp_q),
       .in_tag       (interp_running),
-      .out_valid    (mixer_valid),
+      .out_valid    (mixed_valid[b]),
       .out_i        (mixed_i[b]),
       .out_q        (mixed_q[b]),
       .out_tag      (mixed_live[b]),
@@ -289,7 +288,7 @@ module dbf_core #(
     );
 
     logic unused_beam;
-    assign unused_beam = ^{interp_first, mixer_valid, nco_cos, nco_sin, beam_switched[b]};
+    assign unused_beam = ^{interp_first, nco_cos, nco_sin, beam_switched[b]};
   end
 
   // Beam FIFOs that the variant does not use are drained
@@ -309,7 +308,8 @@ module dbf_core #(
     phase_source <= sample_phase;
     bank_source  <= weight_bank;
     copy_source  <= copy_request;
-    if (sample_phase == 2'd0) live_source <= |mixed_live;
+    // The mixer tags are not reset, so the valid strobe masks them until they are
+    if (sample_phase == 2'd0) live_source <= |(mixed_live & mixed_valid);
     for (int b = 0; b < BEAMS; b++) begin
       case (sample_phase)
         2'd0:    operand_source[b] <= 17'(signed'(mixed_i[b])) + 17'(signed'(mixed_q[b]));

@@ -7,7 +7,7 @@ build=$root/build/core/unit
 mkdir -p "$build"
 cd "$root"
 
-for tool in verilator iverilog vvp yosys; do
+for tool in verilator iverilog vvp yosys python3; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
@@ -50,6 +50,22 @@ for beams in 6 4; do
     $unit tb/unit/core/tb_weight_antenna.sv > "$build/weight_build_$beams.log" 2>&1
   "$build/weight_v$beams/sim" > "$build/weight_verilator_$beams.log" 2>&1 || true
   check "weight and antenna, $beams beams, Verilator" "$build/weight_verilator_$beams.log"
+done
+
+for beams in 6 4; do
+  vectors=$build/vectors_$beams
+  python3 tb/unit/core/weight_vectors.py --beams $beams --out "$vectors"
+  iverilog -g2012 -o "$build/model_$beams.vvp" -P tb_weight_model.BEAMS=$beams \
+    -P "tb_weight_model.VECTORS=\"$vectors\"" $unit tb/unit/core/tb_weight_model.sv
+  vvp -n "$build/model_$beams.vvp" > "$build/model_icarus_$beams.log" 2>&1 || true
+  check "eight antennas against the model, $beams beams, Icarus" "$build/model_icarus_$beams.log"
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module tb_weight_model -GBEAMS=$beams "-GVECTORS=\"$vectors\"" \
+    --Mdir "$build/model_v$beams" -o sim $unit tb/unit/core/tb_weight_model.sv \
+    > "$build/model_build_$beams.log" 2>&1
+  "$build/model_v$beams/sim" > "$build/model_verilator_$beams.log" 2>&1 || true
+  check "eight antennas against the model, $beams beams, Verilator" "$build/model_verilator_$beams.log"
 done
 
 for variant in 0 1; do

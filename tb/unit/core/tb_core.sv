@@ -289,6 +289,19 @@ module tb_core;
     end
   end
 
+  // No unknown control output or output sample once reset has been out for 20 samples
+  int unknowns = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst && cycle > 60) begin
+      if ((^{out_valid, out_frame_start, out_aligned, out_gate_open, msg_ready, fifo_pop, reg_ack} === 1'bx)
+          || (out_valid === 1'b1 && ^out_data === 1'bx)) begin
+        unknowns++;
+        if (unknowns < 4) $display("%t: unknown core output: %b %b %b %b %b %b %b", $time, out_valid, out_frame_start, out_aligned, out_gate_open, msg_ready, fifo_pop, reg_ack);
+      end
+    end
+  end
+
   // Watchdog
   initial begin
     #(FRAMES * 2000 * 12 + 2_000_000);
@@ -395,6 +408,10 @@ module tb_core;
       $display("gate not reopened two frames after a bad block");
     end
 
+    if (unknowns != 0) begin
+      errors++;
+      $display("%0d cycles with unknown outputs", unknowns);
+    end
     if (checked < 80 * (FRAMES - 8)) begin
       errors++;
       $display("only %0d samples checked", checked);
