@@ -346,6 +346,8 @@ module dbf_tb;
   bit ref_running = 1'b1;
   real phy_ppm;
   real sup_ppm;
+  real phy_start;
+  real sup_start;
 
   initial begin : reference_clock
     real edge_time;
@@ -362,7 +364,7 @@ module dbf_tb;
     real half;
     #0.001;
     half = 20.0 * (1.0 - sup_ppm * 1.0e-6);
-    edge_time = 3.7;
+    edge_time = sup_start;
     forever begin
       #(edge_time - $realtime);
       sup_clk = !sup_clk;
@@ -375,7 +377,7 @@ module dbf_tb;
     real half;
     #0.001;
     half = 4.0 * (1.0 - phy_ppm * 1.0e-6);
-    edge_time = 1.3;
+    edge_time = phy_start;
     forever begin
       #(edge_time - $realtime);
       rgmii_rxc = !rgmii_rxc;
@@ -828,8 +830,6 @@ module dbf_tb;
     end
   endtask
 
-  // A soft reset is a write to CONTROL, then reads back to back until the
-  // core answers again, so the first access after the reset end is covered
   // Reset edges and core accesses, used to aim the first access after a reset
   real core_reset_rise[$];
   real core_reset_fall[$];
@@ -1420,8 +1420,11 @@ module dbf_tb;
       if (case_dir[i] == "/" && i + 1 < case_dir.len()) case_name = case_dir.substr(i + 1, case_dir.len() - 1);
     void'($value$plusargs("seed=%d", seed));
     for (int l = 0; l < 8; l++) lane_skew_ui[l] = 0.0;
-    phy_ppm = real'($urandom(seed) % 201) - 100.0;
-    sup_ppm = real'($urandom % 101) - 50.0;
+    // Oscillator offsets follow the seed, the same in both simulators
+    phy_ppm = real'(((seed * 7919) % 201 + 201) % 201) - 100.0;
+    sup_ppm = real'(((seed * 104729) % 101 + 101) % 101) - 50.0;
+    phy_start = 0.5 + 0.1 * real'(((seed * 31) % 70 + 70) % 70);
+    sup_start = 0.5 + 0.1 * real'(((seed * 53) % 390 + 390) % 390);
     unknown_from = 13000.0;
     void'($value$plusargs("unknown_from_ns=%f", unknown_from));
     if ($value$plusargs("vcd=%s", vcd)) begin
@@ -1432,6 +1435,7 @@ module dbf_tb;
     read_settings();
     void'($value$plusargs("frames=%d", case_frames));
     void'($value$plusargs("link_phase_ns=%f", link_phase_ns));
+    void'($value$plusargs("link_ppm=%f", link_ppm));
     read_link();
     read_frames("mgmt_tx.hex", 1);
     read_frames("mgmt_rx.hex", 0);

@@ -70,13 +70,15 @@ build_binary() {
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Icarus build failed" >&2; exit 1; }
       echo "vvp -n $dir/tb.vvp" ;;
     gate)
-      need iverilog
+      need verilator
       [ -f "$dir/dbf_top.v" ] || netlist "$number" "$dir/dbf_top.v"
-      iverilog -g2012 -DGATE -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
-        -y "$root/sim/ecp5" -Y .v "$(yosys-config --datdir)/ecp5/cells_sim.v" \
-        "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" >"$dir/build.log" 2>&1 \
+      cells=$(yosys-config --datdir)/ecp5
+      verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        -DGATE -DNO_INCLUDES "+incdir+$cells" --top-module dbf_tb -GVARIANT=$number \
+        -Mdir "$dir/obj" -y "$root/sim/ecp5" "$cells/cells_sim.v" "$dir/dbf_top.v" \
+        "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: gate-level build failed" >&2; exit 1; }
-      echo "vvp -n $dir/tb.vvp" ;;
+      echo "$dir/obj/Vdbf_tb" ;;
   esac
 }
 
