@@ -131,8 +131,8 @@ and 1 is assumed.
 
 The link lanes carry the format of the Beamformer specification, section Link
 format, at 480 Mb/s with the forwarded clock centred in the bit. The receiver
-trains on live traffic and must accept any lane-to-lane skew up to 16 bit
-times.
+trains on live traffic and accepts lane-to-lane skew up to the tolerance given
+in the Beamformer specification, section Lock.
 
 In this release the SPI and MDIO pins stay idle after reset: ``spi_sclk`` and
 ``spi_mosi`` low, both chip selects high, ``phy_mdc`` low and ``phy_mdio``
@@ -153,6 +153,15 @@ for the first 8 bits of every sample and 0 for the last 8, so it marks the
 sample boundaries with the same skew as the data. All 17 lanes are driven from
 one edge clock.
 
+A sample that the core hands over in output period n leaves the pins with its
+first bit 4 periods plus 5.6 ns (138.9 ns) after the start of period n,
+whichever ``sample_phase`` the core uses within the period. The period starts
+with the ``core_clk`` cycle of ``sample_phase`` 0. The figure is the same on
+every start of the DAC domain. It comes from ``tb/unit/dac/run.sh``, which
+hands each sample over in the ``sample_phase`` 1 cycle and reports 127.781 ns
+from the start of that cycle on four starts, in Icarus and in Verilator. The
+simulation models of the PLL and ODDRX2F contain no I/O buffer delay.
+
 While a gate is shut the lanes carry zero samples and the frame clock keeps
 running. While the DAC domain is in reset the lanes, the frame clock included,
 are held low. As an example, antenna 2 with ``I = 16'h8001`` sends
@@ -162,8 +171,10 @@ are held low. As an example, antenna 2 with ``I = 16'h8001`` sends
 Management protocol
 -------------------
 
-The management port is Ethernet II over RGMII at 1000BASE-T (125 MHz DDR).
-The unit answers on the addresses below, which are fixed in this release.
+The management port carries Ethernet II frames over RGMII, at 1000BASE-T only
+(125 MHz DDR). The unit drives ``rgmii_txc`` edge-aligned with the transmit
+data and samples the receive data on ``rgmii_rxc`` with no delay of its own.
+The PHY must therefore add the clock delay in both directions (RGMII-ID mode).
 
 .. list-table:: Unit addresses
    :header-rows: 1
@@ -177,11 +188,10 @@ The unit answers on the addresses below, which are fixed in this release.
    * - UDP port
      - 5005, for requests and replies
 
-Frames with a bad FCS, a foreign destination MAC, a bad IPv4 header checksum, a
-foreign IP address or another UDP port are dropped without a reply. ARP
-requests for the unit's IPv4 address, sent to the unit or to broadcast, are
-answered. The UDP checksum is sent as zero and ignored on receive. A reply
-goes to the source MAC, IP address and UDP port of its request.
+The addresses are fixed in this release. An ARP request for 192.168.10.2 is
+answered when it is sent to broadcast or to the unit MAC address. One ARP
+reply can wait at a time and it goes out ahead of any register reply, so an ARP
+request that arrives while a reply is still waiting is dropped.
 
 Requests
 ~~~~~~~~
@@ -238,11 +248,18 @@ The UDP payload is big-endian.
        coefficient bank is active or pending a switch.
    * - 2
      - Bad address
-     - No register at that address, or a write to a read-only shell register.
-       Addresses above ``0xFFFFF`` answer this too.
+     - No register at that address, an unbuilt unit, or a write to a
+       read-only shell register. Addresses above ``0xFFFFF`` answer this too.
    * - 3
      - Refused
      - A write to a read-only core register, or a read of a coefficient.
+
+A reply goes to the source MAC address, IP address and UDP port of its request,
+from port 5005. Its IPv4 header has a TTL of 64 and the DF flag set, and the
+identification field counts register replies from 0 after a management reset.
+The UDP checksum is sent as zero and ignored on receive. A write reply carries
+the 12-byte header only and a read reply adds the n words. Frames are padded to
+60 bytes before the FCS.
 
 As an example, a read of ``ID`` with sequence number 7 sends the payload
 ``01 07 00 01 00 00 00 00`` and gets back
@@ -251,13 +268,33 @@ As an example, a read of ``ID`` with sequence number 7 sends the payload
 ``82 08 00 01 00 00 10 0B 00 00 00 01``, status 1 at word 0.
 
 The words of a burst are done in order. The first word that does not answer OK
-ends the burst. Words before it have been done, and it and the words after it
-have not. A write reply is sent once the last word has been accepted.
+ends the burst. Words before it have been done, and the words after it have not.
+The failing word itself has not been done, with one exception. A core word
+that is waiting for its acknowledge when the core enters reset is answered busy
+although it may already have taken effect, so the host must repeat it. A write
+reply is sent once the last word has been accepted.
 
-The unit handles one request at a time and keeps one more waiting. A request
-that arrives while two are held is dropped without a reply, so a host should
-wait for each reply. A request with an unknown operation, a count of 0 or above
-256, or fewer data bytes than its count needs is dropped without a reply.
+The receiver keeps requests in two slots and the unit serves them in order of
+arrival. A slot is freed only after its reply has left the port. A request
+whose frame begins while both slots are full is dropped, so a host should wait
+for each reply before it sends the next request.
+
+The following frames are dropped without a reply:
+
+* a bad FCS, or a receive error signalled by the PHY,
+* a frame of 1600 bytes or more, counted from the destination address to the
+  FCS,
+* a destination MAC address other than the unit address (broadcast is taken
+  for ARP only),
+* IPv4 with header options (IHL other than 5), a fragment (MF set or a nonzero
+  offset), a bad header checksum, another destination address or a protocol
+  other than UDP,
+* a destination port other than 5005, a UDP length below 16, an IPv4 total
+  length that does not cover the UDP length, or a frame shorter than its IPv4
+  total length,
+* an operation other than 1 or 2, a count of 0 or above 256, or a write whose
+  UDP payload holds fewer than 4n data bytes,
+* a request that finds both slots full.
 
 Registers
 ---------
@@ -265,9 +302,15 @@ Registers
 Registers are 32 bits wide on 20-bit word addresses. Addresses below
 ``0x01000`` are served by the shell in ``mgmt_clk``. Addresses from ``0x01000``
 up go to the core through a request and acknowledge crossing into ``core_clk``.
-Counters count events since they were last written, and any write clears
-them. An event in the same cycle as the clearing write may be lost. Fields not
-listed read as 0 and are ignored on write.
+Counters are 32 bits wide, count events since they were last written and wrap
+at the top. Any write clears them, and an event in the same cycle as the
+clearing write may be lost. Fields not listed read as 0 and are ignored on
+write.
+
+The shell and the core answer a wrong access differently. A write to a
+read-only shell register (``ID``, ``SHELL_BUILD`` or ``STATUS``) answers bad
+address, while a write to a read-only core register answers refused. The core
+also refuses a read of ``COEF``.
 
 .. list-table:: Shell registers
    :header-rows: 1
@@ -328,8 +371,10 @@ listed read as 0 and are ignored on write.
      - 0
      - beam or message FIFO overflows
 
-``0x00020`` is kept for the capture control and answers bad address until the
-capture unit exists.
+``0x00020`` is kept for the capture control, and every access to it answers
+bad address until the capture unit exists. ``CONTROL`` reads back bit 8 only.
+The shell counters do not count events that occur while the link domain is in
+reset.
 
 .. list-table:: Core registers (b is the beam, a the antenna, s the bank)
    :header-rows: 1
@@ -555,8 +600,8 @@ section Resets. At the ports a verification test sees the following.
      - As after a management reset, with all beams disabled until a commit.
 
 A write that sets ``CONTROL[3]`` is answered before the management reset
-starts, so the host sees its reply. A write that sets ``CONTROL[0]``,
-``[1]`` or ``[2]`` is answered normally, and the reset follows within a few
-``sup_clk`` cycles. A core access in flight when ``core_rst`` or ``cfg_rst``
-is asserted is answered busy, and the host must repeat it because it may or
-may not have been done.
+starts, so the host sees its reply. The reset pulse is held back until the
+reply to the request that carried the write has left, and any later words of
+the same burst are still done. A write that sets ``CONTROL[0]``, ``[1]`` or
+``[2]`` starts its reset within a few ``sup_clk`` cycles, without waiting for
+the reply, so later core words of the same burst can answer busy.
