@@ -148,8 +148,9 @@ is always the frame message, which leaves 15 per frame for the others. Bits
    * - 3
      - Retune
      - ``[58:56]`` beam, ``[55]`` enable, ``[54:48]`` L (1 to 127),
-       ``[47:40]`` M (2 to 128, where 0 stands for 128), ``[32]`` filter bank,
-       ``[31:0]`` NCO frequency word.
+       ``[47:40]`` M (2 to 128), ``[32]`` filter bank, ``[31:0]`` NCO
+       frequency word. The sender codes M = 128 as ``0x80``, and the core
+       also takes 0 for 128.
    * - 4
      - Commit
      - ``[47:32]`` frame number Fc at which the shadow set becomes active.
@@ -218,8 +219,11 @@ Lock
 
 The receiver trains each lane on live traffic. It sweeps the lane's DELAYF for
 the eye, slips the link CLKDIVF (ALIGNWD) until the word boundary sits at a
-fixed bit offset, and aligns the lanes with a small FIFO per lane. After that
-it checks each block. A block is good when all of the following hold:
+fixed bit offset, and aligns the lanes with a small FIFO per lane. The deskew
+window is 8 ``link_clk`` cycles, so lanes may arrive up to 7 cycles (28 bit
+times) apart. The receiver testbench covers skews of 0 to 11 bit times. After
+that the receiver checks each block. A block is good when all of the following
+hold:
 
 * the sync slots match the pattern for its block index,
 * the header block index is the expected one (the previous plus one, modulo 8),
@@ -228,7 +232,20 @@ it checks each block. A block is good when all of the following hold:
 
 Lock is declared on the ninth consecutive good block. A block's payload and
 messages are released to the core only after its CRC has passed, because the
-beam FIFO write pointer is committed at the end of the block.
+beam FIFO write pointer is committed at the end of the block. The CRC is
+pipelined, so the verdict on a block is given in slot 1 of the next block. A
+receiver that loses lock on that verdict searches for sync on the same slot
+pair, so relock is not delayed by a block.
+
+The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
+given for every block whose sync slots are right, once one good block has been
+seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
+receiver testbench measures 117 to 139 ns from the frame boundary at the pins
+to ``blk_mark`` (``tb/unit/link/run.sh``). ``link_bad`` is given for every bad
+block and also for every fall of lock as seen from ``core_clk``, which covers a
+lost lock, a link reset and a stopped link clock. The message FIFO carries
+message types 1 to 4 only, so idle messages never reach the core and reserved
+types are counted in the shell.
 
 Mute
 ~~~~
@@ -249,7 +266,7 @@ when the clock stops. The budget is:
      - Output samples
    * - Detection inside the block (a CRC error is only known at slot 39)
      - 10
-   * - Receive pipeline to the error flag, up to 8 ``link_clk`` cycles
+   * - Receive pipeline to the verdict in slot 1 of the next block
      - 2
    * - Crossing of ``link_bad`` into ``core_clk``
      - 1
@@ -258,8 +275,9 @@ when the clock stops. The budget is:
    * - Limit
      - 30
 
-A stopped clock is seen by a monitor in ``core_clk`` and must raise
-``link_bad`` within 4 output samples, which is well inside the same budget.
+A stopped clock is seen by a monitor in ``core_clk``, which raises
+``link_bad`` within 6 ``core_clk`` cycles (2 output samples), well inside the
+same budget.
 
 Resume and relock
 ~~~~~~~~~~~~~~~~~
@@ -312,10 +330,17 @@ the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at low rates
 the gate can reopen before lock is declared, because the first good block's
 data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
 
-If G1's marker is off the running timer by more than one output sample, a
-frame-phase mismatch is counted. Once lock is declared again the timer
-realigns to the link, the gates shut, and each beam restarts at its next frame
-from the frame message, as after a core reset.
+The beams do not restart after a relock. The frame timer and the beam grids
+run on through the outage, so while the sender keeps its frame timing the
+markers after relock agree with the timer and each beam takes its payload
+again from the first good block. The timer looks at the markers only, so the
+same holds after a stopped link clock. A realign follows only a frame-phase
+mismatch. When a marker is off
+the running timer by more than one output sample while the link is locked,
+the mismatch is counted in ``PHASE_MISMATCHES`` and the timer is marked stale.
+On the first marker after the next lock the timer realigns to the link, the
+gates shut, and each beam restarts at its next frame from the frame message,
+as after a core reset. The bit-exact model follows the same rule.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,8 +351,8 @@ header's block index and frame bits give the frame position at any block, so
 alignment does not wait for block 0, and the full 16-bit frame number follows
 from the next frame message. Each beam then restarts at the first of its
 interpolator frames for which a frame message has supplied ``ph``, using the
-start rule of `Interpolator`_. Weights, beam settings and banks are kept (see
-`Resets`_).
+start rule of `Interpolator`_. Until then its interpolator output is zero.
+Weights, beam settings and banks are kept (see `Resets`_).
 
 Datapath
 --------
@@ -406,8 +431,10 @@ phase within one 90 MHz cycle, which is one of the hard timing paths.
 
 The prototype filter ``h`` has length N = KM when KM is odd and N = KM - 1
 otherwise (then ``h[KM-1] = 0``). It is symmetric, so it delays by (N - 1)/2
-upsampled units. The bank holds ``c[p][k] = round(M * h[p + kM] * 2^16)``. We
-define
+upsampled units. The bank holds ``c[p][k] = round(M * h[p + kM] * 2^16)``,
+saturated to 18 bits. The bank designer rounds by adding one half and taking
+the floor, so an exact tie rounds towards plus infinity (for example 2.5 gives
+3 and -2.5 gives -2). We define
 
 .. math::
 
@@ -479,6 +506,20 @@ on FIFO data is shifted in again. The core knows which block that sample
 belongs to from its running grid, since block ``n`` of a frame covers upsampled
 positions ``[10nL, 10(n+1)L)``.
 
+Frame start and silence. The core gives each interpolator a ``frame_start``
+pulse at ``sample_phase`` 0, with the beam settings and a start flag, and
+output ``m = 0`` of that frame appears five sample periods later. After a core
+reset, or once the beam has been disabled, the interpolator stays silent (its
+output is zero) until a frame start that carries the start flag with the beam
+enabled. A stream therefore never runs on a grid it does not know. A disabled
+beam reads as zero even if its bank was never loaded.
+
+Flush. The ``flush`` input is a level. While it is held, every word at the
+head of the beam FIFO is dropped and the history is cleared, and after it is
+released the interpolator searches for the first sample of a block that
+matches its grid. The core drives it for one cycle, on ``link_bad`` and on a
+realign of the frame timer (see `Known limitations`_).
+
 Each sample in the beam FIFO carries a block-start flag and its block index,
 and the interpolator tracks which block its next sample must come from. If the
 FIFO is empty when a carry needs a sample, an underflow is counted. If the
@@ -512,11 +553,19 @@ of these hold after 18-bit quantization, through the bit-exact interpolator:
   carrier power.
 
 The model checks each ratio of the test list with
-``python3 model/tools/image_report.py``. Its results for the committed bank
-designer are below. The summed figure is given twice, once from tones across
-the band averaged as for a flat carrier and once from the exact spectrum of the
-quantized bank. All ratios pass, and the tightest is A at 1/3, whose
-worst tone is 0.9 dB inside the limit.
+``python3 model/tools/image_report.py``, which sends 17 tones across
+±0.40 Fin through the bit-exact interpolator. Its results for the committed
+bank designer are recorded in ``runs/model/image_rejection.txt`` and listed
+below. The worst tone is the largest single image or alias relative to its
+tone, at the tone position given in units of Fin. The summed figure is given
+twice, once from the tones, power-averaged as for a flat carrier, and once
+from the exact spectrum of the quantized bank. The ripple is the peak-to-peak
+tone gain across the band.
+
+All ratios pass. The tightest figure in A is the summed one, 73.7 dB or
+3.7 dB inside the limit, and its worst tone is 74.4 dB at 1/3. In B the worst
+tone is 84.2 dB at 2/3 and the lowest summed figure is 84.6 dB. The ripple is
+at most 0.076 dB in A and 0.056 dB in B.
 
 .. list-table:: Image and alias rejection through the bit-exact interpolator
    :header-rows: 1
@@ -525,96 +574,111 @@ worst tone is 0.9 dB inside the limit.
      - L/M
      - Fin (MS/s)
      - Worst tone (dB)
+     - Tone at (Fin)
      - Summed over tones (dB)
      - Summed from the spectrum (dB)
      - Ripple (dB)
    * - A
      - 1/10
      - 3.0
-     - 71.3
-     - 74.7
-     - 76.1
-     - 0.070
+     - 75.3
+     - -0.400
+     - 74.2
+     - 74.6
+     - 0.073
    * - A
      - 13/128
      - 3.046875
-     - 71.5
-     - 74.6
-     - 75.7
-     - 0.068
+     - 75.5
+     - +0.400
+     - 73.7
+     - 74.1
+     - 0.072
    * - A
      - 16/125
      - 3.84
-     - 71.8
-     - 74.7
-     - 75.7
-     - 0.067
+     - 75.5
+     - -0.400
+     - 73.7
+     - 74.1
+     - 0.072
    * - A
      - 24/125
      - 5.76
-     - 72.2
-     - 74.8
-     - 75.7
-     - 0.066
+     - 75.5
+     - -0.400
+     - 73.7
+     - 74.1
+     - 0.072
    * - A
      - 32/125
      - 7.68
-     - 71.8
-     - 74.7
-     - 75.7
-     - 0.067
+     - 75.5
+     - -0.400
+     - 73.7
+     - 74.1
+     - 0.072
    * - A
      - 1/3
      - 10.0
-     - 70.9
-     - 75.4
-     - 77.4
-     - 0.070
+     - 74.4
+     - -0.350
+     - 74.9
+     - 75.8
+     - 0.076
    * - B
      - 16/125
      - 3.84
-     - 83.4
-     - 86.0
-     - 87.7
-     - 0.056
+     - 87.0
+     - -0.250
+     - 84.6
+     - 85.5
+     - 0.054
    * - B
      - 32/125
      - 7.68
-     - 83.4
-     - 86.0
-     - 87.7
-     - 0.055
+     - 87.0
+     - -0.250
+     - 84.6
+     - 85.5
+     - 0.054
    * - B
      - 64/125
      - 15.36
-     - 83.9
-     - 86.1
-     - 87.7
-     - 0.055
+     - 87.0
+     - -0.250
+     - 84.6
+     - 85.5
+     - 0.054
    * - B
      - 2/3
      - 20.0
-     - 83.7
-     - 88.5
-     - 90.1
+     - 84.2
+     - -0.400
+     - 85.9
+     - 86.8
      - 0.055
    * - B
      - 96/125
      - 23.04
-     - 83.7
-     - 86.1
-     - 87.7
-     - 0.055
+     - 87.0
+     - -0.250
+     - 84.6
+     - 85.5
+     - 0.054
    * - B
      - 4/5
      - 24.0
-     - 82.9
+     - 84.6
+     - +0.350
+     - 84.8
      - 86.3
-     - 88.9
      - 0.056
 
-The same report checks the band-edge tones of LTE and NR carriers from 3 to
-20 MHz, and all of them pass in both variants.
+The same report checks the band-edge tones of the LTE and NR carriers that
+each variant carries, from LTE 3 MHz to LTE 5 MHz in A and to NR 20 MHz in B.
+All of them pass. The lowest band-edge figures are 75.7 dB in A (LTE 5 MHz and
+NR 5 MHz at 7.68 MS/s) and 87.4 dB in B (LTE 3 MHz at 3.84 MS/s).
 
 .. image:: figures/image_rejection_a.png
    :alt: Variant A prototype responses with the image bands shaded
@@ -642,13 +706,18 @@ and ``cq = c0 - rnd(s0 * dpi, 23)``, both clamped to 0 to 65535. The quadrant
 maps ``(cos, sin)`` to ``(cq, sq)``, ``(-sq, cq)``, ``(-cq, -sq)`` and ``(sq,
 -cq)`` for ``q`` = 0 to 3. The spurious-free dynamic range must be above 90 dBc
 for any frequency word. The model's NCO report (``python3
-model/tools/nco_report.py``) measures twelve words, among them fs/3, a word one
-step below fs/2 and one table step, and finds 107.7 dB at worst (fs/3). The
-same report shows a retune at a frame boundary in which the boundary sample
-keeps the old phase step and the next one takes the new step.
+model/tools/nco_report.py``, recorded in ``runs/model/nco.txt``) measures
+twelve words, among them fs/3, a word one step below fs/2 and one table step,
+and finds 107.7 dB at worst (fs/3). The same report shows a retune at a frame
+boundary in which the boundary sample keeps the old phase step and the next
+one takes the new step.
 
-A retune changes only the NCO frequency word and does not reset the
-accumulator, so the carrier phase stays continuous. The mixer forms ``x * (cos
+The word that the NCO reads with sample n sets the phase of sample n + 1 and
+never that of sample n. The accumulator is cleared by the power-on reset and
+by every core reset, so each NCO starts at phase 0 and runs on from the end of
+the reset, whether or not its beam is enabled. A retune changes only the
+frequency word and never resets the accumulator, so the carrier phase stays
+continuous. The mixer forms ``x * (cos
 + j sin)`` with three products, and the Taylor correction needs two more, so
 the five share two multipliers over the three cycles.
 
@@ -717,9 +786,12 @@ changes from bank to bank.
    * - P
      - 17
 
-The shell part is taken as 3 until the pin-level test has measured it. With
-P = 17 a beam at 1/10 starts its frame 26 slots after the registration and a
-beam at 4/5 starts it 102 slots after.
+With P = 17 a beam at 1/10 starts its frame 26 slots after the registration
+and a beam at 4/5 starts it 102 slots after. The core counts 3 for the DAC
+crossing and serializer, but the DAC testbench measures 4 periods plus 5.6 ns
+from the period in which the core hands a sample over to its first bit at the
+pins (Beamformer interface, section DAC lanes). The sample therefore starts at
+the pins one period later than the count assumes (see `Known limitations`_).
 
 The offset must leave time for the needed sample to arrive. The sample needed
 at output ``m`` has a position below ``m + 1``, so it travels in a block that
@@ -946,23 +1018,60 @@ both CLKDIVF phases must come up the same way each time.
 
 1. The core PLL takes its feedback from the 30 MHz output, so ``phase30`` is
    aligned to the reference pin.
-2. ``phase30`` is sampled on ``core_clk``. Its rising edge coincides with a
-   ``core_clk`` edge, so we use the sampled high-to-low change instead. The
-   falling edge lies midway between two ``core_clk`` edges, about 5.5 ns from
-   each. The output-sample counter ``sample_phase`` (0, 1, 2) starts with
-   phase 0 on the core cycle that follows the sampled falling edge.
-3. The DAC CLKDIVF is released at a fixed ``sample_phase``, which fixes which
-   ``dac_eclk`` edge starts ``dac_clk``.
+2. ``phase30`` is sampled on ``core_clk``, and the output-sample counter
+   ``sample_phase`` (0, 1, 2) starts with phase 0 on the core cycle that
+   follows the sampled high-to-low change.
+3. The DAC CLKDIVF is held in reset with its edge clock stopped (ECLKSYNCB
+   ``STOP``). At ``sample_phase`` 2 the divider reset is released, and one
+   output period later the edge clock is started, so the first ``dac_eclk``
+   edge starts ``dac_clk`` at the same point of the sample grid every time.
 4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
-5. The frame-boundary marker crosses into ``core_clk`` through a
-   phase-checked synchronizer, which samples on the opposite edge when the
-   marker lands near the capturing edge.
+5. The block marker crosses into ``core_clk`` through the phase-checked
+   synchronizer described below.
 
-The route from the ``phase30`` output to its sampling register, less the
-``core_clk`` insertion delay at that register, must stay within 3 ns either
-way, which leaves 2.5 ns of the 5.5 ns for setup, hold and PLL output skew.
-This delay is bounded in the timing constraints and read back from the routed
-design.
+The VCO runs at 720 MHz (1.389 ns per cycle). ``phase30`` (CLKOS2, divider 24)
+and ``dac_eclk`` (CLKOS, divider 3) are in phase with the feedback, and
+``core_clk`` (CLKOP, divider 8) is set two VCO cycles (2.78 ns) later through
+``CLKOP_CPHASE``. Counted in VCO cycles from a rising edge of ``phase30``, the
+edges at the PLL outputs are:
+
+.. list-table:: Clock edges at the PLL outputs, in VCO cycles modulo 24
+   :header-rows: 1
+
+   * - Clock
+     - Rising edges
+     - Falling edges
+   * - ``phase30``
+     - 0
+     - 12
+   * - ``core_clk``
+     - 2, 10, 18
+     - 6, 14, 22
+   * - ``dac_eclk``
+     - 0, 3, 6 and so on
+     -
+
+The falling edge of ``phase30`` comes 2 cycles (2.78 ns) after the
+``core_clk`` edge at 10 and 6 cycles (8.33 ns) before the edge at 18, which
+samples it. The route from the ``phase30`` output to its sampling register,
+less the ``core_clk`` insertion delay at that register, may therefore lie
+between -2.78 ns and +8.33 ns, less hold and setup time. The rising edge of
+``phase30`` is also 2.78 ns from the nearest ``core_clk`` edge, but it does not
+start the counter. With this grid the DAC start registers change on the
+``core_clk`` edge at 2, which is 2.78 ns after a ``dac_eclk`` edge and 1.39 ns
+before the next. Their clock-to-out and route delay decide which ``dac_eclk``
+edge sees the release, and it must be the same one on every start. nextpnr
+times neither of these paths (see `Known limitations`_).
+
+The marker synchronizer. The link side toggles a flop for each block marker
+and registers the block index and frame bits with it. ``core_clk`` samples the
+toggle in two chains, one on the rising edge and one on the falling edge, and
+each chain should see a marker exactly every 30 core cycles. A chain that
+misses that spacing is sampling close to its own edge. We use the rising-edge
+chain until it has been seen to wander, and from then on the falling-edge
+chain, which registers such a marker on the later of the two candidate cycles
+every time. The choice is kept until the link loses lock. The marker fields
+have been stable for more than one core cycle when they are taken.
 
 Resets
 ~~~~~~
@@ -1120,3 +1229,52 @@ interpolators need more than a first estimate because of the ±0.40 Fin band.
 Moving the NCO correction into LUTs would bring A down to 134. The LUT and
 flip-flop counts of each image are taken from ``make synth VARIANT=A`` and
 ``make synth VARIANT=B`` and recorded with the place-and-route runs.
+
+Known limitations
+-----------------
+
+Each of the following is a property of the design as built, with its reason.
+
+Marker synchronizer coverage. The synchronizer detects a rising-edge chain
+that samples near its edge only when the marker spacing wanders while it
+watches. A chain that is close to metastability but resolves the same way on
+every marker is kept, so the registration can fall one core cycle apart on two
+power-ups and the latency can then differ by one output sample. The chain
+choice is also kept until the link loses lock, so a slow drift of the link
+phase after the choice is not followed. Finally, the falling-edge chain gives
+its first flop only half a core cycle (5.6 ns) to resolve before the
+rising-edge flop behind it samples it.
+
+Untimed release paths. The sampling of ``phase30`` and the release of the DAC
+divider and edge clock rely on the fixed PLL phases derived in `Start-up
+phase`_. nextpnr reports the paths between clock domains without timing them,
+and the constraints contain no bound for these two, so their routed delays
+must be read from the routed design. The same holds for the synchronized
+crossings (FIFO pointers, marker toggle and status levels), whose routed
+delays are listed in the place-and-route records.
+
+DELAYF model under Verilator. Our simulation model of DELAYF delays its input
+with an intra-assignment delay, and Verilator loses edges once that delay
+grows. The receiver testbench is therefore built in Verilator with a sweep of
+two points of one tap, and only the Icarus run covers the full eye sweep.
+
+Flush after a core reset or realign. The interpolator treats ``flush`` as a
+level, but the core drives it for one cycle only. Words of older frames that
+are still in a beam FIFO when the grid restarts are dropped only when their
+block index does not match, and block indices repeat every frame. Holding
+``flush`` until the next block-0 marker would remove them.
+
+Shell part of the pipeline. The core counts 3 output periods for the DAC
+crossing and serializer, while the DAC testbench measures 4 periods plus
+5.6 ns. By the count of the RTL, a sample starts at the pins in the 133rd
+period after the registration of its frame instead of the 132nd. The top-level
+cases measure 4519 to 4552 ns pin to pin, which is inside the window of 4400 to
+4700 ns.
+
+NCO phase after a core reset. Each NCO runs from phase 0 at the end of the
+reset, so its carrier phase against the link frames depends on when the reset
+ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
+affected.
+
+Units not built. The calibration capture and TDD blanking are not in the RTL
+yet, and their register addresses answer bad address.
