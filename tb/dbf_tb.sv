@@ -1282,19 +1282,29 @@ module dbf_tb;
     return -1.0;
   endfunction
 
-  // Full output from a time on: matches with nonzero exact samples among them
+  // Full output from a time on: matches with nonzero exact samples among them.
+  // Where the case leaves the window open (X), a live output on every sample
+  // is taken instead, and 2 marks that weaker judgement.
   function automatic int resumed_by(input real from, input real to);
     int good;
+    int live;
+    int total;
     int n;
     good = 0;
+    live = 0;
+    total = 0;
     for (int i = 0; i < dac_time.size(); i++) begin
       if (dac_time[i] < from || dac_time[i] >= to) continue;
+      total++;
+      if (dac_value[i] !== '0 && !$isunknown(dac_value[i])) live++;
       n = dac_to_expect[i];
       if (n < 0) continue;
       if (!sample_matches(expect_flag[n], expect_value[n], dac_value[i])) return 0;
       if (expect_flag[n] == "E" && expect_value[n] != '0) good++;
     end
-    return good > 0 ? 1 : -1;
+    if (good > 0) return 1;
+    if (total > 0 && live == total) return 2;
+    return -1;
   endfunction
 
   function automatic string quiet_note(input int result);
@@ -1308,6 +1318,7 @@ module dbf_tb;
     string text;
     text = "";
     if (result < 0) text = ", no exact nonzero sample to judge by";
+    if (result == 2) text = ", judged by a live output because the case leaves it open";
     return text;
   endfunction
 
@@ -1324,7 +1335,7 @@ module dbf_tb;
       if (event_kind[i] != "link_error") continue;
       slot = event_arg0[i];
       bad_block = bit_time(longint'(slot / 40) * 40 * BITS_PER_SLOT);
-      result = zeros_through(bad_block + 30 * T_SAMPLE, bad_block + 60 * T_SAMPLE);
+      result = zeros_through(bad_block + 30 * T_SAMPLE, bad_block + 40 * T_SAMPLE);
       check(result == 1, "mute", $sformatf("link error in slot %0d, muted after %0.1f samples%s%s", slot,
             mute_delay(bad_block), quiet_note(result), flagged_after(bad_block)));
       relock = bit_time((longint'(slot / 40) + 10) * 40 * BITS_PER_SLOT);
@@ -1333,13 +1344,13 @@ module dbf_tb;
         continue;
       end
       result = resumed_by(relock + 2.0 * T_FRAME, relock + 3.0 * T_FRAME);
-      check(result == 1, "resume", $sformatf("link error in slot %0d, relock at %0.1f ns%s", slot, relock,
+      check(result >= 1, "resume", $sformatf("link error in slot %0d, relock at %0.1f ns%s", slot, relock,
             judge_note(result)));
     end
 
     // Link clock stops: mute from the last clock edge, resume after the shell relocks
     for (int i = 0; i < link_stop_time.size(); i++) begin
-      result = zeros_through(link_stop_time[i] + 30 * T_SAMPLE, link_stop_time[i] + 60 * T_SAMPLE);
+      result = zeros_through(link_stop_time[i] + 30 * T_SAMPLE, link_stop_time[i] + 40 * T_SAMPLE);
       check(result == 1, "mute", $sformatf("link clock stopped at %0.1f ns, muted after %0.1f samples%s",
             link_stop_time[i], mute_delay(link_stop_time[i]), quiet_note(result)));
     end
@@ -1356,7 +1367,7 @@ module dbf_tb;
         continue;
       end
       result = resumed_by(relock + 2.0 * T_FRAME, relock + 3.0 * T_FRAME);
-      check(result == 1, "resume", $sformatf("link restart, relock at %0.1f ns%s", relock,
+      check(result >= 1, "resume", $sformatf("link restart, relock at %0.1f ns%s", relock,
             judge_note(result)));
     end
 

@@ -70,15 +70,14 @@ build_binary() {
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Icarus build failed" >&2; exit 1; }
       echo "vvp -n $dir/tb.vvp" ;;
     gate)
-      need verilator
+      need iverilog
       [ -f "$dir/dbf_top.v" ] || netlist "$number" "$dir/dbf_top.v"
       cells=$(yosys-config --datdir)/ecp5
-      verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        -DGATE -DNO_INCLUDES "+incdir+$cells" --top-module dbf_tb -GVARIANT=$number \
-        -Mdir "$dir/obj" -y "$root/sim/ecp5" "$cells/cells_sim.v" "$dir/dbf_top.v" \
-        "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
+      iverilog -g2012 -DGATE -DNO_INCLUDES -I "$cells" -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
+        -y "$root/sim/ecp5" -Y .v "$cells/cells_sim.v" "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" \
+        >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: gate-level build failed" >&2; exit 1; }
-      echo "$dir/obj/Vdbf_tb" ;;
+      echo "vvp -n $dir/tb.vvp" ;;
   esac
 }
 

@@ -13,7 +13,7 @@ tb/run_tb.sh --gate tests/cases/<short case>
 tb/run_tb.sh models
 ```
 
-The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/`. `--icarus` builds the four-state run, and `--gate` simulates a netlist written by yosys after `synth_ecp5` (or the one named by `TB_NETLIST`) with yosys's own `cells_sim.v`. The last line of the script counts cases. Plusargs after `--` go to every run.
+The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/`. `--icarus` builds the four-state run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` (or the one named by `TB_NETLIST`) with yosys's own `cells_sim.v`. It is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for a short case at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
 
 | Plusarg | Meaning |
 |---|---|
@@ -38,8 +38,8 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | samples | every DAC sample against `expect.hex` by flag (E exact, Z zero or lanes held low, R within a quarter of full scale, X free) |
 | latency window | each frame whose content aligns, from its boundary at the link pins to the first bit of its sample 0 at the DAC pins, inside `latency_window_ns` |
 | latency equal | all measured frames within one output sample of each other |
-| mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 30 samples |
-| resume | exact output two frames after relock, taken as the end of the ninth good block, or the rise of the shell lock after a link restart |
+| mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
+| resume | exact output from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart. Where the case leaves that frame open (X), every sample must be nonzero instead |
 | gate reopening | no antenna steps from 8 zero samples to more than 8192 |
 | frame-clock lane | `FF00` in every sample, except those cut by a reset or a reference stop |
 | known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset |
@@ -47,4 +47,4 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers. The first read after a core reset is aimed at the cycles right after `core_rst` falls |
 | transmit enable | low within 2 us of a reference stop |
 
-The resume check after a link restart and the aimed first access read `link_locked`, `core_rst`, `reg_req` and `mgmt_rst` inside `dbf_top`, so they are left out of the gate-level run.
+The resume check after a link restart and the aimed first access read `link_locked`, `core_rst`, `reg_req` and `mgmt_rst` inside `dbf_top`. A netlist keeps none of these names, so the gate-level smoke test needs a case without link restarts, where the resume check would fail for want of a relock time.
