@@ -3,8 +3,17 @@ Design review
 
 The plan was reviewed twice against the requirements before design work. Each
 finding below was shown with a concrete failing case. The first nine came from
-the review of the architecture and the last five from the second review. A test
-marked planned does not exist yet and is listed under the name it will have.
+the review of the architecture and the last five from the second review.
+
+The covering tests are the cases in ``tests/cases`` run through the top-level
+testbench (``tb/run_tb.sh``), the model tests in ``tests/model``, the two bank
+protocol models run by ``model/murphi/run.sh`` and the unit testbenches under
+``tb/unit``. The model tests (332) and both bank protocol models pass. A test
+marked planned does not exist yet. Where a test exists but
+does not pass yet, the row says so. The case results are those of
+``tb/run_tb.sh`` on all twelve cases at commit c844377 (Verilator, seed 1).
+Five cases fail on one sample only, the last sample before the first frame
+with content, which is a fault of the testbench (note 5).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +31,9 @@ marked planned does not exist yet and is listed under the name it will have.
      - high
      - Two EBRs per antenna, each with half of the beams for both sets and the
        set as the top address bit. Both are read every cycle.
-     - ``a_full_load`` with six distinct weights per antenna
+     - ``a_full_load`` with six distinct weights per antenna, which fails on
+       the anchoring sample only, and ``tb/unit/core/run.sh``, which checks all
+       eight antenna units against the model
    * - 2
      - With a floor count rule, sample 123 of a beam at 25/124 is sent
        0.661 us after its nominal time against 0.333 us allowed, and the filter
@@ -32,8 +43,11 @@ marked planned does not exist yet and is listed under the name it will have.
      - Ceiling count rule, so every sample travels in the block that holds its
        time. Integer delay D from the odd-length prototype and Lambda = 132
        output samples with an arrival allowance of 12.
-     - ``a_m128`` with the underflow counter at zero, planned: a 1/10 case and
-       a record of pin-to-pin latency at the lowest rate of each variant
+     - ``a_m128`` (13/128) with the underflow counter at zero, which fails on
+       the anchoring sample only, and the 1/10 beam of ``a_link_error`` and
+       ``a_relock_blocks``. Every case checks the pin-to-pin latency, which
+       lies between 4518 and 4552 ns over the twelve cases. No case runs B at
+       its lowest rate yet.
    * - 3
      - A ±0.375 Fin design basis misses LTE and NR 20 MHz at 23.04 MS/s
        (±0.391 and ±0.398 Fin). Their band-edge images fell in the transition
@@ -43,8 +57,9 @@ marked planned does not exist yet and is listed under the name it will have.
      - Design basis ±0.40 Fin with at most 0.1 dB ripple, one stage of 18 (A)
        or 21 (B) taps per phase, three-multiplier complex products to stay
        within 156 multipliers, and 3.84 MS/s as B's lowest rate.
-     - ``python3 model/tools/image_report.py``, band-edge tones of LTE and NR
-       carriers
+     - ``python3 model/tools/image_report.py`` with the band-edge tones of LTE
+       and NR carriers (``runs/model/image_rejection.txt``, all pass), and
+       ``tests/model/test_banks.py``
    * - 4
      - Four good syncs in blocks 6, 7, 0 and 1 declare lock after the only
        frame marker. Waiting for the next one adds 2.33 us, and output resumed
@@ -52,7 +67,9 @@ marked planned does not exist yet and is listed under the name it will have.
      - high
      - Every block sync with its header block index gives the frame phase, and
        the core frame timer runs through the outage.
-     - ``b_relock``, planned: relock at each of the eight block positions
+     - ``a_relock_blocks``, which relocks with the first good block on each
+       of the eight block indices. It does not pass yet. Every outage mutes
+       after 17.6 samples, but all eight resume checks fail.
    * - 5
      - The asynchronous core reset release starts the sample counter on any of
        three core edges, and the link CLKDIVF starts on either edge. With the
@@ -61,8 +78,11 @@ marked planned does not exist yet and is listed under the name it will have.
      - high
      - The sampled 30 MHz PLL output starts the sample counter and times the
        DAC CLKDIVF release. The link CLKDIVF is slipped to a fixed bit offset.
-     - planned: ``a_powerup`` in each counter and divider state with the link
-       phase 2 ns from a period edge
+     - ``a_powerup`` with the frame boundary 2 ns from a reference and core
+       clock edge, which fails on the anchoring sample only. It varies the link
+       phase only, because the testbench cannot yet set the counter and
+       divider states. ``tb/unit/dac/run.sh`` starts the DAC domain at four
+       points of the sample grid and finds the same pin latency each time.
    * - 6
      - A commit takes effect about 1.7 frames after its boundary. Weight
        writes for the next set in that window hit a set that is live or about
@@ -73,9 +93,13 @@ marked planned does not exist yet and is listed under the name it will have.
        the host and cleared when a write is accepted, refusal of commits that
        name an incomplete bank, and busy answers for writes to a bank in use
        from the cycle a commit for it reaches the head.
-     - both bank protocol models (``model/murphi/run.sh``), planned:
-       ``a_bank_load`` with a write in the cycle a commit reaches the head, and
-       ``a_back_to_back``
+     - both bank protocol models (``model/murphi/run.sh``, both pass, and the
+       queue one entry short and the pipeline without its busy window fail as
+       they should), ``tests/model/test_commits.py``, ``a_back_to_back``, which
+       passes, and
+       ``a_bank_load``, which does not pass yet. In it the RTL arms a commit
+       that names a bank under reload (``runs/model/case_check.md``), and
+       three of 25 replies and 561 samples differ from the model.
    * - 7
      - A 10 us glitch of the DAC reference holds the core in reset, the
        configuration returns to reset values, and the beams come back with
@@ -84,8 +108,11 @@ marked planned does not exist yet and is listed under the name it will have.
      - Configuration is reset only at power-on and by the management reset.
        Transmit enable returns only after the frame timer has realigned and a
        gate has reopened.
-     - planned: ``a_ref_loss`` with a register write in the first cycle after
-       the reset
+     - ``a_ref_loss``, which fails on the anchoring sample only. Transmit
+       enable falls 190 ns after the reference stops and the configuration
+       is kept. A register access in the first cycle after this reset is not
+       checked yet. ``a_core_reset`` and ``a_bank_load`` check it after a soft
+       reset and pass.
    * - 8
      - With flushed histories the first output of the new block is at half
        amplitude, and opening the gate there is a hard step that spreads
@@ -93,8 +120,9 @@ marked planned does not exist yet and is listed under the name it will have.
      - medium
      - The gate reopens when the first new sample enters the filters, so the
        output ramps up band-limited.
-     - ``a_link_error`` and ``b_relock``, no sample above a quarter of full
-       scale at the reopening
+     - the gate reopening check of ``a_link_error``, ``b_relock`` and
+       ``a_relock_blocks`` (no sample above a quarter of full scale), which
+       passes at all 104 reopenings
    * - 9
      - The shell needs 70 EBRs (48 capture, 6 link, 8 DAC, 8 management) and
        row 82 holds 52, so 18 landed in rows given to the core and the shell
@@ -103,8 +131,8 @@ marked planned does not exist yet and is listed under the name it will have.
      - Fixed shell pockets of 8 EBRs at the right end of row 22, 8 at the
        right end of row 70 and 6 at the left end of row 70, kept out of both
        core regions.
-     - shell placement match of the two images, and a floorplan check for core
-       cells in the pockets
+     - ``make shell-match``, not yet run on a locked shell, and planned: a
+       floorplan check for core cells in the pockets
    * - 10
      - After relock an A carrier needs more than two frames for full output,
        because the filters restart from zero history at a complete block after
@@ -113,7 +141,10 @@ marked planned does not exist yet and is listed under the name it will have.
      - Payload is taken from the first good block with the gate shut until
        that data reaches it, and lock is declared on the ninth good block.
        Full output follows within 4.47 us of lock.
-     - ``b_relock`` and ``a_link_error``
+     - ``b_relock`` and ``a_link_error``, which do not pass yet. The resume
+       check of ``a_link_error`` fails, and so does its mute check, whose
+       window is too strict for a 1/10 beam (note 5). ``b_relock`` mutes after
+       7.6 samples but finds no exact sample to judge its resume by.
    * - 11
      - A retune for the frame after a pending commit overwrites the shadow
        set that is still waiting to switch (note 2).
@@ -122,8 +153,8 @@ marked planned does not exist yet and is listed under the name it will have.
        commit is armed. A commit may name only the next frame or the one after,
        and one that reaches the head too late for the first stage to switch
        is refused. 64 entries hold the worst case of 57.
-     - bank protocol models (``model/murphi/run.sh``), planned:
-       ``a_back_to_back``
+     - both bank protocol models, ``tests/model/test_commits.py`` and
+       ``a_back_to_back``, which all pass
    * - 12
      - The image budget counted one image, but at M = 125 all 124 images fold
        into the output band and their powers add (note 3).
@@ -131,7 +162,7 @@ marked planned does not exist yet and is listed under the name it will have.
      - The criterion covers the summed power of all folded images for a carrier
        filling ±0.40 Fin as well as the worst tone. The banks use a stopband
        that falls with frequency.
-     - ``python3 model/tools/image_report.py``
+     - ``python3 model/tools/image_report.py``, all ratios pass
    * - 13
      - After a core reset the receiver knows neither a beam's start frame nor
        its fractional position, so it cannot rebuild the sample grid. After
@@ -140,16 +171,20 @@ marked planned does not exist yet and is listed under the name it will have.
      - The frame message in block 0 of every frame carries each beam's frame
        phase. The per-beam grid keeps running through link loss, and after a
        core reset the beam restarts at its next frame from the message.
-     - planned: ``a_core_reset`` in mid-traffic
+     - ``a_core_reset`` with two resets in mid-traffic, which does not pass
+       yet. The beams return on their exact grid after the first reset, but
+       after the second, which ends later in its frame, the output runs 24
+       samples early (``runs/model/case_check.md``).
    * - 14
      - The 30 MHz output and ``core_clk`` come from one VCO with aligned
        rising edges, so sampling the 30 MHz rising edge on ``core_clk`` is a
        coin toss and the grid starts on either of two cycles (note 4).
      - high, held
-     - PLL feedback from the 30 MHz output, counter start on the sampled
-       high-to-low change with about 5.5 ns either side, and that route's
-       delay bounded in the timing constraints.
-     - planned: ``a_powerup``, and the routed-delay check of the flow
+     - PLL feedback from the 30 MHz output and counter start on the sampled
+       high-to-low change. As built, ``core_clk`` is set two VCO cycles later,
+       which leaves 2.78 ns before and 8.33 ns after the change.
+     - ``a_powerup`` and ``tb/unit/dac/run.sh``. The routed delay of the path
+       is not checked, because nextpnr does not time it.
 
 Notes
 -----
@@ -176,10 +211,22 @@ Notes
    design (87.7 dB), 124 images would sum to 87.7 - 10 log10(124) = 66.8 dB
    below the carrier, which fails B's 80 dB. With the falling stopband each
    ratio of the test list passes both parts of the criterion. The lowest
-   summed figures are 74.6 dB in A and 86.0 dB in B, and the tightest single
-   tone is A at 1/3 with 70.9 dB. The table is in the Beamformer
-   specification, section Image rejection.
+   summed figures are 73.7 dB in A and 84.6 dB in B, and the worst single
+   tones are 74.4 dB in A (at 1/3) and 84.2 dB in B (at 2/3). The table is in
+   the Beamformer specification, section Image rejection.
 
-4. The falling edge of the 30 MHz output lies at 16.7 ns, midway between the
-   ``core_clk`` edges at 11.1 and 22.2 ns, which leaves about 5.5 ns either
-   side for the route and clock skew.
+4. With ``core_clk`` in phase with the 30 MHz output, the falling edge of the
+   30 MHz output lies at 16.7 ns, midway between the ``core_clk`` edges at
+   11.1 and 22.2 ns, which gives the review's estimate of about 5.5 ns either
+   side. The RTL sets ``core_clk`` two VCO cycles (2.78 ns) later, and then no
+   edge of the 30 MHz output lies closer than 2.78 ns to a ``core_clk`` edge.
+   The falling edge then comes 2.78 ns after one ``core_clk`` edge and
+   8.33 ns before the edge that samples it. The edge plan is in the
+   Beamformer specification, section Start-up phase.
+
+5. The testbench anchors frames without content at 4550 ns, the middle of the
+   latency window, while the measured latency is near 4520 ns. The last sample
+   before the first frame with content is therefore read from the next DAC
+   sample (``runs/model/case_check.md``). The mute check of ``a_link_error``
+   requires zero output from 30 to 60 samples after the bad block, but with a
+   1/10 beam the correct output reopens after 56.6 samples.

@@ -3,7 +3,7 @@ kearsarge-dbf documents
 
 The documents of the beamformer, in the order a new colleague would read them:
 
-* Beamformer specification, the design and its budgets.
+* Beamformer specification, the design, its budgets and its known limitations.
 * Beamformer interface, what the ports and registers show, for verification.
 * Design review, the faults found in the plan and how each is covered.
 * Pin and bank plan, the pins and I/O standards with the reasons for them.
