@@ -122,38 +122,43 @@ module dbf_bank_ctrl #(
     end
   end
 
-  // Head fields
+  // Head fields, taken from a register so that the checks start from flip-flops
+  logic [64:0] head_reg;
   logic [3:0]  head_type;
   logic [2:0]  head_beam, head_antenna;
   logic [15:0] head_frame;
   logic        head_window;
 
-  assign head_type    = head[63:60];
-  assign head_beam    = head[58:56];
-  assign head_antenna = head[54:52];
-  assign head_frame   = head[47:32];
-  assign head_window  = head[64];
+  assign head_type    = head_reg[63:60];
+  assign head_beam    = head_reg[58:56];
+  assign head_antenna = head_reg[54:52];
+  assign head_frame   = head_reg[47:32];
+  assign head_window  = head_reg[64];
 
   logic unused_head;
-  assign unused_head = ^{head[59], retune_write_all[7:BEAMS]};
+  assign unused_head = ^{head_reg[59], retune_write_all[7:BEAMS]};
 
   // Commit checks: every enabled beam has a valid ratio and a complete bank,
   // and no beam has reached its switch point for the named frame yet
-  logic       banks_ready;
-  logic [7:0] earliest;
+  logic        banks_ready;
+  logic [7:0]  earliest;
   logic [15:0] head_gap;
   logic        in_time;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [1:0] complete;
-    banks_ready = 1'b1;
-    earliest    = 8'hff;
+    logic       ready;
+    logic [7:0] lowest;
+    ready  = 1'b1;
+    lowest = 8'hff;
     for (int b = 0; b < BEAMS; b++) begin
       complete = bank_complete[b];
-      if (!shadow_valid[b]) banks_ready = 1'b0;
-      if (shadow_enable[b] && !complete[shadow_bank[b]]) banks_ready = 1'b0;
-      if (earliest_offset[b] < earliest) earliest = earliest_offset[b];
+      if (!shadow_valid[b]) ready = 1'b0;
+      if (shadow_enable[b] && !complete[shadow_bank[b]]) ready = 1'b0;
+      if (earliest_offset[b] < lowest) lowest = earliest_offset[b];
     end
+    banks_ready <= ready;
+    earliest    <= lowest;
   end
 
   assign head_gap = frame - head_frame;
@@ -169,7 +174,8 @@ module dbf_bank_ctrl #(
       in_time = 1'b0;
   end
 
-  // Switch points, one sample ahead
+  // Switch points, one sample ahead and registered. The strobes below use
+  // them at phase 1 and 2, when they hold the current sample.
   logic [6:0]  slot_ahead;
   logic [15:0] frame_ahead, switch_gap;
   logic [7:0]  relative;
@@ -179,31 +185,43 @@ module dbf_bank_ctrl #(
   assign frame_ahead = (slot == 7'd79) ? frame + 16'd1 : frame;
   assign switch_gap  = frame_ahead - switch_frame;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (switch_gap)
-      16'd0:   relative = {1'b0, slot_ahead};
-      16'd1:   relative = 8'(slot_ahead) + 8'd80;
-      16'd2:   relative = 8'(slot_ahead) + 8'd160;
-      default: relative = 8'hff;
+      16'd0:   relative <= {1'b0, slot_ahead};
+      16'd1:   relative <= 8'(slot_ahead) + 8'd80;
+      16'd2:   relative <= 8'(slot_ahead) + 8'd160;
+      default: relative <= 8'hff;
     endcase
   end
 
-  // Head state machine
-  typedef enum logic [1:0] {IDLE, ARMED, SETTLE} state_t;
+  // Head state machine. After a retune the head waits until the beam has
+  // recomputed its offsets and the registered checks above have seen them.
+  typedef enum logic [1:0] {IDLE, DECIDE, ARMED, SETTLE} state_t;
   state_t     state;
   logic [3:0] settle_count;
+  logic [1:0] quiet_count;
+  logic       armed_settled;
+  logic       weight_point;
 
-  assign commit_pending = (state != IDLE);
+  assign commit_pending = (state == ARMED || state == SETTLE);
+  assign pop            = (state == DECIDE);
+  assign weight_point   = state == ARMED && armed_settled && sample_phase == 2'd2
+                          && relative == 8'(WEIGHT_OFFSET);
 
-  always_comb begin
-    pop = 1'b0;
-    if (state == IDLE && !queue_empty && beam_busy == '0) pop = 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_count   <= '0;
+      armed_settled <= 1'b0;
+    end else begin
+      if (beam_busy != '0)          quiet_count <= 2'd3;
+      else if (quiet_count != 2'd0) quiet_count <= quiet_count - 2'd1;
+      armed_settled <= (state == ARMED);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_rst) weight_bank <= 1'b0;
-    else if (state == ARMED && sample_phase == 2'd2 && relative == 8'(WEIGHT_OFFSET))
-      weight_bank <= ~weight_bank;
+    if (cfg_rst)           weight_bank <= 1'b0;
+    else if (weight_point) weight_bank <= ~weight_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -211,6 +229,7 @@ module dbf_bank_ctrl #(
       state         <= IDLE;
       settle_count  <= '0;
       switch_frame  <= '0;
+      head_reg      <= '0;
       arm           <= 1'b0;
       arm_frame     <= '0;
       nco_switch    <= 1'b0;
@@ -228,21 +247,29 @@ module dbf_bank_ctrl #(
 
       case (state)
         IDLE: begin
-          if (pop) begin
+          if (!queue_empty && beam_busy == '0 && quiet_count == 2'd0) begin
+            head_reg <= head;
+            state    <= DECIDE;
+          end
+        end
+
+        DECIDE: begin
+          state <= IDLE;
+          begin
             case (head_type)
               dbf_pkg::MSG_WEIGHT: begin
                 if (int'(head_beam) < BEAMS) weight_write[head_antenna] <= 1'b1;
                 weight_beam   <= head_beam;
                 weight_shadow <= ~weight_bank;
-                weight_value  <= head[33:0];
+                weight_value  <= head_reg[33:0];
               end
               dbf_pkg::MSG_RETUNE: begin
                 if (int'(head_beam) < BEAMS) retune_write_all[head_beam] <= 1'b1;
-                retune_enable <= head[55];
-                retune_l      <= head[54:48];
-                retune_m      <= head[47:40];
-                retune_bank   <= head[32];
-                retune_freq   <= head[31:0];
+                retune_enable <= head_reg[55];
+                retune_l      <= head_reg[54:48];
+                retune_m      <= head_reg[47:40];
+                retune_bank   <= head_reg[32];
+                retune_freq   <= head_reg[31:0];
               end
               default: begin
                 if (head_window && banks_ready && in_time) begin
@@ -260,8 +287,8 @@ module dbf_bank_ctrl #(
 
         ARMED: begin
           // The NCO reads its word at phase 0, so the strobe leaves at phase 1 of the sample before
-          if (sample_phase == 2'd1 && relative == 8'(NCO_OFFSET)) nco_switch <= 1'b1;
-          if (sample_phase == 2'd2 && relative == 8'(WEIGHT_OFFSET)) begin
+          if (armed_settled && sample_phase == 2'd1 && relative == 8'(NCO_OFFSET)) nco_switch <= 1'b1;
+          if (weight_point) begin
             copy_request <= 1'b1;
             settle_count <= 4'(SETTLE_CYCLES);
             state        <= SETTLE;

@@ -150,37 +150,43 @@ module dbf_beam_ctrl #(
   logic [6:0]  message_phase;
   logic        message_seen;
 
-  logic [6:0]  slot_ahead;
+  logic [6:0]  slot_ahead, next_slot;
   logic [15:0] frame_ahead;
   logic [15:0] frame_gap;
   logic [7:0]  relative;
+  logic [15:0] active_frame_number;
+  logic        offset_wraps;
+  logic        active_match, switch_match;
 
-  assign slot_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
-  assign frame_ahead = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
-  assign frame_gap   = frame_ahead - switch_frame;
+  assign slot_ahead   = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+  assign frame_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
+  assign frame_gap    = frame_ahead - switch_frame;
+  assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
 
-  always_comb begin
+  // Registered every cycle and read at phase 2, when they hold the current sample
+  always_ff @(posedge clk) begin
     case (frame_gap)
-      16'd0:   relative = {1'b0, slot_ahead};
-      16'd1:   relative = 8'(slot_ahead) + 8'd80;
-      16'd2:   relative = 8'(slot_ahead) + 8'd160;
-      default: relative = 8'hff;
+      16'd0:   relative <= {1'b0, slot_ahead};
+      16'd1:   relative <= 8'(slot_ahead) + 8'd80;
+      16'd2:   relative <= 8'(slot_ahead) + 8'd160;
+      default: relative <= 8'hff;
     endcase
+    next_slot           <= slot_ahead;
+    active_frame_number <= frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
+    active_match        <= message_seen && message_frame == frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
+    switch_match        <= message_seen && message_frame == switch_frame;
   end
 
   logic        active_hit, switch_hit, held_back;
   logic [6:0]  active_slot;
-  logic [15:0] active_frame_number;
   logic        changes_stream;
 
-  assign active_slot         = (active_offset >= 8'(FRAME_SLOTS)) ? 7'(active_offset - 8'(FRAME_SLOTS))
-                                                                 : active_offset[6:0];
-  assign active_frame_number = frame_ahead - ((active_offset >= 8'(FRAME_SLOTS)) ? 16'd1 : 16'd0);
-  assign switch_hit          = pending && relative == shadow_offset;
-  assign active_hit          = slot_ahead == active_slot;
-  assign held_back           = pending && active_frame_number == switch_frame;
-  assign changes_stream      = shadow_enable != active_enable || shadow_l != active_l
-                               || shadow_m != active_m;
+  assign active_slot    = offset_wraps ? 7'(active_offset - 8'(FRAME_SLOTS)) : active_offset[6:0];
+  assign switch_hit     = pending && relative == shadow_offset;
+  assign active_hit     = next_slot == active_slot;
+  assign held_back      = pending && active_frame_number == switch_frame;
+  assign changes_stream = shadow_enable != active_enable || shadow_l != active_l
+                          || shadow_m != active_m;
 
   assign earliest_offset = (active_offset < shadow_offset) ? active_offset : shadow_offset;
   assign waiting         = restart_pending;
@@ -263,10 +269,10 @@ module dbf_beam_ctrl #(
             start_phase     <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= shadow_enable && message_seen && message_frame == switch_frame;
+            interp_enable   <= shadow_enable && switch_match;
             start           <= 1'b1;
             start_phase     <= message_phase;
-            restart_pending <= shadow_enable && !(message_seen && message_frame == switch_frame);
+            restart_pending <= shadow_enable && !switch_match;
           end else begin
             interp_enable <= shadow_enable;
           end
@@ -279,11 +285,10 @@ module dbf_beam_ctrl #(
           if (held_back) begin
             interp_enable <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= active_enable && message_seen && message_frame == active_frame_number;
+            interp_enable   <= active_enable && active_match;
             start           <= 1'b1;
             start_phase     <= message_phase;
-            restart_pending <= active_enable
-                               && !(message_seen && message_frame == active_frame_number);
+            restart_pending <= active_enable && !active_match;
           end else begin
             interp_enable <= active_enable;
           end

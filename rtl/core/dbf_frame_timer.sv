@@ -37,16 +37,33 @@ module dbf_frame_timer (
     return (7'(value) << 3) + (7'(value) << 1);
   endfunction
 
-  // Position of the marker and of the timer within a 32-frame window
-  logic [11:0] mark_position, timer_position, difference;
+  // Marker registered with its sample phase. A marker seen at phase 0 lands
+  // in the current period when it is applied, one at phase 1 or 2 in the next.
+  logic        mark, mark_late;
+  logic [2:0]  mark_index;
+  logic [4:0]  mark_lsb;
+  logic [11:0] mark_base, mark_position, mark_expected;
+
+  assign mark_base = times80(blk_frame_lsb) + 12'(times10(blk_index));
+
+  always_ff @(posedge clk) begin
+    if (rst) mark <= 1'b0;
+    else     mark <= blk_mark;
+    mark_index    <= blk_index;
+    mark_lsb      <= blk_frame_lsb;
+    mark_late     <= (sample_phase != 2'd0);
+    mark_position <= mark_base + ((sample_phase != 2'd0) ? 12'd1 : 12'd0);
+    mark_expected <= mark_base + ((sample_phase == 2'd2) ? 12'd1 : 12'd0);
+  end
+
+  // Position within a 32-frame window, kept next to slot and frame
+  logic [11:0] position, difference;
   logic        agrees;
 
-  assign mark_position  = times80(blk_frame_lsb) + 12'(times10(blk_index));
-  assign timer_position = times80(frame[4:0]) + 12'(slot);
-  assign difference     = (timer_position >= mark_position)
-                          ? timer_position - mark_position
-                          : timer_position + 12'(WINDOW) - mark_position;
-  assign agrees         = (difference <= 12'd1) || (difference == 12'(WINDOW - 1));
+  // One sample either way, across the window wrap as well
+  assign difference = position - mark_expected;
+  assign agrees     = difference == 12'd0 || difference == 12'd1 || difference == 12'hfff
+                      || difference == 12'(WINDOW - 1) || difference == 12'(1 - WINDOW);
 
   // Lock edge and stale flag
   logic locked_before, first_mark, stale, locked_on;
@@ -60,61 +77,70 @@ module dbf_frame_timer (
     end else begin
       locked_before <= link_locked;
       if (link_locked && !locked_before) first_mark <= 1'b1;
-      else if (blk_mark && link_locked)  first_mark <= 1'b0;
+      else if (mark && link_locked)      first_mark <= 1'b0;
       else if (!link_locked)             first_mark <= 1'b0;
     end
   end
 
   logic take_mark;
-  assign take_mark = blk_mark && link_locked && (first_mark || !locked_on)
+  assign take_mark = mark && link_locked && (first_mark || !locked_on)
                      && (!locked_on || stale || !agrees);
 
-  // Counter and frame number
-  logic [6:0]  slot_next;
-  logic [15:0] frame_next;
+  // Frame number correction from frame messages, applied in a sample phase
+  // that does not advance the counter
+  logic        fix_pending;
+  logic [15:0] fix_number;
   logic [4:0]  lsb_gap;
 
-  always_comb begin
-    slot_next  = slot;
-    frame_next = frame;
-    if (take_mark) begin
-      slot_next  = times10(blk_index) + ((sample_phase == 2'd2) ? 7'd1 : 7'd0);
-      frame_next = {frame[15:5], blk_frame_lsb};
-    end else if (sample_phase == 2'd2) begin
-      if (slot == 7'(FRAME_SLOTS - 1)) begin
-        slot_next  = '0;
-        frame_next = frame + 16'd1;
-      end else begin
-        slot_next = slot + 7'd1;
-      end
-    end
-    lsb_gap = frame_next[4:0] - frame_message_number[4:0];
-    if (frame_message && locked_on && lsb_gap <= 5'd1)
-      frame_next = frame_message_number + 16'(lsb_gap);
-  end
+  assign lsb_gap = frame[4:0] - fix_number[4:0];
 
+  // Counter
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot     <= '0;
-      frame    <= '0;
-      locked_on <= 1'b0;
-      numbered  <= 1'b0;
-      stale     <= 1'b0;
-      realign  <= 1'b0;
-      mismatch <= 1'b0;
+      slot        <= '0;
+      frame       <= '0;
+      position    <= '0;
+      locked_on   <= 1'b0;
+      numbered    <= 1'b0;
+      stale       <= 1'b0;
+      realign     <= 1'b0;
+      mismatch    <= 1'b0;
+      fix_pending <= 1'b0;
+      fix_number  <= '0;
     end else begin
-      slot     <= slot_next;
-      frame    <= frame_next;
       realign  <= take_mark;
-      mismatch <= blk_mark && link_locked && locked_on && !agrees;
-      if (take_mark) begin
-        locked_on <= 1'b1;
-        numbered  <= 1'b0;
-        stale     <= 1'b0;
-      end else if (blk_mark && link_locked && locked_on && !agrees) begin
-        stale <= 1'b1;
+      mismatch <= mark && link_locked && locked_on && !agrees;
+
+      if (frame_message) begin
+        fix_pending <= 1'b1;
+        fix_number  <= frame_message_number;
       end
-      if (frame_message && locked_on && lsb_gap <= 5'd1) numbered <= 1'b1;
+
+      if (take_mark) begin
+        slot        <= times10(mark_index) + (mark_late ? 7'd1 : 7'd0);
+        frame       <= {frame[15:5], mark_lsb};
+        position    <= mark_position;
+        locked_on   <= 1'b1;
+        numbered    <= 1'b0;
+        stale       <= 1'b0;
+        fix_pending <= 1'b0;
+      end else if (sample_phase == 2'd2) begin
+        if (slot == 7'(FRAME_SLOTS - 1)) begin
+          slot  <= '0;
+          frame <= frame + 16'd1;
+        end else begin
+          slot <= slot + 7'd1;
+        end
+        position <= (position == 12'(WINDOW - 1)) ? 12'd0 : position + 12'd1;
+      end else if (fix_pending && !frame_message) begin
+        fix_pending <= 1'b0;
+        if (locked_on && lsb_gap <= 5'd1) begin
+          frame    <= fix_number + 16'(lsb_gap);
+          numbered <= 1'b1;
+        end
+      end
+
+      if (mark && link_locked && locked_on && !agrees && !take_mark) stale <= 1'b1;
     end
   end
 
