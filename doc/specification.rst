@@ -240,12 +240,12 @@ pair, so relock is not delayed by a block.
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
-receiver testbench measures 117 to 139 ns from the frame boundary at the pins
-to ``blk_mark`` (``tb/unit/link/run.sh``). ``link_bad`` is given for every bad
-block and also for every fall of lock as seen from ``core_clk``, which covers a
-lost lock, a link reset and a stopped link clock. The message FIFO carries
-message types 1 to 4 only, so idle messages never reach the core and reserved
-types are counted in the shell.
+receiver testbench (``tb/unit/link/run.sh``) measures 118 to 139 ns from the
+frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
+given for every bad block and also for every fall of lock as seen from
+``core_clk``, which covers a lost lock, a link reset and a stopped link clock.
+The message FIFO carries message types 1 to 4 only, so idle messages never
+reach the core and reserved types are counted in the shell.
 
 Mute
 ~~~~
@@ -1006,9 +1006,14 @@ Clocks
 One output sample period is 3 ``core_clk`` cycles or 4 ``dac_clk`` cycles
 (33.33 ns). Because ``core_clk`` runs at three times the sample rate, the
 boundary between the core and the DAC interface carries ``sample_phase`` along
-with the samples, so the DAC side knows which core cycle starts each period. The link clock is locked in frequency to the DAC reference but its
-phase is unknown, so all link-to-core crossings are asynchronous. Each other
-crossing is listed with its synchronizer in the timing constraints.
+with the samples, so the DAC side knows which core cycle starts each period.
+The link clock is locked in frequency to the DAC reference but its phase is
+unknown, so all link-to-core crossings are asynchronous and pass through
+synchronizers. The data crossings between ``core_clk``, ``phase30`` and the DAC
+clocks have none, because these clocks come from one PLL with fixed phases.
+The DAC ring buffer, for example, is written and read at fixed slots of the
+sample grid. nextpnr reports the crossings without timing them, and the
+place-and-route records list their routed delays.
 
 Start-up phase
 ~~~~~~~~~~~~~~
@@ -1022,9 +1027,10 @@ both CLKDIVF phases must come up the same way each time.
    ``sample_phase`` (0, 1, 2) starts with phase 0 on the core cycle that
    follows the sampled high-to-low change.
 3. The DAC CLKDIVF is held in reset with its edge clock stopped (ECLKSYNCB
-   ``STOP``). At ``sample_phase`` 2 the divider reset is released, and one
-   output period later the edge clock is started, so the first ``dac_eclk``
-   edge starts ``dac_clk`` at the same point of the sample grid every time.
+   ``STOP``). At the end of a ``sample_phase`` 2 cycle the divider reset is
+   released, and one output period later the edge clock is started, so the
+   first ``dac_eclk`` edge starts ``dac_clk`` at the same point of the sample
+   grid every time.
 4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
 5. The block marker crosses into ``core_clk`` through the phase-checked
    synchronizer described below.
@@ -1267,9 +1273,9 @@ block index does not match, and block indices repeat every frame. Holding
 Shell part of the pipeline. The core counts 3 output periods for the DAC
 crossing and serializer, while the DAC testbench measures 4 periods plus
 5.6 ns. By the count of the RTL, a sample starts at the pins in the 133rd
-period after the registration of its frame instead of the 132nd. The top-level
-cases measure 4519 to 4552 ns pin to pin, which is inside the window of 4400 to
-4700 ns.
+period after the registration of its frame instead of the 132nd. The twelve
+top-level cases (``tb/run_tb.sh`` at commit c844377) measure 4518 to 4552 ns
+pin to pin, which is inside the window of 4400 to 4700 ns.
 
 NCO phase after a core reset. Each NCO runs from phase 0 at the end of the
 reset, so its carrier phase against the link frames depends on when the reset
