@@ -124,5 +124,18 @@ for case_dir in "${cases[@]}"; do
   fi
   grep -E "^(case|check) " "$log" || tail -5 "$log"
 done
+# Every case is a power-up, so its latency must match the others within one output sample
+latencies=$(for case_dir in "${cases[@]}"; do
+  grep -h "^check latency window *PASS" "$build/log/$simulator-$(basename "$case_dir").log" 2>/dev/null
+done | sed -n 's/.* \([0-9.]*\) to \([0-9.]*\) ns, limits.*/\1 \2/p')
+if [ "$(echo "$latencies" | grep -c .)" -gt 1 ]; then
+  if echo "$latencies" | awk '{ for (i = 1; i <= 2; i++) { if (min == "" || $i < min) min = $i; if ($i > max) max = $i } }
+      END { printf "check latency across cases  %s  %.1f to %.1f ns\n", (max - min <= 33.34) ? "PASS" : "FAIL", min, max;
+            exit (max - min <= 33.34) ? 0 : 1 }'; then
+    :
+  else
+    failed=$((failed + 1))
+  fi
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
