@@ -13,11 +13,10 @@ need() {
   command -v "$1" >/dev/null || { echo "run_tb: $1 not found" >&2; exit 2; }
 }
 
-# Packages first, then every RTL source
+# The RTL list of the flow, packages first
 rtl_files() {
-  echo "$root/rtl/dbf_pkg.sv"
-  find "$root/rtl" -name '*_pkg.sv' ! -path "$root/rtl/dbf_pkg.sv" | sort
-  find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort
+  [ -f "$root/flow/files.f" ] || { echo "run_tb: flow/files.f not found" >&2; exit 2; }
+  sed "s|^|$root/|" "$root/flow/files.f"
 }
 
 models() {
