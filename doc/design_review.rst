@@ -33,7 +33,7 @@ with content, which is a fault of the testbench (note 5).
        set as the top address bit. Both are read every cycle.
      - ``a_full_load`` with six distinct weights per antenna, which fails on
        the anchoring sample only, and ``tb/unit/core/run.sh``, which checks all
-       eight antenna units against the model
+       eight antenna units against the model and passes for six and four beams
    * - 2
      - With a floor count rule, sample 123 of a beam at 25/124 is sent
        0.661 us after its nominal time against 0.333 us allowed, and the filter
