@@ -36,7 +36,7 @@ The single wrong sample in four cases is the sample just before the first exact 
 
 ## Four-state and gate-level runs
 
-The Icarus run of `b_full_load` passes every check, with no unknown control output after 13 us. An earlier Icarus run of `a_full_load` showed X on all sixteen DAC data lanes from 138.6 us on.
+The first Icarus run of `a_full_load` showed X on all sixteen DAC data lanes from 138.6 us on. With the latest RTL both `b_full_load` and `a_full_load` show no unknown control output after 13 us, and their other results equal those of Verilator (b_full_load passes, a_full_load has the one early sample). Both took 4 min together.
 
 The gate-level smoke test was run once, in Icarus, on the idle bring-up case with a netlist of variant A from `synth_ecp5`. The netlist holds 145 MULT18X18D, which `cells_sim.v` does not model, so `sim/ecp5/MULT18X18D.v` was added for the unregistered mode yosys uses. The build took 28 min and 42 us of simulated time took 7 min 45 s. The frame-clock lane was right, but every register read returned X in its data and FCS, and `phy_mdio` was X in the netlist. A Verilator build of the same netlist was stopped after 25 min in one C++ file, so `--gate` uses Icarus.
 
