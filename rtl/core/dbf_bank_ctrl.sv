@@ -96,7 +96,9 @@ module dbf_bank_ctrl #(
   end
 
   // Queue
-  logic [64:0]              queue [0:QUEUE_DEPTH-1];
+  // Distributed RAM, so that the head register stays a fabric flip-flop
+  // instead of being folded into a slow EBR output
+  (* ram_style = "distributed" *) logic [64:0] queue [0:QUEUE_DEPTH-1];
   logic [POINTER_WIDTH:0]   write_pointer, read_pointer;
   logic                     queue_full, queue_empty, push, pop;
   logic [64:0]              head;
