@@ -10,7 +10,7 @@ Icarus needed several changes that Verilator did not. It stopped with `vvp_fun_a
 
 ## Cases from the model
 
-All cases in `tests/cases` except `a_m128` (853 frames) were run in Verilator with `tb/run_tb.sh`, seed 1. A 50-frame case simulates in about 2 s after a 30 s build. The first full run was made when the cases and the RTL were a few hours old, and the second after both had moved on.
+All cases in `tests/cases` were run in Verilator with `tb/run_tb.sh`, seed 1. A 50-frame case simulates in about 2 s after a 30 s build. The first full run was made when the cases and the RTL were a few hours old, and the second after both had moved on.
 
 | Case | First run | Latest run |
 |---|---|---|
@@ -34,10 +34,23 @@ check latency across cases  PASS  4551.4 to 4552.1 ns
 
 The single wrong sample in four cases is the sample just before the first exact one, which the unit sends and the case expects to be zero. The mute window was first 30 samples long, from 30 to 60 samples after the bad block. In `a_link_error` the model reopens the gate 1.98 us after the bad block, inside that window, so the window was cut to 10 samples.
 
+`a_m128` (1109 frames, 3.0 ms) runs in 38 s and has the same single early sample.
+
+## Link timing sweeps
+
+`b_full_load` was rerun with `+link_phase_ns` and `+link_ppm`. The pin-to-pin latency follows the arrival phase inside one output sample, as intended, but the early sample comes back at some phases, so the gate timing depends on where the frame boundary lands in the sample period.
+
+| Link phase (ns) | 0.0 | 2.0 | 4.1 | 6.2 | 8.3 | 12.5 | 16.6 | 25.0 | 31.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| Latency (ns) | 4525.0 | 4523.0 | 4520.9 | 4552.1 | 4550.0 | 4545.8 | 4541.7 | 4533.3 | 4527.3 |
+| Early sample | yes | yes | yes | no | no | no | no | no | yes |
+
+With a drifting link (−50, 20 and 50 ppm) the latency of the four measured frames moves by 0.4 ns at most. At 50 ppm the boundary has drifted 7.5 ns by the time the beams start, the latency is 4524.5 ns and the early sample appears.
+
 ## Four-state and gate-level runs
 
 The first Icarus run of `a_full_load` showed X on all sixteen DAC data lanes from 138.6 us on. With the latest RTL both `b_full_load` and `a_full_load` show no unknown control output after 13 us, and their other results equal those of Verilator (b_full_load passes, a_full_load has the one early sample). Both took 4 min together.
 
 The gate-level smoke test was run once, in Icarus, on the idle bring-up case with a netlist of variant A from `synth_ecp5`. The netlist holds 145 MULT18X18D, which `cells_sim.v` does not model, so `sim/ecp5/MULT18X18D.v` was added for the unregistered mode yosys uses. The build took 28 min and 42 us of simulated time took 7 min 45 s. The frame-clock lane was right, but every register read returned X in its data and FCS, and `phy_mdio` was X in the netlist. A Verilator build of the same netlist was stopped after 25 min in one C++ file, so `--gate` uses Icarus.
 
-Not run yet: `a_m128`, the gate-level test on a case with traffic, variant B at gate level, and seeds other than 1.
+Not run yet: the gate-level test on a case with traffic, variant B at gate level, and seeds other than 1.
