@@ -45,7 +45,7 @@ The single wrong sample in four cases is the sample just before the first exact 
 | Latency (ns) | 4525.0 | 4523.0 | 4520.9 | 4552.1 | 4550.0 | 4545.8 | 4541.7 | 4533.3 | 4527.3 |
 | Early sample | yes | yes | yes | no | no | no | no | no | yes |
 
-With a drifting link (−50, 20 and 50 ppm) the latency of the four measured frames moves by 0.4 ns at most. At 50 ppm the boundary has drifted 7.5 ns by the time the beams start, the latency is 4524.5 ns and the early sample appears.
+With a drifting link (−50, 20 and 50 ppm) the latency of the four measured frames moves by 0.4 ns at most. At 50 ppm the boundary arrives about 7.5 ns earlier by the time the beams start, the latency is 4524.5 ns and the early sample appears, as in the sweep at 0 to 4 ns.
 
 ## Four-state and gate-level runs
 
