@@ -12,7 +12,7 @@ module CLKDIVF #(
   output CDIVX
 );
 
-  // Count half periods of CLKI so that the 3.5 ratio needs no special case
+  // Count in half periods of CLKI to cover the 3.5 ratio
   localparam integer HALVES = (DIV == "3.5") ? 7 : (DIV == "4.0") ? 8 : 4;
   localparam integer HIGH_HALVES = (HALVES + 1) / 2;
 
@@ -22,8 +22,8 @@ module CLKDIVF #(
   reg [1:0] stall = 2'd0;
   reg       align_last = 1'b0;
 
-  // The first output edge is the first CLKI rising edge with RST low, so the
-  // divided phase is set by the release time alone
+  // The first output edge comes on the first CLKI rising edge with RST low.
+  // The divided phase then depends only on the release time.
   always @(posedge CLKI or negedge CLKI or posedge RST) begin
     if (RST === 1'b1) begin
       divided <= 1'b0;

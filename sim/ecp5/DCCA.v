@@ -7,7 +7,7 @@ module DCCA (
   output CLKO
 );
 
-  // Enable is taken while the clock is low so that a change never cuts a pulse
+  // The enable is latched while the clock is low, to avoid cutting a pulse
   reg enable = 1'b1;
 
   always @(CLKI or CE)

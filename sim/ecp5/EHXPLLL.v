@@ -68,11 +68,11 @@ module EHXPLLL #(
   output CLKINTFB
 );
 
-  // The VCO is not simulated edge by edge. Each phase-detector period is cut
-  // into eighths of a VCO cycle (the FPHASE step) and only the eighths at
-  // which an output changes are scheduled. The feedback output rises on the
-  // reference edge, which sets the phase of every other output. The CLKFB
-  // net is not traced, the feedback divider comes from FEEDBK_PATH.
+  // The VCO is not simulated edge by edge. Each reference period is cut into
+  // eighths of a VCO cycle (the FPHASE step), and only the eighths where an
+  // output changes are scheduled. The feedback output rises on the reference
+  // edge and sets the phase of the others. CLKFB is not traced, and the
+  // feedback divider is taken from FEEDBK_PATH.
   localparam integer FEEDBACK_DIV =
     (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_DIV  :
     (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :

@@ -24,12 +24,12 @@ module IDDRX2F #(
   always @(posedge ECLK)
     rise_bit <= D;
 
-  // Bits are shifted in pairs on the falling edge, so the transfer on SCLK
-  // never meets a half-updated register
+  // Bits are shifted in pairs on the falling edge. The transfer on SCLK then
+  // never sees a half-updated register.
   always @(negedge ECLK)
     pairs <= {pairs[1:0], rise_bit, D};
 
-  // Word slips come from the CLKDIVF that drives SCLK, so ALIGNWD is not used here
+  // ALIGNWD is unused. Word slips come from the CLKDIVF that drives SCLK.
   always @(posedge SCLK or posedge RST)
     if (RST === 1'b1)
       word <= 4'd0;

@@ -271,8 +271,8 @@ module MULT18X18D #(
   wire signed [18:0] b_wide = {SIGNEDB === 1'b1 && b[17], b};
   wire signed [37:0] product = a_wide * b_wide;
 
-  // The pipeline registers and the cascade are not modelled, so a netlist that
-  // uses them stops the simulation instead of running with wrong timing
+  // Registered and cascade modes are not modelled. A netlist that uses them
+  // stops the simulation rather than run with wrong timing.
   initial
     if (REG_INPUTA_CLK != "NONE" ||
         REG_INPUTB_CLK != "NONE" ||

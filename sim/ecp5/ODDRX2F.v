@@ -31,7 +31,7 @@ module ODDRX2F #(
     end
 
   // A new word is taken on the falling ECLK edge after its SCLK edge and sent
-  // from the next rising edge, so the hand-over never meets a coincident edge
+  // from the next rising edge. The hand-over then never meets a coincident edge.
   always @(posedge ECLK or negedge ECLK or posedge RST)
     if (RST === 1'b1) begin
       q <= 1'b0;
