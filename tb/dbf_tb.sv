@@ -754,9 +754,9 @@ module dbf_tb;
     end
   endtask
 
-  // Once the testbench has sent its own requests, the unit's IPv4
-  // identification runs ahead of the case, so that field and the two
-  // checksums that cover it are checked for validity instead of equality
+  // The testbench's own requests move the unit's IPv4 identification ahead of
+  // the case. After the first of them, that field and the two checksums that
+  // cover it are checked for validity instead of equality.
   int own_requests = 0;
 
   function automatic bit ip_header_good(input int frame);
@@ -1498,8 +1498,8 @@ module dbf_tb;
 
     #(stop_time - $realtime);
 
-    // Checks at the end of the run. A sample cut by a reset or a reference
-    // stop is not a framing error, so the 10 us after each is left out.
+    // Checks at the end of the run. The 10 us after each reset or reference
+    // stop are left out of the framing check, because a cut sample is allowed there.
     framing_errors = 0;
     foreach (framing_error_time[i]) begin
       excused = 0;
