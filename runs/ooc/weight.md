@@ -45,6 +45,19 @@ routing   1.16  6.46 Net tree[0]_TRELLIS_FF_Q_89_DI[29] (63,10) -> (63,6)
 
 The antenna stage is limited by its gain multiplier in the same way (6.23 ns). Both leave about 1.9 ns of slack at 120 MHz. The input and product registers of the multipliers are fabric flip-flops, so the path includes the routing into and out of the DSP site.
 
+## Control logic
+
+The first attempt at the whole core for variant A estimated 41.2 MHz after placement, so the four control units were run out of context the same way at 120 MHz. Three of them were far too slow. Each limit was a long compare chain that started at a flip-flop or at an EBR output and ended in the decision register.
+
+| Unit | Worst path before | Before | After |
+|---|---|---|---|
+| `dbf_bank_ctrl` | queue EBR output, commit checks, arm and refuse | 68.0 MHz | 134.0 MHz |
+| `dbf_frame_timer` | position from slot and frame, marker compare, realign, frame number fix | 76.5 MHz | 144.2 MHz |
+| `dbf_beam_ctrl` | frame number ahead, message frame compare, restart decision | 106.0 MHz | 129.9 MHz |
+| `dbf_core_regs` | | 178.9 MHz | unchanged |
+
+The timer now registers the block marker with its sample phase and keeps its position in the 32-frame window as a counter, so a marker costs one subtraction and a few compares. Frame numbers from frame messages are applied in a sample phase that does not advance the counter. The queue head is copied into a register before it is judged, and the bank readiness and earliest switch offset are registered every cycle. The sample position relative to the switch frame is registered too, which is safe because the strobes read it at phase 1 and 2, when it already holds the current sample. A first try at the registered head still ran at 71.0 MHz, because yosys folded the head register into the output register of the EBR that held the queue (5.05 ns clock to output). The queue is now in distributed RAM, which needs 68 RAM cells and no EBR.
+
 ## Not checked
 
 The operand broadcast from the core to the eight units is not part of these runs, because each unit sees its own input registers only. That path is covered by the full-core run below. Only seed 1 was run.
