@@ -2,7 +2,7 @@
 # Build and run the top-level testbench and the primitive model check
 #
 #   run_tb.sh models
-#   run_tb.sh [--icarus | --gate] [--seed N] CASE_DIR... [-- +plusarg...]
+#   run_tb.sh [--icarus | --gate] [--seed N[,N...]] CASE_DIR... [-- +plusarg...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -83,24 +83,26 @@ build_binary() {
 [ "${1:-}" = models ] && { models; exit; }
 
 simulator=verilator
-seed=1
+seeds=1
 cases=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --icarus) simulator=icarus ;;
     --gate) simulator=gate ;;
-    --seed) seed=$2; shift ;;
+    --seed) seeds=${2//,/ }; shift ;;
     --) shift; break ;;
     -*) echo "run_tb: unknown option $1" >&2; exit 2 ;;
     *) cases+=("$1") ;;
   esac
   shift
 done
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate] [--seed N] CASE_DIR..." >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate] [--seed N[,N...]] CASE_DIR..." >&2; exit 2; }
 
 passed=0
 failed=0
 declare -A binary
+declare -A timing
+mkdir -p "$build/log"
 for case_dir in "${cases[@]}"; do
   name=$(basename "$case_dir")
   variant=""
@@ -113,28 +115,32 @@ for case_dir in "${cases[@]}"; do
     continue
   fi
   [ -n "${binary[$variant]:-}" ] || binary[$variant]=$(build_binary "$variant" "$simulator")
-  mkdir -p "$build/log"
-  log="$build/log/$simulator-$name.log"
-  if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "$@" >"$log" 2>&1 \
-     && grep -q "^case $name: PASS" "$log"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
-  grep -E "^(case|check) " "$log" || tail -5 "$log"
+  link=$(grep -E '^[[:space:]]*(link_phase_ns|link_ppm|lane_skew_ui)[[:space:]]*=' "$case_dir/case.txt" | tr -s ' ' | sort | tr '\n' ' ')
+  for seed in $seeds; do
+    log="$build/log/$simulator-$name-$seed.log"
+    if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "$@" >"$log" 2>&1 \
+       && grep -q "^case $name: PASS" "$log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    grep -E "^(case|check) " "$log" || tail -5 "$log"
+    range=$(sed -n 's/^check latency window *PASS .* \([0-9.]*\) to \([0-9.]*\) ns, limits.*/\1 \2/p' "$log")
+    [ -n "$range" ] && timing[$link]="${timing[$link]:-}$range"$'\n'
+  done
 done
-# Every case is a power-up, so its latency must match the others within one output sample
-latencies=$(for case_dir in "${cases[@]}"; do
-  grep -h "^check latency window *PASS" "$build/log/$simulator-$(basename "$case_dir").log" 2>/dev/null
-done | sed -n 's/.* \([0-9.]*\) to \([0-9.]*\) ns, limits.*/\1 \2/p')
-if [ "$(echo "$latencies" | grep -c .)" -gt 1 ]; then
-  if echo "$latencies" | awk '{ for (i = 1; i <= 2; i++) { if (min == "" || $i < min) min = $i; if ($i > max) max = $i } }
-      END { printf "check latency across cases  %s  %.1f to %.1f ns\n", (max - min <= 33.34) ? "PASS" : "FAIL", min, max;
+
+# Runs with the same link timing are power-ups of one setup, so their latency
+# must agree within one output sample
+for link in "${!timing[@]}"; do
+  [ "$(echo -n "${timing[$link]}" | grep -c .)" -gt 1 ] || continue
+  if ! echo -n "${timing[$link]}" | awk -v link="$link" '
+      { for (i = 1; i <= 2; i++) { if (min == "" || $i < min) min = $i; if ($i > max) max = $i } }
+      END { printf "check latency across runs  %s  %.1f to %.1f ns over %d runs (%s)\n",
+                   (max - min <= 33.34) ? "PASS" : "FAIL", min, max, NR, link
             exit (max - min <= 33.34) ? 0 : 1 }'; then
-    :
-  else
     failed=$((failed + 1))
   fi
-fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -18,7 +18,7 @@ The script reads the variant from each `case.txt` and builds one Verilator binar
 | Plusarg | Meaning |
 |---|---|
 | `+case=DIR` | case directory (set by the script) |
-| `+seed=N` | PHY and supervision oscillator offsets and phases |
+| `+seed=N` | PHY and supervision oscillator offsets and phases (`--seed 1,2,3` runs each case once per seed) |
 | `+frames=N` | run only the first N frames of `link.hex` |
 | `+link_phase_ns=X`, `+link_ppm=X` | override the link timing of `case.txt` |
 | `+timeout_us=X` | stop early, which fails the case |
@@ -38,7 +38,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | samples | every DAC sample against `expect.hex` by flag (E exact, Z zero or lanes held low, R within a quarter of full scale, X free) |
 | latency window | each frame whose content aligns, from its boundary at the link pins to the first bit of its sample 0 at the DAC pins, inside `latency_window_ns` |
 | latency equal | all measured frames within one output sample of each other |
-| latency across cases | the script compares the measured latency of every case in one run, since each case is a power-up, within one output sample |
+| latency across runs | runs with the same link timing (for example one case with `--seed 1,2,3`, each seed a power-up with other oscillator phases) within one output sample of each other |
 | mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
 | resume | exact output from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart. Where the case leaves that frame open (X), every sample must be nonzero instead |
 | gate reopening | no antenna steps from 8 zero samples to more than 8192 |
