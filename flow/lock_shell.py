@@ -28,13 +28,33 @@ if missing or extra:
     raise RuntimeError(f"shell differs from its placement: {len(missing)} missing, {len(extra)} new, "
                        f"first {(missing + extra)[0]}")
 
+# A flip-flop fed by a LUT of the core or by the packer's constant LUT is packed into that
+# LUT's cluster, which the placer moves as one. Binding it alone makes the annealer bind a
+# site twice (nextpnr 0.11.1 asserts in arch.h), so it is left to follow its LUT.
+drivers = {}
+for name, cell in ctx.cells:
+    for port in cell.ports:
+        if port.first == "F" and port.second.net is not None:
+            drivers[port.second.net.name] = name
+shell_cells = set(keys.values())
+followers = set()
+for key in placement:
+    cell = ctx.cells[keys[key]]
+    if cell.type == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
+        driver = drivers.get(cell.ports["DI"].net.name)
+        if driver is not None and driver not in shell_cells:
+            followers.add(key)
+
 bound = 0
 for key, bel in placement.items():
     cell = ctx.cells[keys[key]]
+    if key in followers:
+        continue
     if cell.bel is None:
         ctx.bindBel(bel, cell, STRENGTH_USER)
         bound += 1
     elif str(cell.bel) != bel:
         raise RuntimeError(f"{keys[key]} is already on {cell.bel}, the shell placement has {bel}")
 
-print(f"lock_shell: {bound} shell cells bound, {len(placement) - bound} already placed")
+print(f"lock_shell: {bound} shell cells bound, {len(followers)} left to follow a core LUT, "
+      f"{len(placement) - bound - len(followers)} already placed")
