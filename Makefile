@@ -143,7 +143,8 @@ pack: $(BUILD)/$(VARIANT)/pack.log
 SHELL_PLACEMENT := $(BUILD)/shell/placement.json
 
 $(BUILD)/shell/place.sha: $(BUILD)/A/image.json FORCE
-	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk,$(PNR_SEED) $(TOOLS))
+	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk \
+		flow/tools/shell_place.py,$(PNR_SEED) $(TOOLS))
 
 $(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
@@ -155,8 +156,8 @@ $(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
 RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
-	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) flow/lock_shell.py flow/constraints/dbf.lpf \
-		flow/settings.mk,$(SEED) $(TOOLS))
+	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) flow/lock_shell.py flow/tools/shell_place.py \
+		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
