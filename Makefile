@@ -233,8 +233,12 @@ shell-match:
 	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(PNR_SEED)/routed.json \
 		$(BUILD)/B/seed$(PNR_SEED)/routed.json
 
+ifneq ($(wildcard flow/release.mk),)
+include flow/release.mk
+else
 tb-long coverage gate-smoke four-state:
 	@echo "$@: no recipe yet, so this release step fails"; exit 1
+endif
 
 release:
 	@passed=0; failed=0; failures=""; \
