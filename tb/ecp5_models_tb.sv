@@ -151,6 +151,117 @@ module ecp5_models_tb;
     .P5(mult_p[5]), .P4(mult_p[4]), .P3(mult_p[3]), .P2(mult_p[2]), .P1(mult_p[1]), .P0(mult_p[0])
   );
 
+  // Fast stream through a long delay, 0.5 ns bits against 2.5 ns of delay
+  logic fast_in = 1'b0;
+  logic fast_enable = 1'b0;
+  logic fast_load = 1'b1;
+  wire  fast_out;
+  int   fast_bits = 0;
+  int   fast_errors = 0;
+  logic fast_history[$];
+
+  DELAYF #(.DEL_VALUE(100)) long_delay (.A(fast_in), .LOADN(fast_load), .MOVE(1'b0),
+                                        .DIRECTION(1'b0), .Z(fast_out), .CFLAG());
+
+  initial begin : fast_stream
+    logic [14:0] lfsr;
+    lfsr = 15'h1234;
+    wait (fast_enable);
+    repeat (2000) begin
+      lfsr = {lfsr[13:0], lfsr[14] ^ lfsr[13]};
+      fast_in = lfsr[0];
+      fast_history.push_back(lfsr[0]);
+      #0.25;
+      if (fast_history.size() > 5 && fast_out !== fast_history[fast_history.size() - 6]) fast_errors++;
+      #0.25;
+      fast_bits++;
+    end
+  end
+
+  // Block RAM in the modes the netlists use
+  logic [13:0] ram_write_address = 14'h0;
+  logic [13:0] ram_read_address = 14'h0;
+  logic [35:0] ram_write_data = 36'h0;
+  logic        ram_write = 1'b0;
+  logic        ram_clock = 1'b0;
+  wire  [35:0] wide_data;
+  wire  [17:0] narrow_data;
+
+  DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .RESETMODE("ASYNC")) wide_ram (
+    .DIA17(ram_write_data[17]), .DIA16(ram_write_data[16]), .DIA15(ram_write_data[15]),
+    .DIA14(ram_write_data[14]), .DIA13(ram_write_data[13]), .DIA12(ram_write_data[12]),
+    .DIA11(ram_write_data[11]), .DIA10(ram_write_data[10]), .DIA9(ram_write_data[9]),
+    .DIA8(ram_write_data[8]), .DIA7(ram_write_data[7]), .DIA6(ram_write_data[6]),
+    .DIA5(ram_write_data[5]), .DIA4(ram_write_data[4]), .DIA3(ram_write_data[3]),
+    .DIA2(ram_write_data[2]), .DIA1(ram_write_data[1]), .DIA0(ram_write_data[0]),
+    .DIB17(ram_write_data[35]), .DIB16(ram_write_data[34]), .DIB15(ram_write_data[33]),
+    .DIB14(ram_write_data[32]), .DIB13(ram_write_data[31]), .DIB12(ram_write_data[30]),
+    .DIB11(ram_write_data[29]), .DIB10(ram_write_data[28]), .DIB9(ram_write_data[27]),
+    .DIB8(ram_write_data[26]), .DIB7(ram_write_data[25]), .DIB6(ram_write_data[24]),
+    .DIB5(ram_write_data[23]), .DIB4(ram_write_data[22]), .DIB3(ram_write_data[21]),
+    .DIB2(ram_write_data[20]), .DIB1(ram_write_data[19]), .DIB0(ram_write_data[18]),
+    .ADA13(ram_write_address[13]), .ADA12(ram_write_address[12]), .ADA11(ram_write_address[11]),
+    .ADA10(ram_write_address[10]), .ADA9(ram_write_address[9]), .ADA8(ram_write_address[8]),
+    .ADA7(ram_write_address[7]), .ADA6(ram_write_address[6]), .ADA5(ram_write_address[5]),
+    .ADA4(1'b0), .ADA3(ram_write), .ADA2(ram_write), .ADA1(ram_write), .ADA0(ram_write),
+    .CEA(1'b1), .OCEA(1'b0), .CLKA(ram_clock), .WEA(1'b1), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADB13(ram_read_address[13]), .ADB12(ram_read_address[12]), .ADB11(ram_read_address[11]),
+    .ADB10(ram_read_address[10]), .ADB9(ram_read_address[9]), .ADB8(ram_read_address[8]),
+    .ADB7(ram_read_address[7]), .ADB6(ram_read_address[6]), .ADB5(ram_read_address[5]),
+    .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(1'b1), .OCEB(1'b1), .CLKB(ram_clock), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOA17(wide_data[17]), .DOA16(wide_data[16]), .DOA15(wide_data[15]), .DOA14(wide_data[14]),
+    .DOA13(wide_data[13]), .DOA12(wide_data[12]), .DOA11(wide_data[11]), .DOA10(wide_data[10]),
+    .DOA9(wide_data[9]), .DOA8(wide_data[8]), .DOA7(wide_data[7]), .DOA6(wide_data[6]),
+    .DOA5(wide_data[5]), .DOA4(wide_data[4]), .DOA3(wide_data[3]), .DOA2(wide_data[2]),
+    .DOA1(wide_data[1]), .DOA0(wide_data[0]),
+    .DOB17(wide_data[35]), .DOB16(wide_data[34]), .DOB15(wide_data[33]), .DOB14(wide_data[32]),
+    .DOB13(wide_data[31]), .DOB12(wide_data[30]), .DOB11(wide_data[29]), .DOB10(wide_data[28]),
+    .DOB9(wide_data[27]), .DOB8(wide_data[26]), .DOB7(wide_data[25]), .DOB6(wide_data[24]),
+    .DOB5(wide_data[23]), .DOB4(wide_data[22]), .DOB3(wide_data[21]), .DOB2(wide_data[20]),
+    .DOB1(wide_data[19]), .DOB0(wide_data[18])
+  );
+
+  // Table in x18 mode with its first rows set by INITVAL_00
+  DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .WRITEMODE_B("READBEFOREWRITE"),
+           .INITVAL_00({20'h0, 20'h0, 20'h0, 20'h0, 20'h0, 20'h0, 20'h0, 20'h0,
+                        20'h0, 20'h0, 20'h0, 20'h0, 20'h0, 20'h0, 20'h2ABCD, 20'h12345})) table_ram (
+    .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+    .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0), .DIA8(1'b0), .DIA7(1'b0), .DIA6(1'b0),
+    .DIA5(1'b0), .DIA4(1'b0), .DIA3(1'b0), .DIA2(1'b0), .DIA1(1'b0), .DIA0(1'b0),
+    .ADA13(1'b0), .ADA12(1'b0), .ADA11(1'b0), .ADA10(1'b0), .ADA9(1'b0), .ADA8(1'b0),
+    .ADA7(1'b0), .ADA6(1'b0), .ADA5(1'b0), .ADA4(ram_read_address[5]), .ADA3(1'b0), .ADA2(1'b0),
+    .ADA1(1'b0), .ADA0(1'b0),
+    .CEA(1'b1), .OCEA(1'b1), .CLKA(ram_clock), .WEA(1'b0), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .DIB17(ram_write_data[17]), .DIB16(ram_write_data[16]), .DIB15(ram_write_data[15]),
+    .DIB14(ram_write_data[14]), .DIB13(ram_write_data[13]), .DIB12(ram_write_data[12]),
+    .DIB11(ram_write_data[11]), .DIB10(ram_write_data[10]), .DIB9(ram_write_data[9]),
+    .DIB8(ram_write_data[8]), .DIB7(ram_write_data[7]), .DIB6(ram_write_data[6]),
+    .DIB5(ram_write_data[5]), .DIB4(ram_write_data[4]), .DIB3(ram_write_data[3]),
+    .DIB2(ram_write_data[2]), .DIB1(ram_write_data[1]), .DIB0(ram_write_data[0]),
+    .ADB13(1'b0), .ADB12(1'b0), .ADB11(1'b0), .ADB10(1'b0), .ADB9(1'b0), .ADB8(1'b0),
+    .ADB7(1'b0), .ADB6(1'b0), .ADB5(1'b0), .ADB4(ram_write_address[5]), .ADB3(1'b0), .ADB2(1'b0),
+    .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(1'b1), .OCEB(1'b1), .CLKB(ram_clock), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOA17(narrow_data[17]), .DOA16(narrow_data[16]), .DOA15(narrow_data[15]),
+    .DOA14(narrow_data[14]), .DOA13(narrow_data[13]), .DOA12(narrow_data[12]),
+    .DOA11(narrow_data[11]), .DOA10(narrow_data[10]), .DOA9(narrow_data[9]),
+    .DOA8(narrow_data[8]), .DOA7(narrow_data[7]), .DOA6(narrow_data[6]),
+    .DOA5(narrow_data[5]), .DOA4(narrow_data[4]), .DOA3(narrow_data[3]),
+    .DOA2(narrow_data[2]), .DOA1(narrow_data[1]), .DOA0(narrow_data[0]),
+    .DOB17(), .DOB16(), .DOB15(), .DOB14(), .DOB13(), .DOB12(), .DOB11(), .DOB10(), .DOB9(),
+    .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(), .DOB3(), .DOB2(), .DOB1(), .DOB0()
+  );
+
+  task automatic ram_cycle;
+    #5 ram_clock = 1'b1;
+    #5 ram_clock = 1'b0;
+  endtask
+
   // Offset of the received stream against the sent one, -1 when none fits
   function automatic int stream_offset(input int from, input int length);
     int offset, i;
@@ -240,6 +351,33 @@ module ecp5_models_tb;
     check($realtime - delay_edge > 0.699 && $realtime - delay_edge < 0.701,
           $sformatf("28 taps delay %0.3f ns", $realtime - delay_edge));
     check(!delay_limit, "no limit flag mid-range");
+
+    // Long delay, several bits in flight
+    fast_enable = 1'b1;
+    wait (fast_bits == 2000);
+    check(fast_errors == 0, $sformatf("100 taps on 0.5 ns bits, %0d of 2000 bits wrong", fast_errors));
+
+    // Block RAM: x36 words with byte enables, x18 table from INITVAL
+    ram_write = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      ram_write_address = 14'(w << 5);
+      ram_write_data = {4'h9, 32'(w * 32'h01010101 + 32'h10203040)};
+      ram_cycle();
+    end
+    ram_write = 1'b0;
+    ram_write_address = 14'(2 << 5);
+    ram_write_data = 36'hFFFFFFFFF;
+    ram_cycle();
+    ram_read_address = 14'(2 << 5);
+    ram_cycle();
+    check(wide_data == {4'h9, 32'h12223242}, $sformatf("x36 word 2 reads %h", wide_data));
+    ram_read_address = 14'(1 << 5);
+    ram_cycle();
+    check(narrow_data == 18'h2ABCD, $sformatf("x18 row 1 from INITVAL reads %h", narrow_data));
+    ram_read_address = 14'h0;
+    ram_cycle();
+    check(narrow_data == 18'h12345, $sformatf("x18 row 0 from INITVAL reads %h", narrow_data));
+    check(wide_data == {4'h9, 32'h10203040}, $sformatf("x36 word 0 reads %h", wide_data));
 
     // Clock gating
     eclk_stop = 1'b1;

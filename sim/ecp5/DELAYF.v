@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 // Input delay line with 128 taps of 25 ps
 /* verilator lint_off PROCASSINIT */
-/* verilator lint_off ZERODLY */
 module DELAYF #(
   parameter DEL_MODE = "USER_DEFINED",
   parameter integer DEL_VALUE = 0
@@ -16,6 +15,7 @@ module DELAYF #(
 
   localparam integer START = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
   localparam real TAP_NS = 0.025;
+  localparam integer DEPTH = 64;
 
   integer taps = START;
   reg     delayed = 1'b0;
@@ -30,12 +30,34 @@ module DELAYF #(
     end else if (taps < 127)
       taps <= taps + 1;
 
-  always @(A)
-    delayed <= #(taps * TAP_NS) A;
+  // Transport delay through a ring of time-stamped input edges. An intra-assignment
+  // delay keeps only the last scheduled edge in Verilator, which dropped edges once
+  // the delay exceeded the bit time.
+  real    edge_time [0:DEPTH - 1];
+  reg     edge_value [0:DEPTH - 1];
+  integer written = 0;
+  integer played = 0;
+  real    last_time = 0.0;
+  real    due;
+
+  always @(A) begin
+    due = $realtime + taps * TAP_NS;
+    if (due < last_time) due = last_time;
+    last_time = due;
+    edge_time[written % DEPTH] = due;
+    edge_value[written % DEPTH] = A;
+    written = written + 1;
+  end
+
+  initial forever begin
+    wait (played != written);
+    if (edge_time[played % DEPTH] > $realtime) #(edge_time[played % DEPTH] - $realtime);
+    delayed = edge_value[played % DEPTH];
+    played = played + 1;
+  end
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b1) ? (taps == 0) : (taps == 127);
 
 endmodule
 /* verilator lint_on PROCASSINIT */
-/* verilator lint_on ZERODLY */
