@@ -318,6 +318,8 @@ module dbf_tb;
         if ($sscanf(line, "%f %s %d %h", stamp, kind, slot, mask) != 4) count = 0;
       end else if (count == 2 && kind == "drift") begin
         if ($sscanf(line, "%f %s %f", stamp, kind, ppm) != 3) count = 0;
+      end else if (count == 2 && kind == "core_write_after_reset") begin
+        if ($sscanf(line, "%f %s %h %h", stamp, kind, slot, mask) != 4) count = 0;
       end else if (count == 2 && kind == "reset") begin
         if ($sscanf(line, "%f %s %s", stamp, kind, argument) != 3) count = 0;
         else if (argument == "link") slot = 0;
@@ -533,6 +535,7 @@ module dbf_tb;
   logic [7:0] host_mac[6] = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10};
   logic [7:0] host_ip[4] = '{8'd192, 8'd168, 8'd10, 8'd1};
   logic [15:0] host_port = 16'd41000;
+  logic [15:0] own_port = 16'd41001;
   logic [7:0] built[$];
 
   function automatic logic [31:0] ethernet_crc(input int start, input int length);
@@ -597,8 +600,8 @@ module dbf_tb;
     checksum = ~sum[15:0];
     built[24] = checksum[15:8];
     built[25] = checksum[7:0];
-    built.push_back(host_port[15:8]);
-    built.push_back(host_port[7:0]);
+    built.push_back(own_port[15:8]);
+    built.push_back(own_port[7:0]);
     built.push_back(8'h13);
     built.push_back(8'h8D);
     built.push_back(8'(udp_length >> 8));
@@ -682,8 +685,13 @@ module dbf_tb;
   // RGMII receive side of the unit
   real frame_end_time = 0.0;
 
+  // The case host and the reset server share the line, one frame at a time
+  bit line_busy = 0;
+
   task automatic send_frame(input int frame);
     logic [7:0] data;
+    while (line_busy) @(negedge rgmii_rxc);
+    line_busy = 1;
     for (int i = 0; i < frame_length[frame]; i++) begin
       data = frame_pool[frame_start[frame] + i];
       @(negedge rgmii_rxc);
@@ -700,11 +708,23 @@ module dbf_tb;
     rgmii_rxd = 4'h0;
     frame_end_time = $realtime;
     repeat (12) @(negedge rgmii_rxc);
+    line_busy = 0;
   endtask
 
   // RGMII transmit side, sampled 1 ns after each clock edge
   int captured[$];
+  int own_captured[$];
   int capture_errors = 0;
+  int frames_cut = 0;
+  real mgmt_reset_sent = -1.0e9;
+  bit own_waiting = 0;
+
+  // Replies to the testbench's own requests go to its own UDP port
+  function automatic bit for_own_port(input int frame);
+    if (is_arp_request_from_unit(frame)) return own_waiting;
+    return pool_byte(frame, 20) == 8'h08 && pool_byte(frame, 21) == 8'h00 && pool_byte(frame, 31) == 8'd17 &&
+           {pool_byte(frame, 44), pool_byte(frame, 45)} == own_port;
+  endfunction
 
   initial begin : capture
     logic [3:0] low;
@@ -722,7 +742,9 @@ module dbf_tb;
         frame_start.push_back(frame_pool.size());
         for (int i = 0; i < bytes.size(); i++) frame_pool.push_back(bytes[i]);
         frame_length.push_back(bytes.size());
-        captured.push_back(frame_start.size() - 1);
+        if (bytes.size() < 72 && $realtime - mgmt_reset_sent < 5000.0) frames_cut++;
+        else if (for_own_port(frame_start.size() - 1)) own_captured.push_back(frame_start.size() - 1);
+        else captured.push_back(frame_start.size() - 1);
         bytes.delete();
       end
     end
@@ -753,6 +775,7 @@ module dbf_tb;
       end
     end
   endtask
+
 
   // The testbench's own requests move the unit's IPv4 identification ahead of
   // the case. After the first of them, that field and the two checksums that
@@ -796,38 +819,74 @@ module dbf_tb;
             pool_byte(frame, 52 + offset), pool_byte(frame, 53 + offset)};
   endfunction
 
-  task automatic read_probe(input logic [19:0] address, input logic [31:0] expected,
-                            input logic [31:0] mask, input bit busy_allowed, input bit silence_allowed,
-                            output bit answered_ok);
+  // Requests of the testbench itself, answered on its own UDP port
+  real last_own_end = 0.0;
+
+  task automatic await_own_reply(input real limit, input logic [7:0] sequence_number, output int frame);
+    int taken;
+    frame = -1;
+    own_waiting = 1;
+    while (frame < 0 && $realtime < limit) begin
+      taken = -1;
+      foreach (own_captured[i])
+        if (taken < 0 && (is_arp_request_from_unit(own_captured[i]) ||
+                          pool_byte(own_captured[i], 51) == sequence_number)) taken = i;
+      if (taken < 0) #(8.0);
+      else begin
+        frame = own_captured[taken];
+        own_captured.delete(taken);
+        if (is_arp_request_from_unit(frame)) begin
+          send_frame(arp_reply());
+          frame = -1;
+        end
+      end
+    end
+    own_waiting = 0;
+  endtask
+
+  task automatic own_request(input logic [7:0] op, input logic [19:0] address, input logic [31:0] data,
+                             input logic [31:0] expected, input logic [31:0] mask, input bit busy_allowed,
+                             input bit silence_allowed, output bit answered_ok);
     int request;
     int reply;
+    logic [7:0] sequence_number;
     logic [31:0] status;
+    string what;
+    what = (op == 8'd2) ? "write" : "read";
     probe_sequence++;
-    request = register_request(8'd1, probe_sequence, address, 1, 32'h0);
+    sequence_number = probe_sequence;
+    request = register_request(op, sequence_number, address, 1, data);
     own_requests++;
     send_frame(request);
+    last_own_end = frame_end_time;
     probes_sent++;
-    await_reply($realtime + (silence_allowed ? 5000.0 : 50000.0), reply);
+    await_own_reply($realtime + (silence_allowed ? 5000.0 : 50000.0), sequence_number, reply);
     answered_ok = 0;
     if (reply < 0 && silence_allowed) return;
     if (reply < 0) begin
       probe_failures++;
-      note_failure($sformatf("no reply to the read of %05x", address));
+      note_failure($sformatf("no reply to the %s of %05x", what, address));
       return;
     end
     status = reply_word(reply, 8);
-    if (pool_byte(reply, 50) != 8'h81 || pool_byte(reply, 51) != probe_sequence) begin
+    if (pool_byte(reply, 50) != (8'h80 | op)) begin
       probe_failures++;
-      note_failure($sformatf("wrong reply to the read of %05x: %s", address, frame_text(reply)));
+      note_failure($sformatf("wrong reply to the %s of %05x: %s", what, address, frame_text(reply)));
     end else if (status == 32'h0) begin
-      if ((reply_word(reply, 12) & mask) != (expected & mask)) begin
+      if (op == 8'd1 && (reply_word(reply, 12) & mask) != (expected & mask)) begin
         probe_failures++;
         note_failure($sformatf("read of %05x gave %08x", address, reply_word(reply, 12)));
       end else answered_ok = 1;
     end else if (!(busy_allowed && status == 32'h1)) begin
       probe_failures++;
-      note_failure($sformatf("read of %05x answered status %08x", address, status));
+      note_failure($sformatf("%s of %05x answered status %08x", what, address, status));
     end
+  endtask
+
+  task automatic read_probe(input logic [19:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input bit busy_allowed, input bit silence_allowed,
+                            output bit answered_ok);
+    own_request(8'd1, address, 32'h0, expected, mask, busy_allowed, silence_allowed, answered_ok);
   endtask
 
   // Reset edges and core accesses, used to aim the first access after a reset
@@ -835,16 +894,24 @@ module dbf_tb;
   real core_reset_fall[$];
   real mgmt_reset_fall[$];
   real core_access_time[$];
+  real core_lock_rise[$];
+  real aligned_open_time[$];
   real request_latency = -1.0;
   real core_reset_length = 2590.0;
   int  first_access_checked = 0;
   int  first_access_late = 0;
+  bit  write_after_armed = 0;
 
 `ifndef GATE
   always @(posedge dut.core_rst) core_reset_rise.push_back($realtime);
   always @(negedge dut.core_rst) core_reset_fall.push_back($realtime);
   always @(negedge dut.shell.mgmt_rst) mgmt_reset_fall.push_back($realtime);
   always @(posedge dut.core_clk) if (dut.reg_req) core_access_time.push_back($realtime);
+  always @(posedge dut.core_clk)
+    if (!dut.core_rst && dut.out_aligned && dut.out_gate_open && core_reset_fall.size() > 0 &&
+        (aligned_open_time.size() == 0 || aligned_open_time[aligned_open_time.size() - 1] <
+                                          core_reset_fall[core_reset_fall.size() - 1]))
+      aligned_open_time.push_back($realtime);
 `endif
 
   function automatic real first_after(input real from, input int which);
@@ -856,16 +923,36 @@ module dbf_tb;
       foreach (core_reset_rise[i]) if (found < 0.0 && core_reset_rise[i] >= from) found = core_reset_rise[i];
     end else if (which == 2) begin
       foreach (core_reset_fall[i]) if (found < 0.0 && core_reset_fall[i] >= from) found = core_reset_fall[i];
-    end else
+    end else if (which == 3) begin
       foreach (mgmt_reset_fall[i]) if (found < 0.0 && mgmt_reset_fall[i] >= from) found = mgmt_reset_fall[i];
+    end else
+      foreach (aligned_open_time[i]) if (found < 0.0 && aligned_open_time[i] >= from) found = aligned_open_time[i];
     return found;
   endfunction
+
+  function automatic logic [31:0] core_build;
+    return {8'h0, 8'(taps_of()), 8'(beams_of()), (VARIANT == 0) ? 8'h41 : 8'h42};
+  endfunction
+
+  // Time from the end of a request frame to the core cycle that takes it
+  task automatic measure_request_latency;
+    bit  ok;
+    real access;
+`ifndef GATE
+    read_probe(20'h01001, core_build(), 32'h00FFFFFF, 1, 0, ok);
+    access = first_after(last_own_end, 0);
+    if (ok && access > 0.0) request_latency = access - last_own_end;
+    $display("info core request latency %0.1f ns", request_latency);
+`endif
+  endtask
 
   // A soft reset is a write to CONTROL, then reads back to back until the
   // core answers again. The first core read is timed to reach the core in
   // the cycle after core_rst falls, from the measured request latency and
   // reset length, and the first request after a management reset is sent as
   // soon as mgmt_rst falls.
+  int resets_sent = 0;
+
   task automatic soft_reset(input int domain);
     int request;
     int reply;
@@ -876,25 +963,19 @@ module dbf_tb;
     real rise;
     real fall;
     real access;
-    logic [31:0] build;
+    logic [7:0] sequence_number;
     rise = -1.0;
-    build = {8'h0, 8'(taps_of()), 8'(beams_of()), (VARIANT == 0) ? 8'h41 : 8'h42};
-
-`ifndef GATE
-    if (domain == 1 && request_latency < 0.0) begin
-      read_probe(20'h01001, build, 32'h00FFFFFF, 1, 0, ok);
-      access = first_after(frame_end_time, 0);
-      if (access > 0.0) request_latency = access - frame_end_time;
-    end
-`endif
 
     probe_sequence++;
-    request = register_request(8'd2, probe_sequence, 20'h00002, 1, 32'h100 | (32'h1 << domain));
+    sequence_number = probe_sequence;
+    request = register_request(8'd2, sequence_number, 20'h00002, 1, 32'h100 | (32'h1 << domain));
     own_requests++;
     start = $realtime;
     disturbance_time.push_back(start);
     send_frame(request);
-    await_reply($realtime + 20000.0, reply);
+    if (domain == 3) mgmt_reset_sent = $realtime;
+    resets_sent++;
+    await_own_reply($realtime + 20000.0, sequence_number, reply);
     if (reply < 0 && domain != 3) begin
       probe_failures++;
       note_failure($sformatf("no reply to the reset write of domain %0d", domain));
@@ -903,11 +984,11 @@ module dbf_tb;
 `ifndef GATE
     if (domain == 1 && request_latency > 0.0) begin
       rise = first_after(start, 1);
-      if (rise > 0.0) begin
-        // A one-word read is 72 bytes on the wire, preamble and FCS included
+      // A one-word request is 72 bytes on the wire, preamble and FCS included
+      if (rise > 0.0 && !write_after_armed) begin
         start = rise + core_reset_length + 2.0 * 11.1 - request_latency - 8.0 * 72;
         if (start > $realtime) #(start - $realtime);
-        read_probe(20'h01001, build, 32'h00FFFFFF, 1, 0, ok);
+        read_probe(20'h01001, core_build(), 32'h00FFFFFF, 1, 0, ok);
       end
     end
     if (domain == 3) begin
@@ -928,7 +1009,7 @@ module dbf_tb;
     core_ok = 0;
     while ($realtime < limit || !core_ok) begin
       read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, domain == 3 && $realtime < limit, ok);
-      read_probe(20'h01001, build, 32'h00FFFFFF, domain == 1 || domain == 3,
+      read_probe(20'h01001, core_build(), 32'h00FFFFFF, domain == 1 || domain == 3,
                  domain == 3 && $realtime < limit, core_ok);
       if ($realtime > limit + 20000.0) begin
         probe_failures++;
@@ -942,13 +1023,86 @@ module dbf_tb;
       fall = first_after(rise, 2);
       access = first_after(fall, 0);
       if (fall > 0.0) core_reset_length = fall - rise;
-      first_access_checked++;
-      if (fall < 0.0 || access < 0.0 || access - fall > 4.0 * 11.2) first_access_late++;
-      $display("info core reset %0.1f ns long, first core access %0.1f ns after it ends",
-               fall - rise, access - fall);
+      if (!write_after_armed) begin
+        first_access_checked++;
+        if (fall < 0.0 || access < 0.0 || access - fall > 4.0 * 11.2) first_access_late++;
+        $display("info core reset %0.1f ns long, first core access %0.1f ns after it ends",
+                 fall - rise, access - fall);
+      end
     end
 `endif
     resets_done++;
+  endtask
+
+  // Release of core_rst after the reference returns, predicted from the
+  // clocks the testbench drives: the PLL model locks on the 17th reference
+  // rise, the supervisor takes two edges of sup_clk to synchronize the lock
+  // and 16 more to settle and one to register, and the core synchronizer
+  // takes three core cycles.
+  real sup_half = 20.0;
+
+  function automatic real release_after_reference(input real reference_start);
+    real first_rise;
+    real locked;
+    real sup_edge;
+    first_rise = $ceil(reference_start / (T_REF / 2.0) + 1.0e-6) * (T_REF / 2.0);
+    locked = first_rise + 16.0 * T_REF;
+    sup_edge = sup_start + 2.0 * sup_half * $ceil((locked - sup_start) / (2.0 * sup_half) + 1.0e-6);
+    return sup_edge + 18.0 * 2.0 * sup_half + 3.0 * 1000.0 / 90.0;
+  endfunction
+
+  // A register write aimed at the first core cycle after core_rst falls, after
+  // a reference loss when the reference is stopped at the event, otherwise
+  // after the core reset that is under way or comes next
+  int writes_after_reset = 0;
+  int writes_after_late = 0;
+
+  task automatic write_after_reset(input logic [19:0] address, input logic [31:0] data);
+    real reference_start;
+    real predicted;
+    real from;
+    real start;
+    real fall;
+    real access;
+    real limit;
+    bit  ok;
+    string cause;
+    writes_after_reset++;
+`ifdef GATE
+    writes_after_late++;
+    note_failure("a write after reset needs the internal reset and request signals");
+`else
+    from = $realtime;
+    predicted = -1.0;
+    if (!ref_running) begin
+      cause = "reference loss";
+      limit = $realtime + 1000000.0;
+      while (!ref_running && $realtime < limit) #(1.0);
+      reference_start = $realtime;
+      predicted = release_after_reference(reference_start);
+    end else begin
+      cause = "core reset";
+      limit = $realtime + 20000.0;
+      while (first_after(from - 3000.0, 1) < 0.0 && $realtime < limit) #(8.0);
+      if (first_after(from - 3000.0, 1) > 0.0) predicted = first_after(from - 3000.0, 1) + core_reset_length;
+    end
+    start = predicted + 2.0 * 11.1 - request_latency - 8.0 * 72;
+    if (predicted < 0.0 || request_latency < 0.0 || start < $realtime) begin
+      writes_after_late++;
+      note_failure($sformatf("write after %s could not be aimed (release %0.1f ns, latency %0.1f ns)",
+                             cause, predicted, request_latency));
+      write_after_armed = 0;
+      return;
+    end
+    #(start - $realtime);
+    own_request(8'd2, address, data, 32'h0, 32'h0, 0, 0, ok);
+    fall = first_after(predicted - 200.0, 2);
+    access = first_after(fall, 0);
+    if (!ok || fall < 0.0 || access < 0.0 || access - fall > 4.0 * 11.2) writes_after_late++;
+    $display("info write after %s: core_rst fell %0.1f ns from the prediction, write reached the core %0.1f ns after it, status %s",
+             cause, fall - predicted, access - fall, ok ? "OK" : "not OK");
+    write_after_armed = 0;
+`endif
   endtask
 
   function automatic int beams_of;
@@ -959,8 +1113,48 @@ module dbf_tb;
     return VARIANT == 1 ? 21 : 18;
   endfunction
 
-  int reset_queue[$];
+  // Soft resets are served at their own times, on their own port, whatever
+  // the case host is waiting for. A reset and a case request due together go
+  // out in that order.
+  int  reset_queue[$];
   real reset_queue_time[$];
+  real reset_due[$];
+  int  resets_requested = 0;
+  logic [19:0] write_queue_address[$];
+  logic [31:0] write_queue_data[$];
+  int  writes_requested = 0;
+
+  initial begin : reset_server
+    real first_core_event;
+    int  served;
+    wait (files_ok !== 1'bx && link_last_bit != 0);
+    first_core_event = -1.0;
+    foreach (event_kind[i])
+      if (first_core_event < 0.0 && ((event_kind[i] == "reset" && event_arg0[i] == 1) ||
+                                     event_kind[i] == "core_write_after_reset"))
+        first_core_event = event_time[i];
+    if (first_core_event > 0.0) begin
+      // Measured well ahead of the first event that aims a request at a reset
+      if (first_core_event - 10000.0 > $realtime) #(first_core_event - 10000.0 - $realtime);
+      measure_request_latency();
+    end
+    served = 0;
+    forever begin
+      wait (resets_requested > served);
+      soft_reset(reset_queue[served]);
+      served++;
+    end
+  end
+
+  initial begin : write_server
+    int served;
+    served = 0;
+    forever begin
+      wait (writes_requested > served);
+      write_after_reset(write_queue_address[served], write_queue_data[served]);
+      served++;
+    end
+  end
 
   initial begin : host
     int  next_request;
@@ -971,22 +1165,12 @@ module dbf_tb;
     wait (files_ok !== 1'bx && link_last_bit != 0);
     next_request = 0;
     expected_index = 0;
-    forever begin
-      // Case requests and soft resets are served in time order
-      if (next_request >= request_time.size() && reset_queue.size() == 0) begin
-        #1000;
-        continue;
-      end
-      if (reset_queue.size() > 0 &&
-          (next_request >= request_time.size() || reset_queue_time[0] <= request_time[next_request])) begin
-        stamp = reset_queue_time[0];
-        if (stamp > $realtime) #(stamp - $realtime);
-        void'(reset_queue_time.pop_front());
-        soft_reset(reset_queue.pop_front());
-        continue;
-      end
+    foreach (event_kind[i]) if (event_kind[i] == "reset") reset_due.push_back(event_time[i]);
+    while (next_request < request_time.size()) begin
       stamp = request_time[next_request];
       if (stamp > $realtime) #(stamp - $realtime);
+      // A real host sends nothing while it resets the unit
+      while (resets_done < reset_due.size() && reset_due[resets_done] <= stamp) #(8.0);
       want = wants_reply(request_frame[next_request]);
       send_frame(request_frame[next_request]);
       next_request++;
@@ -1016,6 +1200,9 @@ module dbf_tb;
 
   // Transmit enable must fall after each reference stop
   real enable_low_after[$];
+  real enable_rise[$];
+
+  always @(posedge dac_tx_enable) enable_rise.push_back($realtime);
 
   initial begin : enable_watch
     real limit;
@@ -1047,9 +1234,16 @@ module dbf_tb;
         "core_ref_start": begin ref_running = 1; reference_start_time.push_back($realtime);
                                 disturbance_time.push_back($realtime); end
         "drift":          set_drift(event_ppm[i]);
+        "core_write_after_reset": begin
+          write_queue_address.push_back(20'(event_arg0[i]));
+          write_queue_data.push_back(event_arg1[i]);
+          write_after_armed = 1;
+          writes_requested++;
+        end
         "reset": begin
           reset_queue.push_back(event_arg0[i]);
           reset_queue_time.push_back($realtime);
+          resets_requested++;
           if (event_arg0[i] == 0) link_reset_time.push_back($realtime);
           if (event_arg0[i] == 1) core_reset_time.push_back($realtime);
         end
@@ -1082,6 +1276,7 @@ module dbf_tb;
   endfunction
 
   // Analysis after the run
+  int  samples_unread = 0;
   int  frame_anchor[$];
   real frame_latency[$];
   int  dac_to_expect[$];
@@ -1150,6 +1345,49 @@ module dbf_tb;
     end
   endfunction
 
+  // Events after which the design restarts its streams
+  real restart_time[$];
+
+  // Frame boundary at the link pins, taken from the timebase while the link is stopped
+  function automatic real frame_start_time(input int frame);
+    if (frame < frame_boundary.size() && frame_boundary[frame] >= 0.0) return frame_boundary[frame];
+    return bit_time(longint'(frame) * SLOTS_PER_FRAME * BITS_PER_SLOT);
+  endfunction
+
+  // Run segment of a frame: the number of restarts before its output is due
+  function automatic int segment_of(input int frame);
+    real due;
+    int  segment;
+    due = frame_start_time(frame) + (latency_low + latency_high) / 2.0;
+    segment = 0;
+    foreach (restart_time[i]) if (restart_time[i] <= due) segment++;
+    return segment;
+  endfunction
+
+  // Latency measured on the aligned frames of the segment, else of the nearest
+  // segment that has one, else the middle of the window
+  function automatic real latency_of_segment(input int frame, input int frames);
+    int  segment;
+    int  distance;
+    int  best_distance;
+    real found;
+    segment = segment_of(frame);
+    found = -1.0;
+    best_distance = 1 << 30;
+    for (int g = 0; g < frames; g++) begin
+      if (frame_latency[g] < 0.0) continue;
+      distance = segment_of(g) - segment;
+      if (distance < 0) distance = -distance;
+      else if (distance > 0) distance = 1000 + distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        found = frame_latency[g];
+      end
+    end
+    if (found < 0.0) found = (latency_low + latency_high) / 2.0;
+    return found;
+  endfunction
+
   task automatic analyse;
     int    frames_compared;
     int    best;
@@ -1160,14 +1398,19 @@ module dbf_tb;
     int    compared;
     int    n;
     int    sample;
-    real   previous_latency;
     real   lowest;
     real   highest;
     real   start_time;
     int    latency_count;
     int    outside;
     int    reported_frames;
+    real   segment_latency;
     string text;
+
+    foreach (event_kind[i])
+      if (event_kind[i] == "link_error" || event_kind[i] == "link_stop" || event_kind[i] == "link_start" ||
+          event_kind[i] == "core_ref_stop" || event_kind[i] == "core_ref_start" || event_kind[i] == "reset")
+        restart_time.push_back(event_time[i]);
 
     frames_compared = case_frames - 2;
     if (frames_compared > expect_flag.size() / 80) frames_compared = expect_flag.size() / 80;
@@ -1175,7 +1418,6 @@ module dbf_tb;
           $sformatf("%0d samples for %0d compared frames", expect_flag.size(), case_frames - 2));
 
     // Alignment of every frame by content, searched well beyond the window
-    previous_latency = (latency_low + latency_high) / 2.0;
     latency_count = 0;
     reported_frames = 0;
     outside = 0;
@@ -1184,10 +1426,8 @@ module dbf_tb;
     for (int f = 0; f < frames_compared; f++) begin
       best = -1;
       best_errors = 1 << 30;
-      if (f < frame_boundary.size() && frame_boundary[f] >= 0.0) start_time = frame_boundary[f];
-      else start_time = (f == 0) ? T_ORIGIN + link_phase_ns : -1.0;
+      start_time = frame_start_time(f);
       for (int k = -20; k < 30; k++) begin
-        if (start_time < 0.0) break;
         candidate = dac_near(start_time + latency_low + k * T_SAMPLE);
         if (candidate < 0) continue;
         errors = frame_mismatches(f, candidate);
@@ -1201,25 +1441,23 @@ module dbf_tb;
         note_failure($sformatf("frame %0d aligns best at %0.1f ns with %0d of 640 antenna samples wrong", f,
                                dac_time[best] - start_time, best_errors));
       end
+      frame_anchor.push_back(best);
+      frame_latency.push_back(-1.0);
       if (best >= 0 && best_errors == 0) begin
-        frame_anchor.push_back(best);
-        frame_latency.push_back(dac_time[best] - start_time);
-        previous_latency = dac_time[best] - start_time;
+        frame_latency[f] = dac_time[best] - start_time;
         latency_count++;
-        if (previous_latency < lowest) lowest = previous_latency;
-        if (previous_latency > highest) highest = previous_latency;
-        if (previous_latency < latency_low || previous_latency > latency_high) outside++;
-      end else if (best >= 0) begin
-        frame_anchor.push_back(best);
-        frame_latency.push_back(-1.0);
-      end else begin
-        // No content to align on: take the last latency seen
-        if (start_time < 0.0)
-          start_time = (f > 0 && frame_anchor[f - 1] >= 0)
-                     ? dac_time[frame_anchor[f - 1]] + 80 * T_SAMPLE - previous_latency : -1.0;
-        frame_anchor.push_back(start_time < 0.0 ? -1 : dac_near(start_time + previous_latency));
-        frame_latency.push_back(-1.0);
+        if (frame_latency[f] < lowest) lowest = frame_latency[f];
+        if (frame_latency[f] > highest) highest = frame_latency[f];
+        if (frame_latency[f] < latency_low || frame_latency[f] > latency_high) outside++;
       end
+    end
+
+    // Frames that did not align exactly are read at the latency of the aligned
+    // frames of their own run segment, which a restart may move by one sample
+    for (int f = 0; f < frames_compared; f++) begin
+      if (frame_latency[f] >= 0.0) continue;
+      segment_latency = latency_of_segment(f, frames_compared);
+      if (segment_latency > 0.0) frame_anchor[f] = dac_near(frame_start_time(f) + segment_latency);
     end
     text = "no frame could be aligned on its content";
     if (latency_count > 0)
@@ -1240,6 +1478,7 @@ module dbf_tb;
         compared++;
         sample = (frame_anchor[f] < 0) ? -1 : dac_near(dac_time[frame_anchor[f]] + m * T_SAMPLE);
         if (sample >= 0) dac_to_expect[sample] = n;
+        else samples_unread++;
         if (sample < 0 ? expect_flag[n] != "Z" : !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
           mismatches++;
           text = "nothing";
@@ -1371,11 +1610,66 @@ module dbf_tb;
             judge_note(result)));
     end
 
-    // Reference loss drops the transmit enable
-    for (int i = 0; i < reference_stop_time.size(); i++)
+    // Reference loss drops the transmit enable, which returns only once the
+    // core reports alignment and an open gate after its reset
+    for (int i = 0; i < reference_stop_time.size(); i++) begin
       check(enable_low_after[i] >= 0.0 && enable_low_after[i] - reference_stop_time[i] < 2000.0,
             "transmit enable", $sformatf("reference stopped at %0.1f ns, enable low %0.1f ns later",
             reference_stop_time[i], enable_low_after[i] - reference_stop_time[i]));
+`ifndef GATE
+      if (i < reference_start_time.size()) begin
+        relock = -1.0;
+        foreach (enable_rise[j]) if (relock < 0.0 && enable_rise[j] > reference_start_time[i]) relock = enable_rise[j];
+        bad_block = first_after(first_after(reference_start_time[i], 2), 4);
+        check(relock > 0.0 && bad_block > 0.0 && relock > bad_block, "transmit enable return",
+              $sformatf("enable back %0.1f ns after the reference, core aligned with a gate open %0.1f ns after it",
+                        relock - reference_start_time[i], bad_block - reference_start_time[i]));
+      end
+`endif
+    end
+  endtask
+
+  // Output sample rate at the pins over the whole run, per antenna. Every
+  // sample period must hold one sample on every lane, and every expected
+  // sample must have been read from the pins.
+  task automatic rate_checks;
+    int  gaps;
+    int  known[8];
+    int  first;
+    int  count;
+    real span;
+    real rate;
+    real worst;
+    bit  known_all;
+    logic [255:0] value;
+    first = -1;
+    foreach (dac_time[i]) if (first < 0 && dac_time[i] >= unknown_from) first = i;
+    count = (first < 0) ? 0 : dac_time.size() - first;
+    gaps = 0;
+    for (int a = 0; a < 8; a++) known[a] = 0;
+    for (int i = (first < 0 ? dac_time.size() : first); i < dac_time.size(); i++) begin
+      if (i > first) begin
+        span = dac_time[i] - dac_time[i - 1];
+        if (span < T_SAMPLE - 0.05 || span > T_SAMPLE + 0.05) begin
+          gaps++;
+          if (gaps <= 5) note_failure($sformatf("%0.3f ns between DAC samples", span));
+        end
+      end
+      value = dac_value[i];
+      for (int a = 0; a < 8; a++) if (!$isunknown(value[255 - 32 * a -: 32])) known[a]++;
+    end
+    span = (count > 1) ? dac_time[dac_time.size() - 1] - dac_time[first] : 0.0;
+    worst = 0.0;
+    known_all = 1;
+    for (int a = 0; a < 8; a++) begin
+      rate = (span > 0.0) ? real'(known[a] - 1) / span * 1000.0 : 0.0;
+      if (rate - 30.0 > worst || 30.0 - rate > worst) worst = (rate > 30.0) ? rate - 30.0 : 30.0 - rate;
+      if (known[a] != count) known_all = 0;
+      $display("info antenna %0d: %0d samples in %0.3f us, %0.6f MS/s", a, known[a], span / 1000.0, rate);
+    end
+    check(count > 1 && gaps == 0 && known_all && worst < 30.0e-6 && samples_unread == 0, "sample rate",
+          $sformatf("%0d samples per antenna, %0d irregular periods, rate within %0.2f ppm of 30 MS/s, %0d expected samples not read",
+                    count, gaps, worst / 30.0 * 1.0e6, samples_unread));
   endtask
 
   // No step from zero to above a quarter of full scale when a gate reopens
@@ -1475,6 +1769,7 @@ module dbf_tb;
       if (pool_byte(request_frame[0], 20) == 8'h08 && pool_byte(request_frame[0], 21) == 8'h00) begin
         for (int i = 0; i < 4; i++) host_ip[i] = pool_byte(request_frame[0], 34 + i);
         host_port = {pool_byte(request_frame[0], 42), pool_byte(request_frame[0], 43)};
+        own_port = host_port + 16'd1;
       end
     end
 
@@ -1524,14 +1819,16 @@ module dbf_tb;
     analyse();
     recovery_checks();
     gate_checks();
+    if ($test$plusargs("rate")) rate_checks();
     if (awaiting) begin
       replies_missing++;
       note_failure("run ended while a reply was awaited");
     end
     check(reply_mismatches == 0 && replies_missing == 0 && replies_extra == 0 && capture_errors == 0,
-          "management replies", $sformatf("%0d of %0d replies, %0d differ, %0d missing, %0d extra",
+          "management replies", $sformatf("%0d of %0d replies, %0d differ, %0d missing, %0d extra%s",
                                           replies_seen, reply_frame.size(), reply_mismatches,
-                                          replies_missing, replies_extra));
+                                          replies_missing, replies_extra,
+                                          frames_cut > 0 ? $sformatf(", %0d cut by a management reset", frames_cut) : ""));
     check(replies_seen == reply_frame.size(), "management complete",
           $sformatf("%0d of %0d expected replies arrived", replies_seen, reply_frame.size()));
     if (mgmt_deadline_frame >= 0 && reply_frame.size() > 0)
@@ -1539,9 +1836,14 @@ module dbf_tb;
               longint'(mgmt_deadline_frame) * SLOTS_PER_FRAME * BITS_PER_SLOT),
             "management deadline", $sformatf("last reply at %0.1f ns, deadline frame %0d",
                                              last_reply_time, mgmt_deadline_frame));
-    if (reset_queue_time.size() + resets_done > 0)
-      check(probe_failures == 0 && reset_queue.size() == 0, "soft resets",
-            $sformatf("%0d done, %0d probes, %0d failures", resets_done, probes_sent, probe_failures));
+    if (resets_requested > 0)
+      check(probe_failures == 0 && resets_done == resets_requested, "soft resets",
+            $sformatf("%0d of %0d done, %0d probes, %0d failures", resets_done, resets_requested,
+                      probes_sent, probe_failures));
+    if (writes_requested > 0)
+      check(writes_after_reset == writes_requested && writes_after_late == 0, "write after reset",
+            $sformatf("%0d of %0d aimed writes answered OK in the first core cycles", 
+                      writes_after_reset - writes_after_late, writes_requested));
     if (first_access_checked > 0)
       check(first_access_late == 0, "first access after reset",
             $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,

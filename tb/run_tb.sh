@@ -2,7 +2,7 @@
 # Build and run the top-level testbench and the primitive model check
 #
 #   run_tb.sh models
-#   run_tb.sh [--icarus | --gate] [--seed N[,N...]] CASE_DIR... [-- +plusarg...]
+#   run_tb.sh [--icarus | --gate | --coverage] [--seed N[,N...]] CASE_DIR... [-- +plusarg...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -41,9 +41,26 @@ netlist() {
     return
   fi
   rtl_files >"$out.files"
+  # -iopad keeps the MDIO tristate, which synth_ecp5 otherwise turns into a constant x
+  options=$(sed -n 's/^SYNTH_OPTIONS *:= *//p' "$root/flow/settings.mk")
   yosys -q -l "$out.log" -p "read_slang --top dbf_top -G VARIANT=$variant \
       -v $(yosys-config --datdir)/ecp5/cells_bb.v -f $out.files; \
-      synth_ecp5 -top dbf_top; write_verilog -noattr $out" >/dev/null
+      synth_ecp5 -top dbf_top $options -iopad; write_verilog -noattr $out" >/dev/null
+}
+
+# The yosys cell library declares DP16KD as an empty black box, so its outputs
+# float and every block RAM read is unknown. Our model in sim/ecp5 replaces it.
+cell_library() {
+  local cells=$1 out=$2
+  [ -f "$cells/cells_sim.v" ] || { echo "run_tb: $cells/cells_sim.v not found" >&2; exit 2; }
+  awk '/^\(\* blackbox \*\)$/ { held = $0; next }
+       held != "" && /^module DP16KD/ { skip = 1 }
+       held != "" && !skip { print held }
+       { held = "" }
+       !skip { print }
+       skip && /^endmodule/ { skip = 0 }' "$cells/cells_sim.v" >"$out"
+  grep -q '^module DP16KD' "$out" && { echo "run_tb: DP16KD still in $out" >&2; exit 1; }
+  grep -q '^module TRELLIS_FF\|common_sim.vh' "$out" || { echo "run_tb: unexpected $cells/cells_sim.v" >&2; exit 1; }
 }
 
 # One binary per variant and simulator
@@ -61,6 +78,14 @@ build_binary() {
         -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Verilator build failed" >&2; exit 1; }
       echo "$dir/obj/Vdbf_tb" ;;
+    coverage)
+      need verilator
+      rtl_files >"$dir/files"
+      verilator --binary --timing -O2 --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        --top-module dbf_tb -GVARIANT=$number -Mdir "$dir/obj" -y "$root/sim/ecp5" \
+        -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
+        || { tail -40 "$dir/build.log" >&2; echo "run_tb: Verilator coverage build failed" >&2; exit 1; }
+      echo "$dir/obj/Vdbf_tb" ;;
     icarus)
       need iverilog
       rtl_files >"$dir/files"
@@ -72,8 +97,9 @@ build_binary() {
       need iverilog
       [ -f "$dir/dbf_top.v" ] || netlist "$number" "$dir/dbf_top.v"
       cells=$(yosys-config --datdir)/ecp5
+      cell_library "$cells" "$dir/cells_sim.v"
       iverilog -g2012 -DGATE -DNO_INCLUDES -I "$cells" -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
-        -y "$root/sim/ecp5" -Y .v "$cells/cells_sim.v" "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" \
+        -y "$root/sim/ecp5" -Y .v "$dir/cells_sim.v" "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" \
         >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: gate-level build failed" >&2; exit 1; }
       echo "vvp -n $dir/tb.vvp" ;;
@@ -89,6 +115,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --icarus) simulator=icarus ;;
     --gate) simulator=gate ;;
+    --coverage) simulator=coverage ;;
     --seed) seeds=${2//,/ }; shift ;;
     --) shift; break ;;
     -*) echo "run_tb: unknown option $1" >&2; exit 2 ;;
@@ -96,7 +123,7 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate] [--seed N[,N...]] CASE_DIR..." >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate|--coverage] [--seed N[,N...]] CASE_DIR..." >&2; exit 2; }
 
 passed=0
 failed=0
@@ -118,7 +145,12 @@ for case_dir in "${cases[@]}"; do
   link=$(grep -E '^[[:space:]]*(link_phase_ns|link_ppm|lane_skew_ui)[[:space:]]*=' "$case_dir/case.txt" | tr -s ' ' | sort | tr '\n' ' ')
   for seed in $seeds; do
     log="$build/log/$simulator-$name-$seed.log"
-    if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "$@" >"$log" 2>&1 \
+    extra=()
+    if [ "$simulator" = coverage ]; then
+      mkdir -p "$build/coverage"
+      extra=("+verilator+coverage+file+$build/coverage/$name-$seed.dat")
+    fi
+    if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "${extra[@]}" "$@" >"$log" 2>&1 \
        && grep -q "^case $name: PASS" "$log"; then
       passed=$((passed + 1))
     else

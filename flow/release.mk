@@ -1,0 +1,48 @@
+# Release runs of the top-level testbench, outside CI
+
+RELEASE_TB := build/tb/release
+TB_CASES := $(sort $(wildcard tests/cases/*))
+SMOKE_CASE := tests/cases/a_smoke
+LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/b_long
+FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
+
+.PHONY: tb-long coverage gate-smoke four-state
+
+# Full-length runs, each checking 30 MS/s at the DAC pins on every antenna.
+# The long B case is 9.5 MB, so it is written at run time and not kept.
+tb-long:
+	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long b_long
+	rm -f $(RELEASE_TB)/log/verilator-*.log
+	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh $(LONG_CASES) -- +rate
+	@for case in $(notdir $(LONG_CASES)); do \
+		grep -h '^info antenna\|^check sample rate' $(RELEASE_TB)/log/verilator-$$case-1.log \
+			|| { echo "tb-long: no rate report for $$case"; exit 1; }; \
+	done
+
+# Line coverage of the RTL over the short cases
+coverage:
+	@[ -n "$(TB_CASES)" ] || { echo "coverage: no cases in tests/cases"; exit 1; }
+	rm -rf $(RELEASE_TB)/coverage
+	-TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --coverage $(TB_CASES)
+	ls $(RELEASE_TB)/coverage/*.dat >/dev/null
+	verilator_coverage --write-info $(RELEASE_TB)/coverage.info $(RELEASE_TB)/coverage/*.dat
+	python3 tb/coverage_report.py $(RELEASE_TB)/coverage.info --files flow/files.f \
+		--table $(RELEASE_TB)/coverage.md
+
+# Short case on the netlist from synth_ecp5, in Icarus
+gate-smoke:
+	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --gate $(SMOKE_CASE)
+
+# Four-state runs, judged on unknown control outputs after reset only
+four-state:
+	rm -f $(RELEASE_TB)/log/icarus-*.log
+	-TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --icarus $(FOUR_STATE_CASES)
+	@failed=0; \
+	for case in $(notdir $(FOUR_STATE_CASES)); do \
+		log=$(RELEASE_TB)/log/icarus-$$case-1.log; \
+		if grep -q '^case .*: \(PASS\|FAIL\) (' $$log && grep -q '^check known outputs *PASS' $$log; then \
+			echo "four-state $$case: PASS"; \
+		else echo "four-state $$case: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "four-state: $$failed of $(words $(FOUR_STATE_CASES)) cases with unknown outputs or no result"; \
+	[ $$failed -eq 0 ]
