@@ -103,6 +103,7 @@ class Case:
         self.events = []
         self.link_phase_ns = round(float(self.rng.uniform(0, 8.0)), 2)
         self.lane_skew = [round(float(v), 2) for v in self.rng.uniform(0, 2.5, 8)]
+        self.first_message = FIRST_MESSAGE_FRAME
 
     def beams(self, ratios, offsets_mhz, banks=None):
         beams = [Beam(L, M, frequency_word(f * 1e6), 0, tones_for(b, self.rng))
@@ -132,7 +133,7 @@ class Case:
             "latency_window_ns = %.1f %.1f" % (LAMBDA * 1000.0 / 30.0, LAMBDA * 1000.0 / 30.0 + 300.0),
             "notes = %s Messages are sent from frame %d on. Slots between link_stop and link_start "
             "are not driven. Expect lines cover signal time 0 to %d, %d of them nonzero and exact." % (
-                self.notes, FIRST_MESSAGE_FRAME, samples - 1, exact),
+                self.notes, self.first_message, samples - 1, exact),
         ]
         lines = {
             "case.txt": case,
@@ -471,6 +472,27 @@ def powerup_case(seed):
     return made
 
 
+def smoke_case(seed):
+    """One beam, one content frame, as early as the link lock allows, for the gate-level run."""
+    variant = "A"
+    first_message = 21
+    case = Case("a_smoke", variant, "One beam at 1/3 steered to 20 degrees, the identity and gain reads, "
+                "and one frame of content, kept short for the netlist simulation. The link locks about 48 us "
+                "after frame 0, which sets the earliest message frame.", seed)
+    case.first_message = first_message
+    beams = case.beams([(1, 3)], [2])
+    weights = steering_weights([20], TAPER)
+    banks = {(0, 0): bank_for(variant, 3)}
+    host = host_setup(variant, banks)
+    carry = max(first_message, math.ceil(MGMT_MARGIN * host.time_ns / FRAME_NS) + 1)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    frames = start + 1 + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks,
+                              trusted_block=first_message * FRAME_BLOCKS, gains=list(GAINS))
+    return case, scenario, host, carry
+
+
 
 def build(root, only):
     cases = {
@@ -501,9 +523,22 @@ def build(root, only):
         "a_ref_loss": lambda: ref_loss_case(24),
         "a_bank_load": lambda: bank_load_case(25),
         "a_powerup": lambda: powerup_case(11),
+        "a_smoke": lambda: smoke_case(26),
+    }
+    # Long runs for the release rate check, written only when named
+    long_cases = {
+        "b_long": lambda: steady_case(
+            "b_long", "B", [(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45],
+            "Four beams at 24 MS/s for 3 ms, every payload slot used, for the output rate at full load.",
+            17, active_frames=1080),
     }
     for name, make in cases.items():
         if only and name not in only:
+            continue
+        case, *rest = make()
+        case.write(root, *rest)
+    for name, make in long_cases.items():
+        if name not in only:
             continue
         case, *rest = make()
         case.write(root, *rest)
