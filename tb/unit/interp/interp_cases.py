@@ -2,7 +2,7 @@
 """Write interpolator test cases for tb_interp.sv from the model.
 
 Every case <name> has these files:
-  <name>.cfg: K outputs underflows mismatches (decimal, one line)
+  <name>.cfg: K outputs (decimal, one line)
   <name>_frames.txt: start ph bank enable L M phi0 per beam frame (decimal)
   <name>_bank0.hex, <name>_bank1.hex: coefficient[17:0] in address order p*K + k
   <name>_in.hex: {block_start, block_index[2:0], I, Q}[35:0] (hex) and the output before
@@ -11,7 +11,9 @@ Every case <name> has these files:
       "reset <m> <n>" asserts core_rst for n + 1 cycles from the step cycle of output m,
       "skip <m1> <m2>" leaves outputs m1 to m2 unchecked
   <name>_out.hex: expected {I, Q}[31:0] for outputs m = 0, 1, ...
-  <name>_first.txt: outputs that must carry out_first
+  <name>_status.txt: expected out_running, out_first, underflow and mismatch of output m as
+      four binary digits, one line per output. A pulse belongs to the output whose step
+      opens the sample period it falls in.
 """
 import argparse
 import pathlib
@@ -68,9 +70,11 @@ def inputs_for(L, M, K, outputs, extra=4):
     return int(outputs * L / M) + K + extra
 
 
-def write_case(out, name, K, frames, banks, words, events, expected, first, underflows=0, mismatches=0):
+def write_case(out, name, K, frames, banks, words, events, expected, flags):
     base = out / name
-    (out / (name + ".cfg")).write_text("%d %d %d %d\n" % (K, len(expected), underflows, mismatches))
+    if len(flags) != len(expected):
+        sys.exit("case %s: %d status lines for %d outputs" % (name, len(flags), len(expected)))
+    (out / (name + ".cfg")).write_text("%d %d\n" % (K, len(expected)))
     (out / (name + "_frames.txt")).write_text("".join("%d %d %d %d %d %d %d\n" % f for f in frames))
     for index in range(2):
         bank = banks[min(index, len(banks) - 1)]
@@ -80,8 +84,27 @@ def write_case(out, name, K, frames, banks, words, events, expected, first, unde
     (out / (name + "_events.txt")).write_text("".join("%s %d %d\n" % e for e in events))
     (out / (name + "_out.hex")).write_text("".join(
         "%04x%04x\n" % (to_unsigned(i, 16), to_unsigned(q, 16)) for i, q in expected))
-    (out / (name + "_first.txt")).write_text("".join("%d\n" % m for m in first))
+    (out / (name + "_status.txt")).write_text("".join("%d%d%d%d\n" % f for f in flags))
     print("case %s: %d outputs" % (base.name, len(expected)))
+
+
+def status(outputs, first, drops=(), underflows=(), mismatches=()):
+    """Expected stream flags per output.
+
+    The beam runs from every output that takes the first sample of a stream or of the
+    block it resyncs on (the outputs in `first`). It stops at each output in `drops`,
+    where an underflow, a mismatch, a flush, a core reset, a disable or a restart leaves
+    the history without its newest sample. An output can be in both when a restart takes
+    its first sample at once.
+    """
+    flags, running = [], 0
+    for m in range(outputs):
+        if m in drops:
+            running = 0
+        if m in first:
+            running = 1
+        flags.append((running, int(m in first), int(m in underflows), int(m in mismatches)))
+    return flags
 
 
 def frame_rows(count, L, M, K, ph, bank=0, starts=(0,), overrides=None):
@@ -102,7 +125,7 @@ def plain(out, name, L, M, K, ph, rng):
     stream = Stream(L, M, K, ph, x)
     words = [(w, 0) for w in stream.words()]
     write_case(out, name, K, frame_rows(FRAMES, L, M, K, ph), [bank], words, [],
-               list(zip(yi, yq)), [stream.need(0)])
+               list(zip(yi, yq)), status(OUTPUTS, [stream.need(0)]))
 
 
 def gap(out, name, L, M, K, ph, rng, kind):
@@ -128,7 +151,7 @@ def gap(out, name, L, M, K, ph, rng, kind):
         yi, yq = interpolate(x, L, M, bank, OUTPUTS, ph)
         zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
         expected = list(zip(yi[:flush_at], yq[:flush_at])) + list(zip(zi[flush_at:], zq[flush_at:]))
-        counts = (0, 0)
+        flags = status(OUTPUTS, [stream.need(0), stream.need(resume)], [flush_at])
     else:
         start = stream.block_start(gap_block) + (2 if kind == "underflow" else 0)
         masked[start:resume] = 0
@@ -139,11 +162,12 @@ def gap(out, name, L, M, K, ph, rng, kind):
         events = []
         zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
         expected = list(zip(zi, zq))
-        counts = (1, 0) if kind == "underflow" else (0, 1)
+        missed = [stream.need(start)]
+        pulses = (missed, []) if kind == "underflow" else ([], missed)
+        flags = status(OUTPUTS, [stream.need(0), stream.need(resume)], missed, *pulses)
 
     write_case(out, name, K, frame_rows(FRAMES, L, M, K, ph), [bank],
-               list(zip(words, release)), events, expected,
-               [stream.need(0), stream.need(resume)], *counts)
+               list(zip(words, release)), events, expected, flags)
 
 
 def bank_switch(out, name, L, M, K, ph, rng):
@@ -157,7 +181,7 @@ def bank_switch(out, name, L, M, K, ph, rng):
     rows = frame_rows(FRAMES, L, M, K, ph)
     rows = [r[:2] + (int(f >= 3),) + r[3:] for f, r in enumerate(rows)]
     write_case(out, name, K, rows, [bank, other], [(w, 0) for w in stream.words()], [],
-               list(zip(yi, yq)), [stream.need(0)])
+               list(zip(yi, yq)), status(OUTPUTS, [stream.need(0)]))
 
 
 def restart(out, name, K, first, second, rng):
@@ -180,7 +204,7 @@ def restart(out, name, K, first, second, rng):
             (int(f == 4), ph2, 1, 1, L2, M2, phi0(K, M2, L2)) for f in range(FRAMES)]
     words = [(w, 0) for w in s1.words()] + [(w, 0) for w in s2.words()]
     write_case(out, name, K, rows, [bank1, bank2], words, [],
-               list(zip(yi, yq)) + list(zip(zi, zq)), [s1.need(0), s2.need(0)])
+               list(zip(yi, yq)) + list(zip(zi, zq)), status(OUTPUTS, [s1.need(0), s2.need(0)], [split]))
 
 
 def core_reset(out, name, L, M, K, rng):
@@ -205,7 +229,83 @@ def core_reset(out, name, L, M, K, rng):
     # the beam stays silent until its restart.
     events = [("reset", reset_at, 9), ("flush", reset_at, flush_end), ("skip", reset_at - 5, reset_at - 1)]
     write_case(out, name, K, rows, [bank], list(zip(words, release)), events, expected,
-               [stream.need(0), later.need(0)])
+               status(OUTPUTS, [stream.need(0), later.need(0)], [reset_at]))
+
+
+def flush_burst(out, name, L, M, K, ph, rng):
+    """Words keep arriving while flush is held, some in bursts that end with the block start
+    the grid waits for. Nothing may be taken until flush is released."""
+    bank = design_bank(K, M)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.5, 0.09), (0.3, -0.23)])
+    stream = Stream(L, M, K, ph, x)
+    words = stream.words()
+    need = np.array([stream.need(i) for i in range(len(words))])
+    flush_at, flush_end = 200, 279
+
+    # Every word arrives six outputs before its carry, except that the block starts
+    # inside the flush come late behind one to four older words. The burst shapes vary
+    # because which word of a burst meets a carry depends on how fast flush pops.
+    release = np.maximum(need - 6, 0)
+    starts = [i for i in range(len(words)) if stream.first[i] and flush_at + 2 <= need[i] <= flush_end]
+    for n, c in enumerate(starts):
+        depth, lead = n % 4 + 1, (n // 4) % 2 + 1
+        release[c - depth:c + 1] = need[c] - lead
+    release = np.maximum.accumulate(release)
+
+    late = [i for i in range(len(words)) if stream.first[i] and release[i] > flush_end]
+    resume = late[0]
+    if need[resume] <= flush_end + 1 or any(need[i] == flush_end + 1 for i in late):
+        sys.exit("case %s: a block start meets the flush release" % name)
+    masked = x.copy()
+    masked[:resume] = 0
+    yi, yq = interpolate(x, L, M, bank, OUTPUTS, ph)
+    zi, zq = interpolate(masked, L, M, bank, OUTPUTS, ph)
+    expected = list(zip(yi[:flush_at], yq[:flush_at])) + list(zip(zi[flush_at:], zq[flush_at:]))
+    write_case(out, name, K, frame_rows(FRAMES, L, M, K, ph), [bank],
+               [(w, int(r)) for w, r in zip(words, release)], [("flush", flush_at, flush_end)],
+               expected, status(OUTPUTS, [stream.need(0), stream.need(resume)], [flush_at]))
+
+
+def disable(out, name, L, M, K, ph, rng):
+    """Disabled at frame 2 and enabled again at frame 3 without a start. The beam stays
+    silent with the next stream waiting in the FIFO until that stream starts at frame 4."""
+    bank = design_bank(K, M)
+    stop, begin = 2 * FRAME_SAMPLES, 4 * FRAME_SAMPLES
+    x1 = signal(rng, inputs_for(L, M, K, stop, 0), [(0.5, 0.31)])
+    x2 = signal(rng, inputs_for(L, M, K, OUTPUTS - begin), [(0.5, -0.07)])
+    x1 = x1[:int(np.sum(ph + M * np.arange(len(x1)) < stop * L))]
+    s1 = Stream(L, M, K, ph, x1)
+    s2 = Stream(L, M, K, 0, x2, origin=begin)
+    yi, yq = interpolate(x1, L, M, bank, stop, ph)
+    zi, zq = interpolate(x2, L, M, bank, OUTPUTS - begin, 0)
+    expected = list(zip(yi, yq)) + [(0, 0)] * (begin - stop) + list(zip(zi, zq))
+    rows = frame_rows(FRAMES, L, M, K, ph)
+    rows[2] = (0, 0, 0, 0, L, M, phi0(K, M, L))
+    rows[4] = (1, 0, 0, 1, L, M, phi0(K, M, L))
+    words = [(w, 0) for w in s1.words()] + [(w, 0) for w in s2.words()]
+    write_case(out, name, K, rows, [bank], words, [], expected,
+               status(OUTPUTS, [s1.need(0), s2.need(0)], [stop]))
+
+
+def reset_wait(out, name, L, M, K, rng):
+    """A core reset, then two frames without a start while the restart frame's words
+    already wait in the FIFO. They must stay there until the start at frame 4."""
+    bank = design_bank(K, M)
+    x = signal(rng, inputs_for(L, M, K, OUTPUTS), [(0.45, 0.19), (0.3, -0.41)])
+    stream = Stream(L, M, K, 0, x)
+    reset_at, begin = 100, 4 * FRAME_SAMPLES
+    first, ph = frame_phase(4, L, M)
+    need = [stream.need(i) for i in range(first)]
+    release = [max(n - 6, 0) if n < reset_at else -1 for n in need] + [3 * FRAME_SAMPLES] * (len(x) - first)
+    yi, yq = interpolate(x, L, M, bank, OUTPUTS, 0)
+    zi, zq = interpolate(x[first:], L, M, bank, OUTPUTS - begin, ph)
+    expected = list(zip(yi[:reset_at], yq[:reset_at])) + [(0, 0)] * (begin - reset_at) + list(zip(zi, zq))
+    rows = frame_rows(FRAMES, L, M, K, 0)
+    rows[4] = (1, ph, 0, 1, L, M, phi0(K, M, L))
+    later = Stream(L, M, K, ph, x[first:], origin=begin)
+    events = [("reset", reset_at, 9), ("skip", reset_at - 5, reset_at - 1)]
+    write_case(out, name, K, rows, [bank], list(zip(stream.words(), release)), events, expected,
+               status(OUTPUTS, [stream.need(0), later.need(0)], [reset_at]))
 
 
 def from_model(out, vectors, name):
@@ -224,7 +324,7 @@ def from_model(out, vectors, name):
     stream = Stream(L, M, K, ph, x)
     frames = -(-len(expected) // FRAME_SAMPLES)
     write_case(out, "model_" + name, K, frame_rows(frames, L, M, K, ph), [bank],
-               [(w, 0) for w in stream.words()], [], expected, [stream.need(0)])
+               [(w, 0) for w in stream.words()], [], expected, status(len(expected), [stream.need(0)]))
 
 
 def main():
@@ -249,6 +349,9 @@ def main():
     restart(args.out, "a_restart", 18, (13, 128, 60), (24, 125, 5), rng)
     restart(args.out, "b_restart", 21, (96, 125, 75), (64, 125, 10), rng)
     core_reset(args.out, "a_core_reset", 16, 125, 18, rng)
+    flush_burst(args.out, "b_flush_burst", 4, 5, 21, 2, rng)
+    disable(args.out, "b_disable", 4, 5, 21, 3, rng)
+    reset_wait(args.out, "b_reset_wait", 4, 5, 21, rng)
 
 
 if __name__ == "__main__":

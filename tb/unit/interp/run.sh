@@ -29,16 +29,32 @@ for taps in 18 21; do
     > "$build/verilator_$taps.log"
 done
 
-# Run
+# Run, every case to the end so that one run lists all failures
 count=0
+failed=0
 for cfg in "$build"/cases/*.cfg; do
   case=${cfg%.cfg}
   taps=$(cut -d' ' -f1 "$cfg")
-  vvp -n "$build/icarus_$taps.vvp" +case="$case" > "$build/run.log"
-  grep '^PASS' "$build/run.log" | sed 's/^/icarus    /'
-  "$build/verilator_$taps/Vtb_interp" +case="$case" > "$build/run.log"
-  grep '^PASS' "$build/run.log" | sed 's/^/verilator /'
+  for simulator in icarus verilator; do
+    log=$build/run_$simulator.log
+    if [ "$simulator" = icarus ]; then
+      simulation=(vvp -n "$build/icarus_$taps.vvp" +case="$case")
+    else
+      simulation=("$build/verilator_$taps/Vtb_interp" +case="$case")
+    fi
+    if "${simulation[@]}" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+      grep '^PASS' "$log" | sed "s/^/$(printf '%-9s' "$simulator") /"
+    else
+      echo "$(printf '%-9s' "$simulator") FAIL: $case"
+      grep -v '^\$finish\|finish called' "$log" | tail -12 | sed 's/^/    /'
+      failed=$((failed + 1))
+    fi
+  done
   count=$((count + 1))
 done
 [ "$count" -gt 0 ] || { echo "no cases" >&2; exit 1; }
+if [ "$failed" -gt 0 ]; then
+  echo "$failed of $((2 * count)) runs fail"
+  exit 1
+fi
 echo "all $count cases pass in both simulators"

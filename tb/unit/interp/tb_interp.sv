@@ -40,8 +40,8 @@ module tb_interp #(
 
   // Case files
   string       base;
-  int          taps, outputs, want_underflows, want_mismatches;
-  int          frames, words, flushes, firsts;
+  int          taps, outputs;
+  int          frames, words, flushes;
   int          coefs [2];
   int          frame_row [MAX_FRAMES][7];
   logic [17:0] coef [2][MAX_COEFS];
@@ -50,7 +50,7 @@ module tb_interp #(
   int          flush_from [16], flush_to [16];
   int          reset_at, reset_cycles, skip_from, skip_to;
   logic [31:0] want [MAX_OUTPUTS];
-  logic        want_first [MAX_OUTPUTS];
+  logic [3:0]  want_flags [MAX_OUTPUTS];
 
   function automatic int open_file(input string name);
     int file;
@@ -67,7 +67,7 @@ module tb_interp #(
     string       kind;
 
     file = open_file(".cfg");
-    if ($fscanf(file, "%d %d %d %d", taps, outputs, want_underflows, want_mismatches) != 4)
+    if ($fscanf(file, "%d %d", taps, outputs) != 2)
       $fatal(1, "bad %s.cfg", base);
     $fclose(file);
     if (taps != TAPS)
@@ -135,15 +135,14 @@ module tb_interp #(
     if (m != outputs)
       $fatal(1, "%s_out.hex has %0d outputs, expected %0d", base, m, outputs);
 
-    for (int n = 0; n < MAX_OUTPUTS; n++)
-      want_first[n] = 1'b0;
-    file = open_file("_first.txt");
-    firsts = 0;
-    while ($fscanf(file, "%d\n", m) == 1) begin
-      want_first[m] = 1'b1;
-      firsts++;
-    end
+    // Flags per output: running, first, underflow, mismatch
+    file = open_file("_status.txt");
+    m = 0;
+    while (m < MAX_OUTPUTS && $fscanf(file, "%b\n", value) == 1)
+      want_flags[m++] = value[3:0];
     $fclose(file);
+    if (m != outputs)
+      $fatal(1, "%s_status.txt has %0d lines, expected %0d", base, m, outputs);
 
     if (frames * FRAME < outputs || words == 0 || coefs[0] != frame_row[0][5] * TAPS)
       $fatal(1, "inconsistent case %s", base);
@@ -193,7 +192,9 @@ module tb_interp #(
   endtask
 
   // Checker
-  int received, errors, underflows, mismatches, first_count;
+  int received, errors, flag_errors, pulses_wrong;
+  int underflow_seen [MAX_OUTPUTS];
+  int mismatch_seen [MAX_OUTPUTS];
 
   function automatic logic skipped(input int m);
     return m >= skip_from && m <= skip_to;
@@ -204,26 +205,50 @@ module tb_interp #(
                        underflow, mismatch} === 1'bx)
       $fatal(1, "unknown control output after reset");
     if (running) begin
-      if (underflow && period <= outputs)
-        underflows++;
-      if (mismatch && period <= outputs)
-        mismatches++;
+      // A pulse is booked to the output whose step opened this sample period
+      if (period >= 1 && period - 1 < outputs) begin
+        if (underflow)
+          underflow_seen[period - 1]++;
+        if (mismatch)
+          mismatch_seen[period - 1]++;
+      end
       if (quiet == 0 && out_valid != (sample_phase == 2'd0))
         $fatal(1, "out_valid at sample phase %0d", sample_phase);
       if (out_valid && period - LATENCY >= 0 && period - LATENCY < outputs
           && !skipped(period - LATENCY)) begin
-        if ({out_i, out_q} !== want[period - LATENCY] || out_first !== want_first[period - LATENCY]) begin
+        if ({out_i, out_q} !== want[period - LATENCY]) begin
           if (errors < 10)
-            $display("output %0d: %04x%04x first %0d, want %08x first %0d", period - LATENCY,
-                     out_i, out_q, out_first, want[period - LATENCY], want_first[period - LATENCY]);
+            $display("output %0d: %04x%04x, want %08x", period - LATENCY, out_i, out_q,
+                     want[period - LATENCY]);
           errors++;
         end
-        if (out_first)
-          first_count++;
+        if ({out_running, out_first} !== want_flags[period - LATENCY][3:2]) begin
+          if (flag_errors < 10)
+            $display("output %0d: running %0d first %0d, want running %0d first %0d",
+                     period - LATENCY, out_running, out_first, want_flags[period - LATENCY][3],
+                     want_flags[period - LATENCY][2]);
+          flag_errors++;
+        end
         received++;
       end
     end
   end
+
+  function automatic int pulse_errors();
+    int wrong;
+    wrong = 0;
+    for (int m = 0; m < outputs; m++) begin
+      if (skipped(m))
+        continue;
+      if (underflow_seen[m] != int'(want_flags[m][1]) || mismatch_seen[m] != int'(want_flags[m][0])) begin
+        if (wrong < 10)
+          $display("output %0d: %0d underflow and %0d mismatch pulses, want %0d and %0d", m,
+                   underflow_seen[m], mismatch_seen[m], want_flags[m][1], want_flags[m][0]);
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
 
   task automatic load_coefficients();
     for (int b = 0; b < 2; b++)
@@ -268,9 +293,11 @@ module tb_interp #(
     running = 1'b0;
     received = 0;
     errors = 0;
-    underflows = 0;
-    mismatches = 0;
-    first_count = 0;
+    flag_errors = 0;
+    for (int m = 0; m < MAX_OUTPUTS; m++) begin
+      underflow_seen[m] = 0;
+      mismatch_seen[m] = 0;
+    end
 
     repeat (5) @(negedge core_clk);
     core_rst = 1'b0;
@@ -332,14 +359,13 @@ module tb_interp #(
 
     if (received != outputs - (skip_to - skip_from + (skip_from >= 0 ? 1 : 0)))
       $fatal(1, "FAIL: %0d of %0d outputs checked", received, outputs);
-    if (underflows != want_underflows || mismatches != want_mismatches || first_count != firsts)
-      $fatal(1, "FAIL: %0d underflows, %0d mismatches, %0d first flags, want %0d, %0d, %0d",
-             underflows, mismatches, first_count, want_underflows, want_mismatches, firsts);
-    if (errors != 0)
-      $fatal(1, "FAIL: %0d of %0d outputs differ", errors, outputs);
+    pulses_wrong = pulse_errors();
+    if (errors != 0 || flag_errors != 0 || pulses_wrong != 0)
+      $fatal(1, "FAIL: of %0d outputs, %0d differ, %0d have wrong running or first flags, %0d wrong pulses",
+             outputs, errors, flag_errors, pulses_wrong);
     if (!accepted)
       $fatal(1, "FAIL: coefficient write after the reset was not taken");
-    $display("PASS: %s, %0d outputs match the model", base, outputs);
+    $display("PASS: %s, %0d outputs and their flags match the model", base, outputs);
     $finish;
   end
 
