@@ -58,6 +58,17 @@ The first attempt at the whole core for variant A estimated 41.2 MHz after place
 
 The timer now registers the block marker with its sample phase and keeps its position in the 32-frame window as a counter, so a marker costs one subtraction and a few compares. Frame numbers from frame messages are applied in a sample phase that does not advance the counter. The queue head is copied into a register before it is judged, and the bank readiness and earliest switch offset are registered every cycle. The sample position relative to the switch frame is registered too, which is safe because the strobes read it at phase 1 and 2, when it already holds the current sample. A first try at the registered head still ran at 71.0 MHz, because yosys folded the head register into the output register of the EBR that held the queue (5.05 ns clock to output). The queue is now in distributed RAM, which needs 68 RAM cells and no EBR.
 
+## Whole core, variant A
+
+The whole `dbf_core` for variant A was then run out of context at 90 MHz with the same tools. It takes 26,960 LUT4, 30,976 flip-flops, 68 distributed RAM cells, 58 EBRs and 140 MULT18X18D, which matches the plan's multiplier count. Placement took about 19 minutes, and the estimate after placement is far short.
+
+| Run | Estimate after placement | Endpoints below zero slack | Worst slack |
+|---|---|---|---|
+| Before the control fixes | 41.2 MHz | not recorded | not recorded |
+| After the control fixes | 51.3 MHz | about 1,000 to 2,000 of 31,000 | −8.4 ns |
+
+Routing was stopped at the 40 minute cap with about 135,000 arcs left, and nextpnr prints no path report before routing, so the failing paths are not identified yet. Every unit met 120 MHz on its own, so the likely causes are the nets that cross the core: the sample phase that every unit decodes, the flush that clears six delay lines, and the placement of eight antenna units and six interpolators around three DSP rows. The next run should register a local copy of the sample phase and of the flush per beam and per antenna pair, and route without the cap to get the real paths.
+
 ## Not checked
 
-The operand broadcast from the core to the eight units is not part of these runs, because each unit sees its own input registers only. That path is covered by the full-core run below. Only seed 1 was run.
+The operand broadcast from the core to the eight units is only part of the whole-core run, which did not route. Only seed 1 was run, and variant B was not run as a whole core.
