@@ -33,13 +33,15 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short synth pnr bit pack \
+.PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short unit unit-mgmt mutants \
+	doc-check model synth pnr bit pack \
 	ooc ci release shell-match
 
 all: synth
 
 help:
-	@echo "make lint | pins | flow-test | model-test | tb-short | ci | release"
+	@echo "make lint | pins | flow-test | doc-check | model-test | unit | tb-short | mutants | ci"
+	@echo "make model | release"
 	@echo "make synth|pack|pnr|bit VARIANT=A|B [SEED=n]"
 	@echo "make ooc UNIT=<module> [FREQ=<MHz>] [PARAMS=\"-G NAME=value\"]"
 
@@ -93,11 +95,38 @@ flow-test: $(PORTS)
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-TB_SHORT_CASES := $(sort $(wildcard tests/cases/*))
+# Short top-level cases for CI; the long M = 128 case runs at a release (tb-long)
+TB_SHORT_CASES := $(filter-out tests/cases/a_m128,$(sort $(wildcard tests/cases/*)))
 
 tb-short:
 	tb/run_tb.sh models
-	tb/run_tb.sh $(TB_SHORT_CASES)
+	python3 tests/run_cases.py $(TB_SHORT_CASES)
+
+# Unit testbenches, each in its own build folder
+UNITS := core dac interp link nco
+
+unit: $(addprefix unit-,$(UNITS)) unit-mgmt
+
+unit-%:
+	BUILD_DIR=$(CURDIR)/build/unit/$* tb/unit/$*/run.sh
+
+unit-mgmt:
+	$(MAKE) -C tb/unit/mgmt all
+
+# Planted faults of tests/mutants/table.csv, each in its own copy of the tree
+mutants:
+	python3 tests/mutants/run.py
+
+# Documents must parse without a single message
+doc-check:
+	@for file in doc/*.rst; do \
+		python3 -m docutils --halt=info --report=info $$file /dev/null || exit 1; \
+	done
+	@echo "doc-check: $$(ls doc/*.rst | wc -l) documents parse cleanly"
+
+# Protocol models, outside CI (rumur from Debian)
+model:
+	model/murphi/run.sh build/murphi
 
 # Synthesis: one shell netlist with the core as a black box, one core netlist per variant
 SHELL_JSON := $(BUILD)/shell/shell.json
@@ -199,20 +228,34 @@ ooc:
 		|| status=1; \
 	exit $$status
 
-# Everything CI runs, in order, with one tally
-CI_STEPS := lint pins flow-test model-test tb-short synth-A synth-B pack-A pack-B
+# Everything CI runs, with one tally. The steps are independent, so they run side by side
+# and each leaves its verdict in build/ci; synth-B waits for synth-A because both need the
+# one shell netlist.
+CI_STEPS := lint pins flow-test doc-check model-test unit tb-short synth-A synth-B pack-A pack-B \
+	mutants
+CI_JOBS ?= 6
 
 synth-% pack-%:
 	$(MAKE) $(firstword $(subst -, ,$@)) VARIANT=$*
 
+ci-step-%:
+	@mkdir -p build/ci
+	@rm -f build/ci/$*.pass build/ci/$*.fail
+	@if $(MAKE) $* > build/ci/$*.log 2>&1; then touch build/ci/$*.pass; echo "== $*: pass"; \
+	else touch build/ci/$*.fail; echo "== $*: FAIL"; tail -40 build/ci/$*.log; fi
+
+ci-step-synth-B: ci-step-synth-A
+ci-step-pack-A: ci-step-synth-A
+ci-step-pack-B: ci-step-synth-B
+
 ci:
+	@$(MAKE) -j$(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) $$step; then passed=$$((passed + 1)); \
+		if [ -f build/ci/$$step.pass ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	[ -z "$$failures" ] || echo "failed:$$failures (logs in build/ci)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "mutants"))
     parser.add_argument("--only", action="append", help="run only these ids")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
     with TABLE.open() as handle:
@@ -55,39 +57,38 @@ def main():
     if not rows:
         sys.exit("mutants: table.csv has no rows")
 
-    caught = failed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+    def attempt(row):
+        where = f"{row['file']}:{row['line']} {row['operator']}"
         if row["status"].startswith("equivalent"):
-            print(f"mutant {row['id']}: listed as {row['status']}, not run")
-            continue
+            return None, f"mutant {row['id']}: listed as {row['status']}, not run"
         tree = Path(args.build) / f"m{row['id']}"
         make_tree(tree)
         try:
             plant(tree, row)
         except LookupError as error:
-            print(f"mutant {row['id']}: FAIL, {error}")
-            failed += 1
-            continue
+            return False, f"mutant {row['id']}: FAIL, {error}"
         log = tree.parent / f"m{row['id']}.log"
         environment = dict(os.environ, BUILD_DIR=str(tree / "build" / "unit"))
         with log.open("w") as output:
             try:
-                result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
-                                        stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
-                status = result.returncode
+                status = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
+                                        stdout=output, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout).returncode
             except subprocess.TimeoutExpired:
-                status = None
-        where = f"{row['file']}:{row['line']} {row['operator']}"
-        if status is None:
-            print(f"mutant {row['id']}: FAIL, check timed out ({where})")
-            failed += 1
-        elif status != 0:
-            print(f"mutant {row['id']}: caught by '{row['check']}' ({where})")
+                return False, f"mutant {row['id']}: FAIL, check timed out ({where})"
+        if status != 0:
+            return True, f"mutant {row['id']}: caught by '{row['check']}' ({where})"
+        return False, f"mutant {row['id']}: FAIL, survived '{row['check']}' ({where}), log {log}"
+
+    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(attempt, chosen))
+    caught = failed = 0
+    for verdict, message in outcomes:
+        print(message)
+        if verdict is True:
             caught += 1
-        else:
-            print(f"mutant {row['id']}: FAIL, survived '{row['check']}' ({where}), log {log}")
+        elif verdict is False:
             failed += 1
     print(f"{caught} passed, {failed} failed")
     sys.exit(1 if failed else 0)
