@@ -43,15 +43,17 @@ module dbf_dac_tx #(
       running     <= 1'b0;
       write_slot  <= '0;
     end else if (sample_phase == 2'd2) begin
+      // The divider reset loads a value of the state instead of a constant 0, because a
+      // constant input would be packed with a ground LUT outside the shell and escape the
+      // shell placement lock
+      divider_rst <= start_state == HOLD;
+
       case (start_state)
         HOLD: begin
           start_count <= start_count + 1'b1;
           if (start_count == 4'(START_SAMPLES - 1)) start_state <= RELEASE;
         end
-        RELEASE: begin
-          divider_rst <= 1'b0;
-          start_state <= START;
-        end
+        RELEASE: start_state <= START;
         START: begin
           eclk_stop   <= 1'b0;
           running     <= 1'b1;
