@@ -296,10 +296,12 @@ def reset_wait(out, name, L, M, K, rng):
     reset_at, begin = 100, 4 * FRAME_SAMPLES
     first, ph = frame_phase(4, L, M)
     need = [stream.need(i) for i in range(first)]
-    release = [max(n - 6, 0) if n < reset_at else -1 for n in need] + [3 * FRAME_SAMPLES] * (len(x) - first)
+    release = ([max(n - 6, 0) if n < reset_at else -1 for n in need]
+               + [3 * FRAME_SAMPLES] * (len(x) - first))
     yi, yq = interpolate(x, L, M, bank, OUTPUTS, 0)
     zi, zq = interpolate(x[first:], L, M, bank, OUTPUTS - begin, ph)
-    expected = list(zip(yi[:reset_at], yq[:reset_at])) + [(0, 0)] * (begin - reset_at) + list(zip(zi, zq))
+    expected = (list(zip(yi[:reset_at], yq[:reset_at])) + [(0, 0)] * (begin - reset_at)
+                + list(zip(zi, zq)))
     rows = frame_rows(FRAMES, L, M, K, 0)
     rows[4] = (1, ph, 0, 1, L, M, phi0(K, M, L))
     later = Stream(L, M, K, ph, x[first:], origin=begin)

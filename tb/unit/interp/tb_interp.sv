@@ -240,7 +240,8 @@ module tb_interp #(
     for (int m = 0; m < outputs; m++) begin
       if (skipped(m))
         continue;
-      if (underflow_seen[m] != int'(want_flags[m][1]) || mismatch_seen[m] != int'(want_flags[m][0])) begin
+      if (underflow_seen[m] != int'(want_flags[m][1])
+          || mismatch_seen[m] != int'(want_flags[m][0])) begin
         if (wrong < 10)
           $display("output %0d: %0d underflow and %0d mismatch pulses, want %0d and %0d", m,
                    underflow_seen[m], mismatch_seen[m], want_flags[m][1], want_flags[m][0]);
@@ -361,8 +362,8 @@ module tb_interp #(
       $fatal(1, "FAIL: %0d of %0d outputs checked", received, outputs);
     pulses_wrong = pulse_errors();
     if (errors != 0 || flag_errors != 0 || pulses_wrong != 0)
-      $fatal(1, "FAIL: of %0d outputs, %0d differ, %0d have wrong running or first flags, %0d wrong pulses",
-             outputs, errors, flag_errors, pulses_wrong);
+      $fatal(1, "FAIL: of %0d outputs, %0d differ, %0d have wrong flags, %0d wrong pulses", outputs,
+             errors, flag_errors, pulses_wrong);
     if (!accepted)
       $fatal(1, "FAIL: coefficient write after the reset was not taken");
     $display("PASS: %s, %0d outputs and their flags match the model", base, outputs);
