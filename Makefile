@@ -96,7 +96,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 # Short top-level cases for CI; the long M = 128 case runs at a release (tb-long)
-TB_SHORT_CASES := $(filter-out tests/cases/a_m128,$(sort $(wildcard tests/cases/*)))
+TB_SHORT_CASES := $(filter-out tests/cases/a_m128,$(sort $(patsubst %/case.txt,%,$(wildcard tests/cases/*/case.txt))))
 
 tb-short:
 	tb/run_tb.sh models
@@ -245,6 +245,7 @@ ci-step-%:
 	else touch build/ci/$*.fail; echo "== $*: FAIL"; tail -40 build/ci/$*.log; fi
 
 ci-step-synth-B: ci-step-synth-A
+ci-step-flow-test: ci-step-pins
 ci-step-pack-A: ci-step-synth-A
 ci-step-pack-B: ci-step-synth-B
 

@@ -15,9 +15,16 @@ TABLE = Path(__file__).parent / "table.csv"
 
 
 def tracked_files():
-    listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
-                             capture_output=True).stdout.decode()
-    return [name for name in listing.split("\0") if name]
+    listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, capture_output=True)
+    if listing.returncode == 0:
+        return [name for name in listing.stdout.decode().split("\0") if name]
+    # An exported tree without git: every file outside build/
+    names = []
+    for folder, subfolders, files in os.walk(ROOT):
+        if Path(folder) == ROOT:
+            subfolders[:] = [name for name in subfolders if name not in ("build", ".git")]
+        names += [str((Path(folder) / name).relative_to(ROOT)) for name in files]
+    return names
 
 
 def make_tree(destination):
