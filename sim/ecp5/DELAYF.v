@@ -51,7 +51,10 @@ module DELAYF #(
 
   initial forever begin
     wait (played != written);
+    // The wait is never zero here because of the guard, which lint cannot see
+    /* verilator lint_off ZERODLY */
     if (edge_time[played % DEPTH] > $realtime) #(edge_time[played % DEPTH] - $realtime);
+    /* verilator lint_on ZERODLY */
     delayed = edge_value[played % DEPTH];
     played = played + 1;
   end
