@@ -3,15 +3,15 @@
 RELEASE_TB := build/tb/release
 TB_CASES := $(sort $(wildcard tests/cases/*))
 SMOKE_CASE := tests/cases/a_smoke
-LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/b_long
+LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_long
 FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
 
 .PHONY: tb-long coverage gate-smoke four-state
 
 # Full-length runs, each checking 30 MS/s at the DAC pins on every antenna.
-# The long B case is 9.5 MB, so it is written at run time and not kept.
+# The full-load cases are 9.5 MB each, so they are written at run time and not kept.
 tb-long:
-	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long b_long
+	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long a_long b_long
 	rm -f $(RELEASE_TB)/log/verilator-*.log
 	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh $(LONG_CASES) -- +rate
 	@for case in $(notdir $(LONG_CASES)); do \

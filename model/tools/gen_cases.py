@@ -527,6 +527,10 @@ def build(root, only):
     }
     # Long runs for the release rate check, written only when named
     long_cases = {
+        "a_long": lambda: steady_case(
+            "a_long", "A", [(1, 3)] * 6, [-10, -6, -2, 2, 6, 10], [-40, -15, 0, 20, 45, -60],
+            "Six beams at 10 MS/s for 3 ms with six distinct weights per antenna, for the output rate at "
+            "full load.", 18, active_frames=1080),
         "b_long": lambda: steady_case(
             "b_long", "B", [(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45],
             "Four beams at 24 MS/s for 3 ms, every payload slot used, for the output rate at full load.",
