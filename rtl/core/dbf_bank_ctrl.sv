@@ -2,12 +2,14 @@
 // Weight writes, retunes and commits wait in one queue in arrival order. At the
 // head, writes and retunes go to the shadow set, and a commit arms the switch
 // at its frame. The queue then holds until the weights have switched and the
-// new shadow bank holds a copy of the new active one. Frame messages bypass the
-// queue and feed the frame number and the beam phases.
+// new shadow bank holds a copy of the new active one. From the cycle a commit
+// reaches the head until it is refused or its switch is complete, commit_busy
+// tells the registers to refuse coefficient writes to the banks it selects.
+// Frame messages bypass the queue and feed the frame number and the beam phases.
 module dbf_bank_ctrl #(
   parameter int BEAMS          = 6,
-  parameter int NCO_OFFSET     = 120,
-  parameter int WEIGHT_OFFSET  = 122,
+  parameter int NCO_OFFSET     = 119,
+  parameter int WEIGHT_OFFSET  = 121,
   parameter int QUEUE_DEPTH    = 64
 ) (
   input  logic                   clk,
@@ -46,6 +48,7 @@ module dbf_bank_ctrl #(
   output logic [15:0]            arm_frame,
   output logic                   nco_switch,
   output logic                   commit_pending,
+  output logic                   commit_busy,
 
   output logic [7:0]             weight_write,
   output logic [2:0]             weight_beam,
@@ -198,12 +201,17 @@ module dbf_bank_ctrl #(
 
   // Head state machine. After a retune the head waits until the beam has
   // recomputed its offsets and the registered checks above have seen them.
-  typedef enum logic [1:0] {IDLE, DECIDE, ARMED, SETTLE} state_t;
+  // A commit is judged one cycle after it reaches the head, because the
+  // complete flags reach banks_ready through a register. Writes accepted
+  // before the commit reached the head have cleared their flag by then, and
+  // later ones are answered busy.
+  typedef enum logic [2:0] {IDLE, DECIDE, CHECK, ARMED, SETTLE} state_t;
   state_t     state;
   logic [3:0] settle_count;
   logic [1:0] quiet_count;
   logic       armed_settled;
   logic       weight_point;
+  logic       head_in_time;
 
   assign commit_pending = (state == ARMED || state == SETTLE);
   assign pop            = (state == DECIDE);
@@ -229,6 +237,8 @@ module dbf_bank_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= IDLE;
+      commit_busy   <= 1'b0;
+      head_in_time  <= 1'b0;
       settle_count  <= '0;
       switch_frame  <= '0;
       head_reg      <= '0;
@@ -250,8 +260,9 @@ module dbf_bank_ctrl #(
       case (state)
         IDLE: begin
           if (!queue_empty && beam_busy == '0 && quiet_count == 2'd0) begin
-            head_reg <= head;
-            state    <= DECIDE;
+            head_reg    <= head;
+            commit_busy <= head[63:60] == dbf_pkg::MSG_COMMIT;
+            state       <= DECIDE;
           end
         end
 
@@ -274,16 +285,23 @@ module dbf_bank_ctrl #(
                 retune_freq   <= head_reg[31:0];
               end
               default: begin
-                if (head_window && banks_ready && in_time) begin
-                  arm          <= 1'b1;
-                  arm_frame    <= head_frame;
-                  switch_frame <= head_frame;
-                  state        <= ARMED;
-                end else begin
-                  refused <= 1'b1;
-                end
+                head_in_time <= in_time;
+                state        <= CHECK;
               end
             endcase
+          end
+        end
+
+        CHECK: begin
+          if (head_window && banks_ready && head_in_time) begin
+            arm          <= 1'b1;
+            arm_frame    <= head_frame;
+            switch_frame <= head_frame;
+            state        <= ARMED;
+          end else begin
+            refused     <= 1'b1;
+            commit_busy <= 1'b0;
+            state       <= IDLE;
           end
         end
 
@@ -300,8 +318,10 @@ module dbf_bank_ctrl #(
         default: begin
           if (settle_count != 4'd0)
             settle_count <= settle_count - 4'd1;
-          else if (beam_pending == '0)
-            state <= IDLE;
+          else if (beam_pending == '0) begin
+            commit_busy <= 1'b0;
+            state       <= IDLE;
+          end
         end
       endcase
     end

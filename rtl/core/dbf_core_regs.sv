@@ -35,6 +35,7 @@ module dbf_core_regs #(
   input  logic [BEAMS-1:0]       shadow_valid,
   input  logic [BEAMS-1:0]       shadow_enable,
   input  logic [BEAMS-1:0]       shadow_bank,
+  input  logic                   commit_busy,
 
   output logic [2:0]             readback_beam,
   input  logic [7:0][33:0]       readback_weight,
@@ -132,10 +133,11 @@ module dbf_core_regs #(
   assign increment[4] = 32'(event_phase_mismatch);
   assign increment[5] = 32'(busy_answer);
 
-  // Coefficient bank in use: active on an enabled beam, or named by an armed commit
+  // Coefficient bank in use: active on an enabled beam, or selected by a commit
+  // from the cycle it reaches the queue head until its switch
   logic coef_in_use;
   assign coef_in_use = (enable_all[coef_beam] && bank_all[coef_beam] == reg_addr[12])
-                       || (pending_all[coef_beam] && shadow_enable_all[coef_beam]
+                       || ((pending_all[coef_beam] || commit_busy) && shadow_enable_all[coef_beam]
                            && shadow_bank_all[coef_beam] == reg_addr[12]);
 
   // Access sequencing
@@ -226,6 +228,9 @@ module dbf_core_regs #(
                 reg_status  <= dbf_pkg::REG_BUSY;
                 busy_answer <= 1'b1;
               end else begin
+                // The flag drops on acceptance, so a commit checked before
+                // the word is stored already sees the bank as incomplete
+                complete_all[coef_beam] <= complete_all[coef_beam] & ~(2'b01 << reg_addr[12]);
                 reg_ack      <= 1'b0;
                 coef_bank    <= reg_addr[12];
                 coef_address <= reg_addr[11:0];
@@ -252,10 +257,9 @@ module dbf_core_regs #(
 
         default: begin
           if (ready_all[held_beam]) begin
-            coef_write_all[held_beam]          <= 1'b1;
-            complete_all[held_beam]            <= complete_all[held_beam] & ~(2'b01 << coef_bank);
-            reg_ack                                 <= 1'b1;
-            state                                   <= READY;
+            coef_write_all[held_beam] <= 1'b1;
+            reg_ack                   <= 1'b1;
+            state                     <= READY;
           end
         end
       endcase

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Core unit checks: lint, weighting and antenna stage, core smoke test, in Icarus and Verilator
+# Core unit checks: lint, weighting and antenna stage, bank race, core smoke test, in Icarus and Verilator
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -67,6 +67,18 @@ for beams in 6 4; do
   "$build/model_v$beams/sim" > "$build/model_verilator_$beams.log" 2>&1 || true
   check "eight antennas against the model, $beams beams, Verilator" "$build/model_verilator_$beams.log"
 done
+
+race="rtl/dbf_pkg.sv rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv"
+iverilog -g2012 -o "$build/race.vvp" -s tb_bank_race $race tb/unit/core/tb_bank_race.sv \
+  2> "$build/race_compile.log"
+vvp -n "$build/race.vvp" > "$build/race_icarus.log" 2>&1 || true
+check "coefficient write against a commit at the head, Icarus" "$build/race_icarus.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_bank_race --Mdir "$build/race_v" -o sim $race tb/unit/core/tb_bank_race.sv \
+  > "$build/race_build.log" 2>&1
+"$build/race_v/sim" > "$build/race_verilator.log" 2>&1 || true
+check "coefficient write against a commit at the head, Verilator" "$build/race_verilator.log"
 
 for variant in 0 1; do
   iverilog -g2012 -o "$build/core_$variant.vvp" -P tb_core.VARIANT=$variant -s tb_core $core \
