@@ -4,11 +4,12 @@
 // starts the interpolator frame F at START_BASE - D samples after slot 0 of F,
 // so every ratio reaches the antennas with the same latency. An armed commit
 // swaps the shadow settings in at the start of its frame, restarting the
-// stream when the ratio or enable changes.
+// stream when the ratio or enable changes. While restart_request is held the
+// beam stays silent, and it restarts afterwards from a frame message.
 module dbf_beam_ctrl #(
   parameter int TAPS        = 18,
-  parameter int START_BASE  = 115,
-  parameter int DELAY_LIMIT = 112
+  parameter int START_BASE  = 114,
+  parameter int DELAY_LIMIT = 102
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -35,6 +36,9 @@ module dbf_beam_ctrl #(
   input  logic [15:0] frame_message_number,
   input  logic [6:0]  frame_message_phase,
   input  logic        restart_request,
+  input  logic        link_bad,
+  input  logic        fifo_valid,
+  output logic        resume_hold,
 
   output logic        shadow_enable,
   output logic        shadow_bank,
@@ -202,6 +206,45 @@ module dbf_beam_ctrl #(
     end
   end
 
+  // Resume after a bad block. The shell empties the beam FIFO, and the first
+  // word to arrive afterwards may lie more than four blocks ahead of the grid,
+  // which the interpolator's three-bit block tag cannot tell from a stale
+  // word. We hold its search until the grid is within about 2.5 blocks of
+  // that word, counted from its arrival at about 12 samples after its block.
+  localparam int RESUME_LEAD = 37;
+
+  typedef enum logic [1:0] {RUNNING, EMPTYING, ARRIVING, HOLDING} resume_t;
+  resume_t    resume_state;
+  logic [7:0] resume_count;
+
+  assign resume_hold = resume_state != RUNNING;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resume_state <= RUNNING;
+      resume_count <= '0;
+    end else if (link_bad) begin
+      resume_state <= EMPTYING;
+    end else if (start) begin
+      resume_state <= RUNNING;
+    end else begin
+      case (resume_state)
+        EMPTYING: if (!fifo_valid) resume_state <= ARRIVING;
+        ARRIVING: begin
+          if (fifo_valid) begin
+            resume_state <= HOLDING;
+            resume_count <= (active_offset > 8'(RESUME_LEAD)) ? active_offset - 8'(RESUME_LEAD) : 8'd0;
+          end
+        end
+        HOLDING: begin
+          if (resume_count == 8'd0)     resume_state <= RUNNING;
+          else if (sample_phase == 2'd2) resume_count <= resume_count - 8'd1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // Active settings are kept through a core reset
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -263,7 +306,9 @@ module dbf_beam_ctrl #(
           interp_m      <= shadow_m;
           interp_phi0   <= shadow_phi0;
           interp_bank   <= shadow_bank;
-          if (changes_stream) begin
+          if (restart_request) begin
+            interp_enable <= 1'b0;
+          end else if (changes_stream) begin
             interp_enable   <= shadow_enable;
             start           <= 1'b1;
             start_phase     <= '0;
@@ -282,7 +327,7 @@ module dbf_beam_ctrl #(
           interp_m    <= active_m;
           interp_phi0 <= active_phi0;
           interp_bank <= active_bank;
-          if (held_back) begin
+          if (held_back || restart_request) begin
             interp_enable <= 1'b0;
           end else if (restart_pending) begin
             interp_enable   <= active_enable && active_match;

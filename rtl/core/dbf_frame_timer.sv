@@ -4,6 +4,8 @@
 // block index and frame LSBs, then runs freely and checks every marker against
 // its own count. A marker that is off by more than one sample while locked is
 // counted, and the timer realigns on the first marker after the next lock.
+// realign is held from the aligning marker until a later block-0 marker, so
+// the beam FIFOs are emptied of older frames before any stream restarts.
 module dbf_frame_timer (
   input  logic        clk,
   input  logic        rst,
@@ -108,7 +110,8 @@ module dbf_frame_timer (
       fix_pending <= 1'b0;
       fix_number  <= '0;
     end else begin
-      realign  <= take_mark;
+      if (take_mark)                                 realign <= 1'b1;
+      else if (mark && link_locked && mark_index == 3'd0) realign <= 1'b0;
       mismatch <= mark && link_locked && locked_on && !agrees;
 
       if (frame_message) begin
