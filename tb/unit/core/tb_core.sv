@@ -10,7 +10,7 @@ module tb_core;
   localparam int BEAMS    = dbf_pkg::beams_of(VARIANT);
   localparam int TAPS     = dbf_pkg::taps_of(VARIANT);
   localparam int LATENCY  = dbf_pkg::LATENCY_SAMPLES;
-  localparam int SHELL_SAMPLES = 3;
+  localparam int SHELL_SAMPLES = 4;
   localparam int START_FRAME   = 5;
   localparam int FIFO_DEPTH    = 512;
 
@@ -182,6 +182,7 @@ module tb_core;
 
   // Link process: one block every ten samples
   int link_frame, link_block;
+  int registration [0:63];
 
   initial begin
     blk_mark    = 1'b0;
@@ -199,12 +200,14 @@ module tb_core;
       fifo_write[b] = 0;
       fifo_read[b]  = 0;
     end
+    for (int f = 0; f < 64; f++) registration[f] = -1;
     wait (banks_loaded);
     forever begin
       while (!(sample_count % 10 == 0 && sample_phase == 2'd1)) @(negedge core_clk);
       blk_mark      = 1'b1;
       blk_index     = 3'(link_block);
       blk_frame_lsb = 5'(link_frame);
+      if (link_block == 0 && link_frame < 64) registration[link_frame] = sample_count;
       if (link_frame == 0 && link_block == 0) link_locked = 1'b1;
       @(negedge core_clk);
       blk_mark = 1'b0;
@@ -235,7 +238,7 @@ module tb_core;
   endfunction
 
   // Output check
-  int   frame_seen, position, checked;
+  int   frame_seen, position, checked, latency_checked;
   logic muted = 1'b0;
 
   always @(posedge core_clk) if (link_bad) muted <= 1'b1;
@@ -245,6 +248,16 @@ module tb_core;
       if (out_frame_start === 1'b1) begin
         frame_seen = (out_aligned === 1'b1 && banks_loaded) ? int'(out_frame_num) : -1;
         position   = 0;
+
+        // The shell adds SHELL_SAMPLES periods up to the pins
+        if (frame_seen >= 0 && frame_seen < 64 && registration[frame_seen] >= 0) begin
+          latency_checked++;
+          if (sample_count + SHELL_SAMPLES - registration[frame_seen] != LATENCY) begin
+            errors++;
+            $display("frame %0d leaves the pins %0d periods after its registration, not %0d", frame_seen,
+                     sample_count + SHELL_SAMPLES - registration[frame_seen], LATENCY);
+          end
+        end
       end
       // The frame before the commit still runs on the zeroed bank
       if (frame_seen == START_FRAME - 1) begin
@@ -272,7 +285,7 @@ module tb_core;
   // The NCO of beam 0 adds the old word up to the sample that carries signal
   // time 0 of the retune frame and the new word from there on
   localparam logic [31:0] NEW_WORD    = 32'h0100_0000;
-  localparam int          PIPE_SAMPLES = 12;
+  localparam int          PIPE_SAMPLES = 13;
   localparam int          NCO_SLOT    = (LATENCY - PIPE_SAMPLES) % 80;
   localparam int          NCO_FRAMES  = (LATENCY - PIPE_SAMPLES) / 80;
   logic [31:0] nco_phase [0:2];
@@ -313,6 +326,7 @@ module tb_core;
     int address;
     errors     = 0;
     checked    = 0;
+    latency_checked = 0;
     nco_seen   = 0;
     frame_seen = -1;
     position   = 0;
@@ -412,11 +426,16 @@ module tb_core;
       errors++;
       $display("%0d cycles with unknown outputs", unknowns);
     end
+    if (latency_checked < FRAMES - 4) begin
+      errors++;
+      $display("latency checked on only %0d frames", latency_checked);
+    end
     if (checked < 80 * (FRAMES - 8)) begin
       errors++;
       $display("only %0d samples checked", checked);
     end
-    $display("tb_core VARIANT=%0d: %0d samples checked on 8 antennas, %0d errors", VARIANT, checked, errors);
+    $display("tb_core VARIANT=%0d: %0d samples checked on 8 antennas, latency on %0d frames, %0d errors", VARIANT,
+             checked, latency_checked, errors);
     if (errors == 0) $display("PASS");
     else             $display("FAIL");
     $finish;
