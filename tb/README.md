@@ -64,7 +64,7 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 
 | Target | Runs | Passes when |
 |---|---|---|
-| `tb-long` | `a_m128` and `b_long` (written to `build/` by the case generator, 1109 frames) in Verilator with `+rate` | both cases pass, the sample rate check included |
+| `tb-long` | `a_m128`, and `a_long` and `b_long` at full load for 1080 frames (written to `build/` by the case generator), in Verilator with `+rate` | all three cases pass, the sample rate check included |
 | `coverage` | every case in `tests/cases` with `--coverage`, then `tb/coverage_report.py` | line coverage of the RTL in `flow/files.f` is at least 90 % |
 | `gate-smoke` | `a_smoke` on the netlist in Icarus | the case passes |
 | `four-state` | every case but `a_m128` in Icarus | every case runs to its end with no unknown control output after reset |
