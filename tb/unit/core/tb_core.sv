@@ -98,9 +98,11 @@ module tb_core;
     assign fifo_data[b]  = head;
   end
 
+  // A bad block empties every FIFO, as the shell does
   always @(posedge core_clk) begin
     for (int b = 0; b < 6; b++)
-      if (fifo_pop[b] && fifo_read[b] != fifo_write[b]) fifo_read[b] <= fifo_read[b] + 1;
+      if (link_bad)                                          fifo_read[b] <= fifo_write[b];
+      else if (fifo_pop[b] && fifo_read[b] != fifo_write[b]) fifo_read[b] <= fifo_read[b] + 1;
   end
 
   // Link side: markers at sample phase 1, block payload committed six cycles later
