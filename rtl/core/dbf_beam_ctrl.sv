@@ -206,11 +206,12 @@ module dbf_beam_ctrl #(
     end
   end
 
-  // Resume after a bad block. The shell empties the beam FIFO, and the first
-  // word to arrive afterwards may lie more than four blocks ahead of the grid,
-  // which the interpolator's three-bit block tag cannot tell from a stale
-  // word. We hold its search until the grid is within about 2.5 blocks of
-  // that word, counted from its arrival at about 12 samples after its block.
+  // Resume after a bad block. The first word that reaches the emptied FIFO
+  // can be up to nine blocks ahead of the grid of a beam with a short filter
+  // delay, and the three-bit block tag then reads it as stale or as a block
+  // of the frame before. We hold the interpolator's search until the grid is
+  // about 2.5 blocks short of that word, which arrives about 12 samples after
+  // its block starts.
   localparam int RESUME_LEAD = 37;
 
   typedef enum logic [1:0] {RUNNING, EMPTYING, ARRIVING, HOLDING} resume_t;

@@ -110,8 +110,10 @@ module dbf_frame_timer (
       fix_pending <= 1'b0;
       fix_number  <= '0;
     end else begin
-      if (take_mark)                                 realign <= 1'b1;
-      else if (mark && link_locked && mark_index == 3'd0) realign <= 1'b0;
+      if (take_mark)
+        realign <= 1'b1;
+      else if (mark && link_locked && mark_index == 3'd0)
+        realign <= 1'b0;
       mismatch <= mark && link_locked && locked_on && !agrees;
 
       if (frame_message) begin
