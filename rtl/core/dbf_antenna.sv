@@ -21,7 +21,8 @@ module dbf_antenna #(
 
   output logic                        out_valid,
   output logic [31:0]                 out_sample,
-  output logic                        out_open
+  output logic                        out_open,
+  output logic                        out_valid_ahead
 );
 
   function automatic logic signed [17:0] clip18(input logic signed [SUM_WIDTH-17:0] value);
@@ -86,7 +87,8 @@ module dbf_antenna #(
   logic mute_hold;
   logic gate;
 
-  assign gate = live_shift[5] && enable && !mute && !mute_hold;
+  assign gate            = live_shift[5] && enable && !mute && !mute_hold;
+  assign out_valid_ahead = step[5];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -51,18 +51,18 @@ module dbf_core #(
   // Pipeline in output samples. The interpolator shows output m = 0 five
   // samples after its frame_start, the mixer adds four, and the broadcast,
   // weighting and antenna stage five more up to out_valid. The shell's DAC
-  // crossing and serializer are taken as three until measured.
+  // crossing and serializer take four, as its testbench measures.
   localparam int INTERP_LEAD    = 5;
   localparam int MIXER_SAMPLES  = 4;
   localparam int WEIGHT_SAMPLES = 5;
-  localparam int SHELL_SAMPLES  = 3;
+  localparam int SHELL_SAMPLES  = 4;
   localparam int READ_LEAD      = 2;
   localparam int PIPE_SAMPLES   = MIXER_SAMPLES + WEIGHT_SAMPLES + SHELL_SAMPLES;
   localparam int LATENCY        = dbf_pkg::LATENCY_SAMPLES;
 
   // Offsets from slot 0 of frame Fc
   localparam int START_BASE     = LATENCY - PIPE_SAMPLES - INTERP_LEAD;
-  localparam int DELAY_LIMIT    = LATENCY - PIPE_SAMPLES - 8;
+  localparam int DELAY_LIMIT    = LATENCY - PIPE_SAMPLES - INTERP_LEAD - 12;
   localparam int NCO_OFFSET     = LATENCY - PIPE_SAMPLES;
   localparam int WEIGHT_OFFSET  = NCO_OFFSET + MIXER_SAMPLES - READ_LEAD;
   localparam int OUTPUT_OFFSET  = LATENCY - SHELL_SAMPLES;
@@ -70,12 +70,35 @@ module dbf_core #(
   logic unused_inputs;
   assign unused_inputs = ^msg_block;
 
-  // Link events
-  logic link_bad_reg;
+  // Sample phase copies. The grid counter in the shell reaches every unit of
+  // the core, so we register it one cycle ahead next to the port and then
+  // once more near each group of loads. The copies equal sample_phase in every
+  // cycle except the one after the shell reloads its counter, which happens
+  // only while the grid is being set up after power-on.
+  function automatic logic [1:0] phase_after(input logic [1:0] phase, input int cycles);
+    logic [1:0] result;
+    result = phase;
+    for (int n = 0; n < cycles; n++) result = (result == 2'd2) ? 2'd0 : result + 2'd1;
+    return result;
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) link_bad_reg <= 1'b0;
-    else          link_bad_reg <= link_bad;
+  logic [1:0] phase_ahead;
+
+  always_ff @(posedge core_clk) phase_ahead <= phase_after(sample_phase, 2);
+
+  logic [1:0]            phase_timer, phase_bank, phase_operand;
+  logic [BEAMS-1:0][1:0] phase_control, phase_interp;
+
+  // The copies have one input, so they carry keep to stop synthesis from
+  // merging them back into a single register.
+  (* keep *) always_ff @(posedge core_clk) begin
+    phase_timer   <= phase_ahead;
+    phase_bank    <= phase_ahead;
+    phase_operand <= phase_ahead;
+    for (int b = 0; b < BEAMS; b++) begin
+      phase_control[b] <= phase_ahead;
+      phase_interp[b]  <= phase_ahead;
+    end
   end
 
   // Frame timer
@@ -89,7 +112,7 @@ module dbf_core #(
   dbf_frame_timer u_timer (
     .clk                  (core_clk),
     .rst                  (core_rst),
-    .sample_phase         (sample_phase),
+    .sample_phase         (phase_timer),
     .blk_mark             (blk_mark),
     .blk_index            (blk_index),
     .blk_frame_lsb        (blk_frame_lsb),
@@ -104,9 +127,27 @@ module dbf_core #(
     .mismatch             (phase_mismatch)
   );
 
-  // A realigned timer restarts every stream and shuts the gates like a bad block
-  logic flush;
-  assign flush = link_bad_reg || realign;
+  // A realigned timer restarts every stream and shuts the gates like a bad
+  // block. The registered link_bad is kept once per beam and per antenna pair,
+  // and each copy is joined with realign next to its loads, so the flush and
+  // mute act in the same cycle as from a single register.
+  localparam int COPIES = ANTENNAS / 2;
+
+  logic [BEAMS-1:0]  link_bad_beam, flush_beam;
+  logic [COPIES-1:0] link_bad_pair, mute_pair;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      link_bad_beam <= '0;
+      link_bad_pair <= '0;
+    end else begin
+      link_bad_beam <= {BEAMS{link_bad}};
+      link_bad_pair <= {COPIES{link_bad}};
+    end
+  end
+
+  assign flush_beam = link_bad_beam | {BEAMS{realign}};
+  assign mute_pair  = link_bad_pair | {COPIES{realign}};
 
   // Queue and bank switching
   logic [BEAMS-1:0]       beam_busy, beam_pending, beam_switched, beam_waiting;
@@ -118,7 +159,7 @@ module dbf_core #(
   logic [6:0]             retune_l;
   logic [7:0]             retune_m;
   logic [31:0]            retune_freq;
-  logic                   arm, nco_switch, commit_pending;
+  logic                   arm, nco_switch, commit_pending, commit_busy;
   logic [15:0]            arm_frame;
   logic [7:0]             weight_write;
   logic [2:0]             weight_beam;
@@ -134,7 +175,7 @@ module dbf_core #(
     .clk                  (core_clk),
     .rst                  (core_rst),
     .cfg_rst              (cfg_rst),
-    .sample_phase         (sample_phase),
+    .sample_phase         (phase_bank),
     .slot                 (slot),
     .frame                (frame),
     .numbered             (numbered),
@@ -162,6 +203,7 @@ module dbf_core #(
     .arm_frame            (arm_frame),
     .nco_switch           (nco_switch),
     .commit_pending       (commit_pending),
+    .commit_busy          (commit_busy),
     .weight_write         (weight_write),
     .weight_beam          (weight_beam),
     .weight_shadow        (weight_shadow),
@@ -186,7 +228,7 @@ module dbf_core #(
   logic [BEAMS-1:0]       mixed_live, mixed_valid;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic        frame_start, start, interp_enable, interp_bank;
+    logic        frame_start, start, interp_enable, interp_bank, resume_hold;
     logic [6:0]  start_phase, interp_l, interp_phi0;
     logic [7:0]  interp_m;
     logic        interp_valid, interp_running, interp_first;
@@ -201,7 +243,7 @@ module dbf_core #(
       .clk                  (core_clk),
       .rst                  (core_rst),
       .cfg_rst              (cfg_rst),
-      .sample_phase         (sample_phase),
+      .sample_phase         (phase_control[b]),
       .slot                 (slot),
       .frame                (frame),
       .retune_write         (retune_write[b]),
@@ -220,6 +262,9 @@ module dbf_core #(
       .frame_message_number (frame_message_number),
       .frame_message_phase  (frame_message_phases[7*b +: 7]),
       .restart_request      (realign),
+      .link_bad             (link_bad),
+      .fifo_valid           (fifo_valid[b]),
+      .resume_hold          (resume_hold),
       .shadow_enable        (shadow_enable[b]),
       .shadow_bank          (shadow_bank[b]),
       .shadow_valid         (shadow_valid[b]),
@@ -243,7 +288,7 @@ module dbf_core #(
     dbf_interp #(.TAPS(TAPS)) u_interp (
       .core_clk     (core_clk),
       .core_rst     (core_rst),
-      .sample_phase (sample_phase),
+      .sample_phase (phase_interp[b]),
       .frame_start  (frame_start),
       .start        (start),
       .start_phase  (start_phase),
@@ -252,7 +297,8 @@ module dbf_core #(
       .ratio_m      (interp_m),
       .phi0         (interp_phi0),
       .bank         (interp_bank),
-      .flush        (flush),
+      .flush        (flush_beam[b]),
+      .resume_hold  (resume_hold),
       .fifo_valid   (fifo_valid[b]),
       .fifo_data    (fifo_data[b]),
       .fifo_pop     (fifo_pop[b]),
@@ -273,7 +319,7 @@ module dbf_core #(
     dbf_nco_mixer #(.TAG_WIDTH(1)) u_mixer (
       .core_clk     (core_clk),
       .core_rst     (core_rst),
-      .sample_phase (sample_phase),
+      .sample_phase (phase_control[b]),
       .freq         (active_freq[b]),
       .in_valid     (interp_valid),
       .in_i         (interp_i),
@@ -305,13 +351,13 @@ module dbf_core #(
   logic                   live_source, bank_source, copy_source;
 
   always_ff @(posedge core_clk) begin
-    phase_source <= sample_phase;
+    phase_source <= phase_operand;
     bank_source  <= weight_bank;
     copy_source  <= copy_request;
     // The mixer tags are not reset, so the valid strobe masks them until they are
-    if (sample_phase == 2'd0) live_source <= |(mixed_live & mixed_valid);
+    if (phase_operand == 2'd0) live_source <= |(mixed_live & mixed_valid);
     for (int b = 0; b < BEAMS; b++) begin
-      case (sample_phase)
+      case (phase_operand)
         2'd0:    operand_source[b] <= 17'(signed'(mixed_i[b])) + 17'(signed'(mixed_q[b]));
         2'd1:    operand_source[b] <= 17'(signed'(mixed_i[b]));
         default: operand_source[b] <= 17'(signed'(mixed_q[b]));
@@ -319,15 +365,13 @@ module dbf_core #(
     end
   end
 
-  // Broadcast copies, one per pair of antennas. They are kept apart so that
-  // synthesis does not merge them back into one wide fan-out.
-  localparam int COPIES = ANTENNAS / 2;
+  // Broadcast copies, one per pair of antennas, kept apart so that synthesis
+  // does not merge them back into one wide fan-out
+  logic [COPIES-1:0][BEAMS-1:0][16:0] operand_copy;
+  logic [COPIES-1:0][1:0]             phase_copy;
+  logic [COPIES-1:0]                  live_copy, bank_copy, copy_copy;
 
-  (* keep *) logic [COPIES-1:0][BEAMS-1:0][16:0] operand_copy;
-  (* keep *) logic [COPIES-1:0][1:0]             phase_copy;
-  (* keep *) logic [COPIES-1:0]                  live_copy, bank_copy, copy_copy;
-
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     for (int c = 0; c < COPIES; c++) begin
       operand_copy[c] <= operand_source;
       phase_copy[c]   <= phase_source;
@@ -342,7 +386,7 @@ module dbf_core #(
   logic [ANTENNAS-1:0]       antenna_enable;
   logic [2:0]                readback_beam;
   logic [ANTENNAS-1:0][33:0] readback_weight;
-  logic [ANTENNAS-1:0]       antenna_valid, antenna_open;
+  logic [ANTENNAS-1:0]       antenna_valid, antenna_open, antenna_ahead;
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
     logic                sum_valid, sum_live;
@@ -377,10 +421,11 @@ module dbf_core #(
       .sum_live   (sum_live),
       .gain       (gain[a]),
       .enable     (antenna_enable[a]),
-      .mute       (flush),
+      .mute       (mute_pair[a / 2]),
       .out_valid  (antenna_valid[a]),
       .out_sample (out_data[a]),
-      .out_open   (antenna_open[a])
+      .out_open   (antenna_open[a]),
+      .out_valid_ahead (antenna_ahead[a])
     );
   end
 
@@ -388,14 +433,28 @@ module dbf_core #(
   localparam logic [6:0]  OUTPUT_SLOT   = 7'(OUTPUT_OFFSET % 80);
   localparam logic [15:0] OUTPUT_FRAMES = 16'(OUTPUT_OFFSET / 80);
 
+  // Every output leaves from a flip-flop, so that no shell cell shares a slice
+  // with core logic. The frame start and number are taken one cycle before
+  // out_valid, which is safe because out_valid comes at phase 2 and the slot
+  // and frame only move at the end of phase 2.
+  logic        frame_start_reg, aligned_reg, open_reg;
+  logic [15:0] output_frame;
+
+  always_ff @(posedge core_clk) begin
+    frame_start_reg <= antenna_ahead[0] && slot == OUTPUT_SLOT;
+    output_frame    <= frame - OUTPUT_FRAMES;
+    aligned_reg     <= aligned;
+    open_reg        <= |antenna_open;
+  end
+
   assign out_valid       = antenna_valid[0];
-  assign out_frame_start = antenna_valid[0] && slot == OUTPUT_SLOT;
-  assign out_frame_num   = frame - OUTPUT_FRAMES;
-  assign out_aligned     = aligned;
-  assign out_gate_open   = |antenna_open;
+  assign out_frame_start = frame_start_reg;
+  assign out_frame_num   = output_frame;
+  assign out_aligned     = aligned_reg;
+  assign out_gate_open   = open_reg;
 
   logic unused_status;
-  assign unused_status = ^{antenna_valid[ANTENNAS-1:1], commit_pending};
+  assign unused_status = ^{antenna_valid[ANTENNAS-1:1], antenna_ahead[ANTENNAS-1:1], commit_pending};
 
   // Registers
   dbf_core_regs #(
@@ -430,6 +489,7 @@ module dbf_core #(
     .shadow_valid         (shadow_valid),
     .shadow_enable        (shadow_enable),
     .shadow_bank          (shadow_bank),
+    .commit_busy          (commit_busy),
     .readback_beam        (readback_beam),
     .readback_weight      (readback_weight),
     .coef_write           (coef_write),

@@ -21,6 +21,7 @@ module dbf_interp #(
   input  logic [6:0]  phi0,
   input  logic        bank,
   input  logic        flush,
+  input  logic        resume_hold,
 
   // beam FIFO, first-word fall-through
   input  logic        fifo_valid,
@@ -230,7 +231,7 @@ module dbf_interp #(
   assign restart_pending = frame_pending && stage_start && stage_enable;
   assign early_first     = restart_pending || next_first;
   assign early_ahead     = head_block - (restart_pending ? 3'd0 : next_block);
-  assign early_drop      = sample_phase == 2'd2 && head_valid
+  assign early_drop      = sample_phase == 2'd2 && head_valid && !resume_hold
                            && (restart_pending || (active_enable && (waiting || flush_pending)))
                            && (!head_start || early_ahead[2] || (early_ahead == 3'd0 && !early_first));
 
@@ -241,8 +242,8 @@ module dbf_interp #(
     wrong = 1'b0;
     if (active_enable) begin
       if (searching) begin
-        take = carry && head_match && !flush_pending;
-        drop = !take && head_stale;
+        take = carry && head_match && !flush_pending && !resume_hold;
+        drop = !take && head_stale && !resume_hold;
       end else if (carry) begin
         lost  = !head_valid;
         wrong = head_valid && (head_start != next_first

@@ -84,16 +84,28 @@ module dbf_weight #(
     end
   end
 
-  // Copy writes go into the bank that is not being read, so they never meet
-  // the read of the same address.
+  // In-band writes are registered here first, because they come from one
+  // place for all eight antennas. Copy writes go into the bank that is not
+  // being read, so they never meet the read of the same address.
+  logic        external_write, external_bank;
+  logic [2:0]  external_beam;
+  logic [33:0] external_weight;
+
+  always_ff @(posedge clk) begin
+    external_write  <= write_enable;
+    external_beam   <= write_beam;
+    external_bank   <= write_bank;
+    external_weight <= write_weight;
+  end
+
   logic        write_low, write_high;
   logic [8:0]  write_address;
   logic [33:0] write_data_low, write_data_high;
   logic        external_high;
   logic [1:0]  external_index;
 
-  assign external_high  = (int'(write_beam) >= HALF);
-  assign external_index = external_high ? 2'(int'(write_beam) - HALF) : write_beam[1:0];
+  assign external_high  = (int'(external_beam) >= HALF);
+  assign external_index = external_high ? 2'(int'(external_beam) - HALF) : external_beam[1:0];
 
   always_comb begin
     if (copy_d2 && active_d2) begin
@@ -103,11 +115,11 @@ module dbf_weight #(
       write_data_low  = read_low_reg;
       write_data_high = read_high_reg;
     end else begin
-      write_low       = write_enable && !external_high;
-      write_high      = write_enable && external_high;
-      write_address   = {write_bank, 6'd0, external_index};
-      write_data_low  = write_weight;
-      write_data_high = write_weight;
+      write_low       = external_write && !external_high;
+      write_high      = external_write && external_high;
+      write_address   = {external_bank, 6'd0, external_index};
+      write_data_low  = external_weight;
+      write_data_high = external_weight;
     end
   end
 
@@ -156,15 +168,19 @@ module dbf_weight #(
       if (int'(readback_beam) == b) readback_weight <= working[b];
   end
 
-  // Multiplier operands
+  // Multiplier operands. Two antennas share one broadcast copy, so the first
+  // register carries keep to give each antenna its own operands and phase.
   logic [BEAMS-1:0][16:0] operand_reg;
   logic [BEAMS-1:0][17:0] weight_operand;
   logic [1:0]             phase_reg;
   logic                   live_reg;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     operand_reg <= beam_operand;
     phase_reg   <= operand_phase;
+  end
+
+  always_ff @(posedge clk) begin
     if (operand_phase == 2'd0) live_reg <= operand_live;
     for (int b = 0; b < BEAMS; b++) begin
       case (operand_phase)
