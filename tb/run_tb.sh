@@ -41,11 +41,10 @@ netlist() {
     return
   fi
   rtl_files >"$out.files"
-  # -iopad keeps the MDIO tristate, which synth_ecp5 otherwise turns into a constant x
   options=$(sed -n 's/^SYNTH_OPTIONS *:= *//p' "$root/flow/settings.mk")
   yosys -q -l "$out.log" -p "read_slang --top dbf_top -G VARIANT=$variant \
       -v $(yosys-config --datdir)/ecp5/cells_bb.v -f $out.files; \
-      synth_ecp5 -top dbf_top $options -iopad; write_verilog -noattr $out" >/dev/null
+      synth_ecp5 -top dbf_top $options; write_verilog -noattr $out" >/dev/null
 }
 
 # The yosys cell library declares DP16KD as an empty black box, so its outputs
