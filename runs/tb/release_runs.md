@@ -1,0 +1,94 @@
+# Testbench fixes and the first release runs
+
+The short cases, the sweeps and the coverage run were made on the RTL of commit c610659, and the long, netlist and four-state runs on 479b904. Every run used seed 1 and Verilator unless named.
+
+## Frames without content
+
+Frames before the first content frame were read at the middle of the latency window (4550 ns). Where the run's real latency was near 4520 ns, the last zero sample of that frame was read from the next DAC period, which already held the first ramp sample. The testbench now aligns every frame it can on its content first, and reads every other frame at the latency measured on the aligned frames of its own run segment. Segments are split at each link error, link stop or start, reference stop or start and reset event, because a restart may move the latency by one sample inside the window.
+
+The `b_full_load` link phase sweep, rerun with the fix, gives an exact match at every phase, so the early sample was an artefact of the testbench and not a design finding. A copy of `a_smoke` whose expectation was made nonzero at that sample still fails on exactly that sample, so the comparison keeps its reach.
+
+| Link phase (ns) | 0.0 | 2.0 | 4.1 | 5.8 | 6.0 | 8.3 | 12.5 | 16.6 | 25.0 | 31.0 | 32.5 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Latency (ns) | 4525.0 | 4523.0 | 4520.9 | 4519.2 | 4552.3 | 4550.0 | 4545.8 | 4541.7 | 4533.3 | 4527.3 | 4525.8 |
+| Mismatches | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+
+With the link at −50, 20 and 50 ppm the case also passes, at 4544.6, 4554.0 and 4524.5 ns.
+
+## Soft resets on time
+
+The host used to serve a reset event only between case requests, so a reset that fell while it waited for a reply came late. Resets and the reads after them now go out from their own process on UDP port 41001 at the event time, and the case host holds back any request due at or after a reset until that reset has been served.
+
+`a_core_reset` then fails on 55 samples around its resets. Its generator assumes that a reset cannot start before the event time plus 2 us, but the CONTROL write now reaches the supervisor within about 1 us. A local copy regenerated with 500 ns in place of 2000 ns passes all 12 checks, so the case has to be regenerated.
+
+## Write after a reset
+
+The new event `core_write_after_reset <addr> <data>` was added to local copies of `a_ref_loss` (at 141000 ns, in the outage) and of the regenerated `a_core_reset` (with the second reset), writing `GAIN[0]` with its own value. Both writes answered OK in the first core cycle.
+
+```
+info write after reference loss: core_rst fell 24.8 ns from the prediction, write reached the core 11.1 ns after it, status OK
+check transmit enable return   PASS  enable back 5462.8 ns after the reference, core aligned with a gate open 5383.8 ns after it
+info write after core reset: core_rst fell -9.7 ns from the prediction, write reached the core 11.1 ns after it, status OK
+```
+
+The committed cases do not carry the event yet, because they must stay unchanged.
+
+## Delay line model
+
+The DELAYF model used an intra-assignment delay, of which Verilator keeps only the last scheduled edge. It is now a transport delay through a ring of time-stamped edges. The primitive testbench sends 2000 bits of 0.5 ns through 100 taps (2.5 ns, five bits in flight).
+
+| Model | Verilator | Icarus |
+|---|---|---|
+| before | 806 of 2000 bits wrong | 0 wrong |
+| after | 0 wrong, 29 passed | 0 wrong, 29 passed |
+
+## Netlist run
+
+Every register read of the first netlist run returned X because `cells_sim.v` of yosys declares DP16KD as an empty black box. Its outputs float, and the reply buffer of the management port is a DP16KD, so the data words and the FCS of every reply were unknown. The script now drops that declaration from a copy of the library, and `sim/ecp5/DP16KD.v` models the x36 pseudo dual port and the x18 modes with INITVAL, which are the modes the netlist uses (62 and 6 of 68 instances).
+
+`phy_mdio` is X because synth_ecp5 without `-iopad` turns the tristate into a constant. The shell netlist of the flow has the same fault, with the port made an output:
+
+```
+dbf_top {'direction': 'output', 'bits': ['x']}        (phy_mdio in build/flow/shell/shell.json)
+```
+
+This belongs to the flow or the RTL, so the smoke test keeps the flow's synthesis options and reports it. A netlist made with `-iopad` was tried once and was worse: every output pad came out X, because the TRELLIS_IO model of yosys sets its tristate control in an `always @(*)` that Icarus never runs while the T pin floats.
+
+## Release targets
+
+| Target | Result |
+|---|---|
+| `tb-long` | pass, three cases, 30.000000 MS/s on all eight antennas, no irregular period |
+| `coverage` | pass, 95.6 % of 3120 RTL lines |
+| `gate-smoke` | see below |
+| `four-state` | see below |
+
+```
+check samples                  PASS  90000 compared, 0 mismatches
+check sample rate              PASS  90249 samples per antenna, 0 irregular periods, rate within 0.00 ppm of 30 MS/s, 0 expected samples not read
+info antenna 0: 90249 samples in 3008.267 us, 30.000000 MS/s
+```
+
+The lines above are from `a_long`. `a_long` and `b_long` run six beams at 10 MS/s and four beams at 24 MS/s for 1080 frames, with 86400 exact nonzero samples each, and both pass every check. `a_m128` spends most of its 3 ms on bank loads and has only 320 nonzero samples. The target took 7 min 22 s.
+
+The coverage total includes the 1028 lines of the NCO table, which every run reaches. Without them it is 93.5 %. The lowest files are `dbf_crc32.sv` (26.7 %), `dbf_mgmt_rx.sv` (86.2 %), `dbf_core_regs.sv` (86.7 %) and `dbf_antenna.sv` (87.0 %). Nine files hold only instances and have no line points. The run took 5 min 22 s.
+
+## Cases before and after
+
+| Case | Before | After |
+|---|---|---|
+| a_full_load, a_retune, a_powerup, a_m128 | 1 mismatch each | pass |
+| a_ref_loss | 1 mismatch | pass, transmit enable return included |
+| a_smoke | | pass, also in Icarus |
+| a_back_to_back, b_full_load | pass | pass |
+| a_core_reset | 2611 mismatches | 55 mismatches, pass when regenerated |
+| a_bank_load | 561 mismatches, 3 replies | 565 mismatches, 3 replies |
+| a_link_error | 447 mismatches, resume | 449 mismatches, resume |
+| a_relock_blocks | 2426 mismatches, 8 resumes | 2425 mismatches, 8 resumes |
+| b_relock | 327 mismatches | 326 mismatches |
+
+The last four fail for the RTL causes recorded in the case check of the model.
+
+## Not run
+
+Seeds other than 1 on the new checks, variant B at gate level, and the new event in a committed case.
