@@ -60,8 +60,21 @@ module dbf_async_fifo #(
   always_ff @(posedge write_clk) read_pointer_at_write <= from_gray(read_gray_at_write);
   assign write_full = (write_pointer - read_pointer_at_write) >= (ADDR_BITS + 1)'(DEPTH);
 
+  // The memory write is registered once more, because the block RAM often sits far from the
+  // writer, next to the reader. A word is stored no later than the commit that covers it is
+  // published, and the reader sees that commit two read_clk cycles later at the earliest.
+  logic                 store;
+  logic [ADDR_BITS-1:0] store_address;
+  logic [WIDTH-1:0]     store_data;
+
+  always_ff @(posedge write_clk) begin
+    store         <= !write_rst && write_enable && !write_full;
+    store_address <= write_pointer[ADDR_BITS-1:0];
+    store_data    <= write_data;
+  end
+
   always_ff @(posedge write_clk)
-    if (write_enable && !write_full) memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+    if (store) memory[store_address] <= store_data;
 
   always_ff @(posedge write_clk) begin
     if (write_rst) begin

@@ -118,8 +118,8 @@ module dbf_shell (
   logic       mgmt_rst;
   logic       dac_rst_core;
 
-  // The supervisor reads its own core reset request, and the lane deserializers take the
-  // link reset on their asynchronous reset pins
+  // The supervisor reads its own core reset request, and the receiver's reset synchronizer
+  // takes the link reset on its asynchronous set pins
   // verilator lint_off SYNCASYNCNET
   logic       core_rst_request;
   logic       link_rst_request;
@@ -159,6 +159,15 @@ module dbf_shell (
   dbf_reset_sync dac_reset  (.clk(core_clk), .async_rst(dac_rst_request),  .sync_rst(dac_rst_core));
   dbf_reset_sync mgmt_reset (.clk(mgmt_clk), .async_rst(mgmt_rst_request), .sync_rst(mgmt_rst));
 
+  // The receiver and its lanes take the link reset through a second synchronizer of their own,
+  // which the placer keeps next to them. Straight from the first one, the reset fanned out from
+  // the supervisor's corner of the die and set the link_clk limit.
+  // verilator lint_off SYNCASYNCNET
+  logic link_rx_rst;
+  // verilator lint_on SYNCASYNCNET
+
+  dbf_reset_sync #(.STAGES(2)) link_rx_reset (.clk(link_clk), .async_rst(link_rst), .sync_rst(link_rx_rst));
+
   // Link lanes
   logic [7:0][3:0] link_nibble;
   logic [7:0]      delay_load_n;
@@ -170,7 +179,7 @@ module dbf_shell (
       .pad(link_data_p[l]),
       .eclk(link_eclk),
       .sclk(link_clk),
-      .rst(link_rst),
+      .rst(link_rx_rst),
       .delay_load_n(delay_load_n[l]),
       .delay_move(delay_move[l]),
       .delay_direction(delay_direction),
@@ -183,7 +192,7 @@ module dbf_shell (
 
   dbf_link_rx #(.BEAMS(SHELL_BEAMS)) link_rx (
     .link_clk(link_clk),
-    .link_rst(link_rst),
+    .link_rst(link_rx_rst),
     .nibble(link_nibble),
     .delay_load_n(delay_load_n),
     .delay_move(delay_move),
