@@ -102,25 +102,39 @@ module dbf_async_fifo #(
     commit_pointer_at_read <= from_gray(commit_gray_at_read);
   end
 
-  assign fetch = !read_rst && !read_flush && (read_gray != commit_gray_converted)
-                 && (!read_valid || read_pop);
+  // The block RAM output goes through a fabric register before the reader sees it, because its
+  // 5 ns clock-to-output plus the reader's logic failed core_clk in the full device. The RAM
+  // stage holds the next word while the reader still holds the current one.
+  logic             staged;
+  logic             advance;
+  logic [WIDTH-1:0] staged_data;
+
+  assign advance = staged && (!read_valid || read_pop);
+  assign fetch   = !read_rst && !read_flush && (read_gray != commit_gray_converted)
+                   && (!staged || advance);
 
   always_ff @(posedge read_clk) begin
     if (read_rst || read_flush) begin
       read_pointer <= commit_pointer_at_read;
       read_gray    <= commit_gray_converted;
+      staged       <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch)         read_valid <= 1'b1;
+      if (fetch)        staged <= 1'b1;
+      else if (advance) staged <= 1'b0;
+      if (advance)       read_valid <= 1'b1;
       else if (read_pop) read_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge read_clk)
-    if (fetch) read_data <= memory[read_pointer[ADDR_BITS-1:0]];
+    if (fetch) staged_data <= memory[read_pointer[ADDR_BITS-1:0]];
+
+  always_ff @(posedge read_clk)
+    if (advance) read_data <= staged_data;
 
 endmodule
