@@ -77,6 +77,7 @@ module dbf_deframer
   logic        sync_bad;
   logic        this_block0;
   logic        accepting;
+  logic        was_locked;
   logic [2:0]  header_index;
   logic [4:0]  header_frame;
   logic [3:0]  header_count [BEAMS];
@@ -254,6 +255,7 @@ module dbf_deframer
       sync_bad        <= 1'b0;
       this_block0     <= 1'b0;
       accepting       <= 1'b0;
+      was_locked      <= 1'b0;
       locked          <= 1'b0;
       header_index    <= '0;
       header_frame    <= '0;
@@ -286,6 +288,7 @@ module dbf_deframer
       end else if (idle_count == $bits(idle_count)'(IDLE_LIMIT)) begin
         idle_count <= '0;
         retrain    <= 1'b1;
+        was_locked <= 1'b0;
       end else begin
         idle_count <= idle_count + 1'b1;
       end
@@ -314,7 +317,9 @@ module dbf_deframer
             header_index <= word[31:29];
             header_frame <= word[28:24];
             for (int b = 0; b < BEAMS; b++) header_count[b] <= word[4*b +: 4];
-            accepting    <= locked || good_run == 4'(LOCK_BLOCKS - 1);
+            // After a lock loss payload is taken again from the first good block, so the
+            // filters refill while lock is declared anew; at power-up we wait for lock
+            accepting    <= locked || was_locked || good_run == 4'(LOCK_BLOCKS - 1);
             if (!detect_bad && expect_valid) begin
               mark           <= 1'b1;
               mark_index     <= expect_index;
@@ -369,7 +374,10 @@ module dbf_deframer
           if (block_good) begin
             bad_run      <= '0;
             good_run     <= (good_run == 4'(LOCK_BLOCKS)) ? good_run : good_run + 1'b1;
-            if (good_run >= 4'(LOCK_BLOCKS - 1)) locked <= 1'b1;
+            if (good_run >= 4'(LOCK_BLOCKS - 1)) begin
+              locked     <= 1'b1;
+              was_locked <= 1'b1;
+            end
             expect_valid <= 1'b1;
             expect_index <= header_index + 1'b1;
             expect_frame <= header_frame + 5'(header_index == 3'd7);

@@ -47,6 +47,7 @@ def reference(words):
     """Lock rules of the receiver, applied to the model's block checks."""
     blocks = link.deframe(words)
     locked = False
+    was_locked = False
     good_run = 0
     bad_run = 0
     accepted = []
@@ -54,11 +55,13 @@ def reference(words):
     lock_blocks = []
     for block in blocks:
         if block.good:
-            take = locked or good_run == LOCK_BLOCKS - 1
+            # After a lock loss the payload comes back from the first good block
+            take = locked or was_locked or good_run == LOCK_BLOCKS - 1
             good_run = min(good_run + 1, LOCK_BLOCKS)
             bad_run = 0
             if good_run >= LOCK_BLOCKS and not locked:
                 locked = True
+                was_locked = True
                 lock_blocks.append(block.position)
             if take:
                 accepted.append(block)
