@@ -102,7 +102,7 @@ and 1 is assumed.
      - A11
      - 0
      - LVCMOS33, pull-up
-     - inout
+     - in (inout on the board)
      - ``mgmt_clk``
    * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``
      - B4, A4, C5, E6
@@ -136,7 +136,9 @@ in the Beamformer specification, section Lock.
 
 In this release the SPI and MDIO pins stay idle after reset: ``spi_sclk`` and
 ``spi_mosi`` low, both chip selects high, ``phy_mdc`` low and ``phy_mdio``
-released to its pull-up. ``phy_reset_n`` is low during the power-on reset and
+released to its pull-up. The RTL declares ``phy_mdio`` as an input until an
+MDIO controller exists, because synthesis turns a tristate driver with a
+constant enable into an undriven output. ``phy_reset_n`` is low during the power-on reset and
 a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
 reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer

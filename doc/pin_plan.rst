@@ -133,7 +133,7 @@ rgmii_txd[1]    out     C16   1     LVCMOS33, fast, 8 mA
 rgmii_txd[2]    out     A16   1     LVCMOS33, fast, 8 mA
 rgmii_txd[3]    out     A17   1     LVCMOS33, fast, 8 mA
 phy_mdc         out     A10   0     LVCMOS33
-phy_mdio        inout   A11   0     LVCMOS33, pull-up
+phy_mdio        in      A11   0     LVCMOS33, pull-up
 phy_reset_n     out     C10   0     LVCMOS33
 spi_sclk        out     B4    0     LVCMOS33
 spi_mosi        out     A4    0     LVCMOS33

@@ -16,26 +16,21 @@ module dbf_top #(
   output logic [3:0]  rgmii_txd,
   output logic        phy_mdc,
   output logic        phy_reset_n,
-  inout  wire         phy_mdio,
   output logic        spi_sclk,
   output logic        spi_mosi,
   output logic        dac_spi_cs_n,
   output logic        clk_spi_cs_n,
   // verilator lint_off UNUSEDSIGNAL
+  input  logic        phy_mdio,
   input  logic        spi_miso,
   // verilator lint_on UNUSEDSIGNAL
   output logic        dac_reset_n,
   output logic        dac_tx_enable
 );
 
-  // MDIO and the SPI ports are parked until a controller for them exists. MDIO goes through
-  // a disabled tristate driver, because a bare 'z on the port is read as an undriven output.
-  logic mdio_enable;
-  logic mdio_out;
-
-  assign mdio_enable  = 1'b0;
-  assign mdio_out     = 1'b0;
-  assign phy_mdio     = mdio_enable ? mdio_out : 1'bz;
+  // MDIO and the SPI ports are parked until a controller for them exists. MDIO is an input
+  // until then, so the line stays with the PHY's pull-up; a tristate with a constant enable
+  // comes out of synthesis as an undriven output instead.
   assign phy_mdc      = 1'b0;
   assign spi_sclk     = 1'b0;
   assign spi_mosi     = 1'b0;
