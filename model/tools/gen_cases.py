@@ -63,11 +63,7 @@ def late_deadline(host):
 
 
 def reset_event(case, host, time_ns, domain):
-    """Reset event with a read due at the same time.
-
-    The testbench host looks at its reset queue only between requests, so without a request due at
-    the event it would sleep through the event until the next request of the case.
-    """
+    """Reset event with a read due at the same time."""
     host.at(time_ns)
     host.read(mgmt.ID, [0x44424631])
     case.events.append((int(time_ns), "reset %s" % domain))
@@ -75,6 +71,11 @@ def reset_event(case, host, time_ns, domain):
 
 def samples(ns):
     return ns / SAMPLE_NS
+
+
+# The testbench sends a reset's CONTROL write at the event time, and it reaches the supervisor
+# about 0.8 to 1.1 us later, so 0.5 us is the earliest start we allow for
+RESET_EARLIEST_NS = 500
 
 
 def ratio_word(L, M):
@@ -307,7 +308,7 @@ def core_reset_case(seed):
     event = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
     for _ in range(2):
         reset_event(case, host, event, "core")
-        resets.append(Reset(samples(event + 2000), samples(event + 12000), samples(event + 4400),
+        resets.append(Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
                             samples(event + 15500)))
         event = ((resets[-1].restart_frames()[-1] + 5) * FRAME_BLOCKS + 3.5) * BLOCK_NS
 
@@ -445,7 +446,7 @@ def bank_load_case(seed):
     host.write(mgmt.coef_address(1, 1), [int(c) & 0x3FFFF for c in spare[:32]], burst=16)
     event = host.time_ns + 3000
     reset_event(case, host, event, "mgmt")
-    reset = Reset(samples(event + 2000), samples(event + 12000), samples(event + 4400), samples(event + 15500),
+    reset = Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400), samples(event + 15500),
                   configuration=True)
 
     host.at(event + 40000)
