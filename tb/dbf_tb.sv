@@ -1223,32 +1223,40 @@ module dbf_tb;
   real core_reset_time[$];
 
   initial begin : events
+    string kind;
     wait (link_last_bit != 0);
     for (int i = 0; i < event_time.size(); i++) begin
       if (event_time[i] > $realtime) #(event_time[i] - $realtime);
-      case (event_kind[i])
-        "link_stop":      begin link_running = 0; link_stop_time.push_back($realtime); end
-        "link_start":     begin link_running = 1; link_start_time.push_back($realtime); end
-        "core_ref_stop":  begin ref_running = 0; reference_stop_time.push_back($realtime);
-                                disturbance_time.push_back($realtime); end
-        "core_ref_start": begin ref_running = 1; reference_start_time.push_back($realtime);
-                                disturbance_time.push_back($realtime); end
-        "drift":          set_drift(event_ppm[i]);
-        "core_write_after_reset": begin
-          write_queue_address.push_back(20'(event_arg0[i]));
-          write_queue_data.push_back(event_arg1[i]);
-          write_after_armed = 1;
-          writes_requested++;
-        end
-        "reset": begin
-          reset_queue.push_back(event_arg0[i]);
-          reset_queue_time.push_back($realtime);
-          resets_requested++;
-          if (event_arg0[i] == 0) link_reset_time.push_back($realtime);
-          if (event_arg0[i] == 1) core_reset_time.push_back($realtime);
-        end
-        default: ;
-      endcase
+      // Icarus cannot take a case statement on a queue of strings, so the
+      // kinds are compared one by one
+      kind = event_kind[i];
+      if (kind == "link_stop") begin
+        link_running = 0;
+        link_stop_time.push_back($realtime);
+      end else if (kind == "link_start") begin
+        link_running = 1;
+        link_start_time.push_back($realtime);
+      end else if (kind == "core_ref_stop") begin
+        ref_running = 0;
+        reference_stop_time.push_back($realtime);
+        disturbance_time.push_back($realtime);
+      end else if (kind == "core_ref_start") begin
+        ref_running = 1;
+        reference_start_time.push_back($realtime);
+        disturbance_time.push_back($realtime);
+      end else if (kind == "drift") set_drift(event_ppm[i]);
+      else if (kind == "core_write_after_reset") begin
+        write_queue_address.push_back(20'(event_arg0[i]));
+        write_queue_data.push_back(event_arg1[i]);
+        write_after_armed = 1;
+        writes_requested++;
+      end else if (kind == "reset") begin
+        reset_queue.push_back(event_arg0[i]);
+        reset_queue_time.push_back($realtime);
+        resets_requested++;
+        if (event_arg0[i] == 0) link_reset_time.push_back($realtime);
+        if (event_arg0[i] == 1) core_reset_time.push_back($realtime);
+      end
     end
   end
 
