@@ -182,77 +182,106 @@ module dbf_interp #(
 
   assign next_time_sum = next_time + 11'(active_m);
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      next_time  <= '0;
-      next_block <= '0;
-      next_first <= 1'b1;
-    end else if (apply && stage_start) begin
-      next_time  <= 11'(stage_ph);
-      next_block <= '0;
-      next_first <= 1'b1;
+  // The block compares against the FIFO head are kept as vectors indexed by
+  // the head's block number and registered with next_block, so the head word
+  // only passes a small multiplexer on its way to the pop register. The FIFO
+  // output arrives about 5 ns into the cycle from an EBR in the shell.
+  function automatic logic [7:0] hit_vector(input logic [2:0] block);
+    return 8'd1 << block;
+  endfunction
+
+  function automatic logic [7:0] stale_vector(input logic [2:0] block, input logic first);
+    logic [2:0] ahead;
+    logic [7:0] result;
+    for (int k = 0; k < 8; k++) begin
+      ahead     = 3'(k) - block;
+      result[k] = ahead[2] || (ahead == 3'd0 && !first);
+    end
+    return result;
+  endfunction
+
+  logic [2:0] block_next;
+  logic       first_next;
+  logic [7:0] block_hit, block_stale;
+
+  always_comb begin
+    block_next = next_block;
+    first_next = next_first;
+    if (apply && stage_start) begin
+      block_next = '0;
+      first_next = 1'b1;
     end else if (decide && carry) begin
       if (next_time_sum >= active_ten_l) begin
-        next_time  <= next_time_sum - active_ten_l;
-        next_block <= next_block + 3'd1;
-        next_first <= 1'b1;
+        block_next = next_block + 3'd1;
+        first_next = 1'b1;
       end else begin
-        next_time  <= next_time_sum;
-        next_first <= 1'b0;
+        first_next = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      next_time   <= '0;
+      next_block  <= '0;
+      next_first  <= 1'b1;
+      block_hit   <= hit_vector(3'd0);
+      block_stale <= stale_vector(3'd0, 1'b1);
+    end else begin
+      next_block  <= block_next;
+      next_first  <= first_next;
+      block_hit   <= hit_vector(block_next);
+      block_stale <= stale_vector(block_next, first_next);
+      if (apply && stage_start)
+        next_time <= 11'(stage_ph);
+      else if (decide && carry)
+        next_time <= (next_time_sum >= active_ten_l) ? next_time_sum - active_ten_l : next_time_sum;
     end
   end
 
   // Input decision, once per sample period. A word whose pop is still in
   // flight is not looked at again.
-  logic        head_valid, head_start;
-  logic [2:0]  head_block, head_ahead;
-  logic        head_match, head_stale;
+  logic        head_valid, head_start, head_hit, head_stale;
+  logic [2:0]  head_block;
   logic        flush_pending, clear, waiting, waiting_next, searching;
+  logic        take_first, take_next, drop_search;
   logic        take, drop, lost, wrong;
 
   assign head_valid = fifo_valid && !fifo_pop;
   assign head_start = fifo_data[35];
   assign head_block = fifo_data[34:32];
-  assign head_ahead = head_block - next_block;
-  assign head_match = head_valid && head_start && head_ahead == 3'd0 && next_first;
-  assign head_stale = head_valid && (!head_start || head_ahead[2]
-                                     || (head_ahead == 3'd0 && !next_first));
+  assign head_hit   = block_hit[head_block];
+  assign head_stale = block_stale[head_block];
 
   assign clear     = restart || flush_pending || !active_enable;
   assign searching = waiting || clear;
 
+  // Conditions that do not depend on the head word
+  assign take_first  = active_enable && carry && next_first
+                       && (!searching || (!flush_pending && !resume_hold));
+  assign take_next   = active_enable && carry && !next_first && !searching;
+  assign drop_search = active_enable && searching && !resume_hold;
+
+  always_comb begin
+    take  = head_valid && ((take_first && head_start && head_hit) || (take_next && !head_start));
+    drop  = head_valid && drop_search && (!head_start || head_stale);
+    lost  = active_enable && !searching && carry && !head_valid;
+    wrong = active_enable && !searching && carry && head_valid
+            && (next_first ? !(head_start && head_hit) : head_start);
+    waiting_next = searching ? !take : (lost || wrong);
+  end
+
   // Stale words are also dropped at sample phase 2, so a restart can discard
   // the old stream's last word before its first decision. While flush is held
   // every word is dropped, which lets the core empty the FIFO of old frames.
-  logic       restart_pending, early_first, early_drop;
-  logic [2:0] early_ahead;
+  logic restart_pending, early_restart, early_stale, early_drop;
 
   assign restart_pending = frame_pending && stage_start && stage_enable;
-  assign early_first     = restart_pending || next_first;
-  assign early_ahead     = head_block - (restart_pending ? 3'd0 : next_block);
-  assign early_drop      = sample_phase == 2'd2 && head_valid && !resume_hold
-                           && (restart_pending || (active_enable && (waiting || flush_pending)))
-                           && (!head_start || early_ahead[2] || (early_ahead == 3'd0 && !early_first));
-
-  always_comb begin
-    take = 1'b0;
-    drop = 1'b0;
-    lost = 1'b0;
-    wrong = 1'b0;
-    if (active_enable) begin
-      if (searching) begin
-        take = carry && head_match && !flush_pending && !resume_hold;
-        drop = !take && head_stale && !resume_hold;
-      end else if (carry) begin
-        lost  = !head_valid;
-        wrong = head_valid && (head_start != next_first
-                               || (next_first && head_ahead != 3'd0));
-        take  = !lost && !wrong;
-      end
-    end
-    waiting_next = searching ? !take : (lost || wrong);
-  end
+  assign early_restart   = sample_phase == 2'd2 && !resume_hold && restart_pending;
+  assign early_stale     = sample_phase == 2'd2 && !resume_hold && !restart_pending
+                           && active_enable && (waiting || flush_pending);
+  assign early_drop      = head_valid && ((early_restart && (!head_start || head_block[2]))
+                                          || (early_stale && (!head_start || head_stale)));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
