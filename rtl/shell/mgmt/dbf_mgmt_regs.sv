@@ -57,7 +57,7 @@ module dbf_mgmt_regs
   logic [EVENTS-1:0][3:0]  gray_meta = '0;
   logic [EVENTS-1:0][3:0]  gray_sync = '0;
   logic [EVENTS-1:0][3:0]  seen = '0;
-  logic [EVENTS-1:0][3:0]  binary, delta;
+  logic [EVENTS-1:0][3:0]  binary, delta, increment;
   logic [EVENTS-1:0][31:0] counter;
 
   always_comb
@@ -71,6 +71,12 @@ module dbf_mgmt_regs
     gray_sync <= gray_meta;
     seen      <= binary;
   end
+
+  // The difference is registered before the 32-bit add, which otherwise followed the Gray
+  // decode and the subtraction in one cycle and was the worst mgmt_clk path in the full device
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) increment <= '0;
+    else          increment <= delta;
 
   // Status levels
   logic [7:0] status_meta = '0;
@@ -138,7 +144,7 @@ module dbf_mgmt_regs
 
       for (int e = 0; e < EVENTS; e++)
         if (clear_counter && counter_index == 3'(e)) counter[e] <= '0;
-        else                                         counter[e] <= counter[e] + 32'(delta[e]);
+        else                                         counter[e] <= counter[e] + 32'(increment[e]);
 
       if (decoded) begin
         bus_status <= (access_write && read_only) || !(read_only || select_control || select_counter) ?
