@@ -237,6 +237,15 @@ pipelined, so the verdict on a block is given in slot 1 of the next block. A
 receiver that loses lock on that verdict searches for sync on the same slot
 pair, so relock is not delayed by a block.
 
+The deframer starts taking payload and messages at one of two points:
+
+* At power-up and after a retrain, it takes them from the block that declares
+  lock. A retrain follows a link reset, a stopped link clock (which resets the
+  link domain) and 64 blocks in a row without a good one.
+* After a lock loss with the link clock running and no retrain, it takes them
+  again from the first good block. The filters then refill while lock is
+  declared anew.
+
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
@@ -282,10 +291,11 @@ same budget.
 Resume and relock
 ~~~~~~~~~~~~~~~~~
 
-After an outage, payload is taken again from the first good block (G1 below).
-The gate stays shut until that data reaches it. The interpolator flags its
-first output that contains a new sample, the flag travels with the sample, and
-an antenna gate reopens on the first flagged sample of any beam. The filter
+After an outage with the link clock running, payload is taken again from the
+first good block (G1 below). The gate stays shut until that data reaches it.
+The interpolator flags its first output that contains a new sample, the flag
+travels with the sample, and an antenna gate reopens on the first flagged
+sample of any beam. The filter
 then ramps up through its taps, so the output does not step from zero to full
 amplitude. No sample may exceed a quarter of full scale when the gate reopens.
 
@@ -328,19 +338,37 @@ All four are under 4.73 us and so within two frames. Measured from the link
 pins to the DAC pins the receive path adds at most 0.3 us, which still leaves
 the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at low rates
 the gate can reopen before lock is declared, because the first good block's
-data reaches the gate about 1.6 us before G9 ends at 3 MS/s.
+data reaches the gate about 1.6 us before G9 ends at 3 MS/s. After a retrain
+payload starts only at G9, and slow beams then need longer (see `Known
+limitations`_).
+
+Resume hold. Every word in a beam FIFO carries a three-bit block index, and
+after a bad block the interpolator finds its place again by matching that
+index against its own grid. It waits for a word that is one to three blocks
+ahead of the grid and drops one that is four to seven ahead as stale. A beam's
+grid runs its start offset (``114 - D`` output samples, see `Latency`_) behind
+the link, and the first word of a block reaches the core about 12 samples
+after that block starts. When it arrives, the grid of a fast beam can be up to
+nine blocks short of it, which the index cannot tell from one block short.
+Without a hold the beam would resume a frame early or drop the block as stale.
+Each beam controller therefore drives ``resume_hold`` after ``link_bad``. It
+waits until the emptied FIFO receives its first word and then holds the
+interpolator's search for ``max(114 - D - 37, 0)`` output samples, which
+leaves the grid about 2.5 blocks short of that word. For example, a beam at
+4/5 (D = 13) holds for 64 samples, and a beam at 1/10 (D = 89) is already
+1.3 blocks short and does not hold at all. The hold relies on the shell
+emptying the beam FIFO on ``link_bad`` (see `Known limitations`_).
 
 The beams do not restart after a relock. The frame timer and the beam grids
 run on through the outage, so while the sender keeps its frame timing the
 markers after relock agree with the timer and each beam takes its payload
-again from the first good block. The timer looks at the markers only, so the
-same holds after a stopped link clock. A realign follows only a frame-phase
-mismatch. When a marker is off
-the running timer by more than one output sample while the link is locked,
-the mismatch is counted in ``PHASE_MISMATCHES`` and the timer is marked stale.
-On the first marker after the next lock the timer realigns to the link, the
-gates shut, and each beam restarts at its next frame from the frame message,
-as after a core reset. The bit-exact model follows the same rule.
+again from the first block that the deframer passes on. The timer looks at the
+markers only, so the same holds after a stopped link clock. A realign follows
+only a frame-phase mismatch. When a marker is off the running timer by more
+than one output sample while the link is locked, the mismatch is counted in
+``PHASE_MISMATCHES`` and the timer is marked stale. On the first marker after
+the next lock the timer realigns to the link and the beams restart as after a
+core reset (see below). The bit-exact model follows the same rule.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,10 +377,18 @@ A core reset loses the frame timer and all beam grids. When the reset ends,
 the timer aligns on the first good block marker while the link is locked. The
 header's block index and frame bits give the frame position at any block, so
 alignment does not wait for block 0, and the full 16-bit frame number follows
-from the next frame message. Each beam then restarts at the first of its
-interpolator frames for which a frame message has supplied ``ph``, using the
-start rule of `Interpolator`_. Until then its interpolator output is zero.
-Weights, beam settings and banks are kept (see `Resets`_).
+from the next frame message.
+
+The beam FIFOs may still hold words of older frames at that point, and their
+block indices repeat every frame. The timer therefore holds ``realign`` from
+the aligning marker to the next later block-0 marker. While it is held, every
+word at the head of a beam FIFO is dropped and all beams and gates stay
+silent. If the aligning marker is itself a block-0 marker, the hold lasts a
+whole frame and the restart comes one frame later. After the hold each beam
+restarts at the first of its interpolator frames for which a frame message
+has supplied ``ph``, using the start rule of `Interpolator`_. Until then its
+interpolator output is zero. Weights, beam settings and banks are kept (see
+`Resets`_). A realign after a frame-phase mismatch runs the same way.
 
 Datapath
 --------
@@ -517,8 +553,10 @@ beam reads as zero even if its bank was never loaded.
 Flush. The ``flush`` input is a level. While it is held, every word at the
 head of the beam FIFO is dropped and the history is cleared, and after it is
 released the interpolator searches for the first sample of a block that
-matches its grid. The core drives it for one cycle, on ``link_bad`` and on a
-realign of the frame timer (see `Known limitations`_).
+matches its grid. After ``link_bad`` the core drives it for one cycle only,
+because the shell empties the FIFO itself and payload must resume from the
+first good block. After a core reset or a realign the core holds it for as
+long as ``realign`` is held (see `Restart after a core reset`_).
 
 Each sample in the beam FIFO carries a block-start flag and its block index,
 and the interpolator tracks which block its next sample must come from. If the
@@ -775,23 +813,46 @@ changes from bank to bank.
 
    * - Stage
      - Output samples
-   * - Interpolator, carry to output
+   * - Interpolator, frame start to output ``m = 0``
      - 5
    * - NCO and mixer
      - 4
-   * - Broadcast, weighting and antenna stage
+   * - Broadcast, weighting and antenna stage, up to ``out_valid``
      - 5
-   * - DAC crossing and serializer
-     - 3
+   * - DAC crossing and serializer, in the shell
+     - 4
    * - P
-     - 17
+     - 18
 
-With P = 17 a beam at 1/10 starts its frame 26 slots after the registration
-and a beam at 4/5 starts it 102 slots after. The core counts 3 for the DAC
-crossing and serializer, but the DAC testbench measures 4 periods plus 5.6 ns
-from the period in which the core hands a sample over to its first bit at the
-pins (Beamformer interface, section DAC lanes). The sample therefore starts at
-the pins one period later than the count assumes (see `Known limitations`_).
+The shell figure comes from the DAC testbench, which measures 4 periods plus
+5.6 ns from the period in which the core hands a sample over to its first bit
+at the pins (Beamformer interface, section DAC lanes). The core counts the
+same 4 periods, so every beam's interpolator frame starts ``114 - D`` slots
+after the registration of its frame. A beam at 1/10 (D = 89) starts 25 slots
+after and a beam at 4/5 (D = 13) 101 slots after. The core unit smoke test
+checks that every frame reaches the pins exactly 132 periods after its
+registration.
+
+Every switch point follows from the same count. The table gives them in
+output samples from slot 0 of the commit's frame Fc.
+
+.. list-table:: Switch points
+   :header-rows: 1
+
+   * - Event
+     - Slot
+   * - Interpolator frame start of a beam (bank switch or restart)
+     - ``114 - D``
+   * - Sample with signal time 0 enters the mixer, new NCO word
+     - 119
+   * - Weight set switch, two samples ahead of the weighting at 123
+     - 121
+   * - Switch complete, queue released
+     - 125
+   * - Signal time 0 leaves the core (``out_frame_start``)
+     - 128, which is slot 48 of Fc + 1
+   * - Signal time 0 at the DAC pins
+     - 132
 
 The offset must leave time for the needed sample to arrive. The sample needed
 at output ``m`` has a position below ``m + 1``, so it travels in a block that
@@ -802,7 +863,10 @@ path. So each beam needs
 
 .. math::
 
-   \Lambda - P - D \ge 12
+   \Lambda - P - D \ge 12 \quad\Rightarrow\quad D \le 132 - 18 - 12 = 102
+
+A retune whose D exceeds 102 leaves its beam's shadow settings invalid, and a
+commit that would make them active is refused.
 
 .. list-table:: Latency budget for the slowest beam (A at 1/10, D = 89)
    :header-rows: 1
@@ -817,23 +881,23 @@ path. So each beam needs
      - 89
      - 2.97 us
    * - Pipeline P
-     - 17
-     - 0.57 us
+     - 18
+     - 0.60 us
    * - Spare
-     - 14
-     - 0.47 us
+     - 13
+     - 0.43 us
    * - Lambda
      - 132
      - 4.40 us
 
-B's slowest beam (3.84 MS/s, D = 82) has 7 more samples of spare. The same
-rule limits any bank to D of at most 103, and a retune whose D is larger
-leaves its beam's shadow settings invalid. Adding the receive path of at most
-0.3 us gives 4.70 us pin to pin, under the 5 us limit.
+B's slowest beam (3.84 MS/s, D = 82) has 7 more samples of spare. Adding the
+receive path of at most 0.3 us gives 4.70 us pin to pin, under the 5 us limit.
+The twelve short top-level cases at commit 176bcf8 measure 4486.1 to
+4518.8 ns pin to pin, so the receive path takes 86 to 119 ns there.
 
 Beam FIFO depth. A sample waits in its beam FIFO from the end of its block to
 its carry. That wait is at most ``Lambda - P - D + 2`` output samples, which is
-the longest for the fastest beam (D = 13 at 24 MS/s), at 104 output samples.
+the longest for the fastest beam (D = 13 at 24 MS/s), at 103 output samples.
 At most 11 blocks end within that window, which is ``11 * 8 = 88`` samples of
 one beam against 512 entries per FIFO.
 
@@ -867,9 +931,9 @@ of frame Fc:
   of the new stream's frame Fc.
 
 The switch is complete when the last stage, the weighting, has taken the new
-set. The weights change 122 output samples after the registration of Fc, and
-the core waits four more samples before it calls the switch complete, so this
-happens at 126, within Lambda. At completion the new active set is copied into
+set. The weights change 121 output samples after the registration of Fc (see
+the switch points in `Latency`_), and the core waits four more samples before
+it calls the switch complete, so this happens at 125, within Lambda. At completion the new active set is copied into
 the shadow set, so a later partial write changes only what it names.
 
 The queue
@@ -896,23 +960,23 @@ A commit is refused when any of these hold:
 * an enabled beam of the shadow set selects a filter bank whose complete flag
   is clear,
 * a beam's shadow settings are invalid, which means an enabled beam with
-  L = 0, L not below M, or D above 103,
+  L = 0, L not below M, or D above 102,
 * it is late.
 
 The late rule keeps every stage ahead of its switch point. The first stage to
 switch is the interpolator with the largest D, whose frame starts at offset
-``O = Lambda - P - D = 115 - D`` output samples after the registration of
+``O = Lambda - P - D = 114 - D`` output samples after the registration of
 Fc. A commit is late when it reaches the head once the core frame timer has
 reached sample ``O_min - 1`` counted from the start of frame Fc, where
 ``O_min`` is the smallest O over the active and the shadow settings of all
-beams of the variant. With D at most 103 this leaves at least 11 samples, so a
+beams of the variant. With D at most 102 this leaves at least 11 samples, so a
 commit carried in block 7 of frame Fc - 1, which reaches the core at about the
 time the boundary of Fc is registered, is still in time.
 
 A refused commit leaves the shadow set as it is, and the writes behind it keep
 filling it for the next commit. The queue holds until the previous switch is
-complete, 126 output samples after its boundary, so a second commit reaches
-the head about 46 samples into the following frame. It is later by four
+complete, 125 output samples after its boundary, so a second commit reaches
+the head about 45 samples into the following frame. It is later by four
 samples for each retune and by one cycle for each weight write queued between
 the two commits. For two commits in a row this gives:
 
@@ -941,12 +1005,21 @@ Each bank of each beam has a complete flag (``BANK_COMPLETE``). The host writes
 all coefficients of a bank and sets its flag last. A coefficient write clears
 the flag of its bank in the cycle it is accepted, before the coefficient is
 stored. A write is answered busy, counted, and changes nothing while its bank
-is the active bank of an enabled beam. It is also answered busy from the cycle
-in which a commit whose shadow set selects that bank for an enabled beam
-reaches the head, until that switch is complete. The complete flag is checked
-when the commit reaches the head, so a later write to the flag does not affect
-an armed commit. The outcome of each case in which two requests meet is listed
-in the Beamformer interface document, section Bank protocol at the ports.
+is the active bank of an enabled beam.
+
+A commit and a coefficient write can meet at the queue head. The core loads
+the commit into the head register and, from the next cycle until the switch
+is complete or the commit is refused, answers busy to every write to a bank
+that the commit's shadow set selects for an enabled beam. It judges the
+commit one cycle after loading it, because the complete flags reach the check
+through a register. Every write accepted up to the loading cycle has then
+cleared its flag, and every later one is busy, so no write can land in a bank
+that is about to go live. As an example, a write taken in the loading cycle is
+accepted and the commit is refused, and a write taken one cycle later is busy
+and the commit is armed. The flags are sampled once, so a later write to
+``BANK_COMPLETE`` does not affect an armed commit. The outcome of each case in
+which two requests meet is listed in the Beamformer interface document,
+section Bank protocol at the ports.
 
 We model-checked the protocol with two small models, run by
 ``model/murphi/run.sh``. The message model has the sender, the queue, the
@@ -959,9 +1032,11 @@ flag and a management write. It showed that a write accepted in the cycle a
 commit passes its check, or while the arm pulse is on its way, lands in the
 bank that is about to go live. That is why the busy window above starts when
 the commit reaches the head and why the flag is cleared on acceptance. The
-models switch all stages at one instant, so their late rule is simpler than
-the one above, and they leave out the frame message and beam restarts. The
-testbench covers those.
+unit test ``tb/unit/core/tb_bank_race.sv`` replays that counterexample on the
+RTL, cycle by cycle, with the write one cycle before and in the cycle of the
+check. The models switch all stages at one instant, so their late rule is
+simpler than the one above, and they leave out the frame message and beam
+restarts. The testbench covers those.
 
 Clocks and resets
 -----------------
@@ -1100,12 +1175,14 @@ register are held for 64 ``sup_clk`` cycles (2.56 us).
      - Training, alignment, lock and deframer restart and lock drops. To the
        core this is a link outage, so the gates shut within 30 samples while
        the frame timer, grids and NCOs run on. The beam and message FIFOs are
-       flushed. After the reset the lanes retrain and the output resumes as
-       in `Resume and relock`_.
+       flushed. After the reset the lanes retrain, payload is taken from the
+       block that declares lock, and the output resumes as in `Resume and
+       relock`_.
    * - Core
      - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
      - Histories, accumulators, NCO phases, frame timer, queue and any armed
-       commit are cleared, and the gates shut. Weights, beam settings, gains,
+       commit are cleared, and the gates shut. A reset that ends a switch
+       half way is described in `Known limitations`_. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
        The DAC domain is reset with it and ``dac_tx_enable`` drops. After the
        reset the core restarts as in `Restart after a core reset`_.
@@ -1241,6 +1318,37 @@ Known limitations
 
 Each of the following is a property of the design as built, with its reason.
 
+Core reset during a switch. A core reset clears the queue and the armed
+commit, but the beam settings, NCO words and weight set select are
+configuration and survive it. A reset that falls between the first beam's
+interpolator frame start (slot ``114 - D`` of the largest D) and the weight
+switch at slot 121 therefore leaves the beams that have already started their
+frame Fc on the new settings, and possibly the new NCO words, while the
+weights stay on the old set. The commit is not counted as refused, and no case
+covers this.
+
+Back-to-back commits. The queue holds until a switch is complete, at slot 125
+of its frame, so a second commit that names the frame straight after the
+first is late whenever any beam has D of 68 or more (see `The queue`_). That
+is every rate below 4 MS/s in A (3.84 MS/s gives D = 70) and below about
+4.6 MS/s in B. Commits two frames apart always work.
+
+Resume hold and the shell. The resume hold waits for the beam FIFO to run
+empty after ``link_bad`` and counts from the first word that arrives after
+that. It relies on the shell emptying the beam FIFOs on ``link_bad``, as
+``dbf_link_rx`` does. A FIFO that kept older words would start the hold on the
+wrong word.
+
+Full output after a retrain. After a stopped link clock, a link reset or 64
+blocks without a good one, the deframer takes payload only from the block
+that declares lock, one block before relock. By the derivation of `Resume and
+relock`_, full output then follows relock by at most
+``Lambda + K/(2 Fin) + 2 T_out - T_block``, which is 7.13 us for A at 3 MS/s
+and 6.87 us for B at 3.84 MS/s. Beams below 7.5 MS/s in A and 8.75 MS/s in B
+miss the two frames (5.33 us). The gate still reopens and the output ramps up
+aligned. The ``b_relock`` case stops the link clock, but its slowest beam runs
+at 12 MS/s (5.01 us) and it judges the resume by a live output only.
+
 Marker synchronizer coverage. The synchronizer detects a rising-edge chain
 that samples near its edge only when the marker spacing wanders while it
 watches. A chain that is close to metastability but resolves the same way on
@@ -1259,23 +1367,10 @@ must be read from the routed design. The same holds for the synchronized
 crossings (FIFO pointers, marker toggle and status levels), whose routed
 delays are listed in the place-and-route records.
 
-DELAYF model under Verilator. Our simulation model of DELAYF delays its input
-with an intra-assignment delay, and Verilator loses edges once that delay
-grows. The receiver testbench is therefore built in Verilator with a sweep of
-two points of one tap, and only the Icarus run covers the full eye sweep.
-
-Flush after a core reset or realign. The interpolator treats ``flush`` as a
-level, but the core drives it for one cycle only. Words of older frames that
-are still in a beam FIFO when the grid restarts are dropped only when their
-block index does not match, and block indices repeat every frame. Holding
-``flush`` until the next block-0 marker would remove them.
-
-Shell part of the pipeline. The core counts 3 output periods for the DAC
-crossing and serializer, while the DAC testbench measures 4 periods plus
-5.6 ns. By the count of the RTL, a sample starts at the pins in the 133rd
-period after the registration of its frame instead of the 132nd. The twelve
-top-level cases (``tb/run_tb.sh`` at commit c844377) measure 4518 to 4552 ns
-pin to pin, which is inside the window of 4400 to 4700 ns.
+Reduced eye sweep under Verilator. The DELAYF simulation model has been a
+transport delay since commit b39dbc6 and keeps every edge in Verilator, but
+the receiver testbench is still built there with a sweep of two points of one
+tap. Only the Icarus run covers the full eye sweep.
 
 NCO phase after a core reset. Each NCO runs from phase 0 at the end of the
 reset, so its carrier phase against the link frames depends on when the reset
@@ -1283,4 +1378,6 @@ ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
 affected.
 
 Units not built. The calibration capture and TDD blanking are not in the RTL
-yet, and their register addresses answer bad address.
+yet, and their register addresses answer bad address. There is no MDIO
+controller, so ``phy_mdio`` is declared an input and the pin rests on its
+pull-up.
