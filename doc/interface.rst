@@ -134,12 +134,12 @@ format, at 480 Mb/s with the forwarded clock centred in the bit. The receiver
 trains on live traffic and accepts lane-to-lane skew up to the tolerance given
 in the Beamformer specification, section Lock.
 
-In this release the SPI and MDIO pins stay idle after reset: ``spi_sclk`` and
-``spi_mosi`` low, both chip selects high, ``phy_mdc`` low and ``phy_mdio``
-released to its pull-up. The RTL declares ``phy_mdio`` as an input until an
-MDIO controller exists, because synthesis turns a tristate driver with a
-constant enable into an undriven output. ``phy_reset_n`` is low during the power-on reset and
-a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
+In this release the SPI and MDIO pins stay idle after reset. ``spi_sclk`` and
+``spi_mosi`` are low, both chip selects are high, ``phy_mdc`` is low and
+``phy_mdio`` is left to its pull-up. The RTL declares ``phy_mdio`` as an input
+until an MDIO controller exists, because synthesis turned a tristate driver
+with a constant enable into an undriven output. ``phy_reset_n`` is low during
+the power-on reset and a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
 reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer
 specification, section Resets. No control output may be unknown after reset.
@@ -509,11 +509,13 @@ of each case in which two requests meet.
      - Accepted, and the bank's complete flag is cleared in the cycle of
        acceptance. The commit is refused when it reaches the head unless the
        host has set the flag again by then.
-   * - Coefficient write and a commit for the same bank reaching the core in
-       the same cycle
-     - The commit is checked first. If the flag was set the commit is armed
-       and the write is busy. If not, the commit is refused and the write is
-       accepted.
+   * - Coefficient write and a commit for the same bank arriving together
+     - The order is fixed by the ``core_clk`` cycle in which the core takes
+       the write. A write taken up to the cycle in which the commit is loaded
+       at the queue head is accepted and clears the flag, so the commit is
+       refused. A write taken in any later cycle is busy, and the commit is
+       armed if the flag was set. The write never lands in a bank that goes
+       live.
    * - ``BANK_COMPLETE`` write and a commit reaching the head in the same
        cycle
      - Order free. The flag is sampled once, when the commit is armed.
@@ -555,7 +557,10 @@ of each case in which two requests meet.
      - Order free. The read returns the old or the new active value.
    * - Core reset while a commit is armed or messages are queued
      - The queue is emptied and the armed commit is dropped without being
-       counted. The shadow set is kept.
+       counted. The shadow set is kept. A beam that has already started its
+       frame Fc keeps the new settings, and the NCO words may have switched,
+       while the weights stay on the old set (Beamformer specification,
+       section Known limitations).
    * - Management reset during a bank load
      - The request in flight gets no reply. ``cfg_rst`` clears all complete
        flags and returns the core configuration to reset values, so all beams
@@ -579,8 +584,8 @@ section Resets. At the ports a verification test sees the following.
    * - Link
      - Link data is ignored. Gates shut within 30 output samples. Registers
        answer normally and ``STATUS[0]`` is 0.
-     - The first blocks are used for training. The payload of the first good
-       block whose marker agrees with the frame timer is used.
+     - The first blocks are used for training. Payload and messages are used
+       from the block that declares lock, the ninth good block in a row.
    * - Core
      - Core registers answer busy. The DAC domain is reset with the core, so
        the DAC lanes and ``dac_tx_enable`` are low. Shell registers answer
