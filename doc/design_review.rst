@@ -6,14 +6,21 @@ finding below was shown with a concrete failing case. The first nine came from
 the review of the architecture and the last five from the second review.
 
 The covering tests are the cases in ``tests/cases`` run through the top-level
-testbench (``tb/run_tb.sh``), the model tests in ``tests/model``, the two bank
-protocol models run by ``model/murphi/run.sh`` and the unit testbenches under
-``tb/unit``. The model tests (332) and both bank protocol models pass. A test
-marked planned does not exist yet. Where a test exists but
-does not pass yet, the row says so. The case results are those of
-``tb/run_tb.sh`` on all twelve cases at commit c844377 (Verilator, seed 1).
-Five cases fail on one sample only, the last sample before the first frame
-with content, which is a fault of the testbench (note 5).
+testbench, the model tests in ``tests/model``, the two bank protocol models
+run by ``model/murphi/run.sh`` and the unit testbenches under ``tb/unit``.
+At commit 176bcf8 all twelve short cases pass in Verilator with seed 1
+(``python3 tests/run_cases.py``): ``a_back_to_back``, ``a_bank_load``,
+``a_core_reset``, ``a_full_load``, ``a_link_error``, ``a_powerup``,
+``a_ref_loss``, ``a_relock_blocks``, ``a_retune``, ``a_smoke``,
+``b_full_load`` and ``b_relock``. Their pin-to-pin latency lies between
+4486.1 and 4518.8 ns. At the same commit ``a_m128`` passes with every one of
+its 88560 samples exact, the 332 model tests pass, and both bank protocol
+models pass while their two deliberately broken copies fail as they should.
+The long runs at full load (``a_long`` and ``b_long``, 30.000000 MS/s on every
+antenna, at commit 479b904) and the line coverage (95.6 %, at commit c610659)
+are recorded in the run record Testbench fixes and the first release runs,
+section Release targets. Both predate the control fixes and have not been
+repeated.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +38,10 @@ with content, which is a fault of the testbench (note 5).
      - high
      - Two EBRs per antenna, each with half of the beams for both sets and the
        set as the top address bit. Both are read every cycle.
-     - ``a_full_load`` with six distinct weights per antenna, which fails on
-       the anchoring sample only, and ``tb/unit/core/run.sh``, which checks all
-       eight antenna units against the model and passes for six and four beams
+     - ``a_full_load`` with six distinct weights per antenna, which passes with
+       all 3920 samples exact, and the check of all eight antenna units
+       against the model in ``tb/unit/core/run.sh``, which passes for six and
+       four beams
    * - 2
      - With a floor count rule, sample 123 of a beam at 25/124 is sent
        0.661 us after its nominal time against 0.333 us allowed, and the filter
@@ -43,11 +51,11 @@ with content, which is a fault of the testbench (note 5).
      - Ceiling count rule, so every sample travels in the block that holds its
        time. Integer delay D from the odd-length prototype and Lambda = 132
        output samples with an arrival allowance of 12.
-     - ``a_m128`` (13/128) with the underflow counter at zero, which fails on
-       the anchoring sample only, and the 1/10 beam of ``a_link_error`` and
-       ``a_relock_blocks``. Every case checks the pin-to-pin latency, which
-       lies between 4518 and 4552 ns over the twelve cases. No case runs B at
-       its lowest rate yet.
+     - ``a_m128`` (13/128), which passes with all 88560 samples exact at
+       30 MS/s, and the 1/10 beams of ``a_link_error`` and
+       ``a_relock_blocks``, which pass. Every case checks the pin-to-pin
+       latency, which lies between 4486.1 and 4518.8 ns. No case reads the
+       underflow counter, and no case runs B at its lowest rate.
    * - 3
      - A ±0.375 Fin design basis misses LTE and NR 20 MHz at 23.04 MS/s
        (±0.391 and ±0.398 Fin). Their band-edge images fell in the transition
@@ -59,7 +67,7 @@ with content, which is a fault of the testbench (note 5).
        within 156 multipliers, and 3.84 MS/s as B's lowest rate.
      - ``python3 model/tools/image_report.py`` with the band-edge tones of LTE
        and NR carriers (``runs/model/image_rejection.txt``, all pass), and
-       ``tests/model/test_banks.py``
+       ``tests/model/test_banks.py``, which passes
    * - 4
      - Four good syncs in blocks 6, 7, 0 and 1 declare lock after the only
        frame marker. Waiting for the next one adds 2.33 us, and output resumed
@@ -68,8 +76,9 @@ with content, which is a fault of the testbench (note 5).
      - Every block sync with its header block index gives the frame phase, and
        the core frame timer runs through the outage.
      - ``a_relock_blocks``, which relocks with the first good block on each
-       of the eight block indices. It does not pass yet. Every outage mutes
-       after 17.6 samples, but all eight resume checks fail.
+       of the eight block indices and passes since commits 06547cb and
+       52a552e. Every outage mutes after 17.6 samples and all eight resume
+       checks pass.
    * - 5
      - The asynchronous core reset release starts the sample counter on any of
        three core edges, and the link CLKDIVF starts on either edge. With the
@@ -79,10 +88,10 @@ with content, which is a fault of the testbench (note 5).
      - The sampled 30 MHz PLL output starts the sample counter and times the
        DAC CLKDIVF release. The link CLKDIVF is slipped to a fixed bit offset.
      - ``a_powerup`` with the frame boundary 2 ns from a reference and core
-       clock edge, which fails on the anchoring sample only. It varies the link
-       phase only, because the testbench cannot yet set the counter and
-       divider states. ``tb/unit/dac/run.sh`` starts the DAC domain at four
-       points of the sample grid and finds the same pin latency each time.
+       clock edge, which passes at 4489.7 ns. It varies the link phase only,
+       because the testbench cannot set the counter and divider states.
+       ``tb/unit/dac/run.sh`` starts the DAC domain at four points of the
+       sample grid and finds the same pin latency each time.
    * - 6
      - A commit takes effect about 1.7 frames after its boundary. Weight
        writes for the next set in that window hit a set that is live or about
@@ -93,13 +102,12 @@ with content, which is a fault of the testbench (note 5).
        the host and cleared when a write is accepted, refusal of commits that
        name an incomplete bank, and busy answers for writes to a bank in use
        from the cycle a commit for it reaches the head.
-     - both bank protocol models (``model/murphi/run.sh``, both pass, and the
-       queue one entry short and the pipeline without its busy window fail as
-       they should), ``tests/model/test_commits.py``, ``a_back_to_back``, which
-       passes, and
-       ``a_bank_load``, which does not pass yet. In it the RTL arms a commit
-       that names a bank under reload (``runs/model/case_check.md``), and
-       three of 25 replies and 561 samples differ from the model.
+     - both bank protocol models (both pass, and the queue one entry short
+       and the pipeline without its busy window fail as they should),
+       ``tb/unit/core/tb_bank_race.sv``, which replays the pipeline model's
+       counterexample on the RTL and passes, ``tests/model/test_commits.py``,
+       and ``a_back_to_back`` and ``a_bank_load``, which pass. The RTL fix for
+       the reload is commit 1b48382.
    * - 7
      - A 10 us glitch of the DAC reference holds the core in reset, the
        configuration returns to reset values, and the beams come back with
@@ -108,11 +116,12 @@ with content, which is a fault of the testbench (note 5).
      - Configuration is reset only at power-on and by the management reset.
        Transmit enable returns only after the frame timer has realigned and a
        gate has reopened.
-     - ``a_ref_loss``, which fails on the anchoring sample only. Transmit
-       enable falls 190 ns after the reference stops and the configuration
-       is kept. A register access in the first cycle after this reset is not
-       checked yet. ``a_core_reset`` and ``a_bank_load`` check it after a soft
-       reset and pass.
+     - ``a_ref_loss``, which passes. Transmit enable falls 190 ns after the
+       reference stops, the configuration is kept, and the enable returns
+       5102.8 ns after the reference, once the core is aligned with a gate
+       open. A write in the first core cycle after this reset answered OK in
+       a local copy of the case only. ``a_core_reset`` and ``a_bank_load``
+       check the first access after a soft reset and pass.
    * - 8
      - With flushed histories the first output of the new block is at half
        amplitude, and opening the gate there is a hard step that spreads
@@ -131,60 +140,73 @@ with content, which is a fault of the testbench (note 5).
      - Fixed shell pockets of 8 EBRs at the right end of row 22, 8 at the
        right end of row 70 and 6 at the left end of row 70, kept out of both
        core regions.
-     - ``make shell-match``, not yet run on a locked shell, and planned: a
-       floorplan check for core cells in the pockets
+     - ``make shell-match``, not yet run. The lock test in the run record
+       Shell lock on image B held 10,955 of 10,958 shell cells. The boundary
+       changes for the three loose flip-flops went in with commits 003847a
+       and 479b904, and the lock has not been run since. Planned: a floorplan
+       check for core cells in the pockets.
    * - 10
      - After relock an A carrier needs more than two frames for full output,
        because the filters restart from zero history at a complete block after
        lock (note 1).
-     - high, held
-     - Payload is taken from the first good block with the gate shut until
-       that data reaches it, and lock is declared on the ninth good block.
-       Full output follows within 4.47 us of lock.
-     - ``b_relock`` and ``a_link_error``, which do not pass yet. The resume
-       check of ``a_link_error`` fails, and so does its mute check, whose
-       window is too strict for a 1/10 beam (note 5). ``b_relock`` mutes after
-       7.6 samples but finds no exact sample to judge its resume by.
+     - high
+     - After a lock loss with the link clock running, payload is taken from
+       the first good block with the gate shut until that data reaches it,
+       and lock is declared on the ninth good block. A resume hold keeps each
+       beam from reading the first good block a frame off. Full output
+       follows within 4.47 us of lock.
+     - Fixed for a lock loss with the clock running (commits 06547cb and
+       52a552e), shown by ``a_link_error`` and ``a_relock_blocks``, whose nine
+       resume checks pass with exact output from two frames after relock.
+       Open after a retrain, where payload waits for lock and A below
+       7.5 MS/s or B below 8.75 MS/s needs up to 7.13 us (note 1).
+       ``b_relock`` stops the clock and passes, but its slowest beam runs at
+       12 MS/s and it judges the resume by live output.
    * - 11
      - A retune for the frame after a pending commit overwrites the shadow
        set that is still waiting to switch (note 2).
-     - high, held
+     - high
      - One ordered queue for weight writes, retunes and commits, held while a
        commit is armed. A commit may name only the next frame or the one after,
        and one that reaches the head too late for the first stage to switch
        is refused. 64 entries hold the worst case of 57.
-     - both bank protocol models, ``tests/model/test_commits.py`` and
-       ``a_back_to_back``, which all pass
+     - Fixed, shown by both bank protocol models,
+       ``tests/model/test_commits.py`` and ``a_back_to_back``, which all pass.
+       ``a_back_to_back`` reads ``REFUSED_COMMITS`` as 2 and
+       ``QUEUE_OVERFLOWS`` as 0.
    * - 12
      - The image budget counted one image, but at M = 125 all 124 images fold
        into the output band and their powers add (note 3).
-     - high, held
+     - high
      - The criterion covers the summed power of all folded images for a carrier
        filling ±0.40 Fin as well as the worst tone. The banks use a stopband
        that falls with frequency.
-     - ``python3 model/tools/image_report.py``, all ratios pass
+     - Fixed, shown by ``python3 model/tools/image_report.py``, in which all
+       ratios pass (``runs/model/image_rejection.txt``)
    * - 13
      - After a core reset the receiver knows neither a beam's start frame nor
        its fractional position, so it cannot rebuild the sample grid. After
        relock the same holds if the grid is flushed with the histories.
-     - medium, held
+     - medium
      - The frame message in block 0 of every frame carries each beam's frame
        phase. The per-beam grid keeps running through link loss, and after a
-       core reset the beam restarts at its next frame from the message.
-     - ``a_core_reset`` with two resets in mid-traffic, which does not pass
-       yet. The beams return on their exact grid after the first reset, but
-       after the second, which ends later in its frame, the output runs 24
-       samples early (``runs/model/case_check.md``).
+       core reset the beam restarts at its next frame from the message. The
+       realign is held until the next later block-0 marker, so that words of
+       older frames leave the beam FIFOs before any stream restarts.
+     - Fixed (commit 52a552e), shown by ``a_core_reset``, whose two resets
+       end in different blocks, and by ``a_ref_loss``. Both pass, and the
+       beams return on their exact fractional grid.
    * - 14
      - The 30 MHz output and ``core_clk`` come from one VCO with aligned
        rising edges, so sampling the 30 MHz rising edge on ``core_clk`` is a
        coin toss and the grid starts on either of two cycles (note 4).
-     - high, held
+     - high
      - PLL feedback from the 30 MHz output and counter start on the sampled
        high-to-low change. As built, ``core_clk`` is set two VCO cycles later,
        which leaves 2.78 ns before and 8.33 ns after the change.
-     - ``a_powerup`` and ``tb/unit/dac/run.sh``. The routed delay of the path
-       is not checked, because nextpnr does not time it.
+     - Fixed in the RTL, shown by ``a_powerup`` and ``tb/unit/dac/run.sh``,
+       which pass. Open in the routed design, because nextpnr does not time
+       the path and its delay has not been checked.
 
 Notes
 -----
@@ -196,14 +218,19 @@ Notes
    output follows lock by at most Lambda + K/(2 Fin) + 2 output samples minus
    9 blocks. That is 4.47 us for A at 3 MS/s, 2.37 us for A at 10 MS/s,
    4.20 us for B at 3.84 MS/s and 1.90 us for B at 24 MS/s. The derivation is
-   in the Beamformer specification, section Resume and relock.
+   in the Beamformer specification, section Resume and relock. After a
+   retrain the deframer takes payload only from the block that declares lock,
+   one block before relock, and the bound becomes Lambda + K/(2 Fin) + 2
+   output samples minus one block. That is 7.13 us for A at 3 MS/s and
+   6.87 us for B at 3.84 MS/s, and two frames are met only from 7.5 MS/s in A
+   and 8.75 MS/s in B.
 
 2. The longest wait runs from a commit in block 0 of frame Fa naming Fa + 2 to
    the end of its switch, 282 output samples later. In that time 28 blocks
    bring 56 messages, so the queue holds at most 57 entries with the commit.
    The hold also means that a second commit for the frame right after a
    pending one often cannot be met with two sets, because the first switch is
-   complete only 126 output samples (1.6 frames) after its boundary. With a
+   complete only 125 output samples (1.6 frames) after its boundary. With a
    slow beam (D of 68 or more) such a commit is always refused as late, so the
    sender should space commits two frames apart.
 
@@ -223,10 +250,3 @@ Notes
    The falling edge then comes 2.78 ns after one ``core_clk`` edge and
    8.33 ns before the edge that samples it. The edge plan is in the
    Beamformer specification, section Start-up phase.
-
-5. The testbench anchors frames without content at 4550 ns, the middle of the
-   latency window, while the measured latency is near 4520 ns. The last sample
-   before the first frame with content is therefore read from the next DAC
-   sample (``runs/model/case_check.md``). The mute check of ``a_link_error``
-   requires zero output from 30 to 60 samples after the bad block, but with a
-   1/10 beam the correct output reopens after 56.6 samples.
