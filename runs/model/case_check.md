@@ -100,7 +100,8 @@ second, which ends about half a block later in its frame, every frame aligns
 best at 3722 ns, 24 output samples early and outside the 4400 to 4700 ns
 window. The relock case shows the same offset (3719.5 ns after the first
 outage, and in `a_link_error` after its bad block), so we believe the frame
-timer realignment in the RTL is wrong.
+timer realignment in the RTL is wrong. This diagnosis was wrong, see the
+correction below.
 
 `a_relock_blocks` mutes within 17.6 samples after each of the eight
 outages, but after the first one the RTL keeps the gate shut where the model
@@ -134,3 +135,83 @@ Not checked: Icarus, other seeds, and a register write in the first core
 cycle after a reference loss, which needs a testbench event. The power-up
 case only varies the link phase until the testbench can set the sample
 counter and divider states.
+
+## Correction: the 24-sample offset
+
+The frame timer was not at fault. Both failures came from the three-bit block
+index that each word carries in the beam FIFO, which repeats every frame.
+
+After a bad block the shell empties the beam FIFO and the interpolator finds
+its place again by matching the index of the first new word against its own
+grid. A beam's grid runs `114 - D` samples behind the link, so for a fast beam
+it was up to nine blocks short of the first good block when that block
+arrived. Modulo 8 the word then read as one block ahead or as stale, and the
+beam took it a frame early or dropped it. The best match of 24 samples early
+that the testbench reported was a match on this wrongly placed output, not a
+shift of the timer. The fix (commits 52a552e and 003847a) has each beam
+controller wait for the first word in the emptied FIFO and then hold the
+search for `max(114 - D - 37, 0)` samples, which leaves the grid about 2.5
+blocks short of the word.
+
+After a core reset the core flushed the FIFOs for one cycle only, so words of
+older frames were still queued when the streams restarted, and their repeated
+indices matched the new grid. The frame timer now holds `realign` from the
+aligning marker to the next later block-0 marker, and every beam drops its
+FIFO words and stays silent until then (commit 52a552e).
+
+Two other faults behind these cases were diagnosed correctly above. The
+deframer took payload only from the ninth good block after a lock loss, where
+the specification takes it from the first (commit 06547cb). The bank logic
+armed a commit for a bank under reload (commit 1b48382). Finally, the
+generator assumed that a reset could not start before its event plus 2 us,
+which no longer held once the testbench served resets on time. It now allows
+0.5 us, and `a_core_reset` and `a_bank_load` were regenerated (commit
+7970acb).
+
+| Case | Before (commit c610659) | After (commit 176bcf8) |
+|---|---|---|
+| `a_core_reset` | 55 mismatches | pass |
+| `a_bank_load` | 565 mismatches, 3 replies | pass |
+| `a_link_error` | 449 mismatches, resume | pass |
+| `a_relock_blocks` | 2425 mismatches, 8 resumes | pass |
+| `b_relock` | 326 mismatches | pass |
+
+## Results at commit 176bcf8
+
+Every case passes in Verilator with seed 1. The twelve short cases ran through
+`python3 tests/run_cases.py`, and `a_m128` through `tb/run_tb.sh` with the
+rate check (`+rate`).
+
+```
+0 known failures listed in tests/cases/known_failures.txt
+12 passed, 0 failed
+check sample rate              PASS  88809 samples per antenna, 0 irregular periods, rate within 0.00 ppm of 30 MS/s, 0 expected samples not read
+case a_m128: PASS (11 checks passed, 0 failed)
+```
+
+| Case | Checks passed | Samples compared | Replies | Latency (ns) |
+|---|---|---|---|---|
+| `a_back_to_back` | 10 | 6080 | 20 | 4518.7 to 4518.8 |
+| `a_bank_load` | 12 | 7936 | 25 | 4490.4 |
+| `a_core_reset` | 12 | 8069 | 19 | 4488.7 |
+| `a_full_load` | 10 | 3920 | 16 | 4490.6 |
+| `a_link_error` | 12 | 5957 | 16 | 4486.1 |
+| `a_m128` | 11 | 88560 | 64 | 4489.7 |
+| `a_powerup` | 10 | 3920 | 16 | 4489.7 |
+| `a_ref_loss` | 12 | 7797 | 20 | 4489.0 |
+| `a_relock_blocks` | 26 | 6136 | 10 | 4486.1 |
+| `a_retune` | 10 | 6960 | 17 | 4518.3 to 4518.4 |
+| `a_smoke` | 10 | 1920 | 6 | 4487.7 |
+| `b_full_load` | 10 | 4160 | 12 | 4518.1 |
+| `b_relock` | 12 | 3825 | 12 | 4487.1 |
+
+No sample or reply differs from the model in any case. Every mute takes
+17.6 samples after a bad block and 7.6 samples after the stopped clock of
+`b_relock`, and every gate reopening is free of steps. The latency moves by
+one output sample between cases with the link phase, as the arrival phase
+allows.
+
+Not checked at this commit: Icarus, other seeds, the long runs at full load,
+coverage and the netlist run. `b_relock` leaves its resume open in the
+expectation and is judged by a live output, and no case reads the underflow
+counter.
