@@ -286,7 +286,9 @@ when the clock stops. The budget is:
 
 A stopped clock is seen by a monitor in ``core_clk``, which raises
 ``link_bad`` within 6 ``core_clk`` cycles (2 output samples), well inside the
-same budget.
+same budget. At commit 176bcf8 the top-level cases measure a mute after 17.6
+output samples for a CRC error (``a_link_error``, ``a_relock_blocks``) and
+after 7.6 for a stopped link clock (``b_relock``).
 
 Resume and relock
 ~~~~~~~~~~~~~~~~~
@@ -830,8 +832,9 @@ at the pins (Beamformer interface, section DAC lanes). The core counts the
 same 4 periods, so every beam's interpolator frame starts ``114 - D`` slots
 after the registration of its frame. A beam at 1/10 (D = 89) starts 25 slots
 after and a beam at 4/5 (D = 13) 101 slots after. The core unit smoke test
-checks that every frame reaches the pins exactly 132 periods after its
-registration.
+(``tb/unit/core/run.sh``) checks that every frame reaches the pins exactly 132
+periods after its registration, and passes for both variants at commit
+176bcf8.
 
 Every switch point follows from the same count. The table gives them in
 output samples from slot 0 of the commit's frame Fc.
@@ -933,8 +936,9 @@ of frame Fc:
 The switch is complete when the last stage, the weighting, has taken the new
 set. The weights change 121 output samples after the registration of Fc (see
 the switch points in `Latency`_), and the core waits four more samples before
-it calls the switch complete, so this happens at 125, within Lambda. At completion the new active set is copied into
-the shadow set, so a later partial write changes only what it names.
+it calls the switch complete, so this happens at 125, within Lambda. At
+completion the new active set is copied into the shadow set, so a later
+partial write changes only what it names.
 
 The queue
 ~~~~~~~~~
@@ -1181,11 +1185,11 @@ register are held for 64 ``sup_clk`` cycles (2.56 us).
    * - Core
      - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
      - Histories, accumulators, NCO phases, frame timer, queue and any armed
-       commit are cleared, and the gates shut. A reset that ends a switch
-       half way is described in `Known limitations`_. Weights, beam settings, gains,
+       commit are cleared, and the gates shut. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
        The DAC domain is reset with it and ``dac_tx_enable`` drops. After the
-       reset the core restarts as in `Restart after a core reset`_.
+       reset the core restarts as in `Restart after a core reset`_. A reset
+       that cuts a switch short is described in `Known limitations`_.
    * - DAC
      - ``CONTROL[2]``, DAC reference lost
      - The core-to-DAC crossing and the serializers stop, the lanes are held
