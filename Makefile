@@ -28,8 +28,8 @@ TOOLS = $(shell yosys -V; nextpnr-ecp5 -V 2>&1; ecppack --version 2>&1)
 # make's date comparison follows content and a kept build/ is reused only when valid.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
@@ -246,7 +246,7 @@ ci-step-%:
 
 ci-step-synth-B: ci-step-synth-A
 ci-step-flow-test: ci-step-pins
-ci-step-pack-A: ci-step-synth-A
+ci-step-pack-A: ci-step-synth-B
 ci-step-pack-B: ci-step-synth-B
 
 ci:

@@ -19,6 +19,7 @@ module tb_interp #(
   logic        core_rst = 1'b1;
   logic [1:0]  sample_phase = 2'd0;
   logic        frame_start = 1'b0, start = 1'b0, enable = 1'b0, bank = 1'b0, flush = 1'b0;
+  logic        resume_hold = 1'b0;
   logic [6:0]  start_phase = '0, ratio_l = '0, phi0 = '0;
   logic [7:0]  ratio_m = '0;
   logic        fifo_valid;
