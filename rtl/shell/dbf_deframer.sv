@@ -15,6 +15,7 @@ module dbf_deframer
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  enable,
+  input  logic                  resume_early,
   input  logic [31:0]           link_word,
 
   output logic [BEAMS-1:0]      beam_write,
@@ -317,9 +318,10 @@ module dbf_deframer
             header_index <= word[31:29];
             header_frame <= word[28:24];
             for (int b = 0; b < BEAMS; b++) header_count[b] <= word[4*b +: 4];
-            // After a lock loss payload is taken again from the first good block, so the
-            // filters refill while lock is declared anew; at power-up we wait for lock
-            accepting    <= locked || was_locked || good_run == 4'(LOCK_BLOCKS - 1);
+            // After a lock loss, or a retrain while the core timer still runs, payload is taken
+            // again from the first good block, so the filters refill while lock is declared
+            // anew; at power-up we wait for lock
+            accepting    <= locked || was_locked || resume_early || good_run == 4'(LOCK_BLOCKS - 1);
             if (!detect_bad && expect_valid) begin
               mark           <= 1'b1;
               mark_index     <= expect_index;

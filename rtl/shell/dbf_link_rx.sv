@@ -19,6 +19,7 @@ module dbf_link_rx #(
 
   input  logic                   core_clk,
   input  logic                   core_rst,
+  input  logic                   core_aligned,
   output logic                   blk_mark,
   output logic [2:0]             blk_index,
   output logic [4:0]             blk_frame_lsb,
@@ -120,10 +121,20 @@ module dbf_link_rx #(
   logic [4:0]       mark_frame_lsb;
   logic             bad;
 
+  // Core timer state, which survives a link reset
+  logic core_aligned_link;
+
+  dbf_sync_bits core_aligned_sync (
+    .clk(link_clk),
+    .async_in(core_aligned),
+    .sync_out(core_aligned_link)
+  );
+
   dbf_deframer #(.BEAMS(BEAMS)) deframer (
     .clk(link_clk),
     .rst(link_rst),
     .enable(link_trained),
+    .resume_early(core_aligned_link),
     .link_word(word),
     .beam_write(beam_write),
     .beam_data(beam_data),

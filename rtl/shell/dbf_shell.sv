@@ -200,6 +200,7 @@ module dbf_shell (
     .word_slip(link_word_slip),
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .core_aligned(out_aligned),
     .blk_mark(blk_mark),
     .blk_index(blk_index),
     .blk_frame_lsb(blk_frame_lsb),

@@ -52,7 +52,7 @@ module tb_link_rx #(
     .link_clk(link_clk), .link_rst(link_rst), .nibble(nibble),
     .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
     .word_slip(word_slip),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .core_aligned(1'b0),
     .blk_mark(blk_mark), .blk_index(blk_index), .blk_frame_lsb(blk_frame_lsb),
     .link_bad(link_bad), .link_locked(link_locked),
     .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_valid),
