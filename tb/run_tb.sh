@@ -97,7 +97,7 @@ build_binary() {
       [ -f "$dir/dbf_top.v" ] || netlist "$number" "$dir/dbf_top.v"
       cells=$(yosys-config --datdir)/ecp5
       cell_library "$cells" "$dir/cells_sim.v"
-      # simcells.v carries the generic $_TBUF_ that synth_ecp5 leaves on the MDIO pin
+      # simcells.v carries generic cells such as $_TBUF_ that synth_ecp5 can leave on a pin
       iverilog -g2012 -DGATE -DNO_INCLUDES -I "$cells" -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
         -y "$root/sim/ecp5" -Y .v "$dir/cells_sim.v" "$(yosys-config --datdir)/simcells.v" \
         "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" \

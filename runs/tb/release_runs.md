@@ -1,6 +1,6 @@
 # Testbench fixes and the first release runs
 
-The short cases, the sweeps and the coverage run were made on the RTL of commit c610659, and the long, netlist and four-state runs on 479b904. Every run used seed 1 and Verilator unless named.
+The RTL moved during these runs. The short cases, the sweeps and the coverage run used commit c610659, the long runs 479b904, the netlist 003847a and the four-state runs 1f95266. Every run used seed 1 and Verilator unless named.
 
 ## Frames without content
 
@@ -46,13 +46,7 @@ The DELAYF model used an intra-assignment delay, of which Verilator keeps only t
 
 Every register read of the first netlist run returned X because `cells_sim.v` of yosys declares DP16KD as an empty black box. Its outputs float, and the reply buffer of the management port is a DP16KD, so the data words and the FCS of every reply were unknown. The script now drops that declaration from a copy of the library, and `sim/ecp5/DP16KD.v` models the x36 pseudo dual port and the x18 modes with INITVAL, which are the modes the netlist uses (62 and 6 of 68 instances).
 
-`phy_mdio` is X because synth_ecp5 without `-iopad` turns the tristate into a constant. The shell netlist of the flow has the same fault, with the port made an output:
-
-```
-dbf_top {'direction': 'output', 'bits': ['x']}        (phy_mdio in build/flow/shell/shell.json)
-```
-
-This belongs to the flow or the RTL, so the smoke test keeps the flow's synthesis options and reports it. A netlist made with `-iopad` was tried once and was worse: every output pad came out X, because the TRELLIS_IO model of yosys sets its tristate control in an `always @(*)` that Icarus never runs while the T pin floats.
+`phy_mdio` was X in that netlist because the RTL of the time assigned a bare `1'bz` to the pin, which synth_ecp5 turned into a constant x on an output port. The RTL has since driven the pin through a disabled tristate. Without `-iopad`, which the flow does not use, yosys left a generic `$_TBUF_` cell on the pin, so the netlist build also reads `simcells.v` of yosys. The pin has since become an input. A netlist made with `-iopad` was tried once and was worse: every output pad came out X, because the TRELLIS_IO model of yosys sets its tristate control in an `always @(*)` that Icarus never runs while the T pin floats.
 
 ## Release targets
 
@@ -60,8 +54,8 @@ This belongs to the flow or the RTL, so the smoke test keeps the flow's synthesi
 |---|---|
 | `tb-long` | pass, three cases, 30.000000 MS/s on all eight antennas, no irregular period |
 | `coverage` | pass, 95.6 % of 3120 RTL lines |
-| `gate-smoke` | see below |
-| `four-state` | see below |
+| `gate-smoke` | not finished by the end of the day, see below |
+| `four-state` | partial: `a_ref_loss`, `a_core_reset`, `a_link_error` and `a_smoke` pass every check, no unknown output |
 
 ```
 check samples                  PASS  90000 compared, 0 mismatches
@@ -71,7 +65,11 @@ info antenna 0: 90249 samples in 3008.267 us, 30.000000 MS/s
 
 The lines above are from `a_long`. `a_long` and `b_long` run six beams at 10 MS/s and four beams at 24 MS/s for 1080 frames, with 86400 exact nonzero samples each, and both pass every check. `a_m128` spends most of its 3 ms on bank loads and has only 320 nonzero samples. The target took 7 min 22 s.
 
+The first four-state run showed that Icarus misreads a `case` statement on a queue of strings. Every event of a case was played as the wrong kind (the management reset of `a_bank_load` stopped the link clock), so earlier Icarus runs of cases with events are void. The event player now compares the kinds one by one.
+
 The coverage total includes the 1028 lines of the NCO table, which every run reaches. Without them it is 93.5 %. The lowest files are `dbf_crc32.sv` (26.7 %), `dbf_mgmt_rx.sv` (86.2 %), `dbf_core_regs.sv` (86.7 %) and `dbf_antenna.sv` (87.0 %). Nine files hold only instances and have no line points. The run took 5 min 22 s.
+
+The netlist of `a_smoke` was built in 30 min (Icarus) and its run was still going when this record was written. The four-state run took 6 to 8 min per case of about 100 frames, so the full target needs about 1 h 30 min.
 
 ## Cases before and after
 
@@ -87,8 +85,8 @@ The coverage total includes the 1028 lines of the NCO table, which every run rea
 | a_relock_blocks | 2426 mismatches, 8 resumes | 2425 mismatches, 8 resumes |
 | b_relock | 327 mismatches | 326 mismatches |
 
-The last four fail for the RTL causes recorded in the case check of the model.
+The last four failed for the RTL causes recorded in the case check of the model. On the RTL of 406f73b, `a_link_error` passes in Verilator as well as in Icarus, and `a_smoke` and `a_link_error` both align one sample earlier (4487.7 and 4486.1 ns) than on c610659.
 
 ## Not run
 
-Seeds other than 1 on the new checks, variant B at gate level, and the new event in a committed case.
+Seeds other than 1 on the new checks, variant B at gate level, the new event in a committed case, the four-state run of eight of the twelve cases, and the full set of short cases on the latest RTL.
