@@ -439,7 +439,8 @@ module dbf_interp #(
   // takes most of a 120 MHz cycle.
   logic [35:0]        coef_word [2][WORDS];
   logic               operand_bank;
-  logic signed [17:0] coef_operand [GROUP];
+  logic signed [17:0] coef_operand_i [GROUP];
+  logic signed [17:0] coef_operand_q [GROUP];
   logic signed [15:0] tap_i [GROUP];
   logic signed [15:0] tap_q [GROUP];
 
@@ -451,7 +452,6 @@ module dbf_interp #(
       operand_bank <= active_bank;
 
     for (int j = 0; j < GROUP; j++) begin
-      coef_operand[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
       case (sample_phase)
         2'd0: begin
           tap_i[j] <= line_i[j];
@@ -469,22 +469,36 @@ module dbf_interp #(
     end
   end
 
-  // Products
-  logic signed [PRODUCT_WIDTH-1:0] product_i [GROUP];
-  logic signed [PRODUCT_WIDTH-1:0] product_q [GROUP];
-
-  always_ff @(posedge core_clk) begin
+  // One coefficient register per multiplier, kept apart so that the I and Q
+  // multipliers need not sit next to each other
+  (* keep *) always_ff @(posedge core_clk) begin
     for (int j = 0; j < GROUP; j++) begin
-      product_i[j] <= coef_operand[j] * tap_i[j];
-      product_q[j] <= coef_operand[j] * tap_q[j];
+      coef_operand_i[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
+      coef_operand_q[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
     end
   end
 
-  // Adder tree, padded to eight terms
+  // Products, registered twice so that the route from the DSP site to the
+  // adder tree gets a cycle of its own
+  logic signed [PRODUCT_WIDTH-1:0] product_i [GROUP];
+  logic signed [PRODUCT_WIDTH-1:0] product_q [GROUP];
+  logic signed [PRODUCT_WIDTH-1:0] product_far_i [GROUP];
+  logic signed [PRODUCT_WIDTH-1:0] product_far_q [GROUP];
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < GROUP; j++) begin
+      product_i[j]     <= coef_operand_i[j] * tap_i[j];
+      product_q[j]     <= coef_operand_q[j] * tap_q[j];
+      product_far_i[j] <= product_i[j];
+      product_far_q[j] <= product_q[j];
+    end
+  end
+
+  // Adder tree, padded to eight terms. The last level is folded into the
+  // accumulator to make room for the second product register.
   logic signed [ACC_WIDTH-1:0] term_i [8], term_q [8];
   logic signed [ACC_WIDTH-1:0] level1_i [4], level1_q [4];
   logic signed [ACC_WIDTH-1:0] level2_i [2], level2_q [2];
-  logic signed [ACC_WIDTH-1:0] level3_i, level3_q;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -492,8 +506,8 @@ module dbf_interp #(
       term_q[n] = '0;
     end
     for (int n = 0; n < GROUP; n++) begin
-      term_i[n] = ACC_WIDTH'(product_i[n]);
-      term_q[n] = ACC_WIDTH'(product_q[n]);
+      term_i[n] = ACC_WIDTH'(product_far_i[n]);
+      term_q[n] = ACC_WIDTH'(product_far_q[n]);
     end
   end
 
@@ -506,8 +520,6 @@ module dbf_interp #(
       level2_i[n] <= level1_i[2 * n] + level1_i[2 * n + 1];
       level2_q[n] <= level1_q[2 * n] + level1_q[2 * n + 1];
     end
-    level3_i <= level2_i[0] + level2_i[1];
-    level3_q <= level2_q[0] + level2_q[1];
   end
 
   // Accumulate three cycles, rounding constant in the first
@@ -517,11 +529,11 @@ module dbf_interp #(
 
   always_ff @(posedge core_clk) begin
     if (sample_phase == 2'd2) begin
-      sum_i <= HALF + level3_i;
-      sum_q <= HALF + level3_q;
+      sum_i <= HALF + level2_i[0] + level2_i[1];
+      sum_q <= HALF + level2_q[0] + level2_q[1];
     end else begin
-      sum_i <= sum_i + level3_i;
-      sum_q <= sum_q + level3_q;
+      sum_i <= sum_i + level2_i[0] + level2_i[1];
+      sum_q <= sum_q + level2_q[0] + level2_q[1];
     end
   end
 

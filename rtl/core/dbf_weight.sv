@@ -170,8 +170,10 @@ module dbf_weight #(
 
   // Multiplier operands. Two antennas share one broadcast copy, so the first
   // register carries keep to give each antenna its own operands and phase.
+  // The weight operand is formed one cycle early, for the phase that follows,
+  // so that the register in front of the multiplier holds no logic.
   logic [BEAMS-1:0][16:0] operand_reg;
-  logic [BEAMS-1:0][17:0] weight_operand;
+  logic [BEAMS-1:0][17:0] weight_next, weight_operand;
   logic [1:0]             phase_reg;
   logic                   live_reg;
 
@@ -184,24 +186,29 @@ module dbf_weight #(
     if (operand_phase == 2'd0) live_reg <= operand_live;
     for (int b = 0; b < BEAMS; b++) begin
       case (operand_phase)
-        2'd0:    weight_operand[b] <= widen(working[b][33:17]);
-        2'd1:    weight_operand[b] <= widen(working[b][16:0]) - widen(working[b][33:17]);
-        default: weight_operand[b] <= widen(working[b][16:0]) + widen(working[b][33:17]);
+        2'd2:    weight_next[b] <= widen(staged[b][33:17]);
+        2'd0:    weight_next[b] <= widen(working[b][16:0]) - widen(working[b][33:17]);
+        default: weight_next[b] <= widen(working[b][16:0]) + widen(working[b][33:17]);
       endcase
+    end
+    weight_operand <= weight_next;
+  end
+
+  // Products, registered twice so that the route from the DSP site to the
+  // adder tree gets a cycle of its own
+  logic signed [SUM_WIDTH-1:0] product [0:BEAMS-1];
+  logic signed [SUM_WIDTH-1:0] tree [0:LEVELS-1][0:BEAMS-1];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BEAMS; b++) begin
+      product[b] <= SUM_WIDTH'(signed'(operand_reg[b]) * signed'(weight_operand[b]));
+      tree[0][b] <= product[b];
     end
   end
 
-  // Products
-  logic signed [SUM_WIDTH-1:0] tree [0:LEVELS][0:BEAMS-1];
-
+  // Adder tree. Its last level is folded into the combining stage below.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BEAMS; b++)
-      tree[0][b] <= SUM_WIDTH'(signed'(operand_reg[b]) * signed'(weight_operand[b]));
-  end
-
-  // Adder tree
-  always_ff @(posedge clk) begin
-    for (int l = 1; l <= LEVELS; l++) begin
+    for (int l = 1; l < LEVELS; l++) begin
       for (int j = 0; j < BEAMS; j++) begin
         if (j >= count_at(l))
           tree[l][j] <= '0;
@@ -238,10 +245,10 @@ module dbf_weight #(
       if (phase_pipe[LEVELS] == 2'd2) sum_live <= live_pipe[LEVELS];
     end
     case (phase_pipe[LEVELS])
-      2'd0:    first_sum <= tree[LEVELS][0];
-      2'd1:    imag_sum  <= first_sum + tree[LEVELS][0];
+      2'd0:    first_sum <= tree[LEVELS-1][0] + tree[LEVELS-1][1];
+      2'd1:    imag_sum  <= first_sum + tree[LEVELS-1][0] + tree[LEVELS-1][1];
       default: begin
-        sum_re <= first_sum - tree[LEVELS][0];
+        sum_re <= first_sum - (tree[LEVELS-1][0] + tree[LEVELS-1][1]);
         sum_im <= imag_sum;
       end
     endcase
