@@ -1,0 +1,558 @@
+Timing budget
+=============
+
+Three of the external interfaces run fast enough that the data eye, and not the
+clock period, sets their budget. The link input and the DAC output carry
+480 Mb/s per lane (one unit interval, UI, is 2.083 ns), and the RGMII port
+carries 250 Mb/s per pin on a 125 MHz clock. nextpnr times none of these pin
+paths. It times the fabric registers behind them, and for paths between clock
+domains it reports the longest routed delay of each clock pair without checking
+it against anything. The budgets below are therefore worked out by hand, and
+the crossings are checked against the routed delays of one run.
+
+Each figure in the budget tables carries its basis:
+
+* design, a figure that follows from the RTL, the constraints or the clock plan,
+* database, a device figure from the Project Trellis timing database for speed
+  grade 7, the same data that nextpnr uses,
+* assumed, a figure of the board, the sender, the PHY, the DAC or the device
+  that we do not have from a data sheet. Each one is to be replaced by the
+  real figure once that data sheet is at hand.
+
+Contributions that move an edge both ways are given peak to peak, so they use
+their full value of the window.
+
+Link input
+----------
+
+The eight data lanes and the forwarded 240 MHz DDR clock arrive on bank 6. The
+clock drives the bank edge clock through ECLKSYNCB, and each lane passes a
+DELAYF into an IDDRX2F that samples on both edges of ``link_eclk``. The
+receiver trains every lane on live traffic. It steps all DELAYF taps together
+through 32 sweep points of 4 taps, scores each point by whether the lane finds
+its sync slots, and sets the lane to the middle of its longest good run. The
+static clock-to-data skew of each lane, including the clock insertion delay
+inside the FPGA, is therefore trained out. What remains is the eye left for the
+jitter of each edge and for the drift that follows training, because the delays
+stay where they are until the next retrain.
+
+.. list-table:: Link lane eye after training
+   :header-rows: 1
+
+   * - Contribution
+     - Window used
+     - Basis
+   * - IDDRX2F setup (365 ps) and hold (55 ps) to ``link_eclk``
+     - 420 ps
+     - database
+   * - Sender data jitter against its forwarded clock
+     - 300 ps
+     - assumed
+   * - Duty-cycle distortion of the forwarded clock, which moves every second
+       sampling edge
+     - 100 ps
+     - assumed
+   * - Inter-symbol interference and crosstalk on the board
+     - 100 ps
+     - assumed
+   * - Edge clock jitter inside the FPGA
+     - 50 ps
+     - assumed
+   * - Drift of the clock-to-data skew after training over temperature and
+       voltage (sender, board, DELAYF and edge clock), ±150 ps
+     - 300 ps
+     - assumed
+   * - Sum
+     - 1270 ps
+     -
+   * - Available window, one UI
+     - 2083 ps
+     - design
+   * - Left, ±406 ps about the trained centre
+     - 813 ps
+     -
+   * - Centring error of the training, toward one side
+     - 100 ps
+     - design
+   * - Margin on the worse side
+     - 306 ps
+     -
+
+The DELAYF tap is taken as 25 ps (assumed), so the sweep points lie 100 ps
+apart and span 3.1 ns. The training sees each eye edge only to the nearest
+point, and an even run is centred half a point late, so the chosen delay lies
+between 50 ps below and 100 ps above the centre of the eye it measured. The eye it
+measures is the one seen during a dwell of 160 ``link_clk`` cycles, which
+contains little of the long-term jitter. That is why the jitter terms above are
+charged in full after training.
+
+The sweep spans 1.49 UI, so an eye of up to 1.02 ns always lies wholly inside
+it. A wider eye can be cut at an end of the sweep, and its run is then centred
+off the true centre. The longest run is still at least (W + 1.02 ns) / 2 long
+for an eye of width W, so the sampling point keeps more than 0.5 ns of the
+measured eye on each side and the case never limits the budget.
+
+Whole-bit and whole-word skew between lanes is not part of the eye. The bit
+aligner of each lane finds the word boundary at any of four bit offsets, the
+link CLKDIVF is slipped until lane 0 has its boundary at a fixed offset, and
+the deskew FIFOs take out the rest up to the tolerance given in the Beamformer
+specification, section Lock.
+
+DAC output
+----------
+
+The sixteen data lanes and the frame-clock lane leave banks 2 and 3 through
+ODDRX2F cells on one edge clock, which ECLKBRIDGECS carries across both banks.
+The frame-clock lane is serialized by the same logic and the same cell type as
+the data, so the DAC receives it with the skew of a data lane. We assume that
+the DAC places its own sampling point in the centre of the eye, by a delay
+setting found at bring-up against the frame-clock lane. The budget is then the
+skew and jitter between lanes against one UI, and the static phase between our
+PLL and the DAC clock does not enter it.
+
+.. list-table:: DAC lane eye at the DAC pins
+   :header-rows: 1
+
+   * - Contribution
+     - Window used
+     - Basis
+   * - Output skew between lanes on the bridged edge clock, across banks 2
+       and 3
+     - 200 ps
+     - assumed
+   * - ODDRX2F clock to output (1131 to 1141 ps) and LVDS output buffer (1011
+       to 1013 ps), spread over the corners
+     - 12 ps
+     - database
+   * - Duty-cycle distortion of the edge clock, which shortens every second bit
+     - 100 ps
+     - assumed
+   * - Core PLL output jitter against the DAC sampling clock
+     - 100 ps
+     - assumed
+   * - Board skew between any lane and the frame-clock lane, ±50 ps
+     - 100 ps
+     - assumed
+   * - Inter-symbol interference on the board
+     - 100 ps
+     - assumed
+   * - DAC setup (150 ps) and hold (150 ps)
+     - 300 ps
+     - assumed
+   * - Sum
+     - 912 ps
+     -
+   * - Available window, one UI
+     - 2083 ps
+     - design
+   * - Margin, ±585 ps about a centred sampling point
+     - 1171 ps
+     -
+
+Inside the FPGA the path from ``dac_clk`` to the ODDRX2F data inputs is timed by
+nextpnr (setup 103 ps in the database) and passes with more than 3.9 ns of
+slack in both images. The start of ``dac_clk`` against the sample grid is an
+untimed path, described under `Start-up paths`_.
+
+RGMII
+-----
+
+The PHY runs in RGMII-ID mode and adds the clock delay in both directions. On
+receive it centres ``rgmii_rxc`` in the data, and the FPGA captures the data in
+IDDRX1F cells clocked from ``rgmii_rxc`` through a PCLK pin and the primary
+clock network, with no input delay. On transmit the FPGA drives ``rgmii_txc``
+from an ODDRX1F on ``mgmt_clk``, with the same cell, I/O type, slew rate and
+drive as the data, so clock and data leave edge aligned. The PHY figures are
+the usual ones for RGMII-ID, taken as assumed because we do not have the PHY
+data sheet.
+
+Receive. A DDR bit lasts half a period (4 ns), and the PHY keeps the data valid
+for at least 1.0 ns before and after each clock edge at its pins. At our
+registers the clock arrives late by the insertion delay of the primary clock
+network, while the data pins feed the IDDRX1F directly. The input buffer delay
+(956 to 1055 ps in the database) is common to clock and data. We call the rest,
+clock insertion less data route, Δ.
+
+.. list-table:: RGMII receive, at the IDDRX1F
+   :header-rows: 1
+
+   * - Contribution
+     - Setup side
+     - Hold side
+     - Basis
+   * - PHY data valid about ``rgmii_rxc``
+     - 1000 ps
+     - 1000 ps
+     - assumed
+   * - Board skew between ``rgmii_rxc`` and the data, ±50 ps
+     - −50 ps
+     - −50 ps
+     - assumed
+   * - Input buffer spread between pins, ±50 ps
+     - −50 ps
+     - −50 ps
+     - database
+   * - IDDRX1F setup and hold
+     - −353 ps
+     - −215 ps
+     - database
+   * - Clock insertion less data route (Δ)
+     - +Δ
+     - −Δ
+     - not known
+   * - Margin
+     - 547 ps + Δ
+     - 685 ps − Δ
+     -
+
+The receive side closes only if Δ lies between −547 ps and +685 ps. The
+database gives no pin-to-register figure for the primary clock network, and
+nextpnr does not time pin paths, so Δ has not been checked. The primary clock
+network may well be slower than the direct data route by more than 685 ps,
+which would break the hold side. The input buffer spread is the database's
+spread between corners, counted as if two pins could sit at different corners,
+which makes that row pessimistic. A fixed input delay on the five data pins
+(DELAYG) is the usual cure and is not used yet.
+
+Transmit. The PHY accepts a skew of ±500 ps between data and clock at its pins
+(assumed), after which its own delay places the clock in the data.
+
+.. list-table:: RGMII transmit skew at the PHY pins
+   :header-rows: 1
+
+   * - Contribution
+     - Skew, peak to peak
+     - Basis
+   * - ``mgmt_clk`` skew between the six ODDRX1F cells in bank 1
+     - 50 ps
+     - assumed
+   * - ODDRX1F clock to output, spread over the corners (861 to 865 ps)
+     - 4 ps
+     - database
+   * - Output buffer, pin to pin at one corner
+     - 100 ps
+     - assumed
+   * - Board skew between ``rgmii_txc`` and the data, ±50 ps
+     - 100 ps
+     - assumed
+   * - Sum, ±127 ps
+     - 254 ps
+     -
+   * - Allowed, ±500 ps
+     - 1000 ps
+     - assumed
+   * - Margin on each side
+     - 373 ps
+     -
+
+The database gives 1903 to 2433 ps for the LVCMOS33 output buffer. That spread
+is between corners, which all six pins share, so it does not enter the skew.
+
+Low-speed pins
+--------------
+
+The remaining pins are levels or slow serial signals, registered in their own
+domain and asynchronous to whatever receives them.
+
+.. list-table:: Low-speed pins
+   :header-rows: 1
+
+   * - Pins
+     - Driven from
+     - Timing
+   * - ``dac_tx_enable``, ``dac_reset_n``
+     - a ``sup_clk`` flip-flop each
+     - Asynchronous to the DAC, which must synchronize them itself (assumed).
+       Both come straight from a flip-flop, so they cannot glitch. The routed
+       delay to the pad is at most 5.38 ns in the run of commit 6efb76a.
+   * - ``phy_reset_n``
+     - a ``sup_clk`` flip-flop
+     - Asynchronous reset of the PHY.
+   * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``,
+       ``spi_miso``
+     - constants in this release
+     - Idle, no SPI controller exists yet.
+   * - ``phy_mdc``, ``phy_mdio``
+     - constant, input
+     - Parked. ``phy_mdc`` is low and ``phy_mdio`` rests on its pull-up.
+
+An SPI controller on ``sup_clk`` will have at least 40 ns between ``spi_sclk``
+edges. With a route as long as that of ``dac_tx_enable`` (5.4 ns) and the
+output buffer (at most 2.4 ns), the output path takes 7.8 ns. If ``spi_miso``
+comes back over a similar route, reading it within the same 40 ns leaves about
+25 ns for the board and the clock to output of the DAC or clock chip. That
+must be checked against their data sheets when the controller is written.
+
+Start-up paths
+--------------
+
+Two paths set the latency on every start and are timed by neither nextpnr nor
+any constraint. Both cross between outputs of the core PLL, whose edges are
+given in the Beamformer specification, section Start-up phase.
+
+The first is the sampling of ``phase30`` on ``core_clk``. The specification
+derives the window for the route delay less the ``core_clk`` insertion delay.
+With the fabric flip-flop figures of the database (setup 0 ps, hold at most
+269 ps) and an assumed ±200 ps for the static phase error and jitter between
+CLKOS2 and CLKOP, the window becomes −2.31 ns to +8.13 ns. The route leaves a
+PLL output pin, which nextpnr treats as no timing start point, so the run below
+does not list it and the route has not been checked.
+
+The second is the release of ``eclk_stop`` into the STOP input of the DAC
+ECLKSYNCB. It changes on the ``core_clk`` edge at VCO cycle 2, where the
+``dac_eclk`` edges lie 2.78 ns before and 1.39 ns after, and the next one
+5.56 ns after. The release must land between the same pair of ``dac_eclk``
+edges on every start. The run below routes it in 1.52 ns (A) and 1.77 ns (B)
+from the clock of the flip-flop, so before the clock insertion delays it lands
+only 0.13 ns and 0.38 ns after the edge at +1.39 ns. The ``core_clk``
+insertion delay moves it later and the ``dac_eclk`` insertion delay to the
+ECLKSYNCB moves the edge later, and the database has neither of them nor the
+setup and hold of STOP. This path is therefore the weakest point of the
+start-up, and its margin is not known. If the release were caught on different
+edges on two starts, ``dac_clk`` would start one ``dac_eclk`` period (4.17 ns)
+apart and the pin latency would move by that much.
+
+The DAC divider reset itself is released one output period before STOP,
+while the edge clock is stopped, so it has no edge to race.
+
+Clock domain crossings
+----------------------
+
+The figures come from the place and route of commit 6efb76a, seed 1, no shell
+lock, read with ``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr
+reports one figure per pair of clocks, the longest routed delay from the launch
+clock to the data pin, including clock to output but no clock insertion. A
+constraint that excludes these paths would change nothing, because nextpnr
+does not time them against either clock. A crossing therefore meets its bound
+when the pair maximum is below it. In that run ``core_clk`` failed (58.7 MHz
+in A and 76.5 MHz in B, against 90 MHz), so the figures must be read again
+from the release runs, where the shell lock also makes them the same for both
+images.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronization
+     - Bound
+     - Routed max, A / B
+     - Met
+   * - ``link_clk``
+     - ``core_clk``
+     - beam and message FIFO commit pointers
+     - gray-coded async FIFO, two flip-flops
+     - bit skew below the shorter period, 8.33 ns
+     - 4.05 / 1.38 ns
+     - yes
+   * - ``link_clk``
+     - ``core_clk``
+     - FIFO entries
+     - stored before the pointer that covers them is published
+     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer
+       delay
+     - 4.05 / 1.38 ns, block RAM not reported
+     - yes
+   * - ``core_clk``
+     - ``link_clk``
+     - beam and message FIFO read pointers
+     - gray-coded async FIFO, two flip-flops
+     - 8.33 ns
+     - 1.17 / 1.33 ns
+     - yes
+   * - ``link_clk``
+     - ``core_clk``, both edges
+     - block marker toggle
+     - phase-checked marker synchronizer
+     - none for the toggle itself
+     - rising 4.05 / 1.38 ns, falling 0.90 / 1.08 ns
+     - yes
+   * - ``link_clk``
+     - ``core_clk``
+     - block index and frame bits of the marker
+     - registered with the toggle and taken with ``blk_mark``
+     - field delay less toggle delay below 1.5 ``core_clk`` periods (16.7 ns)
+     - 4.05 / 1.38 ns
+     - yes
+   * - ``link_clk``
+     - ``core_clk``
+     - ``link_bad``
+     - toggle pulse synchronizer
+     - pulses at least 3 ``core_clk`` cycles apart
+     - 4.05 / 1.38 ns
+     - yes
+   * - ``link_clk``
+     - ``core_clk``
+     - lock, link reset and link clock divider bit
+     - two-flip-flop synchronizer per bit
+     - none, each bit is used alone
+     - 4.05 / 1.38 ns
+     - yes
+   * - ``core_clk``
+     - ``link_clk``
+     - ``core_aligned``
+     - two flip-flops
+     - none
+     - 1.17 / 1.33 ns
+     - yes
+   * - ``link_clk``
+     - ``mgmt_clk``
+     - five shell event counts
+     - four-bit Gray counts, two flip-flops
+     - 8 ns
+     - 1.36 / 1.11 ns
+     - yes
+   * - ``link_clk``, ``dac_ref_clk``
+     - ``sup_clk``
+     - clock monitor divider bits
+     - two flip-flops
+     - none
+     - 1.08 / 0.90 ns, 0.90 / 1.05 ns
+     - yes
+   * - ``mgmt_clk``
+     - ``core_clk``
+     - register request (toggle, write flag, address, data)
+     - toggle handshake, fields held until the answer
+     - field delay less toggle delay below two ``core_clk`` periods
+       (22.2 ns)
+     - 2.72 / 2.67 ns
+     - yes
+   * - ``core_clk``
+     - ``mgmt_clk``
+     - register answer (toggle, read data, status)
+     - toggle handshake
+     - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
+     - 2.92 / 2.66 ns
+     - yes
+   * - ``core_clk``, ``sup_clk``, PLL lock
+     - ``mgmt_clk``
+     - ``STATUS`` bits
+     - two flip-flops per bit
+     - none, the bits are independent
+     - 2.92 / 2.66 ns, 1.36 / 1.59 ns
+     - yes
+   * - ``mgmt_clk``
+     - ``sup_clk``
+     - soft reset pulses, transmit enable request
+     - toggle pulse synchronizer, two flip-flops
+     - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
+     - 1.23 / 1.13 ns
+     - yes
+   * - ``core_clk``
+     - ``sup_clk``
+     - ``out_aligned``, ``out_gate_open``, ``dac_running``
+     - two flip-flops
+     - none
+     - 3.80 / 3.39 ns
+     - yes
+   * - ``rgmii_rxc``
+     - ``mgmt_clk``
+     - receive FIFO write pointer and LUT RAM entries
+     - gray-coded async FIFO, two flip-flops
+     - 8 ns
+     - 1.31 / 1.05 ns
+     - yes
+   * - ``mgmt_clk``
+     - ``rgmii_rxc``
+     - receive FIFO read pointer, ``mgmt_rst``
+     - gray-coded async FIFO, reset asserted at once and released by two
+       flip-flops
+     - 8 ns
+     - 2.74 / 2.23 ns
+     - yes
+   * - ``mgmt_clk``
+     - ``core_clk``
+     - ``mgmt_rst`` to the core side of the register bridge
+     - asserted at once, released by two flip-flops
+     - none
+     - 2.72 / 2.67 ns
+     - yes
+   * - ``sup_clk``
+     - ``link_clk``, ``core_clk``, ``mgmt_clk``
+     - domain resets
+     - asserted at once, released by three flip-flops
+     - none
+     - 1.61 / 2.15, 1.64 / 1.61, 1.36 / 1.59 ns
+     - yes
+   * - ``sup_clk``
+     - link CLKDIVF
+     - ``link_divider_rst``
+     - asynchronous, the word boundary is trained after it
+     - none
+     - at most 5.38 / 4.33 ns
+     - yes
+   * - ``link_clk``
+     - link CLKDIVF
+     - ``word_slip`` to ALIGNWD
+     - same clock family
+     - one ``link_clk`` period
+     - 1.48 / 3.30 ns
+     - yes
+   * - ``core_clk``
+     - ``dac_clk``
+     - DAC ring buffer entries
+     - PLL-related fixed phase
+     - read at least one output period (33.3 ns) after the last write
+     - 1.67 / 1.60 ns
+     - yes
+   * - ``core_clk``
+     - ``dac_clk``
+     - ``divider_rst`` to the DAC reset synchronizer and CLKDIVF
+     - released while ``dac_eclk`` is stopped
+     - none
+     - 1.67 / 1.60 ns
+     - yes
+   * - ``core_clk``
+     - ``dac_eclk``
+     - ``eclk_stop`` to ECLKSYNCB
+     - PLL-related fixed phase
+     - between the ``dac_eclk`` edges at +1.39 ns and +5.56 ns, see
+       `Start-up paths`_
+     - 1.52 / 1.77 ns without insertion delays
+     - not known
+   * - ``phase30``
+     - ``core_clk``
+     - ``phase30``
+     - PLL-related fixed phase, one flip-flop
+     - −2.31 ns to +8.13 ns, see `Start-up paths`_
+     - not reported
+     - not checked
+
+Where several signals share a clock pair, the figure is the pair maximum and
+bounds each of them. The paths that set the largest figures are these:
+
+* ``link_clk`` to ``core_clk`` in A, 4.05 ns, is the link reset level into its
+  synchronizer, routed across the die from the supervisor to the receiver.
+* ``core_clk`` to ``sup_clk`` and to ``mgmt_clk``, 3.80 ns and 2.92 ns in A, is
+  ``out_gate_open``, an OR of the eight antenna gate flip-flops formed in a LUT
+  before the synchronizer. The OR can only glitch low while one gate opens and
+  another shuts, which the status readers tolerate.
+* ``mgmt_clk`` to ``core_clk`` and to ``rgmii_rxc`` in A is ``mgmt_rst`` into
+  the asynchronous reset of the far side. In B the first is the held address
+  of the register bridge (2.67 ns).
+
+Every clock-to-clock maximum is below 4.1 ns, and the shortest bound of a
+pointer or handshake is 8 ns, so each crossing in the table meets its bound in
+that run with at least 3.9 ns to spare. The only larger figure, 5.38 ns from
+``sup_clk`` in A, is the route to the ``dac_tx_enable`` pad and not a
+crossing.
+
+Two kinds of crossing never appear in the nextpnr report. The block RAM of the
+beam FIFOs is written and read by its own two clocks, so there is no fabric
+path to report, and the design keeps the reader two ``core_clk`` cycles behind
+the published pointer. The ``phase30`` sample and the PLL lock outputs start at
+a PLL pin, which nextpnr does not treat as a timing start point.
+
+What was not checked
+--------------------
+
+* Every assumed figure in the tables, above all the DAC setup and hold, the
+  sender jitter and the edge clock skew across banks 2 and 3.
+* The RGMII receive offset Δ, which decides whether the receive side closes.
+* The ``eclk_stop`` release and the ``phase30`` sample against their windows,
+  because nextpnr reports neither clock insertion delay.
+* The link eye after training on hardware. The receiver testbench sweeps the
+  eye in simulation only, with ideal delays.
+* The crossing delays of the release runs with the shell lock, since the figures
+  above come from a run without it.
