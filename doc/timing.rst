@@ -294,16 +294,17 @@ The first is the sampling of ``phase30`` on ``core_clk``. The specification
 derives the window for the route delay less the ``core_clk`` insertion delay.
 With the fabric flip-flop figures of the database (setup 0 ps, hold at most
 269 ps) and an assumed ±200 ps for the static phase error and jitter between
-CLKOS2 and CLKOP, the window becomes −2.31 ns to +8.13 ns. The route leaves a
-PLL output pin, which nextpnr treats as no timing start point, so the run below
-does not list it and the route has not been checked.
+CLKOS2 and CLKOP, the window becomes −2.31 ns to +8.13 ns. nextpnr starts no
+timing path at a PLL output, so the place and route of commit 6efb76a does
+not list this route and it has not been checked. The specification lists both paths among its known
+limitations.
 
 The second is the release of ``eclk_stop`` into the STOP input of the DAC
 ECLKSYNCB. It changes on the ``core_clk`` edge at VCO cycle 2, where the
 ``dac_eclk`` edges lie 2.78 ns before and 1.39 ns after, and the next one
 5.56 ns after. The release must land between the same pair of ``dac_eclk``
-edges on every start. The run below routes it in 1.52 ns (A) and 1.77 ns (B)
-from the clock of the flip-flop, so before the clock insertion delays it lands
+edges on every start. The place and route of commit 6efb76a routes it in
+1.52 ns (A) and 1.77 ns (B) from the clock of the flip-flop, so before the clock insertion delays it lands
 only 0.13 ns and 0.38 ns after the edge at +1.39 ns. The ``core_clk``
 insertion delay moves it later and the ``dac_eclk`` insertion delay to the
 ECLKSYNCB moves the edge later, and the database has neither of them nor the
@@ -446,7 +447,7 @@ images.
      - none
      - 3.80 / 3.39 ns
      - yes
-   * - ``rgmii_rxc``
+   * - ``rgmii_rx_clk``
      - ``mgmt_clk``
      - receive FIFO write pointer and LUT RAM entries
      - gray-coded async FIFO, two flip-flops
@@ -454,7 +455,7 @@ images.
      - 1.31 / 1.05 ns
      - yes
    * - ``mgmt_clk``
-     - ``rgmii_rxc``
+     - ``rgmii_rx_clk``
      - receive FIFO read pointer, ``mgmt_rst``
      - gray-coded async FIFO, reset asserted at once and released by two
        flip-flops
@@ -493,7 +494,8 @@ images.
      - ``dac_clk``
      - DAC ring buffer entries
      - PLL-related fixed phase
-     - read at least one output period (33.3 ns) after the last write
+     - below 33.3 ns, the least time from the last write of an entry to its
+       read
      - 1.67 / 1.60 ns
      - yes
    * - ``core_clk``
@@ -523,18 +525,20 @@ Where several signals share a clock pair, the figure is the pair maximum and
 bounds each of them. The paths that set the largest figures are these:
 
 * ``link_clk`` to ``core_clk`` in A, 4.05 ns, is the link reset level into its
-  synchronizer, routed across the die from the supervisor to the receiver.
+  synchronizer, routed across the die from the link reset synchronizer beside
+  the supervisor to the receiver at the lower left.
 * ``core_clk`` to ``sup_clk`` and to ``mgmt_clk``, 3.80 ns and 2.92 ns in A, is
   ``out_gate_open``, an OR of the eight antenna gate flip-flops formed in a LUT
   before the synchronizer. The OR can only glitch low while one gate opens and
   another shuts, which the status readers tolerate.
-* ``mgmt_clk`` to ``core_clk`` and to ``rgmii_rxc`` in A is ``mgmt_rst`` into
+* ``mgmt_clk`` to ``core_clk`` and to ``rgmii_rx_clk`` in A is ``mgmt_rst`` into
   the asynchronous reset of the far side. In B the first is the held address
   of the register bridge (2.67 ns).
 
 Every clock-to-clock maximum is below 4.1 ns, and the shortest bound of a
-pointer or handshake is 8 ns, so each crossing in the table meets its bound in
-that run with at least 3.9 ns to spare. The only larger figure, 5.38 ns from
+pointer or handshake is 8 ns, so every crossing between two clocks meets its
+bound in that run with at least 3.9 ns to spare. The two start-up paths are
+the exceptions described above. The only figure above 4.1 ns, 5.38 ns from
 ``sup_clk`` in A, is the route to the ``dac_tx_enable`` pad and not a
 crossing.
 
@@ -546,6 +550,10 @@ a PLL pin, which nextpnr does not treat as a timing start point.
 
 What was not checked
 --------------------
+
+The figures marked design and database were derived from the RTL, the clock
+plan and the timing database, and the routed delays come from the one run
+named above. Nothing here was measured on a board. The following remain open:
 
 * Every assumed figure in the tables, above all the DAC setup and hold, the
   sender jitter and the edge clock skew across banks 2 and 3.
