@@ -102,6 +102,12 @@ per unit around its own DSP sites.
 
 The estimate did not improve, because the multiplier routes above set it in both runs.
 
+A full image B with the core at 2453064 (phase copies and the shorter input decision, but
+not the second product registers) and the registered beam FIFO was placed the same way
+as the reference run. Its core_clk estimate after placement is 57.32 MHz, against
+61.78 MHz for image B at 6efb76a, which routed at 76.53 MHz. Its routing had not finished
+when this record was written.
+
 ## Latency
 
 The shell's DAC crossing and serializer are now counted as four output samples, as the
@@ -117,3 +123,4 @@ Routing of the whole core did not converge. router2 still had 7,612 overused wir
 so the figures above are placement estimates. Variant B was not run as a whole core out
 of context. The multiplier registers were not placed or routed before this record was
 written, and no full image with any of these changes has finished routing yet.
+Only seed 1 was used.
