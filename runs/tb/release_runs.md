@@ -55,7 +55,7 @@ Every register read of the first netlist run returned X because `cells_sim.v` of
 | `tb-long` | pass, three cases, 30.000000 MS/s on all eight antennas, no irregular period |
 | `coverage` | pass, 95.6 % of 3120 RTL lines |
 | `gate-smoke` | not finished by the end of the day, see below |
-| `four-state` | partial: `a_ref_loss`, `a_core_reset`, `a_link_error` and `a_smoke` pass every check, no unknown output |
+| `four-state` | partial: 8 of 12 cases run, all pass every check with no unknown output after reset |
 
 ```
 check samples                  PASS  90000 compared, 0 mismatches
@@ -69,7 +69,7 @@ The first four-state run showed that Icarus misreads a `case` statement on a que
 
 The coverage total includes the 1028 lines of the NCO table, which every run reaches. Without them it is 93.5 %. The lowest files are `dbf_crc32.sv` (26.7 %), `dbf_mgmt_rx.sv` (86.2 %), `dbf_core_regs.sv` (86.7 %) and `dbf_antenna.sv` (87.0 %). Nine files hold only instances and have no line points. The run took 5 min 22 s.
 
-The netlist of `a_smoke` was built in 30 min (Icarus) and its run was still going when this record was written. The four-state run took 6 to 8 min per case of about 100 frames, so the full target needs about 1 h 30 min.
+The netlist of `a_smoke` was built in 30 min (Icarus) and its run was still going when this record was written, with no unknown output and no reply mismatch reported in its first minutes. The four-state cases run were `a_ref_loss`, `a_core_reset`, `a_link_error`, `a_smoke`, `a_full_load`, `b_full_load` and `b_relock`, plus `a_back_to_back`, which has no events and so was valid in the first run. `a_bank_load`, `a_powerup`, `a_relock_blocks` and `a_retune` were not run with the fix. A case of about 100 frames takes 6 to 8 min, so the full target needs about 1 h 30 min.
 
 ## Cases before and after
 
@@ -89,4 +89,4 @@ The last four failed for the RTL causes recorded in the case check of the model.
 
 ## Not run
 
-Seeds other than 1 on the new checks, variant B at gate level, the new event in a committed case, the four-state run of eight of the twelve cases, and the full set of short cases on the latest RTL.
+Seeds other than 1 on the new checks, variant B at gate level, the new event in a committed case, four of the twelve four-state cases, and the full set of short cases on the latest RTL.
