@@ -1,7 +1,7 @@
 # Release runs of the top-level testbench, outside CI
 
 RELEASE_TB := build/tb/release
-TB_CASES := $(sort $(wildcard tests/cases/*))
+TB_CASES := $(sort $(patsubst %/case.txt,%,$(wildcard tests/cases/*/case.txt)))
 SMOKE_CASE := tests/cases/a_smoke
 LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_long
 FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
