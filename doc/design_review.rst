@@ -155,13 +155,14 @@ repeated.
        and lock is declared on the ninth good block. A resume hold keeps each
        beam from reading the first good block a frame off. Full output
        follows within 4.47 us of lock.
-     - Fixed for a lock loss with the clock running (commits 06547cb and
-       52a552e), shown by ``a_link_error`` and ``a_relock_blocks``, whose nine
-       resume checks pass with exact output from two frames after relock.
-       Open after a retrain, where payload waits for lock and A below
-       7.5 MS/s or B below 8.75 MS/s needs up to 7.13 us (note 1).
-       ``b_relock`` stops the clock and passes, but its slowest beam runs at
-       12 MS/s and it judges the resume by live output.
+     - Fixed. For a lock loss with the clock running (commits 06547cb and
+       52a552e) it is shown by ``a_link_error`` and ``a_relock_blocks``, whose
+       nine resume checks pass with exact output from two frames after
+       relock. After a retrain payload is also taken from the first good
+       block while the frame timer is aligned (commit 406f73b). ``b_relock``
+       stops the clock and passes, but its slowest beam runs at 12 MS/s and it
+       judges the resume by live output, so the retrain case at low rates is
+       not checked by a test.
    * - 11
      - A retune for the frame after a pending commit overwrites the shadow
        set that is still waiting to switch (note 2).
@@ -218,12 +219,11 @@ Notes
    output follows lock by at most Lambda + K/(2 Fin) + 2 output samples minus
    9 blocks. That is 4.47 us for A at 3 MS/s, 2.37 us for A at 10 MS/s,
    4.20 us for B at 3.84 MS/s and 1.90 us for B at 24 MS/s. The derivation is
-   in the Beamformer specification, section Resume and relock. After a
-   retrain the deframer takes payload only from the block that declares lock,
-   one block before relock, and the bound becomes Lambda + K/(2 Fin) + 2
-   output samples minus one block. That is 7.13 us for A at 3 MS/s and
-   6.87 us for B at 3.84 MS/s, and two frames are met only from 7.5 MS/s in A
-   and 8.75 MS/s in B.
+   in the Beamformer specification, section Resume and relock. Before commit
+   406f73b a retrain made the deframer wait for lock, and the bound was then
+   7.13 us for A at 3 MS/s and 6.87 us for B at 3.84 MS/s. Payload after a
+   retrain now also starts at the first good block while the frame timer is
+   aligned, so the bound above holds there too.
 
 2. The longest wait runs from a commit in block 0 of frame Fa naming Fa + 2 to
    the end of its switch, 282 output samples later. In that time 28 blocks

@@ -92,12 +92,18 @@ and 1 is assumed.
      - LVCMOS33, fast slew, 8 mA
      - out
      - ``mgmt_clk``, DDR
-   * - ``phy_mdc``, ``phy_reset_n``
-     - A10, C10
+   * - ``phy_mdc``
+     - A10
      - 0
      - LVCMOS33
      - out
-     - ``mgmt_clk``
+     - ``mgmt_clk`` (parked low)
+   * - ``phy_reset_n``
+     - C10
+     - 0
+     - LVCMOS33
+     - out
+     - ``sup_clk``
    * - ``phy_mdio``
      - A11
      - 0

@@ -239,12 +239,15 @@ pair, so relock is not delayed by a block.
 
 The deframer starts taking payload and messages at one of two points:
 
-* At power-up and after a retrain, it takes them from the block that declares
-  lock. A retrain follows a link reset, a stopped link clock (which resets the
-  link domain) and 64 blocks in a row without a good one.
-* After a lock loss with the link clock running and no retrain, it takes them
-  again from the first good block. The filters then refill while lock is
-  declared anew.
+* At power-up, and after a retrain while the core frame timer is not aligned
+  (after a core reset), it takes them from the block that declares lock. A
+  retrain follows a link reset, a stopped link clock (which resets the link
+  domain) and 64 blocks in a row without a good one.
+* After a lock loss, and after a retrain while the core frame timer is still
+  aligned, it takes them again from the first good block. The filters then
+  refill while lock is declared anew. The timer state reaches the link domain
+  through a two-flop synchronizer of ``out_aligned`` and survives a link
+  reset, because the timer runs on through the outage.
 
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
@@ -340,9 +343,10 @@ All four are under 4.73 us and so within two frames. Measured from the link
 pins to the DAC pins the receive path adds at most 0.3 us, which still leaves
 the worst case (A at 3 MS/s, 4.77 us) inside two frames. Note that at low rates
 the gate can reopen before lock is declared, because the first good block's
-data reaches the gate about 1.6 us before G9 ends at 3 MS/s. After a retrain
-payload starts only at G9, and slow beams then need longer (see `Known
-limitations`_).
+data reaches the gate about 1.6 us before G9 ends at 3 MS/s. The same bound
+holds after a retrain, because payload is then also taken from the first good
+block while the frame timer is aligned (see `Known limitations`_ for what no
+case checks).
 
 Resume hold. Every word in a beam FIFO carries a three-bit block index, and
 after a bad block the interpolator finds its place again by matching that
@@ -1180,8 +1184,8 @@ register are held for 64 ``sup_clk`` cycles (2.56 us).
        core this is a link outage, so the gates shut within 30 samples while
        the frame timer, grids and NCOs run on. The beam and message FIFOs are
        flushed. After the reset the lanes retrain, payload is taken from the
-       block that declares lock, and the output resumes as in `Resume and
-       relock`_.
+       first good block while the core frame timer is aligned, and the output
+       resumes as in `Resume and relock`_.
    * - Core
      - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
      - Histories, accumulators, NCO phases, frame timer, queue and any armed
@@ -1343,15 +1347,15 @@ that. It relies on the shell emptying the beam FIFOs on ``link_bad``, as
 ``dbf_link_rx`` does. A FIFO that kept older words would start the hold on the
 wrong word.
 
-Full output after a retrain. After a stopped link clock, a link reset or 64
-blocks without a good one, the deframer takes payload only from the block
-that declares lock, one block before relock. By the derivation of `Resume and
-relock`_, full output then follows relock by at most
-``Lambda + K/(2 Fin) + 2 T_out - T_block``, which is 7.13 us for A at 3 MS/s
-and 6.87 us for B at 3.84 MS/s. Beams below 7.5 MS/s in A and 8.75 MS/s in B
-miss the two frames (5.33 us). The gate still reopens and the output ramps up
-aligned. The ``b_relock`` case stops the link clock, but its slowest beam runs
-at 12 MS/s (5.01 us) and it judges the resume by a live output only.
+Full output after a retrain at low rates. After a stopped link clock, a link
+reset or 64 blocks without a good one, the deframer takes payload from the
+first good block only while the core frame timer is still aligned (``out_aligned``
+reaches the link domain through a two-flop synchronizer). The timer keeps its
+alignment through a link reset, so the filters refill during relock as after a
+short outage. At power-up and after a core reset the timer is not aligned yet,
+and payload starts with lock. No case checks the full-output time after a
+stopped clock at a low rate: the ``b_relock`` case stops the link clock, but
+its slowest beam runs at 12 MS/s and it judges the resume by a live output.
 
 Marker synchronizer coverage. The synchronizer detects a rising-edge chain
 that samples near its edge only when the marker spacing wanders while it
