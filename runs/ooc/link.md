@@ -84,6 +84,31 @@ next block. A receiver that loses lock in that verdict now re-enters sync on the
 sees in the same cycle, so relock is not delayed by a block. The deframer testbench covers
 that case at block 22.
 
+## Changes for the full device
+
+The first place and route of both images at 6efb76a showed two receiver paths that an
+out-of-context run cannot see, because they only grow long when the core fills the die. The
+link reset left its synchronizer next to the supervisor and reached the receiver in 3.6 to
+4.4 ns of routing, and the beam FIFO block RAMs sat next to their reader in the core, so the
+beam data crossed the die on the write side. On the read side the block RAM output went
+straight into the interpolator's logic and was the worst `core_clk` path of image B (13.07 ns,
+5.05 ns of it clock-to-output).
+
+We gave the receiver and its lanes a second reset synchronizer of their own, registered the
+FIFO memory writes once more and put the FIFO output through a fabric register. The same
+command at commit b426a51 gives:
+
+| Netlist (seed 1) | link_clk (MHz) | core_clk (MHz) |
+|---|---|---|
+| 6efb76a | 163.85 | 163.67 |
+| FIFO writes registered | 168.01 | 163.37 |
+| FIFO output registered (b426a51) | 165.23 | 141.74 |
+
+The worst `link_clk` path of all three is still the beam range compare into the block-start
+flag (5.95 to 6.10 ns). The receiver now uses 3,003 LUT4 and 2,440 flip-flops. The lower
+`core_clk` figure is the block RAM's own 5.05 ns clock-to-output with 2 ns of routing into the
+new output register, which passes 120 MHz and no longer reaches the core.
+
 ## Not checked
 
 Run 15 also passed `make ooc UNIT=dbf_link_rx FREQ=160`, with both clocks at 160 MHz, and
