@@ -63,6 +63,25 @@ With inferred RAMs (`DBF_EBR_CELLS` not defined) the same RTL reaches 152.04 MHz
 and the DP16KD clock-to-output delay leaves less than 1 ns of routing for the RAM output at
 166 MHz. Both variants have more than 1 ns of slack at 125 MHz.
 
+## Full device
+
+In the first routed images at 6efb76a the management port met 125 MHz (148.2 MHz in A and
+156.9 MHz in B), and its worst path in both was the shell event counter update, where the
+Gray decode, the subtraction and the 32-bit add ran in one cycle. Commit cc25abe registers
+the increment before the add. The full flow infers the block RAMs, because it does not
+declare DP16KD to read_slang, so in the images the RAM paths have the 5.05 ns
+clock-to-output described above and pass 125 MHz only while the RAM sits close to its reader.
+
+Out of context at cc25abe, seed 1:
+
+| RAM form | mgmt_clk | Worst path |
+|---|---|---|
+| DP16KD cells with output register (`make -C tb/unit/mgmt ooc`) | 160.72 MHz | receive position into the field decode |
+| Inferred, as in the full flow | 147.21 MHz | slot RAM clock-to-output into its output register |
+
+Both now miss 166 MHz on seed 1, against 175.47 MHz at ab17f4b, and neither worst path is
+the counter. We have not looked into the receive parser path yet.
+
 ## Not checked
 
 Hold times were not reported. The DDR cells and the RGMII pin timing are outside this run.
