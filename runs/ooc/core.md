@@ -90,8 +90,6 @@ weighting unit forms the weight operand one cycle early, so the register in fron
 multiplier holds no logic. None of this changes the latency. It costs about 320 LUT4 and
 330 flip-flops per interpolator and 80 LUT4 and 280 flip-flops per weighting unit.
 
-If the spread of the DSP sites still limits the core, the next step is a placement region
-per unit around its own DSP sites.
 
 ## Results
 
@@ -99,8 +97,14 @@ per unit around its own DSP sites.
 |---|---|---:|---:|---:|
 | Whole core A, before | 3681146 | 60.52 MHz | 1624 | 2737 loads |
 | Whole core A, phase and flush copies | 003847a | 52.80 MHz | 1801 | 417 loads |
+| Whole core A, second product registers | 029c55c | 56.32 MHz | 1678 | 576 loads |
 
-The estimate did not improve, because the multiplier routes above set it in both runs.
+The estimate did not improve much, because the multiplier routes above set it in every
+run. In the last run many of the long arcs are plain register-to-register moves (for
+example `product_q` to `product_far_q`, 10.51 ns), which fit in a cycle, but others
+still end at a DSP input, such as `coef_operand_i` of beam 2 at 9.66 ns before the
+3.5 ns multiplier. The multipliers of one beam are still spread along the DSP rows, so
+a region per unit is the next step.
 
 A full image B with the core at 2453064 (phase copies and the shorter input decision, but
 not the second product registers) and the registered beam FIFO was placed the same way
@@ -121,6 +125,6 @@ sample wrong, at 4490.6 ns and 4518.1 ns from pin to pin, and `a_link_error` pas
 Routing of the whole core did not converge. router2 still had 7,612 overused wires after
 19 iterations in the first run and 5,771 after 11 in the second, and both were stopped,
 so the figures above are placement estimates. Variant B was not run as a whole core out
-of context. The multiplier registers were not placed or routed before this record was
-written, and no full image with any of these changes has finished routing yet.
+of context. The multiplier registers were placed but not routed, and no full image with any of
+these changes has finished routing yet.
 Only seed 1 was used.
