@@ -124,7 +124,6 @@ sample wrong, at 4490.6 ns and 4518.1 ns from pin to pin, and `a_link_error` pas
 
 Routing of the whole core did not converge. router2 still had 7,612 overused wires after
 19 iterations in the first run and 5,771 after 11 in the second, and both were stopped,
-so the figures above are placement estimates. Variant B was not run as a whole core out
-of context. The multiplier registers were placed but not routed, and no full image with any of
-these changes has finished routing yet.
-Only seed 1 was used.
+so the figures above are placement estimates. The third run was stopped after placement.
+Variant B was not run as a whole core out of context, no full image with any of these
+changes has finished routing yet, and only seed 1 was used.
