@@ -150,6 +150,22 @@ module dbf_bank_ctrl #(
   logic [15:0] head_gap;
   logic        in_time;
 
+  // The earliest offset is taken over two cycles, pairs of beams first, so
+  // the compares do not chain through every beam in one cycle. It only moves
+  // after a retune or a switch, and the head waits for it (quiet_count).
+  localparam int PAIRS = (BEAMS + 1) / 2;
+
+  logic [PAIRS-1:0][7:0] pair_earliest;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      if (2 * p + 1 < BEAMS && earliest_offset[2*p+1] < earliest_offset[2*p])
+        pair_earliest[p] <= earliest_offset[2*p+1];
+      else
+        pair_earliest[p] <= earliest_offset[2*p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [1:0] complete;
     logic       ready;
@@ -160,8 +176,9 @@ module dbf_bank_ctrl #(
       complete = bank_complete[b];
       if (!shadow_valid[b]) ready = 1'b0;
       if (shadow_enable[b] && !complete[shadow_bank[b]]) ready = 1'b0;
-      if (earliest_offset[b] < lowest) lowest = earliest_offset[b];
     end
+    for (int p = 0; p < PAIRS; p++)
+      if (pair_earliest[p] < lowest) lowest = pair_earliest[p];
     banks_ready <= ready;
     earliest    <= lowest;
   end
@@ -208,7 +225,7 @@ module dbf_bank_ctrl #(
   typedef enum logic [2:0] {IDLE, DECIDE, CHECK, ARMED, SETTLE} state_t;
   state_t     state;
   logic [3:0] settle_count;
-  logic [1:0] quiet_count;
+  logic [2:0] quiet_count;
   logic       armed_settled;
   logic       weight_point;
   logic       head_in_time;
@@ -223,8 +240,8 @@ module dbf_bank_ctrl #(
       quiet_count   <= '0;
       armed_settled <= 1'b0;
     end else begin
-      if (beam_busy != '0)          quiet_count <= 2'd3;
-      else if (quiet_count != 2'd0) quiet_count <= quiet_count - 2'd1;
+      if (beam_busy != '0)          quiet_count <= 3'd5;
+      else if (quiet_count != 3'd0) quiet_count <= quiet_count - 3'd1;
       armed_settled <= (state == ARMED);
     end
   end
@@ -259,7 +276,7 @@ module dbf_bank_ctrl #(
 
       case (state)
         IDLE: begin
-          if (!queue_empty && beam_busy == '0 && quiet_count == 2'd0) begin
+          if (!queue_empty && beam_busy == '0 && quiet_count == 3'd0) begin
             head_reg    <= head;
             commit_busy <= head[63:60] == dbf_pkg::MSG_COMMIT;
             state       <= DECIDE;

@@ -192,8 +192,10 @@ module dbf_beam_ctrl #(
   assign changes_stream = shadow_enable != active_enable || shadow_l != active_l
                           || shadow_m != active_m;
 
-  assign earliest_offset = (active_offset < shadow_offset) ? active_offset : shadow_offset;
   assign waiting         = restart_pending;
+
+  always_ff @(posedge clk)
+    earliest_offset <= (active_offset < shadow_offset) ? active_offset : shadow_offset;
 
   // Frame message phases, kept for restarts
   always_ff @(posedge clk) begin

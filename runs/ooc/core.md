@@ -70,6 +70,16 @@ variant A the path from `fifo_data` to `fifo_pop` falls from 9 to 7 LUT levels, 
 data in a fabric register (b426a51), which takes the 5.05 ns EBR clock-to-out out of
 this path.
 
+## Earliest switch offset
+
+In image A the worst core path (17.04 ns, 7.05 ns logic and 9.99 ns routing) ran from
+`shadow_offset` in the beam control of beam 0 through the compare that forms each beam's
+`earliest_offset` and six chained compare-and-select stages into `u_bank.earliest`. The
+beam control now registers `earliest_offset`, and the bank control takes the minimum
+over pairs of beams first and over the pairs in the next cycle. The value only moves after
+a retune or a switch, and the queue head now waits five cycles instead of three after the
+last busy beam, so it still sees the new offsets.
+
 ## Multiplier registers
 
 Out of context, most of the long nets sit on both sides of the multipliers. The operand
