@@ -1,4 +1,4 @@
-// Weighting unit and antenna stage against the contract arithmetic
+// Weighting unit and antenna stage against the specified arithmetic
 `timescale 1ns / 1ps
 
 module tb_weight_antenna;
