@@ -90,7 +90,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
 | Planted faults caught | 5 of 5 run (two RTL units, the deframer, the LPF, the device settings), one more proved equivalent and kept listed | `make mutants`, `tests/mutants/table.csv` |
 | Units a third faster than their clock, out of context | interpolator 147 to 150 MHz (A) and 145 to 146 MHz (B), weighting 154 MHz, antenna stage 160 MHz, NCO and mixer 127 to 128 MHz, all at 120 MHz targets; link receiver 165 MHz at 160 | `runs/ooc/` |
-| Both variants synthesize and pack | A 35,906 LUT4, 37,940 FF, 66 EBR, 140 multipliers; B 28,945 LUT4, 29,964 FF, 60 EBR, 104 multipliers | `make pack` at 406f73b |
+| Both variants synthesize and pack | A 38,095 LUT4, 42,205 FF, 66 EBR, 140 multipliers; B 29,997 LUT4, 32,973 FF, 60 EBR, 104 multipliers | `make pack` at 8db5e2f |
 
 ### Known issues
 
@@ -129,6 +129,6 @@ the Beamformer specification, section Known limitations.
 8. The design review's floorplan check for core cells in the shell pockets is planned, not
    built.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (about 36,000 in A
-and 29,000 in B) and more multipliers in A (140 of 156) than that table, for the reasons given
+The customer's resource table holds estimates. The design uses fewer LUTs (about 38,000 in A
+and 30,000 in B) and more multipliers in A (140 of 156) than that table, for the reasons given
 in the Beamformer specification, section Floorplan and resources.
