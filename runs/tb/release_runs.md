@@ -90,3 +90,21 @@ The last four failed for the RTL causes recorded in the case check of the model.
 ## Not run
 
 Seeds other than 1 on the new checks, variant B at gate level, the new event in a committed case, four of the twelve four-state cases, and the full set of short cases on the latest RTL.
+
+## Netlist smoke test at 78bb3e6
+
+The gate-level smoke test was run to the end on `a_smoke` at commit 78bb3e6, with
+`tb/run_tb.sh --gate tests/cases/a_smoke`: yosys netlist of variant A, Icarus with the yosys
+cell library and our DP16KD and MULT18X18D models. The build and the run took 68 minutes
+together, and every check passed.
+
+```
+check known outputs            PASS  0 unknown values after 13000 ns
+check latency window           PASS  1 frames measured, 4487.7 to 4487.7 ns, limits 4400.0 to 4700.0 ns
+check samples                  PASS  1920 compared, 0 mismatches
+check management replies       PASS  6 of 6 replies, 0 differ, 0 missing, 0 extra
+case a_smoke: PASS (10 checks passed, 0 failed)
+```
+
+The netlist predates commit d592e17, which changed the core's bank control timing; that
+change has been simulated at RTL level only.
