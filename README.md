@@ -85,6 +85,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_long`, `b_long` and `a_m128`, no irregular period | `make tb-long`, the record "Testbench fixes and the first release runs", commit 479b904 |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.6 samples (CRC error) and 7.6 samples (stopped clock); all resume checks pass | `a_relock_blocks`, `a_link_error`, `b_relock` at 406f73b |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4486 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups and both variants | testbench latency checks, 406f73b and the record "Testbench fixes and the first release runs" |
+| Smoke test on the synthesized netlist | `a_smoke` passes all 10 checks on the yosys netlist of variant A in Icarus, no unknown output | `make gate-smoke`, record "Testbench fixes and the first release runs", commit 78bb3e6 |
 | Line coverage of the RTL at least 90 % | 95.6 % (93.5 % without the generated NCO table) | `make coverage`, the record "Testbench fixes and the first release runs", commit c610659 |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
@@ -97,31 +98,31 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. `core_clk` misses 90 MHz in the full device. The best routed figures are 58.7 MHz in image A
-   (commit 6efb76a) and 81.6 MHz in image B (shell of b426a51 with the core of 6efb76a). Every
-   unit meets 120 MHz out of context, but the whole core does not: its placement estimate out of
-   context is 56.3 MHz (commit 029c55c) and the router did not converge, because each unit's
-   multipliers are spread along the DSP rows far from their registers. The worst routed paths
-   of 6efb76a (the minimum over beams in one cycle, the beam FIFO output into the interpolator)
-   and the merged sample-phase fan-out have been fixed since, but no image with those fixes has
-   finished routing. The next step is a placement region per unit around its own DSP sites. See
-   the records "Second place and route of both images" and "Timing of the whole core".
+1. Timing closure is not complete. Image B meets every clock, hold included, on seed 1 at commit
+   8db5e2f (`core_clk` 93.0 MHz, +0.36 ns) and a bitstream packs from it, but misses `core_clk`
+   on seed 2 (88.1 MHz); seed 3 had not finished and seed 4 was not run. Image A at that commit
+   was still routing after an hour with heavy congestion; its last routed figure is 58.7 MHz on
+   `core_clk` (commit 6efb76a), whose worst path has been fixed since. Every unit meets 120 MHz
+   out of context, but the whole core does not (placement estimate 56.3 MHz, commit 029c55c),
+   because each unit's multipliers are spread along the DSP rows; the next step is a placement
+   region per unit around its own DSP sites. See the records "Image B meets every clock at
+   commit 8db5e2f", "Second place and route of both images" and "Timing of the whole core".
 2. The identical shell placement of both images is not shown. With the shell locked from image
    A, image B failed to route one arc at commit 1f95266, because shell flip-flops with a constant
    data input pair with constant LUTs that move between netlists. The floorplan regions and EBR
    pockets of the architecture are not implemented; the shell placement comes from an
    unconstrained placement of image A.
-3. Release runs are incomplete: four seeds per variant are not run, no bitstream exists at a
-   passing timing, the gate-level smoke test on `a_smoke` had not finished after 30 minutes of
-   build and the run was not completed, and the four-state Icarus run passed 8 of 12 cases with
-   four not run (the record "Testbench fixes and the first release runs").
+3. Release runs are incomplete: four seeds per variant, image A closing timing, the four-state
+   Icarus run (8 of 12 cases passed, four not run) and the shell placement match. The
+   gate-level smoke test passed on `a_smoke` at commit 78bb3e6, before the last core timing
+   change (record "Testbench fixes and the first release runs").
 4. The sampling of the 30 MHz phase reference and the release of the DAC edge clock are not
    timed by nextpnr. The phase30 margin is 2.8 ns by the PLL edge plan, not the 5.5 ns estimated
    in the second review, and the DAC release lands 0.13 to 0.38 ns past its edge before clock
    insertion delays (Timing budget document). A late release would move the pin latency by
    4.17 ns.
 5. RGMII receive hold is not shown: it depends on the difference between the receive clock's
-   insertion delay and the data route, which nobody has measured (Timing budget document).
+   insertion delay and the data route, which has not been measured (Timing budget document).
 6. No case checks the full-output time after a stopped link clock at a low beam rate; `b_relock`
    runs its slowest beam at 12 MS/s.
 7. Units not built: the calibration capture, TDD blanking, the MDIO and SPI controllers
