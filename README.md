@@ -85,7 +85,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_long`, `b_long` and `a_m128`, no irregular period | `make tb-long`, the record "Testbench fixes and the first release runs", commit 479b904 |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.6 samples (CRC error) and 7.6 samples (stopped clock); all resume checks pass | `a_relock_blocks`, `a_link_error`, `b_relock` at 406f73b |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4486 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups and both variants | testbench latency checks, 406f73b and the record "Testbench fixes and the first release runs" |
-| Smoke test on the synthesized netlist | `a_smoke` passes all 10 checks on the yosys netlist of variant A in Icarus, no unknown output | `make gate-smoke`, record "Testbench fixes and the first release runs", commit 78bb3e6 |
+| Smoke test on the synthesized netlist | `a_smoke` passes all 10 checks on the yosys netlist of variant A in Icarus, no unknown output | `tb/run_tb.sh --gate tests/cases/a_smoke` (the recipe of `make gate-smoke`), record "Testbench fixes and the first release runs", commit 78bb3e6 |
 | Line coverage of the RTL at least 90 % | 95.6 % (93.5 % without the generated NCO table) | `make coverage`, the record "Testbench fixes and the first release runs", commit c610659 |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
