@@ -100,7 +100,7 @@ the Beamformer specification, section Known limitations.
 
 1. Timing closure is not complete. Image B meets every clock, hold included, on seed 1 at commit
    8db5e2f (`core_clk` 93.0 MHz, +0.36 ns) and a bitstream packs from it, but misses `core_clk`
-   on seed 2 (88.1 MHz); seed 3 had not finished and seed 4 was not run. Image A at that commit
+   on seeds 2 and 3 (88.1 and 84.3 MHz); seed 4 was not run. Image A at that commit
    was still routing after an hour with heavy congestion; its last routed figure is 58.7 MHz on
    `core_clk` (commit 6efb76a), whose worst path has been fixed since. Every unit meets 120 MHz
    out of context, but the whole core does not (placement estimate 56.3 MHz, commit 029c55c),

@@ -52,7 +52,7 @@ into a bitstream in 6 seconds (not committed). The placement picture is
 |---|---:|---|---|
 | 1 | 93.0 | all pass | every clock met |
 | 2 | 88.1 | all pass (link 147.8, mgmt 160.7) | core_clk fails by 0.24 ns |
-| 3 | | | still routing when this record was written |
+| 3 | 84.3 | all pass | core_clk fails |
 | 4 | | | not run |
 
 So B meets every clock on the committed seed but not yet on a second one. Image A at the
