@@ -252,15 +252,17 @@ The UDP payload is big-endian.
      - All words were done.
    * - 1
      - Busy
-     - The target could not take the word. The core is in reset, or the
-       coefficient bank is active or pending a switch.
+     - The target could not take the word. The core is in reset, the
+       coefficient bank is active or pending a switch, or a TDD commit is
+       pending.
    * - 2
      - Bad address
      - No register at that address, an unbuilt unit, or a write to a
        read-only shell register. Addresses above ``0xFFFFF`` answer this too.
    * - 3
      - Refused
-     - A write to a read-only core register, or a read of a coefficient.
+     - A write to a read-only core register, a read of a coefficient, or a
+       TDD commit that is not accepted.
 
 A reply goes to the source MAC address, IP address and UDP port of its request,
 from port 5005. Its IPv4 header has a TTL of 64 and the DF flag set, and the
@@ -409,6 +411,67 @@ reset.
      - RW
      - ``0x00000001``
      - ``[0]`` enable
+   * - ``0x01020``
+     - ``TDD_PERIOD``
+     - RW
+     - ``0x00000001``
+     - ``[19:0]`` shadow period in output samples
+   * - ``0x01021``
+     - ``TDD_ON``
+     - RW
+     - 0
+     - ``[19:0]`` shadow position of the first sent sample
+   * - ``0x01022``
+     - ``TDD_OFF``
+     - RW
+     - 0
+     - ``[19:0]`` shadow position of the first blanked sample after the window
+   * - ``0x01023``
+     - ``TDD_ENABLE``
+     - RW
+     - 0
+     - ``[0]`` shadow enable of blanking
+   * - ``0x01024``
+     - ``TDD_COMMIT``
+     - RW
+     - 0
+     - ``[15:0]`` frame Fc. A write commits the shadow schedule for Fc, and a
+       read returns Fc of the last accepted commit.
+   * - ``0x01025``
+     - ``TDD_STATE``
+     - RO
+     - ``0x00000040``
+     - ``[0]`` active enable, ``[1]`` commit pending, ``[2]`` schedule lost
+       (active enable without an anchor), ``[3]`` anchored, ``[4]`` a pending
+       commit was dropped, ``[5]`` frame timing known, ``[6]`` the current
+       sample is not blanked
+   * - ``0x01026``
+     - ``TDD_FRAME``
+     - RO
+     - live
+     - ``[15:0]`` frame E and ``[22:16]`` signal time ``t`` of the sample
+       handed over in the current sample period, valid while ``TDD_STATE[5]``
+       is set
+   * - ``0x01027``
+     - ``TDD_POSITION``
+     - RO
+     - live
+     - ``[19:0]`` position of that sample, valid while ``TDD_STATE[3]`` is set
+   * - ``0x01028``
+     - ``TDD_ACTIVE_PERIOD``
+     - RO
+     - ``0x00000001``
+     - ``[19:0]`` active period
+   * - ``0x01029``
+     - ``TDD_ACTIVE_ON``
+     - RO
+     - 0
+     - ``[19:0]`` active ``ON``
+   * - ``0x0102A``
+     - ``TDD_ACTIVE_OFF``
+     - RO
+     - 0
+     - ``[19:0]`` active ``OFF``
    * - ``0x01040``
      - ``REFUSED_COMMITS``
      - RO, clear on write
@@ -485,9 +548,11 @@ reset.
        land in memory that is never read.
 
 In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
-``0x01020`` is kept for the TDD control and ``0x20000`` up for the capture
-data. Both answer bad address until those units exist. Gain and antenna enable
-act from the next output sample. They are not switched at a frame boundary.
+``0x0102B`` to ``0x0102F`` answer bad address. ``0x20000`` up is kept for the
+capture data and answers bad address until that unit exists. Gain and antenna
+enable act from the next output sample. They are not switched at a frame
+boundary, while the TDD schedule is (Beamformer specification, section TDD
+blanking). ``TDD_STATE[4]`` is cleared by the next accepted commit.
 
 Bank protocol at the ports
 --------------------------
@@ -574,6 +639,74 @@ of each case in which two requests meet.
        the bank again and set its flag.
    * - Management request while another is being handled
      - Kept and handled next if the second slot is free, otherwise dropped.
+
+TDD blanking at the ports
+-------------------------
+
+The schedule registers, the commit and the frame copy belong to one unit, and
+the rules are those of the Beamformer specification, section TDD blanking. In
+the table, E and ``t`` are the contents of ``TDD_FRAME`` in the ``core_clk``
+cycle in which the core takes the write, and ``d = (Fc - E) mod 65536``.
+
+.. list-table:: Meeting requests on the TDD registers
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to ``TDD_PERIOD``, ``TDD_ON``, ``TDD_OFF`` or ``TDD_ENABLE``
+       while a commit is pending
+     - Busy, and nothing is written. The burst stops at that word. Writes are
+       taken again from a cycle within the sample period before the anchor
+       sample, and they belong to the next commit.
+   * - Commit naming a frame that is not ahead (d = 0, d of 32,768 or more,
+       or d = 1 while ``t`` is 79)
+     - Refused. Nothing changes.
+   * - Commit while another commit is pending
+     - Refused. The pending commit is kept.
+   * - Commit while the frame timing is not known (``TDD_STATE[5]`` clear),
+       or with ``TDD_ENABLE`` set and ``TDD_PERIOD`` of 0, or ``TDD_ON`` or
+       ``TDD_OFF`` not below ``TDD_PERIOD``
+     - Refused. Nothing changes.
+   * - Commit that changes the enable only
+     - Accepted like any other. A schedule enabled at Fc starts at position 0
+       on the anchor sample. Disabled at Fc, blanking stops with the anchor
+       sample, which is sent if live.
+   * - Commit of the schedule that is already active
+     - Accepted. The position restarts at 0 on the anchor sample.
+   * - Commit taken in the sample period in which the timer changes its
+       timing
+     - Order free. The commit is refused, or it is accepted and then dropped
+       with ``TDD_STATE[4]`` set.
+   * - Read of ``TDD_STATE``, ``TDD_POSITION`` or ``TDD_ACTIVE_*`` around the
+       anchor
+     - Order free within the sample period before the anchor sample. The read
+       returns the old or the new value.
+   * - Bank commit and TDD commit naming the same frame
+     - Independent. The weights and the blanking both switch on the anchor
+       sample.
+   * - Link outage, with a schedule active or a commit pending
+     - The schedule runs on and a pending commit takes effect at its anchor
+       sample. Samples are zero while muted. If the link returns with another
+       frame timing, the schedule is lost and a pending commit is dropped
+       once the timer is in step again.
+   * - Core reset with a commit pending
+     - Accesses answer busy during the reset. The commit stays pending and
+       takes effect at its anchor sample on the unit's own count, also
+       during the reset. If the realigned timer agrees with that count, the
+       schedule runs from there. Otherwise the schedule is lost (when
+       enabled) and a commit still pending is dropped.
+   * - Core reset with a schedule active
+     - With blanking enabled, samples are blanked until the realigned
+       timer has been found in step with the unit's count. The position runs
+       on without a step. A timer that disagrees makes the schedule lost.
+   * - DAC reference lost
+     - The schedule is lost once the timer is in step again, and with blanking
+       enabled nothing is sent until the anchor sample of a new commit. A
+       pending commit is dropped.
+   * - Management reset, or power-on
+     - The request in flight gets no reply. All TDD registers return to their
+       reset values, a pending commit is discarded without a report, and
+       blanking is off. Commits are taken again once ``TDD_STATE[5]`` is set.
 
 Resets at the ports
 -------------------

@@ -778,8 +778,8 @@ with the set as the top address bit.
 The antenna stage rounds and saturates S, applies the gain and clips to 16
 bits as in the table above, using one multiplier. The gate then forces zero
 while the link is muted or the antenna is disabled (``ANTENNA[a]`` bit 0). All
-eight gates switch on the same output sample. TDD blanking will be added to the
-same gate later. The later release adds a complex trim per antenna. Gain and
+eight gates switch on the same output sample. TDD blanking acts on the same
+gate through the antenna enable (see `TDD blanking`_). The later release adds a complex trim per antenna. Gain and
 trim then form one complex coefficient, computed when either register is
 written, and its three products still fit the antenna's multiplier.
 
@@ -1045,6 +1045,205 @@ RTL, cycle by cycle, with the write one cycle before and in the cycle of the
 check. The models switch all stages at one instant, so their late rule is
 simpler than the one above, and they leave out the frame message and beam
 restarts. The testbench covers those.
+
+TDD blanking
+------------
+
+Transmit window
+~~~~~~~~~~~~~~~
+
+In a TDD network the unit must stay silent while the uplink has the air, so
+the antenna stage blanks the output on a fixed schedule. The schedule is the
+same for all eight antennas. It has a period of ``PERIOD`` output samples and
+a transmit window that runs from position ``ON`` up to, but not including,
+position ``OFF``. These values and ``ENABLE`` are written in the registers
+``TDD_PERIOD``, ``TDD_ON``, ``TDD_OFF`` and ``TDD_ENABLE`` (Beamformer
+interface, section Registers). A sample whose position ``p`` lies in the
+window is sent as usual and every other sample is blanked.
+
+.. list-table:: Transmit window
+   :header-rows: 1
+
+   * - Schedule
+     - A sample at position ``p`` is sent when
+   * - ``ON < OFF``
+     - ``ON <= p < OFF``
+   * - ``OFF < ON``, the window wraps through position 0
+     - ``p >= ON`` or ``p < OFF``
+   * - ``ON = OFF``
+     - never, so every sample is blanked
+
+Positions are counted in output samples of 33.33 ns. ``PERIOD`` is 20 bits
+wide and may be 1 to 1,048,575, which is just under 35 ms and covers a 10 ms
+radio frame (300,000 samples) or two of them. ``ON`` and ``OFF`` must be below
+``PERIOD``. Blanking is off while ``ENABLE`` is 0, and then every sample is
+sent whatever the other three values are.
+
+Blanking acts on the antenna enable of each antenna stage. A sample leaves
+antenna ``a`` only when it is live, ``ANTENNA[a]`` bit 0 is set, the link is
+not muted and TDD does not blank it. Otherwise the antenna hands over zero in
+both I and Q, exactly as a shut gate does, and the DAC lanes carry zero
+samples with the frame clock running. One decision per output sample drives
+all eight enables, so the antennas switch on the same sample. Blanking does
+not touch the mute hold, so after a mute the gate reopens on the first live
+sample that falls inside a window. While a sample is blanked the gate reads as
+shut (``STATUS[7]``), and the calibration capture, which takes its samples
+after the gate, records zeros.
+
+Commit and anchor
+~~~~~~~~~~~~~~~~~
+
+The schedule is double-buffered like the banks. The host writes ``PERIOD``,
+``ON``, ``OFF`` and ``ENABLE`` into shadow registers and then commits them for
+a link frame Fc. The shadow schedule becomes active on the anchor sample,
+which is the output sample carrying signal time 0 of frame Fc. The core hands
+this sample to the shell with ``out_frame_start`` set and ``out_frame_num``
+equal to Fc, in slot 128 counted from the registration of Fc (slot 48 of
+Fc + 1), and it starts at the DAC pins 132 samples after that registration
+(see `Latency`_). The anchor sample has position 0, and each later output
+sample adds one, wrapping from ``PERIOD - 1`` to 0, until the next anchor.
+Samples before the anchor keep the old schedule and its position. The sample
+with signal time ``t`` of frame F, n frames after Fc, therefore has the
+position
+
+.. math::
+
+   p = (80\,n + t) \;\mathrm{mod}\; \mathrm{PERIOD}
+
+where n counts the frames that have passed, so it does not wrap with the 16-bit
+frame number. Note that the position is a count of output sample periods (one
+every three ``core_clk`` cycles) and not a function of the frame number. It
+runs on when the frame number wraps after 65,536 frames (174.76 ms), which is
+not a whole number of periods for most schedules.
+
+A commit is judged against the unit's own copy of the output frame timing. In
+every sample period it holds the frame E and the signal time ``t`` of the
+sample that the core hands over in that period, and the host can read both in
+``TDD_FRAME``. With ``d = (Fc - E) mod 65536``, a commit is accepted when all
+of the following hold:
+
+* the frame timing is known (``TDD_STATE[5]``),
+* no other commit is pending,
+* d is 1 to 32,767, and d is not 1 while ``t`` is 79,
+* ``ENABLE`` is 0, or ``PERIOD`` is at least 1 and ``ON`` and ``OFF`` are below
+  it.
+
+Any other commit answers refused and changes nothing. The rule on ``t`` is
+there because the switch is prepared in the sample period before the anchor
+sample, which is the period with ``t = 79`` of frame Fc - 1. A commit can name
+a frame up to 32,767 frames (87.4 ms) ahead. A host that reads ``TDD_FRAME``
+and names a frame 100 frames (267 us) later leaves room for the management
+round trip.
+
+While a commit is pending, the shadow registers answer busy to writes, so the
+schedule that goes live is the one that was checked. The enable switches in
+the same way. A commit with ``ENABLE`` set starts the new schedule at position
+0 on the anchor sample, and one with ``ENABLE`` clear sends every sample from
+the anchor sample on. A bank commit and a TDD commit that name the same frame
+switch the weights and the blanking on the same output sample.
+
+As an example, the host writes ``PERIOD = 40``, ``ON = 5``, ``OFF = 25`` and
+``ENABLE = 1``, reads frame ``0x00F0`` in ``TDD_FRAME`` and commits
+Fc = ``0x0100``. From signal time 0 of frame ``0x0100`` on, each link frame
+holds two periods. Signal times 5 to 24 and 45 to 64 are sent and signal times
+0 to 4, 25 to 44 and 65 to 79 are blanked, which gives two on and two off
+switch points per frame. A schedule with a 5 ms period and a 3.5 ms downlink
+part is ``PERIOD = 150000``, ``ON = 0`` and ``OFF = 105000``. To open the
+window 1 us early for the power amplifier, ``ON`` becomes 149,970 and the
+window wraps. If the radio frame should start at signal time 20 of Fc rather
+than at 0, the host adds 20 to ``ON`` and ``OFF`` modulo ``PERIOD``.
+
+Timing check
+~~~~~~~~~~~~
+
+The schedule is configuration. The shadow and active schedules, a pending
+commit, the position and the frame copy are reset at power-on and by the
+management reset only. The unit advances its frame copy once per output sample
+period by itself. While the core frame timer is aligned and knows the frame
+number, which we call in step, the copy is compared with the timer in every
+sample period. If the two differ, the link timing under the schedule has
+changed. The active schedule then loses its anchor, a pending commit is
+dropped and reported in ``TDD_STATE[4]``, and the copy is loaded from the
+timer. Commits are taken again from the second sample period after that.
+While blanking is enabled and has no anchor, every sample is blanked and
+``TDD_STATE[2]`` reports the schedule lost until the anchor sample of the next commit.
+
+While the timer is not in step, the copy and the position run on by
+themselves and a pending commit still takes effect at its anchor sample on
+the copy's count. While blanking is enabled every sample is blanked then,
+because the unit cannot confirm the schedule. The timer is out of step during
+a core reset, during the restart that follows a realignment (see `Restart
+after a core reset`_), and after a frame-phase mismatch until the realignment.
+The gates are shut in the first two cases anyway. In the third they can be
+open, and blanking then silences output whose timing is in doubt. Blanking
+for this reason starts at the latest with the second sample after the timer
+leaves step, and it ends with the sample after the one in whose period the
+check confirms the schedule.
+
+Link loss
+~~~~~~~~~
+
+The core frame timer runs on through a link outage and stays in step, so the
+schedule runs on as well. The mute shuts the gates during the outage, and when
+the output resumes it is blanked on the same schedule as if the outage had not
+happened. A commit that is pending during the outage takes effect at its
+anchor sample. If the link comes back with another frame timing, the timer
+realigns (see `Resume and relock`_), the check finds the difference once the
+timer is in step again, and the schedule is lost.
+
+Core reset
+~~~~~~~~~~
+
+``core_clk`` keeps running through a core reset (``CONTROL[1]``), and so do
+the frame copy and the position. While blanking is enabled, samples are
+blanked from the start of the reset until the check confirms the schedule,
+and a pending commit stays pending. After the reset the timer realigns and takes the frame number from the next frame
+message. Under the same link timing it then agrees with the copy, and the
+schedule goes on without a step in its position, so every switch point keeps
+its DAC-pin time. If the link timing has changed meanwhile, the schedule is
+lost. A realignment that lands one sample away from the earlier one counts as
+a change (see `Known limitations`_).
+
+DAC-reference loss
+~~~~~~~~~~~~~~~~~~
+
+A lost DAC reference holds the core in reset until the PLL has locked again,
+and meanwhile ``core_clk`` stops or runs off frequency. The frame copy is
+then wrong, the check finds it once the timer is in step again, and the
+schedule is lost. While blanking is enabled the unit transmits nothing until the
+anchor sample of a new commit. The supervisor raises ``dac_tx_enable`` only
+after the core has reported a gate open (see `Resets`_), so the pin also stays
+low until then. A commit that was pending is dropped at the check, unless its
+anchor sample came up on the stale count first, in which case its schedule is
+lost like any other.
+
+Power-up
+~~~~~~~~
+
+After power-on and after a management reset blanking is off, nothing is
+pending and the frame copy waits for the timer. Because the position is
+counted in output samples from a sample that is defined by the link frame, a
+switch point has a fixed time at the DAC pins against the frame boundary. The
+first bit of the sample with signal time ``t`` of frame F leaves the DAC pins
+at
+
+.. math::
+
+   T = T_F + \Lambda_{pins} + t \cdot 33.33\,\mathrm{ns}
+
+where ``T_F`` is the boundary of F at the link pins and ``Lambda_pins`` the
+pin-to-pin latency of `Latency`_, which is the same on every power-up for a
+given link phase. The change from a blanked to a sent sample, and back, is
+part of the sample stream, so it has this time on every power-up, after every
+core reset and relock and in both variants. We blank in the datapath rather
+than gate the DAC lanes from a separate counter for exactly this reason.
+
+The unit makes the decision for each sample in the sample period before it,
+over the three ``core_clk`` cycles of that period. The first cycle looks for
+the anchor and the end of the period, the second forms the next position and
+switches the active schedule, and the third compares the position with the
+window. The decision is loaded into one register per antenna pair at the end
+of the period, together with the timer slot.
 
 Clocks and resets
 -----------------
@@ -1385,7 +1584,16 @@ reset, so its carrier phase against the link frames depends on when the reset
 ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
 affected.
 
-Units not built. The calibration capture and TDD blanking are not in the RTL
-yet, and their register addresses answer bad address. There is no MDIO
+TDD timing check. The check compares the frame number and slot only, so it
+cannot see a reference outage that lasts a whole number of 65,536-frame wraps
+(174.76 ms) to within one sample. The schedule would then go on with its
+position off by the missed samples modulo ``PERIOD``. The check also takes a
+realignment one sample away from the earlier one, as the marker synchronizer
+can give after a core reset, for a change of timing. The schedule is then lost
+and must be committed again, which we prefer to moving its switch points by a
+sample against the frame.
+
+Units not built. The calibration capture is not in the RTL yet, and its
+register addresses answer bad address. There is no MDIO
 controller, so ``phy_mdio`` is declared an input and the pin rests on its
 pull-up.
