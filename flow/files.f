@@ -10,6 +10,7 @@ rtl/core/dbf_bank_ctrl.sv
 rtl/core/dbf_beam_ctrl.sv
 rtl/core/dbf_core.sv
 rtl/core/dbf_core_regs.sv
+rtl/core/dbf_tdd.sv
 rtl/core/dbf_frame_timer.sv
 rtl/core/dbf_interp.sv
 rtl/core/dbf_nco_mixer.sv

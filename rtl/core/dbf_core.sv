@@ -86,7 +86,7 @@ module dbf_core #(
 
   always_ff @(posedge core_clk) phase_ahead <= phase_after(sample_phase, 2);
 
-  logic [1:0]            phase_timer, phase_bank, phase_operand;
+  logic [1:0]            phase_timer, phase_bank, phase_operand, phase_tdd;
   logic [BEAMS-1:0][1:0] phase_control, phase_interp;
 
   // The copies have one input, so they carry keep to stop synthesis from
@@ -95,6 +95,7 @@ module dbf_core #(
     phase_timer   <= phase_ahead;
     phase_bank    <= phase_ahead;
     phase_operand <= phase_ahead;
+    phase_tdd     <= phase_ahead;
     for (int b = 0; b < BEAMS; b++) begin
       phase_control[b] <= phase_ahead;
       phase_interp[b]  <= phase_ahead;
@@ -381,6 +382,35 @@ module dbf_core #(
     end
   end
 
+  // TDD blanking, one decision per antenna pair on the same sample
+  logic              tdd_access, tdd_write;
+  logic [3:0]        tdd_address;
+  logic [31:0]       tdd_wdata, tdd_answer_data;
+  logic [1:0]        tdd_answer_status;
+  logic [COPIES-1:0] tdd_transmit;
+
+  dbf_tdd #(
+    .OUTPUT_SLOT   (OUTPUT_OFFSET % 80),
+    .OUTPUT_FRAMES (OUTPUT_OFFSET / 80),
+    .COPIES        (COPIES)
+  ) u_tdd (
+    .clk            (core_clk),
+    .cfg_rst        (cfg_rst),
+    .core_rst       (core_rst),
+    .sample_phase   (phase_tdd),
+    .slot           (slot),
+    .frame          (frame),
+    .timer_aligned  (aligned),
+    .timer_numbered (numbered),
+    .access         (tdd_access),
+    .write          (tdd_write),
+    .address        (tdd_address),
+    .wdata          (tdd_wdata),
+    .answer_data    (tdd_answer_data),
+    .answer_status  (tdd_answer_status),
+    .transmit       (tdd_transmit)
+  );
+
   // Antenna units
   logic [ANTENNAS-1:0][17:0] gain;
   logic [ANTENNAS-1:0]       antenna_enable;
@@ -420,7 +450,7 @@ module dbf_core #(
       .sum_im     (sum_im),
       .sum_live   (sum_live),
       .gain       (gain[a]),
-      .enable     (antenna_enable[a]),
+      .enable     (antenna_enable[a] && tdd_transmit[a / 2]),
       .mute       (mute_pair[a / 2]),
       .out_valid  (antenna_valid[a]),
       .out_sample (out_data[a]),
@@ -492,6 +522,12 @@ module dbf_core #(
     .commit_busy          (commit_busy),
     .readback_beam        (readback_beam),
     .readback_weight      (readback_weight),
+    .tdd_access           (tdd_access),
+    .tdd_write            (tdd_write),
+    .tdd_address          (tdd_address),
+    .tdd_wdata            (tdd_wdata),
+    .tdd_answer_data      (tdd_answer_data),
+    .tdd_answer_status    (tdd_answer_status),
     .coef_write           (coef_write),
     .coef_bank            (coef_bank),
     .coef_address         (coef_address),

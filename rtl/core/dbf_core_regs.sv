@@ -40,6 +40,13 @@ module dbf_core_regs #(
   output logic [2:0]             readback_beam,
   input  logic [7:0][33:0]       readback_weight,
 
+  output logic                   tdd_access,
+  output logic                   tdd_write,
+  output logic [3:0]             tdd_address,
+  output logic [31:0]            tdd_wdata,
+  input  logic [31:0]            tdd_answer_data,
+  input  logic [1:0]             tdd_answer_status,
+
   output logic [BEAMS-1:0]       coef_write,
   output logic                   coef_bank,
   output logic [11:0]            coef_address,
@@ -101,7 +108,7 @@ module dbf_core_regs #(
 
   // Address decode
   logic       is_build, is_gain, is_antenna, is_counter, is_complete, is_status;
-  logic       is_weight, is_coef;
+  logic       is_weight, is_coef, is_tdd;
   logic [2:0] field_antenna, field_beam, coef_beam;
   logic [1:0] field_status;
   logic [2:0] field_counter;
@@ -120,6 +127,7 @@ module dbf_core_regs #(
   assign is_status   = reg_addr[19:5] == 15'(20'h010C0 >> 5) && int'(reg_addr[4:2]) < BEAMS;
   assign is_weight   = reg_addr[19:7] == 13'(20'h01100 >> 7) && int'(reg_addr[3:1]) < BEAMS;
   assign is_coef     = reg_addr[19:16] == 4'h1 && int'(coef_beam) < BEAMS;
+  assign is_tdd      = reg_addr[19:4] == 16'(20'h01020 >> 4);
 
   // Counters
   logic             busy_answer;
@@ -141,7 +149,7 @@ module dbf_core_regs #(
                            && shadow_bank_all[coef_beam] == reg_addr[12]);
 
   // Access sequencing
-  typedef enum logic [1:0] {READY, READBACK, COEF} state_t;
+  typedef enum logic [1:0] {READY, READBACK, COEF, TDD} state_t;
   state_t      state;
   logic [1:0]  wait_count;
   logic [2:0]  held_antenna, held_beam;
@@ -166,6 +174,10 @@ module dbf_core_regs #(
       coef_bank      <= 1'b0;
       coef_address   <= '0;
       coef_data      <= '0;
+      tdd_access     <= 1'b0;
+      tdd_write      <= 1'b0;
+      tdd_address    <= '0;
+      tdd_wdata      <= '0;
       counter        <= '0;
       complete_all   <= '0;
       antenna_enable <= '1;
@@ -174,6 +186,7 @@ module dbf_core_regs #(
       reg_ack     <= 1'b0;
       busy_answer <= 1'b0;
       coef_write_all <= '0;
+      tdd_access  <= 1'b0;
 
       for (int n = 0; n < 6; n++) counter[n] <= counter[n] + increment[n];
 
@@ -238,9 +251,29 @@ module dbf_core_regs #(
                 held_beam    <= coef_beam;
                 state        <= COEF;
               end
+            end else if (is_tdd) begin
+              // The schedule unit answers in the cycle after it sees the access
+              reg_ack     <= 1'b0;
+              tdd_access  <= 1'b1;
+              tdd_write   <= reg_we;
+              tdd_address <= reg_addr[3:0];
+              tdd_wdata   <= reg_wdata;
+              wait_count  <= 2'd1;
+              state       <= TDD;
             end else begin
               reg_status <= dbf_pkg::REG_BADADDR;
             end
+          end
+        end
+
+        TDD: begin
+          if (wait_count != 2'd0) begin
+            wait_count <= wait_count - 2'd1;
+          end else begin
+            reg_rdata  <= tdd_answer_data;
+            reg_status <= tdd_answer_status;
+            reg_ack    <= 1'b1;
+            state      <= READY;
           end
         end
 

@@ -13,7 +13,7 @@ done
 
 core="rtl/dbf_pkg.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv
       rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv rtl/core/dbf_frame_timer.sv
-      rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv rtl/core/dbf_core.sv"
+      rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv rtl/core/dbf_tdd.sv rtl/core/dbf_core.sv"
 core=$(echo $core)
 unit="rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv"
 failed=0
