@@ -673,7 +673,7 @@ cycle in which the core takes the write, and ``d = (Fc - E) mod 65536``.
        sample, which is sent if live.
    * - Commit of the schedule that is already active
      - Accepted. The position restarts at 0 on the anchor sample.
-   * - Commit taken in the sample period in which the timer changes its
+   * - Commit taken within a sample period of the timer changing its
        timing
      - Order free. The commit is refused, or it is accepted and then dropped
        with ``TDD_STATE[4]`` set.
