@@ -252,15 +252,18 @@ The UDP payload is big-endian.
      - All words were done.
    * - 1
      - Busy
-     - The target could not take the word. The core is in reset, or the
-       coefficient bank is active or pending a switch.
+     - The target could not take the word. The core is in reset, the
+       coefficient bank is active or pending a switch, or the calibration
+       capture cannot take the command or has its data still to come.
    * - 2
      - Bad address
      - No register at that address, an unbuilt unit, or a write to a
        read-only shell register. Addresses above ``0xFFFFF`` answer this too.
    * - 3
      - Refused
-     - A write to a read-only core register, or a read of a coefficient.
+     - A write to a read-only core register, a read of a coefficient, a read
+       of capture data when no capture is complete, or a capture offset above
+       79.
 
 A reply goes to the source MAC address, IP address and UDP port of its request,
 from port 5005. Its IPv4 header has a TTL of 64 and the DF flag set, and the
@@ -308,8 +311,9 @@ Registers
 ---------
 
 Registers are 32 bits wide on 20-bit word addresses. Addresses below
-``0x01000`` are served by the shell in ``mgmt_clk``. Addresses from ``0x01000``
-up go to the core through a request and acknowledge crossing into ``core_clk``.
+``0x01000`` and from ``0x20000`` to ``0x2FFFF`` are served by the shell in
+``mgmt_clk``. All other addresses from ``0x01000`` up go to the core through a
+request and acknowledge crossing into ``core_clk``.
 Counters are 32 bits wide, count events since they were last written and wrap
 at the top. Any write clears them, and an event in the same cycle as the
 clearing write may be lost. Fields not listed read as 0 and are ignored on
@@ -378,11 +382,56 @@ also refuses a read of ``COEF``.
      - RO, clear on write
      - 0
      - beam or message FIFO overflows
+   * - ``0x00020``
+     - ``CAPTURE_CONTROL``
+     - WO, reads as 0
+     - none
+     - ``[0]`` arm a capture for ``CAPTURE_START``, ``[1]`` cancel an armed
+       capture. A write with both bits set arms, and a write with neither
+       changes nothing.
+   * - ``0x00021``
+     - ``CAPTURE_START``
+     - RW
+     - 0 at power-on only
+     - ``[15:0]`` link frame number F, ``[22:16]`` sample offset s in the
+       frame, 0 to 79
+   * - ``0x00022``
+     - ``CAPTURE_STATUS``
+     - RO
+     - live
+     - ``[0]`` armed, ``[1]`` running, ``[2]`` complete, ``[3]`` aborted,
+       ``[4]`` write side in reset, ``[5]`` frame number eligible,
+       ``[31:16]`` frame number of the last ``out_frame_start``
+   * - ``0x00023``
+     - ``CAPTURE_FIRST``
+     - RO
+     - 0 at power-on only
+     - ``[15:0]`` frame number and ``[22:16]`` offset of the first sample of
+       the last capture that triggered
+   * - ``0x20000 + 0x1000a + n``
+     - ``CAPTURE_DATA[a][n]``
+     - RO
+     - none
+     - ``[31:16]`` I and ``[15:0]`` Q of sample n (0 to 3071) of antenna a
+       (0 to 7), as sent to the DAC
 
-``0x00020`` is kept for the capture control, and every access to it answers
-bad address until the capture unit exists. ``CONTROL`` reads back bit 8 only.
-The shell counters do not count events that occur while the link domain is in
-reset.
+``CONTROL`` reads back bit 8 only. The shell counters do not count events that
+occur while the link domain is in reset. In this release the MDIO and SPI
+addresses ``0x00030`` to ``0x0003F`` answer bad address, and so do
+``0x00024`` to ``0x0002F``, ``0x00040`` to ``0x00FFF``, antenna numbers 8 to
+15 (``0x28000`` to ``0x2FFFF``) and sample numbers from 3072 up
+(``0x20C00`` to ``0x20FFF`` for antenna 0). A write to ``CAPTURE_STATUS``,
+``CAPTURE_FIRST`` or ``CAPTURE_DATA`` answers bad address like the other
+read-only shell registers.
+
+The capture states are exclusive. Armed is set from an accepted arm until the
+trigger, and running from the trigger to the last sample, including the s
+samples skipped before the first one. Complete is set when the last sample
+has been written, and aborted when the write side entered reset while the
+capture was armed or running. An accepted arm clears complete and aborted, and
+a cancel leaves all four bits clear. The current frame number in
+``[31:16]`` is valid while bit 5 is set. ``CAPTURE_STATUS`` follows a change
+on the write side within six ``mgmt_clk`` cycles.
 
 .. list-table:: Core registers (b is the beam, a the antenna, s the bank)
    :header-rows: 1
@@ -485,8 +534,8 @@ reset.
        land in memory that is never read.
 
 In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
-``0x01020`` is kept for the TDD control and ``0x20000`` up for the capture
-data. Both answer bad address until those units exist. Gain and antenna enable
+``0x01020`` is kept for the TDD control and answers bad address until that
+unit exists. Gain and antenna enable
 act from the next output sample. They are not switched at a frame boundary.
 
 Bank protocol at the ports
@@ -574,6 +623,93 @@ of each case in which two requests meet.
        the bank again and set its flag.
    * - Management request while another is being handled
      - Kept and handled next if the second slot is free, otherwise dropped.
+
+Calibration capture at the ports
+--------------------------------
+
+The capture is described in the Beamformer specification, section Calibration
+capture. The host arms it through ``CAPTURE_CONTROL``, and the write of that
+register is answered only after the capture's write side has decided, so the
+reply status is the outcome of the command. The table gives the outcome of
+each case in which two requests meet on the capture.
+
+.. list-table:: Meeting requests on the capture
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Arm while a capture runs (from the trigger, including the s skipped
+       samples, to the last sample)
+     - Busy. The running capture carries on and completes. ``CAPTURE_START``
+       keeps the value written.
+   * - Arm while a capture is armed
+     - Accepted. The new ``CAPTURE_START`` replaces the old fields, and the
+       earlier arm never triggers.
+   * - Arm while a readout is in progress
+     - Accepted, in order with the reads, because the unit handles one word
+       at a time. Reads answered before the arm's reply return the old
+       capture. From the arm's reply on, ``CAPTURE_DATA`` answers busy until
+       the new capture is complete and then returns the new data. A host that
+       needs the old data must finish reading it before it arms.
+   * - Readout of a capture that has not completed
+     - Busy while a capture is armed or running, or while a command waits for
+       its answer. Refused when no capture is complete, which is the case
+       after power-on, after a cancel and after an abort. Nothing is read from
+       the memory in either case.
+   * - Core or DAC reset during a capture
+     - An armed or running capture is aborted. ``CAPTURE_STATUS`` then reads
+       aborted, ``CAPTURE_DATA`` answers refused and the host must arm again.
+       ``CAPTURE_CONTROL`` answers busy until the reset ends. A capture that
+       was complete before the reset stays complete and readable, also while
+       the reset lasts.
+   * - ``CAPTURE_CONTROL`` write that meets the start of a core or DAC reset
+     - Answered OK or busy. No capture runs from it, and ``CAPTURE_STATUS``
+       reads aborted if it had armed.
+   * - Management reset during a readout
+     - The request in flight gets no reply. The capture's data, status and
+       ``CAPTURE_FIRST`` are unchanged, and the first request after the
+       reset reads the same data. For ``CONTROL[3]`` the core is reset as
+       well, which leaves a complete capture readable and aborts an armed or
+       running one.
+   * - Management reset while a ``CAPTURE_CONTROL`` write waits for its answer
+     - No reply. The command may have taken effect, and ``CAPTURE_STATUS``
+       shows whether it did. Until the write side has answered it,
+       ``CAPTURE_CONTROL`` and ``CAPTURE_START`` writes answer busy.
+   * - Cancel and the trigger in the same ``core_clk`` cycle
+     - Order fixed by the write side, and free as seen from the host. A cancel
+       taken in the trigger cycle or earlier wins, is answered OK, and no
+       capture runs. A cancel taken one cycle after the trigger or later is
+       answered busy, and the capture completes. A test must accept both and
+       check that the reply and ``CAPTURE_STATUS`` agree.
+   * - Arm and the trigger of the previous arm in the same ``core_clk`` cycle
+     - The arm wins and is answered OK, and the new fields apply. An arm taken
+       one cycle after the trigger is busy.
+   * - Cancel with nothing armed
+     - OK, no effect. A complete capture stays readable.
+   * - ``CAPTURE_START`` write while a capture is armed or running
+     - OK. The value is kept for the next arm, and the armed or running
+       capture keeps the fields it took.
+   * - ``CAPTURE_START`` write with an offset above 79
+     - Refused, and the register keeps its value.
+   * - Arm for a frame number that has passed
+     - Accepted. The capture triggers when the frame number comes round
+       again, 65,536 frames (174.76 ms) later.
+   * - Arm before the core frame timer is aligned, or within the first two
+       frame starts after it aligned
+     - Accepted. The capture waits for the first eligible frame start that
+       carries frame F (``CAPTURE_STATUS`` bit 5 set).
+   * - Read of ``CAPTURE_DATA`` for antenna 8 to 15 or sample 3072 to 4095,
+       or any write to ``CAPTURE_DATA``
+     - Bad address, checked before the capture state. A burst that runs past
+       sample 3071 stops with bad address at the word of sample 3072.
+   * - Read of ``CAPTURE_STATUS`` or ``CAPTURE_FIRST`` while the write side
+       changes them
+     - Order free. The read returns the old or the new value of the whole
+       register, never a mix.
+   * - Link outage during a capture
+     - The capture carries on and records the zeros that the shut gates send.
+       If the core frame timer loses alignment, an armed capture waits until
+       a frame start is eligible again.
 
 Resets at the ports
 -------------------

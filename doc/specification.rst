@@ -1046,6 +1046,176 @@ check. The models switch all stages at one instant, so their late rule is
 simpler than the one above, and they leave out the frame message and beam
 restarts. The testbench covers those.
 
+Calibration capture
+-------------------
+
+Design
+~~~~~~
+
+The capture records what the DAC receives, so that the host can work out the
+phase and amplitude trim of each antenna. It sits in the shell and taps the
+core outputs ``out_valid`` and ``out_data`` at the shell boundary, after the
+gain, the clip and the gate. These are the words that the DAC interface
+serializes, one ``{I[15:0], Q[15:0]}`` word per antenna and output period. All
+eight antennas are written in the same ``core_clk`` cycle, and a capture holds
+3,072 samples per antenna, which is 102.4 us or 38.4 frames at 30 MS/s.
+
+The memory is 48 EBRs in 512 x 36 mode, six per antenna, each with its write
+port on ``core_clk`` and its read port on ``mgmt_clk``. Sample n of antenna a
+is kept in EBR ``n / 512`` (integer division) of that antenna, at row
+``n mod 512``. The write side takes one 256-bit word per output period, so
+every EBR sees at most one write in three ``core_clk`` cycles. The read side
+uses the EBR output register and a two-stage word select, and answers a
+``CAPTURE_DATA`` read five ``mgmt_clk`` cycles after it takes the request.
+
+A host runs a capture as follows:
+
+1. It reads ``CAPTURE_STATUS`` and takes the current frame number from bits
+   ``[31:16]``.
+2. It writes ``CAPTURE_START`` with a frame F some frames ahead and an offset
+   s, and then writes 1 to ``CAPTURE_CONTROL``.
+3. It polls ``CAPTURE_STATUS`` until bit 2 (complete) is set, which happens
+   3,072 output periods after the first sample.
+4. It reads ``CAPTURE_FIRST`` and the 24,576 words of ``CAPTURE_DATA``, for
+   example in 96 requests of 256 words.
+
+The registers and the outcome of every request that meets another are given
+in the Beamformer interface document, section Calibration capture at the
+ports.
+
+Trigger
+~~~~~~~
+
+The core pulses ``out_frame_start`` with the ``out_valid`` sample that carries
+signal time 0 of link frame ``out_frame_num``. That sample leaves the core in
+slot 128 counted from the registration of the frame boundary (see
+`Latency`_), and the core gives ``out_valid`` once in every output period
+while it is out of reset. While a capture is armed, the write side compares
+``out_frame_num`` with F at every eligible frame start. On a match it skips s
+samples and then writes the next 3,072 samples, one per output period, so the
+first sample written is the one that carries signal time s of frame F. The
+offset runs from 0 to 79, and a larger value is refused when ``CAPTURE_START``
+is written.
+
+A frame start is eligible only while ``out_aligned`` is high, and the first
+two frame starts after ``out_aligned`` rises are ignored. After a core reset
+the frame timer aligns on a block marker that carries only the low five bits
+of the frame number, and the upper bits are corrected from the next frame
+message (see `Restart after a core reset`_). Skipping two frame starts keeps a
+stale frame number from triggering a capture. ``CAPTURE_STATUS`` bit 5 shows
+when the frame number is eligible. Frame numbers wrap after 65,536 frames, so
+a capture armed for a frame that has already passed triggers 174.76 ms later.
+
+When the capture triggers, the write side records the frame number and
+offset of its first sample, which the host reads from ``CAPTURE_FIRST``. By
+the rule above they always equal F and s, and the register lets the host
+check that the data it reads belongs to the capture it asked for.
+
+Sample timing
+~~~~~~~~~~~~~
+
+Captured sample n (0 to 3,071) of every antenna carries signal time
+``s + n`` counted from the boundary of frame F. It is sample
+``(s + n) mod 80`` of frame ``F + floor((s + n) / 80)``. With ``r_F`` the
+output period in which the core registers the boundary of F, the core hands
+sample n to the DAC interface in period ``r_F + 128 + s + n``, and its first
+bit leaves the DAC pins 4 periods plus 5.6 ns later, in period
+``r_F + 132 + s + n``. The first bit is the MSB of the I and Q lanes and
+coincides with the first bit of the high half of the frame clock.
+
+Counted from the link pins, the first bit of sample n leaves the DAC pins at
+
+.. math::
+
+   t_n = T_F + \Lambda_{pp} + (s + n)\,T_{out}
+
+where ``T_F`` is the boundary of frame F at the link pins, ``T_out`` is
+33.333 ns and ``Lambda_pp`` is the pin-to-pin latency of `Latency`_. That
+latency lies between 4400 ns and 4700 ns and is the same on every power-up
+for a given link phase, so the host can calibrate it once and then relate every
+captured sample to the pins by this formula. All eight antennas of sample n
+leave in the same output period, because the 17 DAC lanes run from one edge
+clock.
+
+As an example, a capture armed with F = 1000 and s = 20 starts with signal
+time 20 of frame 1000. Its sample 100 carries signal time 120, which is
+sample 40 of frame 1001, and its first bit leaves the DAC pins
+``120 * 33.333 ns = 4.000 us`` after that of signal time 0 of frame 1000, at
+``T_1000 + Lambda_pp + 4.000 us``. The capture ends with sample 3,071, which
+is sample 51 of frame 1038.
+
+Samples taken while a gate is shut (a link outage, a disabled antenna) are
+zero, as on the lanes. While the DAC domain is in reset the lanes are held low
+and the capture does not run (see below), so every captured word is a word
+that was sent.
+
+Control and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture has a management side in ``mgmt_clk`` and a write side in
+``core_clk``. Arm and cancel commands cross to the write side by a toggle,
+and the write side answers each one with its own toggle, an accept or busy
+bit and the capture count parity, which flips on every accepted arm. The start
+fields and the command bits are held in ``mgmt_clk`` registers from the
+toggle until the answer comes back, and ``CAPTURE_START`` answers busy
+during that time, so the write side always samples stable fields. A
+``CAPTURE_CONTROL`` write is answered only after the write side has decided,
+so its reply status tells the host whether the command took effect. The
+answer arrives about five ``mgmt_clk`` cycles after the command.
+
+The write side decides every command in one ``core_clk`` cycle, and a command
+wins over a trigger in the same cycle. An arm is accepted unless a capture is
+running. It replaces any armed capture, clears the complete and aborted flags
+and flips the parity. A cancel returns an armed capture to idle and has no
+effect on an idle one. Both are answered busy while a capture runs, from the
+trigger to its last sample, and the running capture carries on.
+
+The status, the first-sample fields and the current frame number cross back
+as one bus through two-flop synchronizers. The management side takes a new
+value only when two consecutive samples agree, which removes the one-cycle
+mix of old and new bits that separate synchronizers can show. A change on the
+write side is seen in ``CAPTURE_STATUS`` within six ``mgmt_clk`` cycles.
+
+Reads of ``CAPTURE_DATA`` are served only when the status shows a complete
+capture whose parity equals the parity of the last answer seen by the
+management side, and no command is waiting for its answer. The status can
+still show the old complete flag for a few cycles after an arm has been
+answered, and the parity test keeps a read in that window from returning data
+that a new capture is about to overwrite. Reads and writes of the memory
+therefore never overlap.
+
+Capture resets
+~~~~~~~~~~~~~~
+
+The write side is held in reset while ``core_rst`` or the DAC domain reset is
+asserted, because a capture must only record words that reach the DAC. Its
+reset aborts an armed or running capture, which then reads as aborted. A
+complete capture is kept and stays readable, and so are ``CAPTURE_FIRST`` and
+the parity. While the write side is in reset, ``CAPTURE_CONTROL`` answers busy
+and a command that reaches it is answered busy without effect. The management
+side sees the reset through a two-flop synchronizer, so it also answers a
+command busy when the reset starts before the answer comes, even if the write
+side has no clock.
+
+The management side holds the start fields, the command toggle, the command
+bits and the expected parity in registers that only power-on initializes,
+because the write side may be sampling them when a management reset starts.
+The status synchronizers are not reset either, so the management side knows
+the capture state from the first cycle after the reset ends. The rest of the
+management side, the request handling and the read pipeline, is reset. A
+management reset alone (a loss of the management PLL) does not disturb the
+write side, so an armed capture still triggers and completes, and a complete
+capture stays readable. A management reset from ``CONTROL[3]`` also asserts
+``core_rst`` and so aborts an armed or running capture.
+
+A link reset alone has no direct effect. The frame timer runs on through the
+outage, so frame starts keep coming and the capture records the zeros that the
+gates send. If the timer loses alignment, frame starts are ignored until it
+has aligned again and two more have passed.
+
+After power-on the capture is idle with no capture readable, and
+``CAPTURE_FIRST`` and the current frame number read 0.
+
 Clocks and resets
 -----------------
 
@@ -1193,13 +1363,15 @@ register are held for 64 ``sup_clk`` cycles (2.56 us).
        enables, complete flags, coefficient banks and core counters are kept.
        The DAC domain is reset with it and ``dac_tx_enable`` drops. After the
        reset the core restarts as in `Restart after a core reset`_. A reset
-       that cuts a switch short is described in `Known limitations`_.
+       that cuts a switch short is described in `Known limitations`_. An
+       armed or running calibration capture is aborted, and a complete one
+       is kept (see `Capture resets`_).
    * - DAC
      - ``CONTROL[2]``, DAC reference lost
      - The core-to-DAC crossing and the serializers stop, the lanes are held
        low, and ``dac_reset_n`` and ``dac_tx_enable`` drop. The DAC CLKDIVF is
        released again at the fixed ``sample_phase``, so the latency is
-       unchanged.
+       unchanged. The calibration capture is affected as by a core reset.
    * - Management
      - ``CONTROL[3]``, management PLL lost
      - The MAC, the request engine, the shell registers and the shell counters
@@ -1208,7 +1380,8 @@ register are held for 64 ``sup_clk`` cycles (2.56 us).
        ``cfg_rst`` and ``core_rst``, so the core restarts as at power-on with
        its configuration (weights, beam settings, gains, enables, complete
        flags and core counters) at reset values and all beams disabled. A loss
-       of the management PLL resets the management domain alone.
+       of the management PLL resets the management domain alone, and the
+       calibration capture carries on and stays readable.
    * - Supervision
      - power-on only
      - Its registers start from their initial values after configuration, and
