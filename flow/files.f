@@ -16,6 +16,8 @@ rtl/core/dbf_nco_mixer.sv
 rtl/core/dbf_nco_table.sv
 rtl/core/dbf_weight.sv
 rtl/dbf_top.sv
+rtl/shell/dbf_capture_ram.sv
+rtl/shell/dbf_capture.sv
 rtl/shell/dbf_clocks.sv
 rtl/shell/dbf_dac_tx.sv
 rtl/shell/dbf_deframer.sv
@@ -26,6 +28,7 @@ rtl/shell/dbf_link_rx.sv
 rtl/shell/dbf_link_train.sv
 rtl/shell/dbf_mark_sync.sv
 rtl/shell/dbf_sample_phase.sv
+rtl/shell/dbf_shell_bus.sv
 rtl/shell/dbf_shell.sv
 rtl/shell/dbf_supervisor.sv
 rtl/shell/mgmt/dbf_mgmt.sv

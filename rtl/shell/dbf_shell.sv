@@ -1,4 +1,4 @@
-// Shell: link receiver, DAC interface, management port, clocking and supervision.
+// Shell: link receiver, DAC interface, management port, calibration capture, clocking and supervision.
 // It is built for six beams whatever the variant, and every signal to the core is a plain port in
 // core_clk, so one shell netlist serves both images.
 module dbf_shell (
@@ -52,11 +52,8 @@ module dbf_shell (
   input  logic [1:0]          reg_status,
   input  logic                out_valid,
   input  logic [7:0][31:0]    out_data,
-  // Frame start and number stay on the boundary for the calibration capture
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                out_frame_start,
   input  logic [15:0]         out_frame_num,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic                out_aligned,
   input  logic                out_gate_open
 );
@@ -247,6 +244,11 @@ module dbf_shell (
     link_locked
   };
 
+  logic        aux_start, aux_write, aux_done;
+  logic [19:0] aux_address;
+  logic [31:0] aux_wdata, aux_rdata;
+  logic [1:0]  aux_status;
+
   dbf_mgmt mgmt (
     .mgmt_clk(mgmt_clk),
     .mgmt_rst(mgmt_rst),
@@ -265,6 +267,13 @@ module dbf_shell (
     .core_reg_ack(reg_ack),
     .core_reg_rdata(reg_rdata),
     .core_reg_status(reg_status),
+    .aux_start(aux_start),
+    .aux_write(aux_write),
+    .aux_address(aux_address),
+    .aux_wdata(aux_wdata),
+    .aux_done(aux_done),
+    .aux_rdata(aux_rdata),
+    .aux_status(aux_status),
     .status_async(status_async),
     .link_clk(link_clk),
     .link_rst(link_rst),
@@ -272,5 +281,82 @@ module dbf_shell (
     .soft_reset_pulse(soft_reset_pulse),
     .tx_enable_request(tx_enable_request)
   );
+
+  // Shell devices behind the aux port
+  logic        device_write;
+  logic [19:0] device_address;
+  logic [31:0] device_wdata;
+  logic        capture_start, capture_done;
+  logic [31:0] capture_rdata;
+  logic [1:0]  capture_status;
+  logic        mdio_start, mdio_done;
+  logic [31:0] mdio_rdata;
+  logic [1:0]  mdio_status;
+  logic        spi_start, spi_done;
+  logic [31:0] spi_rdata;
+  logic [1:0]  spi_status;
+
+  dbf_shell_bus shell_bus (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .start(aux_start),
+    .write(aux_write),
+    .address(aux_address),
+    .wdata(aux_wdata),
+    .done(aux_done),
+    .rdata(aux_rdata),
+    .status(aux_status),
+    .device_write(device_write),
+    .device_address(device_address),
+    .device_wdata(device_wdata),
+    .capture_start(capture_start),
+    .capture_done(capture_done),
+    .capture_rdata(capture_rdata),
+    .capture_status(capture_status),
+    .mdio_start(mdio_start),
+    .mdio_done(mdio_done),
+    .mdio_rdata(mdio_rdata),
+    .mdio_status(mdio_status),
+    .spi_start(spi_start),
+    .spi_done(spi_done),
+    .spi_rdata(spi_rdata),
+    .spi_status(spi_status)
+  );
+
+  // Calibration capture. Its write side stops with the core and with the DAC domain, so that it
+  // only records words that reach the DAC.
+  dbf_capture capture (
+    .core_clk(core_clk),
+    .write_rst(core_rst || dac_rst_core),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_frame_start(out_frame_start),
+    .out_frame_num(out_frame_num),
+    .out_aligned(out_aligned),
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .bus_start(capture_start),
+    .bus_write(device_write),
+    .bus_address(device_address),
+    .bus_wdata(device_wdata),
+    .bus_done(capture_done),
+    .bus_rdata(capture_rdata),
+    .bus_status(capture_status)
+  );
+
+  // MDIO and SPI ports answer bad address until those units are wired in
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      mdio_done <= 1'b0;
+      spi_done  <= 1'b0;
+    end else begin
+      mdio_done <= mdio_start;
+      spi_done  <= spi_start;
+    end
+
+  assign mdio_rdata  = '0;
+  assign mdio_status = dbf_pkg::REG_BADADDR;
+  assign spi_rdata   = '0;
+  assign spi_status  = dbf_pkg::REG_BADADDR;
 
 endmodule

@@ -20,6 +20,14 @@ module dbf_mgmt (
   input  logic [31:0] core_reg_rdata,
   input  logic [1:0]  core_reg_status,
 
+  output logic        aux_start,
+  output logic        aux_write,
+  output logic [19:0] aux_address,
+  output logic [31:0] aux_wdata,
+  input  logic        aux_done,
+  input  logic [31:0] aux_rdata,
+  input  logic [1:0]  aux_status,
+
   input  logic [7:0]  status_async,
 
   input  logic        link_clk,
@@ -47,6 +55,7 @@ module dbf_mgmt (
     .core_clk, .core_busy,
     .core_reg_req, .core_reg_we, .core_reg_addr, .core_reg_wdata,
     .core_reg_ack, .core_reg_rdata, .core_reg_status,
+    .aux_start, .aux_write, .aux_address, .aux_wdata, .aux_done, .aux_rdata, .aux_status,
     .status_async,
     .link_clk, .link_rst, .link_events,
     .soft_reset_pulse, .tx_enable_request

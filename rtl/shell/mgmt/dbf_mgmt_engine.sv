@@ -1,8 +1,9 @@
 // Request engine and register bus master
 //
 // The engine takes one request at a time from the receive slots and walks its
-// burst word by word, sending each access to the shell registers or through the
-// bridge to the core. The first word that does not answer OK ends the burst and
+// burst word by word, sending each access to the shell registers, to the other
+// shell devices on the aux port, or through the bridge to the core. Shell space is
+// 0x00000-0x00FFF and 0x20000-0x2FFFF, and the shell registers keep 0x00000-0x0001F. The first word that does not answer OK ends the burst and
 // its index goes into the reply status. Read data is collected in the reply RAM,
 // and the slot is handed back only after the reply frame has left.
 module dbf_mgmt_engine
@@ -31,6 +32,10 @@ module dbf_mgmt_engine
   input  logic        shell_done,
   input  logic [31:0] shell_rdata,
   input  logic [1:0]  shell_status,
+  output logic        aux_start,
+  input  logic        aux_done,
+  input  logic [31:0] aux_rdata,
+  input  logic [1:0]  aux_status,
   output logic        core_start,
   input  logic        core_done,
   input  logic [31:0] core_rdata,
@@ -48,7 +53,7 @@ module dbf_mgmt_engine
   state_t      state;
   logic [8:0]  index;
   logic [31:0] address;
-  logic        to_core, in_range, last_word;
+  logic        to_core, to_aux, in_range, last_word;
   logic        done;
   logic [31:0] rdata;
   logic [1:0]  status;
@@ -58,12 +63,13 @@ module dbf_mgmt_engine
   assign bus_write   = reply.write;
   assign bus_address = address[19:0];
   assign bus_wdata   = slot_data;
-  assign shell_start = state == ISSUE && in_range && !to_core;
+  assign shell_start = state == ISSUE && in_range && !to_core && !to_aux;
+  assign aux_start   = state == ISSUE && in_range && to_aux;
   assign core_start  = state == ISSUE && in_range && to_core;
 
-  assign done   = to_core ? core_done : shell_done;
-  assign rdata  = to_core ? core_rdata : shell_rdata;
-  assign status = to_core ? core_status : shell_status;
+  assign done   = to_core ? core_done : to_aux ? aux_done : shell_done;
+  assign rdata  = to_core ? core_rdata : to_aux ? aux_rdata : shell_rdata;
+  assign status = to_core ? core_status : to_aux ? aux_status : shell_status;
 
   assign reply_write   = state == WAIT && done && status == REG_OK && !reply.write;
   assign reply_address = index[7:0];
@@ -77,6 +83,7 @@ module dbf_mgmt_engine
       index        <= '0;
       address      <= '0;
       to_core      <= 1'b0;
+      to_aux       <= 1'b0;
       in_range     <= 1'b0;
       last_word    <= 1'b0;
       reply        <= '0;
@@ -96,7 +103,8 @@ module dbf_mgmt_engine
         FETCH: begin
           state     <= LATCH;
           last_word <= index + 1'b1 == reply.count;
-          to_core   <= address[31:12] != '0;
+          to_core   <= address[19:12] != '0 && address[19:16] != 4'h2;
+          to_aux    <= address[19:5] != '0 && (address[19:12] == '0 || address[19:16] == 4'h2);
           in_range  <= address[31:20] == '0;
         end
 

@@ -21,6 +21,14 @@ module dbf_mgmt_logic
   input  logic [31:0] core_reg_rdata,
   input  logic [1:0]  core_reg_status,
 
+  output logic        aux_start,
+  output logic        aux_write,
+  output logic [19:0] aux_address,
+  output logic [31:0] aux_wdata,
+  input  logic        aux_done,
+  input  logic [31:0] aux_rdata,
+  input  logic [1:0]  aux_status,
+
   input  logic [7:0]  status_async,
 
   input  logic        link_clk,
@@ -86,9 +94,14 @@ module dbf_mgmt_logic
     .reply_write, .reply_address(reply_write_address), .reply_data(reply_write_data),
     .bus_write, .bus_address, .bus_wdata,
     .shell_start, .shell_done, .shell_rdata, .shell_status,
+    .aux_start, .aux_done, .aux_rdata, .aux_status,
     .core_start, .core_done, .core_rdata, .core_status,
     .reply_valid, .reply, .reply_status, .reply_words, .reply_sent
   );
+
+  assign aux_write   = bus_write;
+  assign aux_address = bus_address;
+  assign aux_wdata   = bus_wdata;
 
   dbf_mgmt_regs regs (
     .mgmt_clk, .mgmt_rst,

@@ -46,6 +46,16 @@ module tb_mgmt;
   logic [3:0]  soft_reset_pulse;
   logic        tx_enable_request;
 
+  // Shell devices on the aux port, all answering bad address as the model expects
+  logic        aux_start, aux_write;
+  logic [19:0] aux_address;
+  logic [31:0] aux_wdata;
+  logic        aux_done = 1'b0;
+  logic [31:0] aux_rdata = '0;
+  logic [1:0]  aux_status = 2'd2;
+
+  always @(posedge mgmt_clk) aux_done <= aux_start;
+
   dbf_mgmt dut (.*);
 
   int errors = 0;
