@@ -431,7 +431,7 @@ has been written, and aborted when the write side entered reset while the
 capture was armed or running. An accepted arm clears complete and aborted, and
 a cancel leaves all four bits clear. The current frame number in
 ``[31:16]`` is valid while bit 5 is set. ``CAPTURE_STATUS`` follows a change
-on the write side within six ``mgmt_clk`` cycles.
+on the write side within eight ``mgmt_clk`` cycles.
 
 .. list-table:: Core registers (b is the beam, a the antenna, s the bank)
    :header-rows: 1

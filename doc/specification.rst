@@ -1060,13 +1060,17 @@ serializes, one ``{I[15:0], Q[15:0]}`` word per antenna and output period. All
 eight antennas are written in the same ``core_clk`` cycle, and a capture holds
 3,072 samples per antenna, which is 102.4 us or 38.4 frames at 30 MS/s.
 
-The memory is 48 EBRs in 512 x 36 mode, six per antenna, each with its write
-port on ``core_clk`` and its read port on ``mgmt_clk``. Sample n of antenna a
-is kept in EBR ``n / 512`` (integer division) of that antenna, at row
-``n mod 512``. The write side takes one 256-bit word per output period, so
-every EBR sees at most one write in three ``core_clk`` cycles. The read side
-uses the EBR output register and a two-stage word select, and answers a
-``CAPTURE_DATA`` read five ``mgmt_clk`` cycles after it takes the request.
+The memory is 48 EBRs, six per antenna, each with its write port on
+``core_clk`` and its read port on ``mgmt_clk``. We run them in the 1024 x 18
+true dual-port mode rather than 512 x 36, which is pseudo dual-port and splits
+its read word over the output pins of both ports. In 1024 x 18 mode the read
+port and its output register are wholly on ``mgmt_clk``. Each antenna has
+three pairs of EBRs, one EBR of a pair for I and one for Q, and sample n is
+kept in pair ``n / 1024`` (integer division) at row ``n mod 1024``. The write
+side takes one 256-bit word per output period, so every EBR sees at most one
+write in three ``core_clk`` cycles. The read side uses the EBR output register
+and a two-stage word select, and answers a ``CAPTURE_DATA`` read six
+``mgmt_clk`` cycles after the start of the access.
 
 A host runs a capture as follows:
 
@@ -1161,7 +1165,8 @@ toggle until the answer comes back, and ``CAPTURE_START`` answers busy
 during that time, so the write side always samples stable fields. A
 ``CAPTURE_CONTROL`` write is answered only after the write side has decided,
 so its reply status tells the host whether the command took effect. The
-answer arrives about five ``mgmt_clk`` cycles after the command.
+answer arrives seven to ten ``mgmt_clk`` cycles after the start of the
+access.
 
 The write side decides every command in one ``core_clk`` cycle, and a command
 wins over a trigger in the same cycle. An arm is accepted unless a capture is
@@ -1173,8 +1178,8 @@ trigger to its last sample, and the running capture carries on.
 The status, the first-sample fields and the current frame number cross back
 as one bus through two-flop synchronizers. The management side takes a new
 value only when two consecutive samples agree, which removes the one-cycle
-mix of old and new bits that separate synchronizers can show. A change on the
-write side is seen in ``CAPTURE_STATUS`` within six ``mgmt_clk`` cycles.
+mix of old and new bits that separate synchronizers can show, at the cost of
+one more cycle of delay.
 
 Reads of ``CAPTURE_DATA`` are served only when the status shows a complete
 capture whose parity equals the parity of the last answer seen by the
@@ -1558,7 +1563,7 @@ reset, so its carrier phase against the link frames depends on when the reset
 ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
 affected.
 
-Units not built. The calibration capture and TDD blanking are not in the RTL
-yet, and their register addresses answer bad address. There is no MDIO
+Units not built. TDD blanking is not in the RTL yet, and its register
+addresses answer bad address. There is no MDIO
 controller, so ``phy_mdio`` is declared an input and the pin rests on its
 pull-up.
