@@ -431,7 +431,9 @@ has been written, and aborted when the write side entered reset while the
 capture was armed or running. An accepted arm clears complete and aborted, and
 a cancel leaves all four bits clear. The current frame number in
 ``[31:16]`` is valid while bit 5 is set. ``CAPTURE_STATUS`` follows a change
-on the write side within eight ``mgmt_clk`` cycles.
+on the write side within eight ``mgmt_clk`` cycles. When a ``CAPTURE_CONTROL``
+write has been answered, every later read of ``CAPTURE_STATUS`` and
+``CAPTURE_DATA`` shows the effect of that write.
 
 .. list-table:: Core registers (b is the beam, a the antenna, s the bank)
    :header-rows: 1

@@ -1069,7 +1069,7 @@ three pairs of EBRs, one EBR of a pair for I and one for Q, and sample n is
 kept in pair ``n / 1024`` (integer division) at row ``n mod 1024``. The write
 side takes one 256-bit word per output period, so every EBR sees at most one
 write in three ``core_clk`` cycles. The read side uses the EBR output register
-and a two-stage word select, and answers a ``CAPTURE_DATA`` read six
+and a two-stage word select, and answers a ``CAPTURE_DATA`` read seven
 ``mgmt_clk`` cycles after the start of the access.
 
 A host runs a capture as follows:
@@ -1158,36 +1158,35 @@ Control and status crossing
 
 The capture has a management side in ``mgmt_clk`` and a write side in
 ``core_clk``. Arm and cancel commands cross to the write side by a toggle,
-and the write side answers each one with its own toggle, an accept or busy
-bit and the capture count parity, which flips on every accepted arm. The start
-fields and the command bits are held in ``mgmt_clk`` registers from the
-toggle until the answer comes back, and ``CAPTURE_START`` answers busy
-during that time, so the write side always samples stable fields. A
-``CAPTURE_CONTROL`` write is answered only after the write side has decided,
-so its reply status tells the host whether the command took effect. The
-answer arrives seven to ten ``mgmt_clk`` cycles after the start of the
-access.
+and the write side answers each one by copying the toggle into its status,
+together with an accept or busy bit. The start fields and the command bits
+are held in ``mgmt_clk`` registers from the toggle until the answer comes
+back, and ``CAPTURE_START`` answers busy during that time, so the write side
+always samples stable fields. A ``CAPTURE_CONTROL`` write is answered only
+after the write side has decided, so its reply status tells the host whether
+the command took effect. The answer arrives about 13 ``mgmt_clk`` cycles
+after the start of the access.
 
 The write side decides every command in one ``core_clk`` cycle, and a command
 wins over a trigger in the same cycle. An arm is accepted unless a capture is
-running. It replaces any armed capture, clears the complete and aborted flags
-and flips the parity. A cancel returns an armed capture to idle and has no
+running. It replaces any armed capture and clears the complete and aborted
+flags. A cancel returns an armed capture to idle and has no
 effect on an idle one. Both are answered busy while a capture runs, from the
 trigger to its last sample, and the running capture carries on.
 
-The status, the first-sample fields and the current frame number cross back
-as one bus through two-flop synchronizers. The management side takes a new
+The status, the command answer, the first-sample fields and the current frame
+number cross back as one bus through two-flop synchronizers. The management side takes a new
 value only when two consecutive samples agree, which removes the one-cycle
 mix of old and new bits that separate synchronizers can show, at the cost of
 one more cycle of delay.
 
-Reads of ``CAPTURE_DATA`` are served only when the status shows a complete
-capture whose parity equals the parity of the last answer seen by the
-management side, and no command is waiting for its answer. The status can
-still show the old complete flag for a few cycles after an arm has been
-answered, and the parity test keeps a read in that window from returning data
-that a new capture is about to overwrite. Reads and writes of the memory
-therefore never overlap.
+Because the answer to a command travels in the same status word as the
+state it produced, the management side already shows that state when the
+command is answered. Reads of ``CAPTURE_DATA`` are served only when the
+status shows a complete capture and no command waits for its answer. An
+answered arm has cleared the complete flag in the same word, so no read can
+return data that a new capture is about to overwrite, and reads and writes of
+the memory never overlap.
 
 Capture resets
 ~~~~~~~~~~~~~~
@@ -1195,15 +1194,15 @@ Capture resets
 The write side is held in reset while ``core_rst`` or the DAC domain reset is
 asserted, because a capture must only record words that reach the DAC. Its
 reset aborts an armed or running capture, which then reads as aborted. A
-complete capture is kept and stays readable, and so are ``CAPTURE_FIRST`` and
-the parity. While the write side is in reset, ``CAPTURE_CONTROL`` answers busy
+complete capture is kept and stays readable, and so is ``CAPTURE_FIRST``.
+While the write side is in reset, ``CAPTURE_CONTROL`` answers busy
 and a command that reaches it is answered busy without effect. The management
 side sees the reset through a two-flop synchronizer, so it also answers a
 command busy when the reset starts before the answer comes, even if the write
 side has no clock.
 
-The management side holds the start fields, the command toggle, the command
-bits and the expected parity in registers that only power-on initializes,
+The management side holds the start fields, the command toggle and the
+command bits in registers that only power-on initializes,
 because the write side may be sampling them when a management reset starts.
 The status synchronizers are not reset either, so the management side knows
 the capture state from the first cycle after the reset ends. The rest of the

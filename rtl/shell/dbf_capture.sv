@@ -39,7 +39,8 @@ module dbf_capture
     logic [15:0] first_frame;
     logic [6:0]  first_offset;
     logic        frame_ready;
-    logic        parity;
+    logic        ack;
+    logic        accept;
     logic        aborted;
     logic        complete;
     logic        running;
@@ -53,7 +54,6 @@ module dbf_capture
   logic        command_arm     = 1'b0;
   logic [15:0] start_frame     = '0;
   logic [6:0]  start_offset    = '0;
-  logic        expected_parity = 1'b0;
   // verilator lint_on PROCASSINIT
 
   // Write side
@@ -107,7 +107,6 @@ module dbf_capture
   capture_state_t state        = IDLE;
   logic           complete     = 1'b0;
   logic           aborted      = 1'b0;
-  logic           parity       = 1'b0;
   logic           ack_toggle   = 1'b0;
   logic           ack_accept   = 1'b0;
   logic [15:0]    armed_frame  = '0;
@@ -148,7 +147,6 @@ module dbf_capture
             armed_offset <= start_offset;
             complete     <= 1'b0;
             aborted      <= 1'b0;
-            parity       <= !parity;
           end else if (state == ARMED) begin
             state <= IDLE;
           end
@@ -202,7 +200,8 @@ module dbf_capture
     write_status.first_frame  <= first_frame;
     write_status.first_offset <= first_offset;
     write_status.frame_ready  <= sample_aligned && aligned_starts == 2'd2;
-    write_status.parity       <= parity;
+    write_status.ack          <= ack_toggle;
+    write_status.accept       <= ack_accept;
     write_status.aborted      <= aborted;
     write_status.complete     <= complete;
     write_status.running      <= state == RUNNING;
@@ -235,46 +234,41 @@ module dbf_capture
   // Management side
 
   // Status in. A new value is taken when two samples in a row agree, which hides the cycle in
-  // which separate synchronizer bits can disagree.
+  // which separate synchronizer bits can disagree. The compare has its own register stage.
   // verilator lint_off PROCASSINIT
   (* async_reg = "true" *) logic [STATUS_BITS-1:0] status_meta = '0;
   (* async_reg = "true" *) logic [STATUS_BITS-1:0] status_sync = '0;
-  logic [STATUS_BITS-1:0] status_last = '0;
-  logic [STATUS_BITS-1:0] status_held = '0;
+  logic [STATUS_BITS-1:0] status_last   = '0;
+  logic [STATUS_BITS-1:0] status_agreed = '0;
+  logic [STATUS_BITS-1:0] status_held   = '0;
+  logic                   status_agree  = 1'b0;
   // verilator lint_on PROCASSINIT
   capture_status_t status;
   logic            status_in_reset;
 
   always_ff @(posedge mgmt_clk) begin
-    status_meta <= {write_status, write_rst};
-    status_sync <= status_meta;
-    status_last <= status_sync;
-    if (status_sync == status_last) status_held <= status_sync;
+    status_meta   <= {write_status, write_rst};
+    status_sync   <= status_meta;
+    status_last   <= status_sync;
+    status_agree  <= status_sync == status_last;
+    status_agreed <= status_last;
+    if (status_agree) status_held <= status_agreed;
   end
 
   assign {status, status_in_reset} = status_held;
 
-  // Command answer and write side reset
+  // Command answer and write side reset. The answer comes with the status it produced, so
+  // once a command is answered every read shows its effect.
   // verilator lint_off PROCASSINIT
-  (* async_reg = "true" *) logic [1:0] ack_sync   = '0;
   (* async_reg = "true" *) logic [1:0] reset_sync = '1;
-  logic ack_seen = 1'b0;
   // verilator lint_on PROCASSINIT
-  logic answer, outstanding, write_busy;
-
-  always_ff @(posedge mgmt_clk) begin
-    ack_sync   <= {ack_sync[0], ack_toggle};
-    reset_sync <= {reset_sync[0], write_rst};
-    ack_seen   <= ack_sync[1];
-  end
-
-  // ack_accept and parity were set with ack_toggle and hold until the next command
-  assign answer      = ack_sync[1] != ack_seen;
-  assign outstanding = command_toggle != ack_seen;
-  assign write_busy  = reset_sync[1];
+  logic outstanding, write_busy;
 
   always_ff @(posedge mgmt_clk)
-    if (answer) expected_parity <= parity;
+    reset_sync <= {reset_sync[0], write_rst};
+
+  assign outstanding = status.ack != command_toggle;
+  assign write_busy  = reset_sync[1];
 
   // Request, taken at bus_start
   logic        access;
@@ -295,29 +289,47 @@ module dbf_capture
       access_wdata   <= bus_wdata;
     end
 
-  // Decode
-  logic is_data, data_in_range, is_register;
-  logic readable, pending;
-
-  assign is_data       = access_address[19:16] == 4'h2;
-  assign data_in_range = !access_address[15] && access_address[11:0] <= LAST_SAMPLE;
-  assign is_register   = access_address[19:4] == 16'h0002;
-  assign readable      = status.complete && status.parity == expected_parity && !outstanding;
-  assign pending       = status.armed || status.running || status.parity != expected_parity
-                         || outstanding;
-
-  // Answers
-  logic       waiting;
-  logic [3:0] read_step;
-  // verilator lint_off PROCASSINIT
-  logic [1:0] read_depth   = '0;
-  logic [2:0] read_antenna = '0;
-  // verilator lint_on PROCASSINIT
-  logic [31:0] antenna_word [ANTENNAS];
+  // Decode, one register stage
+  logic decoded, read_data, read_control, write_control, read_start, write_start;
+  logic read_status, read_first, offset_valid, no_command;
 
   always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) decoded <= 1'b0;
+    else          decoded <= access;
+
+  always_ff @(posedge mgmt_clk) begin
+    read_data     <= access_address[19:16] == 4'h2 && !access_address[15]
+                     && access_address[11:0] <= LAST_SAMPLE && !access_write;
+    read_control  <= access_address == 20'h00020 && !access_write;
+    write_control <= access_address == 20'h00020 && access_write;
+    read_start    <= access_address == 20'h00021 && !access_write;
+    write_start   <= access_address == 20'h00021 && access_write;
+    read_status   <= access_address == 20'h00022 && !access_write;
+    read_first    <= access_address == 20'h00023 && !access_write;
+    offset_valid  <= access_wdata[22:16] <= LAST_OFFSET;
+    no_command    <= access_wdata[1:0] == 2'b00;
+  end
+
+  // Answers
+  logic        readable, pending;
+  logic        waiting;
+  logic [3:0]  read_step;
+  // verilator lint_off PROCASSINIT
+  logic [1:0]  read_depth   = '0;
+  logic [2:0]  read_antenna = '0;
+  // verilator lint_on PROCASSINIT
+  logic [31:0] antenna_word [ANTENNAS];
+  logic [31:0] selected_word;
+
+  assign readable = status.complete && !outstanding;
+  assign pending  = status.armed || status.running || outstanding;
+
+  // Word select in two stages, depth and then antenna
+  always_ff @(posedge mgmt_clk) begin
     for (int a = 0; a < ANTENNAS; a++)
       antenna_word[a] <= {ram_word[a][read_depth][1], ram_word[a][read_depth][0]};
+    selected_word <= antenna_word[read_antenna];
+  end
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
@@ -330,86 +342,83 @@ module dbf_capture
       bus_done  <= 1'b0;
       read_step <= {read_step[2:0], 1'b0};
 
-      if (access) begin
+      if (decoded) begin
         bus_done   <= 1'b1;
         bus_rdata  <= '0;
         bus_status <= REG_BADADDR;
 
-        if (is_data) begin
-          if (!access_write && data_in_range) begin
-            if (readable) begin
-              bus_done     <= 1'b0;
-              read_step[0] <= 1'b1;
-            end else begin
-              bus_status <= pending ? REG_BUSY : REG_REFUSED;
-            end
+        if (read_data) begin
+          if (readable) begin
+            bus_done     <= 1'b0;
+            read_step[0] <= 1'b1;
+          end else begin
+            bus_status <= pending ? REG_BUSY : REG_REFUSED;
           end
-        end else if (is_register) begin
-          case (access_address[3:0])
-            4'h0:
-              if (!access_write) begin
-                bus_status <= REG_OK;
-              end else if (write_busy || outstanding) begin
-                bus_status <= REG_BUSY;
-              end else if (access_wdata[1:0] == 2'b00) begin
-                bus_status <= REG_OK;
-              end else begin
-                bus_done       <= 1'b0;
-                waiting        <= 1'b1;
-                command_toggle <= !command_toggle;
-                command_arm    <= access_wdata[0];
-              end
+        end
 
-            4'h1:
-              if (!access_write) begin
-                bus_status <= REG_OK;
-                bus_rdata  <= {9'd0, start_offset, start_frame};
-              end else if (outstanding) begin
-                bus_status <= REG_BUSY;
-              end else if (access_wdata[22:16] > LAST_OFFSET) begin
-                bus_status <= REG_REFUSED;
-              end else begin
-                bus_status   <= REG_OK;
-                start_frame  <= access_wdata[15:0];
-                start_offset <= access_wdata[22:16];
-              end
+        if (read_control)
+          bus_status <= REG_OK;
 
-            4'h2:
-              if (!access_write) begin
-                bus_status <= REG_OK;
-                bus_rdata  <= {status.frame_now, 10'd0, status.frame_ready, status_in_reset,
-                               status.aborted, status.complete, status.running, status.armed};
-              end
+        if (write_control) begin
+          if (write_busy || outstanding) begin
+            bus_status <= REG_BUSY;
+          end else if (no_command) begin
+            bus_status <= REG_OK;
+          end else begin
+            bus_done       <= 1'b0;
+            waiting        <= 1'b1;
+            command_toggle <= !command_toggle;
+            command_arm    <= access_wdata[0];
+          end
+        end
 
-            4'h3:
-              if (!access_write) begin
-                bus_status <= REG_OK;
-                bus_rdata  <= {9'd0, status.first_offset, status.first_frame};
-              end
+        if (read_start) begin
+          bus_status <= REG_OK;
+          bus_rdata  <= {9'd0, start_offset, start_frame};
+        end
 
-            default: ;
-          endcase
+        if (write_start) begin
+          if (outstanding) begin
+            bus_status <= REG_BUSY;
+          end else if (!offset_valid) begin
+            bus_status <= REG_REFUSED;
+          end else begin
+            bus_status   <= REG_OK;
+            start_frame  <= access_wdata[15:0];
+            start_offset <= access_wdata[22:16];
+          end
+        end
+
+        if (read_status) begin
+          bus_status <= REG_OK;
+          bus_rdata  <= {status.frame_now, 10'd0, status.frame_ready, status_in_reset,
+                         status.aborted, status.complete, status.running, status.armed};
+        end
+
+        if (read_first) begin
+          bus_status <= REG_OK;
+          bus_rdata  <= {9'd0, status.first_offset, status.first_frame};
         end
       end
 
       // The write side may never answer while its clock is stopped, so its reset ends the wait
-      if (waiting && (answer || write_busy)) begin
+      if (waiting && (!outstanding || write_busy)) begin
         waiting    <= 1'b0;
         bus_done   <= 1'b1;
         bus_rdata  <= '0;
-        bus_status <= answer && ack_accept ? REG_OK : REG_BUSY;
+        bus_status <= !outstanding && status.accept ? REG_OK : REG_BUSY;
       end
 
       if (read_step[3]) begin
         bus_done   <= 1'b1;
-        bus_rdata  <= antenna_word[read_antenna];
+        bus_rdata  <= selected_word;
         bus_status <= REG_OK;
       end
     end
 
-  // Read address, held from the decode to the answer
+  // Read address, taken one cycle ahead of the decode and held to the answer
   always_ff @(posedge mgmt_clk)
-    if (access && is_data) begin
+    if (access) begin
       read_row     <= access_address[9:0];
       read_depth   <= access_address[11:10];
       read_antenna <= access_address[14:12];
