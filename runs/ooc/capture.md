@@ -79,7 +79,8 @@ commit 147a98e without the capture.
 | CCU2C | 608 | 622 |
 | DP16KD | 8 | 56 |
 
-Image A comes to 114 DP16KD, so the capture adds exactly its 48.
+Image A comes to 114 DP16KD and image B (`make synth VARIANT=B`) to 108, so the capture
+adds exactly its 48 to each.
 
 ## Not checked
 
