@@ -80,7 +80,21 @@ commit 147a98e without the capture.
 | DP16KD | 8 | 56 |
 
 Image A comes to 114 DP16KD and image B (`make synth VARIANT=B`) to 108, so the capture
-adds exactly its 48 to each.
+adds exactly its 48 to each. Both images pack for the device (`make pack`):
+
+| Image | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| A | 39,200 | 43,589 | 114 | 140 |
+| B | 31,102 | 34,357 | 108 | 104 |
+
+## Other checks on the same RTL
+
+`make lint` and `make tb-short` pass at 42d9e39, the latter with all 12 short cases, so
+the existing shell registers answer as before through the new decode. `make unit-mgmt`
+passes at 93a5803, and the management port has not changed since. The four-state Icarus run
+of `a_core_reset` (`tb/run_tb.sh --icarus tests/cases/a_core_reset`) passes its 12 checks
+with `check known outputs PASS 0 unknown values after 13000 ns`. No case reads or arms the
+capture yet.
 
 ## Not checked
 
