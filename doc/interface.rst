@@ -97,7 +97,7 @@ and 1 is assumed.
      - 0
      - LVCMOS33
      - out
-     - ``mgmt_clk`` (parked low)
+     - ``mgmt_clk``, I/O register
    * - ``phy_reset_n``
      - C10
      - 0
@@ -108,20 +108,20 @@ and 1 is assumed.
      - A11
      - 0
      - LVCMOS33, pull-up
-     - in (inout on the board)
-     - ``mgmt_clk``
+     - inout
+     - ``mgmt_clk``, I/O registers
    * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``
      - B4, A4, C5, E6
      - 0
      - LVCMOS33
      - out
-     - ``sup_clk``
+     - ``mgmt_clk``, I/O register
    * - ``spi_miso``
      - D5
      - 0
      - LVCMOS33, pull-up
      - in
-     - ``sup_clk``
+     - ``mgmt_clk``, I/O register
    * - ``dac_reset_n``
      - D6
      - 0
@@ -140,11 +140,11 @@ format, at 480 Mb/s with the forwarded clock centred in the bit. The receiver
 trains on live traffic and accepts lane-to-lane skew up to the tolerance given
 in the Beamformer specification, section Lock.
 
-In this release the SPI and MDIO pins stay idle after reset. ``spi_sclk`` and
-``spi_mosi`` are low, both chip selects are high, ``phy_mdc`` is low and
-``phy_mdio`` is left to its pull-up. The RTL declares ``phy_mdio`` as an input
-until an MDIO controller exists, because synthesis turned a tristate driver
-with a constant enable into an undriven output. ``phy_reset_n`` is low during
+The MDIO and SPI pins carry the transactions described in the Beamformer
+specification, section PHY and converter control. Between transactions and
+during a management reset ``spi_sclk`` and ``spi_mosi`` are low, both chip
+selects are high, ``phy_mdc`` is low and ``phy_mdio`` is released to its
+pull-up. ``phy_reset_n`` is low during
 the power-on reset and a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
 reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer
@@ -252,15 +252,17 @@ The UDP payload is big-endian.
      - All words were done.
    * - 1
      - Busy
-     - The target could not take the word. The core is in reset, or the
-       coefficient bank is active or pending a switch.
+     - The target could not take the word. The core is in reset, the
+       coefficient bank is active or pending a switch, or the MDIO or SPI
+       controller is running a transaction.
    * - 2
      - Bad address
      - No register at that address, an unbuilt unit, or a write to a
        read-only shell register. Addresses above ``0xFFFFF`` answer this too.
    * - 3
      - Refused
-     - A write to a read-only core register, or a read of a coefficient.
+     - A write to a read-only core register, a read of a coefficient, or an
+       SPI transfer length outside 1 to 32.
 
 A reply goes to the source MAC address, IP address and UDP port of its request,
 from port 5005. Its IPv4 header has a TTL of 64 and the DF flag set, and the
@@ -383,6 +385,104 @@ also refuses a read of ``COEF``.
 bad address until the capture unit exists. ``CONTROL`` reads back bit 8 only.
 The shell counters do not count events that occur while the link domain is in
 reset.
+
+The MDIO controller serves ``0x00030`` to ``0x00037`` and the SPI controller
+``0x00038`` to ``0x0003F``. Addresses in those ranges that the table does not
+list answer bad address, and so does a write to ``MDIO_STATUS`` or
+``SPI_STATUS``. A register write that starts a transaction is answered as soon
+as the transaction has started, and the host reads the busy flag to see it
+end. The frame and transfer formats are given in the Beamformer
+specification, section PHY and converter control.
+
+.. list-table:: MDIO and SPI registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x00030``
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - A write starts a Clause 22 transaction. ``[15:0]`` write data,
+       ``[20:16]`` register, ``[25:21]`` PHY address, ``[26]`` 1 for a read
+       and 0 for a write. A read returns the last command accepted.
+   * - ``0x00031``
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - ``[15:0]`` data of the last completed read, ``[16]`` busy, ``[17]``
+       no PHY answered the last completed read (the second turnaround bit was
+       1)
+   * - ``0x00038``
+     - ``SPI_CONTROL``
+     - RW
+     - ``0x00001800``
+     - ``[0]`` target, 0 for the DAC (``dac_spi_cs_n``) and 1 for the clock
+       chip (``clk_spi_cs_n``). ``[13:8]`` transfer length n in bits, 1 to
+       32.
+   * - ``0x00039``
+     - ``SPI_DATA``
+     - RW
+     - 0
+     - A write starts a transfer of n bits, sent from ``[31]`` down to
+       ``[32 - n]``. A read returns the n bits received in the last
+       completed transfer in ``[n-1:0]``, first bit highest, with the bits
+       above them 0.
+   * - ``0x0003A``
+     - ``SPI_STATUS``
+     - RO
+     - 0
+     - ``[0]`` busy
+
+Busy is set from the answer of the write that starts a transaction until the
+transaction has ended, 52.0 us for MDIO and ``(2n + 2) * 80 ns`` for an SPI
+transfer of n bits. The following table gives the outcome of every access
+that meets a running transaction or a reset.
+
+.. list-table:: Meeting requests at the MDIO and SPI controllers
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to ``MDIO_COMMAND`` while an MDIO transaction runs
+     - Busy. The command is not taken, and the running transaction and the
+       registers are unchanged. A burst stops at that word.
+   * - Read of ``MDIO_STATUS`` while an MDIO transaction runs
+     - OK, with ``[16]`` set and ``[17:0]`` of the last completed read. The
+       new read data and ``[17]`` appear in the same cycle as ``[16]``
+       clears, so a read that sees ``[16]`` clear always sees the new data.
+   * - Read of ``MDIO_COMMAND`` while an MDIO transaction runs
+     - OK, returns the running command.
+   * - Write to ``SPI_DATA`` while an SPI transfer runs
+     - Busy. Nothing is sent or changed.
+   * - Write to ``SPI_CONTROL`` while an SPI transfer runs
+     - Busy. Target and length keep their values, so they never change
+       within a transfer.
+   * - Read of ``SPI_DATA`` while an SPI transfer runs
+     - Busy, because the received bits are not complete. The read data is
+       0. A read after busy has cleared returns the bits of the transfer
+       that has just ended.
+   * - Read of ``SPI_CONTROL`` or ``SPI_STATUS`` while an SPI transfer runs
+     - OK.
+   * - Write to ``SPI_CONTROL`` with a length of 0 or above 32
+     - Refused. ``SPI_CONTROL`` is unchanged.
+   * - MDIO and SPI transactions at the same time
+     - Both run. The controllers share no pin or register.
+   * - Management reset during an MDIO transaction
+     - The request in flight gets no reply. ``phy_mdc`` goes low and
+       ``phy_mdio`` is released at once, and ``MDIO_COMMAND`` and
+       ``MDIO_STATUS`` return to 0. With ``CONTROL[3]`` the PHY is reset
+       too. The first write to ``MDIO_COMMAND`` after the reset starts a new
+       transaction with a full preamble.
+   * - Management reset during an SPI transfer
+     - The request in flight gets no reply. The chip select rises and
+       ``spi_sclk`` and ``spi_mosi`` go low at once, within the word.
+       ``SPI_CONTROL`` returns to ``0x00001800`` and ``SPI_DATA`` to 0. The
+       first write to ``SPI_DATA`` after the reset is accepted.
+
 
 .. list-table:: Core registers (b is the beam, a the antenna, s the bank)
    :header-rows: 1
@@ -605,9 +705,11 @@ section Resets. At the ports a verification test sees the following.
        gate is open.
    * - Management
      - Frames are not received and no reply is sent. Core registers are also
-       busy, because ``cfg_rst`` is asserted with it.
+       busy, because ``cfg_rst`` is asserted with it. The MDIO and SPI pins
+       are idle.
      - The first request received after the reset is answered, and it sees
-       reset values in the shell and core registers.
+       reset values in the shell and core registers. An MDIO or SPI command
+       in it is accepted.
    * - Power-on
      - All domains are in reset. No control output is unknown.
      - As after a management reset, with all beams disabled until a commit.

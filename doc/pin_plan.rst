@@ -116,6 +116,8 @@ The RGMII pins are grouped in bank 1 beside the receive clock, receive side firs
 transmit outputs use the fast slew rate and 8 mA drive because they carry 125 MHz DDR
 data. MDIO has the weak pull-up enabled as a fallback to the board pull-up, and
 ``dac_tx_enable`` has a pull-down so the DAC stays quiet while the device configures.
+``phy_mdio`` is the one bidirectional pin. It and the other MDIO and SPI pins are
+driven and sampled by registers in their I/O cells, clocked by ``mgmt_clk``.
 
 ==============  ======  ====  ====  ==================
 Port            Dir     Pin   Bank  Settings
@@ -133,7 +135,7 @@ rgmii_txd[1]    out     C16   1     LVCMOS33, fast, 8 mA
 rgmii_txd[2]    out     A16   1     LVCMOS33, fast, 8 mA
 rgmii_txd[3]    out     A17   1     LVCMOS33, fast, 8 mA
 phy_mdc         out     A10   0     LVCMOS33
-phy_mdio        in      A11   0     LVCMOS33, pull-up
+phy_mdio        inout   A11   0     LVCMOS33, pull-up
 phy_reset_n     out     C10   0     LVCMOS33
 spi_sclk        out     B4    0     LVCMOS33
 spi_mosi        out     A4    0     LVCMOS33

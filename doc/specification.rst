@@ -1227,6 +1227,210 @@ follow the management PLL lock, the core and DAC domains follow the core PLL
 lock with the reference present, and the link follows the link clock. The DAC
 CLKDIVF then starts at its fixed ``sample_phase`` as described above.
 
+PHY and converter control
+-------------------------
+
+The shell has two small serial controllers on ``mgmt_clk``, both reached
+through the register bus. The MDIO controller reads and writes the registers
+of the Ethernet PHY, and the SPI controller reads and writes the DAC and the
+DAC clock chip. Each one runs one transaction at a time, started by a register
+write, and the host polls a busy flag to see it end. Their registers and the
+outcome of every access that meets a running transaction are given in the
+Beamformer interface document, section Registers. The pin timing is derived in
+the Timing budget document, sections MDIO and SPI.
+
+Every pin of both controllers is driven by a register in its I/O cell. The
+controllers (``dbf_mdio`` and ``dbf_spi``) register their pin signals, and
+``dbf_control_pins`` registers them once more in the I/O cells, so the pins
+follow the controller ports one ``mgmt_clk`` cycle later. ``phy_mdio`` is a
+bidirectional cell with its output, output-enable and input registers all in
+the I/O cell. ``spi_miso`` and ``phy_mdio`` reach the controllers through
+their input registers. The I/O registers are reset asynchronously by the
+management reset, so the pins go idle at once even while ``mgmt_clk`` is
+stopped.
+
+MDIO
+~~~~
+
+The controller speaks the Clause 22 frame of IEEE 802.3 (section 22.2.4.5).
+MDC runs at 1.25 MHz (100 ``mgmt_clk`` cycles per bit), which is half the
+2.5 MHz limit, with 400 ns high and 400 ns low. Each bit starts with MDC low
+for 50 cycles and ends with MDC high for 50 cycles, so the PHY sees every bit
+that we drive with 400 ns of setup and hold about the rising edge. Between
+transactions MDC rests low and MDIO is released to its pull-up.
+
+.. list-table:: MDIO frame, in order on the wire
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Driven by
+     - Value
+   * - 32
+     - preamble
+     - controller
+     - all ones
+   * - 2
+     - start
+     - controller
+     - 01
+   * - 2
+     - operation
+     - controller
+     - 10 for a read, 01 for a write
+   * - 5
+     - PHY address
+     - controller
+     - ``MDIO_COMMAND[25:21]``, most significant bit first
+   * - 5
+     - register address
+     - controller
+     - ``MDIO_COMMAND[20:16]``, most significant bit first
+   * - 2
+     - turnaround
+     - controller for a write, PHY for a read
+     - 10 for a write. For a read the controller releases MDIO for both bits
+       and the PHY drives 0 in the second.
+   * - 16
+     - data
+     - controller for a write, PHY for a read
+     - ``MDIO_COMMAND[15:0]`` for a write, most significant bit first
+
+A transaction is 64 bits followed by one idle bit with MDC low and MDIO
+released, 65 bit times or 52.0 us in all. The first rising edge of MDC comes
+400 ns after the start. In a read the controller releases MDIO at the start of
+the first turnaround bit and keeps it released to the end. The PHY changes
+MDIO up to 300 ns after a rising edge of MDC, and the controller samples it
+one ``mgmt_clk`` cycle before it raises MDC for the next bit, 792 ns after the
+previous rising edge. The sample of the second turnaround bit tells whether a
+PHY answered. If no PHY drives the line it reads 1, ``MDIO_STATUS[17]`` is set
+and the data reads as ``0xFFFF`` from the pull-up. Busy clears at the end of
+the idle bit, in the same cycle as the read data and ``MDIO_STATUS[17]`` are
+updated. A write leaves both unchanged.
+
+For example, a read of register 1 of the PHY at address 1 is started by
+writing ``0x04210000`` to ``MDIO_COMMAND``. The host then reads
+``MDIO_STATUS`` until bit 16 is clear, which takes at least 52 us, and finds
+the register in bits 15 to 0.
+
+A management reset stops a transaction at once. The I/O registers return MDC
+low and release MDIO, and the controller returns to idle with its registers at
+reset values. The PHY keeps whatever part of the frame it has taken. For a
+reset through ``CONTROL[3]`` this does no harm, because the supervisor also
+pulses ``phy_reset_n``. A loss of the management PLL resets the management
+domain alone, which is described in `Known limitations`_.
+
+SPI
+~~~
+
+The DAC and the clock chip share ``spi_sclk``, ``spi_mosi`` and ``spi_miso``,
+and each has its own chip select (``dac_spi_cs_n`` and ``clk_spi_cs_n``).
+``SPI_CONTROL[0]`` selects the target and ``SPI_CONTROL[13:8]`` the transfer
+length n, from 1 to 32 bits. A write to ``SPI_DATA`` starts a transfer of n
+bits, sent most significant bit first from ``SPI_DATA[31]`` down to
+``SPI_DATA[32 - n]``. The bus uses SPI mode 0. SCLK rests low, we change MOSI
+on the falling edge and the target samples it on the rising edge. SCLK runs
+at 6.25 MHz (10 ``mgmt_clk`` cycles per half period, H = 80 ns), below the
+10 MHz that the slower clock chips accept (assumed).
+
+A transfer runs as follows, counted from the fall of the chip select:
+
+* at 0 the chip select falls and MOSI carries the first bit,
+* at (2k + 1)H SCLK rises for bit k (k = 0 to n - 1),
+* at (2k + 2)H SCLK falls and MOSI carries bit k + 1,
+* at (2n + 1)H the chip select rises and MOSI returns low,
+* at (2n + 2)H busy clears and ``SPI_DATA`` holds the received bits.
+
+A 24-bit transfer therefore keeps the unit busy for 4.0 us. The chip select is
+set up 80 ns before the first rising edge, held 160 ns after the last one, and
+stays high for at least 80 ns between transfers. The other chip select stays
+high throughout, and SCLK and MOSI are low while neither is selected.
+
+The target shifts its output on the falling edge, and drives the first bit
+when its chip select falls. We sample MISO late in each bit, one ``mgmt_clk``
+cycle before we drop SCLK at the end of the bit, which is 152 ns after the bit
+started. The target thus has most of a SCLK period to drive MISO, and it
+cannot change MISO before we have sampled it. The received
+bits are right-aligned in ``SPI_DATA``, the first one in bit n - 1, and bits
+31 to n read 0. A target that does not drive MISO reads as ones from the
+pull-up.
+
+For example, writing ``0x5A`` to register ``0x0123`` of a DAC with a 16-bit
+instruction and 8 data bits takes ``0x00001800`` in ``SPI_CONTROL`` (DAC,
+24 bits) and ``0x01235A00`` in ``SPI_DATA``. Both words can go in one
+two-word write burst at ``0x00038``. A read of the same register in that
+format would send ``0x81230000`` and find the register in
+``SPI_DATA[7:0]``.
+
+A management reset ends a transfer at once. The I/O registers raise both chip
+selects and drop SCLK and MOSI, and the controller returns to idle with
+``SPI_CONTROL`` at ``0x00001800`` and ``SPI_DATA`` at 0. The target sees its
+chip select rise within its word, and we assume that it discards an
+incomplete word, as SPI converters and clock chips usually do.
+
+Controller ports
+~~~~~~~~~~~~~~~~
+
+Both controllers are devices on the shell device bus in ``mgmt_clk``. A start
+is a one-cycle pulse with ``write``, ``address`` and ``wdata``. Each
+controller answers with a one-cycle ``done`` in the next cycle, with ``rdata``
+and ``status`` (the register bus codes of ``dbf_pkg``) held until the next
+answer. The controllers decode the full 20-bit address. They share the
+management reset with the request engine, so no access reaches them while they
+are in reset, and the first start after the reset is served.
+
+.. list-table:: Ports of ``dbf_mdio`` and ``dbf_spi``
+   :header-rows: 1
+
+   * - Port
+     - Unit
+     - Direction
+     - Meaning
+   * - ``mgmt_clk``, ``mgmt_rst``
+     - both
+     - in
+     - clock and synchronous reset
+   * - ``start``, ``write``, ``address[19:0]``, ``wdata[31:0]``
+     - both
+     - in
+     - device bus request
+   * - ``done``, ``rdata[31:0]``, ``status[1:0]``
+     - both
+     - out
+     - device bus answer
+   * - ``mdc``
+     - ``dbf_mdio``
+     - out
+     - MDC, one cycle ahead of ``phy_mdc``
+   * - ``mdio_out``, ``mdio_release``
+     - ``dbf_mdio``
+     - out
+     - MDIO value, and 1 where MDIO is released
+   * - ``mdio_in``
+     - ``dbf_mdio``
+     - in
+     - MDIO from its input register
+   * - ``sclk``, ``mosi``
+     - ``dbf_spi``
+     - out
+     - SCLK and MOSI, one cycle ahead of the pins
+   * - ``cs_n[1:0]``
+     - ``dbf_spi``
+     - out
+     - chip selects, ``[0]`` DAC and ``[1]`` clock chip
+   * - ``miso``
+     - ``dbf_spi``
+     - in
+     - MISO from its input register
+
+``dbf_control_pins`` takes these pin signals with ``mgmt_clk`` and
+``mgmt_rst`` and drives the top-level pins ``phy_mdc``, ``phy_mdio``,
+``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n`` and ``clk_spi_cs_n``, and samples
+``spi_miso``. It contains the ECP5 ``BB`` cell of ``phy_mdio``, whose
+simulation model is in ``sim/ecp5``. A testbench of a controller alone sees
+its pins one cycle early and must feed ``mdio_in`` and ``miso`` as an input
+register would.
+
 Floorplan and resources
 -----------------------
 
@@ -1386,6 +1590,12 @@ ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
 affected.
 
 Units not built. The calibration capture and TDD blanking are not in the RTL
-yet, and their register addresses answer bad address. There is no MDIO
-controller, so ``phy_mdio`` is declared an input and the pin rests on its
-pull-up.
+yet, and their register addresses answer bad address.
+
+MDIO frame cut by a management PLL loss. A loss of the management PLL resets
+the management domain without pulsing ``phy_reset_n``, so a PHY whose frame
+was cut keeps counting bits. It takes the ones of the next preamble as the
+rest of that frame, and a cut write would then complete with ones in its
+remaining data bits. After such a loss the host should reset the management
+domain through ``CONTROL[3]``, which also resets the PHY, before it uses
+MDIO again.

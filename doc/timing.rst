@@ -248,6 +248,226 @@ Transmit. The PHY accepts a skew of ±500 ps between data and clock at its pins
 The database gives 1903 to 2433 ps for the LVCMOS33 output buffer. That spread
 is between corners, which all six pins share, so it does not enter the skew.
 
+MDIO and SPI pins
+-----------------
+
+The MDIO and SPI pins are slow serial buses that we clock ourselves from
+``mgmt_clk``, so their budget is a count of ``mgmt_clk`` cycles between our own
+register edges less the delays of the path. Every pin has its register in the
+I/O cell (``dbf_control_pins``), so no fabric route lies between a register
+and its pad, and the pins leave together from one clock in bank 0. The PHY,
+the DAC and the clock chip are not named yet, so their figures are the limits
+of IEEE 802.3 for MDIO and typical figures for the SPI targets, each marked
+assumed. The figures of the FPGA side are the same for both buses.
+
+.. list-table:: FPGA and board figures of the MDIO and SPI pins
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Output register clock to output
+     - 0.86 ns
+     - assumed, the database figure of ODDRX1F
+   * - LVCMOS33 output buffer
+     - 1.90 to 2.43 ns
+     - database
+   * - LVCMOS33 input buffer
+     - 0.96 to 1.06 ns
+     - database
+   * - Input register setup and hold
+     - 0.35 ns and 0.22 ns
+     - assumed, the database figures of IDDRX1F
+   * - ``mgmt_clk`` skew between the I/O registers of bank 0
+     - 0.05 ns
+     - assumed
+   * - Output skew pin to pin at one corner
+     - 0.10 ns
+     - assumed
+   * - Board trace, each way
+     - 0 to 1.0 ns
+     - assumed
+
+Two rules keep the budgets simple. First, a bit that we drive changes with the
+falling clock edge and is sampled on the rising one, so the far end sees half
+a clock period of setup and of hold, less the skew between two of our pins.
+Second, we sample a bit that the far end drives one ``mgmt_clk`` cycle before
+we launch the clock edge after which the far end may change it. The hold side
+is then covered by our own output path, whatever the far end does.
+
+MDIO
+~~~~
+
+The PHY figures are the limits of IEEE 802.3, section 22.3.4, which every
+Clause 22 PHY must meet: MDIO set up and held 10 ns about the rising edge of
+MDC when we drive it, and MDIO valid 0 to 300 ns after the rising edge when
+the PHY drives it. MDC must have a period of at least 400 ns with high and low
+times of at least 160 ns. We give 800 ns, 400 ns and 400 ns.
+
+.. list-table:: MDIO driven by the controller, at the PHY
+   :header-rows: 1
+
+   * - Contribution
+     - Setup
+     - Hold
+     - Basis
+   * - MDIO change to the MDC rising edge at our registers, 50 cycles
+     - 400.00 ns
+     - 400.00 ns
+     - design
+   * - Register clock skew
+     - −0.05 ns
+     - −0.05 ns
+     - assumed
+   * - Output skew between ``phy_mdc`` and ``phy_mdio``
+     - −0.10 ns
+     - −0.10 ns
+     - assumed
+   * - Board skew between MDC and MDIO
+     - −1.00 ns
+     - −1.00 ns
+     - assumed
+   * - PHY setup and hold
+     - −10.00 ns
+     - −10.00 ns
+     - IEEE 802.3, PHY assumed to meet it
+   * - Margin
+     - 388.85 ns
+     - 388.85 ns
+     -
+
+.. list-table:: MDIO driven by the PHY, at our input register
+   :header-rows: 1
+
+   * - Contribution
+     - Value
+     - Basis
+   * - From the register edge that raises MDC to the sample edge before the
+       next rising edge, 99 cycles
+     - 792.00 ns
+     - design
+   * - ``phy_mdc`` register clock to output and output buffer, maximum
+     - −3.29 ns
+     - assumed and database
+   * - Board, MDC out and MDIO back
+     - −2.00 ns
+     - assumed
+   * - PHY, MDC rising edge to MDIO valid
+     - −300.00 ns
+     - IEEE 802.3, PHY assumed to meet it
+   * - Input buffer, maximum
+     - −1.06 ns
+     - database
+   * - Input register setup and clock skew
+     - −0.40 ns
+     - assumed
+   * - Setup margin
+     - 485.25 ns
+     -
+
+On the hold side, the PHY may change MDIO at once after it sees MDC rise. The
+sample edge comes one cycle (8 ns) before the edge that raises MDC, and the
+change must then pass our output path (at least 2.76 ns), the board and the
+input buffer (at least 0.96 ns) before it reaches the register. Less the
+hold time and the clock skew (0.27 ns), that leaves 11.45 ns with no board
+delay and a PHY that answers in 0 ns.
+
+The turnaround has two hazards of its own. We release MDIO at the start of
+the first turnaround bit, 400 ns before the rising edge after which the PHY
+may start to drive, so the output buffer has that long to turn off. After the
+last data bit the PHY releases the line, and we drive it again no earlier than
+the next transaction, at least 1.2 us after the last rising edge. That covers
+a PHY that keeps driving for up to 300 ns after that edge (assumed, the same
+as its output delay).
+
+SPI
+~~~
+
+SCLK runs at 6.25 MHz, with a half period H of 80 ns. The DAC and the clock
+chip are taken to accept the figures in the first table below, which are
+typical of SPI converters and clock chips and all assumed.
+
+.. list-table:: SPI target figures and what the controller gives
+   :header-rows: 1
+
+   * - Figure
+     - Target needs (assumed)
+     - Controller gives
+     - Margin
+   * - SCLK frequency
+     - at most 10 MHz
+     - 6.25 MHz
+     -
+   * - SCLK high and low time
+     - at least 40 ns
+     - 80 ns, less 1.1 ns of skew
+     - 38.9 ns
+   * - MOSI setup and hold about the SCLK rising edge
+     - at least 10 ns
+     - 80 ns, less 1.15 ns of skew
+     - 68.85 ns
+   * - Chip select fall to the first SCLK rising edge
+     - at least 20 ns
+     - 80 ns, less 1.15 ns of skew
+     - 58.85 ns
+   * - Last SCLK rising edge to chip select rise
+     - at least 20 ns
+     - 160 ns, less 1.15 ns of skew
+     - 138.85 ns
+   * - Chip select high between transfers
+     - at least 50 ns
+     - at least 80 ns
+     - 30 ns
+   * - MISO valid after the SCLK falling edge or the chip select fall
+     - at most 25 ns
+     - see the MISO table
+     -
+   * - MISO held after the SCLK falling edge
+     - at least 0 ns
+     - see the MISO table
+     -
+   * - MISO released after the chip select rise
+     - at most 25 ns
+     - at least 80 ns before the next chip select falls
+     - 55 ns
+
+The skew in the middle column is the register clock skew, the output skew
+and the board skew between the two pins of each row (0.05, 0.10 and 1.00 ns).
+For the SCLK high time only the output skew and the rise and fall difference
+of one buffer enter, which we take as 1.1 ns.
+
+.. list-table:: MISO at our input register
+   :header-rows: 1
+
+   * - Contribution
+     - Value
+     - Basis
+   * - From the register edge that drops SCLK, or drops the chip select for
+       the first bit, to the sample edge, 19 cycles
+     - 152.00 ns
+     - design
+   * - ``spi_sclk`` register clock to output and output buffer, maximum
+     - −3.29 ns
+     - assumed and database
+   * - Board, SCLK out and MISO back
+     - −2.00 ns
+     - assumed
+   * - Target, SCLK falling edge to MISO valid
+     - −25.00 ns
+     - assumed
+   * - Input buffer, maximum
+     - −1.06 ns
+     - database
+   * - Input register setup and clock skew
+     - −0.40 ns
+     - assumed
+   * - Setup margin
+     - 120.25 ns
+     -
+
+The hold side is the same as for MDIO, 11.45 ns, because the sample edge again
+lies one cycle before the edge after which the target may change MISO.
+
 Low-speed pins
 --------------
 
@@ -268,20 +488,8 @@ domain and asynchronous to whatever receives them.
    * - ``phy_reset_n``
      - a ``sup_clk`` flip-flop
      - Asynchronous reset of the PHY.
-   * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``,
-       ``spi_miso``
-     - constants in this release
-     - Idle, no SPI controller exists yet.
-   * - ``phy_mdc``, ``phy_mdio``
-     - constant, input
-     - Parked. ``phy_mdc`` is low and ``phy_mdio`` rests on its pull-up.
 
-An SPI controller on ``sup_clk`` will have at least 40 ns between ``spi_sclk``
-edges. With a route as long as that of ``dac_tx_enable`` (5.4 ns) and the
-output buffer (at most 2.4 ns), the output path takes 7.8 ns. If ``spi_miso``
-comes back over a similar route, reading it within the same 40 ns leaves about
-25 ns for the board and the clock to output of the DAC or clock chip. That
-must be checked against their data sheets when the controller is written.
+The MDIO and SPI pins are timed in `MDIO and SPI pins`_.
 
 Start-up paths
 --------------
@@ -556,7 +764,11 @@ plan and the timing database, and the routed delays come from the one run
 named above. Nothing here was measured on a board. The following remain open:
 
 * Every assumed figure in the tables, above all the DAC setup and hold, the
-  sender jitter and the edge clock skew across banks 2 and 3.
+  sender jitter and the edge clock skew across banks 2 and 3, and the SPI
+  figures of the DAC and the clock chip, whose parts are not named yet.
+* The clock to output of the single-rate I/O registers of the MDIO and SPI
+  pins, taken from the DDR cells. The margins of those pins are hundreds of
+  times larger than any error this can cause.
 * The RGMII receive offset Δ, which decides whether the receive side closes.
 * The ``eclk_stop`` release and the ``phase30`` sample against their windows,
   because nextpnr reports neither clock insertion delay.
