@@ -28,6 +28,7 @@ rtl/shell/dbf_mark_sync.sv
 rtl/shell/dbf_sample_phase.sv
 rtl/shell/dbf_shell.sv
 rtl/shell/dbf_supervisor.sv
+rtl/shell/mgmt/dbf_mdio.sv
 rtl/shell/mgmt/dbf_mgmt.sv
 rtl/shell/mgmt/dbf_mgmt_bridge.sv
 rtl/shell/mgmt/dbf_mgmt_engine.sv
@@ -38,3 +39,4 @@ rtl/shell/mgmt/dbf_mgmt_rx.sv
 rtl/shell/mgmt/dbf_mgmt_rx_fifo.sv
 rtl/shell/mgmt/dbf_mgmt_tx.sv
 rtl/shell/mgmt/dbf_rgmii_io.sv
+rtl/shell/mgmt/dbf_spi.sv
