@@ -28,6 +28,7 @@ rtl/shell/dbf_mark_sync.sv
 rtl/shell/dbf_sample_phase.sv
 rtl/shell/dbf_shell.sv
 rtl/shell/dbf_supervisor.sv
+rtl/shell/mgmt/dbf_control_pins.sv
 rtl/shell/mgmt/dbf_mdio.sv
 rtl/shell/mgmt/dbf_mgmt.sv
 rtl/shell/mgmt/dbf_mgmt_bridge.sv

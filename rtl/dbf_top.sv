@@ -20,22 +20,11 @@ module dbf_top #(
   output logic        spi_mosi,
   output logic        dac_spi_cs_n,
   output logic        clk_spi_cs_n,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic        phy_mdio,
+  inout  wire         phy_mdio,
   input  logic        spi_miso,
-  // verilator lint_on UNUSEDSIGNAL
   output logic        dac_reset_n,
   output logic        dac_tx_enable
 );
-
-  // MDIO and the SPI ports are parked until a controller for them exists. MDIO is an input
-  // until then, so the line stays with the PHY's pull-up; a tristate with a constant enable
-  // comes out of synthesis as an undriven output instead.
-  assign phy_mdc      = 1'b0;
-  assign spi_sclk     = 1'b0;
-  assign spi_mosi     = 1'b0;
-  assign dac_spi_cs_n = 1'b1;
-  assign clk_spi_cs_n = 1'b1;
 
   // Shell to core
   logic               core_clk;
@@ -85,6 +74,13 @@ module dbf_top #(
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_txd(rgmii_txd),
     .phy_reset_n(phy_reset_n),
+    .phy_mdc(phy_mdc),
+    .phy_mdio(phy_mdio),
+    .spi_sclk(spi_sclk),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .dac_spi_cs_n(dac_spi_cs_n),
+    .clk_spi_cs_n(clk_spi_cs_n),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .cfg_rst(cfg_rst),

@@ -24,6 +24,15 @@ module dbf_shell (
   output logic                rgmii_tx_ctl,
   output logic [3:0]          rgmii_txd,
   output logic                phy_reset_n,
+  output logic                phy_mdc,
+  inout  wire                 phy_mdio,
+
+  // DAC and clock-chip control
+  output logic                spi_sclk,
+  output logic                spi_mosi,
+  input  logic                spi_miso,
+  output logic                dac_spi_cs_n,
+  output logic                clk_spi_cs_n,
 
   // Core side, all in core_clk
   output logic                core_clk,
@@ -271,6 +280,82 @@ module dbf_shell (
     .link_events(link_events),
     .soft_reset_pulse(soft_reset_pulse),
     .tx_enable_request(tx_enable_request)
+  );
+
+  // PHY and converter control
+  logic        mdio_start;
+  logic        spi_start;
+  logic        device_write;
+  logic [19:0] device_address;
+  logic [31:0] device_wdata;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic        mdio_done, spi_done;
+  logic [31:0] mdio_rdata, spi_rdata;
+  logic [1:0]  mdio_status, spi_status;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Parked until the shell bus decoder drives the two device ports
+  assign mdio_start     = 1'b0;
+  assign spi_start      = 1'b0;
+  assign device_write   = 1'b0;
+  assign device_address = '0;
+  assign device_wdata   = '0;
+
+  logic       mdc, mdio_out, mdio_release, mdio_in;
+  logic       sclk, mosi, miso;
+  logic [1:0] cs_n;
+
+  dbf_mdio mdio (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .start(mdio_start),
+    .write(device_write),
+    .address(device_address),
+    .wdata(device_wdata),
+    .done(mdio_done),
+    .rdata(mdio_rdata),
+    .status(mdio_status),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_release(mdio_release),
+    .mdio_in(mdio_in)
+  );
+
+  dbf_spi spi (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .start(spi_start),
+    .write(device_write),
+    .address(device_address),
+    .wdata(device_wdata),
+    .done(spi_done),
+    .rdata(spi_rdata),
+    .status(spi_status),
+    .sclk(sclk),
+    .mosi(mosi),
+    .cs_n(cs_n),
+    .miso(miso)
+  );
+
+  dbf_control_pins control_pins (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_release(mdio_release),
+    .mdio_in(mdio_in),
+    .sclk(sclk),
+    .mosi(mosi),
+    .cs_n(cs_n),
+    .miso(miso),
+    .phy_mdc(phy_mdc),
+    .phy_mdio(phy_mdio),
+    .spi_sclk(spi_sclk),
+    .spi_mosi(spi_mosi),
+    .dac_spi_cs_n(dac_spi_cs_n),
+    .clk_spi_cs_n(clk_spi_cs_n),
+    .spi_miso(spi_miso)
   );
 
 endmodule
