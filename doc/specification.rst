@@ -1337,7 +1337,7 @@ A transfer runs as follows, counted from the fall of the chip select:
 
 * at 0 the chip select falls and MOSI carries the first bit,
 * at (2k + 1)H SCLK rises for bit k (k = 0 to n - 1),
-* at (2k + 2)H SCLK falls and MOSI carries bit k + 1,
+* at (2k + 2)H SCLK falls, and MOSI carries bit k + 1 if there is one,
 * at (2n + 1)H the chip select rises and MOSI returns low,
 * at (2n + 2)H busy clears and ``SPI_DATA`` holds the received bits.
 
