@@ -298,11 +298,12 @@ is then covered by our own output path, whatever the far end does.
 MDIO
 ~~~~
 
-The PHY figures are the limits of IEEE 802.3, section 22.3.4, which every
-Clause 22 PHY must meet: MDIO set up and held 10 ns about the rising edge of
-MDC when we drive it, and MDIO valid 0 to 300 ns after the rising edge when
-the PHY drives it. MDC must have a period of at least 400 ns with high and low
-times of at least 160 ns. We give 800 ns, 400 ns and 400 ns.
+The PHY figures are the limits of IEEE 802.3, which every Clause 22 PHY must
+meet. MDIO must be set up and held 10 ns about the rising edge of MDC when we
+drive it, and the PHY makes it valid 0 to 300 ns after the rising edge when it
+drives it (section 22.3.4). MDC must have a period of at least 400 ns with high
+and low times of at least 160 ns (section 22.2.2.13). We give 800 ns, 400 ns
+and 400 ns.
 
 .. list-table:: MDIO driven by the controller, at the PHY
    :header-rows: 1
