@@ -451,9 +451,10 @@ that meets a running transaction or a reset.
      - Busy. The command is not taken, and the running transaction and the
        registers are unchanged. A burst stops at that word.
    * - Read of ``MDIO_STATUS`` while an MDIO transaction runs
-     - OK, with ``[16]`` set and ``[17:0]`` of the last completed read. The
-       new read data and ``[17]`` appear in the same cycle as ``[16]``
-       clears, so a read that sees ``[16]`` clear always sees the new data.
+     - OK, with ``[16]`` set, and ``[17]`` and ``[15:0]`` from the last
+       completed read. The new read data and ``[17]`` appear in the same
+       cycle as ``[16]`` clears, so a read that sees ``[16]`` clear always
+       sees the new data.
    * - Read of ``MDIO_COMMAND`` while an MDIO transaction runs
      - OK, returns the running command.
    * - Write to ``SPI_DATA`` while an SPI transfer runs
