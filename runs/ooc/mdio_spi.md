@@ -51,7 +51,10 @@ decoder drives them, so `make synth VARIANT=A` at 281b9b8 removes the controller
 only the constant pin levels (21,558 LUT4 and 42,203 flip-flops after synthesis, 38,110 LUT4
 after `make pack VARIANT=A`). The shell netlist keeps `phy_mdio` as an inout port on one
 `TRELLIS_IO` with `DIR=BIDIR`, `make pins` reports 50 ports placed, and `make tb-short`
-passes all 12 cases.
+passes all 12 cases. The four-state run of `a_smoke` in Icarus
+(`tb/run_tb.sh --icarus tests/cases/a_smoke`) passes its 10 checks with no unknown value on
+the control pins after 13000 ns, so the initial values of the I/O registers hold the pins
+before the management reset reaches them.
 
 To see the registers packed and the controllers reached from the management port, we ran a
 scratch copy of 281b9b8, outside the repository, with a temporary connection from the
