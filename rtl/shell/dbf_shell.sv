@@ -24,6 +24,15 @@ module dbf_shell (
   output logic                rgmii_tx_ctl,
   output logic [3:0]          rgmii_txd,
   output logic                phy_reset_n,
+  output logic                phy_mdc,
+  inout  wire                 phy_mdio,
+
+  // DAC and clock-chip control
+  output logic                spi_sclk,
+  output logic                spi_mosi,
+  input  logic                spi_miso,
+  output logic                dac_spi_cs_n,
+  output logic                clk_spi_cs_n,
 
   // Core side, all in core_clk
   output logic                core_clk,
@@ -344,19 +353,61 @@ module dbf_shell (
     .bus_status(capture_status)
   );
 
-  // MDIO and SPI ports answer bad address until those units are wired in
-  always_ff @(posedge mgmt_clk)
-    if (mgmt_rst) begin
-      mdio_done <= 1'b0;
-      spi_done  <= 1'b0;
-    end else begin
-      mdio_done <= mdio_start;
-      spi_done  <= spi_start;
-    end
+  // PHY and converter control
+  logic       mdc, mdio_out, mdio_release, mdio_in;
+  logic       sclk, mosi, miso;
+  logic [1:0] cs_n;
 
-  assign mdio_rdata  = '0;
-  assign mdio_status = dbf_pkg::REG_BADADDR;
-  assign spi_rdata   = '0;
-  assign spi_status  = dbf_pkg::REG_BADADDR;
+  dbf_mdio mdio (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .start(mdio_start),
+    .write(device_write),
+    .address(device_address),
+    .wdata(device_wdata),
+    .done(mdio_done),
+    .rdata(mdio_rdata),
+    .status(mdio_status),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_release(mdio_release),
+    .mdio_in(mdio_in)
+  );
+
+  dbf_spi spi (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .start(spi_start),
+    .write(device_write),
+    .address(device_address),
+    .wdata(device_wdata),
+    .done(spi_done),
+    .rdata(spi_rdata),
+    .status(spi_status),
+    .sclk(sclk),
+    .mosi(mosi),
+    .cs_n(cs_n),
+    .miso(miso)
+  );
+
+  dbf_control_pins control_pins (
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst(mgmt_rst),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_release(mdio_release),
+    .mdio_in(mdio_in),
+    .sclk(sclk),
+    .mosi(mosi),
+    .cs_n(cs_n),
+    .miso(miso),
+    .phy_mdc(phy_mdc),
+    .phy_mdio(phy_mdio),
+    .spi_sclk(spi_sclk),
+    .spi_mosi(spi_mosi),
+    .dac_spi_cs_n(dac_spi_cs_n),
+    .clk_spi_cs_n(clk_spi_cs_n),
+    .spi_miso(spi_miso)
+  );
 
 endmodule
