@@ -2,6 +2,7 @@ rtl/dbf_pkg.sv
 rtl/shell/mgmt/dbf_mgmt_pkg.sv
 rtl/common/dbf_async_fifo.sv
 rtl/common/dbf_crc32.sv
+rtl/common/dbf_mult18.sv
 rtl/common/dbf_reset_sync.sv
 rtl/common/dbf_sync_bits.sv
 rtl/common/dbf_sync_pulse.sv

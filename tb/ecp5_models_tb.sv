@@ -151,6 +151,80 @@ module ecp5_models_tb;
     .P5(mult_p[5]), .P4(mult_p[4]), .P3(mult_p[3]), .P2(mult_p[2]), .P1(mult_p[1]), .P0(mult_p[0])
   );
 
+  // Multiplier with its own registers: input and output as the core uses it,
+  // and all three with a separate output enable and an asynchronous reset
+  logic        dsp_clock = 1'b0;
+  logic        dsp_enable = 1'b1;
+  logic        dsp_output_enable = 1'b1;
+  logic        dsp_reset = 1'b0;
+  logic        dsp_signed = 1'b1;
+  logic [17:0] dsp_a = 18'h0;
+  logic [17:0] dsp_b = 18'h0;
+  wire  [35:0] dsp_two, dsp_three;
+  wire         dsp_two_signed, dsp_three_signed;
+
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0")
+  ) two_stage (
+    .CLK0(dsp_clock), .CE0(dsp_enable), .CE1(1'b0), .RST0(dsp_reset),
+    .SIGNEDA(dsp_signed), .SIGNEDB(dsp_signed),
+    .A17(dsp_a[17]), .A16(dsp_a[16]), .A15(dsp_a[15]), .A14(dsp_a[14]), .A13(dsp_a[13]),
+    .A12(dsp_a[12]), .A11(dsp_a[11]), .A10(dsp_a[10]), .A9(dsp_a[9]), .A8(dsp_a[8]),
+    .A7(dsp_a[7]), .A6(dsp_a[6]), .A5(dsp_a[5]), .A4(dsp_a[4]), .A3(dsp_a[3]), .A2(dsp_a[2]),
+    .A1(dsp_a[1]), .A0(dsp_a[0]),
+    .B17(dsp_b[17]), .B16(dsp_b[16]), .B15(dsp_b[15]), .B14(dsp_b[14]), .B13(dsp_b[13]),
+    .B12(dsp_b[12]), .B11(dsp_b[11]), .B10(dsp_b[10]), .B9(dsp_b[9]), .B8(dsp_b[8]),
+    .B7(dsp_b[7]), .B6(dsp_b[6]), .B5(dsp_b[5]), .B4(dsp_b[4]), .B3(dsp_b[3]), .B2(dsp_b[2]),
+    .B1(dsp_b[1]), .B0(dsp_b[0]),
+    .P35(dsp_two[35]), .P34(dsp_two[34]), .P33(dsp_two[33]), .P32(dsp_two[32]),
+    .P31(dsp_two[31]), .P30(dsp_two[30]), .P29(dsp_two[29]), .P28(dsp_two[28]),
+    .P27(dsp_two[27]), .P26(dsp_two[26]), .P25(dsp_two[25]), .P24(dsp_two[24]),
+    .P23(dsp_two[23]), .P22(dsp_two[22]), .P21(dsp_two[21]), .P20(dsp_two[20]),
+    .P19(dsp_two[19]), .P18(dsp_two[18]), .P17(dsp_two[17]), .P16(dsp_two[16]),
+    .P15(dsp_two[15]), .P14(dsp_two[14]), .P13(dsp_two[13]), .P12(dsp_two[12]),
+    .P11(dsp_two[11]), .P10(dsp_two[10]), .P9(dsp_two[9]), .P8(dsp_two[8]), .P7(dsp_two[7]),
+    .P6(dsp_two[6]), .P5(dsp_two[5]), .P4(dsp_two[4]), .P3(dsp_two[3]), .P2(dsp_two[2]),
+    .P1(dsp_two[1]), .P0(dsp_two[0]),
+    .SIGNEDP(dsp_two_signed)
+  );
+
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_PIPELINE_CLK("CLK0"),
+    .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE1"), .RESETMODE("ASYNC")
+  ) three_stage (
+    .CLK0(dsp_clock), .CE0(dsp_enable), .CE1(dsp_output_enable), .RST0(dsp_reset),
+    .SIGNEDA(dsp_signed), .SIGNEDB(dsp_signed),
+    .A17(dsp_a[17]), .A16(dsp_a[16]), .A15(dsp_a[15]), .A14(dsp_a[14]), .A13(dsp_a[13]),
+    .A12(dsp_a[12]), .A11(dsp_a[11]), .A10(dsp_a[10]), .A9(dsp_a[9]), .A8(dsp_a[8]),
+    .A7(dsp_a[7]), .A6(dsp_a[6]), .A5(dsp_a[5]), .A4(dsp_a[4]), .A3(dsp_a[3]), .A2(dsp_a[2]),
+    .A1(dsp_a[1]), .A0(dsp_a[0]),
+    .B17(dsp_b[17]), .B16(dsp_b[16]), .B15(dsp_b[15]), .B14(dsp_b[14]), .B13(dsp_b[13]),
+    .B12(dsp_b[12]), .B11(dsp_b[11]), .B10(dsp_b[10]), .B9(dsp_b[9]), .B8(dsp_b[8]),
+    .B7(dsp_b[7]), .B6(dsp_b[6]), .B5(dsp_b[5]), .B4(dsp_b[4]), .B3(dsp_b[3]), .B2(dsp_b[2]),
+    .B1(dsp_b[1]), .B0(dsp_b[0]),
+    .P35(dsp_three[35]), .P34(dsp_three[34]), .P33(dsp_three[33]), .P32(dsp_three[32]),
+    .P31(dsp_three[31]), .P30(dsp_three[30]), .P29(dsp_three[29]), .P28(dsp_three[28]),
+    .P27(dsp_three[27]), .P26(dsp_three[26]), .P25(dsp_three[25]), .P24(dsp_three[24]),
+    .P23(dsp_three[23]), .P22(dsp_three[22]), .P21(dsp_three[21]), .P20(dsp_three[20]),
+    .P19(dsp_three[19]), .P18(dsp_three[18]), .P17(dsp_three[17]), .P16(dsp_three[16]),
+    .P15(dsp_three[15]), .P14(dsp_three[14]), .P13(dsp_three[13]), .P12(dsp_three[12]),
+    .P11(dsp_three[11]), .P10(dsp_three[10]), .P9(dsp_three[9]), .P8(dsp_three[8]),
+    .P7(dsp_three[7]), .P6(dsp_three[6]), .P5(dsp_three[5]), .P4(dsp_three[4]),
+    .P3(dsp_three[3]), .P2(dsp_three[2]), .P1(dsp_three[1]), .P0(dsp_three[0]),
+    .SIGNEDP(dsp_three_signed)
+  );
+
+  function automatic logic [35:0] signed_product(input logic [17:0] a, input logic [17:0] b);
+    logic signed [35:0] wide;
+    wide = $signed(a) * $signed(b);
+    return wide;
+  endfunction
+
+  task automatic dsp_cycle;
+    #5 dsp_clock = 1'b1;
+    #5 dsp_clock = 1'b0;
+  endtask
+
   // Fast stream through a long delay, 0.5 ns bits against 2.5 ns of delay
   logic fast_in = 1'b0;
   logic fast_enable = 1'b0;
@@ -401,6 +475,82 @@ module ecp5_models_tb;
     mult_signed = 1'b0;
     #1;
     check(mult_p == 36'h7FFFE0000, $sformatf("unsigned product %h", mult_p));
+
+    // Registered multiplier: latency, enables, resets and the sign control
+    begin : registered_multiplier
+      logic [17:0] sent_a [12];
+      logic [17:0] sent_b [12];
+      int          two_errors, three_errors;
+      logic [35:0] two_before, three_before;
+
+      two_errors = 0;
+      three_errors = 0;
+      for (int k = 0; k < 12; k++) begin
+        sent_a[k] = 18'($urandom);
+        sent_b[k] = 18'($urandom);
+        dsp_a = sent_a[k];
+        dsp_b = sent_b[k];
+        dsp_cycle();
+        if (k >= 1 && dsp_two !== signed_product(sent_a[k-1], sent_b[k-1])) two_errors++;
+        if (k >= 2 && dsp_three !== signed_product(sent_a[k-2], sent_b[k-2])) three_errors++;
+      end
+      check(two_errors == 0, $sformatf("input and output registers, product two edges later, %0d wrong", two_errors));
+      check(three_errors == 0, $sformatf("with the pipeline register, product three edges later, %0d wrong", three_errors));
+      check(dsp_two_signed === 1'b1 && dsp_three_signed === 1'b1, "SIGNEDP follows the product");
+
+      // Every register of the first holds while CE0 is low
+      two_before = dsp_two;
+      dsp_a = 18'h00003;
+      dsp_b = 18'h00005;
+      dsp_enable = 1'b0;
+      dsp_cycle();
+      dsp_cycle();
+      check(dsp_two === two_before, "CE0 low holds the registers");
+      dsp_enable = 1'b1;
+      dsp_cycle();
+      check(dsp_two === signed_product(sent_a[11], sent_b[11]), "held product moves on with CE0");
+      dsp_cycle();
+      check(dsp_two === 36'd15, "new operands after the hold, two stages");
+      dsp_cycle();
+      check(dsp_three === 36'd15, "new operands after the hold, three stages");
+
+      // Output register on its own enable
+      dsp_a = 18'h00007;
+      dsp_output_enable = 1'b0;
+      dsp_cycle();
+      dsp_cycle();
+      check(dsp_three === 36'd15, "CE1 low holds the output register only");
+      dsp_output_enable = 1'b1;
+      dsp_cycle();
+      check(dsp_three === 36'd35, "pipeline ran on while the output was held");
+
+      // Sign control is registered with its operand
+      dsp_a = 18'h20000;
+      dsp_b = 18'h3FFFF;
+      dsp_signed = 1'b0;
+      dsp_cycle();
+      dsp_signed = 1'b1;
+      dsp_cycle();
+      check(dsp_two === 36'h7FFFE0000, $sformatf("unsigned operands registered, %h", dsp_two));
+      dsp_cycle();
+      check(dsp_two === 36'h000020000, $sformatf("signed operands registered, %h", dsp_two));
+
+      // Synchronous reset waits for the edge, the asynchronous one does not
+      two_before = dsp_two;
+      three_before = dsp_three;
+      dsp_reset = 1'b1;
+      #1;
+      check(dsp_two === two_before && dsp_three === 36'd0,
+            "reset clears the asynchronous multiplier at once and the synchronous one not yet");
+      dsp_cycle();
+      check(dsp_two === 36'd0, "synchronous reset clears at the edge");
+      dsp_reset = 1'b0;
+      dsp_cycle();
+      check(dsp_two === 36'd0 && dsp_three === 36'd0, "cleared inputs give a zero product");
+      dsp_cycle();
+      dsp_cycle();
+      check(dsp_two === 36'h000020000 && dsp_three === 36'h000020000, "operands return after the reset");
+    end
 
     // Reference loss and return
     ref30_on = 1'b0;

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// 18 x 18 multiplier, unregistered modes only
+// 18 x 18 multiplier with its input, pipeline and output registers
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 module MULT18X18D #(
@@ -267,28 +267,117 @@ module MULT18X18D #(
   wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
   wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
-  wire signed [18:0] a_wide = {SIGNEDA === 1'b1 && a[17], a};
-  wire signed [18:0] b_wide = {SIGNEDB === 1'b1 && b[17], b};
+
+  // Cascade, input C and bypass modes are not modelled. A netlist that uses
+  // them stops the simulation rather than run with wrong results.
+  initial
+    if (REG_INPUTC_CLK != "NONE" || MULT_BYPASS != "DISABLED")
+      $fatal(1, "MULT18X18D %m: register C or bypass mode is not modelled");
+
+  // Register controls by number, -1 for a name that is not known
+  /* verilator lint_off WIDTHEXPAND */
+  function integer control(input [63:0] name);
+    case (name)
+      "CLK0", "CE0", "RST0": control = 0;
+      "CLK1", "CE1", "RST1": control = 1;
+      "CLK2", "CE2", "RST2": control = 2;
+      "CLK3", "CE3", "RST3": control = 3;
+      default:               control = -1;
+    endcase
+  endfunction
+
+  localparam integer INPUTA_CLK   = control(REG_INPUTA_CLK);
+  localparam integer INPUTA_CE    = control(REG_INPUTA_CE);
+  localparam integer INPUTA_RST   = control(REG_INPUTA_RST);
+  localparam integer INPUTB_CLK   = control(REG_INPUTB_CLK);
+  localparam integer INPUTB_CE    = control(REG_INPUTB_CE);
+  localparam integer INPUTB_RST   = control(REG_INPUTB_RST);
+  localparam integer PIPELINE_CLK = control(REG_PIPELINE_CLK);
+  localparam integer PIPELINE_CE  = control(REG_PIPELINE_CE);
+  localparam integer PIPELINE_RST = control(REG_PIPELINE_RST);
+  localparam integer OUTPUT_CLK   = control(REG_OUTPUT_CLK);
+  localparam integer OUTPUT_CE    = control(REG_OUTPUT_CE);
+  localparam integer OUTPUT_RST   = control(REG_OUTPUT_RST);
+  localparam         ASYNC        = RESETMODE == "ASYNC";
+  /* verilator lint_on WIDTHEXPAND */
+
+  initial
+    if ((REG_INPUTA_CLK != "NONE" && (INPUTA_CLK < 0 || INPUTA_CE < 0 || INPUTA_RST < 0)) ||
+        (REG_INPUTB_CLK != "NONE" && (INPUTB_CLK < 0 || INPUTB_CE < 0 || INPUTB_RST < 0)) ||
+        (REG_PIPELINE_CLK != "NONE" && (PIPELINE_CLK < 0 || PIPELINE_CE < 0 || PIPELINE_RST < 0)) ||
+        (REG_OUTPUT_CLK != "NONE" && (OUTPUT_CLK < 0 || OUTPUT_CE < 0 || OUTPUT_RST < 0)))
+      $fatal(1, "MULT18X18D %m: unknown clock, enable or reset name");
+
+  // An open enable counts as asserted and an open reset as released
+  wire [3:0] clock  = {CLK3, CLK2, CLK1, CLK0};
+  wire [3:0] enable = {CE3 !== 1'b0, CE2 !== 1'b0, CE1 !== 1'b0, CE0 !== 1'b0};
+  wire [3:0] reset  = {RST3 === 1'b1, RST2 === 1'b1, RST1 === 1'b1, RST0 === 1'b1};
+
+  // Input registers, each with its sign control
+  reg [18:0] a_held;
+  reg [18:0] b_held;
+
+  wire a_clock = INPUTA_CLK < 0 ? 1'b0 : clock[INPUTA_CLK];
+  wire a_clear = INPUTA_RST < 0 ? 1'b0 : reset[INPUTA_RST];
+  wire a_load  = INPUTA_CE < 0 ? 1'b0 : enable[INPUTA_CE];
+  wire b_clock = INPUTB_CLK < 0 ? 1'b0 : clock[INPUTB_CLK];
+  wire b_clear = INPUTB_RST < 0 ? 1'b0 : reset[INPUTB_RST];
+  wire b_load  = INPUTB_CE < 0 ? 1'b0 : enable[INPUTB_CE];
+
+  always @(posedge a_clock or posedge (ASYNC && a_clear))
+    if (a_clear) a_held <= 19'd0;
+    else if (a_load) a_held <= {SIGNEDA === 1'b1, a};
+
+  always @(posedge b_clock or posedge (ASYNC && b_clear))
+    if (b_clear) b_held <= 19'd0;
+    else if (b_load) b_held <= {SIGNEDB === 1'b1, b};
+
+  wire [18:0] a_stage = REG_INPUTA_CLK == "NONE" ? {SIGNEDA === 1'b1, a} : a_held;
+  wire [18:0] b_stage = REG_INPUTB_CLK == "NONE" ? {SIGNEDB === 1'b1, b} : b_held;
+
+  wire signed [18:0] a_wide  = {a_stage[18] && a_stage[17], a_stage[17:0]};
+  wire signed [18:0] b_wide  = {b_stage[18] && b_stage[17], b_stage[17:0]};
   wire signed [37:0] product = a_wide * b_wide;
 
-  // Registered and cascade modes are not modelled. A netlist that uses them
-  // stops the simulation rather than run with wrong timing.
-  initial
-    if (REG_INPUTA_CLK != "NONE" ||
-        REG_INPUTB_CLK != "NONE" ||
-        REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" ||
-        REG_OUTPUT_CLK != "NONE" ||
-        MULT_BYPASS != "DISABLED")
-      $fatal(1, "MULT18X18D %m: registered or bypass mode is not modelled");
+  // Pipeline and output registers carry the product with SIGNEDP
+  wire [36:0] product_stage = {a_stage[18] || b_stage[18], product[35:0]};
+  reg  [36:0] pipeline_held;
+  reg  [36:0] output_held;
 
-  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
-  assign SIGNEDP = (SIGNEDA === 1'b1) || (SIGNEDB === 1'b1);
-  assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
-  assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b;
+  // Registers start at zero
+  initial begin
+    a_held        = 19'd0;
+    b_held        = 19'd0;
+    pipeline_held = 37'd0;
+    output_held   = 37'd0;
+  end
+
+  wire pipeline_clock = PIPELINE_CLK < 0 ? 1'b0 : clock[PIPELINE_CLK];
+  wire pipeline_clear = PIPELINE_RST < 0 ? 1'b0 : reset[PIPELINE_RST];
+  wire pipeline_load  = PIPELINE_CE < 0 ? 1'b0 : enable[PIPELINE_CE];
+  wire output_clock   = OUTPUT_CLK < 0 ? 1'b0 : clock[OUTPUT_CLK];
+  wire output_clear   = OUTPUT_RST < 0 ? 1'b0 : reset[OUTPUT_RST];
+  wire output_load    = OUTPUT_CE < 0 ? 1'b0 : enable[OUTPUT_CE];
+
+  always @(posedge pipeline_clock or posedge (ASYNC && pipeline_clear))
+    if (pipeline_clear) pipeline_held <= 37'd0;
+    else if (pipeline_load) pipeline_held <= product_stage;
+
+  wire [36:0] middle_stage = REG_PIPELINE_CLK == "NONE" ? product_stage : pipeline_held;
+
+  always @(posedge output_clock or posedge (ASYNC && output_clear))
+    if (output_clear) output_held <= 37'd0;
+    else if (output_load) output_held <= middle_stage;
+
+  wire [36:0] result = REG_OUTPUT_CLK == "NONE" ? middle_stage : output_held;
+
+  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = result[35:0];
+  assign SIGNEDP = result[36];
+  assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a_stage[17:0];
+  assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b_stage[17:0];
   assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = c;
-  assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
-  assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b;
+  assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a_stage[17:0];
+  assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b_stage[17:0];
 
 endmodule
 /* verilator lint_on UNUSEDPARAM */
