@@ -68,18 +68,21 @@ module dbf_antenna #(
     end
   end
 
-  // Gain, one multiplier for both parts
-  logic signed [17:0] multiplier_in;
-  logic signed [17:0] gain_reg;
+  // Gain, one multiplier for both parts. The operand and product registers
+  // are the DSP block's own.
   logic signed [35:0] product;
   logic signed [21:0] scaled;
   logic signed [15:0] out_re;
 
+  dbf_mult18 u_gain (
+    .clk (clk),
+    .a   (step[1] ? clip_re : clip_im),
+    .b   (gain),
+    .p   (product)
+  );
+
   always_ff @(posedge clk) begin
-    gain_reg      <= gain;
-    multiplier_in <= step[1] ? clip_re : clip_im;
-    product       <= multiplier_in * gain_reg;
-    scaled        <= 22'((product + 36'sd8192) >>> 14);
+    scaled <= 22'((product + 36'sd8192) >>> 14);
     if (step[4]) out_re <= clip16(scaled);
   end
 

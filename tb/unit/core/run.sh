@@ -11,11 +11,12 @@ for tool in verilator iverilog vvp yosys python3; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-core="rtl/dbf_pkg.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv
+core="rtl/dbf_pkg.sv rtl/common/dbf_mult18.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv
       rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv rtl/core/dbf_frame_timer.sv
       rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv rtl/core/dbf_core.sv"
 core=$(echo $core)
-unit="rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv"
+unit="rtl/common/dbf_mult18.sv sim/ecp5/MULT18X18D.v rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 failed=0
 
 check() {
@@ -30,11 +31,12 @@ check() {
 }
 
 for variant in 0 1; do
-  verilator --lint-only -Wall tb/unit/core/lint.vlt -GVARIANT=$variant $core --top-module dbf_core \
+  verilator --lint-only -Wall --timescale 1ns/1ps tb/unit/core/lint.vlt -GVARIANT=$variant -y sim/ecp5 \
+    $core --top-module dbf_core \
     > "$build/lint_$variant.log" 2>&1 && echo "pass  lint variant $variant" \
     || { echo "FAIL  lint variant $variant (see $build/lint_$variant.log)"; failed=1; }
 
-  yosys -q -p "read_slang -G VARIANT=$variant $core --top dbf_core; hierarchy -top dbf_core" \
+  yosys -q -p "read_slang -G VARIANT=$variant -v $cells $core --top dbf_core; hierarchy -top dbf_core" \
     > "$build/yosys_$variant.log" 2>&1 && echo "pass  yosys read_slang variant $variant" \
     || { echo "FAIL  yosys read_slang variant $variant (see $build/yosys_$variant.log)"; failed=1; }
 done
@@ -81,13 +83,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 check "coefficient write against a commit at the head, Verilator" "$build/race_verilator.log"
 
 for variant in 0 1; do
-  iverilog -g2012 -o "$build/core_$variant.vvp" -P tb_core.VARIANT=$variant -s tb_core $core \
+  iverilog -g2012 -o "$build/core_$variant.vvp" -P tb_core.VARIANT=$variant -s tb_core -y sim/ecp5 -Y .v $core \
     tb/unit/core/tb_core.sv 2> "$build/core_compile_$variant.log"
   vvp -n "$build/core_$variant.vvp" > "$build/core_icarus_$variant.log" 2>&1 || true
   check "core smoke test, variant $variant, Icarus" "$build/core_icarus_$variant.log"
 
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-    --top-module tb_core -GVARIANT=$variant --Mdir "$build/core_v$variant" -o sim \
+    --top-module tb_core -GVARIANT=$variant -y sim/ecp5 --Mdir "$build/core_v$variant" -o sim \
     $core tb/unit/core/tb_core.sv > "$build/core_build_$variant.log" 2>&1
   "$build/core_v$variant/sim" > "$build/core_verilator_$variant.log" 2>&1 || true
   check "core smoke test, variant $variant, Verilator" "$build/core_verilator_$variant.log"
