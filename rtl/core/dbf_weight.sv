@@ -168,18 +168,16 @@ module dbf_weight #(
       if (int'(readback_beam) == b) readback_weight <= working[b];
   end
 
-  // Multiplier operands. Two antennas share one broadcast copy, so the first
-  // register carries keep to give each antenna its own operands and phase.
-  // The weight operand is formed one cycle early, for the phase that follows,
-  // so that the register in front of the multiplier holds no logic.
-  logic [BEAMS-1:0][16:0] operand_reg;
-  logic [BEAMS-1:0][17:0] weight_next, weight_operand;
+  // Multiplier operands. Two antennas share one broadcast copy, so the phase
+  // register carries keep to give each antenna its own. The weight operand is
+  // formed one cycle early, for the phase that follows, so that nothing but a
+  // route lies between it and the DSP input register.
+  logic [BEAMS-1:0][17:0] weight_next;
   logic [1:0]             phase_reg;
   logic                   live_reg;
 
   (* keep *) always_ff @(posedge clk) begin
-    operand_reg <= beam_operand;
-    phase_reg   <= operand_phase;
+    phase_reg <= operand_phase;
   end
 
   always_ff @(posedge clk) begin
@@ -191,19 +189,26 @@ module dbf_weight #(
         default: weight_next[b] <= widen(working[b][16:0]) + widen(working[b][33:17]);
       endcase
     end
-    weight_operand <= weight_next;
   end
 
-  // Products, registered twice so that the route from the DSP site to the
-  // adder tree gets a cycle of its own
-  logic signed [SUM_WIDTH-1:0] product [0:BEAMS-1];
+  // Products. The operand and product registers are the DSP block's own, and
+  // the product is registered once more in the fabric so that the route from
+  // the DSP site to the adder tree gets a cycle of its own.
+  logic signed [35:0]          product [0:BEAMS-1];
   logic signed [SUM_WIDTH-1:0] tree [0:LEVELS-1][0:BEAMS-1];
 
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    dbf_mult18 u_mult (
+      .clk (clk),
+      .a   (widen(beam_operand[b])),
+      .b   (weight_next[b]),
+      .p   (product[b])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BEAMS; b++) begin
-      product[b] <= SUM_WIDTH'(signed'(operand_reg[b]) * signed'(weight_operand[b]));
-      tree[0][b] <= product[b];
-    end
+    for (int b = 0; b < BEAMS; b++)
+      tree[0][b] <= SUM_WIDTH'(product[b]);
   end
 
   // Adder tree. Its last level is folded into the combining stage below.
