@@ -439,10 +439,8 @@ module dbf_interp #(
   // takes most of a 120 MHz cycle.
   logic [35:0]        coef_word [2][WORDS];
   logic               operand_bank;
-  logic signed [17:0] coef_operand_i [GROUP];
-  logic signed [17:0] coef_operand_q [GROUP];
-  logic signed [15:0] tap_i [GROUP];
-  logic signed [15:0] tap_q [GROUP];
+  logic signed [17:0] tap_i [GROUP];
+  logic signed [17:0] tap_q [GROUP];
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 2; b++)
@@ -450,47 +448,61 @@ module dbf_interp #(
         coef_word[b][w] <= bank_word[b][w];
     if (sample_phase == 2'd2)
       operand_bank <= active_bank;
+  end
 
+  always_comb begin
     for (int j = 0; j < GROUP; j++) begin
       case (sample_phase)
         2'd0: begin
-          tap_i[j] <= line_i[j];
-          tap_q[j] <= line_q[j];
+          tap_i[j] = 18'(line_i[j]);
+          tap_q[j] = 18'(line_q[j]);
         end
         2'd1: begin
-          tap_i[j] <= line_i[GROUP + j];
-          tap_q[j] <= line_q[GROUP + j];
+          tap_i[j] = 18'(line_i[GROUP + j]);
+          tap_q[j] = 18'(line_q[GROUP + j]);
         end
         default: begin
-          tap_i[j] <= line_i[2 * GROUP + j];
-          tap_q[j] <= line_q[2 * GROUP + j];
+          tap_i[j] = 18'(line_i[2 * GROUP + j]);
+          tap_q[j] = 18'(line_q[2 * GROUP + j]);
         end
       endcase
     end
   end
 
-  // One coefficient register per multiplier, kept apart so that the I and Q
-  // multipliers need not sit next to each other
-  (* keep *) always_ff @(posedge core_clk) begin
-    for (int j = 0; j < GROUP; j++) begin
-      coef_operand_i[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
-      coef_operand_q[j] <= coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
-    end
-  end
-
-  // Products, registered twice so that the route from the DSP site to the
-  // adder tree gets a cycle of its own
-  logic signed [PRODUCT_WIDTH-1:0] product_i [GROUP];
-  logic signed [PRODUCT_WIDTH-1:0] product_q [GROUP];
+  // Products. Tap, coefficient and product registers are the DSP block's
+  // own, so the I and Q multipliers of a tap need not sit next to each other.
+  // The product is registered once more in the fabric so that the route from
+  // the DSP site to the adder tree gets a cycle of its own.
+  logic signed [35:0]              product_i [GROUP];
+  logic signed [35:0]              product_q [GROUP];
   logic signed [PRODUCT_WIDTH-1:0] product_far_i [GROUP];
   logic signed [PRODUCT_WIDTH-1:0] product_far_q [GROUP];
 
+  for (genvar j = 0; j < GROUP; j++) begin : g_tap
+    logic signed [17:0] coefficient;
+
+    assign coefficient = coef_word[operand_bank][j / 2][18 * (j % 2) +: 18];
+
+    dbf_mult18 u_mult_i (
+      .clk (core_clk),
+      .a   (coefficient),
+      .b   (tap_i[j]),
+      .p   (product_i[j])
+    );
+
+    dbf_mult18 u_mult_q (
+      .clk (core_clk),
+      .a   (coefficient),
+      .b   (tap_q[j]),
+      .p   (product_q[j])
+    );
+  end
+
+  // An 18 by 16 bit product fits PRODUCT_WIDTH, so the top bits only repeat the sign
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < GROUP; j++) begin
-      product_i[j]     <= coef_operand_i[j] * tap_i[j];
-      product_q[j]     <= coef_operand_q[j] * tap_q[j];
-      product_far_i[j] <= product_i[j];
-      product_far_q[j] <= product_q[j];
+      product_far_i[j] <= product_i[j][PRODUCT_WIDTH-1:0];
+      product_far_q[j] <= product_q[j][PRODUCT_WIDTH-1:0];
     end
   end
 

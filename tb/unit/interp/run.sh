@@ -20,12 +20,13 @@ rm -rf "$build/cases"
 python3 tb/unit/interp/interp_cases.py --vectors "$vectors" --out "$build/cases"
 
 # Lint and build
+rtl="rtl/common/dbf_mult18.sv rtl/core/dbf_interp.sv"
 for taps in 18 21; do
-  verilator --lint-only -Wall -GTAPS=$taps rtl/core/dbf_interp.sv
-  iverilog -g2012 -Ptb_interp.TAPS=$taps -o "$build/icarus_$taps.vvp" \
-    tb/unit/interp/tb_interp.sv rtl/core/dbf_interp.sv
-  verilator --binary --timing -j 2 --top-module tb_interp -GTAPS=$taps \
-    -Mdir "$build/verilator_$taps" tb/unit/interp/tb_interp.sv rtl/core/dbf_interp.sv \
+  verilator --lint-only -Wall --timescale 1ns/1ps -GTAPS=$taps -y sim/ecp5 --top-module dbf_interp $rtl
+  iverilog -g2012 -Ptb_interp.TAPS=$taps -o "$build/icarus_$taps.vvp" -y sim/ecp5 -Y .v \
+    tb/unit/interp/tb_interp.sv $rtl
+  verilator --binary --timing -j 2 --top-module tb_interp -GTAPS=$taps -y sim/ecp5 \
+    -Mdir "$build/verilator_$taps" tb/unit/interp/tb_interp.sv $rtl \
     > "$build/verilator_$taps.log"
 done
 
