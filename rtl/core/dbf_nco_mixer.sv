@@ -70,10 +70,17 @@ module dbf_nco_mixer #(
     .cosine         (table_cosine)
   );
 
+  // A table word holds from sample phase 2 to the next phase 1, so a copy
+  // taken every cycle is still current at phase 1. It keeps the 5 ns EBR
+  // clock-to-out off the route into the DSP block.
+  logic [15:0] sine_word, cosine_word;
+
   always_ff @(posedge core_clk) begin
+    sine_word   <= table_sine;
+    cosine_word <= table_cosine;
     if (phase1) begin
-      sine0   <= table_sine;
-      cosine0 <= table_cosine;
+      sine0   <= sine_word;
+      cosine0 <= cosine_word;
     end
     if (phase2)
       quadrant_held <= quadrant;
@@ -81,6 +88,7 @@ module dbf_nco_mixer #(
 
   // Shared multipliers. Phase 2 multiplies the correction of the newest
   // sample, phases 1 and 0 the mixer products of the sample two periods older.
+  // Operand and product registers are the DSP block's own.
   logic signed [17:0] operand_a_x, operand_a_y, operand_b_x, operand_b_y;
   logic signed [35:0] product_a, product_b;
 
@@ -99,29 +107,33 @@ module dbf_nco_mixer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The product of B loaded at phase 2 is never read, so its operands take
+  // the phase 0 terms and the register needs no enable.
+  always_comb begin
     case (sample_phase)
       2'd1: begin
-        operand_a_x <= $signed({2'b00, table_cosine});
-        operand_a_y <= 18'(step);
-        operand_b_x <= $signed({2'b00, table_sine});
-        operand_b_y <= 18'(step);
+        operand_a_x = $signed({2'b00, cosine_word});
+        operand_a_y = 18'(step);
+        operand_b_x = $signed({2'b00, sine_word});
+        operand_b_y = 18'(step);
       end
       2'd0: begin
-        operand_a_x <= 18'(mix_cos);
-        operand_a_y <= 18'(held_i[1]) + 18'(held_q[1]);
-        operand_b_x <= 18'(held_i[1]);
-        operand_b_y <= 18'(mix_sin) - 18'(mix_cos);
+        operand_a_x = 18'(mix_cos);
+        operand_a_y = 18'(held_i[1]) + 18'(held_q[1]);
+        operand_b_x = 18'(held_i[1]);
+        operand_b_y = 18'(mix_sin) - 18'(mix_cos);
       end
       default: begin
-        operand_a_x <= 18'(held_q[2]);
-        operand_a_y <= 18'(mix_cos) + 18'(mix_sin);
+        operand_a_x = 18'(held_q[2]);
+        operand_a_y = 18'(mix_cos) + 18'(mix_sin);
+        operand_b_x = 18'(held_i[1]);
+        operand_b_y = 18'(mix_sin) - 18'(mix_cos);
       end
     endcase
-
-    product_a <= operand_a_x * operand_a_y;
-    product_b <= operand_b_x * operand_b_y;
   end
+
+  dbf_mult18 u_mult_a (.clk(core_clk), .a(operand_a_x), .b(operand_a_y), .p(product_a));
+  dbf_mult18 u_mult_b (.clk(core_clk), .a(operand_b_x), .b(operand_b_y), .p(product_b));
 
   // Correction, clamp and quadrant map. rnd(x, 23) is taken from bit 22 up to
   // keep the carry chain short.
