@@ -182,6 +182,20 @@ module dbf_interp #(
 
   assign next_time_sum = next_time + 11'(active_m);
 
+  // The block advance of a decision is compared one cycle early, at the step,
+  // from the values that the step itself loads. Nothing else moves next_time
+  // or the ratio between the step and the decision, so the compare leaves the
+  // path into the block vectors.
+  logic [10:0] ahead_time, ahead_sum, ahead_ten_l;
+  logic        advance;
+
+  assign ahead_time  = (apply && stage_start) ? 11'(stage_ph) : next_time;
+  assign ahead_sum   = ahead_time + 11'(apply ? stage_m : active_m);
+  assign ahead_ten_l = apply ? derived_ten_l : active_ten_l;
+
+  always_ff @(posedge core_clk)
+    advance <= ahead_sum >= ahead_ten_l;
+
   // The block compares against the FIFO head are kept as vectors indexed by
   // the head's block number and registered with next_block, so the head word
   // only passes a small multiplexer on its way to the pop register. The FIFO
@@ -211,7 +225,7 @@ module dbf_interp #(
       block_next = '0;
       first_next = 1'b1;
     end else if (decide && carry) begin
-      if (next_time_sum >= active_ten_l) begin
+      if (advance) begin
         block_next = next_block + 3'd1;
         first_next = 1'b1;
       end else begin
@@ -235,7 +249,7 @@ module dbf_interp #(
       if (apply && stage_start)
         next_time <= 11'(stage_ph);
       else if (decide && carry)
-        next_time <= (next_time_sum >= active_ten_l) ? next_time_sum - active_ten_l : next_time_sum;
+        next_time <= advance ? next_time_sum - active_ten_l : next_time_sum;
     end
   end
 
