@@ -268,8 +268,8 @@ module MULT18X18D #(
   wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
   wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
 
-  // Cascade, input C and bypass modes are not modelled. A netlist that uses
-  // them stops the simulation rather than run with wrong results.
+  // A registered C input and the bypass mode are not modelled, so a netlist
+  // that asks for them stops the simulation. Cascade inputs are ignored.
   initial
     if (REG_INPUTC_CLK != "NONE" || MULT_BYPASS != "DISABLED")
       $fatal(1, "MULT18X18D %m: register C or bypass mode is not modelled");
