@@ -10,6 +10,7 @@ from .cmul import cmul3
 from .interp import BLOCK_SAMPLES, FRAME_SAMPLES, block_counts, delay, frame_phase, grid, interpolate
 from .link import BLOCK_SLOTS, FRAME_BLOCKS, build_link, deframe, unpack_message
 from .nco import mix, nco, phase_words
+from .tdd import blank
 
 ANTENNAS = 8
 BEAMS = {"A": 6, "B": 4}
@@ -54,6 +55,7 @@ class Scenario:
     outages: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     flag_changes: list = field(default_factory=list)
+    tdd: object = None
 
 
 @dataclass
@@ -572,6 +574,8 @@ def run(scenario):
     if scenario.resets:
         flags = flag_resets(scenario, settings, flags, [o for _, o in runs], choices, beams)
     output[flags == "Z"] = 0
+    if scenario.tdd is not None:
+        output, flags = blank(output, flags, scenario.tdd)
     return Result(output, flags, slots, blocks, settings, weights, outages, refused, phase_errors, beam_out,
                   [[frame for _, frame in choice] for choice in choices])
 
