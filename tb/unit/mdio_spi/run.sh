@@ -44,7 +44,7 @@ for simulator in icarus verilator; do
     echo "pass  $simulator: $(grep '^tb_mdio_spi:' "$log")"
   else
     echo "FAIL  $simulator (see $log)"
-    grep -m 12 'FAIL' "$log" | sed 's/^/    /'
+    grep -m 12 'FAIL' "$log" | sed 's/^/    /' || true
     failed=1
   fi
 done
