@@ -103,7 +103,7 @@ tb-short:
 	python3 tests/run_cases.py $(TB_SHORT_CASES)
 
 # Unit testbenches, each in its own build folder
-UNITS := core dac interp link nco
+UNITS := core dac interp link nco capture tdd mdio_spi
 
 unit: $(addprefix unit-,$(UNITS)) unit-mgmt
 

@@ -264,6 +264,7 @@ module tb_tdd;
   // Once the beams have restarted after a core reset, a sent sample is only checked to be nonzero
   // on some antenna, because beams come back one by one
   logic restarted = 1'b0;
+  int   restart_differences = 0;
 
   // After a realignment the upper frame number bits follow from the next frame message, so the
   // first two frame starts are not trusted.
@@ -294,6 +295,14 @@ module tb_tdd;
             if (restarted && verdict[current_time] == "S" && out_data === '0)
               fail($sformatf("signal time %0d (frame %0d sample %0d) blanked on every antenna", current_time,
                              frame_seen, position));
+            if (restarted && verdict[current_time] == "S")
+              for (int a = 0; a < 8; a++)
+                if (out_data[a] !== expected_sample(a, current_time - START_FRAME * FRAME)) begin
+                  if (restart_differences == 0 && $test$plusargs("pattern"))
+                    $display("first value after a restart that differs from the stream: signal time %0d antenna %0d %h, stream %h",
+                             current_time, a, out_data[a], expected_sample(a, current_time - START_FRAME * FRAME));
+                  restart_differences++;
+                end
             for (int a = 0; a < 8; a++)
               if (!restarted && out_data[a] !== expected_sample(a, current_time - START_FRAME * FRAME)
                   && !(verdict[current_time] == "s" && out_data[a] === 32'd0))
@@ -601,6 +610,7 @@ module tb_tdd;
       fail($sformatf("only %0d sent and %0d blanked samples checked", sent, blanked));
     $display("tb_tdd VARIANT=%0d: %0d checks, %0d sent, %0d blanked and %0d settling samples on 8 antennas, slot 79 sweep %0d accepted and %0d refused, %0d errors",
              VARIANT, checks, sent, blanked, relaxed, sweep_ok, sweep_refused, errors);
+    $display("antenna samples after the first core reset that differ from the stream formula: %0d", restart_differences);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;
