@@ -288,8 +288,10 @@ module tb_tdd;
         case (verdict[current_time])
           "B": begin
             blanked++;
-            if (out_data !== '0) fail($sformatf("signal time %0d (frame %0d sample %0d) not blanked: %h",
-                                                current_time, frame_seen, position, out_data[0]));
+            for (int a = 0; a < 8; a++)
+              if (out_data[a] !== 32'd0)
+                fail($sformatf("signal time %0d (frame %0d sample %0d) antenna %0d not blanked: %h", current_time,
+                               frame_seen, position, a, out_data[a]));
           end
           "S", "s": begin
             if (restarted && verdict[current_time] == "S" && out_data === '0)
