@@ -32,15 +32,18 @@ iverilog -g2012 -o "$build/tb.vvp" -s tb_tdd -P "tb_tdd.VECTORS=\"$vectors\"" $s
   > "$build/icarus_build.log" 2>&1 || { cat "$build/icarus_build.log"; exit 1; }
 vvp -n "$build/tb.vvp" +steps=4 > "$build/icarus.log" 2>&1 || true
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_tdd \
-  "-GVECTORS=\"$vectors\"" --Mdir "$build/verilator" -o sim $sources $bench > "$build/verilator_build.log" 2>&1 \
-  || { tail -30 "$build/verilator_build.log"; exit 1; }
-"$build/verilator/sim" > "$build/verilator.log" 2>&1 || true
+# Verilator runs the whole plan in both variants
+for variant in 0 1; do
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_tdd \
+    -GVARIANT=$variant "-GVECTORS=\"$vectors\"" --Mdir "$build/verilator_$variant" -o sim $sources $bench \
+    > "$build/verilator_build_$variant.log" 2>&1 || { tail -30 "$build/verilator_build_$variant.log"; exit 1; }
+  "$build/verilator_$variant/sim" > "$build/verilator_$variant.log" 2>&1 || true
+done
 
-for simulator in icarus verilator; do
+for simulator in icarus verilator_0 verilator_1; do
   log=$build/$simulator.log
   if grep -q '^PASS' "$log" && ! grep -q 'FAIL' "$log"; then
-    echo "pass  $simulator: $(grep '^tb_tdd' "$log")"
+    echo "pass  $(printf '%-11s' "$simulator") $(grep '^tb_tdd' "$log")"
   else
     echo "FAIL  $simulator (see $log)"
     grep -m 12 'FAIL' "$log" | sed 's/^/    /' || true

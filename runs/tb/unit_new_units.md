@@ -6,7 +6,7 @@ The three testbenches were written from the Beamformer specification, the Beamfo
 |---|---|---|---|---|
 | MDIO and SPI | mdiospi 274ce43 | `tb/unit/mdio_spi/run.sh` | pass, 305 checks | pass, 305 checks |
 | Calibration capture | capture b594248 | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
-| TDD blanking | tdd 18207d4 | `tb/unit/tdd/run.sh` | pass, first 4 plan steps, 865 checks | pass, whole plan, 966 checks |
+| TDD blanking | tdd 18207d4 | `tb/unit/tdd/run.sh` | pass, variant A, first 4 plan steps, 865 checks | pass, whole plan, 966 checks in A and 3,007 in B |
 
 No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). `make unit` was not run on a merged tree. On this branch alone the three new units fail with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run.
 
@@ -45,14 +45,15 @@ pass  verilator: tb_capture: 28821 checks, 0 errors, cancel and arm sweep 16 OK 
 
 The TDD unit is checked inside `dbf_core`, with the shell stand-in of the core smoke test (zero-order-hold banks, one stream per beam), because only there does the position meet real `out_frame_start` timing. `tdd_vectors.py` writes a plan of host actions by link frame and block, and the model (`model/dbf/tdd.py`) gives each signal time a verdict: sent, blanked, or sent but possibly still zero after a disturbance. Every sample of all eight antennas is checked. A blanked sample must be zero on every antenna, and before the first core reset a sent sample must equal the stream value exactly. The plan commits the schedule of the specification's example (40, 5, 25), a wrapping one (150, 140, 20), an empty one (ON = OFF) and a disable, then the refusals, a mute, two core resets (the second across the anchor of a pending commit), a reference loss that moves the link by 7 samples and a new commit after it, and a management reset with a commit 32,767 frames ahead pending.
 
-The slot 79 rule is checked by reading `TDD_FRAME` at a core-cycle offset and committing for the next frame at the same offset one frame later. Commits met slots 78, 79, 79, 79, 0 and 0 and were accepted, refused three times and accepted, as the rule requires. Icarus runs the first four plan steps only (the four commits), because the whole plan takes about ten minutes there.
+The slot 79 rule is checked by reading `TDD_FRAME` at a core-cycle offset and committing for the next frame at the same offset one frame later. Commits met slots 78, 79, 79, 79, 0 and 0 and were accepted, refused three times and accepted, as the rule requires. Verilator runs the whole plan in both variants. Icarus runs variant A and the first four plan steps only (the four commits), because the whole plan takes about ten minutes there. The run takes 2 min 45 s.
 
 ```
-pass  icarus: tb_tdd VARIANT=0: 865 checks, 725 sent, 720 blanked and 0 settling samples on 8 antennas, slot 79 sweep 0 accepted and 0 refused, 0 errors
-pass  verilator: tb_tdd VARIANT=0: 966 checks, 3123 sent, 2581 blanked and 330 settling samples on 8 antennas, slot 79 sweep 3 accepted and 3 refused, 0 errors
+pass  icarus      tb_tdd VARIANT=0: 865 checks, 725 sent, 720 blanked and 0 settling samples on 8 antennas, slot 79 sweep 0 accepted and 0 refused, 0 errors
+pass  verilator_0 tb_tdd VARIANT=0: 966 checks, 3123 sent, 2581 blanked and 330 settling samples on 8 antennas, slot 79 sweep 3 accepted and 3 refused, 0 errors
+pass  verilator_1 tb_tdd VARIANT=1: 3007 checks, 3123 sent, 2581 blanked and 330 settling samples on 8 antennas, slot 79 sweep 3 accepted and 3 refused, 0 errors
 ```
 
-The samples match the model exactly up to the first core reset. After a core reset the beams of this stand-in come back with values that differ from the stream formula (575 antenna samples, beam 0 about one frame behind), so from there a sent sample is only checked to be nonzero on some antenna. The cause was not investigated. The stand-in does not empty its beam FIFOs on a core reset, which the shell may do, and the top-level cases cover the restart against the model. Blanking itself agrees with the model after both core resets and after the reference loss, where every sample stays blanked until the anchor of the next commit.
+The samples match the model exactly up to the first core reset. After a core reset the beams of this stand-in come back with values that differ from the stream formula (575 antenna samples in A and 1,290 in B, beam 0 about one frame behind in A), so from there a sent sample is only checked to be nonzero on some antenna. The cause was not investigated. The stand-in does not empty its beam FIFOs on a core reset, which the shell may do, and the top-level cases cover the restart against the model. Blanking itself agrees with the model after both core resets and after the reference loss, where every sample stays blanked until the anchor of the next commit.
 
 ## Planted faults
 
@@ -87,7 +88,7 @@ The MDIO hold check and the SPI MOSI hold check have not been seen to fail, beca
 
 ## Not checked
 
-* TDD in variant B, `TDD_POSITION`, `TDD_STATE[6]`, the anchored bit after a commit with `ENABLE` clear, and the order-free case of a commit within a sample period of a timing change. The busy answer of core registers during a core reset comes from the shell and is outside this testbench.
+* `TDD_POSITION`, `TDD_STATE[6]`, the anchored bit after a commit with `ENABLE` clear, and the order-free case of a commit within a sample period of a timing change. The busy answer of core registers during a core reset comes from the shell and is outside this testbench.
 * The capture through the management port and the shell decoder, a burst that runs past sample 3071 (a burst is the request engine's), the block RAM cells (the behavioural memory is simulated), and the eight-cycle status figure.
 * MDIO after a management PLL loss without a PHY reset, which the specification lists as a known limitation. Pin, buffer and board delays are zero in simulation, so the margins of the Timing budget are not simulated.
 * The three units after the merge and in `make unit` on a merged tree.
