@@ -273,7 +273,6 @@ module tb_capture;
     expect_access(1'b0, DATA, 0, REFUSED);
     expect_access(1'b0, DATA + 20'h7BFF, 0, REFUSED);
 
-    // Addresses
     step("Addresses");
     expect_access(1'b1, STATUS, 0, BAD_ADDRESS);
     expect_access(1'b1, FIRST, 0, BAD_ADDRESS);
@@ -350,7 +349,6 @@ module tb_capture;
     wait_complete();
     check_data((frame_now + 4) % 65536, 20);
 
-    // Arm, cancel and CAPTURE_START while a capture runs
     step("Arm, cancel and CAPTURE_START while a capture runs");
     current_frame(frame_now);
     target = (frame_now + 2) % 65536;
@@ -377,7 +375,7 @@ module tb_capture;
     check_data((frame_now + 2) % 65536, 50);
     target = (frame_now + 2) % 65536;
 
-    // Management reset in the middle of a read, with the reset's first cycle free for a request
+    // Management reset in the middle of a read, then a status read in the first cycle after it
     step("Management reset in the middle of a read");
     fork
       access(1'b0, DATA + 20'h2100, 0, rdata, status);
@@ -405,7 +403,6 @@ module tb_capture;
     waiting = 1'b0;
     check_data(target, 50);
 
-    // A management reset alone leaves an armed capture to trigger and complete
     step("A management reset alone leaves an armed capture to trigger and complete");
     current_frame(frame_now);
     arm((frame_now + 3) % 65536, 1);

@@ -1,5 +1,4 @@
-// TDD blanking in the whole core: a shell stand-in plays the link and the host, and every antenna
-// sample is held against the model's verdict for its signal time
+// TDD blanking in the whole core, every antenna sample against the model's verdict
 `timescale 1ns / 1ps
 
 module tb_tdd;
