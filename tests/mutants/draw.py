@@ -24,6 +24,8 @@ TARGETS = [
     ("rtl/shell/dbf_deframer.sv", "rtl", "tb/unit/link/run.sh"),
     ("flow/constraints/dbf.lpf", "lpf", "make pins"),
     ("flow/settings.mk", "settings", "make flow-test"),
+    ("rtl/shell/dbf_capture.sv", "rtl", "tb/unit/capture/run.sh"),
+    ("rtl/core/dbf_tdd.sv", "rtl", "tb/unit/tdd/run.sh"),
 ]
 
 
