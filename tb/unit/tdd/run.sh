@@ -18,7 +18,7 @@ for name in dbf_nco_table dbf_nco_mixer dbf_interp dbf_weight dbf_antenna dbf_fr
             dbf_bank_ctrl dbf_tdd dbf_core_regs dbf_core; do
   core="$core $design/rtl/core/$name.sv"
 done
-sources="$design/rtl/dbf_pkg.sv$core"
+sources="$design/rtl/dbf_pkg.sv $design/rtl/common/dbf_mult18.sv $design/sim/ecp5/MULT18X18D.v$core"
 bench=$root/tb/unit/tdd/tb_tdd.sv
 for file in $sources $bench; do
   [ -f "$file" ] || { echo "missing source: $file" >&2; exit 1; }
