@@ -1165,54 +1165,102 @@ have been stable for more than one core cycle when they are taken.
 Resets
 ~~~~~~
 
-Each clock domain has a separate reset, released synchronously to its clock by
-the supervisor in ``sup_clk``. No port accepts a transfer while the logic
-behind it is in reset. Data arriving on a port in reset is dropped, and the
-register bus answers core accesses busy while ``core_rst`` or ``cfg_rst`` is
-asserted, without passing them to the core. The soft resets of the ``CONTROL``
-register are held for 64 ``sup_clk`` cycles (2.56 us).
+Each clock domain has its own reset. The supervisor in ``sup_clk`` asserts it,
+and a synchronizer in the domain releases it on the domain's own clock. No port
+accepts a transfer while the logic behind it is in reset. Data arriving on a
+port in reset is dropped, and the register bus answers core accesses busy
+while ``core_rst`` or ``cfg_rst`` is asserted, without passing them to the
+core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk``
+cycles (2.56 us). The supervision oscillator may be up to 100 ppm off, which
+changes these times by less than a nanosecond.
+
+The table gives what a reset of one domain alone does while traffic runs, and
+what the first transfer on the domain's own port sees after the reset ends.
+The end of a reset is the first clock edge of the domain at which its
+synchronizer output is low.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
 
    * - Domain
      - Cause
-     - Effect
-   * - Link
+     - During the reset
+     - First transfer after the reset
+   * - Link (``link_clk``)
      - ``CONTROL[0]``, link clock lost
-     - Training, alignment, lock and deframer restart and lock drops. To the
-       core this is a link outage, so the gates shut within 30 samples while
-       the frame timer, grids and NCOs run on. The beam and message FIFOs are
-       flushed. After the reset the lanes retrain, payload is taken from the
-       first good block while the core frame timer is aligned, and the output
-       resumes as in `Resume and relock`_.
-   * - Core
+     - Training, alignment, lock and deframer restart, and the link CLKDIVF
+       is held in reset with them. To the core this is a link outage, so the
+       gates shut within 30 output samples of the start of the reset while
+       the frame timer, grids, NCOs and settings run on. The beam and message
+       FIFOs are flushed, and nothing received in the reset reaches the core.
+       Registers answer normally, ``STATUS[0]`` reads 0, and the shell
+       counters do not count.
+     - Training starts on the first ``link_clk`` cycle after the reset. No
+       block that began before the reset ended is passed on, in whole or in
+       part. Lock is declared on the ninth good block after training, within
+       60 us of the end of the reset. While the core frame timer is aligned,
+       payload is taken from the first good block after training and full
+       output follows within two frames of lock (`Resume and relock`_). The
+       latency stays in the same output sample as before the reset.
+   * - Core (``core_clk``)
      - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
      - Histories, accumulators, NCO phases, frame timer, queue and any armed
        commit are cleared, and the gates shut. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
-       The DAC domain is reset with it and ``dac_tx_enable`` drops. After the
-       reset the core restarts as in `Restart after a core reset`_. A reset
-       that cuts a switch short is described in `Known limitations`_.
-   * - DAC
+       Core registers answer busy. The DAC domain is reset with the core, so
+       the DAC lanes and ``dac_tx_enable`` are low.
+     - A register read or write that reaches the core in its first
+       ``core_clk`` cycle after the reset is served with status OK, and a read
+       sees the kept configuration. The core restarts as in `Restart after a
+       core reset`_. A reset that cuts a switch short is described in `Known
+       limitations`_.
+   * - DAC (``dac_clk``, with the crossing in ``core_clk``)
      - ``CONTROL[2]``, DAC reference lost
-     - The core-to-DAC crossing and the serializers stop, the lanes are held
-       low, and ``dac_reset_n`` and ``dac_tx_enable`` drop. The DAC CLKDIVF is
-       released again at the fixed ``sample_phase``, so the latency is
-       unchanged.
-   * - Management
+     - The core-to-DAC crossing and the serializers stop, the lanes and the
+       frame-clock lane are held low, and ``dac_reset_n`` and
+       ``dac_tx_enable`` are low. The core runs on undisturbed and registers
+       answer normally.
+     - The DAC CLKDIVF is released again at the fixed ``sample_phase``, so the
+       lanes start with a whole sample on the same grid as before, within
+       1 us of the rise of ``dac_reset_n``. Every sample they carry from then
+       on is one that the core handed over after the reset, at the unchanged
+       latency. A sample held from before the reset never leaves the pins.
+       With the core aligned and a gate open, ``dac_tx_enable`` returns within
+       1 us of the first sample, without waiting for a realignment.
+   * - Management (``mgmt_clk``)
      - ``CONTROL[3]``, management PLL lost
      - The MAC, the request engine, the shell registers and the shell counters
-       return to their reset values, and a request in flight is dropped. For
-       ``CONTROL[3]`` the supervisor also pulses ``phy_reset_n`` and asserts
-       ``cfg_rst`` and ``core_rst``, so the core restarts as at power-on with
-       its configuration (weights, beam settings, gains, enables, complete
-       flags and core counters) at reset values and all beams disabled. A loss
-       of the management PLL resets the management domain alone.
-   * - Supervision
-     - power-on only
-     - Its registers start from their initial values after configuration, and
-       it then sequences all other domains as at power-on.
+       return to their reset values, and a request in flight is dropped
+       without a reply. For ``CONTROL[3]`` the supervisor also holds
+       ``phy_reset_n`` low and asserts ``cfg_rst`` and ``core_rst``, so the
+       core restarts as at power-on with its configuration (weights, beam
+       settings, gains, enables, complete flags and core counters) at reset
+       values and all beams disabled. The RGMII receive domain is reset with
+       the management domain. A loss of the management PLL resets the
+       management and RGMII receive domains alone.
+     - The first request whose frame reaches the RGMII pins after the reset
+       is answered, and it sees reset values in the shell registers and, after
+       ``CONTROL[3]``, in the core configuration.
+   * - RGMII receive (``rgmii_rx_clk``)
+     - The management reset only. The domain has no reset of its own.
+     - The elastic buffer is emptied. Its reset is asserted at once with the
+       management reset, also while ``rgmii_rxc`` is stopped, and released on
+       the second rising edge of ``rgmii_rxc`` after ``mgmt_rst`` falls. A
+       frame whose start-of-frame delimiter arrived before the release is
+       dropped as a whole, even where its tail arrives after it, and gets no
+       reply.
+     - A frame whose first preamble nibble is sampled on the first edge of
+       ``rgmii_rxc`` after the release is received and answered. This holds
+       for a receive clock anywhere within 100 ppm of 125 MHz and for a PHY
+       that stops ``rgmii_rxc`` while ``phy_reset_n`` is low.
+   * - Supervision (``sup_clk``)
+     - Power-on only. The domain has no soft reset and no clock monitor.
+     - Its power-on reset lasts 255 ``sup_clk`` cycles (10.2 us) after
+       configuration, and all other domains are held in reset through it.
+     - The supervisor then releases the other domains as at power-on (see
+       below). The first request received after the management domain has
+       left its power-on reset is answered, and core registers answer busy
+       until ``core_rst`` falls.
 
 ``dac_tx_enable`` rises once ``CONTROL[8]`` is set, the DAC interface is
 running, neither the core nor the DAC domain is in reset, and the core reports
