@@ -79,6 +79,11 @@ module dbf_tb;
   int    seed = 1;
   bit    files_ok = 1'b1;
   real   unknown_from = 13000.0;
+  real   phy_ppm_setting = 0.0;
+  real   sup_ppm_setting = 0.0;
+  bit    phy_ppm_given = 0;
+  bit    sup_ppm_given = 0;
+  bit    phy_clock_stops = 0;
 
   // Case data
   logic [31:0] link_words[$];
@@ -159,6 +164,9 @@ module dbf_tb;
           files_ok = 0;
         end
       end else if (key == "mgmt_deadline_frame") count = $sscanf(value, "%d", mgmt_deadline_frame);
+      else if (key == "phy_ppm") phy_ppm_given = $sscanf(value, "%f", phy_ppm_setting) == 1;
+      else if (key == "sup_ppm") sup_ppm_given = $sscanf(value, "%f", sup_ppm_setting) == 1;
+      else if (key == "phy_clock_stops_in_reset") phy_clock_stops = value == "1" || value == "yes";
       else if (key == "latency_window_ns") begin
         count = $sscanf(value, "%f %f", latency_low, latency_high);
         if (count != 2) begin
@@ -279,7 +287,7 @@ module dbf_tb;
         value = {value[251:0], 4'(digit)};
         digits++;
       end
-      if (!(flag == "E" || flag == "Z" || flag == "X" || flag == "R") || digits != 64) begin
+      if (!(flag == "E" || flag == "Z" || flag == "X" || flag == "R" || flag == "F") || digits != 64) begin
         check(0, "case files", {"bad line in expect.hex: ", line});
         files_ok = 0;
         break;
@@ -326,6 +334,8 @@ module dbf_tb;
         else if (argument == "core") slot = 1;
         else if (argument == "dac") slot = 2;
         else if (argument == "mgmt") slot = 3;
+        else if (argument == "rgmii") slot = 4;
+        else if (argument == "sup") slot = 5;
         else count = 0;
       end else if (count == 2 && kind != "link_stop" && kind != "link_start" &&
                    kind != "core_ref_stop" && kind != "core_ref_start")
@@ -382,7 +392,8 @@ module dbf_tb;
     edge_time = phy_start;
     forever begin
       #(edge_time - $realtime);
-      rgmii_rxc = !rgmii_rxc;
+      if (phy_clock_stops && phy_reset_n !== 1'b1) rgmii_rxc = 1'b0;
+      else rgmii_rxc = !rgmii_rxc;
       edge_time = edge_time + half;
     end
   end
@@ -569,7 +580,7 @@ module dbf_tb;
 
   function automatic int register_request(input logic [7:0] op, input logic [7:0] sequence_number,
                                           input logic [19:0] address, input int count,
-                                          input logic [31:0] data);
+                                          input logic [31:0] data, input int padding = 0);
     int udp_length;
     logic [31:0] sum;
     logic [15:0] checksum;
@@ -618,6 +629,7 @@ module dbf_tb;
     built.push_back(address[7:0]);
     if (op == 8'd2)
       for (int i = 0; i < 4; i++) built.push_back(data[31 - 8 * i -: 8]);
+    for (int i = 0; i < padding; i++) built.push_back(8'h00);
     return pool_built();
   endfunction
 
@@ -684,6 +696,7 @@ module dbf_tb;
 
   // RGMII receive side of the unit
   real frame_end_time = 0.0;
+  real frame_begin_time = 0.0;
 
   // The case host and the reset server share the line, one frame at a time
   bit line_busy = 0;
@@ -696,6 +709,7 @@ module dbf_tb;
       data = frame_pool[frame_start[frame] + i];
       @(negedge rgmii_rxc);
       #(1.0);
+      if (i == 0) frame_begin_time = $realtime;
       rgmii_rxd = data[3:0];
       rgmii_rx_ctl = 1'b1;
       @(posedge rgmii_rxc);
@@ -946,43 +960,143 @@ module dbf_tb;
 `endif
   endtask
 
+  // Reset domains as the events name them. The RGMII receive domain is only
+  // reset with the management domain, so its event is a management reset with
+  // a request frame across it. The supervision domain is reset at power-on only.
+  localparam int DOMAIN_LINK = 0;
+  localparam int DOMAIN_CORE = 1;
+  localparam int DOMAIN_DAC = 2;
+  localparam int DOMAIN_MGMT = 3;
+  localparam int DOMAIN_RGMII = 4;
+  localparam int DOMAIN_SUP = 5;
+
+  // Edge lists
+  localparam int LINK_RESET_STARTS = 0;
+  localparam int LINK_RESET_ENDS = 1;
+  localparam int RECEIVE_RESET_ENDS = 2;
+  localparam int DAC_RESET_FALLS = 3;
+  localparam int DAC_RESET_RISES = 4;
+  localparam int ENABLE_RISES = 5;
+  localparam int LOCK_RISES = 6;
+
+  function automatic int control_bit(input int domain);
+    return domain == DOMAIN_RGMII ? DOMAIN_MGMT : domain;
+  endfunction
+
+  // Reset edges of the other domains
+  real link_reset_start[$];
+  real link_reset_end[$];
+  real receive_reset_end[$];
+  real dac_pin_reset_fall[$];
+  real dac_pin_reset_rise[$];
+  bit  enable_at_dac_reset[$];
+  real enable_fall[$];
+
+`ifndef GATE
+  always @(posedge dut.shell.link_rst_request) link_reset_start.push_back($realtime);
+  always @(negedge dut.shell.link_rx_rst) if ($realtime > 1000.0) link_reset_end.push_back($realtime);
+  always @(negedge dut.shell.mgmt.fabric.rx_fifo.rx_rst)
+    if ($realtime > 1000.0) receive_reset_end.push_back($realtime);
+`endif
+  always @(negedge dac_reset_n)
+    if ($realtime > 1000.0) begin
+      dac_pin_reset_fall.push_back($realtime);
+      enable_at_dac_reset.push_back(dac_tx_enable === 1'b1);
+    end
+  always @(posedge dac_reset_n) if ($realtime > 1000.0) dac_pin_reset_rise.push_back($realtime);
+  always @(negedge dac_tx_enable) enable_fall.push_back($realtime);
+
+  // The first request after the receive side leaves reset, its first nibble
+  // on the first rgmii_rxc edge after the release
+  task automatic request_after_receive_reset(input real from, input string cause);
+    real fall;
+    real limit;
+    bit  ok;
+`ifdef GATE
+    first_access_checked++;
+    first_access_late++;
+    note_failure("a request after the receive reset needs the internal reset signal");
+`else
+    limit = $realtime + 20000.0;
+    fall = first_in(from, RECEIVE_RESET_ENDS);
+    while (fall < 0.0 && $realtime < limit) begin
+      #(1.0);
+      fall = first_in(from, RECEIVE_RESET_ENDS);
+    end
+    read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, 0, ok);
+    first_access_checked++;
+    if (!ok || fall < 0.0 || frame_begin_time - fall > 8.0 + 2.0) first_access_late++;
+    $display("info %s: receive reset ended at %0.1f ns, first request began %0.1f ns later and was %s",
+             cause, fall, frame_begin_time - fall, ok ? "answered" : "lost");
+`endif
+  endtask
+
   // A soft reset is a write to CONTROL, then reads back to back until the
   // core answers again. The first core read is timed to reach the core in
   // the cycle after core_rst falls, from the measured request latency and
-  // reset length, and the first request after a management reset is sent as
-  // soon as mgmt_rst falls.
+  // reset length. After a management reset the first request goes out as the
+  // receive side leaves reset.
   int resets_sent = 0;
+  int cut_frames = 0;
+  int cut_frames_answered = 0;
 
   task automatic soft_reset(input int domain);
     int request;
     int reply;
+    int long_request;
     bit ok;
     bit core_ok;
+    bit management;
     real limit;
     real start;
     real rise;
     real fall;
     real access;
     logic [7:0] sequence_number;
+    logic [7:0] long_sequence;
     rise = -1.0;
+    management = domain == DOMAIN_MGMT || domain == DOMAIN_RGMII;
+
+    // The frame sent across the reset is first shown to be answered on its own
+    if (domain == DOMAIN_RGMII) begin
+      probe_sequence++;
+      own_requests++;
+      send_frame(register_request(8'd1, probe_sequence, 20'h00000, 1, 32'h0, 1400));
+      await_own_reply($realtime + 50000.0, probe_sequence, reply);
+      if (reply < 0 || reply_word(reply, 8) != 32'h0 || reply_word(reply, 12) != SHELL_ID) begin
+        probe_failures++;
+        note_failure("the long ID read was not answered before the reset");
+      end
+    end
 
     probe_sequence++;
     sequence_number = probe_sequence;
-    request = register_request(8'd2, sequence_number, 20'h00002, 1, 32'h100 | (32'h1 << domain));
+    request = register_request(8'd2, sequence_number, 20'h00002, 1, 32'h100 | (32'h1 << control_bit(domain)));
     own_requests++;
     start = $realtime;
     disturbance_time.push_back(start);
     send_frame(request);
-    if (domain == 3) mgmt_reset_sent = $realtime;
+    if (management) mgmt_reset_sent = $realtime;
     resets_sent++;
+
+    // A 1400-byte frame right behind the write spans the whole reset and
+    // must get no reply, although its tail arrives after the reset ends
+    if (domain == DOMAIN_RGMII) begin
+      probe_sequence++;
+      long_sequence = probe_sequence;
+      long_request = register_request(8'd1, long_sequence, 20'h00000, 1, 32'h0, 1400);
+      send_frame(long_request);
+      cut_frames++;
+    end
+
     await_own_reply($realtime + 20000.0, sequence_number, reply);
-    if (reply < 0 && domain != 3) begin
+    if (reply < 0 && !management) begin
       probe_failures++;
       note_failure($sformatf("no reply to the reset write of domain %0d", domain));
     end
 
 `ifndef GATE
-    if (domain == 1 && request_latency > 0.0) begin
+    if (domain == DOMAIN_CORE && request_latency > 0.0) begin
       rise = first_after(start, 1);
       // A one-word request is 72 bytes on the wire, preamble and FCS included
       if (rise > 0.0 && !write_after_armed) begin
@@ -991,26 +1105,22 @@ module dbf_tb;
         read_probe(20'h01001, core_build(), 32'h00FFFFFF, 1, 0, ok);
       end
     end
-    if (domain == 3) begin
-      fall = first_after(start, 3);
-      limit = $realtime + 10000.0;
-      while (fall < 0.0 && $realtime < limit) begin
-        #(8.0);
-        fall = first_after(start, 3);
-      end
-      read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, 0, ok);
-      first_access_checked++;
-      if (!ok) first_access_late++;
-      $display("info management reset ended at %0.1f ns, first request %s", fall, ok ? "answered" : "lost");
-    end
 `endif
+    if (domain == DOMAIN_MGMT) request_after_receive_reset(start, "management reset");
+    if (domain == DOMAIN_RGMII) begin
+      await_own_reply($realtime + 5000.0, long_sequence, reply);
+      if (reply >= 0) begin
+        cut_frames_answered++;
+        note_failure("the frame across the management reset was answered");
+      end
+    end
 
     limit = $realtime + 8000.0;
     core_ok = 0;
     while ($realtime < limit || !core_ok) begin
-      read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, domain == 3 && $realtime < limit, ok);
-      read_probe(20'h01001, core_build(), 32'h00FFFFFF, domain == 1 || domain == 3,
-                 domain == 3 && $realtime < limit, core_ok);
+      read_probe(20'h00000, SHELL_ID, 32'hFFFFFFFF, 0, management && $realtime < limit, ok);
+      read_probe(20'h01001, core_build(), 32'h00FFFFFF, domain == DOMAIN_CORE || management,
+                 management && $realtime < limit, core_ok);
       if ($realtime > limit + 20000.0) begin
         probe_failures++;
         note_failure("core registers still busy 20 us after the reset");
@@ -1019,7 +1129,7 @@ module dbf_tb;
     end
 
 `ifndef GATE
-    if (domain == 1 && rise > 0.0) begin
+    if (domain == DOMAIN_CORE && rise > 0.0) begin
       fall = first_after(rise, 2);
       access = first_after(fall, 0);
       if (fall > 0.0) core_reset_length = fall - rise;
@@ -1032,6 +1142,22 @@ module dbf_tb;
     end
 `endif
     resets_done++;
+  endtask
+
+  // Power-on: the first request as the receive side leaves its power-on
+  // reset, then core reads that may answer busy until core_rst falls
+  task automatic powerup_access;
+    bit  core_ok;
+    real limit;
+    request_after_receive_reset(1000.0, "power-on");
+    limit = $realtime + 20000.0;
+    core_ok = 0;
+    while (!core_ok && $realtime < limit)
+      read_probe(20'h01001, core_build(), 32'h00FFFFFF, 1, 0, core_ok);
+    if (!core_ok) begin
+      probe_failures++;
+      note_failure("core registers still busy 20 us after the first request at power-on");
+    end
   endtask
 
   // Release of core_rst after the reference returns, predicted from the
@@ -1133,6 +1259,8 @@ module dbf_tb;
       if (first_core_event < 0.0 && ((event_kind[i] == "reset" && event_arg0[i] == 1) ||
                                      event_kind[i] == "core_write_after_reset"))
         first_core_event = event_time[i];
+    foreach (event_kind[i])
+      if (event_kind[i] == "reset" && event_arg0[i] == DOMAIN_SUP) powerup_access();
     if (first_core_event > 0.0) begin
       // Measured well ahead of the first event that aims a request at a reset
       if (first_core_event - 10000.0 > $realtime) #(first_core_event - 10000.0 - $realtime);
@@ -1165,7 +1293,8 @@ module dbf_tb;
     wait (files_ok !== 1'bx && link_last_bit != 0);
     next_request = 0;
     expected_index = 0;
-    foreach (event_kind[i]) if (event_kind[i] == "reset") reset_due.push_back(event_time[i]);
+    foreach (event_kind[i])
+      if (event_kind[i] == "reset" && event_arg0[i] != DOMAIN_SUP) reset_due.push_back(event_time[i]);
     while (next_request < request_time.size()) begin
       stamp = request_time[next_request];
       if (stamp > $realtime) #(stamp - $realtime);
@@ -1250,7 +1379,7 @@ module dbf_tb;
         write_queue_data.push_back(event_arg1[i]);
         write_after_armed = 1;
         writes_requested++;
-      end else if (kind == "reset") begin
+      end else if (kind == "reset" && event_arg0[i] != DOMAIN_SUP) begin
         reset_queue.push_back(event_arg0[i]);
         reset_queue_time.push_back($realtime);
         resets_requested++;
@@ -1270,6 +1399,33 @@ module dbf_tb;
   always @(posedge dut.core_clk) if (dut.link_bad) link_bad_time.push_back($realtime);
 `endif
 
+  // First time in one of the edge lists at or after a time, or -1. Icarus
+  // takes no queue as an argument, so the list is named by a number.
+  function automatic real first_in(input real from, input int list);
+    real found;
+    found = -1.0;
+    case (list)
+      LINK_RESET_STARTS: foreach (link_reset_start[i])
+        if (found < 0.0 && link_reset_start[i] >= from) found = link_reset_start[i];
+      LINK_RESET_ENDS: foreach (link_reset_end[i])
+        if (found < 0.0 && link_reset_end[i] >= from) found = link_reset_end[i];
+      RECEIVE_RESET_ENDS: foreach (receive_reset_end[i])
+        if (found < 0.0 && receive_reset_end[i] >= from) found = receive_reset_end[i];
+      DAC_RESET_FALLS: foreach (dac_pin_reset_fall[i])
+        if (found < 0.0 && dac_pin_reset_fall[i] >= from) found = dac_pin_reset_fall[i];
+      DAC_RESET_RISES: foreach (dac_pin_reset_rise[i])
+        if (found < 0.0 && dac_pin_reset_rise[i] >= from) found = dac_pin_reset_rise[i];
+      ENABLE_RISES: foreach (enable_rise[i])
+        if (found < 0.0 && enable_rise[i] >= from) found = enable_rise[i];
+`ifndef GATE
+      LOCK_RISES: foreach (lock_rise_time[i])
+        if (found < 0.0 && lock_rise_time[i] >= from) found = lock_rise_time[i];
+`endif
+      default: ;
+    endcase
+    return found;
+  endfunction
+
   // First bad-block flag inside the core after a time, for the failure notes
   function automatic string flagged_after(input real from);
     string text;
@@ -1282,6 +1438,33 @@ module dbf_tb;
 `endif
     return text;
   endfunction
+
+  // Beam FIFO level seen from core_clk: committed words not yet taken by the
+  // interpolator, the staged and head words included. The limit holds for an
+  // enabled beam with both sides of the FIFO out of reset, because a disabled
+  // beam pops nothing and the pointers of a side in reset mean nothing.
+  localparam int BEAM_FIFO_LIMIT = 88;
+  int fifo_peak[6] = '{0, 0, 0, 0, 0, 0};
+
+`ifndef GATE
+  logic [5:0] beam_enabled;
+  assign beam_enabled = 6'(dut.core.active_enable);
+
+  for (genvar b = 0; b < 6; b++) begin : fifo_levels
+    always @(posedge dut.core_clk) begin : level
+      int words;
+      words = int'(10'(dut.shell.link_rx.beam[b].fifo.commit_pointer_at_read -
+                       dut.shell.link_rx.beam[b].fifo.read_pointer)) +
+              int'(dut.shell.link_rx.beam[b].fifo.staged) + int'(dut.shell.link_rx.beam[b].fifo.read_valid);
+      if (beam_enabled[b] && !dut.core_rst && !dut.shell.link_rst && !dut.shell.link_rx.link_in_reset &&
+          words > fifo_peak[b]) begin
+        if (words > BEAM_FIFO_LIMIT && fifo_peak[b] <= BEAM_FIFO_LIMIT)
+          note_failure($sformatf("beam %0d FIFO holds %0d words", b, words));
+        fifo_peak[b] = words;
+      end
+    end
+  end
+`endif
 
   // Analysis after the run
   int  samples_unread = 0;
@@ -1297,7 +1480,7 @@ module dbf_tb;
     wrong = 0;
     for (int a = 0; a < 8; a++)
       case (flag)
-        "E": if (got[255 - 32 * a -: 32] !== expected[255 - 32 * a -: 32]) wrong++;
+        "E", "F": if (got[255 - 32 * a -: 32] !== expected[255 - 32 * a -: 32]) wrong++;
         "Z": if (got[255 - 32 * a -: 32] !== 32'h0) wrong++;
         "R": begin
           part = got[255 - 32 * a -: 16];
@@ -1345,7 +1528,7 @@ module dbf_tb;
     frame_mismatches = 0;
     for (int m = 0; m < 80; m++) begin
       n = 80 * frame + m;
-      if (n >= expect_flag.size() || expect_flag[n] == "X") continue;
+      if (n >= expect_flag.size() || expect_flag[n] == "X" || expect_flag[n] == "F") continue;
       sample = dac_near(dac_time[anchor] + m * T_SAMPLE);
       if (expect_flag[n] == "E" && expect_value[n] != '0) informative++;
       if (sample < 0) frame_mismatches += (expect_flag[n] == "Z") ? 0 : 8;
@@ -1483,10 +1666,12 @@ module dbf_tb;
       for (int m = 0; m < 80; m++) begin
         n = 80 * f + m;
         if (expect_flag[n] == "X") continue;
-        compared++;
         sample = (frame_anchor[f] < 0) ? -1 : dac_near(dac_time[frame_anchor[f]] + m * T_SAMPLE);
         if (sample >= 0) dac_to_expect[sample] = n;
-        else samples_unread++;
+        // An F sample is free here and judged only by the resume and first-sample checks
+        if (expect_flag[n] == "F") continue;
+        compared++;
+        if (sample < 0) samples_unread++;
         if (sample < 0 ? expect_flag[n] != "Z" : !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
           mismatches++;
           text = "nothing";
@@ -1500,6 +1685,19 @@ module dbf_tb;
     check(compared > 0 && mismatches == 0, "samples",
           $sformatf("%0d compared, %0d mismatches", compared, mismatches));
   endtask
+
+  // Expected sample that leaves the pins at a time, from the latency of its
+  // frame's own run segment, or -1
+  function automatic int expect_at(input real when);
+    real base;
+    int  m;
+    for (int f = 0; f < case_frames - 2 && f < frame_latency.size(); f++) begin
+      base = frame_start_time(f) + latency_of_segment(f, frame_latency.size());
+      m = int'($floor((when - base) / T_SAMPLE + 0.5));
+      if (m >= 0 && m < 80 && 80 * f + m < expect_flag.size()) return 80 * f + m;
+    end
+    return -1;
+  endfunction
 
   // Zero on every lane through a window, -1 if the DAC sent too few samples
   function automatic int zeros_through(input real from, input real to);
@@ -1547,7 +1745,7 @@ module dbf_tb;
       n = dac_to_expect[i];
       if (n < 0) continue;
       if (!sample_matches(expect_flag[n], expect_value[n], dac_value[i])) return 0;
-      if (expect_flag[n] == "E" && expect_value[n] != '0) good++;
+      if ((expect_flag[n] == "E" || expect_flag[n] == "F") && expect_value[n] != '0) good++;
     end
     if (good > 0) return 1;
     if (total > 0 && live == total) return 2;
@@ -1569,12 +1767,27 @@ module dbf_tb;
     return text;
   endfunction
 
+  localparam real LINK_RELOCK_LIMIT = 60000.0;
+  localparam real DAC_RESTART_LIMIT = 1000.0;
+  localparam int  DAC_RING_SAMPLES = 8;
+
   task automatic recovery_checks;
     real bad_block;
     real relock;
     real end_time;
+    real start;
+    real fall;
+    real rise;
     int  result;
     int  slot;
+    int  first;
+    int  previous;
+    int  n;
+    int  wrong;
+    int  sent_in_reset;
+    real offset;
+    bit  was_enabled;
+    string wanted;
     end_time = dac_time.size() > 0 ? dac_time[dac_time.size() - 1] : 0.0;
 
     // Link errors: mute from the first bit of the bad block, relock after nine good blocks
@@ -1616,6 +1829,78 @@ module dbf_tb;
       result = resumed_by(relock + 2.0 * T_FRAME, relock + 3.0 * T_FRAME);
       check(result >= 1, "resume", $sformatf("link restart, relock at %0.1f ns%s", relock,
             judge_note(result)));
+    end
+
+    // Link resets: mute from the start of the reset, lock within the limit of its end
+    for (int i = 0; i < event_kind.size(); i++) begin
+      if (event_kind[i] != "reset" || event_arg0[i] != DOMAIN_LINK) continue;
+`ifdef GATE
+      check(0, "link reset", "needs the internal reset signals");
+`else
+      start = first_in(event_time[i], LINK_RESET_STARTS);
+      fall = first_in(start, LINK_RESET_ENDS);
+      relock = first_in(fall, LOCK_RISES);
+      result = start < 0.0 ? 0 : zeros_through(start + 30 * T_SAMPLE, start + 40 * T_SAMPLE);
+      check(result == 1, "mute", $sformatf("link reset from %0.1f ns, muted after %0.1f samples%s", start,
+            mute_delay(start), quiet_note(result)));
+      check(start > 0.0 && fall > 0.0 && relock > 0.0 && relock - fall <= LINK_RELOCK_LIMIT, "link relock",
+            $sformatf("reset ended at %0.1f ns, lock %0.1f ns later, limit %0.0f ns", fall, relock - fall,
+                      LINK_RELOCK_LIMIT));
+`endif
+    end
+
+    // DAC resets: lanes and transmit enable low through the reset, then whole
+    // samples on the old grid, each one the core handed over after the reset
+    for (int i = 0; i < event_kind.size(); i++) begin
+      if (event_kind[i] != "reset" || event_arg0[i] != DOMAIN_DAC) continue;
+      fall = first_in(event_time[i], DAC_RESET_FALLS);
+      rise = first_in(fall, DAC_RESET_RISES);
+      if (fall < 0.0 || rise < 0.0) begin
+        check(0, "DAC reset", $sformatf("dac_reset_n did not pulse after %0.1f ns", event_time[i]));
+        continue;
+      end
+      sent_in_reset = 0;
+      first = -1;
+      previous = -1;
+      foreach (dac_time[k]) begin
+        if (dac_time[k] > fall + 2.0 * T_SAMPLE && dac_time[k] < rise) sent_in_reset++;
+        if (dac_time[k] < fall) previous = k;
+        if (first < 0 && dac_time[k] >= rise) first = k;
+      end
+      relock = first_in(fall, ENABLE_RISES);
+      start = -1.0;
+      foreach (enable_fall[k]) if (start < 0.0 && enable_fall[k] >= fall - 1.0) start = enable_fall[k];
+      was_enabled = 0;
+      foreach (dac_pin_reset_fall[k]) if (dac_pin_reset_fall[k] == fall) was_enabled = enable_at_dac_reset[k];
+      check(sent_in_reset == 0 && (!was_enabled || (start >= 0.0 && start - fall < 100.0)) &&
+            (relock < 0.0 || relock >= rise), "DAC reset",
+            $sformatf("dac_reset_n low from %0.1f to %0.1f ns, %0d samples sent in it, transmit enable %s",
+                      fall, rise, sent_in_reset, (relock >= 0.0 && relock < rise) ? "rose in it" : "low in it"));
+      if (first < 0 || previous < 0) begin
+        check(0, "first sample after reset", "no DAC sample on both sides of the reset");
+        continue;
+      end
+      offset = (dac_time[first] - dac_time[previous]) / T_SAMPLE;
+      offset = (offset - $floor(offset + 0.5)) * T_SAMPLE;
+      wrong = 0;
+      for (int k = first; k < first + DAC_RING_SAMPLES && k < dac_time.size(); k++) begin
+        n = expect_at(dac_time[k]);
+        if (n < 0 || !(expect_flag[n] == "E" || expect_flag[n] == "F") ||
+            !sample_matches("E", expect_value[n], dac_value[k])) begin
+          wrong++;
+          wanted = "none";
+          if (n >= 0) wanted = $sformatf("%c %h", expect_flag[n], expect_value[n]);
+          if (wrong <= 3)
+            note_failure($sformatf("sample at %0.1f ns after the DAC reset is %h, wanted %s", dac_time[k],
+                                   dac_value[k], wanted));
+        end
+      end
+      check(dac_time[first] - rise <= DAC_RESTART_LIMIT && offset < 0.05 && offset > -0.05 && wrong == 0,
+            "first sample after reset",
+            $sformatf("lanes back %0.1f ns after dac_reset_n rose, %0.3f ns off the old grid, %0d of the first %0d samples wrong",
+                      dac_time[first] - rise, offset, wrong, DAC_RING_SAMPLES));
+      check(relock > 0.0 && relock - dac_time[first] <= DAC_RESTART_LIMIT, "transmit enable return",
+            $sformatf("enable back %0.1f ns after the first sample", relock - dac_time[first]));
     end
 
     // Reference loss drops the transmit enable, which returns only once the
@@ -1746,6 +2031,8 @@ module dbf_tb;
     end
 
     read_settings();
+    if (phy_ppm_given) phy_ppm = phy_ppm_setting;
+    if (sup_ppm_given) sup_ppm = sup_ppm_setting;
     void'($value$plusargs("frames=%d", case_frames));
     void'($value$plusargs("link_phase_ns=%f", link_phase_ns));
     void'($value$plusargs("link_ppm=%f", link_ppm));
@@ -1796,8 +2083,8 @@ module dbf_tb;
       check(0, "run length", $sformatf("case needs %0.1f us, timeout is %0.1f us", stop_time / 1000.0, timeout_us));
       stop_time = timeout_us * 1000.0;
     end
-    $display("case %s: variant %s, %0d frames, link phase %0.2f ns, %0.1f ppm, PHY %0.0f ppm, seed %0d",
-             case_name, VARIANT ? "B" : "A", case_frames, link_phase_ns, link_ppm, phy_ppm, seed);
+    $display("case %s: variant %s, %0d frames, link phase %0.2f ns, %0.1f ppm, PHY %0.0f ppm, supervision %0.0f ppm, seed %0d",
+             case_name, VARIANT ? "B" : "A", case_frames, link_phase_ns, link_ppm, phy_ppm, sup_ppm, seed);
 
     #(stop_time - $realtime);
 
@@ -1852,6 +2139,15 @@ module dbf_tb;
       check(writes_after_reset == writes_requested && writes_after_late == 0, "write after reset",
             $sformatf("%0d of %0d aimed writes answered OK in the first core cycles", 
                       writes_after_reset - writes_after_late, writes_requested));
+    if (cut_frames > 0)
+      check(cut_frames_answered == 0, "frame across reset",
+            $sformatf("%0d frames sent across a management reset, %0d answered", cut_frames, cut_frames_answered));
+`ifndef GATE
+    check(fifo_peak[0] <= BEAM_FIFO_LIMIT && fifo_peak[1] <= BEAM_FIFO_LIMIT && fifo_peak[2] <= BEAM_FIFO_LIMIT &&
+          fifo_peak[3] <= BEAM_FIFO_LIMIT && fifo_peak[4] <= BEAM_FIFO_LIMIT && fifo_peak[5] <= BEAM_FIFO_LIMIT,
+          "beam FIFO level", $sformatf("peaks %0d %0d %0d %0d %0d %0d words, limit %0d", fifo_peak[0], fifo_peak[1],
+                                       fifo_peak[2], fifo_peak[3], fifo_peak[4], fifo_peak[5], BEAM_FIFO_LIMIT));
+`endif
     if (first_access_checked > 0)
       check(first_access_late == 0, "first access after reset",
             $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,

@@ -14,18 +14,43 @@ tb/run_tb.sh --coverage tests/cases/a_full_load
 tb/run_tb.sh models
 ```
 
-The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/` (or `TB_BUILD`). `--icarus` builds the four-state run and `--coverage` a Verilator build with line coverage, which writes one `.dat` file per run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` with the flow's synthesis options (or the one named by `TB_NETLIST`). The yosys cell library declares DP16KD as an empty black box, so the script removes that declaration from a copy of `cells_sim.v` and our model in `sim/ecp5/` takes its place. Generic cells that yosys can leave on a pin, such as `$_TBUF_`, come from its `simcells.v`. A netlist run is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for `a_smoke` at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
+The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/` (or `TB_BUILD`). With `--jobs N` it runs up to N cases side by side once the binaries are built, which the four-state run uses. `--icarus` builds the four-state run and `--coverage` a Verilator build with line coverage, which writes one `.dat` file per run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` with the flow's synthesis options (or the one named by `TB_NETLIST`). The yosys cell library declares DP16KD as an empty black box, so the script removes that declaration from a copy of `cells_sim.v` and our model in `sim/ecp5/` takes its place. Generic cells that yosys can leave on a pin, such as `$_TBUF_`, come from its `simcells.v`. A netlist run is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for `a_smoke` at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
 
 | Plusarg | Meaning |
 |---|---|
 | `+case=DIR` | case directory (set by the script) |
-| `+seed=N` | PHY and supervision oscillator offsets and phases (`--seed 1,2,3` runs each case once per seed) |
+| `+seed=N` | PHY and supervision oscillator offsets and phases (`--seed 1,2,3` runs each case once per seed), unless `case.txt` fixes the offsets |
 | `+frames=N` | run only the first N frames of `link.hex` |
 | `+link_phase_ns=X`, `+link_ppm=X` | override the link timing of `case.txt` |
 | `+timeout_us=X` | stop early, which fails the case |
 | `+unknown_from_ns=X` | start of the four-state check (13000 by default) |
 | `+rate` | report the output sample rate per antenna and check it |
 | `+vcd=FILE` | waveform dump (Icarus, or a Verilator build with `--trace`) |
+
+## Case files
+
+Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, `events.txt` and `expect.hex`, all written by `model/tools/gen_cases.py`. Besides the link timing, `case.txt` can fix the clocks around the management port:
+
+| Key | Meaning |
+|---|---|
+| `phy_ppm` | offset of `rgmii_rxc` from 125 MHz in ppm, in place of the one the seed gives |
+| `sup_ppm` | offset of `sup_clk` from 25 MHz in ppm, likewise |
+| `phy_clock_stops_in_reset` | 1 holds `rgmii_rxc` low while `phy_reset_n` is low, as a PHY in reset does |
+
+Each line of `events.txt` is a time in ns and an event.
+
+| Event | What the testbench does |
+|---|---|
+| `link_stop`, `link_start` | stops and restarts the link clock and lanes |
+| `link_error <slot> <mask>` | inverts the bits of the mask in one slot (hexadecimal mask) |
+| `drift <ppm>` | runs the link clock at that offset from the event on, so its phase wanders against the reference |
+| `core_ref_stop`, `core_ref_start` | stops and restarts the DAC reference |
+| `reset link`, `reset core`, `reset dac`, `reset mgmt` | writes `CONTROL` bit 0 to 3 with transmit enabled |
+| `reset rgmii` | a management reset with a 1400-byte ID read sent right behind the `CONTROL` write, so the reset of the RGMII receive side falls inside that frame. The same frame is sent once before the reset and must be answered |
+| `reset sup` | the power-on reset of the supervision domain, whatever the time. The testbench sends a request as the receive side leaves its power-on reset |
+| `core_write_after_reset <addr> <data>` | a register write aimed at the end of a core reset (hexadecimal) |
+
+Each line of `expect.hex` is a flag and the eight antenna samples of one signal time. E is exact, Z is zero or lanes held low, R is within a quarter of full scale and X is free. F is free in the sample comparison, but its value is what the chain gives without the disturbance, and the resume and first-sample checks hold the output to it.
 
 ## Timing of a case
 
@@ -44,17 +69,24 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | latency equal | all measured frames within one output sample of each other |
 | latency across runs | runs with the same link timing (for example one case with `--seed 1,2,3`, each seed a power-up with other oscillator phases) within one output sample of each other |
 | mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
-| resume | exact output from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart. Where the case leaves that frame open (X), every sample must be nonzero instead |
+| resume | exact output (E or F) from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart or link reset. Where the case leaves that frame open (X), every sample must be nonzero instead |
+| mute after a link reset | zero output from 30 samples after `link_rst_request` rises, for 10 samples |
+| link relock | lock within 60 us of the fall of the receiver's reset (`link_rx_rst`) after a link reset |
+| DAC reset | while `dac_reset_n` is low, no DAC sample starts later than two sample periods after its fall, and `dac_tx_enable` falls within 100 ns and stays low |
+| first sample after reset | after a DAC reset, the lanes start within 1 us of the rise of `dac_reset_n`, on the sample grid of before the reset within 0.05 ns, and the first 8 samples (the DAC ring buffer) equal their E or F values |
+| transmit enable return | after a DAC reset, `dac_tx_enable` returns within 1 us of the first sample |
+| frame across reset | the frame sent across a `reset rgmii` gets no reply |
+| beam FIFO level | no beam FIFO holds more than 88 words, counted in `core_clk` while its beam is enabled and neither side of the FIFO is in reset |
 | gate reopening | no antenna steps from 8 zero samples to more than 8192 |
 | frame-clock lane | `FF00` in every sample, except those cut by a reset or a reference stop |
 | known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset |
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
-| soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls |
+| soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls. After a management reset, and at power-on for `reset sup`, the first request must begin on the first `rgmii_rxc` edge after the receive reset (`rx_rst` of the elastic buffer) falls, within 10 ns, and be answered |
 | write after reset | a `core_write_after_reset <addr> <data>` event (hexadecimal) writes the register so that it reaches the core within four core cycles after `core_rst` falls, with status OK. Given while the reference is stopped, it follows the reference loss, otherwise the core reset under way or next |
 | transmit enable | low within 2 us of a reference stop, and back only after `out_aligned` and `out_gate_open` are both high at `dbf_core` after its reset |
 | sample rate (`+rate`) | one sample per 33.333 ns on every lane from reset to the end of the run, the rate per antenna within 1 ppm of 30 MS/s, and every expected sample read from the pins |
 
-The resume check after a link restart, the aimed accesses and the transmit-enable return read `link_locked`, `core_rst`, `reg_req`, `mgmt_rst`, `out_aligned` and `out_gate_open` inside `dbf_top`. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
+The resume check after a link restart, the aimed accesses, the link reset checks, the beam FIFO level and the transmit-enable return read `link_locked`, `core_rst`, `reg_req`, `link_rst_request`, `link_rx_rst`, `rx_rst`, the beam FIFO pointers, `active_enable`, `out_aligned` and `out_gate_open` inside `dbf_top`. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
 
 The release aims the reference-loss write from the clocks the testbench drives. The PLL model locks on the 17th reference rise after the reference returns, the supervisor needs 2 + 16 + 1 edges of `sup_clk` after that, and the core reset synchronizer three core cycles. A change to any of these moves the prediction, which the run reports next to the result.
 
@@ -67,4 +99,4 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 | `tb-long` | `a_m128`, and `a_long` and `b_long` at full load for 1080 frames (written to `build/` by the case generator), in Verilator with `+rate` | all three cases pass, the sample rate check included |
 | `coverage` | every case in `tests/cases` with `--coverage`, then `tb/coverage_report.py` | line coverage of the RTL in `flow/files.f` is at least 90 % |
 | `gate-smoke` | `a_smoke` on the netlist in Icarus | the case passes |
-| `four-state` | every case but `a_m128` in Icarus | every case runs to its end with no unknown control output after reset |
+| `four-state` | every case but `a_m128` in Icarus, three at a time (`FOUR_STATE_JOBS`) | every case runs to its end with no unknown control output after reset |
