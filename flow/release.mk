@@ -33,16 +33,20 @@ coverage:
 gate-smoke:
 	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --gate $(SMOKE_CASE)
 
-# Four-state runs, judged on unknown control outputs after reset only
+# Four-state runs, judged on unknown control outputs after reset only. A case of 100 frames
+# takes about 7 min in Icarus, so the cases run side by side.
+FOUR_STATE_JOBS ?= 3
+
 four-state:
 	rm -f $(RELEASE_TB)/log/icarus-*.log
-	-TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --icarus $(FOUR_STATE_CASES)
+	-TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --icarus --jobs $(FOUR_STATE_JOBS) $(FOUR_STATE_CASES)
 	@failed=0; \
 	for case in $(notdir $(FOUR_STATE_CASES)); do \
 		log=$(RELEASE_TB)/log/icarus-$$case-1.log; \
-		if grep -q '^case .*: \(PASS\|FAIL\) (' $$log && grep -q '^check known outputs *PASS' $$log; then \
-			echo "four-state $$case: PASS"; \
-		else echo "four-state $$case: FAIL"; failed=$$((failed + 1)); fi; \
+		result=$$(sed -n 's/^case [^:]*: \(PASS\|FAIL\) (\(.*\))$$/\1, \2/p' $$log 2>/dev/null); \
+		if [ -n "$$result" ] && grep -q '^check known outputs *PASS' $$log; then \
+			echo "four-state $$case: PASS (the case: $$result)"; \
+		else echo "four-state $$case: FAIL (the case: $${result:-no result})"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "four-state: $$failed of $(words $(FOUR_STATE_CASES)) cases with unknown outputs or no result"; \
 	[ $$failed -eq 0 ]

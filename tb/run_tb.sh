@@ -2,7 +2,7 @@
 # Build and run the top-level testbench and the primitive model check
 #
 #   run_tb.sh models
-#   run_tb.sh [--icarus | --gate | --coverage] [--seed N[,N...]] CASE_DIR... [-- +plusarg...]
+#   run_tb.sh [--icarus | --gate | --coverage] [--seed N[,N...]] [--jobs N] CASE_DIR... [-- +plusarg...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -111,6 +111,7 @@ build_binary() {
 
 simulator=verilator
 seeds=1
+parallel=1
 cases=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -118,19 +119,23 @@ while [ $# -gt 0 ]; do
     --gate) simulator=gate ;;
     --coverage) simulator=coverage ;;
     --seed) seeds=${2//,/ }; shift ;;
+    --jobs) parallel=$2; shift ;;
     --) shift; break ;;
     -*) echo "run_tb: unknown option $1" >&2; exit 2 ;;
     *) cases+=("$1") ;;
   esac
   shift
 done
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate|--coverage] [--seed N[,N...]] CASE_DIR..." >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate|--coverage] [--seed N[,N...]] [--jobs N] CASE_DIR..." >&2; exit 2; }
 
 passed=0
 failed=0
 declare -A binary
 declare -A timing
 mkdir -p "$build/log"
+
+# Binaries first, so that the runs can go side by side
+runs=()
 for case_dir in "${cases[@]}"; do
   name=$(basename "$case_dir")
   variant=""
@@ -143,24 +148,42 @@ for case_dir in "${cases[@]}"; do
     continue
   fi
   [ -n "${binary[$variant]:-}" ] || binary[$variant]=$(build_binary "$variant" "$simulator")
-  link=$(grep -E '^[[:space:]]*(link_phase_ns|link_ppm|lane_skew_ui)[[:space:]]*=' "$case_dir/case.txt" | tr -s ' ' | sort | tr '\n' ' ')
   for seed in $seeds; do
-    log="$build/log/$simulator-$name-$seed.log"
-    extra=()
-    if [ "$simulator" = coverage ]; then
-      mkdir -p "$build/coverage"
-      extra=("+verilator+coverage+file+$build/coverage/$name-$seed.dat")
-    fi
-    if ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "${extra[@]}" "$@" >"$log" 2>&1 \
-       && grep -q "^case $name: PASS" "$log"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
-    grep -E "^(case|check) " "$log" || tail -5 "$log"
-    range=$(sed -n 's/^check latency window *PASS .* \([0-9.]*\) to \([0-9.]*\) ns, limits.*/\1 \2/p' "$log")
-    [ -n "$range" ] && timing[$link]="${timing[$link]:-}$range"$'\n'
+    runs+=("$case_dir $variant $seed")
   done
+done
+
+run_one() {
+  local case_dir=$1 variant=$2 seed=$3 name log extra=()
+  name=$(basename "$case_dir")
+  log="$build/log/$simulator-$name-$seed.log"
+  if [ "$simulator" = coverage ]; then
+    mkdir -p "$build/coverage"
+    extra=("+verilator+coverage+file+$build/coverage/$name-$seed.dat")
+  fi
+  ${binary[$variant]} "+case=$case_dir" "+seed=$seed" "${extra[@]}" "${plusargs[@]}" >"$log" 2>&1 || true
+}
+
+plusargs=("$@")
+for run in "${runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n || true; done
+  run_one $run &
+done
+wait
+
+for run in "${runs[@]}"; do
+  read -r case_dir variant seed <<<"$run"
+  name=$(basename "$case_dir")
+  log="$build/log/$simulator-$name-$seed.log"
+  if grep -q "^case $name: PASS" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -E "^(case|check) " "$log" || tail -5 "$log"
+  link=$(grep -E '^[[:space:]]*(link_phase_ns|link_ppm|lane_skew_ui)[[:space:]]*=' "$case_dir/case.txt" | tr -s ' ' | sort | tr '\n' ' ')
+  range=$(sed -n 's/^check latency window *PASS .* \([0-9.]*\) to \([0-9.]*\) ns, limits.*/\1 \2/p' "$log")
+  [ -n "$range" ] && timing[$link]="${timing[$link]:-}$range"$'\n'
 done
 
 # Runs with the same link timing are power-ups of one setup, so their latency
