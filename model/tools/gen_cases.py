@@ -2,11 +2,17 @@
 """Write the top-level testbench cases into tests/cases/ from the bit-exact model."""
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
 
-import numpy as np
+# The M = 125 bank design of variant B changes in the last bit with the BLAS thread count, so
+# the cases are made on one thread to come out the same on every machine
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[_name] = "1"
+
+import numpy as np  # noqa: E402
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -16,7 +22,7 @@ from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune,
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
+from dbf.top import LAMBDA, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -105,6 +111,8 @@ class Case:
         self.link_phase_ns = round(float(self.rng.uniform(0, 8.0)), 2)
         self.lane_skew = [round(float(v), 2) for v in self.rng.uniform(0, 2.5, 8)]
         self.first_message = FIRST_MESSAGE_FRAME
+        self.settings = []
+        self.adjust = None
 
     def beams(self, ratios, offsets_mhz, banks=None):
         beams = [Beam(L, M, frequency_word(f * 1e6), 0, tones_for(b, self.rng))
@@ -116,6 +124,8 @@ class Case:
         if len(result.refused) != refusals or result.phase_errors:
             raise SystemExit("%s: refused commits %s (%d expected), frame phase errors %s" % (
                 self.name, result.refused, refusals, result.phase_errors))
+        if self.adjust:
+            self.adjust(scenario, result)
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
         samples = (scenario.frames - TAIL_FRAMES) * FRAME_SAMPLES
@@ -132,6 +142,7 @@ class Case:
             "lane_skew_ui = %s" % " ".join("%.2f" % v for v in self.lane_skew),
             "mgmt_deadline_frame = %d" % deadline_frame,
             "latency_window_ns = %.1f %.1f" % (LAMBDA * 1000.0 / 30.0, LAMBDA * 1000.0 / 30.0 + 300.0),
+            *self.settings,
             "notes = %s Messages are sent from frame %d on. Slots between link_stop and link_start "
             "are not driven. Expect lines cover signal time 0 to %d, %d of them nonzero and exact." % (
                 self.notes, self.first_message, samples - 1, exact),
@@ -149,7 +160,7 @@ class Case:
                 handle.write("".join(line + "\n" for line in content))
         print("%-15s %s frames %3d  deadline %3d  exact %5d  flags %s%s" % (
             self.name, self.variant, scenario.frames, deadline_frame, exact,
-            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRX"),
+            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRXF"),
             "  restart frames %s" % sorted({f for choice in result.restarts for f in choice if f is not None})
             if scenario.resets else ""))
         return result
@@ -364,8 +375,9 @@ def ref_loss_case(seed):
                 "GAIN read in the outage must answer BUSY. After the restart the beams come back with the "
                 "same weights, gains and banks and no host action, and STATUS must read 0xFF with transmit "
                 "enabled again. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
-                "the enabled beams run at zero offset. Still missing here: a register write in the first "
-                "core cycle after the reset ends, which needs a testbench event.", seed)
+                "the enabled beams run at zero offset. A GAIN[0] write of its own value, given during the "
+                "outage, must reach the core within four core cycles after the reset ends and answer OK.",
+                seed)
     ratios = [(1, 3), (4, 15), (2, 7)]
     beams, weights, banks, host, carry = configured(case, variant, ratios, [0, 0, 0], [-35, 5, 30])
     parked = frequency_word(4.2e6)
@@ -375,7 +387,8 @@ def ref_loss_case(seed):
 
     stop = ((start + 3) * FRAME_BLOCKS + 5) * BLOCK_NS
     resume = stop + 10000
-    case.events += [(int(stop), "core_ref_stop"), (int(resume), "core_ref_start")]
+    case.events += [(int(stop), "core_ref_stop"), (int(resume), "core_ref_start"),
+                    (int(stop) + 1000, "core_write_after_reset %05x %08x" % (mgmt.GAIN, GAINS[0]))]
     reset = Reset(samples(stop), samples(stop + 1500), samples(resume + 800), samples(resume + 6000))
 
     host.at(stop + 5000)
@@ -495,6 +508,120 @@ def smoke_case(seed):
 
 
 
+# A CONTROL reset starts 0.5 to 2 us after its event and lasts 64 sup_clk cycles plus the
+# synchronizers, so it has ended 6 us after the event
+RESET_LATEST_NS = 2000
+RESET_END_NS = 6000
+FULL_LOAD = {"A": ([(1, 3)] * 6, [-10, -6, -2, 2, 6, 10], [-40, -15, 0, 20, 45, -60]),
+             "B": ([(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45])}
+PPM_ENDS = {"plus": ["phy_ppm = 100", "sup_ppm = -100"], "minus": ["phy_ppm = -100", "sup_ppm = 100"]}
+
+
+def pin_window(first_ns, last_ns):
+    """Signal times whose samples may leave the DAC pins between two link times."""
+    return int(samples(first_ns)) - LAMBDA - PIN_SPREAD - 2, int(math.ceil(samples(last_ns))) - LAMBDA + 2
+
+
+def free(result, first, last):
+    """Leave the samples in a window unchecked, keeping their values."""
+    window = result.flags[max(first, 0):max(last, 0)]
+    window[window != "F"] = "X"
+
+
+def undisturbed(scenario, result, first):
+    """From signal time first on, give every unchecked sample the value of the run without link faults.
+
+    Those samples are marked F. The sample comparison skips them, but the resume and first-sample
+    checks hold the output to them, since a fully recovered chain gives the undisturbed output.
+    """
+    clean = run(dataclasses.replace(scenario, outages=[], link_errors=[], sender_errors=[]))
+    marked = (result.flags == "X") & (np.arange(len(result.flags)) >= first)
+    result.flags[marked] = "F"
+    result.output[marked] = clean.output[marked]
+
+
+def full_load_case(name, variant, notes, seed, active_frames=4, faults=None):
+    ratios, offsets, angles = FULL_LOAD[variant]
+    return steady_case(name, variant, ratios, offsets, angles, notes, seed, active_frames=active_frames,
+                       faults=faults)
+
+
+def link_reset_faults(case, start, options):
+    """CONTROL[0] in block 3 of the third running frame, seen by the model as a retrain."""
+    event = ((start + 2) * FRAME_BLOCKS + 3) * BLOCK_NS
+    case.events.append((int(event), "reset link"))
+    first = int((event + RESET_LATEST_NS) / SLOT_NS)
+    last = int((event + RESET_END_NS) / SLOT_NS)
+    options["outages"] = [(first, last)]
+
+    def adjust(scenario, result):
+        cut, _ = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS)
+        free(result, cut, pin_window(0, event + RESET_LATEST_NS)[1] + 30)
+        undisturbed(scenario, result, cut)
+    case.adjust = adjust
+    return (last // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
+
+
+def dac_reset_faults(case, start, options):
+    """CONTROL[2] in block 5 of the third running frame; the core runs on, only the pins stop."""
+    event = ((start + 2) * FRAME_BLOCKS + 5) * BLOCK_NS
+    case.events.append((int(event), "reset dac"))
+
+    def adjust(scenario, result):
+        first, last = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS + 1000)
+        window = result.flags[first:last]
+        window[:] = "F"
+    case.adjust = adjust
+    return start + 8
+
+
+def stop_faults(case, start, options):
+    """Link clock stopped for two frames, then a strict full-output check after relock."""
+    frames = relock_faults(case, start, options)
+    stop = options["outages"][0][0]
+
+    def adjust(scenario, result):
+        undisturbed(scenario, result, pin_window(stop * SLOT_NS, 0)[0])
+    case.adjust = adjust
+    return frames
+
+
+def drift_faults(case, start, options):
+    """The link wanders 12 ns early, 12 ns late and back, at 300 ppm, while every beam streams."""
+    ppm = 300
+    leg = 12.0 / (ppm * 1e-6)
+    begin = (start + 1) * FRAME_NS
+    for k, rate in enumerate([ppm, -ppm, ppm, 0]):
+        case.events.append((int(begin + [0, 1, 3, 4][k] * leg), "drift %d" % rate))
+    return int(math.ceil((begin + 4 * leg) / FRAME_NS)) + 3
+
+
+def mgmt_reset_case(name, variant, notes, seed, domain):
+    """Management reset through CONTROL[3] at full load; the configuration returns to reset values."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    event = ((start + 2) * FRAME_BLOCKS + 3) * BLOCK_NS
+    reset_event(case, host, event, domain)
+    # For the RGMII receive reset the testbench first sends the long frame alone and waits for its
+    # reply, which puts the CONTROL write 12 to 14 us after the event
+    delay = 12000 if domain == "rgmii" else 0
+    reset = Reset(samples(event + delay + RESET_EARLIEST_NS), samples(event + 2 * delay + 12000),
+                  samples(event + delay + 4400), samples(event + 2 * delay + 15500), configuration=True)
+
+    host.at(event + 40000)
+    host.read(mgmt.GAIN, [0x4000] * 8)
+    host.read(mgmt.BANK_COMPLETE, [0] * len(beams))
+    host.read(mgmt.BEAM_RATIO, [ratio_word(1, 4), 0, 0])
+    limit = late_deadline(host)
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
 def build(root, only):
     cases = {
         "a_full_load": lambda: steady_case(
@@ -525,7 +652,51 @@ def build(root, only):
         "a_bank_load": lambda: bank_load_case(25),
         "a_powerup": lambda: powerup_case(11),
         "a_smoke": lambda: smoke_case(26),
+        "a_reset_link": lambda: full_load_case(
+            "a_reset_link", "A", "A link reset (CONTROL bit 0) in block 3 of the third running frame at full "
+            "load. The outputs mute within 30 samples of the reset, training starts when it ends and lock "
+            "must follow within 60 us. From two frames after lock the output must equal the undisturbed "
+            "output (F samples).", 31, faults=link_reset_faults),
+        "a_reset_dac": lambda: full_load_case(
+            "a_reset_dac", "A", "A DAC reset (CONTROL bit 2) in block 5 of the third running frame at full "
+            "load. The lanes and dac_tx_enable are low while dac_reset_n is low, and the lanes must start "
+            "again on the old sample grid within 1 us with the samples the core hands over after the "
+            "reset, which the F samples hold.", 32, faults=dac_reset_faults),
+        "b_reset_mgmt": lambda: mgmt_reset_case(
+            "b_reset_mgmt", "B", "A management reset (CONTROL bit 3) in block 3 of the third running frame "
+            "at full load, with the PHY clock 100 ppm slow and the supervision clock 100 ppm fast. The "
+            "testbench sends a request on the first rgmii_rxc edge after the receive side leaves reset, "
+            "which must be answered, and the reads after it must show reset values with every beam "
+            "disabled, so the outputs stay zero.", 33, "mgmt"),
+        "a_reset_rgmii": lambda: mgmt_reset_case(
+            "a_reset_rgmii", "A", "A management reset with a 1400-byte ID read sent right behind the "
+            "CONTROL write, so that the reset of the RGMII receive side falls inside that frame and its "
+            "tail arrives after the reset. The same frame sent before the reset must be answered, the one "
+            "across it must not. The PHY clock runs 100 ppm fast and stops while phy_reset_n is low.",
+            34, "rgmii"),
+        "a_reset_sup": lambda: full_load_case(
+            "a_reset_sup", "A", "The power-on reset of the supervision domain, with the supervision clock "
+            "100 ppm slow, the PHY clock 100 ppm fast and stopped while phy_reset_n is low. The testbench "
+            "sends a request on the first rgmii_rxc edge after the receive side leaves its power-on reset, "
+            "which must be answered, and then reads CORE_BUILD until the core answers.", 35),
+        "a_drift": lambda: full_load_case(
+            "a_drift", "A", "The link clock wanders 12 ns ahead of the DAC reference, 12 ns behind it and "
+            "back, at 300 ppm, while six beams stream, with the PHY clock 100 ppm fast and the supervision "
+            "clock 100 ppm slow. Latency and beam FIFO levels must stay inside their limits.", 36,
+            faults=drift_faults),
+        "b_drift": lambda: full_load_case(
+            "b_drift", "B", "The drift of a_drift at 80% link load, with the PHY clock 100 ppm slow and the "
+            "supervision clock 100 ppm fast.", 37, faults=drift_faults),
+        "b_stop_low": lambda: steady_case(
+            "b_stop_low", "B", [(16, 125), (4, 5), (2, 3), (1, 2)], [-4, -1, 2, 5], [-40, -15, 20, 45],
+            "The link clock stops for two frames with beam 0 at 3.84 MS/s, the lowest rate of B, and "
+            "restarts. From two frames after lock the output must equal the undisturbed output (F samples), "
+            "which shows full output within two frames at the slowest beam.", 38, faults=stop_faults),
     }
+    settings = {"b_reset_mgmt": PPM_ENDS["minus"],
+                "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
+                "a_reset_sup": ["phy_ppm = 100", "sup_ppm = -100", "phy_clock_stops_in_reset = 1"],
+                "a_drift": PPM_ENDS["plus"], "b_drift": PPM_ENDS["minus"]}
     # Long runs for the release rate check, written only when named
     long_cases = {
         "a_long": lambda: steady_case(
@@ -541,6 +712,9 @@ def build(root, only):
         if only and name not in only:
             continue
         case, *rest = make()
+        case.settings += settings.get(name, [])
+        if name == "a_reset_sup":
+            case.events.append((-15000, "reset sup"))
         case.write(root, *rest)
     for name, make in long_cases.items():
         if name not in only:
