@@ -514,28 +514,55 @@ module dbf_tb;
     end
   end
 
-  // Four-state check of the control outputs after reset
+  // Four-state check of the control outputs after reset. Each group of pins
+  // is checked from the end of its own domain's power-on reset: the pins on
+  // sup_clk from the rise of phy_reset_n, the RGMII transmit pins from the
+  // fall of mgmt_rst and the DAC lanes from their first frame-clock rise.
+  // +unknown_from_ns checks every pin from one time instead.
   int   unknown_seen = 0;
-  logic [40:0] control_outputs;
+  bit   unknown_from_given = 0;
+  real  sup_known_from = -1.0;
+  real  mgmt_known_from = -1.0;
+  real  dac_known_from = -1.0;
+  logic [8:0]  sup_outputs;
+  logic [5:0]  mgmt_outputs;
+  logic [16:0] dac_outputs;
 
-  assign control_outputs = {dac_tx_enable, dac_reset_n, spi_sclk, spi_mosi, dac_spi_cs_n,
-                            clk_spi_cs_n, phy_mdc, phy_reset_n, phy_mdio, rgmii_txc,
-                            rgmii_tx_ctl, rgmii_txd, dac_data_p, dac_fclk_p, 8'h00};
+  assign sup_outputs = {dac_tx_enable, dac_reset_n, spi_sclk, spi_mosi, dac_spi_cs_n, clk_spi_cs_n,
+                        phy_mdc, phy_reset_n, phy_mdio};
+  assign mgmt_outputs = {rgmii_txc, rgmii_tx_ctl, rgmii_txd};
+  assign dac_outputs = {dac_data_p, dac_fclk_p};
 
-  always @(control_outputs or unknown_from)
-    if ($realtime >= unknown_from && $isunknown(control_outputs)) begin
-      if (unknown_seen < 5) note_failure($sformatf("unknown control output %b", control_outputs));
-      unknown_seen++;
-    end
+  always @(posedge phy_reset_n) if (phy_reset_n === 1'b1 && sup_known_from < 0.0) sup_known_from = $realtime;
+  always @(posedge dac_fclk_p) if (dac_fclk_p === 1'b1 && dac_known_from < 0.0) dac_known_from = $realtime;
+`ifdef GATE
+  initial mgmt_known_from = 13000.0;
+`else
+  always @(negedge dut.shell.mgmt_rst)
+    if (dut.shell.mgmt_rst === 1'b0 && mgmt_known_from < 0.0 && $realtime > 1000.0) mgmt_known_from = $realtime;
+`endif
+
+  function automatic bit outputs_unknown;
+    if (unknown_from_given)
+      return $realtime >= unknown_from && $isunknown({sup_outputs, mgmt_outputs, dac_outputs});
+    return (sup_known_from >= 0.0 && $isunknown(sup_outputs)) ||
+           (mgmt_known_from >= 0.0 && $isunknown(mgmt_outputs)) ||
+           (dac_known_from >= 0.0 && $isunknown(dac_outputs));
+  endfunction
+
+  task automatic note_unknown;
+    if (unknown_seen < 5)
+      note_failure($sformatf("unknown output, supervision %b, RGMII %b, DAC %b", sup_outputs, mgmt_outputs,
+                             dac_outputs));
+    unknown_seen++;
+  endtask
+
+  always @(sup_outputs or mgmt_outputs or dac_outputs) if (outputs_unknown()) note_unknown();
 
   initial begin : unknown_sampler
     #0.001;
-    #(unknown_from - $realtime);
     forever begin
-      if ($isunknown(control_outputs)) begin
-        if (unknown_seen < 5) note_failure($sformatf("unknown control output %b", control_outputs));
-        unknown_seen++;
-      end
+      if (outputs_unknown()) note_unknown();
       #100;
     end
   end
@@ -2024,7 +2051,7 @@ module dbf_tb;
     phy_start = 0.5 + 0.1 * real'(((seed * 31) % 70 + 70) % 70);
     sup_start = 0.5 + 0.1 * real'(((seed * 53) % 390 + 390) % 390);
     unknown_from = 13000.0;
-    void'($value$plusargs("unknown_from_ns=%f", unknown_from));
+    unknown_from_given = $value$plusargs("unknown_from_ns=%f", unknown_from);
     if ($value$plusargs("vcd=%s", vcd)) begin
       $dumpfile(vcd);
       $dumpvars(0, dbf_tb);
@@ -2104,8 +2131,13 @@ module dbf_tb;
     check(framing_checked > 0 && framing_errors == 0, "frame-clock lane",
           $sformatf("%0d samples after reset, %0d bad, %0d cut by resets", framing_checked, framing_errors,
                     framing_error_time.size() - framing_errors));
-    check(unknown_seen == 0, "known outputs", $sformatf("%0d unknown values after %0.0f ns",
-                                                        unknown_seen, unknown_from));
+    if (unknown_from_given)
+      check(unknown_seen == 0, "known outputs", $sformatf("%0d unknown values after %0.0f ns",
+                                                          unknown_seen, unknown_from));
+    else
+      check(unknown_seen == 0 && sup_known_from >= 0.0 && mgmt_known_from >= 0.0 && dac_known_from >= 0.0,
+            "known outputs", $sformatf("%0d unknown values after reset (supervision pins from %0.1f ns, RGMII from %0.1f ns, DAC lanes from %0.1f ns)",
+                                       unknown_seen, sup_known_from, mgmt_known_from, dac_known_from));
 `ifndef GATE
     $display("info link lock rose %0d times, first at %0.1f ns; core saw %0d bad blocks",
              lock_rise_time.size(), lock_rise_time.size() > 0 ? lock_rise_time[0] : -1.0,

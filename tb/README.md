@@ -23,7 +23,7 @@ The script reads the variant from each `case.txt` and builds one Verilator binar
 | `+frames=N` | run only the first N frames of `link.hex` |
 | `+link_phase_ns=X`, `+link_ppm=X` | override the link timing of `case.txt` |
 | `+timeout_us=X` | stop early, which fails the case |
-| `+unknown_from_ns=X` | start of the four-state check (13000 by default) |
+| `+unknown_from_ns=X` | start of the four-state check for every pin, in place of the end of each pin group's own power-on reset |
 | `+rate` | report the output sample rate per antenna and check it |
 | `+vcd=FILE` | waveform dump (Icarus, or a Verilator build with `--trace`) |
 
@@ -79,7 +79,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | beam FIFO level | no beam FIFO holds more than 88 words, counted in `core_clk` while its beam is enabled and neither side of the FIFO is in reset |
 | gate reopening | no antenna steps from 8 zero samples to more than 8192 |
 | frame-clock lane | `FF00` in every sample, except those cut by a reset or a reference stop |
-| known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset |
+| known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset. The pins on `sup_clk` are checked from the rise of `phy_reset_n` at the end of the power-on reset, the RGMII transmit pins from the fall of `mgmt_rst`, and the DAC lanes from their first frame-clock rise |
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
 | soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls. After a management reset, and at power-on for `reset sup`, the first request must begin on the first `rgmii_rxc` edge after the receive reset (`rx_rst` of the elastic buffer) falls, within 10 ns, and be answered |
 | write after reset | a `core_write_after_reset <addr> <data>` event (hexadecimal) writes the register so that it reaches the core within four core cycles after `core_rst` falls, with status OK. Given while the reference is stopped, it follows the reference loss, otherwise the core reset under way or next |
