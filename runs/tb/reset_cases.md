@@ -31,7 +31,7 @@ The first beam FIFO level check counted every beam. After a management reset all
 
 `b_stop_low` passes. With beam 0 at 3.84 MS/s the output equals the undisturbed output for a whole frame from two frames after relock, so the known issue of no low-rate full-output check is closed by a passing case.
 
-The bank of B for M = 125 came out one LSB different in two coefficients between two generator runs that used different BLAS thread counts. The generator now runs on one thread, and all 20 short cases regenerate unchanged with it.
+The bank of B for M = 125 came out with a few coefficients one LSB apart between two generator runs that used different BLAS thread counts. The generator now runs on one thread, and all 20 short cases regenerate unchanged with it.
 
 ## Results
 
@@ -67,4 +67,4 @@ In the second run every case fails `known outputs` and nothing else, apart from 
 
 ## Not run or not checked
 
-Every case ran with seed 1 only, so the PHY and supervision clocks took other offsets only where a case fixes them. None of the new cases can run on the netlist, because their checks read reset and FIFO signals inside `dbf_top`. That no part of a block from before a link reset reaches the core is seen only through the exact output from two frames after lock, not block by block. The supervision domain has no reset besides power-on, and the RGMII receive domain none of its own, so neither was reset alone in traffic. A management PLL loss, which resets the management and RGMII receive domains without `cfg_rst`, needs a stopped supervision clock and was not run.
+Every case ran with seed 1 only, so the PHY and supervision clocks sat at the ends of their tolerance only in the five cases that fix them. None of the new cases can run on the netlist, because their checks read reset and FIFO signals inside `dbf_top`. That no part of a block from before a link reset reaches the core is seen only through the exact output from two frames after lock, not block by block. The supervision domain has no reset besides power-on, and the RGMII receive domain none of its own, so neither was reset alone in traffic. A management PLL loss, which resets the management and RGMII receive domains without `cfg_rst`, needs a stopped supervision clock and was not run.
