@@ -22,7 +22,7 @@ from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune,
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
+from dbf.top import LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -556,7 +556,7 @@ def link_reset_faults(case, start, options):
 
     def adjust(scenario, result):
         cut, _ = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS)
-        free(result, cut, pin_window(0, event + RESET_LATEST_NS)[1] + 30)
+        free(result, cut, pin_window(0, event + RESET_LATEST_NS)[1] + MUTE_SAMPLES)
         undisturbed(scenario, result, cut)
     case.adjust = adjust
     return (last // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
@@ -591,8 +591,8 @@ def drift_faults(case, start, options):
     ppm = 300
     leg = 12.0 / (ppm * 1e-6)
     begin = (start + 1) * FRAME_NS
-    for k, rate in enumerate([ppm, -ppm, ppm, 0]):
-        case.events.append((int(begin + [0, 1, 3, 4][k] * leg), "drift %d" % rate))
+    for legs, rate in zip([0, 1, 3, 4], [ppm, -ppm, ppm, 0]):
+        case.events.append((int(begin + legs * leg), "drift %d" % rate))
     return int(math.ceil((begin + 4 * leg) / FRAME_NS)) + 3
 
 
