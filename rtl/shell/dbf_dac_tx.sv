@@ -3,7 +3,8 @@
 // divider leaves reset, so dac_clk has the same phase against the sample grid on every start.
 // Samples then pass through a small ring buffer whose write slot (core_clk) and read slot
 // (dac_clk) both count output samples from that start, so the crossing has a fixed delay of
-// READ_LAG samples and needs no pointer synchronization.
+// READ_LAG samples and needs no pointer synchronization. Writing starts READ_LAG samples before
+// the divider runs, so the first slots read after a reset hold samples of that start.
 module dbf_dac_tx #(
   parameter int ANTENNAS      = 8,
   parameter int START_SAMPLES = 8,
@@ -41,7 +42,7 @@ module dbf_dac_tx #(
       divider_rst <= 1'b1;
       eclk_stop   <= 1'b1;
       running     <= 1'b0;
-      write_slot  <= '0;
+      write_slot  <= SLOT_BITS'(-READ_LAG);
     end else if (sample_phase == 2'd2) begin
       // The divider reset loads a value of the state instead of a constant 0, because a
       // constant input would be packed with a ground LUT outside the shell and escape the
@@ -53,8 +54,12 @@ module dbf_dac_tx #(
           start_count <= start_count + 1'b1;
           if (start_count == 4'(START_SAMPLES - 1)) start_state <= RELEASE;
         end
-        RELEASE: start_state <= START;
+        RELEASE: begin
+          write_slot  <= write_slot + 1'b1;
+          start_state <= START;
+        end
         START: begin
+          write_slot  <= write_slot + 1'b1;
           eclk_stop   <= 1'b0;
           running     <= 1'b1;
           start_state <= RUN;
@@ -69,7 +74,7 @@ module dbf_dac_tx #(
   logic [32*ANTENNAS-1:0] ring [1 << SLOT_BITS];
 
   always_ff @(posedge core_clk)
-    if (running && out_valid) ring[write_slot] <= out_data;
+    if (start_state != HOLD && out_valid) ring[write_slot] <= out_data;
 
   // DAC side, released a fixed number of dac_clk edges after the divider starts
   // The serializers take this reset on their asynchronous reset pins
