@@ -139,8 +139,20 @@ At 410225d `make lint` passes, `make unit-interp` passes all 17 cases in both
 simulators, `make unit-nco` matches 1071 samples, `make unit-core` passes all 18
 checks, and `make tb-short` passes all 12 short cases bit-exact, at ac8ac7e and again
 at 410225d. The pin-to-pin latency of every case is the same as before, for example
-4490.6 ns in `a_full_load` and 4518.1 ns in `b_full_load`. The planted fault in the
-NCO mixer (row 1 of the fault table, whose line hint moved to 186) is still caught.
+4490.6 ns in `a_full_load` and 4518.1 ns in `b_full_load`. The planted faults in the
+NCO mixer and the interpolator (rows 1 and 2 of the fault table, the first with its
+line hint moved to 186) are still caught.
+
+The netlist smoke test `tb/run_tb.sh --gate tests/cases/a_smoke` also passes at
+410225d. It simulates the yosys netlist of variant A in Icarus, so all 140
+multipliers run as registered MULT18X18D cells in our model, and it took 61
+minutes.
+
+```
+check latency window           PASS  1 frames measured, 4487.7 to 4487.7 ns, limits 4400.0 to 4700.0 ns
+check samples                  PASS  1920 compared, 0 mismatches
+case a_smoke: PASS (10 checks passed, 0 failed)
+```
 
 ## Whole core
 
@@ -172,7 +184,7 @@ loads may add to that. The figures of this section are estimates after placement
 Only seed 1 was run. Variant B was not run as a whole core, and no full image was
 placed and routed with these changes, so the figures above are out of context.
 nextpnr prints no path before routing, so the paths behind the 54.35 MHz estimate
-are not known. The gate-level smoke test, the four-state run and the other planted
-faults were not repeated. The model's registered modes follow the parameter names of
+are not known. The netlist of variant B was not simulated, and the four-state run
+and the other planted faults were not repeated. The model's registered modes follow the parameter names of
 the cell and were checked against our own testbench only, not against a vendor
 model.
