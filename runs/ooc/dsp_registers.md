@@ -145,7 +145,7 @@ line hint moved to 186) are still caught.
 
 The netlist smoke test `tb/run_tb.sh --gate tests/cases/a_smoke` also passes at
 410225d. It simulates the yosys netlist of variant A in Icarus, so all 140
-multipliers run as registered MULT18X18D cells in our model, and it took 61
+multipliers run as registered MULT18X18D cells in our model, and it took 53
 minutes.
 
 ```
