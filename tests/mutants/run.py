@@ -87,9 +87,34 @@ def main():
             return True, f"mutant {row['id']}: caught by '{row['check']}' ({where})"
         return False, f"mutant {row['id']}: FAIL, survived '{row['check']}' ({where}), log {log}"
 
+    # Each check must pass on the unchanged tree, or a fault that breaks the build would count as
+    # caught
+    def baseline(check):
+        tree = Path(args.build) / f"clean{checks.index(check)}"
+        make_tree(tree)
+        log = tree.parent / f"clean{checks.index(check)}.log"
+        environment = dict(os.environ, BUILD_DIR=str(tree / "build" / "unit"))
+        with log.open("w") as output:
+            try:
+                status = subprocess.run(check, shell=True, cwd=tree, env=environment,
+                                        stdout=output, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout).returncode
+            except subprocess.TimeoutExpired:
+                return False, f"check '{check}': FAIL, timed out on the unchanged tree"
+        if status != 0:
+            return False, f"check '{check}': FAIL on the unchanged tree, log {log}"
+        return None, f"check '{check}': passes on the unchanged tree"
+
     chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    checks = sorted({row["check"] for row in chosen if not row["status"].startswith("equivalent")})
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        clean = list(pool.map(baseline, checks))
         outcomes = list(pool.map(attempt, chosen))
+    broken = {check for check, (verdict, _) in zip(checks, clean) if verdict is False}
+    outcomes = clean + [
+        (False, f"mutant {row['id']}: FAIL, its check fails without the fault")
+        if verdict is True and row["check"] in broken else (verdict, message)
+        for row, (verdict, message) in zip(chosen, outcomes)]
     caught = failed = 0
     for verdict, message in outcomes:
         print(message)
