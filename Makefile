@@ -105,7 +105,11 @@ tb-short:
 # Unit testbenches, each in its own build folder
 UNITS := core dac interp link nco capture tdd mdio_spi
 
-unit: $(addprefix unit-,$(UNITS)) unit-mgmt
+# The units are independent, so they run side by side
+UNIT_JOBS ?= 4
+
+unit:
+	$(MAKE) -j$(UNIT_JOBS) --output-sync=target $(addprefix unit-,$(UNITS)) unit-mgmt
 
 unit-%:
 	BUILD_DIR=$(CURDIR)/build/unit/$* tb/unit/$*/run.sh
