@@ -65,16 +65,17 @@ def read_netlist(path):
     for net, entry in tops[0]["netnames"].items():
         for bit in entry["bits"]:
             bit_names.setdefault(bit, net)
-    connections, bels = {}, {}
+    connections, bels, types = {}, {}, {}
     for name, cell in tops[0]["cells"].items():
         connections[name] = [bit_names[bit] for bits in cell["connections"].values() for bit in bits
                              if bit in bit_names]
         bels[name] = cell.get("attributes", {}).get("NEXTPNR_BEL")
-    return connections, bels
+        types[name] = cell["type"]
+    return connections, bels, types
 
 
 def shell_placement(path):
-    connections, bels = read_netlist(path)
+    connections, bels, _ = read_netlist(path)
     keys, unnamed = shell_keys(connections)
     if unnamed:
         raise Failure(f"{path}: {unnamed} packer cells have no named net")
