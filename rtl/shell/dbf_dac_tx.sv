@@ -1,6 +1,7 @@
 // DAC output interface: crossing from core_clk and the 16 data lanes and frame-clock lane.
-// The DAC divider is started at a fixed sample_phase, with its edge clock stopped while the
-// divider leaves reset, so dac_clk has the same phase against the sample grid on every start.
+// The DAC divider leaves reset at a fixed sample_phase with its edge clock stopped, and the edge
+// clock is started two core cycles later, so dac_clk has the same phase against the sample grid
+// on every start.
 // Samples then pass through a small ring buffer whose write slot (core_clk) and read slot
 // (dac_clk) both count output samples from that start, so the crossing has a fixed delay of
 // READ_LAG samples and needs no pointer synchronization.
@@ -39,7 +40,6 @@ module dbf_dac_tx #(
       start_state <= HOLD;
       start_count <= '0;
       divider_rst <= 1'b1;
-      eclk_stop   <= 1'b1;
       running     <= 1'b0;
       write_slot  <= '0;
     end else if (sample_phase == 2'd2) begin
@@ -55,7 +55,6 @@ module dbf_dac_tx #(
         end
         RELEASE: start_state <= START;
         START: begin
-          eclk_stop   <= 1'b0;
           running     <= 1'b1;
           start_state <= RUN;
         end
@@ -64,6 +63,16 @@ module dbf_dac_tx #(
       endcase
     end
   end
+
+  // Edge clock release
+  // STOP is released on the core_clk edge at the end of sample_phase 1, which the PLL places on
+  // a dac_eclk edge (VCO cycle 18 of 24). Clock to out and route then put the release well inside
+  // the next edge clock period, whereas the sample_phase 2 edge sits 1.4 ns before a dac_eclk edge
+  // and let the release race it. The edge clock now starts one dac_clk period earlier, which the
+  // fourth stage of the DAC reset synchronizer takes back.
+  always_ff @(posedge core_clk)
+    if (core_rst)                                           eclk_stop <= 1'b1;
+    else if (start_state == START && sample_phase == 2'd1) eclk_stop <= 1'b0;
 
   // Ring buffer
   logic [32*ANTENNAS-1:0] ring [1 << SLOT_BITS];
@@ -82,7 +91,7 @@ module dbf_dac_tx #(
   logic [LANES-1:0][3:0]  lane_bits;
   logic [3:0]             frame_bits;
 
-  dbf_reset_sync #(.STAGES(3)) dac_reset (
+  dbf_reset_sync #(.STAGES(4)) dac_reset (
     .clk(dac_clk), .async_rst(divider_rst), .sync_rst(dac_rst)
   );
 
