@@ -1,5 +1,7 @@
 // RGMII DDR cells
-module dbf_rgmii_io (
+module dbf_rgmii_io #(
+  parameter int RX_DELAY_TAPS = 45
+) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
@@ -16,10 +18,22 @@ module dbf_rgmii_io (
 );
 
   // Receive, rising edge first
-  IDDRX1F rx_ctl_cell (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl[0]), .Q1(rx_ctl[1]));
+  // The data pins are delayed by 45 taps (about 1.1 ns) because rgmii_rxc reaches the input
+  // registers through the primary clock network and arrives late by its insertion delay, which
+  // would otherwise eat the hold side of the PHY's centred window.
+  logic       rx_ctl_delayed;
+  logic [3:0] rx_data_delayed;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (
+    .A(rgmii_rx_ctl), .Z(rx_ctl_delayed)
+  );
+  IDDRX1F rx_ctl_cell (.D(rx_ctl_delayed), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl[0]), .Q1(rx_ctl[1]));
 
   for (genvar i = 0; i < 4; i++) begin : g_rx
-    IDDRX1F rx_cell (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_delay (
+      .A(rgmii_rxd[i]), .Z(rx_data_delayed[i])
+    );
+    IDDRX1F rx_cell (.D(rx_data_delayed[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
   end
 
   // Transmit

@@ -53,7 +53,7 @@ corrupt: | $(BUILD)
 	grep -q 'differs at byte 27' $(BUILD)/corrupt.log
 
 synth: | $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $(RTL) --top dbf_mgmt; \
+	yosys -q -l $(BUILD)/synth.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top dbf_mgmt; \
 	  synth_ecp5 -top dbf_mgmt -json $(BUILD)/dbf_mgmt.json"
 
 # Out of context without the DDR cells, which nextpnr only accepts next to real pads.

@@ -35,3 +35,10 @@ module ODDRX1F #(parameter string GSR = "ENABLED") (
 
   assign Q = SCLK ? first : second_late;
 endmodule
+
+module DELAYG #(parameter string DEL_MODE = "USER_DEFINED", parameter int DEL_VALUE = 0) (
+  input  logic A,
+  output logic Z
+);
+  assign Z = A;
+endmodule
