@@ -1409,44 +1409,86 @@ Floorplan and resources
 
 The LFE5U-85F has three DSP rows (y = 10, 34 and 58, 52 multipliers each) and
 four EBR rows (y = 22, 46, 70 and 82, 52 EBRs each), for 156 multipliers and
-208 EBRs. The shell is synthesized once with the core as a black box, so its
-cells have the same names in both images. Its placement is made once with
-region constraints, kept as a generated constraint file, and applied to both
-images before placement. A check compares the routed shell cells of the two
-images cell by cell.
+208 EBRs. Logic tiles fill columns 2 to 124 and rows 2 to 93 between them, with
+eight LUTs and eight flip-flops each. The shell is synthesized once with the
+core as a black box, so its cells have the same names in both images.
 
-The shell regions hug their banks and step around the DSP rows, because A
-needs 140 of the 156 multipliers and the core must keep nearly all DSP sites.
+Shell regions
+~~~~~~~~~~~~~
 
-.. list-table:: Regions
+Each shell unit has a region of logic tiles next to its banks and a pocket of
+EBR sites. The regions are given in ``flow/floorplan/shell_regions.json`` as
+rectangles of logic tiles (x and y inclusive) and lists of EBR sites, and a
+shell cell belongs to a region by its hierarchy. Shell cells outside the named
+hierarchies (top-level glue between shell and core) may sit in any shell
+region. No rectangle covers a DSP row or the two logic rows on either side of
+it, so every DSP site keeps core logic above and below it. Variant A needs 140
+of the 156 multipliers, which leaves the core no DSP site to spare.
+
+.. list-table:: Shell regions
    :header-rows: 1
 
    * - Region
-     - Place
+     - Hierarchy
+     - Logic tiles (x0, y0 to x1, y1)
+     - Tiles
      - EBR sites
-     - DSP sites
-   * - Link receiver
-     - lower left, by bank 6
-     - 6, left end of row 70
-     - none
-   * - DAC interface
-     - right edge, by banks 2 and 3
-     - 8, right end of row 70
-     - none
-   * - Management port
-     - top, by banks 0 and 1
-     - 8, right end of row 22
-     - none
-   * - Calibration capture
-     - along EBR row 82
-     - 52 (48 used)
-     - none
+   * - Link receiver, by bank 6
+     - ``link_rx``, ``link_lane``, ``link_reset``, ``link_rx_reset``
+     - 2, 47 to 27, 55 and 2, 61 to 27, 81
+     - 754
+     - 6, left end of row 70 (x = 4 to 15)
+   * - DAC interface, by banks 2 and 3
+     - ``dac_tx``, ``dac_reset``
+     - 118, 23 to 124, 31 and 118, 37 to 124, 55 and 118, 61 to 124, 81 and
+       118, 83 to 124, 93
+     - 413
+     - 8, right end of row 70 (x = 105 to 120)
+   * - Management port and supervision, by banks 0 and 1
+     - ``mgmt``, ``shell_bus``, ``supervisor``, ``sample_grid``, ``clocks``,
+       ``mgmt_reset``, ``core_reset``, ``cfg_reset``
+     - 40, 2 to 124, 7 and 104, 13 to 124, 21
+     - 699
+     - 8, right end of row 22 (x = 105 to 120)
+   * - Calibration capture, along EBR row 82
+     - ``capture``
+     - 2, 83 to 117, 87
+     - 580
+     - all 52 of row 82
    * - Core
-     - middle of the die
-     - 134, rows 22, 46 and 70 outside the pockets
-     - all 156
+     - ``core``
+     - every other logic tile
+     - 8,009
+     - 134, rows 22, 46 and 70 outside the pockets, and all 156 DSP sites
+
+The shell regions take 2,446 of the 10,455 logic tiles (23 %).
 
 The core uses 58 of its 134 EBR sites in A and 52 in B.
+
+Shell placement
+~~~~~~~~~~~~~~~
+
+The shell is placed once, from image A, with every shell cell kept to its
+region and every core cell kept out of all of them (``make
+shell-placement``). The sites of the shell cells are kept in
+``flow/floorplan/shell_placement.json``, a generated file that is committed
+with its generator, and both images bind the shell cells to those sites before
+placement. The file must be made again whenever the shell netlist changes, and
+the image runs stop with an error naming the first changed cell until it is.
+
+Two things keep a locked shell cell independent of the core. First, the
+packer puts a flip-flop into the slice of the LUT that drives it, and the
+constant LUTs it shares across the design move with each core. Before packing,
+every shell flip-flop with a constant data input therefore gets its own
+constant LUT, and a flip-flop fed by a LUT from the other side of the boundary
+gets a buffer LUT on its own side. Second, the core is kept out of the shell
+regions, so no core cell shares a slice, or the inputs of a slice, with a
+shell cell.
+
+Two checks hold this. ``make shell-match`` compares the shell cells of the
+two routed images site by site and fails on any cell that differs, and ``make
+floorplan-check`` fails on any core cell in a shell region or pocket and on
+any shell cell outside its own region.
 
 .. list-table:: Resources per variant
    :header-rows: 1
