@@ -35,14 +35,15 @@ endef
 FORCE:
 .PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short unit unit-mgmt mutants \
 	doc-check model synth pnr bit pack \
-	ooc ci release shell-match
+	ooc ci release shell-match shell-placement floorplan-check route-check
 
 all: synth
 
 help:
 	@echo "make lint | pins | flow-test | doc-check | model-test | unit | tb-short | mutants | ci"
 	@echo "make model | release"
-	@echo "make synth|pack|pnr|bit VARIANT=A|B [SEED=n]"
+	@echo "make synth|pack|pnr|bit|floorplan-check|route-check VARIANT=A|B [SEED=n]"
+	@echo "make shell-placement | shell-match"
 	@echo "make ooc UNIT=<module> [FREQ=<MHz>] [PARAMS=\"-G NAME=value\"]"
 
 # Lint
@@ -168,31 +169,36 @@ $(BUILD)/%/pack.log: $(BUILD)/%/pack.sha
 
 pack: $(BUILD)/$(VARIANT)/pack.log
 
-# Shell placement, made once from image A without routing and locked in both images
-SHELL_PLACEMENT := $(BUILD)/shell/placement.json
+# Shell placement, made once from image A inside the shell regions and committed. Both images
+# lock it; run this again only when the shell netlist changes.
+SHELL_PLACEMENT := flow/floorplan/shell_placement.json
+SHELL_SCRIPTS := flow/lock_shell.py flow/tools/shell_prepack.py flow/tools/shell_place.py \
+	flow/tools/floorplan.py flow/floorplan/shell_regions.json
+PLACE_DIR := $(BUILD)/shell/place
 
-$(BUILD)/shell/place.sha: $(BUILD)/A/image.json FORCE
-	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk \
-		flow/tools/shell_place.py,$(PNR_SEED) $(TOOLS))
-
-$(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
+shell-placement: $(BUILD)/A/image.json
+	mkdir -p $(PLACE_DIR)
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
-		--json $(BUILD)/A/image.json --lpf flow/constraints/dbf.lpf --no-route \
-		--write $(@D)/placed.json -l $(@D)/place.log -q
-	python3 flow/tools/shell_place.py extract $(@D)/placed.json $@
+		--json $(BUILD)/A/image.json --lpf flow/constraints/dbf.lpf \
+		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py --no-route \
+		--write $(PLACE_DIR)/placed.json -l $(PLACE_DIR)/place.log -q
+	python3 flow/tools/check_floorplan.py $(PLACE_DIR)/placed.json
+	python3 flow/tools/shell_place.py extract $(PLACE_DIR)/placed.json $(SHELL_PLACEMENT)
 
 # Place and route
 RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
-	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) flow/lock_shell.py flow/tools/shell_place.py \
+	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) flow/tools/route_delays.py \
 		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
-	SHELL_PLACEMENT=$(SHELL_PLACEMENT) nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) ROUTE_DELAYS=$(RUN_DIR)/route_delays.json \
+	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
-		--pre-place flow/lock_shell.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
+		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py \
+		--post-route flow/tools/route_delays.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
 		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
@@ -203,6 +209,14 @@ $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 pnr: $(IMAGE) $(SHELL_PLACEMENT)
 	$(MAKE) $(RUN_DIR)/routed.config VARIANT=$(VARIANT) SEED=$(SEED)
 	@cat $(RUN_DIR)/excerpt.md
+
+# Checks of one routed image: core cells outside the shell regions, and the start-up paths and
+# RGMII receive window in the routed delays
+floorplan-check:
+	python3 flow/tools/check_floorplan.py $(RUN_DIR)/routed.json
+
+route-check:
+	python3 flow/tools/check_route_delays.py $(RUN_DIR)/route_delays.json --report $(RUN_DIR)/report.json
 
 $(BUILD)/%/image.bit: $(BUILD)/%/seed$(PNR_SEED)/routed.config
 	ecppack --compress --input $< --bit $@.tmp
@@ -262,13 +276,17 @@ ci:
 
 # Full-size runs, outside CI
 RELEASE_STEPS := $(foreach variant,A B,$(foreach seed,$(RELEASE_SEEDS),pnr-$(variant)-$(seed))) \
-	bit-A bit-B tb-long coverage gate-smoke four-state shell-match
+	bit-A bit-B tb-long coverage gate-smoke four-state shell-match \
+	floorplan-check-A floorplan-check-B route-check-A route-check-B
 
 pnr-%:
 	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 bit-%:
 	$(MAKE) bit VARIANT=$*
+
+floorplan-check-% route-check-%:
+	$(MAKE) $(subst -$*,,$@) VARIANT=$* SEED=$(PNR_SEED)
 
 # Both images are routed first, and the comparison runs even if either misses timing
 shell-match:

@@ -3,11 +3,32 @@
 and every shell cell inside its own region."""
 
 import argparse
+import json
 import sys
 from collections import Counter
+from pathlib import Path
 
 from floorplan import PLACED_TYPES, REGIONS_FILE, Floorplan, FloorplanError, site_location
 from shell_place import Failure, read_netlist, shell_keys
+
+
+def data_drivers(netlist):
+    """Flip-flops fed from a LUT output, with that LUT."""
+    design = json.loads(Path(netlist).read_text())
+    top = [module for module in design["modules"].values()
+           if not module.get("attributes", {}).get("blackbox")][0]
+    outputs = {}
+    for name, cell in top["cells"].items():
+        for bit in cell["connections"].get("F", []):
+            outputs[bit] = name
+    found = {}
+    for name, cell in top["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            for port in ("DI", "M"):
+                for bit in cell["connections"].get(port, []):
+                    if bit in outputs:
+                        found[name] = outputs[bit]
+    return found
 
 
 def check(netlist, floorplan):
@@ -15,7 +36,8 @@ def check(netlist, floorplan):
     keys, unnamed = shell_keys(connections)
     if unnamed:
         raise Failure(f"{netlist}: {unnamed} packer cells have no named net")
-    shell = set(keys.values())
+    shell = {name: key for key, name in keys.items()}
+    regions = floorplan.shell_regions(shell, data_drivers(netlist))
 
     counts, errors = Counter(), []
     for name, cell_type in types.items():
@@ -26,7 +48,7 @@ def check(netlist, floorplan):
         x, y = site_location(bels[name])
         found = floorplan.region_at(x, y, cell_type)
         if name in shell:
-            wanted = floorplan.region_of_cell(name)
+            wanted = regions[name]
             counts[found or "outside"] += 1
             if found is None or (wanted is not None and found != wanted):
                 errors.append(f"shell cell {name} on {bels[name]} is in {found or 'the core'}, "

@@ -90,3 +90,16 @@ class Floorplan:
             if name.startswith(region.prefixes):
                 return region.name
         return None
+
+    def shell_regions(self, keys, data_drivers):
+        """Region of every shell cell, None where any shell region will do.
+
+        keys maps each shell cell to its key (see shell_place.shell_keys), and data_drivers
+        maps a flip-flop to the cell that drives its data input from a LUT output. The packer
+        puts such a flip-flop into the slice of its LUT, so it follows that LUT's region.
+        """
+        regions = {name: self.region_of_cell(key) for name, key in keys.items()}
+        for flip_flop, driver in data_drivers.items():
+            if flip_flop in regions and driver in regions:
+                regions[flip_flop] = regions[driver]
+        return regions
