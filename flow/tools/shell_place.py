@@ -91,7 +91,9 @@ def shell_placement(path):
 
 def extract(args):
     placement = shell_placement(args.netlist)
-    Path(args.output).write_text(json.dumps(dict(sorted(placement.items())), indent=0) + "\n")
+    content = {"generated_by": "make shell-placement, with flow/tools/shell_place.py extract",
+               "cells": dict(sorted(placement.items()))}
+    Path(args.output).write_text(json.dumps(content, indent=0) + "\n")
     print(f"shell_place: {len(placement)} shell cells written to {args.output}")
 
 
