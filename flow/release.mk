@@ -2,7 +2,7 @@
 
 RELEASE_TB := build/tb/release
 TB_CASES := $(sort $(patsubst %/case.txt,%,$(wildcard tests/cases/*/case.txt)))
-SMOKE_CASE := tests/cases/a_smoke
+SMOKE_CASES := tests/cases/a_smoke tests/cases/b_smoke
 LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_long
 FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
 
@@ -31,7 +31,8 @@ coverage:
 
 # Short case on the netlist from synth_ecp5, in Icarus
 gate-smoke:
-	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --gate $(SMOKE_CASE)
+	rm -f $(RELEASE_TB)/gate-*/dbf_top.v
+	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --gate --jobs 2 $(SMOKE_CASES)
 
 # Four-state runs, judged on unknown control outputs after reset only. A case of 100 frames
 # takes about 7 min in Icarus, so the cases run side by side.

@@ -486,11 +486,10 @@ def powerup_case(seed):
     return made
 
 
-def smoke_case(seed):
+def smoke_case(seed, variant="A"):
     """One beam, one content frame, as early as the link lock allows, for the gate-level run."""
-    variant = "A"
     first_message = 21
-    case = Case("a_smoke", variant, "One beam at 1/3 steered to 20 degrees, the identity and gain reads, "
+    case = Case(f"{variant.lower()}_smoke", variant, "One beam at 1/3 steered to 20 degrees, the identity and gain reads, "
                 "and one frame of content, kept short for the netlist simulation. The link locks about 48 us "
                 "after frame 0, which sets the earliest message frame.", seed)
     case.first_message = first_message
@@ -652,6 +651,7 @@ def build(root, only):
         "a_bank_load": lambda: bank_load_case(25),
         "a_powerup": lambda: powerup_case(11),
         "a_smoke": lambda: smoke_case(26),
+        "b_smoke": lambda: smoke_case(27, "B"),
         "a_reset_link": lambda: full_load_case(
             "a_reset_link", "A", "A link reset (CONTROL bit 0) in block 3 of the third running frame at full "
             "load. The outputs mute within 30 samples of the reset, training starts when it ends and lock "
