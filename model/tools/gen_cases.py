@@ -336,6 +336,37 @@ def core_reset_case(seed):
     return case, scenario, host, limit
 
 
+def core_reset_full_case(name, variant, seed):
+    """One core reset through CONTROL at full load, with the first-cycle read and the kept settings."""
+    ratios, _, angles = FULL_LOAD[variant]
+    case = Case(name, variant, "A core reset (CONTROL bit 1) in block 3 of the fourth running frame at "
+                "full load. The testbench times a CORE_BUILD read for the first core cycle after the reset, "
+                "which must answer OK, and accepts BUSY before. Every beam restarts at its next frame from "
+                "the frame message and the output is exact from there. NCO words are zero because the NCO "
+                "phase after a core reset is not defined. The reads at the end must show the kept gains, "
+                "ratios and weights.", seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [0] * len(ratios), angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    event = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
+    reset_event(case, host, event, "core")
+    resets = [Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
+                    samples(event + 15500))]
+
+    host.at(resets[-1].start_earliest * SAMPLE_NS + 40000)
+    host.read(mgmt.GAIN, GAINS)
+    for b, (L, M) in enumerate(ratios):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
+    host.read(mgmt.WEIGHT, weight_words(weights, 0, len(ratios)))
+    host.read(mgmt.WEIGHT + 16 * 7, weight_words(weights, 7, len(ratios)))
+    limit = late_deadline(host)
+    frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=resets)
+    return case, scenario, host, limit
+
+
 def relock_blocks_case(seed):
     """Eight losses of lock whose first good block falls on each block index in turn."""
     variant = "A"
@@ -646,6 +677,8 @@ def build(root, only):
             "training and lock after the restart." % TRAINING_BLOCKS, 16, faults=relock_faults),
         "a_back_to_back": lambda: back_to_back_case(21),
         "a_core_reset": lambda: core_reset_case(22),
+        "b_reset_core": lambda: core_reset_full_case("b_reset_core", "B", 41),
+        "a_reset_core": lambda: core_reset_full_case("a_reset_core", "A", 42),
         "a_relock_blocks": lambda: relock_blocks_case(23),
         "a_ref_loss": lambda: ref_loss_case(24),
         "a_bank_load": lambda: bank_load_case(25),
