@@ -89,7 +89,7 @@ pins: $(PORTS)
 
 flow-test: $(PORTS)
 	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
-		--basetemp=$(BUILD)/flow_test flow/tools
+		--basetemp=$(BUILD)/flow_test flow/tools flow/floorplan
 
 # Model and testbench
 model-test:
@@ -168,17 +168,19 @@ $(BUILD)/%/pack.log: $(BUILD)/%/pack.sha
 
 pack: $(BUILD)/$(VARIANT)/pack.log
 
-# Shell placement, made once from image A without routing and locked in both images
+# Shell placement, made once from image A without routing and locked in both images.
+# The core floorplan is applied here too, so the shell is placed around the core regions.
 SHELL_PLACEMENT := $(BUILD)/shell/placement.json
+FLOORPLAN := flow/floorplan/core.py flow/floorplan/place_core.py flow/floorplan/check_core.py
 
 $(BUILD)/shell/place.sha: $(BUILD)/A/image.json FORCE
 	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk \
-		flow/tools/shell_place.py,$(PNR_SEED) $(TOOLS))
+		flow/tools/shell_place.py $(FLOORPLAN),$(PNR_SEED) $(TOOLS))
 
 $(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
 		--json $(BUILD)/A/image.json --lpf flow/constraints/dbf.lpf --no-route \
-		--write $(@D)/placed.json -l $(@D)/place.log -q
+		--pre-place flow/floorplan/place_core.py --write $(@D)/placed.json -l $(@D)/place.log -q
 	python3 flow/tools/shell_place.py extract $(@D)/placed.json $@
 
 # Place and route
@@ -186,13 +188,14 @@ RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
 	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) flow/lock_shell.py flow/tools/shell_place.py \
-		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
+		$(FLOORPLAN) flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
-	SHELL_PLACEMENT=$(SHELL_PLACEMENT) nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) CORE_VARIANT=$(VARIANT) nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
-		--pre-place flow/lock_shell.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
+		--pre-place flow/lock_shell.py --pre-place flow/floorplan/place_core.py \
+		--pre-route flow/floorplan/check_core.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
 		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \

@@ -1,0 +1,197 @@
+# nextpnr pre-place script: constrain every core cell to its area of the core floorplan
+import collections
+import os
+import sys
+
+sys.path.insert(0, "flow/floorplan")
+from core import Floorplan, unit_of_name, variant_of  # noqa: E402
+
+FABRIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+CARRY_PORTS = ("FCI", "FCO", "FXA", "FXB", "OFX")
+LOCAL_FANOUT = 64
+
+
+def base_name(name):
+    return name if name.startswith("$") else name.split("$")[0]
+
+
+# Variant from the beam count of the netlist
+names = []
+for name, cell in ctx.cells:
+    names.append(name)
+variant = variant_of(names)
+if os.environ.get("CORE_VARIANT", variant) != variant:
+    raise RuntimeError(f"place_core: netlist is variant {variant}, CORE_VARIANT is {os.environ['CORE_VARIANT']}")
+plan = Floorplan(variant)
+plan.check()
+
+# Plain loops, because the map iterators of the bindings fail inside comprehensions
+cell_nets = {}
+drivers = {}
+sinks = collections.defaultdict(list)
+for name, cell in ctx.cells:
+    nets = []
+    for port in cell.ports:
+        net = port.second.net
+        if net is None:
+            continue
+        nets.append((port.first, net.name))
+        if port.second.type == PortType.PORT_OUT:
+            drivers[net.name] = (name, port.first)
+        else:
+            sinks[net.name].append((name, port.first))
+    cell_nets[name] = nets
+
+# Units by name, then by the units of their loads for the cells that synthesis named
+# after a net of dbf_core (broadcast copies, sample phase and link-bad copies)
+types = {}
+unit = {}
+for name, cell in ctx.cells:
+    types[name] = cell.type
+    if name.startswith("core."):
+        unit[name] = unit_of_name(base_name(name))
+    elif name.startswith("$nextpnr"):
+        unit[name] = None
+
+
+def load_areas(name):
+    found = set()
+    for port, net in cell_nets[name]:
+        if drivers.get(net, (None,))[0] != name or len(sinks[net]) > LOCAL_FANOUT:
+            continue
+        for sink, _ in sinks[net]:
+            if area.get(sink) is not None:
+                found.add(area[sink])
+    return found
+
+
+def pair_of(areas):
+    pairs = set()
+    for name in areas:
+        if not name.startswith(("weight", "pair")):
+            return None
+        pairs.add(int(name[-1]) // 2 if name.startswith("weight") else int(name[-1]))
+    return f"pair{pairs.pop()}" if len(pairs) == 1 else None
+
+
+area = {name: (plan.unit_area[u] if u else None) for name, u in unit.items()}
+for _ in range(3):
+    for name in unit:
+        if area[name] is None and not name.startswith("$"):
+            found = load_areas(name)
+            if len(found) == 1:
+                area[name] = found.pop()
+            elif found:
+                area[name] = pair_of(found)
+
+# Carry chains and their generated cells move as one, so each takes the area that
+# most of its members have
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+for net, (driver, port) in drivers.items():
+    if port not in CARRY_PORTS:
+        continue
+    for sink, sink_port in sinks[net]:
+        if sink_port in CARRY_PORTS and driver in area and sink in area:
+            parent[root(sink)] = root(driver)
+members = collections.defaultdict(list)
+for name in area:
+    members[root(name)].append(name)
+for group in members.values():
+    if len(group) < 2:
+        continue
+    votes = collections.Counter(area[name] for name in group if area[name] is not None)
+    choice = votes.most_common(1)[0][0] if votes else None
+    for name in group:
+        area[name] = choice
+
+# A flip-flop fed by a LUT is packed with that LUT, so it takes the LUT's area
+for name in area:
+    if types[name] != "TRELLIS_FF":
+        continue
+    for port, net in cell_nets[name]:
+        if port == "DI" and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
+            driver = drivers[net][0]
+            if driver in area:
+                area[name] = area[driver]
+
+# Whatever is left of the core stays in the core box
+for name in area:
+    if area[name] is None and name.startswith("core."):
+        area[name] = "core"
+
+# Regions: fabric and block RAM per area, DSP sites per unit
+tiles = collections.defaultdict(list)
+for name in plan.areas:
+    for tile in plan.slice_tiles(name):
+        tiles[tile].append(name)
+    for site in plan.ebr_sites(name):
+        tiles[site].append(name)
+dsp_sites = {}
+for name in plan.sites:
+    for site in plan.dsp_sites(name):
+        dsp_sites[site] = name
+
+occupied = set()
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    occupied.add((location.x, location.y))
+empty = next((x, y) for y in range(96) for x in range(127) if (x, y) not in occupied)
+
+regions = list(plan.areas) + [f"{name}/dsp" for name in plan.sites]
+for name in regions:
+    ctx.createRectangularRegion(name, empty[0], empty[1], empty[0], empty[1])
+capacity = collections.Counter()
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    location = ctx.getBelLocation(bel)
+    site = (location.x, location.y)
+    if bel_type in FABRIC_BELS or bel_type == "DP16KD":
+        for name in tiles.get(site, ()):
+            ctx.addBelToRegion(name, bel)
+            capacity[name, bel_type] += 1
+    elif bel_type == "MULT18X18D" and site in dsp_sites:
+        ctx.addBelToRegion(f"{dsp_sites[site]}/dsp", bel)
+        capacity[f"{dsp_sites[site]}/dsp", bel_type] += 1
+
+# Constrain, with every multiplier on a site of its own unit
+use = collections.Counter()
+dsp_count = collections.Counter()
+for name, cell in ctx.cells:
+    if name not in area or area[name] is None:
+        continue
+    if cell.type == "MULT18X18D":
+        owner = unit.get(name)
+        if owner is None or owner not in plan.sites:
+            raise RuntimeError(f"place_core: multiplier {name} belongs to no unit of the floorplan")
+        region = f"{owner}/dsp"
+        dsp_count[owner] += 1
+    elif cell.type in FABRIC_BELS or cell.type == "DP16KD":
+        region = area[name]
+    else:
+        continue
+    if cell.bel is not None:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    cell.setAttr("CORE_REGION", region)
+    use[region, cell.type] += 1
+
+short = [f"{u} {dsp_count[u]}/{len(plan.sites[u])}" for u in plan.sites if dsp_count[u] != len(plan.sites[u])]
+if short:
+    raise RuntimeError("place_core: multipliers per unit differ from the floorplan: " + ", ".join(short))
+
+print(f"place_core: variant {variant}, {sum(use.values())} cells in {len(regions)} regions")
+print("place_core: region            LUT4         FF    EBR   MULT")
+for name in regions:
+    fields = []
+    for bel_type in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
+        fields.append(f"{use[name, bel_type]}/{capacity[name, bel_type]}")
+    print(f"place_core: {name:14s} " + " ".join(f"{field:>11s}" for field in fields))
+sys.stdout.flush()
