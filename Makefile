@@ -196,10 +196,15 @@ $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
 		--pre-place flow/lock_shell.py --pre-place flow/floorplan/place_core.py \
 		--pre-route flow/floorplan/check_core.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
-		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q || status=$$?; \
+		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q > $(RUN_DIR)/scripts.log \
+		|| status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
 		--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
+	{ printf '\n## Shell lock and core floorplan\n\n```\n'; \
+		grep -h '^lock_shell\|^place_core: variant\|^check_core' $(RUN_DIR)/scripts.log || true; \
+		printf '```\n'; } >> $(RUN_DIR)/excerpt.md; \
+	grep -q '^check_core: .* none outside' $(RUN_DIR)/scripts.log || status=1; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
