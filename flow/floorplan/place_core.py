@@ -1,6 +1,7 @@
 # nextpnr pre-place script: constrain every core cell to its area of the core floorplan
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, "flow/floorplan")
@@ -77,15 +78,15 @@ def pair_of(areas):
 area = {name: (plan.unit_area[u] if u else None) for name, u in unit.items()}
 for _ in range(3):
     for name in unit:
-        if area[name] is None and not name.startswith("$"):
+        if area[name] is None and re.match(r"core\.[^.]+$", base_name(name)):
             found = load_areas(name)
             if len(found) == 1:
                 area[name] = found.pop()
             elif found:
                 area[name] = pair_of(found)
 
-# Carry chains and their generated cells move as one, so each takes the area that
-# most of its members have
+# Carry chains, the parts of one LUT RAM or carry cell and the generated cells move as
+# one, so each group takes the area that most of its members have
 parent = {}
 
 
@@ -95,6 +96,10 @@ def root(name):
     return name
 
 
+first_part = {}
+for name in area:
+    first_part.setdefault(base_name(name), name)
+    parent[root(name)] = root(first_part[base_name(name)])
 for net, (driver, port) in drivers.items():
     if port not in CARRY_PORTS:
         continue
@@ -112,20 +117,19 @@ for group in members.values():
     for name in group:
         area[name] = choice
 
+# Whatever is left of the core stays in the core box
+for name in area:
+    if area[name] is None and name.startswith("core."):
+        area[name] = "core"
+
 # A flip-flop fed by a LUT is packed with that LUT, so it takes the LUT's area
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
     for port, net in cell_nets[name]:
-        if port == "DI" and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
-            driver = drivers[net][0]
-            if driver in area:
-                area[name] = area[driver]
-
-# Whatever is left of the core stays in the core box
-for name in area:
-    if area[name] is None and name.startswith("core."):
-        area[name] = "core"
+        if port == "DI" and net in drivers and drivers[net][0] in area \
+                and types.get(drivers[net][0]) == "TRELLIS_COMB":
+            area[name] = area[drivers[net][0]]
 
 # Regions: fabric and block RAM per area, DSP sites per unit
 tiles = collections.defaultdict(list)
