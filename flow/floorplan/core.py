@@ -25,23 +25,25 @@ SLICE_COLUMNS = range(2, 125)
 SLICE_ROWS = [y for y in range(2, 94) if y not in DSP_ROWS + EBR_ROWS]
 SLICES_PER_TILE = 4
 
-# Shell areas as (x0, y0, x1, y1), and its EBR pockets as (row, x0, x1)
+# Shell logic areas as (x0, y0, x1, y1) and EBR pockets as (row, x0, x1), the same as
+# the shell regions of the floorplan. They step around the DSP rows, so every DSP site
+# stays with the core.
 SHELL = {
-    "management": [(2, 2, 124, 8)],
-    "link": [(2, 44, 16, 81)],
-    "dac": [(116, 9, 124, 81)],
-    "capture": [(2, 76, 124, 93)],
+    "link": [(2, 47, 23, 55), (2, 61, 23, 81)],
+    "dac": [(118, 23, 124, 31), (118, 37, 124, 55), (118, 61, 124, 81), (118, 83, 124, 93)],
+    "management": [(40, 2, 124, 7), (104, 13, 124, 21)],
+    "capture": [(2, 83, 117, 87)],
 }
 POCKETS = {
-    "management": (22, 105, 120),
-    "dac": (70, 105, 120),
     "link": (70, 4, 15),
+    "dac": (70, 105, 120),
+    "management": (22, 105, 120),
     "capture": (82, 4, 120),
 }
 
-# Core box and the three bands of fabric, one per DSP row
-CORE_BOX = [(2, 9, 115, 43), (17, 44, 115, 75)]
-BANDS = {10: (9, 33), 34: (34, 53), 58: (54, 75)}
+# Core box, less the shell, and the three bands of fabric, one per DSP row
+CORE_BOX = [(2, 8, 117, 81)]
+BANDS = {10: (8, 33), 34: (34, 53), 58: (54, 81)}
 
 BEAMS = {"A": 6, "B": 4}
 ANTENNAS = 8
@@ -174,7 +176,7 @@ class Floorplan:
         return [(MULT_COLUMNS[index], row) for row, index in self.sites[unit]]
 
     def check(self):
-        """Raise on overlapping DSP sites, shell overlap or a short area."""
+        """Raise on shared or missing DSP sites, or a unit cut off from its sites."""
         problems = []
         seen = {}
         for unit, sites in self.sites.items():
@@ -185,14 +187,15 @@ class Floorplan:
                 if site in seen:
                     problems.append(f"{unit} and {seen[site]} share DSP site {site}")
                 seen[site] = unit
-        for area, rects in self.areas.items():
-            for x0, y0, x1, y1 in rects:
-                for name, shell_rects in SHELL.items():
-                    for sx0, sy0, sx1, sy1 in shell_rects:
-                        if x0 <= sx1 and sx0 <= x1 and y0 <= sy1 and sy0 <= y1:
-                            problems.append(f"area {area} overlaps the {name} area of the shell")
+        for area in self.areas:
             if not self.slice_tiles(area):
                 problems.append(f"area {area} has no slices")
+        # Every multiplier needs fabric of its own area within two rows and columns
+        for unit in self.sites:
+            fabric = set(self.slice_tiles(self.unit_area[unit]))
+            for x, y in self.dsp_sites(unit):
+                if not any((x + dx, y + dy) in fabric for dx in range(-2, 3) for dy in range(-2, 3)):
+                    problems.append(f"{unit} has no fabric of its area next to its DSP site X{x}/Y{y}")
         if problems:
             raise Failure("; ".join(problems))
 

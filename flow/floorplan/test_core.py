@@ -57,10 +57,10 @@ def test_overlapping_beams_fail(monkeypatch):
         core.Floorplan("A").check()
 
 
-def test_area_in_the_shell_fails(monkeypatch):
-    monkeypatch.setattr(core, "BUS_AREA", (56, 2, 74, 12))
-    monkeypatch.setattr(core, "CORE_BOX", [(2, 2, 115, 43), (17, 44, 115, 75)])
-    with pytest.raises(core.Failure, match="overlaps the management area"):
+def test_unit_cut_off_by_the_shell_fails(monkeypatch):
+    shell = dict(core.SHELL, management=core.SHELL["management"] + [(2, 8, 16, 33)])
+    monkeypatch.setattr(core, "SHELL", shell)
+    with pytest.raises(core.Failure, match="weight0 has no fabric of its area next to its DSP site"):
         core.Floorplan("A").check()
 
 
