@@ -1321,6 +1321,288 @@ Moving the NCO correction into LUTs would bring A down to 134. The LUT and
 flip-flop counts of each image are taken from ``make synth VARIANT=A`` and
 ``make synth VARIANT=B`` and recorded with the place-and-route runs.
 
+Core floorplan
+~~~~~~~~~~~~~~
+
+Each beam and each weighting unit has its own area of the fabric around its
+own DSP sites, so that its multipliers, adder trees and block RAMs stay
+together. The eight weighting units sit side by side along DSP row 10, antenna
+0 at the left, and the beam broadcast runs along that row. The beams fill rows
+34 and 58. Beams 0 to 2 of A (0 and 1 of B) take row 58, which is nearest the
+link receiver, and the others take row 34. A beam's interpolator, NCO, mixer
+and beam control share its area, with their coefficient and sine tables in EBR
+row 46 or 70. The antenna stage keeps its fabric in the area of its weighting
+unit, and its one multiplier sits in row 34 just below.
+
+We count the 52 multiplier sites of a DSP row from the left, 0 to 51. The sites
+are given in this table, and every other rule of the floorplan follows from
+them.
+
+.. list-table:: Multiplier sites
+   :header-rows: 1
+
+   * - Unit
+     - Row
+     - Sites
+   * - Weighting unit ``a``
+     - 10
+     - 6a to 6a + 5 in A, 6a to 6a + 3 in B
+   * - Antenna stage ``a``
+     - 34
+     - 6a + 5
+   * - Beams 0, 1, 2 of A
+     - 58
+     - 6 to 19, 20 to 33, 34 to 47
+   * - Beams 3, 4, 5 of A
+     - 34
+     - the next 14 free sites from 0, 16 and 33
+   * - Beams 0 and 1 of B
+     - 58
+     - 6 to 21, 30 to 45
+   * - Beams 2 and 3 of B
+     - 34
+     - the next 16 free sites from 0 and 27
+
+The fabric is cut into three bands, rows 8 to 33 for the weighting units and
+rows 34 to 53 and 54 to 81 for the beams of rows 34 and 58. Within a band,
+neighbouring areas meet halfway between their DSP sites. The core box is
+columns 2 to 117 and rows 8 to 81, less the shell regions and EBR pockets,
+which ``flow/floorplan/core.py`` holds as the shell floorplan gives them. The
+link receiver and the DAC interface step around the DSP rows, so every DSP site
+stays with the core. The broadcast source registers have a small area in the
+middle of the weighting band (columns 56 to 74, rows 26 to 33), between the
+beams and the weighting units. Each broadcast copy is placed in the areas of
+the two weighting units that it feeds. The frame timer, bank control and
+register block are only held to the core box.
+
+The drawings show one character for two columns and three rows, with row 0 at
+the top. Digits mark the weighting areas, letters ``a`` to ``f`` the areas of
+beams 0 to 5 and ``s`` the broadcast source. ``=`` marks the multiplier sites of
+beams and weighting units and ``#`` those of the antenna stages. ``M``, ``D``,
+``L`` and ``C`` are the shell areas of the management port, the DAC interface,
+the link receiver and the capture.
+
+Variant A::
+
+                       MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+                       MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+    0000000111111122222MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+    0=0=0====1=1=1====2=3=3====4=4=44====5=5=5====6=7=7====777
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    d=d=d=#==d=d=d====e=e=e===#s=s=ss=#==e=f=f====f=f=f===#f=f
+    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    aaaaaaa==a=a=a====a=a=a====b=b=bb====b=c=c====c=c=c====ccc
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+                                                              DDDD
+                                                              DDDD
+
+Variant B::
+
+                       MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+                       MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+    0000000111111122222MMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMMM
+    0=0=000==1=111====223=3==334=4=4444==5=555====667=7==77777
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333444444445555555666666777MMMMMMMMMMM
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    000000011111112222223333333ssssssssss555556666667777777777DDDD
+    c=c=c=#==c=c=c====c=c=cccc#sss=ss=#==d=d=d====d=d=d==d#ddd
+    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    aaaaaaa==a=a=a====a=a=a==aaaaabbbbb==b=b=b====b=b=b==bbbbb
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+    CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
+                                                              DDDD
+                                                              DDDD
+
+The drawings and the site counts below come from ``flow/floorplan/core.py``
+(``draw`` and ``budget``), and the placed cells from the floorplan lines of
+the runs at commit e54772b. One slice holds two LUT4s and two flip-flops.
+
+.. list-table:: Area budget, variant A
+   :header-rows: 1
+
+   * - Area
+     - Multipliers
+     - EBRs used of sites
+     - Slices
+     - LUT4 and FF placed
+     - Fill
+   * - Each weighting unit with its antenna stage
+     - 6 + 1
+     - 2 of 6 (2 of 2 for antenna 7)
+     - 1,248 to 1,440
+     - 1,374 to 1,393 and 1,333 to 1,375
+     - 48 to 56%
+   * - Beam 0
+     - 14
+     - 7 of 11
+     - 2,848
+     - 3,025 and 2,649
+     - 53%
+   * - Beam 1
+     - 14
+     - 7 of 14
+     - 3,432
+     - 2,975 and 2,628
+     - 43%
+   * - Beam 2
+     - 14
+     - 7 of 10
+     - 3,848
+     - 3,699 and 2,660
+     - 48%
+   * - Beam 3
+     - 14
+     - 7 of 16
+     - 2,048
+     - 2,987 and 2,634
+     - 73%
+   * - Beam 4
+     - 14
+     - 7 of 17
+     - 2,880
+     - 3,016 and 2,627
+     - 52%
+   * - Beam 5
+     - 14
+     - 7 of 17
+     - 2,808
+     - 3,070 and 2,671
+     - 55%
+   * - Broadcast source
+     - 0
+     - 0
+     - 608
+     - 332 and 107
+     - 27%
+   * - Rest of the core (timer, bank control, registers)
+     - 0
+     - 0 of 129
+     - 28,496 (whole core)
+     - 1,626 and 946
+     -
+
+.. list-table:: Area budget, variant B
+   :header-rows: 1
+
+   * - Area
+     - Multipliers
+     - EBRs used of sites
+     - Slices
+     - LUT4 and FF placed
+     - Fill
+   * - Each weighting unit with its antenna stage
+     - 4 + 1
+     - 2 of 6 (2 of 2 for antenna 7)
+     - 1,248 to 1,440
+     - 1,051 to 1,068 and 1,013 to 1,048
+     - 37 to 43%
+   * - Beam 0
+     - 16
+     - 9 of 17
+     - 4,304
+     - 3,262 and 2,930
+     - 38%
+   * - Beam 1
+     - 16
+     - 9 of 18
+     - 5,824
+     - 3,134 and 2,907
+     - 27%
+   * - Beam 2
+     - 16
+     - 9 of 23
+     - 3,128
+     - 3,862 and 2,939
+     - 62%
+   * - Beam 3
+     - 16
+     - 9 of 27
+     - 4,608
+     - 3,201 and 2,949
+     - 35%
+   * - Broadcast source
+     - 0
+     - 0
+     - 608
+     - 222 and 73
+     - 18%
+   * - Rest of the core
+     - 0
+     - 0 of 129
+     - 28,496 (whole core)
+     - 1,560 and 886
+     -
+
+The fill is the larger of the LUT4 and flip-flop counts over twice the slices.
+The densest area is beam 3 of A at 73%, because the link receiver takes
+the lower left of its band. A weighting unit of A gets 14 columns of the 24
+slice rows of its band (1,344 slices) for about 1,380 LUT4s and 1,340
+flip-flops, which leaves room to spread its adder tree along the unit.
+
+The description is applied by two nextpnr scripts that ``make pnr`` and the
+shell placement run. ``flow/floorplan/place_core.py`` runs before placement and
+gives every core cell its area:
+
+- by hierarchical name (``core.g_beam[b]``, ``core.g_antenna[a].u_weight``,
+  ``core.g_antenna[a].u_antenna`` and the broadcast source registers),
+- for cells that synthesis named after a net of ``dbf_core`` (broadcast
+  copies, sample phase and link-bad copies), by the area of their loads,
+- for carry chains, the parts of one LUT RAM and a flip-flop fed by a LUT, by
+  the area that most of the group has, because the packer makes them move as
+  one,
+- every other core cell to the core box.
+
+Multipliers are held to exactly the sites of their unit, and the run stops if
+a unit has a different number of multipliers from the floorplan.
+``flow/floorplan/check_core.py`` runs before routing and stops the run if any
+constrained cell lies outside its area. Its one line of result is copied
+into the excerpt of every run.
+
+The static placer of nextpnr 0.11.1 honours the regions on a small design, but
+with every unit held to its own DSP sites its spreading stalls at 15 to 23%
+overlap and never reaches legalisation, because each DSP area is full by
+design. We therefore place with HeAP (``--placer heap``), which legalises
+within the regions.
+
 Known limitations
 -----------------
 
