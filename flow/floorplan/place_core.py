@@ -122,14 +122,19 @@ for name in area:
     if area[name] is None and name.startswith("core."):
         area[name] = "core"
 
-# A flip-flop fed by a LUT is packed with that LUT, so it takes the LUT's area
+# A flip-flop fed by a LUT is packed with that LUT, so it takes the LUT's area. One fed
+# by the packer's constant LUT is left free to follow it, as in the shell lock, because
+# HeAP cannot legalise a cluster whose root is free and whose flip-flop is held.
+followers = 0
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
     for port, net in cell_nets[name]:
-        if port == "DI" and net in drivers and drivers[net][0] in area \
-                and types.get(drivers[net][0]) == "TRELLIS_COMB":
-            area[name] = area[drivers[net][0]]
+        if port in ("DI", "M") and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
+            driver = drivers[net][0]
+            if area.get(driver) is None and area[name] is not None:
+                followers += 1
+            area[name] = area.get(driver)
 
 # Regions: fabric and block RAM per area, DSP sites per unit
 tiles = collections.defaultdict(list)
@@ -191,7 +196,8 @@ short = [f"{u} {dsp_count[u]}/{len(plan.sites[u])}" for u in plan.sites if dsp_c
 if short:
     raise RuntimeError("place_core: multipliers per unit differ from the floorplan: " + ", ".join(short))
 
-print(f"place_core: variant {variant}, {sum(use.values())} cells in {len(regions)} regions")
+print(f"place_core: variant {variant}, {sum(use.values())} cells in {len(regions)} regions, "
+      f"{followers} flip-flops left to follow a constant LUT")
 print("place_core: region            LUT4         FF    EBR   MULT")
 for name in regions:
     fields = []
