@@ -182,6 +182,11 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"place_core: multiplier {name} belongs to no unit of the floorplan")
         region = f"{owner}/dsp"
         dsp_count[owner] += 1
+    elif cell.type == "TRELLIS_FF":
+        # HeAP legalises a cell only in a window around its solved location, at most half
+        # its region wide, so a flip-flop pulled out of its region by the shell or another
+        # unit is never placed. Flip-flops are therefore left free to follow their logic.
+        continue
     elif cell.type in FABRIC_BELS or cell.type == "DP16KD":
         region = area[name]
     else:
