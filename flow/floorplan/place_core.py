@@ -122,19 +122,13 @@ for name in area:
     if area[name] is None and name.startswith("core."):
         area[name] = "core"
 
-# A flip-flop fed by a LUT is packed with that LUT, so it takes the LUT's area. One fed
-# by the packer's constant LUT is left free to follow it, as in the shell lock, because
-# HeAP cannot legalise a cluster whose root is free and whose flip-flop is held.
-followers = 0
+# A flip-flop fed by a LUT is packed with that LUT, so it counts with the LUT's area
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
     for port, net in cell_nets[name]:
         if port in ("DI", "M") and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
-            driver = drivers[net][0]
-            if area.get(driver) is None and area[name] is not None:
-                followers += 1
-            area[name] = area.get(driver)
+            area[name] = area.get(drivers[net][0])
 
 # Regions: fabric and block RAM per area, DSP sites per unit
 tiles = collections.defaultdict(list)
@@ -183,9 +177,11 @@ for name, cell in ctx.cells:
         region = f"{owner}/dsp"
         dsp_count[owner] += 1
     elif cell.type == "TRELLIS_FF":
-        # HeAP legalises a cell only in a window around its solved location, at most half
-        # its region wide, so a flip-flop pulled out of its region by the shell or another
-        # unit is never placed. Flip-flops are therefore left free to follow their logic.
+        # HeAP looks for a legal site only near the solved location, within half the
+        # region's width, so a flip-flop pulled out of its region by the shell or another
+        # unit is never placed. Flip-flops are left free and only counted.
+        if area[name] is not None:
+            use[area[name], cell.type] += 1
         continue
     elif cell.type in FABRIC_BELS or cell.type == "DP16KD":
         region = area[name]
@@ -201,8 +197,8 @@ short = [f"{u} {dsp_count[u]}/{len(plan.sites[u])}" for u in plan.sites if dsp_c
 if short:
     raise RuntimeError("place_core: multipliers per unit differ from the floorplan: " + ", ".join(short))
 
-print(f"place_core: variant {variant}, {sum(use.values())} cells in {len(regions)} regions, "
-      f"{followers} flip-flops left to follow a constant LUT")
+constrained = sum(count for (region, bel_type), count in use.items() if bel_type != "TRELLIS_FF")
+print(f"place_core: variant {variant}, {constrained} cells in {len(regions)} regions, flip-flops free")
 print("place_core: region            LUT4         FF    EBR   MULT")
 for name in regions:
     fields = []
