@@ -43,7 +43,7 @@ POCKETS = {
 
 # Core box, less the shell, and the three bands of fabric, one per DSP row
 CORE_BOX = [(2, 8, 117, 81)]
-BANDS = {10: (8, 33), 34: (34, 53), 58: (54, 81)}
+BANDS = {10: (8, 33), 34: (34, 55), 58: (56, 81)}
 
 BEAMS = {"A": 6, "B": 4}
 ANTENNAS = 8

@@ -12,6 +12,10 @@ CARRY_PORTS = ("FCI", "FCO", "FXA", "FXB", "OFX")
 LOCAL_FANOUT = 64
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def base_name(name):
     return name if name.startswith("$") else name.split("$")[0]
 
@@ -152,6 +156,7 @@ regions = list(plan.areas) + [f"{name}/dsp" for name in plan.sites]
 for name in regions:
     ctx.createRectangularRegion(name, empty[0], empty[1], empty[0], empty[1])
 capacity = collections.Counter()
+multiplier_bels = {}
 for bel in ctx.getBels():
     bel_type = ctx.getBelType(bel)
     location = ctx.getBelLocation(bel)
@@ -163,10 +168,11 @@ for bel in ctx.getBels():
     elif bel_type == "MULT18X18D" and site in dsp_sites:
         ctx.addBelToRegion(f"{dsp_sites[site]}/dsp", bel)
         capacity[f"{dsp_sites[site]}/dsp", bel_type] += 1
+        multiplier_bels[site] = bel
 
 # Constrain, with every multiplier on a site of its own unit
 use = collections.Counter()
-dsp_count = collections.Counter()
+multipliers = collections.defaultdict(list)
 for name, cell in ctx.cells:
     if name not in area or area[name] is None:
         continue
@@ -174,8 +180,8 @@ for name, cell in ctx.cells:
         owner = unit.get(name)
         if owner is None or owner not in plan.sites:
             raise RuntimeError(f"place_core: multiplier {name} belongs to no unit of the floorplan")
-        region = f"{owner}/dsp"
-        dsp_count[owner] += 1
+        multipliers[owner].append(name)
+        continue
     elif cell.type == "TRELLIS_FF":
         # HeAP looks for a legal site only near the solved location, within half the
         # region's width, so a flip-flop pulled out of its region by the shell or another
@@ -193,9 +199,19 @@ for name, cell in ctx.cells:
     cell.setAttr("CORE_REGION", region)
     use[region, cell.type] += 1
 
-short = [f"{u} {dsp_count[u]}/{len(plan.sites[u])}" for u in plan.sites if dsp_count[u] != len(plan.sites[u])]
+short = [f"{u} {len(multipliers[u])}/{len(plan.sites[u])}" for u in plan.sites
+         if len(multipliers[u]) != len(plan.sites[u])]
 if short:
     raise RuntimeError("place_core: multipliers per unit differ from the floorplan: " + ", ".join(short))
+
+# Multipliers are bound to their unit's sites in name order (taps, then the mixer), left
+# to right. The static placer stalls when a region is full, and a DSP area always is.
+for owner, names in multipliers.items():
+    for name, site in zip(sorted(names, key=natural), sorted(plan.dsp_sites(owner))):
+        cell = ctx.cells[name]
+        ctx.bindBel(multiplier_bels[site], cell, STRENGTH_USER)
+        cell.setAttr("CORE_REGION", f"{owner}/dsp")
+        use[f"{owner}/dsp", "MULT18X18D"] += 1
 
 constrained = sum(count for (region, bel_type), count in use.items() if bel_type != "TRELLIS_FF")
 print(f"place_core: variant {variant}, {constrained} cells in {len(regions)} regions, flip-flops free")
