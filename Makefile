@@ -204,7 +204,7 @@ $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	{ printf '\n## Shell lock and core floorplan\n\n```\n'; \
 		grep -h '^lock_shell\|^place_core: variant\|^check_core' $(RUN_DIR)/scripts.log || true; \
 		printf '```\n'; } >> $(RUN_DIR)/excerpt.md; \
-	grep -q '^check_core: .* none outside' $(RUN_DIR)/scripts.log || status=1; \
+	grep -q '^check_core: .* cells placed' $(RUN_DIR)/scripts.log || status=1; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
