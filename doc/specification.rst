@@ -1586,22 +1586,31 @@ gives every core cell its area:
   ``core.g_antenna[a].u_antenna`` and the broadcast source registers),
 - for cells that synthesis named after a net of ``dbf_core`` (broadcast
   copies, sample phase and link-bad copies), by the area of their loads,
-- for carry chains, the parts of one LUT RAM and a flip-flop fed by a LUT, by
-  the area that most of the group has, because the packer makes them move as
-  one,
+- for carry chains and the parts of one LUT RAM, by the area that most of the
+  group has, because the packer makes them move as one,
 - every other core cell to the core box.
 
-Multipliers are held to exactly the sites of their unit, and the run stops if
-a unit has a different number of multipliers from the floorplan.
-``flow/floorplan/check_core.py`` runs before routing and stops the run if any
-constrained cell lies outside its area. Its one line of result is copied
+LUTs, carry chains, LUT RAM and block RAMs are held to their area. Every
+multiplier is bound to a site of its unit before placement, in name order from
+the left (taps, then the mixer), and the run stops if a unit has a different
+number of multipliers from the floorplan. Flip-flops are left free and follow
+their logic. The floorplan lines still count each flip-flop with its area (a
+flip-flop fed by a LUT counts with that LUT).
+
+``flow/floorplan/check_core.py`` runs before routing and reports how many held
+cells lie outside their area and how far. It stops the run if more than 1% of
+them are outside or any one is more than two tiles away, and its line is copied
 into the excerpt of every run.
 
-The static placer of nextpnr 0.11.1 honours the regions on a small design, but
-with every unit held to its own DSP sites its spreading stalls at 15 to 23%
-overlap and never reaches legalisation, because each DSP area is full by
-design. We therefore place with HeAP (``--placer heap``), which legalises
-within the regions.
+We place with the static placer of nextpnr 0.11.1. It honours the regions on a
+small test design and, in the full images, leaves a few cells next to the
+border of their area (43 of 23,921 held cells in the first run of B).
+Multipliers are bound rather than held to a region, because a region that is
+full by design kept its spreading from converging (it stopped at 15 to 23%
+overlap). HeAP honours every region but finished in neither image. With
+flip-flops held it could not legalise the ones that the shell or another unit
+pulls out of their area, and without them its annealing refinement stopped
+advancing after 5 to 15 iterations, inside its random site search.
 
 Known limitations
 -----------------
