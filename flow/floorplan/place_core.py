@@ -47,8 +47,11 @@ for name, cell in ctx.cells:
             sinks[net.name].append((name, port.first))
     cell_nets[name] = nets
 
-# Units by name, then by the units of their loads for the cells that synthesis named
-# after a net of dbf_core (broadcast copies, sample phase and link-bad copies)
+# Registers, multipliers and block RAMs are named after what they hold, so they take the
+# unit of their name. Synthesis names a LUT after one of its nets, often an input from
+# another unit (the register readback multiplexer carries the names of the beam and
+# antenna signals it reads), so a LUT takes the area of the registers it feeds instead.
+SEQUENTIAL = ("TRELLIS_FF", "MULT18X18D", "DP16KD", "TRELLIS_RAMW")
 types = {}
 unit = {}
 for name, cell in ctx.cells:
@@ -57,8 +60,11 @@ for name, cell in ctx.cells:
         unit[name] = unit_of_name(base_name(name))
     elif name.startswith("$nextpnr"):
         unit[name] = None
+area = {name: (plan.unit_area[u] if u and types[name] in SEQUENTIAL else None) for name, u in unit.items()}
 
 
+# Registers that synthesis named after a net of dbf_core (broadcast copies, sample phase
+# and link-bad copies) take the area of their loads
 def load_areas(name):
     found = set()
     for port, net in cell_nets[name]:
@@ -79,15 +85,50 @@ def pair_of(areas):
     return f"pair{pairs.pop()}" if len(pairs) == 1 else None
 
 
-area = {name: (plan.unit_area[u] if u else None) for name, u in unit.items()}
 for _ in range(3):
     for name in unit:
-        if area[name] is None and re.match(r"core\.[^.]+$", base_name(name)):
+        if area[name] is None and types[name] in SEQUENTIAL and re.match(r"core\.[^.]+$", base_name(name)):
             found = load_areas(name)
             if len(found) == 1:
                 area[name] = found.pop()
             elif found:
                 area[name] = pair_of(found)
+for name in unit:
+    if area[name] is None and types[name] in SEQUENTIAL and name.startswith("core."):
+        area[name] = "core"
+
+
+# LUTs by the registers that they feed, through any other LUTs
+sys.setrecursionlimit(200000)
+reached = {}
+
+
+def fed_areas(name):
+    if name in reached:
+        return reached[name]
+    reached[name] = collections.Counter()
+    found = collections.Counter()
+    for port, net in cell_nets[name]:
+        if drivers.get(net, (None,))[0] != name:
+            continue
+        for sink, _ in sinks[net]:
+            if sink not in unit:
+                continue
+            if types[sink] == "TRELLIS_COMB":
+                found.update(fed_areas(sink))
+            elif area[sink] is not None:
+                found[area[sink]] += 1
+    reached[name] = found
+    return found
+
+
+for name in unit:
+    if types[name] == "TRELLIS_COMB":
+        found = fed_areas(name)
+        if found:
+            area[name] = found.most_common(1)[0][0]
+        elif unit[name] is not None:
+            area[name] = plan.unit_area[unit[name]]
 
 # Carry chains, the parts of one LUT RAM or carry cell and the generated cells move as
 # one, so each group takes the area that most of its members have
