@@ -175,7 +175,7 @@ FLOORPLAN := flow/floorplan/core.py flow/floorplan/place_core.py flow/floorplan/
 
 $(BUILD)/shell/place.sha: $(BUILD)/A/image.json FORCE
 	$(call stamp,$(BUILD)/A/image.json flow/constraints/dbf.lpf flow/settings.mk \
-		flow/tools/shell_place.py $(FLOORPLAN),$(PNR_SEED) $(TOOLS))
+		flow/tools/shell_place.py flow/floorplan/core.py flow/floorplan/place_core.py,$(PNR_SEED) $(TOOLS))
 
 $(SHELL_PLACEMENT): $(BUILD)/shell/place.sha
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \

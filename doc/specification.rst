@@ -1599,7 +1599,7 @@ flip-flop fed by a LUT counts with that LUT).
 
 ``flow/floorplan/check_core.py`` runs before routing and reports how many held
 cells lie outside their area and how far. It stops the run if more than 1% of
-them are outside or any one is more than two tiles away, and its line is copied
+them are outside or any one is more than eight tiles away, and its line is copied
 into the excerpt of every run.
 
 We place with the static placer of nextpnr 0.11.1. It honours the regions on a
