@@ -90,7 +90,7 @@ pins: $(PORTS)
 
 flow-test: $(PORTS)
 	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
-		--basetemp=$(BUILD)/flow_test flow/tools
+		--basetemp=$(BUILD)/flow_test flow/tools flow/floorplan
 
 # Model and testbench
 model-test:
@@ -179,6 +179,7 @@ SHELL_PLACEMENT := flow/floorplan/shell_placement.json
 SHELL_SCRIPTS := flow/lock_shell.py flow/tools/shell_prepack.py flow/tools/shell_place.py \
 	flow/tools/floorplan.py flow/floorplan/shell_regions.json
 PLACE_DIR := $(BUILD)/shell/place
+FLOORPLAN := flow/floorplan/core.py flow/floorplan/place_core.py flow/floorplan/check_core.py
 
 shell-placement: $(BUILD)/A/image.json
 	mkdir -p $(PLACE_DIR)
@@ -193,20 +194,26 @@ shell-placement: $(BUILD)/A/image.json
 RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
-	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) flow/tools/route_delays.py \
+	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) $(FLOORPLAN) flow/tools/route_delays.py \
 		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
-	SHELL_PLACEMENT=$(SHELL_PLACEMENT) ROUTE_DELAYS=$(RUN_DIR)/route_delays.json \
+	SHELL_PLACEMENT=$(SHELL_PLACEMENT) ROUTE_DELAYS=$(RUN_DIR)/route_delays.json CORE_VARIANT=$(VARIANT) \
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
 		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py \
+		--pre-place flow/floorplan/place_core.py --pre-route flow/floorplan/check_core.py \
 		--post-route flow/tools/route_delays.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
-		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q || status=$$?; \
+		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q > $(RUN_DIR)/scripts.log \
+		|| status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
 	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
 		--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
+	{ printf '\n## Shell lock and core floorplan\n\n```\n'; \
+		grep -h '^lock_shell\|^place_core: variant\|^check_core' $(RUN_DIR)/scripts.log || true; \
+		printf '```\n'; } >> $(RUN_DIR)/excerpt.md; \
+	grep -q '^check_core: .* cells placed' $(RUN_DIR)/scripts.log || status=1; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
