@@ -51,6 +51,7 @@ module dbf_tb;
   wire         spi_mosi;
   wire         dac_spi_cs_n;
   wire         clk_spi_cs_n;
+  tri1         spi_miso;
   wire         dac_reset_n;
   wire         dac_tx_enable;
 
@@ -62,7 +63,32 @@ module dbf_tb;
     .link_clk_p, .link_data_p, .dac_data_p, .dac_fclk_p, .dac_ref_clk, .sup_clk,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .phy_mdc, .phy_reset_n, .phy_mdio, .spi_sclk, .spi_mosi, .dac_spi_cs_n,
-    .clk_spi_cs_n, .spi_miso(1'b0), .dac_reset_n, .dac_tx_enable
+    .clk_spi_cs_n, .spi_miso, .dac_reset_n, .dac_tx_enable
+  );
+
+  // PHY and SPI targets on the board
+  logic phy_drive;
+  logic phy_value;
+  logic dac_spi_drive;
+  logic dac_spi_value;
+  logic clock_spi_drive;
+  logic clock_spi_value;
+
+  assign phy_mdio = phy_drive ? phy_value : 1'bz;
+  assign spi_miso = dac_spi_drive ? dac_spi_value : clock_spi_drive ? clock_spi_value : 1'bz;
+
+  dbf_tb_phy #(.ADDRESS(5'd1)) phy (
+    .reset_n(phy_reset_n), .mdc(phy_mdc), .mdio(phy_mdio), .drive(phy_drive), .value(phy_value)
+  );
+
+  dbf_tb_spi_target #(.NAME("DAC")) dac_spi (
+    .sclk(spi_sclk), .mosi(spi_mosi), .cs_n(dac_spi_cs_n), .other_cs_n(clk_spi_cs_n),
+    .drive(dac_spi_drive), .value(dac_spi_value)
+  );
+
+  dbf_tb_spi_target #(.NAME("clock chip")) clock_spi (
+    .sclk(spi_sclk), .mosi(spi_mosi), .cs_n(clk_spi_cs_n), .other_cs_n(dac_spi_cs_n),
+    .drive(clock_spi_drive), .value(clock_spi_value)
   );
 
   // Case settings
@@ -84,12 +110,24 @@ module dbf_tb;
   bit    phy_ppm_given = 0;
   bit    sup_ppm_given = 0;
   bit    phy_clock_stops = 0;
+  int    mdio_frames_wanted = -1;
+  int    spi_transfers_wanted = -1;
+  int    capture_frame = -1;
+  int    capture_offset = 0;
+  int    start_frame = -1;
+  int    tdd_frame[$];
+  int    tdd_period[$];
+  int    tdd_on[$];
+  int    tdd_enable[$];
 
   // Case data
   logic [31:0] link_words[$];
   logic [7:0]  frame_pool[$];
   int          frame_start[$];
   int          frame_length[$];
+  int          free_frame[$];
+  int          free_start[$];
+  logic [7:0]  free_pool[$];
   real         request_time[$];
   int          request_frame[$];
   int          reply_frame[$];
@@ -129,6 +167,7 @@ module dbf_tb;
     int    equals;
     int    count;
     int    position;
+    int    schedule[5];
     file = $fopen({case_dir, "/case.txt"}, "r");
     if (file == 0) begin
       check(0, "case files", {"missing ", case_dir, "/case.txt"});
@@ -167,6 +206,27 @@ module dbf_tb;
       else if (key == "phy_ppm") phy_ppm_given = $sscanf(value, "%f", phy_ppm_setting) == 1;
       else if (key == "sup_ppm") sup_ppm_given = $sscanf(value, "%f", sup_ppm_setting) == 1;
       else if (key == "phy_clock_stops_in_reset") phy_clock_stops = value == "1" || value == "yes";
+      else if (key == "mdio_frames") count = $sscanf(value, "%d", mdio_frames_wanted);
+      else if (key == "spi_transfers") count = $sscanf(value, "%d", spi_transfers_wanted);
+      else if (key == "start_frame") count = $sscanf(value, "%d", start_frame);
+      else if (key == "tdd_commit") begin
+        count = $sscanf(value, "%d %d %d %d %d", schedule[0], schedule[1], schedule[2], schedule[3], schedule[4]);
+        if (count != 5 || schedule[1] < 1) begin
+          check(0, "case files", {"tdd_commit needs frame, period, on, off and enable: ", value});
+          files_ok = 0;
+        end else begin
+          tdd_frame.push_back(schedule[0]);
+          tdd_period.push_back(schedule[1]);
+          tdd_on.push_back(schedule[2]);
+          tdd_enable.push_back(schedule[4]);
+        end
+      end else if (key == "capture_first") begin
+        count = $sscanf(value, "%d %d", capture_frame, capture_offset);
+        if (count != 2 || capture_frame < 0 || capture_offset < 0 || capture_offset > 79) begin
+          check(0, "case files", {"capture_first needs a frame and an offset of 0 to 79: ", value});
+          files_ok = 0;
+        end
+      end
       else if (key == "latency_window_ns") begin
         count = $sscanf(value, "%f %f", latency_low, latency_high);
         if (count != 2) begin
@@ -218,6 +278,8 @@ module dbf_tb;
     int    digit;
     int    space;
     real   stamp;
+    bit    partial;
+    logic [7:0] mask[$];
     file = $fopen({case_dir, "/", name}, "r");
     if (file == 0) begin
       check(0, "case files", {"missing ", case_dir, "/", name});
@@ -236,9 +298,14 @@ module dbf_tb;
       end
       frame_start.push_back(frame_pool.size());
       high = -1;
+      partial = 0;
+      mask.delete();
       for (position = space; position < line.len(); position++) begin
         if (line[position] == " ") continue;
+        // An expected reply may leave a nibble free with x. The mask is kept
+        // apart, because Verilator has no unknown bits.
         digit = hex_digit(line[position]);
+        if (!requests && (line[position] == "x" || line[position] == "X")) digit = 16;
         if (digit < 0) begin
           check(0, "case files", {"bad hex in ", name, ": ", line});
           files_ok = 0;
@@ -246,9 +313,16 @@ module dbf_tb;
         end
         if (high < 0) high = digit;
         else begin
-          frame_pool.push_back(8'(high * 16 + digit));
+          frame_pool.push_back({high == 16 ? 4'h0 : 4'(high), digit == 16 ? 4'h0 : 4'(digit)});
+          mask.push_back({high == 16 ? 4'hF : 4'h0, digit == 16 ? 4'hF : 4'h0});
+          if (high == 16 || digit == 16) partial = 1;
           high = -1;
         end
+      end
+      if (partial) begin
+        free_frame.push_back(frame_start.size() - 1);
+        free_start.push_back(free_pool.size());
+        foreach (mask[i]) free_pool.push_back(mask[i]);
       end
       frame_length.push_back(frame_pool.size() - frame_start[frame_start.size() - 1]);
       if (requests) begin
@@ -805,18 +879,26 @@ module dbf_tb;
     return sum[15:0] == 16'hFFFF;
   endfunction
 
+  // A wanted frame with free bits gets its FCS checked for validity, and its
+  // free bits are skipped
   function automatic bit same_frame(input int got, input int wanted);
     bit loose;
+    int partial;
     int offset;
+    logic [7:0] free;
     loose = own_requests > 0 && pool_byte(wanted, 20) == 8'h08 && pool_byte(wanted, 21) == 8'h00;
+    partial = -1;
+    foreach (free_frame[k]) if (free_frame[k] == wanted) partial = free_start[k];
     if (frame_length[got] != frame_length[wanted]) return 0;
     for (int i = 0; i < frame_length[got]; i++) begin
       offset = i;
       if (loose && (offset == 26 || offset == 27 || offset == 32 || offset == 33 ||
                     offset >= frame_length[got] - 4)) continue;
-      if (frame_pool[frame_start[got] + i] !== frame_pool[frame_start[wanted] + i]) return 0;
+      if (partial >= 0 && offset >= frame_length[got] - 4) continue;
+      free = partial >= 0 ? free_pool[partial + i] : 8'h00;
+      if (((frame_pool[frame_start[got] + i] ^ frame_pool[frame_start[wanted] + i]) & ~free) !== 8'h00) return 0;
     end
-    return !loose || (fcs_good(got) && ip_header_good(got));
+    return !(loose || partial >= 0) || (fcs_good(got) && (!loose || ip_header_good(got)));
   endfunction
 
   function automatic string frame_text(input int frame);
@@ -1284,6 +1366,23 @@ module dbf_tb;
     end
   end
 
+  // CAPTURE_DATA words read back, judged against the pins after the run
+  logic [19:0] capture_address[$];
+  logic [31:0] capture_word[$];
+
+  function automatic void keep_capture_words(input int frame);
+    logic [31:0] address;
+    int count;
+    address = reply_word(frame, 4);
+    count = int'(reply_word(frame, 0) & 32'hFFFF);
+    if (pool_byte(frame, 50) != 8'h81 || reply_word(frame, 8) != 32'h0) return;
+    if (address < 32'h20000 || address + count > 32'h28000) return;
+    for (int k = 0; k < count; k++) begin
+      capture_address.push_back(20'(address + k));
+      capture_word.push_back(reply_word(frame, 12 + 4 * k));
+    end
+  endfunction
+
   initial begin : host
     int  next_request;
     int  reply;
@@ -1310,6 +1409,7 @@ module dbf_tb;
         replies_missing++;
         note_failure($sformatf("no reply to request %0d", next_request - 1));
       end else if (reply >= 0) begin
+        if (capture_frame >= 0) keep_capture_words(reply);
         if (expected_index >= reply_frame.size()) begin
           replies_extra++;
           note_failure($sformatf("unexpected frame %s", frame_text(reply)));
@@ -1686,6 +1786,43 @@ module dbf_tb;
           $sformatf("%0d compared, %0d mismatches", compared, mismatches));
   endtask
 
+  // Every CAPTURE_DATA word read must equal the sample of its antenna that left
+  // the DAC pins with the signal time the capture gives it, X samples included
+  task automatic capture_checks;
+    int  antenna;
+    int  n;
+    int  t;
+    int  sample;
+    int  differ;
+    int  missing;
+    logic [31:0] sent;
+    differ = 0;
+    missing = 0;
+    foreach (capture_address[i]) begin
+      antenna = int'(capture_address[i][14:12]);
+      n = int'(capture_address[i][11:0]);
+      t = 80 * capture_frame + capture_offset + n;
+      sample = -1;
+      if (t / 80 < frame_anchor.size() && frame_anchor[t / 80] >= 0)
+        sample = dac_near(dac_time[frame_anchor[t / 80]] + (t % 80) * T_SAMPLE);
+      if (sample < 0) begin
+        missing++;
+        if (missing <= 5) note_failure($sformatf("capture sample %0d of antenna %0d has no DAC sample", n, antenna));
+        continue;
+      end
+      sent = dac_value[sample][255 - 32 * antenna -: 32];
+      if (sent !== capture_word[i]) begin
+        differ++;
+        if (differ <= 10)
+          note_failure($sformatf("capture sample %0d of antenna %0d (signal time %0d) read %08x, the pins sent %08x",
+                                 n, antenna, t, capture_word[i], sent));
+      end
+    end
+    check(capture_address.size() > 0 && differ == 0 && missing == 0, "capture against pins",
+          $sformatf("%0d words from frame %0d offset %0d, %0d differ, %0d not at the pins",
+                    capture_address.size(), capture_frame, capture_offset, differ, missing));
+  endtask
+
   // Expected sample that leaves the pins at a time, from the latency of its
   // frame's own run segment, or -1
   function automatic int expect_at(input real when);
@@ -1965,25 +2102,48 @@ module dbf_tb;
                     count, gaps, worst / 30.0 * 1.0e6, samples_unread));
   endtask
 
-  // No step from zero to above a quarter of full scale when a gate reopens
+  // Signal time that opens a TDD window, by the schedules that the case commits
+  function automatic bit window_opens(input int n);
+    int last;
+    last = -1;
+    foreach (tdd_frame[k]) if (80 * tdd_frame[k] <= n) last = k;
+    if (last < 0) return 0;
+    if (n == 80 * tdd_frame[last]) return 1;
+    if (tdd_enable[last] == 0) return 0;
+    return (n - 80 * tdd_frame[last]) % tdd_period[last] == tdd_on[last];
+  endfunction
+
+  // No step from zero to above a quarter of full scale when a gate reopens.
+  // The first sample of the beams and the opening of a TDD window are steps by
+  // design and are only counted.
   task automatic gate_checks;
     int zero_run[8];
     int steps;
     int reopened;
+    int windows;
+    int mapped;
+    int signal_time;
     logic signed [15:0] in_phase;
     logic signed [15:0] quadrature;
     logic [255:0] value;
     steps = 0;
     reopened = 0;
+    windows = 0;
     for (int a = 0; a < 8; a++) zero_run[a] = 0;
+    mapped = -1;
     for (int i = 0; i < dac_time.size(); i++) begin
       value = dac_value[i];
+      // Samples left out of the comparison follow the last compared one
+      if (dac_to_expect[i] >= 0) mapped = i;
+      signal_time = mapped < 0 ? -1 : dac_to_expect[mapped] + (i - mapped);
       for (int a = 0; a < 8; a++) begin
         in_phase = value[255 - 32 * a -: 16];
         quadrature = value[239 - 32 * a -: 16];
         if (in_phase == 0 && quadrature == 0) zero_run[a]++;
         else begin
-          if (zero_run[a] >= 8) begin
+          if (zero_run[a] >= 8 && signal_time >= 0 &&
+              (window_opens(signal_time) || signal_time == 80 * start_frame)) windows++;
+          else if (zero_run[a] >= 8) begin
             reopened++;
             if (in_phase > FULL_SCALE_QUARTER || in_phase < -FULL_SCALE_QUARTER ||
                 quadrature > FULL_SCALE_QUARTER || quadrature < -FULL_SCALE_QUARTER) begin
@@ -1996,7 +2156,9 @@ module dbf_tb;
         end
       end
     end
-    check(steps == 0, "gate reopening", $sformatf("%0d reopenings, %0d steps", reopened, steps));
+    check(steps == 0, "gate reopening", $sformatf("%0d reopenings, %0d steps%s", reopened, steps,
+                                                  start_frame >= 0 ? $sformatf(", %0d beam starts and TDD window openings",
+                                                                               windows) : ""));
   endtask
 
   // Run
@@ -2112,6 +2274,7 @@ module dbf_tb;
              link_bad_time.size());
 `endif
     analyse();
+    if (capture_frame >= 0) capture_checks();
     recovery_checks();
     gate_checks();
     if ($test$plusargs("rate")) rate_checks();
@@ -2148,6 +2311,17 @@ module dbf_tb;
           "beam FIFO level", $sformatf("peaks %0d %0d %0d %0d %0d %0d words, limit %0d", fifo_peak[0], fifo_peak[1],
                                        fifo_peak[2], fifo_peak[3], fifo_peak[4], fifo_peak[5], BEAM_FIFO_LIMIT));
 `endif
+    if (mdio_frames_wanted >= 0 || phy.frames > 0 || phy.errors > 0)
+      check(phy.errors == 0 && (mdio_frames_wanted < 0 || phy.frames == mdio_frames_wanted), "MDIO frames",
+            $sformatf("%0d frames at the PHY (%0d wanted), %0d reads and %0d writes of address 1, %0d errors",
+                      phy.frames, mdio_frames_wanted, phy.reads, phy.writes, phy.errors));
+    if (spi_transfers_wanted >= 0 || dac_spi.transfers + clock_spi.transfers > 0 ||
+        dac_spi.errors + clock_spi.errors > 0)
+      check(dac_spi.errors == 0 && clock_spi.errors == 0 &&
+            (spi_transfers_wanted < 0 || dac_spi.transfers + clock_spi.transfers == spi_transfers_wanted),
+            "SPI transfers", $sformatf("%0d to the DAC, %0d to the clock chip (%0d wanted), %0d errors",
+                                       dac_spi.transfers, clock_spi.transfers, spi_transfers_wanted,
+                                       dac_spi.errors + clock_spi.errors));
     if (first_access_checked > 0)
       check(first_access_late == 0, "first access after reset",
             $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,
@@ -2158,6 +2332,277 @@ module dbf_tb;
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0) $fatal(1, "case failed");
     $finish;
+  end
+
+endmodule
+
+// Clause 22 PHY with a register file. It answers up to 300 ns after the MDC
+// rise and shows the wrong level before that, so an early sample reads wrong.
+module dbf_tb_phy #(
+  parameter logic [4:0] ADDRESS = 5'd1,
+  parameter real OUTPUT_NS = 300.0,
+  parameter real SETUP_NS = 10.0,
+  parameter real HOLD_NS = 10.0
+) (
+  input  logic reset_n,
+  input  logic mdc,
+  input  logic mdio,
+  output logic drive,
+  output logic value
+);
+
+  logic [15:0] registers[32];
+  int          errors = 0;
+  int          frames = 0;
+  int          reads = 0;
+  int          writes = 0;
+
+  task automatic reset_registers;
+    for (int r = 0; r < 32; r++) registers[r] = 16'h0000;
+    registers[0] = 16'h1140;
+    registers[1] = 16'h7949;
+    registers[2] = 16'h0022;
+    registers[3] = 16'h1622;
+    registers[4] = 16'h01E1;
+  endtask
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) $display("  %0.3f ns: PHY: %s", $realtime, text);
+  endtask
+
+  initial begin
+    reset_registers();
+    drive = 1'b0;
+    value = 1'b1;
+  end
+
+  // Output delay
+  int generation = 0;
+
+  task automatic present(input logic next_drive, input logic next_value);
+    automatic int mine = ++generation;
+    if (next_drive) begin
+      drive = 1'b1;
+      value = ~next_value;
+    end
+    fork
+      begin
+        #(OUTPUT_NS);
+        if (mine == generation) begin
+          drive = next_drive;
+          value = next_drive ? next_value : 1'b1;
+        end
+      end
+    join_none
+  endtask
+
+  // MDC widths and MDIO setup and hold, while the controller drives
+  real mdc_rise = -1.0e9;
+  real mdc_fall = -1.0e9;
+  real mdio_change = -1.0e9;
+  bit  answering = 0;
+
+  always @(posedge mdc) begin
+    if ($realtime - mdc_fall < 160.0 || $realtime - mdc_rise < 400.0)
+      fail($sformatf("MDC low %0.1f ns, period %0.1f ns", $realtime - mdc_fall, $realtime - mdc_rise));
+    if (!drive && !answering && $realtime - mdio_change < SETUP_NS)
+      fail($sformatf("MDIO setup %0.1f ns", $realtime - mdio_change));
+    mdc_rise = $realtime;
+  end
+
+  always @(negedge mdc) begin
+    if ($realtime - mdc_rise < 160.0) fail($sformatf("MDC high %0.1f ns", $realtime - mdc_rise));
+    mdc_fall = $realtime;
+  end
+
+  always @(mdio) begin
+    if (!drive && !answering && $realtime - mdc_rise < HOLD_NS)
+      fail($sformatf("MDIO changed %0.1f ns after MDC rose", $realtime - mdc_rise));
+    if (drive && mdio !== value) fail("MDIO driven by both ends");
+    mdio_change = $realtime;
+  end
+
+  // Frame decoder, one step per MDC rise
+  int          ones = 0;
+  int          count = 0;
+  int          answer_bit = 0;
+  logic [13:0] header = '0;
+  logic [17:0] tail = '0;
+  logic [15:0] answer = '0;
+
+  always @(negedge reset_n) begin
+    generation++;
+    reset_registers();
+    drive = 1'b0;
+    value = 1'b1;
+    answering = 0;
+    count = 0;
+    ones = 0;
+  end
+
+  always @(posedge mdc) if (reset_n === 1'b1) begin
+    if (answering) begin
+      if (answer_bit < 16) present(1'b1, answer[15 - answer_bit]);
+      else begin
+        present(1'b0, 1'b1);
+        answering = 0;
+        count = 0;
+      end
+      answer_bit++;
+    end else if (count == 0) begin
+      if (mdio === 1'b1) ones++;
+      else begin
+        if (mdio !== 1'b0) fail("MDIO unknown in the preamble");
+        else if (ones < 32) fail($sformatf("start after %0d preamble bits", ones));
+        else begin
+          header = '0;
+          count = 1;
+        end
+        ones = 0;
+      end
+    end else if (count < 14) begin
+      header = {header[12:0], mdio};
+      count++;
+      if (count == 14) begin
+        frames++;
+        if (header[13:12] != 2'b01 || (header[11:10] != 2'b10 && header[11:10] != 2'b01)) begin
+          fail($sformatf("start and operation %b", header[13:10]));
+          count = 0;
+        end else if (header[11:10] == 2'b10 && header[9:5] != ADDRESS) count = 0;
+      end
+    end else if (header[11:10] == 2'b10) begin
+      // Read: the first turnaround bit is released, we drive the second
+      if (mdio !== 1'b1) fail("MDIO not released in the first turnaround bit");
+      answer = registers[header[4:0]];
+      answering = 1;
+      answer_bit = 0;
+      reads++;
+      present(1'b1, 1'b0);
+    end else begin
+      tail = {tail[16:0], mdio};
+      count++;
+      if (count == 32) begin
+        if (tail[17:16] != 2'b10) fail($sformatf("write turnaround %b", tail[17:16]));
+        else if (header[9:5] == ADDRESS) begin
+          registers[header[4:0]] = tail[15:0];
+          writes++;
+        end
+        count = 0;
+      end
+    end
+  end
+
+endmodule
+
+// SPI mode 0 target with a 16-bit instruction (bit 15 set for a read, address
+// below it) and one data byte. It shifts on the SCLK fall and shows the wrong
+// level for its 20 ns output delay.
+module dbf_tb_spi_target #(
+  parameter string NAME = "target",
+  parameter real OUTPUT_NS = 20.0,
+  parameter real SETUP_NS = 5.0,
+  parameter real HOLD_NS = 5.0
+) (
+  input  logic sclk,
+  input  logic mosi,
+  input  logic cs_n,
+  input  logic other_cs_n,
+  output logic drive,
+  output logic value
+);
+
+  logic [7:0]  registers[4096];
+  int          errors = 0;
+  int          transfers = 0;
+  int          bit_count = 0;
+  logic [31:0] received = '0;
+  logic [15:0] instruction = '0;
+  logic [7:0]  data_out = '0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 10) $display("  %0.3f ns: %s SPI: %s", $realtime, NAME, text);
+  endtask
+
+  initial begin
+    for (int r = 0; r < 4096; r++) registers[r] = 8'(r * 37 + 11);
+    drive = 1'b0;
+    value = 1'b1;
+  end
+
+  int generation = 0;
+
+  task automatic present(input logic next_value);
+    automatic int mine = ++generation;
+    drive = 1'b1;
+    value = ~next_value;
+    fork
+      begin
+        #(OUTPUT_NS);
+        if (mine == generation && cs_n === 1'b0) value = next_value;
+      end
+    join_none
+  endtask
+
+  function automatic logic output_bit(input int k);
+    return (k >= 16 && k < 24 && instruction[15]) ? data_out[23 - k] : 1'b0;
+  endfunction
+
+  real select_time = -1.0e9;
+  real deselect_time = -1.0e9;
+  real sclk_rise = -1.0e9;
+  real sclk_fall = -1.0e9;
+  real mosi_change = -1.0e9;
+
+  always @(negedge cs_n) if ($realtime > 0.0) begin
+    if (sclk !== 1'b0) fail("SCLK not low at select");
+    if (other_cs_n !== 1'b1) fail("both chip selects low");
+    if ($realtime - deselect_time < 80.0) fail($sformatf("deselected for %0.1f ns", $realtime - deselect_time));
+    select_time = $realtime;
+    bit_count = 0;
+    received = '0;
+    instruction = '0;
+    present(output_bit(0));
+  end
+
+  always @(posedge cs_n) if ($realtime > 0.0) begin
+    if (sclk !== 1'b0) fail("SCLK not low at deselect");
+    if (bit_count > 0 && $realtime - sclk_rise < 80.0)
+      fail($sformatf("select held %0.1f ns after the last rise", $realtime - sclk_rise));
+    if (bit_count == 24 && !instruction[15]) registers[instruction[11:0]] = received[7:0];
+    transfers++;
+    deselect_time = $realtime;
+    generation++;
+    drive = 1'b0;
+    value = 1'b1;
+  end
+
+  always @(posedge sclk) if (cs_n === 1'b0) begin
+    if (bit_count == 0 && $realtime - select_time < 10.0)
+      fail($sformatf("select setup %0.1f ns", $realtime - select_time));
+    if (bit_count > 0 && $realtime - sclk_fall < 25.0) fail($sformatf("SCLK low %0.1f ns", $realtime - sclk_fall));
+    if ($realtime - mosi_change < SETUP_NS) fail($sformatf("MOSI setup %0.1f ns", $realtime - mosi_change));
+    if (mosi !== 1'b0 && mosi !== 1'b1) fail("MOSI unknown");
+    if (bit_count < 32) received = {received[30:0], mosi};
+    bit_count++;
+    if (bit_count == 16) begin
+      instruction = received[15:0];
+      data_out = registers[instruction[11:0]];
+    end
+    sclk_rise = $realtime;
+  end
+
+  always @(negedge sclk) if (cs_n === 1'b0) begin
+    if ($realtime - sclk_rise < 25.0) fail($sformatf("SCLK high %0.1f ns", $realtime - sclk_rise));
+    sclk_fall = $realtime;
+    present(output_bit(bit_count));
+  end
+
+  always @(mosi) begin
+    if (cs_n === 1'b0 && $realtime - sclk_rise < HOLD_NS)
+      fail($sformatf("MOSI changed %0.1f ns after SCLK rose", $realtime - sclk_rise));
+    mosi_change = $realtime;
   end
 
 endmodule

@@ -76,6 +76,23 @@ def reply(op, sequence, address, count, status=0, words=(), identification=0):
     return ethernet_frame(HOST_MAC, UNIT_MAC, UNIT_IP, HOST_IP, UNIT_PORT, HOST_PORT, payload, identification)
 
 
+def free_hex(frame, free):
+    """Hex text of a reply frame with x for every nibble of a read word that a mask leaves free.
+
+    `free` holds one mask per read word (1 = free). The FCS is then free as well, and the
+    testbench checks it for validity instead.
+    """
+    text = list(frame.hex())
+    first = 2 * (len(PREAMBLE) + 14 + 20 + 8 + 12)
+    for k, mask in enumerate(free):
+        for nibble in range(8):
+            if (mask >> (28 - 4 * nibble)) & 0xF:
+                text[first + 8 * k + nibble] = "x"
+    if any(free):
+        text[-8:] = "x" * 8
+    return "".join(text)
+
+
 def wire_ns(frame):
     """Time a frame holds the wire, gap included."""
     return (len(frame) + GAP_BYTES) * BYTE_NS
@@ -89,8 +106,10 @@ class Host:
         self.sequence = 0
         self.time_ns = 0.0
         self.held_from = 0.0
+        self.free = {}
+        self.shapes = []
 
-    def _add(self, op, address, words=(), count=None, reply_words=(), status=0):
+    def _add(self, op, address, words=(), count=None, reply_words=(), status=0, word_ns=WORD_NS):
         """Queue one request; returns its estimated start and the time its reply has been received."""
         frame = request(op, self.sequence, address, words, count, self.sequence)
         count = len(words) if count is None else count
@@ -98,7 +117,8 @@ class Host:
         start = self.time_ns
         self.requests.append((int(start), frame))
         self.replies.append(answer)
-        self.time_ns += wire_ns(frame) + count * WORD_NS + wire_ns(answer) + 1000
+        self.shapes.append((op, self.sequence, address, count, status))
+        self.time_ns += wire_ns(frame) + count * word_ns + wire_ns(answer) + 1000
         self.sequence += 1
         return start, self.time_ns
 
@@ -114,10 +134,33 @@ class Host:
             span = self._add(OP_WRITE, address + start, words[start:start + burst], status=status)
         return span
 
-    def read(self, address, values, status=STATUS_OK):
-        """Read len(values) words and expect the given values, or zeros under a nonzero status."""
+    def read(self, address, values, status=STATUS_OK, free=None, word_ns=WORD_NS):
+        """Read len(values) words and expect the given values, or zeros under a nonzero status.
+
+        `free` gives a mask per word of the bits that may read anything, and `word_ns` the time
+        the unit takes per word.
+        """
         values = list(values) if status == STATUS_OK else [0] * len(values)
-        return self._add(OP_READ, address, count=len(values), reply_words=values, status=status)
+        if free is not None:
+            free = [int(mask) & 0xFFFFFFFF for mask in free]
+            values = [int(v) & ~mask & 0xFFFFFFFF for v, mask in zip(values, free)]
+        span = self._add(OP_READ, address, count=len(values), reply_words=values, status=status, word_ns=word_ns)
+        if free is not None and any(free):
+            self.free[len(self.replies) - 1] = free_hex(self.replies[-1], free)
+        return span
+
+    def set_reply(self, index, values, free=None):
+        """Give an OK read reply queued earlier its words, once the model has made them."""
+        op, sequence, address, count, status = self.shapes[index]
+        if op != OP_READ or status != STATUS_OK or len(values) != count:
+            raise ValueError("reply %d is not an OK read of %d words" % (index, len(values)))
+        values = [int(v) & 0xFFFFFFFF for v in values]
+        free = [0] * count if free is None else [int(mask) & 0xFFFFFFFF for mask in free]
+        values = [v & ~mask & 0xFFFFFFFF for v, mask in zip(values, free)]
+        self.replies[index] = reply(op, sequence, address, count, status, values, index)
+        self.free.pop(index, None)
+        if any(free):
+            self.free[index] = free_hex(self.replies[index], free)
 
     def load_bank(self, beam, bank, coefficients, burst=MAX_WORDS):
         """Coefficient words in address order; returns the start and end of each burst."""
@@ -129,4 +172,4 @@ class Host:
         return ["%d %s" % (time, frame.hex()) for time, frame in self.requests]
 
     def rx_lines(self):
-        return ["0 %s" % frame.hex() for frame in self.replies]
+        return ["0 %s" % self.free.get(k, frame.hex()) for k, frame in enumerate(self.replies)]

@@ -36,6 +36,10 @@ Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, 
 | `phy_ppm` | offset of `rgmii_rxc` from 125 MHz in ppm, in place of the one the seed gives |
 | `sup_ppm` | offset of `sup_clk` from 25 MHz in ppm, likewise |
 | `phy_clock_stops_in_reset` | 1 holds `rgmii_rxc` low while `phy_reset_n` is low, as a PHY in reset does |
+| `start_frame` | frame in which the beams start, so that their first sample is not judged as a gate reopening |
+| `capture_first` | run frame and offset of the first sample of the case's calibration capture |
+| `tdd_commit` | frame, `PERIOD`, `ON`, `OFF` and `ENABLE` of a TDD commit that the case expects to be accepted, one line each |
+| `mdio_frames`, `spi_transfers` | number of MDIO frames and SPI transfers that the board models must see |
 
 Each line of `events.txt` is a time in ns and an event.
 
@@ -50,7 +54,15 @@ Each line of `events.txt` is a time in ns and an event.
 | `reset sup` | the power-on reset of the supervision domain, whatever the time. The testbench sends a request as the receive side leaves its power-on reset |
 | `core_write_after_reset <addr> <data>` | a register write aimed at the end of a core reset (hexadecimal) |
 
+A line of `mgmt_rx.hex` may hold `x` for a nibble that the reply can carry with any value, such as the live frame number in `CAPTURE_STATUS` or a capture word whose sample is not exact. The testbench then checks the reply's FCS for validity and compares the other nibbles.
+
 Each line of `expect.hex` is a flag and the eight antenna samples of one signal time. E is exact, Z is zero or lanes held low, R is within a quarter of full scale and X is free. F is free in the sample comparison, but its value is what the chain gives without the disturbance, and the resume and first-sample checks hold the output to it.
+
+## Board models
+
+The PHY and the two SPI targets sit on the pins as on the board, with pull-ups on `phy_mdio` and `spi_miso`. The PHY answers Clause 22 frames at address 1 from a register file that `phy_reset_n` resets (register 2 reads `0x0022`, register 4 `0x01E1`). It drives the turnaround and data bits 300 ns after the MDC rise and the wrong level before that, so a controller that samples early reads wrong data. It checks MDC high and low times of 160 ns, a period of 400 ns, 10 ns of setup and hold, the preamble, start and operation fields, and that no one else drives MDIO while it answers.
+
+Each SPI target takes a 16-bit instruction (bit 15 set for a read, the register in bits 11 to 0) and one data byte in mode 0, and returns the register in the data byte of a read. Register r starts as `(37 r + 11) mod 256`. A target shows the wrong level on MISO for 20 ns after each SCLK fall. It checks SCLK low at the chip select edges, 25 ns high and low times, 5 ns of MOSI setup and hold, 10 ns of select setup, 80 ns between the last rise and the deselect and between transfers, and that the other chip select is high.
 
 ## Timing of a case
 
@@ -77,9 +89,11 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | transmit enable return | after a DAC reset, `dac_tx_enable` returns within 1 us of the first sample |
 | frame across reset | the frame sent across a `reset rgmii` gets no reply |
 | beam FIFO level | no beam FIFO holds more than 88 words, counted in `core_clk` while its beam is enabled and neither side of the FIFO is in reset |
-| gate reopening | no antenna steps from 8 zero samples to more than 8192 |
+| gate reopening | no antenna steps from 8 zero samples to more than 8192, except on the first sample of the beams (`start_frame`) and on a sample that opens a TDD window or carries the anchor of a `tdd_commit`, which are counted apart |
 | frame-clock lane | `FF00` in every sample, except those cut by a reset or a reference stop |
 | known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset |
+| capture against pins | with `capture_first` set, every `CAPTURE_DATA` word read back equals the sample of its antenna that left the DAC pins with the signal time the capture gives it, X samples included |
+| MDIO frames, SPI transfers | the board models saw no timing or format error, and as many frames and transfers as the case names |
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
 | soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls. After a management reset, and at power-on for `reset sup`, the first request must begin on the first `rgmii_rxc` edge after the receive reset (`rx_rst` of the elastic buffer) falls, within 10 ns, and be answered |
 | write after reset | a `core_write_after_reset <addr> <data>` event (hexadecimal) writes the register so that it reaches the core within four core cycles after `core_rst` falls, with status OK. Given while the reference is stopped, it follows the reference loss, otherwise the core reset under way or next |
@@ -96,7 +110,7 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 
 | Target | Runs | Passes when |
 |---|---|---|
-| `tb-long` | `a_m128`, and `a_long` and `b_long` at full load for 1080 frames (written to `build/` by the case generator), in Verilator with `+rate` | all three cases pass, the sample rate check included |
+| `tb-long` | `a_m128`, `a_long` and `b_long` at full load for 1080 frames, and `a_capture_full`, which reads back all 24,576 capture words (the last three written to `build/` by the case generator), in Verilator with `+rate` | all four cases pass, the sample rate check included, and `a_capture_full` compares 24,576 words with the pins |
 | `coverage` | every case in `tests/cases` with `--coverage`, then `tb/coverage_report.py` | line coverage of the RTL in `flow/files.f` is at least 90 % |
 | `gate-smoke` | `a_smoke` on the netlist in Icarus | the case passes |
 | `four-state` | every case but `a_m128` in Icarus, three at a time (`FOUR_STATE_JOBS`) | every case runs to its end with no unknown control output after reset |
