@@ -3,21 +3,26 @@
 RELEASE_TB := build/tb/release
 TB_CASES := $(sort $(patsubst %/case.txt,%,$(wildcard tests/cases/*/case.txt)))
 SMOKE_CASE := tests/cases/a_smoke
-LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_long
+LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_long \
+	$(RELEASE_TB)/long/a_capture_full
 FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
 
 .PHONY: tb-long coverage gate-smoke four-state
 
-# Full-length runs, each checking 30 MS/s at the DAC pins on every antenna.
-# The full-load cases are 9.5 MB each, so they are written at run time and not kept.
+# Full-length runs, each checking 30 MS/s at the DAC pins on every antenna, and the full
+# readout of a capture. The full-load cases are 9.5 to 15 MB each, so they are written at
+# run time and not kept.
 tb-long:
-	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long a_long b_long
+	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long a_long b_long a_capture_full
 	rm -f $(RELEASE_TB)/log/verilator-*.log
 	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh $(LONG_CASES) -- +rate
 	@for case in $(notdir $(LONG_CASES)); do \
 		grep -h '^info antenna\|^check sample rate' $(RELEASE_TB)/log/verilator-$$case-1.log \
 			|| { echo "tb-long: no rate report for $$case"; exit 1; }; \
 	done
+	@grep -h '^check capture against pins *PASS  24576 words' \
+		$(RELEASE_TB)/log/verilator-a_capture_full-1.log \
+		|| { echo "tb-long: a_capture_full did not read back all 24576 words"; exit 1; }
 
 # Line coverage of the RTL over the short cases
 coverage:

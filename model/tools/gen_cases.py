@@ -16,7 +16,7 @@ import numpy as np  # noqa: E402
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-from dbf import mgmt  # noqa: E402
+from dbf import capture, mgmt, tdd  # noqa: E402
 from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES  # noqa: E402
 from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune, msg_weight  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
@@ -622,6 +622,207 @@ def mgmt_reset_case(name, variant, notes, seed, domain):
     return case, scenario, host, limit
 
 
+# Capture readout. A CAPTURE_DATA word takes 7 mgmt_clk cycles, so 100 ns per word leaves margin.
+CAPTURE_WORD_NS = 100
+FRAME_NUMBER_FREE = 0xFFFF0000
+STATUS_ELIGIBLE = capture.STATUS_ELIGIBLE
+STATUS_REFUSED = 3
+
+
+def readout_deadline(host):
+    """Deadline after a long readout: the estimate from the last hold with a quarter more."""
+    return math.ceil((host.time_ns + 0.25 * (host.time_ns - host.held_from)) / FRAME_NS) + 2
+
+
+def capture_windows(first_part, samples=capture.SAMPLES, burst=mgmt.MAX_WORDS):
+    """Reads (first sample, count) of one antenna: the start up to first_part, and the last 32."""
+    if first_part >= samples - 32:
+        spans = [(0, samples)]
+    else:
+        spans = [(0, first_part), (samples - 32, 32)]
+    return [(begin + k, min(burst, length - k)) for begin, length in spans for k in range(0, length, burst)]
+
+
+def capture_case(name, variant, notes, seed, offset, mute=False, full=False):
+    """Capture at a named frame at full load, armed and read back through the management port."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
+
+    # Idle status, a refused readout, then the arm and its effect, all within 30 us
+    host.at(max(host.time_ns, (start - 2) * FRAME_NS))
+    frame = math.ceil((host.time_ns + 30000) / FRAME_NS) + 1
+    host.read(capture.CAPTURE_STATUS, [STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.data_address(0, 0), [0], status=STATUS_REFUSED)
+    host.write(capture.CAPTURE_START, [capture.start_word(frame, offset)])
+    host.read(capture.CAPTURE_START, [capture.start_word(frame, offset)])
+    host.write(capture.CAPTURE_CONTROL, [capture.ARM])
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_ARMED | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.data_address(7, 0), [0], status=mgmt.STATUS_BUSY)
+    if host.time_ns > (frame - 1) * FRAME_NS:
+        raise SystemExit("%s: the arm is sent at %.0f ns, too close to frame %d" % (name, host.time_ns, frame))
+
+    # Link error in block 2 of the frame after F, inside the first part of the capture
+    if mute:
+        slot = ((frame + 1) * FRAME_BLOCKS + 2) * BLOCK_SLOTS + 20
+        options["link_errors"] = [(slot, 0x00010000)]
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+
+    # Status once complete: the last sample leaves the core 128 + s + 3071 periods after F
+    host.at(frame * FRAME_NS + (140 + offset + capture.SAMPLES) * SAMPLE_NS + 2000)
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_COMPLETE | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.CAPTURE_FIRST, [capture.start_word(frame, offset)])
+    first_part = capture.SAMPLES if full else (192 if mute else 64)
+    reads = []
+    for antenna in range(capture.ANTENNAS):
+        for first, count in capture_windows(first_part):
+            host.read(capture.data_address(antenna, first), [0] * count, word_ns=CAPTURE_WORD_NS)
+            reads.append((len(host.replies) - 1, antenna, first, count))
+    limit = readout_deadline(host)
+    frames = limit + TAIL_FRAMES
+
+    def adjust(scenario, result):
+        words, flags = capture.expected(result.output, frame, offset, result.flags)
+        for index, antenna, first, count in reads:
+            free = [0 if flag in "EZ" else 0xFFFFFFFF for flag in flags[first:first + count]]
+            host.set_reply(index, words[antenna, first:first + count], free)
+        kept = flags[:first_part] if not full else flags
+        print("%-15s capture of frame %d offset %d, %d words read, flags of the first part %s" % (
+            name, frame, offset, sum(r[3] for r in reads),
+            " ".join("%s%d" % (f, np.sum(kept == f)) for f in "EZRXF")))
+    case.adjust = adjust
+    case.settings.append("capture_first = %d %d" % (frame, offset))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, **options)
+    return case, scenario, host, limit
+
+
+def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
+    """TDD schedules committed one after another at full load, each read back once it is active."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
+
+    # Each commit names a frame about six frames after the request. The shadow registers answer
+    # busy while a commit is pending, so the next schedule is written after the anchor sample,
+    # which leaves the core 128 sample periods after the boundary of its frame.
+    commits = []
+    hold = max(host.time_ns, (start - 4) * FRAME_NS)
+    state = 0
+    for schedule in schedules:
+        host.at(hold)
+        commit_frame = max(start + 2, math.ceil(host.time_ns / FRAME_NS) + 6)
+        host.write(tdd.TDD_PERIOD, [value for _, value in schedule.writes()])
+        host.write(tdd.TDD_COMMIT, [commit_frame])
+        host.read(tdd.TDD_STATE, [state | tdd.STATE_PENDING], free=[0xF0])
+        commits.append(tdd.Commit(commit_frame, schedule))
+        hold = commit_frame * FRAME_NS + 150 * SAMPLE_NS + 1000
+        state = (tdd.STATE_ENABLE | tdd.STATE_ANCHORED) if schedule.enable else 0
+    last = commits[-1]
+    host.at(hold)
+    host.read(tdd.TDD_COMMIT, [last.frame])
+    host.read(tdd.TDD_ACTIVE_PERIOD, [last.schedule.period, last.schedule.on, last.schedule.off])
+    if last.schedule.enable:
+        host.read(tdd.TDD_STATE, [state], free=[0xF0])
+    end = last.frame + 4
+
+    # One loss of lock while the last schedule runs: a payload error and a bad CRC in the next block
+    if lock_loss:
+        bad = (last.frame + 1) * FRAME_BLOCKS + 3
+        slot = bad * BLOCK_SLOTS + 20
+        options["link_errors"] = [(slot, 0x00010000)]
+        options["sender_errors"] = [((bad + 1) * BLOCK_SLOTS + BLOCK_SLOTS - 1, 0x00000001)]
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+        end = -(-(bad + 2 + 9) // FRAME_BLOCKS) + 4
+    limit = late_deadline(host)
+    frames = max(end, limit) + TAIL_FRAMES
+    options["tdd"] = tdd.Tdd(commits=commits)
+    case.settings += ["tdd_commit = %d %d %d %d %d" % (c.frame, c.schedule.period, c.schedule.on, c.schedule.off,
+                                                        c.schedule.enable) for c in commits]
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, **options)
+
+    def adjust(scenario, result):
+        total = (scenario.frames - TAIL_FRAMES) * FRAME_SAMPLES
+        points = tdd.switch_points(scenario.tdd, total)
+        print("%-15s commits %s, %d switch points" % (
+            name, ", ".join("%d (%d %d %d %d)" % (c.frame, c.schedule.period, c.schedule.on, c.schedule.off,
+                                                   c.schedule.enable) for c in commits), len(points)))
+    case.adjust = adjust
+    return case, scenario, host, limit
+
+
+# PHY and converter registers, and the models on the testbench side
+MDIO_COMMAND, MDIO_STATUS = 0x00030, 0x00031
+SPI_CONTROL, SPI_DATA, SPI_STATUS = 0x00038, 0x00039, 0x0003A
+MDIO_BUSY, MDIO_NO_PHY = 1 << 16, 1 << 17
+MDIO_NS = 52000
+PHY_REGISTER_2 = 0x0022
+
+
+def mdio_command(phy, register, data=0, read=False):
+    return (int(read) << 26) | (phy << 21) | (register << 16) | data
+
+
+def spi_register(address):
+    """Reset content of a register of the testbench SPI targets."""
+    return (address * 37 + 11) & 0xFF
+
+
+def phy_control_case(seed):
+    """MDIO and SPI accesses through the management port while one beam runs."""
+    variant = "A"
+    case = Case("a_phy_control", variant, "One beam at 1/3 while the host writes PHY register 4 over MDIO "
+                "and reads it back, reads register 2 and a PHY address that nobody answers, writes "
+                "register 0x123 of the DAC over SPI and reads it back, and reads a clock chip register. "
+                "The MDIO and SPI transactions overlap. The PHY model on the testbench answers at address 1 "
+                "300 ns after the MDC rise, and the SPI targets take a 16-bit instruction and one data "
+                "byte in mode 0.", seed)
+    beams, weights, banks, host, carry = configured(case, variant, [(1, 3)], [2], [20])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # PHY register 4 written, and the SPI transfers while it runs
+    mdio_start, _ = host.write(MDIO_COMMAND, [mdio_command(1, 4, 0x0DE1)])
+    host.read(MDIO_STATUS, [MDIO_BUSY])
+    host.write(MDIO_COMMAND, [mdio_command(1, 5, 0x1234)], status=mgmt.STATUS_BUSY)
+    host.read(MDIO_COMMAND, [mdio_command(1, 4, 0x0DE1)])
+    host.write(SPI_CONTROL, [0x00001800, 0x01235A00])
+    host.read(SPI_DATA, [0], status=mgmt.STATUS_BUSY)
+    host.at(host.time_ns + 5000)
+    host.write(SPI_CONTROL, [0x00002100], status=STATUS_REFUSED)
+    host.read(SPI_CONTROL, [0x00001800])
+    host.read(SPI_DATA, [0])
+    host.write(SPI_DATA, [0x81230000])
+    host.at(host.time_ns + 5000)
+    host.read(SPI_STATUS, [0])
+    host.read(SPI_DATA, [0x5A])
+    host.write(SPI_CONTROL, [0x00001801, 0x80450000])
+    host.read(SPI_STATUS, [1])
+    host.at(host.time_ns + 5000)
+    host.read(SPI_DATA, [spi_register(0x045)])
+
+    # Register 4 read back, then register 2, then a PHY address with nothing on it
+    for phy, register, value in ((1, 4, 0x0DE1), (1, 2, PHY_REGISTER_2), (3, 2, MDIO_NO_PHY | 0xFFFF)):
+        host.at(mdio_start + MDIO_NS + 4000)
+        mdio_start, _ = host.write(MDIO_COMMAND, [mdio_command(phy, register, read=True)])
+        host.at(mdio_start + MDIO_NS + 4000)
+        host.read(MDIO_STATUS, [value])
+    limit = late_deadline(host)
+    frames = max(start + 4, limit) + TAIL_FRAMES
+    case.settings += ["mdio_frames = 4", "spi_transfers = 3"]
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS))
+    return case, scenario, host, limit
+
+
 def build(root, only):
     cases = {
         "a_full_load": lambda: steady_case(
@@ -692,6 +893,28 @@ def build(root, only):
             "The link clock stops for two frames with beam 0 at 3.84 MS/s, the lowest rate of B, and "
             "restarts. From two frames after lock the output must equal the undisturbed output (F samples), "
             "which shows full output within two frames at the slowest beam.", 38, faults=stop_faults),
+        "a_capture": lambda: capture_case(
+            "a_capture", "A", "A capture armed for a named frame and offset 20 at full load, with a CRC "
+            "error in block 2 of the next frame, so the capture spans the mute and the restart. The "
+            "status reads idle before the arm and armed after it, a readout answers refused before the "
+            "arm and busy while armed. Once complete, CAPTURE_FIRST and the first 192 and last 32 samples "
+            "of every antenna are read and held word for word to the model, and the testbench holds "
+            "every word read to the sample that left the DAC pins.", 41, 20, mute=True),
+        "b_capture": lambda: capture_case(
+            "b_capture", "B", "A capture armed for a named frame and offset 57 at full load of B. The "
+            "first 64 and last 32 samples of every antenna are read back and held word for word to the "
+            "model and to the DAC pins.", 42, 57),
+        "a_tdd": lambda: tdd_case(
+            "a_tdd", "A", "TDD blanking at full load: PERIOD 40, ON 5, OFF 25 (two windows per frame), then "
+            "at a later frame boundary PERIOD 16, ON 3, OFF 11 (five per frame), and a loss of lock with "
+            "relock while the second schedule runs. Every antenna is held sample for sample to the model "
+            "across both switches and the mute.", 43,
+            [tdd.Schedule(40, 5, 25, 1), tdd.Schedule(16, 3, 11, 1)], lock_loss=True),
+        "b_tdd": lambda: tdd_case(
+            "b_tdd", "B", "TDD blanking at full load of B with a window that wraps through position 0 "
+            "(PERIOD 20, ON 12, OFF 4), then blanking switched off at a frame boundary, after which every "
+            "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
+        "a_phy_control": lambda: phy_control_case(45),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
@@ -707,6 +930,9 @@ def build(root, only):
             "b_long", "B", [(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45],
             "Four beams at 24 MS/s for 3 ms, every payload slot used, for the output rate at full load.",
             17, active_frames=1080),
+        "a_capture_full": lambda: capture_case(
+            "a_capture_full", "A", "The capture of a_capture, with its mute, read back in full: 96 reads of "
+            "256 words, each word held to the model and to the DAC pins.", 41, 20, mute=True, full=True),
     }
     for name, make in cases.items():
         if only and name not in only:
