@@ -23,7 +23,7 @@ The script reads the variant from each `case.txt` and builds one Verilator binar
 | `+frames=N` | run only the first N frames of `link.hex` |
 | `+link_phase_ns=X`, `+link_ppm=X` | override the link timing of `case.txt` |
 | `+timeout_us=X` | stop early, which fails the case |
-| `+unknown_from_ns=X` | start of the four-state check (13000 by default) |
+| `+unknown_from_ns=X` | start of the four-state check for every pin, in place of the end of each pin group's own power-on reset |
 | `+rate` | report the output sample rate per antenna and check it |
 | `+vcd=FILE` | waveform dump (Icarus, or a Verilator build with `--trace`) |
 
@@ -91,7 +91,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | beam FIFO level | no beam FIFO holds more than 88 words, counted in `core_clk` while its beam is enabled and neither side of the FIFO is in reset |
 | gate reopening | no antenna steps from 8 zero samples to more than 8192, except on the first sample of the beams (`start_frame`) and on a sample that opens a TDD window or carries the anchor of a `tdd_commit`, which are counted apart |
 | frame-clock lane | `FF00` in every sample, except those cut by a reset or a reference stop |
-| known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset |
+| known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset. The pins on `sup_clk` are checked from the rise of `phy_reset_n` at the end of the power-on reset, the RGMII transmit pins from the fall of `mgmt_rst`, and the DAC lanes from their first frame-clock rise |
 | capture against pins | with `capture_first` set, every `CAPTURE_DATA` word read back equals the sample of its antenna that left the DAC pins with the signal time the capture gives it, X samples included |
 | MDIO frames, SPI transfers | the board models saw no timing or format error, and as many frames and transfers as the case names |
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
