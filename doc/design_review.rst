@@ -131,7 +131,11 @@ repeated.
        output ramps up band-limited.
      - the gate reopening check of ``a_link_error``, ``b_relock`` and
        ``a_relock_blocks`` (no sample above a quarter of full scale), which
-       passes at all 104 reopenings
+       passes at all 104 reopenings. ``a_capture`` (a CRC error inside a
+       capture) and ``a_tdd`` (a loss of lock under a TDD schedule) pass it at
+       8 reopenings each. In these cases the first sample of the beams and
+       the opening of a TDD window are steps by design and are counted
+       apart.
    * - 9
      - The shell needs 70 EBRs (48 capture, 6 link, 8 DAC, 8 management) and
        row 82 holds 52, so 18 landed in rows given to the core and the shell

@@ -1823,11 +1823,15 @@ module dbf_tb;
     int  differ;
     int  missing;
     logic [31:0] sent;
+    logic [19:0] address;
+    logic [255:0] row;
     differ = 0;
     missing = 0;
+    // Icarus takes no part-select of a queue element, hence the copies
     foreach (capture_address[i]) begin
-      antenna = int'(capture_address[i][14:12]);
-      n = int'(capture_address[i][11:0]);
+      address = capture_address[i];
+      antenna = int'(address[14:12]);
+      n = int'(address[11:0]);
       t = 80 * capture_frame + capture_offset + n;
       sample = -1;
       if (t / 80 < frame_anchor.size() && frame_anchor[t / 80] >= 0)
@@ -1837,7 +1841,8 @@ module dbf_tb;
         if (missing <= 5) note_failure($sformatf("capture sample %0d of antenna %0d has no DAC sample", n, antenna));
         continue;
       end
-      sent = dac_value[sample][255 - 32 * antenna -: 32];
+      row = dac_value[sample];
+      sent = row[255 - 32 * antenna -: 32];
       if (sent !== capture_word[i]) begin
         differ++;
         if (differ <= 10)
