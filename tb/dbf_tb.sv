@@ -2155,6 +2155,7 @@ module dbf_tb;
     int windows;
     int mapped;
     int signal_time;
+    string text;
     logic signed [15:0] in_phase;
     logic signed [15:0] quadrature;
     logic [255:0] value;
@@ -2188,9 +2189,10 @@ module dbf_tb;
         end
       end
     end
-    check(steps == 0, "gate reopening", $sformatf("%0d reopenings, %0d steps%s", reopened, steps,
-                                                  start_frame >= 0 ? $sformatf(", %0d beam starts and TDD window openings",
-                                                                               windows) : ""));
+    // Icarus loses a string chosen by the conditional operator, hence the if
+    text = "";
+    if (start_frame >= 0 || tdd_frame.size() > 0) text = $sformatf(", %0d beam starts and TDD window openings", windows);
+    check(steps == 0, "gate reopening", $sformatf("%0d reopenings, %0d steps%s", reopened, steps, text));
   endtask
 
   // Run
