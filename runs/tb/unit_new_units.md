@@ -1,6 +1,13 @@
 # Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers
 
-The three testbenches were written from the Beamformer specification, the Beamformer interface and the Timing budget as their authors wrote them for these units, before the RTL was merged. Each `run.sh` takes the design from the checkout named by `RTL_ROOT` (this one by default). For the runs below the `rtl/` and `sim/` folders of each unit's branch were exported with `git archive` into `build/`, so every figure names the commit of the design it ran on. The testbenches are those of this branch at the commit that adds this record.
+The three testbenches were written from the Beamformer specification, the Beamformer interface and the Timing budget as they stand on each unit's branch, before the RTL was merged. Each `run.sh` takes the design from the checkout named by `RTL_ROOT`, which is this one by default, and each `faults.sh` plants the faults listed in its `faults.txt`:
+
+```
+RTL_ROOT=<checkout> tb/unit/capture/run.sh
+RTL_ROOT=<checkout> tb/unit/capture/faults.sh
+```
+
+For the runs below the `rtl/` and `sim/` folders of each unit's branch were exported with `git archive` into `build/`, so every figure names the commit of the design it ran on. The testbenches are those of this branch at commit 6e0c08b.
 
 | Unit | Design commit | Testbench | Icarus | Verilator |
 |---|---|---|---|---|
@@ -8,7 +15,7 @@ The three testbenches were written from the Beamformer specification, the Beamfo
 | Calibration capture | capture b594248 | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
 | TDD blanking | tdd 18207d4 | `tb/unit/tdd/run.sh` | pass, variant A, first 4 plan steps, 865 checks | pass, whole plan, 966 checks in A and 3,007 in B |
 
-No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). `make unit` was not run on a merged tree. On this branch alone the three new units fail with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run.
+No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). On this branch alone the three new units fail in `make unit` with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run. A scratch merge under `build/` of this branch at d5027f1 with the three unit branches at the commits above, its conflicts in the documents and in `dbf_shell.sv` taken from the capture side, passed `make unit` (exit status 0, every unit including the old ones) in 18 min 43 s on the shared machine.
 
 ## MDIO and SPI
 
@@ -91,7 +98,7 @@ The MDIO hold check and the SPI MOSI hold check have not been seen to fail, beca
 * `TDD_POSITION`, `TDD_STATE[6]`, the anchored bit after a commit with `ENABLE` clear, and the order-free case of a commit within a sample period of a timing change. The busy answer of core registers during a core reset comes from the shell and is outside this testbench.
 * The capture through the management port and the shell decoder, a burst that runs past sample 3071 (a burst is the request engine's), the block RAM cells (the behavioural memory is simulated), and the eight-cycle status figure.
 * MDIO after a management PLL loss without a PHY reset, which the specification lists as a known limitation. Pin, buffer and board delays are zero in simulation, so the margins of the Timing budget are not simulated.
-* The three units after the merge and in `make unit` on a merged tree.
+* The real merge, whose `dbf_shell.sv` must wire the MDIO and SPI controllers to the capture's decoder. The unit testbenches do not use `dbf_shell`.
 
 ## Documents
 
