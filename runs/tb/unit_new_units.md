@@ -76,6 +76,8 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | SPI | MISO taken two cycles late | `SPI_DATA` wrong |
 | SPI | SCLK at 31.25 MHz | select setup 16 ns, SCLK high and low time |
 | SPI | MOSI toggled on the rising edge | MOSI setup 0 ns |
+| MDIO | MDIO toggled one cycle after MDC rises | PHY: MDIO changed 8 ns after the MDC edge that sampled it |
+| SPI | MOSI toggled one cycle after SCLK rises | MOSI changed 8 ns after the sampling edge |
 | Pins | I/O registers reset synchronously | pins not idle at once in a management reset |
 | Capture | first sample one late | `CAPTURE_DATA[0][0]` wrong |
 | Capture | no frame starts skipped after alignment | early frame start triggered |
@@ -90,8 +92,6 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | TDD | shadow written while pending | `TDD_ON` write answered OK, expected busy |
 | TDD | anchor one sample late | frame 11 sample 0 sent under the old schedule |
 | Model | window rule, slot 79 rule, position off by one, capture start | 10, 1, 9 and 4 tests fail |
-
-The MDIO hold check and the SPI MOSI hold check have not been seen to fail, because no planted fault moves a bit into the hold window. Their setup checks have.
 
 ## Not checked
 
