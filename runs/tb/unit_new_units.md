@@ -78,6 +78,8 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | SPI | MOSI toggled on the rising edge | MOSI setup 0 ns |
 | MDIO | MDIO toggled one cycle after MDC rises | PHY: MDIO changed 8 ns after the MDC edge that sampled it |
 | SPI | MOSI toggled one cycle after SCLK rises | MOSI changed 8 ns after the sampling edge |
+| MDIO | `done` held high | answer without a request, done in the start cycle, done longer than one cycle |
+| SPI | `done` never given | no answer to `SPI_CONTROL` |
 | Pins | I/O registers reset synchronously | pins not idle at once in a management reset |
 | Capture | first sample one late | `CAPTURE_DATA[0][0]` wrong |
 | Capture | no frame starts skipped after alignment | early frame start triggered |
@@ -92,6 +94,8 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | TDD | shadow written while pending | `TDD_ON` write answered OK, expected busy |
 | TDD | anchor one sample late | frame 11 sample 0 sent under the old schedule |
 | Model | window rule, slot 79 rule, position off by one, capture start | 10, 1, 9 and 4 tests fail |
+
+Some checks have not yet been seen to fail on a planted fault: the PHY's MDC period and high-time checks, the targets' idle-level, deselect-time and MISO-contention checks, two chip selects low at once, the unknown-answer checks, the capture's check of the words around the outage, and in the TDD testbench the all-antennas check after a restart, the `TDD_FRAME` read against the handed-over sample and the unknown-output check.
 
 ## Not checked
 
