@@ -93,9 +93,10 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | TDD | antenna 7 not gated | antenna 7 sent at frame 11 sample 0 |
 | TDD | shadow written while pending | `TDD_ON` write answered OK, expected busy |
 | TDD | anchor one sample late | frame 11 sample 0 sent under the old schedule |
+| TDD | `TDD_FRAME` one frame ahead | `TDD_FRAME` 6/25 while signal time 425 is handed over |
 | Model | window rule, slot 79 rule, position off by one, capture start | 10, 1, 9 and 4 tests fail |
 
-Some checks have not yet been seen to fail on a planted fault: the PHY's MDC period and high-time checks, the targets' idle-level, deselect-time and MISO-contention checks, two chip selects low at once, the unknown-answer checks, the capture's check of the words around the outage, and in the TDD testbench the all-antennas check after a restart, the `TDD_FRAME` read against the handed-over sample and the unknown-output check.
+Some checks have not yet been seen to fail on a planted fault: the PHY's MDC period and high-time checks, the targets' idle-level, deselect-time and MISO-contention checks, two chip selects low at once, the unknown-answer checks, the capture's check of the words around the outage, and in the TDD testbench the all-antennas check after a restart and the unknown-output check.
 
 ## Not checked
 
