@@ -12,7 +12,7 @@ For the runs below the `rtl/` and `sim/` folders of each unit's branch were expo
 | Unit | Design commit | Testbench | Icarus | Verilator |
 |---|---|---|---|---|
 | MDIO and SPI | mdiospi 274ce43 | `tb/unit/mdio_spi/run.sh` | pass, 305 checks | pass, 305 checks |
-| Calibration capture | capture b594248 | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
+| Calibration capture | capture b594248, and ad0083b (layout only) | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
 | TDD blanking | tdd 18207d4 | `tb/unit/tdd/run.sh` | pass, variant A, first 4 plan steps, 865 checks | pass, whole plan, 966 checks in A and 3,007 in B |
 
 No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). On this branch alone the three new units fail in `make unit` with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run. A scratch merge under `build/` of this branch at d5027f1 with the three unit branches at the commits above, its conflicts in the documents and in `dbf_shell.sv` taken from the capture side, passed `make unit` (exit status 0, every unit including the old ones) in 18 min 43 s on the shared machine.
