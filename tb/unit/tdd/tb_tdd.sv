@@ -1,5 +1,4 @@
-// TDD blanking in the whole core: a shell stand-in plays the link and the host, and every antenna
-// sample is held against the model's verdict for its signal time
+// TDD blanking in the whole core, every antenna sample against the model's verdict
 `timescale 1ns / 1ps
 
 module tb_tdd;
@@ -288,8 +287,10 @@ module tb_tdd;
         case (verdict[current_time])
           "B": begin
             blanked++;
-            if (out_data !== '0) fail($sformatf("signal time %0d (frame %0d sample %0d) not blanked: %h",
-                                                current_time, frame_seen, position, out_data[0]));
+            for (int a = 0; a < 8; a++)
+              if (out_data[a] !== 32'd0)
+                fail($sformatf("signal time %0d (frame %0d sample %0d) antenna %0d not blanked: %h", current_time,
+                               frame_seen, position, a, out_data[a]));
           end
           "S", "s": begin
             if (restarted && verdict[current_time] == "S" && out_data === '0)
