@@ -11,7 +11,7 @@ Five short cases and one release case now drive the calibration capture, TDD bla
 | `a_phy_control` | one beam, an MDIO write and three reads (one of an address with no PHY), two SPI transfers to the DAC and one to the clock chip, with the busy and refused answers | 103 | 12 s | pass, 13 checks |
 | `a_capture_full` (release) | the capture of `a_capture` read back in full, 96 reads of 256 words | 1728 | 3 min 3 s | pass, 15 checks |
 
-`make tb-long` now runs `a_capture_full` after `a_m128`, `a_long` and `b_long`, and all four pass in 12 min 30 s, each at 30.000000 MS/s on all eight antennas. The last reply of the full readout comes 3.74 ms after frame 0. With the new cases, `make tb-short` passes 24 of 25 cases in 4 min 19 s. The one failure is `a_reset_dac`, already listed in `tests/cases/known_failures.txt`. `make model-test` passes 372 tests and `make doc-check` parses all six documents.
+`make tb-long` now runs `a_capture_full` after `a_m128`, `a_long` and `b_long`, and all four pass in 12 min 30 s, each at 30.000000 MS/s on all eight antennas. The readout runs from about 0.28 ms to 3.74 ms of the run, 3.5 ms for 24,576 words or about 140 ns per word with the frame overheads, which is more than the seven `mgmt_clk` cycles per read and the 32 ns per word on the wire. We did not look into where the rest goes. With the new cases, `make tb-short` passes 24 of 25 cases in 4 min 19 s. The one failure is `a_reset_dac`, already listed in `tests/cases/known_failures.txt`. `make model-test` passes 372 tests and `make doc-check` parses all six documents.
 
 ## How the cases are judged
 
