@@ -1,14 +1,21 @@
 # Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers
 
-The three testbenches were written from the Beamformer specification, the Beamformer interface and the Timing budget as their authors wrote them for these units, before the RTL was merged. Each `run.sh` takes the design from the checkout named by `RTL_ROOT` (this one by default). For the runs below the `rtl/` and `sim/` folders of each unit's branch were exported with `git archive` into `build/`, so every figure names the commit of the design it ran on. The testbenches are those of this branch at the commit that adds this record.
+The three testbenches were written from the Beamformer specification, the Beamformer interface and the Timing budget as they stand on each unit's branch, before the RTL was merged. Each `run.sh` takes the design from the checkout named by `RTL_ROOT`, which is this one by default, and each `faults.sh` plants the faults listed in its `faults.txt`:
+
+```
+RTL_ROOT=<checkout> tb/unit/capture/run.sh
+RTL_ROOT=<checkout> tb/unit/capture/faults.sh
+```
+
+For the runs below the `rtl/` and `sim/` folders of each unit's branch were exported with `git archive` into `build/`, so every figure names the commit of the design it ran on. The testbenches are those of this branch at commit 6e0c08b.
 
 | Unit | Design commit | Testbench | Icarus | Verilator |
 |---|---|---|---|---|
 | MDIO and SPI | mdiospi 274ce43 | `tb/unit/mdio_spi/run.sh` | pass, 305 checks | pass, 305 checks |
-| Calibration capture | capture b594248 | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
+| Calibration capture | capture b594248, and ad0083b (layout only) | `tb/unit/capture/run.sh` | pass, 28,821 checks | pass, 28,821 checks |
 | TDD blanking | tdd 18207d4 | `tb/unit/tdd/run.sh` | pass, variant A, first 4 plan steps, 865 checks | pass, whole plan, 966 checks in A and 3,007 in B |
 
-No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). `make unit` was not run on a merged tree. On this branch alone the three new units fail with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run.
+No unit was found to disagree with its specification. `make model-test` passes with the new model functions (372 tests, 40 of them in `test_tdd.py` and `test_capture.py`). On this branch alone the three new units fail in `make unit` with `missing source`, because their RTL is not here, and that is the intended verdict for a check that cannot run. A scratch merge under `build/` of this branch at d5027f1 with the three unit branches at the commits above, its conflicts in the documents and in `dbf_shell.sv` taken from the capture side, passed `make unit` (exit status 0, every unit including the old ones) in 18 min 43 s on the shared machine.
 
 ## MDIO and SPI
 
@@ -69,6 +76,10 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | SPI | MISO taken two cycles late | `SPI_DATA` wrong |
 | SPI | SCLK at 31.25 MHz | select setup 16 ns, SCLK high and low time |
 | SPI | MOSI toggled on the rising edge | MOSI setup 0 ns |
+| MDIO | MDIO toggled one cycle after MDC rises | PHY: MDIO changed 8 ns after the MDC edge that sampled it |
+| SPI | MOSI toggled one cycle after SCLK rises | MOSI changed 8 ns after the sampling edge |
+| MDIO | `done` held high | answer without a request, done in the start cycle, done longer than one cycle |
+| SPI | `done` never given | no answer to `SPI_CONTROL` |
 | Pins | I/O registers reset synchronously | pins not idle at once in a management reset |
 | Capture | first sample one late | `CAPTURE_DATA[0][0]` wrong |
 | Capture | no frame starts skipped after alignment | early frame start triggered |
@@ -82,16 +93,17 @@ Each `faults.sh` copies the design, applies one line of its `faults.txt` with `s
 | TDD | antenna 7 not gated | antenna 7 sent at frame 11 sample 0 |
 | TDD | shadow written while pending | `TDD_ON` write answered OK, expected busy |
 | TDD | anchor one sample late | frame 11 sample 0 sent under the old schedule |
+| TDD | `TDD_FRAME` one frame ahead | `TDD_FRAME` 6/25 while signal time 425 is handed over |
 | Model | window rule, slot 79 rule, position off by one, capture start | 10, 1, 9 and 4 tests fail |
 
-The MDIO hold check and the SPI MOSI hold check have not been seen to fail, because no planted fault moves a bit into the hold window. Their setup checks have.
+Some checks have not yet been seen to fail on a planted fault: the PHY's MDC period and high-time checks, the targets' idle-level, deselect-time and MISO-contention checks, two chip selects low at once, the unknown-answer checks, the capture's check of the words around the outage, and in the TDD testbench the all-antennas check after a restart and the unknown-output check.
 
 ## Not checked
 
 * `TDD_POSITION`, `TDD_STATE[6]`, the anchored bit after a commit with `ENABLE` clear, and the order-free case of a commit within a sample period of a timing change. The busy answer of core registers during a core reset comes from the shell and is outside this testbench.
 * The capture through the management port and the shell decoder, a burst that runs past sample 3071 (a burst is the request engine's), the block RAM cells (the behavioural memory is simulated), and the eight-cycle status figure.
 * MDIO after a management PLL loss without a PHY reset, which the specification lists as a known limitation. Pin, buffer and board delays are zero in simulation, so the margins of the Timing budget are not simulated.
-* The three units after the merge and in `make unit` on a merged tree.
+* The real merge, whose `dbf_shell.sv` must wire the MDIO and SPI controllers to the capture's decoder. The unit testbenches do not use `dbf_shell`.
 
 ## Documents
 
