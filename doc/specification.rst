@@ -1942,55 +1942,104 @@ two routed images site by site and fails on any cell that differs, and ``make
 floorplan-check`` fails on any core cell in a shell region or pocket and on
 any shell cell outside its own region.
 
-.. list-table:: Resources per variant
+Resources
+~~~~~~~~~
+
+The table gives the cells of every unit after synthesis, counted by
+``flow/tools/unit_resources.py`` from the joined netlists of ``make synth``
+(commit b8720fe), next to the estimates of the requirements for variant A. A
+carry cell counts as two LUT4. The 153 distributed RAMs of 16 x 4 bits (64 in
+the DAC ring buffer, 68 in the core's bank queue and registers, 18 in the link
+receiver and 3 in the management port) are not in the LUT4 column. nextpnr's packer reports more LUTs than the table (38,545 in A and
+30,274 in B at 410225d), because it adds route-through LUTs.
+
+.. list-table:: Resources per unit, estimate of variant A against synthesis
    :header-rows: 1
 
    * - Unit
-     - Count A / B
-     - Multipliers A / B
-     - EBR A / B
-   * - Link receiver, deskew, deframer, six beam FIFOs
-     - 1 / 1
-     - 0 / 0
-     - 6 / 6
-   * - Interpolator
-     - 6 / 4
-     - 72 / 56
-     - 36 / 32
-   * - NCO and mixer
-     - 6 / 4
-     - 12 / 8
-     - 6 / 4
+     - Estimate A, LUT / EBR / multipliers
+     - A, LUT4 / FF / EBR / multipliers
+     - B, LUT4 / FF / EBR / multipliers
+   * - Link receiver, deskew, deframer
+     - 3,000 / 6 / 0
+     - 2,580 / 2,445 / 6 / 0
+     - 2,580 / 2,445 / 6 / 0
+   * - Fractional polyphase interpolators
+     - 16,800 / 30 / 30
+     - 11,053 / 11,796 / 36 / 72
+     - 8,006 / 8,976 / 32 / 56
+   * - NCOs and mixers
+     - 5,400 / 6 / 12
+     - 3,846 / 2,682 / 6 / 12
+     - 2,563 / 1,788 / 4 / 8
    * - Weighting and summation
-     - 8 / 8
-     - 48 / 32
-     - 16 / 16
-   * - Antenna gain, clip, gate
-     - 8 / 8
-     - 8 / 8
-     - 0 / 0
+     - 9,600 / 16 / 64
+     - 8,268 / 9,397 / 16 / 48
+     - 5,869 / 6,805 / 16 / 32
+   * - Antenna gain, clip, TDD blanking
+     - 6,400 / 0 / 8
+     - 2,422 / 1,667 / 0 / 8
+     - 2,429 / 1,667 / 0 / 8
+   * - Frame timer, bank protocol, beam control, core registers
+     - not listed
+     - 4,516 / 2,908 / 0 / 0
+     - 3,614 / 2,244 / 0 / 0
    * - Calibration capture
-     - 1 / 1
-     - 0 / 0
-     - 48 / 48
+     - 2,000 / 48 / 0
+     - 990 / 1,345 / 48 / 0
+     - 990 / 1,345 / 48 / 0
    * - DAC output interface
-     - 1 / 1
-     - 0 / 0
-     - 8 / 8
-   * - Management port and register bus
-     - 1 / 1
-     - 0 / 0
-     - 8 / 8
-   * - Total, of 156 multipliers and 208 EBRs
-     -
-     - 140 / 104
-     - 128 / 122
+     - 2,500 / 8 / 0
+     - 213 / 342 / 0 / 0
+     - 213 / 342 / 0 / 0
+   * - Management port, register bus, MDIO and SPI
+     - 4,000 / 8 / 0
+     - 2,709 / 2,848 / 2 / 0
+     - 2,709 / 2,848 / 2 / 0
+   * - Clocks, resets, supervision and top level
+     - not listed
+     - 211 / 138 / 0 / 0
+     - 211 / 138 / 0 / 0
+   * - Total
+     - 49,700 / 122 / 114
+     - 36,808 / 35,568 / 114 / 140
+     - 29,184 / 28,598 / 108 / 104
 
-Variant A uses 90% of the multipliers, before and after the trim release. The
-interpolators need more than a first estimate because of the ±0.40 Fin band.
-Moving the NCO correction into LUTs would bring A down to 134. The LUT and
-flip-flop counts of each image are taken from ``make synth VARIANT=A`` and
-``make synth VARIANT=B`` and recorded with the place-and-route runs.
+For variant B the requirements estimate about 44,000 LUTs, 116 multipliers and
+a similar number of EBRs. The estimates were not used as targets, and no logic
+was added or removed to meet them. Where the design differs, the arithmetic is
+as follows.
+
+Interpolator multipliers and EBRs. A beam of A forms 18 taps for I and for Q,
+36 real products per output sample, in three core cycles, so it needs 12
+multipliers, and six beams need 72. B forms 42 products on 14 multipliers per
+beam, 56 for four beams. The tap counts are set by the image rejection of the
+±0.40 Fin band (see `Image rejection`_). Five multipliers per beam, as in the
+estimate, would give 7 taps per phase. Each cycle reads 6 coefficients of 18
+bits in A (108 bits, three EBRs in 512 x 36) and 7 in B (four EBRs), and the
+active and shadow banks sit in separate EBRs, so a beam takes 6 EBRs in A and 8
+in B.
+
+Weighting multipliers. The three-multiplier complex product needs 3 products
+per beam, 18 per output sample for six beams, which is 6 multipliers per
+antenna and 48 in all. B needs 12 products and 32 multipliers. The estimate of
+64 corresponds to 8 per antenna.
+
+Multiplier totals. A uses 140 of the 156 multipliers against an estimate of
+114, and B uses 104 against 116.
+
+DAC interface. The core and DAC clocks come from one PLL with fixed phases, so
+the crossing is an eight-slot ring buffer in distributed RAM with no pointer
+synchronization (see `Clocks`_), and the interface needs no EBR and few LUTs.
+
+Management port. The receive slots and the reply buffer take two EBRs, and the
+rest is the MAC, the UDP engine and the register bus in about 2,700 LUT4.
+
+LUTs. Every unit uses fewer LUTs than its estimate, because the products sit in
+the DSP blocks with their own registers and the filter histories and sums are
+kept in flip-flops, of which the design uses about as many as LUT4. Image A
+comes to 36,808 LUT4 against the estimate of 49,700, and image B to 29,184
+against about 44,000.
 
 Core floorplan
 ~~~~~~~~~~~~~~
