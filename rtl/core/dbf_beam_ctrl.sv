@@ -5,7 +5,8 @@
 // so every ratio reaches the antennas with the same latency. An armed commit
 // swaps the shadow settings in at the start of its frame, restarting the
 // stream when the ratio or enable changes. While restart_request is held the
-// beam stays silent, and it restarts afterwards from a frame message.
+// beam stays silent, and it restarts afterwards from a frame message at the
+// first frame registered after the request.
 module dbf_beam_ctrl #(
   parameter int TAPS        = 18,
   parameter int START_BASE  = 114,
@@ -150,12 +151,13 @@ module dbf_beam_ctrl #(
   logic [15:0] switch_frame;
   logic        freq_pending;
   logic        restart_pending;
-  logic [15:0] message_frame;
-  logic [6:0]  message_phase;
-  logic        message_seen;
+  logic [15:0] message_frame, previous_frame;
+  logic [6:0]  message_phase, previous_phase;
+  logic        message_seen, previous_seen;
+  logic [4:0]  restart_lsb;
 
   logic [6:0]  slot_ahead, next_slot;
-  logic [15:0] frame_ahead;
+  logic [15:0] frame_ahead, active_ahead;
   logic [15:0] frame_gap;
   logic [7:0]  relative;
   logic [15:0] active_frame_number;
@@ -166,6 +168,16 @@ module dbf_beam_ctrl #(
   assign frame_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
   assign frame_gap    = frame_ahead - switch_frame;
   assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
+  assign active_ahead = frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
+
+  // Frame a later than frame b, by their low five bits
+  function automatic logic after(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] gap;
+    gap = a - b;
+    return gap != 5'd0 && !gap[4];
+  endfunction
+
+  logic active_previous, active_fresh, switch_previous, switch_fresh;
 
   // Registered every cycle and read at phase 2, when they hold the current sample
   always_ff @(posedge clk) begin
@@ -176,9 +188,15 @@ module dbf_beam_ctrl #(
       default: relative <= 8'hff;
     endcase
     next_slot           <= slot_ahead;
-    active_frame_number <= frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
-    active_match        <= message_seen && message_frame == frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
-    switch_match        <= message_seen && message_frame == switch_frame;
+    active_frame_number <= active_ahead;
+    active_match        <= (message_seen && message_frame == active_ahead)
+                           || (previous_seen && previous_frame == active_ahead);
+    active_previous     <= previous_seen && previous_frame == active_ahead;
+    active_fresh        <= !after(restart_lsb, active_ahead[4:0]);
+    switch_match        <= (message_seen && message_frame == switch_frame)
+                           || (previous_seen && previous_frame == switch_frame);
+    switch_previous     <= previous_seen && previous_frame == switch_frame;
+    switch_fresh        <= !after(restart_lsb, switch_frame[4:0]);
   end
 
   logic        active_hit, switch_hit, held_back;
@@ -197,15 +215,32 @@ module dbf_beam_ctrl #(
   always_ff @(posedge clk)
     earliest_offset <= (active_offset < shadow_offset) ? active_offset : shadow_offset;
 
-  // Frame message phases, kept for restarts
+  // Frame message phases of the last two frames, kept for restarts. A beam
+  // with an offset of 80 or more can start frame F after the message of F + 1
+  // has arrived.
   always_ff @(posedge clk) begin
     if (rst) begin
-      message_seen <= 1'b0;
+      message_seen  <= 1'b0;
+      previous_seen <= 1'b0;
     end else if (frame_message) begin
-      message_seen  <= 1'b1;
-      message_frame <= frame_message_number;
-      message_phase <= frame_message_phase;
+      message_seen   <= 1'b1;
+      message_frame  <= frame_message_number;
+      message_phase  <= frame_message_phase;
+      previous_seen  <= message_seen;
+      previous_frame <= message_frame;
+      previous_phase <= message_phase;
     end
+  end
+
+  // First frame whose payload survives a restart request. The request ends
+  // on a block-0 marker, so the frame boundary nearest the timer is the first
+  // one registered after it. Only the low five bits are kept because the
+  // upper bits of the timer can still be corrected by a frame message.
+  always_ff @(posedge clk) begin
+    if (rst)
+      restart_lsb <= '0;
+    else if (restart_request)
+      restart_lsb <= 5'(frame) + ((slot >= 7'(FRAME_SLOTS / 2)) ? 5'd1 : 5'd0);
   end
 
   // Resume after a bad block. The first word that reaches the emptied FIFO
@@ -317,10 +352,10 @@ module dbf_beam_ctrl #(
             start_phase     <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= shadow_enable && switch_match;
+            interp_enable   <= shadow_enable && switch_match && switch_fresh;
             start           <= 1'b1;
-            start_phase     <= message_phase;
-            restart_pending <= shadow_enable && !switch_match;
+            start_phase     <= switch_previous ? previous_phase : message_phase;
+            restart_pending <= shadow_enable && !(switch_match && switch_fresh);
           end else begin
             interp_enable <= shadow_enable;
           end
@@ -333,10 +368,10 @@ module dbf_beam_ctrl #(
           if (held_back || restart_request) begin
             interp_enable <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= active_enable && active_match;
+            interp_enable   <= active_enable && active_match && active_fresh;
             start           <= 1'b1;
-            start_phase     <= message_phase;
-            restart_pending <= active_enable && !active_match;
+            start_phase     <= active_previous ? previous_phase : message_phase;
+            restart_pending <= active_enable && !(active_match && active_fresh);
           end else begin
             interp_enable <= active_enable;
           end
