@@ -336,20 +336,20 @@ def core_reset_case(seed):
     return case, scenario, host, limit
 
 
-def core_reset_full_case(name, variant, seed):
+def core_reset_full_case(name, variant, seed, block=3, extra=""):
     """One core reset through CONTROL at full load, with the first-cycle read and the kept settings."""
     ratios, _, angles = FULL_LOAD[variant]
-    case = Case(name, variant, "A core reset (CONTROL bit 1) in block 3 of the fourth running frame at "
+    case = Case(name, variant, "A core reset (CONTROL bit 1) in block %d of the fourth running frame at "
                 "full load. The testbench times a CORE_BUILD read for the first core cycle after the reset, "
                 "which must answer OK, and accepts BUSY before. Every beam restarts at its next frame from "
                 "the frame message and the output is exact from there. NCO words are zero because the NCO "
                 "phase after a core reset is not defined. The reads at the end must show the kept gains, "
-                "ratios and weights.", seed)
+                "ratios and weights.%s" % (block, extra), seed)
     beams, weights, banks, host, carry = configured(case, variant, ratios, [0] * len(ratios), angles)
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
     start = carry + 2
 
-    event = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
+    event = ((start + 3) * FRAME_BLOCKS + block) * BLOCK_NS
     reset_event(case, host, event, "core")
     resets = [Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
                     samples(event + 15500))]
@@ -679,6 +679,10 @@ def build(root, only):
         "a_core_reset": lambda: core_reset_case(22),
         "b_reset_core": lambda: core_reset_full_case("b_reset_core", "B", 41),
         "a_reset_core": lambda: core_reset_full_case("a_reset_core", "A", 42),
+        "b_reset_core_late": lambda: core_reset_full_case(
+            "b_reset_core_late", "B", 41, 6, " At the reset timing of the testbench the realign hold sees the "
+            "frame message of the frame before the restart frame, whose payload it drops, and no beam may "
+            "start that frame."),
         "a_relock_blocks": lambda: relock_blocks_case(23),
         "a_ref_loss": lambda: ref_loss_case(24),
         "a_bank_load": lambda: bank_load_case(25),
