@@ -393,7 +393,7 @@ silent. If the aligning marker is itself a block-0 marker, the hold lasts a
 whole frame and the restart comes one frame later.
 
 The block-0 marker that ends the hold registers the restart frame R. Each beam
-restarts at its own interpolator frame R, or at the first later one for which
+restarts at its interpolator frame R, or at the first later one for which
 a frame message has supplied ``ph``, using the start rule of `Interpolator`_.
 Until then its interpolator output is zero. Weights, beam settings and banks
 are kept (see `Resets`_). A realign after a frame-phase mismatch runs the same
@@ -403,14 +403,14 @@ A beam whose offset ``114 - D`` is 80 or more (D of 34 or less) starts frame R
 in the next frame, at slot ``34 - D`` of R + 1. For example, a beam at 4/5
 (D = 13) starts frame R at slot 21 of R + 1, after the message of R + 1 has
 arrived. Each beam controller therefore keeps the frame messages of the last
-two frames and takes ``ph`` from the one that names the frame it starts. The FIFO
-of such a beam holds all eight blocks of R and the first block of R + 1 at its
-restart, which is more than the three-bit block index can tell apart. The
-restart is still exact because the FIFO was emptied when the hold ended, so
-its head is block 0 of R. For the same reason a beam never starts a frame that
-was registered before R, whose payload was dropped in the hold. The beam at
-4/5 would otherwise start frame R - 1 at slot 21 of R and take block 0 of R as
-its own. The controller compares the low five bits of each start's frame with
+two frames and takes ``ph`` from the one that names the frame it starts. The
+FIFO of such a beam holds all eight blocks of R and the first block of R + 1
+at its restart, which is more than the three-bit block index can tell apart.
+The restart is still exact because the FIFO was emptied when the hold ended,
+so its head is block 0 of R. A beam never starts a frame that was registered
+before R, because the payload of that frame was dropped in the hold. The beam
+at 4/5 would otherwise start frame R - 1 at slot 21 of R and take block 0 of R
+as its own. The controller compares the low five bits of each start's frame with
 those of R, because the upper bits of the timer can still change when the
 next frame message corrects them.
 
