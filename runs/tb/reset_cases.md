@@ -68,3 +68,14 @@ In the second run every case fails `known outputs` and nothing else, apart from 
 ## Not run or not checked
 
 Every case ran with seed 1 only, so the PHY and supervision clocks sat at the ends of their tolerance only in the five cases that fix them. None of the new cases can run on the netlist, because their checks read reset and FIFO signals inside `dbf_top`. That no part of a block from before a link reset reaches the core is seen only through the exact output from two frames after lock, not block by block. The supervision domain has no reset besides power-on, and the RGMII receive domain none of its own, so neither was reset alone in traffic. A management PLL loss, which resets the management and RGMII receive domains without `cfg_rst`, needs a stopped supervision clock and was not run.
+
+## After the ring buffer fix
+
+At commit e0bed25 `dbf_dac_tx` writes the two ring-buffer slots of the start sequence (the `RELEASE` and `START` sample periods) before the read side first reads them, so no sample from before a DAC reset and no unknown sample at power-on leaves the pins. `a_reset_dac` now fails on its first sample period only, which carries zero where the check wants the model's sample:
+
+```
+sample at 145791.7 ns after the DAC reset is 0000000000000000..., wanted F 0001f74c08cdfda5...
+check first sample after reset FAIL  lanes back 392.1 ns after dac_reset_n rose, -0.001 ns off the old grid, 1 of the first 8 samples wrong
+```
+
+The core handed that sample over while the crossing was still holding its start sequence, and the serializer register starts from zero. The case stays in `tests/cases/known_failures.txt` with that reason.
