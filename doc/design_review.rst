@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice against the requirements before design work. Each
 finding below was shown with a concrete failing case. The first nine came from
-the review of the architecture and the last five from the second review.
+the review of the architecture and rows 10 to 14 from the second review. Rows
+15 to 19 come from the review of the calibration capture, TDD blanking, the
+PHY and converter control and the domain resets.
 
 The covering tests are the cases in ``tests/cases`` run through the top-level
 testbench, the model tests in ``tests/model``, the two bank protocol models
@@ -212,6 +214,85 @@ repeated.
      - Fixed in the RTL, shown by ``a_powerup`` and ``tb/unit/dac/run.sh``,
        which pass. Open in the routed design, because nextpnr does not time
        the path and its delay has not been checked.
+   * - 15
+     - A management reset from ``CONTROL[3]`` holds ``phy_reset_n`` low for
+       64 ``sup_clk`` cycles (2.56 us) and the power-on reset for 255 cycles
+       (10.2 us), as a bench of ``dbf_supervisor`` alone measures. Common
+       gigabit PHYs need a reset pulse of about 10 ms and a further start-up
+       time before they answer on MDIO (assumed, because the PHY is not
+       named). The management domain leaves reset together with
+       ``phy_reset_n``, so the first MDIO command after the reset reaches a
+       PHY that is still starting, and a PHY that ignores the short pulse
+       keeps the part of an MDIO frame that the reset cut.
+     - medium
+     - Hold ``phy_reset_n`` low for the PHY's reset time at power-on and for
+       ``CONTROL[3]`` (10 ms, or 250,000 ``sup_clk`` cycles, until the PHY
+       is named) and answer ``MDIO_COMMAND`` busy for its start-up time after
+       the release. Both figures belong in the Timing budget, marked assumed.
+       Open.
+     - none. The PHY model of ``tb/unit/mdio_spi`` has no reset timing, and
+       ``a_phy_control`` does not reset the management domain.
+   * - 16
+     - The clock-crossing list of the Timing budget has no row for the
+       capture. The arm toggle crosses into ``core_clk``, and the write side
+       reads ``command_arm`` and the start fields without synchronization in
+       the cycle in which it sees the toggle. The 47-bit status word comes
+       back through two flip-flops per bit and is taken when two samples in
+       a row agree, which hides a mix of old and new bits only while the
+       routed skew between its bits stays below one ``mgmt_clk`` period
+       (8 ns). The write-side reset level and the 48 EBRs with one port on
+       each clock are missing as well. No bound is stated for these paths and
+       no routed delay has been read for them.
+     - medium
+     - Add rows for the command toggle with its fields (``command_arm`` at
+       most two ``core_clk`` periods, 22.2 ns, later than the toggle), the
+       status word (bit skew below 8 ns), the reset level and
+       the EBRs (no timing bound, because the read rule of the capture keeps
+       reads and writes apart), and read the routed delays in the release
+       runs. Open.
+     - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
+       Verilator, but with no routing skew.
+   * - 17
+     - A capture is armed for frame ``0x0415`` while the frames run near
+       ``0x0400``. The link is lost and returns with another frame timing,
+       and the timer realigns on the marker of block 2 of frame ``0x2834``.
+       It keeps its upper frame bits and numbers that frame ``0x0414``. The
+       frame messages in block 0 of ``0x2835`` and ``0x2836`` are lost to CRC
+       errors, which does not drop lock, and only a frame message corrects
+       the number. The two skipped frame starts carry ``0x0413`` and
+       ``0x0414``, and the third, which is eligible, carries ``0x0415``. The
+       capture records frame ``0x2835`` and ``CAPTURE_FIRST`` reads
+       ``0x0415``. After a core reset the same happens with upper bits of 0.
+     - low
+     - Let ``dbf_core`` pulse ``out_frame_start`` only while its frame timer
+       is numbered. The capture is its only user, so no port changes. Open.
+     - none. Found by reading ``dbf_frame_timer`` and ``dbf_capture``, not
+       simulated.
+   * - 18
+     - The capture write side and the DAC start sequence leave a DAC reset
+       (``CONTROL[2]``) in the same ``core_clk`` cycle. ``dbf_dac_tx`` then
+       waits 8 output periods (``START_SAMPLES``) before it writes samples
+       into its ring buffer, and a bench of ``dbf_dac_tx`` alone finds the 8
+       samples handed over after the release never written. The core runs
+       through a DAC reset, so they are live. An arm accepted just after the
+       release, for a frame whose start and offset fall in those 8 periods,
+       records up to 8 words that never reached the lanes. The capture
+       section states that every captured word is a word that was sent.
+     - low
+     - Release the capture write side with the DAC interface's ``running``
+       flag, which is in the shell as well. Open.
+     - none. ``a_reset_dac``, a listed known failure, shows the drop at the
+       DAC pins.
+   * - 19
+     - The note below the shell registers in the Beamformer interface,
+       section Registers, says that ``0x00030`` to ``0x0003F`` answer bad
+       address in this release. The MDIO and SPI register table that follows
+       and both controllers serve these addresses, so a test written from the
+       note fails on the first ``MDIO_COMMAND`` write.
+     - low
+     - Take the MDIO and SPI range out of the note. Open.
+     - ``a_phy_control``, which reads PHY register 4 back through
+       ``0x00030`` and ``0x00031``
 
 Notes
 -----
