@@ -251,7 +251,7 @@ repeated.
        reads and writes apart), and read the routed delays in the release
        runs. Open.
      - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
-       Verilator, but with no routing skew.
+       Verilator at commit d8daf07, but simulates no routing skew.
    * - 17
      - A capture is armed for frame ``0x0415`` while the frames run near
        ``0x0400``. The link is lost and returns with another frame timing,
@@ -269,20 +269,22 @@ repeated.
      - none. Found by reading ``dbf_frame_timer`` and ``dbf_capture``, not
        simulated.
    * - 18
-     - The capture write side and the DAC start sequence leave a DAC reset
-       (``CONTROL[2]``) in the same ``core_clk`` cycle. ``dbf_dac_tx`` then
-       waits 8 output periods (``START_SAMPLES``) before it writes samples
-       into its ring buffer, and a bench of ``dbf_dac_tx`` alone finds the 8
-       samples handed over after the release never written. The core runs
-       through a DAC reset, so they are live. An arm accepted just after the
-       release, for a frame whose start and offset fall in those 8 periods,
-       records up to 8 words that never reached the lanes. The capture
-       section states that every captured word is a word that was sent.
+     - A DAC reset alone (``CONTROL[2]``) leaves ``out_aligned`` high, but the
+       capture write side clears its count of frame starts with its reset
+       and skips the next two, as after an alignment. The specification and
+       the interface name only the rise of ``out_aligned`` for the skip. A
+       bench of ``dbf_capture`` ends the reset 5 samples before the start of
+       frame F, and the arm for F is answered OK 3 samples before that start.
+       The start then finds the capture armed with the count at 0, so F is
+       missed and the capture stays armed until F comes round again
+       174.76 ms later.
      - low
-     - Release the capture write side with the DAC interface's ``running``
-       flag, which is in the shell as well. Open.
-     - none. ``a_reset_dac``, a listed known failure, shows the drop at the
-       DAC pins.
+     - Clear the count on a fall of ``out_aligned`` only, which a core reset
+       also gives, or state the skip after every reset of the write side.
+       Open.
+     - none. The arm right after a reset of the write side in
+       ``tb/unit/capture`` names a frame four ahead, which comes after the
+       two skipped starts.
    * - 19
      - The note below the shell registers in the Beamformer interface,
        section Registers, says that ``0x00030`` to ``0x0003F`` answer bad
@@ -291,8 +293,8 @@ repeated.
        note fails on the first ``MDIO_COMMAND`` write.
      - low
      - Take the MDIO and SPI range out of the note. Open.
-     - ``a_phy_control``, which reads PHY register 4 back through
-       ``0x00030`` and ``0x00031``
+     - ``a_phy_control``, which writes PHY register 4 and reads it back
+       through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
 
 Notes
 -----
