@@ -253,21 +253,21 @@ repeated.
      - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
        Verilator at commit d8daf07, but simulates no routing skew.
    * - 17
-     - A capture is armed for frame ``0x0415`` while the frames run near
-       ``0x0400``. The link is lost and returns with another frame timing,
-       and the timer realigns on the marker of block 2 of frame ``0x2834``.
-       It keeps its upper frame bits and numbers that frame ``0x0414``. The
-       frame messages in block 0 of ``0x2835`` and ``0x2836`` are lost to CRC
-       errors, which does not drop lock, and only a frame message corrects
-       the number. The two skipped frame starts carry ``0x0413`` and
-       ``0x0414``, and the third, which is eligible, carries ``0x0415``. The
-       capture records frame ``0x2835`` and ``CAPTURE_FIRST`` reads
-       ``0x0415``. After a core reset the same happens with upper bits of 0.
+     - A capture is armed for frame ``0x0413`` while the frames run near
+       ``0x0400``. The link is lost and returns with another frame timing, 13
+       samples into frame ``0x2834``. The first marker after lock realigns the
+       timer at once, so ``out_aligned`` never falls and the capture skips no
+       frame start. The timer keeps its upper frame bits until the next frame
+       message, and the frame start that follows carries ``0x0413`` and is
+       eligible. The capture records frame ``0x2833`` and ``CAPTURE_FIRST``
+       reads ``0x0413``. With the frame messages of ``0x2835`` and ``0x2836``
+       lost to CRC errors, which does not drop lock, three eligible frame
+       starts carry wrong numbers (``0x0413`` to ``0x0415``).
      - low
      - Let ``dbf_core`` pulse ``out_frame_start`` only while its frame timer
        is numbered. The capture is its only user, so no port changes. Open.
-     - none. Found by reading ``dbf_frame_timer`` and ``dbf_capture``, not
-       simulated.
+     - none. A bench of ``dbf_frame_timer`` with the frame start of
+       ``dbf_core`` and the skip count of ``dbf_capture`` shows both cases.
    * - 18
      - A DAC reset alone (``CONTROL[2]``) leaves ``out_aligned`` high, but the
        capture write side clears its count of frame starts with its reset
