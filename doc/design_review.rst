@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice against the requirements before design work. Each
 finding below was shown with a concrete failing case. The first nine came from
-the review of the architecture and the last five from the second review.
+the review of the architecture and rows 10 to 14 from the second review. Rows
+15 to 19 come from the review of the calibration capture, TDD blanking, the
+PHY and converter control and the domain resets.
 
 The covering tests are the cases in ``tests/cases`` run through the top-level
 testbench, the model tests in ``tests/model``, the two bank protocol models
@@ -212,6 +214,87 @@ repeated.
      - Fixed in the RTL, shown by ``a_powerup`` and ``tb/unit/dac/run.sh``,
        which pass. Open in the routed design, because nextpnr does not time
        the path and its delay has not been checked.
+   * - 15
+     - A management reset from ``CONTROL[3]`` holds ``phy_reset_n`` low for
+       64 ``sup_clk`` cycles (2.56 us) and the power-on reset for 255 cycles
+       (10.2 us), as a bench of ``dbf_supervisor`` alone measures. Common
+       gigabit PHYs need a reset pulse of about 10 ms and a further start-up
+       time before they answer on MDIO (assumed, because the PHY is not
+       named). The management domain leaves reset together with
+       ``phy_reset_n``, so the first MDIO command after the reset reaches a
+       PHY that is still starting, and a PHY that ignores the short pulse
+       keeps the part of an MDIO frame that the reset cut.
+     - medium
+     - Hold ``phy_reset_n`` low for the PHY's reset time at power-on and for
+       ``CONTROL[3]`` (10 ms, or 250,000 ``sup_clk`` cycles, until the PHY
+       is named) and answer ``MDIO_COMMAND`` busy for its start-up time after
+       the release. Both figures belong in the Timing budget, marked assumed.
+       Open.
+     - none. The PHY model of ``tb/unit/mdio_spi`` has no reset timing, and
+       ``a_phy_control`` does not reset the management domain.
+   * - 16
+     - The clock-crossing list of the Timing budget has no row for the
+       capture. The arm toggle crosses into ``core_clk``, and the write side
+       reads ``command_arm`` and the start fields without synchronization in
+       the cycle in which it sees the toggle. The 47-bit status word comes
+       back through two flip-flops per bit and is taken when two samples in
+       a row agree, which hides a mix of old and new bits only while the
+       routed skew between its bits stays below one ``mgmt_clk`` period
+       (8 ns). The write-side reset level and the 48 EBRs with one port on
+       each clock are missing as well. No bound is stated for these paths and
+       no routed delay has been read for them.
+     - medium
+     - Add rows for the command toggle with its fields (``command_arm`` at
+       most two ``core_clk`` periods, 22.2 ns, later than the toggle), the
+       status word (bit skew below 8 ns), the reset level and
+       the EBRs (no timing bound, because the read rule of the capture keeps
+       reads and writes apart), and read the routed delays in the release
+       runs. Open.
+     - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
+       Verilator at commit d8daf07, but simulates no routing skew.
+   * - 17
+     - A capture is armed for frame ``0x0413`` while the frames run near
+       ``0x0400``. The link is lost and returns with another frame timing, 13
+       samples into frame ``0x2834``. The first marker after lock realigns the
+       timer at once, so ``out_aligned`` never falls and the capture skips no
+       frame start. The timer keeps its upper frame bits until the next frame
+       message, and the frame start that follows carries ``0x0413`` and is
+       eligible. The capture records frame ``0x2833`` and ``CAPTURE_FIRST``
+       reads ``0x0413``. With the frame messages of ``0x2835`` and ``0x2836``
+       lost to CRC errors, which does not drop lock, three eligible frame
+       starts carry wrong numbers (``0x0413`` to ``0x0415``).
+     - low
+     - Let ``dbf_core`` pulse ``out_frame_start`` only while its frame timer
+       is numbered. The capture is its only user, so no port changes. Open.
+     - none. A bench of ``dbf_frame_timer`` with the frame start of
+       ``dbf_core`` and the skip count of ``dbf_capture`` shows both cases.
+   * - 18
+     - A DAC reset alone (``CONTROL[2]``) leaves ``out_aligned`` high, but the
+       capture write side clears its count of frame starts with its reset
+       and skips the next two, as after an alignment. The specification and
+       the interface name only the rise of ``out_aligned`` for the skip. A
+       bench of ``dbf_capture`` ends the reset 5 samples before the start of
+       frame F, and the arm for F is answered OK 3 samples before that start.
+       The start then finds the capture armed with the count at 0, so F is
+       missed and the capture stays armed until F comes round again
+       174.76 ms later.
+     - low
+     - Clear the count on a fall of ``out_aligned`` only, which a core reset
+       also gives, or state the skip after every reset of the write side.
+       Open.
+     - none. The arm right after a reset of the write side in
+       ``tb/unit/capture`` names a frame four ahead, which comes after the
+       two skipped starts.
+   * - 19
+     - The note below the shell registers in the Beamformer interface,
+       section Registers, says that ``0x00030`` to ``0x0003F`` answer bad
+       address in this release. The MDIO and SPI register table that follows
+       and both controllers serve these addresses, so a test written from the
+       note fails on the first ``MDIO_COMMAND`` write.
+     - low
+     - Take the MDIO and SPI range out of the note. Open.
+     - ``a_phy_control``, which writes PHY register 4 and reads it back
+       through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
 
 Notes
 -----
