@@ -292,7 +292,8 @@ repeated.
        and both controllers serve these addresses, so a test written from the
        note fails on the first ``MDIO_COMMAND`` write.
      - low
-     - Take the MDIO and SPI range out of the note. Open.
+     - The note now names only the addresses that answer bad address.
+       Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
 

@@ -419,9 +419,9 @@ also refuses a read of ``COEF``.
        (0 to 7), as sent to the DAC
 
 ``CONTROL`` reads back bit 8 only. The shell counters do not count events that
-occur while the link domain is in reset. In this release the MDIO and SPI
-addresses ``0x00030`` to ``0x0003F`` answer bad address, and so do
-``0x00024`` to ``0x0002F``, ``0x00040`` to ``0x00FFF``, antenna numbers 8 to
+occur while the link domain is in reset. The addresses ``0x00024`` to
+``0x0002F`` and ``0x00040`` to ``0x00FFF`` answer bad address, and so do
+addresses of the MDIO and SPI ranges that name no register, antenna numbers 8 to
 15 (``0x28000`` to ``0x2FFFF``) and sample numbers from 3072 up
 (``0x20C00`` to ``0x20FFF`` for antenna 0). A write to ``CAPTURE_STATUS``,
 ``CAPTURE_FIRST`` or ``CAPTURE_DATA`` answers bad address like the other
