@@ -1481,9 +1481,11 @@ packer puts a flip-flop into the slice of the LUT that drives it, and the
 constant LUTs it shares across the design move with each core. Before packing,
 every shell flip-flop with a constant data input therefore gets its own
 constant LUT, and a flip-flop fed by a LUT from the other side of the boundary
-gets a buffer LUT on its own side. Second, the core is kept out of the shell
-regions, so no core cell shares a slice, or the inputs of a slice, with a
-shell cell.
+gets a buffer LUT on its own side. A LUT that feeds several shell flip-flops
+would be paired with whichever the packer meets first, which follows the order
+of the whole netlist, so all of them but the first by name get a buffer LUT as
+well (24 in this shell). Second, the core is kept out of the shell regions, so
+no core cell shares a slice, or the inputs of a slice, with a shell cell.
 
 Two checks hold this. ``make shell-match`` compares the shell cells of the
 two routed images site by site and fails on any cell that differs, and ``make
