@@ -64,11 +64,16 @@ BEAM_ROWS = {
 # The broadcast source sits at the middle of the weighting band, next to the beams
 BUS_AREA = (56, 26, 74, 33)
 
+# Register block, bank control and frame timer reach every unit, so they sit at the
+# middle of the die, over the bus and the row 34 beams
+CONTROL_AREA = (46, 24, 84, 42)
+
 CELL_UNITS = [
     (re.compile(r"core\.g_beam\[(\d)\]\."), "beam{}"),
     (re.compile(r"core\.g_antenna\[(\d)\]\.u_weight\."), "weight{}"),
     (re.compile(r"core\.g_antenna\[(\d)\]\.u_antenna\."), "antenna{}"),
     (re.compile(r"core\.(operand|live|phase|bank|copy)_source(_|$)"), "bus"),
+    (re.compile(r"core\.u_(regs|bank|timer)\."), "control"),
 ]
 
 
@@ -157,10 +162,11 @@ class Floorplan:
         for c in range(ANTENNAS // 2):
             self.areas[f"pair{c}"] = self.areas[f"weight{2 * c}"] + self.areas[f"weight{2 * c + 1}"]
         self.areas["bus"] = clip_to_core([BUS_AREA])
+        self.areas["control"] = clip_to_core([CONTROL_AREA])
         self.areas["core"] = list(CORE_BOX)
         for unit in self.sites:
             self.unit_area[unit] = unit.replace("antenna", "weight")
-        for name in ("bus", "core") + tuple(f"pair{c}" for c in range(ANTENNAS // 2)):
+        for name in ("bus", "control", "core") + tuple(f"pair{c}" for c in range(ANTENNAS // 2)):
             self.unit_area[name] = name
 
     # Sites of each kind in an area

@@ -122,11 +122,14 @@ def fed_areas(name):
     return found
 
 
+# A LUT that feeds several areas with no majority, such as a register write decode,
+# goes to the middle with the control logic
 for name in unit:
     if types[name] == "TRELLIS_COMB":
         found = fed_areas(name)
         if found:
-            area[name] = found.most_common(1)[0][0]
+            choice, count = found.most_common(1)[0]
+            area[name] = choice if 2 * count > sum(found.values()) else "control"
         elif unit[name] is not None:
             area[name] = plan.unit_area[unit[name]]
 

@@ -71,7 +71,7 @@ def test_unit_cut_off_by_the_shell_fails(monkeypatch):
     ("core.g_antenna[5].u_antenna.product_MULT18X18D_P", "antenna5"),
     ("core.operand_source_TRELLIS_FF_Q_12", "bus"),
     ("core.operand_copy_TRELLIS_FF_Q_12", None),
-    ("core.u_bank.earliest_TRELLIS_FF_Q", None),
+    ("core.u_bank.earliest_TRELLIS_FF_Q", "control"),
     ("shell.link_rx.deframer.slot_TRELLIS_FF_Q", None),
 ])
 def test_cell_names_map_to_units(name, unit):
