@@ -58,7 +58,7 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked |
+| `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked and the core floorplan applied (`flow/floorplan/`) |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
 | `make release` | place and route of both images on four seeds, bitstreams, full-length runs, coverage, the gate-level smoke test, the four-state run and the shell placement match |
