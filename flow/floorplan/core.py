@@ -9,8 +9,10 @@ check_core.py checks the placement against it.
 """
 
 import argparse
+import json
 import re
 import sys
+from pathlib import Path
 
 # LFE5U-85F sites
 DSP_ROWS = (10, 34, 58)
@@ -25,21 +27,19 @@ SLICE_COLUMNS = range(2, 125)
 SLICE_ROWS = [y for y in range(2, 94) if y not in DSP_ROWS + EBR_ROWS]
 SLICES_PER_TILE = 4
 
-# Shell logic areas as (x0, y0, x1, y1) and EBR pockets as (row, x0, x1), the same as
-# the shell regions of the floorplan. They step around the DSP rows, so every DSP site
-# stays with the core.
-SHELL = {
-    "link": [(2, 47, 23, 55), (2, 61, 23, 81)],
-    "dac": [(118, 23, 124, 31), (118, 37, 124, 55), (118, 61, 124, 81), (118, 83, 124, 93)],
-    "management": [(40, 2, 124, 7), (104, 13, 124, 21)],
-    "capture": [(2, 83, 117, 87)],
-}
-POCKETS = {
-    "link": (70, 4, 15),
-    "dac": (70, 105, 120),
-    "management": (22, 105, 120),
-    "capture": (82, 4, 120),
-}
+# Shell logic areas as (x0, y0, x1, y1) and EBR pockets as sites, from the shell regions
+# of the floorplan. They step around the DSP rows, so every DSP site stays with the core.
+SHELL_REGIONS = Path(__file__).resolve().parent / "shell_regions.json"
+
+
+def read_shell(path=SHELL_REGIONS):
+    try:
+        regions = json.loads(Path(path).read_text())["regions"]
+        return ({region["name"]: [tuple(rect) for rect in region["logic"]] for region in regions},
+                {tuple(site) for region in regions for site in region["ebr"]})
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: {error}") from error
+
 
 # Core box, less the shell, and the three bands of fabric, one per DSP row
 CORE_BOX = [(2, 8, 117, 81)]
@@ -81,6 +81,9 @@ class Failure(Exception):
     pass
 
 
+SHELL, POCKETS = read_shell()
+
+
 def inside(rects, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rects)
 
@@ -90,7 +93,7 @@ def in_shell(x, y):
 
 
 def in_pocket(x, y):
-    return any(y == row and x0 <= x <= x1 for row, x0, x1 in POCKETS.values())
+    return (x, y) in POCKETS
 
 
 def clip_to_core(rects):
