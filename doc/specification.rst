@@ -1587,18 +1587,19 @@ them.
 The fabric is cut into three bands, rows 8 to 33 for the weighting units and
 rows 34 to 53 and 54 to 81 for the beams of rows 34 and 58. Within a band,
 neighbouring areas meet halfway between their DSP sites. The core box is
-columns 2 to 117 and rows 8 to 81, less the shell regions and EBR pockets,
-which ``flow/floorplan/core.py`` holds as the shell floorplan gives them. The
-link receiver and the DAC interface step around the DSP rows, so every DSP site
-stays with the core. The broadcast source registers have a small area in the
-middle of the weighting band (columns 56 to 74, rows 26 to 33), between the
-beams and the weighting units. Each broadcast copy is placed in the areas of
-the two weighting units that it feeds. The frame timer, bank control and
-register block are only held to the core box.
+columns 2 to 117 and rows 8 to 81, less the shell regions and pockets above,
+which ``flow/floorplan/core.py`` reads from ``shell_regions.json``. The
+broadcast source registers have a small area in the middle of the weighting
+band (columns 56 to 74, rows 26 to 33), between the beams and the weighting
+units. Each broadcast copy is placed in the areas of the two weighting units
+that it feeds. The register block, the bank control and the frame timer reach
+every unit, so they share an area at the middle of the die (columns 46 to 84,
+rows 24 to 42) that overlaps the source area and the row 34 beams.
 
 The drawings show one character for two columns and three rows, with row 0 at
 the top. Digits mark the weighting areas, letters ``a`` to ``f`` the areas of
-beams 0 to 5 and ``s`` the broadcast source. ``=`` marks the multiplier sites of
+beams 0 to 5, ``s`` the broadcast source and ``r`` the rest of the control
+area. ``=`` marks the multiplier sites of
 beams and weighting units and ``#`` those of the antenna stages. ``M``, ``D``,
 ``L`` and ``C`` are the shell areas of the management port, the DAC interface,
 the link receiver and the capture.
@@ -1613,25 +1614,25 @@ Variant A::
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    d=d=d=#==d=d=d====e=e=e===#s=s=ss=#==e=f=f====f=f=f===#f=f
-    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    ddddddddddddddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    LLLLLLLLLLLdddddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    d=d=d=#==d=d=d====e=e=r===#s=s=ss=#==r=r=r====f=f=f===#f=f
+    ddddddddddddddddddeeeerrrrrrrrrrrrrrrrrrrrffffffffffffffffDDDD
+    ddddddddddddddddddeeeerrrrrrrrrrrrrrrrrrrrffffffffffffffffDDDD
+    ddddddddddddddddddeeeerrrrrrrrrrrrrrrrrrrrffffffffffffffffDDDD
+    LLLLLLLLLLLLLdddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLLLdddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLLLdddddeeeeeeeeeeeeeeeeeeeeffffffffffffffffffffDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
     aaaaaaa==a=a=a====a=a=a====b=b=bb====b=c=c====c=c=c====ccc
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
-    LLLLLLLLLLLaaaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
+    LLLLLLLLLLLLLaaaaaaaaaabbbbbbbbbbbbbbbbcccccccccccccccccccDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
@@ -1648,25 +1649,25 @@ Variant B::
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
     000000011111112222223333333444444445555555666666777MMMMMMMMMMM
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    000000011111112222223333333ssssssssss555556666667777777777DDDD
-    c=c=c=#==c=c=c====c=c=cccc#sss=ss=#==d=d=d====d=d=d==d#ddd
-    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    ccccccccccccccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    LLLLLLLLLLLcccccccccccccccddddddddddddddddddddddddddddddddDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    0000000111111122222233rrrrrssssssssssrrrrr6666667777777777DDDD
+    c=c=c=#==c=c=c====c=c=rrrr#sss=ss=#==r=r=r====d=d=d==d#ddd
+    ccccccccccccccccccccccrrrrrrrrrrrrrrrrrrrrddddddddddddddddDDDD
+    ccccccccccccccccccccccrrrrrrrrrrrrrrrrrrrrddddddddddddddddDDDD
+    ccccccccccccccccccccccrrrrrrrrrrrrrrrrrrrrddddddddddddddddDDDD
+    LLLLLLLLLLLLLcccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLLLcccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLLLcccccccccccccddddddddddddddddddddddddddddddddDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
     aaaaaaa==a=a=a====a=a=a==aaaaabbbbb==b=b=b====b=b=b==bbbbb
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
-    LLLLLLLLLLLaaaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
+    LLLLLLLLLLLLLaaaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbbbbbbbbbbbbbDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
     CCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCCDDDD
@@ -1675,7 +1676,7 @@ Variant B::
 
 The drawings and the site counts below come from ``flow/floorplan/core.py``
 (``draw`` and ``budget``), and the placed cells from the floorplan lines of
-the runs at commit e54772b. One slice holds two LUT4s and two flip-flops.
+the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
 
 .. list-table:: Area budget, variant A
    :header-rows: 1
@@ -1690,56 +1691,62 @@ the runs at commit e54772b. One slice holds two LUT4s and two flip-flops.
      - 6 + 1
      - 2 of 6 (2 of 2 for antenna 7)
      - 1,248 to 1,440
-     - 1,374 to 1,393 and 1,333 to 1,375
-     - 48 to 56%
+     - 1,370 to 1,375 and 1,332 to 1,378
+     - 48 to 55%
    * - Beam 0
      - 14
-     - 7 of 11
-     - 2,848
-     - 3,025 and 2,649
-     - 53%
+     - 7 of 9
+     - 2,336
+     - 2,975 and 2,649
+     - 64%
    * - Beam 1
      - 14
      - 7 of 14
-     - 3,432
-     - 2,975 and 2,628
-     - 43%
+     - 3,168
+     - 2,967 and 2,642
+     - 47%
    * - Beam 2
      - 14
      - 7 of 10
-     - 3,848
-     - 3,699 and 2,660
-     - 48%
+     - 3,552
+     - 2,967 and 2,642
+     - 42%
    * - Beam 3
      - 14
      - 7 of 16
-     - 2,048
-     - 2,987 and 2,634
+     - 2,024
+     - 2,969 and 2,642
      - 73%
    * - Beam 4
      - 14
      - 7 of 17
-     - 2,880
-     - 3,016 and 2,627
-     - 52%
+     - 3,200
+     - 2,973 and 2,642
+     - 46%
    * - Beam 5
      - 14
      - 7 of 17
-     - 2,808
-     - 3,070 and 2,671
-     - 55%
+     - 3,120
+     - 3,065 and 2,683
+     - 49%
    * - Broadcast source
      - 0
      - 0
      - 608
-     - 332 and 107
-     - 27%
-   * - Rest of the core (timer, bank control, registers)
+     - 335 and 107
+     - 28%
+   * - Register block, bank control and frame timer
      - 0
-     - 0 of 129
-     - 28,496 (whole core)
-     - 1,626 and 946
-     -
+     - 0
+     - 2,808
+     - 2,638 and 853
+     - 47%
+   * - Rest of the core
+     - 0
+     - 0 of 127
+     - 28,032 (whole core)
+     - 33 and 61
+     - 
 
 .. list-table:: Area budget, variant B
    :header-rows: 1
@@ -1754,44 +1761,50 @@ the runs at commit e54772b. One slice holds two LUT4s and two flip-flops.
      - 4 + 1
      - 2 of 6 (2 of 2 for antenna 7)
      - 1,248 to 1,440
-     - 1,051 to 1,068 and 1,013 to 1,048
-     - 37 to 43%
+     - 1,047 to 1,052 and 1,008 to 1,050
+     - 36 to 42%
    * - Beam 0
      - 16
-     - 9 of 17
-     - 4,304
-     - 3,262 and 2,930
-     - 38%
+     - 9 of 15
+     - 3,680
+     - 3,139 and 2,927
+     - 43%
    * - Beam 1
      - 16
      - 9 of 18
-     - 5,824
-     - 3,134 and 2,907
-     - 27%
+     - 5,376
+     - 3,137 and 2,920
+     - 29%
    * - Beam 2
      - 16
      - 9 of 23
-     - 3,128
-     - 3,862 and 2,939
-     - 62%
+     - 3,224
+     - 3,146 and 2,920
+     - 49%
    * - Beam 3
      - 16
      - 9 of 27
-     - 4,608
-     - 3,201 and 2,949
-     - 35%
+     - 5,120
+     - 3,198 and 2,961
+     - 31%
    * - Broadcast source
      - 0
      - 0
      - 608
-     - 222 and 73
+     - 224 and 73
      - 18%
+   * - Register block, bank control and frame timer
+     - 0
+     - 0
+     - 2,808
+     - 2,523 and 827
+     - 45%
    * - Rest of the core
      - 0
-     - 0 of 129
-     - 28,496 (whole core)
-     - 1,560 and 886
-     -
+     - 0 of 127
+     - 28,032 (whole core)
+     - 34 and 59
+     - 
 
 The fill is the larger of the LUT4 and flip-flop counts over twice the slices.
 The densest area is beam 3 of A at 73%, because the link receiver takes
@@ -1799,16 +1812,22 @@ the lower left of its band. A weighting unit of A gets 14 columns of the 24
 slice rows of its band (1,344 slices) for about 1,380 LUT4s and 1,340
 flip-flops, which leaves room to spread its adder tree along the unit.
 
-The description is applied by two nextpnr scripts that ``make pnr`` and the
-shell placement run. ``flow/floorplan/place_core.py`` runs before placement and
-gives every core cell its area:
+The description is applied by ``flow/floorplan/place_core.py``, which
+``make pnr`` runs before placement, after the shell lock. It gives every core
+cell its area:
 
-- by hierarchical name (``core.g_beam[b]``, ``core.g_antenna[a].u_weight``,
-  ``core.g_antenna[a].u_antenna`` and the broadcast source registers),
-- for cells that synthesis named after a net of ``dbf_core`` (broadcast
-  copies, sample phase and link-bad copies), by the area of their loads,
-- for carry chains and the parts of one LUT RAM, by the area that most of the
-  group has, because the packer makes them move as one,
+- registers, multipliers and block RAMs by hierarchical name
+  (``core.g_beam[b]``, ``core.g_antenna[a].u_weight``,
+  ``core.g_antenna[a].u_antenna``, the broadcast source registers, and
+  ``u_regs``, ``u_bank`` and ``u_timer`` for the control area),
+- registers that synthesis named after a net of ``dbf_core`` (broadcast copies,
+  sample phase and link-bad copies) by the area of their loads,
+- LUTs by the area of the registers they feed, through other LUTs. Synthesis
+  names a LUT after one of its nets, often an input from another unit, so the
+  name would put it in the wrong area. A LUT that feeds several areas with no
+  majority goes to the control area,
+- carry chains and the parts of one LUT RAM by the area that most of the group
+  has, because the packer makes them move as one,
 - every other core cell to the core box.
 
 LUTs, carry chains, LUT RAM and block RAMs are held to their area. Every

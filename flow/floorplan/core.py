@@ -242,6 +242,7 @@ def drawing(plan):
             paint(rects, area[-1])
         elif area.startswith("beam"):
             paint(rects, "abcdef"[int(area[-1])])
+    paint(plan.areas["control"], "r")
     paint(plan.areas["bus"], "s")
     for name, rects in SHELL.items():
         paint(rects, name[0].upper(), over_shell=True)
