@@ -170,13 +170,18 @@ for name in area:
     if area[name] is None and name.startswith("core."):
         area[name] = "core"
 
-# A flip-flop fed by a LUT is packed with that LUT, so it counts with the LUT's area
+# A flip-flop fed by a LUT may be packed with that LUT, so it is held with the LUT, in the
+# LUT's area. The static placer stalls at 95% flip-flop overlap when such a pair is split
+# between a core area and the lock's core region.
+paired = set()
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
     for port, net in cell_nets[name]:
         if port in ("DI", "M") and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
             area[name] = area.get(drivers[net][0])
+            if area[name] is not None:
+                paired.add(name)
 
 # Regions: fabric and block RAM per area, DSP sites per unit
 tiles = collections.defaultdict(list)
@@ -216,6 +221,7 @@ for bel in ctx.getBels():
 
 # Constrain, with every multiplier on a site of its own unit
 use = collections.Counter()
+held = 0
 multipliers = collections.defaultdict(list)
 for name, cell in ctx.cells:
     if name not in area or area[name] is None:
@@ -226,10 +232,10 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"place_core: multiplier {name} belongs to no unit of the floorplan")
         multipliers[owner].append(name)
         continue
-    elif cell.type == "TRELLIS_FF":
+    elif cell.type == "TRELLIS_FF" and name not in paired:
         # HeAP looks for a legal site only near the solved location, within half the
         # region's width, so a flip-flop pulled out of its region by the shell or another
-        # unit is never placed. Flip-flops are left free and only counted.
+        # unit is never placed. Other flip-flops are left to the lock's core region.
         if area[name] is not None:
             use[area[name], cell.type] += 1
         continue
@@ -242,6 +248,7 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     cell.setAttr("CORE_REGION", region)
     use[region, cell.type] += 1
+    held += 1
 
 short = [f"{u} {len(multipliers[u])}/{len(plan.sites[u])}" for u in plan.sites
          if len(multipliers[u]) != len(plan.sites[u])]
@@ -257,8 +264,8 @@ for owner, names in multipliers.items():
         cell.setAttr("CORE_REGION", f"{owner}/dsp")
         use[f"{owner}/dsp", "MULT18X18D"] += 1
 
-constrained = sum(count for (region, bel_type), count in use.items() if bel_type != "TRELLIS_FF")
-print(f"place_core: variant {variant}, {constrained} cells in {len(regions)} regions, flip-flops free")
+print(f"place_core: variant {variant}, {held} cells in {len(regions)} regions, "
+      f"{len(paired)} of them flip-flops fed by a LUT")
 print("place_core: region            LUT4         FF    EBR   MULT")
 for name in regions:
     fields = []
