@@ -170,18 +170,13 @@ for name in area:
     if area[name] is None and name.startswith("core."):
         area[name] = "core"
 
-# A flip-flop fed by a LUT may be packed with that LUT, so it is held with the LUT, in the
-# LUT's area. The static placer stalls at 95% flip-flop overlap when such a pair is split
-# between a core area and the lock's core region.
-paired = set()
+# A flip-flop fed by a LUT counts with the LUT's area
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
     for port, net in cell_nets[name]:
         if port in ("DI", "M") and net in drivers and types.get(drivers[net][0]) == "TRELLIS_COMB":
             area[name] = area.get(drivers[net][0])
-            if area[name] is not None:
-                paired.add(name)
 
 # Regions: fabric and block RAM per area, DSP sites per unit
 tiles = collections.defaultdict(list)
@@ -204,6 +199,7 @@ empty = next((x, y) for y in range(96) for x in range(127) if (x, y) not in occu
 regions = list(plan.areas) + [f"{name}/dsp" for name in plan.sites]
 for name in regions:
     ctx.createRectangularRegion(name, empty[0], empty[1], empty[0], empty[1])
+ctx.createRectangularRegion("anywhere", 0, 0, 126, 95)
 capacity = collections.Counter()
 multiplier_bels = {}
 for bel in ctx.getBels():
@@ -232,12 +228,14 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"place_core: multiplier {name} belongs to no unit of the floorplan")
         multipliers[owner].append(name)
         continue
-    elif cell.type == "TRELLIS_FF" and name not in paired:
-        # HeAP looks for a legal site only near the solved location, within half the
-        # region's width, so a flip-flop pulled out of its region by the shell or another
-        # unit is never placed. Other flip-flops are left to the lock's core region.
+    elif cell.type == "TRELLIS_FF":
+        # Flip-flops are released from the lock's core region and follow their logic. Held
+        # there, or with their LUTs, the static placer stalled at 67 to 97% flip-flop
+        # overlap, and it converges with them free.
         if area[name] is not None:
             use[area[name], cell.type] += 1
+        if cell.bel is None:
+            ctx.constrainCellToRegion(name, "anywhere")
         continue
     elif cell.type in FABRIC_BELS or cell.type == "DP16KD":
         region = area[name]
@@ -264,8 +262,7 @@ for owner, names in multipliers.items():
         cell.setAttr("CORE_REGION", f"{owner}/dsp")
         use[f"{owner}/dsp", "MULT18X18D"] += 1
 
-print(f"place_core: variant {variant}, {held} cells in {len(regions)} regions, "
-      f"{len(paired)} of them flip-flops fed by a LUT")
+print(f"place_core: variant {variant}, {held} cells in {len(regions)} regions, flip-flops free")
 print("place_core: region            LUT4         FF    EBR   MULT")
 for name in regions:
     fields = []
