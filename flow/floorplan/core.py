@@ -9,8 +9,10 @@ check_core.py checks the placement against it.
 """
 
 import argparse
+import json
 import re
 import sys
+from pathlib import Path
 
 # LFE5U-85F sites
 DSP_ROWS = (10, 34, 58)
@@ -25,21 +27,19 @@ SLICE_COLUMNS = range(2, 125)
 SLICE_ROWS = [y for y in range(2, 94) if y not in DSP_ROWS + EBR_ROWS]
 SLICES_PER_TILE = 4
 
-# Shell logic areas as (x0, y0, x1, y1) and EBR pockets as (row, x0, x1), the same as
-# the shell regions of the floorplan. They step around the DSP rows, so every DSP site
-# stays with the core.
-SHELL = {
-    "link": [(2, 47, 23, 55), (2, 61, 23, 81)],
-    "dac": [(118, 23, 124, 31), (118, 37, 124, 55), (118, 61, 124, 81), (118, 83, 124, 93)],
-    "management": [(40, 2, 124, 7), (104, 13, 124, 21)],
-    "capture": [(2, 83, 117, 87)],
-}
-POCKETS = {
-    "link": (70, 4, 15),
-    "dac": (70, 105, 120),
-    "management": (22, 105, 120),
-    "capture": (82, 4, 120),
-}
+# Shell logic areas as (x0, y0, x1, y1) and EBR pockets as sites, from the shell regions
+# of the floorplan. They step around the DSP rows, so every DSP site stays with the core.
+SHELL_REGIONS = Path(__file__).resolve().parent / "shell_regions.json"
+
+
+def read_shell(path=SHELL_REGIONS):
+    try:
+        regions = json.loads(Path(path).read_text())["regions"]
+        return ({region["name"]: [tuple(rect) for rect in region["logic"]] for region in regions},
+                {tuple(site) for region in regions for site in region["ebr"]})
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: {error}") from error
+
 
 # Core box, less the shell, and the three bands of fabric, one per DSP row
 CORE_BOX = [(2, 8, 117, 81)]
@@ -64,16 +64,24 @@ BEAM_ROWS = {
 # The broadcast source sits at the middle of the weighting band, next to the beams
 BUS_AREA = (56, 26, 74, 33)
 
+# Register block, bank control and frame timer reach every unit, so they sit at the
+# middle of the die, over the bus and the row 34 beams
+CONTROL_AREA = (46, 24, 84, 42)
+
 CELL_UNITS = [
     (re.compile(r"core\.g_beam\[(\d)\]\."), "beam{}"),
     (re.compile(r"core\.g_antenna\[(\d)\]\.u_weight\."), "weight{}"),
     (re.compile(r"core\.g_antenna\[(\d)\]\.u_antenna\."), "antenna{}"),
     (re.compile(r"core\.(operand|live|phase|bank|copy)_source(_|$)"), "bus"),
+    (re.compile(r"core\.u_(regs|bank|timer)\."), "control"),
 ]
 
 
 class Failure(Exception):
     pass
+
+
+SHELL, POCKETS = read_shell()
 
 
 def inside(rects, x, y):
@@ -85,7 +93,7 @@ def in_shell(x, y):
 
 
 def in_pocket(x, y):
-    return any(y == row and x0 <= x <= x1 for row, x0, x1 in POCKETS.values())
+    return (x, y) in POCKETS
 
 
 def clip_to_core(rects):
@@ -157,10 +165,11 @@ class Floorplan:
         for c in range(ANTENNAS // 2):
             self.areas[f"pair{c}"] = self.areas[f"weight{2 * c}"] + self.areas[f"weight{2 * c + 1}"]
         self.areas["bus"] = clip_to_core([BUS_AREA])
+        self.areas["control"] = clip_to_core([CONTROL_AREA])
         self.areas["core"] = list(CORE_BOX)
         for unit in self.sites:
             self.unit_area[unit] = unit.replace("antenna", "weight")
-        for name in ("bus", "core") + tuple(f"pair{c}" for c in range(ANTENNAS // 2)):
+        for name in ("bus", "control", "core") + tuple(f"pair{c}" for c in range(ANTENNAS // 2)):
             self.unit_area[name] = name
 
     # Sites of each kind in an area
@@ -233,6 +242,7 @@ def drawing(plan):
             paint(rects, area[-1])
         elif area.startswith("beam"):
             paint(rects, "abcdef"[int(area[-1])])
+    paint(plan.areas["control"], "r")
     paint(plan.areas["bus"], "s")
     for name, rects in SHELL.items():
         paint(rects, name[0].upper(), over_shell=True)

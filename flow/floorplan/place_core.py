@@ -122,11 +122,14 @@ def fed_areas(name):
     return found
 
 
+# A LUT that feeds several areas with no majority, such as a register write decode,
+# goes to the middle with the control logic
 for name in unit:
     if types[name] == "TRELLIS_COMB":
         found = fed_areas(name)
         if found:
-            area[name] = found.most_common(1)[0][0]
+            choice, count = found.most_common(1)[0]
+            area[name] = choice if 2 * count > sum(found.values()) else "control"
         elif unit[name] is not None:
             area[name] = plan.unit_area[unit[name]]
 
@@ -167,7 +170,7 @@ for name in area:
     if area[name] is None and name.startswith("core."):
         area[name] = "core"
 
-# A flip-flop fed by a LUT is packed with that LUT, so it counts with the LUT's area
+# A flip-flop fed by a LUT counts with the LUT's area
 for name in area:
     if types[name] != "TRELLIS_FF":
         continue
@@ -196,6 +199,7 @@ empty = next((x, y) for y in range(96) for x in range(127) if (x, y) not in occu
 regions = list(plan.areas) + [f"{name}/dsp" for name in plan.sites]
 for name in regions:
     ctx.createRectangularRegion(name, empty[0], empty[1], empty[0], empty[1])
+ctx.createRectangularRegion("anywhere", 0, 0, 126, 95)
 capacity = collections.Counter()
 multiplier_bels = {}
 for bel in ctx.getBels():
@@ -213,6 +217,7 @@ for bel in ctx.getBels():
 
 # Constrain, with every multiplier on a site of its own unit
 use = collections.Counter()
+held = 0
 multipliers = collections.defaultdict(list)
 for name, cell in ctx.cells:
     if name not in area or area[name] is None:
@@ -224,11 +229,13 @@ for name, cell in ctx.cells:
         multipliers[owner].append(name)
         continue
     elif cell.type == "TRELLIS_FF":
-        # HeAP looks for a legal site only near the solved location, within half the
-        # region's width, so a flip-flop pulled out of its region by the shell or another
-        # unit is never placed. Flip-flops are left free and only counted.
+        # Flip-flops are released from the lock's core region and follow their logic. Held
+        # there, or with their LUTs, the static placer stalled at 67 to 97% flip-flop
+        # overlap, and it converges with them free.
         if area[name] is not None:
             use[area[name], cell.type] += 1
+        if cell.bel is None:
+            ctx.constrainCellToRegion(name, "anywhere")
         continue
     elif cell.type in FABRIC_BELS or cell.type == "DP16KD":
         region = area[name]
@@ -239,6 +246,7 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     cell.setAttr("CORE_REGION", region)
     use[region, cell.type] += 1
+    held += 1
 
 short = [f"{u} {len(multipliers[u])}/{len(plan.sites[u])}" for u in plan.sites
          if len(multipliers[u]) != len(plan.sites[u])]
@@ -254,8 +262,7 @@ for owner, names in multipliers.items():
         cell.setAttr("CORE_REGION", f"{owner}/dsp")
         use[f"{owner}/dsp", "MULT18X18D"] += 1
 
-constrained = sum(count for (region, bel_type), count in use.items() if bel_type != "TRELLIS_FF")
-print(f"place_core: variant {variant}, {constrained} cells in {len(regions)} regions, flip-flops free")
+print(f"place_core: variant {variant}, {held} cells in {len(regions)} regions, flip-flops free")
 print("place_core: region            LUT4         FF    EBR   MULT")
 for name in regions:
     fields = []
