@@ -5,8 +5,11 @@ SystemVerilog for one Lattice LFE5U-85F, speed grade 7, CABGA554. The baseband u
 one complex stream per beam over eight LVDS lanes at 480 Mb/s. Each beam is brought to the
 30 MS/s antenna rate by a rational polyphase interpolator, mixed to its carrier offset by an
 NCO and spread over eight antennas by complex weights. The per-antenna sums pass a gain, a
-clip and a gate and leave for the DAC over sixteen LVDS lanes. One source builds two images
-through the `VARIANT` parameter of `dbf_top`:
+clip, a TDD blanking gate and the link mute, and leave for the DAC over sixteen LVDS lanes.
+A calibration capture records 3,072 samples of every antenna as sent to the DAC, and the
+RGMII management port carries the register bus, the capture readout and MDIO and SPI access
+to the PHY, the DAC and the clock chip. One source builds two images through the `VARIANT`
+parameter of `dbf_top`:
 
 | Variant | Beams | Carrier rates | Images and aliases | Taps per phase |
 |---|---|---|---|---|
@@ -14,19 +17,20 @@ through the `VARIANT` parameter of `dbf_top`:
 | B (`VARIANT=1`) | 4 | 3.84 to 24 MS/s | 80 dB below the carrier | 21 |
 
 The design is described in `doc/` (reStructuredText): the Beamformer specification, the
-Beamformer interface (ports, management protocol, registers and the bank protocol), the
-Design review and the Pin and bank plan.
+Beamformer interface (ports, management protocol, registers and the outcome of every meeting
+of requests), the Design review, the Pin and bank plan and the Timing budget (external
+interfaces and clock crossings).
 
 ## Layout
 
 | Folder | Content |
 |---|---|
-| `rtl/` | the RTL: `dbf_top.sv`, the shell (`rtl/shell/`, link receiver, DAC interface, management port, clocks, supervisor) and the core (`rtl/core/`, interpolators, NCOs, weighting, antenna stages, bank protocol) |
+| `rtl/` | the RTL: `dbf_top.sv`, the shell (`rtl/shell/`, link receiver, DAC interface, calibration capture, management port with MDIO and SPI, clocks, supervisor), the core (`rtl/core/`, interpolators, NCOs, weighting, antenna stages, TDD blanking, bank protocol) and shared blocks (`rtl/common/`) |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives for simulation |
 | `model/` | the bit-exact Python model (`model/dbf/`), the filter-bank designer, the report and case generators (`model/tools/`) and the Murphi models of the bank protocol (`model/murphi/`) |
 | `tb/` | the top-level testbench and the unit testbenches (`tb/unit/`) |
 | `tests/` | the model's unit tests (`tests/model/`), the generated top-level cases (`tests/cases/`), the planted-fault table and its runner (`tests/mutants/`) |
-| `flow/` | Yosys and nextpnr scripts, the LPF, the flow settings and the report tools |
+| `flow/` | Yosys and nextpnr scripts, the LPF, the flow settings, the floorplan (`flow/floorplan/`: shell regions, the committed shell placement, core regions) and the report and check tools |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
 
 ## Building and testing
@@ -58,10 +62,13 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked and the core floorplan applied (`flow/floorplan/`) |
+| `make shell-placement` | places the shell once from image A inside its regions and writes `flow/floorplan/shell_placement.json`, which is committed and must be made again whenever the shell netlist changes |
+| `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked, the core floorplan applied (`flow/floorplan/`) and the start-up and RGMII routed delays read |
+| `make floorplan-check VARIANT=A`, `make route-check VARIANT=A` | no core cell in a shell region or pocket, and the start-up paths and the RGMII receive window inside their bounds, on a routed image |
+| `make shell-match` | the shell cells of both routed images at the same sites |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | place and route of both images on four seeds, bitstreams, full-length runs, coverage, the gate-level smoke test, the four-state run and the shell placement match |
+| `make release` | place and route of both images on four seeds, bitstreams, full-length runs, coverage, the netlist smoke test of both variants, the four-state run, the shell placement match and the routed checks |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 
 The tools are the ones installed on the build machine: Yosys 0.69 with `read_slang`,
