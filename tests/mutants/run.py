@@ -55,8 +55,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build" / "mutants"))
     parser.add_argument("--only", action="append", help="run only these ids")
-    parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     with TABLE.open() as handle:
