@@ -191,18 +191,21 @@ shell-placement: $(BUILD)/A/image.json
 	python3 flow/tools/shell_place.py extract $(PLACE_DIR)/placed.json $(SHELL_PLACEMENT)
 
 # Place and route
-RUN_DIR = $(IMAGE_DIR)/seed$(SEED)
+# SHELL_LOCK=0 places the shell freely for a diagnostic run, kept apart in free<seed>
+SHELL_LOCK ?= 1
+LOCK_SCRIPT = $(if $(filter 1,$(SHELL_LOCK)),--pre-place flow/lock_shell.py)
+RUN_DIR = $(IMAGE_DIR)/$(if $(filter 1,$(SHELL_LOCK)),seed,free)$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
 	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) $(FLOORPLAN) flow/tools/route_delays.py \
-		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(TOOLS))
+		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(SHELL_LOCK) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
 	SHELL_PLACEMENT=$(SHELL_PLACEMENT) ROUTE_DELAYS=$(RUN_DIR)/route_delays.json CORE_VARIANT=$(VARIANT) \
 	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
-		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py \
+		--pre-pack flow/tools/shell_prepack.py $(LOCK_SCRIPT) \
 		--pre-place flow/floorplan/place_core.py --pre-route flow/floorplan/check_core.py \
 		--post-route flow/tools/route_delays.py --textcfg $@.tmp --write $(RUN_DIR)/routed.json \
 		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q > $(RUN_DIR)/scripts.log \
