@@ -123,13 +123,14 @@ def fed_areas(name):
 
 
 # A LUT that feeds several areas with no majority, such as a register write decode,
-# goes to the middle with the control logic
+# stays in the core box, or in the pair area when it feeds one pair of weighting units.
+# In the control area the static placer left such LUTs up to 15 tiles outside.
 for name in unit:
     if types[name] == "TRELLIS_COMB":
         found = fed_areas(name)
         if found:
             choice, count = found.most_common(1)[0]
-            area[name] = choice if 2 * count > sum(found.values()) else "control"
+            area[name] = choice if 2 * count > sum(found.values()) else (pair_of(found) or "core")
         elif unit[name] is not None:
             area[name] = plan.unit_area[unit[name]]
 

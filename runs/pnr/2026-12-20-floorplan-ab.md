@@ -79,3 +79,20 @@ cells of beam 0 only marked as held. It stopped the run as it should:
 ```
 RuntimeError: check_core: 3935 of 5944 cells outside their region, first core.g_beam[0].u_ctrl.dividend_...$CCU2_COMB1 (beam0) at X70/Y47
 ```
+
+## With the shell regions and lock
+
+Commit 3629f53 merges the shell floorplan: a committed shell placement of image A, region
+constraints that keep every shell cell to its shell region and every core cell to the rest
+of the die, and constant and buffer LUTs added before packing so that image B can lock the
+same shell. The core floorplan is applied after the lock and overrides the core region for
+the cells it holds. With the static placer this combination did not finish:
+
+| Commit | Core flip-flops | Result |
+|---|---|---|
+| 3629f53 | in the lock's core region | spreading stalled at 95 to 97% flip-flop overlap (iteration 730 of B), stopped |
+| e96ade4 | held with the LUT that feeds them, others in the core region | stalled at 67% flip-flop overlap (iteration 730 of B), stopped |
+| 07d3ffe | free | spreading converged (flip-flops 5% at iteration 510 of B), but strict legalisation of 26,374 cells (B) and 35,762 (A) had not ended after 15 and 12 minutes, stopped |
+
+The free runs below use the same commit and the same command less the lock, as in the
+first runs.
