@@ -1825,7 +1825,8 @@ cell its area:
 - LUTs by the area of the registers they feed, through other LUTs. Synthesis
   names a LUT after one of its nets, often an input from another unit, so the
   name would put it in the wrong area. A LUT that feeds several areas with no
-  majority goes to the control area,
+  majority stays in the core box, or in the pair area when it feeds one pair of
+  weighting units,
 - carry chains and the parts of one LUT RAM by the area that most of the group
   has, because the packer makes them move as one,
 - every other core cell to the core box.
@@ -1833,9 +1834,11 @@ cell its area:
 LUTs, carry chains, LUT RAM and block RAMs are held to their area. Every
 multiplier is bound to a site of its unit before placement, in name order from
 the left (taps, then the mixer), and the run stops if a unit has a different
-number of multipliers from the floorplan. Flip-flops are left free and follow
-their logic. The floorplan lines still count each flip-flop with its area (a
-flip-flop fed by a LUT counts with that LUT).
+number of multipliers from the floorplan. Flip-flops are released from the
+shell lock's core region and follow their logic, because the static placer
+stalled at 67 to 97% flip-flop overlap with them held. The floorplan lines
+still count each flip-flop with its area (a flip-flop fed by a LUT counts with
+that LUT).
 
 ``flow/floorplan/check_core.py`` runs before routing and reports how many held
 cells lie outside their area and how far. It stops the run if more than 1% of
@@ -1850,7 +1853,10 @@ full by design kept its spreading from converging (it stopped at 15 to 23%
 overlap). HeAP honours every region but finished in neither image. With
 flip-flops held it could not legalise the ones that the shell or another unit
 pulls out of their area, and without them its annealing refinement stopped
-advancing after 5 to 15 iterations, inside its random site search.
+advancing after 5 to 15 iterations, inside its random site search. Together
+with the region constraints of the shell lock, the static placer converges but
+its strict legalisation had not finished after 12 minutes (A) and 15 minutes
+(B), which is open.
 
 Known limitations
 -----------------
