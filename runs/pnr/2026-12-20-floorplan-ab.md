@@ -96,3 +96,31 @@ the cells it holds. With the static placer this combination did not finish:
 
 The free runs below use the same commit and the same command less the lock, as in the
 first runs.
+
+## Image B meets every clock without the lock
+
+At commit 6348456, where a LUT that feeds several areas without a majority stays in the
+core box instead of the control area, image B meets every clock on seeds 1, 2 and 3 with
+no hold violation. Seed 3 was run with the floorplan check in report-only mode, and its
+count (51 cells, at most 7 tiles away) is within the check's limits.
+
+```
+check_core: 24021 cells placed, 48 of 24021 cells outside their region, at most 6 tiles away   (seed 1)
+Info: Max frequency for clock                '$glbnet$core_clk': 95.8 MHz (PASS at 90.00 MHz)
+10.44 ns  core_clk  17 levels  core.u_timer.frame  ->  core.u_bank.relative
+```
+
+| Clock | Target MHz | B 8db5e2f seed 1 | B 6348456 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|---:|---:|
+| core_clk | 90 | 93.0 | 95.8 | 97.3 | 95.3 | |
+| shell.link_clk | 120 | 161.1 | 138.4 | 142.7 | 153.4 | |
+| shell.mgmt_clk | 125 | 162.5 | 141.8 | 130.3 | 140.0 | |
+| shell.dac_clk | 120 | 238.9 | 278.0 | 257.5 | 262.7 | |
+| rgmii_rxc | 125 | 293.6 | 217.7 | 267.6 | 251.9 | |
+| sup_clk | 25 | 140.5 | 157.5 | 147.0 | 157.1 | |
+
+At 8db5e2f B met `core_clk` on seed 1 only (88.1 and 84.3 MHz on seeds 2 and 3). Each run
+took 21 minutes (placement 4 to 5, router 9.5 to 11). The worst `core_clk` path is now
+control logic of the bank queue, not the datapath. The placement picture of seed 1 is
+`2026-12-20-floorplan-b.png`, and that of the first routed A (88497fe) is
+`2026-12-20-floorplan-a.png`.
