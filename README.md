@@ -98,15 +98,14 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure is not complete. Image B meets every clock, hold included, on seed 1 at commit
-   8db5e2f (`core_clk` 93.0 MHz, +0.36 ns) and a bitstream packs from it, but misses `core_clk`
-   on seeds 2 and 3 (88.1 and 84.3 MHz); seed 4 was not run. Image A at that commit
-   was still routing after an hour with heavy congestion; its last routed figure is 58.7 MHz on
-   `core_clk` (commit 6efb76a), whose worst path has been fixed since. Every unit meets 120 MHz
-   out of context, but the whole core does not (placement estimate 56.3 MHz, commit 029c55c),
-   because each unit's multipliers are spread along the DSP rows; the next step is a placement
-   region per unit around its own DSP sites. See the records "Image B meets every clock at
-   commit 8db5e2f", "Second place and route of both images" and "Timing of the whole core".
+1. Timing closure is not complete. The core floorplan (Beamformer specification, section Core
+   floorplan) is in the flow. Without the shell lock, image B meets every clock, hold included,
+   on seeds 1, 2 and 3 at commit 6348456 (`core_clk` 95.8, 97.3 and 95.3 MHz); seed 4 was not
+   finished. Image A now routes in about half an hour (71.3 MHz on `core_clk` at 88497fe, before
+   the register path fixes); its runs at 6348456 were not finished. With the merged shell lock,
+   whose regions keep every core cell to the core region, the static placer's legalisation had
+   not finished after 12 to 15 minutes, so `make pnr` gives no routed image at 6348456. See the
+   record "Core floorplan and the first runs of both images with it".
 2. The identical shell placement of both images is not shown. With the shell locked from image
    A, image B failed to route one arc at commit 1f95266, because shell flip-flops with a constant
    data input pair with constant LUTs that move between netlists. The floorplan regions and EBR
