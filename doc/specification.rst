@@ -1676,7 +1676,7 @@ Variant B::
 
 The drawings and the site counts below come from ``flow/floorplan/core.py``
 (``draw`` and ``budget``), and the placed cells from the floorplan lines of
-the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
+the runs at commit 6348456. One slice holds two LUT4s and two flip-flops.
 
 .. list-table:: Area budget, variant A
    :header-rows: 1
@@ -1739,13 +1739,13 @@ the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
      - 0
      - 0
      - 2,808
-     - 2,638 and 853
-     - 47%
+     - 2,519 and 831
+     - 45%
    * - Rest of the core
      - 0
      - 0 of 127
      - 28,032 (whole core)
-     - 33 and 61
+     - 108 and 83
      - 
 
 .. list-table:: Area budget, variant B
@@ -1797,13 +1797,13 @@ the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
      - 0
      - 0
      - 2,808
-     - 2,523 and 827
-     - 45%
+     - 2,412 and 809
+     - 43%
    * - Rest of the core
      - 0
      - 0 of 127
      - 28,032 (whole core)
-     - 34 and 59
+     - 105 and 69
      - 
 
 The fill is the larger of the LUT4 and flip-flop counts over twice the slices.
