@@ -124,3 +124,24 @@ took 21 minutes (placement 4 to 5, router 9.5 to 11). The worst `core_clk` path 
 control logic of the bank queue, not the datapath. The placement picture of seed 1 is
 `2026-12-20-floorplan-b.png`, and that of the first routed A (88497fe) is
 `2026-12-20-floorplan-a.png`.
+
+## Image A at 6348456
+
+Both runs of A (seeds 1 and 2, without the lock) converged in the static placer but then
+stopped advancing in the annealing refinement after its fifth iteration, for more than 15
+minutes. A stack sample showed the same loop as in the stalled HeAP runs (the random site
+search of the annealer, called here from the static placer's refinement step). The first
+routed A, at 88497fe, had finished this step in 7.9 minutes with no shell regions and the
+LUTs placed by name. What makes the search loop is not found yet; a likely candidate is a
+cell whose region holds no free site of its type within the annealer's search window.
+
+## Not checked
+
+- No image was routed with the merged shell lock and the floorplan, so `make pnr`, the shell
+  match between the images and the shell's own floorplan check were not run on a routed
+  image of this branch. Core flip-flops are free and may sit in a shell region, which the
+  shell's floorplan check would report.
+- Image A was not routed at 6348456, and no A run meets `core_clk`.
+- Seed 4 of B was started at 6348456 and its result is not in this record.
+- The B runs are free runs, so their shell placement differs from the committed one, and no
+  bitstream was written from them.
