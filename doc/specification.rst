@@ -1856,7 +1856,8 @@ pulls out of their area, and without them its annealing refinement stopped
 advancing after 5 to 15 iterations, inside its random site search. Together
 with the region constraints of the shell lock, the static placer converges but
 its strict legalisation had not finished after 12 minutes (A) and 15 minutes
-(B), which is open.
+(B), and without the lock image A stalled in the static placer's annealing
+refinement, in the same random site search. Both are open.
 
 Known limitations
 -----------------

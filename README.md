@@ -101,8 +101,9 @@ the Beamformer specification, section Known limitations.
 1. Timing closure is not complete. The core floorplan (Beamformer specification, section Core
    floorplan) is in the flow. Without the shell lock, image B meets every clock, hold included,
    on seeds 1, 2 and 3 at commit 6348456 (`core_clk` 95.8, 97.3 and 95.3 MHz); seed 4 was not
-   finished. Image A now routes in about half an hour (71.3 MHz on `core_clk` at 88497fe, before
-   the register path fixes); its runs at 6348456 were not finished. With the merged shell lock,
+   finished. Image A routed in about half an hour at 88497fe (71.3 MHz on `core_clk`, before the
+   register path fixes), but at 6348456 both its runs stalled in the placer's annealing
+   refinement, whose cause is not found. With the merged shell lock,
    whose regions keep every core cell to the core region, the static placer's legalisation had
    not finished after 12 to 15 minutes, so `make pnr` gives no routed image at 6348456. See the
    record "Core floorplan and the first runs of both images with it".
