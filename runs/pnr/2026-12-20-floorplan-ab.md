@@ -132,8 +132,11 @@ stopped advancing in the annealing refinement after its fifth iteration, for mor
 minutes. A stack sample showed the same loop as in the stalled HeAP runs (the random site
 search of the annealer, called here from the static placer's refinement step). The first
 routed A, at 88497fe, had finished this step in 7.9 minutes with no shell regions and the
-LUTs placed by name. What makes the search loop is not found yet; a likely candidate is a
-cell whose region holds no free site of its type within the annealer's search window.
+LUTs placed by name. What makes the search loop is not found yet. A likely candidate, not
+tested, is a cell that the legaliser left outside its area (48 to 109 per run): the annealer
+moves it toward the area's bounding box with a window that shrinks to a few tiles, and the
+areas of beams 0 and 3, cut by the link receiver's region, have bounding boxes that contain
+no site of the area there. Rectangular areas, or no cell left outside, would avoid it.
 
 ## Not checked
 
