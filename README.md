@@ -100,8 +100,8 @@ the Beamformer specification, section Known limitations.
 
 1. Timing closure is not complete. The core floorplan (Beamformer specification, section Core
    floorplan) is in the flow. Without the shell lock, image B meets every clock, hold included,
-   on seeds 1, 2 and 3 at commit 6348456 (`core_clk` 95.8, 97.3 and 95.3 MHz); seed 4 was not
-   finished. Image A routed in about half an hour at 88497fe (71.3 MHz on `core_clk`, before the
+   on seeds 1, 2 and 3 at commit 6348456 (`core_clk` 95.8, 97.3 and 95.3 MHz); on seed 4 the
+   floorplan check stopped the run, with one broadcast LUT 11 tiles outside its area. Image A routed in about half an hour at 88497fe (71.3 MHz on `core_clk`, before the
    register path fixes), but at 6348456 both its runs stalled in the placer's annealing
    refinement, whose cause is not found. With the merged shell lock,
    whose regions keep every core cell to the core region, the static placer's legalisation had

@@ -112,14 +112,22 @@ Info: Max frequency for clock                '$glbnet$core_clk': 95.8 MHz (PASS 
 
 | Clock | Target MHz | B 8db5e2f seed 1 | B 6348456 seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---:|---:|---:|---:|---:|---:|
-| core_clk | 90 | 93.0 | 95.8 | 97.3 | 95.3 | |
+| core_clk | 90 | 93.0 | 95.8 | 97.3 | 95.3 | stopped by the check |
 | shell.link_clk | 120 | 161.1 | 138.4 | 142.7 | 153.4 | |
 | shell.mgmt_clk | 125 | 162.5 | 141.8 | 130.3 | 140.0 | |
 | shell.dac_clk | 120 | 238.9 | 278.0 | 257.5 | 262.7 | |
 | rgmii_rxc | 125 | 293.6 | 217.7 | 267.6 | 251.9 | |
 | sup_clk | 25 | 140.5 | 157.5 | 147.0 | 157.1 | |
 
-At 8db5e2f B met `core_clk` on seed 1 only (88.1 and 84.3 MHz on seeds 2 and 3). Each run
+At 8db5e2f B met `core_clk` on seed 1 only (88.1 and 84.3 MHz on seeds 2 and 3). Seed 4 was
+stopped before routing by the floorplan check:
+
+```
+RuntimeError: check_core: 49 of 24021 cells outside their region, at most 11 tiles away, first core.g_beam[0].u_mixer.out_tag_LUT4_D (bus) at X50/Y38
+```
+
+The LUT belongs to beam 0's mixer output and feeds the broadcast source register, so it
+is held in the source area while its inputs pull it toward the beam. Each run
 took 21 minutes (placement 4 to 5, router 9.5 to 11). The worst `core_clk` path is now
 control logic of the bank queue, not the datapath. The placement picture of seed 1 is
 `2026-12-20-floorplan-b.png`, and that of the first routed A (88497fe) is
@@ -145,6 +153,5 @@ no site of the area there. Rectangular areas, or no cell left outside, would avo
   image of this branch. Core flip-flops are free and may sit in a shell region, which the
   shell's floorplan check would report.
 - Image A was not routed at 6348456, and no A run meets `core_clk`.
-- Seed 4 of B was started at 6348456 and its result is not in this record.
 - The B runs are free runs, so their shell placement differs from the committed one, and no
   bitstream was written from them.
