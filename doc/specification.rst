@@ -1846,8 +1846,9 @@ them are outside or any one is more than eight tiles away, and its line is copie
 into the excerpt of every run.
 
 We place with the static placer of nextpnr 0.11.1. It honours the regions on a
-small test design and, in the full images, leaves a few cells next to the
-border of their area (43 of 23,921 held cells in the first run of B).
+small test design, but in the full images its legalisation leaves some held
+cells outside their area (43 to 109 of 24,000 to 32,000 in the runs so far, up
+to 11 tiles away), so the check can stop a run.
 Multipliers are bound rather than held to a region, because a region that is
 full by design kept its spreading from converging (it stopped at 15 to 23%
 overlap). HeAP honours every region but finished in neither image. With

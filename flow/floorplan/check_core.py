@@ -4,8 +4,8 @@ import sys
 sys.path.insert(0, "flow/floorplan")
 from core import Floorplan, inside, in_pocket, in_shell, variant_of  # noqa: E402
 
-# The static placer leaves a few cells just outside their region (12 to 109 of 24,000 to
-# 32,000 in the first runs, at most 4 tiles away), so the check allows that much.
+# The static placer leaves some cells outside their region (12 to 109 of 24,000 to 32,000
+# in the runs so far, mostly within a few tiles), so the check allows that much.
 LIMIT_SHARE = 0.01
 LIMIT_DISTANCE = 8
 
