@@ -2195,7 +2195,7 @@ Variant B::
 
 The drawings and the site counts below come from ``flow/floorplan/core.py``
 (``draw`` and ``budget``), and the placed cells from the floorplan lines of
-the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
+the runs at commit 6348456. One slice holds two LUT4s and two flip-flops.
 
 .. list-table:: Area budget, variant A
    :header-rows: 1
@@ -2258,13 +2258,13 @@ the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
      - 0
      - 0
      - 2,808
-     - 2,638 and 853
-     - 47%
+     - 2,519 and 831
+     - 45%
    * - Rest of the core
      - 0
      - 0 of 127
      - 28,032 (whole core)
-     - 33 and 61
+     - 108 and 83
      - 
 
 .. list-table:: Area budget, variant B
@@ -2316,13 +2316,13 @@ the runs at commit 3629f53. One slice holds two LUT4s and two flip-flops.
      - 0
      - 0
      - 2,808
-     - 2,523 and 827
-     - 45%
+     - 2,412 and 809
+     - 43%
    * - Rest of the core
      - 0
      - 0 of 127
      - 28,032 (whole core)
-     - 34 and 59
+     - 105 and 69
      - 
 
 The fill is the larger of the LUT4 and flip-flop counts over twice the slices.
@@ -2344,7 +2344,8 @@ cell its area:
 - LUTs by the area of the registers they feed, through other LUTs. Synthesis
   names a LUT after one of its nets, often an input from another unit, so the
   name would put it in the wrong area. A LUT that feeds several areas with no
-  majority goes to the control area,
+  majority stays in the core box, or in the pair area when it feeds one pair of
+  weighting units,
 - carry chains and the parts of one LUT RAM by the area that most of the group
   has, because the packer makes them move as one,
 - every other core cell to the core box.
@@ -2352,9 +2353,11 @@ cell its area:
 LUTs, carry chains, LUT RAM and block RAMs are held to their area. Every
 multiplier is bound to a site of its unit before placement, in name order from
 the left (taps, then the mixer), and the run stops if a unit has a different
-number of multipliers from the floorplan. Flip-flops are left free and follow
-their logic. The floorplan lines still count each flip-flop with its area (a
-flip-flop fed by a LUT counts with that LUT).
+number of multipliers from the floorplan. Flip-flops are released from the
+shell lock's core region and follow their logic, because the static placer
+stalled at 67 to 97% flip-flop overlap with them held. The floorplan lines
+still count each flip-flop with its area (a flip-flop fed by a LUT counts with
+that LUT).
 
 ``flow/floorplan/check_core.py`` runs before routing and reports how many held
 cells lie outside their area and how far. It stops the run if more than 1% of
@@ -2362,14 +2365,19 @@ them are outside or any one is more than eight tiles away, and its line is copie
 into the excerpt of every run.
 
 We place with the static placer of nextpnr 0.11.1. It honours the regions on a
-small test design and, in the full images, leaves a few cells next to the
-border of their area (43 of 23,921 held cells in the first run of B).
+small test design, but in the full images its legalisation leaves some held
+cells outside their area (43 to 109 of 24,000 to 32,000 in the runs so far, up
+to 11 tiles away), so the check can stop a run.
 Multipliers are bound rather than held to a region, because a region that is
 full by design kept its spreading from converging (it stopped at 15 to 23%
 overlap). HeAP honours every region but finished in neither image. With
 flip-flops held it could not legalise the ones that the shell or another unit
 pulls out of their area, and without them its annealing refinement stopped
-advancing after 5 to 15 iterations, inside its random site search.
+advancing after 5 to 15 iterations, inside its random site search. Together
+with the region constraints of the shell lock, the static placer converges but
+its strict legalisation had not finished after 12 minutes (A) and 15 minutes
+(B), and without the lock image A stalled in the static placer's annealing
+refinement, in the same random site search. Both are open.
 
 Known limitations
 -----------------

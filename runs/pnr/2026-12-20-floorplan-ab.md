@@ -79,3 +79,79 @@ cells of beam 0 only marked as held. It stopped the run as it should:
 ```
 RuntimeError: check_core: 3935 of 5944 cells outside their region, first core.g_beam[0].u_ctrl.dividend_...$CCU2_COMB1 (beam0) at X70/Y47
 ```
+
+## With the shell regions and lock
+
+Commit 3629f53 merges the shell floorplan: a committed shell placement of image A, region
+constraints that keep every shell cell to its shell region and every core cell to the rest
+of the die, and constant and buffer LUTs added before packing so that image B can lock the
+same shell. The core floorplan is applied after the lock and overrides the core region for
+the cells it holds. With the static placer this combination did not finish:
+
+| Commit | Core flip-flops | Result |
+|---|---|---|
+| 3629f53 | in the lock's core region | spreading stalled at 95 to 97% flip-flop overlap (iteration 730 of B), stopped |
+| e96ade4 | held with the LUT that feeds them, others in the core region | stalled at 67% flip-flop overlap (iteration 730 of B), stopped |
+| 07d3ffe | free | spreading converged (flip-flops 5% at iteration 510 of B), but strict legalisation of 26,374 cells (B) and 35,762 (A) had not ended after 15 and 12 minutes, stopped |
+
+The free runs below use the same commit and the same command less the lock, as in the
+first runs.
+
+## Image B meets every clock without the lock
+
+At commit 6348456, where a LUT that feeds several areas without a majority stays in the
+core box instead of the control area, image B meets every clock on seeds 1, 2 and 3 with
+no hold violation. Seed 3 was run with the floorplan check in report-only mode, and its
+count (51 cells, at most 7 tiles away) is within the check's limits.
+
+```
+check_core: 24021 cells placed, 48 of 24021 cells outside their region, at most 6 tiles away   (seed 1)
+Info: Max frequency for clock                '$glbnet$core_clk': 95.8 MHz (PASS at 90.00 MHz)
+10.44 ns  core_clk  17 levels  core.u_timer.frame  ->  core.u_bank.relative
+```
+
+| Clock | Target MHz | B 8db5e2f seed 1 | B 6348456 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|---:|---:|
+| core_clk | 90 | 93.0 | 95.8 | 97.3 | 95.3 | stopped by the check |
+| shell.link_clk | 120 | 161.1 | 138.4 | 142.7 | 153.4 | |
+| shell.mgmt_clk | 125 | 162.5 | 141.8 | 130.3 | 140.0 | |
+| shell.dac_clk | 120 | 238.9 | 278.0 | 257.5 | 262.7 | |
+| rgmii_rxc | 125 | 293.6 | 217.7 | 267.6 | 251.9 | |
+| sup_clk | 25 | 140.5 | 157.5 | 147.0 | 157.1 | |
+
+At 8db5e2f B met `core_clk` on seed 1 only (88.1 and 84.3 MHz on seeds 2 and 3). Seed 4 was
+stopped before routing by the floorplan check:
+
+```
+RuntimeError: check_core: 49 of 24021 cells outside their region, at most 11 tiles away, first core.g_beam[0].u_mixer.out_tag_LUT4_D (bus) at X50/Y38
+```
+
+The LUT belongs to beam 0's mixer output and feeds the broadcast source register, so it
+is held in the source area while its inputs pull it toward the beam. Each run
+took 21 minutes (placement 4 to 5, router 9.5 to 11). The worst `core_clk` path is now
+control logic of the bank queue, not the datapath. The placement picture of seed 1 is
+`2026-12-20-floorplan-b.png`, and that of the first routed A (88497fe) is
+`2026-12-20-floorplan-a.png`.
+
+## Image A at 6348456
+
+Both runs of A (seeds 1 and 2, without the lock) converged in the static placer but then
+stopped advancing in the annealing refinement after its fifth iteration, for more than 15
+minutes. A stack sample showed the same loop as in the stalled HeAP runs (the random site
+search of the annealer, called here from the static placer's refinement step). The first
+routed A, at 88497fe, had finished this step in 7.9 minutes with no shell regions and the
+LUTs placed by name. What makes the search loop is not found yet. A likely candidate, not
+tested, is a cell that the legaliser left outside its area (48 to 109 per run): the annealer
+moves it toward the area's bounding box with a window that shrinks to a few tiles, and the
+areas of beams 0 and 3, cut by the link receiver's region, have bounding boxes that contain
+no site of the area there. Rectangular areas, or no cell left outside, would avoid it.
+
+## Not checked
+
+- No image was routed with the merged shell lock and the floorplan, so `make pnr`, the shell
+  match between the images and the shell's own floorplan check were not run on a routed
+  image of this branch. Core flip-flops are free and may sit in a shell region, which the
+  shell's floorplan check would report.
+- Image A was not routed at 6348456, and no A run meets `core_clk`.
+- The B runs are free runs, so their shell placement differs from the committed one, and no
+  bitstream was written from them.
