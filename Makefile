@@ -288,12 +288,11 @@ bit-%:
 floorplan-check-% route-check-%:
 	$(MAKE) $(subst -$*,,$@) VARIANT=$* SEED=$(PNR_SEED)
 
-# Both images are routed first, and the comparison runs even if either misses timing
+# Compares the routed images of one seed, which make pnr leaves even when timing fails. The
+# release runs pnr-A-n and pnr-B-n first.
 shell-match:
-	-$(MAKE) pnr VARIANT=A SEED=$(PNR_SEED)
-	-$(MAKE) pnr VARIANT=B SEED=$(PNR_SEED)
-	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(PNR_SEED)/routed.json \
-		$(BUILD)/B/seed$(PNR_SEED)/routed.json
+	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(SEED)/routed.json \
+		$(BUILD)/B/seed$(SEED)/routed.json
 
 ifneq ($(wildcard flow/release.mk),)
 include flow/release.mk

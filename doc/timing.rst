@@ -15,6 +15,8 @@ Each figure in the budget tables carries its basis:
 * design, a figure that follows from the RTL, the constraints or the clock plan,
 * database, a device figure from the Project Trellis timing database for speed
   grade 7, the same data that nextpnr uses,
+* routed, a delay that nextpnr gives for one routed image, read by
+  ``flow/tools/route_delays.py`` or from its report,
 * assumed, a figure of the board, the sender, the PHY, the DAC or the device
   that we do not have from a data sheet. Each one is to be replaced by the
   real figure once that data sheet is at hand.
@@ -160,7 +162,7 @@ RGMII
 The PHY runs in RGMII-ID mode and adds the clock delay in both directions. On
 receive it centres ``rgmii_rxc`` in the data, and the FPGA captures the data in
 IDDRX1F cells clocked from ``rgmii_rxc`` through a PCLK pin and the primary
-clock network, with no input delay. On transmit the FPGA drives ``rgmii_txc``
+clock network, behind a fixed input delay on each data pin. On transmit the FPGA drives ``rgmii_txc``
 from an ODDRX1F on ``mgmt_clk``, with the same cell, I/O type, slew rate and
 drive as the data, so clock and data leave edge aligned. The PHY figures are
 the usual ones for RGMII-ID, taken as assumed because we do not have the PHY
@@ -169,9 +171,9 @@ data sheet.
 Receive. A DDR bit lasts half a period (4 ns), and the PHY keeps the data valid
 for at least 1.0 ns before and after each clock edge at its pins. At our
 registers the clock arrives late by the insertion delay of the primary clock
-network, while the data pins feed the IDDRX1F directly. The input buffer delay
-(956 to 1055 ps in the database) is common to clock and data. We call the rest,
-clock insertion less data route, Δ.
+network, while the data pins feed the IDDRX1F through a DELAYG. The input
+buffer delay (956 to 1055 ps in the database) is common to clock and data. We
+call the rest, clock insertion less data route and input delay, Δ.
 
 .. list-table:: RGMII receive, at the IDDRX1F
    :header-rows: 1
@@ -196,23 +198,55 @@ clock insertion less data route, Δ.
      - −353 ps
      - −215 ps
      - database
-   * - Clock insertion less data route (Δ)
+   * - Clock insertion less data route and input delay (Δ)
      - +Δ
      - −Δ
-     - not known
+     - routed and assumed, below
    * - Margin
      - 547 ps + Δ
      - 685 ps − Δ
      -
 
-The receive side closes only if Δ lies between −547 ps and +685 ps. The
-database gives no pin-to-register figure for the primary clock network, and
-nextpnr does not time pin paths, so Δ has not been checked. The primary clock
-network may well be slower than the direct data route by more than 685 ps,
-which would break the hold side. The input buffer spread is the database's
-spread between corners, counted as if two pins could sit at different corners,
-which makes that row pessimistic. A fixed input delay on the five data pins
-(DELAYG) is the usual cure and is not used yet.
+The receive side closes if Δ lies between −547 ps and +685 ps. We take Δ from
+the routed images as follows (``make route-check``, record "Shell regions and
+one shell placement").
+
+.. list-table:: Δ of the RGMII receive pins
+   :header-rows: 1
+
+   * - Part
+     - Delay
+     - Basis
+   * - ``rgmii_rxc`` pad to its DCCA
+     - 250 ps
+     - routed
+   * - Local clock mux into the input register's tile
+     - 100 ps
+     - routed
+   * - Spine and branches of the primary clock network
+     - 500 to 1500 ps
+     - assumed
+   * - Data pad to the input register, through the DELAYG
+     - −50 ps
+     - routed
+   * - DELAYG, 45 taps of 25 ps
+     - −1125 ps
+     - design, tap assumed
+   * - Δ
+     - −325 to +675 ps
+     -
+
+This gives margins of at least 222 ps on the setup side and
+10 ps on the hold side. Without the input delay Δ would be
+800 to 1800 ps and the hold side would fail by up to 1115 ps. We
+chose 45 taps before the local clock mux was read from the routed images, and
+they centre the window for a network delay of 0.9 ns. 49 taps would centre it
+on the middle of the assumed range, with about 110 ps on each side. The tap
+delay and the network delay are both assumed, so the setting must be checked
+on the board, for example by sweeping it in a test build until frames are lost
+on each side. The input buffer spread is the database's spread between
+corners, counted as if two pins could sit at different corners, which makes
+that row pessimistic.
 
 Transmit. The PHY accepts a skew of ±500 ps between data and clock at its pins
 (assumed), after which its own delay places the clock in the data.
@@ -288,50 +322,93 @@ Start-up paths
 
 Two paths set the latency on every start and are timed by neither nextpnr nor
 any constraint. Both cross between outputs of the core PLL, whose edges are
-given in the Beamformer specification, section Start-up phase.
+given in the Beamformer specification, section Start-up phase. We read their
+routed delays from each routed image with a post-route script of nextpnr
+(``flow/tools/route_delays.py``), which takes nextpnr's own delay of each
+routed arc, and ``make route-check`` holds them against the windows below.
 
-The first is the sampling of ``phase30`` on ``core_clk``. The specification
-derives the window for the route delay less the ``core_clk`` insertion delay.
-With the fabric flip-flop figures of the database (setup 0 ps, hold at most
-269 ps) and an assumed ±200 ps for the static phase error and jitter between
-CLKOS2 and CLKOP, the window becomes −2.31 ns to +8.13 ns. nextpnr starts no
-timing path at a PLL output, so the place and route of commit 6efb76a does
-not list this route and it has not been checked. The specification lists both paths among its known
-limitations.
+Clock insertion. nextpnr models a primary clock only up to the DCCA and again
+in the local clock mux of the load's tile. It binds the spine and branch wires
+in between without pips, so its routed delay for them is zero, and the timing
+database has no figure for them either. We therefore add an assumed 0.5 to
+1.5 ns for that part of every primary clock, and a path must fit its window at
+both ends of that range. The edge clock from the PLL through ECLKBRIDGECS to
+the ECLKSYNCB is routed on dedicated wires that nextpnr does model, but the two
+cells are not, and we assume 0 to 0.5 ns for them.
+
+The first path is the sampling of ``phase30`` on ``core_clk``. The route from
+CLKOS2 to the sampling flip-flop, less the ``core_clk`` insertion at that
+flip-flop, must lie between −2.31 ns and +8.13 ns. This is the window of the
+specification with the fabric flip-flop figures of the database (setup 0 ps,
+hold at most 269 ps) and an assumed ±200 ps for the static phase error and
+jitter between CLKOS2 and CLKOP.
 
 The second is the release of ``eclk_stop`` into the STOP input of the DAC
-ECLKSYNCB. It changes on the ``core_clk`` edge at VCO cycle 2, where the
-``dac_eclk`` edges lie 2.78 ns before and 1.39 ns after, and the next one
-5.56 ns after. The release must land between the same pair of ``dac_eclk``
-edges on every start. The place and route of commit 6efb76a routes it in
-1.52 ns (A) and 1.77 ns (B) from the clock of the flip-flop, so before the clock insertion delays it lands
-only 0.13 ns and 0.38 ns after the edge at +1.39 ns. The ``core_clk``
-insertion delay moves it later and the ``dac_eclk`` insertion delay to the
-ECLKSYNCB moves the edge later, and the database has neither of them nor the
-setup and hold of STOP. This path is therefore the weakest point of the
-start-up, and its margin is not known. If the release were caught on different
-edges on two starts, ``dac_clk`` would start one ``dac_eclk`` period (4.17 ns)
-apart and the pin latency would move by that much.
+ECLKSYNCB, which starts ``dac_eclk``. The release must reach the ECLKSYNCB
+inside the same ``dac_eclk`` period on every start, or ``dac_clk`` starts one
+edge clock period (4.17 ns, two bit times) apart and the pin latency moves by
+that much. The database has no setup or hold for STOP, and we assume 0.2 ns
+each, which leaves a window from 0.2 ns to 3.97 ns after a ``dac_eclk`` edge.
 
-The DAC divider reset itself is released one output period before STOP,
-while the edge clock is stopped, so it has no edge to race.
+``eclk_stop`` used to change on the ``core_clk`` edge at VCO cycle 2, which is
+1.39 ns before a ``dac_eclk`` edge. Clock to out (0.46 ns) and a route of
+0.9 to 1.3 ns then brought it to the ECLKSYNCB within 0.35 ns of that edge
+before any insertion delay, and the unmodelled ``core_clk`` network could push
+it to either side. STOP is now released on the ``core_clk`` edge at VCO cycle
+18, which the PLL places on a ``dac_eclk`` edge, so the release arrives about
+1.3 ns into the edge clock period and the unmodelled network delay moves it
+toward the middle of the period rather than across an edge. The divider reset
+is still released at the end of a ``sample_phase`` 2 cycle, now 22.2 ns ahead
+of STOP and still while the edge clock is stopped. The edge clock starts one
+``dac_clk`` period earlier against the sample grid than before, and a fourth
+stage in the DAC reset synchronizer releases the serializers on the same
+``dac_clk`` edge as before. The DAC unit test shows the same latency on every
+start before and after the change (127.781 ns).
+
+.. list-table:: Start-up paths in the routed images
+   :header-rows: 1
+
+   * - Path
+     - Window
+     - Image A
+     - Image B
+   * - ``phase30`` route less ``core_clk`` insertion
+     - −2.31 to +8.13 ns
+     - −0.67 to +0.33 ns
+     - −0.67 to +0.33 ns
+   * - STOP release after a ``dac_eclk`` edge
+     - 0.20 to 3.97 ns
+     - 2.45 to 3.95 ns
+     - 2.30 to 3.80 ns
+
+Each figure is the range over the assumed clock insertion, from the seed 2 runs
+in the record "Shell regions and one shell placement". Both paths fit, but the
+STOP release keeps only 17 ps in A, because the locked placement puts
+``eclk_stop`` at the top of the DAC region, 15 rows from the ECLKSYNCB, and
+routes it in 1.75 ns (B) and 1.90 ns (A). The release edge and the route have
+to be chosen together. With the edge at VCO cycle 18 the route may be up to
+1.92 ns, and with the old edge at cycle 2 it must be 1.04 to 3.31 ns, which
+the earlier free placement of image B (0.90 ns, a release from 4.22 to 5.72 ns
+across the edge at 4.17 ns) did not meet. Keeping the flip-flop next to the
+ECLKSYNCB makes the route short and the same in every placement.
 
 Clock domain crossings
 ----------------------
 
-The figures come from the place and route of commit 6efb76a, seed 1, no shell
-lock, read with ``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr
-reports one figure per pair of clocks, the longest routed delay from the launch
-clock to the data pin, including clock to output but no clock insertion. A
-constraint that excludes these paths would change nothing, because nextpnr
-does not time them against either clock. A crossing therefore meets its bound
-when the pair maximum is below it. In that run ``core_clk`` failed (58.7 MHz
-in A and 76.5 MHz in B, against 90 MHz), so the figures must be read again
-from the release runs, where the shell lock also makes them the same for both
-images.
+The figures come from the runs of both images with the shell locked, seed 2,
+in the record "Shell regions and one shell placement", read with
+``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr reports one figure
+per pair of clocks, the longest routed delay from the launch clock to the data
+pin, including clock to output but no clock insertion. A constraint that
+excludes these paths would change nothing, because nextpnr does not time them
+against either clock. A crossing therefore meets its bound when the pair
+maximum is below it. With the shell locked, the crossings inside the shell
+have the same routes in both images except where a route passes through the
+core region.
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
+
 
    * - From
      - To
@@ -340,227 +417,266 @@ images.
      - Bound
      - Routed max, A / B
      - Met
+
    * - ``link_clk``
      - ``core_clk``
      - beam and message FIFO commit pointers
      - gray-coded async FIFO, two flip-flops
      - bit skew below the shorter period, 8.33 ns
-     - 4.05 / 1.38 ns
+     - 2.12 / 2.11 ns
      - yes
+
    * - ``link_clk``
      - ``core_clk``
      - FIFO entries
      - stored before the pointer that covers them is published
-     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer
-       delay
-     - 4.05 / 1.38 ns, block RAM not reported
+     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer delay
+     - 2.12 / 2.11 ns
      - yes
+
    * - ``core_clk``
      - ``link_clk``
      - beam and message FIFO read pointers
      - gray-coded async FIFO, two flip-flops
      - 8.33 ns
-     - 1.17 / 1.33 ns
+     - 1.62 / 1.90 ns
      - yes
+
    * - ``link_clk``
      - ``core_clk``, both edges
      - block marker toggle
      - phase-checked marker synchronizer
      - none for the toggle itself
-     - rising 4.05 / 1.38 ns, falling 0.90 / 1.08 ns
+     - 2.12 / 2.11, 1.07 / 1.07 ns
      - yes
+
    * - ``link_clk``
      - ``core_clk``
      - block index and frame bits of the marker
      - registered with the toggle and taken with ``blk_mark``
      - field delay less toggle delay below 1.5 ``core_clk`` periods (16.7 ns)
-     - 4.05 / 1.38 ns
+     - 2.12 / 2.11 ns
      - yes
+
    * - ``link_clk``
      - ``core_clk``
      - ``link_bad``
      - toggle pulse synchronizer
      - pulses at least 3 ``core_clk`` cycles apart
-     - 4.05 / 1.38 ns
+     - 2.12 / 2.11 ns
      - yes
+
    * - ``link_clk``
      - ``core_clk``
      - lock, link reset and link clock divider bit
      - two-flip-flop synchronizer per bit
      - none, each bit is used alone
-     - 4.05 / 1.38 ns
+     - 2.12 / 2.11 ns
      - yes
+
    * - ``core_clk``
      - ``link_clk``
      - ``core_aligned``
      - two flip-flops
      - none
-     - 1.17 / 1.33 ns
+     - 1.62 / 1.90 ns
      - yes
+
    * - ``link_clk``
      - ``mgmt_clk``
      - five shell event counts
      - four-bit Gray counts, two flip-flops
      - 8 ns
-     - 1.36 / 1.11 ns
+     - 1.70 / 1.67 ns
      - yes
+
    * - ``link_clk``, ``dac_ref_clk``
      - ``sup_clk``
      - clock monitor divider bits
      - two flip-flops
      - none
-     - 1.08 / 0.90 ns, 0.90 / 1.05 ns
+     - 1.06 / 1.06, 1.06 / 1.06 ns
      - yes
+
    * - ``mgmt_clk``
      - ``core_clk``
      - register request (toggle, write flag, address, data)
      - toggle handshake, fields held until the answer
-     - field delay less toggle delay below two ``core_clk`` periods
-       (22.2 ns)
-     - 2.72 / 2.67 ns
+     - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
+     - 5.91 / 5.91 ns
      - yes
+
    * - ``core_clk``
      - ``mgmt_clk``
      - register answer (toggle, read data, status)
      - toggle handshake
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 2.92 / 2.66 ns
+     - 6.15 / 6.11 ns
      - yes
+
+   * - ``mgmt_clk``
+     - ``core_clk``
+     - capture command toggle, with the arm flag, start frame and offset
+     - toggle handshake, fields held until the answer
+     - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
+     - 5.91 / 5.91 ns
+     - yes
+
+   * - ``core_clk``
+     - ``mgmt_clk``
+     - capture status word and its write-side reset
+     - two flip-flops per bit, a word is taken when two samples in a row agree
+     - bit skew below one ``mgmt_clk`` period (8 ns)
+     - 6.15 / 6.11 ns
+     - yes
+
+   * - ``core_clk``
+     - ``mgmt_clk``
+     - capture memory
+     - dual-clock DP16KD, read only while the status shows the capture complete
+     - none, no fabric path
+     - not reported
+     - yes
+
    * - ``core_clk``, ``sup_clk``, PLL lock
      - ``mgmt_clk``
      - ``STATUS`` bits
      - two flip-flops per bit
      - none, the bits are independent
-     - 2.92 / 2.66 ns, 1.36 / 1.59 ns
+     - 6.15 / 6.11, 5.22 / 5.22 ns
      - yes
+
    * - ``mgmt_clk``
      - ``sup_clk``
      - soft reset pulses, transmit enable request
      - toggle pulse synchronizer, two flip-flops
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.23 / 1.13 ns
+     - 1.33 / 1.39 ns
      - yes
+
    * - ``core_clk``
      - ``sup_clk``
      - ``out_aligned``, ``out_gate_open``, ``dac_running``
      - two flip-flops
      - none
-     - 3.80 / 3.39 ns
+     - 3.67 / 3.98 ns
      - yes
+
    * - ``rgmii_rx_clk``
      - ``mgmt_clk``
      - receive FIFO write pointer and LUT RAM entries
      - gray-coded async FIFO, two flip-flops
      - 8 ns
-     - 1.31 / 1.05 ns
+     - 1.11 / 1.11 ns
      - yes
+
    * - ``mgmt_clk``
      - ``rgmii_rx_clk``
      - receive FIFO read pointer, ``mgmt_rst``
-     - gray-coded async FIFO, reset asserted at once and released by two
-       flip-flops
+     - gray-coded async FIFO, reset asserted at once and released by two flip-flops
      - 8 ns
-     - 2.74 / 2.23 ns
+     - 5.96 / 5.96 ns
      - yes
+
    * - ``mgmt_clk``
      - ``core_clk``
      - ``mgmt_rst`` to the core side of the register bridge
      - asserted at once, released by two flip-flops
      - none
-     - 2.72 / 2.67 ns
+     - 5.91 / 5.91 ns
      - yes
+
    * - ``sup_clk``
      - ``link_clk``, ``core_clk``, ``mgmt_clk``
      - domain resets
      - asserted at once, released by three flip-flops
      - none
-     - 1.61 / 2.15, 1.64 / 1.61, 1.36 / 1.59 ns
+     - 3.95 / 3.97, 5.16 / 5.16, 5.22 / 5.22 ns
      - yes
+
    * - ``sup_clk``
      - link CLKDIVF
      - ``link_divider_rst``
      - asynchronous, the word boundary is trained after it
      - none
-     - at most 5.38 / 4.33 ns
+     - 5.53 / 5.51 ns
      - yes
+
    * - ``link_clk``
      - link CLKDIVF
      - ``word_slip`` to ALIGNWD
      - same clock family
      - one ``link_clk`` period
-     - 1.48 / 3.30 ns
+     - 1.99 / 1.92 ns
      - yes
+
    * - ``core_clk``
      - ``dac_clk``
      - DAC ring buffer entries
      - PLL-related fixed phase
-     - below 33.3 ns, the least time from the last write of an entry to its
-       read
-     - 1.67 / 1.60 ns
+     - below 33.3 ns, the least time from the last write of an entry to its read
+     - 2.73 / 2.73 ns
      - yes
+
    * - ``core_clk``
      - ``dac_clk``
      - ``divider_rst`` to the DAC reset synchronizer and CLKDIVF
      - released while ``dac_eclk`` is stopped
      - none
-     - 1.67 / 1.60 ns
+     - 2.73 / 2.73, 2.36 / 2.21 ns
      - yes
+
    * - ``core_clk``
      - ``dac_eclk``
      - ``eclk_stop`` to ECLKSYNCB
-     - PLL-related fixed phase
-     - between the ``dac_eclk`` edges at +1.39 ns and +5.56 ns, see
-       `Start-up paths`_
-     - 1.52 / 1.77 ns without insertion delays
-     - not known
+     - PLL-related fixed phase, released on a ``dac_eclk`` edge
+     - 0.2 to 3.97 ns after that edge, see `Start-up paths`_
+     - see `Start-up paths`_
+     - yes, see `Start-up paths`_
+
    * - ``phase30``
      - ``core_clk``
      - ``phase30``
      - PLL-related fixed phase, one flip-flop
      - −2.31 ns to +8.13 ns, see `Start-up paths`_
-     - not reported
-     - not checked
+     - see `Start-up paths`_
+     - yes
 
 Where several signals share a clock pair, the figure is the pair maximum and
-bounds each of them. The paths that set the largest figures are these:
-
-* ``link_clk`` to ``core_clk`` in A, 4.05 ns, is the link reset level into its
-  synchronizer, routed across the die from the link reset synchronizer beside
-  the supervisor to the receiver at the lower left.
-* ``core_clk`` to ``sup_clk`` and to ``mgmt_clk``, 3.80 ns and 2.92 ns in A, is
-  ``out_gate_open``, an OR of the eight antenna gate flip-flops formed in a LUT
-  before the synchronizer. The OR can only glitch low while one gate opens and
-  another shuts, which the status readers tolerate.
-* ``mgmt_clk`` to ``core_clk`` and to ``rgmii_rx_clk`` in A is ``mgmt_rst`` into
-  the asynchronous reset of the far side. In B the first is the held address
-  of the register bridge (2.67 ns).
-
-Every clock-to-clock maximum is below 4.1 ns, and the shortest bound of a
-pointer or handshake is 8 ns, so every crossing between two clocks meets its
-bound in that run with at least 3.9 ns to spare. The two start-up paths are
-the exceptions described above. The only figure above 4.1 ns, 5.38 ns from
-``sup_clk`` in A, is the route to the ``dac_tx_enable`` pad and not a
+bounds each of them. The largest figures are levels that cross between the
+management region at the top of the die and the capture region along the
+bottom: ``core_rst`` into the capture's status synchronizer (``core_clk`` to
+``mgmt_clk``, 6.15 ns in A) and the capture's copy of ``mgmt_rst`` into the far
+sides of the receive FIFO and the register bridge (5.96 and 5.91 ns). Every
+clock-to-clock maximum is below 6.2 ns and the shortest bound of a pointer,
+handshake or status word is 8 ns, so every crossing meets its bound in these
+runs with at least 1.8 ns to spare. The figure from ``sup_clk`` to an
+asynchronous pin, 5.53 ns, is the route to the ``dac_reset_n`` pad and not a
 crossing.
 
-Two kinds of crossing never appear in the nextpnr report. The block RAM of the
-beam FIFOs is written and read by its own two clocks, so there is no fabric
-path to report, and the design keeps the reader two ``core_clk`` cycles behind
-the published pointer. The ``phase30`` sample and the PLL lock outputs start at
-a PLL pin, which nextpnr does not treat as a timing start point.
+Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
+beam FIFOs and of the capture are written and read by their own two clocks, so
+there is no fabric path to report. The design keeps the FIFO reader two
+``core_clk`` cycles behind the published pointer and reads the capture only
+once its status shows it complete. The ``phase30`` sample and the PLL lock
+outputs start at a PLL pin, which nextpnr does not treat as a timing start
+point.
 
 What was not checked
 --------------------
 
 The figures marked design and database were derived from the RTL, the clock
-plan and the timing database, and the routed delays come from the one run
-named above. Nothing here was measured on a board. The following remain open:
+plan and the timing database, and the routed figures come from the runs named
+above. Nothing here was measured on a board. The following remain open:
 
 * Every assumed figure in the tables, above all the DAC setup and hold, the
   sender jitter and the edge clock skew across banks 2 and 3.
-* The RGMII receive offset Δ, which decides whether the receive side closes.
-* The ``eclk_stop`` release and the ``phase30`` sample against their windows,
-  because nextpnr reports neither clock insertion delay.
+* The delay of the primary clock network between a DCCA and the branch of a
+  tile, which nextpnr does not model and which we assume to be 0.5 to 1.5 ns.
+  The RGMII receive window, the ``eclk_stop`` release and the ``phase30``
+  sample all depend on it.
+* The setup and hold of the ECLKSYNCB STOP input, the delay of the
+  ECLKBRIDGECS and ECLKSYNCB cells, and the delay per DELAYG tap.
 * The link eye after training on hardware. The receiver testbench sweeps the
   eye in simulation only, with ideal delays.
-* The crossing delays of the release runs with the shell lock, since the figures
-  above come from a run without it.
+* The crossings and start-up paths on seeds other than the one named above.
