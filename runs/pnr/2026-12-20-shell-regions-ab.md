@@ -21,8 +21,7 @@ make route-check VARIANT=A SEED=2; make route-check VARIANT=B SEED=2
 The constant-driver problem of the record "Second place and route of both images" is fixed in
 the flow. A pre-pack script (`flow/tools/shell_prepack.py`) gives each of the 32 shell
 flip-flops with a constant data input its own constant LUT, and any flip-flop fed across the
-shell boundary a buffer LUT on its own side (none in this netlist, because the core registers
-everything it hands the shell). No locked shell cell then shares a slice cluster with the
+shell boundary a buffer LUT on its own side (none in this netlist). No locked shell cell then shares a slice cluster with the
 packer's constant LUTs or with a core LUT.
 
 The first placements inside the regions did not legalise. The static placer sat in its strict
