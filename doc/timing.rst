@@ -355,9 +355,10 @@ each, which leaves a window from 0.2 ns to 3.97 ns after a ``dac_eclk`` edge.
 0.9 to 1.3 ns then brought it to the ECLKSYNCB within 0.35 ns of that edge
 before any insertion delay, and the unmodelled ``core_clk`` network could push
 it to either side. STOP is now released on the ``core_clk`` edge at VCO cycle
-18, which the PLL places on a ``dac_eclk`` edge, so the release arrives about
-1.3 ns into the edge clock period and the unmodelled network delay moves it
-toward the middle of the period rather than across an edge. The divider reset
+18, which the PLL places on a ``dac_eclk`` edge. With a short route the
+release then arrives early in the edge clock period, and the unmodelled
+network delay moves it toward the middle of the period rather than across an
+edge. The divider reset
 is still released at the end of a ``sample_phase`` 2 cycle, now 22.2 ns ahead
 of STOP and still while the edge clock is stopped. The edge clock starts one
 ``dac_clk`` period earlier against the sample grid than before, and a fourth
