@@ -140,20 +140,43 @@ are kept as unit tests in `flow/tools/test_shell_checks.py`, which `make flow-te
 first shell placement, checked against the widened link region, also failed with 674 core cells
 in columns 24 to 27.
 
+## A second placement rule, tried on image B
+
+To see what the open timing items would gain, the shell was placed once more from image A in
+an exported tree with two changes to the lock, and image B was routed on it (seed 2, one
+thread). A plain LUT now takes the region of the flip-flop it feeds, while a flip-flop still
+follows a carry or RAM cell, and `eclk_stop`, `divider_rst` and the `phase30` sampler are held
+to a few tiles beside the ECLKSYNCB and the PLL (x 121 to 124, y 43 to 49, and x 117 to 124,
+y 2 to 7). The regions themselves did not change.
+
+| Figure | B on the committed placement | B on the second rule |
+|---|---:|---:|
+| shell.mgmt_clk MHz | 89.4 | 106.7 |
+| shell.link_clk MHz | 144.1 | 128.6 |
+| core_clk MHz | 84.6 | 87.7 |
+| `eclk_stop` route ns | 1.75 | 1.21 |
+| STOP release margin ns | 0.17 | 0.71 |
+| phase30 margin ns | 1.64 | 1.18 |
+
+The floorplan check passed and the routed shell matched that placement on all 14,424 cells.
+The worst `mgmt_clk` path moved to the capture's bus input
+(`engine.address -> capture.access_wdata`, 9.37 ns), which is the die-height path again, in the
+other direction. Image A on this placement was still routing when this record was written, so
+the committed placement is unchanged.
+
 ## Not checked, and open
 
-- `shell.mgmt_clk` misses 125 MHz in both images (93.3 and 89.4 MHz) on the shell bus read data
-  between the top and the bottom of the die. A LUT should follow its flip-flop rather than the
-  other way round, which keeps `shell_bus.rdata` at the top, and the bus between the
-  management port and the capture needs a register stage at each end in the RTL.
+- `shell.mgmt_clk` misses 125 MHz in both images (93.3 and 89.4 MHz) on the shell bus between
+  the management region at the top and the capture along row 82. The placement rule above
+  gains 17 MHz in B but does not close it. The bus between the management port and the
+  capture needs a register stage at each end in the RTL.
 - `core_clk` misses 90 MHz in both images; the worst paths are core multiplier paths.
-- The STOP release keeps 17 ps in A against the assumed clock insertion. `eclk_stop` and
-  `divider_rst` should be held next to the ECLKSYNCB so that the route is short in every
-  placement.
+- The STOP release keeps 17 ps in A against the assumed clock insertion on the committed
+  placement; holding `eclk_stop` beside the ECLKSYNCB gave 0.71 ns in B.
 - The RGMII hold side keeps 10 ps at the top of the assumed primary network delay; 49 taps
   instead of 45 would centre the window.
-- Only seed 2 was routed on the final placement; seeds 1, 3 and 4 were not run. Image A seed 1
-  ran on the first placement (commit 03f892b) and is in the table for comparison only.
+- Only seed 2 was routed on the committed placement; seeds 1, 3 and 4 were not run. Image A
+  seed 1 ran on the first placement (commit 03f892b) and is in the table for comparison only.
 - The gate-level smoke test and the four-state run were not repeated after the DAC start and
-  RGMII input delay changes; `make unit-dac`, `make unit-mgmt`, `make lint` and `make tb-short`
-  (12 of 12) passed on them.
+  RGMII input delay changes; `make unit-dac`, `make unit-mgmt`, `make lint`, `make tb-short`
+  (12 of 12) and `make pack` for both images passed on them.
