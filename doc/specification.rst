@@ -1485,12 +1485,18 @@ gets a buffer LUT on its own side. A LUT that feeds several shell flip-flops
 would be paired with whichever the packer meets first, which follows the order
 of the whole netlist, so all of them but the first by name get a buffer LUT as
 well (24 in this shell). Second, the core is kept out of the shell regions, so
-no core cell shares a slice, or the inputs of a slice, with a shell cell.
+no core cell shares a slice, or the inputs of a slice, with a shell cell. A
+slice cluster must also lie in one region, so a flip-flop is kept in the
+region of the LUT that feeds it, and the packer's cells at the ends of a carry
+chain in the region of their chain.
 
 Two checks hold this. ``make shell-match`` compares the shell cells of the
 two routed images site by site and fails on any cell that differs, and ``make
 floorplan-check`` fails on any core cell in a shell region or pocket and on
 any shell cell outside its own region.
+
+Resources
+~~~~~~~~~
 
 .. list-table:: Resources per variant
    :header-rows: 1
