@@ -41,6 +41,7 @@ for name, cell in ctx.cells:
 # the region of the chain, and a flip-flop goes with the LUT that feeds it. Shell cells outside
 # the named hierarchies may use any shell region. Every other cell, the packer's constant LUTs
 # included, is kept to the rest of the die.
+# The regions start empty and are filled site by site
 region_names = [region.name for region in floorplan.regions]
 for name in region_names + ["shell", "core"]:
     ctx.createRectangularRegion(name, 1, 1, 0, 0)
