@@ -249,7 +249,10 @@ repeated.
        status word (bit skew below 8 ns), the reset level and
        the EBRs (no timing bound, because the read rule of the capture keeps
        reads and writes apart), and read the routed delays in the release
-       runs. Open.
+       runs. Fixed in the Timing budget, section Clock domain crossings, with
+       the routed pair maxima of the locked runs at fe95d51, seed 2 (5.91 ns
+       for the command, 6.15 ns for the status word). Not read on the final
+       shell placement.
      - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
        Verilator at commit d8daf07, but simulates no routing skew.
    * - 17
