@@ -1502,9 +1502,10 @@ both CLKDIVF phases must come up the same way each time.
    follows the sampled high-to-low change.
 3. The DAC CLKDIVF is held in reset with its edge clock stopped (ECLKSYNCB
    ``STOP``). At the end of a ``sample_phase`` 2 cycle the divider reset is
-   released, and one output period later the edge clock is started, so the
-   first ``dac_eclk`` edge starts ``dac_clk`` at the same point of the sample
-   grid every time.
+   released, and two core cycles later, on the ``core_clk`` edge that the PLL
+   places on a ``dac_eclk`` edge, the edge clock is started, so the first
+   ``dac_eclk`` edge starts ``dac_clk`` at the same point of the sample grid
+   every time.
 4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
 5. The block marker crosses into ``core_clk`` through the phase-checked
    synchronizer described below.
