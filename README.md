@@ -88,55 +88,78 @@ Every figure names the commit or the run record that made it. Run records are un
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | all 12 short cases pass (full load of both variants, retune, link error, relock at each block position, stopped link clock, core reset, reference loss, bank load race, back-to-back commits, power-up, smoke) | `make ci` at commit 8db5e2f (12 of 12 steps in 6 min 45 s) |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_long`, `b_long` and `a_m128`, no irregular period | `make tb-long`, the record "Testbench fixes and the first release runs", commit 479b904 |
-| Mute within 30 output samples, resume within two frames of relock | mute after 17.6 samples (CRC error) and 7.6 samples (stopped clock); all resume checks pass | `a_relock_blocks`, `a_link_error`, `b_relock` at 406f73b |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4486 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups and both variants | testbench latency checks, 406f73b and the record "Testbench fixes and the first release runs" |
-| Smoke test on the synthesized netlist | `a_smoke` passes all 10 checks on the yosys netlist of variant A in Icarus, no unknown output | `tb/run_tb.sh --gate tests/cases/a_smoke` (the recipe of `make gate-smoke`), record "Testbench fixes and the first release runs", commit 78bb3e6 |
-| Line coverage of the RTL at least 90 % | 95.6 % (93.5 % without the generated NCO table) | `make coverage`, the record "Testbench fixes and the first release runs", commit c610659 |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database | `make pins` |
+| Bit-exact chain against the model, short runs | 28 of 29 short cases pass (full load of both variants, retune, link error, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load in both variants, reference loss, drifting link, PHY and supervision clocks, bank load race, back-to-back commits, power-up, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants); `a_reset_dac` is a listed failure | `make ci` at f9e9f79, 12 of 12 steps in 785 s on a shared machine |
+| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long`, no irregular period | `make tb-long` at 12457ef (614 s), before the restart fix of 80defe8, which changes only the restart after a core reset; `a_capture_full` reads back all 24,576 capture words in `make tb-long` at c846f61 (record "Top-level cases of the capture, TDD blanking, MDIO and SPI") |
+| Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
+| Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
+GATE_ROW
+| Line coverage of the RTL at least 90 % | 96.4 % of 3,777 lines over every case, 95.1 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 80defe8, whose RTL, testbench and cases are those of the final commit (55 min) |
+| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8, whose RTL, testbench and cases are those of the final commit (112 min on a shared machine) |
+| The shell at the same sites in both images | `make shell-match` passes on 14,424 shell cells of both routed images, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in either image, and fails on a core EBR moved into the DAC pocket | record "Shell regions and one shell placement", commit fe95d51, seed 2 (timing not met there, see Known issues 1) |
+| Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on both images: `phase30` -0.67 to 0.33 ns against -2.31 to 8.13 ns, STOP release 2.30 to 3.95 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (17 ps spare in A), RGMII clock less data -0.325 to 0.675 ns against -0.547 to 0.685 ns (10 ps spare), with a 45-tap input delay on the receive data; fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
-| Planted faults caught | 5 of 5 run (two RTL units, the deframer, the LPF, the device settings), one more proved equivalent and kept listed | `make mutants`, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | interpolator 147 to 150 MHz (A) and 145 to 146 MHz (B), weighting 154 MHz, antenna stage 160 MHz, NCO and mixer 127 to 128 MHz, all at 120 MHz targets; link receiver 165 MHz at 160 | `runs/ooc/` |
-| Both variants synthesize and pack | A 38,095 LUT4, 42,205 FF, 66 EBR, 140 multipliers; B 29,997 LUT4, 32,973 FF, 60 EBR, 104 multipliers | `make pack` at 8db5e2f |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at f9e9f79, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`) on four seeds; MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
+| Both variants synthesize and pack | A 36,808 LUT4, 35,568 FF, 114 EBR, 140 multipliers; B 29,184 LUT4, 28,598 FF, 108 EBR, 104 multipliers (synthesis, carry cells counted as two LUT4) | `make synth` at b8720fe, Beamformer specification section Resources |
 
 ### Known issues
 
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure is not complete. The core floorplan (Beamformer specification, section Core
-   floorplan) is in the flow. Without the shell lock, image B meets every clock, hold included,
-   on seeds 1, 2 and 3 at commit 6348456 (`core_clk` 95.8, 97.3 and 95.3 MHz); on seed 4 the
-   floorplan check stopped the run, with one broadcast LUT 11 tiles outside its area. Image A routed in about half an hour at 88497fe (71.3 MHz on `core_clk`, before the
-   register path fixes), but at 6348456 both its runs stalled in the placer's annealing
-   refinement, whose cause is not found. With the merged shell lock,
-   whose regions keep every core cell to the core region, the static placer's legalisation had
-   not finished after 12 to 15 minutes, so `make pnr` gives no routed image at 6348456. See the
-   record "Core floorplan and the first runs of both images with it".
-2. The identical shell placement of both images is not shown. With the shell locked from image
-   A, image B failed to route one arc at commit 1f95266, because shell flip-flops with a constant
-   data input pair with constant LUTs that move between netlists. The floorplan regions and EBR
-   pockets of the architecture are not implemented; the shell placement comes from an
-   unconstrained placement of image A.
-3. Release runs are incomplete: four seeds per variant, image A closing timing, the four-state
-   Icarus run (8 of 12 cases passed, four not run) and the shell placement match. The
-   gate-level smoke test passed on `a_smoke` at commit 78bb3e6, before the last core timing
-   change (record "Testbench fixes and the first release runs").
-4. The sampling of the 30 MHz phase reference and the release of the DAC edge clock are not
-   timed by nextpnr. The phase30 margin is 2.8 ns by the PLL edge plan, not the 5.5 ns estimated
-   in the second review, and the DAC release lands 0.13 to 0.38 ns past its edge before clock
-   insertion delays (Timing budget document). A late release would move the pin latency by
-   4.17 ns.
-5. RGMII receive hold is not shown: it depends on the difference between the receive clock's
-   insertion delay and the data route, which has not been measured (Timing budget document).
-6. No case checks the full-output time after a stopped link clock at a low beam rate; `b_relock`
-   runs its slowest beam at 12 MS/s.
-7. Units not built: the calibration capture, TDD blanking, the MDIO and SPI controllers
-   (`phy_mdio` is an input until then), and the complex trim multiplier of the later release.
-8. The design review's floorplan check for core cells in the shell pockets is planned, not
-   built.
+1. Timing closure at 90 MHz is not met with the shell locked, after three different attempts,
+   each with its record in `runs/pnr/`:
+   - Free placement with fabric registers around the multipliers (commit 8db5e2f): image B met
+     every clock once (seed 1, `core_clk` 93.0 MHz) and missed on seeds 2 and 3 (88.1 and
+     84.3 MHz); image A did not finish routing, because each unit's multipliers were spread
+     over the DSP rows (record "Congestion of image A at commit 8db5e2f").
+   - Multipliers with their own DSP registers and the core floorplan, shell placed freely
+     (commit 6348456): image B meets every clock, hold included, on seeds 1, 2 and 3
+     (`core_clk` 95.8, 97.3 and 95.3 MHz), and the floorplan check stopped seed 4 on one LUT
+     11 tiles outside its area. Image A routed at 71.3 MHz at 88497fe before the register-path
+     fixes, and at 6348456 its placer's refinement stalled (record "Core floorplan and the
+     first runs of both images with it"). At the final netlist the same free runs of B did not route:
+     the floorplan check stopped seed 1 (one cell 9 tiles out) and seeds 2 to 4 stalled in the
+     same refinement (record "Runs at the final commit").
+   - Shell placed once in its regions and locked in both images (commit fe95d51, seed 2):
+     both images route, but `core_clk` reaches 77.0 MHz (A) and 84.6 MHz (B), limited by the
+     multiplier paths that the core floorplan addresses, and `mgmt_clk` 93.3 and 89.4 MHz,
+     limited by the shell bus read data that the lock placed across the die (record "Shell
+     regions and one shell placement"). With the lock and the core floorplan together
+     (commits 3629f53 to f500084) the static placer's legalisation did not finish, so
+     `make pnr` gives no routed image at the final commit, and the release's four-seed table
+     is not produced. The best figures are those above.
+2. The identical shell placement is shown on one seed only: `make shell-match` passes on
+   14,424 shell cells of both routed images at fe95d51 seed 2, and fails on a deliberately
+   moved cell. The committed shell placement was made again at 30d9a67 with the capture,
+   MDIO and SPI in the shell, and no routed image has used it, because of item 1.
+3. The start-up and RGMII checks pass with 17 ps (STOP release, image A) and 10 ps (RGMII
+   hold) to spare, on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
+   does not model (Timing budget document). Holding the start-up flip-flops beside the
+   ECLKSYNCB raised the STOP margin to 0.71 ns in a trial of image B only, which is not in the
+   flow. They have not been read on the final shell placement.
+4. `a_reset_dac` fails on one sample: the first sample period after a DAC reset carries zero
+   where the check wants the sample the core handed over during the DAC start sequence
+   (`tests/cases/known_failures.txt`, record "Domain resets, drifting clocks and a stopped link
+   at the lowest rate"). The supervision domain has no reset of its own and the RGMII receive
+   domain is reset only with the management domain, so neither is tested alone.
+5. Findings of the review of the new units that are open (Design review, rows 15, 17 and 18):
+   `phy_reset_n` is held low for 2.56 us after `CONTROL[3]` and 10.2 us at power-on, against
+   about 10 ms that common gigabit PHYs need; after a relock with another frame timing the
+   capture can report a wrong first frame; after a DAC reset alone an arm answered just
+   before frame F misses it and waits for the frame number to come round again (174.76 ms).
+6. A beam of D 101 or 102 whose frame message arrives just after its restart slot waits a frame
+   after a core reset and would then start a frame early (record "Beams of variant B did not
+   restart after a core reset"); no case covers it.
+7. Not built: the complex trim multiplier of the later release.
+8. Weaknesses left as they are: `dbf_crc32.sv` has 26.7 % line coverage; the four-state and
+   netlist runs use seed 1 only; the placement picture tool fails on the shell placement file
+   of the current lock (`flow/tools/placement_plot.py`), so the pictures of the last runs were
+   drawn with its earlier version; the model's queue-timing constants follow an earlier RTL
+   and matter only for commits at the edge of the late rule, which no case exercises.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (about 38,000 in A
-and 30,000 in B) and more multipliers in A (140 of 156) than that table, for the reasons given
-in the Beamformer specification, section Floorplan and resources.
+The customer's resource table holds estimates. The design uses fewer LUTs (36,808 LUT4 in A
+and 29,184 in B after synthesis) and more multipliers in A (140 of 156) than that table, for
+the reasons given in the Beamformer specification, section Resources.
