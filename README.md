@@ -93,7 +93,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-GATE_ROW
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8, whose RTL, testbench and cases are those of the final commit (122 min on a shared machine) |
 | Line coverage of the RTL at least 90 % | 96.4 % of 3,777 lines over every case, 95.1 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 80defe8, whose RTL, testbench and cases are those of the final commit (55 min) |
 | Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8, whose RTL, testbench and cases are those of the final commit (112 min on a shared machine) |
 | The shell at the same sites in both images | `make shell-match` passes on 14,424 shell cells of both routed images, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in either image, and fails on a core EBR moved into the DAC pocket | record "Shell regions and one shell placement", commit fe95d51, seed 2 (timing not met there, see Known issues 1) |

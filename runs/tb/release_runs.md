@@ -108,3 +108,15 @@ case a_smoke: PASS (10 checks passed, 0 failed)
 
 The netlist predates commit d592e17, which changed the core's bank control timing; that
 change has been simulated at RTL level only.
+
+## Release simulations at 80defe8
+
+The RTL, the testbench and the cases of 80defe8 are those of the final commit of this round; later commits changed the flow, the documents and the run records only. Each target ran in its own tree exported with `git archive`, on a machine shared with place-and-route runs.
+
+| Target | Result | Wall time |
+|---|---|---|
+| `make coverage` | 96.4 % of 3,777 RTL lines over all 30 cases (95.1 % without the generated NCO table), `dbf_crc32.sv` lowest at 26.7 % | 55 min |
+| `make four-state FOUR_STATE_JOBS=4` | 29 of 29 short cases run to their end in Icarus with no unknown output after reset; `a_reset_dac` fails its listed first-sample check there as in Verilator | 112 min |
+| `make gate-smoke` | `a_smoke` and `b_smoke` pass all 10 checks each on the netlists of A and B, latency 4487.7 and 4486.1 ns | 122 min |
+
+`make tb-long` passed at 12457ef (`a_m128`, `a_long`, `b_long` at 30.000000 MS/s, 614 s), before the restart fix of 80defe8, which changes only the restart of a beam after a core reset.
