@@ -35,6 +35,10 @@ module dbf_shell_bus
 
   localparam logic [1:0] NONE = 2'd0, CAPTURE = 2'd1, MDIO = 2'd2, SPI = 2'd3;
 
+  // The capture sits at the far edge of the die from the management port, so the request and
+  // the answer each cross it between two registers with no logic on the way: the request is
+  // registered here and again at the device, and every answer is registered here before the
+  // multiplexer. An access to a device takes two cycles more than a direct connection.
   logic [1:0] target, selected;
   logic       to_capture, to_mdio, to_spi;
 
@@ -44,15 +48,50 @@ module dbf_shell_bus
   assign to_spi     = address[19:3] == 17'h00007;
   assign target     = to_capture ? CAPTURE : to_mdio ? MDIO : to_spi ? SPI : NONE;
 
-  assign device_write   = write;
-  assign device_address = address;
-  assign device_wdata   = wdata;
+  // Request register
+  always_ff @(posedge mgmt_clk) begin
+    device_write   <= write;
+    device_address <= address;
+    device_wdata   <= wdata;
+  end
 
-  assign capture_start = start && target == CAPTURE;
-  assign mdio_start    = start && target == MDIO;
-  assign spi_start     = start && target == SPI;
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      capture_start <= 1'b0;
+      mdio_start    <= 1'b0;
+      spi_start     <= 1'b0;
+    end else begin
+      capture_start <= start && target == CAPTURE;
+      mdio_start    <= start && target == MDIO;
+      spi_start     <= start && target == SPI;
+    end
 
-  // Answer from the selected device only, one cycle later
+  // Answer registers, one per device
+  logic        capture_done_q, mdio_done_q, spi_done_q;
+  logic [31:0] capture_rdata_q, mdio_rdata_q, spi_rdata_q;
+  logic [1:0]  capture_status_q, mdio_status_q, spi_status_q;
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      capture_done_q <= 1'b0;
+      mdio_done_q    <= 1'b0;
+      spi_done_q     <= 1'b0;
+    end else begin
+      capture_done_q <= capture_done;
+      mdio_done_q    <= mdio_done;
+      spi_done_q     <= spi_done;
+    end
+
+  always_ff @(posedge mgmt_clk) begin
+    capture_rdata_q  <= capture_rdata;
+    capture_status_q <= capture_status;
+    mdio_rdata_q     <= mdio_rdata;
+    mdio_status_q    <= mdio_status;
+    spi_rdata_q      <= spi_rdata;
+    spi_status_q     <= spi_status;
+  end
+
+  // Answer from the selected device only, one cycle after its answer register
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
       selected <= NONE;
@@ -65,22 +104,22 @@ module dbf_shell_bus
       done <= 1'b0;
       case (selected)
         CAPTURE:
-          if (capture_done) begin
+          if (capture_done_q) begin
             done   <= 1'b1;
-            rdata  <= capture_rdata;
-            status <= capture_status;
+            rdata  <= capture_rdata_q;
+            status <= capture_status_q;
           end
         MDIO:
-          if (mdio_done) begin
+          if (mdio_done_q) begin
             done   <= 1'b1;
-            rdata  <= mdio_rdata;
-            status <= mdio_status;
+            rdata  <= mdio_rdata_q;
+            status <= mdio_status_q;
           end
         SPI:
-          if (spi_done) begin
+          if (spi_done_q) begin
             done   <= 1'b1;
-            rdata  <= spi_rdata;
-            status <= spi_status;
+            rdata  <= spi_rdata_q;
+            status <= spi_status_q;
           end
         default: ;
       endcase
