@@ -30,27 +30,31 @@ for name, cell in ctx.cells:
         if port.first == "F" and port.second.net is not None:
             drivers[port.second.net.name] = name
 data_drivers = {}
+chained = set()
 for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_FF":
-        for port in ("DI", "M"):
-            if port in cell.ports and cell.ports[port].net is not None and cell.ports[port].net.name in drivers:
-                data_drivers[name] = drivers[cell.ports[port].net.name]
+    if cell.type == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
+        if cell.ports["DI"].net.name in drivers:
+            data_drivers[name] = drivers[cell.ports["DI"].net.name]
+    if cell.type == "TRELLIS_COMB" and "MODE" in cell.params and str(cell.params["MODE"]) != "LOGIC":
+        chained.add(name)
 
 # Regions
 # A shell cell goes by its key, so that the packer's carry cells at the ends of a chain share
 # the region of the chain, and a flip-flop goes with the LUT that feeds it. Shell cells outside
 # the named hierarchies may use any shell region. Every other cell, the packer's constant LUTs
 # included, is kept to the rest of the die.
-# The regions start empty and are filled site by site
 region_names = [region.name for region in floorplan.regions]
 for name in region_names + ["shell", "core"]:
     ctx.createRectangularRegion(name, 1, 1, 0, 0)
 
+tile_bels = {}
 for bel in ctx.getBels():
     bel_type = str(ctx.getBelType(bel))
     if bel_type not in PLACED_TYPES:
         continue
     location = ctx.getBelLocation(bel)
+    if bel_type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        tile_bels.setdefault((location.x, location.y), []).append(bel)
     region = floorplan.region_at(location.x, location.y, bel_type)
     if region is None:
         ctx.addBelToRegion("core", bel)
@@ -58,13 +62,28 @@ for bel in ctx.getBels():
         ctx.addBelToRegion(region, bel)
         ctx.addBelToRegion("shell", bel)
 
-cell_regions = floorplan.shell_regions(shell_cells, data_drivers)
+cell_regions = floorplan.shell_regions(shell_cells, data_drivers, chained)
+
+# Anchors, one region each
+anchors = {}
+for name, key in shell_cells.items():
+    rectangles = floorplan.anchor_of_cell(key)
+    if rectangles:
+        anchors.setdefault(tuple(rectangles), []).append(name)
+for index, rectangles in enumerate(anchors):
+    ctx.createRectangularRegion(f"anchor{index}", 1, 1, 0, 0)
+    for (x, y), bels in tile_bels.items():
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles):
+            for bel in bels:
+                ctx.addBelToRegion(f"anchor{index}", bel)
+anchor_of = {name: f"anchor{index}" for index, names in enumerate(anchors.values()) for name in names}
+
 constrained = 0
 for name, cell in ctx.cells:
     if cell.type not in PLACED_TYPES:
         continue
     if name in shell_cells:
-        region = cell_regions[name] or "shell"
+        region = anchor_of.get(name) or cell_regions[name] or "shell"
     else:
         region = "core"
     ctx.constrainCellToRegion(name, region)

@@ -24,11 +24,12 @@ def data_drivers(netlist):
     found = {}
     for name, cell in top["cells"].items():
         if cell["type"] == "TRELLIS_FF":
-            for port in ("DI", "M"):
-                for bit in cell["connections"].get(port, []):
-                    if bit in outputs:
-                        found[name] = outputs[bit]
-    return found
+            for bit in cell["connections"].get("DI", []):
+                if bit in outputs:
+                    found[name] = outputs[bit]
+    chained = {name for name, cell in top["cells"].items()
+               if cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE", "LOGIC") != "LOGIC"}
+    return found, chained
 
 
 def check(netlist, floorplan):
@@ -37,7 +38,7 @@ def check(netlist, floorplan):
     if unnamed:
         raise Failure(f"{netlist}: {unnamed} packer cells have no named net")
     shell = {name: key for key, name in keys.items()}
-    regions = floorplan.shell_regions(shell, data_drivers(netlist))
+    regions = floorplan.shell_regions(shell, *data_drivers(netlist))
 
     counts, errors = Counter(), []
     for name, cell_type in types.items():

@@ -33,6 +33,9 @@ class Region:
         self.prefixes = tuple(entry["cells"])
         self.rectangles = [tuple(rectangle) for rectangle in entry["logic"]]
         self.ebr_sites = {tuple(site) for site in entry["ebr"]}
+        # Anchors hold the few cells of a start-up path next to the clock cell they feed
+        self.anchors = [(tuple(anchor["cells"]), [tuple(rectangle) for rectangle in anchor["logic"]])
+                        for anchor in entry.get("anchors", [])]
 
     def holds(self, x, y, bel_type):
         if bel_type in LOGIC_TYPES:
@@ -84,6 +87,14 @@ class Floorplan:
                 return region.name
         return None
 
+    def anchor_of_cell(self, name):
+        """Anchor rectangles of a shell cell, or None."""
+        for region in self.regions:
+            for prefixes, rectangles in region.anchors:
+                if name.startswith(prefixes):
+                    return rectangles
+        return None
+
     def region_of_cell(self, name):
         """Shell region of a shell cell by its hierarchy, or None if any shell region will do."""
         for region in self.regions:
@@ -91,15 +102,21 @@ class Floorplan:
                 return region.name
         return None
 
-    def shell_regions(self, keys, data_drivers):
+    def shell_regions(self, keys, data_drivers, chained):
         """Region of every shell cell, None where any shell region will do.
 
         keys maps each shell cell to its key (see shell_place.shell_keys), and data_drivers
-        maps a flip-flop to the cell that drives its data input from a LUT output. The packer
-        puts such a flip-flop into the slice of its LUT, so it follows that LUT's region.
+        maps a flip-flop to the LUT in its slice cluster. A flip-flop in the cluster of a carry
+        or RAM cell (in chained) follows that cell's region, and a plain LUT follows the region
+        of the flip-flop it feeds, because a register is named after its own unit while
+        Yosys names the LUT in front of it after any of its inputs.
         """
         regions = {name: self.region_of_cell(key) for name, key in keys.items()}
         for flip_flop, driver in data_drivers.items():
-            if flip_flop in regions and driver in regions:
+            if flip_flop not in regions or driver not in regions:
+                continue
+            if driver in chained or regions[flip_flop] is None:
                 regions[flip_flop] = regions[driver]
+            else:
+                regions[driver] = regions[flip_flop]
         return regions

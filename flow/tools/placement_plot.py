@@ -2,11 +2,9 @@
 """Draw the placement of a nextpnr-ecp5 JSON netlist on the device grid."""
 
 import argparse
-import json
 import re
 import sys
 from collections import defaultdict
-from pathlib import Path
 
 import matplotlib
 
@@ -44,23 +42,21 @@ def main():
     args = parser.parse_args()
 
     try:
-        connections, bels = read_netlist(args.netlist)
+        connections, bels, types = read_netlist(args.netlist)
         keys, _ = shell_keys(connections)
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"placement_plot: {error}", file=sys.stderr)
         return 1
     shell = set(keys.values())
-    design = json.loads(Path(args.netlist).read_text())
-    cells = next(m for m in design["modules"].values() if not m.get("attributes", {}).get("blackbox"))["cells"]
 
     points = defaultdict(list)
     unplaced = 0
-    for name, cell in cells.items():
+    for name, cell_type in types.items():
         match = BEL.match(bels[name] or "")
         if not match:
             unplaced += 1
             continue
-        points[group_of(cell["type"], name in shell)].append((int(match.group(1)), int(match.group(2))))
+        points[group_of(cell_type, name in shell)].append((int(match.group(1)), int(match.group(2))))
     if not points or unplaced:
         print(f"placement_plot: {unplaced} cells without a placement", file=sys.stderr)
         return 1

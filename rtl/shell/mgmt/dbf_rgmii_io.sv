@@ -1,6 +1,6 @@
 // RGMII DDR cells
 module dbf_rgmii_io #(
-  parameter int RX_DELAY_TAPS = 45
+  parameter int RX_DELAY_TAPS = 49
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
@@ -18,7 +18,7 @@ module dbf_rgmii_io #(
 );
 
   // Receive, rising edge first
-  // The data pins are delayed by 45 taps (about 1.1 ns) because rgmii_rxc reaches the input
+  // The data pins are delayed by 49 taps (about 1.2 ns) because rgmii_rxc reaches the input
   // registers through the primary clock network and arrives late by its insertion delay, which
   // would otherwise eat the hold side of the PHY's centred window.
   logic       rx_ctl_delayed;
