@@ -180,12 +180,17 @@ SHELL_SCRIPTS := flow/lock_shell.py flow/tools/shell_prepack.py flow/tools/shell
 	flow/tools/floorplan.py flow/floorplan/shell_regions.json
 PLACE_DIR := $(BUILD)/shell/place
 FLOORPLAN := flow/floorplan/core.py flow/floorplan/place_core.py flow/floorplan/check_core.py
+# dsp binds every core multiplier to its unit's sites; areas also holds the core's fabric in the
+# areas of the floorplan
+CORE_FLOORPLAN ?= dsp
+export CORE_FLOORPLAN
 
 shell-placement: $(BUILD)/A/image.json
 	mkdir -p $(PLACE_DIR)
-	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
+	CORE_VARIANT=A nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --threads $(PNR_THREADS) --seed $(PNR_SEED) \
 		--json $(BUILD)/A/image.json --lpf flow/constraints/dbf.lpf \
-		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py --no-route \
+		--pre-pack flow/tools/shell_prepack.py --pre-place flow/lock_shell.py \
+		--pre-place flow/floorplan/place_core.py --no-route \
 		--write $(PLACE_DIR)/placed.json -l $(PLACE_DIR)/place.log -q
 	python3 flow/tools/check_floorplan.py $(PLACE_DIR)/placed.json
 	python3 flow/tools/shell_place.py extract $(PLACE_DIR)/placed.json $(SHELL_PLACEMENT)
@@ -198,7 +203,7 @@ RUN_DIR = $(IMAGE_DIR)/$(if $(filter 1,$(SHELL_LOCK)),seed,free)$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
 	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) $(FLOORPLAN) flow/tools/route_delays.py \
-		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(SHELL_LOCK) $(TOOLS))
+		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(SHELL_LOCK) $(CORE_FLOORPLAN) $(TOOLS))
 
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 	start=$$(date +%s); status=0; \
