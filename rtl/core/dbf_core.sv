@@ -110,7 +110,10 @@ module dbf_core #(
   logic [15:0] frame_message_number;
   logic [41:0] frame_message_phases;
 
-  dbf_frame_timer u_timer (
+  logic [BEAMS-1:0][6:0]  slot_beam;
+  logic [BEAMS-1:0][15:0] frame_beam;
+
+  dbf_frame_timer #(.COPIES(BEAMS)) u_timer (
     .clk                  (core_clk),
     .rst                  (core_rst),
     .sample_phase         (phase_timer),
@@ -122,6 +125,8 @@ module dbf_core #(
     .frame_message_number (frame_message_number),
     .slot                 (slot),
     .frame                (frame),
+    .slot_copy            (slot_beam),
+    .frame_copy           (frame_beam),
     .aligned              (aligned),
     .numbered             (numbered),
     .realign              (realign),
@@ -245,8 +250,8 @@ module dbf_core #(
       .rst                  (core_rst),
       .cfg_rst              (cfg_rst),
       .sample_phase         (phase_control[b]),
-      .slot                 (slot),
-      .frame                (frame),
+      .slot                 (slot_beam[b]),
+      .frame                (frame_beam[b]),
       .retune_write         (retune_write[b]),
       .retune_enable        (retune_enable),
       .retune_l             (retune_l),
@@ -486,6 +491,23 @@ module dbf_core #(
   logic unused_status;
   assign unused_status = ^{antenna_valid[ANTENNAS-1:1], antenna_ahead[ANTENNAS-1:1], commit_pending};
 
+  // Register requests. The register bridge sits in the management region at the top of the
+  // die, so its fields are registered at the core's edge before any decoding, and the route
+  // between runs from register to register. An access takes one core_clk cycle more.
+  logic        request_req, request_we;
+  logic [19:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge core_clk)
+    if (cfg_rst) request_req <= 1'b0;
+    else         request_req <= reg_req;
+
+  always_ff @(posedge core_clk) begin
+    request_we    <= reg_we;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
   // Registers
   dbf_core_regs #(
     .VARIANT (VARIANT),
@@ -494,10 +516,10 @@ module dbf_core #(
   ) u_regs (
     .clk                  (core_clk),
     .cfg_rst              (cfg_rst),
-    .reg_req              (reg_req),
-    .reg_we               (reg_we),
-    .reg_addr             (reg_addr),
-    .reg_wdata            (reg_wdata),
+    .reg_req              (request_req),
+    .reg_we               (request_we),
+    .reg_addr             (request_addr),
+    .reg_wdata            (request_wdata),
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
     .reg_status           (reg_status),

@@ -6,7 +6,9 @@
 // counted, and the timer realigns on the first marker after the next lock.
 // realign is held from the aligning marker until a later block-0 marker, so
 // the beam FIFOs are emptied of older frames before any stream restarts.
-module dbf_frame_timer (
+module dbf_frame_timer #(
+  parameter int COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [1:0]  sample_phase,
@@ -21,6 +23,9 @@ module dbf_frame_timer (
 
   output logic [6:0]  slot,
   output logic [15:0] frame,
+  // Copies of slot and frame, one per beam controller, each its own register
+  output logic [COPIES-1:0][6:0]  slot_copy,
+  output logic [COPIES-1:0][15:0] frame_copy,
   output logic        aligned,
   output logic        numbered,
   output logic        realign,
@@ -96,11 +101,51 @@ module dbf_frame_timer (
 
   assign lsb_gap = frame[4:0] - fix_number[4:0];
 
-  // Counter
+  // Counter. Slot and frame take their next value from one expression, which also loads their
+  // copies, so every copy equals slot and frame in every cycle.
+  logic [6:0]  slot_next;
+  logic [15:0] frame_next;
+
+  always_comb begin
+    slot_next  = slot;
+    frame_next = frame;
+    if (take_mark) begin
+      slot_next  = times10(mark_index) + (mark_late ? 7'd1 : 7'd0);
+      frame_next = {frame[15:5], mark_lsb};
+    end else if (sample_phase == 2'd2) begin
+      if (slot == 7'(FRAME_SLOTS - 1)) begin
+        slot_next  = '0;
+        frame_next = frame + 16'd1;
+      end else begin
+        slot_next = slot + 7'd1;
+      end
+    end else if (fix_pending && !frame_message) begin
+      if (locked_on && lsb_gap <= 5'd1) frame_next = fix_number + 16'(lsb_gap);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      slot  <= '0;
+      frame <= '0;
+    end else begin
+      slot  <= slot_next;
+      frame <= frame_next;
+    end
+
+  // The copies have the same input, so they carry keep to stop synthesis from merging them
+  (* keep *) always_ff @(posedge clk)
+    for (int c = 0; c < COPIES; c++)
+      if (rst) begin
+        slot_copy[c]  <= '0;
+        frame_copy[c] <= '0;
+      end else begin
+        slot_copy[c]  <= slot_next;
+        frame_copy[c] <= frame_next;
+      end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot        <= '0;
-      frame       <= '0;
       position    <= '0;
       locked_on   <= 1'b0;
       numbered    <= 1'b0;
@@ -122,27 +167,16 @@ module dbf_frame_timer (
       end
 
       if (take_mark) begin
-        slot        <= times10(mark_index) + (mark_late ? 7'd1 : 7'd0);
-        frame       <= {frame[15:5], mark_lsb};
         position    <= mark_position;
         locked_on   <= 1'b1;
         numbered    <= 1'b0;
         stale       <= 1'b0;
         fix_pending <= 1'b0;
       end else if (sample_phase == 2'd2) begin
-        if (slot == 7'(FRAME_SLOTS - 1)) begin
-          slot  <= '0;
-          frame <= frame + 16'd1;
-        end else begin
-          slot <= slot + 7'd1;
-        end
         position <= (position == 12'(WINDOW - 1)) ? 12'd0 : position + 12'd1;
       end else if (fix_pending && !frame_message) begin
         fix_pending <= 1'b0;
-        if (locked_on && lsb_gap <= 5'd1) begin
-          frame    <= fix_number + 16'(lsb_gap);
-          numbered <= 1'b1;
-        end
+        if (locked_on && lsb_gap <= 5'd1) numbered <= 1'b1;
       end
 
       if (mark && link_locked && locked_on && !agrees && !take_mark) stale <= 1'b1;

@@ -402,8 +402,9 @@ module tb_core;
     repeat (10) @(negedge core_clk);
     reg_expect(32'h01040, 32'h1, 2'd0);
 
-    // A bad block shuts every gate at once, and the gates reopen with new data
-    wait (sample_phase == 2'd0);
+    // A bad block shuts every gate at once, and the gates reopen with new data. The pulse is
+    // set at a falling edge, so that the next rising edge takes it.
+    do @(negedge core_clk); while (sample_phase != 2'd0);
     link_bad = 1'b1;
     @(negedge core_clk);
     link_bad = 1'b0;
