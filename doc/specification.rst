@@ -1817,11 +1817,20 @@ Controller ports
 
 Both controllers are devices on the shell device bus in ``mgmt_clk``. A start
 is a one-cycle pulse with ``write``, ``address`` and ``wdata``. Each
-controller answers with a one-cycle ``done`` in the next cycle, with ``rdata``
-and ``status`` (the register bus codes of ``dbf_pkg``) held until the next
-answer. The controllers decode the full 20-bit address. They share the
+controller registers the request and its address decode, acts one cycle after
+the start, and answers with a one-cycle ``done`` two cycles after the start,
+with ``rdata`` and ``status`` (the register bus codes of ``dbf_pkg``) held
+until the next answer. The controllers decode the full 20-bit address. They share the
 management reset with the request engine, so no access reaches them while they
 are in reset, and the first start after the reset is served.
+
+The shell device bus (``dbf_shell_bus``) between the request engine and the
+capture, MDIO and SPI registers the request once on its way to the devices,
+and each device's answer once before it selects the answer of the addressed
+device. A device access therefore takes two ``mgmt_clk`` cycles more than the
+device's own answer. The capture lies along the bottom of the die and the
+management port along the top (see `Shell regions`_), and these registers
+leave the route across the die between two registers with no logic on it.
 
 .. list-table:: Ports of ``dbf_mdio`` and ``dbf_spi``
    :header-rows: 1
@@ -1957,9 +1966,22 @@ would be paired with whichever the packer meets first, which follows the order
 of the whole netlist, so all of them but the first by name get a buffer LUT as
 well (24 in this shell). Second, the core is kept out of the shell regions, so
 no core cell shares a slice, or the inputs of a slice, with a shell cell. A
-slice cluster must also lie in one region, so a flip-flop is kept in the
-region of the LUT that feeds it, and the packer's cells at the ends of a carry
-chain in the region of their chain.
+slice cluster must also lie in one region. A flip-flop fed by a carry or RAM
+cell is kept in the region of that cell, and the packer's cells at the ends of
+a carry chain in the region of their chain. A plain LUT that feeds a flip-flop
+is kept in the region of the flip-flop, because a register is named after its
+own unit while synthesis names the LUT in front of it after any of its inputs.
+
+Three start-up flip-flops have anchors, small rectangles inside their region
+next to the clock cell they drive: ``eclk_stop`` and ``divider_rst`` of the
+DAC interface at columns 121 to 124, rows 43 to 49, beside the ECLKSYNCB, and
+the ``phase30`` sampler of ``sample_grid`` at columns 117 to 124, rows 2 to 7,
+beside the PLL. This keeps their routes short for the start-up path checks of
+the Timing budget document.
+
+The shell placement is made with the core multipliers bound to their sites as
+in the image runs (see `Core floorplan`_), so that the shell cells at the
+boundary sit where the core reaches them in both images.
 
 Two checks hold this. ``make shell-match`` compares the shell cells of the
 two routed images site by site and fails on any cell that differs, and ``make
@@ -2336,8 +2358,15 @@ slice rows of its band (1,344 slices) for about 1,380 LUT4s and 1,340
 flip-flops, which leaves room to spread its adder tree along the unit.
 
 The description is applied by ``flow/floorplan/place_core.py``, which
-``make pnr`` runs before placement, after the shell lock. It gives every core
-cell its area:
+``make pnr`` runs before placement, after the shell lock, in one of two modes.
+In the default mode, ``CORE_FLOORPLAN=dsp``, it binds every multiplier to a
+site of its unit, in name order from the left (taps, then the mixer), and stops
+the run if a unit has a different number of multipliers from the floorplan.
+Every other core cell keeps the shell lock's core region, the die less the
+shell regions and pockets, and the placer draws each unit's fabric towards its
+bound multipliers and along its DSP row. The areas above then describe where
+each unit is meant to go but hold no cell. In the mode ``CORE_FLOORPLAN=areas``
+the script also gives every core cell its area:
 
 - registers, multipliers and block RAMs by hierarchical name
   (``core.g_beam[b]``, ``core.g_antenna[a].u_weight``,
@@ -2354,17 +2383,16 @@ cell its area:
   has, because the packer makes them move as one,
 - every other core cell to the core box.
 
-LUTs, carry chains, LUT RAM and block RAMs are held to their area. Every
-multiplier is bound to a site of its unit before placement, in name order from
-the left (taps, then the mixer), and the run stops if a unit has a different
-number of multipliers from the floorplan. Flip-flops are released from the
+In that mode LUTs, carry chains, LUT RAM and block RAMs are held to their
+area, and the multipliers are bound as in the default mode. Flip-flops are released from the
 shell lock's core region and follow their logic, because the static placer
 stalled at 67 to 97% flip-flop overlap with them held. The floorplan lines
 still count each flip-flop with its area (a flip-flop fed by a LUT counts with
 that LUT).
 
 ``flow/floorplan/check_core.py`` runs before routing and reports how many held
-cells lie outside their area and how far. It stops the run if more than 1% of
+cells lie outside their area and how far. In the default mode only the bound
+multipliers carry an area, so the check confirms their sites. It stops the run if more than 1% of
 them are outside or any one is more than eight tiles away, and its line is copied
 into the excerpt of every run.
 
@@ -2381,7 +2409,13 @@ advancing after 5 to 15 iterations, inside its random site search. Together
 with the region constraints of the shell lock, the static placer converges but
 its strict legalisation had not finished after 12 minutes (A) and 15 minutes
 (B), and without the lock image A stalled in the static placer's annealing
-refinement, in the same random site search. Both are open.
+refinement, in the same random site search. With the regions of the areas
+merely present, none of them holding a cell, the static placer did not spread
+the locked image at all (overlap above 99 % for 1,100 iterations in both
+images), while with the multipliers bound and no area region it spread,
+legalised and placed image B with 345,000 units of wire against 487,000 with
+the lock alone (record "Shell lock with bound multipliers"). This is why the
+default mode binds the multipliers only.
 
 Known limitations
 -----------------

@@ -51,7 +51,26 @@ module dbf_mdio
   logic        bit_end;
   logic [6:0]  next_bit;
 
-  assign accept   = start && write && address == ADDRESS_COMMAND && !busy;
+  // Request register: the controller acts one cycle after the start, on the registered write
+  // data and address decode, as the SPI controller does. The answer follows two cycles after
+  // the start.
+  logic        request;
+  logic        request_write;
+  logic [26:0] request_wdata;
+  logic        hit_command, hit_status;
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) request <= 1'b0;
+    else          request <= start;
+
+  always_ff @(posedge mgmt_clk) begin
+    request_write <= write;
+    request_wdata <= wdata[26:0];
+    hit_command   <= address == ADDRESS_COMMAND;
+    hit_status    <= address == ADDRESS_STATUS;
+  end
+
+  assign accept   = request && request_write && hit_command && !busy;
   assign bit_end  = busy && phase == 7'(BIT_CYCLES - 1);
   assign next_bit = bit_index + 1'b1;
 
@@ -75,29 +94,30 @@ module dbf_mdio
       mdio_release    <= 1'b1;
     end else begin
       // Register access
-      done <= start;
-      if (start) begin
+      done <= request;
+      if (request) begin
         rdata  <= '0;
         status <= REG_OK;
-        case (address)
-          ADDRESS_COMMAND:
-            if (!write)    rdata  <= {5'd0, command};
-            else if (busy) status <= REG_BUSY;
-          ADDRESS_STATUS:
-            if (write) status <= REG_BADADDR;
-            else       rdata  <= {14'd0, no_answer, busy, read_data};
-          default: status <= REG_BADADDR;
-        endcase
+        if (hit_command) begin
+          if (!request_write) rdata  <= {5'd0, command};
+          else if (busy)      status <= REG_BUSY;
+        end else if (hit_status) begin
+          if (request_write) status <= REG_BADADDR;
+          else               rdata  <= {14'd0, no_answer, busy, read_data};
+        end else begin
+          status <= REG_BADADDR;
+        end
       end
 
       // Start of a frame
       if (accept) begin
-        command      <= wdata[26:0];
+        command      <= request_wdata;
         busy         <= 1'b1;
-        reading      <= wdata[26];
+        reading      <= request_wdata[26];
         phase        <= '0;
         bit_index    <= '0;
-        frame        <= {2'b01, wdata[26] ? 2'b10 : 2'b01, wdata[25:16], 2'b10, wdata[15:0]};
+        frame        <= {2'b01, request_wdata[26] ? 2'b10 : 2'b01, request_wdata[25:16], 2'b10,
+                         request_wdata[15:0]};
         mdc          <= 1'b0;
         mdio_out     <= 1'b1;
         mdio_release <= 1'b0;

@@ -49,8 +49,28 @@ module dbf_spi
   logic        length_valid;
   logic        accept;
 
-  assign length_valid = wdata[13:8] != 6'd0 && wdata[13:8] <= 6'd32;
-  assign accept       = start && write && address == ADDRESS_DATA && !busy;
+  // Request register: the controller acts one cycle after the start, on the registered write
+  // data and address decode, so that the decode runs from register to register across the
+  // management region. The answer follows two cycles after the start.
+  logic        request;
+  logic        request_write;
+  logic [31:0] request_wdata;
+  logic        hit_control, hit_data, hit_status;
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) request <= 1'b0;
+    else          request <= start;
+
+  always_ff @(posedge mgmt_clk) begin
+    request_write <= write;
+    request_wdata <= wdata;
+    hit_control   <= address == ADDRESS_CONTROL;
+    hit_data      <= address == ADDRESS_DATA;
+    hit_status    <= address == ADDRESS_STATUS;
+  end
+
+  assign length_valid = request_wdata[13:8] != 6'd0 && request_wdata[13:8] <= 6'd32;
+  assign accept       = request && request_write && hit_data && !busy;
   assign half_end     = busy && tick == 4'(HALF_CYCLES - 1);
   assign next_half    = half + 1'b1;
   assign last_fall    = {length, 1'b0};
@@ -81,27 +101,27 @@ module dbf_spi
       cs_n          <= 2'b11;
     end else begin
       // Register access
-      done <= start;
-      if (start) begin
+      done <= request;
+      if (request) begin
         rdata  <= '0;
         status <= REG_OK;
-        case (address)
-          ADDRESS_CONTROL:
-            if (!write)             rdata  <= {18'd0, length, 7'd0, target};
-            else if (busy)          status <= REG_BUSY;
-            else if (!length_valid) status <= REG_REFUSED;
-            else begin
-              target <= wdata[0];
-              length <= wdata[13:8];
-            end
-          ADDRESS_DATA:
-            if (busy)        status <= REG_BUSY;
-            else if (!write) rdata  <= received;
-          ADDRESS_STATUS:
-            if (write) status <= REG_BADADDR;
-            else       rdata  <= {31'd0, busy};
-          default: status <= REG_BADADDR;
-        endcase
+        if (hit_control) begin
+          if (!request_write)     rdata  <= {18'd0, length, 7'd0, target};
+          else if (busy)          status <= REG_BUSY;
+          else if (!length_valid) status <= REG_REFUSED;
+          else begin
+            target <= request_wdata[0];
+            length <= request_wdata[13:8];
+          end
+        end else if (hit_data) begin
+          if (busy)                status <= REG_BUSY;
+          else if (!request_write) rdata  <= received;
+        end else if (hit_status) begin
+          if (request_write) status <= REG_BADADDR;
+          else               rdata  <= {31'd0, busy};
+        end else begin
+          status <= REG_BADADDR;
+        end
       end
 
       // Chip select and first bit
@@ -110,8 +130,8 @@ module dbf_spi
         tick          <= '0;
         half          <= '0;
         cs_n          <= target ? 2'b01 : 2'b10;
-        mosi          <= wdata[31];
-        transmit      <= wdata << 1;
+        mosi          <= request_wdata[31];
+        transmit      <= request_wdata << 1;
         receive_shift <= '0;
       end
 
