@@ -35,7 +35,8 @@ endef
 FORCE:
 .PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short unit unit-mgmt mutants \
 	doc-check model synth pnr bit pack \
-	ooc ci release shell-match shell-placement floorplan-check route-check
+	ooc ci release shell-match shell-placement floorplan-check route-check pnr-seeds \
+	shell-match-seeds
 
 all: synth
 
@@ -222,6 +223,9 @@ $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 		grep -h '^lock_shell\|^place_core: variant\|^check_core' $(RUN_DIR)/scripts.log || true; \
 		printf '```\n'; } >> $(RUN_DIR)/excerpt.md; \
 	grep -q '^check_core: .* cells placed' $(RUN_DIR)/scripts.log || status=1; \
+	! grep -q 'Hold/min time violation' $(RUN_DIR)/pnr.log || status=1; \
+	echo "$$([ $$status -eq 0 ] && echo pass || echo fail) $$(sha256sum < $(RUN_DIR)/routed.sha | cut -c1-16)" \
+		> $(RUN_DIR)/verdict; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@
 
@@ -294,12 +298,26 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full-size runs, outside CI
-RELEASE_STEPS := $(foreach variant,A B,$(foreach seed,$(RELEASE_SEEDS),pnr-$(variant)-$(seed))) \
-	bit-A bit-B tb-long coverage gate-smoke four-state shell-match \
+RELEASE_STEPS := pnr-seeds bit-A bit-B tb-long coverage gate-smoke four-state shell-match-seeds \
 	floorplan-check-A floorplan-check-B route-check-A route-check-B
 
 pnr-%:
 	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+
+# Every image on every release seed, side by side with one thread each, then one table per
+# image: the committed seed and at least one other must meet every clock, hold included
+PNR_RUNS := $(foreach variant,A B,$(foreach seed,$(RELEASE_SEEDS),pnr-$(variant)-$(seed)))
+RELEASE_PNR_JOBS ?= 8
+
+pnr-seeds:
+	$(MAKE) synth VARIANT=A
+	$(MAKE) synth VARIANT=B
+	-$(MAKE) -k -j$(RELEASE_PNR_JOBS) $(PNR_RUNS) PNR_THREADS=1
+	status=0; for variant in A B; do \
+		python3 flow/tools/seed_table.py --image $$variant --committed $(PNR_SEED) \
+			$(foreach seed,$(RELEASE_SEEDS),$(seed)=$(BUILD)/$$variant/seed$(seed)) || status=1; \
+		echo; \
+	done; exit $$status
 
 bit-%:
 	$(MAKE) bit VARIANT=$*
@@ -312,6 +330,10 @@ floorplan-check-% route-check-%:
 shell-match:
 	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(SEED)/routed.json \
 		$(BUILD)/B/seed$(SEED)/routed.json
+
+shell-match-seeds:
+	status=0; for seed in $(RELEASE_SEEDS); do $(MAKE) shell-match SEED=$$seed || status=1; done; \
+	exit $$status
 
 ifneq ($(wildcard flow/release.mk),)
 include flow/release.mk
