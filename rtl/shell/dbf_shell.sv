@@ -332,6 +332,12 @@ module dbf_shell (
     .spi_status(spi_status)
   );
 
+  // The capture lies along the bottom of the die, far from the management port, so it takes the
+  // management reset through a register of its own, one cycle after the rest of the domain.
+  logic capture_mgmt_rst;
+
+  always_ff @(posedge mgmt_clk) capture_mgmt_rst <= mgmt_rst;
+
   // Calibration capture. Its write side stops with the core and with the DAC domain, so that it
   // only records words that reach the DAC.
   dbf_capture capture (
@@ -343,7 +349,7 @@ module dbf_shell (
     .out_frame_num(out_frame_num),
     .out_aligned(out_aligned),
     .mgmt_clk(mgmt_clk),
-    .mgmt_rst(mgmt_rst),
+    .mgmt_rst(capture_mgmt_rst),
     .bus_start(capture_start),
     .bus_write(device_write),
     .bus_address(device_address),
