@@ -1423,7 +1423,10 @@ command bits in registers that only power-on initializes,
 because the write side may be sampling them when a management reset starts.
 The status synchronizers are not reset either, so the management side knows
 the capture state from the first cycle after the reset ends. The rest of the
-management side, the request handling and the read pipeline, is reset. A
+management side, the request handling and the read pipeline, is reset. It
+takes the management reset through a register of its own, because the capture
+lies at the far edge of the die from the management port, so it enters and
+leaves the reset one ``mgmt_clk`` cycle after the rest of the domain. A
 management reset alone (a loss of the management PLL) does not disturb the
 write side, so an armed capture still triggers and completes, and a complete
 capture stays readable. A management reset from ``CONTROL[3]`` also asserts
@@ -1926,7 +1929,8 @@ of the 156 multipliers, which leaves the core no DSP site to spare.
      - 8, right end of row 70 (x = 105 to 120)
    * - Management port and supervision, by banks 0 and 1
      - ``mgmt``, ``shell_bus``, ``supervisor``, ``sample_grid``, ``clocks``,
-       ``mgmt_reset``, ``core_reset``, ``cfg_reset``
+       ``mgmt_reset``, ``core_reset``, ``cfg_reset``, ``mdio``, ``spi``,
+       ``control_pins``
      - 40, 2 to 124, 7 and 104, 13 to 124, 21
      - 699
      - 8, right end of row 22 (x = 105 to 120)
@@ -2416,6 +2420,21 @@ images), while with the multipliers bound and no area region it spread,
 legalised and placed image B with 345,000 units of wire against 487,000 with
 the lock alone (record "Shell lock with bound multipliers"). This is why the
 default mode binds the multipliers only.
+
+Some signals reach across the core or the die, and each such route now starts
+and ends at a register, with the logic on one side of it (record "Shell lock
+with bound multipliers"):
+
+- the core registers the register bridge's request (strobe, write flag,
+  address and data) at its edge before decoding it, so a register access takes
+  one ``core_clk`` cycle more than before;
+- every beam controller has its own copy of the frame timer's slot and frame.
+  The copies are loaded from the same next value as the timer's own registers,
+  so they equal them in every cycle, and they carry ``keep`` so that synthesis
+  does not merge them;
+- the SPI and MDIO controllers register the request and its address decode
+  (see `Controller ports`_), and the shell device bus registers the request and
+  every answer.
 
 Known limitations
 -----------------

@@ -149,7 +149,7 @@ module dbf_core_regs #(
                            && shadow_bank_all[coef_beam] == reg_addr[12]);
 
   // Access sequencing
-  typedef enum logic [1:0] {READY, READBACK, COEF, TDD} state_t;
+  typedef enum logic [2:0] {READY, READBACK, COEF, TDD, STATUS} state_t;
   state_t      state;
   logic [1:0]  wait_count;
   logic [2:0]  held_antenna, held_beam;
@@ -157,6 +157,20 @@ module dbf_core_regs #(
   logic [33:0] readback_selected;
 
   assign readback_selected = readback_weight[held_antenna];
+
+  // Beam status words, selected by the address in every cycle and registered, because the beam
+  // controllers lie all over the core. A status read answers from this register one cycle after
+  // the request, when it holds the word of the request's address.
+  logic [31:0] status_word;
+
+  always_ff @(posedge clk)
+    case (field_status)
+      2'd0:    status_word <= {17'd0, l_all[reg_addr[4:2]], m_all[reg_addr[4:2]]};
+      2'd1:    status_word <= freq_all[reg_addr[4:2]];
+      2'd2:    status_word <= {30'd0, enable_all[reg_addr[4:2]], bank_all[reg_addr[4:2]]};
+      default: status_word <= {29'd0, !valid_all[reg_addr[4:2]], waiting_all[reg_addr[4:2]],
+                               pending_all[reg_addr[4:2]]};
+    endcase
 
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -215,13 +229,8 @@ module dbf_core_regs #(
               if (reg_we) begin
                 reg_status <= dbf_pkg::REG_REFUSED;
               end else begin
-                case (field_status)
-                  2'd0: reg_rdata <= {17'd0, l_all[reg_addr[4:2]], m_all[reg_addr[4:2]]};
-                  2'd1: reg_rdata <= freq_all[reg_addr[4:2]];
-                  2'd2: reg_rdata <= {30'd0, enable_all[reg_addr[4:2]], bank_all[reg_addr[4:2]]};
-                  default: reg_rdata <= {29'd0, !valid_all[reg_addr[4:2]],
-                                         waiting_all[reg_addr[4:2]], pending_all[reg_addr[4:2]]};
-                endcase
+                reg_ack <= 1'b0;
+                state   <= STATUS;
               end
             end else if (is_weight) begin
               if (reg_we) begin
@@ -275,6 +284,12 @@ module dbf_core_regs #(
             reg_ack    <= 1'b1;
             state      <= READY;
           end
+        end
+
+        STATUS: begin
+          reg_rdata <= status_word;
+          reg_ack   <= 1'b1;
+          state     <= READY;
         end
 
         READBACK: begin
