@@ -124,7 +124,10 @@ module dbf_frame_timer #(
     end
   end
 
-  always_ff @(posedge clk)
+  // The timer's own registers and the copies have the same input, so all of them carry keep
+  // to stop synthesis from merging them. Merged, one copy became the timer's register, and the
+  // frame compare of its beam shared the timer's adder across the die.
+  (* keep *) always_ff @(posedge clk)
     if (rst) begin
       slot  <= '0;
       frame <= '0;
@@ -133,7 +136,6 @@ module dbf_frame_timer #(
       frame <= frame_next;
     end
 
-  // The copies have the same input, so they carry keep to stop synthesis from merging them
   (* keep *) always_ff @(posedge clk)
     for (int c = 0; c < COPIES; c++)
       if (rst) begin
