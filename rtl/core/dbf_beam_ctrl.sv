@@ -16,9 +16,8 @@ module dbf_beam_ctrl #(
   input  logic        rst,
   input  logic        cfg_rst,
   input  logic [1:0]  sample_phase,
-  // The frame timer's next slot and frame, reset included
-  input  logic [6:0]  slot_next,
-  input  logic [15:0] frame_next,
+  input  logic [6:0]  slot,
+  input  logic [15:0] frame,
 
   input  logic        retune_write,
   input  logic        retune_enable,
@@ -157,8 +156,7 @@ module dbf_beam_ctrl #(
   logic        message_seen, previous_seen;
   logic [4:0]  restart_lsb;
 
-  logic [6:0]  slot, slot_ahead, next_slot;
-  logic [4:0]  frame_lsb;
+  logic [6:0]  slot_ahead, next_slot;
   logic [15:0] frame_ahead, active_ahead;
   logic [15:0] frame_gap;
   logic [7:0]  relative;
@@ -166,16 +164,8 @@ module dbf_beam_ctrl #(
   logic        offset_wraps;
   logic        active_match, switch_match;
 
-  // Slot and frame, and the sample after them, in registers of this beam loaded from the
-  // timer's next values, so they equal the timer's slot and frame and the look-ahead from them
-  // in every cycle, and the long route from the timer ends at a register. They carry keep so
-  // that synthesis does not merge the copies of different beams.
-  (* keep *) always_ff @(posedge clk) begin
-    slot        <= slot_next;
-    frame_lsb   <= frame_next[4:0];
-    slot_ahead  <= (slot_next == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot_next + 7'd1;
-    frame_ahead <= (slot_next == 7'(FRAME_SLOTS - 1)) ? frame_next + 16'd1 : frame_next;
-  end
+  assign slot_ahead   = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+  assign frame_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
   assign frame_gap    = frame_ahead - switch_frame;
   assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
   assign active_ahead = frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
@@ -250,7 +240,7 @@ module dbf_beam_ctrl #(
     if (rst)
       restart_lsb <= '0;
     else if (restart_request)
-      restart_lsb <= frame_lsb + ((slot >= 7'(FRAME_SLOTS / 2)) ? 5'd1 : 5'd0);
+      restart_lsb <= 5'(frame) + ((slot >= 7'(FRAME_SLOTS / 2)) ? 5'd1 : 5'd0);
   end
 
   // Resume after a bad block. The first word that reaches the emptied FIFO

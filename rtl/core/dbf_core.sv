@@ -110,10 +110,10 @@ module dbf_core #(
   logic [15:0] frame_message_number;
   logic [41:0] frame_message_phases;
 
-  logic [6:0]  slot_next;
-  logic [15:0] frame_next;
+  logic [BEAMS-1:0][6:0]  slot_beam;
+  logic [BEAMS-1:0][15:0] frame_beam;
 
-  dbf_frame_timer u_timer (
+  dbf_frame_timer #(.COPIES(BEAMS)) u_timer (
     .clk                  (core_clk),
     .rst                  (core_rst),
     .sample_phase         (phase_timer),
@@ -125,8 +125,8 @@ module dbf_core #(
     .frame_message_number (frame_message_number),
     .slot                 (slot),
     .frame                (frame),
-    .slot_next            (slot_next),
-    .frame_next           (frame_next),
+    .slot_copy            (slot_beam),
+    .frame_copy           (frame_beam),
     .aligned              (aligned),
     .numbered             (numbered),
     .realign              (realign),
@@ -250,8 +250,8 @@ module dbf_core #(
       .rst                  (core_rst),
       .cfg_rst              (cfg_rst),
       .sample_phase         (phase_control[b]),
-      .slot_next            (slot_next),
-      .frame_next           (frame_next),
+      .slot                 (slot_beam[b]),
+      .frame                (frame_beam[b]),
       .retune_write         (retune_write[b]),
       .retune_enable        (retune_enable),
       .retune_l             (retune_l),

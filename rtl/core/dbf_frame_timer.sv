@@ -6,7 +6,9 @@
 // counted, and the timer realigns on the first marker after the next lock.
 // realign is held from the aligning marker until a later block-0 marker, so
 // the beam FIFOs are emptied of older frames before any stream restarts.
-module dbf_frame_timer (
+module dbf_frame_timer #(
+  parameter int COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [1:0]  sample_phase,
@@ -21,10 +23,9 @@ module dbf_frame_timer (
 
   output logic [6:0]  slot,
   output logic [15:0] frame,
-  // The values that slot and frame take at the next edge, reset included, from which each
-  // beam controller loads its own copy
-  output logic [6:0]  slot_next,
-  output logic [15:0] frame_next,
+  // Copies of slot and frame, one per beam controller, each its own register
+  output logic [COPIES-1:0][6:0]  slot_copy,
+  output logic [COPIES-1:0][15:0] frame_copy,
   output logic        aligned,
   output logic        numbered,
   output logic        realign,
@@ -100,16 +101,15 @@ module dbf_frame_timer (
 
   assign lsb_gap = frame[4:0] - fix_number[4:0];
 
-  // Counter. Slot and frame take their next value from one expression, which the beam
-  // controllers also load into their own copies, so every copy equals slot and frame in every
-  // cycle.
+  // Counter. Slot and frame take their next value from one expression, which also loads their
+  // copies, so every copy equals slot and frame in every cycle.
+  logic [6:0]  slot_next;
+  logic [15:0] frame_next;
+
   always_comb begin
     slot_next  = slot;
     frame_next = frame;
-    if (rst) begin
-      slot_next  = '0;
-      frame_next = '0;
-    end else if (take_mark) begin
+    if (take_mark) begin
       slot_next  = times10(mark_index) + (mark_late ? 7'd1 : 7'd0);
       frame_next = {frame[15:5], mark_lsb};
     end else if (sample_phase == 2'd2) begin
@@ -124,12 +124,27 @@ module dbf_frame_timer (
     end
   end
 
-  // The timer's own registers carry keep, like the copies, so that synthesis merges none of
-  // them: merged, the frame compare of one beam shared the timer's adder across the die.
-  (* keep *) always_ff @(posedge clk) begin
-    slot  <= slot_next;
-    frame <= frame_next;
-  end
+  // The timer's own registers and the copies have the same input, so all of them carry keep
+  // to stop synthesis from merging them. Merged, one copy became the timer's register, and the
+  // frame compare of its beam shared the timer's adder across the die.
+  (* keep *) always_ff @(posedge clk)
+    if (rst) begin
+      slot  <= '0;
+      frame <= '0;
+    end else begin
+      slot  <= slot_next;
+      frame <= frame_next;
+    end
+
+  (* keep *) always_ff @(posedge clk)
+    for (int c = 0; c < COPIES; c++)
+      if (rst) begin
+        slot_copy[c]  <= '0;
+        frame_copy[c] <= '0;
+      end else begin
+        slot_copy[c]  <= slot_next;
+        frame_copy[c] <= frame_next;
+      end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -28,22 +28,6 @@ module tb_bank_race;
     end
   end
 
-  // The stand-in's next slot and frame, reset included, which the beam controller loads
-  logic [6:0]  slot_next;
-  logic [15:0] frame_next;
-
-  always_comb begin
-    slot_next  = slot;
-    frame_next = frame;
-    if (rst) begin
-      slot_next  = '0;
-      frame_next = 16'd100;
-    end else if (sample_phase == 2'd2) begin
-      slot_next = (slot == 7'd79) ? 7'd0 : slot + 7'd1;
-      if (slot == 7'd79) frame_next = frame + 16'd1;
-    end
-  end
-
   logic        msg_valid, msg_ready;
   logic [63:0] msg_data;
   logic [4:0]  msg_frame_lsb;
@@ -94,8 +78,8 @@ module tb_bank_race;
   logic [7:0]  interp_m;
 
   dbf_beam_ctrl #(.TAPS(TAPS)) u_beam (
-    .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot_next (slot_next),
-    .frame_next (frame_next), .retune_write (retune_write[0]), .retune_enable (retune_enable), .retune_l (retune_l),
+    .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot), .frame (frame),
+    .retune_write (retune_write[0]), .retune_enable (retune_enable), .retune_l (retune_l),
     .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq), .busy (beam_busy[0]),
     .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .pending (beam_pending[0]),
     .switched (switched),
