@@ -2422,19 +2422,23 @@ the lock alone (record "Shell lock with bound multipliers"). This is why the
 default mode binds the multipliers only.
 
 Some signals reach across the core or the die, and each such route now starts
-and ends at a register, with the logic on one side of it (record "Shell lock
-with bound multipliers"):
+and ends at a register, with the logic on one side of it (records "Shell lock
+with bound multipliers" and "Closure of both images with the shell locked"):
 
 - the core registers the register bridge's request (strobe, write flag,
   address and data) at its edge before decoding it, so a register access takes
   one ``core_clk`` cycle more than before;
 - every beam controller has its own copy of the frame timer's slot and frame.
   The copies are loaded from the same next value as the timer's own registers,
-  so they equal them in every cycle, and they carry ``keep`` so that synthesis
-  does not merge them;
+  so they equal them in every cycle. The copies and the timer's own registers
+  carry ``keep``: merged, the frame compare of one beam shared the timer's
+  adder across the die;
+- a beam status read answers from a register that selects the status word by
+  the address in every cycle, one cycle after the request;
 - the SPI and MDIO controllers register the request and its address decode
-  (see `Controller ports`_), and the shell device bus registers the request and
-  every answer.
+  (see `Controller ports`_), the shell device bus registers the request and
+  every answer, and the capture takes the management reset through a register
+  of its own.
 
 Known limitations
 -----------------

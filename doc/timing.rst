@@ -229,19 +229,21 @@ one shell placement").
    * - Data pad to the input register, through the DELAYG
      - −50 ps
      - routed
-   * - DELAYG, 45 taps of 25 ps
-     - −1125 ps
+   * - DELAYG, 49 taps of 25 ps
+     - −1225 ps
      - design, tap assumed
    * - Δ
-     - −325 to +675 ps
+     - −425 to +575 ps
      -
 
-This gives margins of at least 222 ps on the setup side and
-10 ps on the hold side. Without the input delay Δ would be
-800 to 1800 ps and the hold side would fail by up to 1115 ps. We
-chose 45 taps before the local clock mux was read from the routed images, and
-they centre the window for a network delay of 0.9 ns. 49 taps would centre it
-on the middle of the assumed range, with about 110 ps on each side. The tap
+This gives margins of 122 ps on the setup side and 110 ps on the hold side,
+the window centred on the middle of the assumed network delay (``make
+route-check`` on the runs of the record "Closure of both images with the shell
+locked").
+Without the input delay Δ would be 800 to 1800 ps and the hold side would fail
+by up to 1115 ps. An earlier setting of 45 taps, chosen before the local clock
+mux was read from the routed images, centred the window for a network delay of
+0.9 ns and left 10 ps on the hold side. The tap
 delay and the network delay are both assumed, so the setting must be checked
 on the board, for example by sweeping it in a test build until frames are lost
 on each side. The input buffer spread is the database's spread between
