@@ -81,4 +81,4 @@ state (`position`, `mark_expected`) through the marker compare, `take_mark` and 
 frame value into the beam controller's look-ahead register (11.70 to 11.77 ns): loading the
 look-ahead from the next values put its adder behind the timer's marker decision, which is
 deeper than the slot copy it replaced. The change was reverted (commit 9fb5663), and the
-A runs and B seed 2 were stopped at about 55 and 25 minutes, none of them routed.
+A runs and B seed 2 were stopped after 21 minutes, before their routing ended.
