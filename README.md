@@ -156,9 +156,7 @@ the Beamformer specification, section Known limitations.
    restart after a core reset"); no case covers it.
 7. Not built: the complex trim multiplier of the later release.
 8. Weaknesses left as they are: `dbf_crc32.sv` has 26.7 % line coverage; the four-state and
-   netlist runs use seed 1 only; the placement picture tool fails on the shell placement file
-   of the current lock (`flow/tools/placement_plot.py`), so the pictures of the last runs were
-   drawn with its earlier version; the model's queue-timing constants follow an earlier RTL
+   netlist runs use seed 1 only; the model's queue-timing constants follow an earlier RTL
    and matter only for commits at the edge of the late rule, which no case exercises.
 
 The customer's resource table holds estimates. The design uses fewer LUTs (36,808 LUT4 in A
