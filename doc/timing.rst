@@ -586,29 +586,32 @@ start before and after the change (127.781 ns).
      - Image B
    * - ``phase30`` route less ``core_clk`` insertion
      - −2.31 to +8.13 ns
-     - −0.67 to +0.33 ns
-     - −0.67 to +0.33 ns
+     - −0.68 to +0.32 ns
+     - −0.48 to +0.52 ns
    * - STOP release after a ``dac_eclk`` edge
      - 0.20 to 3.97 ns
-     - 2.45 to 3.95 ns
-     - 2.30 to 3.80 ns
+     - 1.51 to 3.01 ns
+     - 1.51 to 3.01 ns
 
-Each figure is the range over the assumed clock insertion, from the seed 2 runs
-in the record "Shell regions and one shell placement". Both paths fit, but the
-STOP release keeps only 17 ps in A, because the locked placement puts
-``eclk_stop`` at the top of the DAC region, 15 rows from the ECLKSYNCB, and
-routes it in 1.75 ns (B) and 1.90 ns (A). The release edge and the route have
+Each figure is the range over the assumed clock insertion, read by ``make
+route-check`` from the runs at commit 9fb5663 in the record "Closure of both
+images with the shell locked" (seed 1 of both images). The
+lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
+seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
+PLL (Beamformer specification, section Shell placement), so the STOP release
+keeps 0.95 ns to spare where it kept 17 ps when ``eclk_stop`` sat at the top of
+the DAC region, 15 rows from the ECLKSYNCB. The release edge and the route have
 to be chosen together. With the edge at VCO cycle 18 the route may be up to
 1.92 ns, and with the old edge at cycle 2 it must be 1.04 to 3.31 ns, which
 the earlier free placement of image B (0.90 ns, a release from 4.22 to 5.72 ns
-across the edge at 4.17 ns) did not meet. Keeping the flip-flop next to the
-ECLKSYNCB makes the route short and the same in every placement.
+across the edge at 4.17 ns) did not meet.
 
 Clock domain crossings
 ----------------------
 
-The figures come from the runs of both images with the shell locked, seed 2,
-in the record "Shell regions and one shell placement", read with
+The figures come from the runs of both images at commit 9fb5663 with the shell
+locked, seed 1, in the record "Closure of both images with the shell locked",
+read with
 ``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr reports one figure
 per pair of clocks, the longest routed delay from the launch clock to the data
 pin, including clock to output but no clock insertion. A constraint that
@@ -635,7 +638,7 @@ core region.
      - beam and message FIFO commit pointers
      - gray-coded async FIFO, two flip-flops
      - bit skew below the shorter period, 8.33 ns
-     - 2.12 / 2.11 ns
+     - 1.61 / 1.61 ns
      - yes
 
    * - ``link_clk``
@@ -643,7 +646,7 @@ core region.
      - FIFO entries
      - stored before the pointer that covers them is published
      - write to read below two ``core_clk`` periods (22.2 ns) less the pointer delay
-     - 2.12 / 2.11 ns
+     - 1.61 / 1.61 ns
      - yes
 
    * - ``core_clk``
@@ -651,7 +654,7 @@ core region.
      - beam and message FIFO read pointers
      - gray-coded async FIFO, two flip-flops
      - 8.33 ns
-     - 1.62 / 1.90 ns
+     - 1.66 / 2.43 ns
      - yes
 
    * - ``link_clk``
@@ -659,7 +662,7 @@ core region.
      - block marker toggle
      - phase-checked marker synchronizer
      - none for the toggle itself
-     - 2.12 / 2.11, 1.07 / 1.07 ns
+     - 1.61 / 1.61, 1.58 / 1.58 ns
      - yes
 
    * - ``link_clk``
@@ -667,7 +670,7 @@ core region.
      - block index and frame bits of the marker
      - registered with the toggle and taken with ``blk_mark``
      - field delay less toggle delay below 1.5 ``core_clk`` periods (16.7 ns)
-     - 2.12 / 2.11 ns
+     - 1.61 / 1.61 ns
      - yes
 
    * - ``link_clk``
@@ -675,7 +678,7 @@ core region.
      - ``link_bad``
      - toggle pulse synchronizer
      - pulses at least 3 ``core_clk`` cycles apart
-     - 2.12 / 2.11 ns
+     - 1.61 / 1.61 ns
      - yes
 
    * - ``link_clk``
@@ -683,7 +686,7 @@ core region.
      - lock, link reset and link clock divider bit
      - two-flip-flop synchronizer per bit
      - none, each bit is used alone
-     - 2.12 / 2.11 ns
+     - 1.61 / 1.61 ns
      - yes
 
    * - ``core_clk``
@@ -691,7 +694,7 @@ core region.
      - ``core_aligned``
      - two flip-flops
      - none
-     - 1.62 / 1.90 ns
+     - 1.66 / 2.43 ns
      - yes
 
    * - ``link_clk``
@@ -699,7 +702,7 @@ core region.
      - five shell event counts
      - four-bit Gray counts, two flip-flops
      - 8 ns
-     - 1.70 / 1.67 ns
+     - 1.32 / 1.32 ns
      - yes
 
    * - ``link_clk``, ``dac_ref_clk``
@@ -707,7 +710,7 @@ core region.
      - clock monitor divider bits
      - two flip-flops
      - none
-     - 1.06 / 1.06, 1.06 / 1.06 ns
+     - 0.90 / 0.90, 1.05 / 1.05 ns
      - yes
 
    * - ``mgmt_clk``
@@ -715,7 +718,7 @@ core region.
      - register request (toggle, write flag, address, data)
      - toggle handshake, fields held until the answer
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 5.91 / 5.91 ns
+     - 3.56 / 3.56 ns
      - yes
 
    * - ``core_clk``
@@ -723,7 +726,7 @@ core region.
      - register answer (toggle, read data, status)
      - toggle handshake
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 6.15 / 6.11 ns
+     - 8.53 / 8.53 ns
      - yes
 
    * - ``mgmt_clk``
@@ -731,7 +734,7 @@ core region.
      - capture command toggle, with the arm flag, start frame and offset
      - toggle handshake, fields held until the answer
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 5.91 / 5.91 ns
+     - 3.56 / 3.56 ns
      - yes
 
    * - ``core_clk``
@@ -739,8 +742,8 @@ core region.
      - capture status word and its write-side reset
      - two flip-flops per bit, a word is taken when two samples in a row agree
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 6.15 / 6.11 ns
-     - yes
+     - 8.53 / 8.53 ns
+     - not shown, see below
 
    * - ``core_clk``
      - ``mgmt_clk``
@@ -755,7 +758,7 @@ core region.
      - ``STATUS`` bits
      - two flip-flops per bit
      - none, the bits are independent
-     - 6.15 / 6.11, 5.22 / 5.22 ns
+     - 8.53 / 8.53, 1.59 / 1.59 ns
      - yes
 
    * - ``mgmt_clk``
@@ -763,7 +766,7 @@ core region.
      - soft reset pulses, transmit enable request
      - toggle pulse synchronizer, two flip-flops
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.33 / 1.39 ns
+     - 1.31 / 1.31 ns
      - yes
 
    * - ``core_clk``
@@ -771,7 +774,7 @@ core region.
      - ``out_aligned``, ``out_gate_open``, ``dac_running``
      - two flip-flops
      - none
-     - 3.67 / 3.98 ns
+     - 3.34 / 3.45 ns
      - yes
 
    * - ``rgmii_rx_clk``
@@ -779,7 +782,7 @@ core region.
      - receive FIFO write pointer and LUT RAM entries
      - gray-coded async FIFO, two flip-flops
      - 8 ns
-     - 1.11 / 1.11 ns
+     - 1.17 / 1.17 ns
      - yes
 
    * - ``mgmt_clk``
@@ -787,7 +790,7 @@ core region.
      - receive FIFO read pointer, ``mgmt_rst``
      - gray-coded async FIFO, reset asserted at once and released by two flip-flops
      - 8 ns
-     - 5.96 / 5.96 ns
+     - 3.17 / 3.17 ns
      - yes
 
    * - ``mgmt_clk``
@@ -795,7 +798,7 @@ core region.
      - ``mgmt_rst`` to the core side of the register bridge
      - asserted at once, released by two flip-flops
      - none
-     - 5.91 / 5.91 ns
+     - 3.56 / 3.56 ns
      - yes
 
    * - ``sup_clk``
@@ -803,7 +806,7 @@ core region.
      - domain resets
      - asserted at once, released by three flip-flops
      - none
-     - 3.95 / 3.97, 5.16 / 5.16, 5.22 / 5.22 ns
+     - 3.97 / 3.94, 6.98 / 6.98, 1.59 / 1.59 ns
      - yes
 
    * - ``sup_clk``
@@ -855,16 +858,24 @@ core region.
      - yes
 
 Where several signals share a clock pair, the figure is the pair maximum and
-bounds each of them. The largest figures are levels that cross between the
-management region at the top of the die and the capture region along the
-bottom: ``core_rst`` into the capture's status synchronizer (``core_clk`` to
-``mgmt_clk``, 6.15 ns in A) and the capture's copy of ``mgmt_rst`` into the far
-sides of the receive FIFO and the register bridge (5.96 and 5.91 ns). Every
-clock-to-clock maximum is below 6.2 ns and the shortest bound of a pointer,
-handshake or status word is 8 ns, so every crossing meets its bound in these
-runs with at least 1.8 ns to spare. The figure from ``sup_clk`` to an
-asynchronous pin, 5.53 ns, is the route to the ``dac_reset_n`` pad and not a
-crossing.
+bounds each of them. The management reset now reaches the capture through a
+register of the capture, so the long crossings of the earlier runs from the
+capture's copy of ``mgmt_rst`` are gone (``mgmt_clk`` to ``core_clk`` and to
+``rgmii_rxc`` 3.56 and 3.17 ns). The largest figure is ``core_rst`` from the
+management region at the top of the die, through the capture's write-side
+reset LUT (``core_rst`` or the DAC reset), into the capture's status
+synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in both
+images). That is above the 8 ns by which this table judges the capture status
+word, so its bound is not shown by the pair maximum. The real bound is the
+skew between bits that change together, and the reset bit is the first of its
+word to change, one ``core_clk`` period before the write side's own bits, but
+we have not read the skew from the routed delays. Registering the write-side
+reset in the capture, next to its synchronizer, would shorten the route to
+about 1 ns and remove the LUT in front of the synchronizer; it is a change to
+the shell and is listed as open in the README. Every other clock-to-clock
+maximum is below 7.0 ns, and the shortest other bound of a pointer, handshake
+or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
+the route to the ``dac_reset_n`` pad and not a crossing.
 
 Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
 beam FIFOs and of the capture are written and read by their own two clocks, so

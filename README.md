@@ -89,16 +89,16 @@ Every figure names the commit or the run record that made it. Run records are un
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | 28 of 29 short cases pass (full load of both variants, retune, link error, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load in both variants, reference loss, drifting link, PHY and supervision clocks, bank load race, back-to-back commits, power-up, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants); `a_reset_dac` is a listed failure | `make ci` at f9e9f79, 12 of 12 steps in 785 s on a shared machine |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long`, no irregular period | `make tb-long` at 12457ef (614 s), before the restart fix of 80defe8, which changes only the restart after a core reset; `a_capture_full` reads back all 24,576 capture words in `make tb-long` at c846f61 (record "Top-level cases of the capture, TDD blanking, MDIO and SPI") |
+| Bit-exact chain against the model, short runs | 28 of 29 short cases pass (full load of both variants, retune, link error, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load in both variants, reference loss, drifting link, PHY and supervision clocks, bank load race, back-to-back commits, power-up, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants); `a_reset_dac` is a listed failure | `make ci` at 1cd0edb, 12 of 12 steps in 768 s from a clean clone with an empty HOME, on a shared machine |
+| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 9fb5663 (890 s), record "Release runs at 9fb5663" |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
 | Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8, whose RTL, testbench and cases are those of the final commit (122 min on a shared machine) |
-| Line coverage of the RTL at least 90 % | 96.4 % of 3,777 lines over every case, 95.1 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 80defe8, whose RTL, testbench and cases are those of the final commit (55 min) |
+| Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 9fb5663 (1,598 s), record "Release runs at 9fb5663" |
 | Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8, whose RTL, testbench and cases are those of the final commit (112 min on a shared machine) |
-| The shell at the same sites in both images | `make shell-match` passes on 14,424 shell cells of both routed images, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in either image, and fails on a core EBR moved into the DAC pocket | record "Shell regions and one shell placement", commit fe95d51, seed 2 (timing not met there, see Known issues 1) |
-| Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on both images: `phase30` -0.67 to 0.33 ns against -2.31 to 8.13 ns, STOP release 2.30 to 3.95 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (17 ps spare in A), RGMII clock less data -0.325 to 0.675 ns against -0.547 to 0.685 ns (10 ps spare), with a 45-tap input delay on the receive data; fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
+| The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on seeds 1, 3 and 4 (seed 2 of B did not finish routing), and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
+| Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on every routed image: `phase30` -0.68 to 0.52 ns against -2.31 to 8.13 ns, STOP release 1.51 to 3.01 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (0.95 ns spare), RGMII clock less data -0.425 to 0.575 ns against -0.547 to 0.685 ns (0.110 ns spare each side, 49-tap input delay); fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
 | Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at f9e9f79, `tests/mutants/table.csv` |
@@ -110,37 +110,39 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure at 90 MHz is not met with the shell locked, after three different attempts,
-   each with its record in `runs/pnr/`:
-   - Free placement with fabric registers around the multipliers (commit 8db5e2f): image B met
-     every clock once (seed 1, `core_clk` 93.0 MHz) and missed on seeds 2 and 3 (88.1 and
-     84.3 MHz); image A did not finish routing, because each unit's multipliers were spread
-     over the DSP rows (record "Congestion of image A at commit 8db5e2f").
-   - Multipliers with their own DSP registers and the core floorplan, shell placed freely
-     (commit 6348456): image B meets every clock, hold included, on seeds 1, 2 and 3
-     (`core_clk` 95.8, 97.3 and 95.3 MHz), and the floorplan check stopped seed 4 on one LUT
-     11 tiles outside its area. Image A routed at 71.3 MHz at 88497fe before the register-path
-     fixes, and at 6348456 its placer's refinement stalled (record "Core floorplan and the
-     first runs of both images with it"). At the final netlist the same free runs of B did not route:
-     the floorplan check stopped seed 1 (one cell 9 tiles out) and seeds 2 to 4 stalled in the
-     same refinement (record "Runs at the final commit").
-   - Shell placed once in its regions and locked in both images (commit fe95d51, seed 2):
-     both images route, but `core_clk` reaches 77.0 MHz (A) and 84.6 MHz (B), limited by the
-     multiplier paths that the core floorplan addresses, and `mgmt_clk` 93.3 and 89.4 MHz,
-     limited by the shell bus read data that the lock placed across the die (record "Shell
-     regions and one shell placement"). With the lock and the core floorplan together
-     (commits 3629f53 to f500084) the static placer's legalisation did not finish, so
-     `make pnr` gives no routed image at the final commit, and the release's four-seed table
-     is not produced. The best figures are those above.
-2. The identical shell placement is shown on one seed only: `make shell-match` passes on
-   14,424 shell cells of both routed images at fe95d51 seed 2, and fails on a deliberately
-   moved cell. The committed shell placement was made again at 30d9a67 with the capture,
-   MDIO and SPI in the shell, and no routed image has used it, because of item 1.
-3. The start-up and RGMII checks pass with 17 ps (STOP release, image A) and 10 ps (RGMII
-   hold) to spare, on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
-   does not model (Timing budget document). Holding the start-up flip-flops beside the
-   ECLKSYNCB raised the STOP margin to 0.71 ns in a trial of image B only, which is not in the
-   flow. They have not been read on the final shell placement.
+1. Timing closure at 90 MHz with the shell locked is not signed off. At commit 9fb5663
+   (record "Closure of both images with the shell locked") image B meets every clock, hold
+   included, on seed 3 (`core_clk` 90.4 MHz, `mgmt_clk` 125.3 MHz), but not on the committed
+   seed 1 (`core_clk` 88.3, `mgmt_clk` 124.5 MHz) or seed 4 (`core_clk` 89.1 MHz), and seed 2
+   had not finished routing. Image A meets no seed: on seeds 3 and 4 `core_clk` misses
+   by 1 and 2 ps (90.0 MHz) and `mgmt_clk` by 20 ps and 0.21 ns, on seeds 1 and 2 `core_clk`
+   reaches 89.4 and 88.2 MHz. `link_clk`, `dac_clk`, `rgmii_rxc` and `sup_clk` meet their
+   targets in every run with at least 1.4 ns to spare, and nextpnr reports no hold violation.
+   The release's rule (the committed seed and one other) is therefore met by neither image,
+   and only image B's bitstream (seed 3) has been packed. The limits are the frame-difference
+   compare of the beam and bank controllers (11.11 to 11.33 ns), the interpolator's block
+   advance, the link FIFO head of the beam farthest from the link receiver, and two paths of
+   the management port across its 85-column region (7.83 to 8.21 ns). The attempts, each
+   with its record in `runs/pnr/`: free placement with fabric registers around the multipliers
+   (8db5e2f: B once at 93.0 MHz, A not routed); an area floorplan per unit with the shell
+   placed freely (6348456: B on three seeds, A stalled in the placer; with the lock the
+   placer did not legalise); the lock without a core floorplan (fe95d51: A 77.0, B 84.6 MHz);
+   the lock with the multipliers bound to their units' sites and registers on every long route
+   between units (8a9e22e to 9fb5663, records "Shell lock with bound multipliers" and "Closure
+   of both images with the shell locked"). A look-ahead in every beam loaded from the timer's
+   next values made the frame compare longer and was reverted (0c27884). The next steps are a
+   look-ahead formed per branch of the timer's next value, so that it leaves a register without
+   deepening the marker decision, a register on the management engine's answer multiplexer,
+   and the link FIFO head registered for the far beams.
+2. The shell placement match is shown on seeds 1, 3 and 4 at 9fb5663 (15,348 cells); on
+   seed 2 image B did not finish routing.
+3. The start-up and RGMII checks pass with 0.95 ns (STOP release) and 0.110 ns (RGMII, each
+   side) to spare on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
+   does not model (Timing budget document). The crossing from `core_rst` through the capture's
+   write-side reset LUT into its status synchronizer is routed in 8.53 ns in both images,
+   above the 8 ns by which the Timing budget judges the capture status word; the real bound is
+   the skew between bits that change together, which we have not read. Registering that reset
+   in the capture would remove the long route and the LUT in front of the synchronizer.
 4. `a_reset_dac` fails on one sample: the first sample period after a DAC reset carries zero
    where the check wants the sample the core handed over during the DAC start sequence
    (`tests/cases/known_failures.txt`, record "Domain resets, drifting clocks and a stopped link

@@ -82,3 +82,61 @@ frame value into the beam controller's look-ahead register (11.70 to 11.77 ns): 
 look-ahead from the next values put its adder behind the timer's marker decision, which is
 deeper than the slot copy it replaced. The change was reverted (commit 9fb5663), and the
 A runs and B seed 2 were stopped after 21 minutes, before their routing ended.
+
+## Runs at commit 9fb5663
+
+Commit 9fb5663 has the RTL of e753ba6: per-beam copies of the timer's slot and frame with
+`keep` on them and on the timer's own registers, the core's request register, the registered
+beam status read, the registered SPI and MDIO requests, the shell device bus registers, the
+capture's own management reset register, and the shell placement of 71b66c1.
+
+```
+make pnr VARIANT=<A|B> SEED=<1..4> PNR_THREADS=1
+```
+
+Achieved MHz (setup slack in ns where a clock misses), eight runs side by side on a machine
+that also ran the release simulations:
+
+| Image, seed | core_clk (90) | link_clk (120) | mgmt_clk (125) | dac_clk (120) | rgmii_rxc (125) | sup_clk (25) | Hold | Result | Wall time |
+|---|---:|---:|---:|---:|---:|---:|---|---|---:|
+| A, 1 | 89.4 (-0.08) | 152.5 | 124.6 (-0.02) | 275.7 | 241.0 | 194.9 | none | fail | 43 min |
+| A, 2 | 88.2 (-0.22) | 158.4 | 126.3 | 282.8 | 254.6 | 194.9 | none | fail | 44 min |
+| A, 3 | 90.0 (-0.001) | 156.0 | 124.7 (-0.02) | 278.0 | 254.6 | 194.9 | none | fail | 48 min |
+| A, 4 | 90.0 (-0.002) | 157.8 | 121.8 (-0.21) | 287.0 | 253.8 | 194.7 | none | fail | 43 min |
+| B, 1 | 88.3 (-0.22) | 144.8 | 124.5 (-0.03) | 278.0 | 253.9 | 191.4 | none | fail | 23 min |
+| B, 2 | routing not finished (45 arcs left after 60 min) | | | | | | | | |
+| B, 3 | 90.4 | 151.1 | 125.3 | 287.0 | 253.8 | 193.0 | none | pass | 23 min |
+| B, 4 | 89.1 (-0.12) | 154.8 | 127.7 | 282.8 | 263.0 | 191.4 | none | fail | 27 min |
+
+Image B met every clock, hold included, on seed 3. No run of A met both `core_clk` and
+`mgmt_clk`; seeds 3 and 4 missed `core_clk` by 1 and 2 ps (11.112 and 11.113 ns against
+11.111 ns) and seed 3 missed `mgmt_clk` by 20 ps.
+
+The limiting paths:
+
+- `core_clk`: from a beam's slot copy through the look-ahead, the frame difference and its
+  compare into the beam's switch position `relative` (A seeds 3 and 4, B seed 1, 11.11 to
+  11.33 ns), the same compare in the bank control from the timer's own frame register into
+  `core.u_bank.relative` (A seeds 1 and 4, 11.11 to 11.19 ns), the interpolator's block
+  advance of beam 5 from its sample-phase copy (A seed 2, 11.33 ns), and the link FIFO head of
+  beam 3 into the interpolator of beam 3 at the other end of the die (B seed 4, 11.23 ns).
+- `mgmt_clk`: inside the management port, from `engine.to_aux` through the answer multiplexer
+  and `regs.bus_status` into `engine.reply_status`, and from `rx.position` into the receive
+  parser's `rx.field` (7.83 to 8.21 ns), with 6 ns of routing across the 85 columns of the
+  management region.
+
+Checks on these runs:
+
+```
+make shell-match SEED=<1|3|4>   shell_place: 15348 shell cells on the same sites in both images
+make floorplan-check            every core cell outside the shell regions, every shell cell in its own (A 1 to 4; B 1, 3, 4)
+make route-check                7 paths inside their window (A 1 to 4; B 1, 3, 4):
+  phase30 route less core_clk insertion   -0.684 to 0.316 ns (A 1), -0.480 to 0.520 ns (B 1), window -2.310 to 8.130
+  STOP release after a dac_eclk edge      1.514 to 3.014 ns, window 0.200 to 3.967, 0.953 ns to spare
+  rgmii_rxd[n], rgmii_rx_ctl              -0.425 to 0.575 ns, window -0.547 to 0.685, 0.110 ns to spare
+ecppack --compress, image B seed 3          1,127,937 bytes
+```
+
+The STOP release keeps 0.95 ns to spare with `eclk_stop` held beside the ECLKSYNCB, against
+17 ps before. Placement pictures: `2026-12-21-closure-a.png` (A seed 4) and
+`2026-12-21-closure-b.png` (B seed 3).
