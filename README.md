@@ -94,9 +94,9 @@ Every figure names the commit or the run record that made it. Run records are un
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8, whose RTL, testbench and cases are those of the final commit (122 min on a shared machine) |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8 (122 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
 | Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 9fb5663 (1,598 s), record "Release runs at 9fb5663" |
-| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8, whose RTL, testbench and cases are those of the final commit (112 min on a shared machine) |
+| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8 (112 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
 | The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on seeds 1, 3 and 4 (seed 2 of B did not finish routing), and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
 | Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on every routed image: `phase30` -0.68 to 0.52 ns against -2.31 to 8.13 ns, STOP release 1.51 to 3.01 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (0.95 ns spare), RGMII clock less data -0.425 to 0.575 ns against -0.547 to 0.685 ns (0.110 ns spare each side, 49-tap input delay); fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |

@@ -104,7 +104,7 @@ that also ran the release simulations:
 | A, 3 | 90.0 (-0.001) | 156.0 | 124.7 (-0.02) | 278.0 | 254.6 | 194.9 | none | fail | 48 min |
 | A, 4 | 90.0 (-0.002) | 157.8 | 121.8 (-0.21) | 287.0 | 253.8 | 194.7 | none | fail | 43 min |
 | B, 1 | 88.3 (-0.22) | 144.8 | 124.5 (-0.03) | 278.0 | 253.9 | 191.4 | none | fail | 23 min |
-| B, 2 | routing not finished (45 arcs left after 60 min) | | | | | | | | |
+| B, 2 | routing not finished (45 arcs left after 50 min) | | | | | | | | |
 | B, 3 | 90.4 | 151.1 | 125.3 | 287.0 | 253.8 | 193.0 | none | pass | 23 min |
 | B, 4 | 89.1 (-0.12) | 154.8 | 127.7 | 282.8 | 263.0 | 191.4 | none | fail | 27 min |
 
