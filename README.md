@@ -97,7 +97,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8 (122 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
 | Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 9fb5663 (1,598 s), record "Release runs at 9fb5663" |
 | Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8 (112 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
-| The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on seeds 1, 3 and 4 (seed 2 of B did not finish routing), and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
+| The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on all four seeds, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
 | Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on every routed image: `phase30` -0.68 to 0.52 ns against -2.31 to 8.13 ns, STOP release 1.51 to 3.01 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (0.95 ns spare), RGMII clock less data -0.425 to 0.575 ns against -0.547 to 0.685 ns (0.110 ns spare each side, 49-tap input delay); fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
@@ -113,14 +113,14 @@ the Beamformer specification, section Known limitations.
 1. Timing closure at 90 MHz with the shell locked is not signed off. At commit 9fb5663
    (record "Closure of both images with the shell locked") image B meets every clock, hold
    included, on seed 3 (`core_clk` 90.4 MHz, `mgmt_clk` 125.3 MHz), but not on the committed
-   seed 1 (`core_clk` 88.3, `mgmt_clk` 124.5 MHz) or seed 4 (`core_clk` 89.1 MHz), and seed 2
-   had not finished routing. Image A meets no seed: on seeds 3 and 4 `core_clk` misses
+   seed 1 (`core_clk` 88.3, `mgmt_clk` 124.5 MHz), seed 2 (`core_clk` 84.8 MHz) or seed 4
+   (`core_clk` 89.1 MHz). Image A meets no seed: on seeds 3 and 4 `core_clk` misses
    by 1 and 2 ps (90.0 MHz) and `mgmt_clk` by 20 ps and 0.21 ns, on seeds 1 and 2 `core_clk`
    reaches 89.4 and 88.2 MHz. `link_clk`, `dac_clk`, `rgmii_rxc` and `sup_clk` meet their
    targets in every run with at least 1.4 ns to spare, and nextpnr reports no hold violation.
    The release's rule (the committed seed and one other) is therefore met by neither image,
    and only image B's bitstream (seed 3) has been packed. The limits are the frame-difference
-   compare of the beam and bank controllers (11.11 to 11.33 ns), the interpolator's block
+   compare of the beam and bank controllers (11.11 to 11.80 ns), the interpolator's block
    advance, the link FIFO head of the beam farthest from the link receiver, and two paths of
    the management port across its 85-column region (7.83 to 8.21 ns). The attempts, each
    with its record in `runs/pnr/`: free placement with fabric registers around the multipliers
@@ -134,8 +134,8 @@ the Beamformer specification, section Known limitations.
    look-ahead formed per branch of the timer's next value, so that it leaves a register without
    deepening the marker decision, a register on the management engine's answer multiplexer,
    and the link FIFO head registered for the far beams.
-2. The shell placement match is shown on seeds 1, 3 and 4 at 9fb5663 (15,348 cells); on
-   seed 2 image B did not finish routing.
+2. The shell placement match is shown at 9fb5663 only, on all four seeds (15,348 cells); the
+   images of 9fb5663 do not meet timing (item 1).
 3. The start-up and RGMII checks pass with 0.95 ns (STOP release) and 0.110 ns (RGMII, each
    side) to spare on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
    does not model (Timing budget document). The crossing from `core_rst` through the capture's

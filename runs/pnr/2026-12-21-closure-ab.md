@@ -104,7 +104,7 @@ that also ran the release simulations:
 | A, 3 | 90.0 (-0.001) | 156.0 | 124.7 (-0.02) | 278.0 | 254.6 | 194.9 | none | fail | 48 min |
 | A, 4 | 90.0 (-0.002) | 157.8 | 121.8 (-0.21) | 287.0 | 253.8 | 194.7 | none | fail | 43 min |
 | B, 1 | 88.3 (-0.22) | 144.8 | 124.5 (-0.03) | 278.0 | 253.9 | 191.4 | none | fail | 23 min |
-| B, 2 | routing not finished (45 arcs left after 50 min) | | | | | | | | |
+| B, 2 | 84.8 (-0.69) | 150.7 | 127.2 | 282.8 | 246.9 | 191.4 | none | fail | 59 min |
 | B, 3 | 90.4 | 151.1 | 125.3 | 287.0 | 253.8 | 193.0 | none | pass | 23 min |
 | B, 4 | 89.1 (-0.12) | 154.8 | 127.7 | 282.8 | 263.0 | 191.4 | none | fail | 27 min |
 
@@ -115,8 +115,8 @@ Image B met every clock, hold included, on seed 3. No run of A met both `core_cl
 The limiting paths:
 
 - `core_clk`: from a beam's slot copy through the look-ahead, the frame difference and its
-  compare into the beam's switch position `relative` (A seeds 3 and 4, B seed 1, 11.11 to
-  11.33 ns), the same compare in the bank control from the timer's own frame register into
+  compare into the beam's switch position `relative` (A seeds 3 and 4, B seeds 1 and 2,
+  11.11 to 11.80 ns), the same compare in the bank control from the timer's own frame register into
   `core.u_bank.relative` (A seeds 1 and 4, 11.11 to 11.19 ns), the interpolator's block
   advance of beam 5 from its sample-phase copy (A seed 2, 11.33 ns), and the link FIFO head of
   beam 3 into the interpolator of beam 3 at the other end of the die (B seed 4, 11.23 ns).
@@ -128,9 +128,9 @@ The limiting paths:
 Checks on these runs:
 
 ```
-make shell-match SEED=<1|3|4>   shell_place: 15348 shell cells on the same sites in both images
-make floorplan-check            every core cell outside the shell regions, every shell cell in its own (A 1 to 4; B 1, 3, 4)
-make route-check                7 paths inside their window (A 1 to 4; B 1, 3, 4):
+make shell-match SEED=<1..4>    shell_place: 15348 shell cells on the same sites in both images
+make floorplan-check            every core cell outside the shell regions, every shell cell in its own (every image and seed)
+make route-check                7 paths inside their window (every image and seed):
   phase30 route less core_clk insertion   -0.684 to 0.316 ns (A 1), -0.480 to 0.520 ns (B 1), window -2.310 to 8.130
   STOP release after a dac_eclk edge      1.514 to 3.014 ns, window 0.200 to 3.967, 0.953 ns to spare
   rgmii_rxd[n], rgmii_rx_ctl              -0.425 to 0.575 ns, window -0.547 to 0.685, 0.110 ns to spare
