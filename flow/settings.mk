@@ -5,7 +5,7 @@ SYNTH_OPTIONS := -nowidelut
 
 # Place and route
 PNR_DEVICE := --85k --package CABGA554 --speed 7
-PNR_OPTIONS := --placer static
+PNR_OPTIONS := --placer static --tmg-ripup
 PNR_THREADS := 2
 PNR_SEED := 1
 RELEASE_SEEDS := 1 2 3 4
