@@ -594,8 +594,9 @@ start before and after the change (127.781 ns).
      - 1.51 to 3.01 ns
 
 Each figure is the range over the assumed clock insertion, read by ``make
-route-check`` from the runs at commit 9fb5663 in the record "Closure of both
-images with the shell locked" (seed 1 of both images). The
+route-check`` from the runs at commit 82fe673 in the record "Closure of both
+images with the shell locked" (seed 1 of both images, the same figures as at
+9fb5663). The
 lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
 seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
 PLL (Beamformer specification, section Shell placement), so the STOP release
@@ -609,7 +610,7 @@ across the edge at 4.17 ns) did not meet.
 Clock domain crossings
 ----------------------
 
-The figures come from the runs of both images at commit 9fb5663 with the shell
+The figures come from the runs of both images at commit 82fe673 with the shell
 locked, seed 1, in the record "Closure of both images with the shell locked",
 read with
 ``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr reports one figure
@@ -718,7 +719,7 @@ core region.
      - register request (toggle, write flag, address, data)
      - toggle handshake, fields held until the answer
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.56 ns
+     - 3.56 / 3.53 ns
      - yes
 
    * - ``core_clk``
@@ -726,7 +727,7 @@ core region.
      - register answer (toggle, read data, status)
      - toggle handshake
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 8.53 / 8.53 ns
+     - 8.53 / 8.52 ns
      - yes
 
    * - ``mgmt_clk``
@@ -734,7 +735,7 @@ core region.
      - capture command toggle, with the arm flag, start frame and offset
      - toggle handshake, fields held until the answer
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.56 ns
+     - 3.56 / 3.53 ns
      - yes
 
    * - ``core_clk``
@@ -742,7 +743,7 @@ core region.
      - capture status word and its write-side reset
      - two flip-flops per bit, a word is taken when two samples in a row agree
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 8.53 / 8.53 ns
+     - 8.53 / 8.52 ns
      - not shown, see below
 
    * - ``core_clk``
@@ -758,7 +759,7 @@ core region.
      - ``STATUS`` bits
      - two flip-flops per bit
      - none, the bits are independent
-     - 8.53 / 8.53, 1.59 / 1.59 ns
+     - 8.53 / 8.52, 1.59 / 1.59 ns
      - yes
 
    * - ``mgmt_clk``
@@ -798,7 +799,7 @@ core region.
      - ``mgmt_rst`` to the core side of the register bridge
      - asserted at once, released by two flip-flops
      - none
-     - 3.56 / 3.56 ns
+     - 3.56 / 3.53 ns
      - yes
 
    * - ``sup_clk``
@@ -864,8 +865,8 @@ capture's copy of ``mgmt_rst`` are gone (``mgmt_clk`` to ``core_clk`` and to
 ``rgmii_rxc`` 3.56 and 3.17 ns). The largest figure is ``core_rst`` from the
 management region at the top of the die, through the capture's write-side
 reset LUT (``core_rst`` or the DAC reset), into the capture's status
-synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in both
-images). That is above the 8 ns by which this table judges the capture status
+synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in A and
+8.52 ns in B). That is above the 8 ns by which this table judges the capture status
 word, so its bound is not shown by the pair maximum. The real bound is the
 skew between bits that change together, and the reset bit is the first of its
 word to change, one ``core_clk`` period before the write side's own bits, but

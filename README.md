@@ -94,15 +94,17 @@ Every figure names the commit or the run record that made it. Run records are un
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 80defe8 (122 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 9fb5663 (90 min on a shared machine), record "Release runs at 9fb5663" |
 | Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 9fb5663 (1,598 s), record "Release runs at 9fb5663" |
-| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 80defe8 (112 min on a shared machine), before the register changes of 8a9e22e to 9fb5663; the rerun at 9fb5663 is in the record "Release runs at 9fb5663" |
+| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 9fb5663 (98 min on a shared machine), record "Release runs at 9fb5663" |
 | The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on all four seeds, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
 | Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on every routed image: `phase30` -0.68 to 0.52 ns against -2.31 to 8.13 ns, STOP release 1.51 to 3.01 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (0.95 ns spare), RGMII clock less data -0.425 to 0.575 ns against -0.547 to 0.685 ns (0.110 ns spare each side, 49-tap input delay); fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
 | Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at f9e9f79, `tests/mutants/table.csv` |
 | Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`) on four seeds; MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image B on the committed seed 1 and on seeds 2 and 3 (`core_clk` 90.8, `mgmt_clk` 126.4 to 127.2 MHz); image A on the committed seed 1 (`core_clk` 90.8, `mgmt_clk` 127.1 MHz); all four seeds of each image in one table in the record; no allow-fail or allow-unconstrained option | `make pnr` at 82fe673, record "Closure of both images with the shell locked"; image A on a second seed is open (Known issues 1) |
+| Bitstreams pack | `make bit`: image A 1,286,018 bytes, image B 1,128,735 bytes, each from seed 1 | same record |
 | Both variants synthesize and pack | A 36,808 LUT4, 35,568 FF, 114 EBR, 140 multipliers; B 29,184 LUT4, 28,598 FF, 108 EBR, 104 multipliers (synthesis, carry cells counted as two LUT4) | `make synth` at b8720fe, Beamformer specification section Resources |
 
 ### Known issues
@@ -110,32 +112,31 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure at 90 MHz with the shell locked is not signed off. At commit 9fb5663
-   (record "Closure of both images with the shell locked") image B meets every clock, hold
-   included, on seed 3 (`core_clk` 90.4 MHz, `mgmt_clk` 125.3 MHz), but not on the committed
-   seed 1 (`core_clk` 88.3, `mgmt_clk` 124.5 MHz), seed 2 (`core_clk` 84.8 MHz) or seed 4
-   (`core_clk` 89.1 MHz). Image A meets no seed: on seeds 3 and 4 `core_clk` misses
-   by 1 and 2 ps (90.0 MHz) and `mgmt_clk` by 20 ps and 0.21 ns, on seeds 1 and 2 `core_clk`
-   reaches 89.4 and 88.2 MHz. `link_clk`, `dac_clk`, `rgmii_rxc` and `sup_clk` meet their
-   targets in every run with at least 1.4 ns to spare, and nextpnr reports no hold violation.
-   The release's rule (the committed seed and one other) is therefore met by neither image,
-   and only image B's bitstream (seed 3) has been packed. The limits are the frame-difference
-   compare of the beam and bank controllers (11.11 to 11.80 ns), the interpolator's block
-   advance, the link FIFO head of the beam farthest from the link receiver, and two paths of
-   the management port across its 85-column region (7.83 to 8.21 ns). The attempts, each
-   with its record in `runs/pnr/`: free placement with fabric registers around the multipliers
-   (8db5e2f: B once at 93.0 MHz, A not routed); an area floorplan per unit with the shell
-   placed freely (6348456: B on three seeds, A stalled in the placer; with the lock the
-   placer did not legalise); the lock without a core floorplan (fe95d51: A 77.0, B 84.6 MHz);
-   the lock with the multipliers bound to their units' sites and registers on every long route
-   between units (8a9e22e to 9fb5663, records "Shell lock with bound multipliers" and "Closure
-   of both images with the shell locked"). A look-ahead in every beam loaded from the timer's
-   next values made the frame compare longer and was reverted (0c27884). The next steps are a
-   look-ahead formed per branch of the timer's next value, so that it leaves a register without
-   deepening the marker decision, a register on the management engine's answer multiplexer,
-   and the link FIFO head registered for the far beams.
-2. The shell placement match is shown at 9fb5663 only, on all four seeds (15,348 cells); the
-   images of 9fb5663 do not meet timing (item 1).
+1. Timing closure at 90 MHz with the shell locked is signed off for image B only. At commit
+   82fe673 (RTL of 9fb5663, router1 with timing-driven rip-up; record "Closure of both images
+   with the shell locked") image B meets every clock, hold included, on the committed seed 1
+   and on seed 3 (`core_clk` 90.8 MHz, `mgmt_clk` 126.4 MHz), and misses `core_clk` on seed 4
+   (88.9 MHz); seed 2 meets every clock as well. Image A meets every clock on the committed
+   seed 1 (`core_clk` 90.8 MHz, `mgmt_clk` 127.1 MHz); seeds 2 to 4 had not finished their
+   timing-driven rip-up after 58 minutes when this record was written (at 9fb5663, without the
+   rip-up, the same placements reached 88.2, 90.0 and 90.0 MHz on `core_clk`), so the
+   release's rule (the committed seed and one other) is not yet shown for image A. Without the rip-up (9fb5663) the same placements
+   missed by 1 ps to 0.22 ns. The limits are the frame-difference compare of the beam and bank
+   controllers (11.11 to 11.80 ns at 9fb5663), the interpolator's block advance, the link FIFO
+   head of the beam farthest from the link receiver, and two paths of the management port
+   across its 85-column region. The attempts before, each with its record in `runs/pnr/`:
+   free placement with fabric registers around the multipliers (8db5e2f: B once at 93.0 MHz, A
+   not routed); an area floorplan per unit with the shell placed freely (6348456: B on three
+   seeds, A stalled in the placer; with the lock the placer did not legalise); the lock without
+   a core floorplan (fe95d51: A 77.0, B 84.6 MHz); the lock with the multipliers bound to their
+   units' sites and registers on every long route between units (8a9e22e to 9fb5663, records
+   "Shell lock with bound multipliers" and "Closure of both images with the shell locked"). A
+   look-ahead in every beam loaded from the timer's next values made the frame compare longer
+   and was reverted (0c27884). More margin would come from a look-ahead formed per branch of
+   the timer's next value, a register on the management engine's answer multiplexer, and the
+   link FIFO head registered for the far beams.
+2. The shell placement match is shown at 9fb5663 on all four seeds and at 82fe673 on seed 1
+   (15,348 cells).
 3. The start-up and RGMII checks pass with 0.95 ns (STOP release) and 0.110 ns (RGMII, each
    side) to spare on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
    does not model (Timing budget document). The crossing from `core_rst` through the capture's

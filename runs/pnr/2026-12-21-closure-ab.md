@@ -140,3 +140,42 @@ ecppack --compress, image B seed 3          1,127,937 bytes
 The STOP release keeps 0.95 ns to spare with `eclk_stop` held beside the ECLKSYNCB, against
 17 ps before. Placement pictures: `2026-12-21-closure-a.png` (A seed 4) and
 `2026-12-21-closure-b.png` (B seed 3).
+
+## Timing-driven rip-up, commit 82fe673
+
+Every failing path at 9fb5663 missed by 1 ps to 0.22 ns, and router1 by default does not rip
+up a routed arc for timing. Commit 82fe673 adds `--tmg-ripup` to the router options
+(`flow/settings.mk`) and changes nothing else; the RTL is that of 9fb5663. The static placer
+is deterministic per seed, and the placed sites of all 62,675 cells of image B seed 1 are the
+same in both runs, so these runs differ from those at 9fb5663 only in routing.
+
+| Image, seed | core_clk (90) | link_clk (120) | mgmt_clk (125) | dac_clk (120) | rgmii_rxc (125) | sup_clk (25) | Hold | Result | Wall time |
+|---|---:|---:|---:|---:|---:|---:|---|---|---:|
+| B, 1 | 90.8 | 144.8 | 126.4 | 278.0 | 253.9 | 191.4 | none | pass | 26 min |
+| B, 2 | 90.8 | 150.7 | 127.2 | 282.8 | 246.9 | 191.4 | none | pass | 53 min |
+| B, 3 | 90.8 | 151.1 | 126.4 | 287.0 | 253.8 | 193.0 | none | pass | 28 min |
+| B, 4 | 88.9 (-0.13) | 154.8 | 130.1 | 282.8 | 263.0 | 191.4 | none | fail | 32 min |
+| A, 1 | 90.8 | 152.5 | 127.1 | 275.7 | 241.0 | 194.9 | none | pass | 40 min |
+| A, 2 | rip-up not finished after 58 min (3,377 arcs left) | | | | | | | | |
+| A, 3 | rip-up not finished after 58 min (3,644 arcs left) | | | | | | | | |
+| A, 4 | rip-up not finished after 58 min (129 arcs left) | | | | | | | | |
+
+```
+$ python3 flow/tools/seed_table.py --image B --committed 1 1=build/flow/B/seed1 ... 4=build/flow/B/seed4
+Image B: committed seed 1 passes, other seeds passing: 2, 3; PASS
+$ make bit VARIANT=B
+ecppack --compress --input build/flow/B/seed1/routed.config --bit build/flow/B/image.bit.tmp    (1,128,735 bytes)
+$ make floorplan-check VARIANT=B SEED=<1|3>; make route-check VARIANT=B SEED=<1|3>
+check_floorplan: every core cell outside the shell regions, every shell cell in its own
+check_route_delays: 7 paths inside their window (STOP 0.953 ns, RGMII 0.110 ns, phase30 1.830 ns to spare on seed 1)
+```
+
+Image A on seed 1, with `make shell-match SEED=1` (15,348 cells on the same sites in both
+images), `make floorplan-check`, `make route-check` (the same figures as B) and `make bit
+VARIANT=A` (1,286,018 bytes) passing.
+
+Image B meets the release rule: every clock, hold included, on the committed seed and on two
+more. Image A meets every clock on the committed seed; its other three runs were still in
+the rip-up's last iterations when this record was written, so the rule is not yet shown for
+A. The placement pictures `2026-12-21-closure-a.png` and `2026-12-21-closure-b.png` are
+drawn from seed 1 of each image at this commit.

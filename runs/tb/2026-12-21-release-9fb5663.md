@@ -31,5 +31,20 @@ still `rtl/common/dbf_crc32.sv` at 26.7 %.
 
 ## Netlist smoke test and four-state run
 
-`make gate-smoke` and `make four-state` were started at the same commit; their results are
-below when they finished.
+```
+make four-state                   exit 0, 5,871 s
+four-state: 0 of 29 cases with unknown outputs or no result
+```
+
+Every short case ran to its end in Icarus with no unknown value on a control, RGMII, SPI, MDIO
+or DAC pin after the power-on reset of its group; `a_reset_dac` keeps its one listed failure
+there too.
+
+```
+make gate-smoke                   exit 0, 5,396 s
+case a_smoke: PASS (10 checks passed, 0 failed)     netlist of image A, 1,920 samples exact, latency 4487.7 ns
+case b_smoke: PASS (10 checks passed, 0 failed)     netlist of image B, 1,920 samples exact, latency 4486.1 ns
+2 passed, 0 failed
+```
+
+Both netlists show no unknown value on any checked output after reset.
