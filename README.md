@@ -103,7 +103,7 @@ Every figure names the commit or the run record that made it. Run records are un
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
 | Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at f9e9f79, `tests/mutants/table.csv` |
 | Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`) on four seeds; MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image B on the committed seed 1 and on seeds 2 and 3 (`core_clk` 90.8, `mgmt_clk` 126.4 to 127.2 MHz); image A on the committed seed 1 (`core_clk` 90.8, `mgmt_clk` 127.1 MHz); all four seeds of each image in one table in the record; no allow-fail or allow-unconstrained option | `make pnr` at 82fe673, record "Closure of both images with the shell locked"; image A on a second seed is open (Known issues 1) |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image B on the committed seed 1 and on seeds 2 and 3 (`core_clk` 90.8, `mgmt_clk` 126.4 to 127.2 MHz), seed 4 missing `core_clk`; image A on the committed seed 1 and on seed 2 (`core_clk` 90.8, `mgmt_clk` 127.1 and 127.4 MHz), seeds 3 and 4 not finished; all four seeds of each image in one table in the record; no allow-fail or allow-unconstrained option | `make pnr` at 82fe673, record "Closure of both images with the shell locked"; thin margins (Known issues 1) |
 | Bitstreams pack | `make bit`: image A 1,286,018 bytes, image B 1,128,735 bytes, each from seed 1 | same record |
 | Both variants synthesize and pack | A 36,808 LUT4, 35,568 FF, 114 EBR, 140 multipliers; B 29,184 LUT4, 28,598 FF, 108 EBR, 104 multipliers (synthesis, carry cells counted as two LUT4) | `make synth` at b8720fe, Beamformer specification section Resources |
 
@@ -112,15 +112,13 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure at 90 MHz with the shell locked is signed off for image B only. At commit
+1. Timing closure at 90 MHz with the shell locked is met, with little margin. At commit
    82fe673 (RTL of 9fb5663, router1 with timing-driven rip-up; record "Closure of both images
    with the shell locked") image B meets every clock, hold included, on the committed seed 1
-   and on seed 3 (`core_clk` 90.8 MHz, `mgmt_clk` 126.4 MHz), and misses `core_clk` on seed 4
-   (88.9 MHz); seed 2 meets every clock as well. Image A meets every clock on the committed
-   seed 1 (`core_clk` 90.8 MHz, `mgmt_clk` 127.1 MHz); seeds 2 to 4 had not finished their
-   timing-driven rip-up after 58 minutes when this record was written (at 9fb5663, without the
-   rip-up, the same placements reached 88.2, 90.0 and 90.0 MHz on `core_clk`), so the
-   release's rule (the committed seed and one other) is not yet shown for image A. Without the rip-up (9fb5663) the same placements
+   and on seeds 2 and 3, and misses `core_clk` on seed 4 (88.9 MHz); image A meets every
+   clock on the committed seed 1 and on seed 2, and its seeds 3 and 4 were still in the
+   router's rip-up after 65 minutes when this record was written. `core_clk` keeps 0.10 ns and
+   `mgmt_clk` 0.09 to 0.15 ns of slack in the passing runs. Without the rip-up (9fb5663) the same placements
    missed by 1 ps to 0.22 ns. The limits are the frame-difference compare of the beam and bank
    controllers (11.11 to 11.80 ns at 9fb5663), the interpolator's block advance, the link FIFO
    head of the beam farthest from the link receiver, and two paths of the management port
@@ -135,8 +133,8 @@ the Beamformer specification, section Known limitations.
    and was reverted (0c27884). More margin would come from a look-ahead formed per branch of
    the timer's next value, a register on the management engine's answer multiplexer, and the
    link FIFO head registered for the far beams.
-2. The shell placement match is shown at 9fb5663 on all four seeds and at 82fe673 on seed 1
-   (15,348 cells).
+2. The shell placement match is shown at 9fb5663 on all four seeds and at 82fe673 on seeds
+   1 and 2 (15,348 cells); seeds 3 and 4 of image A at 82fe673 had not finished routing.
 3. The start-up and RGMII checks pass with 0.95 ns (STOP release) and 0.110 ns (RGMII, each
    side) to spare on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
    does not model (Timing budget document). The crossing from `core_rst` through the capture's
