@@ -4,8 +4,9 @@
 // on every start.
 // Samples then pass through a small ring buffer whose write slot (core_clk) and read slot
 // (dac_clk) both count output samples from that start, so the crossing has a fixed delay of
-// READ_LAG samples and needs no pointer synchronization. Writing starts READ_LAG samples before
-// the divider runs, so the first slots read after a reset hold samples of that start.
+// READ_LAG samples and needs no pointer synchronization. Writing starts with the last sample
+// period of the hold, and that sample is the first that the lanes send, so every sample the
+// crossing takes leaves at its slot and none from before the reset does.
 module dbf_dac_tx #(
   parameter int ANTENNAS      = 8,
   parameter int START_SAMPLES = 8,
@@ -35,6 +36,9 @@ module dbf_dac_tx #(
   start_state_t   start_state;
   logic [3:0]     start_count;
   logic [SLOT_BITS-1:0] write_slot;
+  logic           accepting;
+
+  assign accepting = start_state != HOLD || start_count == 4'(START_SAMPLES - 1);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -42,28 +46,26 @@ module dbf_dac_tx #(
       start_count <= '0;
       divider_rst <= 1'b1;
       running     <= 1'b0;
-      write_slot  <= SLOT_BITS'(-READ_LAG);
+      write_slot  <= SLOT_BITS'(-READ_LAG - 1);
     end else if (sample_phase == 2'd2) begin
       // The divider reset loads a value of the state instead of a constant 0, because a
       // constant input would be packed with a ground LUT outside the shell and escape the
       // shell placement lock
       divider_rst <= start_state == HOLD;
 
+      if (accepting) write_slot <= write_slot + 1'b1;
+
       case (start_state)
         HOLD: begin
           start_count <= start_count + 1'b1;
           if (start_count == 4'(START_SAMPLES - 1)) start_state <= RELEASE;
         end
-        RELEASE: begin
-          write_slot  <= write_slot + 1'b1;
-          start_state <= START;
-        end
+        RELEASE: start_state <= START;
         START: begin
-          write_slot  <= write_slot + 1'b1;
           running     <= 1'b1;
           start_state <= RUN;
         end
-        RUN: write_slot <= write_slot + 1'b1;
+        RUN: ;
         default: start_state <= HOLD;
       endcase
     end
@@ -83,7 +85,7 @@ module dbf_dac_tx #(
   logic [32*ANTENNAS-1:0] ring [1 << SLOT_BITS];
 
   always_ff @(posedge core_clk)
-    if (start_state != HOLD && out_valid) ring[write_slot] <= out_data;
+    if (accepting && out_valid) ring[write_slot] <= out_data;
 
   // DAC side, released a fixed number of dac_clk edges after the divider starts
   // The serializers take this reset on their asynchronous reset pins
@@ -100,17 +102,17 @@ module dbf_dac_tx #(
     .clk(dac_clk), .async_rst(divider_rst), .sync_rst(dac_rst)
   );
 
+  // The first sample is loaded during the reset from the slot written in the last period of the
+  // hold, which is written more than a sample period before the edge clock starts
   always_ff @(posedge dac_clk) begin
     if (dac_rst) begin
       dac_phase <= '0;
-      read_slot <= SLOT_BITS'(-READ_LAG);
-      current   <= '0;
+      read_slot <= SLOT_BITS'(-READ_LAG - 1);
+      current   <= ring[read_slot];
     end else begin
       dac_phase <= dac_phase + 1'b1;
-      if (dac_phase == 2'd3) begin
-        current   <= ring[read_slot];
-        read_slot <= read_slot + 1'b1;
-      end
+      if (dac_phase == 2'd0) read_slot <= read_slot + 1'b1;
+      if (dac_phase == 2'd3) current <= ring[read_slot];
     end
   end
 

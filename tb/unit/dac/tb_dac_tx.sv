@@ -95,12 +95,14 @@ module tb_dac_tx;
       checking = 1'b0;
       wait (core_pll_locked);
       repeat (20 + 7 * restart) @(posedge core_clk);
+      // Every word from the first one after the start must be a sample of the core at the same
+      // latency
       core_rst = 1'b0;
-      wait (running);
-      repeat (40) @(posedge core_clk);
       words = 0;
+      frame_shift = '0;
       checking = 1'b1;
-      repeat (300) @(posedge core_clk);
+      wait (running);
+      repeat (340) @(posedge core_clk);
       $display("restart %0d: %0d words, latency %0.3f ns", restart, words, first_latency[restart]);
       if (words < 90) begin
         errors++;
