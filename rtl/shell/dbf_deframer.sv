@@ -190,7 +190,7 @@ module dbf_deframer
     crc_enable_late <= crc_enable;
   end
 
-  dbf_crc32 #(.DATA_WIDTH(32), .DATA_REGISTER(1'b1)) block_crc (
+  dbf_crc32 block_crc (
     .clk(clk), .load(!in_sync || crc_load), .enable(crc_enable_late), .data(word), .crc(crc_value)
   );
 
