@@ -762,6 +762,14 @@ core region.
      - 8.53 / 8.52, 1.59 / 1.59 ns
      - yes
 
+   * - ``sup_clk``
+     - ``mgmt_clk``
+     - PHY reset and wait level to the MDIO controller
+     - two flip-flops
+     - none, a level held for at least 164 us
+     - not read yet
+     - not read yet
+
    * - ``mgmt_clk``
      - ``sup_clk``
      - soft reset pulses, transmit enable request

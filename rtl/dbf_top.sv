@@ -1,6 +1,8 @@
 // Beamformer top level: shell and core, VARIANT 0 builds image A and 1 builds image B
 module dbf_top #(
-  parameter int VARIANT = 0
+  parameter int VARIANT          = 0,
+  parameter int PHY_RESET_CYCLES = 262144,
+  parameter int PHY_WAIT_CYCLES  = 4096
 ) (
   input  logic        link_clk_p,
   input  logic [7:0]  link_data_p,
@@ -58,7 +60,10 @@ module dbf_top #(
   logic               out_aligned;
   logic               out_gate_open;
 
-  dbf_shell shell (
+  dbf_shell #(
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+    .PHY_WAIT_CYCLES(PHY_WAIT_CYCLES)
+  ) shell (
     .link_clk_p(link_clk_p),
     .link_data_p(link_data_p),
     .dac_data_p(dac_data_p),

@@ -1,7 +1,10 @@
 // Shell: link receiver, DAC interface, management port, calibration capture, clocking and supervision.
 // It is built for six beams whatever the variant, and every signal to the core is a plain port in
 // core_clk, so one shell netlist serves both images.
-module dbf_shell (
+module dbf_shell #(
+  parameter int PHY_RESET_CYCLES = 262144,
+  parameter int PHY_WAIT_CYCLES  = 4096
+) (
   // Link
   input  logic                link_clk_p,
   input  logic [7:0]          link_data_p,
@@ -123,6 +126,7 @@ module dbf_shell (
   logic       link_clock_present;
   logic       mgmt_rst;
   logic       dac_rst_core;
+  logic       phy_starting;
 
   // The supervisor reads its own core reset request, and the receiver's reset synchronizer
   // takes the link reset on its asynchronous set pins
@@ -132,7 +136,10 @@ module dbf_shell (
   logic       link_rst;
   // verilator lint_on SYNCASYNCNET
 
-  dbf_supervisor supervisor (
+  dbf_supervisor #(
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+    .PHY_WAIT_CYCLES(PHY_WAIT_CYCLES)
+  ) supervisor (
     .sup_clk(sup_clk),
     .dac_ref_clk(dac_ref_clk),
     .link_clk(link_clk),
@@ -156,7 +163,8 @@ module dbf_shell (
     .link_clock_present(link_clock_present),
     .dac_tx_enable(dac_tx_enable),
     .dac_reset_n(dac_reset_n),
-    .phy_reset_n(phy_reset_n)
+    .phy_reset_n(phy_reset_n),
+    .phy_starting(phy_starting)
   );
 
   dbf_reset_sync link_reset (.clk(link_clk), .async_rst(link_rst_request), .sync_rst(link_rst));
@@ -240,9 +248,10 @@ module dbf_shell (
   );
 
   // Management port
-  logic [7:0] status_async;
+  logic [8:0] status_async;
 
   assign status_async = {
+    phy_starting,
     out_gate_open,
     out_aligned,
     dac_tx_enable,
@@ -363,6 +372,9 @@ module dbf_shell (
   logic       mdc, mdio_out, mdio_release, mdio_in;
   logic       sclk, mosi, miso;
   logic [1:0] cs_n;
+  logic       mdio_phy_starting;
+
+  dbf_sync_bits phy_starting_sync (.clk(mgmt_clk), .async_in(phy_starting), .sync_out(mdio_phy_starting));
 
   dbf_mdio mdio (
     .mgmt_clk(mgmt_clk),
@@ -377,7 +389,8 @@ module dbf_shell (
     .mdc(mdc),
     .mdio_out(mdio_out),
     .mdio_release(mdio_release),
-    .mdio_in(mdio_in)
+    .mdio_in(mdio_in),
+    .phy_starting(mdio_phy_starting)
   );
 
   dbf_spi spi (

@@ -3,12 +3,15 @@
 // Loss of the DAC reference resets the core PLL, holds the core datapath and the DAC interface in
 // reset and drops dac_tx_enable. Configuration is reset only at power-on and by the management
 // reset. Transmit enable comes back once the core has been seen unaligned after its reset and
-// then reports alignment with a gate open.
+// then reports alignment with a gate open. The PHY reset is a long pulse after power-on and every
+// management reset, and MDIO waits a while longer for the PHY to start.
 module dbf_supervisor #(
-  parameter int POR_CYCLES     = 255,
-  parameter int SOFT_CYCLES    = 64,
-  parameter int QUIET_CYCLES   = 8,
-  parameter int SETTLE_CYCLES  = 16
+  parameter int POR_CYCLES       = 255,
+  parameter int SOFT_CYCLES      = 64,
+  parameter int QUIET_CYCLES     = 8,
+  parameter int SETTLE_CYCLES    = 16,
+  parameter int PHY_RESET_CYCLES = 262144,
+  parameter int PHY_WAIT_CYCLES  = 4096
 ) (
   input  logic       sup_clk,
 
@@ -37,7 +40,8 @@ module dbf_supervisor #(
   output logic       link_clock_present,
   output logic       dac_tx_enable,
   output logic       dac_reset_n,
-  output logic       phy_reset_n
+  output logic       phy_reset_n,
+  output logic       phy_starting
 );
 
   localparam int SOFT_LINK = 0;
@@ -157,7 +161,30 @@ module dbf_supervisor #(
     dac_rst_request  <= por || soft_active[SOFT_CORE] || soft_active[SOFT_DAC] || !core_clock_good;
     mgmt_rst_request <= por || soft_active[SOFT_MGMT] || !mgmt_locked_sync;
     dac_reset_n      <= !(por || soft_active[SOFT_DAC] || !dac_ref_present);
-    phy_reset_n      <= !(por || soft_active[SOFT_MGMT]);
+  end
+
+  // PHY reset pulse and the wait after it
+  // The count is held at 0 while a cause lasts and runs from its end, so the pulse ends
+  // PHY_RESET_CYCLES after the cause and the wait PHY_WAIT_CYCLES after that. A PLL loss counts
+  // only once the management PLL has locked, because it is not yet locked at power-on.
+  localparam int PHY_END  = PHY_RESET_CYCLES + PHY_WAIT_CYCLES - 1;
+  localparam int PHY_BITS = $clog2(PHY_END + 1);
+
+  logic [PHY_BITS-1:0] phy_count;
+  logic                mgmt_lock_seen;
+  logic                phy_cause;
+
+  assign phy_cause = por || soft_active[SOFT_MGMT] || (mgmt_lock_seen && !mgmt_locked_sync);
+
+  always_ff @(posedge sup_clk) begin
+    if (por)                   mgmt_lock_seen <= 1'b0;
+    else if (mgmt_locked_sync) mgmt_lock_seen <= 1'b1;
+
+    if (phy_cause)                            phy_count <= '0;
+    else if (phy_count != PHY_BITS'(PHY_END)) phy_count <= phy_count + 1'b1;
+
+    phy_reset_n  <= !(phy_cause || phy_count < PHY_BITS'(PHY_RESET_CYCLES - 1));
+    phy_starting <= phy_cause || phy_count < PHY_BITS'(PHY_END);
   end
 
   // Transmit enable

@@ -24,7 +24,9 @@ module dbf_mdio
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_release,
-  input  logic        mdio_in
+  input  logic        mdio_in,
+
+  input  logic        phy_starting
 );
 
   localparam logic [19:0] ADDRESS_COMMAND = 20'h00030;
@@ -48,6 +50,7 @@ module dbf_mdio
   logic [15:0] read_data;
   logic        no_answer;
   logic        accept;
+  logic        held;
   logic        bit_end;
   logic [6:0]  next_bit;
 
@@ -83,6 +86,7 @@ module dbf_mdio
       read_data       <= '0;
       no_answer       <= 1'b0;
       busy            <= 1'b0;
+      held            <= 1'b0;
       reading         <= 1'b0;
       phase           <= '0;
       bit_index       <= '0;
@@ -110,9 +114,12 @@ module dbf_mdio
       end
 
       // Start of a frame
+      // A command taken while the PHY is in reset or starting is held, busy and with MDIO
+      // released, until the supervisor's wait has ended
       if (accept) begin
         command      <= request_wdata;
         busy         <= 1'b1;
+        held         <= phy_starting;
         reading      <= request_wdata[26];
         phase        <= '0;
         bit_index    <= '0;
@@ -120,11 +127,16 @@ module dbf_mdio
                          request_wdata[15:0]};
         mdc          <= 1'b0;
         mdio_out     <= 1'b1;
+        mdio_release <= phy_starting;
+      end
+
+      if (held && !phy_starting) begin
+        held         <= 1'b0;
         mdio_release <= 1'b0;
       end
 
       // Bit timing
-      if (busy) phase <= bit_end ? '0 : phase + 1'b1;
+      if (busy && !held) phase <= bit_end ? '0 : phase + 1'b1;
 
       if (busy && phase == 7'(HALF_BIT - 1) && bit_index != 7'(IDLE_BIT)) mdc <= 1'b1;
 

@@ -46,12 +46,13 @@ module tb_mdio_spi;
   logic mdc, mdio_out, mdio_release, mdio_in;
   logic sclk, mosi, miso;
   logic [1:0] cs_n;
-
+  logic phy_starting = 1'b0;
   dbf_mdio mdio_unit (
     .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
     .start(bus_start[MDIO]), .write(bus_write[MDIO]), .address(bus_address[MDIO]), .wdata(bus_wdata[MDIO]),
     .done(bus_done[MDIO]), .rdata(bus_rdata[MDIO]), .status(bus_status[MDIO]),
-    .mdc(mdc), .mdio_out(mdio_out), .mdio_release(mdio_release), .mdio_in(mdio_in)
+    .mdc(mdc), .mdio_out(mdio_out), .mdio_release(mdio_release), .mdio_in(mdio_in),
+    .phy_starting(phy_starting)
   );
 
   dbf_spi spi_unit (
@@ -342,6 +343,8 @@ module tb_mdio_spi;
   logic [31:0] rdata;
   logic [1:0]  status;
   logic [17:0] result;
+  int          edges_before;
+  realtime     released;
 
   initial begin
     if ($test$plusargs("vcd")) begin
@@ -456,6 +459,7 @@ module tb_mdio_spi;
     #20;
     mgmt_rst = 1'b1;
     phy_reset_n = 1'b0;
+    phy_starting = 1'b1;
     #0.5;
     checks++;
     if (phy_mdc !== 1'b0 || pins.mdio_pad.T !== 1'b1 || spi_sclk !== 1'b0 || spi_mosi !== 1'b0
@@ -473,6 +477,31 @@ module tb_mdio_spi;
     expect_access(MDIO, 1'b0, MDIO_STATUS, 0, OK, 0, 32'hFFFF_FFFF);
     expect_access(SPI, 1'b0, SPI_CONTROL, 0, OK, 32'h0000_1800, 32'hFFFF_FFFF);
     expect_access(SPI, 1'b0, SPI_DATA, 0, OK, 0, 32'hFFFF_FFFF);
+
+    // A command written while the PHY is in reset or starting is held, busy, until the wait ends
+    edges_before = mdc_edges;
+    expect_access(MDIO, 1'b1, MDIO_COMMAND, 32'h0422_0000, OK);
+    expect_access(MDIO, 1'b0, MDIO_STATUS, 0, OK, 32'h0001_0000, 32'h0003_FFFF);
+    expect_access(MDIO, 1'b1, MDIO_COMMAND, 32'h0042_BEEF, BUSY);
+    expect_access(MDIO, 1'b0, MDIO_COMMAND, 0, OK, 32'h0422_0000, 32'hFFFF_FFFF);
+    repeat (200) @(posedge mgmt_clk);
+    phy_reset_n = 1'b1;
+    repeat (200) @(posedge mgmt_clk);
+    checks++;
+    if (mdc_edges != edges_before || pins.mdio_pad.T !== 1'b1) fail("held command reached the pins");
+    @(negedge mgmt_clk);
+    phy_starting = 1'b0;
+    released = $realtime;
+    @(posedge phy_mdc);
+    checks++;
+    if ($realtime - released < MDC_HALF_NS || $realtime - released > MDC_HALF_NS + 3 * CYCLE_NS)
+      fail($sformatf("held command: first MDC rise %0.1f ns after the wait", $realtime - released));
+    do access(MDIO, 1'b0, MDIO_STATUS, 0, rdata, status);
+    while (rdata[16] === 1'b1);
+    checks++;
+    if (rdata[17:0] !== {2'b00, 16'h0022}) fail($sformatf("held read: status %h", rdata));
+    if (mdc_edges - edges_before != 64) fail($sformatf("%0d MDC cycles in the held frame", mdc_edges - edges_before));
+
     mdio_read(5'd1, 5'd2, 16'h0022);
     spi_transfer(1'b0, 24, 32'h0123_5A00, 64'h0000_0000_0000_0000);
 
