@@ -144,8 +144,9 @@ The MDIO and SPI pins carry the transactions described in the Beamformer
 specification, section PHY and converter control. Between transactions and
 during a management reset ``spi_sclk`` and ``spi_mosi`` are low, both chip
 selects are high, ``phy_mdc`` is low and ``phy_mdio`` is released to its
-pull-up. ``phy_reset_n`` is low during
-the power-on reset and a management reset. ``dac_reset_n`` is low during the power-on reset, a DAC
+pull-up. ``phy_reset_n`` is low for the
+PHY reset pulse that follows the power-on reset, a ``CONTROL[3]`` write and a
+loss of the management PLL (Beamformer specification, section PHY reset). ``dac_reset_n`` is low during the power-on reset, a DAC
 reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer
 specification, section Resets. No control output may be unknown after reset.
@@ -359,7 +360,9 @@ also refuses a read of ``COEF``.
      - live
      - ``[0]`` link locked, ``[1]`` core PLL locked, ``[2]`` management PLL
        locked, ``[3]`` DAC reference present, ``[4]`` link clock present,
-       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open
+       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open,
+       ``[8]`` PHY reset in progress (``phy_reset_n`` low or the wait after
+       it)
    * - ``0x00010``
      - ``BAD_BLOCKS``
      - RO, clear on write
@@ -490,7 +493,8 @@ specification, section PHY and converter control.
      - ``[0]`` busy
 
 Busy is set from the answer of the write that starts a transaction until the
-transaction has ended, 52.0 us for MDIO and ``(2n + 2) * 80 ns`` for an SPI
+transaction has ended, 52.0 us for MDIO (more for a command held through a PHY
+reset) and ``(2n + 2) * 80 ns`` for an SPI
 transfer of n bits. The following table gives the outcome of every access
 that meets a running transaction or a reset.
 
@@ -524,12 +528,18 @@ that meets a running transaction or a reset.
      - Refused. ``SPI_CONTROL`` is unchanged.
    * - MDIO and SPI transactions at the same time
      - Both run. The controllers share no pin or register.
+   * - Write to ``MDIO_COMMAND`` while ``STATUS[8]`` is set (PHY in reset or
+       in the wait after it)
+     - OK. The command is held with ``MDIO_STATUS[16]`` set and runs when the
+       wait ends. Until its frame has ended, a second write answers busy and
+       a read of ``MDIO_COMMAND`` returns the held command.
    * - Management reset during an MDIO transaction
      - The request in flight gets no reply. ``phy_mdc`` goes low and
        ``phy_mdio`` is released at once, and ``MDIO_COMMAND`` and
-       ``MDIO_STATUS`` return to 0. With ``CONTROL[3]`` the PHY is reset
-       too. The first write to ``MDIO_COMMAND`` after the reset starts a new
-       transaction with a full preamble.
+       ``MDIO_STATUS`` return to 0. The PHY is reset too, and the first
+       write to ``MDIO_COMMAND`` after the reset is held until the PHY reset
+       and its wait have ended. It then starts a new transaction with a full
+       preamble.
    * - Management reset during an SPI transfer
      - The request in flight gets no reply. The chip select rises and
        ``spi_sclk`` and ``spi_mosi`` go low at once, within the word.
@@ -932,6 +942,14 @@ each case in which two requests meet on the capture.
        frame starts after it aligned
      - Accepted. The capture waits for the first eligible frame start that
        carries frame F (``CAPTURE_STATUS`` bit 5 set).
+   * - Arm after a DAC reset alone
+     - Busy until the reset has ended, then accepted. The first frame start
+       after the reset is eligible, so an arm answered before the frame start
+       of F captures from F.
+   * - Arm while the link returns with another frame timing
+     - Accepted. No frame start is given from the realign until a frame
+       message has numbered the timer, and the capture triggers on the link's
+       own frame F. ``CAPTURE_FIRST`` reads F.
    * - Read of ``CAPTURE_DATA`` for antenna 8 to 15 or sample 3072 to 4095,
        or any write to ``CAPTURE_DATA``
      - Bad address, checked before the capture state. A burst that runs past
@@ -971,15 +989,18 @@ section Resets. At the ports a verification test sees the following.
    * - DAC
      - DAC lanes are low and ``dac_tx_enable`` is low. Registers answer
        normally.
-     - Lanes resume with the same latency. The first sample is zero until a
-       gate is open.
+     - Lanes resume with the same latency. Every sample that the core hands
+       over after the reset leaves in its own slot, the first one on the
+       lanes included. The first sample is zero until a gate is open.
    * - Management
      - Frames are not received and no reply is sent. Core registers are also
        busy, because ``cfg_rst`` is asserted with it. The MDIO and SPI pins
-       are idle.
+       are idle, and ``phy_reset_n`` is low.
      - The first request received after the reset is answered, and it sees
        reset values in the shell and core registers. An MDIO or SPI command
-       in it is accepted.
+       in it is accepted. ``phy_reset_n`` stays low for the rest of the PHY
+       reset pulse, ``STATUS[8]`` reads 1, and an MDIO command is held until
+       the pulse and its wait have ended.
    * - Power-on
      - All domains are in reset. No control output is unknown.
      - As after a management reset, with all beams disabled until a commit.

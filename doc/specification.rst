@@ -118,6 +118,12 @@ The CRC is CRC-32/MPEG-2 (polynomial ``0x04C11DB7``, initial value
 significant bit first. Its check value for the ASCII bytes ``123456789`` is
 ``0x0376E6E7``.
 
+The CRC catches every single bit error and every burst of up to 32 bits
+within one block, so a bit error on any lane in the header, a message, the
+payload or the CRC slot itself fails the block, and the block is bad (see
+`Mute`_). A bit error in a sync slot fails the block by its sync pattern
+instead.
+
 The boundary of frame F is the first bit of slot 0 of block 0 of frame F at the
 link pins. Latency and switch times are counted from it.
 
@@ -1324,7 +1330,21 @@ the frame timer aligns on a block marker that carries only the low five bits
 of the frame number, and the upper bits are corrected from the next frame
 message (see `Restart after a core reset`_). Skipping two frame starts keeps a
 stale frame number from triggering a capture. ``CAPTURE_STATUS`` bit 5 shows
-when the frame number is eligible. Frame numbers wrap after 65,536 frames, so
+when the frame number is eligible. The count of skipped frame starts is
+cleared when ``out_aligned`` falls, which every core reset gives, and not by a
+reset of the write side alone. A DAC reset alone leaves ``out_aligned`` high,
+so the first frame start after it is eligible, and an arm that is answered
+before the frame start of F captures from F.
+
+The core gives ``out_frame_start`` only while its frame timer is numbered,
+that is from the first frame message after an alignment or a realign. This
+matters when the link comes back from an outage with another frame timing.
+The first marker after lock realigns the timer at once, so ``out_aligned``
+never falls, and the timer keeps its old upper frame bits until the next frame
+message. No frame start is given in that time, so no capture can trigger on a
+number that mixes the old and the new timing. An armed capture then triggers
+on the first frame start that carries the link's own frame F, and
+``CAPTURE_FIRST`` reads F. Frame numbers wrap after 65,536 frames, so
 a capture armed for a frame that has already passed triggers 174.76 ms later.
 
 When the capture triggers, the write side records the frame number and
@@ -1410,7 +1430,9 @@ Capture resets
 
 The write side is held in reset while ``core_rst`` or the DAC domain reset is
 asserted, because a capture must only record words that reach the DAC. Its
-reset aborts an armed or running capture, which then reads as aborted. A
+reset aborts an armed or running capture, which then reads as aborted, and
+leaves the count of frame starts since the alignment (see `Trigger`_) as it
+was. A
 complete capture is kept and stays readable, and so is ``CAPTURE_FIRST``.
 While the write side is in reset, ``CAPTURE_CONTROL`` answers busy
 and a command that reaches it is answered busy without effect. The management
@@ -1562,10 +1584,11 @@ Resets
 
 Each clock domain has its own reset. The supervisor in ``sup_clk`` asserts it,
 and a synchronizer in the domain releases it on the domain's own clock. No port
-accepts a transfer while the logic behind it is in reset. Data arriving on a
-port in reset is dropped, and the register bus answers core accesses busy
-while ``core_rst`` or ``cfg_rst`` is asserted, without passing them to the
-core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk``
+accepts a transfer while the logic behind it is in reset, and a transfer that a
+port has accepted is delivered, also while the logic behind it leaves its
+reset. Data arriving on a port in reset is dropped, and the register bus
+answers core accesses busy while ``core_rst`` or ``cfg_rst`` is asserted,
+without passing them to the core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk``
 cycles (2.56 us). The supervision oscillator may be up to 100 ppm off, which
 changes these times by less than a nanosecond.
 
@@ -1620,23 +1643,29 @@ synchronizer output is low.
        reset.
      - The DAC CLKDIVF is released again at the fixed ``sample_phase``, so the
        lanes start with a whole sample on the same grid as before, within
-       1 us of the rise of ``dac_reset_n``. Every sample they carry from then
-       on is one that the core handed over after the reset, at the unchanged
-       latency. A sample held from before the reset never leaves the pins.
+       1 us of the rise of ``dac_reset_n``. Every sample that the core hands
+       over after the reset leaves the pins in its own slot, at the unchanged
+       latency, and this includes the samples handed over while the crossing
+       still runs its start sequence. The first sample on the lanes is
+       therefore the one handed over 4 periods before it, never a zero put in
+       its place. A sample held from before the reset never leaves the pins.
        With the core aligned and a gate open, ``dac_tx_enable`` returns within
        1 us of the first sample, without waiting for a realignment.
    * - Management (``mgmt_clk``)
      - ``CONTROL[3]``, management PLL lost
      - The MAC, the request engine, the shell registers and the shell counters
        return to their reset values, and a request in flight is dropped
-       without a reply. For ``CONTROL[3]`` the supervisor also holds
-       ``phy_reset_n`` low and asserts ``cfg_rst`` and ``core_rst``, so the
+       without a reply. The supervisor holds ``phy_reset_n`` low for the PHY
+       reset pulse of `PHY reset`_, after ``CONTROL[3]`` and after a loss of
+       the management PLL alike. The management reset itself keeps its own
+       length, so the registers answer during the pulse. For ``CONTROL[3]``
+       the supervisor also asserts ``cfg_rst`` and ``core_rst``, so the
        core restarts as at power-on with its configuration (weights, beam
        settings, gains, enables, complete flags and core counters) at reset
        values and all beams disabled. The RGMII receive domain is reset with
        the management domain. A loss of the management PLL resets the
-       management and RGMII receive domains alone, and the calibration
-       capture carries on and stays readable.
+       management and RGMII receive domains and the PHY alone, and the
+       calibration capture carries on and stays readable.
      - The first request whose frame reaches the RGMII pins after the reset
        is answered, and it sees reset values in the shell registers and, after
        ``CONTROL[3]``, in the core configuration.
@@ -1656,6 +1685,7 @@ synchronizer output is low.
      - Power-on only. The domain has no soft reset and no clock monitor.
      - Its power-on reset lasts 255 ``sup_clk`` cycles (10.2 us) after
        configuration, and all other domains are held in reset through it.
+       The PHY reset pulse of `PHY reset`_ follows it.
      - The supervisor then releases the other domains as at power-on (see
        below). The first request received after the management domain has
        left its power-on reset is answered, and core registers answer busy
@@ -1762,10 +1792,59 @@ the register in bits 15 to 0.
 
 A management reset stops a transaction at once. The I/O registers return MDC
 low and release MDIO, and the controller returns to idle with its registers at
-reset values. The PHY keeps whatever part of the frame it has taken. For a
-reset through ``CONTROL[3]`` this does no harm, because the supervisor also
-pulses ``phy_reset_n``. A loss of the management PLL resets the management
-domain alone, which is described in `Known limitations`_.
+reset values. The PHY keeps whatever part of the frame it has taken, which
+does no harm, because every management reset also resets the PHY (see `PHY
+reset`_).
+
+PHY reset
+~~~~~~~~~
+
+The supervisor resets the PHY through ``phy_reset_n`` at power-on, after a
+``CONTROL[3]`` write and after a loss of the management PLL. The pulse is
+PHY_RESET_CYCLES ``sup_clk`` cycles long, 2^18 cycles or 10.49 ms by default.
+Common gigabit RGMII PHYs ask for a reset pulse of at least 10 ms (the Realtek
+RTL8211F and Microchip KSZ9031 data sheets, for example). The figure is
+assumed, because the PHY of the board is not named. After the pulse the PHY
+needs time before it answers on MDIO, so the MDIO controller waits another
+PHY_WAIT_CYCLES ``sup_clk`` cycles, 2^12 cycles or 164 us by default, before
+it starts a frame. That figure is assumed as well. It covers the 100 us that
+the KSZ9031 data sheet asks for between the end of the reset and the first
+MDIO access. Both lengths are parameters of ``dbf_top``.
+
+.. list-table:: PHY reset pulse
+   :header-rows: 1
+
+   * - Cause
+     - ``phy_reset_n`` falls
+     - ``phy_reset_n`` rises
+   * - Power-on
+     - with configuration
+     - PHY_RESET_CYCLES after the end of the supervisor's power-on reset
+   * - ``CONTROL[3]``
+     - at the start of the soft reset
+     - PHY_RESET_CYCLES after the end of the 64-cycle soft reset
+   * - Management PLL lost
+     - when the supervisor sees the lock fall
+     - PHY_RESET_CYCLES after the supervisor sees the lock return
+
+Each edge comes within 4 ``sup_clk`` cycles of the time in the table, so the
+pulse is never shorter than PHY_RESET_CYCLES. A new cause during the pulse
+starts the count again. The management domain keeps the reset of `Resets`_,
+64 cycles for ``CONTROL[3]`` and the time without lock for a PLL loss, and
+the register path answers normally for the rest of the pulse.
+
+``STATUS[8]`` is set from the fall of ``phy_reset_n`` to the end of the wait
+that follows its rise. An ``MDIO_COMMAND`` write in that time is answered OK
+and held, with ``MDIO_STATUS[16]`` (busy) set from the answer. The frame
+starts when the wait ends. Its first rising edge of MDC comes no earlier than
+PHY_WAIT_CYCLES ``sup_clk`` cycles after the rise of ``phy_reset_n`` and
+within 2 us of the end of the wait. A held command is treated as a running
+transaction, so a second ``MDIO_COMMAND`` write answers busy and a read of
+``MDIO_COMMAND`` returns the held command. A management reset drops a held
+command as it stops a running one. As an example, a host that resets the
+management domain through ``CONTROL[3]`` can write its first PHY command as
+soon as the unit answers again, about 3 us later, and finds it complete
+after about 10.7 ms.
 
 SPI
 ~~~
@@ -2512,11 +2591,3 @@ realignment one sample away from the earlier one, as the marker synchronizer
 can give after a core reset, for a change of timing. The schedule is then lost
 and must be committed again, which we prefer to moving its switch points by a
 sample against the frame.
-
-MDIO frame cut by a management PLL loss. A loss of the management PLL resets
-the management domain without pulsing ``phy_reset_n``, so a PHY whose frame
-was cut keeps counting bits. It takes the ones of the next preamble as the
-rest of that frame, and a cut write would then complete with ones in its
-remaining data bits. After such a loss the host should reset the management
-domain through ``CONTROL[3]``, which also resets the PHY, before it uses
-MDIO again.

@@ -524,7 +524,12 @@ domain and asynchronous to whatever receives them.
        delay to the pad is at most 5.38 ns in the run of commit 6efb76a.
    * - ``phy_reset_n``
      - a ``sup_clk`` flip-flop
-     - Asynchronous reset of the PHY.
+     - Asynchronous reset of the PHY, held low for 2^18 ``sup_clk`` cycles
+       (10.49 ms) and followed by a wait of 2^12 cycles (164 us) before the
+       first MDIO frame. Both are assumed, from the reset pulse of at least
+       10 ms that common gigabit RGMII PHYs ask for and the 100 us from reset
+       to MDIO access of the KSZ9031 (Beamformer specification, section PHY
+       reset).
 
 The MDIO and SPI pins are timed in `MDIO and SPI pins`_.
 
