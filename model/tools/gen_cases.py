@@ -193,6 +193,46 @@ def link_error_faults(case, start, options):
     return start + 7
 
 
+# One bit error per lane, each lane in a field of its own block: (lane, field slot, bit of the lane)
+CRC_ERRORS = [(0, 2, 0), (1, 3, 1), (2, 12, 2), (3, 39, 3), (4, 2, 0), (5, 6, 1), (6, 30, 2), (7, 39, 3)]
+CRC_SPACING_FRAMES = 5
+BAD_BLOCKS, CRC_ERROR_COUNT = 0x00010, 0x00011
+
+
+def link_crc_case(seed):
+    """A bit error on each lane, in the header, a message, the payload and the CRC slot in turn."""
+    variant = "A"
+    case = Case("a_link_crc", variant, "Eight single bit errors at full load, one on each lane, five frames "
+                "apart and each in another block index. Lanes 0 and 4 hit the header in a count bit that "
+                "keeps the counts legal, lanes 1 and 5 a message slot, lanes 2 and 6 the payload and lanes "
+                "3 and 7 the CRC slot. Every one must give a mute and a resume with lock kept. The host "
+                "clears BAD_BLOCKS and CRC_ERRORS before the first error and reads eight of each at the "
+                "end.", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    errors = []
+    for number, (lane, slot, bit) in enumerate(CRC_ERRORS):
+        block = (start + 2 + CRC_SPACING_FRAMES * number) * FRAME_BLOCKS + (1 + 3 * number) % FRAME_BLOCKS
+        position = block * BLOCK_SLOTS + slot
+        mask = 1 << (4 * lane + bit)
+        errors.append((position, mask))
+        case.events.append((int(position * SLOT_NS), "link_error %d %08x" % (position, mask)))
+
+    host.at(start * FRAME_NS)
+    host.write(BAD_BLOCKS, [0, 0])
+    last = start + 2 + CRC_SPACING_FRAMES * len(CRC_ERRORS)
+    host.at(last * FRAME_NS)
+    host.read(BAD_BLOCKS, [len(CRC_ERRORS), len(CRC_ERRORS)])
+    limit = max(last + 1, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), link_errors=errors)
+    return case, scenario, host, limit
+
+
 def relock_faults(case, start, options):
     stop = (start + 2) * FRAME_BLOCKS + 5
     resume = stop + 2 * FRAME_BLOCKS
@@ -730,6 +770,59 @@ def capture_case(name, variant, notes, seed, offset, mute=False, full=False):
     return case, scenario, host, limit
 
 
+# A DAC reset ends 3.4 to 3.8 us after its event, and frame F starts at the core 128 samples and
+# the receive path after its boundary, about 4.4 us. The event is placed so that the reset ends
+# within 0.2 us of the boundary of F, which makes the start of F the second one after the reset.
+CAPTURE_RESET_LEAD_NS = 3630
+CAPTURE_ARM_DELAY_NS = 5500
+
+
+def capture_dac_reset_case(name, variant, notes, seed, offset):
+    """Capture armed for frame F just after a DAC reset that ends shortly before F starts."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # Start fields written before the reset, the arm once the write side is out of it
+    host.at(max(host.time_ns, (start - 2) * FRAME_NS))
+    host.read(capture.CAPTURE_STATUS, [STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    frame = math.ceil((host.time_ns + 20000) / FRAME_NS) + 2
+    host.write(capture.CAPTURE_START, [capture.start_word(frame, offset)])
+    event = frame * FRAME_NS - CAPTURE_RESET_LEAD_NS
+    if host.time_ns > event - 2000:
+        raise SystemExit("%s: the start fields are written too close to the reset" % name)
+    case.events.append((int(event), "reset dac"))
+    host.at(event + CAPTURE_ARM_DELAY_NS)
+    host.write(capture.CAPTURE_CONTROL, [capture.ARM])
+
+    host.at(frame * FRAME_NS + (140 + offset + capture.SAMPLES) * SAMPLE_NS + 2000)
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_COMPLETE | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.CAPTURE_FIRST, [capture.start_word(frame, offset)])
+    reads = []
+    for antenna in range(capture.ANTENNAS):
+        for first, count in capture_windows(64):
+            host.read(capture.data_address(antenna, first), [0] * count, word_ns=CAPTURE_WORD_NS)
+            reads.append((len(host.replies) - 1, antenna, first, count))
+    limit = readout_deadline(host)
+
+    def adjust(scenario, result):
+        first, last = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS + 1000)
+        result.flags[first:last] = "F"
+        words, flags = capture.expected(result.output, frame, offset, result.flags)
+        for index, antenna, first, count in reads:
+            free = [0 if flag in "EZ" else 0xFFFFFFFF for flag in flags[first:first + count]]
+            host.set_reply(index, words[antenna, first:first + count], free)
+        print("%-15s capture of frame %d offset %d after a DAC reset at %d ns" % (name, frame, offset, event))
+    case.adjust = adjust
+    case.settings.append("capture_first = %d %d" % (frame, offset))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+    return case, scenario, host, limit
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -952,6 +1045,13 @@ def build(root, only):
             "(PERIOD 20, ON 12, OFF 4), then blanking switched off at a frame boundary, after which every "
             "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
         "a_phy_control": lambda: phy_control_case(45),
+        "a_link_crc": lambda: link_crc_case(46),
+        "a_capture_dac_reset": lambda: capture_dac_reset_case(
+            "a_capture_dac_reset", "A", "A DAC reset (CONTROL bit 2) at full load that ends within 0.2 us of "
+            "the boundary of frame F, and an arm for F at offset 33 sent 5.5 us after the reset event, once the "
+            "write side is out of reset and before F starts at the core. The arm must be answered OK and the "
+            "capture must start at F, so CAPTURE_FIRST reads F and the first 64 and last 32 samples of every "
+            "antenna equal the model and the DAC pins.", 47, 33),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],

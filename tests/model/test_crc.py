@@ -66,3 +66,62 @@ def test_sync_error_is_not_checked_by_crc():
     assert not block.good
     assert "sync" in block.faults
     assert "crc" not in block.faults
+
+
+# One slot of each field a bit error can hit: header, both words of both messages, payload, CRC
+FIELD_SLOTS = {"header": 2, "message 0 high": 3, "message 0 low": 4, "message 1 high": 5,
+               "message 1 low": 6, "payload first": 7, "payload last": 38, "crc": 39}
+
+
+@pytest.mark.parametrize("lane", range(8))
+@pytest.mark.parametrize("field", sorted(FIELD_SLOTS))
+def test_bit_error_on_each_lane_and_field(lane, field):
+    slots = built_frame().copy()
+    for bit in range(4):
+        hit = slots.copy()
+        hit[40 * 3 + FIELD_SLOTS[field]] ^= np.uint32(1 << (4 * lane + bit))
+        blocks = deframe(hit)
+        assert not blocks[3].good
+        assert "crc" in blocks[3].faults
+        assert all(block.good for number, block in enumerate(blocks) if number != 3)
+
+
+@pytest.mark.parametrize("lane", range(8))
+def test_error_burst_along_a_lane(lane):
+    # Four bit times in a row on one lane, which is one nibble of the slot
+    slots = built_frame().copy()
+    slots[40 * 6 + 21] ^= np.uint32(0xF << (4 * lane))
+    block = deframe(slots)[6]
+    assert not block.good and "crc" in block.faults
+
+
+def test_burst_of_32_bits_across_two_slots():
+    slots = built_frame().copy()
+    for shift in range(0, 33, 4):
+        hit = slots.copy()
+        pattern = (0x80000001 << shift) & ((1 << 64) - 1)
+        hit[40 * 1 + 10] ^= np.uint32(pattern >> 32)
+        hit[40 * 1 + 11] ^= np.uint32(pattern & 0xFFFFFFFF)
+        assert "crc" in deframe(hit)[1].faults
+
+
+def test_crc_of_an_error_is_the_change_of_the_crc():
+    # The CRC without final inversion is linear, so an error moves it by the remainder of the error
+    # pattern run from zero, whatever the block holds
+    slots = [int(w) for w in built_frame()[80:120]]
+    for slot, mask in ((2, 1), (3, 0x10), (20, 0x80000000), (38, 0x00400000)):
+        error = [0] * 37
+        error[slot - 2] = mask
+        hit = list(slots[2:39])
+        hit[slot - 2] ^= mask
+        assert crc_slots(hit) ^ crc_slots(slots[2:39]) == remainder(reference.word_bits(error))
+
+
+def remainder(bits):
+    crc = 0
+    for bit in bits:
+        feedback = (crc >> 31) ^ bit
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= 0x04C11DB7
+    return crc

@@ -252,3 +252,26 @@ def test_ratio_change_restarts_count_and_phase():
     assert phases == {1: 1, 2: 0, 3: 112}
     assert counts[2] == [2, 1, 1, 1, 1, 1, 1, 1]
     assert slot_sample(int(frames[2].slots[7])) == complex(2000, -2000)
+
+
+def test_bit_error_on_each_lane_drops_only_its_block():
+    # One error per lane over four frames, each lane in another field: header, message, payload, CRC
+    streams = [[Stream(0, 1, 3, numbered_samples(0, 2000))], [Stream(0, 4, 5, numbered_samples(1, 2000))]]
+    messages = {1: [(2 << 60) | 7, (3 << 60) | 9], 2: [(2 << 60) | 8]}
+    slots, _ = build_link(4, streams, messages)
+    clean = deframe(slots)
+    fields = [2, 3, 20, 39, 2, 6, 38, 39]
+    hit = slots.copy()
+    bad = {}
+    for lane, slot in enumerate(fields):
+        block = 4 * lane + lane % 4
+        hit[40 * block + slot] ^= np.uint32(1 << (4 * lane + lane % 4))
+        bad[block] = slot
+    received = deframe(hit)
+    for number, (before, after) in enumerate(zip(clean, received)):
+        if number in bad:
+            assert not after.good and "crc" in after.faults, (number, bad[number], after.faults)
+            assert after.messages == [] and after.samples == []
+        else:
+            assert after.good
+            assert after.messages == before.messages and after.samples == before.samples
