@@ -298,7 +298,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full-size runs, outside CI
-RELEASE_STEPS := pnr-seeds bit-A bit-B tb-long coverage gate-smoke four-state shell-match-seeds \
+RELEASE_STEPS := pnr-seeds bit-A bit-B tb-long tb-phy-reset coverage gate-smoke four-state shell-match-seeds \
 	floorplan-check-A floorplan-check-B route-check-A route-check-B
 
 pnr-%:
@@ -338,7 +338,7 @@ shell-match-seeds:
 ifneq ($(wildcard flow/release.mk),)
 include flow/release.mk
 else
-tb-long coverage gate-smoke four-state:
+tb-long tb-phy-reset coverage gate-smoke four-state:
 	@echo "$@: no recipe yet, so this release step fails"; exit 1
 endif
 

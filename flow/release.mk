@@ -7,7 +7,7 @@ LONG_CASES := tests/cases/a_m128 $(RELEASE_TB)/long/a_long $(RELEASE_TB)/long/b_
 	$(RELEASE_TB)/long/a_capture_full
 FOUR_STATE_CASES := $(filter-out tests/cases/a_m128,$(TB_CASES))
 
-.PHONY: tb-long coverage gate-smoke four-state
+.PHONY: tb-long tb-phy-reset coverage gate-smoke four-state
 
 # Full-length runs, each checking 30 MS/s at the DAC pins on every antenna, and the full
 # readout of a capture. The full-load cases are 9.5 to 15 MB each, so they are written at
@@ -23,6 +23,15 @@ tb-long:
 	@grep -h '^check capture against pins *PASS  24576 words' \
 		$(RELEASE_TB)/log/verilator-a_capture_full-1.log \
 		|| { echo "tb-long: a_capture_full did not read back all 24576 words"; exit 1; }
+
+# PHY reset pulses at the lengths of dbf_top, held by the PHY model to the 10 ms and 100 us
+# that the PHY needs (assumed)
+tb-phy-reset:
+	python3 model/tools/gen_cases.py --out $(RELEASE_TB)/long a_phy_reset_long
+	rm -f $(RELEASE_TB)/log/verilator-a_phy_reset_long-1.log
+	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --phy-reset 262144,4096 $(RELEASE_TB)/long/a_phy_reset_long
+	@grep -h '^check PHY reset *PASS  2 pulses' $(RELEASE_TB)/log/verilator-a_phy_reset_long-1.log \
+		|| { echo "tb-phy-reset: the PHY model did not see two good pulses"; exit 1; }
 
 # Line coverage of the RTL over the short cases
 coverage:

@@ -3,6 +3,8 @@
 module dbf_tb;
 
   parameter int VARIANT = 0;
+  parameter int PHY_RESET_CYCLES = 512;
+  parameter int PHY_WAIT_CYCLES = 128;
 
   localparam real T_REF = 1000.0 / 30.0;
   localparam real T_SAMPLE = T_REF;
@@ -57,6 +59,8 @@ module dbf_tb;
 
 `ifdef GATE
   dbf_top dut (
+`elsif PHY_RESET_PARAMETERS
+  dbf_top #(.VARIANT(VARIANT), .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_WAIT_CYCLES(PHY_WAIT_CYCLES)) dut (
 `else
   dbf_top #(.VARIANT(VARIANT)) dut (
 `endif
@@ -77,7 +81,13 @@ module dbf_tb;
   assign phy_mdio = phy_drive ? phy_value : 1'bz;
   assign spi_miso = dac_spi_drive ? dac_spi_value : clock_spi_drive ? clock_spi_value : 1'bz;
 
-  dbf_tb_phy #(.ADDRESS(5'd1)) phy (
+  // With the real lengths the PHY holds the pins to what it needs itself (assumed, 10 ms of reset
+  // and 100 us before MDIO), and with the short ones to the lengths asked of the unit
+  localparam bit  PHY_REAL_LENGTHS = PHY_RESET_CYCLES >= 262144;
+  localparam real PHY_RESET_MIN_NS = PHY_REAL_LENGTHS ? 10.0e6 : PHY_RESET_CYCLES * 40.0 * 0.9999;
+  localparam real PHY_WAIT_MIN_NS = PHY_REAL_LENGTHS ? 100.0e3 : PHY_WAIT_CYCLES * 40.0 * 0.9999;
+
+  dbf_tb_phy #(.ADDRESS(5'd1), .RESET_MIN_NS(PHY_RESET_MIN_NS), .WAIT_MIN_NS(PHY_WAIT_MIN_NS)) phy (
     .reset_n(phy_reset_n), .mdc(phy_mdc), .mdio(phy_mdio), .drive(phy_drive), .value(phy_value)
   );
 
@@ -111,6 +121,7 @@ module dbf_tb;
   bit    sup_ppm_given = 0;
   bit    phy_clock_stops = 0;
   int    mdio_frames_wanted = -1;
+  int    phy_resets_wanted = -1;
   int    spi_transfers_wanted = -1;
   int    capture_frame = -1;
   int    capture_offset = 0;
@@ -207,6 +218,7 @@ module dbf_tb;
       else if (key == "sup_ppm") sup_ppm_given = $sscanf(value, "%f", sup_ppm_setting) == 1;
       else if (key == "phy_clock_stops_in_reset") phy_clock_stops = value == "1" || value == "yes";
       else if (key == "mdio_frames") count = $sscanf(value, "%d", mdio_frames_wanted);
+      else if (key == "phy_resets") count = $sscanf(value, "%d", phy_resets_wanted);
       else if (key == "spi_transfers") count = $sscanf(value, "%d", spi_transfers_wanted);
       else if (key == "start_frame") count = $sscanf(value, "%d", start_frame);
       else if (key == "tdd_commit") begin
@@ -2203,6 +2215,9 @@ module dbf_tb;
     int  framing_errors;
     bit  excused;
     string vcd;
+    string phy_text;
+    string phy_mdc_text;
+    bit  phy_judged;
     if (!$value$plusargs("case=%s", case_dir)) begin
       check(0, "case files", "no +case=<directory>");
       $display("case none: FAIL");
@@ -2354,6 +2369,22 @@ module dbf_tb;
       check(phy.errors == 0 && (mdio_frames_wanted < 0 || phy.frames == mdio_frames_wanted), "MDIO frames",
             $sformatf("%0d frames at the PHY (%0d wanted), %0d reads and %0d writes of address 1, %0d errors",
                       phy.frames, mdio_frames_wanted, phy.reads, phy.writes, phy.errors));
+    // An RTL that does not take the lengths from the testbench is held to them only by a case
+    // about the PHY reset
+    phy_mdc_text = "after no pulse";
+    if (phy.earliest_mdc < 1.0e12)
+      phy_mdc_text = $sformatf("%0.1f ns after a pulse (%0.1f needed)", phy.earliest_mdc, PHY_WAIT_MIN_NS);
+    phy_text = $sformatf("%0d pulses (%0d wanted), shortest %0.1f ns (%0.1f needed), first MDC %s, %0d errors",
+                         phy.resets, phy_resets_wanted, phy.resets > 0 ? phy.shortest_reset : 0.0,
+                         PHY_RESET_MIN_NS, phy_mdc_text, phy.reset_errors);
+    phy_judged = 0;
+`ifdef PHY_RESET_PARAMETERS
+    phy_judged = 1;
+`endif
+    if (phy_judged || phy_resets_wanted >= 0)
+      check(phy.reset_errors == 0 && (phy_resets_wanted < 0 || phy.resets == phy_resets_wanted), "PHY reset", phy_text);
+    else
+      $display("info PHY reset: %s, not judged because dbf_top keeps its own lengths", phy_text);
     if (spi_transfers_wanted >= 0 || dac_spi.transfers + clock_spi.transfers > 0 ||
         dac_spi.errors + clock_spi.errors > 0)
       check(dac_spi.errors == 0 && clock_spi.errors == 0 &&
@@ -2381,7 +2412,9 @@ module dbf_tb_phy #(
   parameter logic [4:0] ADDRESS = 5'd1,
   parameter real OUTPUT_NS = 300.0,
   parameter real SETUP_NS = 10.0,
-  parameter real HOLD_NS = 10.0
+  parameter real HOLD_NS = 10.0,
+  parameter real RESET_MIN_NS = 0.0,
+  parameter real WAIT_MIN_NS = 0.0
 ) (
   input  logic reset_n,
   input  logic mdc,
@@ -2409,6 +2442,42 @@ module dbf_tb_phy #(
     errors++;
     if (errors <= 10) $display("  %0.3f ns: PHY: %s", $realtime, text);
   endtask
+
+  // Reset pulse length and the quiet time on MDC after it. The power-on pulse counts from time 0.
+  int  resets = 0;
+  int  reset_errors = 0;
+  real reset_fall = 0.0;
+  real reset_rise = -1.0;
+  real shortest_reset = 1.0e12;
+  real earliest_mdc = 1.0e12;
+
+  always @(negedge reset_n) reset_fall = $realtime;
+
+  always @(posedge reset_n) begin
+    resets++;
+    reset_rise = $realtime;
+    if ($realtime - reset_fall < shortest_reset) shortest_reset = $realtime - reset_fall;
+    if ($realtime - reset_fall < RESET_MIN_NS) begin
+      reset_errors++;
+      $display("  %0.3f ns: PHY: reset low for %0.1f ns, %0.1f ns needed", $realtime, $realtime - reset_fall,
+               RESET_MIN_NS);
+    end
+  end
+
+  always @(posedge mdc) begin
+    if (reset_n !== 1'b1) begin
+      reset_errors++;
+      $display("  %0.3f ns: PHY: MDC rises while the PHY is in reset", $realtime);
+    end else if (reset_rise >= 0.0) begin
+      if ($realtime - reset_rise < earliest_mdc) earliest_mdc = $realtime - reset_rise;
+      if ($realtime - reset_rise < WAIT_MIN_NS) begin
+        reset_errors++;
+        $display("  %0.3f ns: PHY: MDC rises %0.1f ns after the reset, %0.1f ns needed", $realtime,
+                 $realtime - reset_rise, WAIT_MIN_NS);
+      end
+      reset_rise = -1.0;
+    end
+  end
 
   initial begin
     reset_registers();

@@ -2,12 +2,19 @@
 # Build and run the top-level testbench and the primitive model check
 #
 #   run_tb.sh models
-#   run_tb.sh [--icarus | --gate | --coverage] [--seed N[,N...]] [--jobs N] CASE_DIR... [-- +plusarg...]
+#   run_tb.sh [--icarus | --gate | --coverage] [--seed N[,N...]] [--jobs N] [--phy-reset CYCLES,WAIT] CASE_DIR...
+#             [-- +plusarg...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
 jobs=${TB_JOBS:-2}
+
+# The short cases shorten the PHY reset pulse and the wait after it. An RTL without these
+# parameters keeps its own lengths.
+phy_reset=512,128
+phy_defines=()
+grep -q 'PHY_RESET_CYCLES' "$root/rtl/dbf_top.sv" && phy_defines=(-DPHY_RESET_PARAMETERS)
 
 need() {
   command -v "$1" >/dev/null || { echo "run_tb: $1 not found" >&2; exit 2; }
@@ -42,7 +49,7 @@ netlist() {
   fi
   rtl_files >"$out.files"
   options=$(sed -n 's/^SYNTH_OPTIONS *:= *//p' "$root/flow/settings.mk")
-  yosys -q -l "$out.log" -p "read_slang --top dbf_top -G VARIANT=$variant \
+  yosys -q -l "$out.log" -p "read_slang --top dbf_top -G VARIANT=$variant $phy_netlist \
       -v $(yosys-config --datdir)/ecp5/cells_bb.v -f $out.files; \
       synth_ecp5 -top dbf_top $options; write_verilog -noattr $out" >/dev/null
 }
@@ -67,29 +74,30 @@ build_binary() {
   local variant=$1 simulator=$2
   local dir="$build/$simulator-$variant" number=0
   [ "$variant" = B ] && number=1
+  [ "$phy_reset" = 512,128 ] || dir="$dir-phy${phy_reset/,/-}"
   mkdir -p "$dir"
   case "$simulator" in
     verilator)
       need verilator
       rtl_files >"$dir/files"
       verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        --top-module dbf_tb -GVARIANT=$number -Mdir "$dir/obj" -y "$root/sim/ecp5" \
-        -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
+        --top-module dbf_tb -GVARIANT=$number "${phy_parameters[@]}" "${phy_defines[@]}" -Mdir "$dir/obj" \
+        -y "$root/sim/ecp5" -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Verilator build failed" >&2; exit 1; }
       echo "$dir/obj/Vdbf_tb" ;;
     coverage)
       need verilator
       rtl_files >"$dir/files"
       verilator --binary --timing -O2 --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        --top-module dbf_tb -GVARIANT=$number -Mdir "$dir/obj" -y "$root/sim/ecp5" \
-        -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
+        --top-module dbf_tb -GVARIANT=$number "${phy_parameters[@]}" "${phy_defines[@]}" -Mdir "$dir/obj" \
+        -y "$root/sim/ecp5" -f "$dir/files" "$root/tb/dbf_tb.sv" -j "$jobs" >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Verilator coverage build failed" >&2; exit 1; }
       echo "$dir/obj/Vdbf_tb" ;;
     icarus)
       need iverilog
       rtl_files >"$dir/files"
-      iverilog -g2012 -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number -y "$root/sim/ecp5" -Y .v \
-        -f "$dir/files" "$root/tb/dbf_tb.sv" >"$dir/build.log" 2>&1 \
+      iverilog -g2012 -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number "${phy_icarus[@]}" "${phy_defines[@]}" \
+        -y "$root/sim/ecp5" -Y .v -f "$dir/files" "$root/tb/dbf_tb.sv" >"$dir/build.log" 2>&1 \
         || { tail -40 "$dir/build.log" >&2; echo "run_tb: Icarus build failed" >&2; exit 1; }
       echo "vvp -n $dir/tb.vvp" ;;
     gate)
@@ -99,6 +107,7 @@ build_binary() {
       cell_library "$cells" "$dir/cells_sim.v"
       # simcells.v carries generic cells such as $_TBUF_ that synth_ecp5 can leave on a pin
       iverilog -g2012 -DGATE -DNO_INCLUDES -I "$cells" -o "$dir/tb.vvp" -s dbf_tb -P dbf_tb.VARIANT=$number \
+        "${phy_icarus[@]}" \
         -y "$root/sim/ecp5" -Y .v "$dir/cells_sim.v" "$(yosys-config --datdir)/simcells.v" \
         "$dir/dbf_top.v" "$root/tb/dbf_tb.sv" \
         >"$dir/build.log" 2>&1 \
@@ -120,13 +129,19 @@ while [ $# -gt 0 ]; do
     --coverage) simulator=coverage ;;
     --seed) seeds=${2//,/ }; shift ;;
     --jobs) parallel=$2; shift ;;
+    --phy-reset) phy_reset=$2; shift ;;
     --) shift; break ;;
     -*) echo "run_tb: unknown option $1" >&2; exit 2 ;;
     *) cases+=("$1") ;;
   esac
   shift
 done
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate|--coverage] [--seed N[,N...]] [--jobs N] CASE_DIR..." >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run_tb.sh models | [--icarus|--gate|--coverage] [--seed N[,N...]] [--jobs N] [--phy-reset CYCLES,WAIT] CASE_DIR..." >&2; exit 2; }
+[[ "$phy_reset" =~ ^[0-9]+,[0-9]+$ ]] || { echo "run_tb: --phy-reset needs two cycle counts, CYCLES,WAIT" >&2; exit 2; }
+phy_parameters=(-GPHY_RESET_CYCLES=${phy_reset%,*} -GPHY_WAIT_CYCLES=${phy_reset#*,})
+phy_icarus=(-P dbf_tb.PHY_RESET_CYCLES=${phy_reset%,*} -P dbf_tb.PHY_WAIT_CYCLES=${phy_reset#*,})
+phy_netlist=""
+[ ${#phy_defines[@]} -gt 0 ] && phy_netlist="-G PHY_RESET_CYCLES=${phy_reset%,*} -G PHY_WAIT_CYCLES=${phy_reset#*,}"
 
 passed=0
 failed=0

@@ -946,6 +946,64 @@ def phy_control_case(seed):
     return case, scenario, host, limit
 
 
+# PHY reset lengths in sup_clk cycles (40 ns): the short ones that run_tb.sh gives the short cases,
+# and the defaults of dbf_top for the release case
+PHY_SHORT = (512, 128)
+PHY_DEFAULT = (1 << 18, 1 << 12)
+SOFT_RESET_CYCLES = 64
+STATUS_PHY_RESET = 1 << 8
+MDIO_DONE_NS = MDIO_NS + 4000
+
+
+def phy_reset_case(name, seed, lengths, notes):
+    """MDIO commands held through the PHY reset pulse of power-on and of CONTROL[3]."""
+    variant = "A"
+    pulse, wait = lengths
+    case = Case(name, variant, notes, seed)
+    beams, weights, banks, host, carry = configured(case, variant, [(1, 3)], [2], [20])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    # STATUS[7:0] depend on the link and core state, the bits above 8 read 0
+    others = 0xFF
+
+    # Power-on: the pulse and its wait end (255 + pulse + wait) cycles after configuration, which
+    # comes 15 us before frame 0. With the short lengths that is before the bank loads are done.
+    ready_at_power_on = (255 + pulse + wait) * 40.0 - 15000.0
+    held_at_power_on = host.time_ns + 5000 < ready_at_power_on
+    if held_at_power_on:
+        host.read(mgmt.STATUS, [STATUS_PHY_RESET], free=[others])
+        host.write(MDIO_COMMAND, [mdio_command(1, 2, read=True)])
+        host.read(MDIO_STATUS, [MDIO_BUSY])
+        host.at(ready_at_power_on + MDIO_DONE_NS)
+        host.read(MDIO_STATUS, [PHY_REGISTER_2])
+    host.read(mgmt.STATUS, [0], free=[others])
+
+    # PHY register 4 written, then CONTROL[3], after which the PHY reads its reset value again
+    mdio_start, _ = host.write(MDIO_COMMAND, [mdio_command(1, 4, 0x0DE1)])
+    host.at(mdio_start + MDIO_DONE_NS)
+    event = max(host.time_ns + 2000, (start + 2) * FRAME_NS)
+    case.events.append((int(event), "reset mgmt"))
+    host.at(event)
+    host.write(MDIO_COMMAND, [mdio_command(1, 4, read=True)])
+    host.read(MDIO_STATUS, [MDIO_BUSY])
+    host.read(MDIO_COMMAND, [mdio_command(1, 4, read=True)])
+    host.read(mgmt.STATUS, [STATUS_PHY_RESET], free=[others])
+    host.write(MDIO_COMMAND, [mdio_command(1, 0, 0x1140)], status=mgmt.STATUS_BUSY)
+    ready = event + 2000 + (SOFT_RESET_CYCLES + pulse + wait) * 40.0
+    host.at(ready + MDIO_DONE_NS)
+    host.read(MDIO_STATUS, [0x01E1])
+    host.read(mgmt.STATUS, [0], free=[others])
+
+    reset = Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
+                  samples(event + 15500), configuration=True)
+    limit = late_deadline(host)
+    case.settings += ["mdio_frames = %d" % (3 if held_at_power_on else 2), "phy_resets = 2"]
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
 def build(root, only):
     cases = {
         "a_full_load": lambda: steady_case(
@@ -1046,6 +1104,13 @@ def build(root, only):
             "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
         "a_phy_control": lambda: phy_control_case(45),
         "a_link_crc": lambda: link_crc_case(46),
+        "a_phy_reset": lambda: phy_reset_case(
+            "a_phy_reset", 48, PHY_SHORT, "One beam at 1/3 while the host writes PHY register 4 over MDIO and "
+            "then resets the management domain (CONTROL bit 3), with the PHY reset shortened to %d sup_clk "
+            "cycles and its wait to %d. Right after the reset an MDIO read of register 4 is answered OK and "
+            "held with its busy flag set, STATUS[8] reads 1 and a second MDIO command answers busy. The PHY "
+            "model holds the pulse and the quiet time on MDC to those lengths, and once the wait is over the "
+            "read returns the reset value 0x01E1." % PHY_SHORT),
         "a_capture_dac_reset": lambda: capture_dac_reset_case(
             "a_capture_dac_reset", "A", "A DAC reset (CONTROL bit 2) at full load that ends within 0.2 us of "
             "the boundary of frame F, and an arm for F at offset 33 sent 5.5 us after the reset event, once the "
@@ -1067,6 +1132,12 @@ def build(root, only):
             "b_long", "B", [(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45],
             "Four beams at 24 MS/s for 3 ms, every payload slot used, for the output rate at full load.",
             17, active_frames=1080),
+        "a_phy_reset_long": lambda: phy_reset_case(
+            "a_phy_reset_long", 49, PHY_DEFAULT, "The case of a_phy_reset with the PHY reset lengths of dbf_top "
+            "(2^18 and 2^12 sup_clk cycles). The host reads STATUS and writes an MDIO read during the power-on "
+            "pulse, finds it complete after the wait, and does the same around a CONTROL[3] reset. The PHY "
+            "model holds the pulses to the 10 ms and the quiet time on MDC to the 100 us that the PHY needs "
+            "(assumed)."),
         "a_capture_full": lambda: capture_case(
             "a_capture_full", "A", "The capture of a_capture, with its mute, read back in full: 96 reads of "
             "256 words, each word held to the model and to the DAC pins.", 41, 20, mute=True, full=True),

@@ -11,10 +11,13 @@ tb/run_tb.sh tests/cases/a_full_load tests/cases/b_relock
 tb/run_tb.sh --icarus tests/cases/a_full_load
 tb/run_tb.sh --gate tests/cases/a_smoke
 tb/run_tb.sh --coverage tests/cases/a_full_load
+tb/run_tb.sh --phy-reset 262144,4096 build/tb/release/long/a_phy_reset_long
 tb/run_tb.sh models
 ```
 
 The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/` (or `TB_BUILD`). With `--jobs N` it runs up to N cases side by side once the binaries are built, which the four-state run uses. `--icarus` builds the four-state run and `--coverage` a Verilator build with line coverage, which writes one `.dat` file per run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` with the flow's synthesis options (or the one named by `TB_NETLIST`). The yosys cell library declares DP16KD as an empty black box, so the script removes that declaration from a copy of `cells_sim.v` and our model in `sim/ecp5/` takes its place. Generic cells that yosys can leave on a pin, such as `$_TBUF_`, come from its `simcells.v`. A netlist run is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for `a_smoke` at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
+
+The PHY reset pulse of `dbf_top` lasts 10.49 ms by default, far longer than a short case, so the script builds the testbench with `PHY_RESET_CYCLES = 512` and `PHY_WAIT_CYCLES = 128` (20.5 us and 5.1 us), which `dbf_tb` passes on to `dbf_top` as parameters. `--phy-reset CYCLES,WAIT` gives other lengths and builds under a folder of its own, and the release target `tb-phy-reset` uses it with the defaults. The short lengths still leave the pulse and its wait of a `CONTROL[3]` reset running when the case host sends its first request after the reset, and end the power-on pulse and wait (35.8 us after configuration) before any case's first MDIO command. The script passes the parameters only when `rtl/dbf_top.sv` declares them.
 
 | Plusarg | Meaning |
 |---|---|
@@ -40,6 +43,7 @@ Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, 
 | `capture_first` | run frame and offset of the first sample of the case's calibration capture |
 | `tdd_commit` | frame, `PERIOD`, `ON`, `OFF` and `ENABLE` of a TDD commit that the case expects to be accepted, one line each |
 | `mdio_frames`, `spi_transfers` | number of MDIO frames and SPI transfers that the board models must see |
+| `phy_resets` | number of PHY reset pulses, the power-on one included, that the PHY model must see |
 
 Each line of `events.txt` is a time in ns and an event.
 
@@ -60,7 +64,7 @@ Each line of `expect.hex` is a flag and the eight antenna samples of one signal 
 
 ## Board models
 
-The PHY and the two SPI targets sit on the pins as on the board, with pull-ups on `phy_mdio` and `spi_miso`. The PHY answers Clause 22 frames at address 1 from a register file that `phy_reset_n` resets (register 2 reads `0x0022`, register 4 `0x01E1`). It drives the turnaround and data bits 300 ns after the MDC rise and the wrong level before that, so a controller that samples early reads wrong data. It checks MDC high and low times of 160 ns, a period of 400 ns, 10 ns of setup and hold, the preamble, start and operation fields, and that no one else drives MDIO while it answers.
+The PHY and the two SPI targets sit on the pins as on the board, with pull-ups on `phy_mdio` and `spi_miso`. The PHY answers Clause 22 frames at address 1 from a register file that `phy_reset_n` resets (register 2 reads `0x0022`, register 4 `0x01E1`). It drives the turnaround and data bits 300 ns after the MDC rise and the wrong level before that, so a controller that samples early reads wrong data. It checks MDC high and low times of 160 ns, a period of 400 ns, 10 ns of setup and hold, the preamble, start and operation fields, and that no one else drives MDIO while it answers. It also times every low pulse of `phy_reset_n`, the power-on one from time 0, and the first MDC rise after it. With the default lengths of `dbf_top` it wants what the PHY needs (assumed, at least 10 ms of reset and 100 us before the first MDC rise), and with shorter ones the lengths the testbench was built with, less 100 ppm. MDC must not rise while the PHY is in reset.
 
 Each SPI target takes a 16-bit instruction (bit 15 set for a read, the register in bits 11 to 0) and one data byte in mode 0, and returns the register in the data byte of a read. Register r starts as `(37 r + 11) mod 256`. A target shows the wrong level on MISO for 20 ns after each SCLK fall. It checks SCLK low at the chip select edges, 25 ns high and low times, 5 ns of MOSI setup and hold, 10 ns of select setup, 80 ns between the last rise and the deselect and between transfers, and that the other chip select is high.
 
@@ -94,6 +98,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | known outputs | no X or Z on the control, RGMII, SPI, MDIO or DAC pins after reset. The pins on `sup_clk` are checked from the rise of `phy_reset_n` at the end of the power-on reset, the RGMII transmit pins from the fall of `mgmt_rst`, and the DAC lanes from their first frame-clock rise |
 | capture against pins | with `capture_first` set, every `CAPTURE_DATA` word read back equals the sample of its antenna that left the DAC pins with the signal time the capture gives it, X samples included |
 | MDIO frames, SPI transfers | the board models saw no timing or format error, and as many frames and transfers as the case names |
+| PHY reset | every pulse of `phy_reset_n` and the quiet time on MDC after it at least as long as the PHY model wants, no MDC rise during a pulse, and as many pulses as `phy_resets` names |
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
 | soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls. After a management reset, and at power-on for `reset sup`, the first request must begin on the first `rgmii_rxc` edge after the receive reset (`rx_rst` of the elastic buffer) falls, within 10 ns, and be answered |
 | write after reset | a `core_write_after_reset <addr> <data>` event (hexadecimal) writes the register so that it reaches the core within four core cycles after `core_rst` falls, with status OK. Given while the reference is stopped, it follows the reference loss, otherwise the core reset under way or next |
@@ -112,5 +117,6 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 |---|---|---|
 | `tb-long` | `a_m128`, `a_long` and `b_long` at full load for 1080 frames, and `a_capture_full`, which reads back all 24,576 capture words (the last three written to `build/` by the case generator), in Verilator with `+rate` | all four cases pass, the sample rate check included, and `a_capture_full` compares 24,576 words with the pins |
 | `coverage` | every case in `tests/cases` with `--coverage`, then `tb/coverage_report.py` | line coverage of the RTL in `flow/files.f` is at least 90 % |
+| `tb-phy-reset` | `a_phy_reset_long` (written to `build/` by the case generator) with the PHY reset lengths of `dbf_top`, 2^18 and 2^12 `sup_clk` cycles, in Verilator. The case runs 21.5 ms | the case passes with two pulses of at least 10 ms and the MDIO commands held through them |
 | `gate-smoke` | `a_smoke` on the netlist in Icarus | the case passes |
 | `four-state` | every case but `a_m128` in Icarus, three at a time (`FOUR_STATE_JOBS`) | every case runs to its end with no unknown control output after reset |
