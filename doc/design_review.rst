@@ -229,7 +229,7 @@ repeated.
        ``CONTROL[3]`` (10 ms, or 250,000 ``sup_clk`` cycles, until the PHY
        is named) and answer ``MDIO_COMMAND`` busy for its start-up time after
        the release. Both figures belong in the Timing budget, marked assumed.
-       Open.
+       Fixed, see row 25.
      - none. The PHY model of ``tb/unit/mdio_spi`` has no reset timing, and
        ``a_phy_control`` does not reset the management domain.
    * - 16
@@ -299,6 +299,68 @@ repeated.
        Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
+   * - 20
+     - After a DAC reset (``CONTROL[2]``) the first sample period on the
+       lanes carries zero, where ``a_reset_dac`` wants the sample that the
+       core handed over 4 periods before it. The core hands that sample over
+       in the last period of the crossing's start sequence, while the ring
+       buffer still takes no writes, and the DAC side sends the reset value
+       of its sample register in its place. Later samples are exact at the
+       unchanged latency.
+     - low
+     - The crossing takes the sample of the last period of its start
+       sequence into the slot that the DAC side reads first, and the DAC side
+       loads that slot into its sample register while it is still in reset.
+       Samples of the earlier periods of the sequence are not taken, so none
+       is dropped after it was taken, and none from before the reset can
+       leave. Fixed (commit 9f513f7).
+     - ``a_reset_dac``, which passes and has left the known failures, and
+       ``tb/unit/dac/run.sh``, whose DAC bench checks every word from the
+       first one after each of four starts
+   * - 25
+     - In ``a_phy_reset`` the host resets the management domain through
+       ``CONTROL[3]`` and at once writes an MDIO read. ``phy_reset_n`` is low
+       for 64 ``sup_clk`` cycles (2.56 us) after ``CONTROL[3]`` and 255
+       cycles (10.2 us) at power-on, shorter than the 512 cycles that the
+       case asks for, ``STATUS[8]`` reads 0 and the read starts at once. A
+       loss of the management PLL does not reset the PHY at all, so a PHY
+       whose MDIO frame was cut keeps it (row 15). Common gigabit RGMII PHYs
+       ask for a reset pulse of at least 10 ms.
+     - medium
+     - The supervisor holds ``phy_reset_n`` low until PHY_RESET_CYCLES
+       ``sup_clk`` cycles after the end of the power-on reset, of a
+       ``CONTROL[3]`` soft reset and of a management PLL loss, and then
+       counts PHY_WAIT_CYCLES more. The defaults are 2^18 cycles (10.49 ms)
+       and 2^12 cycles (164 us), both assumed (Beamformer specification,
+       section PHY reset), and both are parameters of ``dbf_top``.
+       ``STATUS[8]`` shows the pulse and the wait, and an ``MDIO_COMMAND``
+       write in that time is answered OK and held busy until the wait ends.
+       The management reset keeps its own length, so the register path
+       answers during the pulse. Fixed (commit 349c74f).
+     - ``a_phy_reset``, which passes, ``tb/unit/dac/run.sh``, whose
+       supervisor bench measures the pulse and the wait at the default
+       lengths at power-on, after ``CONTROL[3]``, after a PLL loss and after
+       a second ``CONTROL[3]`` late in a pulse, and
+       ``tb/unit/mdio_spi/run.sh``, which holds a command through the wait
+   * - 30
+     - Line coverage of ``dbf_crc32.sv`` is 26.7 % over every case
+       (``make coverage`` at 9fb5663). A coverage build of ``a_link_error``
+       shows why. Of the 30 lines counted, 22 lie in the three constant
+       functions that build the XOR masks, which run at elaboration only and
+       are never counted as run. The byte width and the unregistered mode
+       that the functions also serve have no user in the design. Every line
+       that the link runs is hit.
+     - low
+     - The module keeps the one configuration of the deframer, a 32-bit word
+       with the data term registered. With a word as wide as the CRC the
+       state and data masks are the same matrix, so one function builds it,
+       and the functions are left out of line coverage. Fixed (commit
+       ffbf260).
+     - ``a_link_crc`` (a bit error on each lane in the header, a message, the
+       payload and the CRC slot), ``a_link_error``, the CRC tests of
+       ``tests/model`` and ``tb/unit/link/run.sh``. A coverage build of
+       ``a_link_error`` and ``a_link_crc`` hits all 8 counted lines of the
+       file.
 
 Notes
 -----
