@@ -1809,7 +1809,8 @@ needs time before it answers on MDIO, so the MDIO controller waits another
 PHY_WAIT_CYCLES ``sup_clk`` cycles, 2^12 cycles or 164 us by default, before
 it starts a frame. That figure is assumed as well. It covers the 100 us that
 the KSZ9031 data sheet asks for between the end of the reset and the first
-MDIO access. Both lengths are parameters of ``dbf_top``.
+MDIO access. Both lengths are parameters of ``dbf_top`` and of
+``dbf_supervisor``, which counts them, with the same defaults.
 
 .. list-table:: PHY reset pulse
    :header-rows: 1
