@@ -140,8 +140,12 @@ def active_stream(streams, frame):
     return None
 
 
-def build_frame(frame, beam_streams, messages=()):
-    """Slots of one frame: beam_streams[b] is a list of Stream, messages go in the free message slots."""
+def build_frame(frame, beam_streams, messages=(), number=None):
+    """Slots of one frame: beam_streams[b] is a list of Stream, messages go in the free message slots.
+
+    `number` is the frame number the sender gives it, by default its position in the stream.
+    """
+    number = frame if number is None else number
     messages = list(messages)
     if len(messages) > 2 * FRAME_BLOCKS - 1:
         raise ValueError("frame %d: %d messages do not fit" % (frame, len(messages)))
@@ -160,7 +164,7 @@ def build_frame(frame, beam_streams, messages=()):
         cumulative = np.concatenate(([0], cumulative))[offset * FRAME_BLOCKS:]
         ranges.append((stream, cumulative))
 
-    queue = [msg_frame(frame, phases)] + messages + [0] * (2 * FRAME_BLOCKS - 1 - len(messages))
+    queue = [msg_frame(number, phases)] + messages + [0] * (2 * FRAME_BLOCKS - 1 - len(messages))
     slots = np.zeros(FRAME_SLOTS, dtype=np.uint32)
     all_counts = []
     for block in range(FRAME_BLOCKS):
@@ -183,7 +187,7 @@ def build_frame(frame, beam_streams, messages=()):
             raise ValueError("frame %d block %d overfull: %s" % (frame, block, counts))
         all_counts.append(counts)
 
-        words.append(header_word(block, frame, counts))
+        words.append(header_word(block, number, counts))
         for message in queue[2 * block:2 * block + 2]:
             words += [(message >> 32) & 0xFFFFFFFF, message & 0xFFFFFFFF]
         words += payload + [0] * (PAYLOAD_SLOTS - len(payload))
@@ -192,10 +196,12 @@ def build_frame(frame, beam_streams, messages=()):
     return LinkFrame(frame, slots, all_counts, queue)
 
 
-def build_link(frames, beam_streams, messages=None):
-    """Slots of frames 0..frames-1; messages maps a frame number to the messages it carries."""
+def build_link(frames, beam_streams, messages=None, numbers=None):
+    """Slots of frames 0..frames-1; messages maps a frame to the messages it carries, numbers a frame to
+    the number the sender gives it where that is not its position."""
     messages = messages or {}
-    built = [build_frame(f, beam_streams, messages.get(f, ())) for f in range(frames)]
+    numbers = numbers or {}
+    built = [build_frame(f, beam_streams, messages.get(f, ()), numbers.get(f)) for f in range(frames)]
     return np.concatenate([f.slots for f in built]), built
 
 

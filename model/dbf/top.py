@@ -56,6 +56,11 @@ class Scenario:
     resets: list = field(default_factory=list)
     flag_changes: list = field(default_factory=list)
     tdd: object = None
+    renumber: list = field(default_factory=list)
+
+    def number(self, frame):
+        """Frame number that the sender gives the frame at a position, after (first frame, step) jumps."""
+        return (frame + sum(step for first, step in self.renumber if frame >= first)) & 0xFFFF
 
 
 @dataclass
@@ -82,6 +87,20 @@ class Reset:
         first = int(np.ceil((self.end_earliest - BLOCK_SAMPLES) / FRAME_SAMPLES))
         last = int(np.ceil((self.end_latest + 2) / FRAME_SAMPLES))
         return list(range(first, last + 1))
+
+
+def realign(first_bad, last_bad):
+    """Restart of the beams after an outage from which the link returns with another frame numbering.
+
+    The frame timer realigns on the first marker after lock, which comes with the block after the
+    ninth good one, and holds the beams until the next block-0 marker registers the restart frame,
+    so the beams restart there as after a core reset. The outage itself mutes the output.
+    """
+    marker = last_bad + 1 + 9
+    restart = marker // FRAME_BLOCKS + 1
+    mute = first_bad * BLOCK_SAMPLES
+    end = (restart - 1) * FRAME_SAMPLES + FRAME_SAMPLES // 2
+    return Reset(mute, mute, end, end)
 
 
 @dataclass
@@ -118,7 +137,8 @@ def received_slots(scenario):
 
     Sender errors are part of what the sender transmits, link errors are injected by the testbench.
     """
-    slots, _ = build_link(scenario.frames, scenario.streams, scenario.messages)
+    numbers = {f: scenario.number(f) for f in range(scenario.frames)} if scenario.renumber else None
+    slots, _ = build_link(scenario.frames, scenario.streams, scenario.messages, numbers)
     slots = slots.copy()
     for slot, mask in scenario.sender_errors:
         slots[slot] ^= np.uint32(mask)
@@ -260,7 +280,7 @@ def apply_messages(scenario, blocks, usable):
             continue
 
         frame = position // FRAME_BLOCKS
-        ahead = (message["frame"] - frame) & 0xFFFF
+        ahead = (message["frame"] - scenario.number(frame)) & 0xFFFF
         target = frame + ahead
         complete = complete_banks(scenario, head)
         reasons = []
@@ -291,7 +311,7 @@ def apply_messages(scenario, blocks, usable):
     return settings, weights, refused
 
 
-def check_frame_phases(blocks, usable, settings):
+def check_frame_phases(scenario, blocks, usable, settings):
     """Frames whose frame message disagrees with the running grid of an enabled beam."""
     errors = []
     for block, ok in zip(blocks, usable):
@@ -299,7 +319,7 @@ def check_frame_phases(blocks, usable, settings):
             continue
         frame = block.position // FRAME_BLOCKS
         message = unpack_message(block.messages[0])
-        if message["type"] != "frame" or message["frame"] != frame & 0xFFFF:
+        if message["type"] != "frame" or message["frame"] != scenario.number(frame):
             errors.append((frame, "frame message"))
             continue
         for beam in range(len(settings[frame])):
@@ -563,7 +583,7 @@ def run(scenario):
     beams = BEAMS[scenario.variant]
     slots, blocks, usable, outages = receive(scenario)
     settings, weights, refused = apply_messages(scenario, blocks, usable)
-    phase_errors = check_frame_phases(blocks, usable, settings)
+    phase_errors = check_frame_phases(scenario, blocks, usable, settings)
 
     # Every combination of possible restart frames, the first one is reported
     choices = list(itertools.product(*[[(reset, frame) for frame in reset.restart_frames()]

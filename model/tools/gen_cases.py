@@ -22,7 +22,8 @@ from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune,
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
+from dbf.top import (LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, realign,  # noqa: E402
+                     run)
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -823,6 +824,64 @@ def capture_dac_reset_case(name, variant, notes, seed, offset):
     return case, scenario, host, limit
 
 
+# The sender numbers its frames 13 lower from frame j on. Frame j has its two sync slots broken in
+# blocks 0 and 1, which drops lock without a marker of the new numbering while the old lock holds.
+# Lock returns with block 2 of j + 1 and the first marker after it realigns the timer before the
+# frame start of j at slot 48 of j + 1, which then carries the old upper bits with the new low bits.
+RENUMBER_STEP = -13
+
+
+def capture_relock_case(name, variant, notes, seed, offset):
+    """Capture armed for the number that a realigned but unnumbered timer gives one frame start."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # First renumbered frame j, chosen so that the low bits of j + 1 borrow from the upper ones
+    jump = start + 6
+    while (jump + 1) % 32 != 5:
+        jump += 1
+    stale = (((jump + 1) & ~31) | ((jump + 1 + RENUMBER_STEP) & 31)) - 1
+    frame = stale - RENUMBER_STEP
+    errors = [((jump * FRAME_BLOCKS + block) * BLOCK_SLOTS, 0x00000001) for block in (0, 1)]
+
+    host.at(max(host.time_ns, (start - 2) * FRAME_NS))
+    host.read(capture.CAPTURE_STATUS, [STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.write(capture.CAPTURE_START, [capture.start_word(stale, offset)])
+    host.write(capture.CAPTURE_CONTROL, [capture.ARM])
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_ARMED | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    if host.time_ns > (jump - 1) * FRAME_NS:
+        raise SystemExit("%s: the arm is sent at %.0f ns, too close to frame %d" % (name, host.time_ns, jump))
+
+    host.at(frame * FRAME_NS + (140 + offset + capture.SAMPLES) * SAMPLE_NS + 2000)
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_COMPLETE | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.CAPTURE_FIRST, [capture.start_word(stale, offset)])
+    reads = []
+    for antenna in range(capture.ANTENNAS):
+        for first, count in capture_windows(64):
+            host.read(capture.data_address(antenna, first), [0] * count, word_ns=CAPTURE_WORD_NS)
+            reads.append((len(host.replies) - 1, antenna, first, count))
+    limit = readout_deadline(host)
+
+    def adjust(scenario, result):
+        words, flags = capture.expected(result.output, frame, offset, result.flags)
+        for index, antenna, first, count in reads:
+            free = [0 if flag in "EZ" else 0xFFFFFFFF for flag in flags[first:first + count]]
+            host.set_reply(index, words[antenna, first:first + count], free)
+        print("%-15s frames renumbered by %d from %d, capture of number %d at frame %d offset %d" % (
+            name, RENUMBER_STEP, jump, stale, frame, offset))
+    case.adjust = adjust
+    case.settings.append("capture_first = %d %d" % (frame, offset))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), sender_errors=errors,
+                              renumber=[(jump, RENUMBER_STEP)],
+                              resets=[realign(jump * FRAME_BLOCKS, jump * FRAME_BLOCKS + 1)])
+    return case, scenario, host, limit
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -1111,6 +1170,14 @@ def build(root, only):
             "held with its busy flag set, STATUS[8] reads 1 and a second MDIO command answers busy. The PHY "
             "model holds the pulse and the quiet time on MDC to those lengths, and once the wait is over the "
             "read returns the reset value 0x01E1." % PHY_SHORT),
+        "a_capture_relock": lambda: capture_relock_case(
+            "a_capture_relock", "A", "A capture armed at full load for a frame number that the sender skips: "
+            "from frame j on it numbers its frames 13 lower, and the sync slots of blocks 0 and 1 of j are "
+            "broken, so lock drops and returns with another frame numbering. The first marker after lock "
+            "realigns the timer before the frame start of j, whose number then mixes the old upper and the "
+            "new lower bits and equals the armed number. No capture may start there. It must start at the "
+            "frame that the link numbers so, 32 frames later, and the first 64 and last 32 samples of every "
+            "antenna must equal the model and the DAC pins.", 50, 12),
         "a_capture_dac_reset": lambda: capture_dac_reset_case(
             "a_capture_dac_reset", "A", "A DAC reset (CONTROL bit 2) at full load that ends within 0.2 us of "
             "the boundary of frame F, and an arm for F at offset 33 sent 5.5 us after the reset event, once the "

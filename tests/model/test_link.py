@@ -275,3 +275,29 @@ def test_bit_error_on_each_lane_drops_only_its_block():
         else:
             assert after.good
             assert after.messages == before.messages and after.samples == before.samples
+
+
+def test_sender_numbering_goes_into_header_and_frame_message():
+    stream = Stream(0, 1, 3, numbered_samples(0, 400))
+    plain = build_frame(5, [[stream]])
+    renumbered = build_frame(5, [[stream]], number=0x1234)
+    for block in range(8):
+        header = int(renumbered.slots[40 * block + 2])
+        assert (header >> 24) & 0x1F == 0x1234 & 0x1F
+        assert header & 0xE0FFFFFF == int(plain.slots[40 * block + 2]) & 0xE0FFFFFF
+    frame_message = (int(renumbered.slots[3]) << 32) | int(renumbered.slots[4])
+    assert (frame_message >> 44) & 0xFFFF == 0x1234
+    # The phases follow the position in the stream, not the number
+    assert frame_message & 0x7F == int(plain.slots[4]) & 0x7F
+    assert np.array_equal(renumbered.slots[7:39], plain.slots[7:39])
+
+
+def test_renumbered_scenario_and_realign_restart():
+    from dbf.top import Scenario, realign
+    scenario = Scenario("A", 10, [[]] * 6, renumber=[(4, -13)])
+    assert [scenario.number(f) for f in (2, 3, 4, 9)] == [2, 3, 0xFFFF - 8, 0xFFFF - 3]
+    # Bad blocks 0 and 1 of frame 68: lock with block 2 of 69, the marker of block 3 realigns
+    # and the block-0 marker of 70 ends the hold
+    reset = realign(68 * 8, 68 * 8 + 1)
+    assert reset.restart_frames() == [70]
+    assert not reset.configuration
