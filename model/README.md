@@ -115,6 +115,14 @@ that follow. A management reset returns the configuration to reset values, so
 the beams stay off and the outputs are zero. Messages near a reset are refused
 by the generator because the model cannot place them.
 
+A sender may also number its frames anew from some frame on (`renumber` in the
+scenario), which changes the frame bits of the headers and the frame messages
+but not the sample timing. When the link comes back from a lock loss with
+another numbering, the frame timer realigns on the first marker after lock and
+the beams restart at the frame of the next block-0 marker. The model takes
+that restart as a core reset whose end is known exactly (`realign`), so the
+samples after it are exact.
+
 | Case | Variant | What it covers |
 |---|---|---|
 | `a_full_load` | A | six beams at 10 MS/s, six distinct weights per antenna |
@@ -129,6 +137,10 @@ by the generator because the model cannot place them.
 | `a_ref_loss` | A | the DAC reference stops for 10 us, configuration kept, BUSY during the reset |
 | `a_bank_load` | A | a commit during a bank reload, a write to a pending bank, a management reset mid-load |
 | `a_powerup` | A | the traffic of `a_full_load` with the link phase 2 ns after a clock edge |
+| `a_link_crc` | A | a bit error on each lane, in the header, a message, the payload and the CRC slot |
+| `a_capture_relock` | A | a capture armed for a number that a realigned timer gives before the renumbered link numbers it |
+| `a_capture_dac_reset` | A | a capture armed for the second frame start after a DAC reset |
+| `a_phy_reset` | A | MDIO commands held through a shortened PHY reset pulse after `CONTROL[3]` |
 
 The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
