@@ -146,7 +146,8 @@ during a management reset ``spi_sclk`` and ``spi_mosi`` are low, both chip
 selects are high, ``phy_mdc`` is low and ``phy_mdio`` is released to its
 pull-up. ``phy_reset_n`` is low for the
 PHY reset pulse that follows the power-on reset, a ``CONTROL[3]`` write and a
-loss of the management PLL (Beamformer specification, section PHY reset). ``dac_reset_n`` is low during the power-on reset, a DAC
+loss of the management PLL (Beamformer specification, section PHY reset).
+``dac_reset_n`` is low during the power-on reset, a DAC
 reset and while the DAC reference is missing.
 The conditions for ``dac_tx_enable`` are given in the Beamformer
 specification, section Resets. No control output may be unknown after reset.
