@@ -9,7 +9,9 @@ module dbf_capture
   import dbf_pkg::REG_OK, dbf_pkg::REG_BUSY, dbf_pkg::REG_BADADDR, dbf_pkg::REG_REFUSED;
 (
   input  logic             core_clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic             write_rst,
+  // verilator lint_on SYNCASYNCNET
   input  logic             out_valid,
   input  logic [7:0][31:0] out_data,
   input  logic             out_frame_start,
@@ -58,6 +60,18 @@ module dbf_capture
 
   // Write side
 
+  // Write-side reset, set at once and released on the next core_clk edge. It feeds the status
+  // synchronizers from a register, because the route from core_rst through the OR gate into
+  // them crossed the die. The set is asynchronous so that the reset still shows while core_clk
+  // is stopped.
+  // verilator lint_off PROCASSINIT
+  logic write_reset = 1'b1;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge core_clk or posedge write_rst)
+    if (write_rst) write_reset <= 1'b1;
+    else           write_reset <= 1'b0;
+
   // Command toggle in, followed even during reset so that a command sent then is answered busy
   // verilator lint_off PROCASSINIT
   (* async_reg = "true" *) logic [1:0] command_sync = '0;
@@ -97,7 +111,7 @@ module dbf_capture
   logic       eligible;
 
   always_ff @(posedge core_clk)
-    if (write_rst || !sample_aligned)                    aligned_starts <= '0;
+    if (write_reset || !sample_aligned)                  aligned_starts <= '0;
     else if (sample_frame_start && aligned_starts != 2'd2) aligned_starts <= aligned_starts + 2'd1;
 
   assign eligible = sample_frame_start && sample_aligned && aligned_starts == 2'd2;
@@ -123,13 +137,13 @@ module dbf_capture
   // A command wins over a trigger in the same cycle
   assign trigger        = state == ARMED && eligible && sample_frame == armed_frame && !new_command;
   assign write_position = state == RUNNING ? write_index : 12'd0;
-  assign take           = !write_rst && sample_valid
+  assign take           = !write_reset && sample_valid
                           && ((state == RUNNING && skip == '0) || (trigger && armed_offset == '0));
 
   always_ff @(posedge core_clk) begin
     if (sample_frame_start) frame_now <= sample_frame;
 
-    if (write_rst) begin
+    if (write_reset) begin
       if (state != IDLE) aborted <= 1'b1;
       state <= IDLE;
       if (new_command) begin
@@ -187,8 +201,7 @@ module dbf_capture
     store_data <= sample_data;
   end
 
-  // Status out, from registers so that no decode glitch reaches the synchronizers. The reset
-  // level goes with it unregistered, so that it is seen even while core_clk is stopped.
+  // Status out, from registers so that no decode glitch reaches the synchronizers
   localparam int STATUS_BITS = $bits(capture_status_t) + 1;
 
   // verilator lint_off PROCASSINIT
@@ -247,7 +260,7 @@ module dbf_capture
   logic            status_in_reset;
 
   always_ff @(posedge mgmt_clk) begin
-    status_meta   <= {write_status, write_rst};
+    status_meta   <= {write_status, write_reset};
     status_sync   <= status_meta;
     status_last   <= status_sync;
     status_agree  <= status_sync == status_last;
@@ -265,7 +278,7 @@ module dbf_capture
   logic outstanding, write_busy;
 
   always_ff @(posedge mgmt_clk)
-    reset_sync <= {reset_sync[0], write_rst};
+    reset_sync <= {reset_sync[0], write_reset};
 
   assign outstanding = status.ack != command_toggle;
   assign write_busy  = reset_sync[1];
