@@ -2,11 +2,13 @@
 //
 // The write side in core_clk waits, once armed, for the eligible out_frame_start of the frame
 // named in CAPTURE_START, skips the sample offset and writes the next 3,072 out_valid samples of
-// all antennas into 48 block RAMs. The management side in mgmt_clk serves the registers, hands
-// arm and cancel to the write side by a toggle and answers the write only when the write side has
-// answered, and reads the RAMs only while the status shows a complete capture of the last arm.
+// all antennas into 48 block RAMs. A frame start counts only once a frame message has confirmed
+// the core's frame numbers since the last relock or alignment. The management side in mgmt_clk
+// serves the registers, hands arm and cancel to the write side by a toggle and answers the write
+// only when the write side has answered, and reads the RAMs only while the status shows a
+// complete capture of the last arm.
 module dbf_capture
-  import dbf_pkg::REG_OK, dbf_pkg::REG_BUSY, dbf_pkg::REG_BADADDR, dbf_pkg::REG_REFUSED;
+  import dbf_pkg::REG_OK, dbf_pkg::REG_BUSY, dbf_pkg::REG_BADADDR, dbf_pkg::REG_REFUSED, dbf_pkg::MSG_FRAME;
 (
   input  logic             core_clk,
   // verilator lint_off SYNCASYNCNET
@@ -17,6 +19,12 @@ module dbf_capture
   input  logic             out_frame_start,
   input  logic [15:0]      out_frame_num,
   input  logic             out_aligned,
+  input  logic             link_locked,
+  input  logic             blk_mark,
+  input  logic             msg_valid,
+  input  logic             msg_ready,
+  input  logic [3:0]       msg_type,
+  input  logic [15:0]      msg_frame,
 
   input  logic             mgmt_clk,
   input  logic             mgmt_rst,
@@ -103,18 +111,71 @@ module dbf_capture
     sample_data        <= out_data;
   end
 
-  // Eligible frame starts. The first two after alignment are skipped, because the core takes
-  // the upper frame number bits from the next frame message.
+  // Frame messages as the core takes them, block markers and the link lock
+  // verilator lint_off PROCASSINIT
+  logic        message_seen = 1'b0;
+  logic        mark_seen    = 1'b0;
+  logic        lock_now     = 1'b0;
+  logic        lock_before  = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic [15:0] message_frame;
+  logic        relock;
+
+  always_ff @(posedge core_clk) begin
+    message_seen  <= msg_valid && msg_ready && msg_type == MSG_FRAME;
+    message_frame <= msg_frame;
+    mark_seen     <= blk_mark;
+    lock_now      <= link_locked;
+    lock_before   <= lock_now;
+  end
+
+  assign relock = lock_now && !lock_before;
+
+  // Frame number check. The frame start of F leaves the core in slot 48 of frame F + 1, well
+  // after the frame message of F + 1, so a start carries the link's number when that number is
+  // one below the message taken since the previous start. The timer realigns only on the first
+  // marker after a relock or after a core reset, so one confirmed start vouches for the later
+  // ones until then. A start between a relock and the next marker is never used.
+  // verilator lint_off PROCASSINIT
+  logic        message_fresh = 1'b0;
+  logic        numbered      = 1'b0;
+  logic        relock_hold   = 1'b0;
+  logic        frame_matches = 1'b0;
+  logic [15:0] message_before = '0;
+  // verilator lint_on PROCASSINIT
+  logic        confirmed, trusted;
+
+  always_ff @(posedge core_clk) begin
+    if (message_seen) message_before <= message_frame - 16'd1;
+    frame_matches <= out_frame_num == message_before;
+
+    if (!sample_aligned)         message_fresh <= 1'b0;
+    else if (message_seen)       message_fresh <= 1'b1;
+    else if (sample_frame_start) message_fresh <= 1'b0;
+
+    if (relock)         relock_hold <= 1'b1;
+    else if (mark_seen) relock_hold <= 1'b0;
+
+    if (!sample_aligned || relock) numbered <= 1'b0;
+    else if (confirmed)            numbered <= 1'b1;
+  end
+
+  assign confirmed = sample_frame_start && !relock_hold && message_fresh && frame_matches;
+  assign trusted   = sample_frame_start && sample_aligned && !relock_hold && (numbered || confirmed);
+
+  // Eligible frame starts. The first two trusted ones after alignment are skipped as well,
+  // because the core takes the upper frame number bits from the next frame message. A reset
+  // of the write side alone leaves the count.
   // verilator lint_off PROCASSINIT
   logic [1:0] aligned_starts = '0;
   // verilator lint_on PROCASSINIT
   logic       eligible;
 
   always_ff @(posedge core_clk)
-    if (write_reset || !sample_aligned)                  aligned_starts <= '0;
-    else if (sample_frame_start && aligned_starts != 2'd2) aligned_starts <= aligned_starts + 2'd1;
+    if (!sample_aligned)                       aligned_starts <= '0;
+    else if (trusted && aligned_starts != 2'd2) aligned_starts <= aligned_starts + 2'd1;
 
-  assign eligible = sample_frame_start && sample_aligned && aligned_starts == 2'd2;
+  assign eligible = trusted && aligned_starts == 2'd2;
 
   // Capture state
   // verilator lint_off PROCASSINIT
@@ -141,7 +202,7 @@ module dbf_capture
                           && ((state == RUNNING && skip == '0) || (trigger && armed_offset == '0));
 
   always_ff @(posedge core_clk) begin
-    if (sample_frame_start) frame_now <= sample_frame;
+    if (trusted) frame_now <= sample_frame;
 
     if (write_reset) begin
       if (state != IDLE) aborted <= 1'b1;
@@ -212,7 +273,7 @@ module dbf_capture
     write_status.frame_now    <= frame_now;
     write_status.first_frame  <= first_frame;
     write_status.first_offset <= first_offset;
-    write_status.frame_ready  <= sample_aligned && aligned_starts == 2'd2;
+    write_status.frame_ready  <= sample_aligned && aligned_starts == 2'd2 && numbered;
     write_status.ack          <= ack_toggle;
     write_status.accept       <= ack_accept;
     write_status.aborted      <= aborted;

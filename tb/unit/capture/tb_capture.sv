@@ -23,20 +23,33 @@ module tb_capture;
 
   logic core_clk = 1'b0;
   logic mgmt_clk = 1'b0;
+  logic core_clock_on = 1'b1;
 
-  always #(1000.0 / 180.0) core_clk = ~core_clk;
+  always #(1000.0 / 180.0) core_clk = core_clock_on ? ~core_clk : 1'b0;
   always #4.0 mgmt_clk = ~mgmt_clk;
 
   logic write_rst = 1'b1;
   logic mgmt_rst = 1'b1;
 
-  // Core stand-in: one sample per three cycles at phase 2, signal time running on through resets
+  // Core stand-in: one sample per three cycles at phase 2, signal time running on through resets.
+  // The frame message of F + 1 is taken 36 samples before the frame start of F, as in slot 12 of
+  // F + 1 in the core, and a block marker comes 3 samples into every block. number_error is
+  // added to the core's frame numbers until a frame message is taken, and messages_lost drops
+  // that many frame messages.
   logic             out_valid = 1'b0;
   logic [7:0][31:0] out_data = '0;
   logic             out_frame_start = 1'b0;
   logic [15:0]      out_frame_num = '0;
   logic             out_aligned = 1'b0;
   logic             core_running = 1'b0;
+  logic             link_up = 1'b1;
+  logic             link_locked = 1'b0;
+  logic             blk_mark = 1'b0;
+  logic             msg_valid = 1'b0;
+  logic [3:0]       msg_type = '0;
+  logic [15:0]      msg_frame = '0;
+  int               number_error = 0;
+  int               messages_lost = 0;
   longint           shut_from = -1;
   longint           shut_to = -1;
   int               phase = 0;
@@ -59,16 +72,37 @@ module tb_capture;
     phase <= (phase + 1) % 3;
     out_valid <= 1'b0;
     out_frame_start <= 1'b0;
+    msg_valid <= 1'b0;
+    blk_mark <= 1'b0;
     if (phase == 1) begin
       if (core_running) begin
         out_valid <= 1'b1;
         out_frame_start <= sample % FRAME == 0;
-        out_frame_num <= 16'((FIRST_FRAME + sample / FRAME) % 65536);
+        out_frame_num <= 16'((FIRST_FRAME + sample / FRAME + number_error) % 65536);
         for (int a = 0; a < 8; a++) out_data[a] <= sample_word(a, sample);
         if (aligned_after > 0) aligned_after <= aligned_after - 1;
         out_aligned <= aligned_after <= 1;
       end else begin
         out_aligned <= 1'b0;
+      end
+
+      blk_mark <= core_running && link_up && sample % 10 == 3;
+
+      // Messages, a weight message whose frame field would pass for a frame message included
+      if (core_running && link_up && sample % FRAME == 20) begin
+        msg_valid <= 1'b1;
+        msg_type <= 4'd2;
+        msg_frame <= 16'((FIRST_FRAME + sample / FRAME + number_error + 2) % 65536);
+      end
+      if (core_running && link_up && sample % FRAME == 44) begin
+        if (messages_lost > 0) begin
+          messages_lost <= messages_lost - 1;
+        end else begin
+          msg_valid <= 1'b1;
+          msg_type <= 4'd1;
+          msg_frame <= 16'((FIRST_FRAME + sample / FRAME + 2) % 65536);
+          number_error <= 0;
+        end
       end
     end
     if (phase == 2) sample <= sample + 1;
@@ -89,6 +123,8 @@ module tb_capture;
     .core_clk(core_clk), .write_rst(write_rst),
     .out_valid(out_valid), .out_data(out_data), .out_frame_start(out_frame_start),
     .out_frame_num(out_frame_num), .out_aligned(out_aligned),
+    .link_locked(link_locked), .blk_mark(blk_mark), .msg_valid(msg_valid), .msg_ready(core_running),
+    .msg_type(msg_type), .msg_frame(msg_frame),
     .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
     .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address), .bus_wdata(bus_wdata),
     .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status)
@@ -243,9 +279,28 @@ module tb_capture;
     while (!(out_valid && out_frame_start && out_frame_num == 16'(frame_number))) @(posedge core_clk);
   endtask
 
+  // Lock lost for two frames and regained 5 samples before a frame start. The realign on the
+  // first marker after the lock, 3 samples after that start, adds number_error to the core's
+  // frame numbers, as a new link timing with other upper frame bits would, and the next `lost`
+  // frame messages are dropped. A frame message taken just before the lock returns makes the
+  // start before the realign look right.
+  task automatic relock(input longint first, input int error, input int lost);
+    while (sample < first + 30) @(negedge core_clk);
+    link_locked = 1'b0;
+    link_up = 1'b0;
+    while (sample < first + 2 * FRAME + 40) @(negedge core_clk);
+    link_up = 1'b1;
+    while (sample < first + 2 * FRAME + 75) @(negedge core_clk);
+    link_locked = 1'b1;
+    while (sample < first + 3 * FRAME + 3) @(negedge core_clk);
+    number_error = error;
+    messages_lost = lost;
+  endtask
+
   logic [31:0] value, rdata;
   logic [1:0]  status;
   int          frame_now, target, other, outcome_ok, outcome_busy;
+  longint      first;
 
   initial begin
     if ($test$plusargs("vcd")) begin
@@ -262,6 +317,7 @@ module tb_capture;
     expect_access(1'b1, CONTROL, 32'd1, BUSY);
     expect_state(4'b0000, "arm during the write-side reset");
     core_running = 1'b1;
+    link_locked = 1'b1;
     aligned_after = 2 * FRAME + 20;
     repeat (20) @(negedge core_clk);
     write_rst = 1'b0;
@@ -520,24 +576,99 @@ module tb_capture;
     expect_state(4'b0001, "armed for a past frame");
     expect_access(1'b1, CONTROL, 32'd2, OK);
 
-    // Alignment lost for a while: the second frame start after it returns is ignored and the
-    // third triggers
+    // Alignment lost for a while: the first two trusted frame starts after it returns are
+    // ignored and the third triggers. A start is not trusted when no frame message taken while
+    // aligned has confirmed its number, because the message was lost or came before the
+    // alignment.
     step("Alignment lost for a while");
-    for (int skipped = 2; skipped <= 3; skipped++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       while (sample % FRAME != 10) @(negedge core_clk);
       @(negedge core_clk);
-      aligned_after = FRAME;
-      target = (FIRST_FRAME + int'(sample / FRAME) + 1 + skipped) % 65536;
+      aligned_after = trial == 2 ? FRAME + 40 : FRAME;
+      target = (FIRST_FRAME + int'(sample / FRAME) + (trial == 0 ? 3 : 4)) % 65536;
+      while (sample % FRAME != 50) @(negedge core_clk);
+      if (trial == 1) messages_lost = 1;
       arm(target, 0);
-      repeat (3 * FRAME * (skipped + 1)) @(negedge core_clk);
-      if (skipped == 2) begin
-        expect_state(4'b0001, "armed for the second frame start after alignment");
+      repeat (3 * FRAME * 4) @(negedge core_clk);
+      if (trial < 3) begin
+        expect_state(4'b0001, "armed for the second trusted frame start after alignment");
         expect_access(1'b1, CONTROL, 32'd2, OK);
       end else begin
         wait_complete();
         check_data(target, 0);
       end
     end
+
+    // Frame messages lost once the numbers are checked: frame starts stay eligible
+    step("Frame messages lost once the numbers are checked");
+    current_frame(frame_now);
+    target = (frame_now + 3) % 65536;
+    messages_lost = 4;
+    arm(target, 11);
+    wait_complete();
+    check_data(target, 11);
+
+    // Relock with other upper frame bits. The three starts before the frame message corrects the
+    // core carry wrong numbers, and an arm for the first of them must not trigger.
+    step("Relock with another frame timing");
+    current_frame(frame_now);
+    first = (sample / FRAME + 1) * FRAME;
+    target = (FIRST_FRAME + int'(first / FRAME) + 4 + 16'h2000) % 65536;
+    arm(target, 0);
+    relock(first, 16'h2000, 3);
+    while (sample < first + 8 * FRAME) @(negedge core_clk);
+    read_status(value);
+    checks++;
+    if (value[3:0] !== 4'b0001 || !value[ELIGIBLE])
+      fail($sformatf("relock: a frame start with a wrong number triggered, CAPTURE_STATUS %h", value));
+    expect_access(1'b1, CONTROL, 32'd2, OK);
+
+    // The same relock with an arm for the first start after the correction
+    current_frame(frame_now);
+    first = (sample / FRAME + 1) * FRAME;
+    target = (FIRST_FRAME + int'(first / FRAME) + 7) % 65536;
+    arm(target, 13);
+    relock(first, 16'h2000, 3);
+    wait_complete();
+    check_data(target, 13);
+
+    // DAC reset alone ending 8 samples before frame F, with the arm for F sent 48 ns later and
+    // answered before F
+    step("DAC reset alone ending just before the armed frame");
+    current_frame(frame_now);
+    target = (frame_now + 3) % 65536;
+    expect_access(1'b1, START, {9'd0, 7'd7, 16'(target)}, OK);
+    while (sample < frame_time(target) - 28) @(negedge core_clk);
+    core_reset(60, 1'b0);
+    repeat (6) @(negedge mgmt_clk);
+    access(1'b1, CONTROL, 32'd1, rdata, status);
+    checks++;
+    if (status !== OK || sample >= frame_time(target))
+      fail($sformatf("arm after the DAC reset: status %0d at sample %0d of frame %h", status,
+                     sample - frame_time(target), target));
+    wait_complete();
+    check_data(target, 7);
+
+    // Core reset while core_clk is stopped: the reset still shows and commands are busy
+    step("Core reset while core_clk is stopped");
+    @(negedge core_clk);
+    core_clock_on = 1'b0;
+    core_running = 1'b0;
+    #50;
+    write_rst = 1'b1;
+    repeat (40) @(negedge mgmt_clk);
+    expect_access(1'b0, STATUS, 0, OK, 32'h0000_0010, 32'h0000_0010);
+    expect_access(1'b1, CONTROL, 32'd1, BUSY);
+    core_clock_on = 1'b1;
+    repeat (300) @(negedge core_clk);
+    write_rst = 1'b0;
+    core_running = 1'b1;
+    aligned_after = 3 * FRAME;
+    current_frame(frame_now);
+    target = (frame_now + 2) % 65536;
+    arm(target, 0);
+    wait_complete();
+    check_data(target, 0);
 
     $display("tb_capture: %0d checks, %0d errors, cancel and arm sweep %0d OK and %0d busy", checks, errors,
              outcome_ok, outcome_busy);
