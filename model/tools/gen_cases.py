@@ -22,7 +22,8 @@ from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune,
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
+from dbf.top import (LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, realign,  # noqa: E402
+                     run)
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -191,6 +192,46 @@ def link_error_faults(case, start, options):
     options["link_errors"] = [(slot, mask)]
     case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, mask)))
     return start + 7
+
+
+# One bit error per lane, each lane in a field of its own block: (lane, field slot, bit of the lane)
+CRC_ERRORS = [(0, 2, 0), (1, 3, 1), (2, 12, 2), (3, 39, 3), (4, 2, 0), (5, 6, 1), (6, 30, 2), (7, 39, 3)]
+CRC_SPACING_FRAMES = 5
+BAD_BLOCKS, CRC_ERROR_COUNT = 0x00010, 0x00011
+
+
+def link_crc_case(seed):
+    """A bit error on each lane, in the header, a message, the payload and the CRC slot in turn."""
+    variant = "A"
+    case = Case("a_link_crc", variant, "Eight single bit errors at full load, one on each lane, five frames "
+                "apart and each in another block index. Lanes 0 and 4 hit the header in a count bit that "
+                "keeps the counts legal, lanes 1 and 5 a message slot, lanes 2 and 6 the payload and lanes "
+                "3 and 7 the CRC slot. Every one must give a mute and a resume with lock kept. The host "
+                "clears BAD_BLOCKS and CRC_ERRORS before the first error and reads eight of each at the "
+                "end.", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    errors = []
+    for number, (lane, slot, bit) in enumerate(CRC_ERRORS):
+        block = (start + 2 + CRC_SPACING_FRAMES * number) * FRAME_BLOCKS + (1 + 3 * number) % FRAME_BLOCKS
+        position = block * BLOCK_SLOTS + slot
+        mask = 1 << (4 * lane + bit)
+        errors.append((position, mask))
+        case.events.append((int(position * SLOT_NS), "link_error %d %08x" % (position, mask)))
+
+    host.at(start * FRAME_NS)
+    host.write(BAD_BLOCKS, [0, 0])
+    last = start + 2 + CRC_SPACING_FRAMES * len(CRC_ERRORS)
+    host.at(last * FRAME_NS)
+    host.read(BAD_BLOCKS, [len(CRC_ERRORS), len(CRC_ERRORS)])
+    limit = max(last + 1, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), link_errors=errors)
+    return case, scenario, host, limit
 
 
 def relock_faults(case, start, options):
@@ -730,6 +771,117 @@ def capture_case(name, variant, notes, seed, offset, mute=False, full=False):
     return case, scenario, host, limit
 
 
+# A DAC reset ends 3.4 to 3.8 us after its event, and frame F starts at the core 128 samples and
+# the receive path after its boundary, about 4.4 us. The event is placed so that the reset ends
+# within 0.2 us of the boundary of F, which makes the start of F the second one after the reset.
+CAPTURE_RESET_LEAD_NS = 3630
+CAPTURE_ARM_DELAY_NS = 5500
+
+
+def capture_dac_reset_case(name, variant, notes, seed, offset):
+    """Capture armed for frame F just after a DAC reset that ends shortly before F starts."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # Start fields written before the reset, the arm once the write side is out of it
+    host.at(max(host.time_ns, (start - 2) * FRAME_NS))
+    host.read(capture.CAPTURE_STATUS, [STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    frame = math.ceil((host.time_ns + 20000) / FRAME_NS) + 2
+    host.write(capture.CAPTURE_START, [capture.start_word(frame, offset)])
+    event = frame * FRAME_NS - CAPTURE_RESET_LEAD_NS
+    if host.time_ns > event - 2000:
+        raise SystemExit("%s: the start fields are written too close to the reset" % name)
+    case.events.append((int(event), "reset dac"))
+    host.at(event + CAPTURE_ARM_DELAY_NS)
+    host.write(capture.CAPTURE_CONTROL, [capture.ARM])
+
+    host.at(frame * FRAME_NS + (140 + offset + capture.SAMPLES) * SAMPLE_NS + 2000)
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_COMPLETE | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.CAPTURE_FIRST, [capture.start_word(frame, offset)])
+    reads = []
+    for antenna in range(capture.ANTENNAS):
+        for first, count in capture_windows(64):
+            host.read(capture.data_address(antenna, first), [0] * count, word_ns=CAPTURE_WORD_NS)
+            reads.append((len(host.replies) - 1, antenna, first, count))
+    limit = readout_deadline(host)
+
+    def adjust(scenario, result):
+        first, last = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS + 1000)
+        result.flags[first:last] = "F"
+        words, flags = capture.expected(result.output, frame, offset, result.flags)
+        for index, antenna, first, count in reads:
+            free = [0 if flag in "EZ" else 0xFFFFFFFF for flag in flags[first:first + count]]
+            host.set_reply(index, words[antenna, first:first + count], free)
+        print("%-15s capture of frame %d offset %d after a DAC reset at %d ns" % (name, frame, offset, event))
+    case.adjust = adjust
+    case.settings.append("capture_first = %d %d" % (frame, offset))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+    return case, scenario, host, limit
+
+
+# The sender numbers its frames 13 lower from frame j on. Frame j has its two sync slots broken in
+# blocks 0 and 1, which drops lock without a marker of the new numbering while the old lock holds.
+# Lock returns with block 2 of j + 1 and the first marker after it realigns the timer before the
+# frame start of j at slot 48 of j + 1, which then carries the old upper bits with the new low bits.
+RENUMBER_STEP = -13
+
+
+def capture_relock_case(name, variant, notes, seed, offset):
+    """Capture armed for the number that a realigned but unnumbered timer gives one frame start."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # First renumbered frame j, chosen so that the low bits of j + 1 borrow from the upper ones
+    jump = start + 6
+    while (jump + 1) % 32 != 5:
+        jump += 1
+    stale = (((jump + 1) & ~31) | ((jump + 1 + RENUMBER_STEP) & 31)) - 1
+    frame = stale - RENUMBER_STEP
+    errors = [((jump * FRAME_BLOCKS + block) * BLOCK_SLOTS, 0x00000001) for block in (0, 1)]
+
+    host.at(max(host.time_ns, (start - 2) * FRAME_NS))
+    host.read(capture.CAPTURE_STATUS, [STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.write(capture.CAPTURE_START, [capture.start_word(stale, offset)])
+    host.write(capture.CAPTURE_CONTROL, [capture.ARM])
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_ARMED | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    if host.time_ns > (jump - 1) * FRAME_NS:
+        raise SystemExit("%s: the arm is sent at %.0f ns, too close to frame %d" % (name, host.time_ns, jump))
+
+    host.at(frame * FRAME_NS + (140 + offset + capture.SAMPLES) * SAMPLE_NS + 2000)
+    host.read(capture.CAPTURE_STATUS, [capture.STATUS_COMPLETE | STATUS_ELIGIBLE], free=[FRAME_NUMBER_FREE])
+    host.read(capture.CAPTURE_FIRST, [capture.start_word(stale, offset)])
+    reads = []
+    for antenna in range(capture.ANTENNAS):
+        for first, count in capture_windows(64):
+            host.read(capture.data_address(antenna, first), [0] * count, word_ns=CAPTURE_WORD_NS)
+            reads.append((len(host.replies) - 1, antenna, first, count))
+    limit = readout_deadline(host)
+
+    def adjust(scenario, result):
+        words, flags = capture.expected(result.output, frame, offset, result.flags)
+        for index, antenna, first, count in reads:
+            free = [0 if flag in "EZ" else 0xFFFFFFFF for flag in flags[first:first + count]]
+            host.set_reply(index, words[antenna, first:first + count], free)
+        print("%-15s frames renumbered by %d from %d, capture of number %d at frame %d offset %d" % (
+            name, RENUMBER_STEP, jump, stale, frame, offset))
+    case.adjust = adjust
+    case.settings.append("capture_first = %d %d" % (frame, offset))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), sender_errors=errors,
+                              renumber=[(jump, RENUMBER_STEP)],
+                              resets=[realign(jump * FRAME_BLOCKS, jump * FRAME_BLOCKS + 1)])
+    return case, scenario, host, limit
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -853,6 +1005,64 @@ def phy_control_case(seed):
     return case, scenario, host, limit
 
 
+# PHY reset lengths in sup_clk cycles (40 ns): the short ones that run_tb.sh gives the short cases,
+# and the defaults of dbf_top for the release case
+PHY_SHORT = (512, 128)
+PHY_DEFAULT = (1 << 18, 1 << 12)
+SOFT_RESET_CYCLES = 64
+STATUS_PHY_RESET = 1 << 8
+MDIO_DONE_NS = MDIO_NS + 4000
+
+
+def phy_reset_case(name, seed, lengths, notes):
+    """MDIO commands held through the PHY reset pulse of power-on and of CONTROL[3]."""
+    variant = "A"
+    pulse, wait = lengths
+    case = Case(name, variant, notes, seed)
+    beams, weights, banks, host, carry = configured(case, variant, [(1, 3)], [2], [20])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    # STATUS[7:0] depend on the link and core state, the bits above 8 read 0
+    others = 0xFF
+
+    # Power-on: the pulse and its wait end (255 + pulse + wait) cycles after configuration, which
+    # comes 15 us before frame 0. With the short lengths that is before the bank loads are done.
+    ready_at_power_on = (255 + pulse + wait) * 40.0 - 15000.0
+    held_at_power_on = host.time_ns + 5000 < ready_at_power_on
+    if held_at_power_on:
+        host.read(mgmt.STATUS, [STATUS_PHY_RESET], free=[others])
+        host.write(MDIO_COMMAND, [mdio_command(1, 2, read=True)])
+        host.read(MDIO_STATUS, [MDIO_BUSY])
+        host.at(ready_at_power_on + MDIO_DONE_NS)
+        host.read(MDIO_STATUS, [PHY_REGISTER_2])
+    host.read(mgmt.STATUS, [0], free=[others])
+
+    # PHY register 4 written, then CONTROL[3], after which the PHY reads its reset value again
+    mdio_start, _ = host.write(MDIO_COMMAND, [mdio_command(1, 4, 0x0DE1)])
+    host.at(mdio_start + MDIO_DONE_NS)
+    event = max(host.time_ns + 2000, (start + 2) * FRAME_NS)
+    case.events.append((int(event), "reset mgmt"))
+    host.at(event)
+    host.write(MDIO_COMMAND, [mdio_command(1, 4, read=True)])
+    host.read(MDIO_STATUS, [MDIO_BUSY])
+    host.read(MDIO_COMMAND, [mdio_command(1, 4, read=True)])
+    host.read(mgmt.STATUS, [STATUS_PHY_RESET], free=[others])
+    host.write(MDIO_COMMAND, [mdio_command(1, 0, 0x1140)], status=mgmt.STATUS_BUSY)
+    ready = event + 2000 + (SOFT_RESET_CYCLES + pulse + wait) * 40.0
+    host.at(ready + MDIO_DONE_NS)
+    host.read(MDIO_STATUS, [0x01E1])
+    host.read(mgmt.STATUS, [0], free=[others])
+
+    reset = Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
+                  samples(event + 15500), configuration=True)
+    limit = late_deadline(host)
+    case.settings += ["mdio_frames = %d" % (3 if held_at_power_on else 2), "phy_resets = 2"]
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
 def build(root, only):
     cases = {
         "a_full_load": lambda: steady_case(
@@ -952,6 +1162,28 @@ def build(root, only):
             "(PERIOD 20, ON 12, OFF 4), then blanking switched off at a frame boundary, after which every "
             "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
         "a_phy_control": lambda: phy_control_case(45),
+        "a_link_crc": lambda: link_crc_case(46),
+        "a_phy_reset": lambda: phy_reset_case(
+            "a_phy_reset", 48, PHY_SHORT, "One beam at 1/3 while the host writes PHY register 4 over MDIO and "
+            "then resets the management domain (CONTROL bit 3), with the PHY reset shortened to %d sup_clk "
+            "cycles and its wait to %d. Right after the reset an MDIO read of register 4 is answered OK and "
+            "held with its busy flag set, STATUS[8] reads 1 and a second MDIO command answers busy. The PHY "
+            "model holds the pulse and the quiet time on MDC to those lengths, and once the wait is over the "
+            "read returns the reset value 0x01E1." % PHY_SHORT),
+        "a_capture_relock": lambda: capture_relock_case(
+            "a_capture_relock", "A", "A capture armed at full load for a frame number that the sender skips: "
+            "from frame j on it numbers its frames 13 lower, and the sync slots of blocks 0 and 1 of j are "
+            "broken, so lock drops and returns with another frame numbering. The first marker after lock "
+            "realigns the timer before the frame start of j, whose number then mixes the old upper and the "
+            "new lower bits and equals the armed number. No capture may start there. It must start at the "
+            "frame that the link numbers so, 32 frames later, and the first 64 and last 32 samples of every "
+            "antenna must equal the model and the DAC pins.", 50, 12),
+        "a_capture_dac_reset": lambda: capture_dac_reset_case(
+            "a_capture_dac_reset", "A", "A DAC reset (CONTROL bit 2) at full load that ends within 0.2 us of "
+            "the boundary of frame F, and an arm for F at offset 33 sent 5.5 us after the reset event, once the "
+            "write side is out of reset and before F starts at the core. The arm must be answered OK and the "
+            "capture must start at F, so CAPTURE_FIRST reads F and the first 64 and last 32 samples of every "
+            "antenna equal the model and the DAC pins.", 47, 33),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
@@ -967,6 +1199,12 @@ def build(root, only):
             "b_long", "B", [(4, 5)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45],
             "Four beams at 24 MS/s for 3 ms, every payload slot used, for the output rate at full load.",
             17, active_frames=1080),
+        "a_phy_reset_long": lambda: phy_reset_case(
+            "a_phy_reset_long", 49, PHY_DEFAULT, "The case of a_phy_reset with the PHY reset lengths of dbf_top "
+            "(2^18 and 2^12 sup_clk cycles). The host reads STATUS and writes an MDIO read during the power-on "
+            "pulse, finds it complete after the wait, and does the same around a CONTROL[3] reset. The PHY "
+            "model holds the pulses to the 10 ms and the quiet time on MDC to the 100 us that the PHY needs "
+            "(assumed)."),
         "a_capture_full": lambda: capture_case(
             "a_capture_full", "A", "The capture of a_capture, with its mute, read back in full: 96 reads of "
             "256 words, each word held to the model and to the DAC pins.", 41, 20, mute=True, full=True),
