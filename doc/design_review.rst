@@ -299,6 +299,68 @@ repeated.
        Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
+   * - 23
+     - ``a_capture_relock`` arms a capture at full load for a frame number
+       that the sender skips. From frame j on the sender numbers its frames
+       13 lower, and the sync slots of blocks 0 and 1 of j are broken, so lock
+       drops and returns with the new numbering. The first marker after lock
+       realigns the timer before the frame start of j, whose number mixes the
+       old upper and the new lower bits and equals the armed number. The
+       capture started there, 32 frames early, and ``CAPTURE_FIRST`` read the
+       armed number while every word read back differed from the pins.
+     - low
+     - The capture checks the core's frame numbers against the frame
+       messages that the core takes. A frame start whose number is one below
+       the frame message taken since the previous start confirms the
+       numbering, and it stays confirmed until the link lock rises again or
+       ``out_aligned`` falls. A frame start that is not confirmed cannot
+       trigger, does not count as one of the two skipped after alignment and
+       leaves the frame number in ``CAPTURE_STATUS`` as it was, and bit 5
+       stays clear until a start is confirmed. A start between a relock and
+       the next block marker is never used, because the timer may realign on
+       that marker. This also covers the frame messages of row 17 that are
+       lost to CRC errors. The core is unchanged.
+     - ``a_capture_relock``, which passes on the RTL of commit 2532a53, and
+       ``tb/unit/capture``, whose relock gives three frame starts with wrong
+       upper bits while their frame messages are lost, one start that looks
+       right before the realign and a weight message whose frame field
+       would pass for a frame message. The old RTL fails it.
+   * - 24
+     - ``a_capture_dac_reset`` ends a DAC reset (``CONTROL[2]``) at full load
+       within 0.2 us of the boundary of frame F and arms a capture for F
+       after it. The write side cleared its count of frame starts with its
+       own reset, skipped the next two starts and missed F, which comes
+       round again 174.76 ms later.
+     - low
+     - The count of skipped frame starts is cleared only while
+       ``out_aligned`` is low, which every core reset gives, so a reset of
+       the write side alone keeps it and the first frame start after a DAC
+       reset is eligible.
+     - ``tb/unit/capture``, where a DAC reset ends 8 samples before F and an
+       arm answered after it captures F, which passes on the RTL of commit
+       2532a53 and fails on the old RTL. ``a_capture_dac_reset`` still fails
+       on that RTL for two other reasons. Its arm reaches the capture 2.37 us
+       after the frame start of F has left the core (165.80 against
+       163.43 us), so the capture rightly waits, and its first sample after
+       the reset is zero, as in ``a_reset_dac``.
+   * - 29
+     - ``core_rst`` reached the status synchronizer of the capture through
+       the write-side reset gate (``core_rst`` or the DAC reset). The route
+       took 8.53 ns in image A and 8.52 ns in image B at commit 82fe673,
+       above the 8 ns by which the Timing budget judges the capture status
+       word.
+     - low
+     - The capture registers its write-side reset in a flip-flop of its own,
+       set at once by the reset and cleared on the next ``core_clk`` edge.
+       The status and busy synchronizers take it from there with no logic
+       between. The asynchronous set keeps the reset visible while
+       ``core_clk`` is stopped. The write side leaves its reset one
+       ``core_clk`` cycle later, and ``CAPTURE_CONTROL`` answers busy for
+       that cycle longer.
+     - ``tb/unit/capture``, whose core reset with ``core_clk`` stopped shows
+       the reset in ``CAPTURE_STATUS`` and answers an arm busy, on the RTL of
+       commit a9a04b1 and later. The routed delay of the crossing has not
+       been read since (Timing budget, section Clock domain crossings).
 
 Notes
 -----

@@ -746,10 +746,12 @@ core region.
    * - ``core_clk``
      - ``mgmt_clk``
      - capture status word and its write-side reset
-     - two flip-flops per bit, a word is taken when two samples in a row agree
+     - two flip-flops per bit, each fed by a register of the capture (the
+       reset by its own flip-flop), a word is taken when two samples in a row
+       agree
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 8.53 / 8.52 ns
-     - not shown, see below
+     - not read since the reset was registered
+     - not known
 
    * - ``core_clk``
      - ``mgmt_clk``
