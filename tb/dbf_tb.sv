@@ -3,8 +3,8 @@
 module dbf_tb;
 
   parameter int VARIANT = 0;
-  parameter int PHY_RESET_CYCLES = 512;
-  parameter int PHY_WAIT_CYCLES = 128;
+  parameter int PHY_RESET_CYCLES = 64;
+  parameter int PHY_WAIT_CYCLES = 512;
 
   localparam real T_REF = 1000.0 / 30.0;
   localparam real T_SAMPLE = T_REF;
@@ -122,6 +122,7 @@ module dbf_tb;
   bit    phy_clock_stops = 0;
   int    mdio_frames_wanted = -1;
   int    phy_resets_wanted = -1;
+  bit    host_waits_for_resets = 1;
   int    spi_transfers_wanted = -1;
   int    capture_frame = -1;
   int    capture_offset = 0;
@@ -219,6 +220,7 @@ module dbf_tb;
       else if (key == "phy_clock_stops_in_reset") phy_clock_stops = value == "1" || value == "yes";
       else if (key == "mdio_frames") count = $sscanf(value, "%d", mdio_frames_wanted);
       else if (key == "phy_resets") count = $sscanf(value, "%d", phy_resets_wanted);
+      else if (key == "host_waits_for_resets") host_waits_for_resets = value != "0" && value != "no";
       else if (key == "spi_transfers") count = $sscanf(value, "%d", spi_transfers_wanted);
       else if (key == "start_frame") count = $sscanf(value, "%d", start_frame);
       else if (key == "tdd_commit") begin
@@ -1437,7 +1439,7 @@ module dbf_tb;
       stamp = request_time[next_request];
       if (stamp > $realtime) #(stamp - $realtime);
       // A real host sends nothing while it resets the unit
-      while (resets_done < reset_due.size() && reset_due[resets_done] <= stamp) #(8.0);
+      while (host_waits_for_resets && resets_done < reset_due.size() && reset_due[resets_done] <= stamp) #(8.0);
       want = wants_reply(request_frame[next_request]);
       send_frame(request_frame[next_request]);
       next_request++;

@@ -12,7 +12,7 @@ jobs=${TB_JOBS:-2}
 
 # The short cases shorten the PHY reset pulse and the wait after it. An RTL without these
 # parameters keeps its own lengths.
-phy_reset=512,128
+phy_reset=64,512
 phy_defines=()
 grep -q 'PHY_RESET_CYCLES' "$root/rtl/dbf_top.sv" && phy_defines=(-DPHY_RESET_PARAMETERS)
 
@@ -74,7 +74,7 @@ build_binary() {
   local variant=$1 simulator=$2
   local dir="$build/$simulator-$variant" number=0
   [ "$variant" = B ] && number=1
-  [ "$phy_reset" = 512,128 ] || dir="$dir-phy${phy_reset/,/-}"
+  [ "$phy_reset" = 64,512 ] || dir="$dir-phy${phy_reset/,/-}"
   mkdir -p "$dir"
   case "$simulator" in
     verilator)

@@ -774,8 +774,10 @@ def capture_case(name, variant, notes, seed, offset, mute=False, full=False):
 # A DAC reset ends 3.4 to 3.8 us after its event, and frame F starts at the core 128 samples and
 # the receive path after its boundary, about 4.4 us. The event is placed so that the reset ends
 # within 0.2 us of the boundary of F, which makes the start of F the second one after the reset.
+# The arm goes out while the testbench still probes the registers after the reset, which takes
+# at least 8 us, so the case host does not wait for the probes to end.
 CAPTURE_RESET_LEAD_NS = 3630
-CAPTURE_ARM_DELAY_NS = 5500
+CAPTURE_ARM_DELAY_NS = 5000
 
 
 def capture_dac_reset_case(name, variant, notes, seed, offset):
@@ -818,7 +820,7 @@ def capture_dac_reset_case(name, variant, notes, seed, offset):
             host.set_reply(index, words[antenna, first:first + count], free)
         print("%-15s capture of frame %d offset %d after a DAC reset at %d ns" % (name, frame, offset, event))
     case.adjust = adjust
-    case.settings.append("capture_first = %d %d" % (frame, offset))
+    case.settings += ["capture_first = %d %d" % (frame, offset), "host_waits_for_resets = 0"]
     scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
                               trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
     return case, scenario, host, limit
@@ -1007,7 +1009,7 @@ def phy_control_case(seed):
 
 # PHY reset lengths in sup_clk cycles (40 ns): the short ones that run_tb.sh gives the short cases,
 # and the defaults of dbf_top for the release case
-PHY_SHORT = (512, 128)
+PHY_SHORT = (64, 512)
 PHY_DEFAULT = (1 << 18, 1 << 12)
 SOFT_RESET_CYCLES = 64
 STATUS_PHY_RESET = 1 << 8
@@ -1180,7 +1182,7 @@ def build(root, only):
             "antenna must equal the model and the DAC pins.", 50, 12),
         "a_capture_dac_reset": lambda: capture_dac_reset_case(
             "a_capture_dac_reset", "A", "A DAC reset (CONTROL bit 2) at full load that ends within 0.2 us of "
-            "the boundary of frame F, and an arm for F at offset 33 sent 5.5 us after the reset event, once the "
+            "the boundary of frame F, and an arm for F at offset 33 sent 5 us after the reset event, once the "
             "write side is out of reset and before F starts at the core. The arm must be answered OK and the "
             "capture must start at F, so CAPTURE_FIRST reads F and the first 64 and last 32 samples of every "
             "antenna equal the model and the DAC pins.", 47, 33),

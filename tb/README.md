@@ -17,7 +17,7 @@ tb/run_tb.sh models
 
 The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/` (or `TB_BUILD`). With `--jobs N` it runs up to N cases side by side once the binaries are built, which the four-state run uses. `--icarus` builds the four-state run and `--coverage` a Verilator build with line coverage, which writes one `.dat` file per run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` with the flow's synthesis options (or the one named by `TB_NETLIST`). The yosys cell library declares DP16KD as an empty black box, so the script removes that declaration from a copy of `cells_sim.v` and our model in `sim/ecp5/` takes its place. Generic cells that yosys can leave on a pin, such as `$_TBUF_`, come from its `simcells.v`. A netlist run is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for `a_smoke` at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
 
-The PHY reset pulse of `dbf_top` lasts 10.49 ms by default, far longer than a short case, so the script builds the testbench with `PHY_RESET_CYCLES = 512` and `PHY_WAIT_CYCLES = 128` (20.5 us and 5.1 us), which `dbf_tb` passes on to `dbf_top` as parameters. `--phy-reset CYCLES,WAIT` gives other lengths and builds under a folder of its own, and the release target `tb-phy-reset` uses it with the defaults. The short lengths still leave the pulse and its wait of a `CONTROL[3]` reset running when the case host sends its first request after the reset, and end the power-on pulse and wait (35.8 us after configuration) before any case's first MDIO command. The script passes the parameters only when `rtl/dbf_top.sv` declares them.
+The PHY reset pulse of `dbf_top` lasts 10.49 ms by default, far longer than a short case, so the script builds the testbench with `PHY_RESET_CYCLES = 64` and `PHY_WAIT_CYCLES = 512` (2.56 us and 20.5 us), which `dbf_tb` passes on to `dbf_top` as parameters. `--phy-reset CYCLES,WAIT` gives other lengths and builds under a folder of its own, and the release target `tb-phy-reset` uses it with the defaults. The short pulse ends the power-on reset of the PHY (12.8 us after configuration) before the first request of a case, so a PHY model that stops `rgmii_rxc` in reset holds up no request, while the long wait still runs when the case host sends its first request after a `CONTROL[3]` reset. The power-on wait ends 33.2 us after configuration, before any case's first MDIO command. The script passes the parameters only when `rtl/dbf_top.sv` declares them.
 
 | Plusarg | Meaning |
 |---|---|
@@ -44,6 +44,7 @@ Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, 
 | `tdd_commit` | frame, `PERIOD`, `ON`, `OFF` and `ENABLE` of a TDD commit that the case expects to be accepted, one line each |
 | `mdio_frames`, `spi_transfers` | number of MDIO frames and SPI transfers that the board models must see |
 | `phy_resets` | number of PHY reset pulses, the power-on one included, that the PHY model must see |
+| `host_waits_for_resets` | 0 lets the case host send its requests while the testbench still probes the registers after a reset event (see Timing of a case) |
 
 Each line of `events.txt` is a time in ns and an event.
 
@@ -72,7 +73,7 @@ Each SPI target takes a 16-bit instruction (bit 15 set for a read, the register 
 
 Frame 0 starts at the link pins at 15000 ns plus `link_phase_ns`, which leaves the 10.2 us power-on reset and the PLL lock behind it. Every time in `events.txt` and `mgmt_tx.hex` counts from that boundary. The link locks about 48 us after frame 0.
 
-The case host sends the requests of `mgmt_tx.hex` one at a time and waits for each reply. The testbench's own requests (soft resets, the reads after them, aimed writes) go out at their event times from a second process, on UDP source port one above the case's, so their replies never mix with the case's. A case request due at or after a reset event waits until that reset has been served, as a real host would. A reset write cut short by the management reset it causes is counted, not compared. Slot k of `link.hex` occupies link bits 4k to 4k + 3, so a frequency offset (`link_ppm`, `drift`) moves later slots in time, and a stopped link loses the slots that fall in the gap. Before frame 0 the lanes are held low with the clock running, and after the last slot the clock stops.
+The case host sends the requests of `mgmt_tx.hex` one at a time and waits for each reply. The testbench's own requests (soft resets, the reads after them, aimed writes) go out at their event times from a second process, on UDP source port one above the case's, so their replies never mix with the case's. A case request due at or after a reset event waits until that reset has been served, as a real host would, unless the case sets `host_waits_for_resets = 0`. The probes after a reset last at least 8 us. A reset write cut short by the management reset it causes is counted, not compared. Slot k of `link.hex` occupies link bits 4k to 4k + 3, so a frequency offset (`link_ppm`, `drift`) moves later slots in time, and a stopped link loses the slots that fall in the gap. Before frame 0 the lanes are held low with the clock running, and after the last slot the clock stops.
 
 The last two frames of a case are a tail. Output samples of signal time 80 (frames − 2) and later are not compared, because the link stops during their latency.
 
