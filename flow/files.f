@@ -4,6 +4,7 @@ rtl/common/dbf_async_fifo.sv
 rtl/common/dbf_crc32.sv
 rtl/common/dbf_mult18.sv
 rtl/common/dbf_reset_sync.sv
+rtl/common/dbf_sample_flop.sv
 rtl/common/dbf_sync_bits.sv
 rtl/common/dbf_sync_pulse.sv
 rtl/core/dbf_antenna.sv
