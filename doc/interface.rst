@@ -359,7 +359,12 @@ also refuses a read of ``COEF``.
      - live
      - ``[0]`` link locked, ``[1]`` core PLL locked, ``[2]`` management PLL
        locked, ``[3]`` DAC reference present, ``[4]`` link clock present,
-       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open
+       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open,
+       ``[8]`` marker chain in use (1 falling edge), ``[10:9]`` quarter of
+       the core period in which the last marker's toggle lay, coded so that
+       neighbouring quarters differ in one bit (Beamformer specification,
+       section Start-up phase), ``[11]`` a marker since lock has measured the
+       other chain
    * - ``0x00010``
      - ``BAD_BLOCKS``
      - RO, clear on write

@@ -1548,14 +1548,108 @@ edge sees the release, and it must be the same one on every start. nextpnr
 times neither of these paths (see `Known limitations`_).
 
 The marker synchronizer. The link side toggles a flop for each block marker
-and registers the block index and frame bits with it. ``core_clk`` samples the
-toggle in two chains, one on the rising edge and one on the falling edge, and
-each chain should see a marker exactly every 30 core cycles. A chain that
-misses that spacing is sampling close to its own edge. We use the rising-edge
-chain until it has been seen to wander, and from then on the falling-edge
-chain, which registers such a marker on the later of the two candidate cycles
-every time. The choice is kept until the link loses lock. The marker fields
-have been stable for more than one core cycle when they are taken.
+and registers the block index and frame bits with it. Four ``link_clk`` cycles
+are three ``core_clk`` cycles and a marker comes every 40 ``link_clk`` cycles,
+so the toggle always changes at the same phase against ``core_clk``. A copy of
+the toggle three ``link_clk`` cycles (25 ns) later changes 2.78 ns, a quarter
+of a core period, further on the core grid. The toggle and its copy are each
+sampled on both edges of ``core_clk`` by a ``dbf_sample_flop`` cell, and every
+cell is followed by a flip-flop on its own edge, so each sample has a whole
+core period to resolve before any logic reads it.
+
+The edge that first sees the copy tells us whether the toggle lies within a
+quarter period of a rising edge or of a falling edge, and we register the
+marker in the chain whose sampling edge is the farther one. The falling-edge
+chain is used when the toggle lies within 2.78 ns of a rising edge, and the
+rising-edge chain otherwise. The falling-edge chain has two stages on the
+falling edge, so the two chains register a toggle in the first half of a core
+period on the same cycle, and the falling-edge chain registers a toggle in the
+second half one cycle later. Together this gives one rule. ``blk_mark`` is set
+on the second rising edge after the first rising edge that comes at least
+2.78 ns after the toggle.
+
+.. list-table:: Marker chains by the position of the toggle
+   :header-rows: 1
+
+   * - Toggle before the next rising edge
+     - Quarter (``STATUS[10:9]``)
+     - Edge that first sees the copy
+     - Chain
+   * - 11.11 to 8.33 ns
+     - 0
+     - falling
+     - falling-edge
+   * - 8.33 to 5.56 ns
+     - 1
+     - rising
+     - rising-edge
+   * - 5.56 to 2.78 ns
+     - 3
+     - rising
+     - rising-edge
+   * - 2.78 to 0 ns
+     - 2
+     - falling
+     - falling-edge
+
+The chain is chosen on every marker while the link is not locked as seen in
+``core_clk`` (also during a core reset), and it is kept while the link stays
+locked. The frame timer aligns on the first marker after lock, so that marker
+is registered in the chain measured on the markers before it, and its sampling
+edge is at least 2.78 ns, less the skew between the routes of the toggle and
+its copy, away from the toggle.
+
+The registration steps by one core cycle where the toggle lies exactly 2.78 ns
+before a rising edge, which is where the copy reaches its rising-edge sampler
+at the edge. That one flip-flop decides between the two chains there, and both
+are far from their own edges, so two power-ups with the same link phase can
+register a frame one core cycle apart only while the copy changes inside its
+resolution window. Nowhere else does the outcome depend on how a sample
+resolves. Where the copy reaches its falling-edge sampler at the edge, the two
+chains register on the same cycle, and where the toggle itself is at an edge
+of its own samplers, the chain of that edge is not in use. In the testbench
+model of ``dbf_sample_flop``, which resolves at random inside the fabric
+flip-flop's setup-and-hold window (setup 0 ps, hold at most 269 ps in the
+timing database), the band is 0.27 ns of link phase, from the toggle lying
+2.78 ns before a rising edge to it lying 2.51 ns before. In the device it is
+the metastability window of one flip-flop plus the jitter between the two
+clocks, which is much narrower.
+
+Without routing delays the testbench brings the toggle to its samplers 1.04 ns
+after the link phase, modulo 11.11 ns, when lane 0 lags by less than a bit
+(``a_smoke``), and 5.21 ns after it when lane 0 lags by a bit or more
+(``a_powerup``), because the word slip then moves ``link_clk`` by two bits. The
+step then lies at a link phase of 7.29 ns, or 3.12 ns, modulo 11.11 ns. Against
+the sample grid, every third step moves the pin latency by one output sample,
+and the other two move the registration inside one output sample period. With
+the lane skews of ``a_smoke`` the pin latency falls from 4491.7 ns at a link
+phase of 0 to 4484.4 ns at 7.25 ns and is 4517.5 ns at 7.50 ns, with no other
+step up to 33.33 ns. In the device the copy reaches its sampler later by its
+clock to output and route (at most 1.61 ns together, the ``link_clk`` to
+``core_clk`` figure of the Timing budget), and the two clock networks add
+their own insertion delays, so the step lies earlier in link phase by 0.46 to
+1.61 ns plus the difference of the insertions, which nextpnr does not model.
+
+A slow drift of the link phase while the link stays locked does not change the
+chain. The registration then moves by one core cycle when the toggle crosses
+the sampling edge of the chain in use, which is at least 2.78 ns away from
+where it was at lock, and markers inside that flip-flop's resolution window can
+alternate between the two cycles. The frame timer accepts a marker within one
+output sample of its own count, so the output keeps its timing and
+``PHASE_MISMATCHES`` does not count, while the latency at the pins follows the
+moving frame boundary (``a_drift`` and ``b_drift`` move the link by up to
+12 ns and keep every frame within one output sample). The next alignment, after
+a core reset or a relock of a stale timer, takes a new choice. We keep the
+choice through the lock rather than follow the phase with hysteresis, because
+only the aligning marker sets the latency, and a kept chain registers every
+marker of a lock on the same rule even when the phase sits on a quarter
+boundary.
+
+``STATUS`` shows the chain in use, the quarter of the last marker and whether a
+marker since lock has measured the other chain (Beamformer interface, section
+Shell registers). A board whose link phase sits near the step shows quarters 3
+and 2 in turn. The marker fields have been stable for at least two core cycles
+when they are taken.
 
 Resets
 ~~~~~~
@@ -2476,15 +2570,14 @@ and payload starts with lock. No case checks the full-output time after a
 stopped clock at a low rate: the ``b_relock`` case stops the link clock, but
 its slowest beam runs at 12 MS/s and it judges the resume by a live output.
 
-Marker synchronizer coverage. The synchronizer detects a rising-edge chain
-that samples near its edge only when the marker spacing wanders while it
-watches. A chain that is close to metastability but resolves the same way on
-every marker is kept, so the registration can fall one core cycle apart on two
-power-ups and the latency can then differ by one output sample. The chain
-choice is also kept until the link loses lock, so a slow drift of the link
-phase after the choice is not followed. Finally, the falling-edge chain gives
-its first flop only half a core cycle (5.6 ns) to resolve before the
-rising-edge flop behind it samples it.
+Marker synchronizer coverage. The registration of a marker steps by one core
+cycle at one link phase in every core period (see `Start-up phase`_), so two
+power-ups whose link phase lies inside the resolution window of the copy's
+rising-edge sampler can register a frame one core cycle apart. At one of three
+such phases this moves the pin latency by one output sample. The chain is kept
+while the link stays locked, so a drift of the link phase is followed only at
+the next alignment. Where the step lies on a board depends on the routed delay
+of the copy and on the clock insertion delays, which nextpnr does not time.
 
 Untimed release paths. The sampling of ``phase30`` and the release of the DAC
 divider and edge clock rely on the fixed PLL phases derived in `Start-up

@@ -34,7 +34,11 @@ module dbf_link_rx #(
   output logic [4:0]             msg_frame_lsb,
   input  logic                   msg_ready,
 
-  output logic [4:0]             link_events
+  output logic [4:0]             link_events,
+
+  output logic                   mark_chain,
+  output logic [1:0]             mark_quarter,
+  output logic                   mark_moved
 );
 
   // Bit alignment
@@ -173,7 +177,10 @@ module dbf_link_rx #(
     .blk_frame_lsb(blk_frame_lsb),
     .link_bad_core(link_bad),
     .link_locked_core(link_locked),
-    .link_in_reset(link_in_reset)
+    .link_in_reset(link_in_reset),
+    .mark_chain(mark_chain),
+    .mark_quarter(mark_quarter),
+    .mark_moved(mark_moved)
   );
 
   // Beam FIFOs, 512 x 36 each

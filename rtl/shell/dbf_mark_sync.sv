@@ -1,9 +1,9 @@
 // Crossing of the block marker and link status into core_clk.
-// The marker toggles a link-side flop that is sampled on both edges of core_clk. Both chains
-// should see a marker exactly every 30 core cycles, and a chain that ever misses that spacing is
-// sampling close to its own edge. We use the rising-edge chain unless it has been seen to wander,
-// then the falling-edge chain, which registers such a marker on the later of the two candidate
-// cycles every time. The chain choice is kept until the link loses lock.
+// The link side toggles a flop for each marker, and a copy of the toggle three link cycles later
+// lands a quarter of a core period further on, because four link cycles are three core cycles.
+// Both are sampled on both edges of core_clk. The edge that first sees the late copy tells which
+// quarter of the core period the toggle lies in, and we register the marker in the chain whose
+// sampling edge is at least a quarter period away from it.
 module dbf_mark_sync (
   input  logic       link_clk,
   input  logic       link_rst,
@@ -20,10 +20,13 @@ module dbf_mark_sync (
   output logic [4:0] blk_frame_lsb,
   output logic       link_bad_core,
   output logic       link_locked_core,
-  output logic       link_in_reset
+  output logic       link_in_reset,
+
+  output logic       mark_chain,
+  output logic [1:0] mark_quarter,
+  output logic       mark_moved
 );
 
-  localparam int BLOCK_CORE_CYCLES = 30;
   localparam int STOP_CYCLES = 6;
 
   // Link side
@@ -31,6 +34,7 @@ module dbf_mark_sync (
   logic [7:0] mark_fields;
   // verilator lint_off PROCASSINIT
   logic [1:0] clock_divider = '0;
+  logic [2:0] toggle_delay = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge link_clk) begin
@@ -45,55 +49,95 @@ module dbf_mark_sync (
 
   always_ff @(posedge link_clk) clock_divider <= clock_divider + 1'b1;
 
-  // Both edge chains
-  (* async_reg = "true" *) logic rise_first, rise_second;
-  (* async_reg = "true" *) logic fall_first, fall_second;
-  logic rise_last, fall_last;
-  logic rise_event, fall_event;
+  // Late copy, 25 ns after the toggle and 2.78 ns later against the core grid. It has no reset so
+  // that it follows the toggle through a link reset as well.
+  always_ff @(posedge link_clk) toggle_delay <= {toggle_delay[1:0], mark_toggle};
 
-  always_ff @(posedge core_clk) begin
-    rise_first  <= mark_toggle;
-    rise_second <= rise_first;
-    rise_last   <= rise_second;
+  // Samples on both edges
+  logic rise_sample, fall_sample, late_rise_sample, late_fall_sample;
+
+  dbf_sample_flop #(.FALLING(1'b0)) rise_sampler (
+    .clk(core_clk), .d(mark_toggle), .q(rise_sample)
+  );
+
+  dbf_sample_flop #(.FALLING(1'b1)) fall_sampler (
+    .clk(core_clk), .d(mark_toggle), .q(fall_sample)
+  );
+
+  dbf_sample_flop #(.FALLING(1'b0)) late_rise_sampler (
+    .clk(core_clk), .d(toggle_delay[2]), .q(late_rise_sample)
+  );
+
+  dbf_sample_flop #(.FALLING(1'b1)) late_fall_sampler (
+    .clk(core_clk), .d(toggle_delay[2]), .q(late_fall_sample)
+  );
+
+  // Every sample gets a whole core cycle to resolve on its own edge before any logic reads it
+  (* async_reg = "true" *) logic rise_resolved, fall_resolved, late_rise_resolved, late_fall_resolved;
+  logic fall_held, late_fall_held;
+  logic rise_last, fall_last, late_rise_last;
+
+  always_ff @(negedge core_clk) begin
+    fall_resolved      <= fall_sample;
+    late_fall_resolved <= late_fall_sample;
   end
 
-  always_ff @(negedge core_clk) fall_first <= mark_toggle;
-
   always_ff @(posedge core_clk) begin
-    fall_second <= fall_first;
-    fall_last   <= fall_second;
+    rise_resolved      <= rise_sample;
+    late_rise_resolved <= late_rise_sample;
+    fall_held          <= fall_resolved;
+    late_fall_held     <= late_fall_resolved;
+    rise_last          <= rise_resolved;
+    fall_last          <= fall_held;
+    late_rise_last     <= late_rise_resolved;
   end
 
-  assign rise_event = rise_second ^ rise_last;
-  assign fall_event = fall_second ^ fall_last;
+  // Events of both chains
+  // After core edge k, a rise event stands for a toggle between edges k-2 and k-1, and a fall
+  // event for one between the falling edges k-2.5 and k-1.5. The chains agree for a toggle in
+  // the first half of a core period and the falling chain is one cycle later in the second half.
+  logic rise_event, fall_event, first_half;
 
-  // Spacing check of each chain
-  logic [4:0] block_phase;
-  logic [4:0] rise_phase;
-  logic       rise_seen;
-  logic       rise_wandered;
-  logic       locked_sync;
+  assign rise_event = rise_resolved ^ rise_last;
+  assign fall_event = fall_held ^ fall_last;
+  assign first_half = fall_held ^ rise_last;
+
+  // Quarter of the toggle, from the edge that first sees the late copy
+  logic late_event, late_first_falling;
+
+  assign late_event         = late_rise_resolved ^ late_rise_last;
+  assign late_first_falling = late_fall_held ^ late_rise_last;
+
+  // Chain choice, made on every marker while the link is not locked and kept through the lock.
+  // The frame timer aligns on the first marker of a lock, so the choice in use then is the one
+  // measured on the markers before it.
+  // verilator lint_off PROCASSINIT
+  logic       use_falling = 1'b0;
+  logic       marker_first_half = 1'b0;
+  logic [1:0] quarter = '0;
+  logic       phase_moved = 1'b0;
+  // verilator lint_on PROCASSINIT
   logic       selected_event;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || !link_locked_core) begin
-      block_phase   <= '0;
-      rise_phase    <= '0;
-      rise_seen     <= 1'b0;
-      rise_wandered <= 1'b0;
-    end else begin
-      block_phase <= (block_phase == 5'(BLOCK_CORE_CYCLES - 1)) ? '0 : block_phase + 1'b1;
-      if (rise_event) begin
-        rise_seen  <= 1'b1;
-        rise_phase <= block_phase;
-        if (rise_seen && rise_phase != block_phase) rise_wandered <= 1'b1;
-      end
+    if (rise_event) marker_first_half <= first_half;
+
+    if (late_event) begin
+      quarter <= {!marker_first_half, !late_first_falling};
+      if (!link_locked_core) use_falling <= late_first_falling;
     end
+
+    if (!link_locked_core)                                        phase_moved <= 1'b0;
+    else if (late_event && late_first_falling != use_falling) phase_moved <= 1'b1;
   end
 
-  assign selected_event  = rise_wandered ? fall_event : rise_event;
+  assign selected_event = use_falling ? fall_event : rise_event;
 
-  // Marker fields were registered with the toggle and have been stable for over a core cycle
+  assign mark_chain   = use_falling;
+  assign mark_quarter = quarter;
+  assign mark_moved   = phase_moved;
+
+  // The marker fields were registered with the toggle, at least two core cycles before this
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       blk_mark      <= 1'b0;
@@ -107,7 +151,7 @@ module dbf_mark_sync (
 
   // Status crossing
   logic bad_pulse;
-  logic rst_sync;
+  logic locked_sync, rst_sync;
   logic divider_msb, divider_msb_last;
   logic [2:0] quiet_cycles;
   logic       link_stopped;

@@ -195,6 +195,8 @@ module dbf_shell (
 
   // Link receiver
   logic [4:0] link_events;
+  logic       mark_chain, mark_moved;
+  logic [1:0] mark_quarter;
 
   dbf_link_rx #(.BEAMS(SHELL_BEAMS)) link_rx (
     .link_clk(link_clk),
@@ -220,7 +222,10 @@ module dbf_shell (
     .msg_block(msg_block),
     .msg_frame_lsb(msg_frame_lsb),
     .msg_ready(msg_ready),
-    .link_events(link_events)
+    .link_events(link_events),
+    .mark_chain(mark_chain),
+    .mark_quarter(mark_quarter),
+    .mark_moved(mark_moved)
   );
 
   // DAC interface
@@ -240,9 +245,12 @@ module dbf_shell (
   );
 
   // Management port
-  logic [7:0] status_async;
+  logic [11:0] status_async;
 
   assign status_async = {
+    mark_moved,
+    mark_quarter,
+    mark_chain,
     out_gate_open,
     out_aligned,
     dac_tx_enable,

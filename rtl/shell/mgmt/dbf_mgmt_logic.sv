@@ -29,7 +29,7 @@ module dbf_mgmt_logic
   input  logic [31:0] aux_rdata,
   input  logic [1:0]  aux_status,
 
-  input  logic [7:0]  status_async,
+  input  logic [11:0] status_async,
 
   input  logic        link_clk,
   input  logic        link_rst,

@@ -21,7 +21,7 @@ module dbf_mgmt_regs
   output logic [31:0] bus_rdata,
   output logic [1:0]  bus_status,
 
-  input  logic [7:0]  status_async,
+  input  logic [11:0] status_async,
 
   input  logic        link_clk,
   input  logic        link_rst,
@@ -79,8 +79,8 @@ module dbf_mgmt_regs
     else          increment <= delta;
 
   // Status levels
-  logic [7:0] status_meta = '0;
-  logic [7:0] status_sync = '0;
+  logic [11:0] status_meta = '0;
+  logic [11:0] status_sync = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge mgmt_clk) begin
@@ -154,7 +154,7 @@ module dbf_mgmt_regs
                       ({32{select_id}} & SHELL_ID) |
                       ({32{select_build}} & {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)}) |
                       ({32{select_control}} & {23'd0, tx_enable_request, 8'd0}) |
-                      ({32{select_status}} & {24'd0, status_sync}) |
+                      ({32{select_status}} & {20'd0, status_sync}) |
                       ({32{select_counter}} & counter_value);
       end
 
