@@ -56,3 +56,15 @@ four-state:
 	done; \
 	echo "four-state: $$failed of $(words $(FOUR_STATE_CASES)) cases with unknown outputs or no result"; \
 	[ $$failed -eq 0 ]
+
+# Link phase swept over one core period around the marker registration step in 100 ps steps,
+# with three power-ups at each phase and the marker samplers resolving at random inside their
+# setup-and-hold window. Each run takes about 4 s of Verilator.
+MARK_SWEEP_JOBS ?= 6
+RELEASE_STEPS += mark-sweep
+
+.PHONY: mark-sweep
+
+mark-sweep:
+	python3 tb/mark_sweep.py --jobs $(MARK_SWEEP_JOBS) --build $(RELEASE_TB)/mark_sweep \
+		--table $(RELEASE_TB)/mark_sweep/phases.md

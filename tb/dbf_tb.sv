@@ -115,6 +115,7 @@ module dbf_tb;
   int    capture_frame = -1;
   int    capture_offset = 0;
   int    start_frame = -1;
+  bit    output_timing_kept = 0;
   int    tdd_frame[$];
   int    tdd_period[$];
   int    tdd_on[$];
@@ -209,6 +210,7 @@ module dbf_tb;
       else if (key == "mdio_frames") count = $sscanf(value, "%d", mdio_frames_wanted);
       else if (key == "spi_transfers") count = $sscanf(value, "%d", spi_transfers_wanted);
       else if (key == "start_frame") count = $sscanf(value, "%d", start_frame);
+      else if (key == "output_timing_kept") output_timing_kept = value == "1" || value == "yes";
       else if (key == "tdd_commit") begin
         count = $sscanf(value, "%d %d %d %d %d", schedule[0], schedule[1], schedule[2], schedule[3], schedule[4]);
         if (count != 5 || schedule[1] < 1) begin
@@ -1784,6 +1786,27 @@ module dbf_tb;
     check(latency_count > 0 && outside == 0, "latency window", text);
     check(latency_count > 0 && highest - lowest <= T_SAMPLE, "latency equal",
           $sformatf("spread %0.1f ns over %0d frames", highest - lowest, latency_count));
+
+    // Output timing through a drift of the link phase: the frames of a segment leave the pins
+    // exactly one frame apart, so no sample is dropped or repeated
+    if (output_timing_kept) begin
+      int pairs;
+      int moved;
+      pairs = 0;
+      moved = 0;
+      for (int f = 1; f < frames_compared; f++)
+        if (frame_latency[f] >= 0.0 && frame_latency[f - 1] >= 0.0 && segment_of(f) == segment_of(f - 1)) begin
+          pairs++;
+          if (dac_time[frame_anchor[f]] - dac_time[frame_anchor[f - 1]] - T_FRAME > 1.0 ||
+              dac_time[frame_anchor[f]] - dac_time[frame_anchor[f - 1]] - T_FRAME < -1.0) begin
+            moved++;
+            note_failure($sformatf("frame %0d leaves the pins %0.1f ns after frame %0d", f,
+                                   dac_time[frame_anchor[f]] - dac_time[frame_anchor[f - 1]], f - 1));
+          end
+        end
+      check(pairs > 0 && moved == 0, "output timing", $sformatf("%0d pairs of frames, %0d not one frame apart at the pins, latency %0.1f to %0.1f ns",
+                                                                 pairs, moved, lowest, highest));
+    end
 
     // Sample comparison by flag
     for (int i = 0; i < dac_time.size(); i++) dac_to_expect.push_back(-1);

@@ -537,6 +537,75 @@ def smoke_case(seed, variant="A"):
     return case, scenario, host, carry
 
 
+# Marker registration (Beamformer specification, section Start-up phase). With lane 0 lagging by
+# less than a bit, the toggle reaches its samplers 1.04 ns after the link phase on the core grid,
+# and the chain and STATUS[10:8] follow from where it lies before the next rising edge.
+CORE_NS = 1000.0 / 90.0
+QUARTER_NS = CORE_NS / 4
+MARK_TOGGLE_NS = 1.04
+MARK_STEP_NS = round(CORE_NS - QUARTER_NS - MARK_TOGGLE_NS, 2)
+MARK_LANE_SKEW = [0.59, 0.17, 1.78, 2.03, 1.37, 1.59, 0.42, 1.39]
+MARK_DRIFT_NS = 5.5
+PHASE_MISMATCHES = 0x01044
+
+
+def mark_quarter(link_phase_ns):
+    """Quarter code of a toggle at this link phase, by where it lies before the next rising edge."""
+    before = CORE_NS - (link_phase_ns + MARK_TOGGLE_NS) % CORE_NS
+    return [2, 3, 1, 0][min(int(before // QUARTER_NS), 3)]
+
+
+def mark_status(lock_phase_ns, link_phase_ns, moved):
+    """STATUS with the link up and streaming: the chain chosen at lock, the quarter now, and the move."""
+    falling = mark_quarter(lock_phase_ns) in (0, 2)
+    return 0xFF | falling << 8 | mark_quarter(link_phase_ns) << 9 | moved << 11
+
+
+def mark_case(name, notes, seed, link_phase_ns, active_frames=2, faults=None):
+    """The beam of a_smoke for a few frames at a chosen link phase, for the marker registration cases."""
+    variant = "A"
+    first_message = 21
+    case = Case(name, variant, notes, seed)
+    case.first_message = first_message
+    case.link_phase_ns = link_phase_ns
+    case.lane_skew = list(MARK_LANE_SKEW)
+    beams = case.beams([(1, 3)], [2])
+    weights = steering_weights([20], TAPER)
+    banks = {(0, 0): bank_for(variant, 3)}
+    host = host_setup(variant, banks)
+    carry = max(first_message, math.ceil(MGMT_MARGIN * host.time_ns / FRAME_NS) + 1)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    frames = start + active_frames + TAIL_FRAMES
+    options = {"trusted_block": first_message * FRAME_BLOCKS, "gains": list(GAINS)}
+    if faults:
+        frames, carry = faults(case, host, start, options)
+        frames += TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, **options)
+    return case, scenario, host, carry
+
+
+def mark_drift_faults(case, host, start, options):
+    """The link phase drifts at 100 ppm across the step and the rising edge behind it, and back.
+
+    STATUS is read before, between and after the legs, and PHASE_MISMATCHES at the end.
+    """
+    ppm = 100
+    leg = MARK_DRIFT_NS / (ppm * 1e-6)
+    dwell = 4000
+    begin = (start + 2) * FRAME_NS
+    host.at(begin - dwell / 2)
+    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns, 0)])
+    case.events += [(int(begin), "drift %d" % -ppm), (int(begin + leg), "drift 0")]
+    host.at(begin + leg + dwell / 2)
+    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns + MARK_DRIFT_NS, 1)])
+    back = begin + leg + dwell
+    case.events += [(int(back), "drift %d" % ppm), (int(back + leg), "drift 0")]
+    host.at(back + leg + dwell / 2)
+    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns, 1)])
+    host.read(PHASE_MISMATCHES, [0])
+    return int(math.ceil((back + leg + dwell) / FRAME_NS)) + 2, late_deadline(host)
+
 
 # A CONTROL reset starts 0.5 to 2 us after its event and lasts 64 sup_clk cycles plus the
 # synchronizers, so it has ended 6 us after the event
@@ -952,11 +1021,23 @@ def build(root, only):
             "(PERIOD 20, ON 12, OFF 4), then blanking switched off at a frame boundary, after which every "
             "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
         "a_phy_control": lambda: phy_control_case(45),
+        "a_mark_sweep": lambda: mark_case(
+            "a_mark_sweep", "Two frames of the a_smoke beam at the link phase of the marker registration "
+            "step. The sweep of make mark-sweep sets the phase over a core period around it and compares "
+            "the pin latency of three power-ups at each one.", 46, MARK_STEP_NS),
+        "a_mark_drift": lambda: mark_case(
+            "a_mark_drift", "The link phase starts 1.5 ns before the marker registration step, where the "
+            "rising-edge chain is chosen, and drifts at 100 ppm to 4 ns after it, across the step and "
+            "across the rising edge of the chain in use, then back. The chain is kept, the frame timer "
+            "takes the marker that moves by one core cycle, and the output keeps its timing while the pin "
+            "latency follows the link. STATUS shows the chain, the quarter of the toggle and the move, "
+            "and PHASE_MISMATCHES stays 0.", 47, round(MARK_STEP_NS - 1.5, 2), faults=mark_drift_faults),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
                 "a_reset_sup": ["phy_ppm = 100", "sup_ppm = -100", "phy_clock_stops_in_reset = 1"],
-                "a_drift": PPM_ENDS["plus"], "b_drift": PPM_ENDS["minus"]}
+                "a_drift": PPM_ENDS["plus"], "b_drift": PPM_ENDS["minus"],
+                "a_mark_drift": ["output_timing_kept = 1"]}
     # Long runs for the release rate check, written only when named
     long_cases = {
         "a_long": lambda: steady_case(

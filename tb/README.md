@@ -37,6 +37,7 @@ Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, 
 | `sup_ppm` | offset of `sup_clk` from 25 MHz in ppm, likewise |
 | `phy_clock_stops_in_reset` | 1 holds `rgmii_rxc` low while `phy_reset_n` is low, as a PHY in reset does |
 | `start_frame` | frame in which the beams start, so that their first sample is not judged as a gate reopening |
+| `output_timing_kept` | 1 adds the output timing check, for a case whose link phase drifts while the link stays locked |
 | `capture_first` | run frame and offset of the first sample of the case's calibration capture |
 | `tdd_commit` | frame, `PERIOD`, `ON`, `OFF` and `ENABLE` of a TDD commit that the case expects to be accepted, one line each |
 | `mdio_frames`, `spi_transfers` | number of MDIO frames and SPI transfers that the board models must see |
@@ -80,6 +81,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | latency window | each frame whose content aligns, from its boundary at the link pins to the first bit of its sample 0 at the DAC pins, inside `latency_window_ns`. A frame without content, or one that does not align, is read at the latency of the aligned frames of its own run segment. Segments are split at every link error, link stop or start, reference stop or start and reset event |
 | latency equal | all measured frames within one output sample of each other |
 | latency across runs | runs with the same link timing (for example one case with `--seed 1,2,3`, each seed a power-up with other oscillator phases) within one output sample of each other |
+| output timing | with `output_timing_kept`, every measured frame leaves the DAC pins exactly one frame (80 samples) after the one before it in its run segment, so a drift of the link phase neither drops nor repeats a sample |
 | mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
 | resume | exact output (E or F) from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart or link reset. Where the case leaves that frame open (X), every sample must be nonzero instead |
 | mute after a link reset | zero output from 30 samples after `link_rst_request` rises, for 10 samples |
@@ -114,3 +116,11 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 | `coverage` | every case in `tests/cases` with `--coverage`, then `tb/coverage_report.py` | line coverage of the RTL in `flow/files.f` is at least 90 % |
 | `gate-smoke` | `a_smoke` on the netlist in Icarus | the case passes |
 | `four-state` | every case but `a_m128` in Icarus, three at a time (`FOUR_STATE_JOBS`) | every case runs to its end with no unknown control output after reset |
+| `mark-sweep` | `a_mark_sweep` at link phases over one core period around the marker registration step in 100 ps steps, three seeds at each, in Verilator with the random model of `dbf_sample_flop`, six runs at a time (`MARK_SWEEP_JOBS`) | every run passes, the pin latency steps once by one output sample, and the phases at which the seeds disagree span no more than the resolution window (0.27 ns) inside the band that the Beamformer specification gives (section Start-up phase) |
+
+## Marker sampling model
+
+`tb/dbf_sample_flop_random.sv` stands in for `dbf_sample_flop` in the sweep build (`tb/mark_sweep.py`). It behaves as a flip-flop except when `d` changes inside the setup-and-hold window of a fabric flip-flop of speed grade 7 (setup 0 ps as nextpnr reports it for `TRELLIS_FF`, hold 269 ps from the timing database that nextpnr reads). Such a change is taken or not depending on where the flop's own aperture lies in the window, and `q` settles 1 ns after the edge (assumed, well inside the half core period that a falling-edge sample has). The aperture is drawn once per run from `+seed` and the instance name, so one phase resolves the same way on every marker of a run and at random between runs. `+sample_flop_each_edge` draws it again on every edge. `tb/sample_flop_tb.sv` checks the model, and the sweep runs that check first in the same simulator. At the end of a run every sampling flop reports where `d` changed against its edge, which the sweep's phase table lists.
+
+`tb/mark_sweep.py` builds the testbench with the model in place of `rtl/common/dbf_sample_flop.sv` (Verilator by default, `--simulator icarus`), runs every phase and seed, and writes the phase table (`--table`). `--rtl-tree` and `--replace` build another RTL tree, for example the one of an earlier commit taken with `git archive`.
+
