@@ -55,6 +55,9 @@ def file_list(build, replace, tree):
             continue
         swapped = [path for path in replace if Path(path).name == Path(name).name]
         files.append(str(Path(swapped[0]).resolve()) if swapped else str(tree / name))
+    unused = [path for path in replace if Path(path).name not in {Path(name).name for name in listed}]
+    if unused:
+        sys.exit(f"mark_sweep: no RTL file of the same name as {', '.join(unused)}")
     files.append(str(MODEL))
     path = build / "files"
     path.write_text("".join(f + "\n" for f in files))
@@ -108,8 +111,12 @@ def build_testbench(build, simulator, variant, replace, tree, jobs):
 
 
 def one_run(binary, case, phase, seed, logs, extra):
-    log = logs / f"phase{phase:+07.3f}-seed{seed}.log"
-    run([*binary, f"+case={case}", f"+seed={seed}", f"+link_phase_ns={phase:.3f}", *extra], log)
+    if phase is None:
+        log = logs / f"{case.name}-seed{seed}.log"
+        run([*binary, f"+case={case}", f"+seed={seed}", *extra], log)
+    else:
+        log = logs / f"phase{phase:+07.3f}-seed{seed}.log"
+        run([*binary, f"+case={case}", f"+seed={seed}", f"+link_phase_ns={phase:.3f}", *extra], log)
     text = log.read_text(errors="replace")
     result = RESULT.search(text)
     latency = LATENCY.search(text)
@@ -135,8 +142,9 @@ def judge(phases, runs, seeds, window, step_at):
                   "".join(f"; phase {r['phase']:.3f} seed {r['seed']} "
                           f"{'failed' if r['latency'] else 'gave no latency'} ({r['log'].name})"
                           for r in broken[:5])))
-    if not any(r["flops"] for r in runs):
-        lines.append(("model in use", False, "no run reported a sampling flop through the model"))
+    modelled = sum(1 for r in runs if r["flops"])
+    lines.append(("model in use", modelled == len(runs),
+                  f"{modelled} of {len(runs)} runs report their marker samplers through the model"))
     by_phase = {p: [r for r in runs if r["phase"] == p and r["latency"]] for p in phases}
 
     disagree = [p for p in phases if len(by_phase[p]) == len(seeds) and
@@ -196,6 +204,8 @@ def main():
     parser.add_argument("--rtl-tree", type=Path, default=ROOT,
                         help="folder with flow/files.f and rtl/ of another commit, such as one from git archive")
     parser.add_argument("--table", type=Path, help="write the phase table here")
+    parser.add_argument("--drift", type=Path, default=ROOT / "tests" / "cases" / "a_mark_drift",
+                        help="case run once per seed at its own phase with a new aperture on every edge")
     parser.add_argument("plusargs", nargs="*", help="more plusargs for every run")
     args = parser.parse_args()
 
@@ -226,6 +236,18 @@ def main():
                              [(p, s) for p in phases for s in seeds]))
 
     lines, disagree, level = judge(phases, runs, seeds, args.window, args.step_at)
+
+    # The drift case with every sample resolved afresh, so that markers in a window can alternate
+    if args.drift:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            drifts = list(pool.map(lambda seed: one_run(binary, args.drift.resolve(), None, seed, logs,
+                                                        ["+sample_flop_each_edge", *args.plusargs]), seeds))
+        crossed = ["seed %d: %s" % (r["seed"], ", ".join(f"{name} {flop[3]}" for name, flop in
+                                                          sorted(r["flops"].items()) if flop[3]))
+                   for r in drifts]
+        lines.append(("drift case", all(r["passed"] for r in drifts),
+                      f"{args.drift.name} passed on {sum(r['passed'] for r in drifts)} of {len(drifts)} seeds, "
+                      f"changes inside the window: {'; '.join(crossed)}"))
 
     # Phase table, with where the toggle changed against the edge of each sampling flop
     table = ["| Link phase ns | " + " | ".join(f"Seed {s} ns" for s in seeds) +
