@@ -142,9 +142,11 @@ def judge(phases, runs, seeds, window, step_at):
                   "".join(f"; phase {r['phase']:.3f} seed {r['seed']} "
                           f"{'failed' if r['latency'] else 'gave no latency'} ({r['log'].name})"
                           for r in broken[:5])))
-    modelled = sum(1 for r in runs if r["flops"])
-    lines.append(("model in use", modelled == len(runs),
-                  f"{modelled} of {len(runs)} runs report their marker samplers through the model"))
+    # A failing run stops on $fatal, which skips the model's report
+    passed = [r for r in runs if r["passed"]]
+    modelled = sum(1 for r in passed if r["flops"])
+    lines.append(("model in use", bool(passed) and modelled == len(passed),
+                  f"{modelled} of {len(passed)} passing runs report their marker samplers through the model"))
     by_phase = {p: [r for r in runs if r["phase"] == p and r["latency"]] for p in phases}
 
     disagree = [p for p in phases if len(by_phase[p]) == len(seeds) and
