@@ -593,6 +593,7 @@ def mark_drift_faults(case, host, start, options):
     ppm = 100
     leg = MARK_DRIFT_NS / (ppm * 1e-6)
     dwell = 4000
+    case.settings.append("output_timing_kept = 1")
     begin = (start + 2) * FRAME_NS
     host.at(begin - dwell / 2)
     host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns, 0)])
@@ -1036,8 +1037,7 @@ def build(root, only):
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
                 "a_reset_sup": ["phy_ppm = 100", "sup_ppm = -100", "phy_clock_stops_in_reset = 1"],
-                "a_drift": PPM_ENDS["plus"], "b_drift": PPM_ENDS["minus"],
-                "a_mark_drift": ["output_timing_kept = 1"]}
+                "a_drift": PPM_ENDS["plus"], "b_drift": PPM_ENDS["minus"]}
     # Long runs for the release rate check, written only when named
     long_cases = {
         "a_long": lambda: steady_case(
