@@ -404,8 +404,8 @@ def ref_loss_case(seed):
     case = Case("a_ref_loss", variant, "The DAC reference stops for 10 us in block 5 of the fourth running "
                 "frame. The core is held in reset until the PLL relocks and dac_tx_enable must drop. A "
                 "GAIN read in the outage must answer BUSY. After the restart the beams come back with the "
-                "same weights, gains and banks and no host action, and STATUS must read 0xFF with transmit "
-                "enabled again. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
+                "same weights, gains and banks and no host action, and STATUS must read 0x6FF, transmit enabled "
+                "again and the marker chain and quarter of the link phase. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
                 "the enabled beams run at zero offset. A GAIN[0] write of its own value, given during the "
                 "outage, must reach the core within four core cycles after the reset ends and answer OK.",
                 seed)
@@ -425,7 +425,7 @@ def ref_loss_case(seed):
     host.at(stop + 5000)
     host.read(mgmt.GAIN, [0], status=mgmt.STATUS_BUSY)
     host.at(resume + 40000)
-    host.read(mgmt.STATUS, [0xFF])
+    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns)])
     host.read(mgmt.GAIN, GAINS)
     host.read(mgmt.BANK_COMPLETE, [1, 1, 1])
     for b, (L, M) in enumerate(ratios):
@@ -537,28 +537,29 @@ def smoke_case(seed, variant="A"):
     return case, scenario, host, carry
 
 
-# Marker registration (Beamformer specification, section Start-up phase). With lane 0 lagging by
-# less than a bit, the toggle reaches its samplers 1.04 ns after the link phase on the core grid,
-# and the chain and STATUS[10:8] follow from where it lies before the next rising edge.
+# Marker registration (Beamformer specification, section Start-up phase). The toggle reaches its
+# samplers 1.04 ns after the link phase on the core grid when lane 0 lags by less than a bit, and
+# 5.21 ns after it otherwise. The chain and STATUS[10:8] follow from where it lies before the next
+# rising edge.
 CORE_NS = 1000.0 / 90.0
 QUARTER_NS = CORE_NS / 4
-MARK_TOGGLE_NS = 1.04
-MARK_STEP_NS = round(CORE_NS - QUARTER_NS - MARK_TOGGLE_NS, 2)
+MARK_TOGGLE_NS = (1.04, 5.21)
+MARK_STEP_NS = round(CORE_NS - QUARTER_NS - MARK_TOGGLE_NS[0], 2)
 MARK_LANE_SKEW = [0.59, 0.17, 1.78, 2.03, 1.37, 1.59, 0.42, 1.39]
 MARK_DRIFT_NS = 5.5
 PHASE_MISMATCHES = 0x01044
 
 
-def mark_quarter(link_phase_ns):
+def mark_quarter(case, link_phase_ns):
     """Quarter code of a toggle at this link phase, by where it lies before the next rising edge."""
-    before = CORE_NS - (link_phase_ns + MARK_TOGGLE_NS) % CORE_NS
+    before = CORE_NS - (link_phase_ns + MARK_TOGGLE_NS[case.lane_skew[0] >= 1]) % CORE_NS
     return [2, 3, 1, 0][min(int(before // QUARTER_NS), 3)]
 
 
-def mark_status(lock_phase_ns, link_phase_ns, moved):
+def mark_status(case, lock_phase_ns, link_phase_ns, moved=0):
     """STATUS with the link up and streaming: the chain chosen at lock, the quarter now, and the move."""
-    falling = mark_quarter(lock_phase_ns) in (0, 2)
-    return 0xFF | falling << 8 | mark_quarter(link_phase_ns) << 9 | moved << 11
+    falling = mark_quarter(case, lock_phase_ns) in (0, 2)
+    return 0xFF | falling << 8 | mark_quarter(case, link_phase_ns) << 9 | moved << 11
 
 
 def mark_case(name, notes, seed, link_phase_ns, active_frames=2, faults=None):
@@ -596,14 +597,14 @@ def mark_drift_faults(case, host, start, options):
     case.settings.append("output_timing_kept = 1")
     begin = (start + 2) * FRAME_NS
     host.at(begin - dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns, 0)])
+    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns)])
     case.events += [(int(begin), "drift %d" % -ppm), (int(begin + leg), "drift 0")]
     host.at(begin + leg + dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns + MARK_DRIFT_NS, 1)])
+    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns + MARK_DRIFT_NS, 1)])
     back = begin + leg + dwell
     case.events += [(int(back), "drift %d" % ppm), (int(back + leg), "drift 0")]
     host.at(back + leg + dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case.link_phase_ns, case.link_phase_ns, 1)])
+    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns, 1)])
     host.read(PHASE_MISMATCHES, [0])
     return int(math.ceil((back + leg + dwell) / FRAME_NS)) + 2, late_deadline(host)
 
