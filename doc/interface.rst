@@ -323,9 +323,9 @@ clearing write may be lost. Fields not listed read as 0 and are ignored on
 write.
 
 The shell and the core answer a wrong access differently. A write to a
-read-only shell register (``ID``, ``SHELL_BUILD`` or ``STATUS``) answers bad
-address, while a write to a read-only core register answers refused. The core
-also refuses a read of ``COEF``.
+read-only shell register (``ID``, ``SHELL_BUILD``, ``STATUS`` or ``MARKER``)
+answers bad address, while a write to a read-only core register answers
+refused. The core also refuses a read of ``COEF``.
 
 .. list-table:: Shell registers
    :header-rows: 1
@@ -359,11 +359,15 @@ also refuses a read of ``COEF``.
      - live
      - ``[0]`` link locked, ``[1]`` core PLL locked, ``[2]`` management PLL
        locked, ``[3]`` DAC reference present, ``[4]`` link clock present,
-       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open,
-       ``[8]`` marker chain in use (1 falling edge), ``[10:9]`` quarter of
-       the core period in which the last marker's toggle lay, coded so that
+       ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open
+   * - ``0x00008``
+     - ``MARKER``
+     - RO
+     - live
+     - ``[0]`` marker chain in use (1 falling edge), ``[2:1]`` quarter of the
+       core period in which the last marker's toggle lay, coded so that
        neighbouring quarters differ in one bit (Beamformer specification,
-       section Start-up phase), ``[11]`` a marker since lock has measured the
+       section Start-up phase), ``[3]`` a marker since lock has measured the
        other chain
    * - ``0x00010``
      - ``BAD_BLOCKS``

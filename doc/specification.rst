@@ -252,8 +252,8 @@ The deframer starts taking payload and messages at one of two points:
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
-receiver testbench (``tb/unit/link/run.sh``) measures 118 to 139 ns from the
-frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
+receiver testbench (``tb/unit/link/run.sh``) measures 118.5 to 140.7 ns from
+the frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
 given for every bad block and also for every fall of lock as seen from
 ``core_clk``, which covers a lost lock, a link reset and a stopped link clock.
 The message FIFO carries message types 1 to 4 only, so idle messages never
@@ -1572,7 +1572,7 @@ on the second rising edge after the first rising edge that comes at least
    :header-rows: 1
 
    * - Toggle before the next rising edge
-     - Quarter (``STATUS[10:9]``)
+     - Quarter (``MARKER[2:1]``)
      - Edge that first sees the copy
      - Chain
    * - 11.11 to 8.33 ns
@@ -1645,7 +1645,7 @@ only the aligning marker sets the latency, and a kept chain registers every
 marker of a lock on the same rule even when the phase sits on a quarter
 boundary.
 
-``STATUS`` shows the chain in use, the quarter of the last marker and whether a
+``MARKER`` shows the chain in use, the quarter of the last marker and whether a
 marker since lock has measured the other chain (Beamformer interface, section
 Shell registers). A board whose link phase sits near the step shows quarters 3
 and 2 in turn. The marker fields have been stable for at least two core cycles

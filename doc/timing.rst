@@ -630,6 +630,7 @@ core region.
      - To
      - Signals
      - Synchronization
+     - MTBF
      - Bound
      - Routed max, A / B
      - Met
@@ -638,6 +639,7 @@ core region.
      - ``core_clk``
      - beam and message FIFO commit pointers
      - gray-coded async FIFO, two flip-flops
+     - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
      - 1.61 / 1.61 ns
      - yes
@@ -646,6 +648,7 @@ core region.
      - ``core_clk``
      - FIFO entries
      - stored before the pointer that covers them is published
+     - not sampled while it changes
      - write to read below two ``core_clk`` periods (22.2 ns) less the pointer delay
      - 1.61 / 1.61 ns
      - yes
@@ -654,23 +657,26 @@ core region.
      - ``link_clk``
      - beam and message FIFO read pointers
      - gray-coded async FIFO, two flip-flops
+     - 1.0e8 years
      - 8.33 ns
      - 1.66 / 2.43 ns
      - yes
 
    * - ``link_clk``
      - ``core_clk``, both edges
-     - block marker toggle
-     - phase-checked marker synchronizer
-     - none for the toggle itself
-     - 1.61 / 1.61, 1.58 / 1.58 ns
-     - yes
+     - block marker toggle and its copy three ``link_clk`` cycles later
+     - each sampled on both edges, with a whole period to resolve, and the chain chosen by the copy
+     - 9.8e20 years
+     - copy route less toggle route within ±2.5 ns, so the chain in use keeps its quarter period
+     - not routed yet, 1.61 / 1.61, 1.58 / 1.58 ns without the copy
+     - open
 
    * - ``link_clk``
      - ``core_clk``
      - block index and frame bits of the marker
      - registered with the toggle and taken with ``blk_mark``
-     - field delay less toggle delay below 1.5 ``core_clk`` periods (16.7 ns)
+     - not sampled while it changes
+     - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
      - 1.61 / 1.61 ns
      - yes
 
@@ -678,6 +684,7 @@ core region.
      - ``core_clk``
      - ``link_bad``
      - toggle pulse synchronizer
+     - 3.9e21 years
      - pulses at least 3 ``core_clk`` cycles apart
      - 1.61 / 1.61 ns
      - yes
@@ -686,6 +693,7 @@ core region.
      - ``core_clk``
      - lock, link reset and link clock divider bit
      - two-flip-flop synchronizer per bit
+     - 2.0e20 years
      - none, each bit is used alone
      - 1.61 / 1.61 ns
      - yes
@@ -694,6 +702,7 @@ core region.
      - ``link_clk``
      - ``core_aligned``
      - two flip-flops
+     - 3.4e9 years
      - none
      - 1.66 / 2.43 ns
      - yes
@@ -702,6 +711,7 @@ core region.
      - ``mgmt_clk``
      - five shell event counts
      - four-bit Gray counts, two flip-flops
+     - 1.9e10 years
      - 8 ns
      - 1.32 / 1.32 ns
      - yes
@@ -710,6 +720,7 @@ core region.
      - ``sup_clk``
      - clock monitor divider bits
      - two flip-flops
+     - above 1e100 years
      - none
      - 0.90 / 0.90, 1.05 / 1.05 ns
      - yes
@@ -718,6 +729,7 @@ core region.
      - ``core_clk``
      - register request (toggle, write flag, address, data)
      - toggle handshake, fields held until the answer
+     - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
      - 3.56 / 3.53 ns
      - yes
@@ -726,6 +738,7 @@ core region.
      - ``mgmt_clk``
      - register answer (toggle, read data, status)
      - toggle handshake
+     - 1.9e10 years
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
      - 8.53 / 8.52 ns
      - yes
@@ -734,6 +747,7 @@ core region.
      - ``core_clk``
      - capture command toggle, with the arm flag, start frame and offset
      - toggle handshake, fields held until the answer
+     - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
      - 3.56 / 3.53 ns
      - yes
@@ -742,6 +756,7 @@ core region.
      - ``mgmt_clk``
      - capture status word and its write-side reset
      - two flip-flops per bit, a word is taken when two samples in a row agree
+     - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
      - 8.53 / 8.52 ns
      - not shown, see below
@@ -750,6 +765,7 @@ core region.
      - ``mgmt_clk``
      - capture memory
      - dual-clock DP16KD, read only while the status shows the capture complete
+     - not sampled while it changes
      - none, no fabric path
      - not reported
      - yes
@@ -758,6 +774,7 @@ core region.
      - ``mgmt_clk``
      - ``STATUS`` bits
      - two flip-flops per bit
+     - 8.1e9 years
      - none, the bits are independent
      - 8.53 / 8.52, 1.59 / 1.59 ns
      - yes
@@ -766,6 +783,7 @@ core region.
      - ``sup_clk``
      - soft reset pulses, transmit enable request
      - toggle pulse synchronizer, two flip-flops
+     - above 1e100 years
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
      - 1.31 / 1.31 ns
      - yes
@@ -774,6 +792,7 @@ core region.
      - ``sup_clk``
      - ``out_aligned``, ``out_gate_open``, ``dac_running``
      - two flip-flops
+     - above 1e100 years
      - none
      - 3.34 / 3.45 ns
      - yes
@@ -782,6 +801,7 @@ core region.
      - ``mgmt_clk``
      - receive FIFO write pointer and LUT RAM entries
      - gray-coded async FIFO, two flip-flops
+     - 2.3e9 years
      - 8 ns
      - 1.17 / 1.17 ns
      - yes
@@ -790,6 +810,7 @@ core region.
      - ``rgmii_rx_clk``
      - receive FIFO read pointer, ``mgmt_rst``
      - gray-coded async FIFO, reset asserted at once and released by two flip-flops
+     - 2.3e9 years
      - 8 ns
      - 3.17 / 3.17 ns
      - yes
@@ -798,6 +819,7 @@ core region.
      - ``core_clk``
      - ``mgmt_rst`` to the core side of the register bridge
      - asserted at once, released by two flip-flops
+     - 1.3e28 years
      - none
      - 3.56 / 3.53 ns
      - yes
@@ -806,6 +828,7 @@ core region.
      - ``link_clk``, ``core_clk``, ``mgmt_clk``
      - domain resets
      - asserted at once, released by three flip-flops
+     - above 1e30 years
      - none
      - 3.97 / 3.94, 6.98 / 6.98, 1.59 / 1.59 ns
      - yes
@@ -814,6 +837,7 @@ core region.
      - link CLKDIVF
      - ``link_divider_rst``
      - asynchronous, the word boundary is trained after it
+     - no sampling flip-flop
      - none
      - 5.53 / 5.51 ns
      - yes
@@ -821,6 +845,7 @@ core region.
    * - ``link_clk``
      - link CLKDIVF
      - ``word_slip`` to ALIGNWD
+     - same clock family
      - same clock family
      - one ``link_clk`` period
      - 1.99 / 1.92 ns
@@ -830,6 +855,7 @@ core region.
      - ``dac_clk``
      - DAC ring buffer entries
      - PLL-related fixed phase
+     - fixed phase, no synchronizer
      - below 33.3 ns, the least time from the last write of an entry to its read
      - 2.73 / 2.73 ns
      - yes
@@ -838,6 +864,7 @@ core region.
      - ``dac_clk``
      - ``divider_rst`` to the DAC reset synchronizer and CLKDIVF
      - released while ``dac_eclk`` is stopped
+     - clock stopped at the release
      - none
      - 2.73 / 2.73, 2.36 / 2.21 ns
      - yes
@@ -846,6 +873,7 @@ core region.
      - ``dac_eclk``
      - ``eclk_stop`` to ECLKSYNCB
      - PLL-related fixed phase, released on a ``dac_eclk`` edge
+     - fixed phase, no synchronizer
      - 0.2 to 3.97 ns after that edge, see `Start-up paths`_
      - see `Start-up paths`_
      - yes, see `Start-up paths`_
@@ -854,6 +882,7 @@ core region.
      - ``core_clk``
      - ``phase30``
      - PLL-related fixed phase, one flip-flop
+     - fixed phase, no synchronizer
      - −2.31 ns to +8.13 ns, see `Start-up paths`_
      - see `Start-up paths`_
      - yes
@@ -885,6 +914,54 @@ there is no fabric path to report. The design keeps the FIFO reader two
 once its status shows it complete. The ``phase30`` sample and the PLL lock
 outputs start at a PLL pin, which nextpnr does not treat as a timing start
 point.
+
+Synchronizer MTBF
+-----------------
+
+Neither the ECP5 family data sheet nor the timing database gives resolution
+figures for the fabric flip-flop, so the MTBF column rests on assumed ones. We
+take a resolution time constant τ of 0.1 ns, half the slowest LUT4 delay of
+speed grade 7 in the database (0.208 ns), because the regeneration loop of a
+latch is two inverting stages and resolves faster than a four-input LUT
+switches. The window T0 is taken as 1 ns, about four times the flip-flop's
+setup-and-hold window in the database (0.27 ns). A sample has the time between
+its own edge and the next flip-flop's edge to resolve, less the clock to output
+(0.46 ns in the database) and an assumed 2 ns of route, because the routes
+between synchronizer stages are not read from the runs. That leaves 8.65 ns in
+``core_clk``, 5.87 ns in ``link_clk``, 5.54 ns in ``mgmt_clk`` and
+``rgmii_rxc``, and 37.5 ns in ``sup_clk``.
+
+Where the two clocks come from different sources, the data changes at a random
+phase and
+
+.. math::
+
+   \mathrm{MTBF} = \frac{e^{t_r/\tau}}{T_0 \, f_\mathrm{clock} \, f_\mathrm{data}}
+
+``link_clk`` and ``core_clk`` are locked to one reference, so data from one
+reaches the other at the same few phases every time, and a change that falls
+in the window can do so on every event. For these crossings we take that worst
+case, with only the clock jitter, an assumed 10 ps, spreading the change, and
+replace ``1/f_clock`` by 10 ps. The data rates are upper bounds. A commit
+pointer changes once per block in each of seven FIFOs, by up to ten bits, and
+the read pointers once per word (100 M words per second in all). The marker
+toggle and its copy change once per block on four samplers. Gray counts and
+handshakes change at most once per eight cycles of the slower clock, and the
+RGMII receive pointers once per byte (125 MHz).
+
+Every synchronizer is above 1,000 years with these figures, and the lowest is
+the read pointers into ``link_clk`` (1.0e8 years). The one that was below is
+the falling-edge chain of the marker as it was, whose first flip-flop had half
+a core period to resolve before a rising-edge flip-flop took it (3.10 ns). At a
+fixed phase in its window that gives 0.003 years, about a day, and 3.3 years
+even at a random phase. The chain now has a second flip-flop on the falling
+edge and resolves over a whole period like the others (8.65 ns, 9.8e20 years
+at the worst phase). The added stage registers a toggle in the second half of
+a core period one cycle later than before, and the marker synchronizer uses
+that to make the two chains agree elsewhere (Beamformer specification, section
+Start-up phase). The pin latency stays inside its window, and with the lane
+skews of ``a_smoke`` a sweep of the link phase over an output sample period in
+0.25 ns steps gives 4484.4 to 4517.5 ns with one step, at 7.29 ns.
 
 What was not checked
 --------------------

@@ -38,6 +38,7 @@ module dbf_mgmt_regs
   localparam logic [11:0] ADDRESS_SHELL_BUILD = 12'h001;
   localparam logic [11:0] ADDRESS_CONTROL     = 12'h002;
   localparam logic [11:0] ADDRESS_STATUS      = 12'h003;
+  localparam logic [11:0] ADDRESS_MARKER      = 12'h008;
   localparam logic [11:0] ADDRESS_COUNTERS    = 12'h010;
 
   // Event counts in link_clk
@@ -93,7 +94,7 @@ module dbf_mgmt_regs
   logic [11:0] access_address;
   logic [3:0]  access_resets;
   logic        access_tx_enable;
-  logic        select_id, select_build, select_control, select_status, select_counter;
+  logic        select_id, select_build, select_control, select_status, select_marker, select_counter;
   logic [2:0]  counter_index;
   logic [31:0] counter_value;
   logic        clear_counter, read_only;
@@ -120,13 +121,14 @@ module dbf_mgmt_regs
     select_build   <= access_address == ADDRESS_SHELL_BUILD;
     select_control <= access_address == ADDRESS_CONTROL;
     select_status  <= access_address == ADDRESS_STATUS;
+    select_marker  <= access_address == ADDRESS_MARKER;
     select_counter <= access_address[11:3] == ADDRESS_COUNTERS[11:3] && access_address[2:0] < 3'(EVENTS);
     counter_index  <= access_address[2:0];
     counter_value  <= access_address[2:0] < 3'(EVENTS) ? counter[access_address[2:0]] : '0;
   end
 
   assign clear_counter = decoded && access_write && select_counter;
-  assign read_only     = select_id || select_build || select_status;
+  assign read_only     = select_id || select_build || select_status || select_marker;
 
   // Registers
   always_ff @(posedge mgmt_clk)
@@ -154,7 +156,8 @@ module dbf_mgmt_regs
                       ({32{select_id}} & SHELL_ID) |
                       ({32{select_build}} & {16'd0, FORMAT_VERSION, 8'(SHELL_BEAMS)}) |
                       ({32{select_control}} & {23'd0, tx_enable_request, 8'd0}) |
-                      ({32{select_status}} & {20'd0, status_sync}) |
+                      ({32{select_status}} & {24'd0, status_sync[7:0]}) |
+                      ({32{select_marker}} & {28'd0, status_sync[11:8]}) |
                       ({32{select_counter}} & counter_value);
       end
 

@@ -40,7 +40,7 @@ module tb_mgmt;
   logic        core_reg_ack = 1'b0;
   logic [31:0] core_reg_rdata = '0;
   logic [1:0]  core_reg_status = '0;
-  logic [7:0]  status_async = '0;
+  logic [11:0] status_async = '0;
   logic        link_rst = 1'b0;
   logic [4:0]  link_events = '0;
   logic [3:0]  soft_reset_pulse;
@@ -360,7 +360,7 @@ module tb_mgmt;
             reset_delay  = argument >> 8;
           end
         EVENTS:     pulse_events(argument >> 16, argument & 65535);
-        STATUS:     status_async = 8'(argument);
+        STATUS:     status_async = {4'd0, 8'(argument)};
         PULSES: begin
           repeat (100) @(posedge mgmt_clk);
           word = script[pointer];
