@@ -1510,8 +1510,8 @@ both CLKDIVF phases must come up the same way each time.
    ``dac_eclk`` edge starts ``dac_clk`` at the same point of the sample grid
    every time.
 4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
-5. The block marker crosses into ``core_clk`` through the phase-checked
-   synchronizer described below.
+5. The block marker crosses into ``core_clk`` through the marker synchronizer
+   described below, which chooses its chain by the measured phase.
 
 The VCO runs at 720 MHz (1.389 ns per cycle). ``phase30`` (CLKOS2, divider 24)
 and ``dac_eclk`` (CLKOS, divider 3) are in phase with the feedback, and

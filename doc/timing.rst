@@ -667,7 +667,7 @@ core region.
      - block marker toggle and its copy three ``link_clk`` cycles later
      - each sampled on both edges, with a whole period to resolve, and the chain chosen by the copy
      - 9.8e20 years
-     - copy route less toggle route within ±2.5 ns, so the chain in use keeps its quarter period
+     - copy route less toggle route within ±2.5 ns, so the chain in use keeps most of its quarter period, which holds while the pair maximum is below 2.88 ns, since each route includes at least 0.38 ns of clock to output
      - not routed yet, 1.61 / 1.61, 1.58 / 1.58 ns without the copy
      - open
 

@@ -127,7 +127,7 @@ module dbf_mark_sync (
       if (!link_locked_core) use_falling <= late_first_falling;
     end
 
-    if (!link_locked_core)                                        phase_moved <= 1'b0;
+    if (!link_locked_core)                                    phase_moved <= 1'b0;
     else if (late_event && late_first_falling != use_falling) phase_moved <= 1'b1;
   end
 
