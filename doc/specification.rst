@@ -1624,11 +1624,13 @@ the sample grid, every third step moves the pin latency by one output sample,
 and the other two move the registration inside one output sample period. With
 the lane skews of ``a_smoke`` the pin latency falls from 4491.7 ns at a link
 phase of 0 to 4484.4 ns at 7.25 ns and is 4517.5 ns at 7.50 ns, with no other
-step up to 33.33 ns. In the device the copy reaches its sampler later by its
-clock to output and route (at most 1.61 ns together, the ``link_clk`` to
-``core_clk`` figure of the Timing budget), and the two clock networks add
-their own insertion delays, so the step lies earlier in link phase by 0.46 to
-1.61 ns plus the difference of the insertions, which nextpnr does not model.
+step up to 33.33 ns, and with those of ``a_powerup`` it is 4488.6 ns at
+3.10 ns and 4521.8 ns at 3.20 ns. In the device the copy reaches its sampler
+later by its clock to output and route (at most 1.61 ns together, the
+``link_clk`` to ``core_clk`` figure of the Timing budget), and the two clock
+networks add their own insertion delays, so the step lies earlier in link
+phase by 0.38 to 1.61 ns plus the difference of the insertions, which nextpnr
+does not model.
 
 A slow drift of the link phase while the link stays locked does not change the
 chain. The registration then moves by one core cycle when the toggle crosses
