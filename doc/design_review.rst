@@ -299,6 +299,42 @@ repeated.
        Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
+   * - 27
+     - The aligning marker was always registered in the rising-edge chain,
+       which at one link phase in every core period samples the toggle at
+       its own edge on every marker. A sampler there that resolves the same
+       way on every marker is kept, so two power-ups can register the frame
+       one core cycle apart, and with the lane skews of ``a_smoke`` the pin
+       latency is 4481.7 ns at a link phase of 10.00 ns and 4514.8 ns at
+       10.25 ns. The falling-edge chain took over only once the spacing had
+       wandered.
+     - medium
+     - The chain is chosen on every marker before lock from a copy of the
+       toggle three ``link_clk`` cycles later, which tells the quarter of the
+       core period the toggle lies in, and the chain in use keeps its
+       sampling edge at least 2.78 ns from the toggle. The registration steps
+       only where the copy meets its rising-edge sampler (link phase 7.29 ns
+       with the lane skews of ``a_smoke``), and ``MARKER`` reports the chain,
+       the quarter and a move since lock. Fixed.
+     - The link phase sweep of ``a_smoke`` in 0.25 ns steps over 33.33 ns,
+       with one latency step, at 7.29 ns. ``tb/unit/link/run.sh`` and the
+       short cases pass.
+   * - 28
+     - The falling-edge chain of the marker gave its first flip-flop half a
+       core period to resolve before a rising-edge flip-flop took it, 3.10 ns
+       after clock to output and route. With the assumed resolution figures
+       of the Timing budget (τ 0.1 ns, T0 1 ns) and the toggle at a fixed
+       phase in its window, its MTBF is about a day (3.3 years at a random
+       phase), against 1,000 years.
+     - medium
+     - A second flip-flop on the falling edge gives every sample of the
+       marker a whole core period (8.65 ns, 9.8e20 years). The stage moves
+       the falling-edge chain one cycle later for a toggle in the second half
+       of a core period, which the chain choice of row 27 uses, and the pin
+       latency of ``a_smoke`` stays inside 4484.4 to 4517.5 ns. Every other
+       crossing is above 1,000 years, the lowest at 1.0e8 years. Fixed.
+     - The MTBF column of the Timing budget, section Clock domain
+       crossings. No simulation shows a metastable failure.
 
 Notes
 -----
