@@ -985,3 +985,6 @@ above. Nothing here was measured on a board. The following remain open:
 * The link eye after training on hardware. The receiver testbench sweeps the
   eye in simulation only, with ideal delays.
 * The crossings and start-up paths on seeds other than the one named above.
+* The resolution figures behind the MTBF column (τ, T0, the route between
+  synchronizer stages and the clock jitter), and the route of the marker
+  toggle's copy, which no run has placed yet.
