@@ -300,14 +300,16 @@ repeated.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
    * - 27
-     - The aligning marker was always registered in the rising-edge chain,
-       which at one link phase in every core period samples the toggle at
-       its own edge on every marker. A sampler there that resolves the same
-       way on every marker is kept, so two power-ups can register the frame
-       one core cycle apart, and with the lane skews of ``a_smoke`` the pin
-       latency is 4481.7 ns at a link phase of 10.00 ns and 4514.8 ns at
-       10.25 ns. The falling-edge chain took over only once the spacing had
-       wandered.
+     - ``make mark-sweep`` (``a_mark_sweep``, three power-ups at each link
+       phase, the samplers resolving at random inside their setup-and-hold
+       window) and ``a_mark_drift``. On the earlier RTL the aligning marker
+       was always registered in the rising-edge chain, which at one link
+       phase in every core period samples the toggle at its own edge on every
+       marker, and a sampler there that resolves the same way on every marker
+       was kept. With the lane skews of ``a_smoke`` that step lay at 10.07 ns
+       (4481.7 ns at 10.00 ns, 4514.8 ns at 10.25 ns), outside the band the
+       specification now gives, and the sweep cannot run there because no
+       sampling cell can be replaced. ``MARKER`` did not exist.
      - medium
      - The chain is chosen on every marker before lock from a copy of the
        toggle three ``link_clk`` cycles later, which tells the quarter of the
@@ -316,9 +318,12 @@ repeated.
        only where the copy meets its rising-edge sampler (link phase 7.29 ns
        with the lane skews of ``a_smoke``), and ``MARKER`` reports the chain,
        the quarter and a move since lock. Fixed.
-     - The link phase sweep of ``a_smoke`` in 0.25 ns steps over 33.33 ns,
-       with one latency step, at 7.29 ns. ``tb/unit/link/run.sh`` and the
-       short cases pass.
+     - ``make mark-sweep``, 336 runs from 1.87 to 12.97 ns in 0.1 ns steps,
+       which pass with one latency step (4484.4 to 4517.6 ns) and two phases
+       at which the power-ups disagree, 7.369 and 7.469 ns, inside the
+       specified 7.29 to 7.56 ns. ``a_mark_drift`` keeps the output timing
+       across the step. The link phase sweep of ``a_smoke`` over 33.33 ns
+       shows no other step.
    * - 28
      - The falling-edge chain of the marker gave its first flip-flop half a
        core period to resolve before a rising-edge flip-flop took it, 3.10 ns
