@@ -537,6 +537,10 @@ given in the Beamformer specification, section Start-up phase. We read their
 routed delays from each routed image with a post-route script of nextpnr
 (``flow/tools/route_delays.py``), which takes nextpnr's own delay of each
 routed arc, and ``make route-check`` holds them against the windows below.
+The same script reads the routes of the marker toggle and its copy into their
+four samplers, which also set the latency (Beamformer specification, section
+Start-up phase), and the check holds their difference to the bound of the clock
+domain crossing table.
 
 Clock insertion. nextpnr models a primary clock only up to the DCCA and again
 in the local clock mux of the load's tile. It binds the spine and branch wires
@@ -667,7 +671,7 @@ core region.
      - block marker toggle and its copy three ``link_clk`` cycles later
      - each sampled on both edges, with a whole period to resolve, and the chain chosen by the copy
      - 9.8e20 years
-     - copy route less toggle route within ±2.5 ns, so the chain in use keeps most of its quarter period, which holds while the pair maximum is below 2.88 ns, since each route includes at least 0.38 ns of clock to output
+     - copy route less toggle route within ±1.5 ns at the samplers of each edge, so the chain in use keeps at least 1.28 ns of its quarter period, checked by ``make route-check``
      - not routed yet, 1.61 / 1.61, 1.58 / 1.58 ns without the copy
      - open
 

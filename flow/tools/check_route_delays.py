@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the routed start-up paths and the RGMII receive window against their bounds."""
+"""Judge the routed start-up paths, the RGMII receive window and the marker copy against their bounds."""
 
 import argparse
 import json
@@ -20,6 +20,10 @@ EDGE_CLOCK_CELLS_NS = (0.0, 0.5)
 STOP_SETUP_NS = 0.2
 STOP_HOLD_NS = 0.2
 DELAY_TAP_NS = 0.025
+
+# Route of the marker toggle's copy less that of the toggle, at the samplers of one edge. The chain
+# in use then keeps at least 1.28 ns of its quarter core period (2.78 ns).
+MARK_SKEW_NS = (-1.5, 1.5)
 
 # RGMII receive budget before the clock insertion less the data route
 RGMII_SETUP_NS = 0.547
@@ -81,6 +85,15 @@ def rgmii(delays):
     return rows
 
 
+def marker(delays):
+    entry = delays["marker"]
+    rows = []
+    for edge in ("rise", "fall"):
+        skew = (entry[f"late_{edge}_sampler"]["route"] - entry[f"{edge}_sampler"]["route"]) / 1000
+        rows.append((f"marker copy less toggle, {edge} samplers", skew, skew, MARK_SKEW_NS))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("delays", help="route_delays.json written by flow/tools/route_delays.py")
@@ -94,7 +107,7 @@ def main():
     try:
         delays = json.load(open(args.delays))
         rows = (phase30(delays) + eclk_stop(delays, clock_to_out_ns(args.report), args.launch_vco)
-                + rgmii(delays))
+                + rgmii(delays) + marker(delays))
     except (Failure, OSError, KeyError, TypeError, ValueError) as error:
         print(f"check_route_delays: {error}", file=sys.stderr)
         return 1

@@ -1,4 +1,5 @@
-# nextpnr post-route script: routed delays of the start-up paths and the RGMII receive clock.
+# nextpnr post-route script: routed delays of the start-up paths, the RGMII receive clock and the
+# marker toggle into its samplers.
 # Each figure is nextpnr's own routed delay of one arc (getNetinfoRouteDelay), in ps, the same
 # figure its timing analysis uses. Cell delays are not available here.
 # nextpnr binds the spine and branch wires of the primary clock network without pips, so the
@@ -12,6 +13,8 @@ DAC_BRIDGE = "shell.clocks.dac_bridge"
 DAC_ECLK_SYNC = "shell.clocks.dac_eclk_sync"
 SAMPLE_PREFIX = "shell.sample_grid."
 RGMII_CLOCK_PAD = "rgmii_rxc$tr_io"
+MARK_PREFIX = "shell.link_rx.mark_sync."
+MARK_SAMPLERS = ["rise_sampler", "fall_sampler", "late_rise_sampler", "late_fall_sampler"]
 RGMII_DATA_PADS = ["rgmii_rx_ctl$tr_io"] + [f"rgmii_rxd[{bit}]$tr_io" for bit in range(4)]
 
 
@@ -123,7 +126,20 @@ for pad in RGMII_DATA_PADS:
                   "clock": clock_to(RGMII_CLOCK_PAD, "O", register)})
 results["rgmii_rx"] = rgmii
 
+# Marker toggle and its copy into their four sampling flip-flops
+marker = {}
+for sampler in MARK_SAMPLERS:
+    name = f"{MARK_PREFIX}{sampler}.sample_TRELLIS_FF_Q"
+    ports = cell(name).ports
+    inputs = [port for port in ("DI", "M") if port in ports and ports[port].net is not None]
+    if len(inputs) != 1:
+        raise RuntimeError(f"route_delays: {name} has {len(inputs)} data inputs, expected 1")
+    data = ports[inputs[0]].net
+    marker[sampler] = {"cell": name, "net": str(data.name), "route": arc(data, name, inputs[0]),
+                       "clock": clock_to(CORE_PLL, "CLKOP", name)}
+results["marker"] = marker
+
 output = os.environ.get("ROUTE_DELAYS", "route_delays.json")
 with open(output, "w") as stream:
     json.dump(results, stream, indent=1)
-print(f"route_delays: start-up paths and RGMII receive written to {output}")
+print(f"route_delays: start-up paths, RGMII receive and marker samplers written to {output}")

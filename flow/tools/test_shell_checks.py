@@ -109,6 +109,11 @@ DELAYS = {
     "rgmii_rx": [{"pad": f"{name}$tr_io", "register": f"{name}$tr_io$IOL", "data_route": 150, "delay_taps": 45,
                   "clock": {"source_to_dcca": 250, "dcca_to_load": 0, "branch_to_load": 100}}
                  for name in ["rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]],
+    "marker": {sampler: {"cell": f"shell.link_rx.mark_sync.{sampler}.sample_TRELLIS_FF_Q", "net": "n",
+                         "route": route,
+                         "clock": {"source_to_dcca": 150, "dcca_to_load": 0, "branch_to_load": 136}}
+               for sampler, route in [("rise_sampler", 1150), ("fall_sampler", 980),
+                                      ("late_rise_sampler", 1230), ("late_fall_sampler", 1020)]},
 }
 REPORT = {"critical_paths": [{"path": [
     {"type": "clk-to-q", "delay": 0.46, "from": {"cell": "core.x_TRELLIS_FF_Q"}, "to": {"cell": "core.x_TRELLIS_FF_Q"}},
@@ -153,3 +158,11 @@ def test_route_delays_fail_on_a_missing_path(tmp_path):
     result = route_check(tmp_path, delays)
     assert result.returncode == 1
     assert "eclk_stop" in result.stderr
+
+
+def test_route_delays_fail_on_a_long_marker_copy(tmp_path):
+    delays = copy.deepcopy(DELAYS)
+    delays["marker"]["late_rise_sampler"]["route"] = 2700
+    result = route_check(tmp_path, delays)
+    assert result.returncode == 1
+    assert [line for line in result.stdout.splitlines() if line.startswith("marker") and "FAIL" in line]
