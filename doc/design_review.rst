@@ -322,8 +322,9 @@ repeated.
        which pass with one latency step (4484.4 to 4517.6 ns) and two phases
        at which the power-ups disagree, 7.369 and 7.469 ns, inside the
        specified 7.29 to 7.56 ns. ``a_mark_drift`` keeps the output timing
-       across the step. The link phase sweep of ``a_smoke`` over 33.33 ns
-       shows no other step.
+       across the step on every seed, but reads the marker bits from
+       ``STATUS`` rather than ``MARKER`` and is listed as a known failure.
+       The link phase sweep of ``a_smoke`` over 33.33 ns shows no other step.
    * - 28
      - The falling-edge chain of the marker gave its first flip-flop half a
        core period to resolve before a rising-edge flip-flop took it, 3.10 ns
