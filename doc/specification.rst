@@ -252,8 +252,8 @@ The deframer starts taking payload and messages at one of two points:
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
-receiver testbench (``tb/unit/link/run.sh``) measures 118 to 139 ns from the
-frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
+receiver testbench (``tb/unit/link/run.sh``) measures 118.5 to 140.7 ns from
+the frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
 given for every bad block and also for every fall of lock as seen from
 ``core_clk``, which covers a lost lock, a link reset and a stopped link clock.
 The message FIFO carries message types 1 to 4 only, so idle messages never
@@ -1510,8 +1510,8 @@ both CLKDIVF phases must come up the same way each time.
    ``dac_eclk`` edge starts ``dac_clk`` at the same point of the sample grid
    every time.
 4. The link CLKDIVF is slipped until the word boundary has a fixed bit offset.
-5. The block marker crosses into ``core_clk`` through the phase-checked
-   synchronizer described below.
+5. The block marker crosses into ``core_clk`` through the marker synchronizer
+   described below, which chooses its chain by the measured phase.
 
 The VCO runs at 720 MHz (1.389 ns per cycle). ``phase30`` (CLKOS2, divider 24)
 and ``dac_eclk`` (CLKOS, divider 3) are in phase with the feedback, and
@@ -1572,7 +1572,7 @@ on the second rising edge after the first rising edge that comes at least
    :header-rows: 1
 
    * - Toggle before the next rising edge
-     - Quarter (``STATUS[10:9]``)
+     - Quarter (``MARKER[2:1]``)
      - Edge that first sees the copy
      - Chain
    * - 11.11 to 8.33 ns
@@ -1624,11 +1624,13 @@ the sample grid, every third step moves the pin latency by one output sample,
 and the other two move the registration inside one output sample period. With
 the lane skews of ``a_smoke`` the pin latency falls from 4491.7 ns at a link
 phase of 0 to 4484.4 ns at 7.25 ns and is 4517.5 ns at 7.50 ns, with no other
-step up to 33.33 ns. In the device the copy reaches its sampler later by its
-clock to output and route (at most 1.61 ns together, the ``link_clk`` to
-``core_clk`` figure of the Timing budget), and the two clock networks add
-their own insertion delays, so the step lies earlier in link phase by 0.46 to
-1.61 ns plus the difference of the insertions, which nextpnr does not model.
+step up to 33.33 ns, and with those of ``a_powerup`` it is 4488.6 ns at
+3.10 ns and 4521.8 ns at 3.20 ns. In the device the copy reaches its sampler
+later by its clock to output and route (at most 1.61 ns together, the
+``link_clk`` to ``core_clk`` figure of the Timing budget), and the two clock
+networks add their own insertion delays, so the step lies earlier in link
+phase by 0.38 to 1.61 ns plus the difference of the insertions, which nextpnr
+does not model.
 
 A slow drift of the link phase while the link stays locked does not change the
 chain. The registration then moves by one core cycle when the toggle crosses
@@ -1645,7 +1647,7 @@ only the aligning marker sets the latency, and a kept chain registers every
 marker of a lock on the same rule even when the phase sits on a quarter
 boundary.
 
-``STATUS`` shows the chain in use, the quarter of the last marker and whether a
+``MARKER`` shows the chain in use, the quarter of the last marker and whether a
 marker since lock has measured the other chain (Beamformer interface, section
 Shell registers). A board whose link phase sits near the step shows quarters 3
 and 2 in turn. The marker fields have been stable for at least two core cycles
