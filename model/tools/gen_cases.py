@@ -404,8 +404,8 @@ def ref_loss_case(seed):
     case = Case("a_ref_loss", variant, "The DAC reference stops for 10 us in block 5 of the fourth running "
                 "frame. The core is held in reset until the PLL relocks and dac_tx_enable must drop. A "
                 "GAIN read in the outage must answer BUSY. After the restart the beams come back with the "
-                "same weights, gains and banks and no host action, and STATUS must read 0x6FF, transmit enabled "
-                "again and the marker chain and quarter of the link phase. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
+                "same weights, gains and banks and no host action, and STATUS must read 0xFF with transmit "
+                "enabled again. Beam 3 is disabled with a nonzero NCO word, read back from BEAM_WORD, since "
                 "the enabled beams run at zero offset. A GAIN[0] write of its own value, given during the "
                 "outage, must reach the core within four core cycles after the reset ends and answer OK.",
                 seed)
@@ -425,7 +425,7 @@ def ref_loss_case(seed):
     host.at(stop + 5000)
     host.read(mgmt.GAIN, [0], status=mgmt.STATUS_BUSY)
     host.at(resume + 40000)
-    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns)])
+    host.read(mgmt.STATUS, [0xFF])
     host.read(mgmt.GAIN, GAINS)
     host.read(mgmt.BANK_COMPLETE, [1, 1, 1])
     for b, (L, M) in enumerate(ratios):
@@ -539,14 +539,15 @@ def smoke_case(seed, variant="A"):
 
 # Marker registration (Beamformer specification, section Start-up phase). The toggle reaches its
 # samplers 1.04 ns after the link phase on the core grid when lane 0 lags by less than a bit, and
-# 5.21 ns after it otherwise. The chain and STATUS[10:8] follow from where it lies before the next
-# rising edge.
+# 5.21 ns after it otherwise. The chain and the quarter in MARKER follow from where it lies before
+# the next rising edge.
 CORE_NS = 1000.0 / 90.0
 QUARTER_NS = CORE_NS / 4
 MARK_TOGGLE_NS = (1.04, 5.21)
 MARK_STEP_NS = round(CORE_NS - QUARTER_NS - MARK_TOGGLE_NS[0], 2)
 MARK_LANE_SKEW = [0.59, 0.17, 1.78, 2.03, 1.37, 1.59, 0.42, 1.39]
 MARK_DRIFT_NS = 5.5
+MARKER = 0x00008
 PHASE_MISMATCHES = 0x01044
 
 
@@ -556,10 +557,10 @@ def mark_quarter(case, link_phase_ns):
     return [2, 3, 1, 0][min(int(before // QUARTER_NS), 3)]
 
 
-def mark_status(case, lock_phase_ns, link_phase_ns, moved=0):
-    """STATUS with the link up and streaming: the chain chosen at lock, the quarter now, and the move."""
+def mark_register(case, lock_phase_ns, link_phase_ns, moved=0):
+    """MARKER: the chain chosen at lock, the quarter now, and a move since lock."""
     falling = mark_quarter(case, lock_phase_ns) in (0, 2)
-    return 0xFF | falling << 8 | mark_quarter(case, link_phase_ns) << 9 | moved << 11
+    return falling | mark_quarter(case, link_phase_ns) << 1 | moved << 3
 
 
 def mark_case(name, notes, seed, link_phase_ns, active_frames=2, faults=None):
@@ -589,7 +590,7 @@ def mark_case(name, notes, seed, link_phase_ns, active_frames=2, faults=None):
 def mark_drift_faults(case, host, start, options):
     """The link phase drifts at 100 ppm across the step and the rising edge behind it, and back.
 
-    STATUS is read before, between and after the legs, and PHASE_MISMATCHES at the end.
+    MARKER is read before, between and after the legs, and PHASE_MISMATCHES at the end.
     """
     ppm = 100
     leg = MARK_DRIFT_NS / (ppm * 1e-6)
@@ -597,14 +598,14 @@ def mark_drift_faults(case, host, start, options):
     case.settings.append("output_timing_kept = 1")
     begin = (start + 2) * FRAME_NS
     host.at(begin - dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns)])
+    host.read(MARKER, [mark_register(case, case.link_phase_ns, case.link_phase_ns)])
     case.events += [(int(begin), "drift %d" % -ppm), (int(begin + leg), "drift 0")]
     host.at(begin + leg + dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns + MARK_DRIFT_NS, 1)])
+    host.read(MARKER, [mark_register(case, case.link_phase_ns, case.link_phase_ns + MARK_DRIFT_NS, 1)])
     back = begin + leg + dwell
     case.events += [(int(back), "drift %d" % ppm), (int(back + leg), "drift 0")]
     host.at(back + leg + dwell / 2)
-    host.read(mgmt.STATUS, [mark_status(case, case.link_phase_ns, case.link_phase_ns, 1)])
+    host.read(MARKER, [mark_register(case, case.link_phase_ns, case.link_phase_ns, 1)])
     host.read(PHASE_MISMATCHES, [0])
     return int(math.ceil((back + leg + dwell) / FRAME_NS)) + 2, late_deadline(host)
 
@@ -1032,7 +1033,7 @@ def build(root, only):
             "rising-edge chain is chosen, and drifts at 100 ppm to 4 ns after it, across the step and "
             "across the rising edge of the chain in use, then back. The chain is kept, the frame timer "
             "takes the marker that moves by one core cycle, and the output keeps its timing while the pin "
-            "latency follows the link. STATUS shows the chain, the quarter of the toggle and the move, "
+            "latency follows the link. MARKER shows the chain, the quarter of the toggle and the move, "
             "and PHASE_MISMATCHES stays 0.", 47, round(MARK_STEP_NS - 1.5, 2), faults=mark_drift_faults),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],

@@ -130,7 +130,7 @@ by the generator because the model cannot place them.
 | `a_bank_load` | A | a commit during a bank reload, a write to a pending bank, a management reset mid-load |
 | `a_powerup` | A | the traffic of `a_full_load` with the link phase 2 ns after a clock edge |
 | `a_mark_sweep` | A | the beam of `a_smoke` at the link phase of the marker registration step, for `make mark-sweep` |
-| `a_mark_drift` | A | the link phase drifting across the marker registration step and back, with `STATUS` read at each end |
+| `a_mark_drift` | A | the link phase drifting across the marker registration step and back, with `MARKER` read at each end |
 
 The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
