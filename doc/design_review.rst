@@ -306,10 +306,11 @@ repeated.
        was always registered in the rising-edge chain, which at one link
        phase in every core period samples the toggle at its own edge on every
        marker, and a sampler there that resolves the same way on every marker
-       was kept. With the lane skews of ``a_smoke`` that step lay at 10.07 ns
-       (4481.7 ns at 10.00 ns, 4514.8 ns at 10.25 ns), outside the band the
-       specification now gives, and the sweep cannot run there because no
-       sampling cell can be replaced. ``MARKER`` did not exist.
+       was kept. With its samplers put into ``dbf_sample_flop`` cells, the
+       sweep finds the power-ups disagreeing at 10.169 and 10.269 ns, where
+       the toggle meets that edge, and fails on the step position, and
+       ``a_mark_drift`` fails because ``MARKER`` did not exist (run record
+       "Marker registration swept over a core period").
      - medium
      - The chain is chosen on every marker before lock from a copy of the
        toggle three ``link_clk`` cycles later, which tells the quarter of the
@@ -321,10 +322,10 @@ repeated.
      - ``make mark-sweep``, 336 runs from 1.87 to 12.97 ns in 0.1 ns steps,
        which pass with one latency step (4484.4 to 4517.6 ns) and two phases
        at which the power-ups disagree, 7.369 and 7.469 ns, inside the
-       specified 7.29 to 7.56 ns. ``a_mark_drift`` keeps the output timing
-       across the step on every seed, but reads the marker bits from
-       ``STATUS`` rather than ``MARKER`` and is listed as a known failure.
-       The link phase sweep of ``a_smoke`` over 33.33 ns shows no other step.
+       specified 7.29 to 7.56 ns. ``a_mark_drift`` passes on every seed with
+       each marker sample resolved afresh, keeps the output timing across the
+       step and reads the chain, quarter and move from ``MARKER``. The link
+       phase sweep of ``a_smoke`` over 33.33 ns shows no other step.
    * - 28
      - The falling-edge chain of the marker gave its first flip-flop half a
        core period to resolve before a rising-edge flip-flop took it, 3.10 ns
