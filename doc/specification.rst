@@ -1639,8 +1639,10 @@ where it was at lock, and markers inside that flip-flop's resolution window can
 alternate between the two cycles. The frame timer accepts a marker within one
 output sample of its own count, so the output keeps its timing and
 ``PHASE_MISMATCHES`` does not count, while the latency at the pins follows the
-moving frame boundary (``a_drift`` and ``b_drift`` move the link by up to
-12 ns and keep every frame within one output sample). The next alignment, after
+moving frame boundary. In ``a_mark_drift`` the link drifts from 1.5 ns before
+the step to 4 ns after it, across the rising edge of the chain in use, and
+back, and every frame leaves the pins exactly one frame after the one before
+it. The next alignment, after
 a core reset or a relock of a stale timer, takes a new choice. We keep the
 choice through the lock rather than follow the phase with hysteresis, because
 only the aligning marker sets the latency, and a kept chain registers every
