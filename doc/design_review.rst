@@ -386,6 +386,49 @@ repeated.
        lengths at power-on, after ``CONTROL[3]``, after a PLL loss and after
        a second ``CONTROL[3]`` late in a pulse, and
        ``tb/unit/mdio_spi/run.sh``, which holds a command through the wait
+   * - 27
+     - ``make mark-sweep`` (``a_mark_sweep``, three power-ups at each link
+       phase, the samplers resolving at random inside their setup-and-hold
+       window) and ``a_mark_drift``. On the earlier RTL the aligning marker
+       was always registered in the rising-edge chain, which at one link
+       phase in every core period samples the toggle at its own edge on every
+       marker, and a sampler there that resolves the same way on every marker
+       was kept. With its samplers put into ``dbf_sample_flop`` cells, the
+       sweep finds the power-ups disagreeing at 10.169 and 10.269 ns, where
+       the toggle meets that edge, and fails on the step position, and
+       ``a_mark_drift`` fails because ``MARKER`` did not exist (run record
+       "Marker registration swept over a core period").
+     - medium
+     - The chain is chosen on every marker before lock from a copy of the
+       toggle three ``link_clk`` cycles later, which tells the quarter of the
+       core period the toggle lies in, and the chain in use keeps its
+       sampling edge at least 2.78 ns from the toggle. The registration steps
+       only where the copy meets its rising-edge sampler (link phase 7.29 ns
+       with the lane skews of ``a_smoke``), and ``MARKER`` reports the chain,
+       the quarter and a move since lock. Fixed.
+     - ``make mark-sweep``, 336 runs from 1.87 to 12.97 ns in 0.1 ns steps,
+       which pass with one latency step (4484.4 to 4517.6 ns) and two phases
+       at which the power-ups disagree, 7.369 and 7.469 ns, inside the
+       specified 7.29 to 7.56 ns. ``a_mark_drift`` passes on every seed with
+       each marker sample resolved afresh, keeps the output timing across the
+       step and reads the chain, quarter and move from ``MARKER``. The link
+       phase sweep of ``a_smoke`` over 33.33 ns shows no other step.
+   * - 28
+     - The falling-edge chain of the marker gave its first flip-flop half a
+       core period to resolve before a rising-edge flip-flop took it, 3.10 ns
+       after clock to output and route. With the assumed resolution figures
+       of the Timing budget (τ 0.1 ns, T0 1 ns) and the toggle at a fixed
+       phase in its window, its MTBF is about a day (3.3 years at a random
+       phase), against 1,000 years.
+     - medium
+     - A second flip-flop on the falling edge gives every sample of the
+       marker a whole core period (8.65 ns, 9.8e20 years). The stage moves
+       the falling-edge chain one cycle later for a toggle in the second half
+       of a core period, which the chain choice of row 27 uses, and the pin
+       latency of ``a_smoke`` stays inside 4484.4 to 4517.5 ns. Every other
+       crossing is above 1,000 years, the lowest at 1.0e8 years. Fixed.
+     - The MTBF column of the Timing budget, section Clock domain
+       crossings. No simulation shows a metastable failure.
    * - 29
      - ``core_rst`` reached the status synchronizer of the capture through
        the write-side reset gate (``core_rst`` or the DAC reset). The route

@@ -325,9 +325,9 @@ clearing write may be lost. Fields not listed read as 0 and are ignored on
 write.
 
 The shell and the core answer a wrong access differently. A write to a
-read-only shell register (``ID``, ``SHELL_BUILD`` or ``STATUS``) answers bad
-address, while a write to a read-only core register answers refused. The core
-also refuses a read of ``COEF``.
+read-only shell register (``ID``, ``SHELL_BUILD``, ``STATUS`` or ``MARKER``)
+answers bad address, while a write to a read-only core register answers
+refused. The core also refuses a read of ``COEF``.
 
 .. list-table:: Shell registers
    :header-rows: 1
@@ -364,6 +364,15 @@ also refuses a read of ``COEF``.
        ``[5]`` ``dac_tx_enable`` pin, ``[6]`` core aligned, ``[7]`` gate open,
        ``[8]`` PHY reset in progress (``phy_reset_n`` low or the wait after
        it)
+   * - ``0x00008``
+     - ``MARKER``
+     - RO
+     - live
+     - ``[0]`` marker chain in use (1 falling edge), ``[2:1]`` quarter of the
+       core period in which the last marker's toggle lay, coded so that
+       neighbouring quarters differ in one bit (Beamformer specification,
+       section Start-up phase), ``[3]`` a marker since lock has measured the
+       other chain
    * - ``0x00010``
      - ``BAD_BLOCKS``
      - RO, clear on write

@@ -203,6 +203,8 @@ module dbf_shell #(
 
   // Link receiver
   logic [4:0] link_events;
+  logic       mark_chain, mark_moved;
+  logic [1:0] mark_quarter;
 
   dbf_link_rx #(.BEAMS(SHELL_BEAMS)) link_rx (
     .link_clk(link_clk),
@@ -228,7 +230,10 @@ module dbf_shell #(
     .msg_block(msg_block),
     .msg_frame_lsb(msg_frame_lsb),
     .msg_ready(msg_ready),
-    .link_events(link_events)
+    .link_events(link_events),
+    .mark_chain(mark_chain),
+    .mark_quarter(mark_quarter),
+    .mark_moved(mark_moved)
   );
 
   // DAC interface
@@ -248,9 +253,12 @@ module dbf_shell #(
   );
 
   // Management port
-  logic [8:0] status_async;
+  logic [12:0] status_async;
 
   assign status_async = {
+    mark_moved,
+    mark_quarter,
+    mark_chain,
     phy_starting,
     out_gate_open,
     out_aligned,

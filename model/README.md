@@ -141,6 +141,8 @@ samples after it are exact.
 | `a_capture_relock` | A | a capture armed for a number that a realigned timer gives before the renumbered link numbers it |
 | `a_capture_dac_reset` | A | a capture armed for the second frame start after a DAC reset |
 | `a_phy_reset` | A | MDIO commands held through a shortened PHY reset pulse after `CONTROL[3]` |
+| `a_mark_sweep` | A | the beam of `a_smoke` at the link phase of the marker registration step, for `make mark-sweep` |
+| `a_mark_drift` | A | the link phase drifting across the marker registration step and back, with `MARKER` read at each end |
 
 The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
