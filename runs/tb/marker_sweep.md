@@ -15,7 +15,7 @@ A change inside [edge, edge + 0.269 ns] is taken or not depending on where the f
 
 ## Sweep
 
-`make mark-sweep MARK_SWEEP_JOBS=2` at 53c20bc (RTL of 7767933) ran `a_mark_sweep` at 112 link phases from 1.869 to 12.969 ns in steps of 100 ps, seeds 1, 2 and 3 at each, 336 runs in Verilator. It took 11 min 49 s with two runs at a time on the shared machine.
+`make mark-sweep MARK_SWEEP_JOBS=2` at dd940af ran `a_mark_sweep` at 112 link phases from 1.869 to 12.969 ns in steps of 100 ps, seeds 1, 2 and 3 at each, 336 runs in Verilator. It took 8 min 56 s with two runs at a time on the shared machine. The same sweep at 53c20bc, on the RTL of 7767933 with the marker bits still in `STATUS`, gave the same table in 11 min 49 s.
 
 ```
 info latency plus link phase on the two sides: 4491.7, 4525.0 ns
@@ -70,7 +70,7 @@ and ran `tb/mark_sweep.py --jobs 2 --rtl-tree <that tree> --replace <the changed
 
 | Synchronizer | Disagreeing phases | Step | Result |
 |---|---|---|---|
-| 8f07026, rising chain until it wanders | 10.169 ns (seeds 1 and 3 at 4481.5 ns, seed 2 at 4514.8 ns) and 10.269 ns (seed 3 at 4481.4 ns, the others at 4514.7 ns) | where the toggle meets the rising edge of the chain kept, 10.07 to 10.34 ns | FAIL: step position, and `a_mark_drift` on 3 of 3 seeds (`STATUS` reads 0x0FF where 0x6FF, 0x8FF and 0xEFF are due) |
+| 8f07026, rising chain until it wanders | 10.169 ns (seeds 1 and 3 at 4481.5 ns, seed 2 at 4514.8 ns) and 10.269 ns (seed 3 at 4481.4 ns, the others at 4514.7 ns) | where the toggle meets the rising edge of the chain kept, 10.07 to 10.34 ns | FAIL: step position, and `a_mark_drift` on 3 of 3 seeds (its marker reads, then in `STATUS`, gave 0 where 6, 8 and E are due) |
 | 7767933, chain chosen from the copy | 7.369 and 7.469 ns | 7.29 to 7.56 ns, as specified | PASS |
 
 In the model the earlier synchronizer never saw its rising chain wander, because each power-up resolved the toggle the same way on every marker, so it kept a chain that samples at its own edge. In the model the band it leaves is as narrow as the new one. The difference the sweep sees is where it lies, at the sampler of the marker itself rather than at a measurement that has a quarter period to spare on both chains.
@@ -85,11 +85,11 @@ check output timing            PASS  48 pairs of frames, 0 not one frame apart a
 check management replies       PASS  10 of 10 replies, 0 differ, 0 missing, 0 extra
 ```
 
-The replies include `STATUS` before the drift (0x6FF, rising chain, quarter 3), at the far end (0x8FF, rising chain kept, quarter 0, a move since lock) and back at the start (0xEFF), and `PHASE_MISMATCHES` at 0. The output timing check is new, and a copy of the testbench that wants frames one sample more apart fails it on all 48 pairs. In tb-short the case runs on the RTL cell. In the sweep build it runs once per seed with `+sample_flop_each_edge`, so each of the 16 markers that fall inside the window of either rising-edge sampler on the way resolves afresh, and it passes on all three.
+The replies include `MARKER` before the drift (6, rising chain, quarter 3), at the far end (8, rising chain kept, quarter 0, a move since lock) and back at the start (E), and `PHASE_MISMATCHES` at 0. The output timing check is new, and a copy of the testbench that wants frames one sample more apart fails it on all 48 pairs. In tb-short the case runs on the RTL cell. In the sweep build it runs once per seed with `+sample_flop_each_edge`, so each of the 16 markers that fall inside the window of either rising-edge sampler on the way resolves afresh, and it passes on all three.
 
 ## Other cases
 
-With the marker bits in `STATUS`, `a_ref_loss` read 0x6FF where it wanted 0xFF. Its lane 0 lags by 1.01 bits, so the toggle reaches its samplers 5.21 ns after the 2.64 ns link phase, 3.26 ns before a rising edge, which is quarter 3 on the rising-edge chain. The generator now gives that value from the same rule as the marker cases, and the case passes again. The short cases at 2ce52a4 gave 29 passed and 1 failed (`a_ref_loss`) with `a_reset_dac` held as its known failure, and `a_ref_loss`, `a_mark_drift` and `a_mark_sweep` pass with the new expectation.
+The marker bits were first placed in `STATUS[11:8]`, and `a_ref_loss` then read 0x6FF against its 0xFF. Its lane 0 lags by 1.01 bits, so the toggle reaches its samplers 5.21 ns after the 2.64 ns link phase, 3.26 ns before a rising edge, which is quarter 3 on the rising-edge chain, and we first gave the case that value (ed78feb). The interface has since moved the bits into their own register, `MARKER` (0x00008), so `a_ref_loss` expects 0xFF again and `a_mark_drift` reads `MARKER`. At dd940af the short cases give 30 passed and 0 failed (`python3 tests/run_cases.py` on every case but `a_m128`, 4 min 14 s), with `a_reset_dac` held as its known failure, and `make lint` and `make unit-mgmt` pass.
 
 ## Not checked
 
