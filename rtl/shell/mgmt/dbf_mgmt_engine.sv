@@ -51,14 +51,16 @@ module dbf_mgmt_engine
   typedef enum logic [2:0] {IDLE, FETCH, LATCH, ISSUE, WAIT, REPLY} state_t;
 
   state_t      state;
-  logic [8:0]  index;
+  logic [8:0]  index, read_index;
   logic [31:0] address;
   logic        to_core, to_aux, in_range, last_word;
   logic        done;
   logic [31:0] rdata;
   logic [1:0]  status;
 
-  assign slot_address = {request_slot, index[7:0]};
+  // The slot RAM reads one word ahead while an access waits, so the next word can be issued
+  // two cycles after the answer, as the registered answer below needs
+  assign slot_address = {request_slot, read_index[7:0]};
 
   assign bus_write   = reply.write;
   assign bus_address = address[19:0];
@@ -67,20 +69,53 @@ module dbf_mgmt_engine
   assign aux_start   = state == ISSUE && in_range && to_aux;
   assign core_start  = state == ISSUE && in_range && to_core;
 
-  assign done   = to_core ? core_done : to_aux ? aux_done : shell_done;
-  assign rdata  = to_core ? core_rdata : to_aux ? aux_rdata : shell_rdata;
-  assign status = to_core ? core_status : to_aux ? aux_status : shell_status;
+  // Answer register. The answering devices sit across the management region, and their
+  // multiplexer fed the reply status and the state directly. A word is still issued and a
+  // reply still handed on in the same cycle as without the register: the next word skips
+  // FETCH, and reply_valid rises in the WAIT cycle that takes the last answer.
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      done   <= 1'b0;
+      rdata  <= '0;
+      status <= REG_OK;
+    end else begin
+      done   <= state == WAIT && (to_core ? core_done : to_aux ? aux_done : shell_done);
+      rdata  <= to_core ? core_rdata : to_aux ? aux_rdata : shell_rdata;
+      status <= to_core ? core_status : to_aux ? aux_status : shell_status;
+    end
+
+  logic finishing;
+  assign finishing = state == WAIT && done && (status != REG_OK || last_word);
 
   assign reply_write   = state == WAIT && done && status == REG_OK && !reply.write;
   assign reply_address = index[7:0];
   assign reply_data    = rdata;
-  assign reply_valid   = state == REPLY;
+  assign reply_valid   = state == REPLY || finishing;
   assign request_done  = state == REPLY && reply_sent;
+
+  // Decode of the following word, ready before its answer ends the current one
+  function automatic logic [2:0] decode(input logic [31:5] word_address);
+    return {word_address[31:20] == '0,
+            word_address[19:12] != '0 && word_address[19:16] != 4'h2,
+            word_address[19:5] != '0 && (word_address[19:12] == '0 || word_address[19:16] == 4'h2)};
+  endfunction
+
+  logic [31:0] following, next_address;
+  logic        next_in_range, next_to_core, next_to_aux, next_last;
+
+  assign following = address + 1'b1;
+
+  always_ff @(posedge mgmt_clk) begin
+    next_address <= following;
+    {next_in_range, next_to_core, next_to_aux} <= decode(following[31:5]);
+    next_last <= index + 9'd2 == reply.count;
+  end
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
       state        <= IDLE;
       index        <= '0;
+      read_index   <= '0;
       address      <= '0;
       to_core      <= 1'b0;
       to_aux       <= 1'b0;
@@ -93,24 +128,24 @@ module dbf_mgmt_engine
       case (state)
         IDLE:
           if (request_ready) begin
-            state   <= FETCH;
-            reply   <= request;
-            index   <= '0;
-            address <= request.address;
+            state      <= FETCH;
+            reply      <= request;
+            index      <= '0;
+            read_index <= '0;
+            address    <= request.address;
           end
 
-        // Slot RAM read for the write data, with the word decoded meanwhile
+        // First word only: slot RAM read for the write data, with the word decoded meanwhile
         FETCH: begin
           state     <= LATCH;
           last_word <= index + 1'b1 == reply.count;
-          to_core   <= address[19:12] != '0 && address[19:16] != 4'h2;
-          to_aux    <= address[19:5] != '0 && (address[19:12] == '0 || address[19:16] == 4'h2);
-          in_range  <= address[31:20] == '0;
+          {in_range, to_core, to_aux} <= decode(address[31:5]);
         end
 
         LATCH: state <= ISSUE;
 
         ISSUE: begin
+          read_index <= read_index + 1'b1;
           if (!in_range) begin
             state        <= REPLY;
             reply_status <= {7'd0, index, 14'd0, REG_BADADDR};
@@ -131,9 +166,13 @@ module dbf_mgmt_engine
               reply_status <= '0;
               reply_words  <= reply.count;
             end else begin
-              state   <= FETCH;
-              index   <= index + 1'b1;
-              address <= address + 1'b1;
+              state     <= LATCH;
+              index     <= index + 1'b1;
+              address   <= next_address;
+              last_word <= next_last;
+              in_range  <= next_in_range;
+              to_core   <= next_to_core;
+              to_aux    <= next_to_aux;
             end
           end
 
