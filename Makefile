@@ -204,12 +204,14 @@ RUN_DIR = $(IMAGE_DIR)/$(if $(filter 1,$(SHELL_LOCK)),seed,free)$(SEED)
 
 $(RUN_DIR)/routed.sha: FORCE
 	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) $(FLOORPLAN) flow/tools/route_delays.py \
-		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(SHELL_LOCK) $(CORE_FLOORPLAN) $(TOOLS))
+		flow/constraints/dbf.lpf flow/settings.mk,$(SEED) $(SHELL_LOCK) $(CORE_FLOORPLAN) $(PNR_TIME_LIMIT) $(TOOLS))
 
+# A run still going at PNR_TIME_LIMIT is stopped, and its verdict fails and names the limit
 $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
-	start=$$(date +%s); status=0; \
+	rm -f $(RUN_DIR)/verdict $(RUN_DIR)/report.json
+	start=$$(date +%s); status=0; stopped=""; \
 	SHELL_PLACEMENT=$(SHELL_PLACEMENT) ROUTE_DELAYS=$(RUN_DIR)/route_delays.json CORE_VARIANT=$(VARIANT) \
-	nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
+	timeout --kill-after=60 $(PNR_TIME_LIMIT)m nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) \
 		--threads $(PNR_THREADS) --seed $(SEED) --json $(IMAGE) --lpf flow/constraints/dbf.lpf \
 		--pre-pack flow/tools/shell_prepack.py $(LOCK_SCRIPT) \
 		--pre-place flow/floorplan/place_core.py --pre-route flow/floorplan/check_core.py \
@@ -217,14 +219,20 @@ $(RUN_DIR)/routed.config: $(RUN_DIR)/routed.sha
 		--report $(RUN_DIR)/report.json -l $(RUN_DIR)/pnr.log -q > $(RUN_DIR)/scripts.log \
 		|| status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(RUN_DIR)/wall_seconds; \
-	python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
-		--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+		stopped="stopped at the time limit of $(PNR_TIME_LIMIT) min"; \
+		printf '### Result\n\nRun %s, after %s s.\n' "$$stopped" "$$(cat $(RUN_DIR)/wall_seconds)" \
+			> $(RUN_DIR)/excerpt.md; \
+	else \
+		python3 flow/tools/pnr_report.py --log $(RUN_DIR)/pnr.log --report $(RUN_DIR)/report.json \
+			--wall $(RUN_DIR)/wall_seconds > $(RUN_DIR)/excerpt.md || status=1; \
+	fi; \
 	{ printf '\n## Shell lock and core floorplan\n\n```\n'; \
 		grep -h '^lock_shell\|^place_core: variant\|^check_core' $(RUN_DIR)/scripts.log || true; \
 		printf '```\n'; } >> $(RUN_DIR)/excerpt.md; \
 	grep -q '^check_core: .* cells placed' $(RUN_DIR)/scripts.log || status=1; \
 	! grep -q 'Hold/min time violation' $(RUN_DIR)/pnr.log || status=1; \
-	echo "$$([ $$status -eq 0 ] && echo pass || echo fail) $$(sha256sum < $(RUN_DIR)/routed.sha | cut -c1-16)" \
+	echo "$$([ $$status -eq 0 ] && echo pass || echo fail) $$(sha256sum < $(RUN_DIR)/routed.sha | cut -c1-16)$${stopped:+ $$stopped}" \
 		> $(RUN_DIR)/verdict; \
 	[ $$status -eq 0 ] || { cat $(RUN_DIR)/excerpt.md; exit 1; }
 	mv $@.tmp $@

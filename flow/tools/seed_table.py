@@ -5,7 +5,8 @@ Each run directory is read from its nextpnr log and --report JSON. A run passes 
 clock meets its target, nextpnr reports no hold violation and no error, and its inputs are
 those of the last run (the verdict file written by make pnr names the stamp of its inputs).
 The image passes when the committed seed passes and at least one other seed does. A run
-directory without a log, report or verdict counts as a failed run.
+directory without a log, report or verdict counts as a failed run, and so does a run that make
+pnr stopped at its time limit, whose verdict names the limit after the stamp.
 """
 
 import argparse
@@ -33,6 +34,8 @@ def read_run(directory):
         return None, f"unparsed verdict '{verdict.read_text().strip()}'"
     if words[1] != stamp_hash(stamp):
         return None, "verdict of other inputs"
+    if words[0] == "fail" and len(words) > 2:
+        return None, " ".join(words[2:])
     text = log.read_text()
     figures = {}
     for match in FMAX_LINE.finditer(text):

@@ -1,6 +1,7 @@
 """The seed table's sign-off rule on made-up run directories."""
 
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -77,3 +78,40 @@ def test_stale_missing_and_incomplete_runs_fail(tmp_path):
 def test_committed_seed_not_run_fails(tmp_path):
     result = table((2, make_run(tmp_path / "s2")), (3, make_run(tmp_path / "s3")))
     assert result.returncode == 1
+
+
+def test_run_stopped_at_the_time_limit_fails(tmp_path):
+    stopped = make_run(tmp_path / "s2")
+    digest = (stopped / "verdict").read_text().split()[1]
+    (stopped / "verdict").write_text(f"fail {digest} stopped at the time limit of 75 min\n")
+    result = table((1, make_run(tmp_path / "s1")), (2, stopped))
+    assert result.returncode == 1
+    assert "| 2 |" in result.stdout and "FAIL: stopped at the time limit of 75 min" in result.stdout
+    assert "other seeds passing: none; FAIL" in result.stdout
+
+
+def test_make_pnr_stops_a_run_at_the_time_limit(tmp_path):
+    # A stand-in for nextpnr that starts its log and never ends, so only the limit ends the run
+    bin_dir = tmp_path / "bin"
+    bin_dir.mkdir()
+    stand_in = bin_dir / "nextpnr-ecp5"
+    stand_in.write_text('#!/bin/sh\n[ "$1" = -V ] && { echo "nextpnr-ecp5 stand-in"; exit 0; }\n'
+                        'while [ $# -gt 0 ]; do [ "$1" = -l ] && echo "Info: placing" > "$2"; shift; done\n'
+                        'exec sleep 600\n')
+    stand_in.chmod(0o755)
+    build = tmp_path / "build"
+    (build / "A").mkdir(parents=True)
+    (build / "A" / "image.json").write_text("{}\n")
+    run_dir = build / "A" / "seed7"
+    env = {key: value for key, value in os.environ.items() if not key.startswith(("MAKE", "MFLAGS"))}
+    env["PATH"] = f"{bin_dir}:{env['PATH']}"
+    result = subprocess.run(["make", "-C", str(TOOLS.parents[1]), f"BUILD={build}", "VARIANT=A", "SEED=7",
+                             "PNR_TIME_LIMIT=0.02", f"{run_dir}/routed.config"],
+                            capture_output=True, text=True, env=env, timeout=300)
+    assert result.returncode != 0, result.stdout + result.stderr
+    verdict = (run_dir / "verdict").read_text()
+    assert verdict.startswith("fail ") and verdict.rstrip().endswith("stopped at the time limit of 0.02 min")
+    assert "stopped at the time limit of 0.02 min" in (run_dir / "excerpt.md").read_text()
+    result = table((7, run_dir), committed=7)
+    assert result.returncode == 1
+    assert "FAIL: stopped at the time limit of 0.02 min" in result.stdout
