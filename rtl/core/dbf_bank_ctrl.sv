@@ -18,6 +18,8 @@ module dbf_bank_ctrl #(
   input  logic [1:0]             sample_phase,
   input  logic [6:0]             slot,
   input  logic [15:0]            frame,
+  input  logic [6:0]             slot_ahead,
+  input  logic [15:0]            frame_ahead,
   input  logic                   numbered,
 
   input  logic                   msg_valid,
@@ -198,13 +200,10 @@ module dbf_bank_ctrl #(
 
   // Switch points, one sample ahead and registered. The strobes below use
   // them at phase 1 and 2, when they hold the current sample.
-  logic [6:0]  slot_ahead;
-  logic [15:0] frame_ahead, switch_gap;
+  logic [15:0] switch_gap;
   logic [7:0]  relative;
   logic [15:0] switch_frame;
 
-  assign slot_ahead  = (slot == 7'd79) ? 7'd0 : slot + 7'd1;
-  assign frame_ahead = (slot == 7'd79) ? frame + 16'd1 : frame;
   assign switch_gap  = frame_ahead - switch_frame;
 
   always_ff @(posedge clk) begin

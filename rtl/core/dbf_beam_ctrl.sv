@@ -18,6 +18,8 @@ module dbf_beam_ctrl #(
   input  logic [1:0]  sample_phase,
   input  logic [6:0]  slot,
   input  logic [15:0] frame,
+  input  logic [6:0]  slot_ahead,
+  input  logic [15:0] frame_ahead,
 
   input  logic        retune_write,
   input  logic        retune_enable,
@@ -147,7 +149,8 @@ module dbf_beam_ctrl #(
     end
   end
 
-  // Look one sample ahead, so that frame_start lands on sample phase 0
+  // Look one sample ahead, so that frame_start lands on sample phase 0. The timer gives slot and
+  // frame of the next sample from registers of their own.
   logic [15:0] switch_frame;
   logic        freq_pending;
   logic        restart_pending;
@@ -156,17 +159,19 @@ module dbf_beam_ctrl #(
   logic        message_seen, previous_seen;
   logic [4:0]  restart_lsb;
 
-  logic [6:0]  slot_ahead, next_slot;
-  logic [15:0] frame_ahead, active_ahead;
+  logic [6:0]  next_slot;
+  logic [15:0] active_ahead;
   logic [15:0] frame_gap;
   logic [7:0]  relative;
   logic [15:0] active_frame_number;
   logic        offset_wraps;
   logic        active_match, switch_match;
 
-  assign slot_ahead   = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
-  assign frame_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
   assign frame_gap    = frame_ahead - switch_frame;
+
+  // Only the restart reads the frame copy, and only its low bits
+  logic unused_frame;
+  assign unused_frame = ^frame[15:5];
   assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
   assign active_ahead = frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
 

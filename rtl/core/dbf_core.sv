@@ -113,7 +113,11 @@ module dbf_core #(
   logic [BEAMS-1:0][6:0]  slot_beam;
   logic [BEAMS-1:0][15:0] frame_beam;
 
-  dbf_frame_timer #(.COPIES(BEAMS)) u_timer (
+  // Look-ahead copies, one per beam controller and the last for the bank control
+  logic [BEAMS:0][6:0]    slot_ahead;
+  logic [BEAMS:0][15:0]   frame_ahead;
+
+  dbf_frame_timer #(.COPIES(BEAMS), .AHEAD_COPIES(BEAMS + 1)) u_timer (
     .clk                  (core_clk),
     .rst                  (core_rst),
     .sample_phase         (phase_timer),
@@ -127,6 +131,8 @@ module dbf_core #(
     .frame                (frame),
     .slot_copy            (slot_beam),
     .frame_copy           (frame_beam),
+    .slot_ahead           (slot_ahead),
+    .frame_ahead          (frame_ahead),
     .aligned              (aligned),
     .numbered             (numbered),
     .realign              (realign),
@@ -184,6 +190,8 @@ module dbf_core #(
     .sample_phase         (phase_bank),
     .slot                 (slot),
     .frame                (frame),
+    .slot_ahead           (slot_ahead[BEAMS]),
+    .frame_ahead          (frame_ahead[BEAMS]),
     .numbered             (numbered),
     .msg_valid            (msg_valid),
     .msg_data             (msg_data),
@@ -252,6 +260,8 @@ module dbf_core #(
       .sample_phase         (phase_control[b]),
       .slot                 (slot_beam[b]),
       .frame                (frame_beam[b]),
+      .slot_ahead           (slot_ahead[b]),
+      .frame_ahead          (frame_ahead[b]),
       .retune_write         (retune_write[b]),
       .retune_enable        (retune_enable),
       .retune_l             (retune_l),

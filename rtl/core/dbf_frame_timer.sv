@@ -7,7 +7,8 @@
 // realign is held from the aligning marker until a later block-0 marker, so
 // the beam FIFOs are emptied of older frames before any stream restarts.
 module dbf_frame_timer #(
-  parameter int COPIES = 1
+  parameter int COPIES       = 1,
+  parameter int AHEAD_COPIES = 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -26,6 +27,9 @@ module dbf_frame_timer #(
   // Copies of slot and frame, one per beam controller, each its own register
   output logic [COPIES-1:0][6:0]  slot_copy,
   output logic [COPIES-1:0][15:0] frame_copy,
+  // Slot and frame one sample on, one register per switch compare
+  output logic [AHEAD_COPIES-1:0][6:0]  slot_ahead,
+  output logic [AHEAD_COPIES-1:0][15:0] frame_ahead,
   output logic        aligned,
   output logic        numbered,
   output logic        realign,
@@ -96,10 +100,14 @@ module dbf_frame_timer #(
   // Frame number correction from frame messages, applied in a sample phase
   // that does not advance the counter
   logic        fix_pending;
-  logic [15:0] fix_number;
+  logic [15:0] fix_number, fix_plus_one, fix_plus_two;
   logic [4:0]  lsb_gap;
+  logic [15:0] frame_fixed, frame_fixed_ahead;
 
-  assign lsb_gap = frame[4:0] - fix_number[4:0];
+  // A fix applies only with a gap of 0 or 1, so its sums are registered with the number
+  assign lsb_gap           = frame[4:0] - fix_number[4:0];
+  assign frame_fixed       = lsb_gap[0] ? fix_plus_one : fix_number;
+  assign frame_fixed_ahead = lsb_gap[0] ? fix_plus_two : fix_plus_one;
 
   // Counter. Slot and frame take their next value from one expression, which also loads their
   // copies, so every copy equals slot and frame in every cycle.
@@ -120,7 +128,7 @@ module dbf_frame_timer #(
         slot_next = slot + 7'd1;
       end
     end else if (fix_pending && !frame_message) begin
-      if (locked_on && lsb_gap <= 5'd1) frame_next = fix_number + 16'(lsb_gap);
+      if (locked_on && lsb_gap <= 5'd1) frame_next = frame_fixed;
     end
   end
 
@@ -146,6 +154,40 @@ module dbf_frame_timer #(
         frame_copy[c] <= frame_next;
       end
 
+  // Look-ahead of the next value, formed in every branch of the choice above from registers
+  // alone. Taken from slot_next and frame_next instead, the adder and the wrap compare would
+  // sit behind the marker decision.
+  logic [6:0]  slot_ahead_next;
+  logic [15:0] frame_ahead_next;
+
+  always_comb begin
+    slot_ahead_next  = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+    frame_ahead_next = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
+    if (take_mark) begin
+      // A marker never lands on the last slot, so there is no wrap here
+      slot_ahead_next  = times10(mark_index) + (mark_late ? 7'd2 : 7'd1);
+      frame_ahead_next = {frame[15:5], mark_lsb};
+    end else if (sample_phase == 2'd2) begin
+      if (slot == 7'(FRAME_SLOTS - 2))      slot_ahead_next = 7'd0;
+      else if (slot == 7'(FRAME_SLOTS - 1)) slot_ahead_next = 7'd1;
+      else                                  slot_ahead_next = slot + 7'd2;
+      frame_ahead_next = (slot >= 7'(FRAME_SLOTS - 2)) ? frame + 16'd1 : frame;
+    end else if (fix_pending && !frame_message) begin
+      if (locked_on && lsb_gap <= 5'd1)
+        frame_ahead_next = (slot == 7'(FRAME_SLOTS - 1)) ? frame_fixed_ahead : frame_fixed;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk)
+    for (int c = 0; c < AHEAD_COPIES; c++)
+      if (rst) begin
+        slot_ahead[c]  <= 7'd1;
+        frame_ahead[c] <= '0;
+      end else begin
+        slot_ahead[c]  <= slot_ahead_next;
+        frame_ahead[c] <= frame_ahead_next;
+      end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       position    <= '0;
@@ -154,8 +196,10 @@ module dbf_frame_timer #(
       stale       <= 1'b0;
       realign     <= 1'b0;
       mismatch    <= 1'b0;
-      fix_pending <= 1'b0;
-      fix_number  <= '0;
+      fix_pending  <= 1'b0;
+      fix_number   <= '0;
+      fix_plus_one <= 16'd1;
+      fix_plus_two <= 16'd2;
     end else begin
       if (take_mark)
         realign <= 1'b1;
@@ -164,8 +208,10 @@ module dbf_frame_timer #(
       mismatch <= mark && link_locked && locked_on && !agrees;
 
       if (frame_message) begin
-        fix_pending <= 1'b1;
-        fix_number  <= frame_message_number;
+        fix_pending  <= 1'b1;
+        fix_number   <= frame_message_number;
+        fix_plus_one <= frame_message_number + 16'd1;
+        fix_plus_two <= frame_message_number + 16'd2;
       end
 
       if (take_mark) begin
