@@ -185,16 +185,17 @@ module dbf_interp #(
   // The block advance of a decision is compared one cycle early, at the step,
   // from the values that the step itself loads. Nothing else moves next_time
   // or the ratio between the step and the decision, so the compare leaves the
-  // path into the block vectors.
-  logic [10:0] ahead_time, ahead_sum, ahead_ten_l;
-  logic        advance;
+  // path into the block vectors. Each of the three cases has a compare of its
+  // own and apply only picks one, because apply comes from the sample phase
+  // copy and steered the adder and the compare when they were shared.
+  logic advance, advance_start, advance_staged, advance_active;
 
-  assign ahead_time  = (apply && stage_start) ? 11'(stage_ph) : next_time;
-  assign ahead_sum   = ahead_time + 11'(apply ? stage_m : active_m);
-  assign ahead_ten_l = apply ? derived_ten_l : active_ten_l;
+  assign advance_start  = 11'(stage_ph) + 11'(stage_m) >= derived_ten_l;
+  assign advance_staged = next_time + 11'(stage_m) >= derived_ten_l;
+  assign advance_active = next_time + 11'(active_m) >= active_ten_l;
 
   always_ff @(posedge core_clk)
-    advance <= ahead_sum >= ahead_ten_l;
+    advance <= !apply ? advance_active : stage_start ? advance_start : advance_staged;
 
   // The block compares against the FIFO head are kept as vectors indexed by
   // the head's block number and registered with next_block, so the head word
