@@ -2433,12 +2433,20 @@ with bound multipliers" and "Closure of both images with the shell locked"):
   so they equal them in every cycle. The copies and the timer's own registers
   carry ``keep``: merged, the frame compare of one beam shared the timer's
   adder across the die;
+- the timer also gives every beam controller and the bank control a register
+  pair holding slot and frame of the next sample, which the switch compares
+  start from. The timer forms this look-ahead in each branch of its next-value
+  choice, beside the marker decision rather than behind it;
 - a beam status read answers from a register that selects the status word by
   the address in every cycle, one cycle after the request;
 - the SPI and MDIO controllers register the request and its address decode
   (see `Controller ports`_), the shell device bus registers the request and
   every answer, and the capture takes the management reset through a register
-  of its own.
+  of its own;
+- the management engine registers the answer of the device it addressed. It
+  reads and decodes the next word of a burst while the access waits, so every
+  access starts, and every reply leaves, in the same cycle as without the
+  register.
 
 Known limitations
 -----------------
