@@ -279,7 +279,7 @@ the 12-byte header only and a read reply adds the n words. Frames are padded to
 
 As an example, a read of ``ID`` with sequence number 7 sends the payload
 ``01 07 00 01 00 00 00 00`` and gets back
-``81 07 00 01 00 00 00 00 00 00 00 00 44 42 46 31``. A write of 0 to
+``81 07 00 01 00 00 00 00 00 00 00 00 44 42 01 00``. A write of 0 to
 ``GAIN[3]`` with sequence number 8 that meets a core in reset gets back
 ``82 08 00 01 00 00 10 0B 00 00 00 01``, status 1 at word 0.
 
@@ -340,8 +340,9 @@ refused. The core also refuses a read of ``COEF``.
    * - ``0x00000``
      - ``ID``
      - RO
-     - ``0x44424631``
-     - ASCII ``DBF1``
+     - ``0x44420100``
+     - ``[31:16]`` ASCII ``DB``, ``[15:8]`` major and ``[7:0]`` minor
+       release number (release 1.0)
    * - ``0x00001``
      - ``SHELL_BUILD``
      - RO

@@ -15,7 +15,7 @@ module dbf_tb;
   localparam int  SLOTS_PER_FRAME = 320;
   localparam int  BITS_PER_SLOT = 4;
   localparam int  FULL_SCALE_QUARTER = 8192;
-  localparam logic [31:0] SHELL_ID = 32'h44424631;
+  localparam logic [31:0] SHELL_ID = 32'h44420100;
 
   // Check tally
   int checks_passed = 0;

@@ -46,7 +46,7 @@ def tones_for(beam, rng):
 def host_setup(variant, banks):
     """Identity reads, bank loads with their complete flags, and the antenna gains."""
     host = mgmt.Host()
-    host.read(0x00000, [0x44424631])
+    host.read(0x00000, [0x44420100])
     host.read(mgmt.CORE_BUILD, [CORE_BUILD[variant]])
     flags = {}
     for (beam, bank), coefficients in sorted(banks.items()):
@@ -72,7 +72,7 @@ def late_deadline(host):
 def reset_event(case, host, time_ns, domain):
     """Reset event with a read due at the same time."""
     host.at(time_ns)
-    host.read(mgmt.ID, [0x44424631])
+    host.read(mgmt.ID, [0x44420100])
     case.events.append((int(time_ns), "reset %s" % domain))
 
 

@@ -37,8 +37,8 @@ def ones_complement_sum(data):
 # Payload layouts
 def test_read_request_and_reply_example():
     assert split(request(1, 7, 0x00000, count=1))["payload"] == bytes.fromhex("0107000100000000")
-    answer = reply(1, 7, 0x00000, 1, status=0, words=[0x44424631])
-    assert split(answer)["payload"] == bytes.fromhex("81070001000000000000000044424631")
+    answer = reply(1, 7, 0x00000, 1, status=0, words=[0x44420100])
+    assert split(answer)["payload"] == bytes.fromhex("81070001000000000000000044420100")
 
 
 def test_busy_write_reply_example():
@@ -95,7 +95,7 @@ def test_reference_crc():
 @pytest.mark.parametrize("frame", [
     request(1, 7, 0x00000, count=1),
     request(2, 9, 0x10000, words=list(range(256))),
-    reply(1, 7, 0x00000, 1, words=[0x44424631]),
+    reply(1, 7, 0x00000, 1, words=[0x44420100]),
 ])
 def test_fcs_and_minimum_length(frame):
     parts = split(frame)

@@ -8,7 +8,7 @@ package dbf_mgmt_pkg;
   localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
   localparam logic [15:0] ETHERTYPE_ARP  = 16'h0806;
 
-  localparam logic [31:0] SHELL_ID       = 32'h44424631;
+  localparam logic [31:0] SHELL_ID       = 32'h44420100;
   localparam logic [7:0]  FORMAT_VERSION = 8'd1;
 
   localparam int MAX_WORDS = 256;
