@@ -6,6 +6,8 @@
 // reaches the head until it is refused or its switch is complete, commit_busy
 // tells the registers to refuse coefficient writes to the banks it selects.
 // Frame messages bypass the queue and feed the frame number and the beam phases.
+// A core reset drops an armed commit whose first beam has not switched yet, and
+// finishes one that has, so that every part comes out of the reset on one set.
 module dbf_bank_ctrl #(
   parameter int BEAMS          = 6,
   parameter int NCO_OFFSET     = 119,
@@ -47,6 +49,8 @@ module dbf_bank_ctrl #(
   output logic                   arm,
   output logic [15:0]            arm_frame,
   output logic                   nco_switch,
+  output logic                   switch_finish,
+  output logic                   switch_drop,
   output logic                   commit_pending,
   output logic                   commit_busy,
 
@@ -222,18 +226,24 @@ module dbf_bank_ctrl #(
   // complete flags reach banks_ready through a register. Writes accepted
   // before the commit reached the head have cleared their flag by then, and
   // later ones are answered busy.
-  typedef enum logic [2:0] {IDLE, DECIDE, CHECK, ARMED, SETTLE} state_t;
+  typedef enum logic [2:0] {IDLE, DECIDE, CHECK, ARMED, SETTLE, FINISH} state_t;
   state_t     state;
   logic [3:0] settle_count;
   logic [2:0] quiet_count;
   logic       armed_settled;
   logic       weight_point;
   logic       head_in_time;
+  logic       switch_started;
 
-  assign commit_pending = (state == ARMED || state == SETTLE);
+  assign commit_pending = (state == ARMED || state == SETTLE || state == FINISH);
   assign pop            = (state == DECIDE);
   assign weight_point   = state == ARMED && armed_settled && sample_phase == 2'd2
                           && relative == 8'(WEIGHT_OFFSET);
+
+  // The first stage of a switch has taken the committed set once any beam
+  // has started its frame Fc. Every beam is pending from the cycle after arm.
+  assign switch_started = state == SETTLE
+                          || (state == ARMED && armed_settled && beam_pending != '1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,13 +256,17 @@ module dbf_bank_ctrl #(
     end
   end
 
+  // The weights switch at their point, or when a reset finishes the switch
+  // before that point
   always_ff @(posedge clk) begin
-    if (cfg_rst)           weight_bank <= 1'b0;
-    else if (weight_point) weight_bank <= ~weight_bank;
+    if (cfg_rst)
+      weight_bank <= 1'b0;
+    else if (rst ? (state == ARMED && switch_started) : weight_point)
+      weight_bank <= ~weight_bank;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cfg_rst) begin
       state         <= IDLE;
       commit_busy   <= 1'b0;
       head_in_time  <= 1'b0;
@@ -262,15 +276,57 @@ module dbf_bank_ctrl #(
       arm           <= 1'b0;
       arm_frame     <= '0;
       nco_switch    <= 1'b0;
+      switch_finish <= 1'b0;
+      switch_drop   <= 1'b0;
       copy_request  <= 1'b0;
       refused       <= 1'b0;
       retune_write_all <= '0;
       weight_write     <= '0;
+    end else if (rst) begin
+      arm           <= 1'b0;
+      nco_switch    <= 1'b0;
+      switch_finish <= 1'b0;
+      switch_drop   <= 1'b0;
+      copy_request  <= 1'b0;
+      refused       <= 1'b0;
+      retune_write_all <= '0;
+      weight_write     <= '0;
+
+      // Decided in the first cycle of the reset, while the beams still hold
+      // their pending flags
+      case (state)
+        ARMED, SETTLE: begin
+          if (switch_started) begin
+            switch_finish <= 1'b1;
+            copy_request  <= 1'b1;
+            settle_count  <= 4'(SETTLE_CYCLES);
+            state         <= FINISH;
+          end else begin
+            switch_drop <= 1'b1;
+            commit_busy <= 1'b0;
+            state       <= IDLE;
+          end
+        end
+        FINISH: begin
+          if (settle_count != 4'd0) begin
+            settle_count <= settle_count - 4'd1;
+          end else begin
+            commit_busy <= 1'b0;
+            state       <= IDLE;
+          end
+        end
+        default: begin
+          commit_busy <= 1'b0;
+          state       <= IDLE;
+        end
+      endcase
     end else begin
-      arm          <= 1'b0;
-      nco_switch   <= 1'b0;
-      copy_request <= 1'b0;
-      refused      <= 1'b0;
+      arm           <= 1'b0;
+      nco_switch    <= 1'b0;
+      switch_finish <= 1'b0;
+      switch_drop   <= 1'b0;
+      copy_request  <= 1'b0;
+      refused       <= 1'b0;
       retune_write_all <= '0;
       weight_write     <= '0;
 

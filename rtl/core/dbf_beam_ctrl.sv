@@ -6,7 +6,8 @@
 // swaps the shadow settings in at the start of its frame, restarting the
 // stream when the ratio or enable changes. While restart_request is held the
 // beam stays silent, and it restarts afterwards from a frame message at the
-// first frame registered after the request.
+// first frame registered after the request. A core reset keeps a pending
+// switch until the bank controller finishes or drops it.
 module dbf_beam_ctrl #(
   parameter int TAPS        = 18,
   parameter int START_BASE  = 114,
@@ -30,6 +31,8 @@ module dbf_beam_ctrl #(
   input  logic        arm,
   input  logic [15:0] arm_frame,
   input  logic        nco_switch,
+  input  logic        switch_finish,
+  input  logic        switch_drop,
   output logic        pending,
   output logic        switched,
 
@@ -283,7 +286,12 @@ module dbf_beam_ctrl #(
     end
   end
 
-  // Active settings are kept through a core reset
+  // Active settings are kept through a core reset. A switch that the reset
+  // finishes takes the shadow settings as its frame start would have.
+  logic take_shadow;
+
+  assign take_shadow = switch_finish ? pending : (sample_phase == 2'd2 && switch_hit && !rst);
+
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
       active_enable <= 1'b0;
@@ -294,7 +302,7 @@ module dbf_beam_ctrl #(
       active_phi0   <= '0;
       active_offset <= RESET_OFFSET;
     end else begin
-      if (sample_phase == 2'd2 && switch_hit) begin
+      if (take_shadow) begin
         active_enable <= shadow_enable;
         active_l      <= shadow_l;
         active_m      <= shadow_m;
@@ -302,16 +310,34 @@ module dbf_beam_ctrl #(
         active_phi0   <= shadow_phi0;
         active_offset <= shadow_offset;
       end
-      if (nco_switch && freq_pending) active_freq <= shadow_freq;
+      if ((nco_switch || switch_finish) && freq_pending) active_freq <= shadow_freq;
+    end
+  end
+
+  // Pending switch. It outlives a core reset until the bank controller has
+  // finished or dropped it, one cycle into the reset.
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      pending      <= 1'b0;
+      freq_pending <= 1'b0;
+      switch_frame <= '0;
+    end else if (switch_finish || switch_drop) begin
+      pending      <= 1'b0;
+      freq_pending <= 1'b0;
+    end else if (!rst) begin
+      if (arm) begin
+        pending      <= 1'b1;
+        freq_pending <= 1'b1;
+        switch_frame <= arm_frame;
+      end
+      if (nco_switch) freq_pending <= 1'b0;
+      if (sample_phase == 2'd2 && switch_hit) pending <= 1'b0;
     end
   end
 
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending         <= 1'b0;
-      freq_pending    <= 1'b0;
-      switch_frame    <= '0;
       restart_pending <= 1'b1;
       switched        <= 1'b0;
       frame_start     <= 1'b0;
@@ -327,18 +353,11 @@ module dbf_beam_ctrl #(
       frame_start <= 1'b0;
       start       <= 1'b0;
 
-      if (arm) begin
-        pending      <= 1'b1;
-        freq_pending <= 1'b1;
-        switch_frame <= arm_frame;
-      end
-      if (nco_switch) freq_pending <= 1'b0;
       if (restart_request) restart_pending <= 1'b1;
 
       if (sample_phase == 2'd2) begin
         if (switch_hit) begin
           frame_start   <= 1'b1;
-          pending       <= 1'b0;
           switched      <= 1'b1;
           interp_l      <= shadow_l;
           interp_m      <= shadow_m;

@@ -166,6 +166,7 @@ module dbf_core #(
   logic [7:0]             retune_m;
   logic [31:0]            retune_freq;
   logic                   arm, nco_switch, commit_pending, commit_busy;
+  logic                   switch_finish, switch_drop;
   logic [15:0]            arm_frame;
   logic [7:0]             weight_write;
   logic [2:0]             weight_beam;
@@ -208,6 +209,8 @@ module dbf_core #(
     .arm                  (arm),
     .arm_frame            (arm_frame),
     .nco_switch           (nco_switch),
+    .switch_finish        (switch_finish),
+    .switch_drop          (switch_drop),
     .commit_pending       (commit_pending),
     .commit_busy          (commit_busy),
     .weight_write         (weight_write),
@@ -262,6 +265,8 @@ module dbf_core #(
       .arm                  (arm),
       .arm_frame            (arm_frame),
       .nco_switch           (nco_switch),
+      .switch_finish        (switch_finish),
+      .switch_drop          (switch_drop),
       .pending              (beam_pending[b]),
       .switched             (beam_switched[b]),
       .frame_message        (frame_message),
@@ -430,6 +435,7 @@ module dbf_core #(
     dbf_weight #(.BEAMS(BEAMS)) u_weight (
       .clk             (core_clk),
       .rst             (core_rst),
+      .cfg_rst         (cfg_rst),
       .operand_phase   (phase_copy[a / 2]),
       .beam_operand    (operand_copy[a / 2]),
       .operand_live    (live_copy[a / 2]),

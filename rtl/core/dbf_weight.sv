@@ -12,6 +12,7 @@ module dbf_weight #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          cfg_rst,
 
   input  logic [1:0]                    operand_phase,
   input  logic [BEAMS-1:0][16:0]        beam_operand,
@@ -69,10 +70,11 @@ module dbf_weight #(
   assign read_index  = operand_phase;
   assign read_active = (int'(operand_phase) < HALF);
 
+  // A copy runs through a core reset, which can finish a switch
   always_ff @(posedge clk) begin
     if (operand_phase == 2'd0) bank_held <= read_bank;
 
-    if (rst) begin
+    if (cfg_rst) begin
       copy_pending <= 1'b0;
       copy_sample  <= 1'b0;
     end else begin

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Core unit checks: lint, weighting and antenna stage, bank race, core smoke test, in Icarus and Verilator
+# Core unit checks: lint, weighting and antenna stage, bank race, reset in a switch, core smoke test, in Icarus and Verilator
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -81,6 +81,17 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   > "$build/race_build.log" 2>&1
 "$build/race_v/sim" > "$build/race_verilator.log" 2>&1 || true
 check "coefficient write against a commit at the head, Verilator" "$build/race_verilator.log"
+
+iverilog -g2012 -o "$build/reset_switch.vvp" -s tb_reset_switch $race tb/unit/core/tb_reset_switch.sv \
+  2> "$build/reset_switch_compile.log"
+vvp -n "$build/reset_switch.vvp" > "$build/reset_switch_icarus.log" 2>&1 || true
+check "core reset at every cycle of a switch, Icarus" "$build/reset_switch_icarus.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_reset_switch --Mdir "$build/reset_switch_v" -o sim $race tb/unit/core/tb_reset_switch.sv \
+  > "$build/reset_switch_build.log" 2>&1
+"$build/reset_switch_v/sim" > "$build/reset_switch_verilator.log" 2>&1 || true
+check "core reset at every cycle of a switch, Verilator" "$build/reset_switch_verilator.log"
 
 for variant in 0 1; do
   iverilog -g2012 -o "$build/core_$variant.vvp" -P tb_core.VARIANT=$variant -s tb_core -y sim/ecp5 -Y .v $core \

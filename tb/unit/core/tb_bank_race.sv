@@ -50,6 +50,7 @@ module tb_bank_race;
   logic            weight_shadow, weight_bank, copy_request;
   logic [33:0]     weight_value;
   logic            refused, overflow;
+  logic            switch_finish, switch_drop;
 
   dbf_bank_ctrl #(.BEAMS(1)) u_bank (
     .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot),
@@ -62,8 +63,8 @@ module tb_bank_race;
     .bank_complete (bank_complete),
     .retune_write (retune_write), .retune_enable (retune_enable), .retune_l (retune_l),
     .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq),
-    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .commit_pending (commit_pending),
-    .commit_busy (commit_busy),
+    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .switch_finish (switch_finish),
+    .switch_drop (switch_drop), .commit_pending (commit_pending), .commit_busy (commit_busy),
     .weight_write (weight_write), .weight_beam (weight_beam), .weight_shadow (weight_shadow),
     .weight_value (weight_value), .weight_bank (weight_bank), .copy_request (copy_request),
     .refused (refused), .overflow (overflow)
@@ -81,8 +82,8 @@ module tb_bank_race;
     .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot), .frame (frame),
     .retune_write (retune_write[0]), .retune_enable (retune_enable), .retune_l (retune_l),
     .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq), .busy (beam_busy[0]),
-    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .pending (beam_pending[0]),
-    .switched (switched),
+    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .switch_finish (switch_finish),
+    .switch_drop (switch_drop), .pending (beam_pending[0]), .switched (switched),
     .frame_message (frame_message), .frame_message_number (frame_message_number),
     .frame_message_phase (frame_message_phases[6:0]), .restart_request (1'b0),
     .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (),

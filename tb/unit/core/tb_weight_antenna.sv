@@ -36,7 +36,7 @@ module tb_weight_antenna;
   logic                   out_open;
 
   dbf_weight #(.BEAMS(BEAMS)) weight_unit (
-    .clk, .rst, .operand_phase, .beam_operand, .operand_live,
+    .clk, .rst, .cfg_rst (rst), .operand_phase, .beam_operand, .operand_live,
     .read_bank, .copy_request, .write_enable, .write_beam, .write_bank, .write_weight,
     .readback_beam, .readback_weight,
     .sum_valid, .sum_re, .sum_im, .sum_live

@@ -33,7 +33,7 @@ module tb_weight_model;
     logic [33:0]        readback_weight;
 
     dbf_weight #(.BEAMS(BEAMS)) weight_unit (
-      .clk, .rst, .operand_phase, .beam_operand, .operand_live (1'b1),
+      .clk, .rst, .cfg_rst (rst), .operand_phase, .beam_operand, .operand_live (1'b1),
       .read_bank (1'b0), .copy_request (1'b0), .write_enable (write_enable[a]),
       .write_beam, .write_bank (1'b0), .write_weight,
       .readback_beam (3'd0), .readback_weight,
