@@ -11,7 +11,8 @@
 module dbf_beam_ctrl #(
   parameter int TAPS        = 18,
   parameter int START_BASE  = 114,
-  parameter int DELAY_LIMIT = 102
+  parameter int DELAY_LIMIT = 102,
+  parameter int NCO_OFFSET  = 119
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -54,6 +55,7 @@ module dbf_beam_ctrl #(
   output logic [7:0]  active_m,
   output logic        active_bank,
   output logic [31:0] active_freq,
+  output logic        nco_hold,
   output logic        waiting,
 
   output logic        frame_start,
@@ -244,6 +246,34 @@ module dbf_beam_ctrl #(
       restart_lsb <= '0;
     else if (restart_request)
       restart_lsb <= 5'(frame) + ((slot >= 7'(FRAME_SLOTS / 2)) ? 5'd1 : 5'd0);
+  end
+
+  // NCO start. The accumulator holds 0 until the sample with signal time 0 of
+  // the restart frame R enters the mixer, at slot NCO_OFFSET of R. The realign
+  // hold ends on the block-0 marker of R, within a sample of slot 0, so the
+  // second pass through the slot before, counted from then, is in R + 1.
+  localparam logic [6:0] NCO_SLOT = 7'(NCO_OFFSET - FRAME_SLOTS - 1);
+
+  typedef enum logic [1:0] {NCO_RESET, NCO_ALIGNING, NCO_COUNTING, NCO_RUNNING} nco_t;
+  nco_t nco_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nco_state <= NCO_RESET;
+      nco_hold  <= 1'b1;
+    end else if (restart_request) begin
+      nco_state <= NCO_ALIGNING;
+      nco_hold  <= 1'b1;
+    end else if (sample_phase == 2'd2 && slot == NCO_SLOT) begin
+      case (nco_state)
+        NCO_ALIGNING: nco_state <= NCO_COUNTING;
+        NCO_COUNTING: begin
+          nco_state <= NCO_RUNNING;
+          nco_hold  <= 1'b0;
+        end
+        default: ;
+      endcase
+    end
   end
 
   // Resume after a bad block. The first word that reaches the emptied FIFO

@@ -237,7 +237,7 @@ module dbf_core #(
   logic [BEAMS-1:0]       mixed_live, mixed_valid;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic        frame_start, start, interp_enable, interp_bank, resume_hold;
+    logic        frame_start, start, interp_enable, interp_bank, resume_hold, nco_hold;
     logic [6:0]  start_phase, interp_l, interp_phi0;
     logic [7:0]  interp_m;
     logic        interp_valid, interp_running, interp_first;
@@ -247,7 +247,8 @@ module dbf_core #(
     dbf_beam_ctrl #(
       .TAPS        (TAPS),
       .START_BASE  (START_BASE),
-      .DELAY_LIMIT (DELAY_LIMIT)
+      .DELAY_LIMIT (DELAY_LIMIT),
+      .NCO_OFFSET  (NCO_OFFSET)
     ) u_ctrl (
       .clk                  (core_clk),
       .rst                  (core_rst),
@@ -285,6 +286,7 @@ module dbf_core #(
       .active_m             (active_m[b]),
       .active_bank          (active_bank[b]),
       .active_freq          (active_freq[b]),
+      .nco_hold             (nco_hold),
       .waiting              (beam_waiting[b]),
       .frame_start          (frame_start),
       .start                (start),
@@ -332,6 +334,7 @@ module dbf_core #(
       .core_rst     (core_rst),
       .sample_phase (phase_control[b]),
       .freq         (active_freq[b]),
+      .hold         (nco_hold),
       .in_valid     (interp_valid),
       .in_i         (interp_i),
       .in_q         (interp_q),

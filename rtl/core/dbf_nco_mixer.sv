@@ -11,6 +11,7 @@ module dbf_nco_mixer #(
   input  logic [1:0]           sample_phase,
 
   input  logic [31:0]          freq,
+  input  logic                 hold,
 
   input  logic                 in_valid,
   input  logic [15:0]          in_i,
@@ -33,14 +34,14 @@ module dbf_nco_mixer #(
   assign phase2 = (sample_phase == 2'd2);
 
   // Phase accumulator. The word in freq at phase 0 moves the phase of the
-  // next sample, never this one.
+  // next sample, never this one. While hold is set the phase stays at 0.
   logic [31:0]        phase;
   logic [1:0]         quadrant;
   logic signed [11:0] fraction;
   logic signed [13:0] step;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst || hold)
       phase <= '0;
     else if (phase0)
       phase <= phase + freq;

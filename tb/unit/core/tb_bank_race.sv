@@ -90,7 +90,7 @@ module tb_bank_race;
     .shadow_enable (shadow_enable[0]), .shadow_bank (shadow_bank[0]), .shadow_valid (shadow_valid[0]),
     .earliest_offset (earliest_offset[0]),
     .active_enable (active_enable), .active_l (active_l), .active_m (active_m), .active_bank (active_bank),
-    .active_freq (active_freq), .waiting (waiting),
+    .active_freq (active_freq), .nco_hold (), .waiting (waiting),
     .frame_start (frame_start), .start (start), .start_phase (start_phase), .interp_enable (interp_enable),
     .interp_l (interp_l), .interp_m (interp_m), .interp_phi0 (interp_phi0), .interp_bank (interp_bank)
   );

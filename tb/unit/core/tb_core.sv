@@ -292,6 +292,13 @@ module tb_core;
   localparam int          NCO_FRAMES  = (LATENCY - PIPE_SAMPLES) / 80;
   logic [31:0] nco_phase [0:2];
   int          nco_seen;
+  logic [31:0] restart_phase [0:2];
+  logic [15:0] restart_frame;
+  logic [31:0] mixer_phase [0:BEAMS-1];
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_phase
+    assign mixer_phase[b] = dut.g_beam[b].u_mixer.phase;
+  end
 
   always @(negedge core_clk) begin
     if (sample_phase == 2'd0 && out_aligned === 1'b1 && banks_loaded
@@ -423,6 +430,33 @@ module tb_core;
     if (out_gate_open !== 1'b1) begin
       errors++;
       $display("gate not reopened two frames after a bad block");
+    end
+
+    // A core reset that ends on a cycle of its own. Every NCO is at phase 0 when
+    // signal time 0 of the restart frame R enters the mixer, at slot 119 of R,
+    // and beam 0 runs on from there with its word.
+    core_rst = 1'b1;
+    repeat (100 + 7 * VARIANT) @(negedge core_clk);
+    core_rst = 1'b0;
+    wait (dut.realign === 1'b1);
+    wait (dut.realign === 1'b0);
+    restart_frame = (dut.slot >= 7'd40) ? dut.frame + 16'd1 : dut.frame;
+    for (int k = 0; k < 3; k++) begin
+      while (!(sample_phase == 2'd0 && dut.frame[4:0] == restart_frame[4:0] + 5'(NCO_FRAMES)
+               && int'(dut.slot) == NCO_SLOT - 1 + k)) @(negedge core_clk);
+      restart_phase[k] = dut.g_beam[0].u_mixer.phase;
+      if (k == 1)
+        for (int b = 1; b < BEAMS; b++)
+          if (mixer_phase[b] != 32'd0) begin
+            errors++;
+            $display("NCO of beam %0d at %h at signal time 0 of the restart frame", b, mixer_phase[b]);
+          end
+      @(negedge core_clk);
+    end
+    if (restart_phase[0] != 32'd0 || restart_phase[1] != 32'd0 || restart_phase[2] != NEW_WORD) begin
+      errors++;
+      $display("NCO after a core reset: %h %h %h around signal time 0 of the restart frame",
+               restart_phase[0], restart_phase[1], restart_phase[2]);
     end
 
     if (unknowns != 0) begin

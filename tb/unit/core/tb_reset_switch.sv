@@ -75,7 +75,7 @@ module tb_reset_switch;
   logic [BEAMS-1:0][31:0] active_freq;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic       waiting, switched, frame_start, start, interp_enable, interp_bank;
+    logic       waiting, switched, nco_hold, frame_start, start, interp_enable, interp_bank;
     logic [6:0] start_phase, interp_l, interp_phi0;
     logic [7:0] interp_m;
 
@@ -91,7 +91,7 @@ module tb_reset_switch;
       .shadow_enable (shadow_enable[b]), .shadow_bank (shadow_bank[b]), .shadow_valid (shadow_valid[b]),
       .earliest_offset (earliest_offset[b]),
       .active_enable (active_enable[b]), .active_l (active_l[b]), .active_m (active_m[b]),
-      .active_bank (active_bank[b]), .active_freq (active_freq[b]), .waiting (waiting),
+      .active_bank (active_bank[b]), .active_freq (active_freq[b]), .nco_hold (nco_hold), .waiting (waiting),
       .frame_start (frame_start), .start (start), .start_phase (start_phase), .interp_enable (interp_enable),
       .interp_l (interp_l), .interp_m (interp_m), .interp_phi0 (interp_phi0), .interp_bank (interp_bank)
     );

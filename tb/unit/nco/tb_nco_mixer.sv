@@ -10,6 +10,7 @@ module tb_nco_mixer;
   logic        core_rst = 1'b1;
   logic [1:0]  sample_phase = 2'd0;
   logic [31:0] freq = '0;
+  logic        hold = 1'b0;
   logic        in_valid = 1'b0;
   logic [15:0] in_i = '0, in_q = '0;
   logic [3:0]  in_tag = '0;
