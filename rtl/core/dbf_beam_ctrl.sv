@@ -317,10 +317,15 @@ module dbf_beam_ctrl #(
   end
 
   // Active settings are kept through a core reset. A switch that the reset
-  // finishes takes the shadow settings as its frame start would have.
-  logic take_shadow;
+  // finishes takes the shadow settings as its frame start would have. A beam
+  // that is off in both sets switches with the NCO words instead of at its
+  // frame start, so that it never counts as the first stage of a switch.
+  logic quiet, frame_switch, quiet_switch, take_shadow;
 
-  assign take_shadow = switch_finish ? pending : (sample_phase == 2'd2 && switch_hit && !rst);
+  assign quiet        = !active_enable && !shadow_enable;
+  assign frame_switch = sample_phase == 2'd2 && switch_hit && !quiet && !rst;
+  assign quiet_switch = nco_switch && pending && quiet && !rst;
+  assign take_shadow  = switch_finish ? pending : (frame_switch || quiet_switch);
 
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -361,7 +366,7 @@ module dbf_beam_ctrl #(
         switch_frame <= arm_frame;
       end
       if (nco_switch) freq_pending <= 1'b0;
-      if (sample_phase == 2'd2 && switch_hit) pending <= 1'b0;
+      if (frame_switch || quiet_switch) pending <= 1'b0;
     end
   end
 
@@ -386,7 +391,7 @@ module dbf_beam_ctrl #(
       if (restart_request) restart_pending <= 1'b1;
 
       if (sample_phase == 2'd2) begin
-        if (switch_hit) begin
+        if (switch_hit && !quiet) begin
           frame_start   <= 1'b1;
           switched      <= 1'b1;
           interp_l      <= shadow_l;

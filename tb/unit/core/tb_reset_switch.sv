@@ -1,10 +1,10 @@
-// Core reset at every cycle of a switch: the bank controller and two beam controllers
+// Core reset at every cycle of a switch: the bank controller and three beam controllers
 `timescale 1ns / 1ps
 
 module tb_reset_switch;
 
   localparam int TAPS  = 18;
-  localparam int BEAMS = 2;
+  localparam int BEAMS = 3;
 
   logic clk = 1'b0;
   always #5.5 clk = ~clk;
@@ -97,11 +97,14 @@ module tb_reset_switch;
     );
   end
 
-  // New set: beam 0 at 1/10 (D = 89, frame start at slot 25 of Fc) on bank 1, beam 1 at 1/3
-  // (D = 26, slot 8 of Fc + 1). The old set is the reset set, every beam off.
-  localparam int FIRST_SLOT = 25;
+  // New set: beam 0 at 1/3 (D = 26, frame start at slot 88 of Fc) on bank 1, beam 1 at 2/7
+  // (D = 31, slot 83). Beam 2 stays off and moves to 1/10 (D = 89, slot 25), which must not
+  // count as the first stage. The old set is the reset set, every beam off.
+  localparam int FIRST_SLOT = 83;
+  localparam int QUIET_SLOT = 25;
   localparam logic [31:0] WORD_0 = 32'h0123_4567;
   localparam logic [31:0] WORD_1 = 32'h89ab_cdef;
+  localparam logic [31:0] WORD_2 = 32'h0f0f_0f0f;
 
   int copies;
   always_ff @(posedge clk)
@@ -133,8 +136,9 @@ module tb_reset_switch;
     rst     = 1'b0;
 
     while (slot != 7'd5) @(negedge clk);
-    send({4'd3, 1'b0, 3'd0, 1'b1, 7'd1, 8'd10, 7'd0, 1'b1, WORD_0});
-    send({4'd3, 1'b0, 3'd1, 1'b1, 7'd1, 8'd3, 7'd0, 1'b0, WORD_1});
+    send({4'd3, 1'b0, 3'd0, 1'b1, 7'd1, 8'd3, 7'd0, 1'b1, WORD_0});
+    send({4'd3, 1'b0, 3'd1, 1'b1, 7'd2, 8'd7, 7'd0, 1'b0, WORD_1});
+    send({4'd3, 1'b0, 3'd2, 1'b0, 7'd1, 8'd10, 7'd0, 1'b1, WORD_2});
     repeat (60) @(negedge clk);
     commit_frame = frame + 16'd2;
     send({4'd4, 12'd0, commit_frame, 32'd0});
@@ -149,18 +153,20 @@ module tb_reset_switch;
     repeat (30) @(negedge clk);
 
     want_new = reset_cycle >= 3 * FIRST_SLOT;
-    is_new = active_enable == 2'b11 && active_l == {7'd1, 7'd1} && active_m == {8'd3, 8'd10}
-             && active_bank == 2'b01 && active_freq == {WORD_1, WORD_0} && weight_bank != bank_before;
-    is_old = active_enable == 2'b00 && active_l == {7'd1, 7'd1} && active_m == {8'd4, 8'd4}
-             && active_bank == 2'b00 && active_freq == '0 && weight_bank == bank_before;
+    is_new = active_enable == 3'b011 && active_l == {7'd1, 7'd2, 7'd1} && active_m == {8'd10, 8'd7, 8'd3}
+             && active_bank == 3'b101 && active_freq == {WORD_2, WORD_1, WORD_0}
+             && weight_bank != bank_before;
+    is_old = active_enable == 3'b000 && active_l == {7'd1, 7'd1, 7'd1} && active_m == {8'd4, 8'd4, 8'd4}
+             && active_bank == 3'b000 && active_freq == '0 && weight_bank == bank_before;
     if (want_new) finished++;
     else          dropped++;
 
     if (want_new ? !is_new : !is_old) begin
       errors++;
-      $display("FAIL reset at slot %0d phase %0d: enable %b L %h M %h bank %b words %h %h weights %b, want the %s set",
+      $display("FAIL reset at slot %0d phase %0d: enable %b L %h M %h bank %b words %h %h %h weights %b, want the %s set",
                reset_cycle / 3, reset_cycle % 3, active_enable, active_l, active_m, active_bank,
-               active_freq[0], active_freq[1], weight_bank != bank_before, want_new ? "new" : "old");
+               active_freq[0], active_freq[1], active_freq[2], weight_bank != bank_before,
+               want_new ? "new" : "old");
     end
     if (want_new && copies == 0) begin
       errors++;
@@ -179,7 +185,7 @@ module tb_reset_switch;
     msg_data      = '0;
     msg_frame_lsb = '0;
 
-    for (int c = 3 * FIRST_SLOT - 6; c < 3 * 128; c++) run(c);
+    for (int c = 3 * QUIET_SLOT - 6; c < 3 * 128; c++) run(c);
 
     $display("tb_reset_switch: %0d resets finish the switch, %0d drop it, %0d errors", finished, dropped, errors);
     if (errors == 0) $display("PASS");
