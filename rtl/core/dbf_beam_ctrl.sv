@@ -44,6 +44,7 @@ module dbf_beam_ctrl #(
   input  logic        link_bad,
   input  logic        fifo_valid,
   output logic        resume_hold,
+  output logic        restart_flush,
 
   output logic        shadow_enable,
   output logic        shadow_bank,
@@ -167,7 +168,7 @@ module dbf_beam_ctrl #(
   logic [7:0]  relative;
   logic [15:0] active_frame_number;
   logic        offset_wraps;
-  logic        active_match, switch_match;
+  logic        switch_match;
 
   assign slot_ahead   = (slot == 7'(FRAME_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
   assign frame_ahead  = (slot == 7'(FRAME_SLOTS - 1)) ? frame + 16'd1 : frame;
@@ -182,7 +183,7 @@ module dbf_beam_ctrl #(
     return gap != 5'd0 && !gap[4];
   endfunction
 
-  logic active_previous, active_fresh, switch_previous, switch_fresh;
+  logic active_fresh, switch_previous, switch_fresh;
 
   // Registered every cycle and read at phase 2, when they hold the current sample
   always_ff @(posedge clk) begin
@@ -194,9 +195,6 @@ module dbf_beam_ctrl #(
     endcase
     next_slot           <= slot_ahead;
     active_frame_number <= active_ahead;
-    active_match        <= (message_seen && message_frame == active_ahead)
-                           || (previous_seen && previous_frame == active_ahead);
-    active_previous     <= previous_seen && previous_frame == active_ahead;
     active_fresh        <= !after(restart_lsb, active_ahead[4:0]);
     switch_match        <= (message_seen && message_frame == switch_frame)
                            || (previous_seen && previous_frame == switch_frame);
@@ -222,9 +220,10 @@ module dbf_beam_ctrl #(
 
   // Frame message phases of the last two frames, kept for restarts. A beam
   // with an offset of 80 or more can start frame F after the message of F + 1
-  // has arrived.
+  // has arrived. Messages from before a restart request are forgotten, so a
+  // restart never matches a stale one by its low frame bits.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart_request) begin
       message_seen  <= 1'b0;
       previous_seen <= 1'b0;
     end else if (frame_message) begin
@@ -370,15 +369,61 @@ module dbf_beam_ctrl #(
     end
   end
 
+  // Restart from a frame message. The decision at the frame start is only
+  // prepared one sample ahead and completed in the frame start cycle itself,
+  // because the message of a beam with D of 101 or 102 reaches us just before
+  // its frame start. A message that arrives in that cycle is taken from the
+  // bank controller directly.
+  logic       restart_try, try_enable, try_fresh;
+  logic [4:0] try_frame;
+  logic       hit_now, hit_message, hit_previous, try_hit;
+  logic [6:0] try_phase;
+  logic       enable_held;
+  logic [6:0] phase_held;
+
+  assign hit_now      = frame_message && frame_message_number[4:0] == try_frame;
+  assign hit_message  = message_seen && message_frame[4:0] == try_frame;
+  assign hit_previous = previous_seen && previous_frame[4:0] == try_frame;
+  assign try_hit      = try_fresh && (hit_now || hit_message || hit_previous);
+
+  always_comb begin
+    if (hit_now)          try_phase = frame_message_phase;
+    else if (hit_message) try_phase = message_phase;
+    else                  try_phase = previous_phase;
+  end
+
+  assign interp_enable = restart_try ? try_enable && try_hit : enable_held;
+  assign start_phase   = restart_try ? try_phase : phase_held;
+
+  // A beam that misses its restart frame anyway drops that frame's words up to
+  // the middle of block 0 of the next one. Block 7 of the missed frame is in by
+  // then and block 0 of the next is not, so a later start never takes the
+  // missed frame's block 0 for its own. A beam whose offset wraps cannot miss,
+  // because its frame message arrives a frame ahead.
+  localparam logic [6:0] FLUSH_END_SLOT = 7'd5;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart_request)
+      restart_flush <= 1'b0;
+    else if (restart_try && try_enable && !try_hit && !offset_wraps)
+      restart_flush <= 1'b1;
+    else if (next_slot == FLUSH_END_SLOT)
+      restart_flush <= 1'b0;
+  end
+
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
+      restart_try     <= 1'b0;
+      try_enable      <= 1'b0;
+      try_fresh       <= 1'b0;
+      try_frame       <= '0;
       restart_pending <= 1'b1;
       switched        <= 1'b0;
       frame_start     <= 1'b0;
       start           <= 1'b0;
-      start_phase     <= '0;
-      interp_enable   <= 1'b0;
+      phase_held      <= '0;
+      enable_held     <= 1'b0;
       interp_l        <= 7'd1;
       interp_m        <= 8'(RESET_M);
       interp_phi0     <= '0;
@@ -387,7 +432,13 @@ module dbf_beam_ctrl #(
       switched    <= 1'b0;
       frame_start <= 1'b0;
       start       <= 1'b0;
+      restart_try <= 1'b0;
 
+      if (restart_try) begin
+        enable_held     <= try_enable && try_hit;
+        phase_held      <= try_phase;
+        restart_pending <= try_enable && !try_hit;
+      end
       if (restart_request) restart_pending <= 1'b1;
 
       if (sample_phase == 2'd2) begin
@@ -399,19 +450,19 @@ module dbf_beam_ctrl #(
           interp_phi0   <= shadow_phi0;
           interp_bank   <= shadow_bank;
           if (restart_request) begin
-            interp_enable <= 1'b0;
+            enable_held <= 1'b0;
           end else if (changes_stream) begin
-            interp_enable   <= shadow_enable;
+            enable_held     <= shadow_enable;
             start           <= 1'b1;
-            start_phase     <= '0;
+            phase_held      <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= shadow_enable && switch_match && switch_fresh;
+            enable_held     <= shadow_enable && switch_match && switch_fresh;
             start           <= 1'b1;
-            start_phase     <= switch_previous ? previous_phase : message_phase;
+            phase_held      <= switch_previous ? previous_phase : message_phase;
             restart_pending <= shadow_enable && !(switch_match && switch_fresh);
           end else begin
-            interp_enable <= shadow_enable;
+            enable_held <= shadow_enable;
           end
         end else if (active_hit) begin
           frame_start <= 1'b1;
@@ -420,14 +471,15 @@ module dbf_beam_ctrl #(
           interp_phi0 <= active_phi0;
           interp_bank <= active_bank;
           if (held_back || restart_request) begin
-            interp_enable <= 1'b0;
+            enable_held <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= active_enable && active_match && active_fresh;
-            start           <= 1'b1;
-            start_phase     <= active_previous ? previous_phase : message_phase;
-            restart_pending <= active_enable && !(active_match && active_fresh);
+            start       <= 1'b1;
+            restart_try <= 1'b1;
+            try_enable  <= active_enable;
+            try_fresh   <= active_fresh;
+            try_frame   <= active_frame_number[4:0];
           end else begin
-            interp_enable <= active_enable;
+            enable_held <= active_enable;
           end
         end
       end

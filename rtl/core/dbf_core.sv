@@ -139,7 +139,7 @@ module dbf_core #(
   // mute act in the same cycle as from a single register.
   localparam int COPIES = ANTENNAS / 2;
 
-  logic [BEAMS-1:0]  link_bad_beam, flush_beam;
+  logic [BEAMS-1:0]  link_bad_beam, flush_beam, restart_flush;
   logic [COPIES-1:0] link_bad_pair, mute_pair;
 
   (* keep *) always_ff @(posedge core_clk) begin
@@ -152,7 +152,7 @@ module dbf_core #(
     end
   end
 
-  assign flush_beam = link_bad_beam | {BEAMS{realign}};
+  assign flush_beam = link_bad_beam | {BEAMS{realign}} | restart_flush;
   assign mute_pair  = link_bad_pair | {COPIES{realign}};
 
   // Queue and bank switching
@@ -277,6 +277,7 @@ module dbf_core #(
       .link_bad             (link_bad),
       .fifo_valid           (fifo_valid[b]),
       .resume_hold          (resume_hold),
+      .restart_flush        (restart_flush[b]),
       .shadow_enable        (shadow_enable[b]),
       .shadow_bank          (shadow_bank[b]),
       .shadow_valid         (shadow_valid[b]),

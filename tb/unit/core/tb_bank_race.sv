@@ -86,7 +86,7 @@ module tb_bank_race;
     .switch_drop (switch_drop), .pending (beam_pending[0]), .switched (switched),
     .frame_message (frame_message), .frame_message_number (frame_message_number),
     .frame_message_phase (frame_message_phases[6:0]), .restart_request (1'b0),
-    .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (),
+    .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (), .restart_flush (),
     .shadow_enable (shadow_enable[0]), .shadow_bank (shadow_bank[0]), .shadow_valid (shadow_valid[0]),
     .earliest_offset (earliest_offset[0]),
     .active_enable (active_enable), .active_l (active_l), .active_m (active_m), .active_bank (active_bank),

@@ -87,7 +87,7 @@ module tb_reset_switch;
       .switch_drop (switch_drop), .pending (beam_pending[b]), .switched (switched),
       .frame_message (frame_message), .frame_message_number (frame_message_number),
       .frame_message_phase (frame_message_phases[7*b +: 7]), .restart_request (1'b0),
-      .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (),
+      .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (), .restart_flush (),
       .shadow_enable (shadow_enable[b]), .shadow_bank (shadow_bank[b]), .shadow_valid (shadow_valid[b]),
       .earliest_offset (earliest_offset[b]),
       .active_enable (active_enable[b]), .active_l (active_l[b]), .active_m (active_m[b]),
