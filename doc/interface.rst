@@ -777,11 +777,12 @@ of each case in which two requests meet.
    * - Register read of ``WEIGHT_*`` or ``BEAM_*`` during a switch
      - Order free. The read returns the old or the new active value.
    * - Core reset while a commit is armed or messages are queued
-     - The queue is emptied and the armed commit is dropped without being
-       counted. The shadow set is kept. A beam that has already started its
-       frame Fc keeps the new settings, and the NCO words may have switched,
-       while the weights stay on the old set (Beamformer specification,
-       section Known limitations).
+     - The queue is emptied. An armed commit is completed if the first
+       interpolator frame start of its switch has passed when the reset
+       begins, so every beam and weight is on the committed set after the
+       reset. Otherwise it is dropped without being counted, every part stays
+       on the old set and the shadow set is kept (Beamformer specification,
+       section Core reset during a switch).
    * - Management reset during a bank load
      - The request in flight gets no reply. ``cfg_rst`` clears all complete
        flags and returns the core configuration to reset values, so all beams

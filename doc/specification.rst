@@ -396,8 +396,14 @@ The block-0 marker that ends the hold registers the restart frame R. Each beam
 restarts at its interpolator frame R, or at the first later one for which
 a frame message has supplied ``ph``, using the start rule of `Interpolator`_.
 Until then its interpolator output is zero. Weights, beam settings and banks
-are kept (see `Resets`_). A realign after a frame-phase mismatch runs the same
-way.
+are kept (see `Resets`_), and every NCO starts from phase 0 at signal time 0
+of R (see `NCO and mixer`_). A realign after a frame-phase mismatch runs the
+same way.
+
+The rule holds for every D up to 102. A beam with D of 101 or 102 starts frame
+R at slot 13 or 12 of R, and the frame message of R can reach the core just
+after that slot. The beam still starts frame R there, at the same latency as
+the other beams, and does not wait a frame for a later message.
 
 A beam whose offset ``114 - D`` is 80 or more (D of 34 or less) starts frame R
 in the next frame, at slot ``34 - D`` of R + 1. For example, a beam at 4/5
@@ -775,11 +781,17 @@ boundary in which the boundary sample keeps the old phase step and the next
 one takes the new step.
 
 The word that the NCO reads with sample n sets the phase of sample n + 1 and
-never that of sample n. The accumulator is cleared by the power-on reset and
-by every core reset, so each NCO starts at phase 0 and runs on from the end of
-the reset, whether or not its beam is enabled. A retune changes only the
-frequency word and never resets the accumulator, so the carrier phase stays
-continuous. The mixer forms ``x * (cos
+never that of sample n. The accumulators are tied to the frame timeline. Every
+accumulator is 0 for the sample with signal time 0 of the restart frame R (see
+`Restart after a core reset`_), which is the same frame for every beam, and
+runs on from there whether or not its beam is enabled. This holds at
+power-up, after every core reset and after a realign, so the carrier phase
+against the link frames does not depend on the core cycle in which a reset
+ends. Before R the beams are silent, so the accumulator is not seen there. As
+an example, with a word f that has not changed since R, the sample with signal
+time t of frame R + n uses ``P = (80 n + t) f`` modulo 2^32. A retune changes
+only the frequency word and never resets the accumulator, so the carrier phase
+stays continuous. The mixer forms ``x * (cos
 + j sin)`` with three products, and the Taylor correction needs two more, so
 the five share two multipliers over the three cycles.
 
@@ -1023,6 +1035,44 @@ Counting all message slots, frame messages included, the queue holds at most
 ``1 + 2 * 28 = 57`` entries, and the 64-entry queue leaves 7 spare. Because 15
 of the 16 messages per frame can enter, the true figure is 54. A message that
 finds the queue full is dropped and counted as a queue overflow.
+
+Core reset during a switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset empties the queue, but it never leaves a switch half done. The
+beam settings, NCO words and weight set select are configuration and survive
+the reset, so the core either completes an armed commit or drops it whole. The
+outcome depends on where the reset begins, which is the first ``core_clk``
+cycle with ``core_rst`` asserted, counted in the slots of frame Fc as in the
+switch points of `Latency`_. The first stage takes the committed set at the
+interpolator frame start of the beam with the largest D of the committed set,
+in the first cycle of slot ``114 - D``.
+
+.. list-table:: Core reset and an armed commit for frame Fc
+   :header-rows: 1
+
+   * - Reset begins
+     - Outcome
+   * - Before the first interpolator frame start of the switch
+     - The commit is dropped and not counted as refused. Every part stays on
+       the old set, and the shadow set is kept for the next commit.
+   * - After that frame start, up to the completion at slot 125
+     - The switch is completed. When the reset ends, every beam's filter
+       bank, L, M, enable and NCO word and the weights of every antenna are
+       on the committed set, exactly as after a normal switch, and the new
+       active set has been copied into the shadow set.
+   * - In the cycle of that frame start
+     - Either of the two outcomes above, with every part on the same set.
+
+The beams then restart on that set as in `Restart after a core reset`_. The
+TDD schedule has its own commit, which a core reset does not drop (see `TDD
+blanking`_), so a TDD commit that names the same frame Fc switches at its
+anchor sample in every case above.
+
+As an example, a beam at 1/3 in variant A has D = 26 and starts its frame Fc
+at slot 88. Alone in the set, a reset that begins in slot 87 leaves the old
+bank, NCO word and weights, and one that begins in the second cycle of slot 88
+or anywhere up to slot 125 leaves the committed ones.
 
 Filter banks loaded over management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1599,8 +1649,9 @@ synchronizer output is low.
        latency stays in the same output sample as before the reset.
    * - Core (``core_clk``)
      - ``CONTROL[1]``, DAC reference lost (held until the PLL relocks)
-     - Histories, accumulators, NCO phases, frame timer, queue and any armed
-       commit are cleared, and the gates shut. Weights, beam settings, gains,
+     - Histories, accumulators, NCO phases, frame timer and queue are
+       cleared, and the gates shut. An armed commit is dropped or completed
+       as in `Core reset during a switch`_. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
        Core registers answer busy. The DAC domain is reset with the core, so
        the DAC lanes and ``dac_tx_enable`` are low. An armed or running
@@ -1609,8 +1660,7 @@ synchronizer output is low.
      - A register read or write that reaches the core in its first
        ``core_clk`` cycle after the reset is served with status OK, and a read
        sees the kept configuration. The core restarts as in `Restart after a
-       core reset`_. A reset that cuts a switch short is described in `Known
-       limitations`_.
+       core reset`_.
    * - DAC (``dac_clk``, with the crossing in ``core_clk``)
      - ``CONTROL[2]``, DAC reference lost
      - The core-to-DAC crossing and the serializers stop, the lanes and the
@@ -2445,15 +2495,6 @@ Known limitations
 
 Each of the following is a property of the design as built, with its reason.
 
-Core reset during a switch. A core reset clears the queue and the armed
-commit, but the beam settings, NCO words and weight set select are
-configuration and survive it. A reset that falls between the first beam's
-interpolator frame start (slot ``114 - D`` of the largest D) and the weight
-switch at slot 121 therefore leaves the beams that have already started their
-frame Fc on the new settings, and possibly the new NCO words, while the
-weights stay on the old set. The commit is not counted as refused, and no case
-covers this.
-
 Back-to-back commits. The queue holds until a switch is complete, at slot 125
 of its frame, so a second commit that names the frame straight after the
 first is late whenever any beam has D of 68 or more (see `The queue`_). That
@@ -2498,11 +2539,6 @@ Reduced eye sweep under Verilator. The DELAYF simulation model has been a
 transport delay since commit b39dbc6 and keeps every edge in Verilator, but
 the receiver testbench is still built there with a sweep of two points of one
 tap. Only the Icarus run covers the full eye sweep.
-
-NCO phase after a core reset. Each NCO runs from phase 0 at the end of the
-reset, so its carrier phase against the link frames depends on when the reset
-ends. Every antenna of a beam uses the same NCO, so the beam pattern is not
-affected.
 
 TDD timing check. The check compares the frame number and slot only, so it
 cannot see a reference outage that lasts a whole number of 65,536-frame wraps
