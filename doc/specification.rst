@@ -1046,7 +1046,8 @@ outcome depends on where the reset begins, which is the first ``core_clk``
 cycle with ``core_rst`` asserted, counted in the slots of frame Fc as in the
 switch points of `Latency`_. The first stage takes the committed set at the
 interpolator frame start of the beam with the largest D of the committed set,
-in the first cycle of slot ``114 - D``.
+in the first cycle of slot ``114 - D``. Every beam of the variant counts here,
+a disabled one with the L and M that it holds.
 
 .. list-table:: Core reset and an armed commit for frame Fc
    :header-rows: 1
@@ -1069,10 +1070,10 @@ TDD schedule has its own commit, which a core reset does not drop (see `TDD
 blanking`_), so a TDD commit that names the same frame Fc switches at its
 anchor sample in every case above.
 
-As an example, a beam at 1/3 in variant A has D = 26 and starts its frame Fc
-at slot 88. Alone in the set, a reset that begins in slot 87 leaves the old
-bank, NCO word and weights, and one that begins in the second cycle of slot 88
-or anywhere up to slot 125 leaves the committed ones.
+As an example, with every beam of variant A at 1/3 (D = 26) the first frame
+start of the switch is in slot 88. A reset that begins in slot 87 leaves the
+old banks, NCO words and weights, and one that begins in the second cycle of
+slot 88 or anywhere later up to slot 125 leaves the committed ones.
 
 Filter banks loaded over management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

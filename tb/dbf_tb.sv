@@ -119,6 +119,7 @@ module dbf_tb;
   int    tdd_period[$];
   int    tdd_on[$];
   int    tdd_enable[$];
+  int    reset_slot_wanted[$];
 
   // Case data
   logic [31:0] link_words[$];
@@ -138,6 +139,9 @@ module dbf_tb;
   int          event_arg0[$];
   logic [31:0] event_arg1[$];
   real         event_ppm[$];
+  int          event_aim_frame[$];
+  int          event_aim_first[$];
+  int          event_aim_last[$];
 
   // Case file reading
   function automatic int hex_digit(input byte c);
@@ -209,6 +213,14 @@ module dbf_tb;
       else if (key == "mdio_frames") count = $sscanf(value, "%d", mdio_frames_wanted);
       else if (key == "spi_transfers") count = $sscanf(value, "%d", spi_transfers_wanted);
       else if (key == "start_frame") count = $sscanf(value, "%d", start_frame);
+      else if (key == "reset_slot") begin
+        if ($sscanf(value, "%d", position) == 1 && position >= 0 && position < 256)
+          reset_slot_wanted.push_back(position);
+        else begin
+          check(0, "case files", {"reset_slot needs a slot of 0 to 255: ", value});
+          files_ok = 0;
+        end
+      end
       else if (key == "tdd_commit") begin
         count = $sscanf(value, "%d %d %d %d %d", schedule[0], schedule[1], schedule[2], schedule[3], schedule[4]);
         if (count != 5 || schedule[1] < 1) begin
@@ -382,6 +394,7 @@ module dbf_tb;
     int    slot;
     logic [31:0] mask;
     real   ppm;
+    int    aim[3];
     file = $fopen({case_dir, "/events.txt"}, "r");
     if (file == 0) begin
       check(0, "case files", {"missing ", case_dir, "/events.txt"});
@@ -396,7 +409,16 @@ module dbf_tb;
       mask = 0;
       ppm = 0.0;
       argument = "";
-      if (count == 2 && kind == "link_error") begin
+      aim[0] = -1;
+      aim[1] = 0;
+      aim[2] = 0;
+      if (count == 2 && kind == "core_reset_at") begin
+        if ($sscanf(line, "%f %s %d %d %d", stamp, kind, aim[0], aim[1], aim[2]) != 5 || aim[0] < 0 ||
+            aim[1] > aim[2])
+          count = 0;
+        kind = "reset";
+        slot = 1;
+      end else if (count == 2 && kind == "link_error") begin
         if ($sscanf(line, "%f %s %d %h", stamp, kind, slot, mask) != 4) count = 0;
       end else if (count == 2 && kind == "drift") begin
         if ($sscanf(line, "%f %s %f", stamp, kind, ppm) != 3) count = 0;
@@ -424,6 +446,9 @@ module dbf_tb;
       event_arg0.push_back(slot);
       event_arg1.push_back(mask);
       event_ppm.push_back(ppm);
+      event_aim_frame.push_back(aim[0]);
+      event_aim_first.push_back(aim[1]);
+      event_aim_last.push_back(aim[2]);
     end
     $fclose(file);
   endtask
@@ -1149,7 +1174,7 @@ module dbf_tb;
   int cut_frames = 0;
   int cut_frames_answered = 0;
 
-  task automatic soft_reset(input int domain);
+  task automatic soft_reset(input int domain, input int aim_frame, input int aim_first, input int aim_last);
     int request;
     int reply;
     int long_request;
@@ -1182,6 +1207,7 @@ module dbf_tb;
     sequence_number = probe_sequence;
     request = register_request(8'd2, sequence_number, 20'h00002, 1, 32'h100 | (32'h1 << control_bit(domain)));
     own_requests++;
+    if (aim_frame >= 0) aim_core_reset(aim_frame, aim_first, aim_last);
     start = $realtime;
     disturbance_time.push_back(start);
     send_frame(request);
@@ -1340,6 +1366,149 @@ module dbf_tb;
 `endif
   endtask
 
+  // A core reset aimed at cycles of the frame timer, counted from slot 0 of a
+  // frame. core_rst rises on the sup_clk edge three edges after the one that
+  // takes the CONTROL pulse across, so we pick a sup_clk edge inside the
+  // wanted cycles and send the write so that its pulse toggles halfway
+  // between the edge before the taking edge and that edge. A CONTROL write
+  // that resets nothing, sent just before from the same point of the
+  // rgmii_rxc grid, gives the delay from the call to the register write.
+  // The edge is chosen for a slot of reset_slot that no reset has hit yet
+  // where the sup_clk phase allows, as the phase moves from frame to frame.
+  int  aimed_resets = 0;
+  int  aimed_missed = 0;
+  int  aim_frame_now = -1;
+  int  aim_first_now;
+  int  aim_last_now;
+  real aim_edge_now;
+  bit  slot_hit[256];
+  real control_write_time[$];
+  real core_edge_time = 0.0;
+  real timer_phase0_time = -1.0;
+  logic [15:0] timer_phase0_frame;
+  int  timer_phase0_slot;
+  int  messages_to_report = 0;
+
+`ifndef GATE
+  always @(posedge dut.shell.mgmt_clk)
+    if (dut.shell.mgmt.fabric.regs.decoded && dut.shell.mgmt.fabric.regs.access_write &&
+        dut.shell.mgmt.fabric.regs.select_control)
+      control_write_time.push_back($realtime);
+
+  always @(posedge dut.core_clk) core_edge_time = $realtime;
+
+  always @(negedge dut.core_clk)
+    if (!dut.core_rst && dut.core.aligned && dut.core.numbered && dut.core.phase_timer == 2'd0) begin
+      timer_phase0_time = core_edge_time;
+      timer_phase0_frame = dut.core.frame;
+      timer_phase0_slot = int'(dut.core.slot);
+    end
+
+  always @(posedge dut.core_rst)
+    if (aim_frame_now >= 0) begin : landing
+      int cycle;
+      cycle = int'($signed(16'(dut.core.frame - 16'(aim_frame_now)))) * 240 + 3 * int'(dut.core.slot) +
+              int'(dut.core.phase_timer);
+      if (cycle < aim_first_now || cycle > aim_last_now) begin
+        aimed_missed++;
+        note_failure($sformatf("core reset aimed at cycles %0d to %0d of frame %0d began in cycle %0d",
+                               aim_first_now, aim_last_now, aim_frame_now, cycle));
+      end else if (cycle / 3 < 256) slot_hit[cycle / 3] = 1;
+      $display("info core reset aimed at cycles %0d to %0d of frame %0d began in slot %0d, phase %0d, %0.1f ns from the chosen sup_clk edge",
+               aim_first_now, aim_last_now, aim_frame_now, cycle / 3, cycle % 3, $realtime - aim_edge_now);
+      aim_frame_now = -1;
+      messages_to_report = 3;
+    end
+
+  // Where the first frame messages after an aimed reset reach the core, against the start slots
+  // of beams with a long filter delay
+  always @(posedge dut.core_clk)
+    if (messages_to_report > 0 && !dut.core_rst && dut.core.frame_message) begin
+      $display("info frame message of frame %0d reached the core in slot %0d, phase %0d", dut.core.frame_message_number,
+               dut.core.slot, dut.core.phase_timer);
+      messages_to_report--;
+    end
+`endif
+
+  function automatic real distance(input real a, input real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  function automatic bit slot_wanted(input int slot);
+    foreach (reset_slot_wanted[i]) if (reset_slot_wanted[i] == slot) return 1;
+    return 0;
+  endfunction
+
+  task automatic aim_core_reset(input int frame, input int first, input int last);
+    real period;
+    real base;
+    real sup_edge;
+    real offset;
+    real pick;
+    real call;
+    real lead;
+    real middle;
+    int  cycle;
+    int  picked_slot;
+    bit  picked_wanted;
+    bit  ok;
+    aimed_resets++;
+`ifdef GATE
+    aimed_missed++;
+    note_failure("an aimed core reset needs the frame timer and the register decode");
+`else
+    // Delay from a call on an rgmii_rxc fall to the decode of the CONTROL write
+    while (line_busy) @(negedge rgmii_rxc);
+    @(negedge rgmii_rxc);
+    call = $realtime;
+    own_request(8'd2, 20'h00002, 32'h100, 32'h0, 32'h0, 0, 0, ok);
+    lead = -1.0;
+    foreach (control_write_time[i]) if (lead < 0.0 && control_write_time[i] > call) lead = control_write_time[i] - call;
+
+    // sup_clk rises at sup_start plus whole periods
+    period = 40.0 * (1.0 - sup_ppm * 1.0e-6);
+    base = timer_phase0_time + (real'($signed(16'(16'(frame) - timer_phase0_frame))) * 240.0 -
+                                3.0 * real'(timer_phase0_slot)) * T_SAMPLE / 3.0;
+    middle = base + (real'(first + last) / 2.0 + 0.5) * T_SAMPLE / 3.0;
+    sup_edge = sup_start + period * $ceil((base + real'(first) * T_SAMPLE / 3.0 - sup_start) / period);
+    pick = -1.0;
+    picked_slot = 1 << 30;
+    picked_wanted = 0;
+    while (sup_edge < base + real'(last + 1) * T_SAMPLE / 3.0) begin
+      cycle = int'($floor((sup_edge - base) / (T_SAMPLE / 3.0)));
+      offset = sup_edge - base - real'(cycle) * T_SAMPLE / 3.0;
+      if (offset < 0.1 || offset > T_SAMPLE / 3.0 - 0.1 || cycle < first || cycle > last) begin
+        sup_edge = sup_edge + period;
+        continue;
+      end
+      if (slot_wanted(cycle / 3) && !slot_hit[cycle / 3]) begin
+        if (!picked_wanted || cycle / 3 < picked_slot) begin
+          pick = sup_edge;
+          picked_slot = cycle / 3;
+          picked_wanted = 1;
+        end
+      end else if (!picked_wanted && (pick < 0.0 || distance(sup_edge, middle) < distance(pick, middle)))
+        pick = sup_edge;
+      sup_edge = sup_edge + period;
+    end
+
+    call = pick - 3.5 * period - 8.0 - lead;
+    if (timer_phase0_time < 0.0 || lead < 0.0 || pick < 0.0 || call - 4.0 < $realtime) begin
+      aimed_missed++;
+      note_failure($sformatf("core reset for cycles %0d to %0d of frame %0d could not be aimed (edge %0.1f ns, call %0.1f ns, lead %0.1f ns)",
+                             first, last, frame, pick, call, lead));
+      return;
+    end
+    #(call - 4.0 - $realtime);
+    while (line_busy) @(negedge rgmii_rxc);
+    @(negedge rgmii_rxc);
+    aim_frame_now = frame;
+    aim_first_now = first;
+    aim_last_now = last;
+    aim_edge_now = pick;
+`endif
+  endtask
+
   function automatic int beams_of;
     return VARIANT == 1 ? 4 : 6;
   endfunction
@@ -1352,6 +1521,7 @@ module dbf_tb;
   // the case host is waiting for. A reset and a case request due together go
   // out in that order.
   int  reset_queue[$];
+  int  reset_queue_aim[$];
   real reset_queue_time[$];
   real reset_due[$];
   int  resets_requested = 0;
@@ -1378,7 +1548,8 @@ module dbf_tb;
     served = 0;
     forever begin
       wait (resets_requested > served);
-      soft_reset(reset_queue[served]);
+      soft_reset(reset_queue[served], event_aim_frame[reset_queue_aim[served]],
+                 event_aim_first[reset_queue_aim[served]], event_aim_last[reset_queue_aim[served]]);
       served++;
     end
   end
@@ -1508,6 +1679,7 @@ module dbf_tb;
         writes_requested++;
       end else if (kind == "reset" && event_arg0[i] != DOMAIN_SUP) begin
         reset_queue.push_back(event_arg0[i]);
+        reset_queue_aim.push_back(i);
         reset_queue_time.push_back($realtime);
         resets_requested++;
         if (event_arg0[i] == 0) link_reset_time.push_back($realtime);
@@ -2203,6 +2375,8 @@ module dbf_tb;
     int  framing_errors;
     bit  excused;
     string vcd;
+    string missing_text;
+    int    missing_count;
     if (!$value$plusargs("case=%s", case_dir)) begin
       check(0, "case files", "no +case=<directory>");
       $display("case none: FAIL");
@@ -2361,6 +2535,20 @@ module dbf_tb;
             "SPI transfers", $sformatf("%0d to the DAC, %0d to the clock chip (%0d wanted), %0d errors",
                                        dac_spi.transfers, clock_spi.transfers, spi_transfers_wanted,
                                        dac_spi.errors + clock_spi.errors));
+    if (aimed_resets > 0) begin
+      check(aimed_missed == 0, "aimed core reset", $sformatf("%0d of %0d resets began inside their cycles",
+                                                             aimed_resets - aimed_missed, aimed_resets));
+      missing_text = "";
+      missing_count = 0;
+      foreach (reset_slot_wanted[i])
+        if (!slot_hit[reset_slot_wanted[i]]) begin
+          missing_text = {missing_text, $sformatf(" %0d", reset_slot_wanted[i])};
+          missing_count++;
+        end
+      if (reset_slot_wanted.size() > 0)
+        check(missing_count == 0, "reset slots", $sformatf("%0d slots wanted, %0d not hit%s",
+              reset_slot_wanted.size(), missing_count, missing_text));
+    end
     if (first_access_checked > 0)
       check(first_access_late == 0, "first access after reset",
             $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,

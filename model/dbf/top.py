@@ -27,6 +27,11 @@ MAX_DELAY = 102
 RETUNE_HEAD_SAMPLES = 4
 WEIGHT_HEAD_SAMPLES = 1 / 3
 MESSAGE_ARRIVAL = 1
+FRAME_CYCLES = 3 * FRAME_SAMPLES
+BLOCK_CYCLES = 3 * BLOCK_SAMPLES
+# A CONTROL reset lasts 64 sup_clk periods at up to 100 ppm off, and the core synchronizer adds two or three
+# cycles to its end
+RESET_CYCLES = (231, 236)
 
 
 @dataclass(frozen=True)
@@ -60,12 +65,19 @@ class Scenario:
 
 @dataclass
 class Reset:
-    """A core reset, or with configuration set a management reset, bounded in link time (output samples)."""
+    """A core reset, or with configuration set a management reset, bounded in link time (output samples).
+
+    An aimed core reset also names a frame of the core frame timer and the first and last core cycle,
+    counted from slot 0 of that frame, in which it may begin. That decides the fate of an armed commit,
+    and its tight bounds give its restart frame by the realign hold.
+    """
     start_earliest: float
     start_latest: float
     end_earliest: float
     end_latest: float
     configuration: bool = False
+    frame: int = None
+    cycles: tuple = None
 
     def cut(self):
         """First signal time the reset may remove from the DAC pins."""
@@ -79,6 +91,13 @@ class Reset:
         """Frames at which the beams may restart from their frame message, earliest first."""
         if self.configuration:
             return [None]
+        if self.frame is not None:
+            # The hold runs from the first marker after the reset to the next block-0 marker, and a marker
+            # is registered within a sample of its block's first slot on the timer
+            ends = [self.frame * FRAME_CYCLES + c + n for c, n in zip(self.cycles, RESET_CYCLES)]
+            first = (ends[0] - 3) // BLOCK_CYCLES + 1
+            last = (ends[1] + 3) // BLOCK_CYCLES + 1
+            return sorted({block // FRAME_BLOCKS + 1 for block in range(first, last + 1)})
         first = int(np.ceil((self.end_earliest - BLOCK_SAMPLES) / FRAME_SAMPLES))
         last = int(np.ceil((self.end_latest + 2) / FRAME_SAMPLES))
         return list(range(first, last + 1))
@@ -221,6 +240,11 @@ def earliest_offset(K, *sets):
     return min(LAMBDA - PIPELINE - delay(K, s.M, s.L) for settings in sets for s in settings if 0 < s.L < s.M)
 
 
+def first_switch_slot(K, settings):
+    """Slot of the commit's frame at which its first interpolator frame start takes the new set."""
+    return earliest_offset(K, settings)
+
+
 def apply_messages(scenario, blocks, usable):
     """Active beam settings and weights per frame, from the queue as the core runs it."""
     beams, K = BEAMS[scenario.variant], TAPS[scenario.variant]
@@ -230,6 +254,36 @@ def apply_messages(scenario, blocks, usable):
     switches, refused = {}, []
     free = 0.0
     resets = sorted((r for r in scenario.resets if r.configuration), key=lambda r: r.start_earliest)
+    core_resets = sorted((r for r in scenario.resets if not r.configuration), key=lambda r: r.start_earliest)
+    armed = None
+
+    def core_resets_before(until):
+        """A core reset completes an armed switch whose first stage has switched and drops one that has not."""
+        nonlocal active, armed, free
+        while core_resets and core_resets[0].start_earliest <= until:
+            reset = core_resets.pop(0)
+            if armed is None:
+                continue
+            target, previous = armed
+            armed = None
+            free = reset.end_latest
+            first = first_switch_slot(K, switches[target][0])
+            if reset.frame is not None:
+                earliest, latest = ((reset.frame - target) * FRAME_CYCLES + c for c in reset.cycles)
+            elif reset.start_earliest >= target * FRAME_SAMPLES + SWITCH_COMPLETE + PIN_SPREAD:
+                earliest = latest = 3 * SWITCH_COMPLETE
+            elif reset.start_latest < target * FRAME_SAMPLES + first - PIN_SPREAD:
+                earliest = latest = -1
+            else:
+                raise ValueError("a core reset without its cycles may fall in the switch of frame %d" % target)
+
+            # The frame start takes the set in the first cycle of its slot, where either outcome is allowed
+            if latest < 3 * first:
+                del switches[target]
+                active = previous
+            elif earliest <= 3 * first:
+                raise ValueError("a core reset in cycles %d to %d may fall before or after the first frame start "
+                                 "of frame %d" % (earliest, latest, target))
 
     def configuration_resets(until):
         """Management resets up to a time return both sets to reset values; returns the time they end."""
@@ -244,6 +298,7 @@ def apply_messages(scenario, blocks, usable):
         return end
 
     for arrival, position, message in queue_entries(blocks, usable):
+        core_resets_before(max(arrival, free))
         head = configuration_resets(max(arrival, free))
 
         kind = message["type"]
@@ -277,8 +332,10 @@ def apply_messages(scenario, blocks, usable):
             refused.append((position, message["frame"], reasons))
             continue
         switches[target] = (list(shadow), shadow_weights.copy())
+        armed = (target, active)
         active = list(shadow)
         free = target * FRAME_SAMPLES + SWITCH_COMPLETE
+    core_resets_before(np.inf)
     configuration_resets(np.inf)
 
     settings, weights = [], np.zeros((scenario.frames, ANTENNAS, beams, 2), np.int64)
@@ -401,10 +458,18 @@ def beam_output(scenario, settings, blocks, usable, outages, beam, restarts=()):
     return out
 
 
-def nco_values(settings, beam, total):
-    """NCO (cos, sin) per signal-time sample; the accumulator starts at zero with word zero."""
+def nco_values(settings, beam, total, restarts=()):
+    """NCO (cos, sin) per signal-time sample; the accumulator starts at zero with word zero.
+
+    After a core reset the accumulator is zero again at signal time 0 of the restart frame.
+    """
     words = np.array([settings[n // FRAME_SAMPLES][beam].word for n in range(total)], dtype=np.int64)
-    return nco(phase_words(0, words))
+    phases = phase_words(0, words)
+    for frame in sorted(frame for _, frame in restarts if frame is not None):
+        start = frame * FRAME_SAMPLES
+        if start < total:
+            phases[start:] = phase_words(0, words[start:])
+    return nco(phases)
 
 
 def weigh(mixed, weights):
@@ -553,7 +618,7 @@ def datapath(scenario, settings, weights, blocks, usable, outages, restarts):
     mixed = np.zeros((total, beams, 2), np.int64)
     for beam in range(beams):
         beam_out[:, beam] = beam_output(scenario, settings, blocks, usable, outages, beam, restarts)
-        cos, sin = nco_values(settings, beam, total)
+        cos, sin = nco_values(settings, beam, total, restarts)
         mixed[:, beam, 0], mixed[:, beam, 1] = mix(beam_out[:, beam, 0], beam_out[:, beam, 1], cos, sin)
     return beam_out, antenna_stage(weigh(mixed, weights), scenario.gains, scenario.antenna_enable)
 

@@ -17,12 +17,13 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from dbf import capture, mgmt, tdd  # noqa: E402
-from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES  # noqa: E402
+from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, delay  # noqa: E402
 from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune, msg_weight  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import LAMBDA, MUTE_SAMPLES, PIN_SPREAD, TRAINING_BLOCKS, Reset, expect_lines, run  # noqa: E402
+from dbf.top import (LAMBDA, MUTE_SAMPLES, PIN_SPREAD, PIPELINE, RESET_CYCLES, TAPS, TRAINING_BLOCKS,  # noqa: E402
+                     Reset, expect_lines, run)
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -362,6 +363,189 @@ def core_reset_full_case(name, variant, seed, block=3, extra=""):
     host.read(mgmt.WEIGHT + 16 * 7, weight_words(weights, 7, len(ratios)))
     limit = late_deadline(host)
     frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=resets)
+    return case, scenario, host, limit
+
+
+# Aimed core resets. The testbench lands the reset on a sup_clk edge inside the named cycles of the core
+# frame timer, counted from slot 0 of the frame, and starts aiming AIM_LEAD_NS before that frame. Slot 0
+# of a frame starts 2 to 5 samples after the frame boundary at the link pins.
+TIMER_LAG = (2, 5)
+AIM_LEAD_NS = 8000
+CORE_NS = SAMPLE_NS / 3
+# sup_clk runs 40 ppm fast in these cases, so that its phase against the frames drifts by about 0.75 ns from
+# one reset to the next instead of repeating every three resets
+SUP_PPM = 40
+SUP_NS = 40.0 * (1 - SUP_PPM * 1e-6)
+RESET_SPACING = 7
+SWITCH_COMPLETE_SLOT = 125
+# Carrier offsets in MHz that are no simple fraction of 30 MHz, so that an NCO that starts a few samples
+# off gives another phase on every beam
+ODD_OFFSETS = {"A": [-9.3, -5.7, -2.1, 1.9, 6.3, 9.7], "B": [-3.3, -1.1, 0.9, 3.1]}
+
+
+def aimed_reset(case, frame, first, last):
+    """core_reset_at event and the model's bounds for a reset in cycles first to last of a frame."""
+    case.events.append((int(frame * FRAME_NS - AIM_LEAD_NS), "core_reset_at %d %d %d" % (frame, first, last)))
+    start = (frame * FRAME_SAMPLES + first / 3 + TIMER_LAG[0], frame * FRAME_SAMPLES + (last + 1) / 3 + TIMER_LAG[1])
+    return Reset(start[0], start[1], start[0] + RESET_CYCLES[0] / 3, start[1] + RESET_CYCLES[1] / 3,
+                 frame=frame, cycles=(first, last))
+
+
+def slots_hit(frames, first, last, wanted, phase):
+    """Wanted slots that the testbench's choice of sup_clk edge hits, for one sup_clk phase and no offset.
+
+    Each reset takes the lowest wanted slot not hit yet among the slots its edges can reach.
+    """
+    hit = set()
+    for frame in frames:
+        edge = (phase - frame * FRAME_NS) % SUP_NS
+        reach = []
+        while edge < (last + 1) * CORE_NS:
+            cycle = int(edge // CORE_NS)
+            if first <= cycle and 0.1 <= edge - cycle * CORE_NS <= CORE_NS - 0.1:
+                reach.append(cycle // 3)
+            edge += SUP_NS
+        open_slots = [slot for slot in reach if slot in wanted and slot not in hit]
+        if open_slots:
+            hit.add(min(open_slots))
+    return hit
+
+
+def sweep_length(start_frame, first, last, wanted):
+    """Resets needed, RESET_SPACING frames apart, for every wanted slot to be hit at any sup_clk phase."""
+    for count in range(len(wanted), 4 * len(wanted) + 8):
+        frames = [start_frame + RESET_SPACING * k for k in range(count)]
+        if all(slots_hit(frames, first, last, set(wanted), phase) == set(wanted)
+               for phase in np.arange(0.0, SUP_NS, 0.1)):
+            return count
+    raise SystemExit("no sweep length hits slots %s at every sup_clk phase" % wanted)
+
+
+def reset_switch_case(name, variant, seed):
+    """Core resets swept across the switch of a bank, NCO and weight set, each on its own commit."""
+    ratios, _, angles = FULL_LOAD[variant]
+    offsets = ODD_OFFSETS[variant]
+    K = TAPS[variant]
+    first_slot = LAMBDA - PIPELINE - max(delay(K, M, L) for L, M in ratios)
+    wanted = list(range(first_slot, SWITCH_COMPLETE_SLOT + 1))
+    case = Case(name, variant, "", seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles,
+                                                    extra=range(len(ratios)))
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    # Two sets that differ in every part: bank, NCO word of every beam and the weights of beam 0
+    other = [Beam(b.L, b.M, frequency_word((f + 1.7) * 1e6), 1, b.tones) for b, f in zip(beams, offsets)]
+    other_weights = weights.copy()
+    other_weights[:, 0] = steering_weights([angles[0] + 25], TAPER)[:, 0]
+    sets = [(beams, weights), (other, other_weights)]
+
+    # A reset just before the first frame start drops its commit, first and again halfway. The others
+    # may land anywhere from the second cycle of slot 114 - D to slot 125, which completes the switch
+    first_commit = start + 4
+    complete = sweep_length(first_commit + RESET_SPACING, 3 * first_slot + 1, 3 * SWITCH_COMPLETE_SLOT + 2, wanted)
+    drops = [0, 1 + complete // 2]
+    plan = [k in drops for k in range(complete + len(drops))]
+
+    resets, active, frame = [], 0, first_commit
+    for dropped in plan:
+        target = 1 - active
+        beam_set, weight_set = sets[target]
+        changed = [msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word) for b, beam in enumerate(beam_set)]
+        changed += [msg_weight(0, a, *weight_word(weight_set[a, 0])) for a in range(8)]
+        place_messages(changed, frame - 2, frame, messages)
+        if dropped:
+            resets.append(aimed_reset(case, frame, 3 * (first_slot - 3), 3 * first_slot - 1))
+        else:
+            resets.append(aimed_reset(case, frame, 3 * first_slot + 1, 3 * SWITCH_COMPLETE_SLOT + 2))
+            active = target
+        frame += RESET_SPACING
+
+    host.at(resets[-1].end_latest * SAMPLE_NS + 2 * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [0])
+    beam_set, weight_set = sets[active]
+    for b, beam in enumerate(beam_set):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(beam.L, beam.M), beam.word, 2 | beam.bank])
+    host.read(mgmt.WEIGHT, weight_words(weight_set, 0, len(beam_set)))
+    limit = late_deadline(host)
+    frames = max(resets[-1].restart_frames()[-1] + 3, limit) + TAIL_FRAMES
+    case.settings += ["sup_ppm = %d" % SUP_PPM] + ["reset_slot = %d" % slot for slot in wanted]
+    case.notes = (
+        "Core resets (CONTROL bit 1) during bank switches at full load, one per commit, %d frames apart, swept "
+        "over every slot from the first interpolator frame start of the switch (slot %d, 114 - D with D = %d) "
+        "to its completion at slot %d. Each commit switches every beam's bank and NCO word and the weights of "
+        "beam 0 to the other of two sets. The testbench lands each reset on a sup_clk edge inside the core "
+        "cycles that its event names, counted from slot 0 of the commit's frame, and the aimed core reset "
+        "check fails if it lands elsewhere. The first reset and the one halfway through may land in slots %d "
+        "to %d, before that frame start, so their commits are dropped and every part stays on the old set. "
+        "The others may land anywhere from the second cycle of slot %d to slot %d, so the switch completes "
+        "and every part is on the committed set after the restart. No reset may land in the frame start "
+        "cycle itself, where either outcome is allowed. Each of these resets takes the lowest slot of the "
+        "reset_slot list not hit yet among the slots its sup_clk edges reach, and the case holds enough of "
+        "them to hit every listed slot at any sup_clk phase, so each slot from %d to %d gets a reset whose "
+        "outcome is decided. The samples after every restart are exact, REFUSED_COMMITS must read 0 and the "
+        "active set is read back at the end." % (
+            RESET_SPACING, first_slot, LAMBDA - PIPELINE - first_slot, SWITCH_COMPLETE_SLOT, first_slot - 3,
+            first_slot - 1, first_slot, SWITCH_COMPLETE_SLOT, first_slot, SWITCH_COMPLETE_SLOT))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=resets)
+    return case, scenario, host, limit
+
+
+def nco_phase_reset_case(name, variant, seed):
+    """Two core resets that end on different cycles of the frame timeline, with every NCO running."""
+    ratios, _, angles = FULL_LOAD[variant]
+    offsets = ODD_OFFSETS[variant]
+    case = Case(name, variant, "Two core resets (CONTROL bit 1) at full load with every NCO word nonzero. The "
+                "first lands in slots 20 to 22 of its frame and the second in slots 47 to 49 of a frame seven "
+                "later, so they end about 27 slots apart on the frame timeline and restart two frames after "
+                "their own frame. Every NCO must be at phase 0 at signal time 0 of the restart frame, so the "
+                "carrier phase at the pins is the same after both, and the samples after each restart are "
+                "exact.", seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    resets = [aimed_reset(case, start + 4, 60, 68), aimed_reset(case, start + 4 + RESET_SPACING, 141, 149)]
+    host.at(resets[-1].end_latest * SAMPLE_NS + 2 * FRAME_NS)
+    for b, beam in enumerate(beams):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(beam.L, beam.M), beam.word, 2])
+    limit = late_deadline(host)
+    frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    case.settings.append("sup_ppm = %d" % SUP_PPM)
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=resets)
+    return case, scenario, host, limit
+
+
+def restart_late_message_case(name, variant, seed):
+    """Beams with D of 102 and 101 restarting when the frame message reaches the core just after its decision."""
+    ratios = [(4, 39), (3, 29), (1, 4), (2, 9)]
+    K = TAPS[variant]
+    delays = [delay(K, M, L) for L, M in ratios]
+    case = Case(name, variant, "Beam 0 at 4/39 (D = %d) and beam 1 at 3/29 (D = %d) start their frames in "
+                "slots %d and %d. At this link phase the frame message of a frame reaches the core in the "
+                "second cycle of slot 11, after the cycle in which beam 0 must know it for a start in slot 12 "
+                "(the testbench reports the slot after each reset). Two core resets (CONTROL bit 1), in slots "
+                "30 to 32 and 60 to 62 of their frames, restart every beam two frames later. Every beam, these "
+                "two included, must restart at that frame, aligned with the others, and the samples after each "
+                "restart are exact. The other two beams (1/4 and 2/9) also start in their restart frame. NCO "
+                "words are zero to keep the NCO phase out of this case." % (
+                    delays[0], delays[1], LAMBDA - PIPELINE - delays[0], LAMBDA - PIPELINE - delays[1]), seed)
+    case.link_phase_ns = 2.90
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [0] * len(ratios), [-30, -5, 20, 45])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    resets = [aimed_reset(case, start + 4, 90, 98), aimed_reset(case, start + 4 + RESET_SPACING, 180, 188)]
+    host.at(resets[-1].end_latest * SAMPLE_NS + 2 * FRAME_NS)
+    for b, (L, M) in enumerate(ratios):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
+    limit = late_deadline(host)
+    frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    case.settings.append("sup_ppm = %d" % SUP_PPM)
     scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
                               gains=list(GAINS), resets=resets)
     return case, scenario, host, limit
@@ -952,6 +1136,11 @@ def build(root, only):
             "(PERIOD 20, ON 12, OFF 4), then blanking switched off at a frame boundary, after which every "
             "sample is sent.", 44, [tdd.Schedule(20, 12, 4, 1), tdd.Schedule(1, 0, 0, 0)]),
         "a_phy_control": lambda: phy_control_case(45),
+        "a_reset_switch": lambda: reset_switch_case("a_reset_switch", "A", 46),
+        "b_reset_switch": lambda: reset_switch_case("b_reset_switch", "B", 47),
+        "a_nco_phase_reset": lambda: nco_phase_reset_case("a_nco_phase_reset", "A", 48),
+        "b_nco_phase_reset": lambda: nco_phase_reset_case("b_nco_phase_reset", "B", 49),
+        "b_restart_late_message": lambda: restart_late_message_case("b_restart_late_message", "B", 50),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],

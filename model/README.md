@@ -74,7 +74,8 @@ the counter reads at its end, get three times their estimate instead.
 The model takes no message before frame 26, to leave the receiver time to
 train and lock after power-up. The NCO accumulators start at zero with a zero
 word, so a beam's phase at sample n is the sum of the words of all samples
-before n.
+before n. After a core reset they are zero again at signal time 0 of the
+restart frame.
 
 The flags in `expect.hex` follow the mute and restart rules. After a bad block
 the samples whose DAC time may fall on either side of the mute are X. From
@@ -115,6 +116,14 @@ that follow. A management reset returns the configuration to reset values, so
 the beams stay off and the outputs are zero. Messages near a reset are refused
 by the generator because the model cannot place them.
 
+An aimed core reset (`core_reset_at` in the testbench) also names the core
+cycles of the frame timer in which it begins. Its bounds are then tight enough
+for one restart frame, found from the realign hold of the specification, and
+for the fate of a commit that is armed when it comes: completed when every
+cycle lies after the first interpolator frame start of the switch, dropped when
+every cycle lies before it. A reset that may fall on either side stops the
+generator.
+
 | Case | Variant | What it covers |
 |---|---|---|
 | `a_full_load` | A | six beams at 10 MS/s, six distinct weights per antenna |
@@ -129,6 +138,9 @@ by the generator because the model cannot place them.
 | `a_ref_loss` | A | the DAC reference stops for 10 us, configuration kept, BUSY during the reset |
 | `a_bank_load` | A | a commit during a bank reload, a write to a pending bank, a management reset mid-load |
 | `a_powerup` | A | the traffic of `a_full_load` with the link phase 2 ns after a clock edge |
+| `a_reset_switch`, `b_reset_switch` | A, B | core resets aimed at every slot of a bank switch, from the first interpolator frame start to slot 125, and two just before it, one commit each |
+| `a_nco_phase_reset`, `b_nco_phase_reset` | A, B | two core resets that end 27 slots apart on the frame timeline, every NCO word nonzero |
+| `b_restart_late_message` | B | beams with D of 102 and 101 restarting while the frame message reaches the core just after the start decision of the first |
 
 The case `a_m128` is long (about 1100 frames, 2.9 ms) because six banks of
 2304 coefficients must be loaded before the beams can start.
