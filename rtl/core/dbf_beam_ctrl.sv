@@ -395,17 +395,22 @@ module dbf_beam_ctrl #(
   assign interp_enable = restart_try ? try_enable && try_hit : enable_held;
   assign start_phase   = restart_try ? try_phase : phase_held;
 
-  // A beam that misses its restart frame anyway drops that frame's words up to
-  // the middle of block 0 of the next one. Block 7 of the missed frame is in by
-  // then and block 0 of the next is not, so a later start never takes the
-  // missed frame's block 0 for its own. A beam whose offset wraps cannot miss,
-  // because its frame message arrives a frame ahead.
-  localparam logic [6:0] FLUSH_END_SLOT = 7'd5;
+  // The FIFO is emptied on from the restart request up to slot 8 of the restart
+  // frame R. Block 7 of R - 1 is committed together with the block-0 marker that
+  // ends the request and reaches the FIFO one or two samples later, and the
+  // interpolator drops only a word every other cycle, so eight words take until
+  // about slot 7. Block 0 of R arrives at slot 10 or later. Left at the head, the
+  // words of block 7 would be dropped one per sample at the start, and a beam
+  // whose offset wraps then lost the first blocks of R. A beam that misses its
+  // restart frame anyway drops that frame's words in the same way, so a later
+  // start never takes the missed frame's block 0 for its own. A beam whose
+  // offset wraps cannot miss, because its frame message arrives a frame ahead.
+  localparam logic [6:0] FLUSH_END_SLOT = 7'd9;
 
   always_ff @(posedge clk) begin
-    if (rst || restart_request)
+    if (rst)
       restart_flush <= 1'b0;
-    else if (restart_try && try_enable && !try_hit && !offset_wraps)
+    else if (restart_request || (restart_try && try_enable && !try_hit && !offset_wraps))
       restart_flush <= 1'b1;
     else if (next_slot == FLUSH_END_SLOT)
       restart_flush <= 1'b0;
