@@ -299,6 +299,65 @@ repeated.
        Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
        through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
+   * - 21
+     - A core reset (``CONTROL[1]``) begins after the first interpolator
+       frame start of a switch, at slot ``114 - D`` of frame Fc, and before
+       the switch is complete at slot 125. The reset cleared the armed commit,
+       but the beams that had started Fc kept the committed settings, the NCO
+       words had switched if the reset came after slot 119 and the weights if
+       it came after slot 121. The antennas then left on a mix of two sets
+       until the next commit. ``a_reset_switch`` and ``b_reset_switch`` sweep
+       the reset over every slot from ``114 - D`` to 125.
+     - high
+     - The bank controller decides in the first cycle of the reset. Once a
+       beam that is on in the old or the new set has started Fc, every beam
+       takes its shadow settings and NCO word, the weight set switches and
+       the new active weights are copied into the shadow bank while the reset
+       is held. Before that the commit is dropped and every part stays on the
+       old set. Fixed.
+     - ``a_reset_switch``, ``b_reset_switch`` and ``tb_reset_switch`` in
+       ``tb/unit/core`` (a reset in every cycle from slot 23 to 127 beside
+       an idle beam whose frame start comes first). The two cases still fail
+       on the first samples of each restart, which carry signal times before
+       0 of the restart frame (row 26).
+   * - 22
+     - After a core reset a beam with D of 102 starts frame R in slot 12,
+       and the frame message of R reaches the core 31 to 34 core cycles after
+       slot 0, depending on the link phase. The restart decision needed it by
+       cycle 33, so between link phases of about 0.5 and 5 ns the beam missed
+       R and, its message as late in every frame, never restarted while its
+       FIFO filled. A message that came in time a frame later would have
+       started it on the words of the skipped frame, one frame early.
+       ``b_restart_late_message`` places the message in the second cycle of
+       slot 11.
+     - medium
+     - The restart is decided in the frame start cycle itself, also from a
+       message that arrives in that cycle, which allows up to cycle 36 for
+       D = 102. Messages from before the realign hold are forgotten, and a
+       beam that still misses its frame empties its FIFO up to slot 8 of the
+       next one. Every beam FIFO is now emptied up to slot 8 of R, because
+       the eight words of block 7 of R - 1 that arrive after the block-0
+       marker held back the beams at 4/5 by three blocks. Fixed.
+     - ``b_restart_late_message``, which still fails on signal times of the
+       frame two before the second restart frame (see the known failures).
+       A case like ``b_reset_core`` with beams at 4/39 and 3/29 passed at
+       eleven link phases from 0 to 33 ns but is not kept.
+   * - 26
+     - Each NCO ran from phase 0 at the end of a core reset, so two resets
+       that end on different core cycles gave the carrier a different phase
+       against the link frames. ``a_nco_phase_reset`` and
+       ``b_nco_phase_reset`` end two resets 27 slots apart on the frame
+       timeline.
+     - medium
+     - Every accumulator holds 0 from the reset or realign until the sample
+       with signal time 0 of the restart frame R enters the mixer at slot 119
+       of R, the same point for every beam, and runs on from there. Fixed.
+     - ``tb_core`` in ``tb/unit/core``, which resets the core after a retune.
+       ``a_nco_phase_reset`` and ``b_nco_phase_reset`` still fail on the
+       first outputs of each restart, which carry signal times before 0 of
+       R. The RTL holds the phase at 0 there, and the model continues the
+       phase from before the reset. With the model holding 0 the two cases
+       and both reset-switch cases pass.
 
 Notes
 -----
