@@ -401,8 +401,9 @@ of R (see `NCO and mixer`_). A realign after a frame-phase mismatch runs the
 same way.
 
 The rule holds for every D up to 102. A beam with D of 101 or 102 starts frame
-R at slot 13 or 12 of R, and the frame message of R can reach the core just
-after that slot. The beam still starts frame R there, at the same latency as
+R at slot 13 or 12 of R, and the frame message of R reaches the core in slot 10
+or 11, depending on the link phase, which can be later than the core must
+decide that start. The beam still starts frame R there, at the same latency as
 the other beams, and does not wait a frame for a later message.
 
 A beam whose offset ``114 - D`` is 80 or more (D of 34 or less) starts frame R
