@@ -413,8 +413,10 @@ arrived. Each beam controller therefore keeps the frame messages of the last
 two frames and takes ``ph`` from the one that names the frame it starts. The
 FIFO of such a beam holds all eight blocks of R and the first block of R + 1
 at its restart, which is more than the three-bit block index can tell apart.
-The restart is still exact because the FIFO was emptied when the hold ended,
-so its head is block 0 of R. A beam never starts a frame that was registered
+The restart is still exact because the FIFO is emptied up to slot 8 of R,
+so its head is block 0 of R. Block 7 of R - 1 is committed with the block-0
+marker that ends the hold and reaches the FIFO one or two samples later, and
+block 0 of R arrives at slot 10 or later. A beam never starts a frame that was registered
 before R, because the payload of that frame was dropped in the hold. The beam
 at 4/5 would otherwise start frame R - 1 at slot 21 of R and take block 0 of R
 as its own. The controller compares the low five bits of each start's frame with
@@ -586,8 +588,9 @@ head of the beam FIFO is dropped and the history is cleared, and after it is
 released the interpolator searches for the first sample of a block that
 matches its grid. After ``link_bad`` the core drives it for one cycle only,
 because the shell empties the FIFO itself and payload must resume from the
-first good block. After a core reset or a realign the core holds it for as
-long as ``realign`` is held (see `Restart after a core reset`_).
+first good block. After a core reset or a realign the core holds it from
+the start of ``realign`` up to slot 8 of the restart frame R (see `Restart
+after a core reset`_).
 
 Each sample in the beam FIFO carries a block-start flag and its block index,
 and the interpolator tracks which block its next sample must come from. If the
