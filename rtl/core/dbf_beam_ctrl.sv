@@ -395,16 +395,12 @@ module dbf_beam_ctrl #(
   assign interp_enable = restart_try ? try_enable && try_hit : enable_held;
   assign start_phase   = restart_try ? try_phase : phase_held;
 
-  // The FIFO is emptied on from the restart request up to slot 8 of the restart
-  // frame R. Block 7 of R - 1 is committed together with the block-0 marker that
-  // ends the request and reaches the FIFO one or two samples later, and the
-  // interpolator drops only a word every other cycle, so eight words take until
-  // about slot 7. Block 0 of R arrives at slot 10 or later. Left at the head, the
-  // words of block 7 would be dropped one per sample at the start, and a beam
-  // whose offset wraps then lost the first blocks of R. A beam that misses its
-  // restart frame anyway drops that frame's words in the same way, so a later
-  // start never takes the missed frame's block 0 for its own. A beam whose
-  // offset wraps cannot miss, because its frame message arrives a frame ahead.
+  // Keep the FIFO emptied from the restart request up to slot 8 of R. Block 7
+  // of R - 1 comes in a sample or two after the block-0 marker that ends the
+  // request, and the interpolator needs until about slot 7 to drop its eight
+  // words. Block 0 of R arrives from slot 10 on. A beam that misses its restart
+  // frame empties its FIFO the same way, so it never starts on the words of the
+  // frame it missed.
   localparam logic [6:0] FLUSH_END_SLOT = 7'd9;
 
   always_ff @(posedge clk) begin
