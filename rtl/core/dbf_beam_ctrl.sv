@@ -6,11 +6,13 @@
 // swaps the shadow settings in at the start of its frame, restarting the
 // stream when the ratio or enable changes. While restart_request is held the
 // beam stays silent, and it restarts afterwards from a frame message at the
-// first frame registered after the request.
+// first frame registered after the request. A core reset keeps a pending
+// switch until the bank controller finishes or drops it.
 module dbf_beam_ctrl #(
   parameter int TAPS        = 18,
   parameter int START_BASE  = 114,
-  parameter int DELAY_LIMIT = 102
+  parameter int DELAY_LIMIT = 102,
+  parameter int NCO_OFFSET  = 119
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -32,6 +34,8 @@ module dbf_beam_ctrl #(
   input  logic        arm,
   input  logic [15:0] arm_frame,
   input  logic        nco_switch,
+  input  logic        switch_finish,
+  input  logic        switch_drop,
   output logic        pending,
   output logic        switched,
 
@@ -42,6 +46,7 @@ module dbf_beam_ctrl #(
   input  logic        link_bad,
   input  logic        fifo_valid,
   output logic        resume_hold,
+  output logic        restart_flush,
 
   output logic        shadow_enable,
   output logic        shadow_bank,
@@ -53,6 +58,7 @@ module dbf_beam_ctrl #(
   output logic [7:0]  active_m,
   output logic        active_bank,
   output logic [31:0] active_freq,
+  output logic        nco_hold,
   output logic        waiting,
 
   output logic        frame_start,
@@ -165,7 +171,7 @@ module dbf_beam_ctrl #(
   logic [7:0]  relative;
   logic [15:0] active_frame_number;
   logic        offset_wraps;
-  logic        active_match, switch_match;
+  logic        switch_match;
 
   assign frame_gap    = frame_ahead - switch_frame;
 
@@ -182,7 +188,7 @@ module dbf_beam_ctrl #(
     return gap != 5'd0 && !gap[4];
   endfunction
 
-  logic active_previous, active_fresh, switch_previous, switch_fresh;
+  logic active_fresh, switch_previous, switch_fresh;
 
   // Registered every cycle and read at phase 2, when they hold the current sample
   always_ff @(posedge clk) begin
@@ -194,9 +200,6 @@ module dbf_beam_ctrl #(
     endcase
     next_slot           <= slot_ahead;
     active_frame_number <= active_ahead;
-    active_match        <= (message_seen && message_frame == active_ahead)
-                           || (previous_seen && previous_frame == active_ahead);
-    active_previous     <= previous_seen && previous_frame == active_ahead;
     active_fresh        <= !after(restart_lsb, active_ahead[4:0]);
     switch_match        <= (message_seen && message_frame == switch_frame)
                            || (previous_seen && previous_frame == switch_frame);
@@ -222,9 +225,10 @@ module dbf_beam_ctrl #(
 
   // Frame message phases of the last two frames, kept for restarts. A beam
   // with an offset of 80 or more can start frame F after the message of F + 1
-  // has arrived.
+  // has arrived. Messages from before a restart request are forgotten, so a
+  // restart never matches a stale one by its low frame bits.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart_request) begin
       message_seen  <= 1'b0;
       previous_seen <= 1'b0;
     end else if (frame_message) begin
@@ -246,6 +250,34 @@ module dbf_beam_ctrl #(
       restart_lsb <= '0;
     else if (restart_request)
       restart_lsb <= 5'(frame) + ((slot >= 7'(FRAME_SLOTS / 2)) ? 5'd1 : 5'd0);
+  end
+
+  // NCO start. The accumulator holds 0 until the sample with signal time 0 of
+  // the restart frame R enters the mixer, at slot NCO_OFFSET of R. The realign
+  // hold ends on the block-0 marker of R, within a sample of slot 0, so the
+  // second pass through the slot before, counted from then, is in R + 1.
+  localparam logic [6:0] NCO_SLOT = 7'(NCO_OFFSET - FRAME_SLOTS - 1);
+
+  typedef enum logic [1:0] {NCO_RESET, NCO_ALIGNING, NCO_COUNTING, NCO_RUNNING} nco_t;
+  nco_t nco_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nco_state <= NCO_RESET;
+      nco_hold  <= 1'b1;
+    end else if (restart_request) begin
+      nco_state <= NCO_ALIGNING;
+      nco_hold  <= 1'b1;
+    end else if (sample_phase == 2'd2 && slot == NCO_SLOT) begin
+      case (nco_state)
+        NCO_ALIGNING: nco_state <= NCO_COUNTING;
+        NCO_COUNTING: begin
+          nco_state <= NCO_RUNNING;
+          nco_hold  <= 1'b0;
+        end
+        default: ;
+      endcase
+    end
   end
 
   // Resume after a bad block. The first word that reaches the emptied FIFO
@@ -288,7 +320,17 @@ module dbf_beam_ctrl #(
     end
   end
 
-  // Active settings are kept through a core reset
+  // Active settings are kept through a core reset. A switch that the reset
+  // finishes takes the shadow settings as its frame start would have. A beam
+  // that is off in both sets switches with the NCO words instead of at its
+  // frame start, so that it never counts as the first stage of a switch.
+  logic quiet, frame_switch, quiet_switch, take_shadow;
+
+  assign quiet        = !active_enable && !shadow_enable;
+  assign frame_switch = sample_phase == 2'd2 && switch_hit && !quiet && !rst;
+  assign quiet_switch = nco_switch && pending && quiet && !rst;
+  assign take_shadow  = switch_finish ? pending : (frame_switch || quiet_switch);
+
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
       active_enable <= 1'b0;
@@ -299,7 +341,7 @@ module dbf_beam_ctrl #(
       active_phi0   <= '0;
       active_offset <= RESET_OFFSET;
     end else begin
-      if (sample_phase == 2'd2 && switch_hit) begin
+      if (take_shadow) begin
         active_enable <= shadow_enable;
         active_l      <= shadow_l;
         active_m      <= shadow_m;
@@ -307,22 +349,87 @@ module dbf_beam_ctrl #(
         active_phi0   <= shadow_phi0;
         active_offset <= shadow_offset;
       end
-      if (nco_switch && freq_pending) active_freq <= shadow_freq;
+      if ((nco_switch || switch_finish) && freq_pending) active_freq <= shadow_freq;
     end
+  end
+
+  // Pending switch. It outlives a core reset until the bank controller has
+  // finished or dropped it, one cycle into the reset.
+  always_ff @(posedge clk) begin
+    if (cfg_rst) begin
+      pending      <= 1'b0;
+      freq_pending <= 1'b0;
+      switch_frame <= '0;
+    end else if (switch_finish || switch_drop) begin
+      pending      <= 1'b0;
+      freq_pending <= 1'b0;
+    end else if (!rst) begin
+      if (arm) begin
+        pending      <= 1'b1;
+        freq_pending <= 1'b1;
+        switch_frame <= arm_frame;
+      end
+      if (nco_switch) freq_pending <= 1'b0;
+      if (frame_switch || quiet_switch) pending <= 1'b0;
+    end
+  end
+
+  // Restart from a frame message. The decision at the frame start is only
+  // prepared one sample ahead and completed in the frame start cycle itself,
+  // because the message of a beam with D of 101 or 102 reaches us just before
+  // its frame start. A message that arrives in that cycle is taken from the
+  // bank controller directly.
+  logic       restart_try, try_enable, try_fresh;
+  logic [4:0] try_frame;
+  logic       hit_now, hit_message, hit_previous, try_hit;
+  logic [6:0] try_phase;
+  logic       enable_held;
+  logic [6:0] phase_held;
+
+  assign hit_now      = frame_message && frame_message_number[4:0] == try_frame;
+  assign hit_message  = message_seen && message_frame[4:0] == try_frame;
+  assign hit_previous = previous_seen && previous_frame[4:0] == try_frame;
+  assign try_hit      = try_fresh && (hit_now || hit_message || hit_previous);
+
+  always_comb begin
+    if (hit_now)          try_phase = frame_message_phase;
+    else if (hit_message) try_phase = message_phase;
+    else                  try_phase = previous_phase;
+  end
+
+  assign interp_enable = restart_try ? try_enable && try_hit : enable_held;
+  assign start_phase   = restart_try ? try_phase : phase_held;
+
+  // Keep the FIFO emptied from the restart request up to slot 8 of R. Block 7
+  // of R - 1 comes in a sample or two after the block-0 marker that ends the
+  // request, and the interpolator needs until about slot 7 to drop its eight
+  // words. Block 0 of R arrives from slot 10 on. A beam that misses its restart
+  // frame empties its FIFO the same way, so it never starts on the words of the
+  // frame it missed.
+  localparam logic [6:0] FLUSH_END_SLOT = 7'd9;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      restart_flush <= 1'b0;
+    else if (restart_request || (restart_try && try_enable && !try_hit && !offset_wraps))
+      restart_flush <= 1'b1;
+    else if (next_slot == FLUSH_END_SLOT)
+      restart_flush <= 1'b0;
   end
 
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending         <= 1'b0;
-      freq_pending    <= 1'b0;
-      switch_frame    <= '0;
+      restart_try     <= 1'b0;
+      try_enable      <= 1'b0;
+      try_fresh       <= 1'b0;
+      try_frame       <= '0;
       restart_pending <= 1'b1;
       switched        <= 1'b0;
       frame_start     <= 1'b0;
       start           <= 1'b0;
-      start_phase     <= '0;
-      interp_enable   <= 1'b0;
+      phase_held      <= '0;
+      enable_held     <= 1'b0;
       interp_l        <= 7'd1;
       interp_m        <= 8'(RESET_M);
       interp_phi0     <= '0;
@@ -331,38 +438,37 @@ module dbf_beam_ctrl #(
       switched    <= 1'b0;
       frame_start <= 1'b0;
       start       <= 1'b0;
+      restart_try <= 1'b0;
 
-      if (arm) begin
-        pending      <= 1'b1;
-        freq_pending <= 1'b1;
-        switch_frame <= arm_frame;
+      if (restart_try) begin
+        enable_held     <= try_enable && try_hit;
+        phase_held      <= try_phase;
+        restart_pending <= try_enable && !try_hit;
       end
-      if (nco_switch) freq_pending <= 1'b0;
       if (restart_request) restart_pending <= 1'b1;
 
       if (sample_phase == 2'd2) begin
-        if (switch_hit) begin
+        if (switch_hit && !quiet) begin
           frame_start   <= 1'b1;
-          pending       <= 1'b0;
           switched      <= 1'b1;
           interp_l      <= shadow_l;
           interp_m      <= shadow_m;
           interp_phi0   <= shadow_phi0;
           interp_bank   <= shadow_bank;
           if (restart_request) begin
-            interp_enable <= 1'b0;
+            enable_held <= 1'b0;
           end else if (changes_stream) begin
-            interp_enable   <= shadow_enable;
+            enable_held     <= shadow_enable;
             start           <= 1'b1;
-            start_phase     <= '0;
+            phase_held      <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= shadow_enable && switch_match && switch_fresh;
+            enable_held     <= shadow_enable && switch_match && switch_fresh;
             start           <= 1'b1;
-            start_phase     <= switch_previous ? previous_phase : message_phase;
+            phase_held      <= switch_previous ? previous_phase : message_phase;
             restart_pending <= shadow_enable && !(switch_match && switch_fresh);
           end else begin
-            interp_enable <= shadow_enable;
+            enable_held <= shadow_enable;
           end
         end else if (active_hit) begin
           frame_start <= 1'b1;
@@ -371,14 +477,15 @@ module dbf_beam_ctrl #(
           interp_phi0 <= active_phi0;
           interp_bank <= active_bank;
           if (held_back || restart_request) begin
-            interp_enable <= 1'b0;
+            enable_held <= 1'b0;
           end else if (restart_pending) begin
-            interp_enable   <= active_enable && active_match && active_fresh;
-            start           <= 1'b1;
-            start_phase     <= active_previous ? previous_phase : message_phase;
-            restart_pending <= active_enable && !(active_match && active_fresh);
+            start       <= 1'b1;
+            restart_try <= 1'b1;
+            try_enable  <= active_enable;
+            try_fresh   <= active_fresh;
+            try_frame   <= active_frame_number[4:0];
           end else begin
-            interp_enable <= active_enable;
+            enable_held <= active_enable;
           end
         end
       end

@@ -145,7 +145,7 @@ module dbf_core #(
   // mute act in the same cycle as from a single register.
   localparam int COPIES = ANTENNAS / 2;
 
-  logic [BEAMS-1:0]  link_bad_beam, flush_beam;
+  logic [BEAMS-1:0]  link_bad_beam, flush_beam, restart_flush;
   logic [COPIES-1:0] link_bad_pair, mute_pair;
 
   (* keep *) always_ff @(posedge core_clk) begin
@@ -158,7 +158,7 @@ module dbf_core #(
     end
   end
 
-  assign flush_beam = link_bad_beam | {BEAMS{realign}};
+  assign flush_beam = link_bad_beam | {BEAMS{realign}} | restart_flush;
   assign mute_pair  = link_bad_pair | {COPIES{realign}};
 
   // Queue and bank switching
@@ -172,6 +172,7 @@ module dbf_core #(
   logic [7:0]             retune_m;
   logic [31:0]            retune_freq;
   logic                   arm, nco_switch, commit_pending, commit_busy;
+  logic                   switch_finish, switch_drop;
   logic [15:0]            arm_frame;
   logic [7:0]             weight_write;
   logic [2:0]             weight_beam;
@@ -216,6 +217,8 @@ module dbf_core #(
     .arm                  (arm),
     .arm_frame            (arm_frame),
     .nco_switch           (nco_switch),
+    .switch_finish        (switch_finish),
+    .switch_drop          (switch_drop),
     .commit_pending       (commit_pending),
     .commit_busy          (commit_busy),
     .weight_write         (weight_write),
@@ -242,7 +245,7 @@ module dbf_core #(
   logic [BEAMS-1:0]       mixed_live, mixed_valid;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic        frame_start, start, interp_enable, interp_bank, resume_hold;
+    logic        frame_start, start, interp_enable, interp_bank, resume_hold, nco_hold;
     logic [6:0]  start_phase, interp_l, interp_phi0;
     logic [7:0]  interp_m;
     logic        interp_valid, interp_running, interp_first;
@@ -252,7 +255,8 @@ module dbf_core #(
     dbf_beam_ctrl #(
       .TAPS        (TAPS),
       .START_BASE  (START_BASE),
-      .DELAY_LIMIT (DELAY_LIMIT)
+      .DELAY_LIMIT (DELAY_LIMIT),
+      .NCO_OFFSET  (NCO_OFFSET)
     ) u_ctrl (
       .clk                  (core_clk),
       .rst                  (core_rst),
@@ -272,6 +276,8 @@ module dbf_core #(
       .arm                  (arm),
       .arm_frame            (arm_frame),
       .nco_switch           (nco_switch),
+      .switch_finish        (switch_finish),
+      .switch_drop          (switch_drop),
       .pending              (beam_pending[b]),
       .switched             (beam_switched[b]),
       .frame_message        (frame_message),
@@ -281,6 +287,7 @@ module dbf_core #(
       .link_bad             (link_bad),
       .fifo_valid           (fifo_valid[b]),
       .resume_hold          (resume_hold),
+      .restart_flush        (restart_flush[b]),
       .shadow_enable        (shadow_enable[b]),
       .shadow_bank          (shadow_bank[b]),
       .shadow_valid         (shadow_valid[b]),
@@ -290,6 +297,7 @@ module dbf_core #(
       .active_m             (active_m[b]),
       .active_bank          (active_bank[b]),
       .active_freq          (active_freq[b]),
+      .nco_hold             (nco_hold),
       .waiting              (beam_waiting[b]),
       .frame_start          (frame_start),
       .start                (start),
@@ -337,6 +345,7 @@ module dbf_core #(
       .core_rst     (core_rst),
       .sample_phase (phase_control[b]),
       .freq         (active_freq[b]),
+      .hold         (nco_hold),
       .in_valid     (interp_valid),
       .in_i         (interp_i),
       .in_q         (interp_q),
@@ -440,6 +449,7 @@ module dbf_core #(
     dbf_weight #(.BEAMS(BEAMS)) u_weight (
       .clk             (core_clk),
       .rst             (core_rst),
+      .cfg_rst         (cfg_rst),
       .operand_phase   (phase_copy[a / 2]),
       .beam_operand    (operand_copy[a / 2]),
       .operand_live    (live_copy[a / 2]),

@@ -57,6 +57,7 @@ module tb_bank_race;
   logic            weight_shadow, weight_bank, copy_request;
   logic [33:0]     weight_value;
   logic            refused, overflow;
+  logic            switch_finish, switch_drop;
 
   dbf_bank_ctrl #(.BEAMS(1)) u_bank (
     .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot),
@@ -69,8 +70,8 @@ module tb_bank_race;
     .bank_complete (bank_complete),
     .retune_write (retune_write), .retune_enable (retune_enable), .retune_l (retune_l),
     .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq),
-    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .commit_pending (commit_pending),
-    .commit_busy (commit_busy),
+    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .switch_finish (switch_finish),
+    .switch_drop (switch_drop), .commit_pending (commit_pending), .commit_busy (commit_busy),
     .weight_write (weight_write), .weight_beam (weight_beam), .weight_shadow (weight_shadow),
     .weight_value (weight_value), .weight_bank (weight_bank), .copy_request (copy_request),
     .refused (refused), .overflow (overflow)
@@ -89,15 +90,15 @@ module tb_bank_race;
     .slot_ahead (slot_ahead), .frame_ahead (frame_ahead),
     .retune_write (retune_write[0]), .retune_enable (retune_enable), .retune_l (retune_l),
     .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq), .busy (beam_busy[0]),
-    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .pending (beam_pending[0]),
-    .switched (switched),
+    .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .switch_finish (switch_finish),
+    .switch_drop (switch_drop), .pending (beam_pending[0]), .switched (switched),
     .frame_message (frame_message), .frame_message_number (frame_message_number),
     .frame_message_phase (frame_message_phases[6:0]), .restart_request (1'b0),
-    .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (),
+    .link_bad (1'b0), .fifo_valid (1'b0), .resume_hold (), .restart_flush (),
     .shadow_enable (shadow_enable[0]), .shadow_bank (shadow_bank[0]), .shadow_valid (shadow_valid[0]),
     .earliest_offset (earliest_offset[0]),
     .active_enable (active_enable), .active_l (active_l), .active_m (active_m), .active_bank (active_bank),
-    .active_freq (active_freq), .waiting (waiting),
+    .active_freq (active_freq), .nco_hold (), .waiting (waiting),
     .frame_start (frame_start), .start (start), .start_phase (start_phase), .interp_enable (interp_enable),
     .interp_l (interp_l), .interp_m (interp_m), .interp_phi0 (interp_phi0), .interp_bank (interp_bank)
   );
