@@ -5,7 +5,10 @@ The plan was reviewed twice against the requirements before design work. Each
 finding below was shown with a concrete failing case. The first nine came from
 the review of the architecture and rows 10 to 14 from the second review. Rows
 15 to 19 come from the review of the calibration capture, TDD blanking, the
-PHY and converter control and the domain resets.
+PHY and converter control and the domain resets. Rows 20 to 30 are faults
+that the run records and the known limitations still listed as open before
+the first release, each first shown by a case that failed on the RTL of
+commit 8f07026.
 
 The covering tests are the cases in ``tests/cases`` run through the top-level
 testbench, the model tests in ``tests/model``, the two bank protocol models
@@ -268,9 +271,9 @@ repeated.
        starts carry wrong numbers (``0x0413`` to ``0x0415``).
      - low
      - Let ``dbf_core`` pulse ``out_frame_start`` only while its frame timer
-       is numbered. The capture is its only user, so no port changes. Open.
-     - none. A bench of ``dbf_frame_timer`` with the frame start of
-       ``dbf_core`` and the skip count of ``dbf_capture`` shows both cases.
+       is numbered. The capture is its only user, so no port changes.
+       Fixed in the capture instead, see row 23.
+     - see row 23
    * - 18
      - A DAC reset alone (``CONTROL[2]``) leaves ``out_aligned`` high, but the
        capture write side clears its count of frame starts with its reset
@@ -284,10 +287,8 @@ repeated.
      - low
      - Clear the count on a fall of ``out_aligned`` only, which a core reset
        also gives, or state the skip after every reset of the write side.
-       Open.
-     - none. The arm right after a reset of the write side in
-       ``tb/unit/capture`` names a frame four ahead, which comes after the
-       two skipped starts.
+       Fixed, see row 24.
+     - see row 24
    * - 19
      - The note below the shell registers in the Beamformer interface,
        section Registers, says that ``0x00030`` to ``0x0003F`` answer bad
