@@ -7,8 +7,8 @@ the review of the architecture and rows 10 to 14 from the second review. Rows
 15 to 19 come from the review of the calibration capture, TDD blanking, the
 PHY and converter control and the domain resets. Rows 20 to 30 are faults
 that the run records and the known limitations still listed as open before
-the first release, each first shown by a case that failed on the RTL of
-commit 8f07026.
+the first release, each shown by the case, run or figure named in its row
+on the RTL of commit 8f07026.
 
 The covering tests are the cases in ``tests/cases`` run through the top-level
 testbench, the model tests in ``tests/model``, the two bank protocol models
