@@ -397,7 +397,9 @@ restarts at its interpolator frame R, or at the first later one for which
 a frame message has supplied ``ph``, using the start rule of `Interpolator`_.
 Until then its interpolator output is zero. Weights, beam settings and banks
 are kept (see `Resets`_), and every NCO starts from phase 0 at signal time 0
-of R (see `NCO and mixer`_). A realign after a frame-phase mismatch runs the
+of R (see `NCO and mixer`_). The accumulator is held at 0 until then, so the
+first D outputs of a beam, which carry the signal times before 0 of R, are
+mixed at phase 0 as well. A realign after a frame-phase mismatch runs the
 same way.
 
 The rule holds for every D up to 102. A beam with D of 101 or 102 starts frame
@@ -791,7 +793,10 @@ accumulator is 0 for the sample with signal time 0 of the restart frame R (see
 runs on from there whether or not its beam is enabled. This holds at
 power-up, after every core reset and after a realign, so the carrier phase
 against the link frames does not depend on the core cycle in which a reset
-ends. Before R the beams are silent, so the accumulator is not seen there. As
+ends. From the reset or realign up to that sample every accumulator is held
+at 0. A beam that restarts at R puts out D samples ahead of signal time 0 of
+R, because its output ``m`` of frame R carries signal time ``m - D`` (see
+`Interpolator`_), and these samples are mixed at phase 0. As
 an example, with a word f that has not changed since R, the sample with signal
 time t of frame R + n uses ``P = (80 n + t) f`` modulo 2^32. A retune changes
 only the frequency word and never resets the accumulator, so the carrier phase

@@ -461,12 +461,16 @@ def beam_output(scenario, settings, blocks, usable, outages, beam, restarts=()):
 def nco_values(settings, beam, total, restarts=()):
     """NCO (cos, sin) per signal-time sample; the accumulator starts at zero with word zero.
 
-    After a core reset the accumulator is zero again at signal time 0 of the restart frame.
+    After a core reset the accumulator is held at zero from the reset's cut up to signal time 0 of the
+    restart frame and runs on from there.
     """
     words = np.array([settings[n // FRAME_SAMPLES][beam].word for n in range(total)], dtype=np.int64)
     phases = phase_words(0, words)
-    for frame in sorted(frame for _, frame in restarts if frame is not None):
+    for reset, frame in sorted(((r, f) for r, f in restarts if f is not None), key=lambda pair: pair[1]):
         start = frame * FRAME_SAMPLES
+
+        # The first outputs of a restart carry the D signal times before 0 of R, which see the held zero
+        phases[max(reset.cut(), 0):min(start, total)] = 0
         if start < total:
             phases[start:] = phase_words(0, words[start:])
     return nco(phases)

@@ -90,7 +90,7 @@ def test_nco_zero_at_restart_frame():
     settings = [[BeamSettings(1, 1, 3, 0, word)] for _ in range(12)]
     total = 12 * FRAME_SAMPLES
     restart = 7
-    cos, sin = nco_values(settings, 0, total, [(None, restart)])
+    cos, sin = nco_values(settings, 0, total, [(Reset(400, 401, 480, 481), restart)])
     n = np.arange(restart * FRAME_SAMPLES, total)
     reference_cos, reference_sin = nco((n - restart * FRAME_SAMPLES) * word)
     assert np.array_equal(cos[n], reference_cos)
@@ -107,3 +107,21 @@ def test_nco_phase_does_not_depend_on_reset_end():
     second = nco_values(settings, 0, total, [(late, 8)])
     assert np.array_equal(first[0][640:], second[0][640:])
     assert np.array_equal(first[1][640:], second[1][640:])
+
+
+def test_nco_held_at_zero_before_restart_frame():
+    # The first D outputs of a restart carry signal times before 0 of R and must see phase 0, not the phase
+    # the accumulator had reached before the reset
+    word = 0x0123_4567
+    settings = [[BeamSettings(1, 1, 3, 0, word)] for _ in range(12)]
+    total = 12 * FRAME_SAMPLES
+    reset = Reset(400, 401, 480, 481)
+    cos, sin = nco_values(settings, 0, total, [(reset, 8)])
+    held = np.arange(reset.cut(), 8 * FRAME_SAMPLES)
+    zero_cos, zero_sin = nco(np.zeros(len(held), np.int64))
+    assert np.array_equal(cos[held], zero_cos)
+    assert np.array_equal(sin[held], zero_sin)
+    before = np.arange(reset.cut())
+    reference_cos, reference_sin = nco(before * word)
+    assert np.array_equal(cos[before], reference_cos)
+    assert np.array_equal(sin[before], reference_sin)

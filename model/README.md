@@ -74,8 +74,9 @@ the counter reads at its end, get three times their estimate instead.
 The model takes no message before frame 26, to leave the receiver time to
 train and lock after power-up. The NCO accumulators start at zero with a zero
 word, so a beam's phase at sample n is the sum of the words of all samples
-before n. After a core reset they are zero again at signal time 0 of the
-restart frame.
+before n. After a core reset they are held at zero from the reset up to
+signal time 0 of the restart frame and run on from there, so the first outputs
+of a restarting beam, whose signal times come before that point, see phase 0.
 
 The flags in `expect.hex` follow the mute and restart rules. After a bad block
 the samples whose DAC time may fall on either side of the mute are X. From
