@@ -1768,6 +1768,7 @@ module dbf_tb;
   // Analysis after the run
   int  samples_unread = 0;
   int  frame_anchor[$];
+  real frame_anchor_time[$];
   real frame_latency[$];
   int  dac_to_expect[$];
 
@@ -1833,6 +1834,15 @@ module dbf_tb;
       if (sample < 0) frame_mismatches += (expect_flag[n] == "Z") ? 0 : 8;
       else frame_mismatches += wrong_antennas(expect_flag[n], expect_value[n], dac_value[sample]);
     end
+  endfunction
+
+  // DAC sample of sample m of a frame. A frame whose sample 0 falls where a reset holds the lanes low
+  // has no DAC sample at its anchor, so its later samples are found from the computed anchor time.
+  function automatic int frame_sample(input int frame, input int m);
+    if (frame >= frame_anchor.size()) return -1;
+    if (frame_anchor[frame] >= 0) return dac_near(dac_time[frame_anchor[frame]] + m * T_SAMPLE);
+    if (frame_anchor_time[frame] < 0.0) return -1;
+    return dac_near(frame_anchor_time[frame] + m * T_SAMPLE);
   endfunction
 
   // Events after which the design restarts its streams
@@ -1932,6 +1942,7 @@ module dbf_tb;
                                dac_time[best] - start_time, best_errors));
       end
       frame_anchor.push_back(best);
+      frame_anchor_time.push_back(-1.0);
       frame_latency.push_back(-1.0);
       if (best >= 0 && best_errors == 0) begin
         frame_latency[f] = dac_time[best] - start_time;
@@ -1947,7 +1958,10 @@ module dbf_tb;
     for (int f = 0; f < frames_compared; f++) begin
       if (frame_latency[f] >= 0.0) continue;
       segment_latency = latency_of_segment(f, frames_compared);
-      if (segment_latency > 0.0) frame_anchor[f] = dac_near(frame_start_time(f) + segment_latency);
+      if (segment_latency > 0.0) begin
+        frame_anchor_time[f] = frame_start_time(f) + segment_latency;
+        frame_anchor[f] = dac_near(frame_anchor_time[f]);
+      end
     end
     text = "no frame could be aligned on its content";
     if (latency_count > 0)
@@ -1965,7 +1979,7 @@ module dbf_tb;
       for (int m = 0; m < 80; m++) begin
         n = 80 * f + m;
         if (expect_flag[n] == "X") continue;
-        sample = (frame_anchor[f] < 0) ? -1 : dac_near(dac_time[frame_anchor[f]] + m * T_SAMPLE);
+        sample = frame_sample(f, m);
         if (sample >= 0) dac_to_expect[sample] = n;
         // An F sample is free here and judged only by the resume and first-sample checks
         if (expect_flag[n] == "F") continue;
@@ -2005,9 +2019,7 @@ module dbf_tb;
       antenna = int'(address[14:12]);
       n = int'(address[11:0]);
       t = 80 * capture_frame + capture_offset + n;
-      sample = -1;
-      if (t / 80 < frame_anchor.size() && frame_anchor[t / 80] >= 0)
-        sample = dac_near(dac_time[frame_anchor[t / 80]] + (t % 80) * T_SAMPLE);
+      sample = frame_sample(t / 80, t % 80);
       if (sample < 0) begin
         missing++;
         if (missing <= 5) note_failure($sformatf("capture sample %0d of antenna %0d has no DAC sample", n, antenna));

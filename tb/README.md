@@ -79,7 +79,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | Check | Rule |
 |---|---|
 | samples | every DAC sample against `expect.hex` by flag (E exact, Z zero or lanes held low, R within a quarter of full scale, X free) |
-| latency window | each frame whose content aligns, from its boundary at the link pins to the first bit of its sample 0 at the DAC pins, inside `latency_window_ns`. A frame without content, or one that does not align, is read at the latency of the aligned frames of its own run segment. Segments are split at every link error, link stop or start, reference stop or start and reset event |
+| latency window | each frame whose content aligns, from its boundary at the link pins to the first bit of its sample 0 at the DAC pins, inside `latency_window_ns`. A frame without content, or one that does not align, is read at the latency of the aligned frames of its own run segment. When its sample 0 falls where a reset holds the lanes low, its later samples are found from that computed time. Segments are split at every link error, link stop or start, reference stop or start and reset event |
 | latency equal | all measured frames within one output sample of each other |
 | latency across runs | runs with the same link timing (for example one case with `--seed 1,2,3`, each seed a power-up with other oscillator phases) within one output sample of each other |
 | mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
