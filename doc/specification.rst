@@ -1061,8 +1061,10 @@ outcome depends on where the reset begins, which is the first ``core_clk``
 cycle with ``core_rst`` asserted, counted in the slots of frame Fc as in the
 switch points of `Latency`_. The first stage takes the committed set at the
 interpolator frame start of the beam with the largest D of the committed set,
-in the first cycle of slot ``114 - D``. Every beam of the variant counts here,
-a disabled one with the L and M that it holds.
+in the first cycle of slot ``114 - D``. Only beams that are enabled in the
+old or the committed set count here. A beam that is disabled in both has no
+frame start of its own and takes its committed settings with the NCO words at
+slot 119, so a commit that enables no beam has its first stage there.
 
 .. list-table:: Core reset and an armed commit for frame Fc
    :header-rows: 1

@@ -260,9 +260,14 @@ def earliest_offset(K, *sets):
     return min(LAMBDA - PIPELINE - delay(K, s.M, s.L) for settings in sets for s in settings if 0 < s.L < s.M)
 
 
-def first_switch_slot(K, settings):
-    """Slot of the commit's frame at which its first interpolator frame start takes the new set."""
-    return earliest_offset(K, settings)
+NCO_SWITCH_SLOT = 119
+
+
+def first_switch_slot(K, settings, previous):
+    """Slot of the commit's frame at which its first interpolator frame start takes the new set.
+    A beam that is off in both sets has no frame start of its own and switches with the NCO words."""
+    running = [new for new, old in zip(settings, previous) if (new.enable or old.enable) and 0 < new.L < new.M]
+    return earliest_offset(K, running) if running else NCO_SWITCH_SLOT
 
 
 def apply_messages(scenario, blocks, usable):
@@ -287,7 +292,7 @@ def apply_messages(scenario, blocks, usable):
             target, previous = armed
             armed = None
             free = reset.end_latest
-            first = first_switch_slot(K, switches[target][0])
+            first = first_switch_slot(K, switches[target][0], previous)
             if reset.frame is not None:
                 earliest, latest = ((reset.frame - target) * FRAME_CYCLES + c for c in reset.cycles)
             elif reset.start_earliest >= target * FRAME_SAMPLES + SWITCH_COMPLETE + PIN_SPREAD:

@@ -6,7 +6,7 @@ from dbf.link import msg_commit, msg_retune, msg_weight
 from dbf.nco import nco
 from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights,
                           weight_word)
-from dbf.top import BeamSettings, Reset, nco_values, run
+from dbf.top import BeamSettings, Reset, first_switch_slot, nco_values, run
 
 FRAMES = 44
 START = 30
@@ -125,3 +125,13 @@ def test_nco_held_at_zero_before_restart_frame():
     reference_cos, reference_sin = nco(before * word)
     assert np.array_equal(cos[before], reference_cos)
     assert np.array_equal(sin[before], reference_sin)
+
+
+def test_first_stage_counts_only_running_beams():
+    old = [BeamSettings() for _ in range(3)]
+    new = [BeamSettings(enable=1, L=1, M=3), BeamSettings(enable=1, L=2, M=7), BeamSettings(enable=0, L=1, M=10)]
+    assert first_switch_slot(18, new, old) == 83
+    new[2] = BeamSettings(enable=1, L=1, M=10)
+    assert first_switch_slot(18, new, old) == 25
+    idle = [BeamSettings(enable=0, L=1, M=10) for _ in range(3)]
+    assert first_switch_slot(18, idle, old) == 119
