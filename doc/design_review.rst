@@ -336,9 +336,8 @@ repeated.
        old set. Fixed.
      - ``a_reset_switch``, ``b_reset_switch`` and ``tb_reset_switch`` in
        ``tb/unit/core`` (a reset in every cycle from slot 23 to 127 beside
-       an idle beam whose frame start comes first). The two cases still fail
-       on the first samples of each restart, which carry signal times before
-       0 of the restart frame (row 26).
+       an idle beam whose frame start comes first). Both cases pass with no
+       mismatch at commit e263f29.
    * - 22
      - After a core reset a beam with D of 102 starts frame R in slot 12,
        and the frame message of R reaches the core 31 to 34 core cycles after
@@ -357,9 +356,10 @@ repeated.
        next one. Every beam FIFO is now emptied up to slot 8 of R, because
        the eight words of block 7 of R - 1 that arrive after the block-0
        marker held back the beams at 4/5 by three blocks. Fixed.
-     - ``b_restart_late_message``, which still fails on signal times of the
-       frame two before the second restart frame (see the known failures).
-       A case like ``b_reset_core`` with beams at 4/39 and 3/29 passed at
+     - ``b_restart_late_message``, which passes with no mismatch at commit
+       e263f29, the frame two before the second restart frame read from its
+       computed anchor because the reset holds the lanes at its sample 0. A
+       case like ``b_reset_core`` with beams at 4/39 and 3/29 passed at
        eleven link phases from 0 to 33 ns but is not kept.
    * - 23
      - ``a_capture_relock`` arms a capture at full load for a frame number
@@ -440,12 +440,11 @@ repeated.
      - Every accumulator holds 0 from the reset or realign until the sample
        with signal time 0 of the restart frame R enters the mixer at slot 119
        of R, the same point for every beam, and runs on from there. Fixed.
-     - ``tb_core`` in ``tb/unit/core``, which resets the core after a retune.
-       ``a_nco_phase_reset`` and ``b_nco_phase_reset`` still fail on the
-       first outputs of each restart, which carry signal times before 0 of
-       R. The RTL holds the phase at 0 there, and the model continues the
-       phase from before the reset. With the model holding 0 the two cases
-       and both reset-switch cases pass.
+     - ``tb_core`` in ``tb/unit/core``, which resets the core after a retune,
+       and ``a_nco_phase_reset`` and ``b_nco_phase_reset``, which pass with
+       no mismatch at commit e263f29. The first outputs of a restart carry
+       signal times before 0 of R and are mixed at phase 0, in the RTL and
+       the model alike.
    * - 27
      - ``make mark-sweep`` (``a_mark_sweep``, three power-ups at each link
        phase, the samplers resolving at random inside their setup-and-hold

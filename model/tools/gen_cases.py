@@ -349,8 +349,9 @@ def core_reset_case(seed):
                 "answer OK, and accepts BUSY before. After a reset each beam restarts at its next frame "
                 "from the frame message, at 7/25, 2/7 and 1/3 with nonzero frame phases, so a wrong "
                 "fractional position fails the exact samples after the restart. NCO words are zero because "
-                "the NCO phase after a core reset is not defined. The reads at the end must show the kept "
-                "gains, ratios and weights.", seed)
+                "the NCO phase counts from the restart frame, which an unaimed reset does not fix (the NCO "
+                "phase cases aim theirs). The reads at the end must show the kept gains, ratios and "
+                "weights.", seed)
     ratios = [(7, 25), (2, 7), (1, 3)]
     beams, weights, banks, host, carry = configured(case, variant, ratios, [0, 0, 0], [-30, 0, 35])
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
@@ -384,7 +385,7 @@ def core_reset_full_case(name, variant, seed, block=3, extra=""):
                 "full load. The testbench times a CORE_BUILD read for the first core cycle after the reset, "
                 "which must answer OK, and accepts BUSY before. Every beam restarts at its next frame from "
                 "the frame message and the output is exact from there. NCO words are zero because the NCO "
-                "phase after a core reset is not defined. The reads at the end must show the kept gains, "
+                "phase counts from the restart frame, which an unaimed reset does not fix. The reads at the end must show the kept gains, "
                 "ratios and weights.%s" % (block, extra), seed)
     beams, weights, banks, host, carry = configured(case, variant, ratios, [0] * len(ratios), angles)
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
