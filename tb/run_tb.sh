@@ -13,8 +13,7 @@ jobs=${TB_JOBS:-2}
 # The short cases shorten the PHY reset pulse and the wait after it. An RTL without these
 # parameters keeps its own lengths.
 phy_reset=64,512
-phy_defines=()
-grep -q 'PHY_RESET_CYCLES' "$root/rtl/dbf_top.sv" && phy_defines=(-DPHY_RESET_PARAMETERS)
+phy_defines=(-DPHY_RESET_PARAMETERS)
 
 need() {
   command -v "$1" >/dev/null || { echo "run_tb: $1 not found" >&2; exit 2; }
@@ -140,8 +139,7 @@ done
 [[ "$phy_reset" =~ ^[0-9]+,[0-9]+$ ]] || { echo "run_tb: --phy-reset needs two cycle counts, CYCLES,WAIT" >&2; exit 2; }
 phy_parameters=(-GPHY_RESET_CYCLES=${phy_reset%,*} -GPHY_WAIT_CYCLES=${phy_reset#*,})
 phy_icarus=(-P dbf_tb.PHY_RESET_CYCLES=${phy_reset%,*} -P dbf_tb.PHY_WAIT_CYCLES=${phy_reset#*,})
-phy_netlist=""
-[ ${#phy_defines[@]} -gt 0 ] && phy_netlist="-G PHY_RESET_CYCLES=${phy_reset%,*} -G PHY_WAIT_CYCLES=${phy_reset#*,}"
+phy_netlist="-G PHY_RESET_CYCLES=${phy_reset%,*} -G PHY_WAIT_CYCLES=${phy_reset#*,}"
 
 passed=0
 failed=0

@@ -17,7 +17,7 @@ tb/run_tb.sh models
 
 The script reads the variant from each `case.txt` and builds one Verilator binary per variant under `build/tb/` (or `TB_BUILD`). With `--jobs N` it runs up to N cases side by side once the binaries are built, which the four-state run uses. `--icarus` builds the four-state run and `--coverage` a Verilator build with line coverage, which writes one `.dat` file per run. `--gate` simulates, in Icarus, a netlist written by yosys after `synth_ecp5` with the flow's synthesis options (or the one named by `TB_NETLIST`). The yosys cell library declares DP16KD as an empty black box, so the script removes that declaration from a copy of `cells_sim.v` and our model in `sim/ecp5/` takes its place. Generic cells that yosys can leave on a pin, such as `$_TBUF_`, come from its `simcells.v`. A netlist run is slow (about 30 minutes to build and 8 minutes per 40 us of simulated time for variant A), so it is meant for `a_smoke` at a release. The last line of the script counts cases. Plusargs after `--` go to every run.
 
-The PHY reset pulse of `dbf_top` lasts 10.49 ms by default, far longer than a short case, so the script builds the testbench with `PHY_RESET_CYCLES = 64` and `PHY_WAIT_CYCLES = 512` (2.56 us and 20.5 us), which `dbf_tb` passes on to `dbf_top` as parameters. `--phy-reset CYCLES,WAIT` gives other lengths and builds under a folder of its own, and the release target `tb-phy-reset` uses it with the defaults. The short pulse ends the power-on reset of the PHY (12.8 us after configuration) before the first request of a case, so a PHY model that stops `rgmii_rxc` in reset holds up no request, while the long wait still runs when the case host sends its first request after a `CONTROL[3]` reset. The power-on wait ends 33.2 us after configuration, before any case's first MDIO command. The script passes the parameters only when `rtl/dbf_top.sv` declares them.
+The PHY reset pulse of `dbf_top` lasts 10.49 ms by default, far longer than a short case, so the script builds the testbench with `PHY_RESET_CYCLES = 64` and `PHY_WAIT_CYCLES = 512` (2.56 us and 20.5 us), which `dbf_tb` passes on to `dbf_top` as parameters. `--phy-reset CYCLES,WAIT` gives other lengths and builds under a folder of its own, and the release target `tb-phy-reset` uses it with the defaults. The short pulse ends the power-on reset of the PHY (12.8 us after configuration) before the first request of a case, so a PHY model that stops `rgmii_rxc` in reset holds up no request, while the long wait still runs when the case host sends its first request after a `CONTROL[3]` reset. The power-on wait ends 33.2 us after configuration, before any case's first MDIO command.
 
 | Plusarg | Meaning |
 |---|---|
