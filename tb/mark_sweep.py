@@ -94,16 +94,24 @@ def build_testbench(build, simulator, variant, replace, tree, jobs):
     folder.mkdir(parents=True, exist_ok=True)
     files = file_list(folder, replace, tree)
     number = "1" if variant == "B" else "0"
+
+    # The short PHY reset of the top-level cases (tb/run_tb.sh). An RTL tree from before the PHY
+    # reset parameters gets none, so that the earlier design can still be swept.
+    phy = {"PHY_RESET_CYCLES": 64, "PHY_WAIT_CYCLES": 512}
+    has_phy = "PHY_RESET_CYCLES" in (tree / "rtl" / "dbf_top.sv").read_text()
+    define = ["-DPHY_RESET_PARAMETERS"] if has_phy else []
     if simulator == "verilator":
         status = run(["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                       "-Wno-MULTIDRIVEN", "--top-module", "dbf_tb", f"-GVARIANT={number}", "-Mdir",
                       str(folder / "obj"), "-y", str(ROOT / "sim" / "ecp5"), "-f", str(files),
-                      str(ROOT / "tb" / "dbf_tb.sv"), "-j", str(jobs)], folder / "build.log")
+                      str(ROOT / "tb" / "dbf_tb.sv"), "-j", str(jobs)]
+                     + [f"-G{name}={value}" for name, value in phy.items()] + define, folder / "build.log")
         binary = [str(folder / "obj" / "Vdbf_tb")]
     else:
         status = run(["iverilog", "-g2012", "-o", str(folder / "tb.vvp"), "-s", "dbf_tb",
-                      "-P", f"dbf_tb.VARIANT={number}", "-y", str(ROOT / "sim" / "ecp5"), "-Y", ".v",
-                      "-f", str(files), str(ROOT / "tb" / "dbf_tb.sv")], folder / "build.log")
+                      "-P", f"dbf_tb.VARIANT={number}", "-y", str(ROOT / "sim" / "ecp5"), "-Y", ".v"]
+                     + [arg for name, value in phy.items() for arg in ("-P", f"dbf_tb.{name}={value}")] + define
+                     + ["-f", str(files), str(ROOT / "tb" / "dbf_tb.sv")], folder / "build.log")
         binary = ["vvp", "-n", str(folder / "tb.vvp")]
     if status != 0:
         sys.exit(f"mark_sweep: the testbench does not build, see {folder / 'build.log'}")
