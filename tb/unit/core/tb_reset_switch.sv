@@ -29,6 +29,13 @@ module tb_reset_switch;
     end
   end
 
+  // The stand-in's slot and frame one sample on, as the timer gives them
+  logic [6:0]  slot_ahead;
+  logic [15:0] frame_ahead;
+
+  assign slot_ahead  = (slot == 7'd79) ? 7'd0 : slot + 7'd1;
+  assign frame_ahead = (slot == 7'd79) ? frame + 16'd1 : frame;
+
   logic        msg_valid, msg_ready;
   logic [63:0] msg_data;
   logic [4:0]  msg_frame_lsb;
@@ -53,7 +60,7 @@ module tb_reset_switch;
 
   dbf_bank_ctrl #(.BEAMS(BEAMS)) u_bank (
     .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot),
-    .frame (frame), .numbered (1'b1),
+    .frame (frame), .slot_ahead (slot_ahead), .frame_ahead (frame_ahead), .numbered (1'b1),
     .msg_valid (msg_valid), .msg_data (msg_data), .msg_frame_lsb (msg_frame_lsb), .msg_ready (msg_ready),
     .frame_message (frame_message), .frame_message_number (frame_message_number),
     .frame_message_phases (frame_message_phases),
@@ -81,6 +88,7 @@ module tb_reset_switch;
 
     dbf_beam_ctrl #(.TAPS(TAPS)) u_beam (
       .clk (clk), .rst (rst), .cfg_rst (cfg_rst), .sample_phase (sample_phase), .slot (slot), .frame (frame),
+      .slot_ahead (slot_ahead), .frame_ahead (frame_ahead),
       .retune_write (retune_write[b]), .retune_enable (retune_enable), .retune_l (retune_l),
       .retune_m (retune_m), .retune_bank (retune_bank), .retune_freq (retune_freq), .busy (beam_busy[b]),
       .arm (arm), .arm_frame (arm_frame), .nco_switch (nco_switch), .switch_finish (switch_finish),
