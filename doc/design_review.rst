@@ -349,9 +349,11 @@ repeated.
        ``b_restart_late_message`` places the message in the second cycle of
        slot 11.
      - medium
-     - The restart is decided in the frame start cycle itself, also from a
-       message that arrives in that cycle, which allows up to cycle 36 for
-       D = 102. Messages from before the realign hold are forgotten, and a
+     - The restart is decided in the frame start cycle itself from the kept
+       frame messages, which allows a message up to cycle 35 for D = 102.
+       Taking a message from the bank controller in the frame start cycle
+       as well would allow cycle 36, but puts a compare across the core in
+       front of the interpolator's start, so it is not done. Messages from before the realign hold are forgotten, and a
        beam that still misses its frame empties its FIFO up to slot 8 of the
        next one. Every beam FIFO is now emptied up to slot 8 of R, because
        the eight words of block 7 of R - 1 that arrive after the block-0

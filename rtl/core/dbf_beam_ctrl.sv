@@ -377,25 +377,21 @@ module dbf_beam_ctrl #(
   // Restart from a frame message. The decision at the frame start is only
   // prepared one sample ahead and completed in the frame start cycle itself,
   // because the message of a beam with D of 101 or 102 reaches us just before
-  // its frame start. A message that arrives in that cycle is taken from the
-  // bank controller directly.
+  // its frame start. It reads the kept messages only, so a message must be in
+  // them by the cycle before the frame start. Taking one from the bank
+  // controller in that cycle as well would gain a cycle but put a compare
+  // across the core in front of the interpolator's start.
   logic       restart_try, try_enable, try_fresh;
   logic [4:0] try_frame;
-  logic       hit_now, hit_message, hit_previous, try_hit;
+  logic       hit_message, hit_previous, try_hit;
   logic [6:0] try_phase;
   logic       enable_held;
   logic [6:0] phase_held;
 
-  assign hit_now      = frame_message && frame_message_number[4:0] == try_frame;
   assign hit_message  = message_seen && message_frame[4:0] == try_frame;
   assign hit_previous = previous_seen && previous_frame[4:0] == try_frame;
-  assign try_hit      = try_fresh && (hit_now || hit_message || hit_previous);
-
-  always_comb begin
-    if (hit_now)          try_phase = frame_message_phase;
-    else if (hit_message) try_phase = message_phase;
-    else                  try_phase = previous_phase;
-  end
+  assign try_hit      = try_fresh && (hit_message || hit_previous);
+  assign try_phase    = hit_message ? message_phase : previous_phase;
 
   assign interp_enable = restart_try ? try_enable && try_hit : enable_held;
   assign start_phase   = restart_try ? try_phase : phase_held;
