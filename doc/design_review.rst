@@ -13,19 +13,15 @@ on the RTL of commit 8f07026.
 The covering tests are the cases in ``tests/cases`` run through the top-level
 testbench, the model tests in ``tests/model``, the two bank protocol models
 run by ``model/murphi/run.sh`` and the unit testbenches under ``tb/unit``.
-At commit 176bcf8 all twelve short cases pass in Verilator with seed 1
-(``python3 tests/run_cases.py``): ``a_back_to_back``, ``a_bank_load``,
-``a_core_reset``, ``a_full_load``, ``a_link_error``, ``a_powerup``,
-``a_ref_loss``, ``a_relock_blocks``, ``a_retune``, ``a_smoke``,
-``b_full_load`` and ``b_relock``. Their pin-to-pin latency lies between
-4486.1 and 4518.8 ns. At the same commit ``a_m128`` passes with every one of
-its 88560 samples exact, the 332 model tests pass, and both bank protocol
-models pass while their two deliberately broken copies fail as they should.
-The long runs at full load (``a_long`` and ``b_long``, 30.000000 MS/s on every
-antenna, at commit 479b904) and the line coverage (95.6 %, at commit c610659)
-are recorded in the run record Testbench fixes and the first release runs,
-section Release targets. Both predate the control fixes and have not been
-repeated.
+At commit 903d1e5 all 40 short cases pass in Verilator with seed 1 (``make
+tb-short``, a step of ``make ci``), with no entry in the list of known
+failures, and so do the model tests and every unit testbench. The full-length
+runs at 30 MS/s, the line coverage, the netlist smoke test and the four-state
+run were last made at commit 9fb5663 (record "Release runs at 9fb5663"),
+before the fixes of rows 20 to 30, and have not been repeated on them. The
+link phase sweep of row 27 and the full-length PHY reset of row 25 were run at
+commits 7ee50a8 and 0c6fb72, which have the RTL of 903d1e5 except the restart
+change of row 22.
 
 .. list-table::
    :header-rows: 1

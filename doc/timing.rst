@@ -769,8 +769,8 @@ core region.
        agree
      - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - not read since the reset was registered
-     - not known
+     - 4.74 / 4.74 ns
+     - yes
 
    * - ``core_clk``
      - ``mgmt_clk``
@@ -796,8 +796,8 @@ core region.
      - two flip-flops
      - above 8.1e9 years, as the ``STATUS`` bits, which change more often
      - none, a level held for at least 164 us
-     - not read yet
-     - not read yet
+     - 1.33 / 1.33 ns
+     - yes
 
    * - ``mgmt_clk``
      - ``sup_clk``
@@ -911,18 +911,18 @@ Where several signals share a clock pair, the figure is the pair maximum and
 bounds each of them. The management reset now reaches the capture through a
 register of the capture, so the long crossings of the earlier runs from the
 capture's copy of ``mgmt_rst`` are gone (``mgmt_clk`` to ``core_clk`` and to
-``rgmii_rxc`` 3.56 and 3.17 ns). The largest figure is ``core_rst`` from the
+``rgmii_rxc`` 3.56 and 3.17 ns). At 82fe673 the largest figure was ``core_rst`` from the
 management region at the top of the die, through the capture's write-side
 reset LUT (``core_rst`` or the DAC reset), into the capture's status
 synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in A and
-8.52 ns in B). That is above the 8 ns by which this table judges the capture status
-word, so its bound is not shown by the pair maximum. The real bound is the
-skew between bits that change together, and the reset bit is the first of its
-word to change, one ``core_clk`` period before the write side's own bits, but
-we have not read the skew from the routed delays. Registering the write-side
-reset in the capture, next to its synchronizer, would shorten the route to
-about 1 ns and remove the LUT in front of the synchronizer; it is a change to
-the shell and is listed as open in the README. Every other clock-to-clock
+8.52 ns in B), above the 8 ns by which this table judges the capture status
+word. The capture now registers its write-side reset next to its
+synchronizer. In every finished run of both images at 903d1e5 (record "Fixes
+before release 1.0 and their closure runs") the ``core_clk`` to ``mgmt_clk``
+maximum is 4.74 ns and the ``sup_clk`` to ``mgmt_clk`` maximum, which bounds
+the new PHY reset level, 1.33 ns. These two rows carry those figures, and the
+other rows still carry the figures of 82fe673, which have not been read
+again. Every other clock-to-clock
 maximum is below 7.0 ns, and the shortest other bound of a pointer, handshake
 or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
 the route to the ``dac_reset_n`` pad and not a crossing.

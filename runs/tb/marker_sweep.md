@@ -91,6 +91,26 @@ The replies include `MARKER` before the drift (6, rising chain, quarter 3), at t
 
 The marker bits were first placed in `STATUS[11:8]`, and `a_ref_loss` then read 0x6FF against its 0xFF. Its lane 0 lags by 1.01 bits, so the toggle reaches its samplers 5.21 ns after the 2.64 ns link phase, 3.26 ns before a rising edge, which is quarter 3 on the rising-edge chain, and we first gave the case that value (ed78feb). The interface has since moved the bits into their own register, `MARKER` (0x00008), so `a_ref_loss` expects 0xFF again and `a_mark_drift` reads `MARKER`. At dd940af the short cases give 30 passed and 0 failed (`python3 tests/run_cases.py` on every case but `a_m128`, 4 min 14 s), with `a_reset_dac` held as its known failure, and `make lint` and `make unit-mgmt` pass.
 
+## Rerun on the merged tree
+
+At 0c6fb72, where the PHY reset of `dbf_top` had become 10.49 ms by default, the sweep failed
+every run: its own testbench build passed no PHY reset lengths, so `phy_reset_n` never rose
+inside a run and the known-output check of the supervision pins could not start
+(`check runs FAIL 0 of 336 runs passed their case`, `check drift case FAIL`). The step
+itself was already in place (`check step position PASS`, disagreement at 7.369 and
+7.469 ns). Commit 7ee50a8 builds the sweep with the short PHY reset of the top-level cases,
+and there it passes:
+
+```
+make mark-sweep MARK_SWEEP_JOBS=4          (7ee50a8, 5 min 46 s)
+check step position        PASS  step between 7.269 and 7.569 ns, disagreement from 7.369 to 7.469 ns, specified 7.290 to 7.560 ns
+check drift case           PASS  a_mark_drift passed on 3 of 3 seeds
+sweep a_mark_sweep: PASS (6 checks passed, 0 failed)
+```
+
+7ee50a8 has the RTL of 903d1e5 but the restart change of Design review row 22, which does
+not touch the marker path.
+
 ## Not checked
 
 The sweep uses lane skews with lane 0 lagging by less than a bit. With a lag of a bit or more the specification moves the step to 3.12 ns, which no sweep covers. Only variant A was swept, although the synchronizer is in the shell and the same for both. The step position in the device depends on the routed delay of the copy and the clock insertions, which neither the model nor nextpnr gives. In Icarus the model check passes and one point of the sweep was run (7.369 ns, seed 3, 2 min 10 s). It draws the same apertures as Verilator, because the model hashes the seed and the instance name itself, and gives the same 4484.3 ns. The sweep itself was run in Verilator only. The first run on the earlier RTL gave the replacement file another name, so the model was not in it. It still failed on the step position (10.07 ns), and the sweep now fails when a run does not report its samplers through the model.
