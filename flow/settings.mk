@@ -7,12 +7,13 @@ SYNTH_OPTIONS := -nowidelut
 PNR_DEVICE := --85k --package CABGA554 --speed 7
 PNR_OPTIONS := --placer static --tmg-ripup
 PNR_THREADS := 2
-# Seed 1 of image A did not finish routing inside the time limit at 903d1e5, while seed 2
-# met every clock in both images with the shells matching
+# At 903d1e5 seed 2 met every clock in both images with at least 0.30 ns of core_clk slack
+# (A 0.30, B 0.33) and routed in 36 and 25 minutes; seed 1 also met them, with 0.25 ns in B
+# and 68 minutes for A, close to the time limit
 PNR_SEED := 2
 RELEASE_SEEDS := 1 2 3 4
-# Minutes before a run is stopped and failed. Image A routed in 40 to 65 minutes, one thread
-# per run on a shared machine.
+# Minutes before a run is stopped and failed. At 903d1e5 the passing runs took 25 to 72
+# minutes, one thread per run, eight runs side by side.
 PNR_TIME_LIMIT := 75
 
 # Out-of-context unit runs
