@@ -32,6 +32,7 @@ interfaces and clock crossings).
 | `tests/` | the model's unit tests (`tests/model/`), the generated top-level cases (`tests/cases/`), the planted-fault table and its runner (`tests/mutants/`) |
 | `flow/` | Yosys and nextpnr scripts, the LPF, the flow settings, the floorplan (`flow/floorplan/`: shell regions, the committed shell placement, core regions) and the report and check tools |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
+| `host/` | a host utility in Python for the management port (`python3 -m dbf_host` from `host/`): request and reply frames, the register map, bursts with busy retries, bank loading, MDIO and SPI access and the capture readout |
 
 ## Building and testing
 
@@ -64,12 +65,14 @@ Other targets, outside CI:
 |---|---|
 | `make shell-placement` | places the shell once from image A inside its regions and writes `flow/floorplan/shell_placement.json`, which is committed and must be made again whenever the shell netlist changes |
 | `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked, the core multipliers bound to their units' sites (`flow/floorplan/`, `CORE_FLOORPLAN=areas` also holds the core fabric to its areas) and the start-up and RGMII routed delays read |
-| `make pnr-seeds` | both images on the four release seeds side by side, one thread each, and one table per image; an image passes when the committed seed (`PNR_SEED` in `flow/settings.mk`) and one other meet every clock with no hold violation |
+| `make pnr-seeds` | both images on the four release seeds side by side, one thread each, and one table per image; an image passes when the committed seed (`PNR_SEED` in `flow/settings.mk`) and one other meet every clock with no hold violation. A run still going after `PNR_TIME_LIMIT` (75 minutes) is stopped and counts as failed |
 | `make floorplan-check VARIANT=A`, `make route-check VARIANT=A` | no core cell in a shell region or pocket, and the start-up paths and the RGMII receive window inside their bounds, on a routed image |
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | place and route of both images on four seeds, bitstreams, full-length runs, coverage, the netlist smoke test of both variants, the four-state run, the shell placement match and the routed checks |
+| `make release` | place and route of both images on four seeds, bitstreams, full-length runs, the PHY reset at its full length, coverage, the netlist smoke test of both variants, the four-state run, the marker sweep, the shell placement match and the routed checks |
+| `make tb-phy-reset` | `a_phy_reset_long`, the PHY reset pulse and wait at their full lengths (10.49 ms and 164 us), about 15 minutes |
+| `make mark-sweep` | the link phase swept over one core period in 100 ps steps with three power-ups each and a random-resolution model of the marker samplers, and the drift case, about 7 minutes with four jobs |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 
 The tools are the ones installed on the build machine: Yosys 0.69 with `read_slang`,
@@ -79,7 +82,8 @@ scipy, matplotlib, pytest and docutils.
 ## Status
 
 Every figure names the commit or the run record that made it. Run records are under
-`runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/tb/`).
+`runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/tb/`). The `ID` register reads
+0x44420100, release 1.0 of the design.
 
 ### Met
 
@@ -89,77 +93,63 @@ Every figure names the commit or the run record that made it. Run records are un
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | 28 of 29 short cases pass (full load of both variants, retune, link error, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load in both variants, reference loss, drifting link, PHY and supervision clocks, bank load race, back-to-back commits, power-up, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants); `a_reset_dac` is a listed failure | `make ci` at 1cd0edb, 12 of 12 steps in 768 s from a clean clone with an empty HOME, on a shared machine |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 9fb5663 (890 s), record "Release runs at 9fb5663" |
+| Bit-exact chain against the model, short runs | 40 of 40 short cases pass, `tests/cases/known_failures.txt` is empty: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot and with a late frame message, NCO phase after two core resets, reference loss, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture (also after a relock and after a DAC reset), TDD blanking, MDIO and SPI, smoke of both variants | `make ci` at 903d1e5, 12 of 12 steps in 743 s from a clean clone with an empty HOME |
+| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 9fb5663 (890 s), record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase, equal within one output sample across power-ups, drifting clocks and both variants | testbench latency checks; record "Domain resets, drifting clocks and a stopped link at the lowest rate" |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns, and `MARKER` reports the chain in use and its margin | testbench latency checks; `make mark-sweep` at 7ee50a8 (5.8 min), record "Marker registration swept over a core period" |
+| PHY reset held for the PHY | `phy_reset_n` low for 2^18 `sup_clk` cycles (10.49 ms) at power-on, on `CONTROL[3]` and on a management PLL loss, then 2^12 cycles (164 us) before the first MDIO frame, register path answering throughout | `make tb-phy-reset` at 0c6fb72 (15 min); `a_phy_reset` with short lengths in `make tb-short` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, no unknown output, 1,920 samples exact, latency 4487.7 and 4486.1 ns | `make gate-smoke` at 9fb5663 (90 min on a shared machine), record "Release runs at 9fb5663" |
-| Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table; lowest `dbf_crc32.sv` at 26.7 % | `make coverage` at 9fb5663 (1,598 s), record "Release runs at 9fb5663" |
-| Four-state run with no unknown control output after reset | all 29 short cases run to their end in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_dac` keeps its one listed failure there too | `make four-state` at 9fb5663 (98 min on a shared machine), record "Release runs at 9fb5663" |
-| The shell at the same sites in both images | `make shell-match` passes on 15,348 shell cells of both routed images on all four seeds, and fails on a deliberately moved cell; `make floorplan-check` finds no core cell in a shell region or pocket in any routed image | record "Closure of both images with the shell locked", commit 9fb5663; the failing check is in the record "Shell regions and one shell placement" and in `make flow-test` |
-| Start-up paths and RGMII receive window bounded in the routed delays | `make route-check` passes on every routed image: `phase30` -0.68 to 0.52 ns against -2.31 to 8.13 ns, STOP release 1.51 to 3.01 ns after a `dac_eclk` edge against 0.20 to 3.97 ns (0.95 ns spare), RGMII clock less data -0.425 to 0.575 ns against -0.547 to 0.685 ns (0.110 ns spare each side, 49-tap input delay); fails with a 0.5 ns margin | same record; the primary clock network delay is assumed (Timing budget document) |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus | `make gate-smoke` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
+| Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table | `make coverage` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
+| Four-state run with no unknown control output after reset | all 29 short cases of 9fb5663 with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group | `make four-state` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 or on the cases added since |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 (`core_clk` slack 0.30 to 0.35 ns, `mgmt_clk` 0.59 to 0.89 ns), seed 4 stopped at the 75-minute limit; image B on all four seeds (`core_clk` 0.21 to 0.48 ns, `mgmt_clk` 0.83 to 1.10 ns); on the committed seed 2, `core_clk` keeps 0.30 ns in A and 0.33 ns in B; no hold violation, no allow-fail or allow-unconstrained option | `make pnr-seeds` at 903d1e5 (82 min), record "Fixes before release 1.0 and their closure runs" |
+| The shell at the same sites in both images | `make shell-match` passes on 15,698 shell cells on seeds 1, 2 and 3; `make floorplan-check` finds no core cell in a shell region or pocket in any passing run | same record; the failing checks are in `make flow-test` |
+| Start-up paths, marker routes and RGMII receive window bounded in the routed delays | `make route-check` passes on every passing run: `phase30` -0.836 to 0.332 ns against -2.31 to 8.13 ns, STOP release 0.953 ns to spare, RGMII 0.110 ns to spare each side (49-tap input delay), marker copy less toggle -0.195 and 0.166 ns against ±1.5 ns | same record; the primary clock network delay under the RGMII window is assumed (Known issues) |
+| Clock crossings bounded in the routed delays | `core_clk` into `mgmt_clk` 4.74 ns (capture status, inside its 8 ns) and `sup_clk` into `mgmt_clk` 1.33 ns in every passing run of both images | same record; Timing budget, section Clock domain crossings |
+| Bitstreams pack | `make bit` from seed 1: image A 1,291,867 bytes, image B 1,133,386 bytes; from seed 2: 1,291,760 and 1,133,601 bytes | same record |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` in `make ci` at 903d1e5 |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
-| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at f9e9f79, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`) on four seeds; MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image B on the committed seed 1 and on seeds 2 and 3 (`core_clk` 90.8, `mgmt_clk` 126.4 to 127.2 MHz), seed 4 missing `core_clk`; image A on the committed seed 1 and on seed 2 (`core_clk` 90.8, `mgmt_clk` 127.1 and 127.4 MHz), seeds 3 and 4 not finished; all four seeds of each image in one table in the record; no allow-fail or allow-unconstrained option | `make pnr` at 82fe673, record "Closure of both images with the shell locked"; thin margins (Known issues 1) |
-| Bitstreams pack | `make bit`: image A 1,286,018 bytes, image B 1,128,735 bytes, each from seed 1 | same record |
-| Both variants synthesize and pack | A 36,808 LUT4, 35,568 FF, 114 EBR, 140 multipliers; B 29,184 LUT4, 28,598 FF, 108 EBR, 104 multipliers (synthesis, carry cells counted as two LUT4) | `make synth` at b8720fe, Beamformer specification section Resources |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 903d1e5, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`); MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
+| Both variants synthesize and pack | A 37,901 LUT4 (23,999 LUT4 and 6,951 carry cells counted as two), 36,496 FF, 114 EBR, 140 multipliers; B 30,009 LUT4, 29,380 FF, 108 EBR, 104 multipliers | `make synth` and `make pack` in `make ci` at 903d1e5 |
 
 ### Known issues
 
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Timing closure at 90 MHz with the shell locked is met, with little margin. At commit
-   82fe673 (RTL of 9fb5663, router1 with timing-driven rip-up; record "Closure of both images
-   with the shell locked") image B meets every clock, hold included, on the committed seed 1
-   and on seeds 2 and 3, and misses `core_clk` on seed 4 (88.9 MHz); image A meets every
-   clock on the committed seed 1 and on seed 2, and its seeds 3 and 4 were still in the
-   router's rip-up after 65 minutes when this record was written. `core_clk` keeps 0.10 ns and
-   `mgmt_clk` 0.09 to 0.15 ns of slack in the passing runs. Without the rip-up (9fb5663) the same placements
-   missed by 1 ps to 0.22 ns. The limits are the frame-difference compare of the beam and bank
-   controllers (11.11 to 11.80 ns at 9fb5663), the interpolator's block advance, the link FIFO
-   head of the beam farthest from the link receiver, and two paths of the management port
-   across its 85-column region. The attempts before, each with its record in `runs/pnr/`:
-   free placement with fabric registers around the multipliers (8db5e2f: B once at 93.0 MHz, A
-   not routed); an area floorplan per unit with the shell placed freely (6348456: B on three
-   seeds, A stalled in the placer; with the lock the placer did not legalise); the lock without
-   a core floorplan (fe95d51: A 77.0, B 84.6 MHz); the lock with the multipliers bound to their
-   units' sites and registers on every long route between units (8a9e22e to 9fb5663, records
-   "Shell lock with bound multipliers" and "Closure of both images with the shell locked"). A
-   look-ahead in every beam loaded from the timer's next values made the frame compare longer
-   and was reverted (0c27884). More margin would come from a look-ahead formed per branch of
-   the timer's next value, a register on the management engine's answer multiplexer, and the
-   link FIFO head registered for the far beams.
-2. The shell placement match is shown at 9fb5663 on all four seeds and at 82fe673 on seeds
-   1 and 2 (15,348 cells); seeds 3 and 4 of image A at 82fe673 had not finished routing.
-3. The start-up and RGMII checks pass with 0.95 ns (STOP release) and 0.110 ns (RGMII, each
-   side) to spare on an assumed primary clock network delay of 0.5 to 1.5 ns, which nextpnr
-   does not model (Timing budget document). The crossing from `core_rst` through the capture's
-   write-side reset LUT into its status synchronizer is routed in 8.53 ns in both images,
-   above the 8 ns by which the Timing budget judges the capture status word; the real bound is
-   the skew between bits that change together, which we have not read. Registering that reset
-   in the capture would remove the long route and the LUT in front of the synchronizer.
-4. `a_reset_dac` fails on one sample: the first sample period after a DAC reset carries zero
-   where the check wants the sample the core handed over during the DAC start sequence
-   (`tests/cases/known_failures.txt`, record "Domain resets, drifting clocks and a stopped link
-   at the lowest rate"). The supervision domain has no reset of its own and the RGMII receive
-   domain is reset only with the management domain, so neither is tested alone.
-5. Findings of the review of the new units that are open (Design review, rows 15, 17 and 18):
-   `phy_reset_n` is held low for 2.56 us after `CONTROL[3]` and 10.2 us at power-on, against
-   about 10 ms that common gigabit PHYs need; after a relock with another frame timing the
-   capture can report a wrong first frame; after a DAC reset alone an arm answered just
-   before frame F misses it and waits for the frame number to come round again (174.76 ms).
-6. A beam of D 101 or 102 whose frame message arrives just after its restart slot waits a frame
-   after a core reset and would then start a frame early (record "Beams of variant B did not
-   restart after a core reset"); no case covers it.
-7. Not built: the complex trim multiplier of the later release.
-8. Weaknesses left as they are: `dbf_crc32.sv` has 26.7 % line coverage; the four-state and
-   netlist runs use seed 1 only; the model's queue-timing constants follow an earlier RTL
-   and matter only for commits at the edge of the late rule, which no case exercises.
+1. Release 1.0 has no release record yet. The full-length runs, the coverage, the netlist
+   smoke test and the four-state run were last made at 9fb5663 and not repeated on the RTL
+   of 903d1e5, which changed the core reset, the restart, the NCO phase, the marker
+   samplers, the DAC start, the capture and the PHY reset; the cases added for those fixes
+   have not run in Icarus with four states.
+2. The RGMII receive window keeps 0.110 ns on the hold side and 0.122 ns on the setup side
+   on an assumed 0.5 to 1.5 ns of primary clock network delay, which nextpnr does not model
+   and the Trellis database does not give (Timing budget, section RGMII). The setting must
+   be checked on the board.
+3. Routing time and margin. Image A's seed 4 did not finish routing inside the 75-minute
+   limit at 903d1e5, and seeds 1 of A and 3 of B took 68 and 72 minutes. The router spends
+   minutes on some blocks of arcs with the shell placement made at 05d1a64, for a reason not
+   found (record "Fixes before release 1.0 and their closure runs"). The worst `core_clk`
+   paths are the core reset into the link FIFO read pointer of beam 0 (10.76 to 10.81 ns)
+   and the unregistered link FIFO head of the far beams into the interpolator (10.87 to
+   10.90 ns in B); registering the head needs the FIFO to give it a cycle earlier, which
+   changes the shell. Image B's seed 3 keeps 0.21 ns, below the 0.3 ns aimed at for the
+   trim release.
+4. Margins of the fixes that rest on one cycle or an assumption: a beam with D of 102 must
+   keep its frame message by cycle 35 after slot 0 and gets it by cycle 34 (Design review,
+   row 22); the marker step lies at 7.29 to 7.56 ns of link phase on the wire model, and
+   its position on a board depends on the routed delays of that board's image; the MTBF of
+   every synchronizer rests on assumed resolution figures for the device (Timing budget,
+   section Clock domain crossings); `CAPTURE_CONTROL` answers busy one `core_clk` cycle
+   longer after a core reset.
+5. The marker sweep and the long PHY reset run in variant A only; the four-state and
+   netlist runs use the first random seed of each case only.
+6. Not built: the complex trim multiplier of the later release.
+7. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
+   matter only for commits at the edge of the late rule, which no case exercises; the host
+   utility (`host/`) has no tests of its own yet.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (36,808 LUT4 in A
-and 29,184 in B after synthesis) and more multipliers in A (140 of 156) than that table, for
-the reasons given in the Beamformer specification, section Resources.
+The customer's resource table holds estimates. The design uses fewer LUTs (37,901 LUT4 in A
+and 30,009 in B after synthesis at 903d1e5) and more multipliers in A (140 of 156) than that
+table, for the reasons given in the Beamformer specification, section Resources.
