@@ -93,9 +93,9 @@ flow-test: $(PORTS)
 	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
 		--basetemp=$(BUILD)/flow_test flow/tools flow/floorplan
 
-# Model and testbench
+# Model, host utility and testbench
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/model
+	python3 -m pytest -q -p no:cacheprovider tests/model tests/host
 
 # Short top-level cases for CI; the long M = 128 case runs at a release (tb-long)
 TB_SHORT_CASES := $(filter-out tests/cases/a_m128,$(sort $(patsubst %/case.txt,%,$(wildcard tests/cases/*/case.txt))))

@@ -28,8 +28,9 @@ interfaces and clock crossings).
 | `rtl/` | the RTL: `dbf_top.sv`, the shell (`rtl/shell/`, link receiver, DAC interface, calibration capture, management port with MDIO and SPI, clocks, supervisor), the core (`rtl/core/`, interpolators, NCOs, weighting, antenna stages, TDD blanking, bank protocol) and shared blocks (`rtl/common/`) |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives for simulation |
 | `model/` | the bit-exact Python model (`model/dbf/`), the filter-bank designer, the report and case generators (`model/tools/`) and the Murphi models of the bank protocol (`model/murphi/`) |
+| `host/` | the host utility for the management port (`python3 -m dbf_host` from `host/`): register access, bursts with busy retries, bank loading, MDIO and SPI access and the capture readout |
 | `tb/` | the top-level testbench and the unit testbenches (`tb/unit/`) |
-| `tests/` | the model's unit tests (`tests/model/`), the generated top-level cases (`tests/cases/`), the planted-fault table and its runner (`tests/mutants/`) |
+| `tests/` | the model's unit tests (`tests/model/`), the host utility's tests (`tests/host/`), the generated top-level cases (`tests/cases/`), the planted-fault table and its runner (`tests/mutants/`) |
 | `flow/` | Yosys and nextpnr scripts, the LPF, the flow settings, the floorplan (`flow/floorplan/`: shell regions, the committed shell placement, core regions) and the report and check tools |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
 
@@ -51,7 +52,7 @@ side and ends with one line `N passed, M failed` over the steps:
 | `pins` | every port has a pin and an I/O standard, against the Trellis package database |
 | `flow-test` | the pin checker and the flow settings on deliberately broken inputs |
 | `doc-check` | every document parses without a message |
-| `model-test` | the unit tests of the model (`pytest tests/model`) |
+| `model-test` | the unit tests of the model and of the host utility (`pytest tests/model tests/host`) |
 | `unit` | the unit testbenches in Verilator and Icarus |
 | `tb-short` | the top-level testbench on the short cases, held against `tests/cases/known_failures.txt` |
 | `synth-A`, `synth-B` | synthesis of both variants (shell once, core per variant) |
