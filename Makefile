@@ -33,7 +33,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE all help lint lint-files pins flow-test model-test tb-short unit unit-mgmt mutants \
+.PHONY: FORCE all help lint lint-files pins pin-table flow-test model-test tb-short unit unit-mgmt mutants \
 	doc-check model synth pnr bit pack \
 	ooc ci release shell-match shell-placement floorplan-check route-check pnr-seeds \
 	shell-match-seeds
@@ -42,6 +42,7 @@ all: synth
 
 help:
 	@echo "make lint | pins | flow-test | doc-check | model-test | unit | tb-short | mutants | ci"
+	@echo "make pin-table"
 	@echo "make model | release"
 	@echo "make synth|pack|pnr|bit|floorplan-check|route-check VARIANT=A|B [SEED=n]"
 	@echo "make shell-placement | shell-match"
@@ -85,9 +86,16 @@ $(PORTS): $(BUILD)/ports.sha
 		-v $(CELLS_BB) -f flow/files.f; write_json $@.tmp"
 	mv $@.tmp $@
 
+# The pin tables of the pin and bank plan are generated and committed, and must match the LPF
+PIN_TABLES := doc/generated/pins.rst
+
 pins: $(PORTS)
 	python3 flow/tools/check_pins.py --lpf flow/constraints/dbf.lpf --ports $(PORTS) \
 		--table $(BUILD)/pins.csv
+	python3 flow/tools/pin_table.py --lpf flow/constraints/dbf.lpf --ports $(PORTS) --check $(PIN_TABLES)
+
+pin-table: $(PORTS)
+	python3 flow/tools/pin_table.py --lpf flow/constraints/dbf.lpf --ports $(PORTS) --write $(PIN_TABLES)
 
 flow-test: $(PORTS)
 	PORTS_JSON=$(PORTS) python3 -m pytest -q -p no:cacheprovider \
