@@ -18,8 +18,8 @@ parameter of `dbf_top`:
 
 The design is described in `doc/` (reStructuredText): the Beamformer specification, the
 Beamformer interface (ports, management protocol, registers and the outcome of every meeting
-of requests), the Design review, the Pin and bank plan and the Timing budget (external
-interfaces and clock crossings).
+of requests), the Design review, the Pin and bank plan, the Clock and reset plan and the
+Timing budget (external interfaces and clock crossings).
 
 ## Layout
 
