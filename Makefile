@@ -35,7 +35,7 @@ endef
 FORCE:
 .PHONY: FORCE all help lint lint-files pins pin-table flow-test model-test tb-short unit unit-mgmt mutants \
 	doc-check model synth pnr bit pack \
-	ooc ci release shell-match shell-placement floorplan-check route-check pnr-seeds \
+	ooc ci release shell-match shell-placement floorplan-figure floorplan-check route-check pnr-seeds \
 	shell-match-seeds
 
 all: synth
@@ -45,7 +45,7 @@ help:
 	@echo "make pin-table"
 	@echo "make model | release"
 	@echo "make synth|pack|pnr|bit|floorplan-check|route-check VARIANT=A|B [SEED=n]"
-	@echo "make shell-placement | shell-match"
+	@echo "make shell-placement | shell-match | floorplan-figure"
 	@echo "make ooc UNIT=<module> [FREQ=<MHz>] [PARAMS=\"-G NAME=value\"]"
 
 # Lint
@@ -203,6 +203,13 @@ shell-placement: $(BUILD)/A/image.json
 		--write $(PLACE_DIR)/placed.json -l $(PLACE_DIR)/place.log -q
 	python3 flow/tools/check_floorplan.py $(PLACE_DIR)/placed.json
 	python3 flow/tools/shell_place.py extract $(PLACE_DIR)/placed.json $(SHELL_PLACEMENT)
+
+# Picture of the committed shell placement over the shell regions and both core floorplans
+FLOORPLAN_FIGURE := doc/figures/floorplan.png
+
+floorplan-figure:
+	python3 flow/tools/placement_plot.py $(SHELL_PLACEMENT) $(FLOORPLAN_FIGURE) --floorplan A --floorplan B \
+		--title "Shell placement and core floorplan"
 
 # Place and route
 # SHELL_LOCK=0 places the shell freely for a diagnostic run, kept apart in free<seed>
