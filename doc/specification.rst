@@ -2136,6 +2136,32 @@ four EBR rows (y = 22, 46, 70 and 82, 52 EBRs each), for 156 multipliers and
 eight LUTs and eight flip-flops each. The shell is synthesized once with the
 core as a black box, so its cells have the same names in both images.
 
+.. figure:: figures/floorplan.png
+   :alt: Shell regions, EBR pockets and placed shell cells over the core areas
+         and multiplier sites of images A and B
+
+   Shell regions and core areas of image A (left) and image B (right).
+
+The orange rectangles are the shell regions, and the small ones on EBR rows 22
+and 70 are the shell's EBR pockets. Brown dots are the logic cells of the
+committed shell placement, and green and grey squares its block RAMs and its
+I/O and clock cells. Both panels show the same shell cells, because both images
+bind the shell to this one placement. The blue areas belong to the weighting
+units (w0 to w7) and the green ones to the beams (b0 to b5). The dashed boxes
+are the broadcast source (bus) and the control area, described in `Core
+floorplan`_. Red squares mark the multiplier sites of beams and weighting
+units, and black ones those of the antenna stages. For example, the link
+region is split at DSP row 58, so the first six multipliers of beam 0
+(columns 17 to 27 of row 58) have core fabric above and below them.
+
+The picture is generated. ``make floorplan-figure`` draws it with
+``flow/tools/placement_plot.py`` from ``flow/floorplan/shell_regions.json``,
+``flow/floorplan/core.py`` and ``flow/floorplan/shell_placement.json``, and it
+was drawn at commit 1610fc3. The shell cells are those placed by ``make
+shell-placement`` at 05d1a64 (record "Fixes before release 1.0 and their
+closure runs", section Shell placement, commit 25df85a). It must be drawn
+again whenever one of these three files changes.
+
 Shell regions
 ~~~~~~~~~~~~~
 
