@@ -3,10 +3,9 @@ Pin and bank plan
 
 The beamformer sits on one LFE5U-85F in the CABGA554 package. The board powers the
 left and right banks (2, 3, 6 and 7) at 2.5 V, so every LVDS pair is placed there, and
-the single-ended management and control pins go to the top banks 0 and 1, which we
-assume at 3.3 V. Banks 4, 7 and 8 carry no user pins. The pins are fixed in
-``flow/constraints/dbf.lpf``, and ``make pins`` checks that file against the ports of
-``dbf_top`` and the package pin table of the Trellis database.
+the single-ended management and control pins go to the top banks 0 and 1. The pins
+are fixed in ``flow/constraints/dbf.lpf``, and ``make pins`` checks that file against
+the ports of ``dbf_top`` and the package pin table of the Trellis database.
 
 The tables under `Pin tables`_ are generated from the LPF and the package data, so
 they show what the build uses. The sections before them give the reasons.
@@ -16,9 +15,10 @@ Banks
 
 Bank 6 takes the link clock and the eight link data lanes as LVDS inputs. Bank 3 takes
 DAC lanes 0 to 11 (antennas 0 to 5), and bank 2 takes lanes 12 to 15 (antennas 6 and
-7) and the frame clock, all as LVDS outputs. Bank 1 holds the DAC reference and the
-RGMII pins, and bank 0 the supervision clock, MDIO, SPI, the DAC reset and the
-transmit enable.
+7) and the frame clock, all as LVDS outputs. These three banks run at 2.5 V. Bank 1
+holds the DAC reference and the RGMII pins, and bank 0 the supervision clock, MDIO,
+SPI, the DAC reset and the transmit enable, both at 3.3 V (assumed). Bank 7 is at
+2.5 V with no pins in use, and banks 4 and 8 are not used.
 
 Every LVDS port sits on the A pin of a PIO pair, which is the true pin, and the B pin
 next to it is the complement. Only the A/B pairs of the left and right banks have true
