@@ -179,8 +179,8 @@ clock is back.
      - ``link_rst``
      - ``dbf_reset_sync``, 2 stages, placed by the receiver
        (``shell.link_rx_reset``)
-     - lane capture and DELAYF settings, training, alignment, lock, deframer,
-       FIFO write pointers, marker toggle. The link is seen as lost in
+     - IDDRX2F cells, training (the DELAYF settings are trained again),
+       alignment, lock, deframer, FIFO write pointers, marker toggle. The link is seen as lost in
        ``core_clk`` (``link_bad``).
      - core frame timer, grids, NCOs and settings, which run on
    * - ``core_rst``
@@ -310,8 +310,9 @@ cycles, and then through their synchronizers.
    * - Management PLL unlocked
      - ``mgmt_rst``, and ``phy_reset_n`` once the PLL has locked after power-on
 
-``dac_tx_enable`` falls with ``core_rst`` or ``dac_rst_core`` and returns only
-after the core has realigned. The PHY reset pulse and its wait are given in the
+``dac_tx_enable`` falls as soon as the supervisor requests ``core_rst`` or
+``dac_rst_core``, and after a core reset it returns only once the core has
+realigned. The PHY reset pulse and its wait are given in the
 Beamformer specification, section PHY reset.
 
 Logic without a reset
