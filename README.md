@@ -48,8 +48,8 @@ side and ends with one line `N passed, M failed` over the steps:
 | Step | What it checks |
 |---|---|
 | `lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on `dbf_top` for both variants |
-| `pins` | every port has a pin and an I/O standard, against the Trellis package database |
-| `flow-test` | the pin checker and the flow settings on deliberately broken inputs |
+| `pins` | every port has a pin and an I/O standard, against the Trellis package database, and the generated pin tables of the Pin and bank plan match the LPF |
+| `flow-test` | the pin checker, the pin table generator, the placement picture and the flow settings on deliberately broken inputs |
 | `doc-check` | every document parses without a message |
 | `model-test` | the unit tests of the model (`pytest tests/model`) |
 | `unit` | the unit testbenches in Verilator and Icarus |
@@ -62,6 +62,8 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
+| `make pin-table` | writes the pin tables of the Pin and bank plan (`doc/generated/pins.rst`) from the LPF again, after a pin change |
+| `make floorplan-figure` | draws the floorplan picture of the specification (`doc/figures/floorplan.png`) from the shell regions, the committed shell placement and the core floorplan |
 | `make shell-placement` | places the shell once from image A inside its regions and writes `flow/floorplan/shell_placement.json`, which is committed and must be made again whenever the shell netlist changes |
 | `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked, the core multipliers bound to their units' sites (`flow/floorplan/`, `CORE_FLOORPLAN=areas` also holds the core fabric to its areas) and the start-up and RGMII routed delays read |
 | `make pnr-seeds` | both images on the four release seeds side by side, one thread each, and one table per image; an image passes when the committed seed (`PNR_SEED` in `flow/settings.mk`) and one other meet every clock with no hold violation |
