@@ -8,3 +8,4 @@ The documents of the beamformer, in the order a new colleague would read them:
 * Design review, the faults found in the plan and how each is covered.
 * Pin and bank plan, the pins and I/O standards with the reasons for them.
 * Timing budget, the eye and skew budget of each external interface and the clock domain crossings.
+* Integration guide, what the board must provide, the bring-up from the host and the host's answer to each fault.
