@@ -197,10 +197,12 @@ shell-placement: $(BUILD)/A/image.json
 	python3 flow/tools/shell_place.py extract $(PLACE_DIR)/placed.json $(SHELL_PLACEMENT)
 
 # Place and route
-# SHELL_LOCK=0 places the shell freely for a diagnostic run, kept apart in free<seed>
+# SHELL_LOCK=0 places the shell freely for a diagnostic run, kept apart in free<seed>. REPEAT=1
+# routes the same seed again in <seed>-repeat, to see whether a second run gives the same image.
 SHELL_LOCK ?= 1
+REPEAT ?= 0
 LOCK_SCRIPT = $(if $(filter 1,$(SHELL_LOCK)),--pre-place flow/lock_shell.py)
-RUN_DIR = $(IMAGE_DIR)/$(if $(filter 1,$(SHELL_LOCK)),seed,free)$(SEED)
+RUN_DIR = $(IMAGE_DIR)/$(if $(filter 1,$(SHELL_LOCK)),seed,free)$(SEED)$(if $(filter 1,$(REPEAT)),-repeat)
 
 $(RUN_DIR)/routed.sha: FORCE
 	$(call stamp,$(IMAGE) $(SHELL_PLACEMENT) $(SHELL_SCRIPTS) $(FLOORPLAN) flow/tools/route_delays.py \
@@ -306,32 +308,48 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full-size runs, outside CI
-RELEASE_STEPS := pnr-seeds bit-A bit-B tb-long tb-phy-reset coverage gate-smoke four-state shell-match-seeds \
-	floorplan-check-A floorplan-check-B route-check-A route-check-B
+PNR_RUNS_A := $(foreach seed,$(RELEASE_SEEDS),pnr-A-$(seed))
+PNR_RUNS_B := $(foreach seed,$(RELEASE_SEEDS),pnr-B-$(seed))
+PNR_RUNS := $(PNR_RUNS_A) $(PNR_RUNS_B)
+RELEASE_PNR_JOBS ?= 8
 
 pnr-%:
 	$(MAKE) pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
-# Every image on every release seed, side by side with one thread each, then one table per
-# image: the committed seed and at least one other must meet every clock, hold included
-PNR_RUNS := $(foreach variant,A B,$(foreach seed,$(RELEASE_SEEDS),pnr-$(variant)-$(seed)))
-RELEASE_PNR_JOBS ?= 8
+# The committed seed routed a second time in its own folder and packed, for the bitstream compare
+pnr-repeat-%:
+	$(MAKE) pnr VARIANT=$* SEED=$(PNR_SEED) REPEAT=1
+	ecppack --compress --input $(BUILD)/$*/seed$(PNR_SEED)-repeat/routed.config \
+		--bit $(BUILD)/$*/seed$(PNR_SEED)-repeat/image.bit
 
+bit-match-%:
+	cmp $(BUILD)/$*/image.bit $(BUILD)/$*/seed$(PNR_SEED)-repeat/image.bit
+
+# One table per image: the committed seed and at least one other must meet every clock, hold included
+seed-table-%:
+	python3 flow/tools/seed_table.py --image $* --committed $(PNR_SEED) \
+		$(foreach seed,$(RELEASE_SEEDS),$(seed)=$(BUILD)/$*/seed$(seed))
+
+# Both images on every release seed outside a release, one thread per run
 pnr-seeds:
 	$(MAKE) synth VARIANT=A
 	$(MAKE) synth VARIANT=B
 	-$(MAKE) -k -j$(RELEASE_PNR_JOBS) $(PNR_RUNS) PNR_THREADS=1
-	status=0; for variant in A B; do \
-		python3 flow/tools/seed_table.py --image $$variant --committed $(PNR_SEED) \
-			$(foreach seed,$(RELEASE_SEEDS),$(seed)=$(BUILD)/$$variant/seed$(seed)) || status=1; \
-		echo; \
-	done; exit $$status
+	status=0; for variant in A B; do $(MAKE) seed-table-$$variant || status=1; echo; done; exit $$status
 
 bit-%:
 	$(MAKE) bit VARIANT=$*
 
+# Routed checks on the committed seed and on every other seed whose run passed
 floorplan-check-% route-check-%:
-	$(MAKE) $(subst -$*,,$@) VARIANT=$* SEED=$(PNR_SEED)
+	@status=0; for seed in $(RELEASE_SEEDS); do \
+		if [ $$seed != $(PNR_SEED) ] && ! grep -qs '^pass ' $(BUILD)/$*/seed$$seed/verdict; then \
+			echo "seed $$seed: not checked, its run did not pass"; continue; \
+		fi; \
+		echo "seed $$seed:"; \
+		$(MAKE) $(subst -$*,,$@) VARIANT=$* SEED=$$seed || status=1; \
+	done; \
+	exit $$status
 
 # Compares the routed images of one seed, which make pnr leaves even when timing fails. The
 # release runs pnr-A-n and pnr-B-n first.
@@ -343,20 +361,52 @@ shell-match-seeds:
 	status=0; for seed in $(RELEASE_SEEDS); do $(MAKE) shell-match SEED=$$seed || status=1; done; \
 	exit $$status
 
-ifneq ($(wildcard flow/release.mk),)
 include flow/release.mk
-else
-tb-long tb-phy-reset coverage gate-smoke four-state:
-	@echo "$@: no recipe yet, so this release step fails"; exit 1
-endif
+
+# Release steps
+RELEASE_JOBS ?= 15
+RELEASE_DIR := build/release
+RELEASE_RUN ?= $(MAKE) PNR_THREADS=1 TB_JOBS=1 MARK_SWEEP_JOBS=1
+
+# Five simulations start beside synthesis, and every other one waits for it to end. With ten
+# runs of one thread, 15 slots are then full when synthesis ends and no run waits for a slot.
+RELEASE_EARLY := gate-smoke-A gate-smoke-B four-state-1 four-state-2 four-state-3
+RELEASE_LATE := coverage $(filter-out $(RELEASE_EARLY),$(FOUR_STATE_STEPS)) mark-sweep tb-long tb-phy-reset
+
+# make starts ready steps in this order, so the runs and their checks come before the queue
+# of simulations
+RELEASE_STEPS := synth-A synth-B $(RELEASE_EARLY) $(PNR_RUNS) pnr-repeat-A pnr-repeat-B \
+	seed-table-A seed-table-B bit-A bit-B bit-match-A bit-match-B shell-match-seeds \
+	floorplan-check-A floorplan-check-B route-check-A route-check-B $(RELEASE_LATE)
+
+# Order of the steps. A step runs only when the steps it names have passed, and only waits for
+# those after a bar.
+release-step-synth-B: release-step-synth-A
+$(addprefix release-step-,$(PNR_RUNS_A) pnr-repeat-A): release-step-synth-A
+$(addprefix release-step-,$(PNR_RUNS_B) pnr-repeat-B): release-step-synth-B
+release-step-bit-A: release-step-pnr-A-$(PNR_SEED)
+release-step-bit-B: release-step-pnr-B-$(PNR_SEED)
+release-step-bit-match-A: release-step-bit-A release-step-pnr-repeat-A
+release-step-bit-match-B: release-step-bit-B release-step-pnr-repeat-B
+$(addprefix release-step-,seed-table-A floorplan-check-A route-check-A): | $(addprefix release-step-,$(PNR_RUNS_A))
+$(addprefix release-step-,seed-table-B floorplan-check-B route-check-B): | $(addprefix release-step-,$(PNR_RUNS_B))
+release-step-shell-match-seeds: | $(addprefix release-step-,$(PNR_RUNS))
+$(addprefix release-step-,$(RELEASE_LATE)): | release-step-synth-B
+
+# Each step leaves its log, its start and end time and a pass or fail file in build/release
+release-step-%:
+	@start=$$(date +%s); status=0; missing=""; \
+	for step in $(patsubst release-step-%,%,$^); do \
+		[ -f $(RELEASE_DIR)/$$step.pass ] || missing="$$missing $$step"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "not run, failed before it:$$missing" > $(RELEASE_DIR)/$*.log; status=1; \
+	else $(RELEASE_RUN) $* > $(RELEASE_DIR)/$*.log 2>&1 || status=1; fi; \
+	echo "$$start $$(date +%s)" > $(RELEASE_DIR)/$*.time; \
+	if [ $$status -eq 0 ]; then touch $(RELEASE_DIR)/$*.pass; echo "== $*: pass"; \
+	else touch $(RELEASE_DIR)/$*.fail; echo "== $*: FAIL, log in $(RELEASE_DIR)/$*.log"; fi
 
 release:
-	@passed=0; failed=0; failures=""; \
-	for step in $(RELEASE_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	python3 flow/tools/release_record.py start --dir $(RELEASE_DIR) --jobs $(RELEASE_JOBS)
+	-$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix release-step-,$(RELEASE_STEPS))
+	python3 flow/tools/release_record.py summary --dir $(RELEASE_DIR) --build $(BUILD) \
+		--committed $(PNR_SEED) $(RELEASE_STEPS)
