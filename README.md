@@ -49,7 +49,7 @@ side and ends with one line `N passed, M failed` over the steps:
 |---|---|
 | `lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on `dbf_top` for both variants |
 | `pins` | every port has a pin and an I/O standard, against the Trellis package database |
-| `flow-test` | the pin checker and the flow settings on deliberately broken inputs |
+| `flow-test` | the pin checker, the flow settings, the seed table and the release record on deliberately broken inputs, and `make release` with stand-in steps for its order, its slots and its verdicts |
 | `doc-check` | every document parses without a message |
 | `model-test` | the unit tests of the model (`pytest tests/model`) |
 | `unit` | the unit testbenches in Verilator and Icarus |
@@ -69,8 +69,22 @@ Other targets, outside CI:
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | place and route of both images on four seeds, bitstreams, full-length runs, coverage, the netlist smoke test of both variants, the four-state run, the shell placement match and the routed checks |
+| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. On 15 cores we estimate 1.5 to 2 hours from the durations of the separate runs, where the same steps one after another add up to about 5.5 hours. A release in this form has not been run yet |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
+
+A release is made once from a fresh clone with an empty `build/`. Synthesis of both images
+runs first, with the two netlist smoke tests and three of the four-state parts beside it.
+When synthesis ends, the ten place-and-route runs take ten of the 15 slots and the other
+simulations queue for the remaining five, so no run waits for a simulation. Every step uses
+one core (`PNR_THREADS=1`, `TB_JOBS=1`, `MARK_SWEEP_JOBS=1`). The routed checks run on the
+committed seed and on every other seed whose run passed, and `bit-match` fails when the second
+run of the committed seed gives a different bitstream. A step that fails does not stop the
+others, and a step whose input step failed is failed without running. Each step leaves its
+log, its start and end time and its verdict in `build/release`. The summary holds every step's
+verdict, wall time and figures, both seed tables, the size and SHA-256 of both bitstreams and
+of the second runs, the commit, whether the tree was clean and the tool versions. A missing
+bitstream, seed table, commit or tool, an unparsed table line or a tree that was not clean
+fails the record, which counts as one more failed item in the tally.
 
 The tools are the ones installed on the build machine: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, Python 3.11 with numpy,
