@@ -123,12 +123,13 @@ unit-mgmt:
 mutants:
 	python3 tests/mutants/run.py
 
-# Documents must parse without a single message
+# Documents must parse without a single message, and the interface tables must match the RTL
 doc-check:
 	@for file in doc/*.rst; do \
 		python3 -m docutils --halt=info --report=info $$file /dev/null || exit 1; \
 	done
 	@echo "doc-check: $$(ls doc/*.rst | wc -l) documents parse cleanly"
+	python3 doc/tools/check_interface.py --build $(BUILD)/interface
 
 # Protocol models, outside CI (rumur from Debian)
 model:

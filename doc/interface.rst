@@ -1,139 +1,166 @@
 Beamformer interface
 ====================
 
-This document describes what the top level ``dbf_top`` shows at its pins: the
-ports, the DAC lanes, the management protocol, the registers, and the outcome
-whenever two requests meet on one address or resource. The link format and the
-behaviour behind these ports are given in the Beamformer specification.
+One image of the beamformer is the top level ``dbf_top``. It takes the beam
+streams on the eight link lanes, sends the antenna samples on the sixteen DAC
+lanes, and is controlled by a host over UDP on its RGMII port. Both variants
+have the same ports and the same register map, except that the beam-indexed
+registers of image B stop at beam 3. The link format and the behaviour behind
+these ports are given in the Beamformer specification.
 
 Ports
 -----
 
-LVDS ports are declared single-ended in the RTL under their ``_p`` name. The
-constraint file places them on the true pin of a pair with ``IO_TYPE=LVDS``,
-and the tools use the complement pin listed in the table. The banks marked
-2.5 V are the only ones the board powers at that voltage. The 3.3 V of banks 0
-and 1 is assumed.
+The pins, banks and I/O standards of these ports are given in the Pin and bank
+plan. An LVDS port is declared single-ended under its ``_p`` name and the tools
+drive or terminate the complement pin. A clock of "DDR" means that the port
+carries one bit on each edge of that clock.
 
 .. list-table:: Top-level ports
    :header-rows: 1
+   :widths: 18 8 7 22 45
 
    * - Port
-     - Pin (complement)
-     - Bank
-     - I/O standard
      - Direction
+     - Width
      - Clock
+     - Meaning
    * - ``link_clk_p``
-     - H3 (J3), PCLKT6_1
-     - 6, 2.5 V
-     - LVDS, 100 ohm termination
      - in
-     - itself, 240 MHz DDR
-   * - ``link_data_p[0]`` to ``[7]``
-     - K2 (J1), L2 (M1), N1 (N2), P4 (P5), R4 (T5), V4 (U5), W4 (V6),
-       T3 (U3)
-     - 6, 2.5 V
-     - LVDS, 100 ohm termination
+     - 1
+     - itself, 240 MHz
+     - Forwarded clock of the input link, frequency-locked to
+       ``dac_ref_clk`` with unknown phase
+   * - ``link_data_p``
      - in
-     - ``link_clk_p``
-   * - ``dac_data_p[0]`` to ``[11]``
-     - H24 (J24), K25 (J26), L25 (M26), N26 (N25), P23 (P22), R23 (T22),
-       V23 (U22), W23 (V21), T24 (U24), P25 (P26), V26 (U25), V24 (W26)
-     - 3, 2.5 V
-     - LVDS
+     - 8
+     - ``link_clk_p``, DDR
+     - Link lanes 0 to 7 at 480 Mb/s each
+   * - ``dac_data_p``
      - out
-     - ``dac_eclk``, 240 MHz DDR
-   * - ``dac_data_p[12]`` to ``[15]``
-     - K22 (J23), J21 (K21), F22 (F23), F25 (F26)
-     - 2, 2.5 V
-     - LVDS
-     - out
-     - ``dac_eclk``, 240 MHz DDR
+     - 16
+     - ``dac_eclk`` (240 MHz), DDR
+     - DAC lanes. Lane 2a carries I and lane 2a + 1 carries Q of antenna a.
    * - ``dac_fclk_p``
-     - K23 (L23)
-     - 2, 2.5 V
-     - LVDS
      - out
-     - ``dac_eclk``, 240 MHz DDR
+     - 1
+     - ``dac_eclk`` (240 MHz), DDR
+     - DAC frame clock, high for the first 8 bits of every sample
    * - ``dac_ref_clk``
-     - A24, URC_GPLL1T_IN
-     - 1
-     - LVCMOS33
      - in
+     - 1
      - itself, 30 MHz
+     - Reference from the DAC clock chip. The core PLL makes ``core_clk``
+       and ``dac_clk`` from it.
    * - ``sup_clk``
-     - A2, ULC_GPLL1T_IN
-     - 0
-     - LVCMOS33
      - in
+     - 1
      - itself, 25 MHz
+     - Free-running supervision clock. The management PLL makes
+       ``mgmt_clk`` from it.
    * - ``rgmii_rxc``
-     - D13, PCLKT1_0
-     - 1
-     - LVCMOS33
      - in
+     - 1
      - itself, 125 MHz
-   * - ``rgmii_rx_ctl``, ``rgmii_rxd[0]`` to ``[3]``
-     - C13, C14, B13, B14, A14
-     - 1
-     - LVCMOS33
+     - RGMII receive clock from the PHY
+   * - ``rgmii_rx_ctl``
      - in
+     - 1
      - ``rgmii_rxc``, DDR
-   * - ``rgmii_txc``
-     - D16
-     - 1
-     - LVCMOS33, fast slew, 8 mA
-     - out
-     - ``mgmt_clk``, forwarded
-   * - ``rgmii_tx_ctl``, ``rgmii_txd[0]`` to ``[3]``
-     - E16, B16, C16, A16, A17
-     - 1
-     - LVCMOS33, fast slew, 8 mA
-     - out
-     - ``mgmt_clk``, DDR
-   * - ``phy_mdc``
-     - A10
-     - 0
-     - LVCMOS33
-     - out
-     - ``mgmt_clk``, I/O register
-   * - ``phy_reset_n``
-     - C10
-     - 0
-     - LVCMOS33
-     - out
-     - ``sup_clk``
-   * - ``phy_mdio``
-     - A11
-     - 0
-     - LVCMOS33, pull-up
-     - inout
-     - ``mgmt_clk``, I/O registers
-   * - ``spi_sclk``, ``spi_mosi``, ``dac_spi_cs_n``, ``clk_spi_cs_n``
-     - B4, A4, C5, E6
-     - 0
-     - LVCMOS33
-     - out
-     - ``mgmt_clk``, I/O register
-   * - ``spi_miso``
-     - D5
-     - 0
-     - LVCMOS33, pull-up
+     - RGMII receive control
+   * - ``rgmii_rxd``
      - in
+     - 4
+     - ``rgmii_rxc``, DDR
+     - RGMII receive data
+   * - ``rgmii_txc``
+     - out
+     - 1
+     - ``mgmt_clk``, forwarded
+     - RGMII transmit clock, edge-aligned with the data
+   * - ``rgmii_tx_ctl``
+     - out
+     - 1
+     - ``mgmt_clk``, DDR
+     - RGMII transmit control
+   * - ``rgmii_txd``
+     - out
+     - 4
+     - ``mgmt_clk``, DDR
+     - RGMII transmit data
+   * - ``phy_mdc``
+     - out
+     - 1
      - ``mgmt_clk``, I/O register
+     - MDIO clock, 1.25 MHz during a transaction and low between them
+   * - ``phy_reset_n``
+     - out
+     - 1
+     - ``sup_clk``
+     - PHY reset, low active
+   * - ``spi_sclk``
+     - out
+     - 1
+     - ``mgmt_clk``, I/O register
+     - SPI clock, 6.25 MHz during a transfer and low between them
+   * - ``spi_mosi``
+     - out
+     - 1
+     - ``mgmt_clk``, I/O register
+     - SPI data to the DAC and the clock chip
+   * - ``dac_spi_cs_n``
+     - out
+     - 1
+     - ``mgmt_clk``, I/O register
+     - SPI chip select of the DAC, low active
+   * - ``clk_spi_cs_n``
+     - out
+     - 1
+     - ``mgmt_clk``, I/O register
+     - SPI chip select of the clock chip, low active
+   * - ``phy_mdio``
+     - inout
+     - 1
+     - ``mgmt_clk``, I/O registers
+     - MDIO data. It is driven low or high by the unit, or released to the
+       pull-up.
+   * - ``spi_miso``
+     - in
+     - 1
+     - ``mgmt_clk``, I/O register
+     - SPI data from the selected chip
    * - ``dac_reset_n``
-     - D6
-     - 0
-     - LVCMOS33
      - out
+     - 1
      - ``sup_clk``
+     - DAC reset, low active
    * - ``dac_tx_enable``
-     - C6
-     - 0
-     - LVCMOS33, pull-down
      - out
+     - 1
      - ``sup_clk``
+     - DAC transmit enable, high active
+
+``dac_eclk`` and ``mgmt_clk`` are internal. Their timing at the pins is given
+in the Timing budget.
+
+.. list-table:: Top-level parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``VARIANT``
+     - 0
+     - 0 builds image A (six beams) and 1 builds image B (four beams)
+   * - ``PHY_RESET_CYCLES``
+     - 262144
+     - Length of the PHY reset pulse in ``sup_clk`` cycles (10.49 ms)
+   * - ``PHY_WAIT_CYCLES``
+     - 4096
+     - Wait after the PHY reset pulse in ``sup_clk`` cycles (164 us)
+
+The PHY reset lengths exist so that a testbench can shorten them. The images
+are built with the defaults.
 
 The link lanes carry the format of the Beamformer specification, section Link
 format, at 480 Mb/s with the forwarded clock centred in the bit. The receiver
@@ -425,7 +452,7 @@ refused. The core also refuses a read of ``COEF``.
      - 0 at power-on only
      - ``[15:0]`` frame number and ``[22:16]`` offset of the first sample of
        the last capture that triggered
-   * - ``0x20000 + 0x1000a + n``
+   * - ``0x20000 + 0x1000 * a + n``
      - ``CAPTURE_DATA[a][n]``
      - RO
      - none
@@ -711,19 +738,45 @@ that meets a running transaction or a reset.
      - RO
      - 0
      - active weight Q, sign-extended
-   * - ``0x10000 + 0x2000b + 0x1000s + n``
+   * - ``0x10000 + 0x2000 * b + 0x1000 * s + n``
      - ``COEF[b][s][n]``
      - WO
      - none
-     - ``[17:0]`` coefficient ``n = pK + k`` (phase p, tap k), 18-bit signed.
-       Only ``n`` below 128K is meaningful. Larger values are accepted and
-       land in memory that is never read.
+     - ``[17:0]`` coefficient ``n = pK + k`` (phase p, tap k), 18-bit signed,
+       for n from 0 to 4095. Only n below 128K is read by the filter. Words
+       above it are accepted and never read.
 
 In variant B the beam-indexed addresses of beams 4 and 5 answer bad address.
 ``0x0102B`` to ``0x0102F`` answer bad address. Gain and antenna
 enable act from the next output sample. They are not switched at a frame
 boundary, while the TDD schedule is (Beamformer specification, section TDD
 blanking). ``TDD_STATE[4]`` is cleared by the next accepted commit.
+
+Management requests at the ports
+--------------------------------
+
+The engine does one word at a time, in the order of the requests and of the
+words in a burst, so two management accesses never meet. The cases below are
+those in which a management access meets an event or a reset of the shell.
+
+.. list-table:: Meeting requests on the shell registers
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Counter event in the ``mgmt_clk`` cycle of a write that clears the
+       counter
+     - The event may be lost. Events in later cycles are counted.
+   * - Counter events while the management domain is in reset
+     - Not counted. The counters read 0 after the reset and count events
+       from its end.
+   * - Read of ``STATUS`` or ``MARKER`` while several bits change
+     - Each bit is synchronized on its own, so one read can show some bits
+       old and some new. A move of ``MARKER[2:1]`` to a neighbouring quarter
+       changes one bit, so such a read shows the old or the new quarter.
+   * - Request waiting in the second slot when a ``CONTROL[3]`` write starts
+       the management reset
+     - Dropped without a reply, like a request that arrives during the reset.
 
 Bank protocol at the ports
 --------------------------
