@@ -8,15 +8,17 @@ carries 250 Mb/s per pin on a 125 MHz clock. nextpnr times none of these pin
 paths. It times the fabric registers behind them, and for paths between clock
 domains it reports the longest routed delay of each clock pair without checking
 it against anything. The budgets below are therefore worked out by hand, and
-the crossings are checked against the routed delays of one run.
+the crossings are checked against the routed delays of the runs named with
+each figure.
 
 Each figure in the budget tables carries its basis:
 
 * design, a figure that follows from the RTL, the constraints or the clock plan,
 * database, a device figure from the Project Trellis timing database for speed
   grade 7, the same data that nextpnr uses,
-* routed, a delay that nextpnr gives for one routed image, read by
-  ``flow/tools/route_delays.py`` or from its report,
+* routed, a delay that nextpnr gives for a routed image, read by
+  ``flow/tools/route_delays.py`` or from its report, with the commit of its
+  run,
 * assumed, a figure of the board, the sender, the PHY, the DAC or the device
   that we do not have from a data sheet. Each one is to be replaced by the
   real figure once that data sheet is at hand.
@@ -97,8 +99,32 @@ measured eye on each side and the case never limits the budget.
 Whole-bit and whole-word skew between lanes is not part of the eye. The bit
 aligner of each lane finds the word boundary at any of four bit offsets, the
 link CLKDIVF is slipped until lane 0 has its boundary at a fixed offset, and
-the deskew FIFOs take out the rest up to the tolerance given in the Beamformer
-specification, section Lock.
+the deskew FIFOs take out the rest.
+
+.. list-table:: Link lane deskew
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Deskew window
+     - 8 ``link_clk`` cycles
+     - design
+   * - Largest skew between any two lanes, after the bit aligners
+     - 7 ``link_clk`` cycles, 28 bit times (58.3 ns)
+     - design
+   * - Skew of the sender and the board between lanes
+     - below 28 bit times
+     - assumed
+   * - Skews run in the receiver testbench (``tb/unit/link/run.sh``)
+     - 0 to 11 bit times
+     - design
+   * - Skews run in the top-level cases
+     - 0.10 to 2.49 bit times
+     - design
+
+A bit time is about 30 cm of board trace, so the 28 bit times are set by the
+sender rather than by the board.
 
 DAC output
 ----------
@@ -505,13 +531,14 @@ of one buffer enter, which we take as 1.1 ns.
 The hold side is the same as for MDIO, 11.45 ns, because the sample edge again
 lies one cycle before the edge after which the target may change MISO.
 
-Low-speed pins
---------------
+Control pins
+------------
 
-The remaining pins are levels or slow serial signals, registered in their own
-domain and asynchronous to whatever receives them.
+The remaining pins are levels, registered in their own domain and asynchronous
+to whatever receives them. ``dbf_top`` has no status output. The host reads
+the status over the management port.
 
-.. list-table:: Low-speed pins
+.. list-table:: Control pins
    :header-rows: 1
 
    * - Pins
@@ -521,7 +548,8 @@ domain and asynchronous to whatever receives them.
      - a ``sup_clk`` flip-flop each
      - Asynchronous to the DAC, which must synchronize them itself (assumed).
        Both come straight from a flip-flop, so they cannot glitch. The routed
-       delay to the pad is at most 5.38 ns in the run of commit 6efb76a.
+       delay to the pad is at most 5.38 ns, from the run of commit 6efb76a,
+       and has not been read since.
    * - ``phy_reset_n``
      - a ``sup_clk`` flip-flop
      - Asynchronous reset of the PHY, held low for 2^18 ``sup_clk`` cycles
@@ -532,6 +560,89 @@ domain and asynchronous to whatever receives them.
        reset).
 
 The MDIO and SPI pins are timed in `MDIO and SPI pins`_.
+
+Reference clocks
+----------------
+
+Three clocks come from the board, and every other clock of the design is made
+from them. The DAC reference feeds the core PLL, the supervision oscillator
+feeds the management PLL, and the forwarded link clock drives the bank 6 edge
+clock with no PLL. The PHY receive clock is covered under `RGMII`_.
+
+.. list-table:: Reference clocks
+   :header-rows: 1
+
+   * - Figure
+     - ``dac_ref_clk``
+     - ``sup_clk``
+     - ``link_clk_p``
+     - Basis
+   * - Nominal frequency
+     - 30 MHz
+     - 25 MHz
+     - 240 MHz, 8 times ``dac_ref_clk``
+     - design
+   * - Frequency tolerance
+     - set by the DAC clock chip
+     - ±100 ppm
+     - none against ``dac_ref_clk``, only phase wander
+     - assumed
+   * - Jitter
+     - small against the 100 ps of core PLL jitter in the DAC budget
+     - not critical, because the RGMII transmit clock and data leave on the
+       same ``mgmt_clk`` edges
+     - in the link eye budget, as sender data jitter and clock duty cycle
+     - assumed
+   * - Receiving cell
+     - core PLL, input divider 1, feedback from CLKOS2 (divider 24), PFD
+       30 MHz, VCO 720 MHz
+     - management PLL, input divider 1, feedback divider 5 from CLKOP
+       (divider 5), PFD 25 MHz, VCO 625 MHz
+     - ECLKSYNCB and CLKDIVF (divide by 2)
+     - design
+   * - Input range for PLL lock, from a VCO range of 400 to 800 MHz
+     - 16.7 to 33.3 MHz
+     - 16 to 32 MHz
+     - no PLL
+     - VCO range assumed, input range from it
+   * - Input range for timing, from the slowest routed clock
+     - up to 30.83 MHz (``core_clk`` at 92.5 MHz)
+     - up to 27.3 MHz (``mgmt_clk`` at 136.6 MHz)
+     - follows ``dac_ref_clk``
+     - routed, from 903d1e5, seed 2 of image A
+   * - Declared lost by the supervisor
+     - below about 6.25 MHz, or stopped
+     - never, ``sup_clk`` has no monitor
+     - below about 25 MHz, or stopped
+     - design
+
+``ecppll`` of Project Trellis accepts PLL inputs from 8 to 400 MHz. The VCO
+range behind the lock ranges is the usual one of the ECP5 family and is
+assumed here. The timing limits scale the clock of the slowest routed domain
+of each PLL with the reference, so ``dac_ref_clk`` is limited by ``core_clk``
+with 2.8 % to spare and ``sup_clk`` by ``mgmt_clk`` with 9 %.
+
+The supervisor samples a copy of the DAC reference divided by 4 and of
+``link_clk`` divided by 8 on ``sup_clk`` and declares the clock lost when the
+copy has not changed for 8 ``sup_clk`` cycles (320 ns). A copy stays unchanged
+that long only when its half period exceeds 320 ns, which gives the limits in
+the table. Inside the core a stopped link clock is found sooner, when
+``link_clk`` divided by 4 has not changed for 6 ``core_clk`` cycles (67 ns),
+and that mutes the outputs.
+
+The link clock comes from the sender, which makes it from the same reference
+as the DAC clock chip. A steady frequency offset between the two is not
+allowed, because every ppm moves the block markers against the core frame
+timer by one output sample (33.3 ns) in 33 ms, and the timer accepts a marker
+only within one output sample of its own count (Beamformer specification,
+section Start-up phase). Phase wander is allowed. ``a_drift`` moves the link
+phase 12 ns ahead of the DAC reference and 12 ns behind it at 300 ppm and
+passes with the latency and the beam FIFO levels inside their limits. The
+supervision oscillator may be up to 100 ppm off (Beamformer specification,
+section Resets), and ``mgmt_clk`` and ``rgmii_txc`` inherit that offset. The
+cases run it at ±100 ppm against a PHY clock at ∓100 ppm, and the management
+unit testbench runs the receive clock 500 ppm slow and fast against
+``mgmt_clk``.
 
 Start-up paths
 --------------
@@ -591,21 +702,18 @@ start before and after the change (127.781 ns).
 
    * - Path
      - Window
-     - Image A
-     - Image B
+     - Routed, both images
    * - ``phase30`` route less ``core_clk`` insertion
      - −2.31 to +8.13 ns
-     - −0.68 to +0.32 ns
-     - −0.48 to +0.52 ns
+     - −0.84 to +0.33 ns
    * - STOP release after a ``dac_eclk`` edge
      - 0.20 to 3.97 ns
      - 1.51 to 3.01 ns
-     - 1.51 to 3.01 ns
 
-Each figure is the range over the assumed clock insertion, read by ``make
-route-check`` from the runs at commit 82fe673 in the record "Closure of both
-images with the shell locked" (seed 1 of both images, the same figures as at
-9fb5663). The
+Each figure is the range over the assumed clock insertion and over every run
+that met timing at commit 903d1e5 (seeds 1 to 3 of image A and 1 to 4 of
+image B), read by ``make route-check`` in the record "Fixes before release 1.0
+and their closure runs". The
 lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
 seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
 PLL (Beamformer specification, section Shell placement), so the STOP release
@@ -619,10 +727,13 @@ across the edge at 4.17 ns) did not meet.
 Clock domain crossings
 ----------------------
 
-The figures come from the runs of both images at commit 82fe673 with the shell
-locked, seed 1, in the record "Closure of both images with the shell locked",
-read with
-``flow/tools/pnr_report.py`` from the nextpnr log. nextpnr reports one figure
+Each routed figure names the commit of its runs. A figure from 903d1e5 is the
+largest over every run that met timing at that commit (record "Fixes before
+release 1.0 and their closure runs"). A figure from 82fe673 comes from seed 1 of
+both images with the shell locked (record "Closure of both images with the
+shell locked") and has not been read from the later runs, so it must be read
+again from the release runs. Both were read with ``flow/tools/pnr_report.py``
+from the nextpnr log. nextpnr reports one figure
 per pair of clocks, the longest routed delay from the launch clock to the data
 pin, including clock to output but no clock insertion. A constraint that
 excludes these paths would change nothing, because nextpnr does not time them
@@ -634,14 +745,13 @@ core region.
 .. list-table:: Clock domain crossings
    :header-rows: 1
 
-
    * - From
      - To
      - Signals
      - Synchronization
      - MTBF
      - Bound
-     - Routed max, A / B
+     - Routed max, A / B, and its run
      - Met
 
    * - ``link_clk``
@@ -650,7 +760,7 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
-     - 1.61 / 1.61 ns
+     - 1.61 / 1.61 ns, from 82fe673
      - yes
 
    * - ``link_clk``
@@ -658,8 +768,9 @@ core region.
      - FIFO entries
      - stored before the pointer that covers them is published
      - not sampled while it changes
-     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer delay
-     - 1.61 / 1.61 ns
+     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer
+       delay
+     - 1.61 / 1.61 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -668,17 +779,22 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 1.0e8 years
      - 8.33 ns
-     - 1.66 / 2.43 ns
+     - 1.66 / 2.43 ns, from 82fe673
      - yes
 
    * - ``link_clk``
      - ``core_clk``, both edges
      - block marker toggle and its copy three ``link_clk`` cycles later
-     - each sampled on both edges, with a whole period to resolve, and the chain chosen by the copy
+     - each sampled on both edges, with a whole period to resolve, and the
+       chain chosen by the copy
      - 9.8e20 years
-     - copy route less toggle route within ±1.5 ns at the samplers of each edge, so the chain in use keeps at least 1.28 ns of its quarter period, checked by ``make route-check``
-     - not routed yet, 1.61 / 1.61, 1.58 / 1.58 ns without the copy
-     - open
+     - copy route less toggle route within ±1.5 ns at the samplers of each
+       edge, so the chain in use keeps at least 1.28 ns of its quarter period,
+       checked by ``make route-check``
+     - copy less toggle −0.20 ns at the rising-edge samplers and +0.17 ns at
+       the falling-edge ones, from 903d1e5, pair maximum 1.61 / 1.61 ns, from
+       82fe673
+     - yes
 
    * - ``link_clk``
      - ``core_clk``
@@ -686,7 +802,7 @@ core region.
      - registered with the toggle and taken with ``blk_mark``
      - not sampled while it changes
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 1.61 / 1.61 ns
+     - 1.61 / 1.61 ns, from 82fe673
      - yes
 
    * - ``link_clk``
@@ -695,7 +811,7 @@ core region.
      - toggle pulse synchronizer
      - 3.9e21 years
      - pulses at least 3 ``core_clk`` cycles apart
-     - 1.61 / 1.61 ns
+     - 1.61 / 1.61 ns, from 82fe673
      - yes
 
    * - ``link_clk``
@@ -704,7 +820,7 @@ core region.
      - two-flip-flop synchronizer per bit
      - 2.0e20 years
      - none, each bit is used alone
-     - 1.61 / 1.61 ns
+     - 1.61 / 1.61 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -713,7 +829,7 @@ core region.
      - two flip-flops
      - 3.4e9 years
      - none
-     - 1.66 / 2.43 ns
+     - 1.66 / 2.43 ns, from 82fe673
      - yes
 
    * - ``link_clk``
@@ -722,7 +838,7 @@ core region.
      - four-bit Gray counts, two flip-flops
      - 1.9e10 years
      - 8 ns
-     - 1.32 / 1.32 ns
+     - 1.32 / 1.32 ns, from 82fe673
      - yes
 
    * - ``link_clk``, ``dac_ref_clk``
@@ -731,7 +847,25 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 0.90 / 0.90, 1.05 / 1.05 ns
+     - 0.90 / 0.90, 1.05 / 1.05 ns, from 82fe673
+     - yes
+
+   * - core and management PLL lock
+     - ``sup_clk``
+     - ``core_pll_locked``, ``mgmt_pll_locked``
+     - two flip-flops
+     - above 1e100 years
+     - none, each bit is used alone
+     - not reported, because a PLL pin is no timing start point
+     - yes
+
+   * - ``sup_clk``
+     - core and management PLL
+     - ``core_pll_rst``, ``mgmt_pll_rst``
+     - asynchronous reset of the PLL
+     - no sampling flip-flop
+     - none
+     - not reported, because the PLL reset is not a clocked pin
      - yes
 
    * - ``mgmt_clk``
@@ -740,7 +874,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.53 ns
+     - 3.56 / 3.53 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -749,7 +883,7 @@ core region.
      - toggle handshake
      - 1.9e10 years
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 8.53 / 8.52 ns
+     - 4.74 / 4.74 ns, from 903d1e5
      - yes
 
    * - ``mgmt_clk``
@@ -758,18 +892,17 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.53 ns
+     - 3.56 / 3.53 ns, from 82fe673
      - yes
 
    * - ``core_clk``
      - ``mgmt_clk``
      - capture status word and its write-side reset
-     - two flip-flops per bit, each fed by a register of the capture (the
-       reset by its own flip-flop), a word is taken when two samples in a row
-       agree
+     - two flip-flops per bit, each fed by a register of the capture (the reset
+       by its own flip-flop), a word is taken when two samples in a row agree
      - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 4.74 / 4.74 ns
+     - 4.74 / 4.74 ns, from 903d1e5
      - yes
 
    * - ``core_clk``
@@ -783,11 +916,11 @@ core region.
 
    * - ``core_clk``, ``sup_clk``, PLL lock
      - ``mgmt_clk``
-     - ``STATUS`` bits
+     - ``STATUS`` and ``MARKER`` bits
      - two flip-flops per bit
      - 8.1e9 years
      - none, the bits are independent
-     - 8.53 / 8.52, 1.59 / 1.59 ns
+     - 4.74 / 4.74, 1.33 / 1.33 ns, from 903d1e5
      - yes
 
    * - ``sup_clk``
@@ -796,7 +929,7 @@ core region.
      - two flip-flops
      - above 8.1e9 years, as the ``STATUS`` bits, which change more often
      - none, a level held for at least 164 us
-     - 1.33 / 1.33 ns
+     - 1.33 / 1.33 ns, from 903d1e5
      - yes
 
    * - ``mgmt_clk``
@@ -805,7 +938,7 @@ core region.
      - toggle pulse synchronizer, two flip-flops
      - above 1e100 years
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.31 / 1.31 ns
+     - 1.31 / 1.31 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -814,7 +947,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 3.34 / 3.45 ns
+     - 3.34 / 3.45 ns, from 82fe673
      - yes
 
    * - ``rgmii_rx_clk``
@@ -823,16 +956,17 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 2.3e9 years
      - 8 ns
-     - 1.17 / 1.17 ns
+     - 1.17 / 1.17 ns, from 82fe673
      - yes
 
    * - ``mgmt_clk``
      - ``rgmii_rx_clk``
      - receive FIFO read pointer, ``mgmt_rst``
-     - gray-coded async FIFO, reset asserted at once and released by two flip-flops
+     - gray-coded async FIFO, reset asserted at once and released by two
+       flip-flops
      - 2.3e9 years
      - 8 ns
-     - 3.17 / 3.17 ns
+     - 3.17 / 3.17 ns, from 82fe673
      - yes
 
    * - ``mgmt_clk``
@@ -841,7 +975,7 @@ core region.
      - asserted at once, released by two flip-flops
      - 1.3e28 years
      - none
-     - 3.56 / 3.53 ns
+     - 3.56 / 3.53 ns, from 82fe673
      - yes
 
    * - ``sup_clk``
@@ -850,7 +984,8 @@ core region.
      - asserted at once, released by three flip-flops
      - above 1e30 years
      - none
-     - 3.97 / 3.94, 6.98 / 6.98, 1.59 / 1.59 ns
+     - 3.97 / 3.94, 6.98 / 6.98 ns, from 82fe673, and 1.33 / 1.33 ns, from
+       903d1e5
      - yes
 
    * - ``sup_clk``
@@ -859,7 +994,7 @@ core region.
      - asynchronous, the word boundary is trained after it
      - no sampling flip-flop
      - none
-     - 5.53 / 5.51 ns
+     - 5.53 / 5.51 ns, from 82fe673
      - yes
 
    * - ``link_clk``
@@ -868,7 +1003,7 @@ core region.
      - same clock family
      - same clock family
      - one ``link_clk`` period
-     - 1.99 / 1.92 ns
+     - 1.99 / 1.92 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -876,8 +1011,9 @@ core region.
      - DAC ring buffer entries
      - PLL-related fixed phase
      - fixed phase, no synchronizer
-     - below 33.3 ns, the least time from the last write of an entry to its read
-     - 2.73 / 2.73 ns
+     - below 33.3 ns, the least time from the last write of an entry to its
+       read
+     - 2.73 / 2.73 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -886,7 +1022,7 @@ core region.
      - released while ``dac_eclk`` is stopped
      - clock stopped at the release
      - none
-     - 2.73 / 2.73, 2.36 / 2.21 ns
+     - 2.73 / 2.73, 2.36 / 2.21 ns, from 82fe673
      - yes
 
    * - ``core_clk``
@@ -917,14 +1053,10 @@ reset LUT (``core_rst`` or the DAC reset), into the capture's status
 synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in A and
 8.52 ns in B), above the 8 ns by which this table judges the capture status
 word. The capture now registers its write-side reset next to its
-synchronizer. In every finished run of both images at 903d1e5 (record "Fixes
-before release 1.0 and their closure runs") the ``core_clk`` to ``mgmt_clk``
-maximum is 4.74 ns and the ``sup_clk`` to ``mgmt_clk`` maximum, which bounds
-the new PHY reset level, 1.33 ns. These two rows carry those figures, and the
-other rows still carry the figures of 82fe673, which have not been read
-again. Every other clock-to-clock
-maximum is below 7.0 ns, and the shortest other bound of a pointer, handshake
-or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
+synchronizer. At 903d1e5 the ``core_clk`` to ``mgmt_clk`` maximum is 4.74 ns
+and the ``sup_clk`` to ``mgmt_clk`` maximum 1.33 ns, and the rows of these two
+pairs carry those figures. Every clock-to-clock maximum of 82fe673 is below
+7.0 ns, and the shortest bound of a pointer, handshake or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
 the route to the ``dac_reset_n`` pad and not a crossing.
 
 Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
@@ -1004,7 +1136,11 @@ above. Nothing here was measured on a board. The following remain open:
   ECLKBRIDGECS and ECLKSYNCB cells, and the delay per DELAYG tap.
 * The link eye after training on hardware. The receiver testbench sweeps the
   eye in simulation only, with ideal delays.
-* The crossings and start-up paths on seeds other than the one named above.
+* The crossing figures marked 82fe673 and the routed delay of the control pins
+  (6efb76a), which have not been read from the runs of 903d1e5 and must be
+  read again from the release runs. The crossings of 82fe673 are of seed 1
+  only.
+* The VCO range of the PLLs and the frequency tolerance and jitter of the
+  three reference clocks, which are assumed.
 * The resolution figures behind the MTBF column (τ, T0, the route between
-  synchronizer stages and the clock jitter), and the route of the marker
-  toggle's copy, which no run has placed yet.
+  synchronizer stages and the clock jitter).
