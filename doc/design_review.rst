@@ -1,27 +1,33 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each
-finding below was shown with a concrete failing case. The first nine came from
-the review of the architecture and rows 10 to 14 from the second review. Rows
-15 to 19 come from the review of the calibration capture, TDD blanking, the
-PHY and converter control and the domain resets. Rows 20 to 30 are faults
-that the run records and the known limitations still listed as open before
-the first release, each shown by the case, run or figure named in its row
-on the RTL of commit 8f07026.
+The plan was reviewed against the requirements before design work, and each
+finding below was shown with a concrete failing case. Rows 1 to 9 come from
+the review of the architecture and rows 10 to 14 from the second review of
+the plan. Rows 15 to 19 come from the review of the calibration capture, TDD
+blanking, the PHY and converter control and the domain resets. Rows 20 to 30
+are faults that the run records and the known limitations still showed on
+the RTL of commit 8f07026, each with the case, run or figure named in its
+row. Their fixes went in up to commit 903d1e5, and the RTL, testbench and
+cases have not changed since.
 
-The covering tests are the cases in ``tests/cases`` run through the top-level
-testbench, the model tests in ``tests/model``, the two bank protocol models
-run by ``model/murphi/run.sh`` and the unit testbenches under ``tb/unit``.
-At commit 903d1e5 all 40 short cases pass in Verilator with seed 1 (``make
-tb-short``, a step of ``make ci``), with no entry in the list of known
-failures, and so do the model tests and every unit testbench. The full-length
-runs at 30 MS/s, the line coverage, the netlist smoke test and the four-state
-run were last made at commit 9fb5663 (record "Release runs at 9fb5663"),
-before the fixes of rows 20 to 30, and have not been repeated on them. The
-link phase sweep of row 27 and the full-length PHY reset of row 25 were run at
-commits 7ee50a8 and 0c6fb72, which have the RTL of 903d1e5 except the restart
-change of row 22.
+The covering tests are the top-level cases in ``tests/cases``, run through
+the top-level testbench, the model tests in ``tests/model``, the two bank
+protocol models of ``make model`` and the unit testbenches of ``make unit``.
+There are 41 cases. ``make tb-short`` runs 40 of them in Verilator with seed
+1, and ``a_m128`` runs at full length in the release step ``tb-long``. The
+list of known failures is empty, so ``make tb-short`` fails on any failing
+case. On the RTL of 903d1e5 it passes all 40 cases, and the 469 model tests
+and every unit testbench pass as well (record "Short cases, unit testbenches
+and the interface check on the RTL of 903d1e5"). Where a row says that a case
+or unit testbench passes, this is the run meant, unless the row names another
+commit. The bank protocol models were not run again.
+
+The full-length runs at 30 MS/s, the line coverage, the netlist smoke test and
+the four-state run were last made at commit 9fb5663 (record "Release runs at
+9fb5663"), before the fixes of rows 20 to 30, and have not been repeated on
+them. The place-and-route figures of rows 9, 14, 16 and 29 come from the runs
+at 903d1e5 in the record "Fixes before release 1.0 and their closure runs".
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +61,10 @@ change of row 22.
      - ``a_m128`` (13/128), which passes with all 88560 samples exact at
        30 MS/s, and the 1/10 beams of ``a_link_error`` and
        ``a_relock_blocks``, which pass. Every case checks the pin-to-pin
-       latency, which lies between 4486.1 and 4518.8 ns. No case reads the
-       underflow counter, and no case runs B at its lowest rate.
+       latency, which lies between 4486.1 and 4518.8 ns. ``b_stop_low`` runs
+       a beam of B at its lowest rate, 3.84 MS/s, and passes. No case reads
+       the underflow counter, so an underflow is seen only through the
+       samples it spoils.
    * - 3
      - A ±0.375 Fin design basis misses LTE and NR 20 MHz at 23.04 MS/s
        (±0.391 and ±0.398 Fin). Their band-edge images fell in the transition
@@ -120,9 +128,11 @@ change of row 22.
      - ``a_ref_loss``, which passes. Transmit enable falls 190 ns after the
        reference stops, the configuration is kept, and the enable returns
        5102.8 ns after the reference, once the core is aligned with a gate
-       open. A write in the first core cycle after this reset answered OK in
-       a local copy of the case only. ``a_core_reset`` and ``a_bank_load``
-       check the first access after a soft reset and pass.
+       open. Its ``GAIN`` write, given during the outage, reaches the core
+       one core cycle after ``core_rst`` falls and answers OK (record "Domain
+       resets, drifting clocks and a stopped link at the lowest rate").
+       ``a_core_reset`` and ``a_bank_load`` check the first access after a
+       soft reset and pass.
    * - 8
      - With flushed histories the first output of the new block is at half
        amplitude, and opening the gate there is a hard step that spreads
@@ -145,11 +155,10 @@ change of row 22.
      - Fixed shell pockets of 8 EBRs at the right end of row 22, 8 at the
        right end of row 70 and 6 at the left end of row 70, kept out of both
        core regions.
-     - ``make shell-match``, not yet run. The lock test in the run record
-       Shell lock on image B held 10,955 of 10,958 shell cells. The boundary
-       changes for the three loose flip-flops went in with commits 003847a
-       and 479b904, and the lock has not been run since. Planned: a floorplan
-       check for core cells in the pockets.
+     - ``make shell-match`` at 903d1e5 on seeds 1 to 3, which finds all
+       15,698 shell cells on the same sites in both images, and ``make
+       floorplan-check`` on every run that met timing there, which finds
+       every core cell outside the shell regions, the EBR pockets included.
    * - 10
      - After relock an A carrier needs more than two frames for full output,
        because the filters restart from zero history at a complete block after
@@ -165,9 +174,10 @@ change of row 22.
        nine resume checks pass with exact output from two frames after
        relock. After a retrain payload is also taken from the first good
        block while the frame timer is aligned (commit 406f73b). ``b_relock``
-       stops the clock and passes, but its slowest beam runs at 12 MS/s and it
-       judges the resume by live output, so the retrain case at low rates is
-       not checked by a test.
+       stops the clock and passes, with its slowest beam at 12 MS/s.
+       ``b_stop_low`` stops the clock for two frames with a beam at 3.84 MS/s
+       and passes with exact output from two frames after lock. No case
+       retrains the link with an A beam at 3 MS/s, so that case is open.
    * - 11
      - A retune for the frame after a pending commit overwrites the shadow
        set that is still waiting to switch (note 2).
@@ -210,9 +220,12 @@ change of row 22.
      - PLL feedback from the 30 MHz output and counter start on the sampled
        high-to-low change. As built, ``core_clk`` is set two VCO cycles later,
        which leaves 2.78 ns before and 8.33 ns after the change.
-     - Fixed in the RTL, shown by ``a_powerup`` and ``tb/unit/dac/run.sh``,
-       which pass. Open in the routed design, because nextpnr does not time
-       the path and its delay has not been checked.
+     - ``a_powerup`` and ``tb/unit/dac/run.sh``, which pass. In the routed
+       design ``make route-check`` holds the ``phase30`` route less the
+       ``core_clk`` insertion at −0.84 to +0.33 ns against a window of −2.31
+       to +8.13 ns in every run that met timing at 903d1e5. That figure
+       rests on an assumed 0.5 to 1.5 ns for the clock network, which nextpnr
+       does not model, so the cover is partial until it is measured.
    * - 15
      - A management reset from ``CONTROL[3]`` holds ``phy_reset_n`` low for
        64 ``sup_clk`` cycles (2.56 us) and the power-on reset for 255 cycles
@@ -229,8 +242,7 @@ change of row 22.
        is named) and answer ``MDIO_COMMAND`` busy for its start-up time after
        the release. Both figures belong in the Timing budget, marked assumed.
        Fixed, see row 25.
-     - none. The PHY model of ``tb/unit/mdio_spi`` has no reset timing, and
-       ``a_phy_control`` does not reset the management domain.
+     - see row 25
    * - 16
      - The clock-crossing list of the Timing budget has no row for the
        capture. The arm toggle crosses into ``core_clk``, and the write side
@@ -249,11 +261,12 @@ change of row 22.
        the EBRs (no timing bound, because the read rule of the capture keeps
        reads and writes apart), and read the routed delays in the release
        runs. Fixed in the Timing budget, section Clock domain crossings, with
-       the routed pair maxima of the locked runs at fe95d51, seed 2 (5.91 ns
-       for the command, 6.15 ns for the status word). Not read on the final
-       shell placement.
-     - none. ``tb/unit/capture`` passes with 28,821 checks in Icarus and
-       Verilator at commit d8daf07, but simulates no routing skew.
+       the routed pair maxima.
+     - The Timing budget, section Clock domain crossings, which gives
+       4.74 ns for the status word at 903d1e5 and 3.56 ns for the command at
+       82fe673, the latter not yet read on the current shell placement.
+       ``tb/unit/capture`` passes in Icarus and Verilator but simulates no
+       routing skew.
    * - 17
      - A capture is armed for frame ``0x0413`` while the frames run near
        ``0x0400``. The link is lost and returns with another frame timing, 13
@@ -295,7 +308,7 @@ change of row 22.
      - The note now names only the addresses that answer bad address.
        Fixed.
      - ``a_phy_control``, which writes PHY register 4 and reads it back
-       through ``0x00030`` and ``0x00031``, and passes at commit d8daf07
+       through ``0x00030`` and ``0x00031``, and passes
    * - 20
      - After a DAC reset (``CONTROL[2]``) the first sample period on the
        lanes carries zero, where ``a_reset_dac`` wants the sample that the
@@ -332,8 +345,8 @@ change of row 22.
        old set. Fixed.
      - ``a_reset_switch``, ``b_reset_switch`` and ``tb_reset_switch`` in
        ``tb/unit/core`` (a reset in every cycle from slot 23 to 127 beside
-       an idle beam whose frame start comes first). Both cases pass with no
-       mismatch at commit e263f29.
+       an idle beam whose frame start comes first), which all pass with no
+       mismatch.
    * - 22
      - After a core reset a beam with D of 102 starts frame R in slot 12,
        and the frame message of R reaches the core 31 to 34 core cycles after
@@ -354,8 +367,8 @@ change of row 22.
        next one. Every beam FIFO is now emptied up to slot 8 of R, because
        the eight words of block 7 of R - 1 that arrive after the block-0
        marker held back the beams at 4/5 by three blocks. Fixed.
-     - ``b_restart_late_message``, which passes with no mismatch at commit
-       e263f29, the frame two before the second restart frame read from its
+     - ``b_restart_late_message``, which passes with no mismatch, the frame
+       two before the second restart frame read from its
        computed anchor because the reset holds the lanes at its sample 0. A
        case like ``b_reset_core`` with beams at 4/39 and 3/29 passed at
        eleven link phases from 0 to 33 ns but is not kept.
@@ -380,8 +393,8 @@ change of row 22.
        the next block marker is never used, because the timer may realign on
        that marker. This also covers the frame messages of row 17 that are
        lost to CRC errors. The core is unchanged.
-     - ``a_capture_relock``, which passes on the RTL of commit 2532a53, and
-       ``tb/unit/capture``, whose relock gives three frame starts with wrong
+     - ``a_capture_relock``, which passes, and ``tb/unit/capture``, whose
+       relock gives three frame starts with wrong
        upper bits while their frame messages are lost, one start that looks
        right before the realign and a weight message whose frame field
        would pass for a frame message. The old RTL fails it.
@@ -397,12 +410,8 @@ change of row 22.
        the write side alone keeps it and the first frame start after a DAC
        reset is eligible.
      - ``tb/unit/capture``, where a DAC reset ends 8 samples before F and an
-       arm answered after it captures F, which passes on the RTL of commit
-       2532a53 and fails on the old RTL. ``a_capture_dac_reset`` still fails
-       on that RTL for two other reasons. Its arm reaches the capture 2.37 us
-       after the frame start of F has left the core (165.80 against
-       163.43 us), so the capture rightly waits, and its first sample after
-       the reset is zero, as in ``a_reset_dac``.
+       arm answered after it captures F, which passes and fails on the old
+       RTL, and ``a_capture_dac_reset``, which passes.
    * - 25
      - In ``a_phy_reset`` the host resets the management domain through
        ``CONTROL[3]`` and at once writes an MDIO read. ``phy_reset_n`` is low
@@ -440,7 +449,7 @@ change of row 22.
        of R, the same point for every beam, and runs on from there. Fixed.
      - ``tb_core`` in ``tb/unit/core``, which resets the core after a retune,
        and ``a_nco_phase_reset`` and ``b_nco_phase_reset``, which pass with
-       no mismatch at commit e263f29. The first outputs of a restart carry
+       no mismatch. The first outputs of a restart carry
        signal times before 0 of R and are mixed at phase 0, in the RTL and
        the model alike.
    * - 27
@@ -485,7 +494,8 @@ change of row 22.
        latency of ``a_smoke`` stays inside 4484.4 to 4517.5 ns. Every other
        crossing is above 1,000 years, the lowest at 1.0e8 years. Fixed.
      - The MTBF column of the Timing budget, section Clock domain
-       crossings. No simulation shows a metastable failure.
+       crossings, which rests on assumed resolution figures. No test can show
+       a metastable failure, so the cover is by analysis only.
    * - 29
      - ``core_rst`` reached the status synchronizer of the capture through
        the write-side reset gate (``core_rst`` or the DAC reset). The route
@@ -501,9 +511,9 @@ change of row 22.
        ``core_clk`` cycle later, and ``CAPTURE_CONTROL`` answers busy for
        that cycle longer.
      - ``tb/unit/capture``, whose core reset with ``core_clk`` stopped shows
-       the reset in ``CAPTURE_STATUS`` and answers an arm busy, on the RTL of
-       commit a9a04b1 and later. The routed delay of the crossing has not
-       been read since (Timing budget, section Clock domain crossings).
+       the reset in ``CAPTURE_STATUS`` and answers an arm busy, and the routed
+       ``core_clk`` to ``mgmt_clk`` maximum of 4.74 ns in every run that met
+       timing at 903d1e5 (Timing budget, section Clock domain crossings).
    * - 30
      - Line coverage of ``dbf_crc32.sv`` is 26.7 % over every case
        (``make coverage`` at 9fb5663). A coverage build of ``a_link_error``

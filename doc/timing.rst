@@ -567,7 +567,7 @@ Reference clocks
 Three clocks come from the board, and every other clock of the design is made
 from them. The DAC reference feeds the core PLL, the supervision oscillator
 feeds the management PLL, and the forwarded link clock drives the bank 6 edge
-clock with no PLL. The PHY receive clock is covered under `RGMII`_.
+clock with no PLL. The PHY receive clock is treated under `RGMII`_.
 
 .. list-table:: Reference clocks
    :header-rows: 1

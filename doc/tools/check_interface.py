@@ -40,7 +40,7 @@ def list_tables(text):
             continue
         indent = len(match.group(1))
         caption = match.group(2).strip()
-        rows, cell = [], None
+        rows = []
         while index < len(lines):
             line = lines[index]
             if line.strip() and len(line) - len(line.lstrip()) <= indent:
@@ -50,7 +50,6 @@ def list_tables(text):
                 pass
             elif stripped.startswith("* - "):
                 rows.append([stripped[4:]])
-                cell = rows[-1]
             elif stripped.startswith("- ") and rows:
                 rows[-1].append(stripped[2:])
             elif stripped and rows:
@@ -64,7 +63,6 @@ def list_tables(text):
                 raise CheckError("list-table '%s': row '%s' has %d cells, not %d"
                                  % (caption, row[0], len(row), width))
         tables.append((caption, rows[0], rows[1:]))
-        del cell
     return tables
 
 
@@ -320,7 +318,7 @@ def check_registers(registers, answers, variant):
 # Model address map
 
 def check_model(registers):
-    """Register constants and address helpers of the model against the document."""
+    """Register constants and address functions of the model against the document."""
     sys.path.insert(0, str(ROOT / "model"))
     problems = []
     bases = {}
