@@ -586,7 +586,7 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
      - set by the DAC clock chip
      - ±100 ppm
      - none against ``dac_ref_clk``, only phase wander
-     - assumed
+     - assumed for ``dac_ref_clk``, design for the others
    * - Jitter
      - small against the 100 ps of core PLL jitter in the DAC budget
      - not critical, because the RGMII transmit clock and data leave on the
@@ -635,7 +635,8 @@ as the DAC clock chip. A steady frequency offset between the two is not
 allowed, because every ppm moves the block markers against the core frame
 timer by one output sample (33.3 ns) in 33 ms, and the timer accepts a marker
 only within one output sample of its own count (Beamformer specification,
-section Start-up phase). Phase wander is allowed. ``a_drift`` moves the link
+section Start-up phase). Phase wander is allowed as long as every marker
+stays inside that window. ``a_drift`` moves the link
 phase 12 ns ahead of the DAC reference and 12 ns behind it at 300 ppm and
 passes with the latency and the beam FIFO levels inside their limits. The
 supervision oscillator may be up to 100 ppm off (Beamformer specification,
