@@ -50,7 +50,7 @@ side and ends with one line `N passed, M failed` over the steps:
 | `lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on `dbf_top` for both variants |
 | `pins` | every port has a pin and an I/O standard, against the Trellis package database |
 | `flow-test` | the pin checker and the flow settings on deliberately broken inputs |
-| `doc-check` | every document parses without a message |
+| `doc-check` | every document parses without a message, and the port and register tables of the interface match `dbf_top`, the answers of the RTL and the model |
 | `model-test` | the unit tests of the model (`pytest tests/model`) |
 | `unit` | the unit testbenches in Verilator and Icarus |
 | `tb-short` | the top-level testbench on the short cases, held against `tests/cases/known_failures.txt` |
