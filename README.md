@@ -52,7 +52,7 @@ side and ends with one line `N passed, M failed` over the steps:
 | `lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on `dbf_top` for both variants |
 | `pins` | every port has a pin and an I/O standard, against the Trellis package database, and the generated pin tables of the Pin and bank plan match the LPF |
 | `flow-test` | the pin checker, the pin table generator, the placement picture, the flow settings, the seed table and the release record on deliberately broken inputs, and `make release` with stand-in steps for its order, its slots and its verdicts |
-| `doc-check` | every document parses without a message |
+| `doc-check` | every document parses without a message, and the port and register tables of the interface match `dbf_top`, the answers of the RTL and the model |
 | `model-test` | the unit tests of the model and of the host utility (`pytest tests/model tests/host`) |
 | `unit` | the unit testbenches in Verilator and Icarus |
 | `tb-short` | the top-level testbench on the short cases, held against `tests/cases/known_failures.txt` |
