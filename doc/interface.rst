@@ -1065,7 +1065,9 @@ section Resets. At the ports a verification test sees the following.
        reset values in the shell and core registers. An MDIO or SPI command
        in it is accepted. ``phy_reset_n`` stays low for the rest of the PHY
        reset pulse, ``STATUS[8]`` reads 1, and an MDIO command is held until
-       the pulse and its wait have ended.
+       the pulse and its wait have ended. On a board that first request
+       can only come once the PHY has left its reset and its link is up
+       again, because a PHY in reset passes no frames.
    * - Power-on
      - All domains are in reset. No control output is unknown.
      - As after a management reset, with all beams disabled until a commit.

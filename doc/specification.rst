@@ -2002,10 +2002,15 @@ PHY_WAIT_CYCLES ``sup_clk`` cycles after the rise of ``phy_reset_n`` and
 within 2 us of the end of the wait. A held command is treated as a running
 transaction, so a second ``MDIO_COMMAND`` write answers busy and a read of
 ``MDIO_COMMAND`` returns the held command. A management reset drops a held
-command as it stops a running one. As an example, a host that resets the
-management domain through ``CONTROL[3]`` can write its first PHY command as
-soon as the unit answers again, about 3 us later, and finds it complete
-after about 10.7 ms.
+command as it stops a running one. The unit itself answers again about 3 us
+after a ``CONTROL[3]`` write, but on a board no frame reaches it while the PHY
+is held in reset, and a gigabit PHY passes frames again only once its link
+has come up after the pulse, which takes its auto-negotiation time (about
+3 s for a link partner that negotiates, assumed). The host therefore sees its
+first answer after ``CONTROL[3]`` only then, and by that time the pulse and
+its wait are over. In the testbench the PHY model passes frames during its
+reset, so a case can write a PHY command about 3 us after ``CONTROL[3]`` and
+find it complete after about 10.7 ms, which exercises the held command.
 
 SPI
 ~~~
