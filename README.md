@@ -111,14 +111,14 @@ Every figure names the commit or the run record that made it. Run records are un
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
 | Bit-exact chain against the model, short runs | 40 of 40 short cases pass, `tests/cases/known_failures.txt` is empty: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot and with a late frame message, NCO phase after two core resets, reference loss, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture (also after a relock and after a DAC reset), TDD blanking, MDIO and SPI, smoke of both variants | `make ci` at 903d1e5, 12 of 12 steps in 743 s from a clean clone with an empty HOME |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 9fb5663 (890 s), record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
+| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 0ced083 (RTL of 903d1e5, 466 s), record "Long simulations on the RTL of 903d1e5" |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
 | Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns, and `MARKER` reports the chain in use and its margin | testbench latency checks; `make mark-sweep` at 7ee50a8 (5.8 min), record "Marker registration swept over a core period" |
 | PHY reset held for the PHY | `phy_reset_n` low for 2^18 `sup_clk` cycles (10.49 ms) at power-on, on `CONTROL[3]` and on a management PLL loss, then 2^12 cycles (164 us) before the first MDIO frame, register path answering throughout | `make tb-phy-reset` at 0c6fb72 (15 min); `a_phy_reset` with short lengths in `make tb-short` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus | `make gate-smoke` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
-| Line coverage of the RTL at least 90 % | 96.5 % of 3,857 lines over every case, 95.2 % without the generated NCO table | `make coverage` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 |
-| Four-state run with no unknown control output after reset | all 29 short cases of 9fb5663 with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group | `make four-state` at 9fb5663, record "Release runs at 9fb5663"; not repeated on the RTL of 903d1e5 or on the cases added since |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, 1,920 samples exact | `make gate-smoke` at 0ced083 (RTL of 903d1e5), same record |
+| Line coverage of the RTL at least 90 % | 97.2 % of 3,994 lines over every short case, `dbf_crc32.sv` 8 of 8 lines | `make coverage` at 0ced083 (RTL of 903d1e5), same record |
+| Four-state run with no unknown control output after reset | all 40 short cases with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_rgmii` and `a_reset_sup` fail their own checks in Icarus (Known issues) | `make four-state` at 0ced083 (RTL of 903d1e5), same record |
 | Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 (`core_clk` slack 0.30 to 0.35 ns, `mgmt_clk` 0.59 to 0.89 ns), seed 4 stopped at the 75-minute limit; image B on all four seeds (`core_clk` 0.21 to 0.48 ns, `mgmt_clk` 0.83 to 1.10 ns); on the committed seed 2, `core_clk` keeps 0.30 ns in A and 0.33 ns in B; no hold violation, no allow-fail or allow-unconstrained option | `make pnr-seeds` at 903d1e5 (82 min), record "Fixes before release 1.0 and their closure runs" |
 | The shell at the same sites in both images | `make shell-match` passes on 15,698 shell cells on seeds 1, 2 and 3; `make floorplan-check` finds no core cell in a shell region or pocket in any passing run | same record; the failing checks are in `make flow-test` |
 | Start-up paths, marker routes and RGMII receive window bounded in the routed delays | `make route-check` passes on every passing run: `phase30` -0.836 to 0.332 ns against -2.31 to 8.13 ns, STOP release 0.953 ns to spare, RGMII 0.110 ns to spare each side (49-tap input delay), marker copy less toggle -0.195 and 0.166 ns against ±1.5 ns | same record; the primary clock network delay under the RGMII window is assumed (Known issues) |
@@ -135,11 +135,10 @@ Every figure names the commit or the run record that made it. Run records are un
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Release 1.0 has no release record yet. The full-length runs, the coverage, the netlist
-   smoke test and the four-state run were last made at 9fb5663 and not repeated on the RTL
-   of 903d1e5, which changed the core reset, the restart, the NCO phase, the marker
-   samplers, the DAC start, the capture and the PHY reset; the cases added for those fixes
-   have not run in Icarus with four states.
+1. Release 1.0 has no release record yet. `a_reset_rgmii` and `a_reset_sup` pass in
+   Verilator but fail their own checks in the four-state Icarus run at 0ced083 (no
+   management reply arrives); both passed there at 9fb5663, and the cause is not known
+   (record "Long simulations on the RTL of 903d1e5").
 2. The RGMII receive window keeps 0.110 ns on the hold side and 0.122 ns on the setup side
    on an assumed 0.5 to 1.5 ns of primary clock network delay, which nextpnr does not model
    and the Trellis database does not give (Timing budget, section RGMII). The setting must
