@@ -254,7 +254,8 @@ clock is back.
    * - ``rx_rst``
      - ``rgmii_rxc``
      - ``mgmt_rst``
-     - 2-stage chain in ``dbf_mgmt_rx_fifo``, set together with ``mgmt_rst``
+     - 2-stage chain in ``dbf_mgmt_rx_fifo``, set from configuration and
+       together with ``mgmt_rst``
      - receive elastic buffer, a frame in progress is dropped
      - 
    * - ``core_pll_rst``

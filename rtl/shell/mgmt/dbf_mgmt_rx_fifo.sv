@@ -25,7 +25,11 @@ module dbf_mgmt_rx_fifo (
 
   // PHY clock reset
   // Asserted at once so the write pointer is cleared even while the PHY clock is stopped.
-  logic [1:0] rx_reset_chain;
+  // The chain also starts set, as the synchronizer behind mgmt_rst does. At power-on mgmt_rst is
+  // high from time zero with no rising edge, and the PHY clock can stay stopped until it falls.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] rx_reset_chain = '1;
+  // verilator lint_on PROCASSINIT
   logic       rx_rst;
 
   always_ff @(posedge rx_clk or posedge mgmt_rst)
