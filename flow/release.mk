@@ -54,8 +54,8 @@ gate-smoke-%:
 	rm -f $(RELEASE_TB)/gate-$*/dbf_top.v
 	TB_BUILD=$(RELEASE_TB) tb/run_tb.sh --gate $(SMOKE_CASE_$*)
 
-# Four-state runs, judged on unknown control outputs after reset only. A case of 100 frames
-# takes about 7 min in Icarus, so the cases are dealt by frame count into parts that run side
+# Four-state runs, judged on unknown control outputs after reset and on the case's own
+# checks. A case of 100 frames takes about 7 min in Icarus, so the cases are dealt by frame count into parts that run side
 # by side. Each part builds in its own folder because run_tb.sh would otherwise compile one
 # binary from several parts at once.
 FOUR_STATE_PARTS := 12
@@ -74,11 +74,11 @@ four-state-%:
 		name=$$(basename $$case); \
 		log=$(RELEASE_TB)/four-state-$*/log/icarus-$$name-1.log; \
 		result=$$(sed -n 's/^case [^:]*: \(PASS\|FAIL\) (\(.*\))$$/\1, \2/p' $$log 2>/dev/null); \
-		if [ -n "$$result" ] && grep -q '^check known outputs *PASS' $$log; then \
+		if [ "$${result%%,*}" = PASS ] && grep -q '^check known outputs *PASS' $$log; then \
 			echo "four-state $$name: PASS (the case: $$result)"; \
 		else echo "four-state $$name: FAIL (the case: $${result:-no result})"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "four-state-$*: $$failed of $$(echo $$cases | wc -w) cases with unknown outputs or no result"; \
+	echo "four-state-$*: $$failed of $$(echo $$cases | wc -w) cases with unknown outputs, a failed check or no result"; \
 	[ $$failed -eq 0 ]
 
 # Link phase swept over one core period around the marker registration step in 100 ps steps,

@@ -56,7 +56,7 @@ figures = {"synth": "       36808 cells", "shell-match-seeds": "shell_place: 153
            "tb-phy-reset": "check PHY reset  PASS  2 pulses",
            "coverage": "coverage PASS  96.5 % of 3857 RTL lines, limit 90.0 %",
            "gate-smoke": "case a_smoke: PASS (10 checks passed, 0 failed)",
-           "four-state": f"{step}: 0 of 3 cases with unknown outputs or no result",
+           "four-state": f"{step}: 0 of 3 cases with unknown outputs, a failed check or no result",
            "mark-sweep": "sweep a_mark_sweep: PASS (5 checks passed, 0 failed)"}
 if kind in figures:
     print(figures[kind])

@@ -67,7 +67,10 @@ module dbf_mgmt_bridge
 
   // Core side reset
   // Asserted together with mgmt_rst so that neither toggle can look flipped to the other side.
-  logic [1:0] core_reset_chain;
+  // The chain starts set for the same reason as the PHY clock reset of the receive buffer.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] core_reset_chain = '1;
+  // verilator lint_on PROCASSINIT
   logic       bridge_rst;
 
   always_ff @(posedge core_clk or posedge mgmt_rst)
