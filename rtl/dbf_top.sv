@@ -38,8 +38,9 @@ module dbf_top #(
   logic [4:0]         blk_frame_lsb;
   logic               link_bad;
   logic               link_locked;
-  logic [5:0]         fifo_valid;
-  logic [5:0][35:0]   fifo_data;
+  logic               link_in_reset;
+  logic [5:0]         fifo_next_valid;
+  logic [5:0][35:0]   fifo_next_data;
   logic [5:0]         fifo_pop;
   logic               msg_valid;
   logic [63:0]        msg_data;
@@ -95,8 +96,9 @@ module dbf_top #(
     .blk_frame_lsb(blk_frame_lsb),
     .link_bad(link_bad),
     .link_locked(link_locked),
-    .fifo_valid(fifo_valid),
-    .fifo_data(fifo_data),
+    .link_in_reset(link_in_reset),
+    .fifo_next_valid(fifo_next_valid),
+    .fifo_next_data(fifo_next_data),
     .fifo_pop(fifo_pop),
     .msg_valid(msg_valid),
     .msg_data(msg_data),
@@ -128,8 +130,9 @@ module dbf_top #(
     .blk_frame_lsb(blk_frame_lsb),
     .link_bad(link_bad),
     .link_locked(link_locked),
-    .fifo_valid(fifo_valid),
-    .fifo_data(fifo_data),
+    .link_in_reset(link_in_reset),
+    .fifo_next_valid(fifo_next_valid),
+    .fifo_next_data(fifo_next_data),
     .fifo_pop(fifo_pop),
     .msg_valid(msg_valid),
     .msg_data(msg_data),

@@ -4,6 +4,8 @@
 // flush to the published pointer, and it does the same while in reset, so a reset of either side
 // followed by a flush leaves the FIFO empty. Both synchronized pointers are converted from gray
 // code one cycle after they are synchronized, which only makes full and empty a little late.
+// The word that becomes the head on the next advance is brought out as well, so that a reader
+// far away can keep its own registered copy of the head.
 module dbf_async_fifo #(
   parameter int WIDTH     = 36,
   parameter int ADDR_BITS = 9
@@ -21,7 +23,9 @@ module dbf_async_fifo #(
   input  logic             read_flush,
   input  logic             read_pop,
   output logic             read_valid,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_next_valid,
+  output logic [WIDTH-1:0] read_next_data
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -102,27 +106,37 @@ module dbf_async_fifo #(
     commit_pointer_at_read <= from_gray(commit_gray_at_read);
   end
 
-  // The block RAM output goes through a fabric register before the reader sees it, because its
-  // 5 ns clock-to-output plus the reader's logic failed core_clk in the full device. The RAM
-  // stage holds the next word while the reader still holds the current one.
-  logic             staged;
-  logic             advance;
-  logic [WIDTH-1:0] staged_data;
+  // The block RAM reads the word at read_pointer in the cycle in which the synchronized commit
+  // pointer first covers it, one read_clk cycle after the synchronizer. Its output then already
+  // holds the word whenever fetch takes it, and staged_data can be a fabric register that a
+  // distant reader copies without the 5 ns clock-to-output of the RAM.
+  logic                 restart;
+  logic                 committed;
+  logic [ADDR_BITS:0]   following;
+  logic [ADDR_BITS-1:0] ram_address;
+  logic [ADDR_BITS:0]   ram_gray;
+  logic                 ram_read;
+  logic [WIDTH-1:0]     ram_data;
+  logic                 staged;
+  logic                 advance;
+  logic [WIDTH-1:0]     staged_data;
 
-  assign advance = staged && (!read_valid || read_pop);
-  assign fetch   = !read_rst && !read_flush && (read_gray != commit_gray_converted)
-                   && (!staged || advance);
+  assign restart   = read_rst || read_flush;
+  assign committed = read_gray != commit_gray_converted;
+  assign following = read_pointer + 1'b1;
+  assign advance   = staged && (!read_valid || read_pop);
+  assign fetch     = !restart && committed && (!staged || advance);
 
   always_ff @(posedge read_clk) begin
-    if (read_rst || read_flush) begin
+    if (restart) begin
       read_pointer <= commit_pointer_at_read;
       read_gray    <= commit_gray_converted;
       staged       <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
+        read_pointer <= following;
+        read_gray    <= to_gray(following);
       end
       if (fetch)        staged <= 1'b1;
       else if (advance) staged <= 1'b0;
@@ -131,10 +145,26 @@ module dbf_async_fifo #(
     end
   end
 
+  // RAM stage
+  assign ram_address = restart   ? commit_pointer_at_read[ADDR_BITS-1:0]
+                     : committed ? following[ADDR_BITS-1:0] : read_pointer[ADDR_BITS-1:0];
+  assign ram_gray    = committed ? to_gray(following) : read_gray;
+
+  // The reset only selects between two finished terms, which keeps it off the pointer compares
+  assign ram_read = restart ? (commit_gray_at_read != commit_gray_converted)
+                            : (ram_gray != commit_gray_at_read) && (!committed || fetch);
+
   always_ff @(posedge read_clk)
-    if (fetch) staged_data <= memory[read_pointer[ADDR_BITS-1:0]];
+    if (ram_read) ram_data <= memory[ram_address];
+
+  // Next head and head
+  always_ff @(posedge read_clk)
+    if (fetch) staged_data <= ram_data;
 
   always_ff @(posedge read_clk)
     if (advance) read_data <= staged_data;
+
+  assign read_next_valid = staged;
+  assign read_next_data  = staged_data;
 
 endmodule

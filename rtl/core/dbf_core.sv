@@ -18,8 +18,9 @@ module dbf_core #(
   input  logic              link_bad,
   input  logic              link_locked,
 
-  input  logic [5:0]        fifo_valid,
-  input  logic [5:0][35:0]  fifo_data,
+  input  logic              link_in_reset,
+  input  logic [5:0]        fifo_next_valid,
+  input  logic [5:0][35:0]  fifo_next_data,
   output logic [5:0]        fifo_pop,
 
   input  logic              msg_valid,
@@ -161,6 +162,14 @@ module dbf_core #(
   assign flush_beam = link_bad_beam | {BEAMS{realign}} | restart_flush;
   assign mute_pair  = link_bad_pair | {COPIES{realign}};
 
+  // Beam FIFO heads. Each interpolator reads a copy of its FIFO head kept next to it, because the
+  // FIFOs sit in the link region and the route to a far beam left no time for the decision. The
+  // copy loads the FIFO's next head by the FIFO's own advance rule and clears on the same reset
+  // and flush, so it equals the FIFO head in every cycle.
+  logic fifo_clear;
+
+  assign fifo_clear = core_rst || link_bad || link_in_reset;
+
   // Queue and bank switching
   logic [BEAMS-1:0]       beam_busy, beam_pending, beam_switched, beam_waiting;
   logic [BEAMS-1:0]       shadow_enable, shadow_bank, shadow_valid;
@@ -251,6 +260,17 @@ module dbf_core #(
     logic        interp_valid, interp_running, interp_first;
     logic [15:0] interp_i, interp_q;
     logic [16:0] nco_cos, nco_sin;
+    logic        head_valid, head_load;
+    logic [35:0] head_data;
+
+    assign head_load = fifo_next_valid[b] && (!head_valid || fifo_pop[b]);
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (fifo_clear)       head_valid <= 1'b0;
+      else if (head_load)   head_valid <= 1'b1;
+      else if (fifo_pop[b]) head_valid <= 1'b0;
+      if (head_load) head_data <= fifo_next_data[b];
+    end
 
     dbf_beam_ctrl #(
       .TAPS        (TAPS),
@@ -285,7 +305,7 @@ module dbf_core #(
       .frame_message_phase  (frame_message_phases[7*b +: 7]),
       .restart_request      (realign),
       .link_bad             (link_bad),
-      .fifo_valid           (fifo_valid[b]),
+      .fifo_valid           (head_valid),
       .resume_hold          (resume_hold),
       .restart_flush        (restart_flush[b]),
       .shadow_enable        (shadow_enable[b]),
@@ -323,8 +343,8 @@ module dbf_core #(
       .bank         (interp_bank),
       .flush        (flush_beam[b]),
       .resume_hold  (resume_hold),
-      .fifo_valid   (fifo_valid[b]),
-      .fifo_data    (fifo_data[b]),
+      .fifo_valid   (head_valid),
+      .fifo_data    (head_data),
       .fifo_pop     (fifo_pop[b]),
       .coef_we      (coef_write[b]),
       .coef_bank    (coef_bank),
@@ -364,9 +384,17 @@ module dbf_core #(
 
   // Beam FIFOs that the variant does not use are drained
   for (genvar b = BEAMS; b < 6; b++) begin : g_spare
-    assign fifo_pop[b] = fifo_valid[b];
+    logic head_valid;
+
+    always_ff @(posedge core_clk) begin
+      if (fifo_clear)              head_valid <= 1'b0;
+      else if (fifo_next_valid[b]) head_valid <= 1'b1;
+      else if (fifo_pop[b])        head_valid <= 1'b0;
+    end
+
+    assign fifo_pop[b] = head_valid;
     logic unused_spare;
-    assign unused_spare = ^{fifo_data[b], frame_message_phases[7*b +: 7]};
+    assign unused_spare = ^{fifo_next_data[b], frame_message_phases[7*b +: 7]};
   end
 
   // Operand stream for the antenna units. The mixer output holds a sample for

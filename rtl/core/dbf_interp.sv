@@ -199,8 +199,7 @@ module dbf_interp #(
 
   // The block compares against the FIFO head are kept as vectors indexed by
   // the head's block number and registered with next_block, so the head word
-  // only passes a small multiplexer on its way to the pop register. The FIFO
-  // output arrives about 5 ns into the cycle from an EBR in the shell.
+  // only passes a small multiplexer on its way to the pop register.
   function automatic logic [7:0] hit_vector(input logic [2:0] block);
     return 8'd1 << block;
   endfunction

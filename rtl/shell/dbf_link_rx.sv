@@ -25,8 +25,9 @@ module dbf_link_rx #(
   output logic [4:0]             blk_frame_lsb,
   output logic                   link_bad,
   output logic                   link_locked,
-  output logic [BEAMS-1:0]       fifo_valid,
-  output logic [BEAMS-1:0][35:0] fifo_data,
+  output logic                   link_in_reset,
+  output logic [BEAMS-1:0]       fifo_next_valid,
+  output logic [BEAMS-1:0][35:0] fifo_next_data,
   input  logic [BEAMS-1:0]       fifo_pop,
   output logic                   msg_valid,
   output logic [63:0]            msg_data,
@@ -160,8 +161,6 @@ module dbf_link_rx #(
   );
 
   // Marker and status crossing
-  logic link_in_reset;
-
   dbf_mark_sync mark_sync (
     .link_clk(link_clk),
     .link_rst(link_rst),
@@ -185,6 +184,12 @@ module dbf_link_rx #(
 
   // Beam FIFOs, 512 x 36 each
   for (genvar b = 0; b < BEAMS; b++) begin : beam
+    logic fifo_valid;
+    // The core reads its own copy of the head
+    // verilator lint_off UNUSEDSIGNAL
+    logic [35:0] fifo_data;
+    // verilator lint_on UNUSEDSIGNAL
+
     dbf_async_fifo #(.WIDTH(36), .ADDR_BITS(9)) fifo (
       .write_clk(link_clk),
       .write_rst(link_rst),
@@ -196,14 +201,20 @@ module dbf_link_rx #(
       .read_clk(core_clk),
       .read_rst(core_rst),
       .read_flush(link_bad || link_in_reset),
-      .read_pop(fifo_pop[b] && fifo_valid[b]),
-      .read_valid(fifo_valid[b]),
-      .read_data(fifo_data[b])
+      .read_pop(fifo_pop[b] && fifo_valid),
+      .read_valid(fifo_valid),
+      .read_data(fifo_data),
+      .read_next_valid(fifo_next_valid[b]),
+      .read_next_data(fifo_next_data[b])
     );
   end
 
   // Message FIFO
   logic [71:0] msg_entry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        msg_next_valid;
+  logic [71:0] msg_next_entry;
+  // verilator lint_on UNUSEDSIGNAL
 
   dbf_async_fifo #(.WIDTH(72), .ADDR_BITS(4)) message_fifo (
     .write_clk(link_clk),
@@ -218,7 +229,9 @@ module dbf_link_rx #(
     .read_flush(link_in_reset),
     .read_pop(msg_valid && msg_ready),
     .read_valid(msg_valid),
-    .read_data(msg_entry)
+    .read_data(msg_entry),
+    .read_next_valid(msg_next_valid),
+    .read_next_data(msg_next_entry)
   );
 
   assign {msg_data, msg_block, msg_frame_lsb} = msg_entry;

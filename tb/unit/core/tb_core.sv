@@ -23,8 +23,9 @@ module tb_core;
   logic [2:0]  blk_index;
   logic [4:0]  blk_frame_lsb;
   logic        link_bad, link_locked;
-  logic [5:0]  fifo_valid;
-  logic [5:0][35:0] fifo_data;
+  logic        link_in_reset;
+  logic [5:0]  fifo_next_valid;
+  logic [5:0][35:0] fifo_next_data;
   logic [5:0]  fifo_pop;
   logic        msg_valid;
   logic [63:0] msg_data;
@@ -89,20 +90,32 @@ module tb_core;
   int          fifo_read  [0:5];
   int          underflows;
 
+  // The core keeps the head itself and loads it from the word behind it, as from the shell.
+  // fifo_read counts the words popped, and head_held mirrors the core's copy of the head.
+  logic [5:0] head_held = '0;
+
+  assign link_in_reset = 1'b0;
+
   for (genvar b = 0; b < 6; b++) begin : g_fifo
-    logic [35:0] head;
-    int          head_index;
-    assign head_index    = b * FIFO_DEPTH + fifo_read[b] % FIFO_DEPTH;
-    assign head          = fifo_memory[head_index];
-    assign fifo_valid[b] = fifo_read[b] != fifo_write[b];
-    assign fifo_data[b]  = head;
+    int next_index;
+    assign next_index         = fifo_read[b] + int'(head_held[b]);
+    assign fifo_next_valid[b] = next_index != fifo_write[b];
+    assign fifo_next_data[b]  = fifo_memory[b * FIFO_DEPTH + next_index % FIFO_DEPTH];
   end
 
-  // A bad block empties every FIFO, as the shell does
+  // A bad block empties every FIFO, as the shell does. A core reset clears only the copy
   always @(posedge core_clk) begin
     for (int b = 0; b < 6; b++)
-      if (link_bad)                                          fifo_read[b] <= fifo_write[b];
-      else if (fifo_pop[b] && fifo_read[b] != fifo_write[b]) fifo_read[b] <= fifo_read[b] + 1;
+      if (link_bad) begin
+        fifo_read[b] <= fifo_write[b];
+        head_held[b] <= 1'b0;
+      end else if (core_rst) begin
+        head_held[b] <= 1'b0;
+      end else begin
+        if (fifo_pop[b] && head_held[b]) fifo_read[b] <= fifo_read[b] + 1;
+        if (fifo_next_valid[b] && (!head_held[b] || fifo_pop[b])) head_held[b] <= 1'b1;
+        else if (fifo_pop[b])                                     head_held[b] <= 1'b0;
+      end
   end
 
   // Link side: markers at sample phase 1, block payload committed six cycles later

@@ -31,8 +31,9 @@ module tb_link_rx #(
   logic                   blk_mark, link_bad, link_locked, msg_valid;
   logic [2:0]             blk_index, msg_block;
   logic [4:0]             blk_frame_lsb, msg_frame_lsb;
-  logic [BEAMS-1:0]       fifo_valid;
-  logic [BEAMS-1:0][35:0] fifo_data;
+  logic                   link_in_reset;
+  logic [BEAMS-1:0]       fifo_next_valid, fifo_valid;
+  logic [BEAMS-1:0][35:0] fifo_next_data, fifo_data;
   logic [63:0]            msg_data;
   logic [4:0]             link_events;
 
@@ -55,7 +56,8 @@ module tb_link_rx #(
     .core_clk(core_clk), .core_rst(core_rst), .core_aligned(1'b0),
     .blk_mark(blk_mark), .blk_index(blk_index), .blk_frame_lsb(blk_frame_lsb),
     .link_bad(link_bad), .link_locked(link_locked),
-    .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_valid),
+    .link_in_reset(link_in_reset), .fifo_next_valid(fifo_next_valid), .fifo_next_data(fifo_next_data),
+    .fifo_pop(fifo_valid),
     .msg_valid(msg_valid), .msg_data(msg_data), .msg_block(msg_block),
     .msg_frame_lsb(msg_frame_lsb), .msg_ready(1'b1), .link_events(link_events)
   );
@@ -155,6 +157,32 @@ module tb_link_rx #(
     $fclose(fd);
   end
 
+  // Head copies as the core keeps them, each of which must equal its FIFO head in every cycle
+  int head_mismatches = 0;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : head
+    logic pop, load;
+
+    assign pop  = fifo_valid[b];
+    assign load = fifo_next_valid[b] && (!fifo_valid[b] || pop);
+
+    always @(posedge core_clk) begin
+      if (core_rst || link_bad || link_in_reset) fifo_valid[b] <= 1'b0;
+      else if (load)                              fifo_valid[b] <= 1'b1;
+      else if (pop)                               fifo_valid[b] <= 1'b0;
+      if (load) fifo_data[b] <= fifo_next_data[b];
+    end
+
+    always @(posedge core_clk)
+      if (fifo_valid[b] !== dut.beam[b].fifo_valid
+          || (fifo_valid[b] && fifo_data[b] !== dut.beam[b].fifo_data)) begin
+        head_mismatches++;
+        if (head_mismatches < 10)
+          $display("FAIL %0.1f ns beam %0d: head copy %b %09x, FIFO head %b %09x", $realtime, b,
+                   fifo_valid[b], fifo_data[b], dut.beam[b].fifo_valid, dut.beam[b].fifo_data);
+      end
+  end
+
   // The first popped entry of a beam must start a block; from there every entry follows in order
   logic [35:0] popped_data [BEAMS];
 
@@ -246,6 +274,10 @@ module tb_link_rx #(
     for (int b = 0; b < 3; b++) if (popped[b] < (stop_time > 0.0 ? 50 : 100)) begin
       errors++;
       $display("FAIL beam %0d: only %0d entries", b, popped[b]);
+    end
+    if (head_mismatches != 0) begin
+      errors++;
+      $display("FAIL %0d cycles with a head copy unlike its FIFO head", head_mismatches);
     end
     if (errors != 0) $fatal(1, "tb_link_rx: %0d errors", errors);
     $display("PASS tb_link_rx");
