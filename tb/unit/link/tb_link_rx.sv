@@ -32,7 +32,7 @@ module tb_link_rx #(
   logic [2:0]             blk_index, msg_block;
   logic [4:0]             blk_frame_lsb, msg_frame_lsb;
   logic                   link_in_reset;
-  logic [BEAMS-1:0]       fifo_next_valid, fifo_valid;
+  logic [BEAMS-1:0]       fifo_next_valid, fifo_valid, fifo_pop;
   logic [BEAMS-1:0][35:0] fifo_next_data, fifo_data;
   logic [63:0]            msg_data;
   logic [4:0]             link_events;
@@ -57,7 +57,7 @@ module tb_link_rx #(
     .blk_mark(blk_mark), .blk_index(blk_index), .blk_frame_lsb(blk_frame_lsb),
     .link_bad(link_bad), .link_locked(link_locked),
     .link_in_reset(link_in_reset), .fifo_next_valid(fifo_next_valid), .fifo_next_data(fifo_next_data),
-    .fifo_pop(fifo_valid),
+    .fifo_pop(fifo_pop),
     .msg_valid(msg_valid), .msg_data(msg_data), .msg_block(msg_block),
     .msg_frame_lsb(msg_frame_lsb), .msg_ready(1'b1), .link_events(link_events)
   );
@@ -157,14 +157,19 @@ module tb_link_rx #(
     $fclose(fd);
   end
 
-  // Head copies as the core keeps them, each of which must equal its FIFO head in every cycle
+  // Head copies as the core keeps them, each of which must equal its FIFO head in every cycle.
+  // A head is popped in three cycles out of four at random, so that the next head is also
+  // taken into an empty copy and held while the copy waits.
   int head_mismatches = 0;
 
   for (genvar b = 0; b < BEAMS; b++) begin : head
-    logic pop, load;
+    logic pop, load, skip;
 
-    assign pop  = fifo_valid[b];
-    assign load = fifo_next_valid[b] && (!fifo_valid[b] || pop);
+    always @(posedge core_clk) skip <= $urandom % 4 == 0;
+
+    assign pop         = fifo_valid[b] && !skip;
+    assign fifo_pop[b] = pop;
+    assign load        = fifo_next_valid[b] && (!fifo_valid[b] || pop);
 
     always @(posedge core_clk) begin
       if (core_rst || link_bad || link_in_reset) fifo_valid[b] <= 1'b0;
@@ -191,7 +196,7 @@ module tb_link_rx #(
   end
 
   always @(posedge core_clk) if (!core_rst) begin
-    for (int b = 0; b < BEAMS; b++) if (fifo_valid[b]) begin
+    for (int b = 0; b < BEAMS; b++) if (fifo_pop[b]) begin
       if (next_entry[b] < 0) begin
         for (int k = 0; k < sequence_count[b] && next_entry[b] < 0; k++)
           if (sequence_entry[b][k] === popped_data[b] && popped_data[b][35]) next_entry[b] = k;
