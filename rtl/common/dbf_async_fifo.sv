@@ -113,19 +113,20 @@ module dbf_async_fifo #(
   logic                 restart;
   logic                 committed;
   logic [ADDR_BITS:0]   following;
+  logic [ADDR_BITS:0]   following_gray;
   logic [ADDR_BITS-1:0] ram_address;
-  logic [ADDR_BITS:0]   ram_gray;
   logic                 ram_read;
   logic [WIDTH-1:0]     ram_data;
   logic                 staged;
   logic                 advance;
   logic [WIDTH-1:0]     staged_data;
 
-  assign restart   = read_rst || read_flush;
-  assign committed = read_gray != commit_gray_converted;
-  assign following = read_pointer + 1'b1;
-  assign advance   = staged && (!read_valid || read_pop);
-  assign fetch     = !restart && committed && (!staged || advance);
+  assign restart        = read_rst || read_flush;
+  assign following      = read_pointer + 1'b1;
+  assign following_gray = to_gray(following);
+  assign committed      = read_gray != commit_gray_converted;
+  assign advance        = staged && (!read_valid || read_pop);
+  assign fetch          = !restart && committed && (!staged || advance);
 
   always_ff @(posedge read_clk) begin
     if (restart) begin
@@ -136,7 +137,7 @@ module dbf_async_fifo #(
     end else begin
       if (fetch) begin
         read_pointer <= following;
-        read_gray    <= to_gray(following);
+        read_gray    <= following_gray;
       end
       if (fetch)        staged <= 1'b1;
       else if (advance) staged <= 1'b0;
@@ -148,11 +149,11 @@ module dbf_async_fifo #(
   // RAM stage
   assign ram_address = restart   ? commit_pointer_at_read[ADDR_BITS-1:0]
                      : committed ? following[ADDR_BITS-1:0] : read_pointer[ADDR_BITS-1:0];
-  assign ram_gray    = committed ? to_gray(following) : read_gray;
 
-  // The reset only selects between two finished terms, which keeps it off the pointer compares
-  assign ram_read = restart ? (commit_gray_at_read != commit_gray_converted)
-                            : (ram_gray != commit_gray_at_read) && (!committed || fetch);
+  // Every compare starts at registers, and the reset and fetch only select among them
+  assign ram_read = restart   ? commit_gray_at_read != commit_gray_converted
+                  : committed ? fetch && following_gray != commit_gray_at_read
+                  :             read_gray != commit_gray_at_read;
 
   always_ff @(posedge read_clk)
     if (ram_read) ram_data <= memory[ram_address];
