@@ -2677,6 +2677,15 @@ with bound multipliers" and "Closure of both images with the shell locked"):
   pair holding slot and frame of the next sample, which the switch compares
   start from. The timer forms this look-ahead in each branch of its next-value
   choice, beside the marker decision rather than behind it;
+- every interpolator reads the head of its beam FIFO from a copy kept next to
+  it in the core. The FIFO's block RAM reads a word in the cycle in which the
+  synchronized commit pointer first covers it, one cycle before the FIFO can
+  take it, so the word that becomes the head on the next advance (the staged
+  word) sits in a fabric register. The shell brings out the staged word with
+  its valid bit and ``link_in_reset``. The copy loads the staged word by the
+  FIFO's own advance rule and clears on the FIFO's reset and flush
+  (``core_rst``, ``link_bad`` or ``link_in_reset``), so it equals the FIFO head
+  in every cycle and no latency changes. The copies carry ``keep``;
 - a beam status read answers from a register that selects the status word by
   the address in every cycle, one cycle after the request;
 - the SPI and MDIO controllers register the request and its address decode

@@ -658,7 +658,7 @@ core region.
      - FIFO entries
      - stored before the pointer that covers them is published
      - not sampled while it changes
-     - write to read below two ``core_clk`` periods (22.2 ns) less the pointer delay
+     - write to read below one ``core_clk`` period (11.1 ns) less the pointer delay
      - 1.61 / 1.61 ns
      - yes
 
@@ -929,11 +929,11 @@ the route to the ``dac_reset_n`` pad and not a crossing.
 
 Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
 beam FIFOs and of the capture are written and read by their own two clocks, so
-there is no fabric path to report. The design keeps the FIFO reader two
-``core_clk`` cycles behind the published pointer and reads the capture only
-once its status shows it complete. The ``phase30`` sample and the PLL lock
-outputs start at a PLL pin, which nextpnr does not treat as a timing start
-point.
+there is no fabric path to report. A link FIFO reads a word from its block RAM
+one ``core_clk`` cycle after the synchronized commit pointer covers it, and the
+capture is read only once its status shows it complete. The ``phase30`` sample
+and the PLL lock outputs start at a PLL pin, which nextpnr does not treat as a
+timing start point.
 
 Synchronizer MTBF
 -----------------

@@ -131,11 +131,13 @@ the Beamformer specification, section Known limitations.
    limit at 903d1e5, and seeds 1 of A and 3 of B took 68 and 72 minutes. The router spends
    minutes on some blocks of arcs with the shell placement made at 05d1a64, for a reason not
    found (record "Fixes before release 1.0 and their closure runs"). The worst `core_clk`
-   paths are the core reset into the link FIFO read pointer of beam 0 (10.76 to 10.81 ns)
-   and the unregistered link FIFO head of the far beams into the interpolator (10.87 to
-   10.90 ns in B); registering the head needs the FIFO to give it a cycle earlier, which
-   changes the shell. Image B's seed 3 keeps 0.21 ns, below the 0.3 ns aimed at for the
-   trim release.
+   paths at 903d1e5 are the core reset into the link FIFO read pointer of beam 0 (10.76 to
+   10.81 ns) and the unregistered link FIFO head of the far beams into the interpolator
+   (10.87 to 10.90 ns in B). Image B's seed 3 keeps 0.21 ns, below the 0.3 ns aimed at for
+   the trim release. Each interpolator now reads a registered copy of its FIFO head, which
+   changed the shell netlist (record "Registered copy of the link FIFO head"). The shell
+   placement has not been made again for it, so no image has been placed or routed with the
+   copy yet.
 4. Margins of the fixes that rest on one cycle or an assumption: a beam with D of 102 must
    keep its frame message by cycle 35 after slot 0 and gets it by cycle 34 (Design review,
    row 22); the marker step lies at 7.29 to 7.56 ns of link phase on the wire model, and
