@@ -42,8 +42,8 @@ Commit 3e05e35 against 35cf508, Verilator 5.046, Icarus, yosys with read_slang.
 
 | Run | 35cf508 | 3e05e35 |
 |---|---|---|
-| `make lint` (Verilator -Wall, Icarus, read_slang, both variants) | pass | pass |
-| `make unit` | pass | pass, all benches (core, interp, link, TDD, NCO, DAC, capture, MDIO and SPI, supervisor, management) |
+| `make lint` (Verilator -Wall, Icarus, read_slang, both variants) | not run | pass |
+| `make unit` | not run | pass, all benches (core, interp, link, TDD, NCO, DAC, capture, MDIO and SPI, supervisor, management) |
 | `make tb-short` | 40 passed, 0 failed | 40 passed, 0 failed, 0 known failures |
 | Check lines of the 40 short cases (latency in ns, mismatches, FIFO peaks, mute and resume) | 662 lines | the same 662 lines |
 | Beam FIFO alone, `synth_ecp5 -nowidelut` | 75 LUT4, 201 FF, 1 DP16KD | 131 LUT4, 237 FF, 1 DP16KD |
@@ -51,18 +51,20 @@ Commit 3e05e35 against 35cf508, Verilator 5.046, Icarus, yosys with read_slang.
 | Shell netlist (`flow/synth_shell.tcl`) | 5,486 LUT4, 7,473 FF, 56 DP16KD | 5,789 LUT4, 7,545 FF, 56 DP16KD |
 | Core of A (`flow/synth_core.tcl`) | 18,513 LUT4, 29,023 FF | 18,517 LUT4, 29,245 FF |
 
-The 35cf508 column of `make lint` and `make unit` is from the README's status and was not
-run again here. The 40 short cases were run on both commits. A lock-step bench, not kept in
-the tree, ran the FIFO of 35cf508 and the new FIFO with the core's copy side by side on one
-write and read traffic. It had random commits and discards (never both in one cycle),
-random pops from a register, 1 % flush pulses, read-side resets, and write-side resets
-covered by a read-side flush as `link_in_reset` covers a link reset. Over 18 runs (16 and
-512 entries, two clock ratios, 270,000 read cycles, about 500 read resets, 3,000 flushes and
-700 write resets each) the copy and the new head equalled the old head, and `write_full`
-agreed, in every cycle. Two planted faults in the new RAM read enable gave 7,829 and 871
-mismatched cycles. The link unit bench now also checks its copies against the FIFO heads
-with random pops, and a FIFO that brings out the RAM word in place of the staged word fails
-it.
+The 40 short cases and both syntheses were run on both commits, lint and the unit benches
+on 3e05e35 only.
+
+A lock-step bench, not kept in the tree, ran the FIFO of 35cf508 and the new FIFO with the
+core's copy side by side on one write and read traffic. It had random commits and discards
+(never both in one cycle), random pops from a register, 1 % flush pulses, read-side resets,
+and write-side resets covered by a read-side flush, as `link_in_reset` covers a link reset.
+Over 18 runs (16 and 512 entries, two clock ratios, 270,000 read cycles, about 500 read
+resets, 3,000 flushes and 700 write resets each) the copy and the new head equalled the old
+head, and `write_full` agreed, in every cycle. Planted in the new FIFO, a RAM read that
+ignores fetch gave 59,848 mismatched cycles and one that skips the read in a flush gave 871.
+The link unit bench now also checks its copies against the FIFO heads with random pops. A
+FIFO that brings out the RAM word in place of the staged word fails that check in 1,344
+cycles.
 
 A write-side reset that is not covered by a read-side flush moves the commit pointer
 backwards, and the FIFO then hands out stale words. The old and the new FIFO differ in which
