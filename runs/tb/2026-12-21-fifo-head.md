@@ -52,7 +52,9 @@ Commit 3e05e35 against 35cf508, Verilator 5.046, Icarus, yosys with read_slang.
 | Core of A (`flow/synth_core.tcl`) | 18,513 LUT4, 29,023 FF | 18,517 LUT4, 29,245 FF |
 
 The 40 short cases and both syntheses were run on both commits, lint and the unit benches
-on 3e05e35 only.
+on 3e05e35 only. `make pack` also packs both images of 3e05e35 (A 42,290 LUT4 and 36,781 FF,
+B 33,401 LUT4 and 29,371 FF, as nextpnr counts them), and `make pins` and `make flow-test`
+pass there.
 
 A lock-step bench, not kept in the tree, ran the FIFO of 35cf508 and the new FIFO with the
 core's copy side by side on one write and read traffic. It had random commits and discards
