@@ -166,9 +166,15 @@ module dbf_core #(
   // FIFOs sit in the link region and the route to a far beam left no time for the decision. The
   // copy loads the FIFO's next head by the FIFO's own advance rule and clears on the same reset
   // and flush, so it equals the FIFO head in every cycle.
+  // The FIFOs leave their reset one cycle after core_rst, on a register of it
+  // verilator lint_off PROCASSINIT
+  logic fifo_reset = 1'b1;
+  // verilator lint_on PROCASSINIT
   logic fifo_clear;
 
-  assign fifo_clear = core_rst || link_bad || link_in_reset;
+  always_ff @(posedge core_clk) fifo_reset <= core_rst;
+
+  assign fifo_clear = fifo_reset || link_bad || link_in_reset;
 
   // Queue and bank switching
   logic [BEAMS-1:0]       beam_busy, beam_pending, beam_switched, beam_waiting;

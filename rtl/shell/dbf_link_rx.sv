@@ -190,6 +190,14 @@ module dbf_link_rx #(
     logic [35:0] fifo_data;
     // verilator lint_on UNUSEDSIGNAL
 
+    // core_rst comes from the far side of the die, so each FIFO takes it through its own
+    // register. The core clears its head copies on a register of core_rst as well.
+    // verilator lint_off PROCASSINIT
+    (* keep *) logic read_reset = 1'b1;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge core_clk) read_reset <= core_rst;
+
     dbf_async_fifo #(.WIDTH(36), .ADDR_BITS(9)) fifo (
       .write_clk(link_clk),
       .write_rst(link_rst),
@@ -199,7 +207,7 @@ module dbf_link_rx #(
       .write_discard(beam_discard[b]),
       .write_full(beam_full[b]),
       .read_clk(core_clk),
-      .read_rst(core_rst),
+      .read_rst(read_reset),
       .read_flush(link_bad || link_in_reset),
       .read_pop(fifo_pop[b] && fifo_valid),
       .read_valid(fifo_valid),

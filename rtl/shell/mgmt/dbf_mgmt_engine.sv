@@ -100,6 +100,23 @@ module dbf_mgmt_engine
             word_address[19:5] != '0 && (word_address[19:12] == '0 || word_address[19:16] == 4'h2)};
   endfunction
 
+  // The same decode of address + 1 with the increment folded into the compares, because the
+  // 32-bit carry chain ahead of them was the longest mgmt_clk path. A field changes only when
+  // the carry reaches it, and then it was all ones below the field.
+  function automatic logic [2:0] decode_following(input logic [31:0] a);
+    logic carry5, carry12, carry16, carry20;
+    logic within_range, mid_nonzero, not_two, low_nonzero;
+    carry5  = &a[4:0];
+    carry12 = carry5 && &a[11:5];
+    carry16 = carry12 && &a[15:12];
+    carry20 = carry16 && &a[19:16];
+    within_range = carry20 ? &a[31:20] : a[31:20] == '0;
+    mid_nonzero = carry12 ? a[19:12] != 8'hFF : a[19:12] != '0;
+    not_two     = carry16 ? a[19:16] != 4'h1 : a[19:16] != 4'h2;
+    low_nonzero = carry5 ? !(&a[19:5]) : a[19:5] != '0;
+    return {within_range, mid_nonzero && not_two, low_nonzero && (!mid_nonzero || !not_two)};
+  endfunction
+
   logic [31:0] following, next_address;
   logic        next_in_range, next_to_core, next_to_aux, next_last;
 
@@ -107,7 +124,7 @@ module dbf_mgmt_engine
 
   always_ff @(posedge mgmt_clk) begin
     next_address <= following;
-    {next_in_range, next_to_core, next_to_aux} <= decode(following[31:5]);
+    {next_in_range, next_to_core, next_to_aux} <= decode_following(address);
     next_last <= index + 9'd2 == reply.count;
   end
 

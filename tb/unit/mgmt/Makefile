@@ -12,9 +12,9 @@ TB    := ecp5_ddr_stub.sv tb_mgmt.sv
 OOC_FREQ := 166
 SEED     := 1
 
-.PHONY: all lint icarus icarus_cells verilator corrupt synth ooc
+.PHONY: all lint icarus icarus_cells verilator corrupt synth ooc decode
 
-all: lint icarus icarus_cells verilator corrupt synth
+all: lint icarus icarus_cells verilator corrupt synth decode
 
 $(BUILD):
 	mkdir -p $@
@@ -51,6 +51,11 @@ corrupt: | $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb.vvp -s tb_mgmt $(TB) $(RTL)
 	! vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/corrupt.hex > $(BUILD)/corrupt.log
 	grep -q 'differs at byte 27' $(BUILD)/corrupt.log
+
+# The engine's decode of the following address, proved for every address and seen to fail
+decode: | $(BUILD)
+	python3 decode_proof.py $(ROOT)/rtl/shell/mgmt/dbf_mgmt_engine.sv $(BUILD)/decode
+	! python3 decode_proof.py --break-rule $(ROOT)/rtl/shell/mgmt/dbf_mgmt_engine.sv $(BUILD)/decode_broken
 
 synth: | $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL) --top dbf_mgmt; \
