@@ -38,19 +38,20 @@ module dbf_mgmt (
   output logic        tx_enable_request
 );
 
+  logic       rx_clk;
   logic [1:0] rx_ctl, tx_ctl;
   logic [7:0] rx_data, tx_data;
 
   dbf_rgmii_io io (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rx_ctl, .rx_data,
+    .rx_clk, .rx_ctl, .rx_data,
     .mgmt_clk, .tx_ctl, .tx_data
   );
 
   dbf_mgmt_logic fabric (
     .mgmt_clk, .mgmt_rst,
-    .rx_clk(rgmii_rxc), .rx_ctl, .rx_data,
+    .rx_clk, .rx_ctl, .rx_data,
     .tx_ctl, .tx_data,
     .core_clk, .core_busy,
     .core_reg_req, .core_reg_we, .core_reg_addr, .core_reg_wdata,

@@ -1,6 +1,6 @@
 // RGMII DDR cells
 module dbf_rgmii_io #(
-  parameter int RX_DELAY_TAPS = 49
+  parameter int RX_DELAY_TAPS = 38
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
@@ -9,6 +9,7 @@ module dbf_rgmii_io #(
   output logic       rgmii_tx_ctl,
   output logic [3:0] rgmii_txd,
 
+  output logic       rx_clk,
   output logic [1:0] rx_ctl,
   output logic [7:0] rx_data,
 
@@ -17,23 +18,51 @@ module dbf_rgmii_io #(
   input  logic [7:0] tx_data
 );
 
-  // Receive, rising edge first
-  // The data pins are delayed by 49 taps (about 1.2 ns) because rgmii_rxc reaches the input
-  // registers through the primary clock network and arrives late by its insertion delay, which
-  // would otherwise eat the hold side of the PHY's centred window.
+  // Receive capture
+  // rgmii_rxc reaches the five IDDRX1F cells over fabric routing, so that every part of
+  // the clock path has a routed delay. noglobal stops nextpnr from promoting the pad net.
+  (* noglobal *) logic rx_clock_local;
   logic       rx_ctl_delayed;
   logic [3:0] rx_data_delayed;
+  logic [1:0] rx_ctl_captured;
+  logic [7:0] rx_data_captured;
+
+  assign rx_clock_local = rgmii_rxc;
 
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (
     .A(rgmii_rx_ctl), .Z(rx_ctl_delayed)
   );
-  IDDRX1F rx_ctl_cell (.D(rx_ctl_delayed), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_ctl[0]), .Q1(rx_ctl[1]));
+  IDDRX1F rx_ctl_cell (
+    .D(rx_ctl_delayed), .SCLK(rx_clock_local), .RST(1'b0), .Q0(rx_ctl_captured[0]), .Q1(rx_ctl_captured[1])
+  );
 
   for (genvar i = 0; i < 4; i++) begin : g_rx
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_delay (
       .A(rgmii_rxd[i]), .Z(rx_data_delayed[i])
     );
-    IDDRX1F rx_cell (.D(rx_data_delayed[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
+    IDDRX1F rx_cell (
+      .D(rx_data_delayed[i]), .SCLK(rx_clock_local), .RST(1'b0),
+      .Q0(rx_data_captured[i]), .Q1(rx_data_captured[i + 4])
+    );
+  end
+
+  // Receive clock network
+  DCCA rx_clock_buffer (.CLKI(rx_clock_local), .CE(1'b1), .CLKO(rx_clk));
+
+  // Hand-over to rx_clk
+  // The primary network delay between the two clocks is not modelled, so the first stage
+  // samples on the falling edge of rx_clk. That leaves half a period on both sides for it.
+  logic [1:0] rx_ctl_falling;
+  logic [7:0] rx_data_falling;
+
+  always_ff @(negedge rx_clk) begin
+    rx_ctl_falling  <= rx_ctl_captured;
+    rx_data_falling <= rx_data_captured;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    rx_ctl  <= rx_ctl_falling;
+    rx_data <= rx_data_falling;
   end
 
   // Transmit

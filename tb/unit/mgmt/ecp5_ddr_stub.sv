@@ -1,4 +1,4 @@
-// Behavioural stand-ins for the ECP5 IDDRX1F and ODDRX1F cells
+// Behavioural stand-ins for the ECP5 I/O cells and the clock buffer
 module IDDRX1F #(parameter string GSR = "ENABLED") (
   input  logic D,
   input  logic SCLK,
@@ -41,4 +41,12 @@ module DELAYG #(parameter string DEL_MODE = "USER_DEFINED", parameter int DEL_VA
   output logic Z
 );
   assign Z = A;
+endmodule
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI && CE;
 endmodule
