@@ -25,9 +25,15 @@ DELAY_TAP_NS = 0.025
 # in use then keeps at least 1.28 ns of its quarter core period (2.78 ns).
 MARK_SKEW_NS = (-1.5, 1.5)
 
-# RGMII receive budget before the clock insertion less the data route
+# RGMII receive budget before the clock route less the data route and input delay
 RGMII_SETUP_NS = 0.547
 RGMII_HOLD_NS = 0.685
+
+# Input registers to the falling edge of rx_clk, whose primary network delay is PRIMARY_NETWORK_NS
+RGMII_HALF_PERIOD_NS = 4.0
+IDDR_CLOCK_TO_OUT_NS = 0.318
+FLIP_FLOP_SETUP_NS = 0.0
+FLIP_FLOP_HOLD_NS = 0.269
 
 
 class Failure(Exception):
@@ -73,15 +79,42 @@ def eclk_stop(delays, clock_to_out, launch_vco):
     return [("STOP release after a dac_eclk edge at the PLL", low, high, window)]
 
 
+def span_ns(pair):
+    low, high = pair
+    if low > high:
+        raise Failure(f"route range {pair} runs backwards")
+    return low / 1000, high / 1000
+
+
 def rgmii(delays):
     rows = []
     for entry in delays["rgmii_rx"]:
-        _, (early, late) = clock_ns(entry["clock"])
-        data = entry["data_route"] / 1000 + entry["delay_taps"] * DELAY_TAP_NS
-        rows.append((f"{entry['pad'].split('$')[0]} clock less data", early - data, late - data,
-                     (-RGMII_SETUP_NS, RGMII_HOLD_NS)))
+        pin = entry["pad"].split("$")[0]
+        clock_low, clock_high = span_ns(entry["clock"]["pips"])
+        data_low, data_high = span_ns(entry["data"])
+        taps = entry["delay_taps"] * DELAY_TAP_NS
+        rows.append((f"{pin} clock less data", clock_low - data_high - taps,
+                     clock_high - data_low - taps, (-RGMII_SETUP_NS, RGMII_HOLD_NS)))
     if len(rows) != 5:
         raise Failure(f"expected 5 RGMII receive pins, found {len(rows)}")
+    return rows
+
+
+def rgmii_transfer(delays):
+    """Input register output against the falling rx_clk edge half a period later, both from the pad."""
+    rows = []
+    for entry in delays["rgmii_rx"]:
+        pin = entry["pad"].split("$")[0]
+        clock_low, clock_high = span_ns(entry["clock"]["pips"])
+        if len(entry["transfer"]) != 2:
+            raise Failure(f"{pin}: expected 2 register outputs, found {len(entry['transfer'])}")
+        for transfer in entry["transfer"]:
+            route_low, route_high = span_ns(transfer["route"]["pips"])
+            arrival = (clock_low + IDDR_CLOCK_TO_OUT_NS + route_low, clock_high + IDDR_CLOCK_TO_OUT_NS + route_high)
+            _, (edge_low, edge_high) = clock_ns(transfer["clock"])
+            window = (-RGMII_HALF_PERIOD_NS + FLIP_FLOP_HOLD_NS, RGMII_HALF_PERIOD_NS - FLIP_FLOP_SETUP_NS)
+            rows.append((f"{pin} {transfer['port']} to falling rx_clk", arrival[0] - edge_high,
+                         arrival[1] - edge_low, window))
     return rows
 
 
@@ -107,7 +140,7 @@ def main():
     try:
         delays = json.load(open(args.delays))
         rows = (phase30(delays) + eclk_stop(delays, clock_to_out_ns(args.report), args.launch_vco)
-                + rgmii(delays) + marker(delays))
+                + rgmii(delays) + rgmii_transfer(delays) + marker(delays))
     except (Failure, OSError, KeyError, TypeError, ValueError) as error:
         print(f"check_route_delays: {error}", file=sys.stderr)
         return 1

@@ -1,5 +1,5 @@
-# nextpnr post-route script: routed delays of the start-up paths, the RGMII receive clock and the
-# marker toggle into its samplers.
+# nextpnr post-route script: routed delays of the start-up paths, the RGMII receive clock and data,
+# and the marker toggle into its samplers.
 # Each figure is nextpnr's own routed delay of one arc (getNetinfoRouteDelay), in ps, the same
 # figure its timing analysis uses. Cell delays are not available here.
 # nextpnr binds the spine and branch wires of the primary clock network without pips, so the
@@ -104,26 +104,78 @@ results["eclk_stop"] = {
     },
 }
 
-# RGMII receive: clock pad to each input register, against the data pad to the same register
-# With an input delay packed into the same IOLOGIC, the pad reaches the delay and the delay
-# output comes back to PADDI on a second net.
+# RGMII receive. The pad net of rgmii_rxc reaches the five input registers over fabric routing
+# and also feeds the DCCA of rx_clk, whose flip-flops take the register outputs on their falling
+# edge. Each fabric route is given as nextpnr's routed delay and as its pips summed at the minimum
+# and maximum delays of their classes.
+def pip_range(net, user):
+    """Pips of a fabric route summed from the load pin back to the driver, as [min, max]."""
+    wire = ctx.getBelPinWire(user.cell.bel, user.port)
+    source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
+    low = high = 0
+    while wire in net.wires:
+        pip = net.wires[wire].pip
+        if pip is None or str(pip) == "":
+            if wire != source:
+                raise RuntimeError(f"route_delays: {net.name} to {user.cell.name}.{user.port} "
+                                   f"starts at {wire}, not at its driver")
+            return [low, high]
+        low += ctx.getPipDelay(pip).minDelay()
+        high += ctx.getPipDelay(pip).maxDelay()
+        wire = ctx.getPipSrcWire(pip)
+    raise RuntimeError(f"route_delays: {net.name} to {user.cell.name}.{user.port} is not routed")
+
+
+def fabric_arc(net, cell_name, port):
+    for user in net.users:
+        if user.cell.name == cell_name and user.port == port:
+            return {"route": ctx.getNetinfoRouteDelay(net, user), "pips": pip_range(net, user)}
+    raise RuntimeError(f"route_delays: {net.name} does not reach {cell_name}.{port}")
+
+
+rgmii_clock = net_of(RGMII_CLOCK_PAD, "O")
 rgmii = []
 for pad in RGMII_DATA_PADS:
     data = net_of(pad, "O")
-    registers = [(name, delay) for name, port, cell_type, delay in arcs(data)
-                 if cell_type in ("IOLOGIC", "SIOLOGIC")]
+    registers = []
+    for user in data.users:
+        if user.cell.type in ("IOLOGIC", "SIOLOGIC"):
+            registers.append(user.cell.name)
     if len(registers) != 1:
         raise RuntimeError(f"route_delays: {pad} feeds {len(registers)} input registers, expected 1")
-    register, data_route = registers[0]
-    delayed = cell(register).ports["PADDI"].net if "PADDI" in cell(register).ports else None
-    if delayed is not None and delayed.name != data.name:
-        data_route += arc(delayed, register, "PADDI")
+    register = registers[0]
+    if net_of(register, "CLK").name != rgmii_clock.name:
+        raise RuntimeError(f"route_delays: {register} is not clocked from the rgmii_rxc pad net")
+
+    # Pad to the input delay, and the delay output back into the register (both inside the I/O tile)
+    data_arcs = [fabric_arc(data, register, "PADDI")]
+    delayed = net_of(register, "DI")
+    if delayed.driver.cell is not None and delayed.driver.cell.name == register:
+        data_arcs.append(fabric_arc(delayed, register, "DI"))
     taps = 0
     for param in cell(register).params:
         if param.first.endswith("DEL_VALUE"):
             taps = int(str(param.second), 2)
-    rgmii.append({"pad": pad, "register": register, "data_route": data_route, "delay_taps": taps,
-                  "clock": clock_to(RGMII_CLOCK_PAD, "O", register)})
+
+    transfer = []
+    for port in ("RXDATA0", "RXDATA1"):
+        output = net_of(register, port)
+        loads = []
+        for user in output.users:
+            loads.append(user)
+        if len(loads) != 1 or loads[0].cell.type != "TRELLIS_FF":
+            raise RuntimeError(f"route_delays: {register}.{port} should feed one flip-flop, "
+                               f"feeds {[user.cell.name for user in loads]}")
+        flip_flop = loads[0].cell.name
+        transfer.append({"port": port, "flip_flop": flip_flop,
+                         "route": fabric_arc(output, flip_flop, loads[0].port),
+                         "clock": clock_to(RGMII_CLOCK_PAD, "O", flip_flop)})
+
+    rgmii.append({"pad": pad, "register": register, "delay_taps": taps,
+                  "data": [sum(entry["pips"][0] for entry in data_arcs),
+                           sum(entry["pips"][1] for entry in data_arcs)],
+                  "clock": fabric_arc(rgmii_clock, register, "CLK"),
+                  "transfer": transfer})
 results["rgmii_rx"] = rgmii
 
 # Marker toggle and its copy into their four sampling flip-flops

@@ -106,8 +106,12 @@ DELAYS = {
     "eclk_stop": {"launch": "shell.dac_tx.eclk_stop_TRELLIS_FF_Q", "route": 899,
                   "launch_clock": {"source_to_dcca": 150, "dcca_to_load": 0, "branch_to_load": 136},
                   "edge_clock": {"pll_to_bridge": 150, "bridge_to_sync": 50}},
-    "rgmii_rx": [{"pad": f"{name}$tr_io", "register": f"{name}$tr_io$IOL", "data_route": 150, "delay_taps": 45,
-                  "clock": {"source_to_dcca": 250, "dcca_to_load": 0, "branch_to_load": 100}}
+    "rgmii_rx": [{"pad": f"{name}$tr_io", "register": f"{name}$tr_io$IOL", "data": [150, 150], "delay_taps": 35,
+                  "clock": {"route": 1065, "pips": [891, 1065]},
+                  "transfer": [{"port": port, "flip_flop": f"{name}_{port}_TRELLIS_FF_Q",
+                                "route": {"route": 840, "pips": [674, 840]},
+                                "clock": {"source_to_dcca": 250, "dcca_to_load": 0, "branch_to_load": 136}}
+                               for port in ("RXDATA0", "RXDATA1")]}
                  for name in ["rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]],
     "marker": {sampler: {"cell": f"shell.link_rx.mark_sync.{sampler}.sample_TRELLIS_FF_Q", "net": "n",
                          "route": route,
@@ -150,6 +154,31 @@ def test_rgmii_without_input_delay_fails_hold(tmp_path):
     result = route_check(tmp_path, delays)
     assert result.returncode == 1
     assert sum("rgmii" in line and "FAIL" in line for line in result.stdout.splitlines()) == 5
+
+
+def test_rgmii_clock_route_at_its_slowest_pips_fails_hold(tmp_path):
+    delays = copy.deepcopy(DELAYS)
+    delays["rgmii_rx"][2]["clock"]["pips"] = [891, 1800]
+    result = route_check(tmp_path, delays)
+    assert result.returncode == 1
+    assert [line for line in result.stdout.splitlines() if line.startswith("rgmii_rxd[1] clock") and "FAIL" in line]
+
+
+def test_rgmii_long_route_to_the_falling_stage_fails(tmp_path):
+    delays = copy.deepcopy(DELAYS)
+    delays["rgmii_rx"][4]["transfer"][1]["route"]["pips"] = [3000, 3600]
+    result = route_check(tmp_path, delays)
+    assert result.returncode == 1
+    failed = [line for line in result.stdout.splitlines() if "FAIL" in line]
+    assert len(failed) == 1 and failed[0].startswith("rgmii_rxd[3] RXDATA1 to falling rx_clk")
+
+
+def test_rgmii_without_its_falling_stage_fails(tmp_path):
+    delays = copy.deepcopy(DELAYS)
+    del delays["rgmii_rx"][0]["transfer"]
+    result = route_check(tmp_path, delays)
+    assert result.returncode == 1
+    assert "transfer" in result.stderr
 
 
 def test_route_delays_fail_on_a_missing_path(tmp_path):

@@ -1,6 +1,6 @@
 // RGMII DDR cells
 module dbf_rgmii_io #(
-  parameter int RX_DELAY_TAPS = 38
+  parameter int RX_DELAY_TAPS = 35
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
