@@ -160,20 +160,26 @@ RGMII
 -----
 
 The PHY runs in RGMII-ID mode and adds the clock delay in both directions. On
-receive it centres ``rgmii_rxc`` in the data, and the FPGA captures the data in
-IDDRX1F cells clocked from ``rgmii_rxc`` through a PCLK pin and the primary
-clock network, behind a fixed input delay on each data pin. On transmit the FPGA drives ``rgmii_txc``
-from an ODDRX1F on ``mgmt_clk``, with the same cell, I/O type, slew rate and
-drive as the data, so clock and data leave edge aligned. The PHY figures are
-the usual ones for RGMII-ID, taken as assumed because we do not have the PHY
-data sheet.
+receive it centres ``rgmii_rxc`` in the data. The pad net of ``rgmii_rxc``
+(D13) reaches the clock pins of the five IDDRX1F cells over general routing,
+and it also feeds a DCCA whose output, ``rgmii_rx_clk``, clocks the rest of
+the receive domain. Each data pin reaches its IDDRX1F through a fixed input
+delay (DELAYG). On transmit the FPGA drives ``rgmii_txc`` from an ODDRX1F on
+``mgmt_clk``, with the same cell, I/O type, slew rate and drive as the data,
+so clock and data leave edge aligned. The PHY figures are the usual ones for
+RGMII-ID, taken as assumed because we do not have the PHY data sheet.
 
 Receive. A DDR bit lasts half a period (4 ns), and the PHY keeps the data valid
-for at least 1.0 ns before and after each clock edge at its pins. At our
-registers the clock arrives late by the insertion delay of the primary clock
-network, while the data pins feed the IDDRX1F through a DELAYG. The input
+for at least 1.0 ns before and after each clock edge at its pins. The input
 buffer delay (956 to 1055 ps in the database) is common to clock and data. We
-call the rest, clock insertion less data route and input delay, Δ.
+call the rest, the clock route less the data route and the input delay, Δ.
+Both routes are general routing, so nextpnr gives each of them, and the
+timing database gives every pip class a minimum and a maximum delay, from
+which we take the spread of each route. The primary clock network is not in
+this path. nextpnr would promote the pad net to it because the net has clock
+loads, so the net carries the ``noglobal`` attribute, and
+``flow/tools/route_delays.py`` stops the run if an IDDRX1F is clocked from
+anything but the pad net.
 
 .. list-table:: RGMII receive, at the IDDRX1F
    :header-rows: 1
@@ -198,18 +204,19 @@ call the rest, clock insertion less data route and input delay, Δ.
      - −353 ps
      - −215 ps
      - database
-   * - Clock insertion less data route and input delay (Δ)
+   * - Clock route less data route and input delay (Δ)
      - +Δ
      - −Δ
-     - routed and assumed, below
+     - routed, database and design, below
    * - Margin
      - 547 ps + Δ
      - 685 ps − Δ
      -
 
-The receive side closes if Δ lies between −547 ps and +685 ps. We take Δ from
-the routed images as follows (``make route-check``, record "Shell regions and
-one shell placement").
+The receive side closes if Δ lies between −547 ps and +685 ps, and the window
+is centred when Δ is +69 ps. The table gives Δ over the five pins of the
+routed image B, seed 2, at commit 091932e (record "RGMII receive clock over
+general routing"). Image A did not finish routing on that commit.
 
 .. list-table:: Δ of the RGMII receive pins
    :header-rows: 1
@@ -217,38 +224,100 @@ one shell placement").
    * - Part
      - Delay
      - Basis
-   * - ``rgmii_rxc`` pad to its DCCA
-     - 250 ps
+   * - ``rgmii_rxc`` pad to the IDDRX1F clock pin, general routing
+     - 772 to 1058 ps
+     - routed, spread from the database
+   * - Data pad to the IDDRX1F, through the DELAYG and back into the cell
+     - −150 ps
      - routed
-   * - Local clock mux into the input register's tile
-     - 100 ps
-     - routed
-   * - Spine and branches of the primary clock network
-     - 500 to 1500 ps
-     - assumed
-   * - Data pad to the input register, through the DELAYG
-     - −50 ps
-     - routed
-   * - DELAYG, 49 taps of 25 ps
-     - −1225 ps
+   * - DELAYG, 35 taps of 25 ps
+     - −875 ps
      - design, tap assumed
    * - Δ
-     - −425 to +575 ps
+     - −253 to +33 ps
      -
 
-This gives margins of 122 ps on the setup side and 110 ps on the hold side,
-the window centred on the middle of the assumed network delay (``make
-route-check`` on the runs of the record "Closure of both images with the shell
-locked").
-Without the input delay Δ would be 800 to 1800 ps and the hold side would fail
-by up to 1115 ps. An earlier setting of 45 taps, chosen before the local clock
-mux was read from the routed images, centred the window for a network delay of
-0.9 ns and left 10 ps on the hold side. The tap
-delay and the network delay are both assumed, so the setting must be checked
-on the board, for example by sweeping it in a test build until frames are lost
-on each side. The input buffer spread is the database's spread between
+This leaves 294 ps on the setup side and 652 ps on the hold side
+(``make route-check``). The clock route is the sum of the route's pips at
+their minimum and maximum delays in the database, and nextpnr's own routed
+delay is the maximum. The route runs from the pad into the general routing
+next to it and along the top edge to the five cells. It is laid down again in
+every run, so every image must pass ``make route-check``. The tap count was
+chosen on a small top level with the same pins, where the route to
+``rgmii_rx_ctl`` took a longer way (1077 to 1295 ps) and the margins were 389
+and 415 ps. In image B that route is 772 to 935 ps, which moves the window
+towards the setup side. We keep 35 taps because a count centred on one run
+is no better for the next.
+
+Before this change the cells were clocked through the primary clock network,
+whose delay (assumed 0.5 to 1.5 ns) took up most of the window and left 122
+ps and 110 ps. The input buffer spread is the database's spread between
 corners, counted as if two pins could sit at different corners, which makes
 that row pessimistic.
+
+Hand-over to ``rgmii_rx_clk``. The IDDRX1F outputs change on the locally
+routed clock, while ``rgmii_rx_clk`` comes later by the DCCA and the primary
+network. The outputs are therefore taken on the falling edge of
+``rgmii_rx_clk`` and then on its rising edge. The falling edge lies half a
+period (4 ns) from either rising edge, so the primary network delay needs
+only a wide assumption here. The stage adds one ``rgmii_rx_clk`` cycle
+before the elastic buffer and leaves its bytes and their order unchanged.
+With the figures below, any network delay from 0 to 5.0 ns would
+still close.
+
+.. list-table:: Hand-over from the IDDRX1F to the falling edge of ``rgmii_rx_clk``
+   :header-rows: 1
+
+   * - Part
+     - Delay
+     - Basis
+   * - ``rgmii_rxc`` pad to the IDDRX1F clock pin
+     - 772 to 1058 ps
+     - routed, spread from the database
+   * - IDDRX1F clock to output
+     - 318 ps
+     - database
+   * - IDDRX1F output to the falling-edge flip-flop
+     - 624 to 1000 ps
+     - routed, spread from the database
+   * - ``rgmii_rxc`` pad to the DCCA
+     - 250 ps
+     - routed
+   * - DCCA to the tile branch, primary network
+     - 500 to 1500 ps
+     - assumed
+   * - Branch to the flip-flop
+     - 136 ps
+     - routed
+   * - Flip-flop setup and hold
+     - 0 and 269 ps
+     - database
+   * - Margin, setup and hold side, against 4 ns
+     - 2546 and 3559 ps
+     -
+
+From the falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one
+clock and nextpnr times the half period itself.
+
+Trim on a board. The input delay is the ``RX_DELAY_TAPS`` parameter of
+``dbf_rgmii_io``. A tap is assumed to be 25 ps, and the margin on each side is
+about 11 taps on the setup side and 26 on the hold side. A board whose window differs is trimmed by building
+test images with the tap count stepped by 4 from 11 to 59 and sending each
+some ten thousand register reads, one after the other. A frame that is sampled wrongly
+fails its FCS and is dropped without a reply (Beamformer interface, section
+Requests), so every setting inside the window answers every read and a
+setting at its edge loses some. The tap count is then set halfway between the
+lowest and the highest setting that lost nothing. For example, if 19 to 51
+taps pass, we set 35. The tap count is a cell parameter and not a site, so the
+shell placement stays valid, but every new image needs ``make route-check``
+again.
+
+Cost. The change moves no pin and uses no PLL. ``rgmii_rxc`` stays on D13,
+whose PCLK input still reaches the DCCA directly. The two free PLLs stay free.
+The receive domain keeps one DCCA and one primary network, as before, when
+nextpnr made them itself. The shell gains 20 flip-flops next to the RGMII pins
+and an explicit DCCA, so its placement was made again (``make
+shell-placement``) and both images use it.
 
 Transmit. The PHY accepts a skew of ±500 ps between data and clock at its pins
 (assumed), after which its own delay places the clock in the data.
@@ -835,6 +904,15 @@ core region.
      - 3.17 / 3.17 ns
      - yes
 
+   * - ``rgmii_rxc``, at the IDDRX1F
+     - ``rgmii_rx_clk``, falling edge
+     - receive data and control from the five IDDRX1F
+     - same source, taken half a period later
+     - not sampled while it changes
+     - half a period, see `RGMII`_
+     - not routed / 2.52 ns
+     - yes
+
    * - ``mgmt_clk``
      - ``core_clk``
      - ``mgmt_rst`` to the core side of the register bridge
@@ -908,7 +986,9 @@ core region.
      - yes
 
 Where several signals share a clock pair, the figure is the pair maximum and
-bounds each of them. The management reset now reaches the capture through a
+bounds each of them. The row from ``rgmii_rxc`` at the IDDRX1F comes from image B, seed 2,
+at 091932e, and ``make route-check`` holds it against its half period with
+the routed pips (see `RGMII`_). The management reset now reaches the capture through a
 register of the capture, so the long crossings of the earlier runs from the
 capture's copy of ``mgmt_rst`` are gone (``mgmt_clk`` to ``core_clk`` and to
 ``rgmii_rxc`` 3.56 and 3.17 ns). At 82fe673 the largest figure was ``core_rst`` from the
@@ -998,13 +1078,16 @@ above. Nothing here was measured on a board. The following remain open:
   times larger than any error this can cause.
 * The delay of the primary clock network between a DCCA and the branch of a
   tile, which nextpnr does not model and which we assume to be 0.5 to 1.5 ns.
-  The RGMII receive window, the ``eclk_stop`` release and the ``phase30``
-  sample all depend on it.
+  The ``eclk_stop`` release, the ``phase30`` sample and the RGMII hand-over to
+  ``rgmii_rx_clk`` depend on it. The RGMII receive window does not.
 * The setup and hold of the ECLKSYNCB STOP input, the delay of the
   ECLKBRIDGECS and ECLKSYNCB cells, and the delay per DELAYG tap.
 * The link eye after training on hardware. The receiver testbench sweeps the
   eye in simulation only, with ideal delays.
 * The crossings and start-up paths on seeds other than the one named above.
+* The RGMII receive window, its hand-over and every other routed figure of
+  image A at 091932e, whose run stopped at the time limit before routing
+  ended.
 * The resolution figures behind the MTBF column (τ, T0, the route between
   synchronizer stages and the clock jitter), and the route of the marker
   toggle's copy, which no run has placed yet.
