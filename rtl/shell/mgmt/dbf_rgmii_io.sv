@@ -21,6 +21,7 @@ module dbf_rgmii_io #(
   // Receive capture
   // rgmii_rxc reaches the five IDDRX1F cells over fabric routing, so that every part of
   // the clock path has a routed delay. noglobal stops nextpnr from promoting the pad net.
+  // The 35 taps (about 0.9 ns) on the data pins match that clock route.
   (* noglobal *) logic rx_clock_local;
   logic       rx_ctl_delayed;
   logic [3:0] rx_data_delayed;
