@@ -262,8 +262,8 @@ network. The outputs are therefore taken on the falling edge of
 period (4 ns) from either rising edge, so the primary network delay needs
 only a wide assumption here. The stage adds one ``rgmii_rx_clk`` cycle
 before the elastic buffer and leaves its bytes and their order unchanged.
-With the figures below, any network delay from 0 to 5.0 ns would
-still close.
+With the figures below, any network delay from 0 to 5.0 ns would still
+close.
 
 .. list-table:: Hand-over from the IDDRX1F to the falling edge of ``rgmii_rx_clk``
    :header-rows: 1
@@ -300,24 +300,25 @@ From the falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one
 clock and nextpnr times the half period itself.
 
 Trim on a board. The input delay is the ``RX_DELAY_TAPS`` parameter of
-``dbf_rgmii_io``. A tap is assumed to be 25 ps, and the margin on each side is
-about 11 taps on the setup side and 26 on the hold side. A board whose window differs is trimmed by building
-test images with the tap count stepped by 4 from 11 to 59 and sending each
-some ten thousand register reads, one after the other. A frame that is sampled wrongly
-fails its FCS and is dropped without a reply (Beamformer interface, section
-Requests), so every setting inside the window answers every read and a
-setting at its edge loses some. The tap count is then set halfway between the
-lowest and the highest setting that lost nothing. For example, if 19 to 51
-taps pass, we set 35. The tap count is a cell parameter and not a site, so the
-shell placement stays valid, but every new image needs ``make route-check``
-again.
+``dbf_rgmii_io``. A tap is assumed to be 25 ps, so image B keeps about 11
+taps of margin on the setup side and 26 on the hold side. A board whose
+window differs is trimmed by building test images with the tap count stepped
+by 4 from 11 to 59 and sending each some ten thousand register reads, one
+after the other. A frame that is sampled wrongly fails its FCS and is dropped
+without a reply (Beamformer interface, section Requests), so every setting
+inside the window answers every read and a setting at its edge loses some.
+The tap count is then set halfway between the lowest and the highest setting
+that lost nothing. For example, if 19 to 51 taps pass, we set 35. The tap
+count is a cell parameter and not a site, so the shell placement stays valid,
+but every new image needs ``make route-check`` again.
 
 Cost. The change moves no pin and uses no PLL. ``rgmii_rxc`` stays on D13,
-whose PCLK input still reaches the DCCA directly. The two free PLLs stay free.
-The receive domain keeps one DCCA and one primary network, as before, when
-nextpnr made them itself. The shell gains 20 flip-flops next to the RGMII pins
-and an explicit DCCA, so its placement was made again (``make
-shell-placement``) and both images use it.
+whose PCLK input still reaches the DCCA directly, and the two free PLLs stay
+free. The receive domain keeps one DCCA and one primary network as before,
+but the DCCA is now instantiated in the RTL instead of being inserted by
+nextpnr. The shell gains 20 flip-flops next to the RGMII pins and the
+explicit DCCA, so its placement was made again (``make shell-placement``) and
+both images use it.
 
 Transmit. The PHY accepts a skew of ±500 ps between data and clock at its pins
 (assumed), after which its own delay places the clock in the data.
