@@ -79,9 +79,11 @@ clocks).
        MDIO and SPI controllers and their I/O registers
    * - ``rgmii_rxc``
      - 125 MHz
-     - PHY receive clock on a PCLK pin of bank 1
-     - the RGMII receive capture cells and the write side of the receive elastic
-       buffer
+     - PHY receive clock on a PCLK pin of bank 1, over fabric routing to the
+       five IDDRX1F cells and through a DCCA onto the primary network
+       (``rgmii_rx_clk``)
+     - the RGMII receive capture cells directly, and through the DCCA the
+       hand-over registers and the write side of the receive elastic buffer
 
 Three ``core_clk`` cycles and four ``dac_clk`` cycles make one output sample
 period (33.33 ns). The link clock is locked in frequency to the DAC reference, but

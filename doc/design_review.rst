@@ -24,9 +24,9 @@ or unit testbench passes, this is the run meant, unless the row names another
 commit. The bank protocol models were not run again.
 
 The full-length runs at 30 MS/s, the line coverage, the netlist smoke test and
-the four-state run were last made at commit 9fb5663 (record "Release runs at
-9fb5663"), before the fixes of rows 20 to 30, and have not been repeated on
-them. The place-and-route figures of rows 9, 14, 16 and 29 come from the runs
+the four-state run were made again at 0ced083, on the RTL of 903d1e5 (record
+"Long simulations on the RTL of 903d1e5"). Rows 31 and 32 change the shell
+after that, and their figures come from the release runs. The place-and-route figures of rows 9, 14, 16 and 29 come from the runs
 at 903d1e5 in the record "Fixes before release 1.0 and their closure runs".
 
 .. list-table::
@@ -533,6 +533,37 @@ at 903d1e5 in the record "Fixes before release 1.0 and their closure runs".
        ``tests/model`` and ``tb/unit/link/run.sh``. A coverage build of
        ``a_link_error`` and ``a_link_crc`` hits all 8 counted lines of the
        file.
+   * - 31
+     - The RGMII receive window kept 0.110 ns on the hold side and 0.122 ns on
+       the setup side, on an assumed 0.5 to 1.5 ns of primary clock network
+       delay that nextpnr does not model and the Trellis database does not
+       give (``make route-check`` at 903d1e5).
+     - medium
+     - The pad of ``rgmii_rxc`` clocks the five IDDRX1F cells over fabric
+       routing, whose delays come from the database at its minimum and
+       maximum, and a DCCA clocks the rest of the receive domain. The input
+       registers hand over to a falling-edge stage, which leaves half a period
+       for the unknown network delay. The data pins keep 35 taps. Fixed
+       (commits 5e533af and 373dd03).
+     - ``make route-check`` on every passing run, which reads the clock and
+       data routes of each pin and the hand-over routes and fails on a slow
+       clock route, a long hand-over or a missing one in ``make flow-test``;
+       ``a_reset_rgmii`` and every case with management traffic in
+       ``make tb-short``.
+   * - 32
+     - ``a_reset_rgmii`` and ``a_reset_sup`` got no management reply in the
+       four-state run at 0ced083. At power-on ``mgmt_rst`` is high from time
+       zero, so the asynchronous set of the receive buffer's reset chain never
+       ran in Icarus, and with ``rgmii_rxc`` stopped during the PHY reset the
+       chain stayed unknown. The four-state verdict judged unknown outputs
+       only and passed both cases.
+     - low (simulation only, the set is a level on the device)
+     - The reset chains of the receive buffer and of the register bridge start
+       set, as the synchronizer behind ``mgmt_rst`` does, and the four-state
+       run now also fails a case whose own checks fail. Fixed (commits
+       31b2b7c and 8aa146c).
+     - ``make four-state`` in the release; both cases pass in Icarus and
+       Verilator at 31b2b7c (record "Receive buffer dead after power-on in Icarus").
 
 Notes
 -----

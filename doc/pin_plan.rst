@@ -41,8 +41,11 @@ Clock inputs
 The forwarded link clock reaches the bank 6 edge clock from its PCLK pin. The DAC
 reference and the supervision clock go straight into the dedicated inputs of the
 upper-right and upper-left PLLs, which make the core, DAC and management clocks. The
-complement pins of both PLL inputs are left unused. The PHY receive clock enters the
-primary clock network from a PCLK pin of bank 1, next to the receive data. The clocks
+complement pins of both PLL inputs are left unused. The PHY receive clock comes in on a PCLK pin of
+bank 1, next to the receive data. The pad drives the five receive input registers over
+fabric routing, so that every delay of the capture clock is routed and timed, and a DCCA
+takes it onto the primary clock network for the rest of the receive domain (Timing budget,
+section RGMII). The clocks
 that these inputs make are described in the Clock and reset plan.
 
 The LPF also constrains the internal clocks by their net names in the flattened

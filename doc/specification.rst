@@ -2162,10 +2162,9 @@ region is split at DSP row 58, so the first six multipliers of beam 0
 The picture is generated. ``make floorplan-figure`` draws it with
 ``flow/tools/placement_plot.py`` from ``flow/floorplan/shell_regions.json``,
 ``flow/floorplan/core.py`` and ``flow/floorplan/shell_placement.json``, and it
-was drawn at commit 1610fc3. The shell cells are those placed by ``make
-shell-placement`` at 05d1a64 (record "Fixes before release 1.0 and their
-closure runs", section Shell placement, commit 25df85a). It must be drawn
-again whenever one of these three files changes.
+was drawn from the shell placement that ``make shell-placement`` made on the
+RTL of 6be3481 (16,115 shell cells, committed with the picture). It must be
+drawn again whenever one of these three files changes.
 
 Shell regions
 ~~~~~~~~~~~~~

@@ -13,8 +13,10 @@ PNR_THREADS := 2
 PNR_SEED := 2
 RELEASE_SEEDS := 1 2 3 4
 # Minutes before a run is stopped and failed. At 903d1e5 the passing runs took 25 to 72
-# minutes, one thread per run, eight runs side by side.
-PNR_TIME_LIMIT := 75
+# minutes, one thread per run, eight runs side by side, and a run of image A with the RGMII
+# shell placement spent over an hour in the timing-driven rip-up, so the limit leaves room
+# for a release with ten runs and the long simulations on one machine.
+PNR_TIME_LIMIT := 110
 
 # Out-of-context unit runs
 OOC_FREQ := 120

@@ -132,7 +132,7 @@ module register_probe #(
   dbf_core #(.VARIANT(VARIANT)) core (
     .core_clk, .core_rst, .cfg_rst, .sample_phase,
     .blk_mark(1'b0), .blk_index(3'd0), .blk_frame_lsb(5'd0), .link_bad(1'b0), .link_locked(1'b0),
-    .fifo_valid(6'd0), .fifo_data('0), .fifo_pop,
+    .link_in_reset(1'b0), .fifo_next_valid(6'd0), .fifo_next_data('0), .fifo_pop,
     .msg_valid(1'b0), .msg_data(64'd0), .msg_block(3'd0), .msg_frame_lsb(5'd0), .msg_ready,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .out_valid, .out_data, .out_frame_start, .out_frame_num, .out_aligned, .out_gate_open

@@ -68,7 +68,7 @@ Other targets, outside CI:
 | `make floorplan-figure` | draws the floorplan picture of the specification (`doc/figures/floorplan.png`) from the shell regions, the committed shell placement and the core floorplan |
 | `make shell-placement` | places the shell once from image A inside its regions and writes `flow/floorplan/shell_placement.json`, which is committed and must be made again whenever the shell netlist changes |
 | `make pnr VARIANT=A SEED=1` | place and route of one image with the shell placement locked, the core multipliers bound to their units' sites (`flow/floorplan/`, `CORE_FLOORPLAN=areas` also holds the core fabric to its areas) and the start-up and RGMII routed delays read |
-| `make pnr-seeds` | both images on the four release seeds side by side, one thread each, and one table per image; an image passes when the committed seed (`PNR_SEED` in `flow/settings.mk`) and one other meet every clock with no hold violation. A run still going after `PNR_TIME_LIMIT` (75 minutes) is stopped and counts as failed |
+| `make pnr-seeds` | both images on the four release seeds side by side, one thread each, and one table per image; an image passes when the committed seed (`PNR_SEED` in `flow/settings.mk`) and one other meet every clock with no hold violation. A run still going after `PNR_TIME_LIMIT` (110 minutes) is stopped and counts as failed |
 | `make floorplan-check VARIANT=A`, `make route-check VARIANT=A` | no core cell in a shell region or pocket, and the start-up paths and the RGMII receive window inside their bounds, on a routed image |
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
