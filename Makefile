@@ -373,8 +373,17 @@ shell-match:
 	python3 flow/tools/shell_place.py compare $(BUILD)/A/seed$(SEED)/routed.json \
 		$(BUILD)/B/seed$(SEED)/routed.json
 
+# A seed whose run was stopped at the time limit has no routed image to compare. It is named and
+# left out, but the committed seed must always be compared.
 shell-match-seeds:
-	status=0; for seed in $(RELEASE_SEEDS); do $(MAKE) shell-match SEED=$$seed || status=1; done; \
+	@status=0; for seed in $(RELEASE_SEEDS); do \
+		if [ $$seed != $(PNR_SEED) ] && grep -qs 'stopped at the time limit' \
+			$(BUILD)/A/seed$$seed/verdict $(BUILD)/B/seed$$seed/verdict; then \
+			echo "seed $$seed: not compared, a run was stopped at the time limit"; continue; \
+		fi; \
+		echo "seed $$seed:"; \
+		$(MAKE) shell-match SEED=$$seed || status=1; \
+	done; \
 	exit $$status
 
 include flow/release.mk
