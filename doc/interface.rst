@@ -1058,8 +1058,11 @@ section Resets. At the ports a verification test sees the following.
        over after the reset leaves in its own slot, the first one on the
        lanes included. The first sample is zero until a gate is open.
    * - Management
-     - Frames are not received and no reply is sent. Core registers are also
-       busy, because ``cfg_rst`` is asserted with it. The MDIO and SPI pins
+     - Frames are not received and no reply is sent, except a frame whose
+       start-of-frame delimiter comes in the last two ``rgmii_rxc`` cycles of
+       the receive reset (Beamformer specification, section Resets, RGMII
+       receive row). Core registers are also busy, because ``cfg_rst`` is
+       asserted with it. The MDIO and SPI pins
        are idle, and ``phy_reset_n`` is low.
      - The first request received after the reset is answered, and it sees
        reset values in the shell and core registers. An MDIO or SPI command

@@ -1746,9 +1746,10 @@ Each clock domain has its own reset. The supervisor in ``sup_clk`` asserts it,
 and a synchronizer in the domain releases it on the domain's own clock. No port
 accepts a transfer while the logic behind it is in reset, and a transfer that a
 port has accepted is delivered, also while the logic behind it leaves its
-reset. Data arriving on a port in reset is dropped, and the register bus
-answers core accesses busy while ``core_rst`` or ``cfg_rst`` is asserted,
-without passing them to the core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk``
+reset. Data arriving on a port in reset is dropped, with an exception given
+in the RGMII receive row below, and the register bus answers core accesses
+busy while ``core_rst`` or ``cfg_rst`` is asserted, without passing them to
+the core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk``
 cycles (2.56 us). The supervision oscillator may be up to 100 ppm off, which
 changes these times by less than a nanosecond.
 
@@ -1832,15 +1833,21 @@ synchronizer output is low.
    * - RGMII receive (``rgmii_rx_clk``)
      - The management reset only. The domain has no reset of its own.
      - The elastic buffer is emptied. Its reset is asserted at once with the
-       management reset, also while ``rgmii_rxc`` is stopped, and released on
-       the second rising edge of ``rgmii_rxc`` after ``mgmt_rst`` falls. A
-       frame whose start-of-frame delimiter arrived before the release is
-       dropped as a whole, even where its tail arrives after it, and gets no
+       management reset, also while ``rgmii_rxc`` is stopped. We number the
+       rising edges of ``rgmii_rxc`` so that edge 0 is the last one before
+       ``mgmt_rst`` falls. The reset is released on edge 2. The IDDRX1F
+       cells and the two hand-over registers are not reset, and a byte
+       reaches the write side three rising edges after its first nibble is
+       sampled, so the first byte written after the release is the one
+       sampled on edge 0. A frame whose start-of-frame delimiter is sampled
+       on edge 0 or later is received, although its delimiter arrives before
+       the release. A frame whose delimiter was sampled earlier is dropped as
+       a whole, even where its tail arrives after the release, and gets no
        reply.
      - A frame whose first preamble nibble is sampled on the first edge of
-       ``rgmii_rxc`` after the release is received and answered. This holds
-       for a receive clock anywhere within 100 ppm of 125 MHz and for a PHY
-       that stops ``rgmii_rxc`` while ``phy_reset_n`` is low.
+       ``rgmii_rxc`` after the release, or later, is received and answered.
+       This holds for a receive clock anywhere within 100 ppm of 125 MHz and
+       for a PHY that stops ``rgmii_rxc`` while ``phy_reset_n`` is low.
    * - Supervision (``sup_clk``)
      - Power-on only. The domain has no soft reset and no clock monitor.
      - Its power-on reset lasts 255 ``sup_clk`` cycles (10.2 us) after
