@@ -502,8 +502,12 @@ sends is accepted only when all of these hold:
 * the commit names the next frame or the one after and is not late.
 
 The host must therefore finish its bank loads before the baseband unit sends
-its first set. After the committed frame we read the set back, set the
-antenna gains and enables, and let transmission start. ``GAIN[a]`` is 18-bit
+its first set. The check does not look at the weights. They are zero at
+power-on, but a management reset keeps them, so after ``CONTROL[3]`` the
+baseband unit must send all eight weights of every beam that it enables before
+its commit (Beamformer specification, section Management reset and the
+banks). After the committed frame we read the set back, set the antenna gains
+and enables, and let transmission start. ``GAIN[a]`` is 18-bit
 signed with 1.0 at ``0x4000``, and gains and enables act from the next output
 sample without a commit. ``BEAM_RATIO`` holds L in bits 14 to 8 and M in bits
 7 to 0, so a beam at 13/128 reads ``0x00000D80``. The weights of antenna a and
@@ -660,10 +664,13 @@ resumes by itself.
        configuration and a complete capture are kept.
    * - Management reset (``CONTROL[3]``)
      - The reply comes, then as for a management PLL loss. The core
-       configuration also returns to reset values, all beams are disabled and
-       all complete flags are clear.
-     - Load every bank again and set its flag, set up the TDD schedule, and
-       have the baseband unit send a full set and a commit.
+       configuration returns to reset values, all beams are disabled and all
+       complete flags are clear. The weights and the filter coefficients are
+       kept, and ``WEIGHT_I`` and ``WEIGHT_Q`` read old values.
+     - Set the flag of every bank that was complete before the reset, and
+       load any bank whose load was cut off again before setting its flag. Set
+       up the TDD schedule, and have the baseband unit send a full set and a
+       commit. A weight that it leaves out goes on air with its old value.
    * - PHY reset
      - ``phy_reset_n`` is low at power-on and on every management reset, and
        no frames pass while it is low.

@@ -731,12 +731,13 @@ that meets a running transaction or a reset.
    * - ``0x01100 + 16a + 2b``
      - ``WEIGHT_I[a][b]``
      - RO
-     - 0
-     - active weight I, sign-extended
+     - 0 at power-on only
+     - active weight I, sign-extended. A management reset keeps the weights
+       (Beamformer specification, section Management reset and the banks).
    * - ``0x01101 + 16a + 2b``
      - ``WEIGHT_Q[a][b]``
      - RO
-     - 0
+     - 0 at power-on only
      - active weight Q, sign-extended
    * - ``0x10000 + 0x2000 * b + 0x1000 * s + n``
      - ``COEF[b][s][n]``
@@ -858,10 +859,19 @@ of each case in which two requests meet.
        on the old set and the shadow set is kept (Beamformer specification,
        section Core reset during a switch).
    * - Management reset during a bank load
-     - The request in flight gets no reply. ``cfg_rst`` clears all complete
-       flags and returns the core configuration to reset values, so all beams
-       are disabled. Written coefficients stay in the banks. The host must load
-       the bank again and set its flag.
+     - The request in flight gets no reply. The coefficients written before
+       the reset stay in the bank, and its complete flag reads 0, so a commit
+       that selects the bank for an enabled beam is refused and counted. The
+       flag is not checked against the words written, so the host must write
+       the bank again from the first request that got no reply before it sets
+       the flag. A ``CONTROL[3]`` reset also clears the flags of the other
+       banks and disables all beams, while a loss of the management PLL keeps
+       them.
+   * - First commit after ``CONTROL[3]`` when the baseband unit has not
+       written every weight of a beam that the commit enables
+     - Accepted if the other checks pass. Each weight not written since the
+       reset goes on air with its value from before the reset (Beamformer
+       specification, section Management reset and the banks).
    * - Management request while another is being handled
      - Kept and handled next if the second slot is free, otherwise dropped.
 
@@ -1065,15 +1075,17 @@ section Resets. At the ports a verification test sees the following.
        asserted with it. The MDIO and SPI pins
        are idle, and ``phy_reset_n`` is low.
      - The first request received after the reset is answered, and it sees
-       reset values in the shell and core registers. An MDIO or SPI command
-       in it is accepted. ``phy_reset_n`` stays low for the rest of the PHY
-       reset pulse, ``STATUS[8]`` reads 1, and an MDIO command is held until
-       the pulse and its wait have ended. On a board that first request
+       reset values in the shell and core registers, except that
+       ``WEIGHT_I`` and ``WEIGHT_Q`` read the kept weights. An MDIO or SPI
+       command in it is accepted. ``phy_reset_n``
+       stays low for the rest of the PHY reset pulse, ``STATUS[8]`` reads 1,
+       and an MDIO command is held until the pulse and its wait have ended. On a board that first request
        can only come once the PHY has left its reset and its link is up
        again, because a PHY in reset passes no frames.
    * - Power-on
      - All domains are in reset. No control output is unknown.
-     - As after a management reset, with all beams disabled until a commit.
+     - As after a management reset, with all beams disabled until a commit,
+       and every weight 0.
 
 A write that sets ``CONTROL[3]`` is answered before the management reset
 starts, so the host sees its reply. The reset pulse is held back until the

@@ -1132,6 +1132,67 @@ check. The models switch all stages at one instant, so their late rule is
 simpler than the one above, and they leave out the frame message and beam
 restarts. The testbench covers those.
 
+Management reset and the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A management reset from ``CONTROL[3]`` asserts ``cfg_rst``, which returns the
+registers of the bank protocol to their reset values. It does not clear the
+block RAMs, so the weights and the filter coefficients of both banks are kept.
+
+.. list-table:: Bank protocol state after ``CONTROL[3]``
+   :header-rows: 1
+
+   * - State
+     - After the reset
+   * - Beam settings, active and shadow
+     - Disabled, L = 1, M = 4, filter bank 0, NCO word 0
+   * - Weight set select
+     - Bank 0 is read, and in-band weight writes go to bank 1
+   * - Queue and armed commit
+     - The queue is empty, and an armed commit is dropped without being
+       counted
+   * - Complete flags
+     - 0 for both banks of every beam
+   * - Gains and antenna enables
+     - 1.0 and enabled
+   * - Core counters
+     - 0
+   * - Weights ``w(a, b)`` in both banks
+     - Kept
+   * - Filter coefficients in both banks of every beam
+     - Kept
+
+The commit check does not look at the weights, and nothing records which of
+them were written after the reset. The first accepted commit makes weight bank
+1 active, and that bank still holds weights from before the reset, either the
+set that was active or the shadow set with the in-band writes that had not yet
+been committed. Every weight that the baseband unit has not written since the
+reset goes on air with that commit, and for an enabled beam it reaches the DAC
+pins. The baseband unit must therefore write all eight weights of every beam
+that it enables before its first commit after a management reset. The weights
+of a disabled beam do no harm, because its interpolator sends zeros. Until
+that commit, ``WEIGHT_I`` and ``WEIGHT_Q`` read bank 0, which also holds
+weights from before the reset. At power-on both banks are zero, because the
+bitstream initializes the EBRs.
+
+As an example, suppose that antenna 5 sent beam 2 with a weight of 0.5 before
+the reset and that no weight write was waiting for a commit. After the reset
+the host sets the complete flags again, and the baseband unit sends a retune
+that enables beam 2, the weights of beam 2 for antennas 0 to 4 and a commit.
+The commit is accepted, and antenna 5 sends beam 2 with the old weight of 0.5
+instead of 0.
+
+The complete flags are the only check on the filter banks. A bank that was
+complete before the reset still holds its coefficients and can be committed
+again once the host sets its flag. A load that the reset cut off leaves the
+bank partly written. Its flag is clear after the reset, as it is after every
+accepted coefficient write, so a commit that selects the bank for an enabled
+beam is refused and counted. The core does not check the words behind a flag,
+so the host must write the bank again, at least from the first request that
+got no reply, before it sets the flag. A loss of the management PLL alone does
+not assert ``cfg_rst``. The configuration and the flags are then kept, and
+the flag of a bank whose load was cut off stays clear for the same reason.
+
 TDD blanking
 ------------
 
@@ -1820,16 +1881,18 @@ synchronizer output is low.
        reset pulse of `PHY reset`_, after ``CONTROL[3]`` and after a loss of
        the management PLL alike. The management reset itself keeps its own
        length, so the registers answer during the pulse. For ``CONTROL[3]``
-       the supervisor also asserts ``cfg_rst`` and ``core_rst``, so the
-       core restarts as at power-on with its configuration (weights, beam
-       settings, gains, enables, complete flags and core counters) at reset
-       values and all beams disabled. The RGMII receive domain is reset with
-       the management domain. A loss of the management PLL resets the
-       management and RGMII receive domains and the PHY alone, and the
-       calibration capture carries on and stays readable.
+       the supervisor also asserts ``cfg_rst`` and ``core_rst``. The core
+       then restarts with its beam settings, gains, enables, complete flags
+       and core counters at reset values and all beams disabled, but the
+       weights and the coefficient banks are kept (see `Management reset and
+       the banks`_). The RGMII receive domain is reset with the management
+       domain. A loss of the management PLL resets the management and RGMII
+       receive domains and the PHY alone, and the calibration capture carries
+       on and stays readable.
      - The first request whose frame reaches the RGMII pins after the reset
-       is answered, and it sees reset values in the shell registers and, after
-       ``CONTROL[3]``, in the core configuration.
+       is answered, and it sees reset values in the shell registers. After
+       ``CONTROL[3]`` it also sees reset values in the core registers, except
+       that ``WEIGHT_I`` and ``WEIGHT_Q`` read the kept weights.
    * - RGMII receive (``rgmii_rx_clk``)
      - The management reset only. The domain has no reset of its own.
      - The elastic buffer is emptied. Its reset is asserted at once with the
