@@ -656,21 +656,28 @@ resumes by itself.
        ``STATUS[6]`` and ``[7]``, read the beam settings to see which set is
        active, and arm the capture again.
    * - Management PLL loss
-     - No reply for the loss, the PHY reset pulse and the PHY's link-up. The
-       shell registers and counters return to reset values, so ``CONTROL``
-       reads ``0x100`` again, and the IPv4 identification of the replies
-       restarts from 0.
-     - Write ``CONTROL`` 0 again if transmission must stay off. The core
-       configuration and a complete capture are kept.
+     - No reply for the loss, the PHY reset pulse (10.49 ms) and the PHY's
+       link-up. The shell registers and counters return to reset values, and
+       the IPv4 identification of the replies restarts from 0. ``CONTROL``
+       reads ``0x100`` again, which requests transmission. The core is not
+       reset and its beams run on, so if the host had cleared bit 8,
+       ``dac_tx_enable`` rises again during the management reset (with the
+       core aligned and a gate open). The DAC then transmits at least until
+       the port answers again and the host clears the bit.
+     - Write ``CONTROL`` 0 as soon as the port answers if transmission must
+       stay off. The core configuration and a complete capture are kept.
    * - Management reset (``CONTROL[3]``)
-     - The reply comes, then as for a management PLL loss. The core
-       configuration returns to reset values, all beams are disabled and all
-       complete flags are clear. The weights and the filter coefficients are
-       kept, and ``WEIGHT_I`` and ``WEIGHT_Q`` read old values.
-     - Set the flag of every bank that was complete before the reset, and
-       load any bank whose load was cut off again before setting its flag. Set
-       up the TDD schedule, and have the baseband unit send a full set and a
-       commit. A weight that it leaves out goes on air with its old value.
+     - The reply comes, then as for a management PLL loss. ``CONTROL`` reads
+       ``0x100`` whatever bit 8 of the write was. The core configuration
+       returns to reset values, all beams are disabled and all complete flags
+       are clear, so transmission can only start with the first commit that
+       enables a beam. The weights and the filter coefficients are kept, and
+       ``WEIGHT_I`` and ``WEIGHT_Q`` read old values.
+     - Write ``CONTROL`` 0 if transmission must stay off. Set the flag of
+       every bank that was complete before the reset, and load any bank whose
+       load was cut off again before setting its flag. Set up the TDD
+       schedule, and have the baseband unit send a full set and a commit. A
+       weight that it leaves out goes on air with its old value.
    * - PHY reset
      - ``phy_reset_n`` is low at power-on and on every management reset, and
        no frames pass while it is low.

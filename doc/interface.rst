@@ -382,7 +382,10 @@ refused. The core also refuses a read of ``COEF``.
      - ``[0]`` link reset, ``[1]`` core reset, ``[2]`` DAC reset, ``[3]``
        management reset, each started by writing 1 and read as 0. ``[8]``
        transmit enable request, which every write sets or clears, so a core
-       reset with transmit kept enabled is written as ``0x102``.
+       reset with transmit kept enabled is written as ``0x102``. Every
+       management reset, from ``CONTROL[3]`` or from a loss of the management
+       PLL, returns the register to ``0x100`` and so requests transmission
+       again, whatever bit 8 of the last write was.
    * - ``0x00003``
      - ``STATUS``
      - RO
@@ -1076,12 +1079,13 @@ section Resets. At the ports a verification test sees the following.
        are idle, and ``phy_reset_n`` is low.
      - The first request received after the reset is answered, and it sees
        reset values in the shell and core registers, except that
-       ``WEIGHT_I`` and ``WEIGHT_Q`` read the kept weights. An MDIO or SPI
-       command in it is accepted. ``phy_reset_n``
+       ``WEIGHT_I`` and ``WEIGHT_Q`` read the kept weights. ``CONTROL`` reads
+       ``0x100``. An MDIO or SPI command in it is accepted. ``phy_reset_n``
        stays low for the rest of the PHY reset pulse, ``STATUS[8]`` reads 1,
-       and an MDIO command is held until the pulse and its wait have ended. On a board that first request
-       can only come once the PHY has left its reset and its link is up
-       again, because a PHY in reset passes no frames.
+       and an MDIO command is held until the pulse and its wait have ended.
+       On a board that first request can only come once the PHY has left its
+       reset and its link is up again, because a PHY in reset passes no
+       frames.
    * - Power-on
      - All domains are in reset. No control output is unknown.
      - As after a management reset, with all beams disabled until a commit,
