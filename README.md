@@ -73,7 +73,7 @@ Other targets, outside CI:
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. On 15 cores we estimate 1.5 to 2 hours from the durations of the separate runs, where the same steps one after another add up to about 5.5 hours. A release in this form has not been run yet |
+| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at 05e8dd1 took 1 h 55 min on 15 cores, with place and route stopped at its 110-minute limit (record "Release run of 05e8dd1"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
 | `make tb-phy-reset` | `a_phy_reset_long`, the PHY reset pulse and wait at their full lengths (10.49 ms and 164 us), about 15 minutes |
 | `make mark-sweep` | the link phase swept over one core period in 100 ps steps with three power-ups each and a random-resolution model of the marker samplers, and the drift case, about 7 minutes with four jobs |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
@@ -99,8 +99,17 @@ scipy, matplotlib, pytest and docutils.
 ## Status
 
 Every figure names the commit or the run record that made it. Run records are under
-`runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/tb/`). The `ID` register reads
-0x44420100, release 1.0 of the design.
+`runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/release/`, `runs/tb/`). The `ID`
+register reads 0x44420100, the number of release 1.0.
+
+The RTL, flow and shell placement of main are those of commit 05e8dd1. The one
+`make release` run from a fresh clone of 05e8dd1 passed every simulation and check, but
+no place-and-route run of either image ended inside the 110-minute limit (record "Release
+run of 05e8dd1"). Release 1.0 is therefore not made: no image is closed at the current
+RTL, and the routed figures below come from 903d1e5, whose RTL lacks the RGMII capture
+clock over fabric routing, the link FIFO head copies, the registered FIFO read reset, the
+folded engine decode and the two start values of Design review row 32. Later commits change
+documents only.
 
 ### Met
 
@@ -110,64 +119,78 @@ Every figure names the commit or the run record that made it. Run records are un
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | 40 of 40 short cases pass, `tests/cases/known_failures.txt` is empty: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot and with a late frame message, NCO phase after two core resets, reference loss, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture (also after a relock and after a DAC reset), TDD blanking, MDIO and SPI, smoke of both variants | `make ci` at 903d1e5, 12 of 12 steps in 743 s from a clean clone with an empty HOME |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make tb-long` at 0ced083 (RTL of 903d1e5, 466 s), record "Long simulations on the RTL of 903d1e5" |
+| Bit-exact chain against the model, short runs | 40 of 40 short cases pass, `tests/cases/known_failures.txt` is empty: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot and with a late frame message, NCO phase after two core resets, reference loss, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture (also after a relock and after a DAC reset), TDD blanking, MDIO and SPI, smoke of both variants | `make ci` at 8d48109 (the RTL of 05e8dd1), 12 of 12 steps in 391 s from a clean clone with an empty HOME |
+| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make release` at 05e8dd1, step `tb-long` (9.5 min), record "Release run of 05e8dd1" |
 | Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns, and `MARKER` reports the chain in use and its margin | testbench latency checks; `make mark-sweep` at 7ee50a8 (5.8 min), record "Marker registration swept over a core period" |
-| PHY reset held for the PHY | `phy_reset_n` low for 2^18 `sup_clk` cycles (10.49 ms) at power-on, on `CONTROL[3]` and on a management PLL loss, then 2^12 cycles (164 us) before the first MDIO frame, register path answering throughout | `make tb-phy-reset` at 0c6fb72 (15 min); `a_phy_reset` with short lengths in `make tb-short` |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns, and `MARKER` reports the chain in use and its margin | testbench latency checks; `make release` at 05e8dd1, step `mark-sweep` (14 min) |
+| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed), register path answering throughout | `make release` at 05e8dd1, step `tb-phy-reset` (12 min); `a_phy_reset` with short lengths in `make tb-short` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, 1,920 samples exact | `make gate-smoke` at 0ced083 (RTL of 903d1e5), same record |
-| Line coverage of the RTL at least 90 % | 97.2 % of 3,994 lines over every short case, `dbf_crc32.sv` 8 of 8 lines | `make coverage` at 0ced083 (RTL of 903d1e5), same record |
-| Four-state run with no unknown control output after reset | all 40 short cases with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; `a_reset_rgmii` and `a_reset_sup` fail their own checks in Icarus (Known issues) | `make four-state` at 0ced083 (RTL of 903d1e5), same record |
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 (`core_clk` slack 0.30 to 0.35 ns, `mgmt_clk` 0.59 to 0.89 ns), seed 4 stopped at the 75-minute limit; image B on all four seeds (`core_clk` 0.21 to 0.48 ns, `mgmt_clk` 0.83 to 1.10 ns); on the committed seed 2, `core_clk` keeps 0.30 ns in A and 0.33 ns in B; no hold violation, no allow-fail or allow-unconstrained option | `make pnr-seeds` at 903d1e5 (82 min), record "Fixes before release 1.0 and their closure runs" |
-| The shell at the same sites in both images | `make shell-match` passes on 15,698 shell cells on seeds 1, 2 and 3; `make floorplan-check` finds no core cell in a shell region or pocket in any passing run | same record; the failing checks are in `make flow-test` |
-| Start-up paths, marker routes and RGMII receive window bounded in the routed delays | `make route-check` passes on every passing run: `phase30` -0.836 to 0.332 ns against -2.31 to 8.13 ns, STOP release 0.953 ns to spare, RGMII 0.110 ns to spare each side (49-tap input delay), marker copy less toggle -0.195 and 0.166 ns against ±1.5 ns | same record; the primary clock network delay under the RGMII window is assumed (Known issues) |
-| Clock crossings bounded in the routed delays | `core_clk` into `mgmt_clk` 4.74 ns (capture status, inside its 8 ns) and `sup_clk` into `mgmt_clk` 1.33 ns in every passing run of both images | same record; Timing budget, section Clock domain crossings |
-| Bitstreams pack | `make bit` from seed 1: image A 1,291,867 bytes, image B 1,133,386 bytes; from seed 2: 1,291,760 and 1,133,601 bytes | same record |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional | `make pins` in `make ci` at 903d1e5 |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, 1,920 samples exact | `make release` at 05e8dd1, steps `gate-smoke-A` and `gate-smoke-B` |
+| Line coverage of the RTL at least 90 % | 97.2 % of 4,035 lines over every short case, `dbf_crc32.sv` 8 of 8 lines | `make release` at 05e8dd1, step `coverage` |
+| Four-state run with no unknown control output after reset | all 40 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group, and every case passing its own checks | `make release` at 05e8dd1, steps `four-state-1` to `-12` |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at 8d48109 |
+| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at 8d48109 |
 | Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
-| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 903d1e5, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`); MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160 | `runs/ooc/` |
-| Both variants synthesize and pack | A 37,901 LUT4 (23,999 LUT4 and 6,951 carry cells counted as two), 36,496 FF, 114 EBR, 140 multipliers; B 30,009 LUT4, 29,380 FF, 108 EBR, 104 multipliers | `make synth` and `make pack` in `make ci` at 903d1e5 |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 8d48109, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`); MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160; management logic 179.5 MHz at 166 | `runs/ooc/`; management logic `make -C tb/unit/mgmt ooc` at 7e3a059 |
+| Both variants synthesize and pack | A 38,238 LUT4 (24,334 LUT4 and 6,952 carry cells counted as two), 36,812 FF, 114 EBR, 140 multipliers; B 30,366 LUT4, 29,624 FF, 108 EBR, 104 multipliers | `make release` at 05e8dd1, steps `synth-A` and `synth-B`; `make pack` in `make ci` at 8d48109 |
+
+Met at 903d1e5 only, not at the current RTL:
+
+| Target | Result at 903d1e5 | Source |
+|---|---|---|
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 (`core_clk` slack 0.30 to 0.35 ns), image B on all four (0.21 to 0.48 ns); on seed 2, 0.30 ns in A and 0.33 ns in B; no hold violation, no allow-fail or allow-unconstrained option | `make pnr-seeds` at 903d1e5 (82 min), record "Fixes before release 1.0 and their closure runs" |
+| The shell at the same sites in both images | `make shell-match` on 15,698 shell cells on seeds 1, 2 and 3; `make floorplan-check` on every passing run | same record |
+| Start-up paths, marker routes and crossings bounded in the routed delays | `phase30` -0.836 to 0.332 ns against -2.31 to 8.13 ns, STOP release 0.953 ns to spare, marker copy less toggle within ±0.2 ns against ±1.5 ns, `core_clk` into `mgmt_clk` 4.74 ns | same record; Timing budget, section Clock domain crossings |
+| Bitstreams pack | image A 1,291,760 bytes, image B 1,133,601 bytes, seed 2 | same record |
+
+The RGMII receive window with the capture clock over fabric routing was read on one run
+only, B seed 2 at 091932e, which missed `core_clk` by 0.07 ns: 294 ps on the setup side and
+652 ps on the hold side, every row routed, from the database or from the design (record
+"RGMII receive clock over general routing"; Timing budget, section RGMII).
 
 ### Known issues
 
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. Release 1.0 has no release record yet. `a_reset_rgmii` and `a_reset_sup` pass in
-   Verilator but fail their own checks in the four-state Icarus run at 0ced083 (no
-   management reply arrives); both passed there at 9fb5663, and the cause is not known
-   (record "Long simulations on the RTL of 903d1e5").
-2. The RGMII receive window keeps 0.110 ns on the hold side and 0.122 ns on the setup side
-   on an assumed 0.5 to 1.5 ns of primary clock network delay, which nextpnr does not model
-   and the Trellis database does not give (Timing budget, section RGMII). The setting must
-   be checked on the board.
-3. Routing time and margin. Image A's seed 4 did not finish routing inside the 75-minute
-   limit at 903d1e5, and seeds 1 of A and 3 of B took 68 and 72 minutes. The router spends
-   minutes on some blocks of arcs with the shell placement made at 05d1a64, for a reason not
-   found (record "Fixes before release 1.0 and their closure runs"). The worst `core_clk`
-   paths at 903d1e5 are the core reset into the link FIFO read pointer of beam 0 (10.76 to
-   10.81 ns) and the unregistered link FIFO head of the far beams into the interpolator
-   (10.87 to 10.90 ns in B). Image B's seed 3 keeps 0.21 ns, below the 0.3 ns aimed at for
-   the trim release. Each interpolator now reads a registered copy of its FIFO head, which
-   changed the shell netlist (record "Registered copy of the link FIFO head"). The shell
-   placement has not been made again for it, so no image has been placed or routed with the
-   copy yet.
-4. Margins of the fixes that rest on one cycle or an assumption: a beam with D of 102 must
-   keep its frame message by cycle 35 after slot 0 and gets it by cycle 34 (Design review,
-   row 22); the marker step lies at 7.29 to 7.56 ns of link phase on the wire model, and
-   its position on a board depends on the routed delays of that board's image; the MTBF of
-   every synchronizer rests on assumed resolution figures for the device (Timing budget,
-   section Clock domain crossings); `CAPTURE_CONTROL` answers busy one `core_clk` cycle
-   longer after a core reset.
-5. The marker sweep and the long PHY reset run in variant A only; the four-state and
+1. No image closes at the current RTL. In the release run of 05e8dd1 all ten place-and-route
+   runs were stopped at the 110-minute limit, two of A in their first routing pass and the
+   other eight in the timing-driven rip-up after first passes with -0.48 to -0.74 ns of
+   worst slack. Their first passes met heavy congestion spread over the core. Router2
+   routes the same placement in 263 s but misses `core_clk` (85.2 MHz) and `mgmt_clk`
+   (108.7 MHz). The cause of the congestion with the shell placement made on 6be3481 is not
+   found (record "Release run of 05e8dd1"). The last closure is at 903d1e5.
+2. Release 1.0 has no release record of a passing run, so the Timing budget's routed
+   figures, the crossing table and the hand-off figures are not release figures. Its
+   release record also failed because the run's console log was written into the checkout.
+3. Faults found by reading the RTL against the documents, not fixed and not covered by a
+   case (Beamformer specification, sections Resets and Management reset and the banks):
+   the weight memories keep their contents through `CONTROL[3]`, and a commit that enables
+   a beam whose weights the baseband unit did not send again puts the old weights on air;
+   every management reset returns `CONTROL` to 0x100, so after a management PLL loss that
+   the host did not cause `dac_tx_enable` can rise again although the host had switched
+   transmission off; a frame whose start delimiter reaches the RGMII receive buffer on the
+   last `rgmii_rxc` edge of the management reset or the one after it is accepted, against
+   the rule that no port accepts a transfer while the logic behind it is in reset.
+4. The host utility resends a request whose reply was lost, so a write with a side effect
+   (`SPI_DATA`, `CAPTURE_CONTROL`, a reset in `CONTROL`) can happen twice; its MDIO read
+   reports a missing PHY as a refused access; its command line has no names for the weight,
+   coefficient and capture data registers. Every unit of this design answers on the same
+   MAC and IP address, so each needs its own network segment (Integration guide).
+5. Margins that rest on one cycle or an assumption: a beam with D of 102 must keep its
+   frame message by cycle 35 after slot 0 and gets it by cycle 34 (Design review, row 22);
+   the marker step lies at 7.29 to 7.56 ns of link phase on the wire model, and its
+   position on a board depends on the routed delays of that board's image; the MTBF of
+   every synchronizer, the DELAYG tap delay, the PLL VCO range and the reference clock
+   tolerances rest on assumed figures (Timing budget); `CAPTURE_CONTROL` answers busy one
+   `core_clk` cycle longer after a core reset.
+6. The marker sweep and the long PHY reset run in variant A only; the four-state and
    netlist runs use the first random seed of each case only.
-6. Not built: the complex trim multiplier of the later release.
-7. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
-   matter only for commits at the edge of the late rule, which no case exercises; the host
-   utility (`host/`) has no tests of its own yet.
+7. Not built: the complex trim multiplier of the later release.
+8. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
+   matter only for commits at the edge of the late rule, which no case exercises.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (37,901 LUT4 in A
-and 30,009 in B after synthesis at 903d1e5) and more multipliers in A (140 of 156) than that
+The customer's resource table holds estimates. The design uses fewer LUTs (38,238 LUT4 in A
+and 30,366 in B after synthesis at 05e8dd1) and more multipliers in A (140 of 156) than that
 table, for the reasons given in the Beamformer specification, section Resources.
