@@ -159,8 +159,11 @@ the Beamformer specification, section Known limitations.
    other eight in the timing-driven rip-up after first passes with -0.48 to -0.74 ns of
    worst slack. Their first passes met heavy congestion spread over the core. Router2
    routes the same placement in 263 s but misses `core_clk` (85.2 MHz) and `mgmt_clk`
-   (108.7 MHz). The cause of the congestion with the shell placement made on 6be3481 is not
-   found (record "Release run of 05e8dd1"). The last closure is at 903d1e5.
+   (108.7 MHz). A shell placement made with seed 1 on the same RTL halves the early rip-ups
+   of B seed 2 and ends the first passes of A seed 1 and B seed 2 with one failing path of
+   -0.28 ns, but leaves A seed 2 and B seed 1 as congested as before, so the cause is not
+   found (records "Release run of 05e8dd1" and "Shell placement of seed 1 on the RTL of
+   05e8dd1"). The last closure is at 903d1e5.
 2. Release 1.0 has no release record of a passing run, so the Timing budget's routed
    figures, the crossing table and the hand-off figures are not release figures. Its
    release record also failed because the run's console log was written into the checkout.
