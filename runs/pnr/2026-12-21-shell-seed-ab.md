@@ -30,7 +30,7 @@ B 2   Info:     2 arcs ripped up due to negative slack WNS=-0.28ns TNS=-0.57ns.
 ```
 
 The new shell placement halves the early rip-ups of B seed 2 and ends its first pass in
-about 20 minutes with one failing path of -0.28 ns, against -0.49 ns and over an hour at
+about 23 minutes with one failing path of -0.28 ns, against -0.49 ns and over an hour at
 05e8dd1, and A seed 1 ends its first pass the same way. A seed 2 and B seed 1 are as
 congested as before. So the congestion depends on the core placement of each seed as much
 as on the shell placement, and a new shell placement alone does not explain or remove it.
