@@ -542,9 +542,9 @@ from 13/128 in bank 0 to 16/125 (3.84 MS/s), the host loads the 16/125 bank
 into bank 1 of beam 0 and sets its flag. The baseband unit then sends a retune
 of beam 0 with L = 16, M = 125 and bank 1, and a commit. After the switch
 ``BEAM_RATIO[0]`` reads ``0x0000107D`` and ``BEAM_STATE[0]`` reads 3. Bank 0
-answers busy until the switch is complete, 125 output samples after the core
-has registered the boundary of the committed frame, and can then take the next
-bank.
+answers busy until the interpolator of beam 0 starts the committed frame on
+bank 1, at slot ``114 - D`` of that frame (slot 44, since D is 70 at 16/125),
+and can then take the next bank.
 
 TDD schedule
 ~~~~~~~~~~~~
@@ -677,7 +677,10 @@ resumes by itself.
        every bank that was complete before the reset, and load any bank whose
        load was cut off again before setting its flag. Set up the TDD
        schedule, and have the baseband unit send a full set and a commit. A
-       weight that it leaves out goes on air with its old value.
+       weight that it leaves out goes on air with its old value. The baseband
+       unit treats every beam as disabled after the reset: it sends no
+       samples for it and starts its count rule at the commit that enables
+       it.
    * - PHY reset
      - ``phy_reset_n`` is low at power-on and on every management reset, and
        no frames pass while it is low.

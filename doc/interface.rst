@@ -402,8 +402,8 @@ refused. The core also refuses a read of ``COEF``.
      - ``[0]`` marker chain in use (1 falling edge), ``[2:1]`` quarter of the
        core period in which the last marker's toggle lay, coded so that
        neighbouring quarters differ in one bit (Beamformer specification,
-       section Start-up phase), ``[3]`` a marker since lock has measured the
-       other chain
+       section Start-up phase), ``[3]`` a marker since the chain was last
+       chosen (at lock or in a core reset) has measured the other chain
    * - ``0x00010``
      - ``BAD_BLOCKS``
      - RO, clear on write
@@ -447,8 +447,9 @@ refused. The core also refuses a read of ``COEF``.
      - RO
      - live
      - ``[0]`` armed, ``[1]`` running, ``[2]`` complete, ``[3]`` aborted,
-       ``[4]`` write side in reset, ``[5]`` frame number eligible,
-       ``[31:16]`` frame number of the last ``out_frame_start``
+       ``[4]`` write side in reset, ``[5]`` set from the second frame start
+       after ``out_aligned`` rises, after which every frame start is
+       eligible, ``[31:16]`` frame number of the last ``out_frame_start``
    * - ``0x00023``
      - ``CAPTURE_FIRST``
      - RO
@@ -688,7 +689,8 @@ that meets a running transaction or a reset.
      - ``FIFO_UNDERFLOWS``
      - RO, clear on write
      - 0
-     - carries that found the beam FIFO empty
+     - carries that found the beam FIFO empty. Around a bad block the count
+       is free.
    * - ``0x01043``
      - ``COUNT_MISMATCHES``
      - RO, clear on write
@@ -781,6 +783,8 @@ those in which a management access meets an event or a reset of the shell.
    * - Request waiting in the second slot when a ``CONTROL[3]`` write starts
        the management reset
      - Dropped without a reply, like a request that arrives during the reset.
+       A reply that has begun may be cut short on the pins before its
+       start-of-frame delimiter.
 
 Bank protocol at the ports
 --------------------------
@@ -797,8 +801,10 @@ of each case in which two requests meet.
      - Outcome
    * - Coefficient write to the active bank of an enabled beam
      - Busy. Nothing is written and the complete flag is unchanged. A bank
-       that a commit switches away from stays busy until the switch is
-       complete. The active bank of a disabled beam can be written.
+       that a commit switches away from stays busy until the beam's
+       interpolator frame start of the switch (slot ``114 - D`` of Fc, with
+       the new D), after which the beam no longer reads it. The active bank
+       of a disabled beam can be written.
    * - Coefficient write to a bank that a commit selects, from the cycle the
        commit reaches the head
      - Busy, until the switch is complete or the commit is refused. The burst

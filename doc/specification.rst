@@ -203,7 +203,9 @@ the position of that sample after the frame start in upsampled units of
 1/(L times 30 MHz). For the 13/128 beam, frame F0 + 1 starts with sample 9 and
 ``ph = 9*128 - 1040 = 112``, which is 8.6 output samples into the frame. A
 retune that changes L or M restarts the beam with F0 set to the commit's frame,
-where the phase is 0. A disabled beam sends phase 0.
+where the phase is 0. A disabled beam sends phase 0. After a management reset
+the baseband unit treats every beam as disabled: it sends no samples for it and
+starts its count rule at the commit that enables it.
 
 Link load
 ~~~~~~~~~
@@ -980,7 +982,8 @@ of frame Fc:
 * A change of L, M or enable restarts the beam. The history is cleared and a
   new stream starts at frame Fc with phase 0, so the sender must restart the
   beam's count rule there. The interpolator leaves the old stream at output 0
-  of the new stream's frame Fc.
+  of the new stream's frame Fc. When the new D is shorter, the beam is silent
+  from output 0 of the old stream's frame Fc to output 0 of the new stream's.
 
 The switch is complete when the last stage, the weighting, has taken the new
 set. The weights change 121 output samples after the registration of Fc (see
@@ -1795,7 +1798,8 @@ marker of a lock on the same rule even when the phase sits on a quarter
 boundary.
 
 ``MARKER`` shows the chain in use, the quarter of the last marker and whether a
-marker since lock has measured the other chain (Beamformer interface, section
+marker since the chain was last chosen (at lock or in a core reset) has
+measured the other chain (Beamformer interface, section
 Shell registers). A board whose link phase sits near the step shows quarters 3
 and 2 in turn. The marker fields have been stable for at least two core cycles
 when they are taken.
@@ -1925,8 +1929,13 @@ synchronizer output is low.
 running, neither the core nor the DAC domain is in reset, and the core reports
 its frame timer aligned with a gate open. After a core reset the core must
 first be seen unaligned, so the enable waits for the realignment that follows.
-It falls as soon as one of the first three conditions goes away. A link outage
-alone does not drop it, and the DAC then receives zeros.
+It falls as soon as one of the first three conditions goes away. After a
+``CONTROL`` write that clears bit 8 or sets bit 1 or 2, it is low within six
+``sup_clk`` periods and two ``mgmt_clk`` cycles (256 ns) of the register access
+that takes the write. The reply to that write cannot leave before the access and
+lasts at least 576 ns on the wire, so the enable is low before the host has the
+whole reply. A link outage alone does not drop it, and the DAC then receives
+zeros.
 
 At power-on all domains are held in reset. The supervisor releases each one
 once its clock is running and stable. The management domain and ``cfg_rst``
