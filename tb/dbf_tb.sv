@@ -147,6 +147,7 @@ module dbf_tb;
   int          reply_frame[$];
   byte         expect_flag[$];
   logic [255:0] expect_value[$];
+  logic [255:0] expect_other[$];
   real         event_time[$];
   string       event_kind[$];
   int          event_arg0[$];
@@ -369,6 +370,7 @@ module dbf_tb;
     int    digit;
     int    digits;
     logic [255:0] value;
+    logic [255:0] other;
     byte   flag;
     file = $fopen({case_dir, "/expect.hex"}, "r");
     if (file == 0) begin
@@ -381,21 +383,26 @@ module dbf_tb;
       if (line.len() == 0) continue;
       flag = line[0];
       value = '0;
+      other = '0;
       digits = 0;
       for (position = 1; position < line.len(); position++) begin
         if (line[position] == " ") continue;
         digit = hex_digit(line[position]);
         if (digit < 0) break;
-        value = {value[251:0], 4'(digit)};
+        if (digits < 64) value = {value[251:0], 4'(digit)};
+        else             other = {other[251:0], 4'(digit)};
         digits++;
       end
-      if (!(flag == "E" || flag == "Z" || flag == "X" || flag == "R" || flag == "F") || digits != 64) begin
+      if (flag != "G") other = value;
+      if (!(flag == "E" || flag == "Z" || flag == "X" || flag == "R" || flag == "F" || flag == "G")
+          || digits != (flag == "G" ? 128 : 64)) begin
         check(0, "case files", {"bad line in expect.hex: ", line});
         files_ok = 0;
         break;
       end
       expect_flag.push_back(flag);
       expect_value.push_back(value);
+      expect_other.push_back(other);
     end
     $fclose(file);
   endtask
@@ -1754,6 +1761,17 @@ module dbf_tb;
     return text;
   endfunction
 
+  // First bad-block flag inside the core after a time, or -1
+  function automatic real link_bad_after(input real from);
+    real found;
+    found = -1.0;
+`ifndef GATE
+    foreach (link_bad_time[i])
+      if (found < 0.0 && link_bad_time[i] >= from) found = link_bad_time[i];
+`endif
+    return found;
+  endfunction
+
   // Beam FIFO level seen from core_clk: committed words not yet taken by the
   // interpolator, the staged and head words included. The limit holds for an
   // enabled beam with both sides of the FIFO out of reset, because a disabled
@@ -1790,13 +1808,15 @@ module dbf_tb;
 
   // Antennas, of eight, whose {I, Q} breaks the flag of the expected sample
   function automatic int wrong_antennas(input byte flag, input logic [255:0] expected,
-                                        input logic [255:0] got);
+                                        input logic [255:0] other, input logic [255:0] got);
     logic signed [15:0] part;
     int wrong;
     wrong = 0;
     for (int a = 0; a < 8; a++)
       case (flag)
         "E", "F": if (got[255 - 32 * a -: 32] !== expected[255 - 32 * a -: 32]) wrong++;
+        "G": if (got[255 - 32 * a -: 32] !== expected[255 - 32 * a -: 32]
+                 && got[255 - 32 * a -: 32] !== other[255 - 32 * a -: 32]) wrong++;
         "Z": if (got[255 - 32 * a -: 32] !== 32'h0) wrong++;
         "R": begin
           part = got[255 - 32 * a -: 16];
@@ -1813,8 +1833,8 @@ module dbf_tb;
   endfunction
 
   function automatic bit sample_matches(input byte flag, input logic [255:0] expected,
-                                        input logic [255:0] got);
-    return wrong_antennas(flag, expected, got) == 0;
+                                        input logic [255:0] other, input logic [255:0] got);
+    return wrong_antennas(flag, expected, other, got) == 0;
   endfunction
 
   // DAC sample that starts within half a sample of the given time, or -1
@@ -1848,7 +1868,7 @@ module dbf_tb;
       sample = dac_near(dac_time[anchor] + m * T_SAMPLE);
       if (expect_flag[n] == "E" && expect_value[n] != '0) informative++;
       if (sample < 0) frame_mismatches += (expect_flag[n] == "Z") ? 0 : 8;
-      else frame_mismatches += wrong_antennas(expect_flag[n], expect_value[n], dac_value[sample]);
+      else frame_mismatches += wrong_antennas(expect_flag[n], expect_value[n], expect_other[n], dac_value[sample]);
     end
   endfunction
 
@@ -2022,13 +2042,13 @@ module dbf_tb;
         if (expect_flag[n] == "F") continue;
         compared++;
         if (sample < 0) samples_unread++;
-        if (sample < 0 ? expect_flag[n] != "Z" : !sample_matches(expect_flag[n], expect_value[n], dac_value[sample])) begin
+        if (sample < 0 ? expect_flag[n] != "Z" : !sample_matches(expect_flag[n], expect_value[n], expect_other[n], dac_value[sample])) begin
           mismatches++;
           text = "nothing";
           if (sample >= 0) text = $sformatf("%h", dac_value[sample]);
           if (mismatches <= 10)
-            note_failure($sformatf("sample %0d flag %c wanted %h got %s", n, expect_flag[n],
-                                   expect_value[n], text));
+            note_failure($sformatf("sample %0d flag %c wanted %h%s got %s", n, expect_flag[n], expect_value[n],
+                                   expect_flag[n] == "G" ? $sformatf(" or %h", expect_other[n]) : "", text));
         end
       end
     end
@@ -2134,7 +2154,7 @@ module dbf_tb;
       if (dac_value[i] !== '0 && !$isunknown(dac_value[i])) live++;
       n = dac_to_expect[i];
       if (n < 0) continue;
-      if (!sample_matches(expect_flag[n], expect_value[n], dac_value[i])) return 0;
+      if (!sample_matches(expect_flag[n], expect_value[n], expect_other[n], dac_value[i])) return 0;
       if ((expect_flag[n] == "E" || expect_flag[n] == "F") && expect_value[n] != '0) good++;
     end
     if (good > 0) return 1;
@@ -2158,6 +2178,9 @@ module dbf_tb;
   endfunction
 
   localparam real LINK_RELOCK_LIMIT = 60000.0;
+  // From link_bad in the core to the DAC pins: the registered mute, the gate and the 4 periods of
+  // the DAC crossing and serializer, with one period to spare
+  localparam int  MUTE_PIN_SAMPLES = 6;
   localparam real DAC_RESTART_LIMIT = 1000.0;
   localparam int  DAC_RING_SAMPLES = 8;
 
@@ -2176,6 +2199,7 @@ module dbf_tb;
     int  wrong;
     int  sent_in_reset;
     real offset;
+    real flagged;
     bit  was_enabled;
     string wanted;
     end_time = dac_time.size() > 0 ? dac_time[dac_time.size() - 1] : 0.0;
@@ -2188,6 +2212,18 @@ module dbf_tb;
       result = zeros_through(bad_block + 30 * T_SAMPLE, bad_block + 40 * T_SAMPLE);
       check(result == 1, "mute", $sformatf("link error in slot %0d, muted after %0.1f samples%s%s", slot,
             mute_delay(bad_block), quiet_note(result), flagged_after(bad_block)));
+`ifndef GATE
+      // The gate shuts at once, so once the mute has reached the pins nothing leaves, not even a
+      // sample computed before the flush
+      flagged = link_bad_after(bad_block);
+      if (flagged < 0.0) begin
+        check(0, "mute hold", $sformatf("link error in slot %0d, core never saw link_bad", slot));
+      end else begin
+        result = zeros_through(flagged + MUTE_PIN_SAMPLES * T_SAMPLE, bad_block + 40 * T_SAMPLE);
+        check(result == 1, "mute hold", $sformatf("link error in slot %0d, zero from %0.1f to 40 samples after the bad block%s",
+              slot, (flagged - bad_block) / T_SAMPLE + MUTE_PIN_SAMPLES, quiet_note(result)));
+      end
+`endif
       relock = bit_time((longint'(slot / 40) + 10) * 40 * BITS_PER_SLOT);
       if (relock + 3.0 * T_FRAME > end_time) begin
         check(0, "resume", $sformatf("link error in slot %0d: run ends before relock plus three frames", slot));
@@ -2276,7 +2312,7 @@ module dbf_tb;
       for (int k = first; k < first + DAC_RING_SAMPLES && k < dac_time.size(); k++) begin
         n = expect_at(dac_time[k]);
         if (n < 0 || !(expect_flag[n] == "E" || expect_flag[n] == "F") ||
-            !sample_matches("E", expect_value[n], dac_value[k])) begin
+            !sample_matches("E", expect_value[n], expect_value[n], dac_value[k])) begin
           wrong++;
           wanted = "none";
           if (n >= 0) wanted = $sformatf("%c %h", expect_flag[n], expect_value[n]);

@@ -62,6 +62,9 @@ class Scenario:
     flag_changes: list = field(default_factory=list)
     tdd: object = None
     renumber: list = field(default_factory=list)
+    # Host writes of GAIN or ANTENNA as (first, last, antenna, "gain" or "enable", value): from signal
+    # time first to last the sample may take the old or the new value, but one of them for I and Q alike
+    antenna_writes: list = field(default_factory=list)
 
     def number(self, frame):
         """Frame number that the sender gives the frame at a position, after (first frame, step) jumps."""
@@ -147,6 +150,7 @@ class Result:
     phase_errors: list
     beam_outputs: np.ndarray
     restarts: list = field(default_factory=list)
+    alternative: np.ndarray = None
 
 
 # Link side
@@ -516,11 +520,23 @@ def weigh(mixed, weights):
 
 
 def antenna_stage(sums, gains, enables):
-    """Round, clip, gain and antenna enable."""
+    """Round, clip, gain and antenna enable; gains and enables per antenna or per sample and antenna."""
     s1 = sat(rnd(sums, 16), 18)
-    gain = np.asarray(gains, np.int64)[None, :, None]
+    gain = np.asarray(gains, np.int64)[..., None]
+    enable = np.asarray(enables, np.int64)[..., None]
     out = sat16(rnd(s1 * gain, 14))
-    return out * np.asarray(enables, np.int64)[None, :, None]
+    return out * enable
+
+
+def antenna_settings(scenario, total, late=False):
+    """Gain and enable per sample and antenna, each host write taking effect at the first (or the
+    last) signal time of its window."""
+    gains = np.tile(np.asarray(scenario.gains, np.int64), (total, 1))
+    enables = np.tile(np.asarray(scenario.antenna_enable, np.int64), (total, 1))
+    for first, last, antenna, kind, value in scenario.antenna_writes:
+        table = gains if kind == "gain" else enables
+        table[max(last + 1 if late else first, 0):, antenna] = value
+    return gains, enables
 
 
 # Flags
@@ -639,7 +655,7 @@ def flag_samples(scenario, settings, outages, output, beams):
     return flags
 
 
-def datapath(scenario, settings, weights, blocks, usable, outages, restarts):
+def datapath(scenario, settings, weights, blocks, usable, outages, restarts, late=False):
     """Beam outputs and antenna samples for one choice of restart frames."""
     beams = BEAMS[scenario.variant]
     total = scenario.frames * FRAME_SAMPLES
@@ -649,7 +665,8 @@ def datapath(scenario, settings, weights, blocks, usable, outages, restarts):
         beam_out[:, beam] = beam_output(scenario, settings, blocks, usable, outages, beam, restarts)
         cos, sin = nco_values(settings, beam, total, restarts)
         mixed[:, beam, 0], mixed[:, beam, 1] = mix(beam_out[:, beam, 0], beam_out[:, beam, 1], cos, sin)
-    return beam_out, antenna_stage(weigh(mixed, weights), scenario.gains, scenario.antenna_enable)
+    gains, enables = antenna_settings(scenario, total, late)
+    return beam_out, antenna_stage(weigh(mixed, weights), gains, enables)
 
 
 def run(scenario):
@@ -668,10 +685,20 @@ def run(scenario):
     if scenario.resets:
         flags = flag_resets(scenario, settings, flags, [o for _, o in runs], choices, beams)
     output[flags == "Z"] = 0
+
+    # Samples that a host write may leave with the old or the new gain or enable
+    alternative = None
+    if scenario.antenna_writes:
+        if scenario.tdd is not None or scenario.resets:
+            raise ValueError("antenna writes are modelled without TDD blanking and resets")
+        _, alternative = datapath(scenario, settings, weights, blocks, usable, outages, choices[0], late=True)
+        alternative[flags == "Z"] = 0
+        differs = (alternative != output).reshape(len(flags), -1).any(axis=1)
+        flags[differs & (flags == "E")] = "G"
     if scenario.tdd is not None:
         output, flags = blank(output, flags, scenario.tdd)
     return Result(output, flags, slots, blocks, settings, weights, outages, refused, phase_errors, beam_out,
-                  [[frame for _, frame in choice] for choice in choices])
+                  [[frame for _, frame in choice] for choice in choices], alternative)
 
 
 # DAC side
@@ -686,6 +713,11 @@ def dac_lanes(output):
 
 
 def expect_lines(result):
-    """Lines of expect.hex: flag then 8 x {I, Q} as 8 hex digits, antenna 0 first."""
-    words = ((result.output[..., 0] & 0xFFFF) << 16) | (result.output[..., 1] & 0xFFFF)
-    return ["%s %s" % (flag, " ".join("%08x" % w for w in row)) for flag, row in zip(result.flags, words)]
+    """Lines of expect.hex: flag then 8 x {I, Q} as 8 hex digits, antenna 0 first. A G line carries
+    the sample with the new gain or enable, then the one with the old."""
+    def words(output):
+        return ((output[..., 0] & 0xFFFF) << 16) | (output[..., 1] & 0xFFFF)
+    new = words(result.output)
+    old = new if result.alternative is None else words(result.alternative)
+    return ["%s %s" % (flag, " ".join("%08x" % w for w in (list(row) + list(other) if flag == "G" else row)))
+            for flag, row, other in zip(result.flags, new, old)]

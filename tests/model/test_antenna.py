@@ -5,7 +5,7 @@ import pytest
 
 import reference
 from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights
-from dbf.top import antenna_stage, run, weigh
+from dbf.top import antenna_stage, expect_lines, run, weigh
 
 
 def stage(sums, gains, enables=None):
@@ -156,3 +156,27 @@ def test_filter_restarts_from_zero_history(crc_error_run):
     assert beam[first + 30:10 * block - 143] == before[30:10 * block - 143 - first]
     assert beam[reopen:first + outputs] == after[reopen - first:]
     assert any(value != (0, 0) for value in after[reopen - first:reopen - first + 3])
+
+
+# Gain and enable written by the host
+def test_gain_write_gives_either_value():
+    beams = [Beam(1, 3, word=123456789, tones=[(0.1, 0.95, 0.0)])]
+    weights = steering_weights([10.0], scale=0.9)
+    messages, _ = place_messages(config_messages(beams, weights), 26, 28)
+    first, last = 80 * 30 + 10, 80 * 30 + 19
+    writes = [(first, last, 2, "gain", -20000), (first + 40, last + 40, 5, "enable", 0)]
+    scenario = build_scenario("A", 33, beams, 28, messages, {(0, 0): bank_for("A", 3)},
+                              trusted_block=26 * 8, antenna_writes=writes)
+    result = run(scenario)
+
+    # The new setting from the first sample of its window, the old one up to the last
+    window = np.flatnonzero(result.flags == "G")
+    assert set(window) == set(range(first, last + 1)) | set(range(first + 40, last + 41))
+    assert (result.output[:first] == result.alternative[:first]).all()
+    assert (result.output[last + 1:first + 40] == result.alternative[last + 1:first + 40]).all()
+    assert (np.sign(result.output[first:last + 1, 2]) == -np.sign(result.alternative[first:last + 1, 2])).all()
+    assert (result.output[first + 40:, 5] == 0).all()
+    assert (result.alternative[first + 40:last + 41, 5] != 0).all()
+
+    line = expect_lines(result)[first].split()
+    assert line[0] == "G" and len(line) == 17 and line[3] != line[11]

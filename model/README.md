@@ -92,7 +92,9 @@ link clock keeps running, the lanes stay trained, so payload resumes at the
 first good block and the samples are exact from there as after a single bad
 block. When a running beam changes L, M or enable, the samples between the two
 streams' first outputs are X, because the old stream has no samples beyond its
-last frame.
+last frame. A `GAIN` or `ANTENNA` write from the host reaches the core at a
+time known only to a window, so the exact samples in that window are G, with
+the value for the new setting and the value for the old one.
 
 `link.hex` holds what the sender transmits. Link errors are listed in
 `events.txt` and applied by the testbench, while a case may also make the

@@ -64,7 +64,7 @@ Each line of `events.txt` is a time in ns and an event.
 
 A line of `mgmt_rx.hex` may hold `x` for a nibble that the reply can carry with any value, such as the live frame number in `CAPTURE_STATUS` or a capture word whose sample is not exact. The testbench then checks the reply's FCS for validity and compares the other nibbles.
 
-Each line of `expect.hex` is a flag and the eight antenna samples of one signal time. E is exact, Z is zero or lanes held low, R is within a quarter of full scale and X is free. F is free in the sample comparison, but its value is what the chain gives without the disturbance, and the resume and first-sample checks hold the output to it.
+Each line of `expect.hex` is a flag and the eight antenna samples of one signal time. E is exact, Z is zero or lanes held low, R is within a quarter of full scale and X is free. F is free in the sample comparison, but its value is what the chain gives without the disturbance, and the resume and first-sample checks hold the output to it. A G line carries two sets of eight samples, and each antenna must equal its sample in one of the two. The model writes G lines where a host write of `GAIN` or `ANTENNA` can take effect, so a sample may carry the old or the new setting, but never I of one and Q of the other.
 
 ## Board models
 
@@ -90,6 +90,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | latency across runs | runs with the same link timing (for example one case with `--seed 1,2,3`, each seed a power-up with other oscillator phases) within one output sample of each other |
 | output timing | with `output_timing_kept`, every measured frame leaves the DAC pins exactly one frame (80 samples) after the one before it in its run segment, so a drift of the link phase neither drops nor repeats a sample |
 | mute | zero output from 30 samples after the first bit of a bad block (or the last link clock edge) for another 10 samples, because at low rates the gate may reopen soon after |
+| mute hold | after a link error, zero output from 6 samples after `link_bad` reaches the core (the registered mute, the gate and the 4 periods of the DAC path, with one to spare) to 40 samples after the first bit of the bad block, so no sample in the pipeline at the mute leaves |
 | resume | exact output (E or F) from two frames after relock for one frame, taken from the end of the ninth good block, or from the rise of the shell lock after a link restart or link reset. Where the case leaves that frame open (X), every sample must be nonzero instead |
 | mute after a link reset | zero output from 30 samples after `link_rst_request` rises, for 10 samples |
 | link relock | lock within 60 us of the fall of the receiver's reset (`link_rx_rst`) after a link reset |
@@ -112,7 +113,7 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | transmit enable | low within 2 us of a reference stop, and back only after `out_aligned` and `out_gate_open` are both high at `dbf_core` after its reset |
 | sample rate (`+rate`) | one sample per 33.333 ns on every lane from reset to the end of the run, the rate per antenna within 1 ppm of 30 MS/s, and every expected sample read from the pins |
 
-The resume check after a link restart, the aimed accesses, the link reset checks, the beam FIFO level and the transmit-enable return read `link_locked`, `core_rst`, `reg_req`, `link_rst_request`, `link_rx_rst`, `rx_rst`, the beam FIFO pointers, `active_enable`, `out_aligned` and `out_gate_open` inside `dbf_top`. The aimed core resets also read the frame timer's slot, frame and sample phase in the core and the `CONTROL` decode of the management registers. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
+The mute hold, the resume check after a link restart, the aimed accesses, the link reset checks, the beam FIFO level and the transmit-enable return read `link_bad`, `link_locked`, `core_rst`, `reg_req`, `link_rst_request`, `link_rx_rst`, `rx_rst`, the beam FIFO pointers, `active_enable`, `out_aligned` and `out_gate_open` inside `dbf_top`. The aimed core resets also read the frame timer's slot, frame and sample phase in the core and the `CONTROL` decode of the management registers. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
 
 The release aims the reference-loss write from the clocks the testbench drives. The PLL model locks on the 17th reference rise after the reference returns, the supervisor needs 2 + 16 + 1 edges of `sup_clk` after that, and the core reset synchronizer three core cycles. A change to any of these moves the prediction, which the run reports next to the result.
 
