@@ -161,7 +161,7 @@ class Case:
                 handle.write("".join(line + "\n" for line in content))
         print("%-15s %s frames %3d  deadline %3d  exact %5d  flags %s%s" % (
             self.name, self.variant, scenario.frames, deadline_frame, exact,
-            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRXF"),
+            " ".join("%s%d" % (f, np.sum(flags == f)) for f in "EZRXFG"),
             "  restart frames %s" % sorted({f for choice in result.restarts for f in choice if f is not None})
             if scenario.resets else ""))
         return result
@@ -231,6 +231,103 @@ def link_crc_case(seed):
     limit = max(last + 1, late_deadline(host))
     scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
                               trusted_block=TRUSTED_BLOCK, gains=list(GAINS), link_errors=errors)
+    return case, scenario, host, limit
+
+
+def second_bad_block_faults(case, start, options):
+    """Pairs of single bad blocks B and B + s for s of 8 to 12, seven frames apart, lock kept, so each
+    pair's resume check ends before the next pair."""
+    case.settings.append("start_frame = %d" % start)
+    errors = []
+    for number, spacing in enumerate(range(8, 13)):
+        first = (start + 2 + 7 * number) * FRAME_BLOCKS + (3 + 3 * number) % FRAME_BLOCKS
+        for block in (first, first + spacing):
+            slot = block * BLOCK_SLOTS + 20
+            errors.append((slot, 0x00010000))
+            case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+    options["link_errors"] = errors
+    return start + 2 + 7 * 5
+
+
+def retune_commit_case(seed):
+    """A commit right behind a retune in the same block is judged on the retuned settings."""
+    variant = "A"
+    case = Case("a_retune_commit", variant, "Three beams on air at 1/3, 1/4 and 2/7. In one block a retune of "
+                "beam 0 to 13/13 is message 0 and a commit for two frames ahead message 1, so the commit must "
+                "be refused and BEAM_RATIO[0] keep 1/3 with BEAM_PENDING[0] showing the invalid shadow. Four "
+                "frames later a retune of beam 0 back to 1/3 with another NCO word is message 0 of a block and "
+                "a commit message 1, which must be accepted, so the new word goes on air. REFUSED_COMMITS must "
+                "read 1.", seed)
+    ratios = [(1, 3), (1, 4), (2, 7)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [-7, 1, 6], [-30, 5, 40])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    beam = beams[0]
+    invalid = start + 3
+    messages[invalid] = in_block(2, [msg_retune(0, 1, 13, 13, beam.bank, beam.word), msg_commit(invalid + 2)])
+    valid = invalid + 4
+    word = frequency_word(-4.3e6)
+    messages[valid] = in_block(5, [msg_retune(0, 1, beam.L, beam.M, beam.bank, word), msg_commit(valid + 2)])
+
+    host.at((invalid + 3) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [1])
+    host.read(mgmt.BEAM_RATIO, [ratio_word(beam.L, beam.M), beam.word, 2, 4])
+    host.at((valid + 3) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [1])
+    host.read(mgmt.BEAM_RATIO, [ratio_word(beam.L, beam.M), word, 2, 0])
+    limit = max(valid + 5, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+    return case, scenario, host, limit, 1
+
+
+# Gain and enable writes in steady traffic: antenna, then a gain or None for an ANTENNA write
+GAIN_WRITE_SPACING_NS = 3000
+
+
+def gain_switch_case(seed):
+    """GAIN and ANTENNA written at many moments in steady traffic; each sample takes one setting whole."""
+    variant = "A"
+    case = Case("a_gain_switch", variant, "Six beams at 1/3. The host writes GAIN[a] 24 times over the eight "
+                "antennas, with alternating sign and a new magnitude each time, and clears and sets "
+                "ANTENNA[a] of antennas 0, 2 and 4, at moments that move against the sample grid. Around each write the "
+                "samples of that antenna may carry the old or the new setting (G lines), but I and Q of one "
+                "sample must carry the same one.", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    gains, enables, writes = list(GAINS), [1] * 8, []
+    begin = (start + 1) * FRAME_NS
+    for number in range(30):
+        antenna = (3 * number) % 8
+        host.at(begin + number * (GAIN_WRITE_SPACING_NS + 7.3))
+        if number % 5 == 4:
+            antenna = 2 * (number // 10)
+            kind, value = "enable", 1 - enables[antenna]
+            enables[antenna] = value
+            address, word = mgmt.ANTENNA + antenna, value
+        else:
+            kind = "gain"
+            magnitude = int(case.rng.integers(0x1000, 0xC000))
+            value = -magnitude if gains[antenna] > 0 else magnitude
+            gains[antenna] = value
+            address, word = mgmt.GAIN + antenna, value & 0xFFFFFFFF
+        sent, _ = host.write(address, [word])
+
+        # The write reaches the core once its request is in, and before its reply leaves
+        arrived = sent + mgmt.wire_ns(mgmt.request(mgmt.OP_WRITE, 0, address, [word]))
+        first, _ = pin_window(arrived, 0)
+        _, last = pin_window(0, arrived + mgmt.WORD_NS + 1000)
+        writes.append((first, last + PIN_SPREAD, antenna, kind, value))
+
+    host.read(mgmt.GAIN, [g & 0xFFFFFFFF for g in gains])
+    host.read(mgmt.ANTENNA, enables)
+    limit = late_deadline(host)
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), antenna_writes=writes)
     return case, scenario, host, limit
 
 
@@ -1458,6 +1555,17 @@ def build(root, only):
         "a_nco_phase_reset": lambda: nco_phase_reset_case("a_nco_phase_reset", "A", 48),
         "b_nco_phase_reset": lambda: nco_phase_reset_case("b_nco_phase_reset", "B", 49),
         "b_restart_late_message": lambda: restart_late_message_case("b_restart_late_message", "B", 50),
+        "a_second_bad_block": lambda: full_load_case(
+            "a_second_bad_block", "A", "Five pairs of single bad blocks with lock kept, a CRC error in block B "
+            "and another in block B + s for s of 8 to 12, the pairs seven frames apart. The data of B + 1 is "
+            "in the pipeline when the second bad block mutes, so it must never leave, and the outputs stay "
+            "zero from 30 samples after the second bad block until the data after it reopens the gate.", 51,
+            faults=second_bad_block_faults),
+        "b_second_bad_block": lambda: full_load_case(
+            "b_second_bad_block", "B", "The pairs of bad blocks of a_second_bad_block at full load of B.", 52,
+            faults=second_bad_block_faults),
+        "a_retune_commit": lambda: retune_commit_case(53),
+        "a_gain_switch": lambda: gain_switch_case(54),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
