@@ -1128,8 +1128,12 @@ bank that is about to go live. That is why the busy window above starts when
 the commit reaches the head and why the flag is cleared on acceptance. The
 unit test ``tb/unit/core/tb_bank_race.sv`` replays that counterexample on the
 RTL, cycle by cycle, with the write one cycle before and in the cycle of the
-check. The models switch all stages at one instant, so their late rule is
-simpler than the one above, and they leave out the frame message and beam
+check. The pipeline model also follows a retune into the beam, which raises
+its busy flag one cycle after the retune write. A commit taken from the head
+in the cycle of the write would be checked against the settings from before
+the retune, so the head waits while a retune write is out. The models switch
+all stages at one instant, so their late rule is simpler than the one above,
+and they leave out the frame message and beam
 restarts. The testbench covers those.
 
 Management reset and the banks

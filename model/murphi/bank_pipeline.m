@@ -1,6 +1,7 @@
--- Bank protocol in the core pipeline, cycle by cycle: the queue head's commit check
--- against the complete flags, the arm pulse into the beam's pending flag, the
--- management coefficient write with its busy check, and the two switches.
+-- Bank protocol in the core pipeline, cycle by cycle: the retune write into the
+-- beam, the queue head's commit check against the complete flags, the arm pulse
+-- into the beam's pending flag, the management coefficient write with its busy
+-- check, and the two switches.
 -- One beam with two filter banks is enough for a write and a commit to meet.
 
 const
@@ -9,6 +10,10 @@ const
   -- while a commit for that bank is being taken or is armed, and is what keeps
   -- a write from landing in a bank that has just passed the commit check.
   RACE_GUARD    : true;
+  -- The retune write reaches the beam a cycle after the head takes it, and the
+  -- beam is busy from the cycle after that. The guard holds the head while the
+  -- write is out, so a commit behind the retune is checked against its settings.
+  RETUNE_GUARD  : true;
 
 type
   bank_t   : 0..1;
@@ -22,6 +27,8 @@ var
   state         : state_t;
   settle        : 0..SETTLE_CYCLES;
   arm_pulse     : boolean;
+  retune_write  : boolean;
+  retune_bank   : bank_t;
   beam_busy     : boolean;
 
   -- beam settings
@@ -38,6 +45,7 @@ var
   watching      : boolean;
   watched_bank  : bank_t;
   watched_dirty : boolean;
+  queued_bank   : bank_t;
 
 ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boolean; ready : boolean do
   rule "cycle"
@@ -49,6 +57,8 @@ ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boo
     next_state    : state_t;
     next_settle   : 0..SETTLE_CYCLES;
     next_arm      : boolean;
+    next_write    : boolean;
+    next_bank     : bank_t;
     next_busy     : boolean;
     next_pending  : boolean;
     next_shadow   : bank_t;
@@ -62,6 +72,8 @@ ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boo
     next_state := state;
     next_settle := settle;
     next_arm := false;
+    next_write := false;
+    next_bank := retune_bank;
     next_busy := false;
     next_pending := pending;
     next_shadow := shadow_bank;
@@ -70,17 +82,26 @@ ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boo
     next_access := access;
     next_held := held_bank;
 
+    -- retune write into the beam
+    if retune_write then
+      next_shadow := retune_bank;
+      next_busy := true;
+    end;
+
     -- queue head
-    pop := state = IDLE & head != NONE & !beam_busy;
+    pop := state = IDLE & head != NONE & !beam_busy & (!RETUNE_GUARD | !retune_write);
     if pop then
       switch head
         case RETUNE0:
-          next_shadow := 0;
-          next_busy := true;
+          next_write := true;
+          next_bank := 0;
+          queued_bank := 0;
         case RETUNE1:
-          next_shadow := 1;
-          next_busy := true;
+          next_write := true;
+          next_bank := 1;
+          queued_bank := 1;
         case COMMIT:
+          assert shadow_bank = queued_bank "commit checked against the settings before its retune";
           if complete[shadow_bank] then
             next_arm := true;
             next_state := ARMED;
@@ -153,6 +174,8 @@ ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boo
     state := next_state;
     settle := next_settle;
     arm_pulse := next_arm;
+    retune_write := next_write;
+    retune_bank := next_bank;
     beam_busy := next_busy;
     pending := next_pending;
     shadow_bank := next_shadow;
@@ -168,6 +191,8 @@ begin
   state := IDLE;
   settle := 0;
   arm_pulse := false;
+  retune_write := false;
+  retune_bank := 0;
   beam_busy := false;
   pending := false;
   shadow_bank := 0;
@@ -179,4 +204,5 @@ begin
   watching := false;
   watched_bank := 0;
   watched_dirty := false;
+  queued_bank := 0;
 end;

@@ -42,5 +42,8 @@ check bank_pipeline "$here/bank_pipeline.m" pass || failed=$((failed + 1))
 sed "s/^\( *RACE_GUARD *: *\)true;/\1false;/" "$here/bank_pipeline.m" > "$out/bank_pipeline_unguarded.m"
 check bank_pipeline_unguarded "$out/bank_pipeline_unguarded.m" fail "pending bank written before its switch" || failed=$((failed + 1))
 
-echo "$((4 - failed)) passed, $failed failed"
+sed "s/^\( *RETUNE_GUARD *: *\)true;/\1false;/" "$here/bank_pipeline.m" > "$out/bank_pipeline_retune.m"
+check bank_pipeline_retune "$out/bank_pipeline_retune.m" fail "commit checked against the settings before its retune" || failed=$((failed + 1))
+
+echo "$((5 - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -221,6 +221,8 @@ module dbf_bank_ctrl #(
 
   // Head state machine. After a retune the head waits until the beam has
   // recomputed its offsets and the registered checks above have seen them.
+  // The beam raises busy only a cycle after retune_write, so retune_write
+  // holds the head in that cycle.
   // A commit is judged one cycle after it reaches the head, because the
   // complete flags reach banks_ready through a register. Writes accepted
   // before the commit reached the head have cleared their flag by then, and
@@ -331,7 +333,7 @@ module dbf_bank_ctrl #(
 
       case (state)
         IDLE: begin
-          if (!queue_empty && beam_busy == '0 && quiet_count == 3'd0) begin
+          if (!queue_empty && beam_busy == '0 && retune_write == '0 && quiet_count == 3'd0) begin
             head_reg    <= head;
             commit_busy <= head[63:60] == dbf_pkg::MSG_COMMIT;
             state       <= DECIDE;
