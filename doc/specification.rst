@@ -306,7 +306,11 @@ After an outage with the link clock running, payload is taken again from the
 first good block (G1 below). The gate stays shut until that data reaches it.
 The interpolator flags its first output that contains a new sample, the flag
 travels with the sample, and an antenna gate reopens on the first flagged
-sample of any beam. The filter
+sample of any beam. Samples that the interpolators decided before the flush
+still reach the gates in the 13 output samples after the mute, and a flagged
+one among them may follow one that is not flagged. Each gate therefore
+ignores the flag for the 16 samples after the mute. New data takes at least a
+block to arrive after the flush, so this never delays the reopening. The filter
 then ramps up through its taps, so the output does not step from zero to full
 amplitude. No sample may exceed a quarter of full scale when the gate reopens.
 
@@ -821,7 +825,9 @@ from two EBRs in 512 x 36 mode, each holding half of the beams for both sets
 with the set as the top address bit.
 
 The antenna stage rounds and saturates S, applies the gain and clips to 16
-bits as in the table above, using one multiplier. The gate then forces zero
+bits as in the table above, using one multiplier. The multiplier forms the I
+and Q products in consecutive cycles, and the gain is taken once per output
+sample, so I and Q of a sample always carry the same gain. The gate then forces zero
 while the link is muted or the antenna is disabled (``ANTENNA[a]`` bit 0). All
 eight gates switch on the same output sample. TDD blanking acts on the same
 gate through the antenna enable (see `TDD blanking`_). The later release adds a complex trim per antenna. Gain and

@@ -1,9 +1,9 @@
 // Antenna stage: round and clip the beam sum, apply the gain, gate the output.
-// The one multiplier takes I and Q on consecutive cycles of the sample. The
-// gate is the live flag that travels with the data, the antenna enable and the
-// link mute. A mute shuts the gate at once and holds it until a sample that is
-// not live has reached the output, so nothing left in the pipeline from before
-// the mute gets through.
+// The one multiplier takes I and Q on consecutive cycles of the sample, with
+// the gain held for the whole sample. The gate is the live flag that travels
+// with the data, the antenna enable and the link mute. A mute shuts the gate at
+// once and holds it for as many samples as the pipeline from the interpolator's
+// input decision holds, so nothing decided before the flush gets through.
 module dbf_antenna #(
   parameter int SUM_WIDTH = 40
 ) (
@@ -69,15 +69,20 @@ module dbf_antenna #(
   end
 
   // Gain, one multiplier for both parts. The operand and product registers
-  // are the DSP block's own.
+  // are the DSP block's own. GAIN can change in any cycle, so it is taken once
+  // per sample to scale I and Q alike.
+  logic signed [17:0] gain_held;
   logic signed [35:0] product;
   logic signed [21:0] scaled;
   logic signed [15:0] out_re;
 
+  always_ff @(posedge clk)
+    if (step[0]) gain_held <= gain;
+
   dbf_mult18 u_gain (
     .clk (clk),
     .a   (step[1] ? clip_re : clip_im),
-    .b   (gain),
+    .b   (gain_held),
     .p   (product)
   );
 
@@ -86,22 +91,28 @@ module dbf_antenna #(
     if (step[4]) out_re <= clip16(scaled);
   end
 
-  // Gate
-  logic mute_hold;
-  logic gate;
+  // Gate. Samples that the interpolators decided before a flush still reach
+  // this gate in the 13 samples after the mute, and a live one can follow one
+  // that is not live, so the hold counts samples instead of waiting for one
+  // that is not live. The spare samples never delay a reopening, because new
+  // data takes at least a block to arrive after the flush.
+  localparam int FLUSH_SAMPLES = 16;
 
-  assign gate            = live_shift[5] && enable && !mute && !mute_hold;
+  logic [4:0] mute_hold;
+  logic       gate;
+
+  assign gate            = live_shift[5] && enable && !mute && mute_hold == '0;
   assign out_valid_ahead = step[5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mute_hold  <= 1'b0;
+      mute_hold  <= '0;
       out_valid  <= 1'b0;
       out_sample <= '0;
       out_open   <= 1'b0;
     end else begin
-      if (mute) mute_hold <= 1'b1;
-      else if (step[5] && !live_shift[5]) mute_hold <= 1'b0;
+      if (mute) mute_hold <= 5'(FLUSH_SAMPLES);
+      else if (step[5] && mute_hold != '0) mute_hold <= mute_hold - 5'd1;
 
       out_valid <= step[5];
       if (mute) begin
