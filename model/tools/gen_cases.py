@@ -282,16 +282,18 @@ def retune_commit_case(seed):
     return case, scenario, host, limit, 1
 
 
-# Gain and enable writes in steady traffic: antenna, then a gain or None for an ANTENNA write
+# A write round trip takes about 2.5 us. Each write comes 7.3 ns later against the sample grid than
+# the one before, so the writes sweep the three core cycles of a sample.
 GAIN_WRITE_SPACING_NS = 3000
+GAIN_WRITE_STEP_NS = 7.3
 
 
 def gain_switch_case(seed):
     """GAIN and ANTENNA written at many moments in steady traffic; each sample takes one setting whole."""
     variant = "A"
     case = Case("a_gain_switch", variant, "Six beams at 1/3. The host writes GAIN[a] 24 times over the eight "
-                "antennas, with alternating sign and a new magnitude each time, and clears and sets "
-                "ANTENNA[a] of antennas 0, 2 and 4, at moments that move against the sample grid. Around each write the "
+                "antennas, with alternating sign and a new magnitude each time, and clears and sets ANTENNA[a] "
+                "of antennas 0, 2 and 4, at moments that move against the sample grid. Around each write the "
                 "samples of that antenna may carry the old or the new setting (G lines), but I and Q of one "
                 "sample must carry the same one.", seed)
     ratios, offsets, angles = FULL_LOAD[variant]
@@ -303,7 +305,7 @@ def gain_switch_case(seed):
     begin = (start + 1) * FRAME_NS
     for number in range(30):
         antenna = (3 * number) % 8
-        host.at(begin + number * (GAIN_WRITE_SPACING_NS + 7.3))
+        host.at(begin + number * (GAIN_WRITE_SPACING_NS + GAIN_WRITE_STEP_NS))
         if number % 5 == 4:
             antenna = 2 * (number // 10)
             kind, value = "enable", 1 - enables[antenna]
@@ -1557,9 +1559,9 @@ def build(root, only):
         "b_restart_late_message": lambda: restart_late_message_case("b_restart_late_message", "B", 50),
         "a_second_bad_block": lambda: full_load_case(
             "a_second_bad_block", "A", "Five pairs of single bad blocks with lock kept, a CRC error in block B "
-            "and another in block B + s for s of 8 to 12, the pairs seven frames apart. The data of B + 1 is "
-            "in the pipeline when the second bad block mutes, so it must never leave, and the outputs stay "
-            "zero from 30 samples after the second bad block until the data after it reopens the gate.", 51,
+            "and another in block B + s for s of 8 to 12, the pairs seven frames apart. At some of the spacings the first data of "
+            "B + 1 is in the pipeline when the second bad block mutes. It must never leave, and the outputs "
+            "stay zero from the mute until the data after the second bad block reopens the gate.", 51,
             faults=second_bad_block_faults),
         "b_second_bad_block": lambda: full_load_case(
             "b_second_bad_block", "B", "The pairs of bad blocks of a_second_bad_block at full load of B.", 52,
