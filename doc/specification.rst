@@ -420,6 +420,10 @@ or 11, depending on the link phase, which can be later than the core must
 decide that start. The beam still starts frame R there, at the same latency as
 the other beams, and does not wait a frame for a later message.
 
+A beam that has not started when a bad block flushes its FIFO still starts R on
+its grid, with zeros for the flushed samples and data from the first good
+block.
+
 A beam whose offset ``114 - D`` is 80 or more (D of 34 or less) starts frame R
 in the next frame, at slot ``34 - D`` of R + 1. For example, a beam at 4/5
 (D = 13) starts frame R at slot 21 of R + 1, after the message of R + 1 has
