@@ -102,14 +102,18 @@ Every figure names the commit or the run record that made it. Run records are un
 `runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/release/`, `runs/tb/`). The `ID`
 register reads 0x44420100, the number of release 1.0.
 
-The RTL, flow and shell placement of main are those of commit 05e8dd1. The one
-`make release` run from a fresh clone of 05e8dd1 passed every simulation and check, but
-no place-and-route run of either image ended inside the 110-minute limit (record "Release
-run of 05e8dd1"). Release 1.0 is therefore not made: no image is closed at the current
-RTL, and the routed figures below come from 903d1e5, whose RTL lacks the RGMII capture
-clock over fabric routing, the link FIFO head copies, the registered FIFO read reset, the
-folded engine decode and the two start values of Design review row 32. Later commits change
-documents only.
+The flow and shell placement of main are those of commit 05e8dd1. The RTL of main is that
+of 05e8dd1 with three mends of the antenna stage and the bank controller (merge 89e4b80: the
+gain held for the whole sample, the mute held for the pipeline length after every mute, the
+queue head held while a retune write is out), each with a top-level case that fails on the
+RTL of 05e8dd1 (`a_gain_switch`, `a_second_bad_block`, `b_second_bad_block`,
+`a_retune_commit`). `make ci` passed 12 of 12 steps at 53005f3 from a clean clone with an
+empty HOME. No image has been laid out at this RTL, and the shell placement is still valid
+only for the unchanged shell. The one `make release` run from a fresh clone of 05e8dd1 passed
+every simulation and check, but no place-and-route run of either image ended inside the
+110-minute limit (record "Release run of 05e8dd1"). Release 1.0 is therefore not made, and
+the routed figures below come from 903d1e5. The simulation figures below come from 05e8dd1
+unless a row names a later commit.
 
 ### Met
 
@@ -191,7 +195,21 @@ the Beamformer specification, section Known limitations.
 6. The marker sweep and the long PHY reset run in variant A only; the four-state and
    netlist runs use the first random seed of each case only.
 7. Not built: the complex trim multiplier of the later release.
-8. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
+8. Faults found at the ports of both images and not mended on main (the mends of the
+   antenna stage and the bank controller are in): a core register access while the DAC
+   reference is missing gets no answer and hangs the management port; the link FIFO pointers
+   cross in multi-bit Gray steps, so a core reset or flush can keep a mixed pointer; a stream
+   start can meet words of an earlier frame or stream at the FIFO head and lose its first
+   block or start a frame late (after a retune to an equal or longer delay, a lost restart
+   frame message, a realign, or a bad block inside the restart frame, where the Beamformer
+   specification's rule for a beam whose FIFO a bad block empties before it starts is not
+   followed yet); a bad block after the first good block of a relock is neither muted nor
+   flushed; output after a relock with another frame timing leaves on the stale grid for up
+   to 62 samples; `CRC_ERRORS` misses a block whose header is broken too; a link reset can
+   lock up to 63.9 us after its end against the specified 60 us; a beam in image A with M
+   above 10 L (D 92 to 102) loses samples. Each has a mend or a case in progress that has not
+   been checked to the end, so none is merged.
+9. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
    matter only for commits at the edge of the late rule, which no case exercises.
 
 The customer's resource table holds estimates. The design uses fewer LUTs (38,238 LUT4 in A
