@@ -342,6 +342,43 @@ def relock_faults(case, start, options):
     return (resume + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
 
 
+# Header bits whose flip breaks the header check as well as the CRC: the three block index bits
+# and the top bit of the counts of beams 0 and 5
+HEADER_FLIPS = [1 << 29, 1 << 30, 1 << 31, 1 << 3, 1 << 23]
+
+
+def header_crc_case(seed):
+    """Single header bit errors that fail the header check and the CRC together."""
+    variant = "A"
+    case = Case("a_header_crc", variant, "Five single bit errors in the header slot at full load, five frames "
+                "apart and each in another block index: block index bits 29, 30 and 31, and the top bit of the "
+                "counts of beams 0 and 5, so each block fails its header check and its CRC. Every one must give "
+                "a mute and a resume with lock kept. The host clears BAD_BLOCKS and CRC_ERRORS before the first "
+                "error and reads five of each at the end.", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    errors = []
+    for number, mask in enumerate(HEADER_FLIPS):
+        block = (start + 2 + CRC_SPACING_FRAMES * number) * FRAME_BLOCKS + (2 + 3 * number) % FRAME_BLOCKS
+        position = block * BLOCK_SLOTS + 2
+        errors.append((position, mask))
+        case.events.append((int(position * SLOT_NS), "link_error %d %08x" % (position, mask)))
+
+    host.at(start * FRAME_NS)
+    host.write(BAD_BLOCKS, [0, 0])
+    last = start + 2 + CRC_SPACING_FRAMES * len(HEADER_FLIPS)
+    host.at(last * FRAME_NS)
+    host.read(BAD_BLOCKS, [len(HEADER_FLIPS), len(HEADER_FLIPS)])
+    limit = max(last + 1, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), link_errors=errors)
+    return case, scenario, host, limit
+
+
 def retune_case(seed):
     """Beams on several ratios, then a commit that moves every NCO, switches one bank and one weight set."""
     variant = "A"
@@ -1567,6 +1604,7 @@ def build(root, only):
             "b_second_bad_block", "B", "The pairs of bad blocks of a_second_bad_block at full load of B.", 52,
             faults=second_bad_block_faults),
         "a_retune_commit": lambda: retune_commit_case(53),
+        "a_header_crc": lambda: header_crc_case(133),
         "a_gain_switch": lambda: gain_switch_case(54),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],

@@ -387,11 +387,10 @@ module dbf_deframer
             unknown_pending <= message_unknown[1];
             if (overflowed != '0 || msg_overflowed) events[EVENT_OVERFLOW] <= 1'b1;
           end else begin
+            // A block that the sync or header check has marked bad counts its CRC error as well
             events[EVENT_BAD_BLOCK] <= 1'b1;
-            if (!block_bad) begin
-              events[EVENT_CRC] <= 1'b1;
-              if (locked) bad <= 1'b1;
-            end
+            if (!crc_match) events[EVENT_CRC] <= 1'b1;
+            if (!block_bad && locked) bad <= 1'b1;
             good_run     <= '0;
             bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
             expect_index <= expect_index + 1'b1;

@@ -22,6 +22,7 @@ ERRORS = [
     (20, 1, 0x00F00000),    # sync, first of two bad blocks
     (21, 0, 0x0000000F),    # sync, lock lost here
     (35, 20, 0x80000000),   # payload, CRC error
+    (42, 2, 0x20000000),    # header block index, which fails the CRC as well
 ]
 
 
@@ -70,7 +71,7 @@ def reference(words):
                     counts["unknown"] += 1
         else:
             counts["bad"] += 1
-            if block.faults == ["crc"]:
+            if "crc" in block.faults:
                 counts["crc"] += 1
             if locked:
                 counts["bad_pulses"] += 1
