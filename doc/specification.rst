@@ -262,8 +262,12 @@ given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
 receiver testbench (``tb/unit/link/run.sh``) measures 118.5 to 140.7 ns from
 the frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
-given for every bad block and also for every fall of lock as seen from
-``core_clk``, which covers a lost lock, a link reset and a stopped link clock.
+given for every bad block from the first block whose payload may be taken, so
+also for a bad block between the first good block of a relock and the lock, and
+for every fall of lock as seen from ``core_clk``, which covers a lost lock, a
+link reset and a stopped link clock. Where payload starts with lock, at
+power-up and after a retrain while the timer is not aligned, the bad blocks
+before lock give no ``link_bad``, because nothing has been taken yet.
 The message FIFO carries message types 1 to 4 only, so idle messages never
 reach the core and reserved types are counted in the shell.
 

@@ -342,6 +342,31 @@ def relock_faults(case, start, options):
     return (resume + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
 
 
+def relock_crc_faults(case, start, options):
+    """Two losses of lock, each followed by good blocks and then one CRC error before lock returns.
+
+    The first loss has two bad blocks and four good ones before the CRC error, the second three bad
+    blocks and seven good ones, so its first good block is already at the pins when the error comes.
+    """
+    case.settings.append("start_frame = %d" % start)
+    link_errors, sender_errors = [], []
+    first = (start + 2) * FRAME_BLOCKS + 5
+    for bad_blocks, good_blocks in ((2, 4), (3, 7)):
+        slot = first * BLOCK_SLOTS + 20
+        link_errors.append((slot, 0x00010000))
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+        for block in range(first + 1, first + bad_blocks):
+            sender_errors.append((block * BLOCK_SLOTS + BLOCK_SLOTS - 1, 0x00000001))
+        crc_block = first + bad_blocks + good_blocks
+        slot = crc_block * BLOCK_SLOTS + 20
+        link_errors.append((slot, 0x00040000))
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00040000)))
+        first += 7 * FRAME_BLOCKS
+    options["link_errors"] = link_errors
+    options["sender_errors"] = sender_errors
+    return first // FRAME_BLOCKS + 1
+
+
 # Header bits whose flip breaks the header check as well as the CRC: the three block index bits
 # and the top bit of the counts of beams 0 and 5
 HEADER_FLIPS = [1 << 29, 1 << 30, 1 << 31, 1 << 3, 1 << 23]
@@ -1604,6 +1629,19 @@ def build(root, only):
             "b_second_bad_block", "B", "The pairs of bad blocks of a_second_bad_block at full load of B.", 52,
             faults=second_bad_block_faults),
         "a_retune_commit": lambda: retune_commit_case(53),
+        "a_relock_crc": lambda: steady_case(
+            "a_relock_crc", "A", [(1, 3)] * 5 + [(1, 10)], FULL_LOAD["A"][1], FULL_LOAD["A"][2],
+            "Two losses of lock with five beams at 1/3 and one at 1/10, each followed by good blocks and "
+            "one CRC error before lock returns: two bad blocks (a link error in the payload of the first "
+            "and a bad CRC sent in the second), four good blocks G1 to G4 and a link error in G5, then "
+            "three bad blocks, seven good ones and a link error in G8, when the data of G1 has reached the "
+            "pins through the beam at 1/10. Payload is taken from G1, and every bad block, those of the "
+            "relock included, must mute within 30 samples and flush the FIFOs and histories, so the output "
+            "resumes exact from the block after it.", 131, faults=relock_crc_faults),
+        "b_relock_crc": lambda: steady_case(
+            "b_relock_crc", "B", [(4, 5)] * 3 + [(1, 7)], FULL_LOAD["B"][1], FULL_LOAD["B"][2],
+            "The losses of lock with a CRC error before relock of a_relock_crc, with three beams at 4/5 "
+            "and one at 1/7 in B.", 132, faults=relock_crc_faults),
         "a_header_crc": lambda: header_crc_case(133),
         "a_gain_switch": lambda: gain_switch_case(54),
     }

@@ -3,7 +3,7 @@
 // kind, header block index, beam counts and CRC of every block. Payload and messages are
 // written speculatively and committed or discarded in slot 1 of the next block, once the
 // pipelined CRC has been compared. Lock needs nine good blocks in a row and is lost after two bad
-// ones. Every bad block seen while locked gives a one-cycle bad pulse when it is found.
+// ones. Once payload may be taken, every bad block gives a one-cycle bad pulse when it is found.
 module dbf_deframer
   import dbf_pkg::BLOCK_SLOTS, dbf_pkg::MSG_IDLE, dbf_pkg::MSG_COMMIT;
 #(
@@ -79,6 +79,7 @@ module dbf_deframer
   logic        this_block0;
   logic        accepting;
   logic        was_locked;
+  logic        taking;
   logic [2:0]  header_index;
   logic [4:0]  header_frame;
   logic [3:0]  header_count [BEAMS];
@@ -206,6 +207,10 @@ module dbf_deframer
     end
   end
 
+  // From the first block whose payload may be taken, every bad block must reach the core, which
+  // then flushes what the FIFOs already hold
+  assign taking = locked || was_locked || resume_early;
+
   // Verdict on the previous block in slot 1
   assign verdict    = in_sync && verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
@@ -308,7 +313,7 @@ module dbf_deframer
         if (detect_bad) begin
           block_bad <= 1'b1;
           if (slot == SYNC_VERDICT) sync_bad <= 1'b1;
-          if (locked) bad <= 1'b1;
+          if (taking) bad <= 1'b1;
         end
 
         case (slot)
@@ -321,7 +326,7 @@ module dbf_deframer
             // After a lock loss, or a retrain while the core timer still runs, payload is taken
             // again from the first good block, so the filters refill while lock is declared
             // anew; at power-up we wait for lock
-            accepting    <= locked || was_locked || resume_early || good_run == 4'(LOCK_BLOCKS - 1);
+            accepting    <= taking || good_run == 4'(LOCK_BLOCKS - 1);
             if (!detect_bad && expect_valid) begin
               mark           <= 1'b1;
               mark_index     <= expect_index;
@@ -390,7 +395,7 @@ module dbf_deframer
             // A block that the sync or header check has marked bad counts its CRC error as well
             events[EVENT_BAD_BLOCK] <= 1'b1;
             if (!crc_match) events[EVENT_CRC] <= 1'b1;
-            if (!block_bad && locked) bad <= 1'b1;
+            if (!block_bad && taking) bad <= 1'b1;
             good_run     <= '0;
             bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
             expect_index <= expect_index + 1'b1;

@@ -21,7 +21,8 @@ ERRORS = [
     (12, 39, 0x00000001),   # CRC slot while locked, lock kept
     (20, 1, 0x00F00000),    # sync, first of two bad blocks
     (21, 0, 0x0000000F),    # sync, lock lost here
-    (35, 20, 0x80000000),   # payload, CRC error
+    (25, 20, 0x00000100),   # payload after the lock loss, before relock
+    (38, 20, 0x80000000),   # payload, CRC error
     (42, 2, 0x20000000),    # header block index, which fails the CRC as well
 ]
 
@@ -73,7 +74,9 @@ def reference(words):
             counts["bad"] += 1
             if "crc" in block.faults:
                 counts["crc"] += 1
-            if locked:
+            # Payload is taken again from the first good block after a lock loss, so every bad
+            # block from the first lock on must flush the core
+            if locked or was_locked:
                 counts["bad_pulses"] += 1
             good_run = 0
             bad_run += 1
