@@ -182,7 +182,7 @@ clock is back.
      - ``dbf_reset_sync``, 2 stages, placed by the receiver
        (``shell.link_rx_reset``)
      - IDDRX2F cells, training (the DELAYF settings are trained again),
-       alignment, lock, deframer, FIFO write pointers, marker toggle. The link is seen as lost in
+       alignment, lock, deframer, FIFO write pointers. The link is seen as lost in
        ``core_clk`` (``link_bad``).
      - core frame timer, grids, NCOs and settings, which run on
    * - ``core_rst``
@@ -343,6 +343,11 @@ Some registers take their value from configuration only, on purpose.
      - ``link_clk``
      - Events are ignored during ``link_rst``. The management side counts the
        difference.
+   * - Block marker toggle, its fields and its late copy (``dbf_mark_sync``)
+     - ``link_clk``
+     - A link reset that cleared the toggle would flip it as seen from
+       ``core_clk`` and give the frame timer a false marker, which it compares
+       also while the link relocks.
    * - Capture command registers (start frame, offset, command toggle)
      - ``mgmt_clk``
      - The write side may be sampling them when a management reset starts.

@@ -615,8 +615,9 @@ resumes by itself.
        by itself after 64 blocks without a good one, and ``CONTROL``
        ``0x101`` forces a retrain while keeping transmission requested.
    * - Link back with another frame timing
-     - ``PHASE_MISMATCHES`` counts, the beams restart, and an enabled TDD
-       schedule is lost (``TDD_STATE[2]``), so every sample is blanked.
+     - ``PHASE_MISMATCHES`` counts, the outputs stay zero from the mute until
+       the beams restart after the realignment, and an enabled TDD schedule is
+       lost (``TDD_STATE[2]``), so every sample is blanked.
      - Commit the TDD schedule again.
    * - CRC error
      - ``CRC_ERRORS`` and ``BAD_BLOCKS`` count. The outputs mute and the filters

@@ -700,8 +700,10 @@ that meets a running transaction or a reset.
      - ``PHASE_MISMATCHES``
      - RO, clear on write
      - 0
-     - block markers off the core frame timer by more than one output sample
-       while locked
+     - frame-phase mismatches: block markers off the aligned core frame timer
+       by more than one output sample, locked or during a relock. The first
+       such marker counts, and later ones are not compared until the timer
+       has realigned.
    * - ``0x01045``
      - ``BUSY_ANSWERS``
      - RO, clear on write

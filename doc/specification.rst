@@ -386,11 +386,20 @@ run on through the outage, so while the sender keeps its frame timing the
 markers after relock agree with the timer and each beam takes its payload
 again from the first block that the deframer passes on. The timer looks at the
 markers only, so the same holds after a stopped link clock. A realign follows
-only a frame-phase mismatch. When a marker is off the running timer by more
-than one output sample while the link is locked, the mismatch is counted in
-``PHASE_MISMATCHES`` and the timer is marked stale. On the first marker after
-the next lock the timer realigns to the link and the beams restart as after a
-core reset (see below). The bit-exact model follows the same rule.
+only a frame-phase mismatch. The timer compares every marker with its own count,
+also while the link relocks, and a marker comes with the block after the first
+good one. When a marker is off the running timer by more than one output
+sample, the mismatch is counted once in ``PHASE_MISMATCHES`` and the timer is
+marked stale. From that marker on the timer holds ``realign``, so every beam is
+silent, its FIFO is emptied and the gates stay shut, and no payload taken
+during the relock leaves on the old grid. The timer realigns to the link on the
+next marker that comes while the link is locked, which after a relock is the
+first marker after lock, and the beams restart as after a core reset (see
+below). For example, when the sender puts a block of zeros into its stream,
+lock is lost on the zeros and on the block behind them, the first good block
+G1 is passed on, the marker of G2 shows the mismatch, and the beams restart at
+the frame that the block-0 marker after the ninth good block registers. The
+bit-exact model follows the same rule.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1342,9 +1351,8 @@ the copy's count. While blanking is enabled every sample is blanked then,
 because the unit cannot confirm the schedule. The timer is out of step during
 a core reset, during the restart that follows a realignment (see `Restart
 after a core reset`_), and after a frame-phase mismatch until the realignment.
-The gates are shut in the first two cases anyway. In the third they can be
-open, and blanking then silences output whose timing is in doubt. Blanking
-for this reason starts at the latest with the second sample after the timer
+The gates are shut in all three cases, in the third because the timer holds
+``realign`` from the mismatch on. Blanking for this reason starts at the latest with the second sample after the timer
 leaves step, and it ends with the sample after the one in whose period the
 check confirms the schedule.
 

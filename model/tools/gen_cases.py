@@ -1301,6 +1301,49 @@ def capture_relock_case(name, variant, notes, seed, offset):
     return case, scenario, host, limit
 
 
+# Frame shift: the sender puts one block of zeros into its stream, so every later frame reaches the
+# pins one block late. The model runs in the sender's time, with the block after the zeros lost and the
+# realign of a frame-phase mismatch, and the case moves everything after the mute one block on.
+SHIFT_SETTLE_SAMPLES = 40
+
+
+def frame_shift_case(name, variant, notes, seed, ratios, offsets, angles):
+    """A block of zeros in the sender's stream moves its frame timing by one block."""
+    case = Case(name, variant, notes, seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    shift = (start + 2) * FRAME_BLOCKS + 3
+    lost = (shift * BLOCK_SLOTS, 0x00000001)
+    reset = realign(shift, shift)
+    restart = reset.restart_frames()[0]
+
+    host.at((restart + 3) * FRAME_NS)
+    host.read(PHASE_MISMATCHES, [1])
+    limit = max(restart + 4, late_deadline(host))
+
+    def adjust(scenario, result):
+        # Sender slots with the zeros put in, and the expected samples from the mute on one block later
+        slots = result.slots.copy()
+        slots[lost[0]] ^= np.uint32(lost[1])
+        result.slots = np.concatenate((slots[:shift * BLOCK_SLOTS], np.zeros(BLOCK_SLOTS, slots.dtype),
+                                       slots[shift * BLOCK_SLOTS:-BLOCK_SLOTS]))
+        moved = shift * BLOCK_SAMPLES + MUTE_SAMPLES - LAMBDA + SHIFT_SETTLE_SAMPLES
+        if not (result.flags[moved - 2:moved + 2] == "Z").all():
+            raise SystemExit("%s: signal time %d is not inside the mute" % (name, moved))
+        for field in ("output", "flags"):
+            array = getattr(result, field)
+            fill = np.zeros_like(array[:BLOCK_SAMPLES]) if field == "output" else np.full(BLOCK_SAMPLES, "Z")
+            setattr(result, field, np.concatenate((array[:moved], fill, array[moved:-BLOCK_SAMPLES])))
+        print("%-15s zeros put in before block %d, restart at frame %d" % (name, shift, restart))
+    case.adjust = adjust
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), sender_errors=[lost],
+                              resets=[reset])
+    return case, scenario, host, limit
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -1643,6 +1686,17 @@ def build(root, only):
             "The losses of lock with a CRC error before relock of a_relock_crc, with three beams at 4/5 "
             "and one at 1/7 in B.", 132, faults=relock_crc_faults),
         "a_header_crc": lambda: header_crc_case(133),
+        "a_frame_shift": lambda: frame_shift_case(
+            "a_frame_shift", "A", "Three beams at 1/8, 1/9 and 1/10. The sender puts a block of zeros into "
+            "its stream in block 3 of the third running frame, so every later block reaches the pins one "
+            "block late. Lock is lost and regained on the new timing, and payload is taken again from the "
+            "first good block. The markers show the frame-phase mismatch, so the outputs stay zero from the "
+            "mute until the beams restart on the new timing after the realign, and nothing leaves on the "
+            "old grid. PHASE_MISMATCHES must read 1.", 134,
+            [(1, 8), (1, 9), (1, 10)], [-6, 1, 7], [-35, 10, 40]),
+        "b_frame_shift": lambda: frame_shift_case(
+            "b_frame_shift", "B", "The frame shift of a_frame_shift with four beams at 1/7 in B.", 135,
+            [(1, 7)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45]),
         "a_gain_switch": lambda: gain_switch_case(54),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],

@@ -2,10 +2,12 @@
 // Slot 0 of frame F is the sample period in which the boundary of F is
 // registered. The timer aligns on the first block marker after lock, using the
 // block index and frame LSBs, then runs freely and checks every marker against
-// its own count. A marker that is off by more than one sample while locked is
-// counted, and the timer realigns on the first marker after the next lock.
-// realign is held from the aligning marker until a later block-0 marker, so
-// the beam FIFOs are emptied of older frames before any stream restarts.
+// its own count, also while the link relocks. A marker that is off by more than
+// one sample is counted and marks the timer stale, and the timer realigns on the
+// next marker seen while the link is locked. realign is held from the stale
+// marker, or from the aligning one, until a later block-0 marker, so no stream
+// runs on a grid that the link does not confirm and the beam FIFOs are emptied
+// of older frames before any stream restarts.
 module dbf_frame_timer #(
   parameter int COPIES       = 1,
   parameter int AHEAD_COPIES = 1
@@ -93,9 +95,11 @@ module dbf_frame_timer #(
     end
   end
 
-  logic take_mark;
-  assign take_mark = mark && link_locked && (first_mark || !locked_on)
-                     && (!locked_on || stale || !agrees);
+  // Markers come only after a good block, so they are compared while the link relocks as well,
+  // before its payload can leave on a stale grid
+  logic take_mark, off_grid;
+  assign off_grid  = mark && locked_on && !stale && !agrees;
+  assign take_mark = mark && link_locked && (!locked_on || stale || (first_mark && !agrees));
 
   // Frame number correction from frame messages, applied in a sample phase
   // that does not advance the counter
@@ -201,11 +205,11 @@ module dbf_frame_timer #(
       fix_plus_one <= 16'd1;
       fix_plus_two <= 16'd2;
     end else begin
-      if (take_mark)
+      if (take_mark || off_grid)
         realign <= 1'b1;
-      else if (mark && link_locked && mark_index == 3'd0)
+      else if (mark && link_locked && !stale && mark_index == 3'd0)
         realign <= 1'b0;
-      mismatch <= mark && link_locked && locked_on && !agrees;
+      mismatch <= off_grid;
 
       if (frame_message) begin
         fix_pending  <= 1'b1;
@@ -227,7 +231,7 @@ module dbf_frame_timer #(
         if (locked_on && lsb_gap <= 5'd1) numbered <= 1'b1;
       end
 
-      if (mark && link_locked && locked_on && !agrees && !take_mark) stale <= 1'b1;
+      if (off_grid && !take_mark) stale <= 1'b1;
     end
   end
 

@@ -29,19 +29,17 @@ module dbf_mark_sync (
 
   localparam int STOP_CYCLES = 6;
 
-  // Link side
-  logic       mark_toggle;
-  logic [7:0] mark_fields;
+  // Link side. The toggle has no reset, because a link reset that cleared it would give the core
+  // a marker, which the frame timer compares also while the link is not locked.
   // verilator lint_off PROCASSINIT
+  logic       mark_toggle = 1'b0;
+  logic [7:0] mark_fields = '0;
   logic [1:0] clock_divider = '0;
   logic [2:0] toggle_delay = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
-      mark_toggle <= 1'b0;
-      mark_fields <= '0;
-    end else if (link_mark) begin
+    if (link_mark) begin
       mark_toggle <= ~mark_toggle;
       mark_fields <= {link_index, link_frame_lsb};
     end
@@ -49,8 +47,8 @@ module dbf_mark_sync (
 
   always_ff @(posedge link_clk) clock_divider <= clock_divider + 1'b1;
 
-  // Late copy, 25 ns after the toggle and 2.78 ns later against the core grid. It has no reset so
-  // that it follows the toggle through a link reset as well.
+  // Late copy, 25 ns after the toggle and 2.78 ns later against the core grid, without a reset
+  // like the toggle
   always_ff @(posedge link_clk) toggle_delay <= {toggle_delay[1:0], mark_toggle};
 
   // Samples on both edges
