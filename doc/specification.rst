@@ -245,6 +245,52 @@ pipelined, so the verdict on a block is given in slot 1 of the next block. A
 receiver that loses lock on that verdict searches for sync on the same slot
 pair, so relock is not delayed by a block.
 
+Each lane's bit aligner looks for either 8-bit sync pattern (the lane's
+nibbles of the two sync slots) at all four bit offsets. It keeps the matches of
+the last block, 40 words, and takes an offset as a candidate only where the
+pattern matched 40 words earlier as well. The candidate is found when the
+pattern comes back 40 words later once more. Payload that matches a sync
+pattern once is therefore never chased, and the sync slots that pass while a
+candidate is checked stay in the history. After a restart the history is
+refilled for one block, so on clean traffic a lane is found about 120 cycles
+after its restart at the latest, inside the dwell of 160 cycles. A search at the final taps
+or a deskew that still fails is tried again at the same taps at most twice.
+After that the sweep starts over from its first point, with its scores cleared.
+
+Lock time after training starts, in ``link_clk`` cycles:
+
+.. list-table:: Time from the end of a link reset to lock
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Taps to zero (4), then 32 sweep points of a 161-cycle dwell and 3 cycles
+       of scoring, the last 31 after 8 cycles of tap steps
+     - 5,500
+   * - Taps to zero and to the centre of each lane's run (4 + 256)
+     - 260
+   * - Search at the final taps
+     - 161
+   * - Word slip and a second search, when lane 0 is late
+     - 177
+   * - Deskew, up to a block for the first sync pulse and the 8-cycle window
+     - 50
+   * - Two retries, each a search and a deskew
+     - 422
+   * - Deframer search for a sync pair, up to a block and its pipeline
+     - 43
+   * - Nine good blocks and the verdict in slot 1 of the next
+     - 362
+   * - Total, 6,975 cycles at 8.33 ns
+     - 58.1 us
+
+Lock is therefore declared within 60 us of the end of a link reset, and 54.6 us
+after it without retries. The crossing of ``link_locked`` into ``core_clk``
+adds three ``core_clk`` cycles. ``a_link_resets`` resets the link eight times at
+full load and measures 52.8 to 54.4 us. A payload that puts a sync pattern
+into one lane at the same slot and bit offset in three blocks in a row can
+still be taken for the sync slots (see `Known limitations`_).
+
 The deframer starts taking payload and messages at one of two points:
 
 * At power-up, and after a retrain while the core frame timer is not aligned
@@ -1868,7 +1914,7 @@ synchronizer output is low.
      - Training starts on the first ``link_clk`` cycle after the reset. No
        block that began before the reset ended is passed on, in whole or in
        part. Lock is declared on the ninth good block after training, within
-       60 us of the end of the reset. While the core frame timer is aligned,
+       60 us of the end of the reset (58.1 us at most, see `Lock`_). While the core frame timer is aligned,
        payload is taken from the first good block after training and full
        output follows within two frames of lock (`Resume and relock`_). The
        latency stays in the same output sample as before the reset.
@@ -2875,6 +2921,16 @@ and the constraints contain no bound for these two, so their routed delays
 must be read from the routed design. The same holds for the synchronized
 crossings (FIFO pointers, marker toggle and status levels), whose routed
 delays are listed in the place-and-route records.
+
+Sync patterns in the payload. A lane's bit aligner takes a pattern that
+comes back at one bit offset in three blocks in a row, 40 words apart, for its
+sync slots. A payload that puts a sync pattern into one lane at the same slot
+and offset of three blocks in a row, ahead of the real sync slots, can
+therefore make the lane report a false word boundary. The deskew then fails
+and the search is tried again, which the lock time of `Lock`_ allows for
+twice. A payload that keeps doing this for more than three searches uses up
+both retries, and the sweep starts over, so lock comes later than 60 us after
+a link reset. No case sends such a payload.
 
 Reduced eye sweep under Verilator. The DELAYF simulation model has been a
 transport delay since commit b39dbc6 and keeps every edge in Verilator, but

@@ -1344,6 +1344,33 @@ def frame_shift_case(name, variant, notes, seed, ratios, offsets, angles):
     return case, scenario, host, limit
 
 
+# Link resets in a row at full load, each a retrain that must lock within 60 us of its end. They are
+# spaced so that the output of one is judged two frames after its lock before the next begins.
+LINK_RESETS = 8
+LINK_RESET_SPACING_FRAMES = 30
+
+
+def link_resets_faults(case, start, options):
+    """CONTROL 0x101 eight times, each seen by the model as a retrain."""
+    events = [((start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_BLOCKS + 3 + k) * BLOCK_NS
+              for k in range(LINK_RESETS)]
+    options["outages"] = []
+    for event in events:
+        case.events.append((int(event), "reset link"))
+        options["outages"].append((int((event + RESET_LATEST_NS) / SLOT_NS), int((event + RESET_END_NS) / SLOT_NS)))
+
+    def adjust(scenario, result):
+        cuts = []
+        for event in events:
+            cut, _ = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS)
+            free(result, cut, pin_window(0, event + RESET_LATEST_NS)[1] + MUTE_SAMPLES)
+            cuts.append(cut)
+        undisturbed(scenario, result, cuts[0])
+    case.adjust = adjust
+    last = options["outages"][-1][1]
+    return (last // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -1698,6 +1725,11 @@ def build(root, only):
             "b_frame_shift", "B", "The frame shift of a_frame_shift with four beams at 1/7 in B.", 135,
             [(1, 7)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45]),
         "a_gain_switch": lambda: gain_switch_case(54),
+        "a_link_resets": lambda: full_load_case(
+            "a_link_resets", "A", "Eight link resets (CONTROL 0x101) in a row at full load, %d frames apart. "
+            "Each must mute the outputs within 30 samples, lock within 60 us of its end whatever the payload "
+            "words, and give the undisturbed output (F samples) from two frames after lock." %
+            LINK_RESET_SPACING_FRAMES, 136, faults=link_resets_faults),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],

@@ -99,6 +99,7 @@ module dbf_deframer
 
   logic [5:0]  beam_end   [BEAMS];
   logic [5:0]  beam_begin [BEAMS];
+  logic [BEAMS-1:0] beam_used;
   localparam int PAIRS = (BEAMS + 1) / 2;
 
   logic [5:0]  pair_sum    [PAIRS];
@@ -112,6 +113,8 @@ module dbf_deframer
   logic        crc_slot;
   logic        payload_gate;
   logic        verdict_slot;
+  logic        sync_check;
+  logic        header_check;
   logic [BEAMS-1:0] beam_hit;
   logic [31:0] crc_value;
 
@@ -164,13 +167,17 @@ module dbf_deframer
       payload_gate  <= accepting && !block_bad && !detect_bad
                        && slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
       message_slot  <= slot == 6'd3 || slot == 6'd5;
-      verdict_slot  <= slot == 6'd0;
+      sync_check    <= slot == SYNC_VERDICT - 6'd1;
+      header_check  <= slot == HEADER_VERDICT - 6'd1;
+      verdict_slot  <= slot == 6'd0 && enable && !rst;
     end else begin
       crc_load      <= 1'b0;
       crc_enable    <= pair_block0 || pair_other;
       crc_slot      <= 1'b0;
       payload_gate  <= 1'b0;
       message_slot  <= 1'b0;
+      sync_check    <= pair_block0 || pair_other;
+      header_check  <= 1'b0;
       verdict_slot  <= 1'b0;
     end
     next_index    <= slot - 6'(PAYLOAD_FIRST - 2);
@@ -179,7 +186,7 @@ module dbf_deframer
     payload_first <= 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
       beam_hit[b] <= next_index >= beam_begin[b] && next_index < beam_end[b];
-      if (next_index == beam_begin[b] && beam_begin[b] != beam_end[b]) payload_first <= 1'b1;
+      if (next_index == beam_begin[b] && beam_used[b]) payload_first <= 1'b1;
     end
   end
 
@@ -199,10 +206,10 @@ module dbf_deframer
   always_comb begin
     detect_bad = 1'b0;
     if (in_sync && !block_bad) begin
-      if (slot == SYNC_VERDICT)
+      if (sync_check)
         detect_bad = expect_valid ? ((expect_index == 3'd0) ? !pair_block0_seen : !pair_other_seen)
                                   : !(pair_block0_seen || pair_other_seen);
-      else if (slot == HEADER_VERDICT)
+      else if (header_check)
         detect_bad = !counts_ok || !index_ok;
     end
   end
@@ -211,8 +218,9 @@ module dbf_deframer
   // then flushes what the FIFOs already hold
   assign taking = locked || was_locked || resume_early;
 
-  // Verdict on the previous block in slot 1
-  assign verdict    = in_sync && verdict_slot;
+  // Verdict on the previous block in slot 1. in_sync falls only at a verdict or with the framing
+  // reset, which also clears the registered slot flag, so the commit path does without it.
+  assign verdict    = verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
@@ -284,6 +292,7 @@ module dbf_deframer
         beam_end[b]     <= '0;
       end
       for (int k = 0; k < PAIRS; k++) pair_sum[k] <= '0;
+      beam_used       <= '0;
     end else begin
       if (unknown_pending) events[EVENT_UNKNOWN] <= 1'b1;
       unknown_pending <= 1'b0;
@@ -312,7 +321,7 @@ module dbf_deframer
 
         if (detect_bad) begin
           block_bad <= 1'b1;
-          if (slot == SYNC_VERDICT) sync_bad <= 1'b1;
+          if (sync_check) sync_bad <= 1'b1;
           if (taking) bad <= 1'b1;
         end
 
@@ -335,6 +344,8 @@ module dbf_deframer
           end
 
           6'd3: begin
+            // Beams with samples in this block, for the run starts from slot 6 on
+            for (int b = 0; b < BEAMS; b++) beam_used[b] <= header_count[b] != 4'd0;
             message_high    <= word;
             message_known   <= word[31:28] != MSG_IDLE && word[31:28] <= MSG_COMMIT;
             index_ok        <= ((header_index == 3'd0) == this_block0)

@@ -3,7 +3,9 @@
 // its aligner finds the sync slots within the dwell time. Each lane then goes to the middle of its
 // longest good run. If lane 0 ends up with its word boundary two or three bits late, the link
 // CLKDIVF is slipped by one edge-clock cycle, so the boundary sits at a fixed bit offset on every
-// power-up, and the lanes are searched again, frozen and deskewed.
+// power-up, and the lanes are searched again, frozen and deskewed. A search or deskew that fails
+// is tried again at the same taps at most twice, so the time to lock stays bounded, and after that
+// the whole sweep starts over from its first point.
 module dbf_link_train #(
   parameter int LANES        = 8,
   parameter int SWEEP_POINTS = 32,
@@ -34,6 +36,7 @@ module dbf_link_train #(
   localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);
   localparam int TAP_BITS   = $clog2(SWEEP_POINTS * POINT_TAPS + 1);
   localparam int WAIT_BITS  = $clog2(DWELL_CYCLES + 1) + 1;
+  localparam int RETRIES    = 2;
 
   typedef enum logic [3:0] {
     LOAD, DWELL, SCORE, COMPARE, BEST, STEP, CENTER_LOAD, CENTER_STEP, HUNT, SLIP, DESKEW, READY
@@ -45,6 +48,8 @@ module dbf_link_train #(
   logic [TAP_BITS-1:0]   step_count;
   logic                  move_phase;
   logic                  slipped;
+  logic [1:0]            retries;
+  logic                  first_point;
 
   logic [POINT_BITS-1:0] run_start  [LANES];
   logic [POINT_BITS-1:0] run_length [LANES];
@@ -74,6 +79,8 @@ module dbf_link_train #(
       step_count    <= '0;
       move_phase    <= 1'b0;
       slipped       <= 1'b0;
+      retries       <= '0;
+      first_point   <= 1'b1;
       delay_load_n  <= '0;
       delay_move    <= '0;
       word_slip     <= 1'b0;
@@ -94,9 +101,11 @@ module dbf_link_train #(
       delay_move    <= '0;
 
       case (state)
-        // Taps back to zero
+        // Taps back to zero, and the sweep starts over from its first point
         LOAD: begin
           delay_load_n <= '0;
+          point        <= '0;
+          first_point  <= 1'b1;
           wait_count   <= wait_count + 1'b1;
           if (wait_count == 3) begin
             delay_load_n  <= '1;
@@ -111,12 +120,12 @@ module dbf_link_train #(
           if (wait_count == WAIT_BITS'(DWELL_CYCLES)) state <= SCORE;
         end
 
-        // Longest good run per lane
+        // Longest good run per lane. The first point drops the runs of an earlier sweep.
         SCORE: begin
           for (int l = 0; l < LANES; l++) begin
             if (align_found[l]) begin
-              if (run_length[l] == 0) run_start[l] <= point;
-              run_length[l] <= run_length[l] + 1'b1;
+              if (run_length[l] == 0 || first_point) run_start[l] <= point;
+              run_length[l] <= first_point ? POINT_BITS'(1) : run_length[l] + 1'b1;
             end else begin
               run_length[l] <= '0;
             end
@@ -127,8 +136,9 @@ module dbf_link_train #(
         COMPARE: state <= BEST;
 
         BEST: begin
+          first_point <= 1'b0;
           for (int l = 0; l < LANES; l++) begin
-            if (longer[l]) begin
+            if (longer[l] || first_point) begin
               best_length[l] <= run_length[l];
               best_start[l]  <= run_start[l];
             end
@@ -187,7 +197,13 @@ module dbf_link_train #(
           if (wait_count == WAIT_BITS'(DWELL_CYCLES)) begin
             wait_count <= '0;
             if (align_found != '1) begin
-              state <= LOAD;
+              if (retries != 2'(RETRIES)) begin
+                retries       <= retries + 1'b1;
+                align_restart <= 1'b1;
+              end else begin
+                retries <= '0;
+                state   <= LOAD;
+              end
             end else if (lane0_late && !slipped) begin
               word_slip <= 1'b1;
               slipped   <= 1'b1;
@@ -211,10 +227,16 @@ module dbf_link_train #(
 
         DESKEW: begin
           if (deskew_error) begin
-            align_freeze  <= 1'b0;
-            align_restart <= 1'b1;
-            wait_count    <= '0;
-            state         <= HUNT;
+            align_freeze <= 1'b0;
+            wait_count   <= '0;
+            if (retries != 2'(RETRIES)) begin
+              retries       <= retries + 1'b1;
+              align_restart <= 1'b1;
+              state         <= HUNT;
+            end else begin
+              retries <= '0;
+              state   <= LOAD;
+            end
           end else if (deskew_done) begin
             trained <= 1'b1;
             state   <= READY;
