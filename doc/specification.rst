@@ -306,7 +306,7 @@ The deframer starts taking payload and messages at one of two points:
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
-receiver testbench (``tb/unit/link/run.sh``) measures 118.5 to 140.7 ns from
+receiver testbench (``tb/unit/link/run.sh``) measures 127.9 to 140.7 ns from
 the frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
 given for every bad block from the first block whose payload may be taken, so
 also for a bad block between the first good block of a relock and the lock, and
