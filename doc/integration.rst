@@ -444,7 +444,8 @@ Link lock
 ~~~~~~~~~
 
 The receiver declares lock on the ninth good block in a row, and within 60 us
-of the end of a link reset. The core frame timer then
+of the end of a link reset (58.1 us at most, Beamformer specification, section
+Lock). The core frame timer then
 aligns on the next block marker (``STATUS[6]``) and learns the full frame
 number from the next frame message. We clear the link counters with one burst
 and read them again after a while. On a sound link they stay at zero.
@@ -615,8 +616,9 @@ resumes by itself.
        by itself after 64 blocks without a good one, and ``CONTROL``
        ``0x101`` forces a retrain while keeping transmission requested.
    * - Link back with another frame timing
-     - ``PHASE_MISMATCHES`` counts, the beams restart, and an enabled TDD
-       schedule is lost (``TDD_STATE[2]``), so every sample is blanked.
+     - ``PHASE_MISMATCHES`` counts, the outputs stay zero from the mute until
+       the beams restart after the realignment, and an enabled TDD schedule is
+       lost (``TDD_STATE[2]``), so every sample is blanked.
      - Commit the TDD schedule again.
    * - CRC error
      - ``CRC_ERRORS`` and ``BAD_BLOCKS`` count. The outputs mute and the filters

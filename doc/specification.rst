@@ -245,6 +245,52 @@ pipelined, so the verdict on a block is given in slot 1 of the next block. A
 receiver that loses lock on that verdict searches for sync on the same slot
 pair, so relock is not delayed by a block.
 
+Each lane's bit aligner looks for either 8-bit sync pattern (the lane's
+nibbles of the two sync slots) at all four bit offsets. It keeps the matches of
+the last block, 40 words, and takes an offset as a candidate only where the
+pattern matched 40 words earlier as well. The candidate is found when the
+pattern comes back 40 words later once more. Payload that matches a sync
+pattern once is therefore never chased, and the sync slots that pass while a
+candidate is checked stay in the history. After a restart the history is
+refilled for one block, so on clean traffic a lane is found about 120 cycles
+after its restart at the latest, inside the dwell of 160 cycles. A search at the final taps
+or a deskew that still fails is tried again at the same taps at most twice.
+After that the sweep starts over from its first point, with its scores cleared.
+
+Lock time after training starts, in ``link_clk`` cycles:
+
+.. list-table:: Time from the end of a link reset to lock
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Taps to zero (4), then 32 sweep points of a 161-cycle dwell and 3 cycles
+       of scoring, the last 31 after 8 cycles of tap steps
+     - 5,500
+   * - Taps to zero and to the centre of each lane's run (4 + 256)
+     - 260
+   * - Search at the final taps
+     - 161
+   * - Word slip and a second search, when lane 0 is late
+     - 177
+   * - Deskew, up to a block for the first sync pulse and the 8-cycle window
+     - 50
+   * - Two retries, each a search and a deskew
+     - 422
+   * - Deframer search for a sync pair, up to a block and its pipeline
+     - 43
+   * - Nine good blocks and the verdict in slot 1 of the next
+     - 362
+   * - Total, 6,975 cycles at 8.33 ns
+     - 58.1 us
+
+Lock is therefore declared within 60 us of the end of a link reset, and 54.6 us
+after it without retries. The crossing of ``link_locked`` into ``core_clk``
+adds three ``core_clk`` cycles. ``a_link_resets`` resets the link eight times at
+full load and measures 52.8 to 54.4 us. A payload that puts a sync pattern
+into one lane at the same slot and bit offset in three blocks in a row can
+still be taken for the sync slots (see `Known limitations`_).
+
 The deframer starts taking payload and messages at one of two points:
 
 * At power-up, and after a retrain while the core frame timer is not aligned
@@ -260,10 +306,14 @@ The deframer starts taking payload and messages at one of two points:
 The core sees the link through two pulses in ``core_clk``. ``blk_mark`` is
 given for every block whose sync slots are right, once one good block has been
 seen, about three ``link_clk`` cycles after slot 1 plus the crossing. The
-receiver testbench (``tb/unit/link/run.sh``) measures 118.5 to 140.7 ns from
+receiver testbench (``tb/unit/link/run.sh``) measures 127.9 to 140.7 ns from
 the frame boundary at the pins to ``blk_mark`` over its four runs. ``link_bad`` is
-given for every bad block and also for every fall of lock as seen from
-``core_clk``, which covers a lost lock, a link reset and a stopped link clock.
+given for every bad block from the first block whose payload may be taken, so
+also for a bad block between the first good block of a relock and the lock, and
+for every fall of lock as seen from ``core_clk``, which covers a lost lock, a
+link reset and a stopped link clock. Where payload starts with lock, at
+power-up and after a retrain while the timer is not aligned, the bad blocks
+before lock give no ``link_bad``, because nothing has been taken yet.
 The message FIFO carries message types 1 to 4 only, so idle messages never
 reach the core and reserved types are counted in the shell.
 
@@ -382,11 +432,20 @@ run on through the outage, so while the sender keeps its frame timing the
 markers after relock agree with the timer and each beam takes its payload
 again from the first block that the deframer passes on. The timer looks at the
 markers only, so the same holds after a stopped link clock. A realign follows
-only a frame-phase mismatch. When a marker is off the running timer by more
-than one output sample while the link is locked, the mismatch is counted in
-``PHASE_MISMATCHES`` and the timer is marked stale. On the first marker after
-the next lock the timer realigns to the link and the beams restart as after a
-core reset (see below). The bit-exact model follows the same rule.
+only a frame-phase mismatch. The timer compares every marker with its own count,
+also while the link relocks, and a marker comes with the block after the first
+good one. When a marker is off the running timer by more than one output
+sample, the mismatch is counted once in ``PHASE_MISMATCHES`` and the timer is
+marked stale. From that marker on the timer holds ``realign``, so every beam is
+silent, its FIFO is emptied and the gates stay shut, and no payload taken
+during the relock leaves on the old grid. The timer realigns to the link on the
+next marker that comes while the link is locked, which after a relock is the
+first marker after lock, and the beams restart as after a core reset (see
+below). For example, when the sender puts a block of zeros into its stream,
+lock is lost on the zeros and on the block behind them, the first good block
+G1 is passed on, the marker of G2 shows the mismatch, and the beams restart at
+the frame that the block-0 marker after the ninth good block registers. The
+bit-exact model follows the same rule.
 
 Restart after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1338,9 +1397,8 @@ the copy's count. While blanking is enabled every sample is blanked then,
 because the unit cannot confirm the schedule. The timer is out of step during
 a core reset, during the restart that follows a realignment (see `Restart
 after a core reset`_), and after a frame-phase mismatch until the realignment.
-The gates are shut in the first two cases anyway. In the third they can be
-open, and blanking then silences output whose timing is in doubt. Blanking
-for this reason starts at the latest with the second sample after the timer
+The gates are shut in all three cases, in the third because the timer holds
+``realign`` from the mismatch on. Blanking for this reason starts at the latest with the second sample after the timer
 leaves step, and it ends with the sample after the one in whose period the
 check confirms the schedule.
 
@@ -1856,7 +1914,7 @@ synchronizer output is low.
      - Training starts on the first ``link_clk`` cycle after the reset. No
        block that began before the reset ended is passed on, in whole or in
        part. Lock is declared on the ninth good block after training, within
-       60 us of the end of the reset. While the core frame timer is aligned,
+       60 us of the end of the reset (58.1 us at most, see `Lock`_). While the core frame timer is aligned,
        payload is taken from the first good block after training and full
        output follows within two frames of lock (`Resume and relock`_). The
        latency stays in the same output sample as before the reset.
@@ -2863,6 +2921,16 @@ and the constraints contain no bound for these two, so their routed delays
 must be read from the routed design. The same holds for the synchronized
 crossings (FIFO pointers, marker toggle and status levels), whose routed
 delays are listed in the place-and-route records.
+
+Sync patterns in the payload. A lane's bit aligner takes a pattern that
+comes back at one bit offset in three blocks in a row, 40 words apart, for its
+sync slots. A payload that puts a sync pattern into one lane at the same slot
+and offset of three blocks in a row, ahead of the real sync slots, can
+therefore make the lane report a false word boundary. The deskew then fails
+and the search is tried again, which the lock time of `Lock`_ allows for
+twice. A payload that keeps doing this for more than three searches uses up
+both retries, and the sweep starts over, so lock comes later than 60 us after
+a link reset. No case sends such a payload.
 
 Reduced eye sweep under Verilator. The DELAYF simulation model has been a
 transport delay since commit b39dbc6 and keeps every edge in Verilator, but

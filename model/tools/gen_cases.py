@@ -342,6 +342,68 @@ def relock_faults(case, start, options):
     return (resume + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
 
 
+def relock_crc_faults(case, start, options):
+    """Two losses of lock, each followed by good blocks and then one CRC error before lock returns.
+
+    The first loss has two bad blocks and four good ones before the CRC error, the second three bad
+    blocks and seven good ones, so its first good block is already at the pins when the error comes.
+    """
+    case.settings.append("start_frame = %d" % start)
+    link_errors, sender_errors = [], []
+    first = (start + 2) * FRAME_BLOCKS + 5
+    for bad_blocks, good_blocks in ((2, 4), (3, 7)):
+        slot = first * BLOCK_SLOTS + 20
+        link_errors.append((slot, 0x00010000))
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+        for block in range(first + 1, first + bad_blocks):
+            sender_errors.append((block * BLOCK_SLOTS + BLOCK_SLOTS - 1, 0x00000001))
+        crc_block = first + bad_blocks + good_blocks
+        slot = crc_block * BLOCK_SLOTS + 20
+        link_errors.append((slot, 0x00040000))
+        case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00040000)))
+        first += 7 * FRAME_BLOCKS
+    options["link_errors"] = link_errors
+    options["sender_errors"] = sender_errors
+    return first // FRAME_BLOCKS + 1
+
+
+# Header bits whose flip breaks the header check as well as the CRC: the three block index bits
+# and the top bit of the counts of beams 0 and 5
+HEADER_FLIPS = [1 << 29, 1 << 30, 1 << 31, 1 << 3, 1 << 23]
+
+
+def header_crc_case(seed):
+    """Single header bit errors that fail the header check and the CRC together."""
+    variant = "A"
+    case = Case("a_header_crc", variant, "Five single bit errors in the header slot at full load, five frames "
+                "apart and each in another block index: block index bits 29, 30 and 31, and the top bit of the "
+                "counts of beams 0 and 5, so each block fails its header check and its CRC. Every one must give "
+                "a mute and a resume with lock kept. The host clears BAD_BLOCKS and CRC_ERRORS before the first "
+                "error and reads five of each at the end.", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    errors = []
+    for number, mask in enumerate(HEADER_FLIPS):
+        block = (start + 2 + CRC_SPACING_FRAMES * number) * FRAME_BLOCKS + (2 + 3 * number) % FRAME_BLOCKS
+        position = block * BLOCK_SLOTS + 2
+        errors.append((position, mask))
+        case.events.append((int(position * SLOT_NS), "link_error %d %08x" % (position, mask)))
+
+    host.at(start * FRAME_NS)
+    host.write(BAD_BLOCKS, [0, 0])
+    last = start + 2 + CRC_SPACING_FRAMES * len(HEADER_FLIPS)
+    host.at(last * FRAME_NS)
+    host.read(BAD_BLOCKS, [len(HEADER_FLIPS), len(HEADER_FLIPS)])
+    limit = max(last + 1, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), link_errors=errors)
+    return case, scenario, host, limit
+
+
 def retune_case(seed):
     """Beams on several ratios, then a commit that moves every NCO, switches one bank and one weight set."""
     variant = "A"
@@ -1239,6 +1301,76 @@ def capture_relock_case(name, variant, notes, seed, offset):
     return case, scenario, host, limit
 
 
+# Frame shift: the sender puts one block of zeros into its stream, so every later frame reaches the
+# pins one block late. The model runs in the sender's time, with the block after the zeros lost and the
+# realign of a frame-phase mismatch, and the case moves everything after the mute one block on.
+SHIFT_SETTLE_SAMPLES = 40
+
+
+def frame_shift_case(name, variant, notes, seed, ratios, offsets, angles):
+    """A block of zeros in the sender's stream moves its frame timing by one block."""
+    case = Case(name, variant, notes, seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    shift = (start + 2) * FRAME_BLOCKS + 3
+    lost = (shift * BLOCK_SLOTS, 0x00000001)
+    reset = realign(shift, shift)
+    restart = reset.restart_frames()[0]
+
+    host.at((restart + 3) * FRAME_NS)
+    host.read(PHASE_MISMATCHES, [1])
+    limit = max(restart + 4, late_deadline(host))
+
+    def adjust(scenario, result):
+        # Sender slots with the zeros put in, and the expected samples from the mute on one block later
+        slots = result.slots.copy()
+        slots[lost[0]] ^= np.uint32(lost[1])
+        result.slots = np.concatenate((slots[:shift * BLOCK_SLOTS], np.zeros(BLOCK_SLOTS, slots.dtype),
+                                       slots[shift * BLOCK_SLOTS:-BLOCK_SLOTS]))
+        moved = shift * BLOCK_SAMPLES + MUTE_SAMPLES - LAMBDA + SHIFT_SETTLE_SAMPLES
+        if not (result.flags[moved - 2:moved + 2] == "Z").all():
+            raise SystemExit("%s: signal time %d is not inside the mute" % (name, moved))
+        for field in ("output", "flags"):
+            array = getattr(result, field)
+            fill = np.zeros_like(array[:BLOCK_SAMPLES]) if field == "output" else np.full(BLOCK_SAMPLES, "Z")
+            setattr(result, field, np.concatenate((array[:moved], fill, array[moved:-BLOCK_SAMPLES])))
+        print("%-15s zeros put in before block %d, restart at frame %d" % (name, shift, restart))
+    case.adjust = adjust
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), sender_errors=[lost],
+                              resets=[reset])
+    return case, scenario, host, limit
+
+
+# Link resets in a row at full load, each a retrain that must lock within 60 us of its end. They are
+# spaced so that the output of one is judged two frames after its lock before the next begins.
+LINK_RESETS = 8
+LINK_RESET_SPACING_FRAMES = 30
+
+
+def link_resets_faults(case, start, options):
+    """CONTROL 0x101 eight times, each seen by the model as a retrain."""
+    events = [((start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_BLOCKS + 3 + k) * BLOCK_NS
+              for k in range(LINK_RESETS)]
+    options["outages"] = []
+    for event in events:
+        case.events.append((int(event), "reset link"))
+        options["outages"].append((int((event + RESET_LATEST_NS) / SLOT_NS), int((event + RESET_END_NS) / SLOT_NS)))
+
+    def adjust(scenario, result):
+        cuts = []
+        for event in events:
+            cut, _ = pin_window(event + RESET_EARLIEST_NS, event + RESET_END_NS)
+            free(result, cut, pin_window(0, event + RESET_LATEST_NS)[1] + MUTE_SAMPLES)
+            cuts.append(cut)
+        undisturbed(scenario, result, cuts[0])
+    case.adjust = adjust
+    last = options["outages"][-1][1]
+    return (last // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -1567,7 +1699,37 @@ def build(root, only):
             "b_second_bad_block", "B", "The pairs of bad blocks of a_second_bad_block at full load of B.", 52,
             faults=second_bad_block_faults),
         "a_retune_commit": lambda: retune_commit_case(53),
+        "a_relock_crc": lambda: steady_case(
+            "a_relock_crc", "A", [(1, 3)] * 5 + [(1, 10)], FULL_LOAD["A"][1], FULL_LOAD["A"][2],
+            "Two losses of lock with five beams at 1/3 and one at 1/10, each followed by good blocks and "
+            "one CRC error before lock returns: two bad blocks (a link error in the payload of the first "
+            "and a bad CRC sent in the second), four good blocks G1 to G4 and a link error in G5, then "
+            "three bad blocks, seven good ones and a link error in G8, when the data of G1 has reached the "
+            "pins through the beam at 1/10. Payload is taken from G1, and every bad block, those of the "
+            "relock included, must mute within 30 samples and flush the FIFOs and histories, so the output "
+            "resumes exact from the block after it.", 131, faults=relock_crc_faults),
+        "b_relock_crc": lambda: steady_case(
+            "b_relock_crc", "B", [(4, 5)] * 3 + [(1, 7)], FULL_LOAD["B"][1], FULL_LOAD["B"][2],
+            "The losses of lock with a CRC error before relock of a_relock_crc, with three beams at 4/5 "
+            "and one at 1/7 in B.", 132, faults=relock_crc_faults),
+        "a_header_crc": lambda: header_crc_case(133),
+        "a_frame_shift": lambda: frame_shift_case(
+            "a_frame_shift", "A", "Three beams at 1/8, 1/9 and 1/10. The sender puts a block of zeros into "
+            "its stream in block 3 of the third running frame, so every later block reaches the pins one "
+            "block late. Lock is lost and regained on the new timing, and payload is taken again from the "
+            "first good block. The markers show the frame-phase mismatch, so the outputs stay zero from the "
+            "mute until the beams restart on the new timing after the realign, and nothing leaves on the "
+            "old grid. PHASE_MISMATCHES must read 1.", 134,
+            [(1, 8), (1, 9), (1, 10)], [-6, 1, 7], [-35, 10, 40]),
+        "b_frame_shift": lambda: frame_shift_case(
+            "b_frame_shift", "B", "The frame shift of a_frame_shift with four beams at 1/7 in B.", 135,
+            [(1, 7)] * 4, [-3, -1, 1, 3], [-40, -15, 20, 45]),
         "a_gain_switch": lambda: gain_switch_case(54),
+        "a_link_resets": lambda: full_load_case(
+            "a_link_resets", "A", "Eight link resets (CONTROL 0x101) in a row at full load, %d frames apart. "
+            "Each must mute the outputs within 30 samples, lock within 60 us of its end whatever the payload "
+            "words, and give the undisturbed output (F samples) from two frames after lock." %
+            LINK_RESET_SPACING_FRAMES, 136, faults=link_resets_faults),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],

@@ -3,7 +3,7 @@
 // kind, header block index, beam counts and CRC of every block. Payload and messages are
 // written speculatively and committed or discarded in slot 1 of the next block, once the
 // pipelined CRC has been compared. Lock needs nine good blocks in a row and is lost after two bad
-// ones. Every bad block seen while locked gives a one-cycle bad pulse when it is found.
+// ones. Once payload may be taken, every bad block gives a one-cycle bad pulse when it is found.
 module dbf_deframer
   import dbf_pkg::BLOCK_SLOTS, dbf_pkg::MSG_IDLE, dbf_pkg::MSG_COMMIT;
 #(
@@ -79,6 +79,7 @@ module dbf_deframer
   logic        this_block0;
   logic        accepting;
   logic        was_locked;
+  logic        taking;
   logic [2:0]  header_index;
   logic [4:0]  header_frame;
   logic [3:0]  header_count [BEAMS];
@@ -98,6 +99,7 @@ module dbf_deframer
 
   logic [5:0]  beam_end   [BEAMS];
   logic [5:0]  beam_begin [BEAMS];
+  logic [BEAMS-1:0] beam_used;
   localparam int PAIRS = (BEAMS + 1) / 2;
 
   logic [5:0]  pair_sum    [PAIRS];
@@ -111,6 +113,8 @@ module dbf_deframer
   logic        crc_slot;
   logic        payload_gate;
   logic        verdict_slot;
+  logic        sync_check;
+  logic        header_check;
   logic [BEAMS-1:0] beam_hit;
   logic [31:0] crc_value;
 
@@ -163,13 +167,17 @@ module dbf_deframer
       payload_gate  <= accepting && !block_bad && !detect_bad
                        && slot >= 6'(PAYLOAD_FIRST - 1) && slot < 6'(CRC_SLOT - 1);
       message_slot  <= slot == 6'd3 || slot == 6'd5;
-      verdict_slot  <= slot == 6'd0;
+      sync_check    <= slot == SYNC_VERDICT - 6'd1;
+      header_check  <= slot == HEADER_VERDICT - 6'd1;
+      verdict_slot  <= slot == 6'd0 && enable && !rst;
     end else begin
       crc_load      <= 1'b0;
       crc_enable    <= pair_block0 || pair_other;
       crc_slot      <= 1'b0;
       payload_gate  <= 1'b0;
       message_slot  <= 1'b0;
+      sync_check    <= pair_block0 || pair_other;
+      header_check  <= 1'b0;
       verdict_slot  <= 1'b0;
     end
     next_index    <= slot - 6'(PAYLOAD_FIRST - 2);
@@ -178,7 +186,7 @@ module dbf_deframer
     payload_first <= 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
       beam_hit[b] <= next_index >= beam_begin[b] && next_index < beam_end[b];
-      if (next_index == beam_begin[b] && beam_begin[b] != beam_end[b]) payload_first <= 1'b1;
+      if (next_index == beam_begin[b] && beam_used[b]) payload_first <= 1'b1;
     end
   end
 
@@ -198,16 +206,21 @@ module dbf_deframer
   always_comb begin
     detect_bad = 1'b0;
     if (in_sync && !block_bad) begin
-      if (slot == SYNC_VERDICT)
+      if (sync_check)
         detect_bad = expect_valid ? ((expect_index == 3'd0) ? !pair_block0_seen : !pair_other_seen)
                                   : !(pair_block0_seen || pair_other_seen);
-      else if (slot == HEADER_VERDICT)
+      else if (header_check)
         detect_bad = !counts_ok || !index_ok;
     end
   end
 
-  // Verdict on the previous block in slot 1
-  assign verdict    = in_sync && verdict_slot;
+  // From the first block whose payload may be taken, every bad block must reach the core, which
+  // then flushes what the FIFOs already hold
+  assign taking = locked || was_locked || resume_early;
+
+  // Verdict on the previous block in slot 1. in_sync falls only at a verdict or with the framing
+  // reset, which also clears the registered slot flag, so the commit path does without it.
+  assign verdict    = verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
 
   // Payload routing
@@ -279,6 +292,7 @@ module dbf_deframer
         beam_end[b]     <= '0;
       end
       for (int k = 0; k < PAIRS; k++) pair_sum[k] <= '0;
+      beam_used       <= '0;
     end else begin
       if (unknown_pending) events[EVENT_UNKNOWN] <= 1'b1;
       unknown_pending <= 1'b0;
@@ -307,8 +321,8 @@ module dbf_deframer
 
         if (detect_bad) begin
           block_bad <= 1'b1;
-          if (slot == SYNC_VERDICT) sync_bad <= 1'b1;
-          if (locked) bad <= 1'b1;
+          if (sync_check) sync_bad <= 1'b1;
+          if (taking) bad <= 1'b1;
         end
 
         case (slot)
@@ -321,7 +335,7 @@ module dbf_deframer
             // After a lock loss, or a retrain while the core timer still runs, payload is taken
             // again from the first good block, so the filters refill while lock is declared
             // anew; at power-up we wait for lock
-            accepting    <= locked || was_locked || resume_early || good_run == 4'(LOCK_BLOCKS - 1);
+            accepting    <= taking || good_run == 4'(LOCK_BLOCKS - 1);
             if (!detect_bad && expect_valid) begin
               mark           <= 1'b1;
               mark_index     <= expect_index;
@@ -330,6 +344,8 @@ module dbf_deframer
           end
 
           6'd3: begin
+            // Beams with samples in this block, for the run starts from slot 6 on
+            for (int b = 0; b < BEAMS; b++) beam_used[b] <= header_count[b] != 4'd0;
             message_high    <= word;
             message_known   <= word[31:28] != MSG_IDLE && word[31:28] <= MSG_COMMIT;
             index_ok        <= ((header_index == 3'd0) == this_block0)
@@ -387,11 +403,10 @@ module dbf_deframer
             unknown_pending <= message_unknown[1];
             if (overflowed != '0 || msg_overflowed) events[EVENT_OVERFLOW] <= 1'b1;
           end else begin
+            // A block that the sync or header check has marked bad counts its CRC error as well
             events[EVENT_BAD_BLOCK] <= 1'b1;
-            if (!block_bad) begin
-              events[EVENT_CRC] <= 1'b1;
-              if (locked) bad <= 1'b1;
-            end
+            if (!crc_match) events[EVENT_CRC] <= 1'b1;
+            if (!block_bad && taking) bad <= 1'b1;
             good_run     <= '0;
             bad_run      <= (bad_run == 2'(UNLOCK_BLOCKS)) ? bad_run : bad_run + 1'b1;
             expect_index <= expect_index + 1'b1;
