@@ -12,9 +12,9 @@ TB    := ecp5_ddr_stub.sv tb_mgmt.sv
 OOC_FREQ := 166
 SEED     := 1
 
-.PHONY: all lint icarus icarus_cells verilator corrupt synth ooc decode
+.PHONY: all lint icarus icarus_cells verilator corrupt synth ooc decode bridge
 
-all: lint icarus icarus_cells verilator corrupt synth decode
+all: lint icarus icarus_cells verilator corrupt synth decode bridge
 
 $(BUILD):
 	mkdir -p $@
@@ -51,6 +51,19 @@ corrupt: | $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb.vvp -s tb_mgmt $(TB) $(RTL)
 	! vvp -n $(BUILD)/tb.vvp +script=$(BUILD)/corrupt.hex > $(BUILD)/corrupt.log
 	grep -q 'differs at byte 27' $(BUILD)/corrupt.log
+
+# The register bridge alone, with core_clk stopped and restarted around core resets, three
+# seeds in Icarus and one in Verilator
+BRIDGE := $(ROOT)/rtl/dbf_pkg.sv tb_bridge.sv $(ROOT)/rtl/shell/mgmt/dbf_mgmt_bridge.sv
+
+bridge: | $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_bridge.vvp -s tb_bridge $(BRIDGE)
+	for seed in 1 2 3; do vvp -n $(BUILD)/tb_bridge.vvp +seed=$$seed; done > $(BUILD)/bridge_icarus.log
+	grep -c '^PASS' $(BUILD)/bridge_icarus.log | grep -qx 3
+	verilator --binary --timing -j 2 -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module tb_bridge \
+	  -Mdir $(BUILD)/verilator_bridge $(BRIDGE) > $(BUILD)/verilator_bridge_build.log
+	$(BUILD)/verilator_bridge/Vtb_bridge +seed=4 > $(BUILD)/bridge_verilator.log
+	grep -q '^PASS' $(BUILD)/bridge_verilator.log
 
 # The engine's decode of the following address, proved for every address and seen to fail
 decode: | $(BUILD)
