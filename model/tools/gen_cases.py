@@ -1362,6 +1362,68 @@ def phy_control_case(seed):
     return case, scenario, host, limit
 
 
+# STATUS while the reference is away: management PLL locked and link clock present, with the core
+# PLL, the reference and dac_tx_enable clear. Link locked, core aligned and gate open (bits 0, 6
+# and 7) are core_clk copies that the documents do not give for a stopped core clock, so they
+# are left free.
+STATUS_REFERENCE_LOST = 0x14
+STATUS_CORE_FLAGS = 0xC1
+REFERENCE_OUTAGE_NS = 60000
+
+
+def ref_loss_port_case(name, variant, ratio, seed):
+    """Reference stopped in traffic while the host uses the port; core registers answer busy at once."""
+    case = Case(name, variant, "The DAC reference stops in traffic for %d us. A STATUS read in the outage "
+                "answers with bits 1, 3 and 5 clear and bits 2 and 4 set, a CORE_BUILD read right behind it answers busy at once, "
+                "and so does a GAIN read after it. CONTROL, MDIO_STATUS and an SPI read of clock chip "
+                "register 0x045 are served, and 30 us after the first STATUS read STATUS and CORE_BUILD "
+                "answer in the same way. Every reply must come within reply_wait_us of its request. 5 us "
+                "after the reference returns CORE_BUILD and GAIN read their values, and a GAIN[0] write aimed "
+                "at the end of the core reset answers OK." % (REFERENCE_OUTAGE_NS // 1000), seed)
+    # Zero offset, because the NCO phase starts again at the restart frame, which is not certain
+    beams, weights, banks, host, carry = configured(case, variant, [ratio], [0], [20])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    stop = ((start + 3) * FRAME_BLOCKS + 3) * BLOCK_NS
+    resume = stop + REFERENCE_OUTAGE_NS
+    case.events += [(int(stop), "core_ref_stop"), (int(resume), "core_ref_start"),
+                    (int(stop) + 1000, "core_write_after_reset %05x %08x" % (mgmt.GAIN, GAINS[0]))]
+    reset = Reset(samples(stop), samples(stop + 1500), samples(resume + 800), samples(resume + 6000))
+
+    # In the outage: shell registers, MDIO and SPI served, core registers busy
+    def outage_reads():
+        host.read(mgmt.STATUS, [STATUS_REFERENCE_LOST], free=[STATUS_CORE_FLAGS])
+        host.read(mgmt.CORE_BUILD, [0], status=mgmt.STATUS_BUSY)
+        host.read(mgmt.GAIN, [0], status=mgmt.STATUS_BUSY)
+
+    host.at(stop + 3000)
+    outage_reads()
+    host.read(mgmt.CONTROL, [0x100])
+    host.read(MDIO_STATUS, [0])
+    host.write(SPI_CONTROL, [0x00001801, 0x80450000])
+    host.read(SPI_STATUS, [1])
+    host.at(host.time_ns + 5000)
+    host.read(SPI_STATUS, [0])
+    host.read(SPI_DATA, [spi_register(0x045)])
+    if host.time_ns > stop + 33000:
+        raise SystemExit("%s: the SPI read runs into the second STATUS read" % name)
+    host.at(stop + 33000)
+    outage_reads()
+
+    # Reference back: the core answers again
+    host.at(resume + 5000)
+    host.read(mgmt.CORE_BUILD, [CORE_BUILD[variant]])
+    host.read(mgmt.GAIN, GAINS)
+    limit = late_deadline(host)
+    frames = max(reset.restart_frames()[-1] + 10, limit) + TAIL_FRAMES
+    case.settings += ["spi_transfers = 1", "reply_wait_us = 10"]
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=[reset])
+    return case, scenario, host, limit
+
+
 # PHY reset lengths in sup_clk cycles (40 ns): the short ones that run_tb.sh gives the short cases,
 # and the defaults of dbf_top for the release case
 PHY_SHORT = (64, 512)
@@ -1568,6 +1630,8 @@ def build(root, only):
             faults=second_bad_block_faults),
         "a_retune_commit": lambda: retune_commit_case(53),
         "a_gain_switch": lambda: gain_switch_case(54),
+        "a_ref_loss_port": lambda: ref_loss_port_case("a_ref_loss_port", "A", (1, 3), 101),
+        "b_ref_loss_port": lambda: ref_loss_port_case("b_ref_loss_port", "B", (1, 2), 102),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],

@@ -46,6 +46,7 @@ Each case directory holds `case.txt`, `link.hex`, `mgmt_tx.hex`, `mgmt_rx.hex`, 
 | `mdio_frames`, `spi_transfers` | number of MDIO frames and SPI transfers that the board models must see |
 | `phy_resets` | number of PHY reset pulses, the power-on one included, that the PHY model must see |
 | `host_waits_for_resets` | 0 lets the case host send its requests while the testbench still probes the registers after a reset event (see Timing of a case) |
+| `reply_wait_us` | time the case host waits for each reply before it counts the reply missing and sends the next request (100 by default) |
 | `reset_slot` | a slot, counted from slot 0 of the frame that a `core_reset_at` names, in which one aimed core reset must begin, one line each. Each aimed reset takes the lowest listed slot not hit yet among those its `sup_clk` edges can reach |
 
 Each line of `events.txt` is a time in ns and an event.
