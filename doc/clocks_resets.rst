@@ -279,6 +279,11 @@ flip-flop with an asynchronous set (``write_reset``), released on the next
 ``core_clk`` edge. Its management side is described in the Beamformer
 specification, section Capture resets.
 
+The register bridge takes ``core_rst`` or ``cfg_rst`` the same way into
+``core_down``, and two flip-flops bring that flag into ``mgmt_clk``. Its
+management side therefore sees a core reset while ``core_clk`` is stopped and
+answers core accesses busy itself (Beamformer specification, section Resets).
+
 Causes
 ~~~~~~
 

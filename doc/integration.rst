@@ -389,7 +389,10 @@ PLL and reference status
 
 ``STATUS`` is a shell register and always answers. Core registers answer busy
 until the DAC reference is present, the core PLL has locked and the core has
-left its reset. If the clock chip must be programmed before it gives
+left its reset. With the reference missing, ``core_clk`` may not run at all,
+and a core access is then answered busy by the management side at once
+(Beamformer specification, section Resets), so a host can poll ``CORE_BUILD``
+from the start. If the clock chip must be programmed before it gives
 ``dac_ref_clk``, it is done now, because the SPI controller runs on the
 management clock. The DAC is set up once ``STATUS[3]`` is set, since
 ``dac_reset_n`` stays low while the reference is missing.

@@ -1065,9 +1065,10 @@ section Resets. At the ports a verification test sees the following.
      - The first blocks are used for training. Payload and messages are used
        from the block that declares lock, the ninth good block in a row.
    * - Core
-     - Core registers answer busy. The DAC domain is reset with the core, so
-       the DAC lanes and ``dac_tx_enable`` are low. Shell registers answer
-       normally.
+     - Core registers answer busy, also while a lost DAC reference stops
+       ``core_clk`` (Beamformer specification, section Resets). The DAC domain
+       is reset with the core, so the DAC lanes and ``dac_tx_enable`` are low.
+       Shell registers answer normally.
      - The first core access in the first ``core_clk`` cycle after the reset
        is served, and it sees the kept configuration.
    * - DAC

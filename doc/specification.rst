@@ -1832,6 +1832,24 @@ the core. The soft resets of the ``CONTROL`` register are held for 64 ``sup_clk`
 cycles (2.56 us). The supervision oscillator may be up to 100 ppm off, which
 changes these times by less than a nanosecond.
 
+The busy answer to a core access normally comes from the core side of the
+register bridge, in ``core_clk``. A lost DAC reference can stop ``core_clk``,
+so the management side answers as well. It keeps a flag, ``core_down``, that
+``core_rst`` or ``cfg_rst`` sets at once, also while ``core_clk`` is stopped,
+and that is released on the first ``core_clk`` edge after both have fallen. The
+flag reaches ``mgmt_clk`` through two flip-flops. A core access that still has
+no answer 32 ``mgmt_clk`` cycles after it started, while the flag is seen, is
+answered busy there, within 36 ``mgmt_clk`` cycles (288 ns) of its start or
+of the start of the core reset, whichever comes later. The bridge then
+answers every later core access busy at once, without passing it on, until the
+core side has answered the abandoned one. The core side does that within a few
+``core_clk`` cycles of the clock's return, and because the supervisor keeps the
+core in reset until the core PLL has been locked for 16 ``sup_clk`` cycles,
+that answer is busy and the abandoned access never reaches the core. A slow
+acknowledge from a core out of reset is never cut short, because the flag is
+then clear. The shell registers, ``CONTROL`` and the MDIO and SPI controllers
+run in ``mgmt_clk`` and are served throughout.
+
 The table gives what a reset of one domain alone does while traffic runs, and
 what the first transfer on the domain's own port sees after the reset ends.
 The end of a reset is the first clock edge of the domain at which its
@@ -1866,8 +1884,9 @@ synchronizer output is low.
        cleared, and the gates shut. An armed commit is dropped or completed
        as in `Core reset during a switch`_. Weights, beam settings, gains,
        enables, complete flags, coefficient banks and core counters are kept.
-       Core registers answer busy. The DAC domain is reset with the core, so
-       the DAC lanes and ``dac_tx_enable`` are low. An armed or running
+       Core registers answer busy, also while ``core_clk`` is stopped. The
+       DAC domain is reset with the core, so the DAC lanes and
+       ``dac_tx_enable`` are low. An armed or running
        calibration capture is aborted, and a complete one is kept (see
        `Capture resets`_).
      - A register read or write that reaches the core in its first

@@ -957,6 +957,16 @@ core region.
      - 4.74 / 4.74 ns, from 903d1e5
      - yes
 
+   * - ``core_clk``, set at once by ``core_rst`` or ``cfg_rst``
+     - ``mgmt_clk``
+     - ``core_down`` of the register bridge
+     - two flip-flops, fed by the flag's own flip-flop
+     - above 1.9e10 years, as the register answer toggle, which changes more
+       often
+     - none, the level is used alone
+     - not yet measured
+     - not yet measured
+
    * - ``mgmt_clk``
      - ``core_clk``
      - capture command toggle, with the arm flag, start frame and offset
@@ -1225,6 +1235,8 @@ above. Nothing here was measured on a board. The following remain open:
 * The VCO range of the PLLs and the frequency tolerance and jitter of the
   three reference clocks, which are assumed.
 * The crossings and start-up paths on seeds other than the one named above.
+* The routed delay of ``core_down`` into ``mgmt_clk``, which no layout has
+  carried yet.
 * The RGMII receive window, its hand-over and every other routed figure of
   image A at 091932e, whose run stopped at the time limit before routing
   ended.
