@@ -82,6 +82,41 @@ Out of context at cc25abe, seed 1:
 Both now miss 166 MHz on seed 1, against 175.47 MHz at ab17f4b, and neither worst path is
 the counter. We have not looked into the receive parser path yet.
 
+## Busy answer with core_clk stopped
+
+The bridge now answers a core access busy on the management side when `core_clk` stops in
+a core reset (record "Core register access during a reference outage"). That adds the
+`core_down` flag and its two synchronizer flip-flops, a six-bit wait counter, the pending
+and abandoned flags and a zero select on the answer. `make -C tb/unit/mgmt ooc SEED=<n>`
+at 29b393c (before) and at 818b329 (after), with the same tools as above:
+
+| Seed | mgmt_clk before | mgmt_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 179.50 MHz | 170.68 MHz | 233.48 MHz | 247.95 MHz |
+| 2 | 179.50 MHz | 179.76 MHz | 301.11 MHz | 315.66 MHz |
+| 3 | 184.98 MHz | 173.76 MHz | 253.94 MHz | 256.48 MHz |
+| 4 | 181.23 MHz | 169.55 MHz | 271.89 MHz | 258.67 MHz |
+
+Every seed passes 166 MHz before and after. The unit went from 2576 to 2635 TRELLIS_COMB
+and from 2545 to 2556 TRELLIS_FF. The worst `mgmt_clk` path after the change lies outside
+the bridge on every seed (receive position, engine status, engine index and engine reply
+into the transmit length), so the lower figures of seeds 1, 3 and 4 come from a changed
+placement. Seed 1 after:
+
+```
+Info: Max frequency for clock   'rx_clk': 269.98 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'link_clk': 610.87 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'core_clk': 247.95 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock 'mgmt_clk': 170.68 MHz (PASS at 166.00 MHz)
+```
+
+The bridge alone (`make ooc UNIT=dbf_mgmt_bridge FREQ=166`, seed 2, inferred cells) went
+from 453.3 to 288.8 MHz in `mgmt_clk` and from 324.8 to 369.1 MHz in `core_clk`, with 43
+to 101 LUT4 and 187 to 198 flip-flops. Its worst `mgmt_clk` path is now the pending flag
+into the read data select (3.46 ns, three levels). The `core_clk` to `mgmt_clk` pair
+maximum went from 1.30 to 1.62 ns, because the held read data now passes the zero select
+of the busy answer on its way into `rdata`.
+
 ## Not checked
 
 Hold times were not reported. The DDR cells and the RGMII pin timing are outside this run.
