@@ -113,7 +113,7 @@ tb-short:
 	python3 tests/run_cases.py $(TB_SHORT_CASES)
 
 # Unit testbenches, each in its own build folder
-UNITS := core dac interp link nco capture tdd mdio_spi supervisor
+UNITS := core dac interp link nco capture tdd mdio_spi supervisor fifo
 
 # The units are independent, so they run side by side
 UNIT_JOBS ?= 4

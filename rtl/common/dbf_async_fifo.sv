@@ -2,8 +2,11 @@
 // Writes advance a private pointer. The reader only sees them once write_commit publishes that
 // pointer, and write_discard drops everything written since the last commit. The read side can
 // flush to the published pointer, and it does the same while in reset, so a reset of either side
-// followed by a flush leaves the FIFO empty. Both synchronized pointers are converted from gray
-// code one cycle after they are synchronized, which only makes full and empty a little late.
+// followed by a flush leaves the FIFO empty. A commit moves the published pointer by a whole
+// block and a flush moves the read pointer by the whole level, so a synchronized pointer can mix
+// old and new bits for a cycle, and such a jump is only taken from two equal samples in a row.
+// Both synchronized pointers are converted from gray code one cycle after they are synchronized,
+// which only makes full and empty a little late.
 // The word that becomes the head on the next advance is brought out as well, so that a reader
 // far away can keep its own registered copy of the head.
 module dbf_async_fifo #(
@@ -48,6 +51,7 @@ module dbf_async_fifo #(
   logic [ADDR_BITS:0] commit_pointer;
   logic [ADDR_BITS:0] commit_gray;
   logic [ADDR_BITS:0] read_gray_at_write;
+  logic [ADDR_BITS:0] read_gray_previous;
   logic [ADDR_BITS:0] read_pointer_at_write;
 
   logic [ADDR_BITS:0] read_pointer;
@@ -61,7 +65,13 @@ module dbf_async_fifo #(
     .clk(write_clk), .async_in(read_gray), .sync_out(read_gray_at_write)
   );
 
-  always_ff @(posedge write_clk) read_pointer_at_write <= from_gray(read_gray_at_write);
+  // The full flag keeps the last read pointer that two samples in a row agreed on. That pointer
+  // is never ahead of the real one, so a mixed sample during a flush can only make the flag late.
+  always_ff @(posedge write_clk) begin
+    read_gray_previous <= read_gray_at_write;
+    if (read_gray_at_write == read_gray_previous)
+      read_pointer_at_write <= from_gray(read_gray_at_write);
+  end
   assign write_full = (write_pointer - read_pointer_at_write) >= (ADDR_BITS + 1)'(DEPTH);
 
   // The memory write is registered once more, because the block RAM often sits far from the
@@ -110,7 +120,10 @@ module dbf_async_fifo #(
   // pointer first covers it, one read_clk cycle after the synchronizer. Its output then already
   // holds the word whenever fetch takes it, and staged_data can be a fabric register that a
   // distant reader copies without the 5 ns clock-to-output of the RAM.
+  logic                 restart_request;
+  logic                 restart_waiting;
   logic                 restart;
+  logic                 commit_steady;
   logic                 committed;
   logic [ADDR_BITS:0]   following;
   logic [ADDR_BITS:0]   following_gray;
@@ -121,17 +134,27 @@ module dbf_async_fifo #(
   logic                 advance;
   logic [WIDTH-1:0]     staged_data;
 
-  assign restart        = read_rst || read_flush;
-  assign following      = read_pointer + 1'b1;
-  assign following_gray = to_gray(following);
-  assign committed      = read_gray != commit_gray_converted;
-  assign advance        = staged && (!read_valid || read_pop);
-  assign fetch          = !restart && committed && (!staged || advance);
+  // A restart loads the commit pointer only when two samples in a row agree, and it is held
+  // past its request until it has done so. A commit gives at most two changing samples and
+  // commits are a block apart, so the hold is two cycles at most. Outside a restart a mixed
+  // sample does no harm, because it lasts one cycle and the one word fetched in it is below the
+  // new commit.
+  assign restart_request = read_rst || read_flush;
+  assign restart         = restart_request || restart_waiting;
+  assign commit_steady   = commit_gray_at_read == commit_gray_converted;
+  assign following       = read_pointer + 1'b1;
+  assign following_gray  = to_gray(following);
+  assign committed       = read_gray != commit_gray_converted;
+  assign advance         = staged && (!read_valid || read_pop);
+  assign fetch           = !restart && committed && (!staged || advance);
 
   always_ff @(posedge read_clk) begin
+    restart_waiting <= restart && !commit_steady;
     if (restart) begin
-      read_pointer <= commit_pointer_at_read;
-      read_gray    <= commit_gray_converted;
+      if (commit_steady) begin
+        read_pointer <= commit_pointer_at_read;
+        read_gray    <= commit_gray_converted;
+      end
       staged       <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
@@ -146,14 +169,13 @@ module dbf_async_fifo #(
     end
   end
 
-  // RAM stage
-  assign ram_address = restart   ? commit_pointer_at_read[ADDR_BITS-1:0]
-                     : committed ? following[ADDR_BITS-1:0] : read_pointer[ADDR_BITS-1:0];
+  // RAM stage. A restart reads nothing, because the cycle after its load is never a fetch and
+  // reads the word at the loaded pointer.
+  assign ram_address = committed ? following[ADDR_BITS-1:0] : read_pointer[ADDR_BITS-1:0];
 
-  // Every compare starts at registers, and the reset and fetch only select among them
-  assign ram_read = restart   ? commit_gray_at_read != commit_gray_converted
-                  : committed ? fetch && following_gray != commit_gray_at_read
-                  :             read_gray != commit_gray_at_read;
+  // Every compare starts at registers, and the fetch only selects among them
+  assign ram_read = !restart && (committed ? fetch && following_gray != commit_gray_at_read
+                                           : read_gray != commit_gray_at_read);
 
   always_ff @(posedge read_clk)
     if (ram_read) ram_data <= memory[ram_address];
