@@ -14,14 +14,20 @@ module tb_fifo #(
   localparam int  PAYLOAD_FIRST = 7;
   localparam int  PAYLOAD_SLOTS = 32;
   localparam real CORE_NS = 1000.0 / 90.0;
+  localparam real HOLD_NS = 0.269;
   localparam real LINK_NS = 1000.0 / 120.0;
 
-  // Bounds checked on the read side. A word is staged within COMMIT_NS of its commit, and
-  // within RESTART_NS of the last cycle of a restart request. A restart drops every word
-  // committed DROP_NS or more before its last request cycle and keeps every word committed
-  // KEEP_NS or more after it. The FIFO may hold a restart EXTRA_CYCLES past the request.
-  localparam real COMMIT_NS = 5.0 * CORE_NS;
-  localparam real RESTART_NS = 5.0 * CORE_NS;
+  // Bounds checked on the read side. A word that finds the staged register empty enters it
+  // on the fourth core edge after its commit has reached the synchronizer (the route skew and
+  // the hold time after the commit), and no later than RESTART_CYCLES edges after the last
+  // cycle of a restart, its hold included. A word that is not staged at all is reported after
+  // IDLE_NS.
+  // A restart drops every word committed DROP_NS or more before its last request cycle and
+  // keeps every word committed KEEP_NS or more after it. The FIFO may hold a restart
+  // EXTRA_CYCLES past the request.
+  localparam int  COMMIT_CYCLES = 4;
+  localparam int  RESTART_CYCLES = 2;
+  localparam real IDLE_NS = 6.0 * CORE_NS;
   localparam real DROP_NS = 4.0 * CORE_NS;
   localparam real KEEP_NS = CORE_NS;
   localparam int  EXTRA_CYCLES = 2;
@@ -350,6 +356,7 @@ module tb_fifo #(
   bit     draining = 1'b0;
 
   real    last_request_time = -1.0e9;
+  real    last_restart_time = -1.0e9;
   bit     restart_since_take = 1'b1;
   bit     restart_since_fetch = 1'b1;
   int     last_taken_order = -1;
@@ -411,15 +418,24 @@ module tb_fifo #(
 
   // Word that entered the staged register at the last edge
   task automatic note_fetch(input logic [WIDTH-1:0] word);
-    int tag;
+    int  tag;
+    real fetch_time, latency, due;
     fetches++;
     if (!word_ok(word)) return;
     tag = tag_of(word);
     if (tag_state[tag] != COMMITTED || tag_epoch[tag] != epoch) return;
     if (tag_order[tag] <= last_fetched_order) return;
-    if (!restart_since_fetch && tag_order[tag] == last_fetched_order + 1
-        && $realtime - CORE_NS - tag_commit_time[tag] > latency_most && !previous_staged)
-      latency_most = $realtime - CORE_NS - tag_commit_time[tag];
+
+    // Staged in time when the register was free
+    fetch_time = $realtime - CORE_NS;
+    latency = fetch_time - tag_commit_time[tag];
+    due = tag_commit_time[tag] + dut.commit_pointer_sync.skew + HOLD_NS + real'(COMMIT_CYCLES) * CORE_NS;
+    if (last_restart_time + real'(RESTART_CYCLES) * CORE_NS > due)
+      due = last_restart_time + real'(RESTART_CYCLES) * CORE_NS;
+    if (!previous_staged && fetch_time > due + 0.01)
+      fail($sformatf("word %0d committed at %0.3f ns staged at %0.3f ns, %0.3f ns late", tag,
+                     tag_commit_time[tag], fetch_time, fetch_time - due));
+    if (!previous_staged && !restart_since_fetch && latency > latency_most) latency_most = latency;
     last_fetched_order = tag_order[tag];
     restart_since_fetch = 1'b0;
     read_position_low = (ADDR_BITS + 1)'(tag_position[tag]) + POINTER_ONE;
@@ -460,8 +476,8 @@ module tb_fifo #(
       // Staged within its bound
       order = waiting_order();
       if (!staged && !request && !draining && order < committed_count
-          && tag_commit_time[committed_tags[order]] <= $realtime - CORE_NS - COMMIT_NS
-          && last_request_time <= $realtime - CORE_NS - RESTART_NS
+          && tag_commit_time[committed_tags[order]] <= $realtime - CORE_NS - IDLE_NS
+          && last_request_time <= $realtime - CORE_NS - IDLE_NS
           && tag_epoch[committed_tags[order]] == epoch)
         fail($sformatf("word %0d committed at %0.3f ns not staged", committed_tags[order],
                        tag_commit_time[committed_tags[order]]));
@@ -488,6 +504,7 @@ module tb_fifo #(
     end
     mixed_last = dut.commit_pointer_sync.out_mixed;
 
+    if (dut.restart === 1'b1) last_restart_time = $realtime;
     if (request) begin
       last_request_time = $realtime;
       restart_since_take = 1'b1;
