@@ -279,6 +279,16 @@ flip-flop with an asynchronous set (``write_reset``), released on the next
 ``core_clk`` edge. Its management side is described in the Beamformer
 specification, section Capture resets.
 
+The read side of a link FIFO is reset by ``core_rst`` (through a register of
+its own for each beam FIFO) and flushed by ``link_bad`` and ``link_in_reset``.
+In every cycle of a reset or flush it loads the synchronized commit pointer,
+but only when the last two samples of that pointer are equal, because a block
+commit can be sampled with a mix of old and new bits. When the request ends
+without such a cycle, the reset or flush is held until one comes, at most two
+``core_clk`` cycles. The write side's full flag likewise takes the read pointer
+only from two equal samples in a row. The rule and its latency are given in the
+Timing budget, section Clock domain crossings.
+
 Causes
 ~~~~~~
 

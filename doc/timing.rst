@@ -828,7 +828,8 @@ core region.
    * - ``link_clk``
      - ``core_clk``
      - beam and message FIFO commit pointers
-     - gray-coded async FIFO, two flip-flops
+     - gray-coded async FIFO, two flip-flops, a restart loads the pointer
+       only from two equal samples in a row (see below)
      - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
      - 1.61 / 1.61 ns, from 82fe673
@@ -847,7 +848,8 @@ core region.
    * - ``core_clk``
      - ``link_clk``
      - beam and message FIFO read pointers
-     - gray-coded async FIFO, two flip-flops
+     - gray-coded async FIFO, two flip-flops, the full flag takes the
+       pointer only from two equal samples in a row (see below)
      - 1.0e8 years
      - 8.33 ns
      - 1.66 / 2.43 ns, from 82fe673
@@ -1140,6 +1142,52 @@ and the ``sup_clk`` to ``mgmt_clk`` maximum 1.33 ns, and the rows of these two
 pairs carry those figures. Every clock-to-clock maximum of 82fe673 is below
 7.0 ns, and the shortest bound of a pointer, handshake or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
 the route to the ``dac_reset_n`` pad and not a crossing.
+
+Gray code keeps a synchronized pointer exact only while the pointer moves by
+one step between samples, and the link FIFO pointers move further at two
+points. A commit publishes a whole block of three to eight words at once. For a
+commit from 7 to 12 the commit pointer goes from 0000000100 to 0000001010 in
+gray code, and a ``core_clk`` edge inside the bit skew can take 0000001000,
+which decodes to 15. A restart of the read side (``core_rst``, ``link_bad`` or
+``link_in_reset``) moves the read pointer by the whole level in the same way,
+which ``link_clk`` can sample mixed. A mixed sample lasts one cycle. In normal
+running it does no harm, because the read side fetches at most one word in that
+cycle and that word lies below the new commit. Wherever a pointer is kept, it is
+taken only from two successive synchronized samples that agree:
+
+* a restart loads the commit pointer only in a cycle in which the last two
+  samples are equal. If the request ends without such a cycle, the restart is
+  held until one comes. A commit changes at most two successive samples and
+  the commits to one FIFO are a 40-slot block apart, so the hold is at most two
+  ``core_clk`` cycles;
+* the full flag keeps the last read pointer that two successive samples agreed
+  on. The read pointer only moves forward, so the kept value can make the flag
+  rise early but never lets a full FIFO be written. A beam FIFO holds at most
+  88 of its 512 words (Beamformer specification, section Latency), so the flag
+  does not rise in operation.
+
+Normal running keeps its latency. A committed word enters the staged register
+on the fourth ``core_clk`` edge after the commit has reached the first
+flip-flop, which is at most four core periods plus the bit skew and the hold
+time (47.1 ns with a skew of 2.43 ns). After a restart the first word is staged
+two cycles after the restart ends, so a held restart delays it by two cycles
+(22.2 ns) at most. The full flag takes a read pointer one ``link_clk`` cycle
+later than from a single sample. While the reader pops in every core cycle the
+pointer changes three times in four ``link_clk`` cycles, so two successive
+samples still agree at least once in four.
+
+The FIFO testbench (``tb/unit/fifo/run.sh``) checks these rules on both FIFO
+shapes. Its synchronizer model gives every bit a route delay of up to 2.43 ns
+and resolves a bit that changes inside the flip-flop window at random, and the
+link clock drifts against ``core_clk`` so that every phase is met. The
+testbench sweeps core resets and flushes against the commits and checks that
+no uncommitted, discarded or stale word is handed out, that a restart drops
+every word committed four core cycles or more before its last request cycle and
+keeps every word committed a cycle or more after it, that the full flag never
+rises on a
+FIFO that is not full, that a restart is held at most two cycles and that
+every word is staged within the bounds above. It measures at most 46.5 ns from
+commit to staged register.
 
 Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
 beam FIFOs and of the capture are written and read by their own two clocks, so

@@ -54,7 +54,10 @@ module dbf_async_fifo #(
   logic [ADDR_BITS:0] read_gray_previous;
   logic [ADDR_BITS:0] read_pointer_at_write;
 
+  // The level that the top-level testbench reads needs the top bit of read_pointer
+  // verilator lint_off UNUSEDSIGNAL
   logic [ADDR_BITS:0] read_pointer;
+  // verilator lint_on UNUSEDSIGNAL
   logic [ADDR_BITS:0] read_gray;
   logic [ADDR_BITS:0] commit_gray_at_read;
   logic [ADDR_BITS:0] commit_gray_converted;
@@ -142,8 +145,6 @@ module dbf_async_fifo #(
   assign restart_request = read_rst || read_flush;
   assign restart         = restart_request || restart_waiting;
   assign commit_steady   = commit_gray_at_read == commit_gray_converted;
-  assign following       = read_pointer + 1'b1;
-  assign following_gray  = to_gray(following);
   assign committed       = read_gray != commit_gray_converted;
   assign advance         = staged && (!read_valid || read_pop);
   assign fetch           = !restart && committed && (!staged || advance);
@@ -152,15 +153,19 @@ module dbf_async_fifo #(
     restart_waiting <= restart && !commit_steady;
     if (restart) begin
       if (commit_steady) begin
-        read_pointer <= commit_pointer_at_read;
-        read_gray    <= commit_gray_converted;
+        read_pointer   <= commit_pointer_at_read;
+        read_gray      <= commit_gray_converted;
+        following      <= commit_pointer_at_read + 1'b1;
+        following_gray <= to_gray(commit_pointer_at_read + 1'b1);
       end
       staged       <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
-        read_pointer <= following;
-        read_gray    <= following_gray;
+        read_pointer   <= following;
+        read_gray      <= following_gray;
+        following      <= following + 1'b1;
+        following_gray <= to_gray(following + 1'b1);
       end
       if (fetch)        staged <= 1'b1;
       else if (advance) staged <= 1'b0;
@@ -169,8 +174,9 @@ module dbf_async_fifo #(
     end
   end
 
-  // RAM stage. A restart reads nothing, because the cycle after its load is never a fetch and
-  // reads the word at the loaded pointer.
+  // RAM stage. The pointer after read_pointer is kept in registers of its own, so no adder
+  // lies between them and the RAM. A restart reads nothing, because the cycle after its load
+  // is never a fetch and reads the word at the loaded pointer.
   assign ram_address = committed ? following[ADDR_BITS-1:0] : read_pointer[ADDR_BITS-1:0];
 
   // Every compare starts at registers, and the fetch only selects among them

@@ -136,3 +136,19 @@ The release aims the reference-loss write from the clocks the testbench drives. 
 
 `tb/mark_sweep.py` builds the testbench with the model in place of `rtl/common/dbf_sample_flop.sv` (Verilator by default, `--simulator icarus`), runs every phase and seed, and writes the phase table (`--table`). `--rtl-tree` and `--replace` build another RTL tree, for example the one of an earlier commit taken with `git archive`.
 
+
+## Synchronizer model
+
+`tb/dbf_sync_bits_random.sv` stands in for `dbf_sync_bits` in the link FIFO testbench (`tb/unit/fifo`). Each bit reaches the first flip-flop through its own route delay, drawn once per run from `+seed` and the instance name between 0 and the skew (`+sync_skew_ns`, default 2.43 ns, the largest routed delay of a `link_clk` and `core_clk` crossing in the Timing budget, section Clock domain crossings). A bit whose arrival falls inside the setup-and-hold window of the marker sampling model is taken or not at random, drawn again on every edge. A bus that changes several bits at once can therefore be sampled with some bits old and some new, as a routed gray pointer can. The model counts such mixed samples and flags them (`out_mixed`) as they leave the second stage, so the testbench can tell which restarts met one. `tb/sync_bits_tb.sv` checks the model, and `tb/unit/fifo/run.sh` runs that check first in both simulators.
+
+The FIFO testbench writes blocks of 3 to 8 words (1 or 2 for the message FIFO shape) in the payload slots of 40-slot blocks and commits or discards them in slot 1 of the next block, as the deframer does. The link clock drifts by 60 to 260 ppm against `core_clk`, so one run meets every phase. Core resets and flushes are timed against the commits, half of them ending in the cycles in which a commit reaches the read side, and link resets, two stalls of the reader that fill the FIFO and random pop gaps come on top. `FIFO_RTL` runs the same checks on another `dbf_async_fifo.sv`.
+
+| Check | Rule |
+|---|---|
+| words | every word handed out was written and committed, comes after the last one handed out, and follows it directly unless a restart came between |
+| restart | the first word after a restart starts a block, every word committed four core cycles or more before the last request cycle is dropped, and every word committed a cycle or more after it is kept |
+| full flag | known, and never high while the FIFO holds fewer than its depth by the read pointer of 12 `link_clk` cycles before |
+| restart hold | the restart inside the FIFO lasts at most two cycles past the request |
+| latency | a word that finds the staged register empty enters it by the fourth core edge after its commit has reached the synchronizer (skew and hold time included) and by the second edge after the restart ends, and no committed word waits more than six core cycles unstaged |
+| end | every word committed after the last restart is handed out |
+| coverage | at least 1000 words handed out and 50 restarts, at least one restart that ended with a mixed commit sample, at least one mixed read pointer sample on the write side, and a FIFO that filled |
