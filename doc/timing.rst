@@ -1186,7 +1186,7 @@ every word committed four core cycles or more before its last request cycle and
 keeps every word committed a cycle or more after it, that the full flag never
 rises on a
 FIFO that is not full, that a restart is held at most two cycles and that
-every word is staged within the bounds above. It measures at most 46.5 ns from
+every word is staged within the bounds above. It measures at most 46.7 ns from
 commit to staged register.
 
 Two kinds of crossing never appear in the nextpnr report. The block RAMs of the
