@@ -54,7 +54,7 @@ module dbf_mgmt_engine
   logic [8:0]  index, read_index;
   logic [31:0] address;
   logic        to_core, to_aux, in_range, last_word;
-  logic        done;
+  logic        answer_error, answer_last, answer_more;
   logic [31:0] rdata;
   logic [1:0]  status;
 
@@ -73,21 +73,35 @@ module dbf_mgmt_engine
   // multiplexer fed the reply status and the state directly. A word is still issued and a
   // reply still handed on in the same cycle as without the register: the next word skips
   // FETCH, and reply_valid rises in the WAIT cycle that takes the last answer.
+  // The answer is sorted into error, last word and more words as it is registered,
+  // because decoding done, status and last_word behind the register took up to five LUT
+  // levels spread over both management pieces. last_word cannot change in WAIT before
+  // the answer, so the sorted flags equal that decode.
+  logic       answer_done;
+  logic [1:0] answer_status;
+
+  assign answer_done   = to_core ? core_done : to_aux ? aux_done : shell_done;
+  assign answer_status = to_core ? core_status : to_aux ? aux_status : shell_status;
+
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
-      done   <= 1'b0;
-      rdata  <= '0;
-      status <= REG_OK;
+      answer_error <= 1'b0;
+      answer_last  <= 1'b0;
+      answer_more  <= 1'b0;
+      rdata        <= '0;
+      status       <= REG_OK;
     end else begin
-      done   <= state == WAIT && (to_core ? core_done : to_aux ? aux_done : shell_done);
-      rdata  <= to_core ? core_rdata : to_aux ? aux_rdata : shell_rdata;
-      status <= to_core ? core_status : to_aux ? aux_status : shell_status;
+      answer_error <= state == WAIT && answer_done && answer_status != REG_OK;
+      answer_last  <= state == WAIT && answer_done && answer_status == REG_OK && last_word;
+      answer_more  <= state == WAIT && answer_done && answer_status == REG_OK && !last_word;
+      rdata        <= to_core ? core_rdata : to_aux ? aux_rdata : shell_rdata;
+      status       <= answer_status;
     end
 
   logic finishing;
-  assign finishing = state == WAIT && done && (status != REG_OK || last_word);
+  assign finishing = state == WAIT && (answer_error || answer_last);
 
-  assign reply_write   = state == WAIT && done && status == REG_OK && !reply.write;
+  assign reply_write   = state == WAIT && (answer_last || answer_more) && !reply.write;
   assign reply_address = index[7:0];
   assign reply_data    = rdata;
   assign reply_valid   = state == REPLY || finishing;
@@ -173,24 +187,22 @@ module dbf_mgmt_engine
         end
 
         WAIT:
-          if (done) begin
-            if (status != REG_OK) begin
-              state        <= REPLY;
-              reply_status <= {7'd0, index, 14'd0, status};
-              reply_words  <= index;
-            end else if (last_word) begin
-              state        <= REPLY;
-              reply_status <= '0;
-              reply_words  <= reply.count;
-            end else begin
-              state     <= LATCH;
-              index     <= index + 1'b1;
-              address   <= next_address;
-              last_word <= next_last;
-              in_range  <= next_in_range;
-              to_core   <= next_to_core;
-              to_aux    <= next_to_aux;
-            end
+          if (answer_error) begin
+            state        <= REPLY;
+            reply_status <= {7'd0, index, 14'd0, status};
+            reply_words  <= index;
+          end else if (answer_last) begin
+            state        <= REPLY;
+            reply_status <= '0;
+            reply_words  <= reply.count;
+          end else if (answer_more) begin
+            state     <= LATCH;
+            index     <= index + 1'b1;
+            address   <= next_address;
+            last_word <= next_last;
+            in_range  <= next_in_range;
+            to_core   <= next_to_core;
+            to_aux    <= next_to_aux;
           end
 
         REPLY:
