@@ -40,36 +40,37 @@ module dbf_mgmt_rx
     ARP_SENDER_IP, TARGET_IP, SOURCE_PORT, TARGET_PORT, UDP_LENGTH, ARP_TARGET, REQUEST, ADDRESS
   } field_t;
 
-  function automatic field_t field_after(input logic [10:0] position);
+  // Field and checksum flag of the byte after the one at position, decoded a byte early
+  // into field_ahead and checksum_ahead, so that no decode lies between position and field
+  function automatic field_t field_after_next(input logic [10:0] position);
     case (position)
-      11'd4:   return DESTINATION;
-      11'd10:  return SOURCE;
-      11'd12:  return TYPE;
-      11'd20:  return HEADER;
-      11'd22:  return PROTOCOL;
-      11'd26:  return ARP_SENDER_MAC;
-      11'd28:  return SOURCE_IP;
-      11'd30:  return ARP_SENDER_IP;
-      11'd32:  return TARGET_IP;
-      11'd34:  return SOURCE_PORT;
-      11'd36:  return TARGET_PORT;
-      11'd38:  return UDP_LENGTH;
-      11'd40:  return ARP_TARGET;
-      11'd44:  return REQUEST;
-      11'd48:  return ADDRESS;
+      11'd3:   return DESTINATION;
+      11'd9:   return SOURCE;
+      11'd11:  return TYPE;
+      11'd19:  return HEADER;
+      11'd21:  return PROTOCOL;
+      11'd25:  return ARP_SENDER_MAC;
+      11'd27:  return SOURCE_IP;
+      11'd29:  return ARP_SENDER_IP;
+      11'd31:  return TARGET_IP;
+      11'd33:  return SOURCE_PORT;
+      11'd35:  return TARGET_PORT;
+      11'd37:  return UDP_LENGTH;
+      11'd39:  return ARP_TARGET;
+      11'd43:  return REQUEST;
+      11'd47:  return ADDRESS;
       default: return NO_FIELD;
     endcase
   endfunction
 
   // IPv4 header words end on the odd positions from 15 to 33
-  function automatic logic checksum_after(input logic [10:0] position);
-    return position[10:5] == '0 && !position[0] && position[4:0] >= 5'd14 ||
-           position == 11'd32;
+  function automatic logic checksum_after_next(input logic [10:0] position);
+    return position[10:5] == '0 && position[0] && position[4:0] >= 5'd13;
   endfunction
 
   state_t      state;
-  field_t      field;
-  logic        checksum_word, oversize;
+  field_t      field, field_ahead;
+  logic        checksum_word, checksum_ahead, oversize;
   logic [10:0] position;
   logic [55:0] recent;
   logic [63:0] window;
@@ -134,6 +135,8 @@ module dbf_mgmt_rx
       position       <= '0;
       field          <= NO_FIELD;
       checksum_word  <= 1'b0;
+      field_ahead    <= NO_FIELD;
+      checksum_ahead <= 1'b0;
       oversize       <= 1'b0;
       data_offset    <= '0;
       recent         <= '0;
@@ -193,8 +196,10 @@ module dbf_mgmt_rx
         // keeps the delimiter compare out of their enables
         HUNT: begin
           position      <= '0;
-          field         <= NO_FIELD;
-          checksum_word <= 1'b0;
+          field          <= NO_FIELD;
+          field_ahead    <= NO_FIELD;
+          checksum_word  <= 1'b0;
+          checksum_ahead <= 1'b0;
           oversize      <= 1'b0;
           data_offset   <= 11'h7CE;
           crc           <= '1;
@@ -214,8 +219,10 @@ module dbf_mgmt_rx
             // The first seven bytes of the fixed ARP fields, compared one byte early
             arp_prefix <= window[55:0] == 56'h0001_0800_0604_00;
             position      <= position + 1'b1;
-            field         <= field_after(position);
-            checksum_word <= checksum_after(position);
+            field          <= field_ahead;
+            field_ahead    <= field_after_next(position);
+            checksum_word  <= checksum_ahead;
+            checksum_ahead <= checksum_after_next(position);
             data_offset   <= data_offset + 1'b1;
             if (position == 11'd1599) oversize <= 1'b1;
 
