@@ -2344,8 +2344,13 @@ EBR sites. The regions are given in ``flow/floorplan/shell_regions.json`` as
 rectangles of logic tiles (x and y inclusive) and lists of EBR sites, and a
 shell cell belongs to a region by its hierarchy. Shell cells outside the named
 hierarchies (top-level glue between shell and core) may sit in any shell
-region. No rectangle covers a DSP row or the two logic rows on either side of
-it, so every DSP site keeps core logic above and below it. Variant A needs 140
+region. No rectangle covers a DSP row. Only the two short rectangles that join
+the management pieces (columns 113 to 124, rows 8 to 9 and 11 to 12) lie on the
+logic rows next to one, beside DSP sites of row 10 that no core unit uses, so
+every DSP site of the core floorplan keeps core logic above and below it. The
+LUT that joins the core and DAC resets carries the name of the capture's
+``write_rst`` port but resets the DAC interface's start-up registers, so it is
+named in the DAC region. Variant A needs 140
 of the 156 multipliers, which leaves the core no DSP site to spare.
 
 .. list-table:: Shell regions
@@ -2371,8 +2376,9 @@ of the 156 multipliers, which leaves the core no DSP site to spare.
      - ``mgmt``, ``shell_bus``, ``supervisor``, ``sample_grid``, ``clocks``,
        ``mgmt_reset``, ``core_reset``, ``cfg_reset``, ``mdio``, ``spi``,
        ``control_pins``
-     - 40, 2 to 124, 7 and 104, 13 to 124, 21
-     - 699
+     - 40, 2 to 124, 7 and 104, 13 to 124, 21, joined by 113, 8 to 124, 9
+       and 113, 11 to 124, 12
+     - 747
      - 8, right end of row 22 (x = 105 to 120)
    * - Calibration capture, along EBR row 82
      - ``capture``
@@ -2382,10 +2388,10 @@ of the 156 multipliers, which leaves the core no DSP site to spare.
    * - Core
      - ``core``
      - every other logic tile
-     - 8,009
+     - 7,961
      - 134, rows 22, 46 and 70 outside the pockets, and all 156 DSP sites
 
-The shell regions take 2,446 of the 10,455 logic tiles (23 %).
+The shell regions take 2,494 of the 10,455 logic tiles (24 %).
 
 The core uses 58 of its 134 EBR sites in A and 52 in B.
 
