@@ -430,11 +430,19 @@ def stream_samples(blocks, usable, beam, start, stop, L, M):
     return x, owner
 
 
+def message_frame(blocks, usable, frame):
+    """First frame from the restart frame on whose frame message the core has taken, where the beams
+    restart. The message travels in block 0 of its frame, so a bad block 0 moves the start a frame on."""
+    while frame * FRAME_BLOCKS < len(blocks) and not usable[frame * FRAME_BLOCKS]:
+        frame += 1
+    return frame
+
+
 def beam_output(scenario, settings, blocks, usable, outages, beam, restarts=()):
     """Interpolator output of one beam per signal-time sample, 16-bit I and Q.
 
-    `restarts` pairs each reset with the frame at which the beam restarts from its frame message
-    (None when it does not restart).
+    `restarts` pairs each reset with its restart frame (None when the beams do not restart). The
+    beam restarts there or at the first later frame whose message the core has taken.
     """
     K = TAPS[scenario.variant]
     total = scenario.frames * FRAME_SAMPLES
@@ -469,6 +477,7 @@ def beam_output(scenario, settings, blocks, usable, outages, beam, restarts=()):
             if frame is None:
                 shut |= n >= reset.cut()
                 continue
+            frame = message_frame(blocks, usable, frame)
             restart_n = frame * FRAME_SAMPLES - D
             shut |= (n >= reset.cut()) & (n < restart_n)
             first_sample, _ = frame_phase(frame - start, L, M)
@@ -593,13 +602,14 @@ def restart_open_sample(scenario, settings, frame, beams):
     return first
 
 
-def flag_resets(scenario, settings, flags, outputs, choices, beams):
+def flag_resets(scenario, settings, flags, outputs, choices, beams, blocks, usable):
     """Don't care where a reset may cut the output or where its possible restart frames disagree."""
     total = len(flags)
     largest = np.max([np.abs(output).reshape(total, -1).max(axis=1) for output in outputs], axis=0)
     for choice in choices:
         for reset, frame in choice:
-            opens = None if frame is None else restart_open_sample(scenario, settings, frame, beams)
+            opens = None if frame is None else restart_open_sample(
+                scenario, settings, message_frame(blocks, usable, frame), beams)
             if opens is None:
                 continue
             window = np.arange(max(opens - 2, 0), min(opens + 3, total))
@@ -683,7 +693,7 @@ def run(scenario):
     beam_out, output = runs[0]
     flags = flag_samples(scenario, settings, outages, output, beams)
     if scenario.resets:
-        flags = flag_resets(scenario, settings, flags, [o for _, o in runs], choices, beams)
+        flags = flag_resets(scenario, settings, flags, [o for _, o in runs], choices, beams, blocks, usable)
     output[flags == "Z"] = 0
 
     # Samples that a host write may leave with the old or the new gain or enable

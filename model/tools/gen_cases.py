@@ -20,10 +20,10 @@ from dbf import capture, mgmt, tdd  # noqa: E402
 from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, delay  # noqa: E402
 from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune, msg_weight  # noqa: E402
 from dbf.nco import frequency_word  # noqa: E402
-from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
+from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages, stream_for,  # noqa: E402
                           steering_weights, weight_word)
-from dbf.top import (LAMBDA, MUTE_SAMPLES, PIN_SPREAD, PIPELINE, RESET_CYCLES, TAPS, TRAINING_BLOCKS,  # noqa: E402
-                     Reset, expect_lines, realign, run)
+from dbf.top import (BEAMS, LAMBDA, MUTE_SAMPLES, PIN_SPREAD, PIPELINE, RESET_CYCLES, TAPS,  # noqa: E402
+                     TRAINING_BLOCKS, Reset, Scenario, expect_lines, realign, run)
 
 GENERATOR = "model/tools/gen_cases.py"
 SAMPLE_NS = 1000.0 / 30.0
@@ -689,6 +689,122 @@ def restart_late_message_case(name, variant, seed):
     scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
                               gains=list(GAINS), resets=resets)
     return case, scenario, host, limit
+
+
+FIFO_UNDERFLOWS, COUNT_MISMATCHES = 0x01042, 0x01043
+
+
+def sparse_blocks_case(seed):
+    """Beams with M above 10 L, whose sender leaves some blocks without a sample of them."""
+    variant = "A"
+    ratios = [(1, 11), (2, 21), (3, 31), (3, 34), (5, 57)]
+    delays = [delay(TAPS[variant], M, L) for L, M in ratios]
+    case = Case("a_sparse_blocks", variant, "Five beams enabled by one commit at 1/11, 2/21, 3/31, 3/34 and 5/57 "
+                "(D = %s), so the sample after one that ends a block can lie two blocks on and the block "
+                "between carries no sample of that beam. The output is exact for eight frames from the start, "
+                "and FIFO_UNDERFLOWS and COUNT_MISMATCHES, cleared at the start, read 0 at the end." %
+                ", ".join(str(d) for d in delays), seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [-8, -3, 1, 4, 8], [-40, -15, 5, 25, 50])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    host.at(start * FRAME_NS)
+    host.write(FIFO_UNDERFLOWS, [0, 0])
+    host.at((start + 8) * FRAME_NS)
+    host.read(FIFO_UNDERFLOWS, [0, 0])
+    limit = max(start + 9, late_deadline(host))
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+    return case, scenario, host, limit
+
+
+def restart_error_case(name, variant, ratios, block, notes, seed):
+    """An aimed core reset with a certain restart frame R and one CRC error in a block of R, lock kept."""
+    delays = [delay(TAPS[variant], M, L) for L, M in ratios]
+    case = Case(name, variant, notes % tuple(delays), seed)
+    offsets = ODD_OFFSETS[variant][:len(ratios)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, [-35, -10, 15, 40][:len(ratios)])
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    reset = aimed_reset(case, start + 4, 60, 68)
+    restart, = reset.restart_frames()
+    slot = (restart * FRAME_BLOCKS + block) * BLOCK_SLOTS + 20
+    case.events.append((int(slot * SLOT_NS), "link_error %d %08x" % (slot, 0x00010000)))
+
+    host.at(reset.end_latest * SAMPLE_NS + 4 * FRAME_NS)
+    for b, beam in enumerate(beams):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(beam.L, beam.M), beam.word, 2])
+    limit = max(restart + 6, late_deadline(host))
+    case.settings.append("sup_ppm = %d" % SUP_PPM)
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=[reset], link_errors=[(slot, 0x00010000)])
+    return case, scenario, host, limit
+
+
+def realign_restart_case(seed):
+    """Lock lost and regained on another frame numbering at full load of B, so the timer realigns."""
+    variant = "B"
+    case = Case("b_realign_restart", variant, "", seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    # The sync slots of blocks 4 and 5 of frame j are broken, and from j on the sender numbers its frames
+    # 13 lower. Lock returns at the end of block 6 of j + 1 and the marker of block 7 realigns the timer,
+    # so the hold lasts one block, the shortest it can, and the beams restart at j + 2.
+    jump = start + 3
+    errors = [((jump * FRAME_BLOCKS + block) * BLOCK_SLOTS, 0x00000001) for block in (4, 5)]
+    reset = realign(jump * FRAME_BLOCKS + 4, jump * FRAME_BLOCKS + 5)
+    restart, = reset.restart_frames()
+    case.notes = (
+        "Four beams at 4/5 (D = 13). The sync slots of blocks 4 and 5 of frame %d are broken, so lock is lost, "
+        "and from that frame on the sender numbers its frames %d lower. When lock returns the beams have "
+        "filled their FIFOs, the marker of block 7 of the next frame finds the timer off and realigns it, and "
+        "the beams restart at frame %d, one block after the start of the hold, which is too short to empty "
+        "the FIFOs before block 0 of that frame arrives. Every beam must restart with its first sample at "
+        "signal time -13 of that frame, and the samples after the restart are exact." % (
+            jump, -RENUMBER_STEP, restart))
+    limit = restart + 4
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), sender_errors=errors,
+                              renumber=[(jump, RENUMBER_STEP)], resets=[reset])
+    return case, scenario, host, carry
+
+
+def stream_start_case(name, variant, changes, notes, seed):
+    """Beams retuned by one commit to other ratios, each restarting its stream at the commit's frame."""
+    ratios = [old for old, _ in changes]
+    K = TAPS[variant]
+    case = Case(name, variant, notes % tuple(delay(K, M, L) for pair in changes for L, M in pair), seed)
+    offsets = ODD_OFFSETS[variant][:len(ratios)]
+    beams = case.beams(ratios, offsets)
+    weights = np.ones((8, 1), complex) if len(beams) == 1 else steering_weights([-35, -10, 15, 40][:len(beams)], TAPER)
+    banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
+    retuned = []
+    for b, (_, (L, M)) in enumerate(changes):
+        banks[(b, 1)] = bank_for(variant, M)
+        retuned.append(Beam(L, M, frequency_word((offsets[b] + 1.3) * 1e6), 1, tones_for(b, case.rng)))
+    host = host_setup(variant, banks)
+    carry = deadline(host)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+
+    switch = start + 4
+    place_messages([msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word) for b, beam in enumerate(retuned)],
+                   switch - 2, switch, messages)
+    limit = switch + 4
+    frames = limit + TAIL_FRAMES
+    streams = [[stream_for(old, start, switch), stream_for(new, switch, frames)] for old, new in zip(beams, retuned)]
+    for stream in streams:
+        stream[0].stop_frame = switch
+    streams += [[] for _ in range(len(beams), BEAMS[variant])]
+    scenario = Scenario(variant, frames, streams, messages, banks, trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+    return case, scenario, host, carry
 
 
 def relock_blocks_case(seed):
@@ -1568,6 +1684,39 @@ def build(root, only):
             faults=second_bad_block_faults),
         "a_retune_commit": lambda: retune_commit_case(53),
         "a_gain_switch": lambda: gain_switch_case(54),
+        "a_sparse_blocks": lambda: sparse_blocks_case(111),
+        "a_restart_crc": lambda: restart_error_case(
+            "a_restart_crc", "A", [(1, 3), (1, 4), (1, 6), (1, 10)], 0,
+            "A core reset (CONTROL bit 1) aimed at slots 20 to 22 of its frame, so that its restart frame R is "
+            "certain, and a CRC error in block 0 of R, which carries the frame message of R, with lock kept. "
+            "No beam can start R, and every beam must start R + 1 with its first sample at signal time -D of "
+            "R + 1. The beams run at 1/3, 1/4, 1/6 and 1/10 (D = %d, %d, %d and %d), so the first starts R + 1 in "
+            "the frame after it and the second at slot 79 of R + 1, with the words of R still in their FIFOs "
+            "when they miss R. The NCOs start from phase 0 at signal time 0 of R.", 112),
+        "b_restart_crc": lambda: restart_error_case(
+            "b_restart_crc", "B", [(4, 5), (1, 2), (1, 4), (2, 7)], 0,
+            "The case of a_restart_crc in B, with beams at 4/5, 1/2, 1/4 and 2/7 (D = %d, %d, %d and %d). "
+            "The first two miss R at slots 21 and 14 of R + 1, after block 0 of R + 1 has started to arrive.", 113),
+        "a_restart_bad_block": lambda: restart_error_case(
+            "a_restart_bad_block", "A", [(1, 3), (1, 4), (2, 9)], 5,
+            "A core reset (CONTROL bit 1) aimed at slots 20 to 22 of its frame, so that its restart frame R is "
+            "certain, and a CRC error in block 5 of R with lock kept. The beam at 1/3 (D = %d) starts R at "
+            "slot 8 of R + 1, after the bad block has emptied its FIFO, so it must start R on its grid with "
+            "zeros for the flushed samples and take data again from block 6 of R. The beams at 1/4 and 2/9 "
+            "(D = %d and %d) have started R before the bad block. Every beam is exact from its restart on, "
+            "and the mute and the resume of the bad block are checked as for any bad block.", 114),
+        "b_realign_restart": lambda: realign_restart_case(115),
+        "a_stream_start": lambda: stream_start_case(
+            "a_stream_start", "A", [((1, 4), (1, 6))],
+            "One beam at 1/4 (D = %d) with weight 65535 on every antenna is retuned by a commit for frame Fc to "
+            "1/6 (D = %d) in its other bank. The new stream starts at slot 61 of Fc, while the last words of "
+            "blocks 6 and 7 of Fc - 1 are still in the FIFO. Its output m = 0, at signal time -53 of Fc, must "
+            "hold its sample 0, and the new stream is exact from there.", 116),
+        "b_stream_start": lambda: stream_start_case(
+            "b_stream_start", "B", [((1, 2), (1, 4)), ((11, 14), (3, 4)), ((2, 5), (1, 4)), ((3, 4), (1, 2))],
+            "Four beams retuned by one commit for frame Fc, each into its other bank: 1/2 to 1/4 (D = %d to %d), "
+            "11/14 to 3/4 (D = %d to %d), 2/5 to 1/4 (D = %d to %d) and 3/4 to 1/2 (D = %d to %d). Every new "
+            "stream must hold its sample 0 at its output m = 0 and be exact from there.", 117),
     }
     settings = {"b_reset_mgmt": PPM_ENDS["minus"],
                 "a_reset_rgmii": PPM_ENDS["plus"] + ["phy_clock_stops_in_reset = 1"],
