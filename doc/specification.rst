@@ -187,7 +187,10 @@ block ``n`` (counted from the start of F0) is therefore
 and no block holds more than ``ceil(10L/M)`` samples of one beam, which is 8
 at 24 MS/s. As an example, a beam at 13/128 (3.046875 MS/s) sends 2 samples in
 its first block (nominal times 0 and 9.85) and then mostly 1 per block, with
-cumulative counts 2, 3, 4, 5 and so on.
+cumulative counts 2, 3, 4, 5 and so on. When M is above 10L a block can hold no
+sample of the beam. A beam at 1/11 sends its samples at nominal times 0, 11,
+22 and so on, one per block up to time 99, and block 10 (times 100 to 109) is
+empty.
 
 The receiver cannot see the fractional position of the beam grid from the
 counts alone, so the frame message carries it. The frame phase of beam ``b``
@@ -611,7 +614,9 @@ the start of ``realign`` up to slot 8 of the restart frame R (see `Restart
 after a core reset`_).
 
 Each sample in the beam FIFO carries a block-start flag and its block index,
-and the interpolator tracks which block its next sample must come from. If the
+and the interpolator tracks which block its next sample must come from. The
+next sample lies in the same block or one or two blocks on, and a first sample
+at a phase ``ph`` of 10L or more lies in block 1 of its frame. If the
 FIFO is empty when a carry needs a sample, an underflow is counted. If the
 sample at the head does not match the expected block, a count mismatch is
 counted. In both cases the interpolator shifts zeros, drops stale samples, and

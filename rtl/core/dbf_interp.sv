@@ -95,8 +95,9 @@ module dbf_interp #(
   logic        [10:0] ten_l;
   logic signed [7:0]  start_offset;
   logic        [8:0]  derived_thresh, derived_step, derived_base;
-  logic        [10:0] derived_ten_l;
-  logic               derived_carry;
+  logic        [10:0] derived_ten_l, derived_start_time;
+  logic        [11:0] derived_twenty_l;
+  logic               derived_carry, derived_start_late;
 
   always_ff @(posedge core_clk) begin
     three_l      <= {2'b00, stage_l} + {1'b0, stage_l, 1'b0};
@@ -104,12 +105,15 @@ module dbf_interp #(
     ten_l        <= {1'b0, stage_l, 3'b000} + {3'b000, stage_l, 1'b0};
     start_offset <= $signed({1'b0, stage_phi0}) - $signed({1'b0, stage_ph});
 
-    derived_step   <= three_l;
-    derived_thresh <= three_m - three_l;
-    derived_ten_l  <= ten_l;
-    derived_carry  <= !start_offset[7];
-    derived_base   <= 9'(start_offset) + 9'({start_offset, 1'b0})
-                      + (start_offset[7] ? three_m : 9'd0);
+    derived_step       <= three_l;
+    derived_thresh     <= three_m - three_l;
+    derived_ten_l      <= ten_l;
+    derived_twenty_l   <= {ten_l, 1'b0};
+    derived_start_late <= 11'(stage_ph) >= ten_l;
+    derived_start_time <= (11'(stage_ph) >= ten_l) ? 11'(stage_ph) - ten_l : 11'(stage_ph);
+    derived_carry      <= !start_offset[7];
+    derived_base       <= 9'(start_offset) + 9'({start_offset, 1'b0})
+                          + (start_offset[7] ? three_m : 9'd0);
   end
 
   // Active settings and phase accumulator. The accumulator holds 3p, the
@@ -120,6 +124,7 @@ module dbf_interp #(
   logic [8:0] active_thresh, active_step;
   logic [7:0] active_m;
   logic [10:0] active_ten_l;
+  logic [11:0] active_twenty_l;
   logic [8:0] base, base_next;
   logic       carry, carry_next;
   logic       restart;
@@ -147,11 +152,12 @@ module dbf_interp #(
       active_thresh  <= 9'd384;
       active_step    <= '0;
       active_m       <= 8'd128;
-      active_ten_l   <= '0;
-      base           <= '0;
-      carry          <= 1'b0;
-      restart        <= 1'b0;
-      coef_read_addr <= '0;
+      active_ten_l    <= '0;
+      active_twenty_l <= '0;
+      base            <= '0;
+      carry           <= 1'b0;
+      restart         <= 1'b0;
+      coef_read_addr  <= '0;
     end else begin
       // After a reset or a disable the stream waits for its start, so that
       // it never runs on a grid it does not know.
@@ -161,7 +167,8 @@ module dbf_interp #(
         active_thresh <= derived_thresh;
         active_step   <= derived_step;
         active_m      <= stage_m;
-        active_ten_l  <= derived_ten_l;
+        active_ten_l    <= derived_ten_l;
+        active_twenty_l <= derived_twenty_l;
       end
       if (step) begin
         base           <= base_next;
@@ -176,6 +183,9 @@ module dbf_interp #(
 
   // Block tracker for the next sample to enter. It follows the sender count
   // rule, so the FIFO tags can be checked and a resync can find its block.
+  // With M above 10 L the next sample can lie two blocks on, and the block
+  // between then carries no sample of the beam. A first sample whose phase is
+  // 10 L or more lies in block 1 of its frame.
   logic [10:0] next_time, next_time_sum;
   logic [2:0]  next_block;
   logic        next_first;
@@ -188,14 +198,25 @@ module dbf_interp #(
   // path into the block vectors. Each of the three cases has a compare of its
   // own and apply only picks one, because apply comes from the sample phase
   // copy and steered the adder and the compare when they were shared.
-  logic advance, advance_start, advance_staged, advance_active;
+  logic        advance, advance_start, advance_staged, advance_active;
+  logic        skip, skip_start, skip_staged, skip_active;
+  logic [11:0] sum_start, sum_staged, sum_active;
 
-  assign advance_start  = 11'(stage_ph) + 11'(stage_m) >= derived_ten_l;
-  assign advance_staged = next_time + 11'(stage_m) >= derived_ten_l;
-  assign advance_active = next_time + 11'(active_m) >= active_ten_l;
+  assign sum_start  = 12'(derived_start_time) + 12'(stage_m);
+  assign sum_staged = 12'(next_time) + 12'(stage_m);
+  assign sum_active = 12'(next_time) + 12'(active_m);
 
-  always_ff @(posedge core_clk)
+  assign advance_start  = sum_start >= 12'(derived_ten_l);
+  assign advance_staged = sum_staged >= 12'(derived_ten_l);
+  assign advance_active = sum_active >= 12'(active_ten_l);
+  assign skip_start     = sum_start >= derived_twenty_l;
+  assign skip_staged    = sum_staged >= derived_twenty_l;
+  assign skip_active    = sum_active >= active_twenty_l;
+
+  always_ff @(posedge core_clk) begin
     advance <= !apply ? advance_active : stage_start ? advance_start : advance_staged;
+    skip    <= !apply ? skip_active : stage_start ? skip_start : skip_staged;
+  end
 
   // The block compares against the FIFO head are kept as vectors indexed by
   // the head's block number and registered with next_block, so the head word
@@ -222,10 +243,13 @@ module dbf_interp #(
     block_next = next_block;
     first_next = next_first;
     if (apply && stage_start) begin
-      block_next = '0;
+      block_next = {2'b00, derived_start_late};
       first_next = 1'b1;
     end else if (decide && carry) begin
-      if (advance) begin
+      if (skip) begin
+        block_next = next_block + 3'd2;
+        first_next = 1'b1;
+      end else if (advance) begin
         block_next = next_block + 3'd1;
         first_next = 1'b1;
       end else begin
@@ -247,9 +271,10 @@ module dbf_interp #(
       block_hit   <= hit_vector(block_next);
       block_stale <= stale_vector(block_next, first_next);
       if (apply && stage_start)
-        next_time <= 11'(stage_ph);
+        next_time <= derived_start_time;
       else if (decide && carry)
-        next_time <= advance ? next_time_sum - active_ten_l : next_time_sum;
+        next_time <= skip ? 11'(12'(next_time_sum) - active_twenty_l)
+                   : advance ? next_time_sum - active_ten_l : next_time_sum;
     end
   end
 

@@ -354,6 +354,9 @@ def main():
     flush_burst(args.out, "b_flush_burst", 4, 5, 21, 2, rng)
     disable(args.out, "b_disable", 4, 5, 21, 3, rng)
     reset_wait(args.out, "b_reset_wait", 4, 5, 21, rng)
+    plain(args.out, "a_1_11", 1, 11, 18, 0, rng)
+    plain(args.out, "a_3_34_late", 3, 34, 18, 31, rng)
+    plain(args.out, "a_5_57_late", 5, 57, 18, 53, rng)
 
 
 if __name__ == "__main__":
