@@ -377,8 +377,11 @@ waits until the emptied FIFO receives its first word and then holds the
 interpolator's search for ``max(114 - D - 37, 0)`` output samples, which
 leaves the grid about 2.5 blocks short of that word. For example, a beam at
 4/5 (D = 13) holds for 64 samples, and a beam at 1/10 (D = 89) is already
-1.3 blocks short and does not hold at all. The hold relies on the shell
-emptying the beam FIFO on ``link_bad`` (see `Known limitations`_).
+1.3 blocks short and does not hold at all. A beam that restarts while its hold
+runs keeps the hold, because it restarts on the same grid. Only a commit that
+starts a new stream ends it, since that stream looks for block 0 of its own
+first frame. The hold relies on the shell emptying the beam FIFO on
+``link_bad`` (see `Known limitations`_).
 
 The beams do not restart after a relock. The frame timer and the beam grids
 run on through the outage, so while the sender keeps its frame timing the

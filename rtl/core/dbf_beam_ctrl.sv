@@ -285,12 +285,15 @@ module dbf_beam_ctrl #(
   // delay, and the three-bit block tag then reads it as stale or as a block
   // of the frame before. We hold the interpolator's search until the grid is
   // about 2.5 blocks short of that word, which arrives about 12 samples after
-  // its block starts.
+  // its block starts. A restart keeps the hold, because it starts on the same
+  // grid. Only a commit that starts a new stream ends it, since that stream
+  // searches for block 0 of its own first frame.
   localparam int RESUME_LEAD = 37;
 
   typedef enum logic [1:0] {RUNNING, EMPTYING, ARRIVING, HOLDING} resume_t;
   resume_t    resume_state;
   logic [7:0] resume_count;
+  logic       stream_start;
 
   assign resume_hold = resume_state != RUNNING;
 
@@ -300,7 +303,7 @@ module dbf_beam_ctrl #(
       resume_count <= '0;
     end else if (link_bad) begin
       resume_state <= EMPTYING;
-    end else if (start) begin
+    end else if (stream_start) begin
       resume_state <= RUNNING;
     end else begin
       case (resume_state)
@@ -424,6 +427,7 @@ module dbf_beam_ctrl #(
       switched        <= 1'b0;
       frame_start     <= 1'b0;
       start           <= 1'b0;
+      stream_start    <= 1'b0;
       phase_held      <= '0;
       enable_held     <= 1'b0;
       interp_l        <= 7'd1;
@@ -431,10 +435,11 @@ module dbf_beam_ctrl #(
       interp_phi0     <= '0;
       interp_bank     <= 1'b0;
     end else begin
-      switched    <= 1'b0;
-      frame_start <= 1'b0;
-      start       <= 1'b0;
-      restart_try <= 1'b0;
+      switched     <= 1'b0;
+      frame_start  <= 1'b0;
+      start        <= 1'b0;
+      stream_start <= 1'b0;
+      restart_try  <= 1'b0;
 
       if (restart_try) begin
         enable_held     <= try_enable && try_hit;
@@ -456,6 +461,7 @@ module dbf_beam_ctrl #(
           end else if (changes_stream) begin
             enable_held     <= shadow_enable;
             start           <= 1'b1;
+            stream_start    <= 1'b1;
             phase_held      <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin
