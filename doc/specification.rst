@@ -447,6 +447,17 @@ as its own. The controller compares the low five bits of each start's frame with
 those of R, because the upper bits of the timer can still change when the
 next frame message corrects them.
 
+A beam cannot start a frame whose message the core has not taken, for example
+when block 0 of R has a CRC error. The message of a frame reaches the core by
+slot 11, so a beam that is still waiting and has no message for frame F at
+slot 13 of F empties its FIFO from there up to slot 8 of F + 1, while the words
+of F arrive and before those of F + 1 do. It then starts the next frame that
+has a message with block 0 of that frame at its head. A beam whose offset is
+94 or more (D of 20 or less) starts frame F - 1 only after slot 13 of F, and it
+keeps its FIFO at slot 13 of F when it will start F - 1 there. For example,
+with a CRC error in block 0 of R every beam starts R + 1, a beam at 1/3
+(D = 26) at slot 8 of R + 2 and a beam at 4/5 (D = 13) at slot 21 of R + 2.
+
 Datapath
 --------
 

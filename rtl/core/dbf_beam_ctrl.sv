@@ -401,16 +401,37 @@ module dbf_beam_ctrl #(
 
   // Keep the FIFO emptied from the restart request up to slot 8 of R. Block 7
   // of R - 1 comes in a sample or two after the block-0 marker that ends the
-  // request, and the interpolator needs until about slot 7 to drop its eight
-  // words. Block 0 of R arrives from slot 10 on. A beam that misses its restart
-  // frame empties its FIFO the same way, so it never starts on the words of the
-  // frame it missed.
+  // request, and block 0 of R arrives from slot 10 on.
+  //
+  // A waiting beam that has no message for frame F by slot 13 of F can never
+  // start F, so it empties its FIFO the same way from there up to slot 8 of
+  // F + 1, while the words of F arrive and before those of F + 1 do. It does so
+  // at slot 13 even if its own frame start comes later, because a beam with an
+  // offset of 80 or more starts F after block 0 of F + 1 has arrived. Such a
+  // beam still keeps its FIFO at slot 13 of F when it starts F - 1 later on.
   localparam logic [6:0] FLUSH_END_SLOT = 7'd9;
+  localparam logic [6:0] MESSAGE_SLOT   = 7'd13;
+
+  logic message_now, message_before, fresh_now, fresh_before;
+  logic starts_before, frame_lost;
+
+  always_ff @(posedge clk) begin
+    message_now    <= (message_seen && message_frame[4:0] == frame_ahead[4:0])
+                      || (previous_seen && previous_frame[4:0] == frame_ahead[4:0]);
+    message_before <= (message_seen && message_frame[4:0] == frame_ahead[4:0] - 5'd1)
+                      || (previous_seen && previous_frame[4:0] == frame_ahead[4:0] - 5'd1);
+    fresh_now      <= !after(restart_lsb, frame_ahead[4:0]);
+    fresh_before   <= !after(restart_lsb, frame_ahead[4:0] - 5'd1);
+  end
+
+  assign starts_before = offset_wraps && active_slot > MESSAGE_SLOT && fresh_before && message_before;
+  assign frame_lost    = restart_pending && sample_phase == 2'd2 && next_slot == MESSAGE_SLOT
+                         && !starts_before && !(fresh_now && message_now);
 
   always_ff @(posedge clk) begin
     if (rst)
       restart_flush <= 1'b0;
-    else if (restart_request || (restart_try && try_enable && !try_hit && !offset_wraps))
+    else if (restart_request || frame_lost)
       restart_flush <= 1'b1;
     else if (next_slot == FLUSH_END_SLOT)
       restart_flush <= 1'b0;
