@@ -447,6 +447,15 @@ as its own. The controller compares the low five bits of each start's frame with
 those of R, because the upper bits of the timer can still change when the
 next frame message corrects them.
 
+The flush drops one word per core cycle, 30 per block, while a beam at
+24 MS/s receives 8. A realign after a relock can find that beam's FIFO nearly
+full (up to 88 words) and a hold of one block, so the last blocks of R - 1 can
+still be at the head at slot 8 of R. The purge that follows the flush (see
+`Interpolator`_) drops them, and since the flush has removed block 0 of R - 1,
+the first word with a lower block index than the last one dropped is block 0
+of R. Such a fast beam starts R only in R + 1, so the purge has most of a
+frame for it.
+
 A beam cannot start a frame whose message the core has not taken, for example
 when block 0 of R has a CRC error. The message of a frame reaches the core by
 slot 11, so a beam that is still waiting and has no message for frame F at
@@ -618,14 +627,18 @@ output is zero) until a frame start that carries the start flag with the beam
 enabled. A stream therefore never runs on a grid it does not know. A disabled
 beam reads as zero even if its bank was never loaded.
 
-Flush. The ``flush`` input is a level. While it is held, every word at the
-head of the beam FIFO is dropped and the history is cleared, and after it is
-released the interpolator searches for the first sample of a block that
-matches its grid. After ``link_bad`` the core drives it for one cycle only,
-because the shell empties the FIFO itself and payload must resume from the
-first good block. After a core reset or a realign the core holds it from
-the start of ``realign`` up to slot 8 of the restart frame R (see `Restart
-after a core reset`_).
+Flush. The ``flush`` input is a level. While it is held, the word at the
+head of the beam FIFO is dropped in every core cycle and the history is
+cleared, and after it is released the interpolator searches for the first
+sample of a block that matches its grid. After ``link_bad`` the core drives it
+for one cycle only, because the shell empties the FIFO itself and payload must
+resume from the first good block. After a core reset or a realign the core
+holds it from the start of ``realign`` up to slot 8 of the restart frame R,
+and it also holds it for a frame that a waiting beam cannot start (see
+`Restart after a core reset`_). Such a restart flush also drives ``purge``.
+Words that are still at the head when it ends are dropped, one every other
+cycle, up to the first word that opens a block with a lower index than the
+last word dropped. That word belongs to a later frame and is kept.
 
 Each sample in the beam FIFO carries a block-start flag and its block index,
 and the interpolator tracks which block its next sample must come from. The

@@ -348,6 +348,7 @@ module dbf_core #(
       .phi0         (interp_phi0),
       .bank         (interp_bank),
       .flush        (flush_beam[b]),
+      .purge        (restart_flush[b]),
       .resume_hold  (resume_hold),
       .fifo_valid   (head_valid),
       .fifo_data    (head_data),

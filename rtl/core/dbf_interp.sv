@@ -21,6 +21,7 @@ module dbf_interp #(
   input  logic [6:0]  phi0,
   input  logic        bank,
   input  logic        flush,
+  input  logic        purge,
   input  logic        resume_hold,
 
   // beam FIFO, first-word fall-through
@@ -312,7 +313,9 @@ module dbf_interp #(
 
   // Stale words are also dropped at sample phase 2, so a restart can discard
   // the old stream's last word before its first decision. While flush is held
-  // every word is dropped, which lets the core empty the FIFO of old frames.
+  // a word is dropped in every cycle, which lets the core empty the FIFO of
+  // old frames. The pop of the next cycle is given before its word is seen,
+  // and the FIFO ignores a pop of an empty head.
   logic restart_pending, early_restart, early_stale, early_drop;
 
   assign restart_pending = frame_pending && stage_start && stage_enable;
@@ -322,6 +325,30 @@ module dbf_interp #(
   assign early_drop      = head_valid && ((early_restart && (!head_start || head_block[2]))
                                           || (early_stale && (!head_start || head_stale)));
 
+  // Tail of a restart flush. A short flush of a full FIFO can leave the last
+  // blocks of the frame before R at its head. We then go on dropping until a
+  // word opens a block with a lower index than the last word dropped, which
+  // is the first word of a later frame. The flush has always removed block 0
+  // of the frame before, so the three-bit tag cannot mistake the frame.
+  logic       purging, purge_end;
+  logic [2:0] last_block;
+
+  assign purge_end = head_valid && head_start && head_block < last_block;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      purging    <= 1'b0;
+      last_block <= 3'd7;
+    end else begin
+      if (purge)
+        purging <= 1'b1;
+      else if (purge_end || (apply && stage_start && stage_enable))
+        purging <= 1'b0;
+      if (fifo_pop && fifo_valid)
+        last_block <= head_block;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       flush_pending <= 1'b0;
@@ -330,7 +357,8 @@ module dbf_interp #(
       underflow     <= 1'b0;
       mismatch      <= 1'b0;
     end else begin
-      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && head_valid);
+      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && fifo_valid)
+                   || (purging && !purge && head_valid && !purge_end);
       underflow <= decide && lost;
       mismatch  <= decide && wrong;
       if (decide) begin

@@ -19,7 +19,7 @@ module tb_interp #(
   logic        core_rst = 1'b1;
   logic [1:0]  sample_phase = 2'd0;
   logic        frame_start = 1'b0, start = 1'b0, enable = 1'b0, bank = 1'b0, flush = 1'b0;
-  logic        resume_hold = 1'b0;
+  logic        resume_hold = 1'b0, purge = 1'b0;
   logic [6:0]  start_phase = '0, ratio_l = '0, phi0 = '0;
   logic [7:0]  ratio_m = '0;
   logic        fifo_valid;
@@ -158,11 +158,17 @@ module tb_interp #(
   assign fifo_valid = head != tail;
   assign fifo_data  = fifo_valid ? queue[head] : 36'hx;
 
+  // The pop that follows a cycle of flush is given before its word is seen, and
+  // the beam FIFO ignores it when the head is empty. Any other pop needs a word.
+  logic flush_before = 1'b0;
+
   always @(posedge core_clk) begin
+    flush_before <= flush;
     if (fifo_pop) begin
-      if (!fifo_valid)
+      if (fifo_valid)
+        head <= head + 1;
+      else if (!flush_before)
         $fatal(1, "pop from an empty FIFO");
-      head <= head + 1;
     end
   end
 
