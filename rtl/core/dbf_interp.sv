@@ -96,8 +96,8 @@ module dbf_interp #(
   logic        [10:0] ten_l;
   logic signed [7:0]  start_offset;
   logic        [8:0]  derived_thresh, derived_step, derived_base;
-  logic        [10:0] derived_ten_l, derived_start_time;
-  logic        [11:0] derived_twenty_l;
+  logic        [10:0] derived_start_time;
+  logic signed [12:0] derived_past_one, derived_past_two;
   logic               derived_carry, derived_start_late;
 
   always_ff @(posedge core_clk) begin
@@ -108,8 +108,8 @@ module dbf_interp #(
 
     derived_step       <= three_l;
     derived_thresh     <= three_m - three_l;
-    derived_ten_l      <= ten_l;
-    derived_twenty_l   <= {ten_l, 1'b0};
+    derived_past_one   <= 13'(stage_m) - 13'(ten_l);
+    derived_past_two   <= 13'(stage_m) - 13'({ten_l, 1'b0});
     derived_start_late <= 11'(stage_ph) >= ten_l;
     derived_start_time <= (11'(stage_ph) >= ten_l) ? 11'(stage_ph) - ten_l : 11'(stage_ph);
     derived_carry      <= !start_offset[7];
@@ -124,8 +124,7 @@ module dbf_interp #(
   logic       active_enable, active_bank;
   logic [8:0] active_thresh, active_step;
   logic [7:0] active_m;
-  logic [10:0] active_ten_l;
-  logic [11:0] active_twenty_l;
+  logic signed [12:0] active_past_one, active_past_two;
   logic [8:0] base, base_next;
   logic       carry, carry_next;
   logic       restart;
@@ -153,8 +152,8 @@ module dbf_interp #(
       active_thresh  <= 9'd384;
       active_step    <= '0;
       active_m       <= 8'd128;
-      active_ten_l    <= '0;
-      active_twenty_l <= '0;
+      active_past_one <= '0;
+      active_past_two <= '0;
       base            <= '0;
       carry           <= 1'b0;
       restart         <= 1'b0;
@@ -168,8 +167,8 @@ module dbf_interp #(
         active_thresh <= derived_thresh;
         active_step   <= derived_step;
         active_m      <= stage_m;
-        active_ten_l    <= derived_ten_l;
-        active_twenty_l <= derived_twenty_l;
+        active_past_one <= derived_past_one;
+        active_past_two <= derived_past_two;
       end
       if (step) begin
         base           <= base_next;
@@ -191,7 +190,23 @@ module dbf_interp #(
   logic [2:0]  next_block;
   logic        next_first;
 
-  assign next_time_sum = next_time + 11'(active_m);
+  // The next position is formed against this block, the next and the one
+  // after with the constants M, M - 10 L and M - 20 L, so a carry takes one add.
+  logic signed [12:0] past_start_one, past_start_two, past_staged_one, past_staged_two;
+  logic signed [12:0] past_active_one, past_active_two;
+
+  assign next_time_sum   = next_time + 11'(active_m);
+  assign past_start_one  = 13'(derived_start_time) + derived_past_one;
+  assign past_start_two  = 13'(derived_start_time) + derived_past_two;
+  assign past_staged_one = 13'(next_time) + derived_past_one;
+  assign past_staged_two = 13'(next_time) + derived_past_two;
+  assign past_active_one = 13'(next_time) + active_past_one;
+  assign past_active_two = 13'(next_time) + active_past_two;
+
+  // Only the signs of the compares are read, and a sum that is kept fits 11 bits
+  logic unused_past;
+  assign unused_past = ^{past_start_one[11:0], past_start_two[11:0], past_staged_one[11:0],
+                         past_staged_two[11:0], past_active_one[11], past_active_two[11]};
 
   // The block advance of a decision is compared one cycle early, at the step,
   // from the values that the step itself loads. Nothing else moves next_time
@@ -199,20 +214,15 @@ module dbf_interp #(
   // path into the block vectors. Each of the three cases has a compare of its
   // own and apply only picks one, because apply comes from the sample phase
   // copy and steered the adder and the compare when they were shared.
-  logic        advance, advance_start, advance_staged, advance_active;
-  logic        skip, skip_start, skip_staged, skip_active;
-  logic [11:0] sum_start, sum_staged, sum_active;
+  logic advance, advance_start, advance_staged, advance_active;
+  logic skip, skip_start, skip_staged, skip_active;
 
-  assign sum_start  = 12'(derived_start_time) + 12'(stage_m);
-  assign sum_staged = 12'(next_time) + 12'(stage_m);
-  assign sum_active = 12'(next_time) + 12'(active_m);
-
-  assign advance_start  = sum_start >= 12'(derived_ten_l);
-  assign advance_staged = sum_staged >= 12'(derived_ten_l);
-  assign advance_active = sum_active >= 12'(active_ten_l);
-  assign skip_start     = sum_start >= derived_twenty_l;
-  assign skip_staged    = sum_staged >= derived_twenty_l;
-  assign skip_active    = sum_active >= active_twenty_l;
+  assign advance_start  = !past_start_one[12];
+  assign advance_staged = !past_staged_one[12];
+  assign advance_active = !past_active_one[12];
+  assign skip_start     = !past_start_two[12];
+  assign skip_staged    = !past_staged_two[12];
+  assign skip_active    = !past_active_two[12];
 
   always_ff @(posedge core_clk) begin
     advance <= !apply ? advance_active : stage_start ? advance_start : advance_staged;
@@ -274,8 +284,7 @@ module dbf_interp #(
       if (apply && stage_start)
         next_time <= derived_start_time;
       else if (decide && carry)
-        next_time <= skip ? 11'(12'(next_time_sum) - active_twenty_l)
-                   : advance ? next_time_sum - active_ten_l : next_time_sum;
+        next_time <= skip ? 11'(past_active_two) : advance ? 11'(past_active_one) : next_time_sum;
     end
   end
 
