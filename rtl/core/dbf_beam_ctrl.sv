@@ -97,7 +97,7 @@ module dbf_beam_ctrl #(
   logic [11:0] dividend;
   logic [10:0] quotient;
   logic [3:0]  count;
-  logic [18:0] divisor_shifted;
+  logic [18:0] divisor;
   logic        fits;
   logic [7:0]  m_value;
   logic [11:0] taps_times_m;
@@ -109,8 +109,7 @@ module dbf_beam_ctrl #(
     for (int k = 0; k < 5; k++)
       if (TAPS[k]) taps_times_m = taps_times_m + (12'(m_value) << k);
   end
-  assign divisor_shifted = {12'd0, shadow_l} << count;
-  assign fits            = {7'd0, dividend} >= divisor_shifted;
+  assign fits            = {7'd0, dividend} >= divisor;
 
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -124,6 +123,7 @@ module dbf_beam_ctrl #(
       shadow_valid  <= 1'b1;
       busy          <= 1'b0;
       count         <= '0;
+      divisor       <= '0;
       dividend      <= '0;
       quotient      <= 11'(RESET_DELAY);
     end else if (retune_write) begin
@@ -135,12 +135,14 @@ module dbf_beam_ctrl #(
       dividend      <= (taps_times_m - 12'd1) >> 1;
       quotient      <= '0;
       count         <= 4'd10;
+      divisor       <= {2'b00, retune_l, 10'd0};
       busy          <= 1'b1;
     end else if (busy) begin
       if (fits) begin
-        dividend        <= dividend - divisor_shifted[11:0];
+        dividend        <= dividend - divisor[11:0];
         quotient[count] <= 1'b1;
       end
+      divisor <= divisor >> 1;
       if (count == 4'd0) begin
         busy <= 1'b0;
       end else begin
@@ -178,7 +180,6 @@ module dbf_beam_ctrl #(
   // Only the restart reads the frame copy, and only its low bits
   logic unused_frame;
   assign unused_frame = ^frame[15:5];
-  assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
   assign active_ahead = frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
 
   // Frame a later than frame b, by their low five bits
@@ -209,9 +210,17 @@ module dbf_beam_ctrl #(
 
   logic        active_hit, switch_hit, held_back;
   logic [6:0]  active_slot;
+
+  // Frame start slot of the active offset. The offset changes at a frame
+  // switch or in a reset, at least three cycles before the next read at
+  // phase 2, so a register of it is never late.
+  always_ff @(posedge clk) begin
+    offset_wraps <= active_offset >= 8'(FRAME_SLOTS);
+    active_slot  <= (active_offset >= 8'(FRAME_SLOTS)) ? 7'(active_offset - 8'(FRAME_SLOTS))
+                                                       : active_offset[6:0];
+  end
   logic        changes_stream;
 
-  assign active_slot    = offset_wraps ? 7'(active_offset - 8'(FRAME_SLOTS)) : active_offset[6:0];
   assign switch_hit     = pending && relative == shadow_offset;
   assign active_hit     = next_slot == active_slot;
   assign held_back      = pending && active_frame_number == switch_frame;
