@@ -187,7 +187,10 @@ block ``n`` (counted from the start of F0) is therefore
 and no block holds more than ``ceil(10L/M)`` samples of one beam, which is 8
 at 24 MS/s. As an example, a beam at 13/128 (3.046875 MS/s) sends 2 samples in
 its first block (nominal times 0 and 9.85) and then mostly 1 per block, with
-cumulative counts 2, 3, 4, 5 and so on.
+cumulative counts 2, 3, 4, 5 and so on. When M is above 10L a block can hold no
+sample of the beam. A beam at 1/11 sends its samples at nominal times 0, 11,
+22 and so on, one per block up to time 99, and block 10 (times 100 to 109) is
+empty.
 
 The receiver cannot see the fractional position of the beam grid from the
 counts alone, so the frame message carries it. The frame phase of beam ``b``
@@ -424,8 +427,11 @@ waits until the emptied FIFO receives its first word and then holds the
 interpolator's search for ``max(114 - D - 37, 0)`` output samples, which
 leaves the grid about 2.5 blocks short of that word. For example, a beam at
 4/5 (D = 13) holds for 64 samples, and a beam at 1/10 (D = 89) is already
-1.3 blocks short and does not hold at all. The hold relies on the shell
-emptying the beam FIFO on ``link_bad`` (see `Known limitations`_).
+1.3 blocks short and does not hold at all. A beam that restarts while its hold
+runs keeps the hold, because it restarts on the same grid. Only a commit that
+starts a new stream ends it, since that stream looks for block 0 of its own
+first frame. The hold relies on the shell emptying the beam FIFO on
+``link_bad`` (see `Known limitations`_).
 
 The beams do not restart after a relock. The frame timer and the beam grids
 run on through the outage, so while the sender keeps its frame timing the
@@ -499,6 +505,26 @@ at 4/5 would otherwise start frame R - 1 at slot 21 of R and take block 0 of R
 as its own. The controller compares the low five bits of each start's frame with
 those of R, because the upper bits of the timer can still change when the
 next frame message corrects them.
+
+The flush drops one word per core cycle, 30 per block, while a beam at
+24 MS/s receives 8. A realign after a relock can find that beam's FIFO nearly
+full (up to 88 words) and a hold of one block, so the last blocks of R - 1 can
+still be at the head at slot 8 of R. The purge that follows the flush (see
+`Interpolator`_) drops them, and since the flush has removed block 0 of R - 1,
+the first word with a lower block index than the last one dropped is block 0
+of R. Such a fast beam starts R only in R + 1, so the purge has most of a
+frame for it.
+
+A beam cannot start a frame whose message the core has not taken, for example
+when block 0 of R has a CRC error. The message of a frame reaches the core by
+slot 11, so a beam that is still waiting and has no message for frame F at
+slot 13 of F empties its FIFO from there up to slot 8 of F + 1, while the words
+of F arrive and before those of F + 1 do. It then starts the next frame that
+has a message with block 0 of that frame at its head. A beam whose offset is
+94 or more (D of 20 or less) starts frame F - 1 only after slot 13 of F, and it
+keeps its FIFO at slot 13 of F when it will start F - 1 there. For example,
+with a CRC error in block 0 of R every beam starts R + 1, a beam at 1/3
+(D = 26) at slot 8 of R + 2 and a beam at 4/5 (D = 13) at slot 21 of R + 2.
 
 Datapath
 --------
@@ -660,17 +686,23 @@ output is zero) until a frame start that carries the start flag with the beam
 enabled. A stream therefore never runs on a grid it does not know. A disabled
 beam reads as zero even if its bank was never loaded.
 
-Flush. The ``flush`` input is a level. While it is held, every word at the
-head of the beam FIFO is dropped and the history is cleared, and after it is
-released the interpolator searches for the first sample of a block that
-matches its grid. After ``link_bad`` the core drives it for one cycle only,
-because the shell empties the FIFO itself and payload must resume from the
-first good block. After a core reset or a realign the core holds it from
-the start of ``realign`` up to slot 8 of the restart frame R (see `Restart
-after a core reset`_).
+Flush. The ``flush`` input is a level. While it is held, the word at the
+head of the beam FIFO is dropped in every core cycle and the history is
+cleared, and after it is released the interpolator searches for the first
+sample of a block that matches its grid. After ``link_bad`` the core drives it
+for one cycle only, because the shell empties the FIFO itself and payload must
+resume from the first good block. After a core reset or a realign the core
+holds it from the start of ``realign`` up to slot 8 of the restart frame R,
+and it also holds it for a frame that a waiting beam cannot start (see
+`Restart after a core reset`_). Such a restart flush also drives ``purge``.
+Words that are still at the head when it ends are dropped, one every other
+cycle, up to the first word that opens a block with a lower index than the
+last word dropped. That word belongs to a later frame and is kept.
 
 Each sample in the beam FIFO carries a block-start flag and its block index,
-and the interpolator tracks which block its next sample must come from. If the
+and the interpolator tracks which block its next sample must come from. The
+next sample lies in the same block or one or two blocks on, and a first sample
+at a phase ``ph`` of 10L or more lies in block 1 of its frame. If the
 FIFO is empty when a carry needs a sample, an underflow is counted. If the
 sample at the head does not match the expected block, a count mismatch is
 counted. In both cases the interpolator shifts zeros, drops stale samples, and

@@ -97,7 +97,7 @@ module dbf_beam_ctrl #(
   logic [11:0] dividend;
   logic [10:0] quotient;
   logic [3:0]  count;
-  logic [18:0] divisor_shifted;
+  logic [18:0] divisor;
   logic        fits;
   logic [7:0]  m_value;
   logic [11:0] taps_times_m;
@@ -109,8 +109,7 @@ module dbf_beam_ctrl #(
     for (int k = 0; k < 5; k++)
       if (TAPS[k]) taps_times_m = taps_times_m + (12'(m_value) << k);
   end
-  assign divisor_shifted = {12'd0, shadow_l} << count;
-  assign fits            = {7'd0, dividend} >= divisor_shifted;
+  assign fits            = {7'd0, dividend} >= divisor;
 
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -124,6 +123,7 @@ module dbf_beam_ctrl #(
       shadow_valid  <= 1'b1;
       busy          <= 1'b0;
       count         <= '0;
+      divisor       <= '0;
       dividend      <= '0;
       quotient      <= 11'(RESET_DELAY);
     end else if (retune_write) begin
@@ -135,12 +135,14 @@ module dbf_beam_ctrl #(
       dividend      <= (taps_times_m - 12'd1) >> 1;
       quotient      <= '0;
       count         <= 4'd10;
+      divisor       <= {2'b00, retune_l, 10'd0};
       busy          <= 1'b1;
     end else if (busy) begin
       if (fits) begin
-        dividend        <= dividend - divisor_shifted[11:0];
+        dividend        <= dividend - divisor[11:0];
         quotient[count] <= 1'b1;
       end
+      divisor <= divisor >> 1;
       if (count == 4'd0) begin
         busy <= 1'b0;
       end else begin
@@ -178,7 +180,6 @@ module dbf_beam_ctrl #(
   // Only the restart reads the frame copy, and only its low bits
   logic unused_frame;
   assign unused_frame = ^frame[15:5];
-  assign offset_wraps = active_offset >= 8'(FRAME_SLOTS);
   assign active_ahead = frame_ahead - (offset_wraps ? 16'd1 : 16'd0);
 
   // Frame a later than frame b, by their low five bits
@@ -209,9 +210,17 @@ module dbf_beam_ctrl #(
 
   logic        active_hit, switch_hit, held_back;
   logic [6:0]  active_slot;
+
+  // Frame start slot of the active offset. The offset changes at a frame
+  // switch or in a reset, at least three cycles before the next read at
+  // phase 2, so a register of it is never late.
+  always_ff @(posedge clk) begin
+    offset_wraps <= active_offset >= 8'(FRAME_SLOTS);
+    active_slot  <= (active_offset >= 8'(FRAME_SLOTS)) ? 7'(active_offset - 8'(FRAME_SLOTS))
+                                                       : active_offset[6:0];
+  end
   logic        changes_stream;
 
-  assign active_slot    = offset_wraps ? 7'(active_offset - 8'(FRAME_SLOTS)) : active_offset[6:0];
   assign switch_hit     = pending && relative == shadow_offset;
   assign active_hit     = next_slot == active_slot;
   assign held_back      = pending && active_frame_number == switch_frame;
@@ -285,12 +294,15 @@ module dbf_beam_ctrl #(
   // delay, and the three-bit block tag then reads it as stale or as a block
   // of the frame before. We hold the interpolator's search until the grid is
   // about 2.5 blocks short of that word, which arrives about 12 samples after
-  // its block starts.
+  // its block starts. A restart keeps the hold, because it starts on the same
+  // grid. Only a commit that starts a new stream ends it, since that stream
+  // searches for block 0 of its own first frame.
   localparam int RESUME_LEAD = 37;
 
   typedef enum logic [1:0] {RUNNING, EMPTYING, ARRIVING, HOLDING} resume_t;
   resume_t    resume_state;
   logic [7:0] resume_count;
+  logic       stream_start;
 
   assign resume_hold = resume_state != RUNNING;
 
@@ -300,7 +312,7 @@ module dbf_beam_ctrl #(
       resume_count <= '0;
     end else if (link_bad) begin
       resume_state <= EMPTYING;
-    end else if (start) begin
+    end else if (stream_start) begin
       resume_state <= RUNNING;
     end else begin
       case (resume_state)
@@ -398,16 +410,37 @@ module dbf_beam_ctrl #(
 
   // Keep the FIFO emptied from the restart request up to slot 8 of R. Block 7
   // of R - 1 comes in a sample or two after the block-0 marker that ends the
-  // request, and the interpolator needs until about slot 7 to drop its eight
-  // words. Block 0 of R arrives from slot 10 on. A beam that misses its restart
-  // frame empties its FIFO the same way, so it never starts on the words of the
-  // frame it missed.
+  // request, and block 0 of R arrives from slot 10 on.
+  //
+  // A waiting beam that has no message for frame F by slot 13 of F can never
+  // start F, so it empties its FIFO the same way from there up to slot 8 of
+  // F + 1, while the words of F arrive and before those of F + 1 do. It does so
+  // at slot 13 even if its own frame start comes later, because a beam with an
+  // offset of 80 or more starts F after block 0 of F + 1 has arrived. Such a
+  // beam still keeps its FIFO at slot 13 of F when it starts F - 1 later on.
   localparam logic [6:0] FLUSH_END_SLOT = 7'd9;
+  localparam logic [6:0] MESSAGE_SLOT   = 7'd13;
+
+  logic message_now, message_before, fresh_now, fresh_before;
+  logic starts_before, frame_lost;
+
+  always_ff @(posedge clk) begin
+    message_now    <= (message_seen && message_frame[4:0] == frame_ahead[4:0])
+                      || (previous_seen && previous_frame[4:0] == frame_ahead[4:0]);
+    message_before <= (message_seen && message_frame[4:0] == frame_ahead[4:0] - 5'd1)
+                      || (previous_seen && previous_frame[4:0] == frame_ahead[4:0] - 5'd1);
+    fresh_now      <= !after(restart_lsb, frame_ahead[4:0]);
+    fresh_before   <= !after(restart_lsb, frame_ahead[4:0] - 5'd1);
+  end
+
+  assign starts_before = offset_wraps && active_slot > MESSAGE_SLOT && fresh_before && message_before;
+  assign frame_lost    = restart_pending && sample_phase == 2'd2 && next_slot == MESSAGE_SLOT
+                         && !starts_before && !(fresh_now && message_now);
 
   always_ff @(posedge clk) begin
     if (rst)
       restart_flush <= 1'b0;
-    else if (restart_request || (restart_try && try_enable && !try_hit && !offset_wraps))
+    else if (restart_request || frame_lost)
       restart_flush <= 1'b1;
     else if (next_slot == FLUSH_END_SLOT)
       restart_flush <= 1'b0;
@@ -424,6 +457,7 @@ module dbf_beam_ctrl #(
       switched        <= 1'b0;
       frame_start     <= 1'b0;
       start           <= 1'b0;
+      stream_start    <= 1'b0;
       phase_held      <= '0;
       enable_held     <= 1'b0;
       interp_l        <= 7'd1;
@@ -431,10 +465,11 @@ module dbf_beam_ctrl #(
       interp_phi0     <= '0;
       interp_bank     <= 1'b0;
     end else begin
-      switched    <= 1'b0;
-      frame_start <= 1'b0;
-      start       <= 1'b0;
-      restart_try <= 1'b0;
+      switched     <= 1'b0;
+      frame_start  <= 1'b0;
+      start        <= 1'b0;
+      stream_start <= 1'b0;
+      restart_try  <= 1'b0;
 
       if (restart_try) begin
         enable_held     <= try_enable && try_hit;
@@ -456,6 +491,7 @@ module dbf_beam_ctrl #(
           end else if (changes_stream) begin
             enable_held     <= shadow_enable;
             start           <= 1'b1;
+            stream_start    <= 1'b1;
             phase_held      <= '0;
             restart_pending <= 1'b0;
           end else if (restart_pending) begin

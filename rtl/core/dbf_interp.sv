@@ -21,6 +21,7 @@ module dbf_interp #(
   input  logic [6:0]  phi0,
   input  logic        bank,
   input  logic        flush,
+  input  logic        purge,
   input  logic        resume_hold,
 
   // beam FIFO, first-word fall-through
@@ -95,8 +96,9 @@ module dbf_interp #(
   logic        [10:0] ten_l;
   logic signed [7:0]  start_offset;
   logic        [8:0]  derived_thresh, derived_step, derived_base;
-  logic        [10:0] derived_ten_l;
-  logic               derived_carry;
+  logic        [10:0] derived_start_time;
+  logic signed [12:0] derived_past_one, derived_past_two;
+  logic               derived_carry, derived_start_late;
 
   always_ff @(posedge core_clk) begin
     three_l      <= {2'b00, stage_l} + {1'b0, stage_l, 1'b0};
@@ -104,12 +106,15 @@ module dbf_interp #(
     ten_l        <= {1'b0, stage_l, 3'b000} + {3'b000, stage_l, 1'b0};
     start_offset <= $signed({1'b0, stage_phi0}) - $signed({1'b0, stage_ph});
 
-    derived_step   <= three_l;
-    derived_thresh <= three_m - three_l;
-    derived_ten_l  <= ten_l;
-    derived_carry  <= !start_offset[7];
-    derived_base   <= 9'(start_offset) + 9'({start_offset, 1'b0})
-                      + (start_offset[7] ? three_m : 9'd0);
+    derived_step       <= three_l;
+    derived_thresh     <= three_m - three_l;
+    derived_past_one   <= 13'(stage_m) - 13'(ten_l);
+    derived_past_two   <= 13'(stage_m) - 13'({ten_l, 1'b0});
+    derived_start_late <= 11'(stage_ph) >= ten_l;
+    derived_start_time <= (11'(stage_ph) >= ten_l) ? 11'(stage_ph) - ten_l : 11'(stage_ph);
+    derived_carry      <= !start_offset[7];
+    derived_base       <= 9'(start_offset) + 9'({start_offset, 1'b0})
+                          + (start_offset[7] ? three_m : 9'd0);
   end
 
   // Active settings and phase accumulator. The accumulator holds 3p, the
@@ -119,7 +124,7 @@ module dbf_interp #(
   logic       active_enable, active_bank;
   logic [8:0] active_thresh, active_step;
   logic [7:0] active_m;
-  logic [10:0] active_ten_l;
+  logic signed [12:0] active_past_one, active_past_two;
   logic [8:0] base, base_next;
   logic       carry, carry_next;
   logic       restart;
@@ -147,11 +152,12 @@ module dbf_interp #(
       active_thresh  <= 9'd384;
       active_step    <= '0;
       active_m       <= 8'd128;
-      active_ten_l   <= '0;
-      base           <= '0;
-      carry          <= 1'b0;
-      restart        <= 1'b0;
-      coef_read_addr <= '0;
+      active_past_one <= '0;
+      active_past_two <= '0;
+      base            <= '0;
+      carry           <= 1'b0;
+      restart         <= 1'b0;
+      coef_read_addr  <= '0;
     end else begin
       // After a reset or a disable the stream waits for its start, so that
       // it never runs on a grid it does not know.
@@ -161,7 +167,8 @@ module dbf_interp #(
         active_thresh <= derived_thresh;
         active_step   <= derived_step;
         active_m      <= stage_m;
-        active_ten_l  <= derived_ten_l;
+        active_past_one <= derived_past_one;
+        active_past_two <= derived_past_two;
       end
       if (step) begin
         base           <= base_next;
@@ -176,11 +183,30 @@ module dbf_interp #(
 
   // Block tracker for the next sample to enter. It follows the sender count
   // rule, so the FIFO tags can be checked and a resync can find its block.
+  // With M above 10 L the next sample can lie two blocks on, and the block
+  // between then carries no sample of the beam. A first sample whose phase is
+  // 10 L or more lies in block 1 of its frame.
   logic [10:0] next_time, next_time_sum;
   logic [2:0]  next_block;
   logic        next_first;
 
-  assign next_time_sum = next_time + 11'(active_m);
+  // The next position is formed against this block, the next and the one
+  // after with the constants M, M - 10 L and M - 20 L, so a carry takes one add.
+  logic signed [12:0] past_start_one, past_start_two, past_staged_one, past_staged_two;
+  logic signed [12:0] past_active_one, past_active_two;
+
+  assign next_time_sum   = next_time + 11'(active_m);
+  assign past_start_one  = 13'(derived_start_time) + derived_past_one;
+  assign past_start_two  = 13'(derived_start_time) + derived_past_two;
+  assign past_staged_one = 13'(next_time) + derived_past_one;
+  assign past_staged_two = 13'(next_time) + derived_past_two;
+  assign past_active_one = 13'(next_time) + active_past_one;
+  assign past_active_two = 13'(next_time) + active_past_two;
+
+  // Only the signs of the compares are read, and a sum that is kept fits 11 bits
+  logic unused_past;
+  assign unused_past = ^{past_start_one[11:0], past_start_two[11:0], past_staged_one[11:0],
+                         past_staged_two[11:0], past_active_one[11], past_active_two[11]};
 
   // The block advance of a decision is compared one cycle early, at the step,
   // from the values that the step itself loads. Nothing else moves next_time
@@ -189,13 +215,19 @@ module dbf_interp #(
   // own and apply only picks one, because apply comes from the sample phase
   // copy and steered the adder and the compare when they were shared.
   logic advance, advance_start, advance_staged, advance_active;
+  logic skip, skip_start, skip_staged, skip_active;
 
-  assign advance_start  = 11'(stage_ph) + 11'(stage_m) >= derived_ten_l;
-  assign advance_staged = next_time + 11'(stage_m) >= derived_ten_l;
-  assign advance_active = next_time + 11'(active_m) >= active_ten_l;
+  assign advance_start  = !past_start_one[12];
+  assign advance_staged = !past_staged_one[12];
+  assign advance_active = !past_active_one[12];
+  assign skip_start     = !past_start_two[12];
+  assign skip_staged    = !past_staged_two[12];
+  assign skip_active    = !past_active_two[12];
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
     advance <= !apply ? advance_active : stage_start ? advance_start : advance_staged;
+    skip    <= !apply ? skip_active : stage_start ? skip_start : skip_staged;
+  end
 
   // The block compares against the FIFO head are kept as vectors indexed by
   // the head's block number and registered with next_block, so the head word
@@ -222,10 +254,13 @@ module dbf_interp #(
     block_next = next_block;
     first_next = next_first;
     if (apply && stage_start) begin
-      block_next = '0;
+      block_next = {2'b00, derived_start_late};
       first_next = 1'b1;
     end else if (decide && carry) begin
-      if (advance) begin
+      if (skip) begin
+        block_next = next_block + 3'd2;
+        first_next = 1'b1;
+      end else if (advance) begin
         block_next = next_block + 3'd1;
         first_next = 1'b1;
       end else begin
@@ -247,9 +282,9 @@ module dbf_interp #(
       block_hit   <= hit_vector(block_next);
       block_stale <= stale_vector(block_next, first_next);
       if (apply && stage_start)
-        next_time <= 11'(stage_ph);
+        next_time <= derived_start_time;
       else if (decide && carry)
-        next_time <= advance ? next_time_sum - active_ten_l : next_time_sum;
+        next_time <= skip ? 11'(past_active_two) : advance ? 11'(past_active_one) : next_time_sum;
     end
   end
 
@@ -287,7 +322,9 @@ module dbf_interp #(
 
   // Stale words are also dropped at sample phase 2, so a restart can discard
   // the old stream's last word before its first decision. While flush is held
-  // every word is dropped, which lets the core empty the FIFO of old frames.
+  // a word is dropped in every cycle, which lets the core empty the FIFO of
+  // old frames. The pop of the next cycle is given before its word is seen,
+  // and the FIFO ignores a pop of an empty head.
   logic restart_pending, early_restart, early_stale, early_drop;
 
   assign restart_pending = frame_pending && stage_start && stage_enable;
@@ -297,6 +334,30 @@ module dbf_interp #(
   assign early_drop      = head_valid && ((early_restart && (!head_start || head_block[2]))
                                           || (early_stale && (!head_start || head_stale)));
 
+  // Tail of a restart flush. A short flush of a full FIFO can leave the last
+  // blocks of the frame before R at its head. We then go on dropping until a
+  // word opens a block with a lower index than the last word dropped, which
+  // is the first word of a later frame. The flush has always removed block 0
+  // of the frame before, so the three-bit tag cannot mistake the frame.
+  logic       purging, purge_end;
+  logic [2:0] last_block;
+
+  assign purge_end = head_valid && head_start && head_block < last_block;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      purging    <= 1'b0;
+      last_block <= 3'd7;
+    end else begin
+      if (purge)
+        purging <= 1'b1;
+      else if (purge_end || (apply && stage_start && stage_enable))
+        purging <= 1'b0;
+      if (fifo_pop && fifo_valid)
+        last_block <= head_block;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       flush_pending <= 1'b0;
@@ -305,7 +366,8 @@ module dbf_interp #(
       underflow     <= 1'b0;
       mismatch      <= 1'b0;
     end else begin
-      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && head_valid);
+      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && fifo_valid)
+                   || (purging && !purge && head_valid && !purge_end);
       underflow <= decide && lost;
       mismatch  <= decide && wrong;
       if (decide) begin
