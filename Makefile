@@ -284,7 +284,7 @@ ooc:
 	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang --top $(UNIT) $(PARAMS) -v $(CELLS_BB) -f flow/files.f; \
 		synth_ecp5 -top $(UNIT) $(SYNTH_OPTIONS); write_json $(OOC_DIR)/unit.json"
 	status=0; \
-	nextpnr-ecp5 $(PNR_DEVICE) --out-of-context --freq $(FREQ) --seed $(PNR_SEED) \
+	nextpnr-ecp5 $(PNR_DEVICE) --out-of-context --freq $(FREQ) --seed $(OOC_SEED) \
 		--threads $(PNR_THREADS) --json $(OOC_DIR)/unit.json --report $(OOC_DIR)/report.json \
 		-l $(OOC_DIR)/pnr.log -q || status=$$?; \
 	python3 flow/tools/pnr_report.py --log $(OOC_DIR)/pnr.log --report $(OOC_DIR)/report.json \

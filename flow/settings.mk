@@ -7,10 +7,11 @@ SYNTH_OPTIONS := -nowidelut
 PNR_DEVICE := --85k --package CABGA554 --speed 7
 PNR_OPTIONS := --placer static --tmg-ripup
 PNR_THREADS := 2
-# At 903d1e5 seed 2 met every clock in both images with at least 0.30 ns of core_clk slack
-# (A 0.30, B 0.33) and routed in 36 and 25 minutes; seed 1 also met them, with 0.25 ns in B
-# and 68 minutes for A, close to the time limit
-PNR_SEED := 2
+# Seed of the committed shell placement and of the committed image runs. On the shell of
+# ec9ee44 the shell placement of seed 2 left every run it was tried with congested at the
+# time limit, while seed 1 met every clock in both images with 1.0 ns of mgmt_clk slack
+# (record "Shell placements on the joined management region")
+PNR_SEED := 1
 RELEASE_SEEDS := 1 2 3 4
 # Minutes before a run is stopped and failed. At 903d1e5 the passing runs took 25 to 72
 # minutes, one thread per run, eight runs side by side, and a run of image A with the RGMII
@@ -20,3 +21,4 @@ PNR_TIME_LIMIT := 110
 
 # Out-of-context unit runs
 OOC_FREQ := 120
+OOC_SEED := 2

@@ -190,7 +190,7 @@ def test_failed_steps_fail_the_release_and_the_rest_go_on(tmp_path):
     assert "| pnr-B-3 | FAIL, not run, failed before it: synth-B |" in text
     assert f"| bit-B | FAIL, not run, failed before it: pnr-B-{COMMITTED} |" in text
     assert "no bitstream" in text and "Image B cannot be compared" in text
-    assert "Image B: committed seed 2 fails" in text
+    assert f"Image B: committed seed {COMMITTED} fails" in text
     assert "pnr-B-1" not in events and "coverage" in events and "pnr-A-4" in events
     assert "| pnr-A-1 | pass |" in text and "| coverage | pass |" in text
 
