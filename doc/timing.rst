@@ -242,7 +242,9 @@ anything but the pad net.
 The receive side closes if Δ lies between −547 ps and +685 ps, and the window
 is centred when Δ is +69 ps. The table gives Δ over the five pins of the
 routed image B, seed 2, at commit 091932e (record "RGMII receive clock over
-general routing"). Image A did not finish routing on that commit.
+general routing"). In the eight runs of the release run of 47a5cf0 (both
+images, seeds 1 to 4) ``make route-check`` found Δ between −245 and +323 ps,
+which leaves at least 302 ps on the setup side and 362 ps on the hold side.
 
 .. list-table:: Δ of the RGMII receive pins
    :header-rows: 1
@@ -322,8 +324,11 @@ close.
      - 2546 and 3559 ps
      -
 
-From the falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one
-clock and nextpnr times the half period itself.
+In the release runs of 47a5cf0 the outputs reached the falling-edge
+flip-flops between −0.11 and +2.25 ns against the window of −3.73 to +4.00 ns
+that ``make route-check`` applies, at least 1.75 ns to spare. From the
+falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one clock and
+nextpnr times the half period itself.
 
 Trim on a board. The input delay is the ``RX_DELAY_TAPS`` parameter of
 ``dbf_rgmii_io``. A tap is assumed to be 25 ps, so image B keeps about 11
@@ -676,10 +681,10 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
      - no PLL
      - VCO range assumed, input range from it
    * - Input range for timing, from the slowest routed clock
-     - up to 30.83 MHz (``core_clk`` at 92.5 MHz)
-     - up to 27.3 MHz (``mgmt_clk`` at 136.6 MHz)
+     - up to 31.60 MHz (``core_clk`` at 94.8 MHz)
+     - up to 27.86 MHz (``mgmt_clk`` at 139.3 MHz)
      - follows ``dac_ref_clk``
-     - routed, from 903d1e5, seed 2 of image A
+     - routed, slowest of the release run of 47a5cf0
    * - Declared lost by the supervisor
      - below about 6.25 MHz, or stopped
      - never, ``sup_clk`` has no monitor
@@ -690,7 +695,7 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
 range behind the lock ranges is the usual one of the ECP5 family and is
 assumed here. The timing limits scale the clock of the slowest routed domain
 of each PLL with the reference, so ``dac_ref_clk`` is limited by ``core_clk``
-with 2.8 % to spare and ``sup_clk`` by ``mgmt_clk`` with 9 %.
+with 5.3 % to spare and ``sup_clk`` by ``mgmt_clk`` with 11 %.
 
 The supervisor samples a copy of the DAC reference divided by 4 and of
 ``link_clk`` divided by 8 on ``sup_clk`` and declares the clock lost when the
@@ -776,19 +781,18 @@ start before and after the change (127.781 ns).
      - Routed, both images
    * - ``phase30`` route less ``core_clk`` insertion
      - −2.31 to +8.13 ns
-     - −0.84 to +0.33 ns
+     - −0.90 to +0.27 ns
    * - STOP release after a ``dac_eclk`` edge
      - 0.20 to 3.97 ns
-     - 1.51 to 3.01 ns
+     - 1.37 to 2.87 ns
 
-Each figure is the range over the assumed clock insertion and over every run
-that met timing at commit 903d1e5 (seeds 1 to 3 of image A and 1 to 4 of
-image B), read by ``make route-check`` in the record "Fixes before release 1.0
-and their closure runs". The
+Each figure is the range over the assumed clock insertion and over the eight
+runs of the release run of 47a5cf0 (seeds 1 to 4 of both images), read by
+``make route-check``. The
 lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
 seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
 PLL (Beamformer specification, section Shell placement), so the STOP release
-keeps 0.95 ns to spare where it kept 17 ps when ``eclk_stop`` sat at the top of
+keeps 1.10 ns to spare where it kept 17 ps when ``eclk_stop`` sat at the top of
 the DAC region, 15 rows from the ECLKSYNCB. The release edge and the route have
 to be chosen together. With the edge at VCO cycle 18 the route may be up to
 1.92 ns, and with the old edge at cycle 2 it must be 1.04 to 3.31 ns, which
@@ -798,13 +802,10 @@ across the edge at 4.17 ns) did not meet.
 Clock domain crossings
 ----------------------
 
-Each routed figure names the commit of its runs. A figure from 903d1e5 is the
-largest over every run that met timing at that commit (record "Fixes before
-release 1.0 and their closure runs"). A figure from 82fe673 comes from seed 1 of
-both images with the shell locked (record "Closure of both images with the
-shell locked") and has not been read from the later runs, so it must be read
-again from the release runs. Both were read with ``flow/tools/pnr_report.py``
-from the nextpnr log. nextpnr reports one figure
+Each routed figure is the largest over the eight runs of the release run of
+47a5cf0 (seeds 1 to 4 of both images, every one of which met timing, record
+"Release run of 47a5cf0"), read with ``flow/tools/pnr_report.py`` from the
+nextpnr log. nextpnr reports one figure
 per pair of clocks, the longest routed delay from the launch clock to the data
 pin, including clock to output but no clock insertion. A constraint that
 excludes these paths would change nothing, because nextpnr does not time them
@@ -832,7 +833,7 @@ core region.
        only from two equal samples in a row (see below)
      - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
-     - 1.61 / 1.61 ns, from 82fe673
+     - 1.66 / 1.66 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -842,7 +843,7 @@ core region.
      - not sampled while it changes
      - write to read below one ``core_clk`` period (11.1 ns) less the pointer
        delay
-     - 1.61 / 1.61 ns, from 82fe673
+     - 1.66 / 1.66 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -852,7 +853,7 @@ core region.
        pointer only from two equal samples in a row (see below)
      - 1.0e8 years
      - 8.33 ns
-     - 1.66 / 2.43 ns, from 82fe673
+     - 2.43 / 2.70 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -864,9 +865,9 @@ core region.
      - copy route less toggle route within ±1.5 ns at the samplers of each
        edge, so the chain in use keeps at least 1.28 ns of its quarter period,
        checked by ``make route-check``
-     - copy less toggle −0.20 ns at the rising-edge samplers and +0.17 ns at
-       the falling-edge ones, from 903d1e5, pair maximum 1.61 / 1.61 ns, from
-       82fe673
+     - copy less toggle −0.01 ns at the rising-edge samplers and +0.17 ns at
+       the falling-edge ones in every run, pair maximum 1.66 / 1.66 ns, from
+       47a5cf0
      - yes
 
    * - ``link_clk``
@@ -875,7 +876,7 @@ core region.
      - registered with the toggle and taken with ``blk_mark``
      - not sampled while it changes
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 1.61 / 1.61 ns, from 82fe673
+     - 1.66 / 1.66 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -884,7 +885,7 @@ core region.
      - toggle pulse synchronizer
      - 3.9e21 years
      - pulses at least 3 ``core_clk`` cycles apart
-     - 1.61 / 1.61 ns, from 82fe673
+     - 1.66 / 1.66 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -893,7 +894,7 @@ core region.
      - two-flip-flop synchronizer per bit
      - 2.0e20 years
      - none, each bit is used alone
-     - 1.61 / 1.61 ns, from 82fe673
+     - 1.66 / 1.66 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -902,7 +903,7 @@ core region.
      - two flip-flops
      - 3.4e9 years
      - none
-     - 1.66 / 2.43 ns, from 82fe673
+     - 2.43 / 2.70 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -911,7 +912,7 @@ core region.
      - four-bit Gray counts, two flip-flops
      - 1.9e10 years
      - 8 ns
-     - 1.32 / 1.32 ns, from 82fe673
+     - 1.21 / 1.21 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``, ``dac_ref_clk``
@@ -920,7 +921,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 0.90 / 0.90, 1.05 / 1.05 ns, from 82fe673
+     - 1.06 / 1.06, 1.31 / 1.31 ns, from 47a5cf0
      - yes
 
    * - core and management PLL lock
@@ -947,7 +948,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.53 ns, from 82fe673
+     - 2.97 / 2.85 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -956,7 +957,7 @@ core region.
      - toggle handshake
      - 1.9e10 years
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 4.74 / 4.74 ns, from 903d1e5
+     - 4.71 / 4.71 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``, set at once by ``core_rst`` or ``cfg_rst``
@@ -966,16 +967,15 @@ core region.
      - above 1.9e10 years, as the register answer toggle, which changes more
        often
      - none, the level is used alone
-     - not yet measured
-     - not yet measured
-
+     - 4.71 / 4.71 ns, from 47a5cf0
+     - yes
    * - ``mgmt_clk``
      - ``core_clk``
      - capture command toggle, with the arm flag, start frame and offset
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 3.56 / 3.53 ns, from 82fe673
+     - 2.97 / 2.85 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -985,7 +985,7 @@ core region.
        by its own flip-flop), a word is taken when two samples in a row agree
      - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 4.74 / 4.74 ns, from 903d1e5
+     - 4.71 / 4.71 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -1003,7 +1003,7 @@ core region.
      - two flip-flops per bit
      - 8.1e9 years
      - none, the bits are independent
-     - 4.74 / 4.74, 1.33 / 1.33 ns, from 903d1e5
+     - 4.71 / 4.71, 1.60 / 1.60 ns, from 47a5cf0
      - yes
 
    * - ``sup_clk``
@@ -1012,7 +1012,7 @@ core region.
      - two flip-flops
      - above 8.1e9 years, as the ``STATUS`` bits, which change more often
      - none, a level held for at least 164 us
-     - 1.33 / 1.33 ns, from 903d1e5
+     - 1.60 / 1.60 ns, from 47a5cf0
      - yes
 
    * - ``mgmt_clk``
@@ -1021,7 +1021,7 @@ core region.
      - toggle pulse synchronizer, two flip-flops
      - above 1e100 years
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.31 / 1.31 ns, from 82fe673
+     - 1.89 / 1.89 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -1030,7 +1030,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 3.34 / 3.45 ns, from 82fe673
+     - 4.05 / 3.46 ns, from 47a5cf0
      - yes
 
    * - ``rgmii_rx_clk``
@@ -1039,7 +1039,7 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 2.3e9 years
      - 8 ns
-     - 1.17 / 1.17 ns, from 82fe673
+     - 1.08 / 1.08 ns, from 47a5cf0
      - yes
 
    * - ``mgmt_clk``
@@ -1049,7 +1049,7 @@ core region.
        flip-flops
      - 2.3e9 years
      - 8 ns
-     - 3.17 / 3.17 ns, from 82fe673
+     - 3.40 / 3.40 ns, from 47a5cf0
      - yes
 
    * - ``rgmii_rxc``, at the IDDRX1F
@@ -1058,7 +1058,7 @@ core region.
      - same source, taken half a period later
      - not sampled while it changes
      - half a period, see `RGMII`_
-     - not routed / 2.52 ns
+     - 3.32 / 3.32 ns, from 47a5cf0
      - yes
 
    * - ``mgmt_clk``
@@ -1067,7 +1067,7 @@ core region.
      - asserted at once, released by two flip-flops
      - 1.3e28 years
      - none
-     - 3.56 / 3.53 ns, from 82fe673
+     - 2.97 / 2.85 ns, from 47a5cf0
      - yes
 
    * - ``sup_clk``
@@ -1076,8 +1076,7 @@ core region.
      - asserted at once, released by three flip-flops
      - above 1e30 years
      - none
-     - 3.97 / 3.94, 6.98 / 6.98 ns, from 82fe673, and 1.33 / 1.33 ns, from
-       903d1e5
+     - 3.91 / 3.94, 4.51 / 4.76, 1.60 / 1.60 ns, from 47a5cf0
      - yes
 
    * - ``sup_clk``
@@ -1086,7 +1085,7 @@ core region.
      - asynchronous, the word boundary is trained after it
      - no sampling flip-flop
      - none
-     - 5.53 / 5.51 ns, from 82fe673
+     - 5.08 / 4.66 ns, from 47a5cf0
      - yes
 
    * - ``link_clk``
@@ -1095,7 +1094,7 @@ core region.
      - same clock family
      - same clock family
      - one ``link_clk`` period
-     - 1.99 / 1.92 ns, from 82fe673
+     - 3.18 / 2.89 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -1105,7 +1104,7 @@ core region.
      - fixed phase, no synchronizer
      - below 33.3 ns, the least time from the last write of an entry to its
        read
-     - 2.73 / 2.73 ns, from 82fe673
+     - 1.82 / 1.83 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -1114,7 +1113,7 @@ core region.
      - released while ``dac_eclk`` is stopped
      - clock stopped at the release
      - none
-     - 2.73 / 2.73, 2.36 / 2.21 ns, from 82fe673
+     - 1.82 / 1.83, 1.43 / 1.43 ns, from 47a5cf0
      - yes
 
    * - ``core_clk``
@@ -1136,22 +1135,12 @@ core region.
      - yes
 
 Where several signals share a clock pair, the figure is the pair maximum and
-bounds each of them. The row from ``rgmii_rxc`` at the IDDRX1F comes from image B, seed 2,
-at 091932e, and ``make route-check`` holds it against its half period with
-the routed pips (see `RGMII`_). The management reset now reaches the capture through a
-register of the capture, so the long crossings of the earlier runs from the
-capture's copy of ``mgmt_rst`` are gone (``mgmt_clk`` to ``core_clk`` and to
-``rgmii_rxc`` 3.56 and 3.17 ns). At 82fe673 the largest figure was ``core_rst`` from the
-management region at the top of the die, through the capture's write-side
-reset LUT (``core_rst`` or the DAC reset), into the capture's status
-synchronizer along the bottom (``core_clk`` to ``mgmt_clk``, 8.53 ns in A and
-8.52 ns in B), above the 8 ns by which this table judges the capture status
-word. The capture now registers its write-side reset next to its
-synchronizer. At 903d1e5 the ``core_clk`` to ``mgmt_clk`` maximum is 4.74 ns
-and the ``sup_clk`` to ``mgmt_clk`` maximum 1.33 ns, and the rows of these two
-pairs carry those figures. Every clock-to-clock maximum of 82fe673 is below
-7.0 ns, and the shortest bound of a pointer, handshake or status word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is
-the route to the ``dac_reset_n`` pad and not a crossing.
+bounds each of them. The largest figures are the reset releases from
+``sup_clk`` into ``core_clk`` (4.76 ns), which have no bound, and ``core_clk``
+to ``mgmt_clk`` (4.71 ns), which carries the capture status word, the register
+answer and ``core_down``. The shortest bound of a pointer, handshake or status
+word is 8 ns. The figure from ``sup_clk`` to an asynchronous pin is the route
+to the ``dac_reset_n`` pad and not a crossing.
 
 Gray code keeps a synchronized pointer exact only while the pointer moves by
 one step between samples, and the link FIFO pointers move further at two
@@ -1276,17 +1265,9 @@ above. Nothing here was measured on a board. The following remain open:
   ECLKBRIDGECS and ECLKSYNCB cells, and the delay per DELAYG tap.
 * The link eye after training on hardware. The receiver testbench sweeps the
   eye in simulation only, with ideal delays.
-* The crossing figures marked 82fe673 and the routed delay of the control pins
-  (6efb76a), which have not been read from the runs of 903d1e5 and must be
-  read again from the release runs. The crossings of 82fe673 are of seed 1
-  only.
+* The routed delay of the control pins (6efb76a), which has not been read
+  from the later runs.
 * The VCO range of the PLLs and the frequency tolerance and jitter of the
   three reference clocks, which are assumed.
-* The crossings and start-up paths on seeds other than the one named above.
-* The routed delay of ``core_down`` into ``mgmt_clk``, which no layout has
-  carried yet.
-* The RGMII receive window, its hand-over and every other routed figure of
-  image A at 091932e, whose run stopped at the time limit before routing
-  ended.
 * The resolution figures behind the MTBF column (τ, T0, the route between
   synchronizer stages and the clock jitter).
