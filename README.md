@@ -33,7 +33,6 @@ Timing budget (external interfaces and clock crossings).
 | `tests/` | the model's unit tests (`tests/model/`), the host utility's tests (`tests/host/`), the generated top-level cases (`tests/cases/`), the planted-fault table and its runner (`tests/mutants/`) |
 | `flow/` | Yosys and nextpnr scripts, the LPF, the flow settings, the floorplan (`flow/floorplan/`: shell regions, the committed shell placement, core regions) and the report and check tools |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
-| `host/` | a host utility in Python for the management port (`python3 -m dbf_host` from `host/`): request and reply frames, the register map, bursts with busy retries, bank loading, MDIO and SPI access and the capture readout |
 
 ## Building and testing
 
@@ -73,7 +72,7 @@ Other targets, outside CI:
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at 05e8dd1 took 1 h 55 min on 15 cores, with place and route stopped at its 110-minute limit (record "Release run of 05e8dd1"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
+| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at 47a5cf0 took 37 min on 15 cores (record "Release run of 47a5cf0"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
 | `make tb-phy-reset` | `a_phy_reset_long`, the PHY reset pulse and wait at their full lengths (10.49 ms and 164 us), about 15 minutes |
 | `make mark-sweep` | the link phase swept over one core period in 100 ps steps with three power-ups each and a random-resolution model of the marker samplers, and the drift case, about 7 minutes with four jobs |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
@@ -102,18 +101,16 @@ Every figure names the commit or the run record that made it. Run records are un
 `runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/release/`, `runs/tb/`). The `ID`
 register reads 0x44420100, the number of release 1.0.
 
-The flow and shell placement of main are those of commit 05e8dd1. The RTL of main is that
-of 05e8dd1 with three mends of the antenna stage and the bank controller (merge 89e4b80: the
-gain held for the whole sample, the mute held for the pipeline length after every mute, the
-queue head held while a retune write is out), each with a top-level case that fails on the
-RTL of 05e8dd1 (`a_gain_switch`, `a_second_bad_block`, `b_second_bad_block`,
-`a_retune_commit`). `make ci` passed 12 of 12 steps at 53005f3 from a clean clone with an
-empty HOME. No image has been laid out at this RTL, and the shell placement is still valid
-only for the unchanged shell. The one `make release` run from a fresh clone of 05e8dd1 passed
-every simulation and check, but no place-and-route run of either image ended inside the
-110-minute limit (record "Release run of 05e8dd1"). Release 1.0 is therefore not made, and
-the routed figures below come from 903d1e5. The simulation figures below come from 05e8dd1
-unless a row names a later commit.
+The RTL, flow and shell placement of main are those of 47a5cf0; later commits change
+documents and records only. 47a5cf0 holds the mends of the faults found at the ports of
+both images (record "Faults at the ports of both images, merged"), the management region
+joined into one piece with two management timing changes, and a shell placement made with
+seed 1, now the committed seed. The release run of 47a5cf0 from a fresh clone with an empty
+`build/` took 37 minutes and passed 39 of 42 steps: both images meet every clock with hold
+on all four seeds, and the three failed steps are four-state parts that hold the three
+listed known failures (record "Release run of 47a5cf0"). Release 1.0 is therefore not made,
+because two port faults are still open (known issue 1). `make ci` passed 12 of 12 steps at
+50b7a16 from a clean clone with an empty HOME.
 
 ### Met
 
@@ -123,54 +120,44 @@ unless a row names a later commit.
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | 40 of 40 short cases pass, `tests/cases/known_failures.txt` is empty: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot and with a late frame message, NCO phase after two core resets, reference loss, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture (also after a relock and after a DAC reset), TDD blanking, MDIO and SPI, smoke of both variants | `make ci` at 8d48109 (the RTL of 05e8dd1), 12 of 12 steps in 391 s from a clean clone with an empty HOME |
-| 30 MS/s per antenna | 30.000000 MS/s on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | `make release` at 05e8dd1, step `tb-long` (9.5 min), record "Release run of 05e8dd1" |
-| Mute within 30 output samples, resume within two frames of relock | mute after 17.5 samples (CRC error) and 5.8 (link reset); full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `b_relock`, `b_stop_low` in `make tb-short` |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4474 to 4552 ns pin to pin depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns, and `MARKER` reports the chain in use and its margin | testbench latency checks; `make release` at 05e8dd1, step `mark-sweep` (14 min) |
-| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed), register path answering throughout | `make release` at 05e8dd1, step `tb-phy-reset` (12 min); `a_phy_reset` with short lengths in `make tb-short` |
+| Bit-exact chain against the model, short runs | 56 short cases pass and the 3 listed in `tests/cases/known_failures.txt` fail as listed: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position and with a CRC error after the first good blocks, a frame shift of the sender, header bits that fail the CRC, eight link resets in a row, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot, with a late frame message and with a CRC error in the restart frame, register, MDIO, SPI and `CONTROL` access during a reference outage, beams whose blocks carry no sample, gain writes, second bad blocks, commits behind retunes, NCO phase after two core resets, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants | `make tb-short` in `make ci` at 50b7a16 (the RTL of 47a5cf0) |
+| 30 MS/s per antenna | 30 MS/s within 0.00 ppm on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | release run of 47a5cf0, step `tb-long` |
+| Mute within 30 output samples, resume within two frames of relock | mute after at most 17.7 samples (CRC error) and 5.8 (link reset); every bad block muted and flushed also while the link relocks; full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `a_relock_crc`, `b_relock_crc`, `b_relock`, `b_stop_low` in `make tb-short` at 50b7a16 |
+| Lock within 60 us of the end of a link reset | eight resets at full load lock 52.8 to 54.4 us after their end; the worst case derived in the Beamformer specification is 58.1 us | `a_link_resets` in `make tb-short`; record "Relock, frame shift, header CRC errors and link training: faults and mends" |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4478 to 4532 ns pin to pin over the short cases, depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns | latency checks of `make tb-short` at 50b7a16; release run of 47a5cf0, step `mark-sweep` |
+| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed) | release run of 47a5cf0, step `tb-phy-reset` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the yosys netlists of A and B in Icarus, 1,920 samples exact | `make release` at 05e8dd1, steps `gate-smoke-A` and `gate-smoke-B` |
-| Line coverage of the RTL at least 90 % | 97.2 % of 4,035 lines over every short case, `dbf_crc32.sv` 8 of 8 lines | `make release` at 05e8dd1, step `coverage` |
-| Four-state run with no unknown control output after reset | all 40 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group, and every case passing its own checks | `make release` at 05e8dd1, steps `four-state-1` to `-12` |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at 8d48109 |
-| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at 8d48109 |
-| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` |
-| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 8d48109, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | interpolator 143.7 (A) and 142.9 MHz (B), weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 186 MHz, TDD 157 to 181 MHz, all at 120 MHz targets; capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`); MDIO 177 MHz and SPI 202 MHz at 167; link receiver 165 MHz at 160; management logic 179.5 MHz at 166 | `runs/ooc/`; management logic `make -C tb/unit/mgmt ooc` at 7e3a059 |
-| Both variants synthesize and pack | A 38,238 LUT4 (24,334 LUT4 and 6,952 carry cells counted as two), 36,812 FF, 114 EBR, 140 multipliers; B 30,366 LUT4, 29,624 FF, 108 EBR, 104 multipliers | `make release` at 05e8dd1, steps `synth-A` and `synth-B`; `make pack` in `make ci` at 8d48109 |
-
-Met at 903d1e5 only, not at the current RTL:
-
-| Target | Result at 903d1e5 | Source |
-|---|---|---|
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 (`core_clk` slack 0.30 to 0.35 ns), image B on all four (0.21 to 0.48 ns); on seed 2, 0.30 ns in A and 0.33 ns in B; no hold violation, no allow-fail or allow-unconstrained option | `make pnr-seeds` at 903d1e5 (82 min), record "Fixes before release 1.0 and their closure runs" |
-| The shell at the same sites in both images | `make shell-match` on 15,698 shell cells on seeds 1, 2 and 3; `make floorplan-check` on every passing run | same record |
-| Start-up paths, marker routes and crossings bounded in the routed delays | `phase30` -0.836 to 0.332 ns against -2.31 to 8.13 ns, STOP release 0.953 ns to spare, marker copy less toggle within ±0.2 ns against ±1.5 ns, `core_clk` into `mgmt_clk` 4.74 ns | same record; Timing budget, section Clock domain crossings |
-| Bitstreams pack | image A 1,291,760 bytes, image B 1,133,601 bytes, seed 2 | same record |
-
-The RGMII receive window with the capture clock over fabric routing was read on one run
-only, B seed 2 at 091932e, which missed `core_clk` by 0.07 ns: 294 ps on the setup side and
-652 ps on the hold side, every row routed, from the database or from the design (record
-"RGMII receive clock over general routing"; Timing budget, section RGMII).
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the Yosys netlists in Icarus | release run of 47a5cf0, steps `gate-smoke-A` and `gate-smoke-B` |
+| Line coverage of the RTL at least 90 % | 97.0 % of 4,143 lines over every short case | release run of 47a5cf0, step `coverage` |
+| Four-state run with no unknown control output after reset | all 59 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; 56 also pass their own checks, and the 3 known failures fail their sample check | release run of 47a5cf0, steps `four-state-1` to `-12` (parts 5, 6 and 8 fail on those three cases) |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | both images on all four seeds; committed seed 1: A `core_clk` +0.58 ns, `link_clk` +0.63 ns, `mgmt_clk` +1.06 ns, B +0.74, +0.65 and +1.07 ns; the smallest slack of any run is `link_clk` +0.47 ns (B seed 3); no hold violation, no allow-fail or allow-unconstrained option; 9 to 26 minutes a run | release run of 47a5cf0, steps `pnr-A-1` to `pnr-B-4`, `seed-table-A`, `seed-table-B` |
+| The shell at the same sites in both images | 17,053 shell cells on seeds 1 to 4; floorplan check on every run | release run of 47a5cf0, steps `shell-match-seeds`, `floorplan-check-A`, `floorplan-check-B` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the crossing table read from the eight release runs, the largest 4.76 ns (`sup_clk` reset releases into `core_clk`, no bound) and 4.71 ns (`core_clk` to `mgmt_clk`, bound 8 ns); start-up paths, RGMII receive window and hand-over and marker routes inside their windows on every run | release run of 47a5cf0, steps `route-check-A` and `route-check-B`; Timing budget, section Clock domain crossings |
+| Bitstreams pack, and a second run gives the same one | image A 1,317,690 bytes, image B 1,156,041 bytes, seed 1, the same from the second run | release run of 47a5cf0, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at 50b7a16 |
+| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at 50b7a16 |
+| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` (not run again at 47a5cf0) |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 50b7a16, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | link receiver 176.4 MHz (`link_clk`, 160) and 143.2 MHz (`core_clk`, 120), interpolator 147.0 MHz, beam controller 148.0 MHz, frame timer 133.1 MHz, management logic 183.7 MHz at 166, all at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, record "Units out of context after the port fault mends were merged" |
+| Both variants synthesize and pack | A 39,410 LUT4 (24,802 LUT4 and 7,304 carry cells counted as two), 37,781 FF, 114 EBR, 140 multipliers; B 31,288 LUT4, 30,441 FF, 108 EBR, 104 multipliers | release run of 47a5cf0, steps `synth-A` and `synth-B`; `make pack` in `make ci` at 50b7a16 |
 
 ### Known issues
 
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. No image closes at the current RTL. In the release run of 05e8dd1 all ten place-and-route
-   runs were stopped at the 110-minute limit, two of A in their first routing pass and the
-   other eight in the timing-driven rip-up after first passes with -0.48 to -0.74 ns of
-   worst slack. Their first passes met heavy congestion spread over the core. Router2
-   routes the same placement in 263 s but misses `core_clk` (85.2 MHz) and `mgmt_clk`
-   (108.7 MHz). A shell placement made with seed 1 on the same RTL halves the early rip-ups
-   of B seed 2 and ends the first passes of A seed 1 and B seed 2 with one failing path of
-   -0.28 ns, but leaves A seed 2 and B seed 1 as congested as before, so the cause is not
-   found (records "Release run of 05e8dd1" and "Shell placement of seed 1 on the RTL of
-   05e8dd1"). The last closure is at 903d1e5.
-2. Release 1.0 has no release record of a passing run, so the Timing budget's routed
-   figures, the crossing table and the hand-off figures are not release figures. Its
-   release record also failed because the run's console log was written into the checkout.
+1. Two of the faults found at the ports are not mended, and their cases stay in
+   `tests/cases/known_failures.txt`. A retune to an equal or longer delay leaves words of
+   the old stream ahead of block 0 of the new stream's first frame, so the new stream
+   misses its sample 0 (`a_stream_start`, `b_stream_start`); the mend needs a FIFO read
+   pointer that can jump to a recorded frame boundary or a core buffer for the old
+   stream's last words. A realign with the link still locked, where the sender renumbers
+   its frames, leaves the first 14 samples of the restart frame as zeros
+   (`b_realign_restart`); the case passed before the frame timer learned to compare
+   markers while the link relocks, and the cause of the interaction is not found. Release
+   1.0 waits for both.
+2. The four-state parts that hold those three cases fail in the release run, on the cases'
+   sample checks only; no case shows an unknown output.
 3. Faults found by reading the RTL against the documents, not fixed and not covered by a
    case (Beamformer specification, sections Resets and Management reset and the banks):
    the weight memories keep their contents through `CONTROL[3]`, and a commit that enables
@@ -191,27 +178,24 @@ the Beamformer specification, section Known limitations.
    position on a board depends on the routed delays of that board's image; the MTBF of
    every synchronizer, the DELAYG tap delay, the PLL VCO range and the reference clock
    tolerances rest on assumed figures (Timing budget); `CAPTURE_CONTROL` answers busy one
-   `core_clk` cycle longer after a core reset.
+   `core_clk` cycle longer after a core reset; the link FIFO's two-sample rule holds a
+   restart at most two cycles only because commits to one FIFO are a block apart, which
+   the deframer gives and nothing in the FIFO checks.
 6. The marker sweep and the long PHY reset run in variant A only; the four-state and
-   netlist runs use the first random seed of each case only.
+   netlist runs use the first random seed of each case only, and the short cases run on
+   seed 1 only.
 7. Not built: the complex trim multiplier of the later release.
-8. Faults found at the ports of both images and not mended on main (the mends of the
-   antenna stage and the bank controller are in): a core register access while the DAC
-   reference is missing gets no answer and hangs the management port; the link FIFO pointers
-   cross in multi-bit Gray steps, so a core reset or flush can keep a mixed pointer; a stream
-   start can meet words of an earlier frame or stream at the FIFO head and lose its first
-   block or start a frame late (after a retune to an equal or longer delay, a lost restart
-   frame message, a realign, or a bad block inside the restart frame, where the Beamformer
-   specification's rule for a beam whose FIFO a bad block empties before it starts is not
-   followed yet); a bad block after the first good block of a relock is neither muted nor
-   flushed; output after a relock with another frame timing leaves on the stale grid for up
-   to 62 samples; `CRC_ERRORS` misses a block whose header is broken too; a link reset can
-   lock up to 63.9 us after its end against the specified 60 us; a beam in image A with M
-   above 10 L (D 92 to 102) loses samples. Each has a mend or a case in progress that has not
-   been checked to the end, so none is merged.
-9. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL and
-   matter only for commits at the edge of the late rule, which no case exercises.
+8. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL
+   and matter only for commits at the edge of the late rule, which no case exercises;
+   `STATUS` bit 0 reads 0 during a reference outage while the link stays locked, because
+   it comes from a `core_clk` copy that the core reset clears, and no document says so; a
+   payload that repeats a sync pattern at one slot in three blocks in a row for more than
+   three searches can delay lock past 60 us (Beamformer specification, Known
+   limitations); the specification's Resources table is of b8720fe and does not count
+   the link receiver's new distributed RAM; the interface's link reset row (payload from
+   the block that declares lock) does not match the specification's retrain rule while
+   the timer is aligned.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (38,238 LUT4 in A
-and 30,366 in B after synthesis at 05e8dd1) and more multipliers in A (140 of 156) than that
+The customer's resource table holds estimates. The design uses fewer LUTs (39,410 LUT4 in A
+and 31,288 in B after synthesis at 47a5cf0) and more multipliers in A (140 of 156) than that
 table, for the reasons given in the Beamformer specification, section Resources.
