@@ -2957,14 +2957,6 @@ for 1/4 to 1/6 in A, ten for 1/2 to 1/4 in B). Mending it needs a read pointer
 that can jump to a frame boundary the writer records, or a core buffer that
 takes the old stream's last words ahead of need.
 
-Realign with the link still locked. When the sender renumbers its frames while
-the link stays locked, the frame timer holds ``realign`` from the first marker
-that disagrees until the block-0 marker of the restart frame R, through any
-relock in between. With four beams at 4/5 in B, a hold of about 5 us that
-spans a lock loss leaves the first 14 samples of R (signal time -13 to 0) as
-zeros, against the restart rule of `Restart after a core reset`_. The cause
-is not found yet.
-
 Resume hold and the shell. The resume hold waits for the beam FIFO to run
 empty after ``link_bad`` and counts from the first word that arrives after
 that. It relies on the shell emptying the beam FIFOs on ``link_bad``, as

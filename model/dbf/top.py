@@ -111,17 +111,22 @@ class Reset:
         return list(range(first, last + 1))
 
 
-def realign(first_bad, last_bad):
+def realign(first_bad, last_bad, first_off=None):
     """Restart of the beams after an outage from which the link returns with another frame numbering.
 
     The frame timer realigns on the first marker after lock, which comes with the block after the
     ninth good one, and holds the beams until the next block-0 marker registers the restart frame,
-    so the beams restart there as after a core reset. The outage itself mutes the output.
+    so the beams restart there as after a core reset. The outage itself mutes the output. When the
+    numbering changes while the link is still locked, the first marker that disagrees (first_off)
+    already shuts the gates, like a bad block within MUTE_SAMPLES, and the hold lasts from there.
     """
     marker = last_bad + 1 + 9
     restart = marker // FRAME_BLOCKS + 1
-    mute = first_bad * BLOCK_SAMPLES
     end = (restart - 1) * FRAME_SAMPLES + FRAME_SAMPLES // 2
+    if first_off is not None and first_off < first_bad:
+        mute = first_off * BLOCK_SAMPLES
+        return Reset(mute, mute + MUTE_SAMPLES, end, end)
+    mute = first_bad * BLOCK_SAMPLES
     return Reset(mute, mute, end, end)
 
 

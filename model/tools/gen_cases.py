@@ -816,19 +816,21 @@ def realign_restart_case(seed):
     case.settings.append("start_frame = %d" % start)
 
     # The sync slots of blocks 4 and 5 of frame j are broken, and from j on the sender numbers its frames
-    # 13 lower. Lock returns at the end of block 6 of j + 1 and the marker of block 7 realigns the timer,
-    # so the hold lasts one block, the shortest it can, and the beams restart at j + 2.
+    # 13 lower. A marker carries the frame bits expected from the block before it, so the marker of
+    # block 1 of j is the first to disagree. It shuts the gates while the link is still locked, and the
+    # timer holds the beams through the lock loss until the block-0 marker after the relock, so the
+    # beams restart at j + 2.
     jump = start + 3
     errors = [((jump * FRAME_BLOCKS + block) * BLOCK_SLOTS, 0x00000001) for block in (4, 5)]
-    reset = realign(jump * FRAME_BLOCKS + 4, jump * FRAME_BLOCKS + 5)
+    reset = realign(jump * FRAME_BLOCKS + 4, jump * FRAME_BLOCKS + 5, first_off=jump * FRAME_BLOCKS + 1)
     restart, = reset.restart_frames()
     case.notes = (
         "Four beams at 4/5 (D = 13). The sync slots of blocks 4 and 5 of frame %d are broken, so lock is lost, "
-        "and from that frame on the sender numbers its frames %d lower. When lock returns the beams have "
-        "filled their FIFOs, the marker of block 7 of the next frame finds the timer off and realigns it, and "
-        "the beams restart at frame %d, one block after the start of the hold, which is too short to empty "
-        "the FIFOs before block 0 of that frame arrives. Every beam must restart with its first sample at "
-        "signal time -13 of that frame, and the samples after the restart are exact." % (
+        "and from that frame on the sender numbers its frames %d lower. The marker of block 1 of that frame "
+        "finds the timer off while the link is still locked, so the outputs are shut from there, and the "
+        "timer holds the beams through the lock loss. When lock returns the beams have filled their FIFOs, "
+        "and they restart at frame %d. Every beam must restart with its first sample at signal time -13 of "
+        "that frame, and the samples after the restart are exact." % (
             jump, -RENUMBER_STEP, restart))
     limit = restart + 4
     scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,

@@ -13,7 +13,7 @@ merged earlier (89e4b80). Details of each are in the records named in the last c
 | FIFO pointers taken from a mixed Gray sample | FIFO unit testbench with random resolution | 0 of 26 runs pass (false fulls, stale and flushed words) | 26 of 26 pass | "Link FIFO pointers that jump across the crossing" |
 | Retune to an equal or longer delay | `a_stream_start`, `b_stream_start` | 112 and 94 mismatches | still fails, listed | "Restarts that met words of an earlier frame, and beams whose blocks carry no sample" |
 | Restart frame's message lost | `a_restart_crc`, `b_restart_crc` | 1,475 mismatches each | pass | same |
-| Realign after a frame-phase mismatch | `b_realign_restart` | 330 mismatches | fails with 14 mismatches, listed (see below) | same |
+| Realign after a frame-phase mismatch | `b_realign_restart` | 330 mismatches | failed with 14 mismatches at 47a5cf0, passes with its expected samples mended (see below) | same |
 | Bad block inside the restart frame | `a_restart_bad_block` | 1,190 mismatches | pass | same |
 | Bad block after the first good block of a relock | `a_relock_crc`, `b_relock_crc` | 341 and 325 mismatches, mute after 517.6 samples or none | pass | "Relock, frame shift, header CRC errors and link training: faults and mends" |
 | Output on the stale grid after a relock with other frame timing | `a_frame_shift`, `b_frame_shift` | 244 and 199 samples on the old grid | pass | same |
@@ -26,17 +26,24 @@ merged earlier (89e4b80). Details of each are in the records named in the last c
 
 ## What the merge found
 
-`b_realign_restart` passed on its own branch and fails on main, where the frame timer
-holds `realign` from the first marker that disagrees, also while the link relocks. In
-this case the sender renumbers its frames while the link is still locked, so the hold now
-starts at block 1 of that frame and lasts about 5 us, through the lock loss of blocks 4
-and 5, until the block-0 marker of the restart frame R. The first 14 samples of R
-(signal time -13 to 0) then leave as zeros. With the frame timer of 29b393c and every
-other change of main the case passes (run by hand in a copy of main). A trace of beam 0
-shows the restart flush ending at slot 8 of R with block 0 of R at the head of the FIFO,
-and the beam taking it when it starts R at slot 21 of R + 1 (its offset is 101 samples).
-Where the 14 samples are lost is not found yet. The case is listed in
-`tests/cases/known_failures.txt` with this reason.
+`b_realign_restart` passed on its own branch and failed on main with 14 mismatches. On
+main the frame timer compares markers also while the link relocks, and a marker that
+disagrees while the link is locked shuts the gates at once. In this case the sender
+renumbers its frames while the link is still locked. A marker carries the frame bits
+expected from the block before it, so the marker of block 1 of the renumbered frame is
+the first to disagree, and the RTL shuts the outputs there, three blocks before the
+broken sync slots of blocks 4 and 5. The case's expected samples still had the outputs
+live until those bad blocks, so the 14 samples between the two mutes were wanted live
+and came out as zeros. A trace of the timer in a copy of main showed the disagreeing
+marker at block 1 and `realign` held from there through the lock loss to the block-0
+marker of the restart frame, and with the frame timer of 29b393c the case passed.
+
+The RTL follows the Beamformer specification here, so the case was mended, not the RTL.
+The model's `realign` now takes the first disagreeing marker and, when it comes before
+the outage, mutes from that block with the 30-sample bound of a bad block. Only
+`b_realign_restart` changed when every case was written again, and it passes in
+Verilator with 0 of 4,487 samples different. It was listed as a known failure at 47a5cf0
+and is no longer.
 
 Not run on main at this commit: the full-length cases, coverage, the four-state runs and
 the netlist smoke test, which the release run of 47a5cf0 gives.
