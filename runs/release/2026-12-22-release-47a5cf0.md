@@ -66,3 +66,12 @@ routed images.
 
 Not part of this run: `make ci`, `make model` and the out-of-context runs, which are
 recorded on their own.
+
+## After the run
+
+`b_realign_restart` failed here on expected samples that the case had not updated to the
+frame timer's relock comparison, which shuts the outputs at the first disagreeing marker
+while the link is still locked (record "Faults at the ports of both images, merged").
+Its expectation was mended at 57de81b, with no change to the RTL, and the case then
+passed alone in Verilator and in Icarus, with no unknown output in Icarus. The other
+steps of this run were not repeated.

@@ -42,8 +42,9 @@ The RTL follows the Beamformer specification here, so the case was mended, not t
 The model's `realign` now takes the first disagreeing marker and, when it comes before
 the outage, mutes from that block with the 30-sample bound of a bad block. Only
 `b_realign_restart` changed when every case was written again, and it passes in
-Verilator with 0 of 4,487 samples different. It was listed as a known failure at 47a5cf0
-and is no longer.
+Verilator and in Icarus with 0 of 4,487 samples different, and the Icarus run found no
+unknown output after reset. It was listed as a known failure at 47a5cf0 and is no longer
+(57de81b).
 
 Not run on main at this commit: the full-length cases, coverage, the four-state runs and
 the netlist smoke test, which the release run of 47a5cf0 gives.
