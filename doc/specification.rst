@@ -2475,11 +2475,12 @@ Resources
 
 The table gives the cells of every unit after synthesis, counted by
 ``flow/tools/unit_resources.py`` from the joined netlists of ``make synth``
-(commit b8720fe), next to the estimates of the requirements for variant A. A
-carry cell counts as two LUT4. The 153 distributed RAMs of 16 x 4 bits (64 in
-the DAC ring buffer, 68 in the core's bank queue and registers, 18 in the link
-receiver and 3 in the management port) are not in the LUT4 column. nextpnr's packer reports more LUTs than the table (38,545 in A and
-30,274 in B at 410225d), because it adds route-through LUTs.
+(commit 47a5cf0), next to the estimates of the requirements for variant A. A
+carry cell counts as two LUT4. The 177 distributed RAMs of 16 x 4 bits (64 in
+the DAC ring buffer, 68 in the core's bank queue and registers, 42 in the link
+receiver and 3 in the management port) are not in the LUT4 column. nextpnr's
+packer reports more LUTs than the table (43,990 in A and 35,112 in B at
+47a5cf0, seed 1), because it adds route-through LUTs.
 
 .. list-table:: Resources per unit, estimate of variant A against synthesis
    :header-rows: 1
@@ -2490,48 +2491,48 @@ receiver and 3 in the management port) are not in the LUT4 column. nextpnr's pac
      - B, LUT4 / FF / EBR / multipliers
    * - Link receiver, deskew, deframer
      - 3,000 / 6 / 0
-     - 2,580 / 2,445 / 6 / 0
-     - 2,580 / 2,445 / 6 / 0
+     - 3,198 / 2,840 / 6 / 0
+     - 3,198 / 2,840 / 6 / 0
    * - Fractional polyphase interpolators
      - 16,800 / 30 / 30
-     - 11,053 / 11,796 / 36 / 72
-     - 8,006 / 8,976 / 32 / 56
+     - 11,715 / 12,066 / 36 / 72
+     - 8,419 / 9,156 / 32 / 56
    * - NCOs and mixers
      - 5,400 / 6 / 12
-     - 3,846 / 2,682 / 6 / 12
-     - 2,563 / 1,788 / 4 / 8
+     - 4,050 / 2,682 / 6 / 12
+     - 2,700 / 1,788 / 4 / 8
    * - Weighting and summation
      - 9,600 / 16 / 64
-     - 8,268 / 9,397 / 16 / 48
+     - 8,276 / 9,397 / 16 / 48
      - 5,869 / 6,805 / 16 / 32
    * - Antenna gain, clip, TDD blanking
      - 6,400 / 0 / 8
-     - 2,422 / 1,667 / 0 / 8
-     - 2,429 / 1,667 / 0 / 8
+     - 2,501 / 1,843 / 0 / 8
+     - 2,517 / 1,843 / 0 / 8
    * - Frame timer, bank protocol, beam control, core registers
      - not listed
-     - 4,516 / 2,908 / 0 / 0
-     - 3,614 / 2,244 / 0 / 0
+     - 5,324 / 3,890 / 0 / 0
+     - 4,239 / 2,946 / 0 / 0
    * - Calibration capture
      - 2,000 / 48 / 0
-     - 990 / 1,345 / 48 / 0
-     - 990 / 1,345 / 48 / 0
+     - 1,020 / 1,385 / 48 / 0
+     - 1,020 / 1,385 / 48 / 0
    * - DAC output interface
      - 2,500 / 8 / 0
-     - 213 / 342 / 0 / 0
-     - 213 / 342 / 0 / 0
+     - 212 / 342 / 0 / 0
+     - 212 / 342 / 0 / 0
    * - Management port, register bus, MDIO and SPI
      - 4,000 / 8 / 0
-     - 2,709 / 2,848 / 2 / 0
-     - 2,709 / 2,848 / 2 / 0
+     - 2,801 / 3,141 / 2 / 0
+     - 2,801 / 3,141 / 2 / 0
    * - Clocks, resets, supervision and top level
      - not listed
-     - 211 / 138 / 0 / 0
-     - 211 / 138 / 0 / 0
+     - 313 / 195 / 0 / 0
+     - 313 / 195 / 0 / 0
    * - Total
      - 49,700 / 122 / 114
-     - 36,808 / 35,568 / 114 / 140
-     - 29,184 / 28,598 / 108 / 104
+     - 39,410 / 37,781 / 114 / 140
+     - 31,288 / 30,441 / 108 / 104
 
 For variant B the requirements estimate about 44,000 LUTs, 116 multipliers and
 a similar number of EBRs. The estimates were not used as targets, and no logic
@@ -2561,7 +2562,7 @@ the crossing is an eight-slot ring buffer in distributed RAM with no pointer
 synchronization (see `Clocks`_), and the interface needs no EBR and few LUTs.
 
 Management port. The receive slots and the reply buffer take two EBRs, and the
-rest is the MAC, the UDP engine and the register bus in about 2,700 LUT4.
+rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 
 LUTs. Every unit uses fewer LUTs than its estimate, because the products sit in
 the DSP blocks with their own registers and the filter histories and sums are

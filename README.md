@@ -193,8 +193,7 @@ the Beamformer specification, section Known limitations.
    it comes from a `core_clk` copy that the core reset clears, and no document says so; a
    payload that repeats a sync pattern at one slot in three blocks in a row for more than
    three searches can delay lock past 60 us (Beamformer specification, Known
-   limitations); the specification's Resources table is of b8720fe and does not count
-   the link receiver's new distributed RAM; the interface's link reset row (payload from
+   limitations); the interface's link reset row (payload from
    the block that declares lock) does not match the specification's retrain rule while
    the timer is aligned.
 
