@@ -2564,11 +2564,13 @@ synchronization (see `Clocks`_), and the interface needs no EBR and few LUTs.
 Management port. The receive slots and the reply buffer take two EBRs, and the
 rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 
-LUTs. Every unit uses fewer LUTs than its estimate, because the products sit in
-the DSP blocks with their own registers and the filter histories and sums are
-kept in flip-flops, of which the design uses about as many as LUT4. Image A
-comes to 36,808 LUT4 against the estimate of 49,700, and image B to 29,184
-against about 44,000.
+LUTs. Every unit but the link receiver uses fewer LUTs than its estimate,
+because the products sit in the DSP blocks with their own registers and the
+filter histories and sums are kept in flip-flops, of which the design uses
+about as many as LUT4. The link receiver takes 3,198 LUT4 against 3,000 for the
+lane aligners' match history, the deframer's registered checks and the FIFO
+pointer registers. Image A comes to 39,410 LUT4 against the estimate of 49,700,
+and image B to 31,288 against about 44,000.
 
 Core floorplan
 ~~~~~~~~~~~~~~
