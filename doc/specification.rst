@@ -2567,10 +2567,7 @@ rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 LUTs. Every unit but the link receiver uses fewer LUTs than its estimate,
 because the products sit in the DSP blocks with their own registers and the
 filter histories and sums are kept in flip-flops, of which the design uses
-about as many as LUT4. The link receiver takes 3,198 LUT4 against 3,000. It had
-2,580 at b8720fe and grew with the later mends of the lane aligners, the
-deframer and the FIFO pointers (244 LUT4 of them from the FIFO pointers, record
-"Link receiver out of context after the two-sample rule of the FIFO pointers"). Image A comes to 39,410 LUT4 against the estimate of 49,700,
+about as many as LUT4. The link receiver takes 3,198 LUT4 against 3,000. Image A comes to 39,410 LUT4 against the estimate of 49,700,
 and image B to 31,288 against about 44,000.
 
 Core floorplan
