@@ -1851,6 +1851,21 @@ is registered in the chain measured on the markers before it, and its sampling
 edge is at least 2.78 ns, less the skew between the routes of the toggle and
 its copy, away from the toggle.
 
+A marker that reaches the core late would look like a frame shift. The
+deframer's marker register keeps its value while ``link_clk`` is stopped, and
+the toggle would take it on the first edge after the clock returns, a whole
+stop after its block. We therefore drop every marker, and the chain choice
+and quarter measurement it would bring, from the moment the link clock pauses
+or the link domain is reset until 31 ``core_clk`` cycles (344 ns) after both
+have ended. That outlasts the path from the link pins to ``blk_mark``
+(about 141 ns), so no block that was under way in the pause gives a marker.
+A pause is seen when the top bit of the ``link_clk`` divider, which changes
+every 1.5 core cycles, has not changed for four ``core_clk`` samples, so every
+pause of 28 ns or more is seen. A shorter one delays a marker by less than
+the one output sample either way that the frame timer accepts. The markers
+after relock are compared as before, so ``PHASE_MISMATCHES`` stays at 0 after
+a stopped clock or a link reset while the sender keeps its frame timing.
+
 The registration steps by one core cycle where the toggle lies exactly 2.78 ns
 before a rising edge, which is where the copy reaches its rising-edge sampler
 at the edge. That one flip-flop decides between the two chains there, and both

@@ -27,7 +27,9 @@ module dbf_mark_sync (
   output logic       mark_moved
 );
 
-  localparam int STOP_CYCLES = 6;
+  localparam int STOP_CYCLES  = 6;
+  localparam int PAUSE_CYCLES = 3;
+  localparam int HOLD_CYCLES  = 31;
 
   // Link side. The toggle has no reset, because a link reset that cleared it would give the core
   // a marker, which the frame timer compares also while the link is not locked.
@@ -106,6 +108,13 @@ module dbf_mark_sync (
   assign late_event         = late_rise_resolved ^ late_rise_last;
   assign late_first_falling = late_fall_held ^ late_rise_last;
 
+  // Markers held back across a pause
+  // The deframer's marker register keeps its value while link_clk is stopped, and the toggle takes
+  // it on the first edge after the clock returns. Such a marker, and any other that was in the
+  // link pipeline during the pause, would reach the core late, so we drop every marker from a
+  // pause or a link reset until HOLD_CYCLES after it, which outlasts the pipeline from the pins.
+  logic       marker_open;
+
   // Chain choice, made on every marker while the link is not locked and kept through the lock.
   // The frame timer aligns on the first marker of a lock, so the choice in use then is the one
   // measured on the markers before it.
@@ -120,16 +129,16 @@ module dbf_mark_sync (
   always_ff @(posedge core_clk) begin
     if (rise_event) marker_first_half <= first_half;
 
-    if (late_event) begin
+    if (late_event && marker_open) begin
       quarter <= {!marker_first_half, !late_first_falling};
       if (!link_locked_core) use_falling <= late_first_falling;
     end
 
-    if (!link_locked_core)                                    phase_moved <= 1'b0;
-    else if (late_event && late_first_falling != use_falling) phase_moved <= 1'b1;
+    if (!link_locked_core)                                                   phase_moved <= 1'b0;
+    else if (late_event && marker_open && late_first_falling != use_falling) phase_moved <= 1'b1;
   end
 
-  assign selected_event = use_falling ? fall_event : rise_event;
+  assign selected_event = (use_falling ? fall_event : rise_event) && marker_open;
 
   assign mark_chain   = use_falling;
   assign mark_quarter = quarter;
@@ -176,6 +185,18 @@ module dbf_mark_sync (
       quiet_cycles <= quiet_cycles + 1'b1;
     end
   end
+
+  // The divider's top bit changes every 1.5 core cycles, so it stays unchanged for at most three
+  // samples. A fourth means a pause, and every pause of 28 ns or more gives one. A shorter pause
+  // delays a marker by less than the one sample that the frame timer allows either way.
+  logic [4:0] hold_count;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || rst_sync || link_stopped || quiet_cycles >= 3'(PAUSE_CYCLES)) hold_count <= 5'(HOLD_CYCLES);
+    else if (hold_count != '0)                                                     hold_count <= hold_count - 1'b1;
+  end
+
+  assign marker_open = hold_count == '0;
 
   // Any fall of the lock as seen here (stopped clock, link reset or lost lock) also counts as bad
   logic locked_next;
