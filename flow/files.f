@@ -17,6 +17,7 @@ rtl/core/dbf_frame_timer.sv
 rtl/core/dbf_interp.sv
 rtl/core/dbf_nco_mixer.sv
 rtl/core/dbf_nco_table.sv
+rtl/core/dbf_read_ahead.sv
 rtl/core/dbf_weight.sv
 rtl/dbf_top.sv
 rtl/shell/dbf_capture_ram.sv

@@ -1775,9 +1775,11 @@ module dbf_tb;
   endfunction
 
   // Beam FIFO level seen from core_clk: committed words not yet taken by the
-  // interpolator, the staged and head words included. The limit holds for an
-  // enabled beam with both sides of the FIFO out of reset, because a disabled
-  // beam pops nothing and the pointers of a side in reset mean nothing.
+  // interpolator, the staged word and the words of the read-ahead buffer
+  // included. The FIFO's own head is a copy of the newest buffer word and is
+  // not counted. The limit holds for an enabled beam with both sides of the
+  // FIFO out of reset, because a disabled beam pops nothing and the pointers
+  // of a side in reset mean nothing.
   localparam int BEAM_FIFO_LIMIT = 88;
   int fifo_peak[6] = '{0, 0, 0, 0, 0, 0};
 
@@ -1785,12 +1787,15 @@ module dbf_tb;
   logic [5:0] beam_enabled;
   assign beam_enabled = 6'(dut.core.active_enable);
 
-  for (genvar b = 0; b < 6; b++) begin : fifo_levels
+  for (genvar b = 0; b < (VARIANT == 1 ? 4 : 6); b++) begin : fifo_levels
     always @(posedge dut.core_clk) begin : level
       int words;
       words = int'(10'(dut.shell.link_rx.beam[b].fifo.commit_pointer_at_read -
                        dut.shell.link_rx.beam[b].fifo.read_pointer)) +
-              int'(dut.shell.link_rx.beam[b].fifo.staged) + int'(dut.shell.link_rx.beam[b].fifo.read_valid);
+              int'(dut.shell.link_rx.beam[b].fifo.staged) +
+              int'(7'(dut.core.g_beam[b].u_read_ahead.write_pointer -
+                      dut.core.g_beam[b].u_read_ahead.read_pointer)) +
+              int'(dut.core.g_beam[b].u_read_ahead.head_valid);
       if (beam_enabled[b] && !dut.core_rst && !dut.shell.link_rst && !dut.shell.link_rx.link_in_reset &&
           words > fifo_peak[b]) begin
         if (words > BEAM_FIFO_LIMIT && fifo_peak[b] <= BEAM_FIFO_LIMIT)

@@ -162,10 +162,10 @@ module dbf_core #(
   assign flush_beam = link_bad_beam | {BEAMS{realign}} | restart_flush;
   assign mute_pair  = link_bad_pair | {COPIES{realign}};
 
-  // Beam FIFO heads. Each interpolator reads a copy of its FIFO head kept next to it, because the
-  // FIFOs sit in the link region and the route to a far beam left no time for the decision. The
-  // copy loads the FIFO's next head by the FIFO's own advance rule and clears on the same reset
-  // and flush, so it equals the FIFO head in every cycle.
+  // Beam FIFO heads. Each interpolator reads its words from a read-ahead buffer kept next to it,
+  // because the FIFOs sit in the link region and the route to a far beam left no time for the
+  // decision. The buffer takes the FIFO's next head by the FIFO's own advance rule and clears on
+  // the same reset and flush.
   // The FIFOs leave their reset one cycle after core_rst, on a register of it
   // verilator lint_off PROCASSINIT
   logic fifo_reset = 1'b1;
@@ -266,17 +266,20 @@ module dbf_core #(
     logic        interp_valid, interp_running, interp_first;
     logic [15:0] interp_i, interp_q;
     logic [16:0] nco_cos, nco_sin;
-    logic        head_valid, head_load;
+    logic        head_valid, head_pop, head_skip;
     logic [35:0] head_data;
 
-    assign head_load = fifo_next_valid[b] && (!head_valid || fifo_pop[b]);
-
-    (* keep *) always_ff @(posedge core_clk) begin
-      if (fifo_clear)       head_valid <= 1'b0;
-      else if (head_load)   head_valid <= 1'b1;
-      else if (fifo_pop[b]) head_valid <= 1'b0;
-      if (head_load) head_data <= fifo_next_data[b];
-    end
+    dbf_read_ahead u_read_ahead (
+      .clk             (core_clk),
+      .clear           (fifo_clear),
+      .fifo_next_valid (fifo_next_valid[b]),
+      .fifo_next_data  (fifo_next_data[b]),
+      .fifo_pop        (fifo_pop[b]),
+      .head_valid      (head_valid),
+      .head_data       (head_data),
+      .head_pop        (head_pop),
+      .head_skip       (head_skip)
+    );
 
     dbf_beam_ctrl #(
       .TAPS        (TAPS),
@@ -352,7 +355,8 @@ module dbf_core #(
       .resume_hold  (resume_hold),
       .fifo_valid   (head_valid),
       .fifo_data    (head_data),
-      .fifo_pop     (fifo_pop[b]),
+      .fifo_pop     (head_pop),
+      .fifo_skip    (head_skip),
       .coef_we      (coef_write[b]),
       .coef_bank    (coef_bank),
       .coef_addr    (coef_address),

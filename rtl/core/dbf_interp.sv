@@ -28,6 +28,7 @@ module dbf_interp #(
   input  logic        fifo_valid,
   input  logic [35:0] fifo_data,
   output logic        fifo_pop,
+  output logic        fifo_skip,
 
   // coefficient load
   input  logic        coef_we,
@@ -288,15 +289,15 @@ module dbf_interp #(
     end
   end
 
-  // Input decision, once per sample period. A word whose pop is still in
-  // flight is not looked at again.
+  // Input decision, once per sample period. A word whose pop or skip is
+  // still in flight is not looked at again.
   logic        head_valid, head_start, head_hit, head_stale;
   logic [2:0]  head_block;
   logic        flush_pending, clear, waiting, waiting_next, searching;
   logic        take_first, take_next, drop_search;
   logic        take, drop, lost, wrong;
 
-  assign head_valid = fifo_valid && !fifo_pop;
+  assign head_valid = fifo_valid && !fifo_pop && !fifo_skip;
   assign head_start = fifo_data[35];
   assign head_block = fifo_data[34:32];
   assign head_hit   = block_hit[head_block];
@@ -320,19 +321,22 @@ module dbf_interp #(
     waiting_next = searching ? !take : (lost || wrong);
   end
 
-  // Stale words are also dropped at sample phase 2, so a restart can discard
-  // the old stream's last word before its first decision. While flush is held
-  // a word is dropped in every cycle, which lets the core empty the FIFO of
-  // old frames. The pop of the next cycle is given before its word is seen,
-  // and the FIFO ignores a pop of an empty head.
+  // Stale words are also dropped at sample phase 2. While flush is held a
+  // word is dropped in every cycle, which lets the core empty the FIFO of old
+  // frames. The pop of the next cycle is given before its word is seen, and
+  // the FIFO ignores a pop of an empty head.
+  // A new stream needs the first word of its frame at its first decision,
+  // and the old stream's unused words of the frame before can still stand
+  // ahead of it in any number. At sample phase 2 before the start we
+  // therefore ask the read-ahead buffer to skip to the first word that opens
+  // a frame, which it does in the next cycle.
   logic restart_pending, early_restart, early_stale, early_drop;
 
   assign restart_pending = frame_pending && stage_start && stage_enable;
   assign early_restart   = sample_phase == 2'd2 && !resume_hold && restart_pending;
   assign early_stale     = sample_phase == 2'd2 && !resume_hold && !restart_pending
                            && active_enable && (waiting || flush_pending);
-  assign early_drop      = head_valid && ((early_restart && (!head_start || head_block[2]))
-                                          || (early_stale && (!head_start || head_stale)));
+  assign early_drop      = head_valid && early_stale && (!head_start || head_stale);
 
   // Tail of a restart flush. A short flush of a full FIFO can leave the last
   // blocks of the frame before R at its head. We then go on dropping until a
@@ -363,11 +367,14 @@ module dbf_interp #(
       flush_pending <= 1'b0;
       waiting       <= 1'b1;
       fifo_pop      <= 1'b0;
+      fifo_skip     <= 1'b0;
       underflow     <= 1'b0;
       mismatch      <= 1'b0;
     end else begin
-      fifo_pop  <= (decide && (take || drop)) || early_drop || (flush && fifo_valid)
-                   || (purging && !purge && head_valid && !purge_end);
+      fifo_pop  <= !early_restart && ((decide && (take || drop)) || early_drop
+                                      || (flush && fifo_valid)
+                                      || (purging && !purge && head_valid && !purge_end));
+      fifo_skip <= early_restart;
       underflow <= decide && lost;
       mismatch  <= decide && wrong;
       if (decide) begin

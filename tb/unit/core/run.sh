@@ -11,7 +11,7 @@ for tool in verilator iverilog vvp yosys python3; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-core="rtl/dbf_pkg.sv rtl/common/dbf_mult18.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv
+core="rtl/dbf_pkg.sv rtl/common/dbf_mult18.sv rtl/core/dbf_nco_table.sv rtl/core/dbf_nco_mixer.sv rtl/core/dbf_interp.sv rtl/core/dbf_read_ahead.sv
       rtl/core/dbf_weight.sv rtl/core/dbf_antenna.sv rtl/core/dbf_frame_timer.sv
       rtl/core/dbf_beam_ctrl.sv rtl/core/dbf_bank_ctrl.sv rtl/core/dbf_core_regs.sv rtl/core/dbf_tdd.sv rtl/core/dbf_core.sv"
 core=$(echo $core)

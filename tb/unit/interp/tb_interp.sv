@@ -24,7 +24,7 @@ module tb_interp #(
   logic [7:0]  ratio_m = '0;
   logic        fifo_valid;
   logic [35:0] fifo_data;
-  logic        fifo_pop;
+  logic        fifo_pop, fifo_skip;
   logic        coef_we = 1'b0, coef_bank = 1'b0;
   logic [11:0] coef_addr = '0;
   logic [17:0] coef_data = '0;
@@ -151,6 +151,7 @@ module tb_interp #(
 
   // FIFO: words enter at the start of the step cycle of their output
   logic [35:0] queue [MAX_WORDS];
+  logic [2:0]  previous_block = 3'd7;
   int          head, tail, next_word;
   int          cycle, period;
   logic        running;
@@ -160,15 +161,32 @@ module tb_interp #(
 
   // The pop that follows a cycle of flush is given before its word is seen, and
   // the beam FIFO ignores it when the head is empty. Any other pop needs a word.
+  // A skip drops every word ahead of the first word that opens a frame, as the
+  // read-ahead buffer of the core does, and then every word that arrives until
+  // such a word comes.
   logic flush_before = 1'b0;
+  logic opens [MAX_WORDS];
+  logic skipping = 1'b0;
 
   always @(posedge core_clk) begin
     flush_before <= flush;
+    if (fifo_pop && fifo_skip)
+      $fatal(1, "pop and skip in one cycle");
     if (fifo_pop) begin
       if (fifo_valid)
         head <= head + 1;
       else if (!flush_before)
         $fatal(1, "pop from an empty FIFO");
+    end
+    if (fifo_skip && !(fifo_valid && opens[head])) begin
+      int first;
+      first = head;
+      while (first != tail && !opens[first])
+        first++;
+      head     <= first;
+      skipping <= first == tail;
+    end else if (head != tail) begin
+      skipping <= 1'b0;
     end
   end
 
@@ -181,8 +199,10 @@ module tb_interp #(
       accepted <= 1'b1;
 
   task automatic step_cycle();
-    int m;
+    int   m;
+    logic dropping;
     m = period - 1;
+    dropping = skipping;
     if (reset_at >= 0 && m == reset_at) begin
       core_rst   = 1'b1;
       reset_left = reset_cycles;
@@ -192,8 +212,16 @@ module tb_interp #(
       if (m >= flush_from[n] && m <= flush_to[n])
         flush = 1'b1;
     while (next_word < words && release_at[next_word] <= m) begin
-      if (release_at[next_word] >= 0)
+      if (release_at[next_word] >= 0) begin
+        opens[tail] = word[next_word][35] && word[next_word][34:32] < previous_block;
+        previous_block = word[next_word][34:32];
+        if (dropping && !opens[tail]) begin
+          next_word++;
+          continue;
+        end
+        dropping = 1'b0;
         queue[tail++] = word[next_word];
+      end
       next_word++;
     end
   endtask

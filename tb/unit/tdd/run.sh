@@ -14,7 +14,7 @@ for tool in python3 iverilog vvp verilator; do
 done
 
 core=""
-for name in dbf_nco_table dbf_nco_mixer dbf_interp dbf_weight dbf_antenna dbf_frame_timer dbf_beam_ctrl \
+for name in dbf_nco_table dbf_nco_mixer dbf_interp dbf_read_ahead dbf_weight dbf_antenna dbf_frame_timer dbf_beam_ctrl \
             dbf_bank_ctrl dbf_tdd dbf_core_regs dbf_core; do
   core="$core $design/rtl/core/$name.sv"
 done
