@@ -709,6 +709,32 @@ counted. In both cases the interpolator shifts zeros, drops stale samples, and
 takes data again from the first sample of a later block that matches its grid,
 as after an outage.
 
+Read-ahead buffer. Each interpolator reads its beam FIFO through a buffer of
+64 words in the core. The buffer takes every word in the cycle in which it
+becomes the FIFO head and pops the FIFO while two more words fit, so a word
+reaches the head of the buffer in the cycle in which it would reach the FIFO
+head, and no latency changes. It marks each word that opens a frame, which is
+the start word whose block index is lower than that of the word before it.
+After a flush or reset any start word below block 7 counts, so the first word
+of a restart frame that the flush and purge have found stays marked. At sample
+phase 2 before the first decision of a new stream, whether started by a
+commit or by a restart, the interpolator asks for a skip. In the next cycle
+the buffer drops every word ahead of the first marked one. If none has arrived
+yet, it empties itself and drops every arriving word until a marked one comes.
+A marked word at the head stays, so a head that already opens the start frame
+loses nothing.
+
+The skip matters for a retune to an equal or longer delay. The old stream
+leaves its words of frame Fc - 1 with nominal times above
+``79 - (Dnew - Dold)`` in that frame ahead of block 0 of Fc, which is at most
+``ceil((Dnew - Dold + 1) * L/M)`` words at the old ratio. For example, 1/4
+(D = 35) to 1/6 (D = 53) in A leaves four words of blocks 6 and 7, and 1/2 to
+1/4 in B leaves ten. Within the rates of the variants there are at most 56,
+from 24 MS/s (D = 13) to 3.84 MS/s (D = 82) in B, so the first word of Fc is
+among the first 57 words and lies in the buffer. A skip passes one frame
+boundary, which covers every ``Dnew - Dold`` below 80. Within the rates of the
+variants it is at most 69.
+
 Variant A computes 2 x 18 = 36 products per output sample on 12 multipliers,
 and B computes 42 on 14. Each cycle needs ``ceil(K/3)`` distinct coefficients
 (6 or 7), which three or four EBRs in 512 x 36 mode deliver, two coefficients
@@ -1054,7 +1080,8 @@ Beam FIFO depth. A sample waits in its beam FIFO from the end of its block to
 its carry. That wait is at most ``Lambda - P - D + 2`` output samples, which is
 the longest for the fastest beam (D = 13 at 24 MS/s), at 103 output samples.
 At most 11 blocks end within that window, which is ``11 * 8 = 88`` samples of
-one beam against 512 entries per FIFO.
+one beam against 512 entries per FIFO. These words are shared between the
+FIFO and the read-ahead buffer, which holds up to 64 of them.
 
 Bank protocol
 -------------
@@ -1085,6 +1112,9 @@ of frame Fc:
   beam's count rule there. The interpolator leaves the old stream at output 0
   of the new stream's frame Fc. When the new D is shorter, the beam is silent
   from output 0 of the old stream's frame Fc to output 0 of the new stream's.
+  When it is equal or longer, the old stream ends before it has used all of
+  frame Fc - 1, and its unused words are dropped at the start (see
+  `Interpolator`_), so the new stream always takes its sample 0 at ``m = 0``.
 
 The switch is complete when the last stage, the weighting, has taken the new
 set. The weights change 121 output samples after the registration of Fc (see
@@ -2916,15 +2946,16 @@ with bound multipliers" and "Closure of both images with the shell locked"):
   pair holding slot and frame of the next sample, which the switch compares
   start from. The timer forms this look-ahead in each branch of its next-value
   choice, beside the marker decision rather than behind it;
-- every interpolator reads the head of its beam FIFO from a copy kept next to
-  it in the core. The FIFO's block RAM reads a word in the cycle in which the
-  synchronized commit pointer first covers it, one cycle before the FIFO can
-  take it, so the word that becomes the head on the next advance (the staged
-  word) sits in a fabric register. The shell brings out the staged word with
-  its valid bit and ``link_in_reset``. The copy loads the staged word by the
-  FIFO's own advance rule and clears on the FIFO's reset and flush
-  (``core_rst``, ``link_bad`` or ``link_in_reset``), so it equals the FIFO head
-  in every cycle and no latency changes. The copies carry ``keep``;
+- every interpolator reads its beam FIFO through the read-ahead buffer (see
+  `Interpolator`_), which sits next to it in the core. The FIFO's block RAM
+  reads a word in the cycle in which the synchronized commit pointer first
+  covers it, one cycle before the FIFO can take it, so the word that becomes
+  the head on the next advance (the staged word) sits in a fabric register.
+  The shell brings out the staged word with its valid bit and
+  ``link_in_reset``. The buffer takes the staged word by the FIFO's own
+  advance rule and clears on the FIFO's reset and flush (``core_rst``,
+  ``link_bad`` or ``link_in_reset``), so no latency changes. Its pop of the
+  FIFO is a register;
 - a beam status read answers from a register that selects the status word by
   the address in every cycle, one cycle after the request;
 - the SPI and MDIO controllers register the request and its address decode
@@ -2946,17 +2977,6 @@ of its frame, so a second commit that names the frame straight after the
 first is late whenever any beam has D of 68 or more (see `The queue`_). That
 is every rate below 4 MS/s in A (3.84 MS/s gives D = 70) and below about
 4.6 MS/s in B. Commits two frames apart always work.
-
-Retune to an equal or longer delay. A commit that moves a beam to a new stream
-with D at least that of the old one leaves words of the old stream (the last
-blocks of Fc - 1 that the old stream does not use) ahead of block 0 of Fc in
-the beam FIFO. The old stream takes its last word three core cycles before the
-first decision of the new one, and the interpolator drops at most one word a
-cycle, so the new stream misses its sample 0 at m = 0 and runs without block 0
-of Fc. This breaks the rule of `Switch semantics`_ for such retunes (four words
-for 1/4 to 1/6 in A, ten for 1/2 to 1/4 in B). Mending it needs a read pointer
-that can jump to a frame boundary the writer records, or a core buffer that
-takes the old stream's last words ahead of need.
 
 Resume hold and the shell. The resume hold waits for the beam FIFO to run
 empty after ``link_bad`` and counts from the first word that arrives after
