@@ -158,6 +158,9 @@ module dbf_tb;
   int          event_aim_first[$];
   int          event_aim_last[$];
 
+  // Aim of a link_reset_at_mark event, in place of a frame
+  localparam int AIM_MARK = -2;
+
   // Case file reading
   function automatic int hex_digit(input byte c);
     if (c >= "0" && c <= "9") return c - "0";
@@ -443,6 +446,10 @@ module dbf_tb;
           count = 0;
         kind = "reset";
         slot = 1;
+      end else if (count == 2 && kind == "link_reset_at_mark") begin
+        kind = "reset";
+        slot = 0;
+        aim[0] = AIM_MARK;
       end else if (count == 2 && kind == "link_error") begin
         if ($sscanf(line, "%f %s %d %h", stamp, kind, slot, mask) != 4) count = 0;
       end else if (count == 2 && kind == "drift") begin
@@ -1233,6 +1240,7 @@ module dbf_tb;
     request = register_request(8'd2, sequence_number, 20'h00002, 1, 32'h100 | (32'h1 << control_bit(domain)));
     own_requests++;
     if (aim_frame >= 0) aim_core_reset(aim_frame, aim_first, aim_last);
+    if (aim_frame == AIM_MARK) aim_link_reset();
     start = $realtime;
     disturbance_time.push_back(start);
     send_frame(request);
@@ -1531,6 +1539,85 @@ module dbf_tb;
     aim_first_now = first;
     aim_last_now = last;
     aim_edge_now = pick;
+`endif
+  endtask
+
+  // A link reset aimed at the deframer's marker. link_divider_rst rises on the same sup_clk edge as
+  // core_rst would, so we pick a sup_clk edge inside a link_clk cycle in which the marker is high and
+  // send the write as for an aimed core reset. The marker repeats every block, and sup_clk hits that
+  // cycle only at some phases, so the edge can lie up to AIM_MARK_SEARCH_NS ahead.
+  localparam real AIM_MARK_SEARCH_NS = 60000.0;
+  localparam real AIM_MARK_MARGIN_NS = 0.5;
+  int  link_aims = 0;
+  int  link_aims_missed = 0;
+  bit  link_aim_armed = 0;
+  real link_aim_edge;
+  real link_clk_rise_time = 0.0;
+  real mark_rise_time = -1.0;
+
+`ifndef GATE
+  always @(posedge dut.shell.link_clk) link_clk_rise_time = $realtime;
+  always @(negedge dut.shell.link_clk) if (dut.shell.link_rx.deframer.mark) mark_rise_time = link_clk_rise_time;
+
+  always @(posedge dut.shell.link_divider_rst)
+    if (link_aim_armed) begin
+      link_aim_armed = 0;
+      if (dut.shell.link_rx.deframer.mark !== 1'b1) begin
+        link_aims_missed++;
+        note_failure($sformatf("link reset aimed at the marker cycle of %0.1f ns stopped the divider with the marker low",
+                               link_aim_edge));
+      end
+      $display("info aimed link reset stopped the divider %0.1f ns after the marker rose, marker %b",
+               $realtime - mark_rise_time, dut.shell.link_rx.deframer.mark);
+    end
+`endif
+
+  task automatic aim_link_reset;
+    real period;
+    real block;
+    real cycle;
+    real mark;
+    real sup_edge;
+    real pick;
+    real call;
+    real lead;
+    bit  ok;
+    link_aims++;
+`ifdef GATE
+    link_aims_missed++;
+    note_failure("an aimed link reset needs the deframer's marker");
+`else
+    while (line_busy) @(negedge rgmii_rxc);
+    @(negedge rgmii_rxc);
+    call = $realtime;
+    own_request(8'd2, 20'h00002, 32'h100, 32'h0, 32'h0, 0, 0, ok);
+    lead = -1.0;
+    foreach (control_write_time[i]) if (lead < 0.0 && control_write_time[i] > call) lead = control_write_time[i] - call;
+
+    // Marker cycles from the last one seen, sup_clk rises at sup_start plus whole periods
+    period = 40.0 * (1.0 - sup_ppm * 1.0e-6);
+    cycle = real'(BITS_PER_SLOT) * segment_period;
+    block = 40.0 * cycle;
+    mark = mark_rise_time + block * $ceil(($realtime + lead + 4.0 * period + 1000.0 - mark_rise_time) / block);
+    pick = -1.0;
+    while (pick < 0.0 && mark < $realtime + AIM_MARK_SEARCH_NS) begin
+      sup_edge = sup_start + period * $ceil((mark + AIM_MARK_MARGIN_NS - sup_start) / period);
+      if (sup_edge < mark + cycle - AIM_MARK_MARGIN_NS) pick = sup_edge;
+      mark = mark + block;
+    end
+
+    call = pick - 3.5 * period - 8.0 - lead;
+    if (mark_rise_time < $realtime - 2.0 * block || lead < 0.0 || pick < 0.0 || call - 4.0 < $realtime) begin
+      link_aims_missed++;
+      note_failure($sformatf("link reset could not be aimed at a marker (last marker %0.1f ns, edge %0.1f ns, lead %0.1f ns)",
+                             mark_rise_time, pick, lead));
+      return;
+    end
+    #(call - 4.0 - $realtime);
+    while (line_busy) @(negedge rgmii_rxc);
+    @(negedge rgmii_rxc);
+    link_aim_armed = 1;
+    link_aim_edge = pick;
 `endif
   endtask
 
@@ -2655,6 +2742,10 @@ module dbf_tb;
         check(missing_count == 0, "reset slots", $sformatf("%0d slots wanted, %0d not hit%s",
               reset_slot_wanted.size(), missing_count, missing_text));
     end
+    if (link_aims > 0)
+      check(link_aims_missed + link_aim_armed == 0, "aimed link reset",
+            $sformatf("%0d of %0d resets stopped the link clock divider with the marker high",
+                      link_aims - link_aims_missed - link_aim_armed, link_aims));
     if (first_access_checked > 0)
       check(first_access_late == 0, "first access after reset",
             $sformatf("%0d aimed, %0d not in the first cycles after the reset", first_access_checked,

@@ -62,6 +62,7 @@ Each line of `events.txt` is a time in ns and an event.
 | `reset sup` | the power-on reset of the supervision domain, whatever the time. The testbench sends a request as the receive side leaves its power-on reset |
 | `core_write_after_reset <addr> <data>` | a register write aimed at the end of a core reset (hexadecimal) |
 | `core_reset_at <frame> <first> <last>` | a core reset like `reset core` that must begin in core cycles `first` to `last` of the frame timer, counted from slot 0 of `frame` (three cycles per slot). The testbench picks a `sup_clk` edge in those cycles and times the `CONTROL` write so that the supervisor takes it three edges before, from the delay of a `CONTROL` write that resets nothing, sent just before. The event time is when the aiming starts |
+| `link_reset_at_mark` | a link reset like `reset link` whose `link_divider_rst` rises in a `link_clk` cycle in which the deframer's block marker is high, so the link clock stops with the marker held. The testbench predicts the marker cycles from the last marker it saw, picks the first `sup_clk` edge inside one of them (0.5 ns from either end) within 60 us, and sends the `CONTROL` write as for `core_reset_at`. Because the edge must fall in one 8.3 ns cycle per block, the wait depends on the `sup_clk` phase, which a case moves with `sup_ppm` |
 
 A line of `mgmt_rx.hex` may hold `x` for a nibble that the reply can carry with any value, such as the live frame number in `CAPTURE_STATUS` or a capture word whose sample is not exact. The testbench then checks the reply's FCS for validity and compares the other nibbles.
 
@@ -109,12 +110,13 @@ The last two frames of a case are a tail. Output samples of signal time 80 (fram
 | management replies | replies compared byte for byte with `mgmt_rx.hex`. Once the testbench has sent its own requests, the IPv4 identification, header checksum and FCS are checked for validity instead |
 | soft resets, first access | a `reset` event writes `CONTROL`, then reads `ID` and `CORE_BUILD` back to back until the core answers, BUSY being allowed during a core reset. The first read after a core reset is aimed at the cycles right after `core_rst` falls. After a management reset, and at power-on for `reset sup`, the first request must begin on the first `rgmii_rxc` edge after the receive reset (`rx_rst` of the elastic buffer) falls, within 10 ns, and be answered |
 | aimed core reset | every `core_reset_at` reset begins inside its cycles, read from the frame timer in the cycle in which `core_rst` rises |
+| aimed link reset | every `link_reset_at_mark` reset was aimed and found the deframer's marker high when `link_divider_rst` rose |
 | reset slots | every `reset_slot` is hit by an aimed core reset |
 | write after reset | a `core_write_after_reset <addr> <data>` event (hexadecimal) writes the register so that it reaches the core within four core cycles after `core_rst` falls, with status OK. Given while the reference is stopped, it follows the reference loss, otherwise the core reset under way or next |
 | transmit enable | low within 2 us of a reference stop, and back only after `out_aligned` and `out_gate_open` are both high at `dbf_core` after its reset |
 | sample rate (`+rate`) | one sample per 33.333 ns on every lane from reset to the end of the run, the rate per antenna within 1 ppm of 30 MS/s, and every expected sample read from the pins |
 
-The mute hold, the resume check after a link restart, the aimed accesses, the link reset checks, the beam FIFO level and the transmit-enable return read `link_bad`, `link_locked`, `core_rst`, `reg_req`, `link_rst_request`, `link_rx_rst`, `rx_rst`, the beam FIFO pointers, `active_enable`, `out_aligned` and `out_gate_open` inside `dbf_top`. The aimed core resets also read the frame timer's slot, frame and sample phase in the core and the `CONTROL` decode of the management registers. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
+The mute hold, the resume check after a link restart, the aimed accesses, the link reset checks, the beam FIFO level and the transmit-enable return read `link_bad`, `link_locked`, `core_rst`, `reg_req`, `link_rst_request`, `link_rx_rst`, `rx_rst`, the beam FIFO pointers, `active_enable`, `out_aligned` and `out_gate_open` inside `dbf_top`. The aimed core resets also read the frame timer's slot, frame and sample phase in the core and the `CONTROL` decode of the management registers, and the aimed link resets read `link_clk`, `link_divider_rst` and the deframer's `mark`. A netlist keeps none of these names, so the gate-level smoke test uses `a_smoke`, which has no restarts.
 
 The release aims the reference-loss write from the clocks the testbench drives. The PLL model locks on the 17th reference rise after the reference returns, the supervisor needs 2 + 16 + 1 edges of `sup_clk` after that, and the core reset synchronizer three core cycles. A change to any of these moves the prediction, which the run reports next to the result.
 
