@@ -18,10 +18,11 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from dbf import capture, mgmt, tdd  # noqa: E402
 from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, delay  # noqa: E402
-from dbf.link import BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, msg_commit, msg_retune, msg_weight  # noqa: E402
+from dbf.link import (BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, build_link, msg_commit, msg_retune,  # noqa: E402
+                      msg_weight)
 from dbf.nco import frequency_word  # noqa: E402
-from dbf.scenario import (Beam, bank_for, build_scenario, config_messages, place_messages, stream_for,  # noqa: E402
-                          steering_weights, weight_word)
+from dbf.scenario import (FULL_SCALE, Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
+                          stream_for, steering_weights, weight_word)
 from dbf.top import (BEAMS, LAMBDA, MUTE_SAMPLES, PIN_SPREAD, PIPELINE, RESET_CYCLES, TAPS,  # noqa: E402
                      TRAINING_BLOCKS, Reset, Scenario, expect_lines, realign, run)
 
@@ -839,14 +840,25 @@ def realign_restart_case(seed):
     return case, scenario, host, carry
 
 
-def stream_start_case(name, variant, changes, notes, seed):
-    """Beams retuned by one commit to other ratios, each restarting its stream at the commit's frame."""
+def stream_start_case(name, variant, changes, notes, seed, own_antennas=False):
+    """Beams retuned by one commit to other ratios, each restarting its stream at the commit's frame.
+
+    With own_antennas, beam b has weight 65535 on antennas 2b and 2b + 1 and 0 elsewhere, so every
+    antenna pair shows one beam, and the output m = 0 of each new stream is exact.
+    """
     ratios = [old for old, _ in changes]
     K = TAPS[variant]
     case = Case(name, variant, notes % tuple(delay(K, M, L) for pair in changes for L, M in pair), seed)
     offsets = ODD_OFFSETS[variant][:len(ratios)]
     beams = case.beams(ratios, offsets)
-    weights = np.ones((8, 1), complex) if len(beams) == 1 else steering_weights([-35, -10, 15, 40][:len(beams)], TAPER)
+    if own_antennas:
+        weights = np.zeros((8, len(beams)), complex)
+        for b in range(len(beams)):
+            weights[2 * b:2 * b + 2, b] = 1
+    elif len(beams) == 1:
+        weights = np.ones((8, 1), complex)
+    else:
+        weights = steering_weights([-35, -10, 15, 40][:len(beams)], TAPER)
     banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
     retuned = []
     for b, (_, (L, M)) in enumerate(changes):
@@ -868,6 +880,22 @@ def stream_start_case(name, variant, changes, notes, seed):
         stream[0].stop_frame = switch
     streams += [[] for _ in range(len(beams), BEAMS[variant])]
     scenario = Scenario(variant, frames, streams, messages, banks, trusted_block=TRUSTED_BLOCK, gains=list(GAINS))
+
+    # The restart window of a beam leaves its output m = 0 free. Each new stream's m = 0 is held
+    # exact unless it falls before the m = 0 of another beam inside that beam's window.
+    if own_antennas:
+        windows = []
+        for (L0, M0), (L1, M1) in changes:
+            old_delay, new_delay = delay(K, M0, L0), delay(K, M1, L1)
+            windows.append((switch * FRAME_SAMPLES - max(old_delay, new_delay) - 1, switch * FRAME_SAMPLES - new_delay))
+
+        def adjust(scenario, result):
+            for _, first in windows:
+                if any(low <= first < high for low, high in windows):
+                    raise SystemExit("%s: output m = 0 at signal time %d lies in another restart window" % (name, first))
+                silent = not result.output[first].any()
+                result.flags[first] = "Z" if silent else "E"
+        case.adjust = adjust
     return case, scenario, host, carry
 
 
@@ -1489,6 +1517,113 @@ def link_resets_faults(case, start, options):
     return (last // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5
 
 
+# Link clock stops in traffic with the sender keeping its frame timing, each 1.5 us long. Each stop
+# comes in the first 0.67 ns of its slot as sent at the pins, before the link_clk edge of that slot at
+# either divider phase, and the stops are spaced so that the output of one is judged two frames after
+# its lock before the next begins.
+STOP_NS = 1500
+STOP_SPACING_FRAMES = 32
+
+
+def stop_slots_case(name, variant, notes, seed, slots):
+    """Link clock stops at full load in the given slots, PHASE_MISMATCHES read after each relock."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    outages = []
+    for k, slot in enumerate(slots):
+        block = (start + 2 + STOP_SPACING_FRAMES * k) * FRAME_BLOCKS + 3 + k
+        stop = math.ceil((block * BLOCK_SLOTS + slot) * SLOT_NS)
+        case.events += [(stop, "link_stop"), (stop + STOP_NS, "link_start")]
+        outages.append((block * BLOCK_SLOTS + slot, int((stop + STOP_NS) / SLOT_NS) + 1))
+        relock = (outages[-1][1] // BLOCK_SLOTS + TRAINING_BLOCKS) * BLOCK_NS
+        host.at(relock + 3 * FRAME_NS)
+        host.read(PHASE_MISMATCHES, [0])
+    limit = max((outages[-1][1] // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5, late_deadline(host))
+
+    def adjust(scenario, result):
+        undisturbed(scenario, result, pin_window(outages[0][0] * SLOT_NS, 0)[0])
+    case.adjust = adjust
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), outages=outages)
+    return case, scenario, host, limit
+
+
+# A link reset aimed at the deframer's marker can wait for the sup_clk phase that hits it. The
+# testbench looks up to 60 us ahead, after a CONTROL write of its own that takes a few us.
+AIM_MARK_LATEST_NS = 70000
+AIM_MARK_SPACING_FRAMES = 60
+
+
+def reset_mark_case(name, variant, notes, seed, count):
+    """Link resets at full load, each aimed so that the divider stops in the marker's link_clk cycle."""
+    case = Case(name, variant, notes, seed)
+    ratios, offsets, angles = FULL_LOAD[variant]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    events = [((start + 2 + AIM_MARK_SPACING_FRAMES * k) * FRAME_BLOCKS + 3) * BLOCK_NS for k in range(count)]
+    outages = []
+    for event in events:
+        case.events.append((int(event), "link_reset_at_mark"))
+        outages.append((int((event + RESET_LATEST_NS) / SLOT_NS), int((event + AIM_MARK_LATEST_NS + RESET_END_NS) / SLOT_NS)))
+        relock = (outages[-1][1] // BLOCK_SLOTS + TRAINING_BLOCKS) * BLOCK_NS
+        host.at(relock + 3 * FRAME_NS)
+        host.read(PHASE_MISMATCHES, [0])
+    limit = max((outages[-1][1] // BLOCK_SLOTS + TRAINING_BLOCKS) // FRAME_BLOCKS + 5, late_deadline(host))
+
+    # Where the reset falls in its window is not known, so every sample from the earliest mute to
+    # full output after the latest relock is free, holding the undisturbed value
+    def adjust(scenario, result):
+        cuts = []
+        for event, (_, last) in zip(events, outages):
+            cut, _ = pin_window(event + RESET_EARLIEST_NS, 0)
+            full = pin_window(0, (last // BLOCK_SLOTS + TRAINING_BLOCKS + 2 * FRAME_BLOCKS) * BLOCK_NS)[1]
+            free(result, cut, full)
+            cuts.append(cut)
+        undisturbed(scenario, result, cuts[0])
+    case.adjust = adjust
+    case.settings.append("sup_ppm = 100")
+    scenario = build_scenario(variant, limit + TAIL_FRAMES, beams, start, messages, banks,
+                              trusted_block=TRUSTED_BLOCK, gains=list(GAINS), outages=outages)
+    return case, scenario, host, limit
+
+
+def constant_beam(L, M, offset_mhz, value):
+    """A beam whose sender sends I = Q = value (16 bits) in every sample, an unmodulated carrier."""
+    signed = value - 0x10000 if value & 0x8000 else value
+    amplitude = abs(signed) * math.sqrt(2) / FULL_SCALE
+    phase = math.pi / 4 if signed > 0 else -3 * math.pi / 4
+    return Beam(L, M, frequency_word(offset_mhz * 1e6), 0, [(0.0, amplitude, phase)])
+
+
+def sync_payload_case(name, variant, notes, seed, sent):
+    """Two beams of constant words that imitate a sync pattern, and the link resets of a_link_resets."""
+    case = Case(name, variant, notes, seed)
+    beams = [constant_beam(L, M, offset, value) for (L, M), offset, value in sent]
+    weights = steering_weights([-20, 25][:len(beams)], TAPER)
+    banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
+    host = host_setup(variant, banks)
+    carry = deadline(host) + 1
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
+    frames = link_resets_faults(case, start, options) + TAIL_FRAMES
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, **options)
+
+    # The payload words must carry the values as sent
+    slots, _ = build_link(frames, scenario.streams, messages)
+    for (_, _, value) in sent:
+        if not (slots == np.uint32(value * 0x10001)).any():
+            raise SystemExit("%s: no payload word %08x" % (name, value * 0x10001))
+    return case, scenario, host, carry
+
+
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
     """TDD schedules committed one after another at full load, each read back once it is active."""
     case = Case(name, variant, notes, seed)
@@ -1940,6 +2075,54 @@ def build(root, only):
             "1/6 (D = %d) in its other bank. The new stream starts at slot 61 of Fc, while the last words of "
             "blocks 6 and 7 of Fc - 1 are still in the FIFO. Its output m = 0, at signal time -53 of Fc, must "
             "hold its sample 0, and the new stream is exact from there.", 116),
+        "a_stop_mark": lambda: stop_slots_case(
+            "a_stop_mark", "A", "Four stops of the link clock at full load, each 1.5 us long with the sender "
+            "keeping its frame timing, falling in slot 8, 10, 30 and 9 of a block as sent at the link pins. "
+            "A stop in slot 9 leaves the deframer's block marker high while link_clk is stopped. After each "
+            "relock payload is taken again from the first good block, the output must equal the undisturbed "
+            "output (F samples) from two frames after lock, and PHASE_MISMATCHES must read 0, because the "
+            "frame timing did not move.", 137, [8, 10, 30, 9]),
+        "b_stop_mark": lambda: stop_slots_case(
+            "b_stop_mark", "B", "The stops of a_stop_mark at full load of B, falling in slot 0, 21, 39 and 9 "
+            "of a block.", 138, [0, 21, 39, 9]),
+        "a_reset_mark": lambda: reset_mark_case(
+            "a_reset_mark", "A", "Two link resets (CONTROL 0x101) at full load, each aimed by the testbench "
+            "so that link_divider_rst rises in the link_clk cycle in which the deframer's block marker is "
+            "high, which the aimed link reset check confirms. The supervision clock runs 100 ppm fast, so "
+            "its phase against the marker moves by 5 ns in 50 us. Each reset must lock within 60 us of its "
+            "end, the output must equal the undisturbed output (F samples) from two frames after lock, and "
+            "PHASE_MISMATCHES must read 0 after each, because the frame timing did not move.", 139, 2),
+        "a_sync_payload": lambda: sync_payload_case(
+            "a_sync_payload", "A", "Two beams at 3/10 sending constant words, I = Q = 0x9999 on beam 0 and "
+            "0xAAAA on beam 1, so that every lane carries the nibbles 1001 1010 1010 in every block, which "
+            "hold the block 0 sync pattern 0011 0101 at bit offset 1. Then the eight link resets of "
+            "a_link_resets. Each must lock within 60 us of its end whatever the payload, and the output "
+            "must equal the undisturbed output (F samples) from two frames after lock.", 151,
+            [((3, 10), -4, 0x9999), ((3, 10), 5, 0xAAAA)]),
+        "b_sync_payload": lambda: sync_payload_case(
+            "b_sync_payload", "B", "Beam 0 at 3/5 sending I = Q = 0xEEEE and beam 1 at 1/5 sending 0x5555, so "
+            "that every lane carries 1110 then 0101 in every block, which hold the sync pattern 1100 1010 "
+            "of the other blocks at bit offset 1. Then the eight link resets of a_link_resets, each of "
+            "which must lock within 60 us of its end, with the output checked as there.", 141,
+            [((3, 5), -2, 0xEEEE), ((1, 5), 3, 0x5555)]),
+        "a_stream_longer": lambda: stream_start_case(
+            "a_stream_longer", "A", [((1, 3), (1, 5)), ((2, 7), (2, 9)), ((1, 4), (1, 8))],
+            "Three beams retuned by one commit for frame Fc, each into its other bank: 1/3 to 1/5 (D = %d to "
+            "%d), 2/7 to 2/9 (D = %d to %d) and 1/4 to 1/8 (D = %d to %d). Beam b has weight 65535 on "
+            "antennas 2b and 2b + 1 only. Every new stream must hold its sample 0 at its output m = 0, at "
+            "signal time -D of Fc, and be exact from there.", 142, own_antennas=True),
+        "b_stream_longer": lambda: stream_start_case(
+            "b_stream_longer", "B", [((4, 5), (2, 5)), ((3, 4), (3, 7)), ((3, 4), (1, 2)), ((2, 5), (1, 4))],
+            "Four beams retuned by one commit for frame Fc, each into its other bank: 4/5 to 2/5 (D = %d to "
+            "%d), 3/4 to 3/7 (D = %d to %d), 3/4 to 1/2 (D = %d to %d) and 2/5 to 1/4 (D = %d to %d). Beam b "
+            "has weight 65535 on antennas 2b and 2b + 1 only. Every new stream must hold its sample 0 at its "
+            "output m = 0 and be exact from there.", 143, own_antennas=True),
+        "b_stream_equal": lambda: stream_start_case(
+            "b_stream_equal", "B", [((1, 2), (1, 4)), ((11, 14), (3, 4)), ((2, 5), (1, 4)), ((3, 4), (1, 2))],
+            "The retunes of b_stream_start with beam b on antennas 2b and 2b + 1 only: 1/2 to 1/4 (D = %d to "
+            "%d), 11/14 to 3/4 (D = %d to %d, an equal delay), 2/5 to 1/4 (D = %d to %d) and 3/4 to 1/2 (D = "
+            "%d to %d), all in one commit. Every new stream must hold its sample 0 at its output m = 0 and "
+            "be exact from there.", 117, own_antennas=True),
         "b_stream_start": lambda: stream_start_case(
             "b_stream_start", "B", [((1, 2), (1, 4)), ((11, 14), (3, 4)), ((2, 5), (1, 4)), ((3, 4), (1, 2))],
             "Four beams retuned by one commit for frame Fc, each into its other bank: 1/2 to 1/4 (D = %d to %d), "
