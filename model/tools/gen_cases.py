@@ -892,7 +892,8 @@ def stream_start_case(name, variant, changes, notes, seed, own_antennas=False):
         def adjust(scenario, result):
             for _, first in windows:
                 if any(low <= first < high for low, high in windows):
-                    raise SystemExit("%s: output m = 0 at signal time %d lies in another restart window" % (name, first))
+                    raise SystemExit("%s: output m = 0 at signal time %d lies in another restart window" %
+                                     (name, first))
                 silent = not result.output[first].any()
                 result.flags[first] = "Z" if silent else "E"
         case.adjust = adjust
@@ -1570,7 +1571,8 @@ def reset_mark_case(name, variant, notes, seed, count):
     outages = []
     for event in events:
         case.events.append((int(event), "link_reset_at_mark"))
-        outages.append((int((event + RESET_LATEST_NS) / SLOT_NS), int((event + AIM_MARK_LATEST_NS + RESET_END_NS) / SLOT_NS)))
+        latest = event + AIM_MARK_LATEST_NS + RESET_END_NS
+        outages.append((int((event + RESET_LATEST_NS) / SLOT_NS), int(latest / SLOT_NS)))
         relock = (outages[-1][1] // BLOCK_SLOTS + TRAINING_BLOCKS) * BLOCK_NS
         host.at(relock + 3 * FRAME_NS)
         host.read(PHASE_MISMATCHES, [0])
