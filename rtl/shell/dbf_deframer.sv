@@ -1,5 +1,6 @@
 // Block and frame sync, checks and payload routing for the aligned link slots.
-// The framer hunts for a sync pair, then flywheels on the 40-slot block and checks the sync
+// The framer hunts for a sync pair where the lanes found theirs, so a payload that holds a whole
+// sync pair is never taken, then flywheels on the 40-slot block and checks the sync
 // kind, header block index, beam counts and CRC of every block. Payload and messages are
 // written speculatively and committed or discarded in slot 1 of the next block, once the
 // pipelined CRC has been compared. Lock needs nine good blocks in a row and is lost after two bad
@@ -17,6 +18,7 @@ module dbf_deframer
   input  logic                  enable,
   input  logic                  resume_early,
   input  logic [31:0]           link_word,
+  input  logic                  sync_slot,
 
   output logic [BEAMS-1:0]      beam_write,
   output logic [35:0]           beam_data,
@@ -64,6 +66,7 @@ module dbf_deframer
   logic [31:0] word;
   logic        sync0_block0, sync0_other, sync1_block0, sync1_other;
   logic        previous_block0, previous_other;
+  logic        slot_one;
   logic        pair_block0, pair_other;
   logic        pair_block0_seen, pair_other_seen;
 
@@ -136,12 +139,13 @@ module dbf_deframer
     sync1_other      <= link_word == SYNC1_OTHER;
     previous_block0  <= sync0_block0;
     previous_other   <= sync0_other;
+    slot_one         <= sync_slot;
     pair_block0_seen <= pair_block0;
     pair_other_seen  <= pair_other;
   end
 
-  assign pair_block0 = previous_block0 && sync1_block0;
-  assign pair_other  = previous_other  && sync1_other;
+  assign pair_block0 = previous_block0 && sync1_block0 && slot_one;
+  assign pair_other  = previous_other  && sync1_other  && slot_one;
 
   // Beam ranges from the registered header, summed in pairs first to keep the adders short
   always_comb begin

@@ -1,13 +1,16 @@
 // Bit alignment of one lane against the sync slots.
 // The last three nibbles are searched at all four bit offsets for either 8-bit sync pattern, and
-// the matches of the last block are kept. An offset becomes a candidate where the pattern also
-// matched 40 words earlier, and is found when it comes back 40 words later, so a payload word that
-// looks like a sync slot is not chased and no sync slot is lost while a candidate is checked. While
-// frozen the offset is held and misses are ignored, so payload errors cannot move a trained lane.
+// the matches of the last two blocks are kept. In the sweep an offset is taken where a pattern
+// matched one block earlier as well, and is found when it comes back one block later. The final
+// search takes only the frame boundary, where the block-0 pattern and its complement meet, so a
+// payload that repeats every block is never taken. A near search looks only within two bits of the
+// last boundary found. While frozen the offset is held and misses are ignored.
 module dbf_lane_align (
   input  logic       clk,
   input  logic       rst,
   input  logic       restart,
+  input  logic       frame_search,
+  input  logic       near_search,
   input  logic       freeze,
   input  logic [3:0] nibble,
   output logic [3:0] aligned,
@@ -23,13 +26,20 @@ module dbf_lane_align (
   logic [3:0]  older;
   logic [3:0]  old;
   logic [11:0] window;
-  logic [3:0]  match;
-  logic [3:0]  match_now;
-  logic [3:0]  history [BLOCK_WORDS];
+  logic [3:0]  other_now, block0_now;
+  logic [3:0]  other, block0, match;
+  logic [7:0]  history [BLOCK_WORDS];
+  logic [3:0]  history_older [BLOCK_WORDS];
   logic [5:0]  position, ahead;
-  logic [3:0]  earlier;
+  logic [3:0]  other_earlier, block0_earlier, other_oldest;
   logic [3:0]  repeated;
-  logic [5:0]  countdown;
+  logic [3:0]  boundary;
+  logic [3:0]  near;
+  logic [3:0]  at_offset, at_partner;
+  logic        at_anchor, at_neighbour;
+  logic [3:0]  candidate;
+  logic [5:0]  anchor, anchor_next, anchor_previous;
+  logic [6:0]  countdown;
   logic        hunting;
 
   always_ff @(posedge clk) begin
@@ -39,22 +49,30 @@ module dbf_lane_align (
 
   assign window = {older, old, nibble};
 
-  // Pattern at each offset
+  // Patterns at each offset
   always_comb begin
     for (int o = 0; o < 4; o++) begin
-      match_now[o] = (window[11 - o -: 8] == SYNC_OTHER) || (window[11 - o -: 8] == SYNC_BLOCK0);
+      other_now[o]  = window[11 - o -: 8] == SYNC_OTHER;
+      block0_now[o] = window[11 - o -: 8] == SYNC_BLOCK0;
     end
   end
 
   // The matches are registered, so the sync pulse comes one cycle after the second sync nibble
-  always_ff @(posedge clk) match <= match_now;
-
-  // Matches of the last block, in distributed RAM, and the offsets that match now and one block
-  // ago. The entry after the write position is read a cycle ahead into a register, so the RAM is
-  // not in front of the candidate decision.
   always_ff @(posedge clk) begin
-    history[position] <= match;
-    earlier           <= history[ahead];
+    other  <= other_now;
+    block0 <= block0_now;
+  end
+
+  assign match = other | block0;
+
+  // Matches of the last two blocks, in distributed RAM. Each entry is read a cycle ahead into a
+  // register, so the RAM is not in front of the candidate decision. The older block keeps the
+  // other pattern only, which is all the frame boundary needs there.
+  always_ff @(posedge clk) begin
+    history[position]       <= {block0, other};
+    history_older[position] <= other_earlier;
+    {block0_earlier, other_earlier} <= history[ahead];
+    other_oldest            <= history_older[ahead];
     if (rst) begin
       position <= '0;
       ahead    <= 6'd1;
@@ -64,28 +82,54 @@ module dbf_lane_align (
     end
   end
 
-  assign repeated = match & earlier;
+  // Candidates of the three searches. Blocks 6, 7, 0 and 7, 0, 1 of a frame show other, other,
+  // block 0 and other, block 0, other at the boundary, which a payload that repeats every block
+  // cannot.
+  assign repeated = match & (other_earlier | block0_earlier);
+  assign boundary = (block0 & other_earlier & other_oldest) | (other & block0_earlier & other_oldest);
+
+  // Within two bits of the anchor only the boundary itself can show a sync pattern, because the
+  // patterns do not match themselves or each other shifted by one to six bits
+  assign at_offset    = 4'b0001 << offset;
+  assign at_partner   = 4'b0001 << (offset ^ 2'd2);
+  assign at_anchor    = position == anchor;
+  assign at_neighbour = offset[1] ? position == anchor_next : position == anchor_previous;
+  assign near         = ({4{at_anchor}} & (at_offset | at_partner)) | ({4{at_neighbour}} & at_partner);
+
+  assign candidate = frame_search ? boundary : near_search ? match & near : repeated;
 
   assign aligned = window[7 - offset -: 4];
 
-  // Offset search and confirmation. After a restart the history is refilled for one block before
-  // it is read, because it holds words sampled at the old taps.
+  // Offset search and confirmation. After a restart the history is refilled for one block, or two
+  // for the frame search, before it is read, because it holds words sampled at the old taps. The
+  // near search reads no history.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      offset          <= '0;
+      anchor          <= '0;
+      anchor_next     <= 6'd1;
+      anchor_previous <= 6'(BLOCK_WORDS - 1);
+    end
+
     if (rst || restart) begin
       hunting   <= 1'b1;
       found     <= 1'b0;
-      offset    <= '0;
-      countdown <= 6'(BLOCK_WORDS - 1);
+      countdown <= frame_search ? 7'(2 * BLOCK_WORDS - 1) : near_search ? '0 : 7'(BLOCK_WORDS - 1);
     end else if (countdown != 0) begin
       countdown <= countdown - 1'b1;
     end else if (hunting) begin
-      if (repeated != 4'b0000) begin
-        hunting   <= 1'b0;
-        countdown <= 6'(BLOCK_WORDS - 1);
-        offset    <= repeated[0] ? 2'd0 : repeated[1] ? 2'd1 : repeated[2] ? 2'd2 : 2'd3;
+      if (candidate != 4'b0000) begin
+        // The frame and near searches are final, and the deskew confirms them
+        hunting         <= 1'b0;
+        found           <= frame_search || near_search;
+        countdown       <= 7'(BLOCK_WORDS - 1);
+        offset          <= candidate[0] ? 2'd0 : candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : 2'd3;
+        anchor          <= position;
+        anchor_next     <= (position == 6'(BLOCK_WORDS - 1)) ? '0 : position + 1'b1;
+        anchor_previous <= (position == '0) ? 6'(BLOCK_WORDS - 1) : position - 1'b1;
       end
     end else begin
-      countdown <= 6'(BLOCK_WORDS - 1);
+      countdown <= 7'(BLOCK_WORDS - 1);
       if (match[offset]) begin
         found <= 1'b1;
       end else if (!freeze) begin

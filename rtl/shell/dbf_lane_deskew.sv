@@ -1,7 +1,8 @@
 // Word deskew of the aligned lanes and assembly of the 32-bit slot.
 // On start, the first lane sync pulse opens a window of MAX_SKEW cycles, and each lane records
 // when its own pulse arrives. Every lane is then delayed to match the latest one. A lane that
-// does not report inside the window is a deskew error.
+// does not report inside the window is a deskew error. The slot count then marks every word that
+// holds the second sync slot, so the deframer takes no sync pair from elsewhere in the block.
 module dbf_lane_deskew #(
   parameter int LANES    = 8,
   parameter int MAX_SKEW = 8
@@ -13,9 +14,11 @@ module dbf_lane_deskew #(
   input  logic [LANES-1:0]      sync_pulse,
   output logic                  done,
   output logic                  error,
-  output logic [4*LANES-1:0]    word
+  output logic [4*LANES-1:0]    word,
+  output logic                  sync_slot
 );
 
+  localparam int BLOCK_SLOTS = 40;
   localparam int SKEW_BITS = $clog2(MAX_SKEW);
 
   logic [3:0]           history [LANES][MAX_SKEW];
@@ -27,6 +30,7 @@ module dbf_lane_deskew #(
   logic                 window_open;
   logic [SKEW_BITS-1:0] latest;
   logic [LANES-1:0]     pulse;
+  logic [5:0]           slot;
 
   // Delay lines, with the sync pulses registered alongside
   always_ff @(posedge clk) begin
@@ -37,9 +41,10 @@ module dbf_lane_deskew #(
     end
   end
 
-  // Arrival measurement
+  // Arrival measurement and slot count
   always_ff @(posedge clk) begin
     error <= 1'b0;
+    slot  <= (slot == 6'(BLOCK_SLOTS - 1)) ? '0 : slot + 1'b1;
     if (rst) begin
       measuring   <= 1'b0;
       window_open <= 1'b0;
@@ -47,6 +52,7 @@ module dbf_lane_deskew #(
       arrived     <= '0;
       elapsed     <= '0;
       latest      <= '0;
+      slot        <= '0;
       for (int l = 0; l < LANES; l++) begin
         arrival[l] <= '0;
         delay[l]   <= '0;
@@ -73,6 +79,9 @@ module dbf_lane_deskew #(
       if (arrived == '1) begin
         measuring <= 1'b0;
         done      <= 1'b1;
+        // The latest lane's second sync nibble was in the word a cycle ago, so the count runs
+        // two ahead
+        slot      <= 6'd2;
         for (int l = 0; l < LANES; l++) delay[l] <= latest - arrival[l];
       end else if (elapsed == (SKEW_BITS + 1)'(MAX_SKEW)) begin
         measuring <= 1'b0;
@@ -80,6 +89,8 @@ module dbf_lane_deskew #(
       end
     end
   end
+
+  assign sync_slot = slot == '0;
 
   // Slot assembly, lane l carries bits 4l+3 down to 4l
   always_ff @(posedge clk) begin

@@ -51,6 +51,8 @@ module dbf_link_rx #(
   // verilator lint_on UNUSEDSIGNAL
   logic [LANES-1:0]      sync_pulse;
   logic                  align_restart;
+  logic                  align_frame;
+  logic                  align_near;
   logic                  align_freeze;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
@@ -58,6 +60,8 @@ module dbf_link_rx #(
       .clk(link_clk),
       .rst(link_rst),
       .restart(align_restart),
+      .frame_search(align_frame),
+      .near_search(align_near),
       .freeze(align_freeze),
       .nibble(nibble[l]),
       .aligned(aligned[l]),
@@ -75,6 +79,7 @@ module dbf_link_rx #(
   logic        link_trained;
   logic        link_locked_link;
   logic [31:0] word;
+  logic        sync_slot;
 
   dbf_link_train #(
     .LANES(LANES),
@@ -90,6 +95,8 @@ module dbf_link_rx #(
     .delay_direction(delay_direction),
     .word_slip(word_slip),
     .align_restart(align_restart),
+    .align_frame(align_frame),
+    .align_near(align_near),
     .align_freeze(align_freeze),
     .align_found(found),
     .lane0_late(offset[0][1]),
@@ -107,7 +114,8 @@ module dbf_link_rx #(
     .sync_pulse(sync_pulse),
     .done(deskew_done),
     .error(deskew_error),
-    .word(word)
+    .word(word),
+    .sync_slot(sync_slot)
   );
 
   // Deframer
@@ -141,6 +149,7 @@ module dbf_link_rx #(
     .enable(link_trained),
     .resume_early(core_aligned_link),
     .link_word(word),
+    .sync_slot(sync_slot),
     .beam_write(beam_write),
     .beam_data(beam_data),
     .beam_commit(beam_commit),

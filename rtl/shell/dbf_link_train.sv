@@ -3,9 +3,10 @@
 // its aligner finds the sync slots within the dwell time. Each lane then goes to the middle of its
 // longest good run. If lane 0 ends up with its word boundary two or three bits late, the link
 // CLKDIVF is slipped by one edge-clock cycle, so the boundary sits at a fixed bit offset on every
-// power-up, and the lanes are searched again, frozen and deskewed. A search or deskew that fails
-// is tried again at the same taps at most twice, so the time to lock stays bounded, and after that
-// the whole sweep starts over from its first point.
+// power-up. The search at the final taps looks for the frame boundary, and the searches after a
+// word slip or a failed deskew look only next to the boundary found. A search or deskew that fails
+// is tried again at the same taps at most twice, the frame search at most once, so the time to lock
+// stays bounded, and after that the whole sweep starts over from its first point.
 module dbf_link_train #(
   parameter int LANES        = 8,
   parameter int SWEEP_POINTS = 32,
@@ -22,6 +23,8 @@ module dbf_link_train #(
   output logic             word_slip,
 
   output logic             align_restart,
+  output logic             align_frame,
+  output logic             align_near,
   output logic             align_freeze,
   input  logic [LANES-1:0] align_found,
   input  logic             lane0_late,
@@ -33,9 +36,15 @@ module dbf_link_train #(
   output logic             trained
 );
 
+  // The frame search waits for two blocks of history and then for blocks 0 and 1 of a frame,
+  // which come at most seven blocks later. The near search waits at most a block.
+  localparam int BLOCK_CYCLES = 40;
+  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 1;
+  localparam int NEAR_DWELL   = BLOCK_CYCLES + 2;
+
   localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);
   localparam int TAP_BITS   = $clog2(SWEEP_POINTS * POINT_TAPS + 1);
-  localparam int WAIT_BITS  = $clog2(DWELL_CYCLES + 1) + 1;
+  localparam int WAIT_BITS  = $clog2((DWELL_CYCLES > FRAME_DWELL ? DWELL_CYCLES : FRAME_DWELL) + 1) + 1;
   localparam int RETRIES    = 2;
 
   typedef enum logic [3:0] {
@@ -49,7 +58,9 @@ module dbf_link_train #(
   logic                  move_phase;
   logic                  slipped;
   logic [1:0]            retries;
+  logic                  frame_retried;
   logic                  first_point;
+  logic [WAIT_BITS-1:0]  hunt_dwell;
 
   logic [POINT_BITS-1:0] run_start  [LANES];
   logic [POINT_BITS-1:0] run_length [LANES];
@@ -68,6 +79,8 @@ module dbf_link_train #(
 
   assign delay_direction = 1'b0;
 
+  assign hunt_dwell = align_frame ? WAIT_BITS'(FRAME_DWELL) : WAIT_BITS'(NEAR_DWELL);
+
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) longer[l] <= run_length[l] > best_length[l];
 
@@ -80,11 +93,14 @@ module dbf_link_train #(
       move_phase    <= 1'b0;
       slipped       <= 1'b0;
       retries       <= '0;
+      frame_retried <= 1'b0;
       first_point   <= 1'b1;
       delay_load_n  <= '0;
       delay_move    <= '0;
       word_slip     <= 1'b0;
       align_restart <= 1'b1;
+      align_frame   <= 1'b0;
+      align_near    <= 1'b0;
       align_freeze  <= 1'b0;
       deskew_start  <= 1'b0;
       trained       <= 1'b0;
@@ -103,9 +119,13 @@ module dbf_link_train #(
       case (state)
         // Taps back to zero, and the sweep starts over from its first point
         LOAD: begin
-          delay_load_n <= '0;
-          point        <= '0;
-          first_point  <= 1'b1;
+          delay_load_n  <= '0;
+          point         <= '0;
+          first_point   <= 1'b1;
+          retries       <= '0;
+          frame_retried <= 1'b0;
+          align_frame   <= 1'b0;
+          align_near    <= 1'b0;
           wait_count   <= wait_count + 1'b1;
           if (wait_count == 3) begin
             delay_load_n  <= '1;
@@ -186,6 +206,7 @@ module dbf_link_train #(
             step_count <= step_count + 1'b1;
           end else if (step_count == TAP_BITS'(SWEEP_POINTS * POINT_TAPS)) begin
             align_restart <= 1'b1;
+            align_frame   <= 1'b1;
             wait_count    <= '0;
             state         <= HUNT;
           end
@@ -194,15 +215,15 @@ module dbf_link_train #(
         // Search at the final taps, then fix the word boundary of lane 0
         HUNT: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == WAIT_BITS'(DWELL_CYCLES)) begin
+          if (wait_count == hunt_dwell) begin
             wait_count <= '0;
             if (align_found != '1) begin
-              if (retries != 2'(RETRIES)) begin
+              if (retries != 2'(RETRIES) && !(align_frame && frame_retried)) begin
                 retries       <= retries + 1'b1;
+                frame_retried <= frame_retried || align_frame;
                 align_restart <= 1'b1;
               end else begin
-                retries <= '0;
-                state   <= LOAD;
+                state <= LOAD;
               end
             end else if (lane0_late && !slipped) begin
               word_slip <= 1'b1;
@@ -221,6 +242,8 @@ module dbf_link_train #(
           if (wait_count == 15) begin
             wait_count    <= '0;
             align_restart <= 1'b1;
+            align_frame   <= 1'b0;
+            align_near    <= 1'b1;
             state         <= HUNT;
           end
         end
@@ -232,10 +255,11 @@ module dbf_link_train #(
             if (retries != 2'(RETRIES)) begin
               retries       <= retries + 1'b1;
               align_restart <= 1'b1;
+              align_frame   <= 1'b0;
+              align_near    <= 1'b1;
               state         <= HUNT;
             end else begin
-              retries <= '0;
-              state   <= LOAD;
+              state <= LOAD;
             end
           end else if (deskew_done) begin
             trained <= 1'b1;

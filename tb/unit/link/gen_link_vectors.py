@@ -45,6 +45,47 @@ def messages():
     }
 
 
+def constant(word, count):
+    """A beam that sends one slot word, an unmodulated carrier, in every sample."""
+    i, q = word >> 16, word & 0xFFFF
+    value = complex(i - (i >> 15 << 16), q - (q >> 15 << 16))
+    return np.full(count, value)
+
+
+def imitations():
+    """Constant carriers whose slots show a sync pattern at a fixed place in every block.
+
+    Nibbles 1001 1010 hold 0011 0101 at bit offset 1, 1110 0101 hold 1100 1010 at bit offset 1,
+    and the slot pairs CCCCCCCC AAAAAAAA and 33333333 55555555 are whole sync pairs in payload
+    slots. The upper half of a word goes to lanes 4 to 7 only.
+    """
+    def beams(*carriers):
+        return [[link.Stream(0, L, M, constant(word, 4000))] for L, M, word in carriers]
+
+    return {
+        "imitation": beams((3, 10, 0x99999999), (3, 10, 0xAAAAAAAA), (1, 10, 0xCCCCCCCC),
+                           (1, 10, 0xAAAAAAAA), (3, 5, 0xEEEEEEEE), (1, 5, 0x55555555)),
+        "imitation_pairs": beams((1, 10, 0x33333333), (1, 10, 0x55555555), (1, 10, 0xCCCCCCCC),
+                                 (1, 10, 0xAAAAAAAA), (3, 10, 0x33333333), (3, 10, 0x55555555)),
+        "imitation_upper": beams((3, 5, 0xEEEE1234), (1, 5, 0x55558765), (3, 10, 0x9999F00F),
+                                 (3, 10, 0xAAAA0FF0)),
+    }
+
+
+def write_stream(out, name, words):
+    with open(os.path.join(out, "link_%s.hex" % name), "w") as handle:
+        for word in words:
+            handle.write("%08x\n" % word)
+    with open(os.path.join(out, "sequence_%s.hex" % name), "w") as handle:
+        for block in link.deframe(words):
+            at = block.position * link.BLOCK_SLOTS + link.PAYLOAD_FIRST
+            for beam, count in enumerate(block.counts):
+                for k in range(count):
+                    entry = ((1 if k == 0 else 0) << 35) | (block.index << 32) | words[at + k]
+                    handle.write("%x %09x\n" % (beam, entry))
+                at += count
+
+
 def reference(words):
     """Lock rules of the receiver, applied to the model's block checks."""
     blocks = link.deframe(words)
@@ -130,21 +171,12 @@ def main():
         out.write("%d %d %d %d %d %d %d\n" % (counts["bad"], counts["crc"], counts["loss"], counts["unknown"],
                                            counts["bad_pulses"], len(beam_lines), len(message_lines)))
 
-    # Clean stream for the receiver test, with every beam entry in link order
+    # Streams for the receiver test, with every beam entry in link order
     clean, _ = link.build_link(CLEAN_FRAMES, streams(rng), messages())
-    clean = [int(w) for w in clean]
-    with open(os.path.join(args.out, "link_clean.hex"), "w") as out:
-        for word in clean:
-            out.write("%08x\n" % word)
-    with open(os.path.join(args.out, "beam_sequence.hex"), "w") as out:
-        for block in link.deframe(clean):
-            base = block.position * link.BLOCK_SLOTS
-            at = base + link.PAYLOAD_FIRST
-            for beam, count in enumerate(block.counts):
-                for k in range(count):
-                    entry = ((1 if k == 0 else 0) << 35) | (block.index << 32) | clean[at + k]
-                    out.write("%x %09x\n" % (beam, entry))
-                at += count
+    write_stream(args.out, "clean", [int(w) for w in clean])
+    for name, beams in imitations().items():
+        stream, _ = link.build_link(CLEAN_FRAMES, beams, messages())
+        write_stream(args.out, name, [int(w) for w in stream])
 
     # CRC vectors: the check string, then random words with the model's block CRC
     with open(os.path.join(args.out, "crc_vectors.hex"), "w") as out:

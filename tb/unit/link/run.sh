@@ -27,12 +27,17 @@ declare -A verilator_options=(
   [tb_link_rx]="-GSWEEP_POINTS=2 -GPOINT_TAPS=1"
 )
 
-# Receiver runs at two clock offsets, the second with the lane skews reversed, and one with
-# the link clock stopped and restarted
+# Receiver runs at two clock offsets, the second with the lane skews reversed, one with the link
+# clock stopped and restarted, and three with constant carriers that put sync patterns into the
+# payload: on every lane at several places and bit offsets, as whole sync pairs, and on the upper
+# lanes only
 declare -A arguments=(
   [tb_crc32]="-"
   [tb_deframer]="-"
-  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse|+stop"
+  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse|+stop|+stream=imitation|+stream=imitation_pairs +offset=1.7 +reverse|+stream=imitation_upper +offset=0.9"
+)
+declare -A verilator_arguments=(
+  [tb_link_rx]="-|+stream=imitation|+stream=imitation_pairs|+stream=imitation_upper"
 )
 
 failed=0
@@ -40,9 +45,11 @@ for bench in "${!sources[@]}"; do
   # Icarus
   iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv"
   IFS='|' read -ra runs <<< "${arguments[$bench]}"
+  index=0
   for run in "${runs[@]}"; do
     [ "$run" = "-" ] && run=""
-    if vvp -n "$out/$bench.vvp" +vectors="$out" $run | tee "$out/$bench.icarus.log" | grep -q "^PASS"; then
+    index=$((index + 1))
+    if vvp -n "$out/$bench.vvp" +vectors="$out" $run | tee "$out/$bench.icarus.$index.log" | grep -q "^PASS"; then
       echo "icarus    $bench $run passed"
     else
       echo "icarus    $bench $run FAILED"; failed=1
@@ -53,11 +60,17 @@ for bench in "${!sources[@]}"; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/obj_$bench" \
     ${verilator_options[$bench]:-} --top-module "$bench" ${sources[$bench]} "$root/tb/unit/link/$bench.sv" > "$out/$bench.build.log" 2>&1 \
     || { echo "verilator $bench did not build"; failed=1; continue; }
-  if "$out/obj_$bench/V$bench" +vectors="$out" | tee "$out/$bench.verilator.log" | grep -q "^PASS"; then
-    echo "verilator $bench passed"
-  else
-    echo "verilator $bench FAILED"; failed=1
-  fi
+  IFS='|' read -ra runs <<< "${verilator_arguments[$bench]:--}"
+  index=0
+  for run in "${runs[@]}"; do
+    [ "$run" = "-" ] && run=""
+    index=$((index + 1))
+    if "$out/obj_$bench/V$bench" +vectors="$out" $run | tee "$out/$bench.verilator.$index.log" | grep -q "^PASS"; then
+      echo "verilator $bench $run passed"
+    else
+      echo "verilator $bench $run FAILED"; failed=1
+    fi
+  done
 done
 
 exit $failed

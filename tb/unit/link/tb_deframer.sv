@@ -23,6 +23,7 @@ module tb_deframer;
 
   dbf_deframer #(.BEAMS(BEAMS)) dut (
     .clk(clk), .rst(rst), .enable(1'b1), .resume_early(1'b0), .link_word(word),
+    .sync_slot(1'b1),
     .beam_write(beam_write), .beam_data(beam_data), .beam_commit(beam_commit),
     .beam_discard(beam_discard), .beam_full('0),
     .msg_write(msg_write), .msg_data(msg_data), .msg_commit(msg_commit),

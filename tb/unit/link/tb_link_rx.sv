@@ -11,6 +11,15 @@ module tb_link_rx #(
   localparam int  SEQUENCE = 4096;
   localparam real UI = 1000.0 / 480.0;
   localparam real CORE_PERIOD = 1000.0 / 90.0;
+  localparam int  DWELL = 130;
+
+  // Longest lock time in link_clk cycles, as in the lock-time table of the specification but for
+  // this sweep: the sweep, the taps to the centre, two frame searches, a word slip with a near
+  // search, a failed deskew with a second near search, the deframer search and nine good blocks
+  localparam int  LOCK_CYCLES = 4 + SWEEP_POINTS * (DWELL + 4) + (SWEEP_POINTS - 1) * 2 * POINT_TAPS
+                                + 4 + 2 * SWEEP_POINTS * POINT_TAPS
+                                + 2 * 362 + 16 + 43 + 50 + 43 + 50 + 43 + 362;
+  localparam real LINK_PERIOD = 1000.0 / 120.0;
 
   // Lane skews in bit times and the clock-to-data offset
   int  skew [LANES] = '{0, 3, 7, 1, 11, 5, 9, 2};
@@ -49,7 +58,7 @@ module tb_link_rx #(
     );
   end
 
-  dbf_link_rx #(.SWEEP_POINTS(SWEEP_POINTS), .POINT_TAPS(POINT_TAPS), .DWELL_CYCLES(130)) dut (
+  dbf_link_rx #(.SWEEP_POINTS(SWEEP_POINTS), .POINT_TAPS(POINT_TAPS), .DWELL_CYCLES(DWELL)) dut (
     .link_clk(link_clk), .link_rst(link_rst), .nibble(nibble),
     .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
     .word_slip(word_slip),
@@ -69,13 +78,17 @@ module tb_link_rx #(
   logic        sending = 1'b0;
   real         start_time;
 
+  // Stream name, clean or one with sync patterns in the payload
+  string stream = "clean";
+
   initial begin
     string vectors;
     if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors= folder given");
     if ($value$plusargs("offset=%f", clock_offset)) $display("clock offset %0.2f ns", clock_offset);
     if ($test$plusargs("reverse")) for (int l = 0; l < LANES; l++) skew[l] = 11 - skew[l];
-    $readmemh({vectors, "/link_clean.hex"}, words);
-    if ($isunknown(words[WORDS-1])) $fatal(1, "link_clean.hex is missing or short");
+    void'($value$plusargs("stream=%s", stream));
+    $readmemh({vectors, "/link_", stream, ".hex"}, words);
+    if ($isunknown(words[WORDS-1])) $fatal(1, "link_%s.hex is missing or short", stream);
   end
 
   // Forwarded clock, one edge per bit; +stop halts it for 2 us in the middle of the run
@@ -143,13 +156,14 @@ module tb_link_rx #(
     int fd, beam;
     logic [35:0] entry;
     void'($value$plusargs("vectors=%s", vectors));
+    void'($value$plusargs("stream=%s", stream));
     for (int b = 0; b < BEAMS; b++) begin
       sequence_count[b] = 0;
       next_entry[b] = -1;
       popped[b] = 0;
     end
-    fd = $fopen({vectors, "/beam_sequence.hex"}, "r");
-    if (fd == 0) $fatal(1, "beam_sequence.hex missing");
+    fd = $fopen({vectors, "/sequence_", stream, ".hex"}, "r");
+    if (fd == 0) $fatal(1, "sequence_%s.hex missing", stream);
     while ($fscanf(fd, "%h %h\n", beam, entry) == 2) begin
       sequence_entry[beam][sequence_count[beam]] = entry;
       sequence_count[beam]++;
@@ -237,9 +251,24 @@ module tb_link_rx #(
 
   always @(posedge word_slip) slips++;
 
+  // Sweeps started over after the final taps failed, and retrains asked for by the deframer
+  int sweep_restarts = 0;
+  int retrains = 0;
+
+  // Training states LOAD, HUNT and DESKEW are 0, 8 and 10
+  int state_last = 0;
+
+  always @(posedge link_clk) begin
+    if (!link_rst && dut.train.state == 0 && (state_last == 8 || state_last == 10)) sweep_restarts++;
+    if (!link_rst && dut.retrain) retrains++;
+    state_last = dut.train.state;
+  end
+
   // Training trace
   always @(posedge link_clk) if ($test$plusargs("trace")) begin
-    if (dut.align_restart) $display("%0.1f ns restart, state %0d, found %b", $realtime, dut.train.state, dut.found);
+    if (dut.align_restart) $display("%0.1f ns restart, state %0d, found %b, offsets %b", $realtime, dut.train.state,
+                                    dut.found, dut.offset);
+    if (dut.retrain) $display("%0.1f ns retrain from the deframer", $realtime);
     if (dut.deskew_done && !dut.link_trained) $display("%0.1f ns deskew done", $realtime);
     if (dut.deskew_error) $display("%0.1f ns deskew error", $realtime);
   end
@@ -276,7 +305,20 @@ module tb_link_rx #(
       errors++;
       $display("FAIL %0d bad pulses on a clean link", bad_pulses);
     end
-    for (int b = 0; b < 3; b++) if (popped[b] < (stop_time > 0.0 ? 50 : 100)) begin
+    if (lock_time - start_time > LOCK_CYCLES * LINK_PERIOD + 3 * CORE_PERIOD) begin
+      errors++;
+      $display("FAIL lock later than %0.1f us", (LOCK_CYCLES * LINK_PERIOD + 3 * CORE_PERIOD) / 1000.0);
+    end
+    if (relock_time > 0.0 && relock_time - stop_time - 2200.0 > LOCK_CYCLES * LINK_PERIOD + 3 * CORE_PERIOD) begin
+      errors++;
+      $display("FAIL relock later than %0.1f us after the link reset", (LOCK_CYCLES * LINK_PERIOD + 3 * CORE_PERIOD) / 1000.0);
+    end
+    if (sweep_restarts != 0 || retrains != 0) begin
+      errors++;
+      $display("FAIL %0d sweeps started over and %0d retrains", sweep_restarts, retrains);
+    end
+    // Each beam of the streams with sync patterns in the payload sends at least one sample a block
+    for (int b = 0; b < 3; b++) if (popped[b] < (stop_time > 0.0 ? 50 : stream == "clean" ? 100 : 80)) begin
       errors++;
       $display("FAIL beam %0d: only %0d entries", b, popped[b]);
     end
