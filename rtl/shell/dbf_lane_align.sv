@@ -37,7 +37,8 @@ module dbf_lane_align (
   logic [3:0]  near;
   logic [3:0]  at_offset, at_partner;
   logic        at_anchor, at_neighbour;
-  logic [3:0]  candidate;
+  logic [3:0]  candidate, candidate_seen;
+  logic [5:0]  position_seen;
   logic [5:0]  anchor, anchor_next, anchor_previous;
   logic [6:0]  countdown;
   logic        hunting;
@@ -89,20 +90,32 @@ module dbf_lane_align (
   assign boundary = (block0 & other_earlier & other_oldest) | (other & block0_earlier & other_oldest);
 
   // Within two bits of the anchor only the boundary itself can show a sync pattern, because the
-  // patterns do not match themselves or each other shifted by one to six bits
+  // patterns do not match themselves or each other shifted by one to six bits. The window is
+  // registered from the next position, which is safe because the anchor only moves when a
+  // search ends.
   assign at_offset    = 4'b0001 << offset;
   assign at_partner   = 4'b0001 << (offset ^ 2'd2);
-  assign at_anchor    = position == anchor;
-  assign at_neighbour = offset[1] ? position == anchor_next : position == anchor_previous;
-  assign near         = ({4{at_anchor}} & (at_offset | at_partner)) | ({4{at_neighbour}} & at_partner);
+  assign at_anchor    = ahead == anchor;
+  assign at_neighbour = offset[1] ? ahead == anchor_next : ahead == anchor_previous;
+
+  always_ff @(posedge clk)
+    near <= ({4{at_anchor}} & (at_offset | at_partner)) | ({4{at_neighbour}} & at_partner);
 
   assign candidate = frame_search ? boundary : near_search ? match & near : repeated;
+
+  // The candidates are registered with their position before the decision, which therefore
+  // comes a cycle after the words it looks at
+  always_ff @(posedge clk) begin
+    candidate_seen <= candidate;
+    position_seen  <= position;
+  end
 
   assign aligned = window[7 - offset -: 4];
 
   // Offset search and confirmation. After a restart the history is refilled for one block, or two
   // for the frame search, before it is read, because it holds words sampled at the old taps. The
-  // near search reads no history.
+  // near search reads no history. The countdown after a candidate is one short, so the next check
+  // falls on the same word of the next block.
   always_ff @(posedge clk) begin
     if (rst) begin
       offset          <= '0;
@@ -114,19 +127,19 @@ module dbf_lane_align (
     if (rst || restart) begin
       hunting   <= 1'b1;
       found     <= 1'b0;
-      countdown <= frame_search ? 7'(2 * BLOCK_WORDS - 1) : near_search ? '0 : 7'(BLOCK_WORDS - 1);
+      countdown <= frame_search ? 7'(2 * BLOCK_WORDS) : near_search ? '0 : 7'(BLOCK_WORDS);
     end else if (countdown != 0) begin
       countdown <= countdown - 1'b1;
     end else if (hunting) begin
-      if (candidate != 4'b0000) begin
+      if (candidate_seen != 4'b0000) begin
         // The frame and near searches are final, and the deskew confirms them
         hunting         <= 1'b0;
         found           <= frame_search || near_search;
-        countdown       <= 7'(BLOCK_WORDS - 1);
-        offset          <= candidate[0] ? 2'd0 : candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : 2'd3;
-        anchor          <= position;
-        anchor_next     <= (position == 6'(BLOCK_WORDS - 1)) ? '0 : position + 1'b1;
-        anchor_previous <= (position == '0) ? 6'(BLOCK_WORDS - 1) : position - 1'b1;
+        countdown       <= 7'(BLOCK_WORDS - 2);
+        offset          <= candidate_seen[0] ? 2'd0 : candidate_seen[1] ? 2'd1 : candidate_seen[2] ? 2'd2 : 2'd3;
+        anchor          <= position_seen;
+        anchor_next     <= (position_seen == 6'(BLOCK_WORDS - 1)) ? '0 : position_seen + 1'b1;
+        anchor_previous <= (position_seen == '0) ? 6'(BLOCK_WORDS - 1) : position_seen - 1'b1;
       end
     end else begin
       countdown <= 7'(BLOCK_WORDS - 1);

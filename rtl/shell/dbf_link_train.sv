@@ -37,9 +37,10 @@ module dbf_link_train #(
 );
 
   // The frame search waits for two blocks of history and then for blocks 0 and 1 of a frame,
-  // which come at most seven blocks later. The near search waits at most a block.
+  // which come at most seven blocks later, and its lanes report a cycle after that. The near
+  // search waits at most a block. Each dwell has a cycle to spare.
   localparam int BLOCK_CYCLES = 40;
-  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 1;
+  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 2;
   localparam int NEAR_DWELL   = BLOCK_CYCLES + 2;
 
   localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);
