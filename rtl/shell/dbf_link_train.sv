@@ -62,6 +62,7 @@ module dbf_link_train #(
   logic                  frame_retried;
   logic                  first_point;
   logic [WAIT_BITS-1:0]  hunt_dwell;
+  logic                  retrain_seen;
 
   logic [POINT_BITS-1:0] run_start  [LANES];
   logic [POINT_BITS-1:0] run_length [LANES];
@@ -85,8 +86,12 @@ module dbf_link_train #(
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) longer[l] <= run_length[l] > best_length[l];
 
+  // The retrain request comes from the far end of the deframer and fans out to every register
+  // here, so it is registered first. A cycle later makes no difference after 64 blocks.
+  always_ff @(posedge clk) retrain_seen <= retrain && !rst;
+
   always_ff @(posedge clk) begin
-    if (rst || retrain) begin
+    if (rst || retrain_seen) begin
       state         <= LOAD;
       wait_count    <= '0;
       point         <= '0;
