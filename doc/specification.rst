@@ -249,16 +249,49 @@ receiver that loses lock on that verdict searches for sync on the same slot
 pair, so relock is not delayed by a block.
 
 Each lane's bit aligner looks for either 8-bit sync pattern (the lane's
-nibbles of the two sync slots) at all four bit offsets. It keeps the matches of
-the last block, 40 words, and takes an offset as a candidate only where the
-pattern matched 40 words earlier as well. The candidate is found when the
-pattern comes back 40 words later once more. Payload that matches a sync
-pattern once is therefore never chased, and the sync slots that pass while a
-candidate is checked stay in the history. After a restart the history is
-refilled for one block, so on clean traffic a lane is found about 120 cycles
-after its restart at the latest, inside the dwell of 160 cycles. A search at the final taps
-or a deskew that still fails is tried again at the same taps at most twice.
-After that the sweep starts over from its first point, with its scores cleared.
+nibbles of the two sync slots) at all four bit offsets, and keeps the matches
+of the last two blocks, 40 words each. During the sweep it takes an offset as a
+candidate where a pattern matched 40 words earlier as well, and the candidate
+is found when a pattern comes back 40 words later once more. Payload that
+matches a sync pattern once is therefore never chased. After a restart the
+history is refilled for one block, so on clean traffic a lane is found about
+120 cycles after its restart at the latest, inside the dwell of 160 cycles.
+
+That rule is enough to score the eye, but a payload that repeats every block
+meets it as well as the sync slots do. Two beams sending constant values, for
+example I = Q = 0xEEEE in beam 0 at 3/5 and I = Q = 0x5555 in beam 1 at 1/5,
+put the nibbles ``1110 1110 0101`` on every lane at the same place in every
+block, and these hold ``1100 1010`` at bit offset 1. The search at the final taps therefore takes only the
+frame boundary. The two patterns are complements and block 0 sends its own
+pattern once in eight blocks, so at the boundary one lane shows other, other,
+block-0 in blocks 6, 7 and 0, and other, block-0, other in blocks 7, 0 and 1. A
+payload that shows the same pattern at its place in every block never does.
+This frame search refills two blocks of history after its restart and then
+waits at most seven blocks for block 0 or block 1, so every lane reports its
+boundary within 361 cycles of the restart.
+
+The searches after a word slip and after a failed deskew look only within two
+bits of the boundary that the frame search found, because the slip moves it by
+two bits and nothing else moves it at fixed taps. No other sync pattern can lie
+there, since neither pattern matches itself or the other shifted by one to six
+bits, so such a near search takes the boundary when it next passes, and its lane
+reports within 41 cycles. The deskew then sees every lane's sync pulse, which confirms the
+boundaries, and from then on it marks the slot that holds the second sync word.
+The deframer takes a sync pair only in that slot, so a payload that holds a
+whole pair (``32'hCCCCCCCC`` then ``32'hAAAAAAAA``, say) is never taken for
+sync. A frame search that fails is tried once more at the same taps. A near
+search or a deskew that fails is tried again, with at most two retries of
+either kind. After that the sweep starts over from its first point, with its
+scores cleared.
+
+Only a payload that forges the boundary itself can still be taken for it. That
+is a payload that shows one of the two sequences above (other, other, block-0
+or other, block-0, other) at one lane, slot and bit offset in three blocks in a
+row. If it passes in the frame search before the real boundary, that lane takes
+it, the deskew and both near searches fail on it, the sweep starts over, and
+lock comes later than 60 us. A payload of random bits forges a sequence at a
+given place with a probability of 2^-23 per block, which over the 160 places
+of a lane and the nine blocks of a frame search is about 1.7 x 10^-4.
 
 Lock time after training starts, in ``link_clk`` cycles:
 
@@ -272,27 +305,29 @@ Lock time after training starts, in ``link_clk`` cycles:
      - 5,500
    * - Taps to zero and to the centre of each lane's run (4 + 256)
      - 260
-   * - Search at the final taps
-     - 161
-   * - Word slip and a second search, when lane 0 is late
-     - 177
+   * - Frame search at the final taps, a 363-cycle dwell
+     - 363
+   * - Word slip and a near search of a 43-cycle dwell, when lane 0 is late
+     - 59
    * - Deskew, up to a block for the first sync pulse and the 8-cycle window
      - 50
-   * - Two retries, each a search and a deskew
-     - 422
+   * - Two retries, a second frame search and a failed deskew with another
+       near search (363 + 50 + 43)
+     - 456
    * - Deframer search for a sync pair, up to a block and its pipeline
      - 43
    * - Nine good blocks and the verdict in slot 1 of the next
      - 362
-   * - Total, 6,975 cycles at 8.33 ns
-     - 58.1 us
+   * - Total, 7,093 cycles at 8.33 ns
+     - 59.1 us
 
-Lock is therefore declared within 60 us of the end of a link reset, and 54.6 us
-after it without retries. The crossing of ``link_locked`` into ``core_clk``
-adds three ``core_clk`` cycles. ``a_link_resets`` resets the link eight times at
-full load and measures 52.8 to 54.4 us. A payload that puts a sync pattern
-into one lane at the same slot and bit offset in three blocks in a row can
-still be taken for the sync slots (see `Known limitations`_).
+Two near searches with two failed deskews instead cost 186 cycles, less than
+the retries in the table. Lock is therefore declared within 60 us of the end of
+a link reset for any payload that does not forge the boundary, and 55.3 us
+after it without retries. The
+crossing of ``link_locked`` into ``core_clk`` adds three ``core_clk`` cycles.
+``a_link_resets`` resets the link eight times at full load and measures 54.4 to
+55.1 us.
 
 The deframer starts taking payload and messages at one of two points:
 
@@ -1964,7 +1999,7 @@ synchronizer output is low.
      - Training starts on the first ``link_clk`` cycle after the reset. No
        block that began before the reset ended is passed on, in whole or in
        part. Lock is declared on the ninth good block after training, within
-       60 us of the end of the reset (58.1 us at most, see `Lock`_). While the core frame timer is aligned,
+       60 us of the end of the reset (59.1 us at most, see `Lock`_). While the core frame timer is aligned,
        payload is taken from the first good block after training and full
        output follows within two frames of lock (`Resume and relock`_). The
        latency stays in the same output sample as before the reset.
@@ -2990,16 +3025,6 @@ and the constraints contain no bound for these two, so their routed delays
 must be read from the routed design. The same holds for the synchronized
 crossings (FIFO pointers, marker toggle and status levels), whose routed
 delays are listed in the place-and-route records.
-
-Sync patterns in the payload. A lane's bit aligner takes a pattern that
-comes back at one bit offset in three blocks in a row, 40 words apart, for its
-sync slots. A payload that puts a sync pattern into one lane at the same slot
-and offset of three blocks in a row, ahead of the real sync slots, can
-therefore make the lane report a false word boundary. The deskew then fails
-and the search is tried again, which the lock time of `Lock`_ allows for
-twice. A payload that keeps doing this for more than three searches uses up
-both retries, and the sweep starts over, so lock comes later than 60 us after
-a link reset. No case sends such a payload.
 
 Reduced eye sweep under Verilator. The DELAYF simulation model has been a
 transport delay since commit b39dbc6 and keeps every edge in Verilator, but
