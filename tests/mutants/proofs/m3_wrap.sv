@@ -1,6 +1,6 @@
 // Boundary wrappers for the equivalence proof of planted fault 3: the widened port is cut back to five bits
 module gate_wrap (
-  input logic clk, rst, enable,
+  input logic clk, rst, enable, resume_early, sync_slot,
   input logic [31:0] link_word,
   output logic [5:0] beam_write, output logic [35:0] beam_data, output logic [5:0] beam_commit, output logic [5:0] beam_discard,
   input logic [5:0] beam_full,
@@ -11,13 +11,12 @@ module gate_wrap (
   output logic spare_bit
 );
   logic [5:0] wide;
-  dbf_deframer_mut u (clk, rst, enable, link_word, beam_write, beam_data, beam_commit, beam_discard, beam_full,
-    msg_write, msg_data, msg_commit, msg_discard, msg_full, mark, mark_index, wide, bad, locked, retrain, events);
+  dbf_deframer_mut u (.mark_frame_lsb(wide), .*);
   assign mark_frame_lsb = wide[4:0];
   assign spare_bit = wide[5];
 endmodule
 module gold_wrap (
-  input logic clk, rst, enable,
+  input logic clk, rst, enable, resume_early, sync_slot,
   input logic [31:0] link_word,
   output logic [5:0] beam_write, output logic [35:0] beam_data, output logic [5:0] beam_commit, output logic [5:0] beam_discard,
   input logic [5:0] beam_full,
@@ -27,7 +26,6 @@ module gold_wrap (
   output logic bad, output logic locked, output logic retrain, output logic [4:0] events,
   output logic spare_bit
 );
-  dbf_deframer u (clk, rst, enable, link_word, beam_write, beam_data, beam_commit, beam_discard, beam_full,
-    msg_write, msg_data, msg_commit, msg_discard, msg_full, mark, mark_index, mark_frame_lsb, bad, locked, retrain, events);
+  dbf_deframer u (.*);
   assign spare_bit = 1'b0;
 endmodule
