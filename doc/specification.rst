@@ -3034,6 +3034,15 @@ that. It relies on the shell emptying the beam FIFOs on ``link_bad``, as
 ``dbf_link_rx`` does. A FIFO that kept older words would start the hold on the
 wrong word.
 
+Retunes outside the variant's rates. The commit check takes any ratio with L
+below M and D up to 102, while the read-ahead buffer and its skip are sized for
+the rates of the variant (see `Interpolator`_). A retune between ratios
+outside those rates can lengthen D by 80 or more, and then leaves
+old words of two frames ahead of the new stream, which may also be more than
+the 64 words that the buffer holds. The skip then passes only the first frame
+boundary, and the new stream starts on the words of frame Fc - 1. Within the
+rates of either variant the delay grows by at most 69.
+
 Full output after a retrain at low rates. After a stopped link clock, a link
 reset or 64 blocks without a good one, the deframer takes payload from the
 first good block only while the core frame timer is still aligned (``out_aligned``
