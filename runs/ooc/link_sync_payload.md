@@ -14,6 +14,7 @@ the images.
 | 6649f73 | 123.5 | 123.6 | `anchor_next` compare through the candidate select into the countdown reset, 8.10 ns |
 | 8d5d830 | 155.6 | 141.7 | deframer `retrain` across the die into the trainer's reset fan-out, 6.43 ns |
 | d7d6377 | 167.5 | 142.1 | aligner `offset` to `found`, 5.97 ns, 5 levels |
+| 3d69717 (with the marker hold) | 167.4 | 141.6 | link_clk +0.28 ns at 160 MHz; no hold violation |
 
 The first version put the anchor compare, the mode select of the candidates and the
 priority encoder in front of the countdown. Registering the near window from the next
