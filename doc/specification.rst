@@ -2555,12 +2555,13 @@ Resources
 
 The table gives the cells of every unit after synthesis, counted by
 ``flow/tools/unit_resources.py`` from the joined netlists of ``make synth``
-(commit 47a5cf0), next to the estimates of the requirements for variant A. A
-carry cell counts as two LUT4. The 177 distributed RAMs of 16 x 4 bits (64 in
-the DAC ring buffer, 68 in the core's bank queue and registers, 42 in the link
-receiver and 3 in the management port) are not in the LUT4 column. nextpnr's
-packer reports more LUTs than the table (43,990 in A and 35,112 in B at
-47a5cf0, seed 1), because it adds route-through LUTs.
+(commit dbfcf8f), next to the estimates of the requirements for variant A. A
+carry cell counts as two LUT4. The distributed RAMs of 16 x 4 bits are not in
+the LUT4 column. A has 465 of them (64 in the DAC ring buffer, 68 in the core's
+bank queue and registers, 90 in the link receiver, 3 in the management port and
+240 in the read-ahead buffers of the interpolators), and B has 385, with 160 in
+its read-ahead buffers. nextpnr's packer reports more LUTs than the table,
+because it adds route-through LUTs.
 
 .. list-table:: Resources per unit, estimate of variant A against synthesis
    :header-rows: 1
@@ -2571,48 +2572,48 @@ packer reports more LUTs than the table (43,990 in A and 35,112 in B at
      - B, LUT4 / FF / EBR / multipliers
    * - Link receiver, deskew, deframer
      - 3,000 / 6 / 0
-     - 3,198 / 2,840 / 6 / 0
-     - 3,198 / 2,840 / 6 / 0
-   * - Fractional polyphase interpolators
+     - 4,141 / 3,217 / 6 / 0
+     - 4,141 / 3,217 / 6 / 0
+   * - Fractional polyphase interpolators and read-ahead buffers
      - 16,800 / 30 / 30
-     - 11,715 / 12,066 / 36 / 72
-     - 8,419 / 9,156 / 32 / 56
+     - 13,148 / 12,606 / 36 / 72
+     - 9,423 / 9,516 / 32 / 56
    * - NCOs and mixers
      - 5,400 / 6 / 12
-     - 4,050 / 2,682 / 6 / 12
+     - 4,051 / 2,682 / 6 / 12
      - 2,700 / 1,788 / 4 / 8
    * - Weighting and summation
      - 9,600 / 16 / 64
-     - 8,276 / 9,397 / 16 / 48
+     - 8,272 / 9,397 / 16 / 48
      - 5,869 / 6,805 / 16 / 32
    * - Antenna gain, clip, TDD blanking
      - 6,400 / 0 / 8
-     - 2,501 / 1,843 / 0 / 8
-     - 2,517 / 1,843 / 0 / 8
+     - 2,495 / 1,843 / 0 / 8
+     - 2,489 / 1,843 / 0 / 8
    * - Frame timer, bank protocol, beam control, core registers
      - not listed
-     - 5,324 / 3,890 / 0 / 0
-     - 4,239 / 2,946 / 0 / 0
+     - 5,344 / 3,674 / 0 / 0
+     - 4,176 / 2,802 / 0 / 0
    * - Calibration capture
      - 2,000 / 48 / 0
-     - 1,020 / 1,385 / 48 / 0
-     - 1,020 / 1,385 / 48 / 0
+     - 1,026 / 1,385 / 48 / 0
+     - 1,026 / 1,385 / 48 / 0
    * - DAC output interface
      - 2,500 / 8 / 0
      - 212 / 342 / 0 / 0
      - 212 / 342 / 0 / 0
    * - Management port, register bus, MDIO and SPI
      - 4,000 / 8 / 0
-     - 2,801 / 3,141 / 2 / 0
-     - 2,801 / 3,141 / 2 / 0
+     - 2,792 / 3,141 / 2 / 0
+     - 2,792 / 3,141 / 2 / 0
    * - Clocks, resets, supervision and top level
      - not listed
-     - 313 / 195 / 0 / 0
-     - 313 / 195 / 0 / 0
+     - 312 / 195 / 0 / 0
+     - 312 / 195 / 0 / 0
    * - Total
      - 49,700 / 122 / 114
-     - 39,410 / 37,781 / 114 / 140
-     - 31,288 / 30,441 / 108 / 104
+     - 41,793 / 38,482 / 114 / 140
+     - 33,140 / 31,034 / 108 / 104
 
 For variant B the requirements estimate about 44,000 LUTs, 116 multipliers and
 a similar number of EBRs. The estimates were not used as targets, and no logic
@@ -2647,8 +2648,10 @@ rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 LUTs. Every unit but the link receiver uses fewer LUTs than its estimate,
 because the products sit in the DSP blocks with their own registers and the
 filter histories and sums are kept in flip-flops, of which the design uses
-about as many as LUT4. The link receiver takes 3,198 LUT4 against 3,000. Image A comes to 39,410 LUT4 against the estimate of 49,700,
-and image B to 31,288 against about 44,000.
+about as many as LUT4. The link receiver takes 4,141 LUT4 against 3,000,
+because each lane's aligner keeps two blocks of sync matches for the frame
+boundary search (see `Lock`_). Image A comes to 41,793 LUT4 against the
+estimate of 49,700, and image B to 33,140 against about 44,000.
 
 Core floorplan
 ~~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ from collections import Counter, defaultdict
 # Units by the hierarchical name of their cells, first match wins
 UNITS = [
     ("Link receiver, deskew, deframer", r"shell\.(link_rx|link_lane\[\d+\]|link_reset|link_rx_reset)\."),
-    ("Fractional polyphase interpolator", r"core\.g_beam\[\d+\]\.u_interp\."),
+    ("Fractional polyphase interpolator", r"core\.g_beam\[\d+\]\.(u_interp|u_read_ahead)\."),
     ("NCO and mixer", r"core\.g_beam\[\d+\]\.u_mixer\."),
     ("Weighting and summation", r"core\.g_antenna\[\d+\]\.u_weight\."),
     ("Antenna gain, clip, TDD blanking", r"core\.(g_antenna\[\d+\]\.u_antenna|tdd|u_tdd)\."),
