@@ -37,22 +37,37 @@ module dbf_shell_bus
 
   // The capture sits at the far edge of the die from the management port, so the request and
   // the answer each cross it between two registers with no logic on the way: the request is
-  // registered here and again at the device, and every answer is registered here before the
-  // multiplexer. An access to a device takes two cycles more than a direct connection.
+  // registered here twice and again at the device, and every answer is registered here before
+  // the multiplexer. An access to a device takes three cycles more than a direct connection.
   logic [1:0] target, selected;
   logic       to_capture, to_mdio, to_spi;
 
+  // Request taken into registers first, because the address decode behind the engine's
+  // registers reached the answer registers across the management region in over 8 ns
+  logic        request;
+  logic        request_write;
+  logic [19:0] request_address;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (mgmt_rst) request <= 1'b0;
+    else          request <= start;
+    request_write   <= write;
+    request_address <= address;
+    request_wdata   <= wdata;
+  end
+
   // Address map
-  assign to_capture = address[19:4] == 16'h0002 || address[19:16] == 4'h2;
-  assign to_mdio    = address[19:3] == 17'h00006;
-  assign to_spi     = address[19:3] == 17'h00007;
+  assign to_capture = request_address[19:4] == 16'h0002 || request_address[19:16] == 4'h2;
+  assign to_mdio    = request_address[19:3] == 17'h00006;
+  assign to_spi     = request_address[19:3] == 17'h00007;
   assign target     = to_capture ? CAPTURE : to_mdio ? MDIO : to_spi ? SPI : NONE;
 
-  // Request register
+  // Request to the devices
   always_ff @(posedge mgmt_clk) begin
-    device_write   <= write;
-    device_address <= address;
-    device_wdata   <= wdata;
+    device_write   <= request_write;
+    device_address <= request_address;
+    device_wdata   <= request_wdata;
   end
 
   always_ff @(posedge mgmt_clk)
@@ -61,9 +76,9 @@ module dbf_shell_bus
       mdio_start    <= 1'b0;
       spi_start     <= 1'b0;
     end else begin
-      capture_start <= start && target == CAPTURE;
-      mdio_start    <= start && target == MDIO;
-      spi_start     <= start && target == SPI;
+      capture_start <= request && target == CAPTURE;
+      mdio_start    <= request && target == MDIO;
+      spi_start     <= request && target == SPI;
     end
 
   // Answer registers, one per device
@@ -99,7 +114,7 @@ module dbf_shell_bus
       rdata    <= '0;
       status   <= REG_OK;
     end else begin
-      if (start) selected <= target;
+      if (request) selected <= target;
 
       done <= 1'b0;
       case (selected)
@@ -124,7 +139,7 @@ module dbf_shell_bus
         default: ;
       endcase
 
-      if (start && target == NONE) begin
+      if (request && target == NONE) begin
         done   <= 1'b1;
         rdata  <= '0;
         status <= REG_BADADDR;
