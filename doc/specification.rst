@@ -2555,7 +2555,7 @@ Resources
 
 The table gives the cells of every unit after synthesis, counted by
 ``flow/tools/unit_resources.py`` from the joined netlists of ``make synth``
-(commit dbfcf8f), next to the estimates of the requirements for variant A. A
+(commit ce00fbb), next to the estimates of the requirements for variant A. A
 carry cell counts as two LUT4. The distributed RAMs of 16 x 4 bits are not in
 the LUT4 column. A has 465 of them (64 in the DAC ring buffer, 68 in the core's
 bank queue and registers, 90 in the link receiver, 3 in the management port and
@@ -2572,8 +2572,8 @@ because it adds route-through LUTs.
      - B, LUT4 / FF / EBR / multipliers
    * - Link receiver, deskew, deframer
      - 3,000 / 6 / 0
-     - 4,141 / 3,217 / 6 / 0
-     - 4,141 / 3,217 / 6 / 0
+     - 4,130 / 3,217 / 6 / 0
+     - 4,130 / 3,217 / 6 / 0
    * - Fractional polyphase interpolators and read-ahead buffers
      - 16,800 / 30 / 30
      - 13,148 / 12,606 / 36 / 72
@@ -2596,24 +2596,24 @@ because it adds route-through LUTs.
      - 4,176 / 2,802 / 0 / 0
    * - Calibration capture
      - 2,000 / 48 / 0
-     - 1,026 / 1,385 / 48 / 0
-     - 1,026 / 1,385 / 48 / 0
+     - 1,022 / 1,385 / 48 / 0
+     - 1,022 / 1,385 / 48 / 0
    * - DAC output interface
      - 2,500 / 8 / 0
-     - 212 / 342 / 0 / 0
-     - 212 / 342 / 0 / 0
+     - 214 / 342 / 0 / 0
+     - 214 / 342 / 0 / 0
    * - Management port, register bus, MDIO and SPI
      - 4,000 / 8 / 0
-     - 2,792 / 3,141 / 2 / 0
-     - 2,792 / 3,141 / 2 / 0
+     - 2,807 / 3,195 / 2 / 0
+     - 2,807 / 3,195 / 2 / 0
    * - Clocks, resets, supervision and top level
      - not listed
-     - 312 / 195 / 0 / 0
-     - 312 / 195 / 0 / 0
+     - 313 / 195 / 0 / 0
+     - 313 / 195 / 0 / 0
    * - Total
      - 49,700 / 122 / 114
-     - 41,793 / 38,482 / 114 / 140
-     - 33,140 / 31,034 / 108 / 104
+     - 41,796 / 38,536 / 114 / 140
+     - 33,143 / 31,088 / 108 / 104
 
 For variant B the requirements estimate about 44,000 LUTs, 116 multipliers and
 a similar number of EBRs. The estimates were not used as targets, and no logic
@@ -2648,10 +2648,10 @@ rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 LUTs. Every unit but the link receiver uses fewer LUTs than its estimate,
 because the products sit in the DSP blocks with their own registers and the
 filter histories and sums are kept in flip-flops, of which the design uses
-about as many as LUT4. The link receiver takes 4,141 LUT4 against 3,000,
+about as many as LUT4. The link receiver takes 4,130 LUT4 against 3,000,
 because each lane's aligner keeps two blocks of sync matches for the frame
-boundary search (see `Lock`_). Image A comes to 41,793 LUT4 against the
-estimate of 49,700, and image B to 33,140 against about 44,000.
+boundary search (see `Lock`_). Image A comes to 41,796 LUT4 against the
+estimate of 49,700, and image B to 33,143 against about 44,000.
 
 Core floorplan
 ~~~~~~~~~~~~~~

@@ -242,9 +242,9 @@ anything but the pad net.
 The receive side closes if Δ lies between −547 ps and +685 ps, and the window
 is centred when Δ is +69 ps. The table gives Δ over the five pins of the
 routed image B, seed 2, at commit 091932e (record "RGMII receive clock over
-general routing"). In the eight runs of the release run of 47a5cf0 (both
-images, seeds 1 to 4) ``make route-check`` found Δ between −245 and +323 ps,
-which leaves at least 302 ps on the setup side and 362 ps on the hold side.
+general routing"). In the eight runs of the release run of ce00fbb (both
+images, seeds 1 to 4) ``make route-check`` found Δ between −253 and +323 ps,
+which leaves at least 294 ps on the setup side and 362 ps on the hold side.
 
 .. list-table:: Δ of the RGMII receive pins
    :header-rows: 1
@@ -324,9 +324,9 @@ close.
      - 2546 and 3559 ps
      -
 
-In the release runs of 47a5cf0 the outputs reached the falling-edge
-flip-flops between −0.11 and +2.25 ns against the window of −3.73 to +4.00 ns
-that ``make route-check`` applies, at least 1.75 ns to spare. From the
+In the release runs of ce00fbb the outputs reached the falling-edge
+flip-flops between −0.19 and +1.59 ns against the window of −3.73 to +4.00 ns
+that ``make route-check`` applies, at least 2.41 ns to spare. From the
 falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one clock and
 nextpnr times the half period itself.
 
@@ -681,10 +681,10 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
      - no PLL
      - VCO range assumed, input range from it
    * - Input range for timing, from the slowest routed clock
-     - up to 31.60 MHz (``core_clk`` at 94.8 MHz)
-     - up to 27.86 MHz (``mgmt_clk`` at 139.3 MHz)
+     - up to 30.26 MHz (``core_clk`` at 90.8 MHz)
+     - up to 25.46 MHz (``mgmt_clk`` at 127.3 MHz)
      - follows ``dac_ref_clk``
-     - routed, slowest of the release run of 47a5cf0
+     - routed, slowest of the release run of ce00fbb
    * - Declared lost by the supervisor
      - below about 6.25 MHz, or stopped
      - never, ``sup_clk`` has no monitor
@@ -695,7 +695,7 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
 range behind the lock ranges is the usual one of the ECP5 family and is
 assumed here. The timing limits scale the clock of the slowest routed domain
 of each PLL with the reference, so ``dac_ref_clk`` is limited by ``core_clk``
-with 5.3 % to spare and ``sup_clk`` by ``mgmt_clk`` with 11 %.
+with 0.9 % to spare and ``sup_clk`` by ``mgmt_clk`` with 1.8 %.
 
 The supervisor samples a copy of the DAC reference divided by 4 and of
 ``link_clk`` divided by 8 on ``sup_clk`` and declares the clock lost when the
@@ -781,13 +781,13 @@ start before and after the change (127.781 ns).
      - Routed, both images
    * - ``phase30`` route less ``core_clk`` insertion
      - −2.31 to +8.13 ns
-     - −0.90 to +0.27 ns
+     - −0.89 to +0.11 ns
    * - STOP release after a ``dac_eclk`` edge
      - 0.20 to 3.97 ns
      - 1.37 to 2.87 ns
 
 Each figure is the range over the assumed clock insertion and over the eight
-runs of the release run of 47a5cf0 (seeds 1 to 4 of both images), read by
+runs of the release run of ce00fbb (seeds 1 to 4 of both images), read by
 ``make route-check``. The
 lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
 seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
@@ -803,8 +803,8 @@ Clock domain crossings
 ----------------------
 
 Each routed figure is the largest over the eight runs of the release run of
-47a5cf0 (seeds 1 to 4 of both images, every one of which met timing, record
-"Release run of 47a5cf0"), read with ``flow/tools/pnr_report.py`` from the
+ce00fbb (seeds 1 to 4 of both images, every one of which met timing, record
+"Release run of ce00fbb"), read with ``flow/tools/pnr_report.py`` from the
 nextpnr log. nextpnr reports one figure
 per pair of clocks, the longest routed delay from the launch clock to the data
 pin, including clock to output but no clock insertion. A constraint that
@@ -833,7 +833,7 @@ core region.
        only from two equal samples in a row (see below)
      - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
-     - 1.66 / 1.66 ns, from 47a5cf0
+     - 2.23 / 2.23 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -843,7 +843,7 @@ core region.
      - not sampled while it changes
      - write to read below one ``core_clk`` period (11.1 ns) less the pointer
        delay
-     - 1.66 / 1.66 ns, from 47a5cf0
+     - 2.23 / 2.23 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -853,7 +853,7 @@ core region.
        pointer only from two equal samples in a row (see below)
      - 1.0e8 years
      - 8.33 ns
-     - 2.43 / 2.70 ns, from 47a5cf0
+     - 7.13 / 4.58 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -865,9 +865,9 @@ core region.
      - copy route less toggle route within ±1.5 ns at the samplers of each
        edge, so the chain in use keeps at least 1.28 ns of its quarter period,
        checked by ``make route-check``
-     - copy less toggle −0.01 ns at the rising-edge samplers and +0.17 ns at
-       the falling-edge ones in every run, pair maximum 1.66 / 1.66 ns, from
-       47a5cf0
+     - copy less toggle +0.20 to +0.23 ns at the rising-edge samplers and 0 to
+       +0.14 ns at the falling-edge ones, pair maximum 2.23 / 2.23 ns, from
+       ce00fbb
      - yes
 
    * - ``link_clk``
@@ -876,7 +876,7 @@ core region.
      - registered with the toggle and taken with ``blk_mark``
      - not sampled while it changes
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 1.66 / 1.66 ns, from 47a5cf0
+     - 2.23 / 2.23 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -885,7 +885,7 @@ core region.
      - toggle pulse synchronizer
      - 3.9e21 years
      - pulses at least 3 ``core_clk`` cycles apart
-     - 1.66 / 1.66 ns, from 47a5cf0
+     - 2.23 / 2.23 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -894,7 +894,7 @@ core region.
      - two-flip-flop synchronizer per bit
      - 2.0e20 years
      - none, each bit is used alone
-     - 1.66 / 1.66 ns, from 47a5cf0
+     - 2.23 / 2.23 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -903,7 +903,7 @@ core region.
      - two flip-flops
      - 3.4e9 years
      - none
-     - 2.43 / 2.70 ns, from 47a5cf0
+     - 7.13 / 4.58 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -912,7 +912,7 @@ core region.
      - four-bit Gray counts, two flip-flops
      - 1.9e10 years
      - 8 ns
-     - 1.21 / 1.21 ns, from 47a5cf0
+     - 1.31 / 1.31 ns, from ce00fbb
      - yes
 
    * - ``link_clk``, ``dac_ref_clk``
@@ -921,7 +921,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 1.06 / 1.06, 1.31 / 1.31 ns, from 47a5cf0
+     - 1.17 / 1.17, 2.45 / 2.45 ns, from ce00fbb
      - yes
 
    * - core and management PLL lock
@@ -948,7 +948,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 2.97 / 2.85 ns, from 47a5cf0
+     - 4.43 / 4.43 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -957,7 +957,7 @@ core region.
      - toggle handshake
      - 1.9e10 years
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 4.71 / 4.71 ns, from 47a5cf0
+     - 5.93 / 6.07 ns, from ce00fbb
      - yes
 
    * - ``core_clk``, set at once by ``core_rst`` or ``cfg_rst``
@@ -967,7 +967,7 @@ core region.
      - above 1.9e10 years, as the register answer toggle, which changes more
        often
      - none, the level is used alone
-     - 4.71 / 4.71 ns, from 47a5cf0
+     - 5.93 / 6.07 ns, from ce00fbb
      - yes
    * - ``mgmt_clk``
      - ``core_clk``
@@ -975,7 +975,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 2.97 / 2.85 ns, from 47a5cf0
+     - 4.43 / 4.43 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -985,7 +985,7 @@ core region.
        by its own flip-flop), a word is taken when two samples in a row agree
      - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 4.71 / 4.71 ns, from 47a5cf0
+     - 5.93 / 6.07 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -1003,7 +1003,7 @@ core region.
      - two flip-flops per bit
      - 8.1e9 years
      - none, the bits are independent
-     - 4.71 / 4.71, 1.60 / 1.60 ns, from 47a5cf0
+     - 5.93 / 6.07, 2.95 / 2.95 ns, from ce00fbb
      - yes
 
    * - ``sup_clk``
@@ -1012,7 +1012,7 @@ core region.
      - two flip-flops
      - above 8.1e9 years, as the ``STATUS`` bits, which change more often
      - none, a level held for at least 164 us
-     - 1.60 / 1.60 ns, from 47a5cf0
+     - 2.95 / 2.95 ns, from ce00fbb
      - yes
 
    * - ``mgmt_clk``
@@ -1021,7 +1021,7 @@ core region.
      - toggle pulse synchronizer, two flip-flops
      - above 1e100 years
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.89 / 1.89 ns, from 47a5cf0
+     - 1.88 / 1.88 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -1030,7 +1030,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 4.05 / 3.46 ns, from 47a5cf0
+     - 8.20 / 5.93 ns, from ce00fbb
      - yes
 
    * - ``rgmii_rx_clk``
@@ -1039,7 +1039,7 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 2.3e9 years
      - 8 ns
-     - 1.08 / 1.08 ns, from 47a5cf0
+     - 1.74 / 1.74 ns, from ce00fbb
      - yes
 
    * - ``mgmt_clk``
@@ -1049,7 +1049,7 @@ core region.
        flip-flops
      - 2.3e9 years
      - 8 ns
-     - 3.40 / 3.40 ns, from 47a5cf0
+     - 2.66 / 2.66 ns, from ce00fbb
      - yes
 
    * - ``rgmii_rxc``, at the IDDRX1F
@@ -1058,7 +1058,7 @@ core region.
      - same source, taken half a period later
      - not sampled while it changes
      - half a period, see `RGMII`_
-     - 3.32 / 3.32 ns, from 47a5cf0
+     - 2.66 / 2.49 ns, from ce00fbb
      - yes
 
    * - ``mgmt_clk``
@@ -1067,7 +1067,7 @@ core region.
      - asserted at once, released by two flip-flops
      - 1.3e28 years
      - none
-     - 2.97 / 2.85 ns, from 47a5cf0
+     - 4.43 / 4.43 ns, from ce00fbb
      - yes
 
    * - ``sup_clk``
@@ -1076,7 +1076,7 @@ core region.
      - asserted at once, released by three flip-flops
      - above 1e30 years
      - none
-     - 3.91 / 3.94, 4.51 / 4.76, 1.60 / 1.60 ns, from 47a5cf0
+     - 5.86 / 5.86, 6.99 / 6.99, 2.95 / 2.95 ns, from ce00fbb
      - yes
 
    * - ``sup_clk``
@@ -1085,7 +1085,7 @@ core region.
      - asynchronous, the word boundary is trained after it
      - no sampling flip-flop
      - none
-     - 5.08 / 4.66 ns, from 47a5cf0
+     - 7.35 / 7.35 ns, from ce00fbb
      - yes
 
    * - ``link_clk``
@@ -1094,7 +1094,7 @@ core region.
      - same clock family
      - same clock family
      - one ``link_clk`` period
-     - 3.18 / 2.89 ns, from 47a5cf0
+     - 3.73 / 3.73 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -1104,7 +1104,7 @@ core region.
      - fixed phase, no synchronizer
      - below 33.3 ns, the least time from the last write of an entry to its
        read
-     - 1.82 / 1.83 ns, from 47a5cf0
+     - 2.02 / 2.02 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
@@ -1113,7 +1113,7 @@ core region.
      - released while ``dac_eclk`` is stopped
      - clock stopped at the release
      - none
-     - 1.82 / 1.83, 1.43 / 1.43 ns, from 47a5cf0
+     - 2.02 / 2.02, 1.88 / 1.88 ns, from ce00fbb
      - yes
 
    * - ``core_clk``
