@@ -72,7 +72,7 @@ Other targets, outside CI:
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at 47a5cf0 took 37 min on 15 cores (record "Release run of 47a5cf0"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
+| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at ce00fbb took 48.5 min on 15 cores (record "Release run of ce00fbb"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
 | `make tb-phy-reset` | `a_phy_reset_long`, the PHY reset pulse and wait at their full lengths (10.49 ms and 164 us), about 15 minutes |
 | `make mark-sweep` | the link phase swept over one core period in 100 ps steps with three power-ups each and a random-resolution model of the marker samplers, and the drift case, about 7 minutes with four jobs |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
@@ -101,19 +101,22 @@ Every figure names the commit or the run record that made it. Run records are un
 `runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/release/`, `runs/tb/`). The `ID`
 register reads 0x44420100, the number of release 1.0.
 
-The RTL, flow and shell placement of main are those of 47a5cf0; later commits change the
-model's expectation of one case, documents and records only. 47a5cf0 holds the mends of the faults found at the ports of
-both images (record "Faults at the ports of both images, merged"), the management region
-joined into one piece with two management timing changes, and a shell placement made with
-seed 1, now the committed seed. The release run of 47a5cf0 from a fresh clone with an empty
-`build/` took 37 minutes and passed 39 of 42 steps: both images meet every clock with hold
-on all four seeds, and the three failed steps are four-state parts that hold the three
-listed known failures of that commit (record "Release run of 47a5cf0"). One of them,
-`b_realign_restart`, failed on expected samples that the case had not updated to the
-relock comparison of the frame timer; its expectation is mended at 57de81b and it passes
-there, in Verilator and in Icarus with no unknown output. Release 1.0 is not made, because
-one port fault is still open (known issue 1). `make ci` passed 12 of 12 steps at 57de81b
+The RTL, flow and shell placement of main are those of ce00fbb; later commits change
+documents and records only. ce00fbb holds the mends of the last faults found at the ports
+(record "Late marker after a stopped link clock, retunes to a longer delay, sync-like
+payload"): the marker synchronizer drops markers across a pause of the link clock or a link
+reset, each beam reads its FIFO through a read-ahead buffer that skips the old stream's unused
+words when a new stream starts, and the lane search at the final taps takes only the frame
+boundary. It also holds a registered request in the shell bus and a shell placement of seed 1
+made for that shell. The release run of ce00fbb from a fresh clone with an empty `build/` took
+48.5 minutes and passed 42 of 42 steps: both images meet every clock with hold on all four
+seeds, the shell sits on the same 18,834 sites in both, and all 67 short cases pass in Icarus
+with no unknown output (record "Release run of ce00fbb"). `make ci` passed 12 of 12 steps at e195155 in 6 minutes
 from a clean clone with an empty HOME.
+
+The shell placement of 47a5cf0 is kept in `flow/floorplan/previous/shell_placement_47a5cf0.json`.
+No target uses it. It runs with the RTL of 47a5cf0 (and of the commits up to 040d78a, whose
+shell netlist is the same) when copied over `flow/floorplan/shell_placement.json`.
 
 ### Met
 
@@ -123,44 +126,33 @@ from a clean clone with an empty HOME.
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | 57 short cases pass and the 2 listed in `tests/cases/known_failures.txt` fail as listed: full load of both variants, retune, link error and a bit error on each lane in every field, relock at each block position and with a CRC error after the first good blocks, a frame shift of the sender, a realign with the frames renumbered while the link is locked, header bits that fail the CRC, eight link resets in a row, stopped link clocks at 12 and 3.84 MS/s, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot, with a late frame message and with a CRC error in the restart frame, register, MDIO, SPI and `CONTROL` access during a reference outage, beams whose blocks carry no sample, gain writes, second bad blocks, commits behind retunes, NCO phase after two core resets, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants | `make tb-short` in `make ci` at 57de81b (the RTL of 47a5cf0) |
-| 30 MS/s per antenna | 30 MS/s within 0.00 ppm on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | release run of 47a5cf0, step `tb-long` |
-| Mute within 30 output samples, resume within two frames of relock | mute after at most 17.7 samples (CRC error) and 5.8 (link reset); every bad block muted and flushed also while the link relocks; full output two frames after relock also at 3.84 MS/s (`b_stop_low`) | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `a_relock_crc`, `b_relock_crc`, `b_relock`, `b_stop_low` in `make tb-short` at 57de81b |
-| Lock within 60 us of the end of a link reset | eight resets at full load lock 52.8 to 54.4 us after their end; the worst case derived in the Beamformer specification is 58.1 us | `a_link_resets` in `make tb-short`; record "Relock, frame shift, header CRC errors and link training: faults and mends" |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4478 to 4532 ns pin to pin over the short cases, depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns | latency checks of `make tb-short` at 57de81b; release run of 47a5cf0, step `mark-sweep` |
-| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed) | release run of 47a5cf0, step `tb-phy-reset` |
+| Bit-exact chain against the model, short runs | all 67 short cases pass and none is listed in `tests/cases/known_failures.txt`: full load of both variants, retune, retunes to an equal or longer delay with sample 0 of every new stream at m = 0, link error and a bit error on each lane in every field, relock at each block position and with a CRC error after the first good blocks, a frame shift of the sender, a realign with the frames renumbered while the link is locked, header bits that fail the CRC, eight link resets in a row, also with a payload that imitates the sync slots, stopped link clocks at 12 and 3.84 MS/s and in seven slots of a block, link resets aimed at the marker cycle, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot, with a late frame message and with a CRC error in the restart frame, register, MDIO, SPI and `CONTROL` access during a reference outage, beams whose blocks carry no sample, gain writes, second bad blocks, commits behind retunes, NCO phase after two core resets, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants | `make tb-short` at aafc3d6 (the RTL of ce00fbb); record "Late marker after a stopped link clock, retunes to a longer delay, sync-like payload" |
+| 30 MS/s per antenna | 30 MS/s within 0.00 ppm on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | release run of ce00fbb, step `tb-long` |
+| Mute within 30 output samples, resume within two frames of relock | mute after at most 17.7 samples (CRC error) and 5.8 (link reset); every bad block muted and flushed also while the link relocks; full output two frames after relock also at 3.84 MS/s (`b_stop_low`); payload from the first good block and `PHASE_MISMATCHES` at 0 after stops in slots 0, 8, 9, 10, 21, 30 and 39 of a block and after link resets whose divider stop falls in the marker cycle | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `a_relock_crc`, `b_relock_crc`, `b_relock`, `b_stop_low`, `a_stop_mark`, `b_stop_mark`, `a_reset_mark` in `make tb-short` at aafc3d6 |
+| Lock within 60 us of the end of a link reset | eight resets at full load lock 54.4 to 55.1 us after their end, and so do eight resets under payloads that imitate the sync slots on every lane in both images; the worst case derived in the Beamformer specification is 59.1 us | `a_link_resets`, `a_sync_payload`, `b_sync_payload` in `make tb-short` at aafc3d6; record "Link receiver out of context after the frame-boundary search" |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4478 to 4532 ns pin to pin over the short cases, depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns | latency checks of `make tb-short` at aafc3d6; release run of ce00fbb, step `mark-sweep` |
+| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed) | release run of ce00fbb, step `tb-phy-reset` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the Yosys netlists in Icarus | release run of 47a5cf0, steps `gate-smoke-A` and `gate-smoke-B` |
-| Line coverage of the RTL at least 90 % | 97.0 % of 4,143 lines over every short case | release run of 47a5cf0, step `coverage` |
-| Four-state run with no unknown control output after reset | all 59 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group; 56 also pass their own checks at 47a5cf0, `b_realign_restart` passes with its mended expectation, and `a_stream_start` and `b_stream_start` fail their sample check | release run of 47a5cf0, steps `four-state-1` to `-12` (parts 5, 6 and 8 fail on those three cases); `b_realign_restart` alone in Icarus at 57de81b |
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | both images on all four seeds; committed seed 1: A `core_clk` +0.58 ns, `link_clk` +0.63 ns, `mgmt_clk` +1.06 ns, B +0.74, +0.65 and +1.07 ns; the smallest slack of any run is `link_clk` +0.47 ns (B seed 3); no hold violation, no allow-fail or allow-unconstrained option; 9 to 26 minutes a run | release run of 47a5cf0, steps `pnr-A-1` to `pnr-B-4`, `seed-table-A`, `seed-table-B` |
-| The shell at the same sites in both images | 17,053 shell cells on seeds 1 to 4; floorplan check on every run | release run of 47a5cf0, steps `shell-match-seeds`, `floorplan-check-A`, `floorplan-check-B` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the crossing table read from the eight release runs, the largest 4.76 ns (`sup_clk` reset releases into `core_clk`, no bound) and 4.71 ns (`core_clk` to `mgmt_clk`, bound 8 ns); start-up paths, RGMII receive window and hand-over and marker routes inside their windows on every run | release run of 47a5cf0, steps `route-check-A` and `route-check-B`; Timing budget, section Clock domain crossings |
-| Bitstreams pack, and a second run gives the same one | image A 1,317,690 bytes, image B 1,156,041 bytes, seed 1, the same from the second run | release run of 47a5cf0, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at 57de81b |
-| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at 57de81b |
-| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` (not run again at 47a5cf0) |
-| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at 57de81b, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | link receiver 176.4 MHz (`link_clk`, 160) and 143.2 MHz (`core_clk`, 120), interpolator 147.0 MHz, beam controller 148.0 MHz, frame timer 133.1 MHz, management logic 183.7 MHz at 166, all at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, record "Units out of context after the port fault mends were merged" |
-| Both variants synthesize and pack | A 39,410 LUT4 (24,802 LUT4 and 7,304 carry cells counted as two), 37,781 FF, 114 EBR, 140 multipliers; B 31,288 LUT4, 30,441 FF, 108 EBR, 104 multipliers | release run of 47a5cf0, steps `synth-A` and `synth-B`; `make pack` in `make ci` at 57de81b |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the Yosys netlists in Icarus | release run of ce00fbb, steps `gate-smoke-A` and `gate-smoke-B` |
+| Line coverage of the RTL at least 90 % | 96.9 % of 4,229 lines over every short case | release run of ce00fbb, step `coverage` |
+| Four-state run with no unknown control output after reset | all 67 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group, and every one passes its own checks | release run of ce00fbb, steps `four-state-1` to `-12` |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | both images on all four seeds; committed seed 1: A `core_clk` +0.45 ns, `link_clk` +0.78 ns, `mgmt_clk` +0.60 ns, B +1.39, +0.52 and +0.34 ns; the smallest slack of any run is `core_clk` +0.10 ns (A seed 2); no hold violation, no allow-fail or allow-unconstrained option; 9 to 46 minutes a run | release run of ce00fbb, steps `pnr-A-1` to `pnr-B-4`, `seed-table-A`, `seed-table-B` |
+| The shell at the same sites in both images | 18,834 shell cells on seeds 1 to 4; floorplan check on every run | release run of ce00fbb, steps `shell-match-seeds`, `floorplan-check-A`, `floorplan-check-B` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the crossing table read from the eight release runs, the largest 8.20 ns (`core_clk` to `sup_clk`, no bound), 7.13 ns (`core_clk` to `link_clk`, bound 8.33 ns) and 6.07 ns (`core_clk` to `mgmt_clk`, bound 8 ns); start-up paths, RGMII receive window and hand-over and marker routes inside their windows on every run | release run of ce00fbb, steps `route-check-A` and `route-check-B`; Timing budget, section Clock domain crossings |
+| Bitstreams pack, and a second run gives the same one | image A 1,375,167 bytes, image B 1,196,555 bytes, seed 1, the same from the second run | release run of ce00fbb, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at e195155 |
+| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at e195155 |
+| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` (not run again at ce00fbb, whose bank protocol is unchanged) |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at e195155, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | link receiver 167.4 MHz (`link_clk`, 160) and 141.6 MHz (`core_clk`, 120) at 3d69717, read-ahead buffer 130.5 MHz and interpolator 147.1 MHz (120) at 5cc5d91, shell bus 196.5 MHz (166) at aafc3d6; beam controller 148.0 MHz, frame timer 133.1 MHz, management logic 183.7 MHz at 166, all at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, records "Link receiver out of context after the frame-boundary search", "A new stream that starts behind the old stream's unused words" and "Units out of context after the port fault mends were merged"; the shell bus run is in record "Release run of ce00fbb" |
+| Both variants synthesize and pack | A 41,796 LUT4 (26,890 LUT4 and 7,453 carry cells counted as two), 38,536 FF, 114 EBR, 140 multipliers; B 33,143 LUT4, 31,088 FF, 108 EBR, 104 multipliers | release run of ce00fbb, steps `synth-A` and `synth-B`; `make pack` in `make ci` at e195155 |
 
 ### Known issues
 
 Each item is open, with its reason. The specification's own list of design limitations is in
 the Beamformer specification, section Known limitations.
 
-1. One of the faults found at the ports is not mended, and its cases stay in
-   `tests/cases/known_failures.txt`. A retune to an equal or longer delay leaves words of
-   the old stream ahead of block 0 of the new stream's first frame, so the new stream
-   misses its sample 0 (`a_stream_start`, `b_stream_start`); the mend needs a FIFO read
-   pointer that can jump to a recorded frame boundary or a core buffer for the old
-   stream's last words (Beamformer specification, Known limitations). Release 1.0 waits
-   for it.
-2. The four-state parts that hold `a_stream_start` and `b_stream_start` fail, on the
-   cases' sample checks only; no case shows an unknown output. The release run of 47a5cf0
-   also failed the part with `b_realign_restart`, whose expected samples were mended
-   after it and which was run again alone in Icarus.
-3. Faults found by reading the RTL against the documents, not fixed and not covered by a
+1. Faults found by reading the RTL against the documents, not fixed and not covered by a
    case (Beamformer specification, sections Resets and Management reset and the banks):
    the weight memories keep their contents through `CONTROL[3]`, and a commit that enables
    a beam whose weights the baseband unit did not send again puts the old weights on air;
@@ -169,12 +161,12 @@ the Beamformer specification, section Known limitations.
    transmission off; a frame whose start delimiter reaches the RGMII receive buffer on the
    last `rgmii_rxc` edge of the management reset or the one after it is accepted, against
    the rule that no port accepts a transfer while the logic behind it is in reset.
-4. The host utility resends a request whose reply was lost, so a write with a side effect
+2. The host utility resends a request whose reply was lost, so a write with a side effect
    (`SPI_DATA`, `CAPTURE_CONTROL`, a reset in `CONTROL`) can happen twice; its MDIO read
    reports a missing PHY as a refused access; its command line has no names for the weight,
    coefficient and capture data registers. Every unit of this design answers on the same
    MAC and IP address, so each needs its own network segment (Integration guide).
-5. Margins that rest on one cycle or an assumption: a beam with D of 102 must keep its
+3. Margins that rest on one cycle or an assumption: a beam with D of 102 must keep its
    frame message by cycle 35 after slot 0 and gets it by cycle 34 (Design review, row 22);
    the marker step lies at 7.29 to 7.56 ns of link phase on the wire model, and its
    position on a board depends on the routed delays of that board's image; the MTBF of
@@ -182,21 +174,29 @@ the Beamformer specification, section Known limitations.
    tolerances rest on assumed figures (Timing budget); `CAPTURE_CONTROL` answers busy one
    `core_clk` cycle longer after a core reset; the link FIFO's two-sample rule holds a
    restart at most two cycles only because commits to one FIFO are a block apart, which
-   the deframer gives and nothing in the FIFO checks.
-6. The marker sweep and the long PHY reset run in variant A only; the four-state and
+   the deframer gives and nothing in the FIFO checks; the worst-case lock time of 59.1 us
+   leaves 0.9 us below the 60 us limit, the frame search's dwell keeps one cycle to spare
+   by count, and no case drives the retry of a frame search or a near search after a
+   failed deskew; a pause of the link clock shorter than 28 ns is not seen by the marker
+   hold and delays a marker by less than the one sample that the frame timer accepts;
+   `core_clk` of image A closes with +0.10 to +0.45 ns over the release seeds, less than
+   before the read-ahead buffers, whose head into the interpolator's input decision is the
+   worst path of seed 2.
+4. The marker sweep and the long PHY reset run in variant A only; the four-state and
    netlist runs use the first random seed of each case only, and the short cases run on
    seed 1 only.
-7. Not built: the complex trim multiplier of the later release.
-8. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL
+5. Not built: the complex trim multiplier of the later release.
+6. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL
    and matter only for commits at the edge of the late rule, which no case exercises;
    `STATUS` bit 0 reads 0 during a reference outage while the link stays locked, because
    it comes from a `core_clk` copy that the core reset clears, and no document says so; a
-   payload that repeats a sync pattern at one slot in three blocks in a row for more than
-   three searches can delay lock past 60 us (Beamformer specification, Known
-   limitations); the interface's link reset row (payload from
-   the block that declares lock) does not match the specification's retrain rule while
-   the timer is aligned.
+   payload that forges the sync sequence of a frame boundary at one lane, slot and bit
+   offset can still be taken for it and delay lock past 60 us (Beamformer specification,
+   section Lock); a retune between ratios outside the variant's rates that lengthens D by
+   80 or more starts the new stream a frame early (Beamformer specification, Known
+   limitations); the interface's link reset row (payload from the block that declares
+   lock) does not match the specification's retrain rule while the timer is aligned.
 
-The customer's resource table holds estimates. The design uses fewer LUTs (39,410 LUT4 in A
-and 31,288 in B after synthesis at 47a5cf0) and more multipliers in A (140 of 156) than that
+The customer's resource table holds estimates. The design uses fewer LUTs (41,796 LUT4 in A
+and 33,143 in B after synthesis at ce00fbb) and more multipliers in A (140 of 156) than that
 table, for the reasons given in the Beamformer specification, section Resources.
