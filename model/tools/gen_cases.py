@@ -1143,6 +1143,69 @@ def mark_drift_faults(case, host, start, options):
     return int(math.ceil((back + leg + dwell) / FRAME_NS)) + 2, late_deadline(host)
 
 
+# Marker chain after a core reset. The link locks where the toggle lies in quarter 2, so the
+# falling-edge chain is chosen, and then drifts later until the toggle lies in quarter 3, 60 ps
+# before the step to quarter 2, where the rising-edge chain is the one to choose
+CHAIN_POWER_UP_NS = 7.64
+CHAIN_MARGIN_NS = 0.06
+CHAIN_DRIFT_PPM = 300
+CHAIN_MARKERS = (0x5, 0xF, 0x6)
+
+
+def reset_chain_case(name, variant, seed):
+    """A core reset with the link locked after a drift that moves the toggle into another chain's quarter."""
+    ratios, _, angles = FULL_LOAD[variant]
+    case = Case(name, variant, "", seed)
+    case.link_phase_ns = CHAIN_POWER_UP_NS
+    case.lane_skew = list(MARK_LANE_SKEW)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, [0] * len(ratios), angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("output_timing_kept = 1")
+
+    drifted = 2 * CORE_NS - QUARTER_NS - MARK_TOGGLE_NS[0] - CHAIN_MARGIN_NS
+    markers = (mark_register(case, case.link_phase_ns, case.link_phase_ns),
+               mark_register(case, case.link_phase_ns, drifted, 1), mark_register(case, drifted, drifted))
+    if markers != CHAIN_MARKERS:
+        raise SystemExit("%s: MARKER %s from the chain table, %s expected" % (
+            name, " ".join("%x" % m for m in markers), " ".join("%x" % m for m in CHAIN_MARKERS)))
+
+    # Power-up chain, then the drift with the chain kept
+    leg = (drifted - case.link_phase_ns) / (CHAIN_DRIFT_PPM * 1e-6)
+    begin = (start + 2) * FRAME_NS
+    host.at(begin - 2000)
+    host.read(MARKER, [CHAIN_MARKERS[0]])
+    case.events += [(int(begin), "drift %d" % -CHAIN_DRIFT_PPM), (int(begin + leg), "drift 0")]
+    host.at(begin + leg + 2000)
+    host.read(MARKER, [CHAIN_MARKERS[1]])
+
+    # Core reset in block 3, and the chain chosen again before the timer realigns
+    event = (math.ceil((begin + leg + 4000) / FRAME_NS) * FRAME_BLOCKS + 3) * BLOCK_NS
+    reset_event(case, host, event, "core")
+    resets = [Reset(samples(event + RESET_EARLIEST_NS), samples(event + 12000), samples(event + 4400),
+                    samples(event + 15500))]
+    host.at(resets[-1].start_earliest * SAMPLE_NS + 40000)
+    host.read(MARKER, [CHAIN_MARKERS[2]])
+    host.read(PHASE_MISMATCHES, [0])
+    for b, (L, M) in enumerate(ratios):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(L, M), 0, 2])
+    limit = late_deadline(host)
+    frames = max(resets[-1].restart_frames()[-1] + 4, limit) + TAIL_FRAMES
+    case.notes = (
+        "Full load with NCO words zero and the link locked throughout. At power-up the toggle lies in quarter "
+        "2, where the falling-edge chain is chosen, so MARKER reads 0x%X. The link phase then drifts %.2f ns "
+        "later at %d ppm, to %d ps before the step from quarter 3 to quarter 2, and MARKER reads 0x%X with "
+        "the chain kept. A core reset (CONTROL 0x102) follows. The chain is chosen again in the reset, and "
+        "after the timer has realigned MARKER must read 0x%X, the rising-edge chain, quarter 3 and no move. "
+        "Every beam restarts at its next frame from the frame message and the output is exact from there, "
+        "PHASE_MISMATCHES reads 0 and the ratios are kept." % (
+            CHAIN_MARKERS[0], drifted - case.link_phase_ns, CHAIN_DRIFT_PPM, round(1000 * CHAIN_MARGIN_NS),
+            CHAIN_MARKERS[1], CHAIN_MARKERS[2]))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS), resets=resets)
+    return case, scenario, host, limit
+
+
 # A CONTROL reset starts 0.5 to 2 us after its event and lasts 64 sup_clk cycles plus the
 # synchronizers, so it has ended 6 us after the event
 RESET_LATEST_NS = 2000
@@ -2107,6 +2170,8 @@ def build(root, only):
             "of the other blocks at bit offset 1. Then the eight link resets of a_link_resets, each of "
             "which must lock within 60 us of its end, with the output checked as there.", 141,
             [((3, 5), -2, 0xEEEE), ((1, 5), 3, 0x5555)]),
+        "a_reset_chain": lambda: reset_chain_case("a_reset_chain", "A", 154),
+        "b_reset_chain": lambda: reset_chain_case("b_reset_chain", "B", 155),
         "a_stream_longer": lambda: stream_start_case(
             "a_stream_longer", "A", [((1, 3), (1, 5)), ((2, 7), (2, 9)), ((1, 4), (1, 8))],
             "Three beams retuned by one commit for frame Fc, each into its other bank: 1/3 to 1/5 (D = %d to "
