@@ -18,8 +18,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from dbf import capture, mgmt, tdd  # noqa: E402
 from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, delay  # noqa: E402
-from dbf.link import (BLOCK_SLOTS, FRAME_BLOCKS, SLOT_NS, build_link, msg_commit, msg_retune,  # noqa: E402
-                      msg_weight)
+from dbf.link import (BLOCK_SLOTS, FRAME_BLOCKS, MSG_RETUNE, MSG_WEIGHT, SLOT_NS, build_link,  # noqa: E402
+                      msg_commit, msg_retune, msg_weight)
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (FULL_SCALE, Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           stream_for, steering_weights, weight_word)
@@ -499,6 +499,225 @@ def back_to_back_case(seed):
     scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
                               gains=list(GAINS))
     return case, scenario, host, limit, 2
+
+
+# Bank queue. A weight write holds the head for one core cycle and a retune for about four output
+# samples (Beamformer specification, section The queue), and the queue holds 64 entries.
+QUEUE_DEPTH = 64
+WEIGHT_HEAD_NS = SAMPLE_NS / 3
+RETUNE_HEAD_NS = 4 * SAMPLE_NS
+
+
+def queue_peak(messages):
+    """Most entries the queue holds at the stated head times for weight writes and retunes alone."""
+    waiting, peak = [], 0
+    for frame in sorted(messages):
+        for index, message in enumerate(messages[frame]):
+            kind = message >> 60
+            if kind not in (MSG_WEIGHT, MSG_RETUNE):
+                continue
+            arrival = (frame * FRAME_BLOCKS + (index + 1) // 2 + 1) * BLOCK_NS
+            waiting = [end for end in waiting if end > arrival]
+            start = waiting[-1] if waiting else arrival
+            waiting.append(start + (RETUNE_HEAD_NS if kind == MSG_RETUNE else WEIGHT_HEAD_NS))
+            peak = max(peak, len(waiting))
+    return peak
+
+
+def settings_on_air(name, result, frame, beams, weights=None):
+    """The model must put a set on air at its frame, or the case would not show the switch it names."""
+    active = result.settings[frame]
+    for b, beam in enumerate(beams):
+        setting = active[b]
+        if (setting.L, setting.M, setting.bank, setting.word) != (beam.L, beam.M, beam.bank, beam.word):
+            raise SystemExit("%s: beam %d is not on the committed set at frame %d" % (name, b, frame))
+    if weights is not None:
+        for a in range(8):
+            for b in range(len(beams)):
+                if tuple(result.weights[frame, a, b]) != weight_word(weights[a, b]):
+                    raise SystemExit("%s: weight of antenna %d, beam %d is not on air at frame %d" % (
+                        name, a, b, frame))
+
+
+def retuned(beams, offsets):
+    """The beams with the same ratio and bank and new NCO words."""
+    return [Beam(b.L, b.M, frequency_word(f * 1e6), b.bank, b.tones) for b, f in zip(beams, offsets)]
+
+
+QUEUE_RETUNE_FRAMES = 36
+
+
+def queue_retunes_case(name, variant, seed):
+    """A retune in every message slot for 36 frames with no commit armed, then a commit of the last words."""
+    ratios, offsets, angles = FULL_LOAD[variant]
+    case = Case(name, variant, "", seed)
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    # Beams in turn, each retune with its own NCO word
+    first = start + 2
+    last_words = [beam.word for beam in beams]
+    count = 0
+    for frame in range(first, first + QUEUE_RETUNE_FRAMES):
+        messages[frame] = []
+        for _ in range(2 * FRAME_BLOCKS - 1):
+            b = count % len(beams)
+            word = frequency_word((offsets[b] + 0.01 * (count // len(beams) + 1)) * 1e6)
+            messages[frame].append(msg_retune(b, 1, beams[b].L, beams[b].M, beams[b].bank, word))
+            last_words[b] = word
+            count += 1
+    peak = queue_peak({frame: messages[frame] for frame in range(first, first + QUEUE_RETUNE_FRAMES)})
+    if peak > QUEUE_DEPTH:
+        raise SystemExit("%s: the queue would hold %d entries at the stated head times" % (name, peak))
+
+    # The commit right behind the retunes takes the last words on air
+    commit = first + QUEUE_RETUNE_FRAMES
+    messages[commit] = [msg_commit(commit + 2)]
+    final = [Beam(b.L, b.M, word, b.bank, b.tones) for b, word in zip(beams, last_words)]
+    host.at((commit + 4) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [0])
+    host.read(mgmt.QUEUE_OVERFLOWS, [0])
+    for b, beam in enumerate(final):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(beam.L, beam.M), beam.word, 2 | beam.bank])
+    limit = late_deadline(host)
+    frames = max(commit + 6, limit) + TAIL_FRAMES
+    case.notes = (
+        "Beams at full load. From frame %d on a retune fills every message slot, 15 a frame, for %d frames, "
+        "the beams in turn, each enabled with its own L, M and filter bank and a new NCO word, while no "
+        "commit is armed. At the stated head times the queue holds at most %d entries and drains within "
+        "every frame. A commit for frame %d in message 1 of block 0 of frame %d must then be accepted and "
+        "put the last word of every beam on air. REFUSED_COMMITS and QUEUE_OVERFLOWS must read 0, "
+        "BEAM_WORD must show the last words and the output is exact." % (
+            first, QUEUE_RETUNE_FRAMES, peak, commit + 2, commit))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS))
+
+    def adjust(scenario, result):
+        settings_on_air(name, result, commit + 2, final)
+    case.adjust = adjust
+    return case, scenario, host, limit, 0
+
+
+def commit_full_set_case(name, variant, seed, ratios, retunes):
+    """Two commits two frames apart with a full set between them behind the longest hold of the queue.
+
+    The first commit, for Fa, is message 1 of block 0 of Fa - 2. The retunes and 48 weight writes,
+    beams in turn, fill every message slot up to message 0 of block 5 of Fa + 1, and the second
+    commit, for Fa + 2, is message 1 of that block. With fewer than six beams the first ones take
+    a second retune and a second round of weight writes, so six retunes and 48 writes, the full set
+    of the specification, are still queued.
+    """
+    K = TAPS[variant]
+    case = Case(name, variant, "", seed)
+    offsets = ODD_OFFSETS[variant][:len(ratios)]
+    angles = [-40, -15, 0, 20, 45, -60][:len(ratios)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    # Set 1, new NCO words, committed for Fa at the start of Fa - 2
+    target = start + 6
+    set1 = retuned(beams, [f + 0.7 for f in offsets])
+    messages[target - 3] = [msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word)
+                            for b, beam in enumerate(set1)]
+
+    # Set 2, retunes and weight writes in every slot, then its commit for Fa + 2
+    set2 = retuned(beams, [f - 0.9 for f in offsets])
+    weights2 = steering_weights([a + 9 for a in angles], TAPER)
+    turns = [n % len(beams) for n in range(max(retunes, 6))]
+    between = [msg_retune(b, 1, set2[b].L, set2[b].M, set2[b].bank, set2[b].word) for b in turns[:retunes]]
+    between += [msg_weight(b, a, *weight_word(weights2[a, b])) for b in turns[:6] for a in range(8)]
+    slots = [msg_commit(target)] + between + [msg_commit(target + 2)]
+    if len(slots) != 1 + 14 + 15 + 15 + 11:
+        raise SystemExit("%s: %d messages do not fill the slots from block 0 of Fa - 2 to block 5 of "
+                         "Fa + 1" % (name, len(slots)))
+    messages[target - 2] = slots[:15]
+    messages[target - 1] = slots[15:30]
+    messages[target] = slots[30:45]
+    messages[target + 1] = slots[45:]
+
+    host.at((target + 4) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [0])
+    host.read(mgmt.QUEUE_OVERFLOWS, [0])
+    for b, beam in enumerate(set2):
+        host.read(mgmt.BEAM_RATIO + 4 * b, [ratio_word(beam.L, beam.M), beam.word, 2 | beam.bank])
+    host.read(mgmt.WEIGHT, weight_words(weights2, 0, len(beams)))
+    host.read(mgmt.WEIGHT + 16 * 7, weight_words(weights2, 7, len(beams)))
+    limit = late_deadline(host)
+    frames = max(target + 6, limit) + TAIL_FRAMES
+    delays = [delay(K, M, L) for L, M in ratios]
+    case.notes = (
+        "Beams at %s (D = %s). A commit for frame Fa = %d is message 1 of block 0 of Fa - 2, the longest hold "
+        "of the queue, so its switch completes at sample 45 of Fa + 1. Behind it %d retunes (same ratio and "
+        "bank, new NCO word) and 48 weight writes, beams in turn%s, fill every message slot up to message 0 "
+        "of block 5 of Fa + 1, and a commit for Fa + 2 is message 1 of that block. At the stated head times "
+        "the second commit reaches the head before the late point at sample %d of Fa + 2, so both commits "
+        "must be accepted, both sets go on air at their frames and the output is exact. REFUSED_COMMITS and "
+        "QUEUE_OVERFLOWS must read 0, and BEAM_WORD and the weights of antennas 0 and 7 must show the "
+        "second set." % (
+            ", ".join("%d/%d" % r for r in ratios), ", ".join(str(d) for d in delays), target, retunes,
+            " and beams 0 and 1 twice, which is the full set that the specification names"
+            if len(beams) < 6 else "", LAMBDA - PIPELINE - max(delays) - 1))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS))
+
+    def adjust(scenario, result):
+        settings_on_air(name, result, target, set1)
+        settings_on_air(name, result, target + 2, set2, weights2)
+    case.adjust = adjust
+    return case, scenario, host, limit, 0
+
+
+def commit_next_case(name, seed, ratios):
+    """A commit for F, then in F a retune and five weight writes and a commit for F + 1."""
+    variant = "A"
+    K = TAPS[variant]
+    case = Case(name, variant, "", seed)
+    offsets = ODD_OFFSETS[variant][:len(ratios)]
+    angles = [-40, -15, 0, 20, 45, -60][:len(ratios)]
+    beams, weights, banks, host, carry = configured(case, variant, ratios, offsets, angles)
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+
+    # Set 1 committed for F in F - 1, set 2 for F + 1 in F
+    target = start + 4
+    set1 = retuned(beams, [f + 0.7 for f in offsets])
+    place_messages([msg_retune(b, 1, beam.L, beam.M, beam.bank, beam.word) for b, beam in enumerate(set1)],
+                   target - 1, target, messages)
+    set2 = list(set1)
+    set2[0] = retuned(set1[:1], [offsets[0] - 1.1])[0]
+    weights2 = weights.copy()
+    weights2[:5, 0] = steering_weights([angles[0] + 12], TAPER)[:5, 0]
+    changed = [msg_retune(0, 1, set2[0].L, set2[0].M, set2[0].bank, set2[0].word)]
+    changed += [msg_weight(0, a, *weight_word(weights2[a, 0])) for a in range(5)]
+    messages[target] = changed + [msg_commit(target + 1)]
+
+    host.at((target + 3) * FRAME_NS)
+    host.read(mgmt.REFUSED_COMMITS, [0])
+    host.read(mgmt.BEAM_RATIO, [ratio_word(set2[0].L, set2[0].M), set2[0].word, 2 | set2[0].bank])
+    host.read(mgmt.WEIGHT, weight_words(weights2, 0, len(beams)))
+    host.read(mgmt.WEIGHT + 16 * 4, weight_words(weights2, 4, len(beams)))
+    limit = late_deadline(host)
+    frames = max(target + 5, limit) + TAIL_FRAMES
+    delays = [delay(K, M, L) for L, M in ratios]
+    case.notes = (
+        "Beams at %s (D = %s). A commit for frame F = %d carries new NCO words, and in F a retune of beam 0 "
+        "(new NCO word) and five weight writes of beam 0 are followed by a commit for F + 1. The first switch "
+        "completes at sample 45 of F + 1, and at the stated head times the second commit reaches the head "
+        "about six samples later, before the late point at sample %d. It must be accepted and its set go on "
+        "air at F + 1, so REFUSED_COMMITS reads 0, BEAM_WORD[0] and the weights of antennas 0 and 4 show "
+        "the second set and the output is exact." % (
+            ", ".join("%d/%d" % r for r in ratios), ", ".join(str(d) for d in delays), target,
+            LAMBDA - PIPELINE - max(delays) - 1))
+    scenario = build_scenario(variant, frames, beams, start, messages, banks, trusted_block=TRUSTED_BLOCK,
+                              gains=list(GAINS))
+
+    def adjust(scenario, result):
+        settings_on_air(name, result, target, set1)
+        settings_on_air(name, result, target + 1, set2, weights2)
+    case.adjust = adjust
+    return case, scenario, host, limit, 0
 
 
 def core_reset_case(seed):
@@ -2170,6 +2389,14 @@ def build(root, only):
             "of the other blocks at bit offset 1. Then the eight link resets of a_link_resets, each of "
             "which must lock within 60 us of its end, with the output checked as there.", 141,
             [((3, 5), -2, 0xEEEE), ((1, 5), 3, 0x5555)]),
+        "a_queue_retunes": lambda: queue_retunes_case("a_queue_retunes", "A", 156),
+        "b_queue_retunes": lambda: queue_retunes_case("b_queue_retunes", "B", 157),
+        "a_commit_full_set": lambda: commit_full_set_case(
+            "a_commit_full_set", "A", 158, [(1, 10), (1, 3), (1, 4), (2, 7), (1, 3), (3, 10)], 6),
+        "b_commit_full_set": lambda: commit_full_set_case(
+            "b_commit_full_set", "B", 159, [(16, 125), (4, 5), (1, 2), (2, 3)], 6),
+        "a_commit_next": lambda: commit_next_case(
+            "a_commit_next", 160, [(2, 13), (1, 3), (1, 4), (2, 7), (3, 10), (1, 5)]),
         "a_reset_chain": lambda: reset_chain_case("a_reset_chain", "A", 154),
         "b_reset_chain": lambda: reset_chain_case("b_reset_chain", "B", 155),
         "a_stream_longer": lambda: stream_start_case(
