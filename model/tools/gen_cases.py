@@ -17,9 +17,9 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from dbf import capture, mgmt, tdd  # noqa: E402
-from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, delay  # noqa: E402
-from dbf.link import (BLOCK_SLOTS, FRAME_BLOCKS, MSG_RETUNE, MSG_WEIGHT, SLOT_NS, build_link,  # noqa: E402
-                      msg_commit, msg_retune, msg_weight)
+from dbf.interp import BLOCK_SAMPLES, FRAME_SAMPLES, block_counts, delay  # noqa: E402
+from dbf.link import (BLOCK_SLOTS, FRAME_BLOCKS, MSG_RETUNE, MSG_WEIGHT, PAYLOAD_FIRST, SLOT_NS,  # noqa: E402
+                      Stream, build_link, msg_commit, msg_retune, msg_weight)
 from dbf.nco import frequency_word  # noqa: E402
 from dbf.scenario import (FULL_SCALE, Beam, bank_for, build_scenario, config_messages, place_messages,  # noqa: E402
                           stream_for, steering_weights, weight_word)
@@ -1779,10 +1779,11 @@ LINK_RESETS = 8
 LINK_RESET_SPACING_FRAMES = 30
 
 
-def link_resets_faults(case, start, options):
+def link_resets_faults(case, start, options, events=None):
     """CONTROL 0x101 eight times, each seen by the model as a retrain."""
-    events = [((start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_BLOCKS + 3 + k) * BLOCK_NS
-              for k in range(LINK_RESETS)]
+    if events is None:
+        events = [((start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_BLOCKS + 3 + k) * BLOCK_NS
+                  for k in range(LINK_RESETS)]
     options["outages"] = []
     for event in events:
         case.events.append((int(event), "reset link"))
@@ -1905,6 +1906,92 @@ def sync_payload_case(name, variant, notes, seed, sent):
     for (_, _, value) in sent:
         if not (slots == np.uint32(value * 0x10001)).any():
             raise SystemExit("%s: no payload word %08x" % (name, value * 0x10001))
+    return case, scenario, host, carry
+
+
+# Payload that forges the frame boundary. The last sample of beam 0 and the first two of beam 1
+# put 6 5 5 on every lane in blocks 1 to 7 and 1 A A in block 0, which hold the two sync patterns
+# at bit offset 1, so at that place each lane shows other, other, block 0 around every frame
+# boundary as the sync slots do.
+FORGED_VALUES = ((0x6666, 0x1111), (0x5555, 0xAAAA))
+
+# A CONTROL reset ends 3.64 to 3.71 us after its event, depending on the clocks around the
+# management port, and the frame search at the final taps starts 5,760 link_clk cycles (48 us,
+# exactly 18 frames) after that. The event times of the frame payload cases, counted from the
+# boundary of the reset's frame, were found with seed 1 of the testbench, which is the one the
+# short cases run, to start that search in block 6 or 7 between the sync slots and the forged slot.
+
+
+def block_constant_stream(L, M, start_frame, frames, values):
+    """Stream of I = Q = values[0] in blocks 1 to 7 of a frame and values[1] in block 0."""
+    cumulative = block_counts((frames - start_frame) * FRAME_BLOCKS, L, M)
+    block = np.searchsorted(cumulative, np.arange(cumulative[-1]), side="right")
+    signed = [v - 0x10000 if v & 0x8000 else v for v in values]
+    value = np.where(block % FRAME_BLOCKS == 0, signed[1], signed[0])
+    return Stream(start_frame, L, M, value + 1j * value)
+
+
+def forged_place(slots, frame, slot):
+    """True where every lane shows the sync patterns at bit offset 1 of three slots in blocks 6 and 7 of a
+    frame and blocks 0 and 1 of the next."""
+    patterns = {6: 0b11001010, 7: 0b11001010, 8: 0b00110101, 9: 0b11001010}
+    for block, pattern in patterns.items():
+        position = (frame * FRAME_BLOCKS + block) * BLOCK_SLOTS + slot
+        words = [int(w) for w in slots[position:position + 3]]
+        for lane in range(8):
+            bits = 0
+            for word in words:
+                bits = (bits << 4) | ((word >> (4 * lane)) & 0xF)
+            if (bits >> 3) & 0xFF != pattern:
+                return False
+    return True
+
+
+def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns):
+    """Beams whose block 0 carries other constants than the rest, and eight link resets aimed at the forgery.
+
+    reset_ns gives each reset's event time after the boundary of its frame.
+    """
+    case = Case(name, variant, "", seed)
+    case.link_phase_ns = link_phase_ns
+    beams = [Beam(L, M, frequency_word(offset * 1e6), 0) for (L, M), offset in zip(ratios, offsets)]
+    counts = [BLOCK_SAMPLES * L // M for L, M in ratios]
+    if any(count * M != BLOCK_SAMPLES * L for count, (L, M) in zip(counts, ratios)):
+        raise SystemExit("%s: ratios %s give no fixed count per block" % (name, ratios))
+    weights = steering_weights([-20, 25], TAPER)
+    banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
+    host = host_setup(variant, banks)
+    carry = deadline(host) + 1
+    messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
+    start = carry + 2
+    case.settings.append("start_frame = %d" % start)
+    options = {"trusted_block": TRUSTED_BLOCK, "gains": list(GAINS)}
+    events = [(start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_NS + offset
+              for k, offset in enumerate(reset_ns)]
+    frames = link_resets_faults(case, start, options, events) + TAIL_FRAMES
+    streams = [[block_constant_stream(beam.L, beam.M, start, frames, values)]
+               for beam, values in zip(beams, FORGED_VALUES)]
+    streams += [[] for _ in range(len(beams), BEAMS[variant])]
+    scenario = Scenario(variant, frames, streams, messages, banks, **options)
+
+    # Every frame boundary from the start must be forged at the place of the last sample of beam 0
+    slots, _ = build_link(frames, scenario.streams, messages)
+    place = PAYLOAD_FIRST + counts[0] - 1
+    for boundary in range(start + 1, frames - 1):
+        if not forged_place(slots, boundary - 1, place):
+            raise SystemExit("%s: frame %d is not forged at slot %d" % (name, boundary, place))
+    case.notes = (
+        "Beam 0 at %d/%d sends I = Q = 0x%04X in blocks 1 to 7 of every frame and 0x%04X in block 0, beam 1 "
+        "at %d/%d sends 0x%04X and 0x%04X, %d and %d samples a block. The last sample of beam 0 and the first "
+        "two of beam 1 put 6 5 5 on every lane in blocks 1 to 7 and 1 A A in block 0, which hold 1100 1010 "
+        "and the block 0 pattern 0011 0101 at bit offset 1, so from slot %d each lane shows other, other, "
+        "block 0 around every frame boundary as the sync slots do. Then eight link resets (CONTROL 0x101), "
+        "%d frames apart, timed so that the frame search at the final taps, 5,760 link_clk cycles after "
+        "the end of a reset, starts in block 6 or 7 between the sync slots and that slot, where the forged "
+        "sequence passes first. Each must lock within 60 us of its end whatever the payload, and the output "
+        "must equal the undisturbed output (F samples) from two frames after lock." % (
+            ratios[0] + FORGED_VALUES[0] + ratios[1] + FORGED_VALUES[1] + tuple(counts) + (
+                place, LINK_RESET_SPACING_FRAMES)))
     return case, scenario, host, carry
 
 
@@ -2399,6 +2486,12 @@ def build(root, only):
             "a_commit_next", 160, [(2, 13), (1, 3), (1, 4), (2, 7), (3, 10), (1, 5)]),
         "a_reset_chain": lambda: reset_chain_case("a_reset_chain", "A", 154),
         "b_reset_chain": lambda: reset_chain_case("b_reset_chain", "B", 155),
+        "a_frame_payload": lambda: frame_payload_case(
+            "a_frame_payload", "A", 152, [(3, 10), (3, 10)], [-4, 5], 3.93,
+            [1060, 1390, 1060, 1410, 1080, 1410, 1100, 1390]),
+        "b_frame_payload": lambda: frame_payload_case(
+            "b_frame_payload", "B", 153, [(4, 5), (3, 5)], [-2, 3], 5.89,
+            [1080, 1370, 1100, 1430, 1080, 1410, 1100, 1390]),
         "a_stream_longer": lambda: stream_start_case(
             "a_stream_longer", "A", [((1, 3), (1, 5)), ((2, 7), (2, 9)), ((1, 4), (1, 8))],
             "Three beams retuned by one commit for frame Fc, each into its other bank: 1/3 to 1/5 (D = %d to "
