@@ -1,10 +1,12 @@
 // In-band message queue and bank switching.
-// Weight writes, retunes and commits wait in one queue in arrival order. At the
-// head, writes and retunes go to the shadow set, and a commit arms the switch
-// at its frame. The queue then holds until the weights have switched and the
-// new shadow bank holds a copy of the new active one. From the cycle a commit
-// reaches the head until it is refused or its switch is complete, commit_busy
-// tells the registers to refuse coefficient writes to the banks it selects.
+// Weight writes, retunes and commits wait in one queue in arrival order. A
+// write or retune leaves the head for the shadow set in the cycle it gets
+// there. A commit waits at the head until the beams have worked out their
+// retunes, and then arms the switch at its frame. The queue holds until the
+// weights have switched and the new shadow bank holds a copy of the new active
+// one. From the cycle after a commit is loaded until it is refused or its
+// switch is complete, commit_busy tells the registers to refuse coefficient
+// writes to the banks it selects.
 // Frame messages bypass the queue and feed the frame number and the beam phases.
 // A core reset drops an armed commit whose first beam has not switched yet, and
 // finishes one that has, so that every part comes out of the reset on one set.
@@ -106,16 +108,18 @@ module dbf_bank_ctrl #(
 
   // Queue
   // Distributed RAM, so that the head register stays a fabric flip-flop
-  // instead of being folded into a slow EBR output
+  // instead of being folded into a slow EBR output. The oldest entry waits in
+  // the head register, and the level counts it with the entries in the RAM.
   (* ram_style = "distributed" *) logic [64:0] queue [0:QUEUE_DEPTH-1];
-  logic [POINTER_WIDTH:0]   write_pointer, read_pointer;
+  logic [POINTER_WIDTH:0]   write_pointer, read_pointer, level;
   logic                     queue_full, queue_empty, push, pop;
   logic [64:0]              head;
+  logic                     head_valid, head_leaves;
 
-  assign queue_full  = (write_pointer - read_pointer) == (POINTER_WIDTH+1)'(QUEUE_DEPTH);
+  assign queue_full  = level == (POINTER_WIDTH+1)'(QUEUE_DEPTH);
   assign queue_empty = write_pointer == read_pointer;
   assign push        = msg_valid && queued_type && !queue_full && !rst;
-  assign head        = queue[read_pointer[POINTER_WIDTH-1:0]];
+  assign pop         = !queue_empty && (!head_valid || head_leaves) && !rst;
 
   always_ff @(posedge clk) begin
     if (push) queue[write_pointer[POINTER_WIDTH-1:0]] <= {window_ok, msg_data};
@@ -125,29 +129,33 @@ module dbf_bank_ctrl #(
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      head_valid    <= 1'b0;
+      level         <= '0;
       overflow      <= 1'b0;
     end else begin
+      if (push && !head_leaves)      level <= level + 1'b1;
+      else if (head_leaves && !push) level <= level - 1'b1;
       if (push) write_pointer <= write_pointer + 1'b1;
       if (pop)  read_pointer  <= read_pointer + 1'b1;
+      if (pop)  head <= queue[read_pointer[POINTER_WIDTH-1:0]];
+      if (pop || head_leaves) head_valid <= pop;
       overflow <= msg_valid && queued_type && queue_full;
     end
   end
 
-  // Head fields, taken from a register so that the checks start from flip-flops
-  logic [64:0] head_reg;
+  // Head fields. A commit keeps its frame and window in registers of its own
+  // while the next entry moves up.
   logic [3:0]  head_type;
   logic [2:0]  head_beam, head_antenna;
-  logic [15:0] head_frame;
-  logic        head_window;
+  logic [15:0] commit_frame;
+  logic        commit_window;
 
-  assign head_type    = head_reg[63:60];
-  assign head_beam    = head_reg[58:56];
-  assign head_antenna = head_reg[54:52];
-  assign head_frame   = head_reg[47:32];
-  assign head_window  = head_reg[64];
+  assign head_type    = head[63:60];
+  assign head_beam    = head[58:56];
+  assign head_antenna = head[54:52];
 
   logic unused_head;
-  assign unused_head = ^{head_reg[59], retune_write_all[7:BEAMS]};
+  assign unused_head = ^{head[59], retune_write_all[7:BEAMS]};
 
   // Commit checks: every enabled beam has a valid ratio and a complete bank,
   // and no beam has reached its switch point for the named frame yet
@@ -158,7 +166,7 @@ module dbf_bank_ctrl #(
 
   // The earliest offset is taken over two cycles, pairs of beams first, so
   // the compares do not chain through every beam in one cycle. It only moves
-  // after a retune or a switch, and the head waits for it (quiet_count).
+  // after a retune or a switch, and a commit waits for it (quiet_count).
   localparam int PAIRS = (BEAMS + 1) / 2;
 
   logic [PAIRS-1:0][7:0] pair_earliest;
@@ -189,7 +197,7 @@ module dbf_bank_ctrl #(
     earliest    <= lowest;
   end
 
-  assign head_gap = frame - head_frame;
+  assign head_gap = frame - commit_frame;
 
   always_comb begin
     if (head_gap[15])
@@ -219,25 +227,30 @@ module dbf_bank_ctrl #(
     endcase
   end
 
-  // Head state machine. After a retune the head waits until the beam has
-  // recomputed its offsets and the registered checks above have seen them.
-  // The beam raises busy only a cycle after retune_write, so retune_write
-  // holds the head in that cycle.
-  // A commit is judged one cycle after it reaches the head, because the
-  // complete flags reach banks_ready through a register. Writes accepted
-  // before the commit reached the head have cleared their flag by then, and
-  // later ones are answered busy.
+  // Head state machine. In IDLE a weight write or retune leaves the head in
+  // the cycle it gets there, one a cycle. A commit is loaded only once every
+  // beam has worked out phi0 and D of its last retune and the registered
+  // checks above have seen the result: the beam raises busy a cycle after
+  // retune_write, and the earliest offset needs three more cycles after busy
+  // falls.
+  // A commit is judged one cycle after it is loaded, because the complete
+  // flags reach banks_ready through a register. Writes accepted before the
+  // commit was loaded have cleared their flag by then, and later ones are
+  // answered busy.
   typedef enum logic [2:0] {IDLE, DECIDE, CHECK, ARMED, SETTLE, FINISH} state_t;
   state_t     state;
   logic [3:0] settle_count;
-  logic [2:0] quiet_count;
+  logic [1:0] quiet_count;
   logic       armed_settled;
   logic       weight_point;
   logic       head_in_time;
   logic       switch_started;
+  logic       commit_ready;
 
   assign commit_pending = (state == ARMED || state == SETTLE || state == FINISH);
-  assign pop            = (state == DECIDE);
+  assign commit_ready   = beam_busy == '0 && retune_write == '0 && quiet_count == 2'd0;
+  assign head_leaves    = state == IDLE && head_valid && !cfg_rst
+                          && (head_type != dbf_pkg::MSG_COMMIT || commit_ready);
   assign weight_point   = state == ARMED && armed_settled && sample_phase == 2'd2
                           && relative == 8'(WEIGHT_OFFSET);
 
@@ -251,8 +264,8 @@ module dbf_bank_ctrl #(
       quiet_count   <= '0;
       armed_settled <= 1'b0;
     end else begin
-      if (beam_busy != '0)          quiet_count <= 3'd5;
-      else if (quiet_count != 3'd0) quiet_count <= quiet_count - 3'd1;
+      if (beam_busy != '0)          quiet_count <= 2'd3;
+      else if (quiet_count != 2'd0) quiet_count <= quiet_count - 2'd1;
       armed_settled <= (state == ARMED);
     end
   end
@@ -273,7 +286,8 @@ module dbf_bank_ctrl #(
       head_in_time  <= 1'b0;
       settle_count  <= '0;
       switch_frame  <= '0;
-      head_reg      <= '0;
+      commit_frame  <= '0;
+      commit_window <= 1'b0;
       arm           <= 1'b0;
       arm_frame     <= '0;
       nco_switch    <= 1'b0;
@@ -333,44 +347,44 @@ module dbf_bank_ctrl #(
 
       case (state)
         IDLE: begin
-          if (!queue_empty && beam_busy == '0 && retune_write == '0 && quiet_count == 3'd0) begin
-            head_reg    <= head;
-            commit_busy <= head[63:60] == dbf_pkg::MSG_COMMIT;
-            state       <= DECIDE;
-          end
-        end
-
-        DECIDE: begin
-          state <= IDLE;
-          begin
+          if (head_valid) begin
             case (head_type)
               dbf_pkg::MSG_WEIGHT: begin
                 if (int'(head_beam) < BEAMS) weight_write[head_antenna] <= 1'b1;
                 weight_beam   <= head_beam;
                 weight_shadow <= ~weight_bank;
-                weight_value  <= head_reg[33:0];
+                weight_value  <= head[33:0];
               end
               dbf_pkg::MSG_RETUNE: begin
                 if (int'(head_beam) < BEAMS) retune_write_all[head_beam] <= 1'b1;
-                retune_enable <= head_reg[55];
-                retune_l      <= head_reg[54:48];
-                retune_m      <= head_reg[47:40];
-                retune_bank   <= head_reg[32];
-                retune_freq   <= head_reg[31:0];
+                retune_enable <= head[55];
+                retune_l      <= head[54:48];
+                retune_m      <= head[47:40];
+                retune_bank   <= head[32];
+                retune_freq   <= head[31:0];
               end
               default: begin
-                head_in_time <= in_time;
-                state        <= CHECK;
+                if (commit_ready) begin
+                  commit_frame  <= head[47:32];
+                  commit_window <= head[64];
+                  commit_busy   <= 1'b1;
+                  state         <= DECIDE;
+                end
               end
             endcase
           end
         end
 
+        DECIDE: begin
+          head_in_time <= in_time;
+          state        <= CHECK;
+        end
+
         CHECK: begin
-          if (head_window && banks_ready && head_in_time) begin
+          if (commit_window && banks_ready && head_in_time) begin
             arm          <= 1'b1;
-            arm_frame    <= head_frame;
-            switch_frame <= head_frame;
+            arm_frame    <= commit_frame;
+            switch_frame <= commit_frame;
             state        <= ARMED;
           end else begin
             refused     <= 1'b1;

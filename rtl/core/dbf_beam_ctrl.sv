@@ -93,12 +93,16 @@ module dbf_beam_ctrl #(
   logic [6:0]  active_phi0;
   logic [7:0]  active_offset;
 
-  // Divider for phi0 and D
+  // Divider for phi0 and D, two quotient bits a cycle. Each step compares the
+  // remainder with one, two and three times the divisor at once, which gives
+  // the same quotient and remainder as two restoring steps. The first step
+  // takes bit 10 alone, with the double and triple set out of reach.
   logic [11:0] dividend;
   logic [10:0] quotient;
-  logic [3:0]  count;
-  logic [18:0] divisor;
-  logic        fits;
+  logic [2:0]  count;
+  logic [18:0] divisor, divisor_double;
+  logic [19:0] divisor_triple;
+  logic        fits_single, fits_double, fits_triple;
   logic [7:0]  m_value;
   logic [11:0] taps_times_m;
 
@@ -109,7 +113,9 @@ module dbf_beam_ctrl #(
     for (int k = 0; k < 5; k++)
       if (TAPS[k]) taps_times_m = taps_times_m + (12'(m_value) << k);
   end
-  assign fits            = {7'd0, dividend} >= divisor;
+  assign fits_single = {7'd0, dividend} >= divisor;
+  assign fits_double = {7'd0, dividend} >= divisor_double;
+  assign fits_triple = {8'd0, dividend} >= divisor_triple;
 
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
@@ -124,6 +130,8 @@ module dbf_beam_ctrl #(
       busy          <= 1'b0;
       count         <= '0;
       divisor       <= '0;
+      divisor_double <= '0;
+      divisor_triple <= '0;
       dividend      <= '0;
       quotient      <= 11'(RESET_DELAY);
     end else if (retune_write) begin
@@ -134,19 +142,23 @@ module dbf_beam_ctrl #(
       shadow_freq   <= retune_freq;
       dividend      <= (taps_times_m - 12'd1) >> 1;
       quotient      <= '0;
-      count         <= 4'd10;
+      count         <= 3'd5;
       divisor       <= {2'b00, retune_l, 10'd0};
+      divisor_double <= 19'h40000;
+      divisor_triple <= 20'h80000;
       busy          <= 1'b1;
     end else if (busy) begin
-      if (fits) begin
-        dividend        <= dividend - divisor[11:0];
-        quotient[count] <= 1'b1;
-      end
-      divisor <= divisor >> 1;
-      if (count == 4'd0) begin
+      if (fits_triple)      dividend <= dividend - divisor_triple[11:0];
+      else if (fits_double) dividend <= dividend - divisor_double[11:0];
+      else if (fits_single) dividend <= dividend - divisor[11:0];
+      quotient <= {quotient[8:0], fits_double, fits_single && (fits_triple || !fits_double)};
+      divisor        <= divisor >> 2;
+      divisor_double <= divisor >> 1;
+      divisor_triple <= 20'(divisor >> 1) + 20'(divisor >> 2);
+      if (count == 3'd0) begin
         busy <= 1'b0;
       end else begin
-        count <= count - 4'd1;
+        count <= count - 3'd1;
       end
     end else begin
       shadow_phi0   <= dividend[6:0];

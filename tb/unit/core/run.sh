@@ -1,5 +1,5 @@
 #!/bin/sh
-# Core unit checks: lint, weighting and antenna stage, bank race, reset in a switch, core smoke test, in Icarus and Verilator
+# Core unit checks: lint, weighting and antenna stage, bank race, queue head, reset in a switch, core smoke test, in Icarus and Verilator
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -81,6 +81,17 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   > "$build/race_build.log" 2>&1
 "$build/race_v/sim" > "$build/race_verilator.log" 2>&1 || true
 check "coefficient write against a commit at the head, Verilator" "$build/race_verilator.log"
+
+iverilog -g2012 -o "$build/queue.vvp" -s tb_bank_queue $race tb/unit/core/tb_bank_queue.sv \
+  2> "$build/queue_compile.log"
+vvp -n "$build/queue.vvp" > "$build/queue_icarus.log" 2>&1 || true
+check "queue head times, late edge and depth, Icarus" "$build/queue_icarus.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_bank_queue --Mdir "$build/queue_v" -o sim $race tb/unit/core/tb_bank_queue.sv \
+  > "$build/queue_build.log" 2>&1
+"$build/queue_v/sim" > "$build/queue_verilator.log" 2>&1 || true
+check "queue head times, late edge and depth, Verilator" "$build/queue_verilator.log"
 
 iverilog -g2012 -o "$build/reset_switch.vvp" -s tb_reset_switch $race tb/unit/core/tb_reset_switch.sv \
   2> "$build/reset_switch_compile.log"

@@ -134,12 +134,13 @@ module tb_bank_race;
   int cycle;
   always_ff @(posedge clk) cycle <= cycle + 1;
 
-  // Watch the bank that the commit selects from its check on
+  // Watch the bank that the commit selects from its check on. The check
+  // cycle is the first one with commit_busy set.
   int   check_cycle, arm_cycle, landed_cycle;
   logic watching;
 
   always_ff @(posedge clk) begin
-    if (watching && u_bank.pop && check_cycle < 0) check_cycle <= cycle;
+    if (watching && commit_busy && check_cycle < 0) check_cycle <= cycle;
     if (watching && arm && arm_cycle < 0) arm_cycle <= cycle;
     if (watching && coef_write[0] && coef_bank == 1'b1 && landed_cycle < 0) landed_cycle <= cycle;
   end
@@ -195,14 +196,15 @@ module tb_bank_race;
     landed_cycle = -1;
     watching     = 1'b1;
 
-    // The message is queued at the edge that ends its cycle, the head is
-    // loaded one cycle later and judged in the cycle after that
+    // The message is queued at the edge that ends its cycle, moves into the
+    // head register in the next cycle, is loaded in the cycle after that and
+    // judged one cycle later
     @(negedge clk);
     commit_cycle  = cycle;
     msg_valid     = 1'b1;
     msg_data      = {4'd4, 12'd0, frame + 16'd2, 32'd0};
     msg_frame_lsb = frame[4:0];
-    write_cycle   = commit_cycle + 2 - lead;
+    write_cycle   = commit_cycle + 3 - lead;
     while (cycle < write_cycle) begin
       @(negedge clk);
       msg_valid = 1'b0;
@@ -222,10 +224,10 @@ module tb_bank_race;
     access(1'b0, 32'h01040, 0, result, status);
     refused_count = int'(result);
 
-    if (check_cycle != commit_cycle + 2) begin
+    if (check_cycle != commit_cycle + 3) begin
       errors++;
       $display("FAIL %s: commit judged in cycle %0d, expected %0d", name, check_cycle - commit_cycle,
-               2);
+               3);
     end
     if (arm_cycle >= 0 && landed_cycle >= 0) begin
       errors++;
