@@ -24,9 +24,13 @@ RAMP_LIMIT = 1 << 13
 PIPELINE = 18
 SWITCH_COMPLETE = 126
 MAX_DELAY = 102
-RETUNE_HEAD_SAMPLES = 4
-WEIGHT_HEAD_SAMPLES = 1 / 3
-MESSAGE_ARRIVAL = 1
+# Queue head in core cycles. Message n of a block (0 or 1) reaches the head 2 to 5 cycles plus n after the block
+# ends, depending on the link phase. A weight write or retune takes one cycle there, and a commit is loaded 11 cycles
+# after a retune at the earliest and judged in the next cycle. A refused commit frees the head two cycles after its
+# check, and an armed one in cycle 1 of slot 125 of its frame.
+MESSAGE_CYCLES = (2, 5)
+RETUNE_SETTLE_CYCLES = 11
+RELEASE_CYCLE = 3 * 125 + 1
 FRAME_CYCLES = 3 * FRAME_SAMPLES
 BLOCK_CYCLES = 3 * BLOCK_SAMPLES
 # A CONTROL reset lasts 64 sup_clk periods at up to 100 ppm off, and the core synchronizer adds two or three
@@ -230,16 +234,17 @@ def receive(scenario):
 # Settings
 
 def queue_entries(blocks, usable):
-    """Weight writes, retunes and commits in arrival order, with the link time they reach the core."""
+    """Weight writes, retunes and commits in arrival order, with the earliest and latest core cycle in which
+    each can reach the queue head."""
     entries = []
     for block, ok in zip(blocks, usable):
         if not ok:
             continue
-        for value in block.messages:
+        for index, value in enumerate(block.messages):
             message = unpack_message(value)
             if message["type"] in ("weight", "retune", "commit"):
-                arrival = (block.position + 1) * BLOCK_SAMPLES + MESSAGE_ARRIVAL
-                entries.append((arrival, block.position, message))
+                end = 3 * (block.position + 1) * BLOCK_SAMPLES + index
+                entries.append((np.array(MESSAGE_CYCLES) + end, block.position, message))
     return entries
 
 
@@ -269,6 +274,12 @@ def earliest_offset(K, *sets):
     return min(LAMBDA - PIPELINE - delay(K, s.M, s.L) for settings in sets for s in settings if 0 < s.L < s.M)
 
 
+def late_offset(K, *sets):
+    """Smallest frame offset over the given settings as the commit check takes it: every beam counts, and an
+    offset below 1 (L of 0, or D of 113 or more) counts as 1."""
+    return min(1 if s.L == 0 else max(1, LAMBDA - PIPELINE - delay(K, s.M, s.L)) for settings in sets for s in settings)
+
+
 NCO_SWITCH_SLOT = 119
 
 
@@ -286,7 +297,8 @@ def apply_messages(scenario, blocks, usable):
     shadow, shadow_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
     active = list(defaults)
     switches, refused = {}, []
-    free = 0.0
+    # Earliest and latest core cycle at which the head is free and at which a commit may follow the last retune
+    free, ready = np.zeros(2, np.int64), np.zeros(2, np.int64)
     resets = sorted((r for r in scenario.resets if r.configuration), key=lambda r: r.start_earliest)
     core_resets = sorted((r for r in scenario.resets if not r.configuration), key=lambda r: r.start_earliest)
     armed = None
@@ -300,7 +312,7 @@ def apply_messages(scenario, blocks, usable):
                 continue
             target, previous = armed
             armed = None
-            free = reset.end_latest
+            free = np.maximum(free, int(np.ceil(3 * reset.end_latest)))
             first = first_switch_slot(K, switches[target][0], previous)
             if reset.frame is not None:
                 earliest, latest = ((reset.frame - target) * FRAME_CYCLES + c for c in reset.cycles)
@@ -320,38 +332,49 @@ def apply_messages(scenario, blocks, usable):
                                  "of frame %d" % (earliest, latest, target))
 
     def configuration_resets(until):
-        """Management resets up to a time return both sets to reset values; returns the time they end."""
+        """Management resets up to a time return both sets to reset values; returns the time the last one ends,
+        or None when there was none."""
         nonlocal shadow, shadow_weights, active
-        end = until
+        end = None
         while resets and resets[0].start_earliest <= until:
             reset = resets.pop(0)
             shadow, shadow_weights = list(defaults), np.zeros((ANTENNAS, beams, 2), np.int64)
             active = list(defaults)
             switches[int(np.ceil(reset.settled() / FRAME_SAMPLES))] = (list(defaults), shadow_weights.copy())
-            end = max(end, reset.end_latest)
+            end = reset.end_latest if end is None else max(end, reset.end_latest)
         return end
 
     for arrival, position, message in queue_entries(blocks, usable):
-        core_resets_before(max(arrival, free))
-        head = configuration_resets(max(arrival, free))
+        head = np.maximum(arrival, free)
+        core_resets_before(head[1] / 3)
+        head = np.maximum(head, free)
+        end = configuration_resets(head[1] / 3)
+        if end is not None:
+            head = np.maximum(head, int(np.ceil(3 * end)))
 
         kind = message["type"]
         if kind == "weight":
             if message["beam"] < beams:
                 shadow_weights[message["antenna"], message["beam"]] = (message["i"], message["q"])
-            free = head + WEIGHT_HEAD_SAMPLES
+            free = head + 1
             continue
         if kind == "retune":
             if message["beam"] < beams:
                 shadow[message["beam"]] = BeamSettings(message["enable"], message["L"], message["M"],
                                                        message["bank"], message["word"])
-            free = head + RETUNE_HEAD_SAMPLES
+                ready = head + RETUNE_SETTLE_CYCLES
+            free = head + 1
             continue
 
+        # The commit is loaded once the last retune has settled and judged in the next cycle
+        load = np.maximum(head, ready)
+        check = load + 1
         frame = position // FRAME_BLOCKS
         ahead = (message["frame"] - scenario.number(frame)) & 0xFFFF
         target = frame + ahead
-        complete = complete_banks(scenario, head)
+        complete = complete_banks(scenario, check[0] / 3)
+        if complete != complete_banks(scenario, check[1] / 3):
+            raise ValueError("a complete flag changes while the commit of block %d may be checked" % position)
         reasons = []
         if ahead not in (1, 2):
             reasons.append("frame")
@@ -359,16 +382,21 @@ def apply_messages(scenario, blocks, usable):
             reasons.append("incomplete bank")
         if not all(valid_settings(s, K) for s in shadow):
             reasons.append("invalid settings")
-        if not reasons and head >= target * FRAME_SAMPLES + earliest_offset(K, active, shadow) - 1:
-            reasons.append("late")
-        free = head
+        if not reasons:
+            late = check >= 3 * (target * FRAME_SAMPLES + late_offset(K, active, shadow) - 1)
+            if late[0] != late[1]:
+                raise ValueError("the commit of block %d is checked in cycles %d to %d of frame %d, on both sides "
+                                 "of the late point" % (position, *(check - 3 * target * FRAME_SAMPLES), target))
+            if late[0]:
+                reasons.append("late")
+        free = load + 3
         if reasons:
             refused.append((position, message["frame"], reasons))
             continue
         switches[target] = (list(shadow), shadow_weights.copy())
         armed = (target, active)
         active = list(shadow)
-        free = target * FRAME_SAMPLES + SWITCH_COMPLETE
+        free = np.full(2, target * FRAME_CYCLES + RELEASE_CYCLE)
     core_resets_before(np.inf)
     configuration_resets(np.inf)
 

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from dbf.link import msg_commit, msg_retune, msg_weight
-from dbf.scenario import Beam, bank_for, build_scenario, config_messages, steering_weights
+from dbf.scenario import Beam, bank_for, build_scenario, config_messages, place_messages, steering_weights
 from dbf.top import run
 
 FRAMES = 32
@@ -114,3 +114,59 @@ def test_word_retune_keeps_history_and_switches_after_the_boundary_sample():
     boundary = 80 * 31
     assert np.array_equal(steady.output[:boundary + 1], retuned.output[:boundary + 1])
     assert not np.array_equal(steady.output[boundary + 1], retuned.output[boundary + 1])
+
+
+# Queue head times
+@pytest.mark.parametrize("M, L, refused", [(15, 2, 0), (23, 3, 1)])
+def test_next_frame_commit_behind_a_switch_at_the_late_edge(M, L, refused):
+    # The head is free in cycle 1 of slot 125 of the first switch's frame and checks the second commit one cycle
+    # later, at slot 45 of the next frame, which is late for D = 68 (offset 46) and in time for D = 67
+    beams = [Beam(L, M)]
+    result = chain("A", beams, {27: setup(beams) + [msg_commit(28)], 28: [msg_commit(29)]})
+    assert len(result.refused) == refused
+    if refused:
+        assert result.refused[0][2] == ["late"]
+
+
+def full_set_between_commits(variant, ratios):
+    """First commit for frame 32 in message 1 of block 0 of frame 30, a full set behind it and a second commit for
+    frame 34 in block 5 of frame 33."""
+    first, frames = 32, 36
+    beams = [Beam(L, M, word=0x01000000 * (b + 1)) for b, (L, M) in enumerate(ratios)]
+    weights = steering_weights([10.0 * b for b in range(len(beams))])
+    messages, _ = place_messages(config_messages(beams, weights), first - 3, first)
+    messages[first - 3].pop()
+    messages[first - 2] = [msg_commit(first)]
+    changed = [Beam(b.L, b.M, word=b.word + 0x00100000) for b in beams]
+    between = config_messages(changed, steering_weights([10.0 * b + 5 for b in range(len(beams))]))
+    for frame in range(first - 2, first + 2):
+        room = 15 - len(messages.get(frame, [])) if frame < first + 1 else 10
+        messages.setdefault(frame, []).extend(between[:room])
+        between = between[room:]
+    assert not between
+    # Idle messages up to block 5
+    messages[first + 1] += [0] * (10 - len(messages[first + 1])) + [msg_commit(first + 2)]
+    banks = {(b, 0): bank_for(variant, beam.M) for b, beam in enumerate(beams)}
+    scenario = build_scenario(variant, frames, beams, first, messages, banks, trusted_block=26 * 8)
+    return run(scenario), changed
+
+
+@pytest.mark.parametrize("variant, ratios", [("A", [(1, 10)] + [(1, 3)] * 5), ("B", [(16, 125)] + [(1, 2)] * 3)])
+def test_commit_two_frames_after_a_switch_with_a_full_set_between(variant, ratios):
+    result, changed = full_set_between_commits(variant, ratios)
+    assert result.refused == []
+    assert [s.word for s in result.settings[33]] != [b.word for b in changed]
+    assert [s.word for s in result.settings[34]] == [b.word for b in changed]
+
+
+def test_next_frame_commit_behind_a_retune_and_five_writes():
+    # The retune, the writes and the commit wait for the first switch, then take six cycles at the head, and the
+    # commit is checked 12 cycles after the retune, at slot 49 of the frame it names, before the late point at 55
+    beams = [Beam(2, 13), Beam(1, 3), Beam(1, 4)]
+    later = [msg_retune(0, 1, 2, 13, 0, 0x02000000)] + [msg_weight(0, a, 500 + a, 0) for a in range(5)]
+    messages, _ = place_messages(setup(beams), 27, 28)
+    messages[28] = later + [msg_commit(29)]
+    result = chain("A", beams, messages)
+    assert result.refused == []
+    assert result.settings[29][0].word == 0x02000000
+    assert result.weights[29, 4, 0].tolist() == [504, 0]
