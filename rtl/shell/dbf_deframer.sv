@@ -38,6 +38,7 @@ module dbf_deframer
   output logic                  bad,
   output logic                  locked,
   output logic                  retrain,
+  output logic                  trial_failed,
   output logic [4:0]            events
 );
 
@@ -128,6 +129,7 @@ module dbf_deframer
   logic        detect_bad;
   logic        verdict;
   logic        block_good;
+  logic        trial;
 
   // Sync pairs
   // The slot is registered here with its sync compares, so the hunt sees one LUT of logic
@@ -226,6 +228,18 @@ module dbf_deframer
   // reset, which also clears the registered slot flag, so the commit path does without it.
   assign verdict    = verdict_slot;
   assign block_good = verdict && !block_bad && crc_match;
+
+  // First block after training. A bad one means the lanes took a place that only looks like the
+  // frame boundary, and the trainer searches again without it.
+  always_ff @(posedge clk) begin
+    trial_failed <= 1'b0;
+    if (rst || !enable) begin
+      trial <= 1'b1;
+    end else if (verdict) begin
+      trial        <= 1'b0;
+      trial_failed <= trial && !block_good;
+    end
+  end
 
   // Payload routing
   always_comb begin

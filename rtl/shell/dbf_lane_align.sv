@@ -2,17 +2,26 @@
 // The last three nibbles are searched at all four bit offsets for either 8-bit sync pattern, and
 // the matches of the last two blocks are kept. In the sweep an offset is taken where a pattern
 // matched one block earlier as well, and is found when it comes back one block later. The final
-// search takes only the frame boundary, where the block-0 pattern and its complement meet, so a
-// payload that repeats every block is never taken. A near search looks only within two bits of the
-// last boundary found. While frozen the offset is held and misses are ignored.
+// search reports every place where the block-0 pattern and its complement meet as a frame boundary
+// does, with the nibble that follows it, and the lane takes the one that the deskew picks across
+// all lanes. The place taken last is marked, so that a set of places that gave no good block is
+// not taken again. A near search looks only within two bits of the place taken. While frozen the
+// offset is held and misses are ignored.
 module dbf_lane_align (
   input  logic       clk,
   input  logic       rst,
   input  logic       restart,
+  input  logic       exclude,
   input  logic       frame_search,
   input  logic       near_search,
   input  logic       freeze,
   input  logic [3:0] nibble,
+  input  logic       take,
+  input  logic [3:0] take_age,
+  output logic       boundary_seen,
+  output logic       boundary_block0,
+  output logic [3:0] boundary_header,
+  output logic       boundary_excluded,
   output logic [3:0] aligned,
   output logic       found,
   output logic [1:0] offset,
@@ -22,6 +31,7 @@ module dbf_lane_align (
   localparam logic [7:0] SYNC_OTHER  = 8'b1100_1010;
   localparam logic [7:0] SYNC_BLOCK0 = 8'b0011_0101;
   localparam int BLOCK_WORDS = 40;
+  localparam int RECENT      = 10;
 
   logic [3:0]  older;
   logic [3:0]  old;
@@ -42,6 +52,14 @@ module dbf_lane_align (
   logic [5:0]  anchor, anchor_next, anchor_previous;
   logic [6:0]  countdown;
   logic        hunting;
+  logic [3:0]  block0_boundary, block0_seen;
+  logic [3:0]  header_now [4];
+  logic [1:0]  seen_offset;
+  logic [1:0]  recent_offset [RECENT];
+  logic [5:0]  take_position;
+  logic        excluded_valid;
+  logic [5:0]  excluded_position;
+  logic [1:0]  excluded_offset;
 
   always_ff @(posedge clk) begin
     older <= old;
@@ -87,7 +105,8 @@ module dbf_lane_align (
   // block 0 and other, block 0, other at the boundary, which a payload that repeats every block
   // cannot.
   assign repeated = match & (other_earlier | block0_earlier);
-  assign boundary = (block0 & other_earlier & other_oldest) | (other & block0_earlier & other_oldest);
+  assign block0_boundary = block0 & other_earlier & other_oldest;
+  assign boundary        = block0_boundary | (other & block0_earlier & other_oldest);
 
   // Within two bits of the anchor only the boundary itself can show a sync pattern, because the
   // patterns do not match themselves or each other shifted by one to six bits. The window is
@@ -108,7 +127,29 @@ module dbf_lane_align (
   always_ff @(posedge clk) begin
     candidate_seen <= candidate;
     position_seen  <= position;
+    block0_seen    <= block0_boundary;
+    for (int o = 0; o < 4; o++) header_now[o] <= window[7 - o -: 4];
   end
+
+  // Boundaries of the frame search, with the nibble after the pattern, which is the lane's part of
+  // the header when the place is the real boundary
+  assign seen_offset = candidate_seen[0] ? 2'd0 : candidate_seen[1] ? 2'd1 : candidate_seen[2] ? 2'd2 : 2'd3;
+
+  assign boundary_seen   = frame_search && hunting && countdown == 0 && candidate_seen != 4'b0000;
+  assign boundary_block0 = block0_seen[seen_offset];
+  assign boundary_header = header_now[seen_offset];
+
+  assign boundary_excluded = excluded_valid && position_seen == excluded_position
+                             && seen_offset == excluded_offset;
+
+  // Offsets of the last boundaries, for the one the deskew takes a few cycles later
+  always_ff @(posedge clk) begin
+    recent_offset[0] <= seen_offset;
+    for (int k = 1; k < RECENT; k++) recent_offset[k] <= recent_offset[k-1];
+  end
+
+  assign take_position = (position_seen >= 6'(take_age)) ? position_seen - 6'(take_age)
+                                                         : position_seen + 6'(BLOCK_WORDS) - 6'(take_age);
 
   assign aligned = window[7 - offset -: 4];
 
@@ -125,16 +166,34 @@ module dbf_lane_align (
     end
 
     if (rst || restart) begin
-      hunting   <= 1'b1;
-      found     <= 1'b0;
-      countdown <= frame_search ? 7'(2 * BLOCK_WORDS) : near_search ? '0 : 7'(BLOCK_WORDS);
+      hunting        <= 1'b1;
+      found          <= 1'b0;
+      countdown      <= frame_search ? 7'(2 * BLOCK_WORDS) : near_search ? '0 : 7'(BLOCK_WORDS);
+      excluded_valid <= 1'b0;
+    end else if (exclude) begin
+      // The places taken last gave no good block, and the frame search goes on. The taps have not
+      // moved, so the history is still valid and is not refilled.
+      hunting              <= 1'b1;
+      found                <= 1'b0;
+      countdown            <= '0;
+      excluded_valid    <= 1'b1;
+      excluded_position <= anchor;
+      excluded_offset   <= offset;
+    end else if (frame_search && hunting && take) begin
+      hunting         <= 1'b0;
+      found           <= 1'b1;
+      countdown       <= 7'(BLOCK_WORDS - 2) - 7'(take_age);
+      offset          <= recent_offset[take_age - 4'd1];
+      anchor          <= take_position;
+      anchor_next     <= (take_position == 6'(BLOCK_WORDS - 1)) ? '0 : take_position + 1'b1;
+      anchor_previous <= (take_position == '0) ? 6'(BLOCK_WORDS - 1) : take_position - 1'b1;
     end else if (countdown != 0) begin
       countdown <= countdown - 1'b1;
     end else if (hunting) begin
-      if (candidate_seen != 4'b0000) begin
-        // The frame and near searches are final, and the deskew confirms them
+      if (candidate_seen != 4'b0000 && !frame_search) begin
+        // The near search is final, and the deskew confirms it
         hunting         <= 1'b0;
-        found           <= frame_search || near_search;
+        found           <= near_search;
         countdown       <= 7'(BLOCK_WORDS - 2);
         offset          <= candidate_seen[0] ? 2'd0 : candidate_seen[1] ? 2'd1 : candidate_seen[2] ? 2'd2 : 2'd3;
         anchor          <= position_seen;

@@ -1,14 +1,26 @@
 // Word deskew of the aligned lanes and assembly of the 32-bit slot.
-// On start, the first lane sync pulse opens a window of MAX_SKEW cycles, and each lane records
-// when its own pulse arrives. Every lane is then delayed to match the latest one. A lane that
-// does not report inside the window is a deskew error. The slot count then marks every word that
-// holds the second sync slot, so the deframer takes no sync pair from elsewhere in the block.
+// In the frame search every lane reports each place that looks like a frame boundary, and we take
+// the places where all lanes report one within MAX_SKEW cycles and the nibbles behind them form a
+// header that fits the block. On start, the first lane sync pulse after MAX_SKEW quiet cycles opens
+// a window of MAX_SKEW cycles, and each lane records when its own pulse arrives. Every lane is then delayed to match the
+// latest one. A lane that does not report inside the window is a deskew error. The slot count then
+// marks every word that holds the second sync slot, so the deframer takes no sync pair from
+// elsewhere in the block.
 module dbf_lane_deskew #(
   parameter int LANES    = 8,
   parameter int MAX_SKEW = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  search_restart,
+  input  logic                  search_resume,
+  input  logic                  search,
+  input  logic [LANES-1:0]      boundary_seen,
+  input  logic [LANES-1:0]      boundary_block0,
+  input  logic [LANES-1:0][3:0] boundary_header,
+  input  logic [LANES-1:0]      boundary_excluded,
+  output logic                  take,
+  output logic [LANES-1:0][3:0] take_age,
   input  logic                  start,
   input  logic [LANES-1:0][3:0] aligned,
   input  logic [LANES-1:0]      sync_pulse,
@@ -28,9 +40,132 @@ module dbf_lane_deskew #(
   logic [SKEW_BITS:0]   elapsed;
   logic                 measuring;
   logic                 window_open;
+  logic [SKEW_BITS:0]   quiet;
   logic [SKEW_BITS-1:0] latest;
   logic [LANES-1:0]     pulse;
   logic [5:0]           slot;
+
+  // Frame search across the lanes
+  // Lane 7 carries the block index and lanes 0 to 5 the beam counts, so a place is entered for a
+  // lane only if that nibble fits a boundary of its kind, block 0 just passed or block 1. A kind
+  // is taken when every lane holds an entry of it, first with each lane's oldest entry and then
+  // with its newest, unless every lane's entry is its place of the set that gave no good block. The
+  // lanes start to report in the middle of any group, so the entries of the first MAX_SKEW cycles
+  // are marked and never taken, because they could join the rest of one group to another.
+  localparam int OBSERVE_START  = 2 * BLOCK_SLOTS + 1;
+  localparam int OBSERVE_RESUME = 1;
+
+  logic [MAX_SKEW-1:0] recent_kind [2][LANES];
+  logic [MAX_SKEW-1:0] recent_marked [LANES];
+  logic [MAX_SKEW-1:0] recent_excluded [LANES];
+  logic [LANES-1:0]    header_fits;
+  logic [LANES-1:0]    entry_kind [2];
+  logic                entry_marked;
+  logic [6:0]          observe_count;
+  logic                searching, taken;
+
+  // Per lane and kind: present, and the oldest and newest entries with their age
+  logic [LANES-1:0]    present [2];
+  logic [2:0]          oldest_age [2][LANES];
+  logic [2:0]          newest_age [2][LANES];
+  logic [LANES-1:0]    oldest_excluded [2];
+  logic [LANES-1:0]    newest_excluded [2];
+  logic [LANES-1:0]    oldest_marked [2];
+  logic [LANES-1:0]    newest_marked [2];
+
+  for (genvar l = 0; l < LANES; l++) begin : fit
+    // Lane 6 holds frame number bits, and lane 7 one more, which no check uses
+    // verilator lint_off UNUSEDSIGNAL
+    logic [3:0] header;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign header = boundary_header[l];
+
+    if (l == 7) begin : index_lane
+      assign header_fits[l] = header[3:1] == {2'b00, !boundary_block0[l]};
+    end else if (l < 6) begin : count_lane
+      assign header_fits[l] = header <= 4'd8;
+    end else begin : frame_lane
+      assign header_fits[l] = 1'b1;
+    end
+
+    assign entry_kind[0][l] = boundary_seen[l] && header_fits[l] && boundary_block0[l];
+    assign entry_kind[1][l] = boundary_seen[l] && header_fits[l] && !boundary_block0[l];
+  end
+
+  assign entry_marked = observe_count != '0;
+  assign searching    = search && !taken && !search_restart && !search_resume;
+
+  always_ff @(posedge clk) begin
+    if (search_restart)     observe_count <= 7'(OBSERVE_START + MAX_SKEW);
+    else if (search_resume) observe_count <= 7'(OBSERVE_RESUME + MAX_SKEW);
+    else if (observe_count != '0) observe_count <= observe_count - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!searching) begin
+        recent_marked[l] <= '0;
+        for (int kind = 0; kind < 2; kind++) recent_kind[kind][l] <= '0;
+        recent_excluded[l] <= '0;
+      end else begin
+        recent_marked[l] <= {recent_marked[l][MAX_SKEW-2:0], entry_marked};
+        for (int kind = 0; kind < 2; kind++)
+          recent_kind[kind][l] <= {recent_kind[kind][l][MAX_SKEW-2:0], entry_kind[kind][l]};
+        recent_excluded[l] <= {recent_excluded[l][MAX_SKEW-2:0], boundary_excluded[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int l = 0; l < LANES; l++) begin
+        present[kind][l] <= searching && recent_kind[kind][l] != '0;
+        for (int k = MAX_SKEW - 1; k >= 0; k--) begin
+          if (recent_kind[kind][l][k]) begin
+            newest_age[kind][l]      <= 3'(k);
+            newest_excluded[kind][l] <= recent_excluded[l][k];
+            newest_marked[kind][l]   <= recent_marked[l][k];
+          end
+        end
+        for (int k = 0; k < MAX_SKEW; k++) begin
+          if (recent_kind[kind][l][k]) begin
+            oldest_age[kind][l]      <= 3'(k);
+            oldest_excluded[kind][l] <= recent_excluded[l][k];
+            oldest_marked[kind][l]   <= recent_marked[l][k];
+          end
+        end
+      end
+    end
+  end
+
+  // Decision on the registered summaries. A set is refused when it holds a marked entry, or when
+  // every lane's entry is its place of the set that gave no good block.
+  logic [1:0] oldest_ok, newest_ok;
+
+  always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      oldest_ok[kind] = present[kind] == '1 && oldest_marked[kind] == '0 && oldest_excluded[kind] != '1;
+      newest_ok[kind] = present[kind] == '1 && newest_marked[kind] == '0 && newest_excluded[kind] != '1;
+    end
+  end
+
+  // The lane reads the entry three cycles after it was made
+  always_ff @(posedge clk) begin
+    take <= 1'b0;
+    if (rst || search_restart || search_resume) begin
+      taken <= 1'b0;
+    end else if (searching && (oldest_ok != '0 || newest_ok != '0)) begin
+      take  <= 1'b1;
+      taken <= 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        if (oldest_ok[0])      take_age[l] <= 4'(oldest_age[0][l]) + 4'd3;
+        else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age[1][l]) + 4'd3;
+        else if (newest_ok[0]) take_age[l] <= 4'(newest_age[0][l]) + 4'd3;
+        else                   take_age[l] <= 4'(newest_age[1][l]) + 4'd3;
+      end
+    end
+  end
 
   // Delay lines, with the sync pulses registered alongside
   always_ff @(posedge clk) begin
@@ -63,8 +198,14 @@ module dbf_lane_deskew #(
       done        <= 1'b0;
       arrived     <= '0;
       elapsed     <= '0;
+      quiet       <= '0;
     end else if (measuring) begin
-      if (window_open || pulse != '0) begin
+      // The window opens only after MAX_SKEW cycles without a pulse, so that a start in the middle
+      // of the lanes' pulses waits for the next block instead of failing
+      if (!window_open && quiet != (SKEW_BITS + 1)'(MAX_SKEW))
+        quiet <= (pulse != '0) ? '0 : quiet + 1'b1;
+
+      if (window_open || (pulse != '0 && quiet == (SKEW_BITS + 1)'(MAX_SKEW))) begin
         window_open <= 1'b1;
         elapsed     <= elapsed + 1'b1;
         // Arrivals only grow, so the last one seen is the latest

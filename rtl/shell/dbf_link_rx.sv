@@ -51,19 +51,33 @@ module dbf_link_rx #(
   // verilator lint_on UNUSEDSIGNAL
   logic [LANES-1:0]      sync_pulse;
   logic                  align_restart;
+  logic                  align_exclude;
   logic                  align_frame;
   logic                  align_near;
   logic                  align_freeze;
+  logic                  take;
+  logic [LANES-1:0][3:0] take_age;
+  logic [LANES-1:0]      boundary_seen;
+  logic [LANES-1:0]      boundary_block0;
+  logic [LANES-1:0][3:0] boundary_header;
+  logic [LANES-1:0]      boundary_excluded;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     dbf_lane_align align (
       .clk(link_clk),
       .rst(link_rst),
       .restart(align_restart),
+      .exclude(align_exclude),
       .frame_search(align_frame),
       .near_search(align_near),
       .freeze(align_freeze),
       .nibble(nibble[l]),
+      .take(take),
+      .take_age(take_age[l]),
+      .boundary_seen(boundary_seen[l]),
+      .boundary_block0(boundary_block0[l]),
+      .boundary_header(boundary_header[l]),
+      .boundary_excluded(boundary_excluded[l]),
       .aligned(aligned[l]),
       .found(found[l]),
       .offset(offset[l]),
@@ -76,6 +90,7 @@ module dbf_link_rx #(
   logic        deskew_done;
   logic        deskew_error;
   logic        retrain;
+  logic        trial_failed;
   logic        link_trained;
   logic        link_locked_link;
   logic [31:0] word;
@@ -95,6 +110,7 @@ module dbf_link_rx #(
     .delay_direction(delay_direction),
     .word_slip(word_slip),
     .align_restart(align_restart),
+    .align_exclude(align_exclude),
     .align_frame(align_frame),
     .align_near(align_near),
     .align_freeze(align_freeze),
@@ -103,12 +119,22 @@ module dbf_link_rx #(
     .deskew_start(deskew_start),
     .deskew_done(deskew_done),
     .deskew_error(deskew_error),
+    .trial_failed(trial_failed),
     .trained(link_trained)
   );
 
   dbf_lane_deskew #(.LANES(LANES), .MAX_SKEW(8)) deskew (
     .clk(link_clk),
     .rst(link_rst),
+    .search_restart(align_restart),
+    .search_resume(align_exclude),
+    .search(align_frame),
+    .boundary_seen(boundary_seen),
+    .boundary_block0(boundary_block0),
+    .boundary_header(boundary_header),
+    .boundary_excluded(boundary_excluded),
+    .take(take),
+    .take_age(take_age),
     .start(deskew_start),
     .aligned(aligned),
     .sync_pulse(sync_pulse),
@@ -166,6 +192,7 @@ module dbf_link_rx #(
     .bad(bad),
     .locked(link_locked_link),
     .retrain(retrain),
+    .trial_failed(trial_failed),
     .events(link_events)
   );
 

@@ -3,10 +3,12 @@
 // its aligner finds the sync slots within the dwell time. Each lane then goes to the middle of its
 // longest good run. If lane 0 ends up with its word boundary two or three bits late, the link
 // CLKDIVF is slipped by one edge-clock cycle, so the boundary sits at a fixed bit offset on every
-// power-up. The search at the final taps looks for the frame boundary, and the searches after a
-// word slip or a failed deskew look only next to the boundary found. A search or deskew that fails
-// is tried again at the same taps at most twice, the frame search at most once, so the time to lock
-// stays bounded, and after that the whole sweep starts over from its first point.
+// power-up. The search at the final taps looks for the frame boundary on all lanes at once, and
+// the searches after a word slip or a failed deskew look only next to the boundary found. A search
+// or deskew that fails is tried again at the same taps at most twice, the frame search at most
+// once. When the first block after training is bad and nothing was tried again, the frame search
+// goes on once without the places taken. The time to lock stays bounded, and after that the whole
+// sweep starts over from its first point.
 module dbf_link_train #(
   parameter int LANES        = 8,
   parameter int SWEEP_POINTS = 32,
@@ -23,6 +25,7 @@ module dbf_link_train #(
   output logic             word_slip,
 
   output logic             align_restart,
+  output logic             align_exclude,
   output logic             align_frame,
   output logic             align_near,
   output logic             align_freeze,
@@ -32,15 +35,20 @@ module dbf_link_train #(
   output logic             deskew_start,
   input  logic             deskew_done,
   input  logic             deskew_error,
+  input  logic             trial_failed,
 
   output logic             trained
 );
 
-  // The frame search waits for two blocks of history and then for blocks 0 and 1 of a frame,
-  // which come at most seven blocks later, and its lanes report a cycle after that. The near
-  // search waits at most a block. Each dwell has a cycle to spare.
+  // The frame search waits for two blocks of history, for the first eight cycles of reports,
+  // which the deskew never takes, and then for block 0 or block 1 of a frame, which comes at
+  // most seven blocks later. Its lanes report eleven cycles after the first lane of that
+  // block, once the last lane has seen it and the deskew has taken the places. A search that goes
+  // on after a bad first block has its history already. The near search waits at most a block.
+  // Each dwell has a cycle to spare.
   localparam int BLOCK_CYCLES = 40;
-  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 2;
+  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 21;
+  localparam int RESUME_DWELL = 7 * BLOCK_CYCLES + 21;
   localparam int NEAR_DWELL   = BLOCK_CYCLES + 2;
 
   localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);
@@ -60,6 +68,7 @@ module dbf_link_train #(
   logic                  slipped;
   logic [1:0]            retries;
   logic                  frame_retried;
+  logic                  resumed;
   logic                  first_point;
   logic [WAIT_BITS-1:0]  hunt_dwell;
   logic                  retrain_seen;
@@ -81,7 +90,8 @@ module dbf_link_train #(
 
   assign delay_direction = 1'b0;
 
-  assign hunt_dwell = align_frame ? WAIT_BITS'(FRAME_DWELL) : WAIT_BITS'(NEAR_DWELL);
+  assign hunt_dwell = !align_frame ? WAIT_BITS'(NEAR_DWELL) : resumed ? WAIT_BITS'(RESUME_DWELL)
+                                                                      : WAIT_BITS'(FRAME_DWELL);
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) longer[l] <= run_length[l] > best_length[l];
@@ -100,11 +110,13 @@ module dbf_link_train #(
       slipped       <= 1'b0;
       retries       <= '0;
       frame_retried <= 1'b0;
+      resumed       <= 1'b0;
       first_point   <= 1'b1;
       delay_load_n  <= '0;
       delay_move    <= '0;
       word_slip     <= 1'b0;
       align_restart <= 1'b1;
+      align_exclude <= 1'b0;
       align_frame   <= 1'b0;
       align_near    <= 1'b0;
       align_freeze  <= 1'b0;
@@ -118,6 +130,7 @@ module dbf_link_train #(
       end
     end else begin
       align_restart <= 1'b0;
+      align_exclude <= 1'b0;
       deskew_start  <= 1'b0;
       word_slip     <= 1'b0;
       delay_move    <= '0;
@@ -130,6 +143,9 @@ module dbf_link_train #(
           first_point   <= 1'b1;
           retries       <= '0;
           frame_retried <= 1'b0;
+          resumed       <= 1'b0;
+          trained       <= 1'b0;
+          align_freeze  <= 1'b0;
           align_frame   <= 1'b0;
           align_near    <= 1'b0;
           wait_count   <= wait_count + 1'b1;
@@ -227,6 +243,7 @@ module dbf_link_train #(
               if (retries != 2'(RETRIES) && !(align_frame && frame_retried)) begin
                 retries       <= retries + 1'b1;
                 frame_retried <= frame_retried || align_frame;
+                resumed       <= 1'b0;
                 align_restart <= 1'b1;
               end else begin
                 state <= LOAD;
@@ -273,7 +290,28 @@ module dbf_link_train #(
           end
         end
 
-        READY: ;
+        // The first block was bad, so the places taken are marked and the frame search goes on
+        // at the same taps. A slip made for them is undone by the next one if needed. This takes
+        // the place of both retries, and comes only when none was used, to keep the lock time.
+        READY: begin
+          if (trial_failed) begin
+            trained      <= 1'b0;
+            align_freeze <= 1'b0;
+            wait_count   <= '0;
+            if (retries == '0 && !frame_retried) begin
+              retries       <= 2'(RETRIES);
+              frame_retried <= 1'b1;
+              resumed       <= 1'b1;
+              slipped       <= 1'b0;
+              align_exclude <= 1'b1;
+              align_frame   <= 1'b1;
+              align_near    <= 1'b0;
+              state         <= HUNT;
+            end else begin
+              state <= LOAD;
+            end
+          end
+        end
 
         default: state <= LOAD;
       endcase

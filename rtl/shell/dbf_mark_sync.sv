@@ -159,9 +159,13 @@ module dbf_mark_sync (
   // Status crossing
   logic bad_pulse;
   logic locked_sync, rst_sync;
-  logic divider_msb, divider_msb_last;
-  logic [2:0] quiet_cycles;
-  logic       link_stopped;
+  logic divider_msb;
+  // verilator lint_off PROCASSINIT
+  logic       divider_msb_last = 1'b0;
+  logic [2:0] quiet_cycles = '0;
+  logic       link_stopped = 1'b0;
+  logic [4:0] hold_count = 5'(HOLD_CYCLES);
+  // verilator lint_on PROCASSINIT
 
   dbf_sync_pulse bad_crossing (
     .source_clk(link_clk), .source_pulse(link_bad), .dest_clk(core_clk), .dest_pulse(bad_pulse)
@@ -173,10 +177,12 @@ module dbf_mark_sync (
     .sync_out({locked_sync, rst_sync, divider_msb})
   );
 
-  // A link clock that stops for STOP_CYCLES core cycles counts as lost
+  // A link clock that stops for STOP_CYCLES core cycles counts as lost. The watch and the marker
+  // hold below run through a core reset, because the chain is chosen again on the markers that
+  // come in the reset, and a pause that ends in it must still hold back the markers behind it.
   always_ff @(posedge core_clk) begin
     divider_msb_last <= divider_msb;
-    if (core_rst || divider_msb != divider_msb_last) begin
+    if (divider_msb != divider_msb_last) begin
       quiet_cycles <= '0;
       link_stopped <= 1'b0;
     end else if (quiet_cycles == 3'(STOP_CYCLES)) begin
@@ -189,11 +195,9 @@ module dbf_mark_sync (
   // The divider's top bit changes every 1.5 core cycles, so it stays unchanged for at most three
   // samples. A fourth means a pause, and every pause of 28 ns or more gives one. A shorter pause
   // delays a marker by less than the one sample that the frame timer allows either way.
-  logic [4:0] hold_count;
-
   always_ff @(posedge core_clk) begin
-    if (core_rst || rst_sync || link_stopped || quiet_cycles >= 3'(PAUSE_CYCLES)) hold_count <= 5'(HOLD_CYCLES);
-    else if (hold_count != '0)                                                     hold_count <= hold_count - 1'b1;
+    if (rst_sync || link_stopped || quiet_cycles >= 3'(PAUSE_CYCLES)) hold_count <= 5'(HOLD_CYCLES);
+    else if (hold_count != '0)                                        hold_count <= hold_count - 1'b1;
   end
 
   assign marker_open = hold_count == '0;

@@ -52,12 +52,26 @@ def constant(word, count):
     return np.full(count, value)
 
 
+def framed(words, block0_words, count):
+    """A carrier that sends one word per place in a block, and other words in block 0 of a frame."""
+    per_block = len(words)
+    places = np.arange(count) % per_block
+    blocks = (np.arange(count) // per_block) % 8
+    usual = np.array([constant(words[p], 1)[0] for p in places])
+    first = np.array([constant(block0_words[p], 1)[0] for p in places])
+    return np.where(blocks == 0, first, usual)
+
+
 def imitations():
     """Constant carriers whose slots show a sync pattern at a fixed place in every block.
 
     Nibbles 1001 1010 hold 0011 0101 at bit offset 1, 1110 0101 hold 1100 1010 at bit offset 1,
     and the slot pairs CCCCCCCC AAAAAAAA and 33333333 55555555 are whole sync pairs in payload
-    slots. The upper half of a word goes to lanes 4 to 7 only.
+    slots. The upper half of a word goes to lanes 4 to 7 only. In the forged frame the nibbles
+    6 5 5, and 1 A A in block 0, hold 1100 1010 and 0011 0101 at bit offset 1 on every lane, so
+    that place shows the sequence of a frame boundary. In the forged header the nibble after that
+    place is 8, and 1 after block 0, which fit the block index of the header on lane 7 and the
+    counts on lanes 0 to 5.
     """
     def beams(*carriers):
         return [[link.Stream(0, L, M, constant(word, 4000))] for L, M, word in carriers]
@@ -69,6 +83,13 @@ def imitations():
                                  (1, 10, 0xAAAAAAAA), (3, 10, 0x33333333), (3, 10, 0x55555555)),
         "imitation_upper": beams((3, 5, 0xEEEE1234), (1, 5, 0x55558765), (3, 10, 0x9999F00F),
                                  (3, 10, 0xAAAA0FF0)),
+        "forged_frame": [[link.Stream(0, 1, 5, framed([0x66666666] * 2, [0x11111111] * 2, 4000))],
+                         [link.Stream(0, 3, 10, framed([0x55555555] * 3, [0xAAAAAAAA] * 3, 4000))],
+                         [link.Stream(0, 1, 10, constant(0x12345678, 4000))]],
+        "forged_header": [[link.Stream(0, 1, 5, framed([0x66666666] * 2, [0x11111111] * 2, 4000))],
+                          [link.Stream(0, 3, 10, framed([0x55555555, 0x11111111, 0x55555555],
+                                                        [0xAAAAAAAA, 0x88888888, 0xAAAAAAAA], 4000))],
+                          [link.Stream(0, 1, 10, constant(0x12345678, 4000))]],
     }
 
 

@@ -28,16 +28,17 @@ declare -A verilator_options=(
 )
 
 # Receiver runs at two clock offsets, the second with the lane skews reversed, one with the link
-# clock stopped and restarted, and three with constant carriers that put sync patterns into the
-# payload: on every lane at several places and bit offsets, as whole sync pairs, and on the upper
-# lanes only
+# clock stopped and restarted, and six with constant carriers that put sync patterns into the
+# payload: on every lane at several places and bit offsets, as whole sync pairs, on the upper lanes
+# only, and as the sequence of a frame boundary on every lane, also with a header that fits behind
+# it. The +lead values start the frame search where the forged place passes first.
 declare -A arguments=(
   [tb_crc32]="-"
   [tb_deframer]="-"
-  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse|+stop|+stream=imitation|+stream=imitation_pairs +offset=1.7 +reverse|+stream=imitation_upper +offset=0.9"
+  [tb_link_rx]="+offset=0.3|+offset=1.7 +reverse|+stop|+stream=imitation|+stream=imitation_pairs +offset=1.7 +reverse|+stream=imitation_upper +offset=0.9|+stream=forged_frame +lead=93.3333|+stream=forged_frame +offset=1.1 +reverse|+stream=forged_header +lead=8.3333 +expect_trial"
 )
 declare -A verilator_arguments=(
-  [tb_link_rx]="-|+stream=imitation|+stream=imitation_pairs|+stream=imitation_upper"
+  [tb_link_rx]="-|+stream=imitation|+stream=imitation_pairs|+stream=imitation_upper|+stream=forged_frame"
 )
 
 failed=0

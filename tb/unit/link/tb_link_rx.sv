@@ -14,11 +14,12 @@ module tb_link_rx #(
   localparam int  DWELL = 130;
 
   // Longest lock time in link_clk cycles, as in the lock-time table of the specification but for
-  // this sweep: the sweep, the taps to the centre, two frame searches, a word slip with a near
-  // search, a failed deskew with a second near search, the deframer search and nine good blocks
+  // this sweep: the sweep, the taps to the centre, a frame search, a word slip with a near search,
+  // a deskew and a deframer search whose first block is bad, the search that goes on, a second
+  // slip, near search, deskew and deframer search, and nine good blocks
   localparam int  LOCK_CYCLES = 4 + SWEEP_POINTS * (DWELL + 4) + (SWEEP_POINTS - 1) * 2 * POINT_TAPS
                                 + 4 + 2 * SWEEP_POINTS * POINT_TAPS
-                                + 2 * 363 + 16 + 43 + 50 + 43 + 50 + 43 + 362;
+                                + 381 + 16 + 43 + 50 + 43 + 45 + 301 + 16 + 43 + 50 + 43 + 362;
   localparam real LINK_PERIOD = 1000.0 / 120.0;
 
   // Lane skews in bit times and the clock-to-data offset
@@ -264,6 +265,11 @@ module tb_link_rx #(
     state_last = dut.train.state;
   end
 
+  // Bad first blocks after training, which make the frame search go on without the places taken
+  int trials = 0;
+
+  always @(posedge link_clk) if (dut.trial_failed) trials++;
+
   // Training trace
   always @(posedge link_clk) if ($test$plusargs("trace")) begin
     if (dut.align_restart) $display("%0.1f ns restart, state %0d, found %b, offsets %b", $realtime, dut.train.state,
@@ -271,21 +277,41 @@ module tb_link_rx #(
     if (dut.retrain) $display("%0.1f ns retrain from the deframer", $realtime);
     if (dut.deskew_done && !dut.link_trained) $display("%0.1f ns deskew done", $realtime);
     if (dut.deskew_error) $display("%0.1f ns deskew error", $realtime);
+    if (dut.take) $display("%0.1f ns frame search takes a place", $realtime);
+    if (dut.trial_failed) $display("%0.1f ns first block bad, search goes on", $realtime);
+    if (dut.boundary_seen != '0 && $test$plusargs("boundaries"))
+      $display("%0.1f ns boundary on lanes %b, block 0 %b, headers %h", $realtime, dut.boundary_seen,
+               dut.boundary_block0, dut.boundary_header);
   end
 
+  // +lead=X holds the link reset for X ns after the lanes start, which moves the frame search
+  // against the frames
+  real lead = 0.0;
+
   initial begin
+    void'($value$plusargs("lead=%f", lead));
     #50;
-    link_rst_request = 1'b0;
+    if (lead == 0.0) link_rst_request = 1'b0;
     #30;
     core_rst = 1'b0;
     #100;
     sending = 1'b1;
     start_time = $realtime;
-    #(WORDS * 4 * UI - 200);
+    if (lead > 0.0) begin
+      #(lead);
+      link_rst_request = 1'b0;
+      start_time = $realtime;
+    end
+    #(WORDS * 4 * UI - 200 - lead);
 
     $display("lock at %0.1f us, %0d slips, %0d markers, %0d bad pulses, %0d messages, popped %0d %0d %0d",
              (lock_time - start_time) / 1000.0, slips, marks, bad_pulses, messages, popped[0], popped[1], popped[2]);
     $display("frame boundary at the pins to blk_mark: %0.1f to %0.1f ns", mark_delay_min, mark_delay_max);
+    $display("%0d bad first blocks after training", trials);
+    if ($test$plusargs("expect_trial") && trials == 0) begin
+      errors++;
+      $display("FAIL the search took no forged place, so this run does not test going on without it");
+    end
     if (lock_time == 0.0) begin
       errors++;
       $display("FAIL no lock");
