@@ -447,7 +447,7 @@ Link lock
 ~~~~~~~~~
 
 The receiver declares lock on the ninth good block in a row, and within 60 us
-of the end of a link reset (59.1 us at most, Beamformer specification, section
+of the end of a link reset (59.7 us at most, Beamformer specification, section
 Lock). The core frame timer then
 aligns on the next block marker (``STATUS[6]``) and learns the full frame
 number from the next frame message. We clear the link counters with one burst

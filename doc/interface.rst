@@ -1064,7 +1064,9 @@ section Resets. At the ports a verification test sees the following.
    * - Link
      - Link data is ignored. Gates shut within 30 output samples. Registers
        answer normally and ``STATUS[0]`` is 0.
-     - The first blocks are used for training. Payload and messages are used
+     - The first blocks are used for training. While the core frame timer is
+       aligned, payload and messages are used from the first good block after
+       training. While it is not aligned (after a core reset), they are used
        from the block that declares lock, the ninth good block in a row.
    * - Core
      - Core registers answer busy, also while a lost DAC reference stops

@@ -261,21 +261,52 @@ That rule is enough to score the eye, but a payload that repeats every block
 meets it as well as the sync slots do. Two beams sending constant values, for
 example I = Q = 0xEEEE in beam 0 at 3/5 and I = Q = 0x5555 in beam 1 at 1/5,
 put the nibbles ``1110 1110 0101`` on every lane at the same place in every
-block, and these hold ``1100 1010`` at bit offset 1. The search at the final taps therefore takes only the
-frame boundary. The two patterns are complements and block 0 sends its own
-pattern once in eight blocks, so at the boundary one lane shows other, other,
-block-0 in blocks 6, 7 and 0, and other, block-0, other in blocks 7, 0 and 1. A
-payload that shows the same pattern at its place in every block never does.
-This frame search refills two blocks of history after its restart and then
-waits at most seven blocks for block 0 or block 1, so every lane reports its
-boundary within 361 cycles of the restart.
+block, and these hold ``1100 1010`` at bit offset 1. The search at the final
+taps therefore looks for the frame boundary. The two patterns are complements
+and block 0 sends its own pattern once in eight blocks, so at the boundary each
+lane shows other, other, block-0 in blocks 6, 7 and 0, and other, block-0,
+other in blocks 7, 0 and 1. A payload can show these sequences too. Beam 0 at
+1/5 with I = Q = 0x6666 in blocks 1 to 7 and 0x1111 in block 0, and beam 1 at
+3/10 with 0x5555 and 0xAAAA, put the nibbles 6 5 5, and 1 A A in block 0, on
+every lane, which hold the two patterns at bit offset 1.
+
+In the frame search every lane therefore reports each place that shows either
+sequence, with its kind and the nibble that follows the pattern. At the real
+boundary that nibble is the lane's part of the header, so lane 7 shows block
+index 0 after other, other, block-0 and index 1 after other, block-0, other,
+and lanes 0 to 5 show a beam count of at most 8. The deskew keeps the reports
+of the last 8 cycles whose nibble fits, and takes a place on every lane once
+all eight lanes hold a report of one kind, with each lane's oldest report or,
+failing that, its newest. The sync slots' own boundary always qualifies, and it
+passes in blocks 0 and 1 of every frame. In the example above the nibble after
+the forged place is 5 on lane 7 (index 2), so that place is never taken.
+
+The lanes start to report in the middle of whatever passes, so a set could
+join the last lanes of one place to the first lanes of another. The reports of
+the first 8 cycles after the search starts are marked and never taken. The
+frame search refills two blocks of history after its restart, and then waits
+at most seven blocks after the marked cycles for block 0 or block 1, whose
+last lane reports at most 7 cycles after its first. Every lane has taken its
+place within 381 cycles of the restart.
+
+A forged set whose nibbles fit as well is taken like the real boundary, and
+the deframer then finds the first block after training bad (see below). The
+trainer then marks each lane's place and lets the frame search go on at the
+same taps without refilling its history. A set in which every lane reports its
+marked place is not taken again, so the search takes the next set that
+qualifies, and the real boundary qualifies at its next pass. The search goes
+on like this once in a training, and only when no search or deskew was tried
+again before, because it takes the time of both retries. A bad first block
+after that starts the sweep over.
 
 The searches after a word slip and after a failed deskew look only within two
 bits of the boundary that the frame search found, because the slip moves it by
 two bits and nothing else moves it at fixed taps. No other sync pattern can lie
 there, since neither pattern matches itself or the other shifted by one to six
 bits, so such a near search takes the boundary when it next passes, and its lane
-reports within 41 cycles. The deskew then sees every lane's sync pulse, which confirms the
+reports within 41 cycles. The deskew opens its window at the first sync pulse
+after 8 cycles without one, so a start in the middle of the lanes' pulses waits
+for the next block. It then sees every lane's sync pulse, which confirms the
 boundaries, and from then on it marks the slot that holds the second sync word.
 The deframer takes a sync pair only in that slot, so a payload that holds a
 whole pair (``32'hCCCCCCCC`` then ``32'hAAAAAAAA``, say) is never taken for
@@ -284,14 +315,13 @@ search or a deskew that fails is tried again, with at most two retries of
 either kind. After that the sweep starts over from its first point, with its
 scores cleared.
 
-Only a payload that forges the boundary itself can still be taken for it. That
-is a payload that shows one of the two sequences above (other, other, block-0
-or other, block-0, other) at one lane, slot and bit offset in three blocks in a
-row. If it passes in the frame search before the real boundary, that lane takes
-it, the deskew and both near searches fail on it, the sweep starts over, and
-lock comes later than 60 us. A payload of random bits forges a sequence at a
-given place with a probability of 2^-23 per block, which over the 160 places
-of a lane and the nine blocks of a frame search is about 1.7 x 10^-4.
+A payload could still delay lock past 60 us only by showing, before the real
+boundary in the frame search, two sets of places that each pass all of these
+checks on all eight lanes, the sync sequence of a frame boundary followed by a
+fitting block index and beam counts. Random payload bits forge one sequence at
+a given lane and place with a probability of 2^-23 per block, so eight lanes
+with fitting nibbles at one place are out of reach for any payload that does
+not forge the framing on purpose.
 
 Lock time after training starts, in ``link_clk`` cycles:
 
@@ -305,26 +335,31 @@ Lock time after training starts, in ``link_clk`` cycles:
      - 5,500
    * - Taps to zero and to the centre of each lane's run (4 + 256)
      - 260
-   * - Frame search at the final taps, a 363-cycle dwell
-     - 363
+   * - Frame search at the final taps, a 384-cycle dwell
+     - 384
    * - Word slip and a near search of a 43-cycle dwell, when lane 0 is late
      - 59
    * - Deskew, up to a block for the first sync pulse and the 8-cycle window
      - 50
-   * - Two retries, a second frame search and a failed deskew with another
-       near search (363 + 50 + 43)
-     - 456
    * - Deframer search for a sync pair, up to a block and its pipeline
      - 43
    * - Nine good blocks and the verdict in slot 1 of the next
      - 362
-   * - Total, 7,093 cycles at 8.33 ns
-     - 59.1 us
+   * - Without retries
+     - 6,658
+   * - Two retries, a second frame search and a failed deskew with another
+       near search (384 + 50 + 43)
+     - 477
+   * - Or a bad first block and the search that goes on, with the slip and
+       near search, deskew, deframer search, block and verdict before it and
+       its 304-cycle dwell (59 + 50 + 43 + 45 + 304)
+     - 501
+   * - Total with the longer of the two, 7,159 cycles at 8.33 ns
+     - 59.7 us
 
 Two near searches with two failed deskews instead cost 186 cycles, less than
 the retries in the table. Lock is therefore declared within 60 us of the end of
-a link reset for any payload that does not forge the boundary, and 55.3 us
-after it without retries. The
+a link reset, and 55.5 us after it without retries. The
 crossing of ``link_locked`` into ``core_clk`` adds three ``core_clk`` cycles.
 ``a_link_resets`` resets the link eight times at full load and measures 54.4 to
 55.1 us.
@@ -1927,7 +1962,10 @@ have ended. That outlasts the path from the link pins to ``blk_mark``
 A pause is seen when the top bit of the ``link_clk`` divider, which changes
 every 1.5 core cycles, has not changed for four ``core_clk`` samples, so every
 pause of 28 ns or more is seen. A shorter one delays a marker by less than
-the one output sample either way that the frame timer accepts. The markers
+the one output sample either way that the frame timer accepts. The pause watch
+and the hold do not depend on the core reset, so the markers that come during a
+core reset choose the chain and quarter for the alignment after it, and a pause
+that ends in a core reset still holds back the markers behind it. The markers
 after relock are compared as before, so ``PHASE_MISMATCHES`` stays at 0 after
 a stopped clock or a link reset while the sender keeps its frame timing.
 
@@ -2044,7 +2082,7 @@ synchronizer output is low.
      - Training starts on the first ``link_clk`` cycle after the reset. No
        block that began before the reset ended is passed on, in whole or in
        part. Lock is declared on the ninth good block after training, within
-       60 us of the end of the reset (59.1 us at most, see `Lock`_). While the core frame timer is aligned,
+       60 us of the end of the reset (59.7 us at most, see `Lock`_). While the core frame timer is aligned,
        payload is taken from the first good block after training and full
        output follows within two frames of lock (`Resume and relock`_). The
        latency stays in the same output sample as before the reset.

@@ -31,7 +31,7 @@ module dbf_lane_align (
   localparam logic [7:0] SYNC_OTHER  = 8'b1100_1010;
   localparam logic [7:0] SYNC_BLOCK0 = 8'b0011_0101;
   localparam int BLOCK_WORDS = 40;
-  localparam int RECENT      = 10;
+  localparam int RECENT      = 12;
 
   logic [3:0]  older;
   logic [3:0]  old;
@@ -57,6 +57,8 @@ module dbf_lane_align (
   logic [1:0]  seen_offset;
   logic [1:0]  recent_offset [RECENT];
   logic [5:0]  take_position;
+  logic        take_now;
+  logic [3:0]  take_now_age;
   logic        excluded_valid;
   logic [5:0]  excluded_position;
   logic [1:0]  excluded_offset;
@@ -148,8 +150,19 @@ module dbf_lane_align (
     for (int k = 1; k < RECENT; k++) recent_offset[k] <= recent_offset[k-1];
   end
 
-  assign take_position = (position_seen >= 6'(take_age)) ? position_seen - 6'(take_age)
-                                                         : position_seen + 6'(BLOCK_WORDS) - 6'(take_age);
+  // The take is registered first, because the deskew that sends it sits across the lanes
+  always_ff @(posedge clk) begin
+    take_now     <= take;
+    take_now_age <= take_age + 4'd1;
+  end
+
+  assign take_position = (position_seen >= 6'(take_now_age)) ? position_seen - 6'(take_now_age)
+                                                             : position_seen + 6'(BLOCK_WORDS) - 6'(take_now_age);
+
+  always_ff @(posedge clk) begin
+    anchor_next     <= (anchor == 6'(BLOCK_WORDS - 1)) ? '0 : anchor + 1'b1;
+    anchor_previous <= (anchor == '0) ? 6'(BLOCK_WORDS - 1) : anchor - 1'b1;
+  end
 
   assign aligned = window[7 - offset -: 4];
 
@@ -159,10 +172,8 @@ module dbf_lane_align (
   // falls on the same word of the next block.
   always_ff @(posedge clk) begin
     if (rst) begin
-      offset          <= '0;
-      anchor          <= '0;
-      anchor_next     <= 6'd1;
-      anchor_previous <= 6'(BLOCK_WORDS - 1);
+      offset <= '0;
+      anchor <= '0;
     end
 
     if (rst || restart) begin
@@ -173,20 +184,18 @@ module dbf_lane_align (
     end else if (exclude) begin
       // The places taken last gave no good block, and the frame search goes on. The taps have not
       // moved, so the history is still valid and is not refilled.
-      hunting              <= 1'b1;
-      found                <= 1'b0;
-      countdown            <= '0;
+      hunting           <= 1'b1;
+      found             <= 1'b0;
+      countdown         <= '0;
       excluded_valid    <= 1'b1;
       excluded_position <= anchor;
       excluded_offset   <= offset;
-    end else if (frame_search && hunting && take) begin
-      hunting         <= 1'b0;
-      found           <= 1'b1;
-      countdown       <= 7'(BLOCK_WORDS - 2) - 7'(take_age);
-      offset          <= recent_offset[take_age - 4'd1];
-      anchor          <= take_position;
-      anchor_next     <= (take_position == 6'(BLOCK_WORDS - 1)) ? '0 : take_position + 1'b1;
-      anchor_previous <= (take_position == '0) ? 6'(BLOCK_WORDS - 1) : take_position - 1'b1;
+    end else if (frame_search && hunting && take_now) begin
+      hunting   <= 1'b0;
+      found     <= 1'b1;
+      countdown <= 7'(BLOCK_WORDS - 2) - 7'(take_now_age);
+      offset    <= recent_offset[take_now_age - 4'd1];
+      anchor    <= take_position;
     end else if (countdown != 0) begin
       countdown <= countdown - 1'b1;
     end else if (hunting) begin
@@ -195,10 +204,8 @@ module dbf_lane_align (
         hunting         <= 1'b0;
         found           <= near_search;
         countdown       <= 7'(BLOCK_WORDS - 2);
-        offset          <= candidate_seen[0] ? 2'd0 : candidate_seen[1] ? 2'd1 : candidate_seen[2] ? 2'd2 : 2'd3;
+        offset          <= seen_offset;
         anchor          <= position_seen;
-        anchor_next     <= (position_seen == 6'(BLOCK_WORDS - 1)) ? '0 : position_seen + 1'b1;
-        anchor_previous <= (position_seen == '0) ? 6'(BLOCK_WORDS - 1) : position_seen - 1'b1;
       end
     end else begin
       countdown <= 7'(BLOCK_WORDS - 1);

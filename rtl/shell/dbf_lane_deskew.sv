@@ -52,8 +52,8 @@ module dbf_lane_deskew #(
   // with its newest, unless every lane's entry is its place of the set that gave no good block. The
   // lanes start to report in the middle of any group, so the entries of the first MAX_SKEW cycles
   // are marked and never taken, because they could join the rest of one group to another.
-  localparam int OBSERVE_START  = 2 * BLOCK_SLOTS + 1;
-  localparam int OBSERVE_RESUME = 1;
+  localparam int OBSERVE_START  = 2 * BLOCK_SLOTS;
+  localparam int OBSERVE_RESUME = 0;
 
   logic [MAX_SKEW-1:0] recent_kind [2][LANES];
   logic [MAX_SKEW-1:0] recent_marked [LANES];
@@ -140,17 +140,24 @@ module dbf_lane_deskew #(
   end
 
   // Decision on the registered summaries. A set is refused when it holds a marked entry, or when
-  // every lane's entry is its place of the set that gave no good block.
+  // every lane's entry is its place of the set that gave no good block. The verdicts are
+  // registered once more, with the ages, before the take.
   logic [1:0] oldest_ok, newest_ok;
+  logic [2:0] oldest_age_seen [2][LANES];
+  logic [2:0] newest_age_seen [2][LANES];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int kind = 0; kind < 2; kind++) begin
-      oldest_ok[kind] = present[kind] == '1 && oldest_marked[kind] == '0 && oldest_excluded[kind] != '1;
-      newest_ok[kind] = present[kind] == '1 && newest_marked[kind] == '0 && newest_excluded[kind] != '1;
+      oldest_ok[kind] <= present[kind] == '1 && oldest_marked[kind] == '0 && oldest_excluded[kind] != '1;
+      newest_ok[kind] <= present[kind] == '1 && newest_marked[kind] == '0 && newest_excluded[kind] != '1;
+      for (int l = 0; l < LANES; l++) begin
+        oldest_age_seen[kind][l] <= oldest_age[kind][l];
+        newest_age_seen[kind][l] <= newest_age[kind][l];
+      end
     end
   end
 
-  // The lane reads the entry three cycles after it was made
+  // The lane reads the entry four cycles after it was made
   always_ff @(posedge clk) begin
     take <= 1'b0;
     if (rst || search_restart || search_resume) begin
@@ -159,10 +166,10 @@ module dbf_lane_deskew #(
       take  <= 1'b1;
       taken <= 1'b1;
       for (int l = 0; l < LANES; l++) begin
-        if (oldest_ok[0])      take_age[l] <= 4'(oldest_age[0][l]) + 4'd3;
-        else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age[1][l]) + 4'd3;
-        else if (newest_ok[0]) take_age[l] <= 4'(newest_age[0][l]) + 4'd3;
-        else                   take_age[l] <= 4'(newest_age[1][l]) + 4'd3;
+        if (oldest_ok[0])      take_age[l] <= 4'(oldest_age_seen[0][l]) + 4'd4;
+        else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age_seen[1][l]) + 4'd4;
+        else if (newest_ok[0]) take_age[l] <= 4'(newest_age_seen[0][l]) + 4'd4;
+        else                   take_age[l] <= 4'(newest_age_seen[1][l]) + 4'd4;
       end
     end
   end

@@ -42,13 +42,13 @@ module dbf_link_train #(
 
   // The frame search waits for two blocks of history, for the first eight cycles of reports,
   // which the deskew never takes, and then for block 0 or block 1 of a frame, which comes at
-  // most seven blocks later. Its lanes report eleven cycles after the first lane of that
+  // most seven blocks later. Its lanes report thirteen cycles after the first lane of that
   // block, once the last lane has seen it and the deskew has taken the places. A search that goes
   // on after a bad first block has its history already. The near search waits at most a block.
-  // Each dwell has a cycle to spare.
+  // Each dwell has two cycles to spare.
   localparam int BLOCK_CYCLES = 40;
-  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 21;
-  localparam int RESUME_DWELL = 7 * BLOCK_CYCLES + 21;
+  localparam int FRAME_DWELL  = 9 * BLOCK_CYCLES + 23;
+  localparam int RESUME_DWELL = 7 * BLOCK_CYCLES + 23;
   localparam int NEAR_DWELL   = BLOCK_CYCLES + 2;
 
   localparam int POINT_BITS = $clog2(SWEEP_POINTS + 1);

@@ -19,7 +19,7 @@ module tb_link_rx #(
   // slip, near search, deskew and deframer search, and nine good blocks
   localparam int  LOCK_CYCLES = 4 + SWEEP_POINTS * (DWELL + 4) + (SWEEP_POINTS - 1) * 2 * POINT_TAPS
                                 + 4 + 2 * SWEEP_POINTS * POINT_TAPS
-                                + 381 + 16 + 43 + 50 + 43 + 45 + 301 + 16 + 43 + 50 + 43 + 362;
+                                + 384 + 16 + 43 + 50 + 43 + 45 + 304 + 16 + 43 + 50 + 43 + 362;
   localparam real LINK_PERIOD = 1000.0 / 120.0;
 
   // Lane skews in bit times and the clock-to-data offset
