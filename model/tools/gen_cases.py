@@ -976,8 +976,9 @@ def bank_load_case(seed):
     """In-band commit during a bank reload, a write to a pending bank, and a management reset mid-load."""
     variant = "A"
     case = Case("a_bank_load", variant, "The host reloads bank 1 of beam 0 (complete flag cleared by the "
-                "first word) while an in-band retune and commit select it, so the commit is refused. After the "
-                "flag is set again a second commit switches beam 0 to bank 1, and a coefficient write to that "
+                "first word) and sets the flag again after a pause. An in-band retune and commit that select the "
+                "bank arrive in the pause, so the commit is refused. After the flag is set again a second commit "
+                "switches beam 0 to bank 1, and a coefficient write to that "
                 "bank while the switch is pending must answer BUSY. REFUSED_COMMITS and BUSY_ANSWERS must read "
                 "1. A management reset then falls between two bursts of a load of bank 1 of beam 1. The "
                 "testbench checks the first request after it, and the reads that follow must show reset "
@@ -987,22 +988,24 @@ def bank_load_case(seed):
     messages, _ = place_messages(config_messages(beams, weights), carry, carry + 2)
     start = carry + 2
 
-    # Reload of bank 1 of beam 0, flag cleared by the first word and set once the burst is done
+    # Reload of bank 1 of beam 0, flag cleared by the first word and set after a pause. No word of the load
+    # may meet the commit's check, whose busy answer would stop the burst.
     host.at((start + 2) * FRAME_NS)
     words = banks[(0, 1)].reshape(-1)
-    [(load_start, _)] = host.load_bank(0, 1, words)
+    [(load_start, loaded)] = host.load_bank(0, 1, words)
     cleared = load_start + mgmt.wire_ns(mgmt.request(mgmt.OP_WRITE, 0, 0, [0] * len(words))) + mgmt.WORD_NS
+    host.at(loaded + 20000)
     flag_start, _ = host.write(mgmt.BANK_COMPLETE, [3])
     flagged = flag_start + mgmt.wire_ns(mgmt.request(mgmt.OP_WRITE, 0, 0, [0])) + 2 * mgmt.WORD_NS
     flag_changes = [(samples(cleared), 0, 1, False), (samples(flagged), 0, 1, True)]
 
-    # Retune to bank 1 and commit, arriving halfway through the reload
-    block = int(samples((cleared + flagged) / 2) // BLOCK_SAMPLES) - 1
+    # Retune to bank 1 and commit, arriving in the pause
+    block = int(samples((loaded + flagged) / 2) // BLOCK_SAMPLES) - 1
     block += block % FRAME_BLOCKS == 0
     arrival = (block + 1) * BLOCK_NS
-    if not cleared + 3000 < arrival < flagged - 3000:
-        raise SystemExit("a_bank_load: commit at %.0f ns is not well inside the reload (%.0f to %.0f ns)" % (
-            arrival, cleared, flagged))
+    if not loaded + 3000 < arrival < flagged - 3000:
+        raise SystemExit("a_bank_load: commit at %.0f ns is not well inside the pause (%.0f to %.0f ns)" % (
+            arrival, loaded, flagged))
     frame, index = divmod(block, FRAME_BLOCKS)
     retune = msg_retune(0, 1, beams[0].L, beams[0].M, 1, beams[0].word)
     messages[frame] = in_block(index, [retune, msg_commit(frame + 2)])
