@@ -807,15 +807,15 @@ of each case in which two requests meet.
        interpolator frame start of the switch (slot ``114 - D`` of Fc, with
        the new D), after which the beam no longer reads it. The active bank
        of a disabled beam can be written.
-   * - Coefficient write to a bank that a commit selects, from the cycle the
-       commit reaches the head
+   * - Coefficient write to a bank that a commit selects, from the cycle
+       after the commit is loaded at the queue head
      - Busy, until the switch is complete or the commit is refused. The burst
        stops at that word.
    * - Coefficient write to a bank while a commit that selects it waits in the
-       queue behind other entries
+       queue behind other entries, or at the head behind a retune
      - Accepted, and the bank's complete flag is cleared in the cycle of
-       acceptance. The commit is refused when it reaches the head unless the
-       host has set the flag again by then.
+       acceptance. The commit is refused when it is loaded at the head unless
+       the host has set the flag again by then.
    * - Coefficient write and a commit for the same bank arriving together
      - The order is fixed by the ``core_clk`` cycle in which the core takes
        the write. A write taken up to the cycle in which the commit is loaded
@@ -848,8 +848,8 @@ of each case in which two requests meet.
        same frame, it is refused as late. Naming the next frame, it is refused
        whenever a beam has D of 68 or more, and otherwise the outcome depends
        on the entries between them, so a test must accept either. Naming the
-       frame after that, it is accepted when at most one full set is queued
-       between them. A refused commit is counted in ``REFUSED_COMMITS``.
+       frame after that, it is never late. A refused commit is counted in
+       ``REFUSED_COMMITS``.
    * - Commit naming a frame other than the next one or the one after the
        frame that carried it, or arriving before the core knows the frame
        number, or with invalid shadow settings

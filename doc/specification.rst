@@ -1169,10 +1169,14 @@ frame messages do not enter it. The head is handled as follows.
   switch is complete. If it fails it is refused, counted in the refused-commit
   counter, and the queue moves on.
 
-A weight write takes one core cycle at the head. A retune holds the head for
-about four output samples while the core works out ``phi0`` and D for the new
-ratio. Messages arrive at most two per block, so the queue always drains faster
-than it fills once no commit is armed.
+A weight write or a retune takes one core cycle at the head. The retune
+reaches its beam in the next cycle, the beam works out ``phi0`` and D for the
+new ratio in six cycles, and the new offsets and valid flags pass four
+registers on their way to the commit checks. A commit behind a retune
+therefore waits at the head and is loaded 11 cycles after the retune left it,
+so it is checked 12 cycles, or four output samples, after the retune. Messages
+arrive at most two per block of 30 cycles, so the queue always drains faster
+than it fills once no commit is armed, whatever the messages are.
 
 A commit is refused when any of these hold:
 
@@ -1188,27 +1192,36 @@ A commit is refused when any of these hold:
 The late rule keeps every stage ahead of its switch point. The first stage to
 switch is the interpolator with the largest D, whose frame starts at offset
 ``O = Lambda - P - D = 114 - D`` output samples after the registration of
-Fc. A commit is late when it reaches the head once the core frame timer has
-reached sample ``O_min - 1`` counted from the start of frame Fc, where
-``O_min`` is the smallest O over the active and the shadow settings of all
-beams of the variant. With D at most 102 this leaves at least 11 samples, so a
-commit carried in block 7 of frame Fc - 1, which reaches the core at about the
-time the boundary of Fc is registered, is still in time.
+Fc. A commit is late when the core frame timer has reached sample
+``O_min - 1``, counted from the start of frame Fc, in the cycle in which the
+commit is checked. ``O_min`` is the smallest O over the active and the shadow
+settings of all beams of the variant. With D at most 102 this leaves at least
+11 samples, so a commit carried in block 7 of frame Fc - 1, which reaches the
+core at about the time the boundary of Fc is registered, is still in time.
 
 A refused commit leaves the shadow set as it is, and the writes behind it keep
 filling it for the next commit. The queue holds until the previous switch is
-complete, 125 output samples after its boundary, so a second commit reaches
-the head about 45 samples into the following frame. It is later by four
-samples for each retune and by one cycle for each weight write queued between
-the two commits. For two commits in a row this gives:
+complete. The head takes its next entry in the second cycle of slot 125 of the
+switch's frame, which is slot 45 of the following frame, and a commit found
+there is checked in the next cycle. Each entry queued between the two commits
+makes the check one cycle later, and a retune among them holds the commit
+until 11 cycles after the retune. For two commits in a row this gives:
 
 * a second commit naming the same frame is always late and refused,
-* one naming the next frame is refused whenever any beam has D of 68 or more,
-  and otherwise depends on what is queued between them,
-* one naming the frame after that is accepted when at most one full set (six
-  retunes and 48 weight writes) is queued between them.
+* one naming the next frame is refused whenever any beam has D of 68 or more
+  (an offset of 46 or less), and otherwise depends on what is queued between
+  them,
+* one naming the frame after that is always in time.
 
-The sender should therefore space commits at least two frames apart.
+For the last case, take one full set (six retunes and 48 weight writes), all
+queued when the head resumes and with a retune last, which is the slowest
+order. It takes 54 cycles, and the commit is checked 12 cycles after the last
+retune, 66 cycles or 22 samples after slot 45. That is slot 67 of the frame
+before the one the commit names. Entries that arrive later are taken as they
+arrive, and a commit carried in block 7 of the frame before, right behind a
+retune, is checked in slot 5 of the frame it names at the latest. The late
+point is slot 11 or later. The sender should therefore space commits at least
+two frames apart.
 
 Queue depth. The longest hold starts with a commit in message 1 of block 0 of
 frame Fa that names Fa + 2. It reaches the core at the end of block 0, 10 output
@@ -1271,9 +1284,9 @@ stored. A write is answered busy, counted, and changes nothing while its bank
 is the active bank of an enabled beam.
 
 A commit and a coefficient write can meet at the queue head. The core loads
-the commit into the head register and, from the next cycle until the switch
-is complete or the commit is refused, answers busy to every write to a bank
-that the commit's shadow set selects for an enabled beam. It judges the
+the commit from the head into its check and, from the next cycle until the
+switch is complete or the commit is refused, answers busy to every write to a
+bank that the commit's shadow set selects for an enabled beam. It judges the
 commit one cycle after loading it, because the complete flags reach the check
 through a register. Every write accepted up to the loading cycle has then
 cleared its flag, and every later one is busy, so no write can land in a bank
@@ -1300,9 +1313,9 @@ RTL, cycle by cycle, with the write one cycle before and in the cycle of the
 check. The pipeline model also follows a retune into the beam, which raises
 its busy flag one cycle after the retune write. A commit taken from the head
 in the cycle of the write would be checked against the settings from before
-the retune, so the head waits while a retune write is out. The models switch
-all stages at one instant, so their late rule is simpler than the one above,
-and they leave out the frame message and beam
+the retune, so a commit waits at the head while a retune write is out or a
+beam is busy. The models switch all stages at one instant, so their late rule
+is simpler than the one above, and they leave out the frame message and beam
 restarts. The testbench covers those.
 
 Management reset and the banks

@@ -11,8 +11,9 @@ const
   -- a write from landing in a bank that has just passed the commit check.
   RACE_GUARD    : true;
   -- The retune write reaches the beam a cycle after the head takes it, and the
-  -- beam is busy from the cycle after that. The guard holds the head while the
-  -- write is out, so a commit behind the retune is checked against its settings.
+  -- beam is busy from the cycle after that. The guard holds a commit at the head
+  -- while the write is out, so it is checked against the retune's settings.
+  -- Retunes leave the head one a cycle.
   RETUNE_GUARD  : true;
 
 type
@@ -89,7 +90,8 @@ ruleset head : head_t; host : host_t; weight_switch : boolean; beam_switch : boo
     end;
 
     -- queue head
-    pop := state = IDLE & head != NONE & !beam_busy & (!RETUNE_GUARD | !retune_write);
+    pop := state = IDLE & head != NONE
+           & (head != COMMIT | (!beam_busy & (!RETUNE_GUARD | !retune_write)));
     if pop then
       switch head
         case RETUNE0:

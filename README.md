@@ -142,7 +142,7 @@ shell netlist is the same) when copied over `flow/floorplan/shell_placement.json
 | Bitstreams pack, and a second run gives the same one | image A 1,375,167 bytes, image B 1,196,555 bytes, seed 1, the same from the second run | release run of ce00fbb, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
 | A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at e195155 |
 | Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at e195155 |
-| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` (not run again at ce00fbb, whose bank protocol is unchanged) |
+| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` before the queue head took retunes one a cycle; the pipeline model's head rule was changed with it and has not been run since, because `rumur` is not installed on the build machine |
 | Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at e195155, `tests/mutants/table.csv` |
 | Units a third faster than their clock, out of context | link receiver 167.4 MHz (`link_clk`, 160) and 141.6 MHz (`core_clk`, 120) at 3d69717, read-ahead buffer 130.5 MHz and interpolator 147.1 MHz (120) at 5cc5d91, shell bus 196.5 MHz (166) at aafc3d6; beam controller 148.0 MHz, frame timer 133.1 MHz, management logic 183.7 MHz at 166, all at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, records "Link receiver out of context after the frame-boundary search", "A new stream that starts behind the old stream's unused words" and "Units out of context after the port fault mends were merged"; the shell bus run is in record "Release run of ce00fbb" |
 | Both variants synthesize and pack | A 41,796 LUT4 (26,890 LUT4 and 7,453 carry cells counted as two), 38,536 FF, 114 EBR, 140 multipliers; B 33,143 LUT4, 31,088 FF, 108 EBR, 104 multipliers | release run of ce00fbb, steps `synth-A` and `synth-B`; `make pack` in `make ci` at e195155 |
@@ -186,16 +186,15 @@ the Beamformer specification, section Known limitations.
    netlist runs use the first random seed of each case only, and the short cases run on
    seed 1 only.
 5. Not built: the complex trim multiplier of the later release.
-6. Weaknesses left as they are: the model's queue-timing constants follow an earlier RTL
-   and matter only for commits at the edge of the late rule, which no case exercises;
-   `STATUS` bit 0 reads 0 during a reference outage while the link stays locked, because
-   it comes from a `core_clk` copy that the core reset clears, and no document says so; a
-   payload that forges the sync sequence of a frame boundary at one lane, slot and bit
-   offset can still be taken for it and delay lock past 60 us (Beamformer specification,
-   section Lock); a retune between ratios outside the variant's rates that lengthens D by
-   80 or more starts the new stream a frame early (Beamformer specification, Known
-   limitations); the interface's link reset row (payload from the block that declares
-   lock) does not match the specification's retrain rule while the timer is aligned.
+6. Weaknesses left as they are: `STATUS` bit 0 reads 0 during a reference outage while the
+   link stays locked, because it comes from a `core_clk` copy that the core reset clears,
+   and no document says so; a payload that forges the sync sequence of a frame boundary at
+   one lane, slot and bit offset can still be taken for it and delay lock past 60 us
+   (Beamformer specification, section Lock); a retune between ratios outside the variant's
+   rates that lengthens D by 80 or more starts the new stream a frame early (Beamformer
+   specification, Known limitations); the interface's link reset row (payload from the
+   block that declares lock) does not match the specification's retrain rule while the
+   timer is aligned.
 
 The customer's resource table holds estimates. The design uses fewer LUTs (41,796 LUT4 in A
 and 33,143 in B after synthesis at ce00fbb) and more multipliers in A (140 of 156) than that
