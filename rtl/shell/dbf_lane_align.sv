@@ -170,12 +170,21 @@ module dbf_lane_align (
   // for the frame search, before it is read, because it holds words sampled at the old taps. The
   // near search reads no history. The countdown after a candidate is one short, so the next check
   // falls on the same word of the next block.
+  // The place is kept apart from the search state, so the restart does not sit in front of it
   always_ff @(posedge clk) begin
     if (rst) begin
       offset <= '0;
       anchor <= '0;
+    end else if (frame_search && hunting && take_now) begin
+      offset <= recent_offset[take_now_age - 4'd1];
+      anchor <= take_position;
+    end else if (!frame_search && hunting && countdown == 0 && candidate_seen != 4'b0000 && !restart) begin
+      offset <= seen_offset;
+      anchor <= position_seen;
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (rst || restart) begin
       hunting        <= 1'b1;
       found          <= 1'b0;
@@ -194,18 +203,14 @@ module dbf_lane_align (
       hunting   <= 1'b0;
       found     <= 1'b1;
       countdown <= 7'(BLOCK_WORDS - 2) - 7'(take_now_age);
-      offset    <= recent_offset[take_now_age - 4'd1];
-      anchor    <= take_position;
     end else if (countdown != 0) begin
       countdown <= countdown - 1'b1;
     end else if (hunting) begin
       if (candidate_seen != 4'b0000 && !frame_search) begin
         // The near search is final, and the deskew confirms it
-        hunting         <= 1'b0;
-        found           <= near_search;
-        countdown       <= 7'(BLOCK_WORDS - 2);
-        offset          <= seen_offset;
-        anchor          <= position_seen;
+        hunting   <= 1'b0;
+        found     <= near_search;
+        countdown <= 7'(BLOCK_WORDS - 2);
       end
     end else begin
       countdown <= 7'(BLOCK_WORDS - 1);

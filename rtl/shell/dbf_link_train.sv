@@ -71,6 +71,7 @@ module dbf_link_train #(
   logic                  resumed;
   logic                  first_point;
   logic [WAIT_BITS-1:0]  hunt_dwell;
+  logic                  hunt_end;
   logic                  retrain_seen;
 
   logic [POINT_BITS-1:0] run_start  [LANES];
@@ -90,8 +91,13 @@ module dbf_link_train #(
 
   assign delay_direction = 1'b0;
 
-  assign hunt_dwell = !align_frame ? WAIT_BITS'(NEAR_DWELL) : resumed ? WAIT_BITS'(RESUME_DWELL)
-                                                                      : WAIT_BITS'(FRAME_DWELL);
+  // The end of a search is found a cycle ahead. Every way into HUNT clears the count, and the
+  // dwell settles long before the count reaches it.
+  always_ff @(posedge clk) begin
+    hunt_dwell <= !align_frame ? WAIT_BITS'(NEAR_DWELL) : resumed ? WAIT_BITS'(RESUME_DWELL)
+                                                                : WAIT_BITS'(FRAME_DWELL);
+    hunt_end   <= wait_count + 1'b1 == hunt_dwell;
+  end
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) longer[l] <= run_length[l] > best_length[l];
@@ -237,7 +243,7 @@ module dbf_link_train #(
         // Search at the final taps, then fix the word boundary of lane 0
         HUNT: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == hunt_dwell) begin
+          if (hunt_end) begin
             wait_count <= '0;
             if (align_found != '1) begin
               if (retries != 2'(RETRIES) && !(align_frame && frame_retried)) begin
