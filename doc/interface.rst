@@ -846,10 +846,13 @@ of each case in which two requests meet.
    * - Two commits in a row
      - The second is checked after the first switch is complete. Naming the
        same frame, it is refused as late. Naming the next frame, it is refused
-       whenever a beam has D of 68 or more, and otherwise the outcome depends
-       on the entries between them, so a test must accept either. Naming the
-       frame after that, it is never late. A refused commit is counted in
-       ``REFUSED_COMMITS``.
+       whenever a beam has D of 68 or more. Otherwise it is checked at slot 45
+       of the frame it names, one cycle later for each entry queued between
+       the two commits and no sooner than 12 cycles after a retune among them,
+       and refused when that is at or after the late point (Beamformer
+       specification, section The queue). Naming the frame after that, it is
+       never late. A
+       refused commit is counted in ``REFUSED_COMMITS``.
    * - Commit naming a frame other than the next one or the one after the
        frame that carried it, or arriving before the core knows the frame
        number, or with invalid shadow settings
