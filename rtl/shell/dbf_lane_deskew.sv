@@ -1,11 +1,11 @@
 // Word deskew of the aligned lanes and assembly of the 32-bit slot.
 // In the frame search every lane reports each place that looks like a frame boundary, and we take
 // the places where all lanes report one within MAX_SKEW cycles and the nibbles behind them form a
-// header that fits the block. On start, the first lane sync pulse after MAX_SKEW quiet cycles opens
-// a window of MAX_SKEW cycles, and each lane records when its own pulse arrives. Every lane is then delayed to match the
-// latest one. A lane that does not report inside the window is a deskew error. The slot count then
-// marks every word that holds the second sync slot, so the deframer takes no sync pair from
-// elsewhere in the block.
+// header that fits the block. On start, the first lane sync pulse after MAX_SKEW quiet cycles
+// opens a window of MAX_SKEW cycles, and each lane records when its own pulse arrives. Every lane
+// is then delayed to match the latest one. A lane that does not report inside the window is a
+// deskew error. The slot count then marks every word that holds the second sync slot, so the
+// deframer takes no sync pair from elsewhere in the block.
 module dbf_lane_deskew #(
   parameter int LANES    = 8,
   parameter int MAX_SKEW = 8
@@ -41,8 +41,10 @@ module dbf_lane_deskew #(
   logic                 measuring;
   logic                 window_open;
   logic [SKEW_BITS:0]   quiet;
+  logic                 quiet_done;
+  logic                 pulse_any;
   logic [SKEW_BITS-1:0] latest;
-  logic [LANES-1:0]     pulse;
+  logic [LANES-1:0]     pulse, pulse_seen;
   logic [5:0]           slot;
 
   // Frame search across the lanes
@@ -50,17 +52,17 @@ module dbf_lane_deskew #(
   // lane only if that nibble fits a boundary of its kind, block 0 just passed or block 1. A kind
   // is taken when every lane holds an entry of it, first with each lane's oldest entry and then
   // with its newest, unless every lane's entry is its place of the set that gave no good block. The
-  // lanes start to report in the middle of any group, so the entries of the first MAX_SKEW cycles
-  // are marked and never taken, because they could join the rest of one group to another.
-  localparam int OBSERVE_START  = 2 * BLOCK_SLOTS;
-  localparam int OBSERVE_RESUME = 0;
+  // lanes start to report in the middle of any group, so nothing is taken until the reports of
+  // their first MAX_SKEW cycles have left the window, because these could join the rest of one
+  // group to another. The count covers the history refill, those cycles, the window and the two
+  // registers in front of the decision.
+  localparam int OBSERVE_START  = 2 * BLOCK_SLOTS + 2 * MAX_SKEW + 2;
+  localparam int OBSERVE_RESUME = 2 * MAX_SKEW + 2;
 
   logic [MAX_SKEW-1:0] recent_kind [2][LANES];
-  logic [MAX_SKEW-1:0] recent_marked [LANES];
   logic [MAX_SKEW-1:0] recent_excluded [LANES];
   logic [LANES-1:0]    header_fits;
   logic [LANES-1:0]    entry_kind [2];
-  logic                entry_marked;
   logic [6:0]          observe_count;
   logic                searching, taken;
 
@@ -70,8 +72,6 @@ module dbf_lane_deskew #(
   logic [2:0]          newest_age [2][LANES];
   logic [LANES-1:0]    oldest_excluded [2];
   logic [LANES-1:0]    newest_excluded [2];
-  logic [LANES-1:0]    oldest_marked [2];
-  logic [LANES-1:0]    newest_marked [2];
 
   for (genvar l = 0; l < LANES; l++) begin : fit
     // Lane 6 holds frame number bits, and lane 7 one more, which no check uses
@@ -93,23 +93,20 @@ module dbf_lane_deskew #(
     assign entry_kind[1][l] = boundary_seen[l] && header_fits[l] && !boundary_block0[l];
   end
 
-  assign entry_marked = observe_count != '0;
-  assign searching    = search && !taken && !search_restart && !search_resume;
+  assign searching = search && !taken && !search_restart && !search_resume;
 
   always_ff @(posedge clk) begin
-    if (search_restart)     observe_count <= 7'(OBSERVE_START + MAX_SKEW);
-    else if (search_resume) observe_count <= 7'(OBSERVE_RESUME + MAX_SKEW);
+    if (search_restart)     observe_count <= 7'(OBSERVE_START);
+    else if (search_resume) observe_count <= 7'(OBSERVE_RESUME);
     else if (observe_count != '0) observe_count <= observe_count - 1'b1;
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!searching) begin
-        recent_marked[l] <= '0;
         for (int kind = 0; kind < 2; kind++) recent_kind[kind][l] <= '0;
         recent_excluded[l] <= '0;
       end else begin
-        recent_marked[l] <= {recent_marked[l][MAX_SKEW-2:0], entry_marked};
         for (int kind = 0; kind < 2; kind++)
           recent_kind[kind][l] <= {recent_kind[kind][l][MAX_SKEW-2:0], entry_kind[kind][l]};
         recent_excluded[l] <= {recent_excluded[l][MAX_SKEW-2:0], boundary_excluded[l]};
@@ -125,31 +122,29 @@ module dbf_lane_deskew #(
           if (recent_kind[kind][l][k]) begin
             newest_age[kind][l]      <= 3'(k);
             newest_excluded[kind][l] <= recent_excluded[l][k];
-            newest_marked[kind][l]   <= recent_marked[l][k];
           end
         end
         for (int k = 0; k < MAX_SKEW; k++) begin
           if (recent_kind[kind][l][k]) begin
             oldest_age[kind][l]      <= 3'(k);
             oldest_excluded[kind][l] <= recent_excluded[l][k];
-            oldest_marked[kind][l]   <= recent_marked[l][k];
           end
         end
       end
     end
   end
 
-  // Decision on the registered summaries. A set is refused when it holds a marked entry, or when
-  // every lane's entry is its place of the set that gave no good block. The verdicts are
-  // registered once more, with the ages, before the take.
+  // Decision on the registered summaries. A set is refused when every lane's entry is its place
+  // of the set that gave no good block. The verdicts are registered once more, with the ages,
+  // before the take.
   logic [1:0] oldest_ok, newest_ok;
   logic [2:0] oldest_age_seen [2][LANES];
   logic [2:0] newest_age_seen [2][LANES];
 
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 2; kind++) begin
-      oldest_ok[kind] <= present[kind] == '1 && oldest_marked[kind] == '0 && oldest_excluded[kind] != '1;
-      newest_ok[kind] <= present[kind] == '1 && newest_marked[kind] == '0 && newest_excluded[kind] != '1;
+      oldest_ok[kind] <= present[kind] == '1 && oldest_excluded[kind] != '1;
+      newest_ok[kind] <= present[kind] == '1 && newest_excluded[kind] != '1;
       for (int l = 0; l < LANES; l++) begin
         oldest_age_seen[kind][l] <= oldest_age[kind][l];
         newest_age_seen[kind][l] <= newest_age[kind][l];
@@ -157,26 +152,31 @@ module dbf_lane_deskew #(
     end
   end
 
-  // The lane reads the entry four cycles after it was made
+  // The lane reads the entry four cycles after it was made. The ages are loaded every cycle and
+  // used only with the take.
   always_ff @(posedge clk) begin
     take <= 1'b0;
     if (rst || search_restart || search_resume) begin
       taken <= 1'b0;
-    end else if (searching && (oldest_ok != '0 || newest_ok != '0)) begin
+    end else if (searching && observe_count == '0 && (oldest_ok != '0 || newest_ok != '0)) begin
       take  <= 1'b1;
       taken <= 1'b1;
-      for (int l = 0; l < LANES; l++) begin
-        if (oldest_ok[0])      take_age[l] <= 4'(oldest_age_seen[0][l]) + 4'd4;
-        else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age_seen[1][l]) + 4'd4;
-        else if (newest_ok[0]) take_age[l] <= 4'(newest_age_seen[0][l]) + 4'd4;
-        else                   take_age[l] <= 4'(newest_age_seen[1][l]) + 4'd4;
-      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (oldest_ok[0])      take_age[l] <= 4'(oldest_age_seen[0][l]) + 4'd4;
+      else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age_seen[1][l]) + 4'd4;
+      else if (newest_ok[0]) take_age[l] <= 4'(newest_age_seen[0][l]) + 4'd4;
+      else                   take_age[l] <= 4'(newest_age_seen[1][l]) + 4'd4;
     end
   end
 
-  // Delay lines, with the sync pulses registered alongside
+  // Delay lines, with the sync pulses registered alongside, twice so that their OR has a
+  // register of its own
   always_ff @(posedge clk) begin
-    pulse <= sync_pulse;
+    pulse      <= sync_pulse;
+    pulse_seen <= pulse;
+    pulse_any  <= pulse != '0;
     for (int l = 0; l < LANES; l++) begin
       history[l][0] <= aligned[l];
       for (int d = 1; d < MAX_SKEW; d++) history[l][d] <= history[l][d-1];
@@ -206,18 +206,21 @@ module dbf_lane_deskew #(
       arrived     <= '0;
       elapsed     <= '0;
       quiet       <= '0;
+      quiet_done  <= 1'b0;
     end else if (measuring) begin
       // The window opens only after MAX_SKEW cycles without a pulse, so that a start in the middle
       // of the lanes' pulses waits for the next block instead of failing
-      if (!window_open && quiet != (SKEW_BITS + 1)'(MAX_SKEW))
-        quiet <= (pulse != '0) ? '0 : quiet + 1'b1;
+      if (!window_open && !quiet_done) begin
+        quiet      <= pulse_any ? '0 : quiet + 1'b1;
+        quiet_done <= !pulse_any && quiet == (SKEW_BITS + 1)'(MAX_SKEW - 1);
+      end
 
-      if (window_open || (pulse != '0 && quiet == (SKEW_BITS + 1)'(MAX_SKEW))) begin
+      if (window_open || (pulse_any && quiet_done)) begin
         window_open <= 1'b1;
         elapsed     <= elapsed + 1'b1;
         // Arrivals only grow, so the last one seen is the latest
         for (int l = 0; l < LANES; l++) begin
-          if (pulse[l] && !arrived[l]) begin
+          if (pulse_seen[l] && !arrived[l]) begin
             arrived[l] <= 1'b1;
             arrival[l] <= elapsed[SKEW_BITS-1:0];
             latest     <= elapsed[SKEW_BITS-1:0];
@@ -227,9 +230,9 @@ module dbf_lane_deskew #(
       if (arrived == '1) begin
         measuring <= 1'b0;
         done      <= 1'b1;
-        // The latest lane's second sync nibble was in the word a cycle ago, so the count runs
-        // two ahead
-        slot      <= 6'd2;
+        // The latest lane's second sync nibble was in the word two cycles ago, so the count runs
+        // three ahead
+        slot      <= 6'd3;
         for (int l = 0; l < LANES; l++) delay[l] <= latest - arrival[l];
       end else if (elapsed == (SKEW_BITS + 1)'(MAX_SKEW)) begin
         measuring <= 1'b0;
