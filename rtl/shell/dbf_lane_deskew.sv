@@ -50,8 +50,8 @@ module dbf_lane_deskew #(
   // Frame search across the lanes
   // Lane 7 carries the block index and lanes 0 to 5 the beam counts, so a place is entered for a
   // lane only if that nibble fits a boundary of its kind, block 0 just passed or block 1. A kind
-  // is taken when every lane holds an entry of it, first with each lane's oldest entry and then
-  // with its newest, unless every lane's entry is its place of the set that gave no good block. The
+  // is taken when every lane holds an entry of it, with each lane's oldest entry, unless every
+  // lane's entry is its place of the set that gave no good block. The
   // lanes start to report in the middle of any group, so nothing is taken until the reports of
   // their first MAX_SKEW cycles have left the window, because these could join the rest of one
   // group to another. The count covers the history refill, those cycles, the window and the two
@@ -69,9 +69,7 @@ module dbf_lane_deskew #(
   // Per lane and kind: present, and the oldest and newest entries with their age
   logic [LANES-1:0]    present [2];
   logic [2:0]          oldest_age [2][LANES];
-  logic [2:0]          newest_age [2][LANES];
   logic [LANES-1:0]    oldest_excluded [2];
-  logic [LANES-1:0]    newest_excluded [2];
 
   for (genvar l = 0; l < LANES; l++) begin : fit
     // Lane 6 holds frame number bits, and lane 7 one more, which no check uses
@@ -101,35 +99,27 @@ module dbf_lane_deskew #(
     else if (observe_count != '0) observe_count <= observe_count - 1'b1;
   end
 
+  // Entries are only added while searching. Old ones shift out of the window before the count
+  // above lets a search take anything, so the windows need no clear.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (!searching) begin
-        for (int kind = 0; kind < 2; kind++) recent_kind[kind][l] <= '0;
-        recent_excluded[l] <= '0;
-      end else begin
-        for (int kind = 0; kind < 2; kind++)
-          recent_kind[kind][l] <= {recent_kind[kind][l][MAX_SKEW-2:0], entry_kind[kind][l]};
-        recent_excluded[l] <= {recent_excluded[l][MAX_SKEW-2:0], boundary_excluded[l]};
-      end
+      for (int kind = 0; kind < 2; kind++)
+        recent_kind[kind][l] <= {recent_kind[kind][l][MAX_SKEW-2:0], entry_kind[kind][l] && searching};
+      recent_excluded[l] <= {recent_excluded[l][MAX_SKEW-2:0], boundary_excluded[l]};
     end
   end
+
+  function automatic logic [2:0] oldest_of(input logic [MAX_SKEW-1:0] entries);
+    oldest_of = '0;
+    for (int k = 0; k < MAX_SKEW; k++) if (entries[k]) oldest_of = 3'(k);
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 2; kind++) begin
       for (int l = 0; l < LANES; l++) begin
-        present[kind][l] <= searching && recent_kind[kind][l] != '0;
-        for (int k = MAX_SKEW - 1; k >= 0; k--) begin
-          if (recent_kind[kind][l][k]) begin
-            newest_age[kind][l]      <= 3'(k);
-            newest_excluded[kind][l] <= recent_excluded[l][k];
-          end
-        end
-        for (int k = 0; k < MAX_SKEW; k++) begin
-          if (recent_kind[kind][l][k]) begin
-            oldest_age[kind][l]      <= 3'(k);
-            oldest_excluded[kind][l] <= recent_excluded[l][k];
-          end
-        end
+        present[kind][l]         <= searching && recent_kind[kind][l] != '0;
+        oldest_age[kind][l]      <= oldest_of(recent_kind[kind][l]);
+        oldest_excluded[kind][l] <= recent_excluded[l][oldest_of(recent_kind[kind][l])];
       end
     end
   end
@@ -137,17 +127,14 @@ module dbf_lane_deskew #(
   // Decision on the registered summaries. A set is refused when every lane's entry is its place
   // of the set that gave no good block. The verdicts are registered once more, with the ages,
   // before the take.
-  logic [1:0] oldest_ok, newest_ok;
+  logic [1:0] oldest_ok;
   logic [2:0] oldest_age_seen [2][LANES];
-  logic [2:0] newest_age_seen [2][LANES];
 
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 2; kind++) begin
       oldest_ok[kind] <= present[kind] == '1 && oldest_excluded[kind] != '1;
-      newest_ok[kind] <= present[kind] == '1 && newest_excluded[kind] != '1;
       for (int l = 0; l < LANES; l++) begin
         oldest_age_seen[kind][l] <= oldest_age[kind][l];
-        newest_age_seen[kind][l] <= newest_age[kind][l];
       end
     end
   end
@@ -158,16 +145,13 @@ module dbf_lane_deskew #(
     take <= 1'b0;
     if (rst || search_restart || search_resume) begin
       taken <= 1'b0;
-    end else if (searching && observe_count == '0 && (oldest_ok != '0 || newest_ok != '0)) begin
+    end else if (searching && observe_count == '0 && oldest_ok != '0) begin
       take  <= 1'b1;
       taken <= 1'b1;
     end
 
     for (int l = 0; l < LANES; l++) begin
-      if (oldest_ok[0])      take_age[l] <= 4'(oldest_age_seen[0][l]) + 4'd4;
-      else if (oldest_ok[1]) take_age[l] <= 4'(oldest_age_seen[1][l]) + 4'd4;
-      else if (newest_ok[0]) take_age[l] <= 4'(newest_age_seen[0][l]) + 4'd4;
-      else                   take_age[l] <= 4'(newest_age_seen[1][l]) + 4'd4;
+      take_age[l] <= 4'(oldest_ok[0] ? oldest_age_seen[0][l] : oldest_age_seen[1][l]) + 4'd4;
     end
   end
 
