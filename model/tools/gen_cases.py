@@ -1926,11 +1926,20 @@ FORGED_VALUES = ((0x6666, 0x1111), (0x5555, 0xAAAA))
 
 
 def block_constant_stream(L, M, start_frame, frames, values):
-    """Stream of I = Q = values[0] in blocks 1 to 7 of a frame and values[1] in block 0."""
+    """Stream of I = Q = values[0] in blocks 1 to 7 of a frame and values[1] in block 0.
+
+    A value may be a tuple by place in the block, whose last entry holds for the places after it.
+    """
     cumulative = block_counts((frames - start_frame) * FRAME_BLOCKS, L, M)
-    block = np.searchsorted(cumulative, np.arange(cumulative[-1]), side="right")
-    signed = [v - 0x10000 if v & 0x8000 else v for v in values]
-    value = np.where(block % FRAME_BLOCKS == 0, signed[1], signed[0])
+    index = np.arange(cumulative[-1])
+    block = np.searchsorted(cumulative, index, side="right")
+    place = index - np.concatenate(([0], cumulative))[block]
+
+    def by_place(value):
+        table = np.array([v - 0x10000 if v & 0x8000 else v for v in np.atleast_1d(value)])
+        return table[np.minimum(place, len(table) - 1)]
+
+    value = np.where(block % FRAME_BLOCKS == 0, by_place(values[1]), by_place(values[0]))
     return Stream(start_frame, L, M, value + 1j * value)
 
 
@@ -1950,10 +1959,11 @@ def forged_place(slots, frame, slot):
     return True
 
 
-def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns):
-    """Beams whose block 0 carries other constants than the rest, and eight link resets aimed at the forgery.
+def forged_payload(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns, values):
+    """Beams whose block 0 carries other values than the rest, and eight link resets aimed at the forgery.
 
-    reset_ns gives each reset's event time after the boundary of its frame.
+    reset_ns gives each reset's event time after the boundary of its frame. Returns the case parts,
+    the counts a block, the place of the last sample of beam 0 and the link slots.
     """
     case = Case(name, variant, "", seed)
     case.link_phase_ns = link_phase_ns
@@ -1972,8 +1982,8 @@ def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, rese
     events = [(start + 2 + LINK_RESET_SPACING_FRAMES * k) * FRAME_NS + offset
               for k, offset in enumerate(reset_ns)]
     frames = link_resets_faults(case, start, options, events) + TAIL_FRAMES
-    streams = [[block_constant_stream(beam.L, beam.M, start, frames, values)]
-               for beam, values in zip(beams, FORGED_VALUES)]
+    streams = [[block_constant_stream(beam.L, beam.M, start, frames, value)]
+               for beam, value in zip(beams, values)]
     streams += [[] for _ in range(len(beams), BEAMS[variant])]
     scenario = Scenario(variant, frames, streams, messages, banks, **options)
 
@@ -1983,7 +1993,14 @@ def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, rese
     for boundary in range(start + 1, frames - 1):
         if not forged_place(slots, boundary - 1, place):
             raise SystemExit("%s: frame %d is not forged at slot %d" % (name, boundary, place))
-    case.notes = (
+    return (case, scenario, host, carry), counts, place, slots, range(start + 1, frames - 1)
+
+
+def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns):
+    """Beams whose block 0 carries other constants than the rest, and eight link resets aimed at the forgery."""
+    parts, counts, place, _, _ = forged_payload(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns,
+                                                FORGED_VALUES)
+    parts[0].notes = (
         "Beam 0 at %d/%d sends I = Q = 0x%04X in blocks 1 to 7 of every frame and 0x%04X in block 0, beam 1 "
         "at %d/%d sends 0x%04X and 0x%04X, %d and %d samples a block. The last sample of beam 0 and the first "
         "two of beam 1 put 6 5 5 on every lane in blocks 1 to 7 and 1 A A in block 0, which hold 1100 1010 "
@@ -1995,7 +2012,66 @@ def frame_payload_case(name, variant, seed, ratios, offsets, link_phase_ns, rese
         "must equal the undisturbed output (F samples) from two frames after lock." % (
             ratios[0] + FORGED_VALUES[0] + ratios[1] + FORGED_VALUES[1] + tuple(counts) + (
                 place, LINK_RESET_SPACING_FRAMES)))
-    return case, scenario, host, carry
+    return parts
+
+
+# Payload that forges the header nibble as well. Beam 1 sends 0x1111 in its second place of blocks
+# 1 to 7 and 0x8888 in block 0, so the nibble after the forged place is 2 in block 1 and 1 in block
+# 0. On lane 7 that is block index 1 and 0, and on lanes 0 to 5 a count of at most 8, so the deskew
+# takes the forged set like the real boundary and only the CRC of its first block tells them apart.
+FORGED_HEADER_VALUES = ((0x6666, 0x1111), ((0x5555, 0x1111, 0x5555), (0xAAAA, 0x8888, 0xAAAA)))
+
+# The frame search starts 5,760 link_clk cycles (18 frames) after the end of a reset and takes no
+# report in its first 88 cycles, so the forged set is taken first only when the reset ends near the
+# start of block 6 or 7, in a window from the sync slots to the forged place (about 10 slots in A and
+# 15 in B). The event times of the frame header cases were found with seed 1 one reset after the
+# other, because the end of a reset moves in steps of 40 ns or more with the clocks around the
+# management port and with the resets before it.
+
+
+def forged_header_fits(slots, frame, slot):
+    """True where the nibble after the forged place of forged_place fits a header on every lane, block index
+    0 in block 0 of the next frame and 1 in block 1, and a count of at most 8 on lanes 0 to 5."""
+    for block, index in ((8, 0), (9, 1)):
+        position = (frame * FRAME_BLOCKS + block) * BLOCK_SLOTS + slot + 2
+        first, second = int(slots[position]), int(slots[position + 1])
+        for lane in range(8):
+            nibble = (((first >> (4 * lane)) & 0x7) << 1) | ((second >> (4 * lane + 3)) & 1)
+            if (lane == 7 and nibble >> 1 != index) or (lane < 6 and nibble > 8):
+                return False
+    return True
+
+
+def frame_header_case(name, variant, seed, ratios, offsets, link_phase_ns, reset_ns, taken):
+    """The forged frame boundary with a header nibble that fits, and eight link resets aimed at it.
+
+    taken is the number of resets that took the forged set in a probe of the link receiver on seed 1.
+    """
+    parts, counts, place, slots, boundaries = forged_payload(
+        name, variant, seed, ratios, offsets, link_phase_ns, reset_ns, FORGED_HEADER_VALUES)
+    for boundary in boundaries:
+        if not forged_header_fits(slots, boundary - 1, place):
+            raise SystemExit("%s: frame %d has no fitting header after slot %d" % (name, boundary, place))
+    (values0, block0_values0), (values1, block0_values1) = FORGED_HEADER_VALUES
+    parts[0].notes = (
+        "Beam 0 at %d/%d sends I = Q = 0x%04X in blocks 1 to 7 of every frame and 0x%04X in block 0, beam 1 "
+        "at %d/%d sends %s in its first places of blocks 1 to 7 and %s in block 0, %d and %d samples a block. "
+        "As in the frame payload cases each lane shows other, other, block 0 at bit offset 1 from slot %d "
+        "around every frame boundary, and the nibble after it is 1 in block 0 and 2 in block 1, which is "
+        "block index 0 and 1 on lane 7 and a count of at most 8 on lanes 0 to 5. The deskew therefore takes "
+        "that set like the real boundary, its first block fails the CRC, and the frame search goes on to "
+        "the real boundary. Then eight link resets (CONTROL 0x101), %d frames apart, each timed so that "
+        "the first reports the frame search takes, about 5,850 link_clk cycles after the end of the reset, "
+        "come after the sync slots of block 0 or 1 and before that slot. In a probe of the link receiver "
+        "with seed 1, %s took the forged set and went on; with another seed the clocks "
+        "around the management port move the end of each reset, and fewer may. Each must lock within "
+        "60 us of its end whatever the payload, and the output must equal the undisturbed output "
+        "(F samples) from two frames after lock." % (
+            ratios[0] + (values0, block0_values0) + ratios[1] + (
+                ", ".join("0x%04X" % v for v in values1), ", ".join("0x%04X" % v for v in block0_values1))
+            + tuple(counts) + (place, LINK_RESET_SPACING_FRAMES,
+                               "all eight resets" if taken == LINK_RESETS else "%d of the eight resets" % taken)))
+    return parts
 
 
 def tdd_case(name, variant, notes, seed, schedules, lock_loss=False):
@@ -2495,6 +2571,12 @@ def build(root, only):
         "b_frame_payload": lambda: frame_payload_case(
             "b_frame_payload", "B", 153, [(4, 5), (3, 5)], [-2, 3], 5.89,
             [1080, 1370, 1100, 1430, 1080, 1410, 1100, 1390]),
+        "a_frame_header": lambda: frame_header_case(
+            "a_frame_header", "A", 161, [(3, 10), (3, 10)], [-4, 5], 3.93,
+            [991, 1373, 1005, 1367, 1041, 1333, 1036, 1361], 8),
+        "b_frame_header": lambda: frame_header_case(
+            "b_frame_header", "B", 162, [(4, 5), (3, 5)], [-2, 3], 5.89,
+            [1055, 1382, 1022, 1375, 1050, 1395, 1046, 1407], 8),
         "a_stream_longer": lambda: stream_start_case(
             "a_stream_longer", "A", [((1, 3), (1, 5)), ((2, 7), (2, 9)), ((1, 4), (1, 8))],
             "Three beams retuned by one commit for frame Fc, each into its other bank: 1/3 to 1/5 (D = %d to "
