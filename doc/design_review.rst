@@ -8,20 +8,22 @@ the plan. Rows 15 to 19 come from the review of the calibration capture, TDD
 blanking, the PHY and converter control and the domain resets. Rows 20 to 30
 are faults that the run records and the known limitations still showed on
 the RTL of commit 8f07026, each with the case, run or figure named in its
-row. Their fixes went in up to commit 903d1e5, and the RTL, testbench and
-cases have not changed since.
+row, and their fixes went in up to commit 903d1e5. Rows 33 to 35 are faults
+seen at the ports of both images on the RTL of ce00fbb, each shown by the
+cases in its row, which fail on that RTL.
 
 The covering tests are the top-level cases in ``tests/cases``, run through
 the top-level testbench, the model tests in ``tests/model``, the two bank
 protocol models of ``make model`` and the unit testbenches of ``make unit``.
-There are 41 cases. ``make tb-short`` runs 40 of them in Verilator with seed
-1, and ``a_m128`` runs at full length in the release step ``tb-long``. The
-list of known failures is empty, so ``make tb-short`` fails on any failing
-case. On the RTL of 903d1e5 it passes all 40 cases, and the 469 model tests
-and every unit testbench pass as well (record "Short cases, unit testbenches
-and the interface check on the RTL of 903d1e5"). Where a row says that a case
-or unit testbench passes, this is the run meant, unless the row names another
-commit. The bank protocol models were not run again.
+``make tb-short`` runs every case but ``a_m128`` in Verilator with seed 1, and
+``a_m128`` runs at full length in the release step ``tb-long``. The list of
+known failures is empty, so ``make tb-short`` fails on any failing case. For
+rows 1 to 30, a row that says a case or unit testbench passes means the run on
+the RTL of 903d1e5, which passed all 40 cases of that time, the 469 model tests
+and every unit testbench (record "Short cases, unit testbenches and the
+interface check on the RTL of 903d1e5"), unless the row names another commit.
+For rows 33 to 35 it means the run named in the row. The bank protocol models
+were not run again.
 
 The full-length runs at 30 MS/s, the line coverage, the netlist smoke test and
 the four-state run were made again at 0ced083, on the RTL of 903d1e5 (record
@@ -564,6 +566,54 @@ at 903d1e5 in the record "Fixes before release 1.0 and their closure runs".
        31b2b7c and 8aa146c).
      - ``make four-state`` in the release; both cases pass in Icarus and
        Verilator at 31b2b7c (record "Receive buffer dead after power-on in Icarus").
+   * - 33
+     - With the link locked, the link phase wandered from quarter 2 to
+       quarter 3 and a core reset (``CONTROL`` 0x102) followed. The marker
+       hold was loaded by the core reset, so no marker chose the chain in
+       the reset, the frame timer aligned on the falling-edge chain chosen
+       at power-up, and ``MARKER`` read 0xf instead of 0x6 (``a_reset_chain``,
+       ``b_reset_chain`` on ce00fbb).
+     - medium
+     - The pause watch and the marker hold no longer depend on the core
+       reset, so the markers that come during it choose the chain and
+       quarter for the next alignment. Fixed (commit 5f88880).
+     - ``a_reset_chain`` and ``b_reset_chain`` in ``make tb-short``.
+   * - 34
+     - A retune held the queue head for 19 ``core_clk`` cycles and a weight
+       write for 2. A retune in every message slot lost 23 of them to a
+       full queue in 36 frames, a commit two frames after a switch with a
+       full set queued was refused as late in A with a beam at D = 89, and
+       a commit for the next frame behind a retune and five weight writes
+       was refused as late (``a_queue_retunes``, ``b_queue_retunes``,
+       ``a_commit_full_set``, ``b_commit_full_set``, ``a_commit_next`` on
+       ce00fbb).
+     - high
+     - The oldest entry waits in a register in front of the queue memory,
+       so a weight write or a retune leaves the head in one cycle, and only
+       a commit waits until the beams' new offsets reach its checks, 12
+       cycles after a retune. The beam divider takes two quotient bits a
+       cycle. The model counts the head in core cycles. Fixed (commits
+       3f5dbef and 4ac25dd).
+     - The five cases in ``make tb-short``, ``tb_bank_queue`` in ``make
+       unit`` and the queue tests of ``make model-test``.
+   * - 35
+     - A payload whose samples take another constant in block 0 of each
+       frame showed the frame boundary's sync sequence at one slot and bit
+       offset on every lane. When the frame search met it first, lanes took
+       it, the deskew failed and the near searches looked only next to it,
+       so lock came 106 to 199 us after a link reset, or not before the next
+       one (``a_frame_payload``, ``b_frame_payload`` on ce00fbb).
+     - high
+     - The frame search takes a place only when all eight lanes report it
+       within the deskew window and the nibbles behind it fit a header of
+       its kind. When the first block after training is bad, the places
+       taken are marked and the search goes on once. The deskew opens its
+       window only after a quiet interval. The worst lock time is 59.7 us
+       (Beamformer specification, section Lock). Fixed (commits 5f88880 to
+       1df1781), with the link region widened by four columns.
+     - ``a_frame_payload``, ``b_frame_payload``, ``a_frame_header`` and
+       ``b_frame_header`` in ``make tb-short``, and the receiver's streams
+       ``forged_frame`` and ``forged_header`` in ``make unit``.
 
 Notes
 -----

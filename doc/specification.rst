@@ -276,18 +276,18 @@ boundary that nibble is the lane's part of the header, so lane 7 shows block
 index 0 after other, other, block-0 and index 1 after other, block-0, other,
 and lanes 0 to 5 show a beam count of at most 8. The deskew keeps the reports
 of the last 8 cycles whose nibble fits, and takes a place on every lane once
-all eight lanes hold a report of one kind, with each lane's oldest report or,
-failing that, its newest. The sync slots' own boundary always qualifies, and it
-passes in blocks 0 and 1 of every frame. In the example above the nibble after
-the forged place is 5 on lane 7 (index 2), so that place is never taken.
+all eight lanes hold a report of one kind, each lane's oldest. The sync slots'
+own boundary always qualifies, and it passes in blocks 0 and 1 of every frame.
+In the example above the nibble after the forged place is 5 on lane 7 (index
+2), so that place is never taken.
 
 The lanes start to report in the middle of whatever passes, so a set could
-join the last lanes of one place to the first lanes of another. The reports of
-the first 8 cycles after the search starts are marked and never taken. The
-frame search refills two blocks of history after its restart, and then waits
-at most seven blocks after the marked cycles for block 0 or block 1, whose
-last lane reports at most 7 cycles after its first. Every lane has taken its
-place within 381 cycles of the restart.
+join the last lanes of one place to the first lanes of another. The search
+therefore takes nothing until the reports of its first 8 cycles have left the
+deskew's window. The frame search refills two blocks of history after its
+restart, and then waits at most seven blocks after those cycles for block 0 or
+block 1, whose last lane reports at most 7 cycles after its first. Every lane
+has taken its place within 381 cycles of the restart.
 
 A forged set whose nibbles fit as well is taken like the real boundary, and
 the deframer then finds the first block after training bad (see below). The
@@ -315,13 +315,16 @@ search or a deskew that fails is tried again, with at most two retries of
 either kind. After that the sweep starts over from its first point, with its
 scores cleared.
 
-A payload could still delay lock past 60 us only by showing, before the real
-boundary in the frame search, two sets of places that each pass all of these
-checks on all eight lanes, the sync sequence of a frame boundary followed by a
-fitting block index and beam counts. Random payload bits forge one sequence at
-a given lane and place with a probability of 2^-23 per block, so eight lanes
-with fitting nibbles at one place are out of reach for any payload that does
-not forge the framing on purpose.
+A payload could still delay lock past 60 us in two ways. It could show,
+before the real boundary in the frame search, two sets of places that each pass
+all of these checks on all eight lanes, the sync sequence of a frame boundary
+followed by a fitting block index and beam counts. Or it could show the
+sequence with a fitting nibble on one lane within 7 slots before that lane's
+own boundary, in the last payload slots or the CRC slot of blocks 6, 7 and 0,
+where that lane's oldest report is the forged one at every pass. Random payload
+bits forge one sequence at a given lane and place with a probability of 2^-23
+per block, so both are out of reach for any payload that does not forge the
+framing on purpose.
 
 Lock time after training starts, in ``link_clk`` cycles:
 
@@ -2526,8 +2529,8 @@ of the 156 multipliers, which leaves the core no DSP site to spare.
      - EBR sites
    * - Link receiver, by bank 6
      - ``link_rx``, ``link_lane``, ``link_reset``, ``link_rx_reset``
-     - 2, 47 to 27, 55 and 2, 61 to 27, 81
-     - 754
+     - 2, 47 to 31, 55 and 2, 61 to 31, 81
+     - 870
      - 6, left end of row 70 (x = 4 to 15)
    * - DAC interface, by banks 2 and 3
      - ``dac_tx``, ``dac_reset``
@@ -2551,10 +2554,10 @@ of the 156 multipliers, which leaves the core no DSP site to spare.
    * - Core
      - ``core``
      - every other logic tile
-     - 7,961
+     - 7,845
      - 134, rows 22, 46 and 70 outside the pockets, and all 156 DSP sites
 
-The shell regions take 2,494 of the 10,455 logic tiles (24 %).
+The shell regions take 2,610 of the 10,455 logic tiles (25 %).
 
 The core uses 58 of its 134 EBR sites in A and 52 in B.
 
