@@ -2609,7 +2609,7 @@ Resources
 
 The table gives the cells of every unit after synthesis, counted by
 ``flow/tools/unit_resources.py`` from the joined netlists of ``make synth``
-(commit ce00fbb), next to the estimates of the requirements for variant A. A
+(commit f205014), next to the estimates of the requirements for variant A. A
 carry cell counts as two LUT4. The distributed RAMs of 16 x 4 bits are not in
 the LUT4 column. A has 465 of them (64 in the DAC ring buffer, 68 in the core's
 bank queue and registers, 90 in the link receiver, 3 in the management port and
@@ -2626,48 +2626,48 @@ because it adds route-through LUTs.
      - B, LUT4 / FF / EBR / multipliers
    * - Link receiver, deskew, deframer
      - 3,000 / 6 / 0
-     - 4,130 / 3,217 / 6 / 0
-     - 4,130 / 3,217 / 6 / 0
+     - 4,871 / 3,924 / 6 / 0
+     - 4,871 / 3,924 / 6 / 0
    * - Fractional polyphase interpolators and read-ahead buffers
      - 16,800 / 30 / 30
-     - 13,148 / 12,606 / 36 / 72
-     - 9,423 / 9,516 / 32 / 56
+     - 13,131 / 12,606 / 36 / 72
+     - 9,434 / 9,516 / 32 / 56
    * - NCOs and mixers
      - 5,400 / 6 / 12
-     - 4,051 / 2,682 / 6 / 12
+     - 4,048 / 2,682 / 6 / 12
      - 2,700 / 1,788 / 4 / 8
    * - Weighting and summation
      - 9,600 / 16 / 64
-     - 8,272 / 9,397 / 16 / 48
+     - 8,276 / 9,397 / 16 / 48
      - 5,869 / 6,805 / 16 / 32
    * - Antenna gain, clip, TDD blanking
      - 6,400 / 0 / 8
-     - 2,495 / 1,843 / 0 / 8
-     - 2,489 / 1,843 / 0 / 8
+     - 3,066 / 1,843 / 0 / 8
+     - 2,512 / 1,843 / 0 / 8
    * - Frame timer, bank protocol, beam control, core registers
      - not listed
-     - 5,344 / 3,674 / 0 / 0
-     - 4,176 / 2,802 / 0 / 0
+     - 5,205 / 3,830 / 0 / 0
+     - 4,463 / 2,912 / 0 / 0
    * - Calibration capture
      - 2,000 / 48 / 0
-     - 1,022 / 1,385 / 48 / 0
-     - 1,022 / 1,385 / 48 / 0
+     - 1,020 / 1,385 / 48 / 0
+     - 1,020 / 1,385 / 48 / 0
    * - DAC output interface
      - 2,500 / 8 / 0
      - 214 / 342 / 0 / 0
      - 214 / 342 / 0 / 0
    * - Management port, register bus, MDIO and SPI
      - 4,000 / 8 / 0
-     - 2,807 / 3,195 / 2 / 0
-     - 2,807 / 3,195 / 2 / 0
+     - 2,809 / 3,195 / 2 / 0
+     - 2,809 / 3,195 / 2 / 0
    * - Clocks, resets, supervision and top level
      - not listed
-     - 313 / 195 / 0 / 0
-     - 313 / 195 / 0 / 0
+     - 310 / 195 / 0 / 0
+     - 310 / 195 / 0 / 0
    * - Total
      - 49,700 / 122 / 114
-     - 41,796 / 38,536 / 114 / 140
-     - 33,143 / 31,088 / 108 / 104
+     - 42,950 / 39,399 / 114 / 140
+     - 34,202 / 31,905 / 108 / 104
 
 For variant B the requirements estimate about 44,000 LUTs, 116 multipliers and
 a similar number of EBRs. The estimates were not used as targets, and no logic
@@ -2702,10 +2702,12 @@ rest is the MAC, the UDP engine and the register bus in about 2,800 LUT4.
 LUTs. Every unit but the link receiver uses fewer LUTs than its estimate,
 because the products sit in the DSP blocks with their own registers and the
 filter histories and sums are kept in flip-flops, of which the design uses
-about as many as LUT4. The link receiver takes 4,130 LUT4 against 3,000,
+about as many as LUT4. The link receiver takes 4,871 LUT4 against 3,000,
 because each lane's aligner keeps two blocks of sync matches for the frame
-boundary search (see `Lock`_). Image A comes to 41,796 LUT4 against the
-estimate of 49,700, and image B to 33,143 against about 44,000.
+boundary search and reports every place it finds with the nibble behind it,
+and the deskew checks these across the lanes (see `Lock`_). Image A comes to
+42,950 LUT4 against the estimate of 49,700, and image B to 34,202 against
+about 44,000.
 
 Core floorplan
 ~~~~~~~~~~~~~~

@@ -24,16 +24,29 @@ stated.
 | count instead of a mark per entry, deskew quiet interval | 153.8 | 143.5 | pulses through the new window-open term into the arrival enables, 6.50 ns |
 | OR of the pulses registered | 152.6 | 141.4 | lane sync pulse into the OR register across the die, 6.55 ns |
 | OR taken from the registered pulses | 146.1 | 134.6 | trainer's resume strobe into the take and the 32 age enables, 6.84 ns |
-| ages loaded every cycle (5619486) | **162.3** | **142.8** | none at 160 MHz; no hold violation |
+| ages loaded every cycle (5619486) | 162.3 | 142.8 | none at 160 MHz; no hold violation |
 | same RTL, seed 3 | 153.3 | 140.1 | deframer beam range compare into `payload_first`, 6.52 ns, logic of ce00fbb |
+| windows without a clear, summaries loaded every cycle, oldest entry only (1df1781) | **167.0** | **141.9** | none at 160 MHz; no hold violation |
 
-From the log of 5619486, seed 2:
+From the log of 1df1781, seed 2:
 
 ```
-| core_clk | 160.0 | 142.8 | -0.75 | FAIL |
-| link_clk | 160.0 | 162.3 | +0.09 | PASS |
+| core_clk | 160.0 | 141.9 | -0.80 | FAIL |
+| link_clk | 160.0 | 167.0 | +0.26 | PASS |
 Hold: nextpnr reported no hold or minimum-delay violation.
 ```
+
+The last change came from the shell placement, not from timing. With 5619486 the placer's
+strict legaliser did not finish in 30 minutes, in the old link region and in one four
+columns wider, while the same flow placed the shell of ce00fbb with the new core, and the new
+shell with the search's take held off, in about 11 minutes. The cause was not found. The
+link region's flip-flops had 249 distinct clock, reset and enable groups against 213 at
+ce00fbb and 243 with the take held off, and its LUT demand was 94 % of the old region and
+79 % of the wider one (76 % at ce00fbb). With the windows shifting without a clear, the
+summaries loaded without enables and the newest-entry alternative dropped, the shell placed
+in 11 minutes in the wider region (x up to 31). The
+same RTL with the newest entry kept also placed, in regions up to column 35 and 39, but
+those take more of the fabric next to the DSP sites of beams 0 and 3.
 
 `core_clk` fails only the 160 MHz that `make ooc` gives every clock. Its worst path is the beam
 FIFO block RAM's 5.05 ns clock-to-output and its route into the output register, as in the
@@ -46,17 +59,17 @@ the deskew down to two or three.
 
 Yosys `synth_ecp5 -nowidelut` of `dbf_link_rx` alone:
 
-| Cell | d7d6377 | 5619486 |
-|---|---:|---:|
-| LUT4 | 3,386 | 4,266 |
-| CCU2C | 409 | 464 |
-| TRELLIS_DPR16X4 | 90 | 90 |
-| TRELLIS_FF | 3,207 | 4,033 |
+| Cell | d7d6377 | 5619486 | 1df1781 |
+|---|---:|---:|---:|
+| LUT4 | 3,386 | 4,266 | 3,964 |
+| CCU2C | 409 | 464 | 464 |
+| TRELLIS_DPR16X4 | 90 | 90 | 90 |
+| TRELLIS_FF | 3,207 | 4,033 | 3,919 |
 
 The growth is the per-lane report (kind, nibble, the offsets of the last twelve cycles, the
 registered take and the marked place) and the deskew's windows, summaries and verdicts.
 
 ## Not checked
 
-Seeds 1 and 4 were not run. The paths between `link_clk` and `core_clk` are not timed by
+Seeds 1, 3 and 4 were not run on 1df1781. The paths between `link_clk` and `core_clk` are not timed by
 nextpnr. The image runs of the release time the unit in place.

@@ -2,8 +2,9 @@
 
 Three faults at the ports were open on ce00fbb. Each now has top-level cases whose checks come
 from the Beamformer specification and the Beamformer interface. Every case failed on the RTL of
-ce00fbb (main at 8110593, Verilator, seed 1) for the reason below, and all 76 short cases pass
-on the merged mends (integration commit 30337ff), in Verilator with seed 1.
+ce00fbb (main at 8110593, Verilator, seed 1) for the reason below. All 78 short cases pass on
+the RTL of f205014 in Verilator with seed 1 (49 in A and 29 in B), as they did on the first
+merge of the mends at 30337ff.
 
 ## Marker chain after a core reset
 
@@ -13,7 +14,7 @@ locked as seen in `core_clk`. The chain chosen at power-up stayed in use althoug
 phase had moved into another quarter. The pause watch and the hold now run without the core
 reset, and the markers of the reset choose the chain again.
 
-| Case | ce00fbb | 30337ff |
+| Case | ce00fbb | f205014 |
 |---|---|---|
 | `a_reset_chain` | FAIL, `MARKER` after the core reset reads 0x0000000F, 0x6 wanted | PASS |
 | `b_reset_chain` | FAIL, the same | PASS |
@@ -26,11 +27,11 @@ Both power up at a link phase of 7.64 ns (`MARKER` 0x5), drift 10.70 ns later at
 A retune held the head for 19 `core_clk` cycles (the beam controller's 11-cycle divider, five
 quiet cycles and the decision states) and a weight write for 2. The oldest entry now waits in
 a register in front of the queue memory, a weight write or retune leaves the head in one
-cycle, and only a commit waits until the beams' new offsets reach its checks (record "Bank
-queue head"). The model counts the head in core cycles and raises an error where the late
+cycle, and only a commit waits until the beams' new offsets reach its checks (record "Out-of-context timing of the bank controller and the beam controller after
+the queue head change"). The model counts the head in core cycles and raises an error where the late
 rule would differ between a message's earliest and latest arrival.
 
-| Case | ce00fbb | 30337ff |
+| Case | ce00fbb | f205014 |
 |---|---|---|
 | `a_queue_retunes` | FAIL, `QUEUE_OVERFLOWS` 0x17, 2296 samples wrong | PASS, 0 overflows |
 | `b_queue_retunes` | FAIL, `QUEUE_OVERFLOWS` 0x17, 1830 samples wrong | PASS |
@@ -55,12 +56,21 @@ the places taken when the first block after training is bad, and the deskew open
 only after 8 quiet cycles (record "Link receiver out of context after the cross-lane frame
 search").
 
-| Case | ce00fbb | 30337ff |
+| Case | ce00fbb | f205014 |
 |---|---|---|
 | `a_frame_payload` | FAIL, no relock before the next reset after any of the 8 resets | PASS, 54.6 to 55.0 us |
 | `b_frame_payload` | FAIL, the same | PASS, 54.7 to 55.4 us |
+| `a_frame_header` | FAIL, 5 of 8 resets without relock before the next one | PASS, 58.7 to 59.4 us |
+| `b_frame_header` | FAIL, no relock after any of the 8 resets | PASS, 58.7 to 59.1 us |
 | `a_sync_payload` | PASS, 54.4 to 55.1 us | PASS, 54.7 to 55.5 us |
 | `a_link_resets` | PASS | PASS, 54.7 to 55.4 us |
+
+In `a_frame_header` and `b_frame_header` the nibble after the forged place fits the header
+(block index 0 after block 0 and 1 after block 1, counts 1 and 2), so the deskew takes the
+forged set, the first block fails its CRC, and the search goes on without it. A probe on the
+receiver's `take` and `trial_failed` (not committed) saw this in all eight resets of both
+cases on seed 1 before the deskew's newest-entry alternative was dropped; the lock times on
+f205014, 58.7 to 59.4 us, are those of that path (about 4 us more than a plain lock).
 
 The reset times of the two cases were chosen with a probe of the lane search on ce00fbb so
 that the search starts between the real boundary and the forged place in every reset, on
@@ -72,7 +82,7 @@ forged place is followed by a nibble that fits the header, and a `+lead` that st
 search where the forged place passes first. On ce00fbb `forged_frame` with `+lead=93.3333`
 locks after 37.7 us against a 24.1 us limit for its short sweep; on 30337ff it locks after
 20.4 us, and `forged_header` with `+lead=8.3333 +expect_trial` takes the forged set, finds the
-first block bad and locks after 23.8 us. Over 41 leads a block apart, no run of either stream
+first block bad and locks after 23.8 us (the same on 1df1781, the RTL of f205014). Over 41 leads a block apart, no run of either stream
 or of the clean stream had a deskew error.
 
 ## Not run
