@@ -242,9 +242,10 @@ anything but the pad net.
 The receive side closes if Δ lies between −547 ps and +685 ps, and the window
 is centred when Δ is +69 ps. The table gives Δ over the five pins of the
 routed image B, seed 2, at commit 091932e (record "RGMII receive clock over
-general routing"). In the eight runs of the release run of ce00fbb (both
-images, seeds 1 to 4) ``make route-check`` found Δ between −253 and +323 ps,
-which leaves at least 294 ps on the setup side and 362 ps on the hold side.
+general routing"). In the seven runs of the release run of f205014 that
+finished (seeds 1 to 3 of image A and 1 to 4 of image B), ``make route-check``
+found Δ between −253 and +277 ps, which leaves at least 294 ps on the setup
+side and 408 ps on the hold side.
 
 .. list-table:: Δ of the RGMII receive pins
    :header-rows: 1
@@ -324,9 +325,9 @@ close.
      - 2546 and 3559 ps
      -
 
-In the release runs of ce00fbb the outputs reached the falling-edge
-flip-flops between −0.19 and +1.59 ns against the window of −3.73 to +4.00 ns
-that ``make route-check`` applies, at least 2.41 ns to spare. From the
+In the release run of f205014 the outputs reached the falling-edge
+flip-flops between −0.17 and +1.85 ns against the window of −3.73 to +4.00 ns
+that ``make route-check`` applies, at least 2.15 ns to spare. From the
 falling-edge flip-flops to the rising edge, ``rgmii_rx_clk`` is one clock and
 nextpnr times the half period itself.
 
@@ -681,10 +682,10 @@ clock with no PLL. The PHY receive clock is treated under `RGMII`_.
      - no PLL
      - VCO range assumed, input range from it
    * - Input range for timing, from the slowest routed clock
-     - up to 30.26 MHz (``core_clk`` at 90.8 MHz)
-     - up to 25.46 MHz (``mgmt_clk`` at 127.3 MHz)
+     - up to 30.14 MHz (``core_clk`` at 90.4 MHz)
+     - up to 25.76 MHz (``mgmt_clk`` at 128.8 MHz)
      - follows ``dac_ref_clk``
-     - routed, slowest of the release run of ce00fbb
+     - routed, slowest of the release run of f205014
    * - Declared lost by the supervisor
      - below about 6.25 MHz, or stopped
      - never, ``sup_clk`` has no monitor
@@ -781,18 +782,18 @@ start before and after the change (127.781 ns).
      - Routed, both images
    * - ``phase30`` route less ``core_clk`` insertion
      - −2.31 to +8.13 ns
-     - −0.89 to +0.11 ns
+     - −0.89 to +0.28 ns
    * - STOP release after a ``dac_eclk`` edge
      - 0.20 to 3.97 ns
-     - 1.37 to 2.87 ns
+     - 1.71 to 3.38 ns
 
-Each figure is the range over the assumed clock insertion and over the eight
-runs of the release run of ce00fbb (seeds 1 to 4 of both images), read by
-``make route-check``. The
+Each figure is the range over the assumed clock insertion and over the seven
+runs of the release run of f205014 that finished (seeds 1 to 3 of image A and
+1 to 4 of image B), read by ``make route-check``. The
 lock holds ``eclk_stop`` and ``divider_rst`` in an anchor of four columns by
 seven rows beside the DAC ECLKSYNCB, and the ``phase30`` sampler beside the
 PLL (Beamformer specification, section Shell placement), so the STOP release
-keeps 1.10 ns to spare where it kept 17 ps when ``eclk_stop`` sat at the top of
+keeps 0.59 ns to spare where it kept 17 ps when ``eclk_stop`` sat at the top of
 the DAC region, 15 rows from the ECLKSYNCB. The release edge and the route have
 to be chosen together. With the edge at VCO cycle 18 the route may be up to
 1.92 ns, and with the old edge at cycle 2 it must be 1.04 to 3.31 ns, which
@@ -802,9 +803,9 @@ across the edge at 4.17 ns) did not meet.
 Clock domain crossings
 ----------------------
 
-Each routed figure is the largest over the eight runs of the release run of
-ce00fbb (seeds 1 to 4 of both images, every one of which met timing, record
-"Release run of ce00fbb"), read with ``flow/tools/pnr_report.py`` from the
+Each routed figure is the largest over the seven runs of the release run of
+f205014 that finished (seeds 1 to 3 of image A and 1 to 4 of image B) (record
+"Release run of f205014"), read with ``flow/tools/pnr_report.py`` from the
 nextpnr log. nextpnr reports one figure
 per pair of clocks, the longest routed delay from the launch clock to the data
 pin, including clock to output but no clock insertion. A constraint that
@@ -833,7 +834,7 @@ core region.
        only from two equal samples in a row (see below)
      - 5.6e19 years
      - bit skew below the shorter period, 8.33 ns
-     - 2.23 / 2.23 ns, from ce00fbb
+     - 2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -843,7 +844,7 @@ core region.
      - not sampled while it changes
      - write to read below one ``core_clk`` period (11.1 ns) less the pointer
        delay
-     - 2.23 / 2.23 ns, from ce00fbb
+     - 2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -853,7 +854,7 @@ core region.
        pointer only from two equal samples in a row (see below)
      - 1.0e8 years
      - 8.33 ns
-     - 7.13 / 4.58 ns, from ce00fbb
+     - 4.72 / 4.79 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -865,9 +866,9 @@ core region.
      - copy route less toggle route within ±1.5 ns at the samplers of each
        edge, so the chain in use keeps at least 1.28 ns of its quarter period,
        checked by ``make route-check``
-     - copy less toggle +0.20 to +0.23 ns at the rising-edge samplers and 0 to
-       +0.14 ns at the falling-edge ones, pair maximum 2.23 / 2.23 ns, from
-       ce00fbb
+     - copy less toggle 0 to +0.23 ns at the rising-edge samplers and
+       −0.16 to +0.15 ns at the falling-edge ones, pair maximum
+       2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -876,7 +877,7 @@ core region.
      - registered with the toggle and taken with ``blk_mark``
      - not sampled while it changes
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 2.23 / 2.23 ns, from ce00fbb
+     - 2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -885,7 +886,7 @@ core region.
      - toggle pulse synchronizer
      - 3.9e21 years
      - pulses at least 3 ``core_clk`` cycles apart
-     - 2.23 / 2.23 ns, from ce00fbb
+     - 2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -894,7 +895,7 @@ core region.
      - two-flip-flop synchronizer per bit
      - 2.0e20 years
      - none, each bit is used alone
-     - 2.23 / 2.23 ns, from ce00fbb
+     - 2.23 / 2.23 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -903,7 +904,7 @@ core region.
      - two flip-flops
      - 3.4e9 years
      - none
-     - 7.13 / 4.58 ns, from ce00fbb
+     - 4.72 / 4.79 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -912,7 +913,7 @@ core region.
      - four-bit Gray counts, two flip-flops
      - 1.9e10 years
      - 8 ns
-     - 1.31 / 1.31 ns, from ce00fbb
+     - 1.88 / 1.88 ns, from f205014
      - yes
 
    * - ``link_clk``, ``dac_ref_clk``
@@ -921,7 +922,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 1.17 / 1.17, 2.45 / 2.45 ns, from ce00fbb
+     - 1.05 / 1.05, 1.06 / 1.06 ns, from f205014
      - yes
 
    * - core and management PLL lock
@@ -948,7 +949,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 4.43 / 4.43 ns, from ce00fbb
+     - 3.37 / 3.37 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -957,7 +958,7 @@ core region.
      - toggle handshake
      - 1.9e10 years
      - field delay less toggle delay below two ``mgmt_clk`` periods (16 ns)
-     - 5.93 / 6.07 ns, from ce00fbb
+     - 5.36 / 5.50 ns, from f205014
      - yes
 
    * - ``core_clk``, set at once by ``core_rst`` or ``cfg_rst``
@@ -967,7 +968,7 @@ core region.
      - above 1.9e10 years, as the register answer toggle, which changes more
        often
      - none, the level is used alone
-     - 5.93 / 6.07 ns, from ce00fbb
+     - 5.36 / 5.50 ns, from f205014
      - yes
    * - ``mgmt_clk``
      - ``core_clk``
@@ -975,7 +976,7 @@ core region.
      - toggle handshake, fields held until the answer
      - 8.4e23 years
      - field delay less toggle delay below two ``core_clk`` periods (22.2 ns)
-     - 4.43 / 4.43 ns, from ce00fbb
+     - 3.37 / 3.37 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -985,7 +986,7 @@ core region.
        by its own flip-flop), a word is taken when two samples in a row agree
      - 2.9e9 years
      - bit skew below one ``mgmt_clk`` period (8 ns)
-     - 5.93 / 6.07 ns, from ce00fbb
+     - 5.36 / 5.50 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -1003,7 +1004,7 @@ core region.
      - two flip-flops per bit
      - 8.1e9 years
      - none, the bits are independent
-     - 5.93 / 6.07, 2.95 / 2.95 ns, from ce00fbb
+     - 5.36 / 5.50, 1.67 / 1.67 ns, from f205014
      - yes
 
    * - ``sup_clk``
@@ -1012,7 +1013,7 @@ core region.
      - two flip-flops
      - above 8.1e9 years, as the ``STATUS`` bits, which change more often
      - none, a level held for at least 164 us
-     - 2.95 / 2.95 ns, from ce00fbb
+     - 1.67 / 1.67 ns, from f205014
      - yes
 
    * - ``mgmt_clk``
@@ -1021,7 +1022,7 @@ core region.
      - toggle pulse synchronizer, two flip-flops
      - above 1e100 years
      - pulses at least 3 ``sup_clk`` cycles (120 ns) apart
-     - 1.88 / 1.88 ns, from ce00fbb
+     - 1.88 / 1.88 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -1030,7 +1031,7 @@ core region.
      - two flip-flops
      - above 1e100 years
      - none
-     - 8.20 / 5.93 ns, from ce00fbb
+     - 5.36 / 5.36 ns, from f205014
      - yes
 
    * - ``rgmii_rx_clk``
@@ -1039,7 +1040,7 @@ core region.
      - gray-coded async FIFO, two flip-flops
      - 2.3e9 years
      - 8 ns
-     - 1.74 / 1.74 ns, from ce00fbb
+     - 1.30 / 1.30 ns, from f205014
      - yes
 
    * - ``mgmt_clk``
@@ -1049,7 +1050,7 @@ core region.
        flip-flops
      - 2.3e9 years
      - 8 ns
-     - 2.66 / 2.66 ns, from ce00fbb
+     - 2.59 / 2.59 ns, from f205014
      - yes
 
    * - ``rgmii_rxc``, at the IDDRX1F
@@ -1058,7 +1059,7 @@ core region.
      - same source, taken half a period later
      - not sampled while it changes
      - half a period, see `RGMII`_
-     - 2.66 / 2.49 ns, from ce00fbb
+     - 3.06 / 3.06 ns, from f205014
      - yes
 
    * - ``mgmt_clk``
@@ -1067,7 +1068,7 @@ core region.
      - asserted at once, released by two flip-flops
      - 1.3e28 years
      - none
-     - 4.43 / 4.43 ns, from ce00fbb
+     - 3.37 / 3.37 ns, from f205014
      - yes
 
    * - ``sup_clk``
@@ -1076,7 +1077,7 @@ core region.
      - asserted at once, released by three flip-flops
      - above 1e30 years
      - none
-     - 5.86 / 5.86, 6.99 / 6.99, 2.95 / 2.95 ns, from ce00fbb
+     - 5.57 / 5.57, 6.85 / 6.85, 1.67 / 1.67 ns, from f205014
      - yes
 
    * - ``sup_clk``
@@ -1085,7 +1086,7 @@ core region.
      - asynchronous, the word boundary is trained after it
      - no sampling flip-flop
      - none
-     - 7.35 / 7.35 ns, from ce00fbb
+     - 7.35 / 7.35 ns, from f205014
      - yes
 
    * - ``link_clk``
@@ -1094,7 +1095,7 @@ core region.
      - same clock family
      - same clock family
      - one ``link_clk`` period
-     - 3.73 / 3.73 ns, from ce00fbb
+     - 4.22 / 4.22 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -1104,7 +1105,7 @@ core region.
      - fixed phase, no synchronizer
      - below 33.3 ns, the least time from the last write of an entry to its
        read
-     - 2.02 / 2.02 ns, from ce00fbb
+     - 1.38 / 1.38 ns, from f205014
      - yes
 
    * - ``core_clk``
@@ -1113,7 +1114,7 @@ core region.
      - released while ``dac_eclk`` is stopped
      - clock stopped at the release
      - none
-     - 2.02 / 2.02, 1.88 / 1.88 ns, from ce00fbb
+     - 1.38 / 1.38, 2.02 / 2.02 ns, from f205014
      - yes
 
    * - ``core_clk``

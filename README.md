@@ -72,7 +72,7 @@ Other targets, outside CI:
 | `make shell-match`, `make shell-match-seeds` | the shell cells of both routed images at the same sites, on one seed or on every release seed |
 | `make bit VARIANT=A` | the bitstream |
 | `make model` | the Murphi models of the bank protocol (needs the Debian package `rumur`) |
-| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at ce00fbb took 48.5 min on 15 cores (record "Release run of ce00fbb"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
+| `make release` | every full-size run of a release, side by side on `RELEASE_JOBS` cores (default 15): both images on the four release seeds and a second run of the committed seed, the bitstreams, the seed tables, the shell placement match, the routed checks, the full-length runs, coverage, the netlist smoke test of each variant, the four-state run in 12 parts and the marker sweep. It writes `build/release/summary.md` and ends with `N passed, M failed`. The run at f205014 took 112.5 min on 15 cores, because one run of image A went on to the 110-minute limit (record "Release run of f205014"). Write the console output outside the checkout, because the record fails on a tree that is not clean |
 | `make tb-phy-reset` | `a_phy_reset_long`, the PHY reset pulse and wait at their full lengths (10.49 ms and 164 us), about 15 minutes |
 | `make mark-sweep` | the link phase swept over one core period in 100 ps steps with three power-ups each and a random-resolution model of the marker samplers, and the drift case, about 7 minutes with four jobs |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
@@ -101,22 +101,29 @@ Every figure names the commit or the run record that made it. Run records are un
 `runs/` (`runs/model/`, `runs/ooc/`, `runs/pnr/`, `runs/release/`, `runs/tb/`). The `ID`
 register reads 0x44420100, the number of release 1.0.
 
-The RTL, flow and shell placement of main are those of ce00fbb; later commits change
-documents and records only. ce00fbb holds the mends of the last faults found at the ports
-(record "Late marker after a stopped link clock, retunes to a longer delay, sync-like
-payload"): the marker synchronizer drops markers across a pause of the link clock or a link
-reset, each beam reads its FIFO through a read-ahead buffer that skips the old stream's unused
-words when a new stream starts, and the lane search at the final taps takes only the frame
-boundary. It also holds a registered request in the shell bus and a shell placement of seed 1
-made for that shell. The release run of ce00fbb from a fresh clone with an empty `build/` took
-48.5 minutes and passed 42 of 42 steps: both images meet every clock with hold on all four
-seeds, the shell sits on the same 18,834 sites in both, and all 67 short cases pass in Icarus
-with no unknown output (record "Release run of ce00fbb"). `make ci` passed 12 of 12 steps at e195155 in 6 minutes
-from a clean clone with an empty HOME.
+The RTL, flow and shell placement of main are those of f205014; later commits change
+documents and records only. f205014 holds the mends of the last faults found at the ports
+(record "Marker chain after a core reset, the queue's head times, a payload that forges the
+frame boundary"): the marker hold of the marker synchronizer runs through a core reset, so the
+chain is chosen again on the markers of the reset; the bank queue takes a weight write or a
+retune at its head in one core cycle and holds only a commit until the beams' new offsets
+reach its checks; and the link receiver's frame search takes a place only where all eight
+lanes report the frame boundary within the deskew window with header nibbles that fit, and
+goes on once without the places taken when the first block after training is bad. It also
+holds a shell placement of seed 1 made for that link receiver, with the link region widened
+from column 27 to column 31 (record "Release run of f205014"). The release run of f205014 from a fresh clone with an empty
+`build/` took 112.5 minutes and passed 41 of 42 steps. Both images meet every clock with hold
+on the committed seed and at least one other (A on seeds 1 to 3, B on all four); the run of A on
+seed 4 was stopped at the time limit of 110 minutes while still routing. The shell sits on
+the same 20,357 sites in both images, and all 78 short cases pass in Icarus with no unknown
+output. `make ci` passed 12 of 12 steps on a clean clone of 5623d7f, whose RTL and flow are
+those of f205014, in 6 min 54 s with an empty HOME.
 
-The shell placement of 47a5cf0 is kept in `flow/floorplan/previous/shell_placement_47a5cf0.json`.
-No target uses it. It runs with the RTL of 47a5cf0 (and of the commits up to 040d78a, whose
-shell netlist is the same) when copied over `flow/floorplan/shell_placement.json`.
+Two earlier shell placements are kept in `flow/floorplan/previous/`, and no target uses
+them. `shell_placement_ce00fbb.json` runs with the RTL and shell regions of ce00fbb (and of
+the commits up to 8110593) when copied over `flow/floorplan/shell_placement.json`, and
+`shell_placement_47a5cf0.json` with those of 47a5cf0 (and of the commits up to 040d78a,
+whose shell netlist is the same).
 
 ### Met
 
@@ -126,26 +133,26 @@ shell netlist is the same) when copied over `flow/floorplan/shell_placement.json
 | Image and alias rejection, B at 80 dB, every ratio of the test list | worst single tone 84.2 dB, summed images 84.6 dB, ripple at most 0.056 dB | same |
 | NCO spurious-free range above 90 dBc, retune without a phase step | at least 107.7 dBc over 12 frequency words, no phase step at the switch | `runs/model/nco.txt`, commit 639d471 |
 | Beam pattern on an eight-element line array | pointing error below 0.005 degrees, sidelobes within 0.01 dB of the design | `runs/model/beam_pattern.txt`, commit 5cb6105 |
-| Bit-exact chain against the model, short runs | all 67 short cases pass and none is listed in `tests/cases/known_failures.txt`: full load of both variants, retune, retunes to an equal or longer delay with sample 0 of every new stream at m = 0, link error and a bit error on each lane in every field, relock at each block position and with a CRC error after the first good blocks, a frame shift of the sender, a realign with the frames renumbered while the link is locked, header bits that fail the CRC, eight link resets in a row, also with a payload that imitates the sync slots, stopped link clocks at 12 and 3.84 MS/s and in seven slots of a block, link resets aimed at the marker cycle, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot, with a late frame message and with a CRC error in the restart frame, register, MDIO, SPI and `CONTROL` access during a reference outage, beams whose blocks carry no sample, gain writes, second bad blocks, commits behind retunes, NCO phase after two core resets, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants | `make tb-short` at aafc3d6 (the RTL of ce00fbb); record "Late marker after a stopped link clock, retunes to a longer delay, sync-like payload" |
-| 30 MS/s per antenna | 30 MS/s within 0.00 ppm on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | release run of ce00fbb, step `tb-long` |
-| Mute within 30 output samples, resume within two frames of relock | mute after at most 17.7 samples (CRC error) and 5.8 (link reset); every bad block muted and flushed also while the link relocks; full output two frames after relock also at 3.84 MS/s (`b_stop_low`); payload from the first good block and `PHASE_MISMATCHES` at 0 after stops in slots 0, 8, 9, 10, 21, 30 and 39 of a block and after link resets whose divider stop falls in the marker cycle | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `a_relock_crc`, `b_relock_crc`, `b_relock`, `b_stop_low`, `a_stop_mark`, `b_stop_mark`, `a_reset_mark` in `make tb-short` at aafc3d6 |
-| Lock within 60 us of the end of a link reset | eight resets at full load lock 54.4 to 55.1 us after their end, and so do eight resets under payloads that imitate the sync slots on every lane in both images; the worst case derived in the Beamformer specification is 59.1 us | `a_link_resets`, `a_sync_payload`, `b_sync_payload` in `make tb-short` at aafc3d6; record "Link receiver out of context after the frame-boundary search" |
-| Link-to-DAC latency under 5 us, the same on every power-up | 4478 to 4532 ns pin to pin over the short cases, depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns | latency checks of `make tb-short` at aafc3d6; release run of ce00fbb, step `mark-sweep` |
-| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed) | release run of ce00fbb, step `tb-phy-reset` |
+| Bit-exact chain against the model, short runs | all 78 short cases pass and none is listed in `tests/cases/known_failures.txt`: full load of both variants, retune, a retune in every message slot for 36 frames, commits two frames apart with a full set between them and one for the next frame behind a retune and five weight writes, retunes to an equal or longer delay with sample 0 of every new stream at m = 0, link error and a bit error on each lane in every field, relock at each block position and with a CRC error after the first good blocks, a frame shift of the sender, a realign with the frames renumbered while the link is locked, header bits that fail the CRC, eight link resets in a row, also with a payload that imitates the sync slots, with one that forges the frame boundary on every lane and with one that forges it with a fitting header, stopped link clocks at 12 and 3.84 MS/s and in seven slots of a block, link resets aimed at the marker cycle, the marker chain chosen again in a core reset after the link phase has moved, a reset of each clock domain in traffic with a first-cycle access, core resets at full load, during a bank switch at every slot, with a late frame message and with a CRC error in the restart frame, register, MDIO, SPI and `CONTROL` access during a reference outage, beams whose blocks carry no sample, gain writes, second bad blocks, commits behind retunes, NCO phase after two core resets, drifting link, PHY and supervision clocks, the marker sweep and drift, bank load race, back-to-back commits, power-up, the PHY reset, calibration capture, TDD blanking, MDIO and SPI, smoke of both variants | `make tb-short` on the RTL of f205014; record "Marker chain after a core reset, the queue's head times, a payload that forges the frame boundary" |
+| 30 MS/s per antenna | 30 MS/s within 0.00 ppm on all eight antennas of `a_m128`, `a_long`, `b_long` and `a_capture_full`, no irregular period; `a_capture_full` reads back all 24,576 capture words | release run of f205014, step `tb-long` |
+| Mute within 30 output samples, resume within two frames of relock | mute after at most 17.7 samples (CRC error) and 5.8 (link reset); every bad block muted and flushed also while the link relocks; full output two frames after relock also at 3.84 MS/s (`b_stop_low`); payload from the first good block and `PHASE_MISMATCHES` at 0 after stops in slots 0, 8, 9, 10, 21, 30 and 39 of a block and after link resets whose divider stop falls in the marker cycle | `a_relock_blocks`, `a_link_error`, `a_reset_link`, `a_relock_crc`, `b_relock_crc`, `b_relock`, `b_stop_low`, `a_stop_mark`, `b_stop_mark`, `a_reset_mark` in `make tb-short` on the RTL of f205014 |
+| Lock within 60 us of the end of a link reset | eight resets at full load lock 54.7 to 55.4 us after their end, eight under payloads that imitate the sync slots 54.7 to 55.5 us and eight under payloads that forge the frame boundary 54.6 to 55.4 us, in both images; with a forged boundary whose header nibbles fit, the search takes it, finds the first block bad and goes on, and the eight resets lock 58.7 to 59.4 us after their end; the worst case derived in the Beamformer specification is 59.7 us | `a_link_resets`, `a_sync_payload`, `b_sync_payload`, `a_frame_payload`, `b_frame_payload`, `a_frame_header`, `b_frame_header` in `make tb-short` on the RTL of f205014 |
+| Link-to-DAC latency under 5 us, the same on every power-up | 4478 to 4532 ns pin to pin over the short cases, depending on the link phase; the marker sweep (336 power-ups over one core period in 100 ps steps) registers the frame on the same cycle on all three power-ups of every phase except 7.369 and 7.469 ns, inside the specified band of 7.29 to 7.56 ns | latency checks of `make tb-short` on the RTL of f205014; release run of f205014, step `mark-sweep` |
+| PHY reset held for the PHY | `phy_reset_n` low for 10,487,829 ns at power-on and on `CONTROL[3]` (10 ms needed, assumed), first MDC 164 us after the pulse (100 us needed, assumed) | release run of f205014, step `tb-phy-reset` |
 | Calibration capture, TDD blanking, MDIO and SPI | built, specified, modelled, unit-tested and checked at the top level word for word and sample for sample | records "Unit testbenches of the capture, TDD blanking and the MDIO and SPI controllers" and "Top-level cases of the capture, TDD blanking, MDIO and SPI" |
-| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the Yosys netlists in Icarus | release run of ce00fbb, steps `gate-smoke-A` and `gate-smoke-B` |
-| Line coverage of the RTL at least 90 % | 96.9 % of 4,229 lines over every short case | release run of ce00fbb, step `coverage` |
-| Four-state run with no unknown control output after reset | all 67 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group, and every one passes its own checks | release run of ce00fbb, steps `four-state-1` to `-12` |
-| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | both images on all four seeds; committed seed 1: A `core_clk` +0.45 ns, `link_clk` +0.78 ns, `mgmt_clk` +0.60 ns, B +1.39, +0.52 and +0.34 ns; the smallest slack of any run is `core_clk` +0.10 ns (A seed 2); no hold violation, no allow-fail or allow-unconstrained option; 9 to 46 minutes a run | release run of ce00fbb, steps `pnr-A-1` to `pnr-B-4`, `seed-table-A`, `seed-table-B` |
-| The shell at the same sites in both images | 18,834 shell cells on seeds 1 to 4; floorplan check on every run | release run of ce00fbb, steps `shell-match-seeds`, `floorplan-check-A`, `floorplan-check-B` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the crossing table read from the eight release runs, the largest 8.20 ns (`core_clk` to `sup_clk`, no bound), 7.13 ns (`core_clk` to `link_clk`, bound 8.33 ns) and 6.07 ns (`core_clk` to `mgmt_clk`, bound 8 ns); start-up paths, RGMII receive window and hand-over and marker routes inside their windows on every run | release run of ce00fbb, steps `route-check-A` and `route-check-B`; Timing budget, section Clock domain crossings |
-| Bitstreams pack, and a second run gives the same one | image A 1,375,167 bytes, image B 1,196,555 bytes, seed 1, the same from the second run | release run of ce00fbb, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
-| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` at e195155 |
-| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` at e195155 |
-| Bank protocol model-checked | both models pass, and the copies with the queue one entry short or the race guard removed fail | `make model` before the queue head took retunes one a cycle; the pipeline model's head rule was changed with it and has not been run since, because `rumur` is not installed on the build machine |
-| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` at e195155, `tests/mutants/table.csv` |
-| Units a third faster than their clock, out of context | link receiver 167.4 MHz (`link_clk`, 160) and 141.6 MHz (`core_clk`, 120) at 3d69717, read-ahead buffer 130.5 MHz and interpolator 147.1 MHz (120) at 5cc5d91, shell bus 196.5 MHz (166) at aafc3d6; beam controller 148.0 MHz, frame timer 133.1 MHz, management logic 183.7 MHz at 166, all at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, records "Link receiver out of context after the frame-boundary search", "A new stream that starts behind the old stream's unused words" and "Units out of context after the port fault mends were merged"; the shell bus run is in record "Release run of ce00fbb" |
-| Both variants synthesize and pack | A 41,796 LUT4 (26,890 LUT4 and 7,453 carry cells counted as two), 38,536 FF, 114 EBR, 140 multipliers; B 33,143 LUT4, 31,088 FF, 108 EBR, 104 multipliers | release run of ce00fbb, steps `synth-A` and `synth-B`; `make pack` in `make ci` at e195155 |
+| Smoke test on the synthesized netlist, both variants | `a_smoke` and `b_smoke` pass all 10 checks each on the Yosys netlists in Icarus | release run of f205014, steps `gate-smoke-A` and `gate-smoke-B` |
+| Line coverage of the RTL at least 90 % | 96.9 % of 4,345 lines over every short case | release run of f205014, step `coverage` |
+| Four-state run with no unknown control output after reset | all 78 short cases in Icarus with no unknown value on the control, RGMII, SPI, MDIO or DAC pins after the power-on reset of each group, and every one passes its own checks | release run of f205014, steps `four-state-1` to `-12` |
+| Every clock met with the shell locked, hold included (`core_clk` 90, `link_clk` 120, `dac_clk` 120, `mgmt_clk` 125, `rgmii_rxc` 125, `sup_clk` 25 MHz) | image A on seeds 1, 2 and 3 and image B on all four seeds; committed seed 1: A `core_clk` +0.68 ns, `link_clk` +1.26 ns, `mgmt_clk` +0.42 ns, B +0.35, +1.14 and +0.24 ns; the smallest slack of any run is `core_clk` +0.05 ns (A seed 3); no hold violation, no allow-fail or allow-unconstrained option; 13 to 89 minutes a run, and the A run on seed 4 stopped at the 110-minute limit while routing | release run of f205014, steps `pnr-A-1` to `pnr-B-4`, `seed-table-A`, `seed-table-B` |
+| The shell at the same sites in both images | 20,357 shell cells on seeds 1 to 3 (seed 4 not compared, its A run was stopped); floorplan check on every run that finished | release run of f205014, steps `shell-match-seeds`, `floorplan-check-A`, `floorplan-check-B` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the crossing table read from the seven finished release runs, the largest 7.35 ns (`sup_clk` to asynchronous pins, no bound), 4.79 ns (`core_clk` to `link_clk`, bound 8.33 ns) and 5.50 ns (`core_clk` to `mgmt_clk`, bound 8 ns); start-up paths, RGMII receive window and hand-over and marker routes inside their windows on every finished run | release run of f205014, steps `route-check-A` and `route-check-B`; Timing budget, section Clock domain crossings |
+| Bitstreams pack, and a second run gives the same one | image A 1,394,501 bytes, image B 1,214,990 bytes, seed 1, the same from the second run | release run of f205014, steps `bit-A`, `bit-B`, `bit-match-A`, `bit-match-B` |
+| A pin and an I/O standard for every port | 50 ports, banks and LVDS pairs consistent with the package database, `phy_mdio` bidirectional; the pin tables of the Pin and bank plan generated from the LPF | `make pins` in `make ci` on 5623d7f |
+| Ports, registers and meetings specified | every port of `dbf_top` and every register address of both images in the Beamformer interface, checked against the RTL's answers to 995 (A) and 984 (B) probed addresses and against the model | `make doc-check` in `make ci` on 5623d7f |
+| Bank protocol model-checked | both models pass, and the copies with the queue one entry short, the race guard removed or a commit checked before its retune's settings fail (5 of 5 as expected) | `make model` at 30337ff, whose bank protocol and Murphi models are those of f205014 |
+| Planted faults caught | 7 of 7 run (the NCO mixer, the interpolator, the deframer, the capture, the TDD unit, the LPF and the device settings), each check first seen to pass on the unchanged tree; one more proved equivalent and kept listed | `make mutants` in `make ci` on 5623d7f, `tests/mutants/table.csv` |
+| Units a third faster than their clock, out of context | link receiver 167.0 MHz (`link_clk`, 160) and 141.9 MHz (`core_clk`, 120) at 1df1781, bank controller 154.0 MHz and beam controller 156.1 MHz (120) at 3f5dbef, read-ahead buffer 130.5 MHz and interpolator 147.1 MHz (120) at 5cc5d91, shell bus 196.5 MHz (166) at aafc3d6; frame timer 133.1 MHz, management logic 183.7 MHz at 166, both at 47a5cf0; weighting 165 MHz, NCO and mixer 167.5 MHz, antenna stage 196.5 MHz, TDD 157 to 181 MHz, capture 146 MHz (`core_clk`) and 179 MHz (`mgmt_clk`), MDIO 177 MHz and SPI 202 MHz at 167, from earlier commits | `runs/ooc/`, records "Link receiver out of context after the cross-lane frame search", "Out-of-context timing of the bank controller and the beam controller after the queue head change", "A new stream that starts behind the old stream's unused words" and "Units out of context after the port fault mends were merged"; the shell bus run is in record "Release run of ce00fbb" |
+| Both variants synthesize and pack | A 42,950 LUT4 (a carry cell counted as two), 39,399 FF, 114 EBR, 140 multipliers; B 34,202 LUT4, 31,905 FF, 108 EBR, 104 multipliers | release run of f205014, steps `synth-A` and `synth-B`; `make pack` in `make ci` on 5623d7f |
 
 ### Known issues
 
@@ -174,28 +181,36 @@ the Beamformer specification, section Known limitations.
    tolerances rest on assumed figures (Timing budget); `CAPTURE_CONTROL` answers busy one
    `core_clk` cycle longer after a core reset; the link FIFO's two-sample rule holds a
    restart at most two cycles only because commits to one FIFO are a block apart, which
-   the deframer gives and nothing in the FIFO checks; the worst-case lock time of 59.1 us
-   leaves 0.9 us below the 60 us limit, the frame search's dwell keeps one cycle to spare
-   by count, and no case drives the retry of a frame search or a near search after a
-   failed deskew; a pause of the link clock shorter than 28 ns is not seen by the marker
+   the deframer gives and nothing in the FIFO checks; the worst-case lock time of 59.7 us
+   leaves 0.3 us below the 60 us limit, the cases whose forged boundary has a fitting
+   header lock 58.7 to 59.4 us after a reset, the frame search's dwell keeps two cycles to
+   spare by count, no case drives the retry of a frame search or a near search after a
+   failed deskew, and the forged-boundary cases meet the search's window only at reset
+   times chosen for seed 1 with a probe, which a change of the testbench or the management
+   timing can move; a pause of the link clock shorter than 28 ns is not seen by the marker
    hold and delays a marker by less than the one sample that the frame timer accepts;
-   `core_clk` of image A closes with +0.10 to +0.45 ns over the release seeds, less than
-   before the read-ahead buffers, whose head into the interpolator's input decision is the
-   worst path of seed 2.
+   `core_clk` of image A closes with +0.05 to +0.68 ns over the release seeds, and its worst
+   path on seeds 2 and 3 runs from the message FIFO through the bank queue's commit window
+   check into the queue RAM; image A routes slowly since the link region was widened and the
+   queue changed, 30 to 89 minutes on seeds 1 to 3, and its run on seed 4 did not finish
+   within the 110-minute limit.
 4. The marker sweep and the long PHY reset run in variant A only; the four-state and
    netlist runs use the first random seed of each case only, and the short cases run on
    seed 1 only.
 5. Not built: the complex trim multiplier of the later release.
 6. Weaknesses left as they are: `STATUS` bit 0 reads 0 during a reference outage while the
    link stays locked, because it comes from a `core_clk` copy that the core reset clears,
-   and no document says so; a payload that forges the sync sequence of a frame boundary at
-   one lane, slot and bit offset can still be taken for it and delay lock past 60 us
-   (Beamformer specification, section Lock); a retune between ratios outside the variant's
-   rates that lengthens D by 80 or more starts the new stream a frame early (Beamformer
-   specification, Known limitations); the interface's link reset row (payload from the
-   block that declares lock) does not match the specification's retrain rule while the
-   timer is aligned.
+   and no document says so; a payload that forges the frame boundary with a fitting header
+   twice before the real one in a frame search, or on one lane within 7 slots before that
+   lane's boundary, can still delay lock past 60 us (Beamformer specification, section
+   Lock), and no case holds either; a retune between ratios outside the variant's rates
+   that lengthens D by 80 or more starts the new stream a frame early (Beamformer
+   specification, Known limitations); the link region of the shell was widened by four
+   columns for the new frame search, which takes that fabric from the areas of beams 0
+   and 3; the shell placer's legaliser did not finish on the first version of the search
+   for a reason that was not found (record "Link receiver out of context after the
+   cross-lane frame search").
 
-The customer's resource table holds estimates. The design uses fewer LUTs (41,796 LUT4 in A
-and 33,143 in B after synthesis at ce00fbb) and more multipliers in A (140 of 156) than that
+The customer's resource table holds estimates. The design uses fewer LUTs (42,950 LUT4 in A
+and 34,202 in B after synthesis at f205014) and more multipliers in A (140 of 156) than that
 table, for the reasons given in the Beamformer specification, section Resources.
